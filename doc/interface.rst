@@ -158,7 +158,7 @@ Bits       Field                   Meaning
 [21]       ``status_clear_go``     a change clears worst figures and counts
 [23:22]    ``cmd_target``          0 CTX, 1 SHAPE, 2 FITST, 3 SMST
 [32:24]    ``cmd_addr``            word address (8 bits, 9 for SHAPE)
-[96:33]    ``cmd_data``            write data (SHAPE uses [15:0])
+[96:33]    ``cmd_data``            write data
 [122:97]   ``pps_offset``          PPS offset in samples, 0 to 39,999,999
 [148:123]  ``time_set_sample``     sample within the second
 [168:149]  ``time_set_seconds``    seconds of the week
@@ -212,10 +212,15 @@ Indirect writes
 Target   Memory     Address                       Accepted when
 ======== ========== ============================= =================================
 0        CTX        {channel, word}               the channel is not active
-1        SHAPE      table index 0 to 511          no channel is active
+1        SHAPE      table index, a multiple of 4  no channel is active
 2        FITST      {channel, word}               the channel is not active
 3        SMST       {channel, word}               the channel is not active
 ======== ========== ============================= =================================
+
+A SHAPE write carries four entries: ``cmd_data[15:0]`` goes to the entry at
+``cmd_addr`` and ``cmd_data[31:16]``, ``[47:32]`` and ``[63:48]`` to the next
+three, so the 512 entries take 128 transfers. ``cmd_addr[1:0]`` is ignored
+for SHAPE.
 
 "Active" means the effective enable. A refused write changes nothing and
 increments ``refused_count``.
@@ -274,7 +279,9 @@ Output record
 -------------
 
 Each record is 24 bytes, sent in the order below, one byte per ``out_clk``
-period, with ``out_valid`` high for all 24.
+period, with ``out_valid`` high for all 24. Fields of several bytes are sent
+most significant byte first, and the record's first FIFO word holds bytes 0
+to 3 with byte 0 in bits [31:24].
 
 ===== ============================================================
 Bytes Content
@@ -286,7 +293,8 @@ Bytes Content
 12-15 ``p_smooth``, Hatch-smoothed code phase, signed, 2^-16 chip
 16-19 carrier phase {cycles[15:0], frac[31:16]}
 20-22 Doppler, ``carr_freq[31:8]``
-23    reflection delay ``d2 - d1`` in 2^-4 chip, saturated to -128..127
+23    reflection offset ``(d2 - d1) >>> 10`` (2^-4 chip), saturated to
+      -128..127; negative for a reflection that arrives after the direct ray
 ===== ============================================================
 
 Shared resources

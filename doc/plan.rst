@@ -164,8 +164,11 @@ samples of every word. TAPS is 7 to 11 (odd); the prompt tap is
 Epochs, flushes and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The epoch falls in the word in which the prompt code phase wraps. The dump
-boundary is the end of that word. At the boundary the engine flushes the
+The epoch falls in the word whose eight code-phase increments, including the
+one after sample 7, carry the prompt code phase past L. In other words the
+dump boundary is the first word boundary at or after the epoch: when the
+epoch falls exactly between sample 7 of one word and sample 0 of the next,
+the boundary is the end of the earlier word. At the boundary the engine flushes the
 tap sums with ``fl_epoch`` = 1, clears them, flips the channel's bank and
 sends the epoch snapshot, whose state is that at the boundary and whose time
 is the block time plus 8 (w + 1) samples for word w (carrying into seconds
@@ -239,6 +242,8 @@ Shape lookup for tap k and ray r (delay ``d_r`` in 2^-14 chip):
    else:             g = 0 ; v = 0
 
 Each lookup reads two table entries, so an iteration takes 4 x TAPS reads.
+Note that ``d`` is an offset in code phase, so a reflection, which arrives
+later, has a lower code phase than the direct ray and ``d2 < d1``.
 
 Iteration, with parameters ``a1, a2`` (16-bit) and ``d1, d2`` (16-bit):
 
