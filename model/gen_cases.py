@@ -1,0 +1,328 @@
+#!/usr/bin/env python3
+"""Write the testbench cases into tests/cases/ from synthetic IF and the reference model."""
+
+import argparse
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+import gbb_model as gbb
+
+FS = gbb.SAMPLES_PER_SECOND
+S0 = 4096
+PPS_OFFSET = 100
+TAPS = 9
+
+L1_CARRIER = 1575.42e6
+L5_CARRIER = 1176.45e6
+L1_CHIP_RATE = 1.023e6
+L5_CHIP_RATE = 10.23e6
+
+# G2 taps of the C/A code and XB code advances of the I5 code, per PRN
+G2_TAPS = {1: (2, 6), 2: (3, 7), 3: (4, 8), 4: (5, 9), 5: (1, 9), 6: (2, 10), 7: (1, 8), 8: (2, 9)}
+XB_ADVANCE = {1: 266, 2: 365, 3: 804, 4: 1138, 5: 1509, 6: 1559, 7: 1756, 8: 2084}
+
+# Satellites in view, one per L1 channel and the same on L5 channel + 8
+SATELLITES = [
+    # prn, L1 Doppler (Hz), L1 C/N0, L5 C/N0 (dB-Hz)
+    (1, -3210.0, 49.0, 50.0),
+    (2, 1480.0, 46.0, 47.5),
+    (3, 2755.0, 47.5, 48.0),
+    (4, -815.0, 45.0, 46.0),
+    (5, 390.0, 48.0, 49.0),
+    (6, -2130.0, 44.5, 46.0),
+    (7, 3620.0, 47.0, 48.5),
+    (8, -1260.0, 46.5, 47.0),
+]
+
+# Weaker delayed reflection: channel -> (relative amplitude, delay in chips, phase in rad)
+REFLECTIONS = {0: (0.45, 0.30, 0.20), 2: (0.35, 0.45, -0.30), 5: (0.50, 0.25, 0.10),
+               9: (0.40, 0.60, 0.25), 13: (0.45, 0.35, -0.15)}
+
+CASES = {
+    "workload": {
+        "channels": list(range(16)),
+        "blocks": 68,
+        # Word of the first epoch in block 3, late in the slot for channels 0 to 14 and early for 15
+        "epoch_words": [250, 247, 252, 244, 249, 251, 246, 253, 248, 245, 250, 243, 252, 247, 251, 3],
+        "last_increment": [2, 9, 15],
+        "config": dict(pll_k1=2, pll_k2=6, fll_k=17, dll_k1=2, dll_k2=7,
+                       fit_iters=8, fit_damp=1, hatch_shift=4),
+        "seed": 20,
+    },
+    "single": {
+        "channels": [0, 8],
+        "blocks": 22,
+        "epoch_words": {0: 190, 8: 60},
+        "last_increment": [0],
+        "config": dict(pll_k1=2, pll_k2=6, fll_k=17, dll_k1=2, dll_k2=7,
+                       fit_iters=8, fit_damp=1, hatch_shift=2),
+        "seed": 7,
+    },
+}
+
+EPOCH_BLOCK = 3
+
+
+def xb_state(advance):
+    state = 0x1FFF
+    for _ in range(advance):
+        state = gbb.shift_register(state, gbb.XB_TAPS, 13)
+    return state
+
+
+def channel_plan(channel, epoch_word, rng, last_increment=False):
+    """Truth and initial NCO values of one channel."""
+    prn, doppler_l1, cn0_l1, cn0_l5 = SATELLITES[channel % 8]
+    if channel < 8:
+        carrier, chip_rate, cn0 = L1_CARRIER, L1_CHIP_RATE, cn0_l1
+        s1, s2 = G2_TAPS[prn]
+        setting = ((s1 - 1) << 4) | (s2 - 1)
+        code_error = rng.uniform(-0.08, 0.08)
+    else:
+        carrier, chip_rate, cn0 = L5_CARRIER, L5_CHIP_RATE, cn0_l5
+        setting = xb_state(XB_ADVANCE[prn])
+        code_error = rng.uniform(-0.15, 0.15)
+    doppler = doppler_l1 * carrier / L1_CARRIER
+    length = gbb.band_length(channel)
+
+    # Initial NCO with a few hertz and a fraction of a chip of error
+    doppler_estimate = doppler + rng.uniform(-6.0, 6.0)
+    carr_freq = round(doppler_estimate / FS * 2**32)
+    code_rate = round(chip_rate * (1 + doppler_estimate / carrier) / FS * 2**32)
+
+    # Some epochs fall between samples 7 and 8 of a word, so that the word boundary itself is tested
+    epoch_sample = EPOCH_BLOCK * gbb.BLOCK_SAMPLES + 8 * epoch_word + (7.5 if last_increment else 4)
+    nco_code = round(length * 2**32 - (epoch_sample - S0) * code_rate) % (length << 32)
+    nco_phase = int(rng.integers(0, 2**32))
+
+    truth_phase = nco_phase / 2**32 + rng.uniform(-0.08, 0.08)
+    return {
+        "channel": channel, "prn": prn, "length": length, "setting": setting,
+        "doppler": doppler, "cn0": cn0,
+        "truth_code": nco_code / 2**32 + code_error,
+        "truth_rate": chip_rate * (1 + doppler / carrier) / FS,
+        "truth_phase": truth_phase,
+        "carr_freq": carr_freq, "code_rate": code_rate,
+        "nco_code": nco_code, "nco_phase": nco_phase,
+        "reflection": REFLECTIONS.get(channel),
+    }
+
+
+def truth_at(plan, sample):
+    offset = sample - S0
+    code = (plan["truth_code"] + offset * plan["truth_rate"]) % plan["length"]
+    phase = plan["truth_phase"] + offset * plan["doppler"] / FS
+    return code, phase
+
+
+def synthesize(plans, count, rng):
+    """Complex baseband of both bands, quantized to 2-bit sign and magnitude."""
+    offset = np.arange(count, dtype=np.float64)
+    bands = [np.zeros(count, np.complex128), np.zeros(count, np.complex128)]
+    for plan in plans:
+        code, _ = gbb.code_for(plan["channel"], plan["setting"])
+        values = 1.0 - 2.0 * code.astype(np.float64)
+        length = plan["length"]
+        amplitude = math.sqrt(2 * 10 ** (plan["cn0"] / 10) / FS)
+        code_phase = plan["truth_code"] + offset * plan["truth_rate"]
+        carrier = np.exp(2j * np.pi * (plan["truth_phase"] + offset * plan["doppler"] / FS))
+        signal = amplitude * values[np.floor(code_phase).astype(np.int64) % length]
+        if plan["reflection"]:
+            ratio, delay, angle = plan["reflection"]
+            delayed = values[np.floor(code_phase - delay).astype(np.int64) % length]
+            signal = signal + ratio * amplitude * delayed * np.exp(1j * angle)
+        bands[plan["channel"] >= 8] += signal * carrier
+
+    data = np.zeros(count, np.uint8)
+    for band, high_shift in ((0, 4), (1, 0)):
+        noisy = bands[band] + rng.normal(size=count) + 1j * rng.normal(size=count)
+        for part, bit_shift in ((noisy.real, 2), (noisy.imag, 0)):
+            code = (part < 0).astype(np.uint8) * 2 + (np.abs(part) > 1.0).astype(np.uint8)
+            data |= code << (high_shift + bit_shift)
+    return data
+
+
+def fitst_word(a1, a2, d1, d2):
+    return ((a1 & 0xFFFF) << 48) | ((a2 & 0xFFFF) << 32) | ((d1 & 0xFFFF) << 16) | (d2 & 0xFFFF)
+
+
+def setup_writes(plans):
+    writes = []
+    for plan in plans:
+        channel = plan["channel"]
+        code, states = gbb.code_for(channel, plan["setting"])
+        chip = plan["nco_code"] >> 32
+        frac = plan["nco_code"] & gbb.MASK32
+        carr_freq = plan["carr_freq"] & gbb.MASK32
+        words = [
+            plan["nco_phase"],
+            (frac << 32) | chip,
+            gbb.lfsr_word(states, chip, plan["length"]),
+            (plan["code_rate"] << 32) | carr_freq,
+            (plan["code_rate"] << 32) | carr_freq,
+            0,
+            plan["setting"],
+        ]
+        for word, data in enumerate(words):
+            writes.append((0, (channel << 4) | word, data))
+    for plan in plans:
+        writes.append((2, plan["channel"] << 4, fitst_word(10000, 2500, 0, -4096)))
+        writes.append((3, (plan["channel"] << 4) | 1, 0))
+    table = []
+    for index in range(512):
+        offset = (index - 256) / 128
+        table.append(round(16384 * max(0.0, 1.0 - abs(offset))) & 0xFFFF)
+    for index in range(0, 512, 4):
+        data = 0
+        for lane in range(4):
+            data |= table[index + lane] << (16 * lane)
+        writes.append((1, index, data))
+    return writes
+
+
+def lock_report(receiver, plans):
+    """Code and carrier error of every epoch against the synthetic truth."""
+    by_channel = {plan["channel"]: plan for plan in plans}
+    rows = []
+    for snapshot, fit in zip(receiver.snapshots, receiver.fits):
+        plan = by_channel[snapshot["chan"]]
+        sample = snapshot["time"][1]
+        truth_code, truth_phase = truth_at(plan, sample)
+        length = plan["length"]
+        nco_code = snapshot["chip"] + snapshot["code_frac"] / 2**32
+        code_error = (truth_code - nco_code + length / 2) % length - length / 2
+        fitted_error = code_error - fit["d1"] / 2**14
+        nco_phase = snapshot["phase"] / 2**32
+        carrier_error = (truth_phase - nco_phase + 0.25) % 0.5 - 0.25
+        rows.append((snapshot["chan"], snapshot["block"], snapshot["word"], code_error,
+                     fitted_error, carrier_error))
+    return rows
+
+
+def write_case(name, root, verbose):
+    spec = CASES[name]
+    rng = np.random.default_rng(spec["seed"])
+    channels = spec["channels"]
+    words = spec["epoch_words"]
+    plans = [channel_plan(ch, words[ch], rng, ch in spec["last_increment"]) for ch in channels]
+
+    count = spec["blocks"] * gbb.BLOCK_SAMPLES
+    if_bytes = synthesize(plans, count, rng)
+
+    mask = sum(1 << ch for ch in channels)
+    config = gbb.Config(ch_enable=mask, pps_offset=PPS_OFFSET, **spec["config"])
+    setup = setup_writes(plans)
+    receiver = gbb.run(config, setup, if_bytes, S0, taps=TAPS)
+
+    # Loops must hold lock for the whole run
+    rows = lock_report(receiver, plans)
+    failures = 0
+    for chan, block, word, code_error, fitted_error, carrier_error in rows:
+        if verbose:
+            print(f"  ch {chan:2d} block {block:3d} word {word:3d}  code {code_error:+.4f} chip"
+                  f"  fitted {fitted_error:+.4f} chip  carrier {carrier_error:+.4f} cycle")
+        if abs(code_error) > 0.25 or abs(carrier_error) > 0.15:
+            failures += 1
+    for ch in channels:
+        epochs = sum(1 for row in rows if row[0] == ch)
+        if epochs < (3 if name == "workload" else 2):
+            print(f"{name}: channel {ch} has only {epochs} epochs", file=sys.stderr)
+            failures += 1
+    blocks = {}
+    for row in rows:
+        blocks.setdefault(row[1], set()).add(row[0])
+    crowded = max(len(chans) for chans in blocks.values())
+    if name == "workload" and crowded < 16:
+        print(f"{name}: no block holds all 16 epochs", file=sys.stderr)
+        failures += 1
+    if failures:
+        print(f"{name}: {failures} epochs out of lock or case rule broken", file=sys.stderr)
+        return False
+
+    folder = root / name
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "counts.hex", "w") as out:
+        for value in (len(setup), count, len(receiver.records), S0):
+            out.write(f"{value:08x}\n")
+    with open(folder / "config.hex", "w") as out:
+        out.write(f"{config.word():064x}\n")
+    with open(folder / "setup.hex", "w") as out:
+        for target, address, data in setup:
+            out.write(f"{(target << 76) | (address << 64) | data:020x}\n")
+    with open(folder / "if.hex", "w") as out:
+        out.write("".join(f"{value:02x}\n" for value in if_bytes))
+    with open(folder / "expected.hex", "w") as out:
+        for record in receiver.records:
+            out.write(record.hex() + "\n")
+    write_readme(folder, name, plans, spec, count, receiver, crowded)
+
+    print(f"{name}: {len(setup)} setup writes, {count} samples, {len(receiver.records)} records,"
+          f" largest epoch block {crowded} channels")
+    return True
+
+
+def write_readme(folder, name, plans, spec, count, receiver, crowded):
+    lines = [
+        f"Case {name}",
+        "=" * (5 + len(name)),
+        "",
+        "Generated by model/gen_cases.py (make cases). Do not edit by hand.",
+        "",
+        f"The case runs {len(plans)} channels for {count} samples ({count / FS * 1e3:.2f} ms) from"
+        f" sample {S0}, with TAPS = {TAPS}, and expects {len(receiver.records)} records."
+        f" At most {crowded} channels have their epoch in one block.",
+        "",
+        "Satellites and the channels that track them:",
+        "",
+        "======= ===== ============ ======== ================================",
+        "Channel PRN   Doppler (Hz) C/N0     Reflection",
+        "======= ===== ============ ======== ================================",
+    ]
+    for plan in plans:
+        reflection = plan["reflection"]
+        if reflection:
+            text = f"{reflection[0]:.2f} at {reflection[1]:.2f} chip, {reflection[2]:+.2f} rad"
+        else:
+            text = "none"
+        lines.append(f"{plan['channel']:<7d} {plan['prn']:<5d} {plan['doppler']:<12.1f}"
+                     f" {plan['cn0']:<8.1f} {text}")
+    lines += ["======= ===== ============ ======== ================================", ""]
+    lines += [
+        "Configuration used while running:",
+        "",
+        "=========== =====",
+        "Field       Value",
+        "=========== =====",
+    ]
+    for field, value in spec["config"].items():
+        lines.append(f"{field:<11} {value}")
+    lines += [f"{'pps_offset':<11} {PPS_OFFSET}", "=========== =====", ""]
+    late = spec["last_increment"]
+    subject = f"channel {late[0]}" if len(late) == 1 else "channels " + ", ".join(map(str, late))
+    lines += [f"The first epoch of {subject} falls between samples 7 and 8 of a word, so the epoch"
+              " word is the one whose last code-phase increment wraps.", ""]
+    lines += [
+        "L1 channels use the G2 taps of their PRN. The L5 channels use XB initial states",
+        "derived by advancing XB from all ones by the I5 code advance of the PRN.",
+        "Noise has unit variance per component and the 2-bit quantizer threshold is 1.0.",
+        "",
+    ]
+    (folder / "README.rst").write_text("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--out", type=pathlib.Path,
+                        default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args()
+    ok = all([write_case(name, args.out, args.verbose) for name in args.cases])
+    sys.exit(0 if ok else 1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,228 @@
+"""Self-tests of the reference model."""
+
+import numpy as np
+
+import gbb_model as gbb
+
+TRIANGLE = [round(16384 * max(0.0, 1.0 - abs((i - 256) / 128))) for i in range(512)]
+
+
+def test_l1_first_chips(s1=1, s2=5, expected=0o1440):
+    chips, _ = gbb.l1_states(s1, s2)
+    first = int("".join(str(int(c)) for c in chips[:10]), 2)
+    assert first == expected, oct(first)
+
+
+def test_l1_lfsr_convention():
+    chips, states = gbb.l1_states(1, 5)
+    g1, g2 = states[0]
+    assert (g1, g2) == (0x3FF, 0x3FF)
+
+    # Chip 0 carries the state of the last chip of the epoch
+    assert gbb.lfsr_word(states, 0, gbb.L1_LENGTH) == (states[1022][1] << 13) | states[1022][0]
+    next_g1 = gbb.shift_register(states[1022][0], gbb.G1_TAPS, 10)
+    assert next_g1 == 0x3FF
+
+
+def test_l5_period_and_short_cycle(short_cycle=8190):
+    xb_init = 0x0AE4
+    chips, states = gbb.l5_states(xb_init)
+    assert len(chips) == 10230
+
+    # XA restarts from all ones at chip 8190
+    assert states[short_cycle][0] == 0x1FFF
+    assert all(state[0] != 0x1FFF for state in states[1:8190])
+
+    # Without the restart XA would run on for its full 8191 states
+    xa = 0x1FFF
+    for _ in range(8190):
+        xa = gbb.shift_register(xa, gbb.XA_TAPS, 13)
+    assert xa != 0x1FFF
+    assert gbb.shift_register(xa, gbb.XA_TAPS, 13) == 0x1FFF
+
+    # XB runs through the epoch without a restart
+    xb = xb_init
+    for n in range(10230):
+        assert states[n][1] == xb
+        xb = gbb.shift_register(xb, gbb.XB_TAPS, 13)
+
+    # Chips after the XA restart repeat the start of the XA sequence
+    assert all(states[8190 + n][0] == states[n][0] for n in range(10230 - 8190))
+
+
+def single_channel(code_phase, code_rate, carr_freq=0, setting=(1 << 4) | 5, channel=0,
+                   receiver_class=gbb.Receiver, sum_seed=1, **fields):
+    config = gbb.Config(ch_enable=1 << channel, **fields)
+    receiver = receiver_class(config, sum_seed=sum_seed)
+    length = gbb.band_length(channel)
+    code, states = gbb.code_for(channel, setting)
+    chip = code_phase >> 32
+    frac = code_phase & gbb.MASK32
+    words = [0, (frac << 32) | chip, gbb.lfsr_word(states, chip, length),
+             (code_rate << 32) | (carr_freq & gbb.MASK32),
+             (code_rate << 32) | (carr_freq & gbb.MASK32), 0, setting]
+    for word, data in enumerate(words):
+        receiver.write(0, (channel << 4) | word, data)
+    receiver.write(2, channel << 4, (10000 << 48) | (2500 << 32))
+    for index, value in enumerate(TRIANGLE):
+        receiver.write(1, index, value)
+    return receiver, code
+
+
+def encode(values):
+    """2-bit sign and magnitude code of sample values in {-3, -1, 1, 3}."""
+    values = np.asarray(values)
+    return ((values < 0).astype(np.uint8) << 1) | (np.abs(values) == 3).astype(np.uint8)
+
+
+def test_correlation_peak(offset_chips=0.5, expected_tap=6):
+    rate = round(0.025575 * 2**32)
+    start = 100 << 32
+    receiver, code = single_channel(start, rate)
+
+    # Clean signal ahead of the prompt by the offset
+    samples = np.arange(gbb.BLOCK_SAMPLES)
+    phase = (start + samples * rate) / 2**32 + offset_chips
+    values = 1 - 2 * code[np.floor(phase).astype(np.int64) % gbb.L1_LENGTH].astype(np.int64)
+    nibble = (encode(3 * values) << 2) | encode(values)
+    if_bytes = (nibble << 4).astype(np.uint8)
+
+    words_l1, words_l5 = gbb.pack_block(if_bytes)
+    receiver.block(0, words_l1, words_l5, 1)
+    sums = [receiver.sums[0][0][k][0] for k in range(9)]
+    assert int(np.argmax(sums)) == expected_tap, sums
+
+
+def step_code(channel, setting, state, chip):
+    """Generator state of chip + 1 from the state of chip, with the epoch and XA restarts."""
+    length = gbb.band_length(channel)
+    state_a, state_b = state & 0x1FFF, state >> 13
+    if chip == length - 1:
+        return (0x3FF << 13) | 0x3FF if channel < 8 else (setting << 13) | 0x1FFF
+    if channel < 8:
+        return (gbb.shift_register(state_b, gbb.G2_TAPS, 10) << 13) | gbb.shift_register(state_a, gbb.G1_TAPS, 10)
+    state_a = 0x1FFF if (chip + 1) % 8190 == 0 else gbb.shift_register(state_a, gbb.XA_TAPS, 13)
+    return (gbb.shift_register(state_b, gbb.XB_TAPS, 13) << 13) | state_a
+
+
+def chip_of(channel, setting, state):
+    state_a, state_b = state & 0x1FFF, state >> 13
+    if channel < 8:
+        return ((state_a >> 9) ^ (state_b >> ((setting >> 4) & 15)) ^ (state_b >> (setting & 15))) & 1
+    return ((state_a >> 12) ^ (state_b >> 12)) & 1
+
+
+def test_engine_matches_lfsr_stepping(channel=8, setting=0x0AE4, words_before_epoch=100):
+    length = gbb.band_length(channel)
+    rate = round((0.025575 if channel < 8 else 0.25575) * 1.0003 * 2**32)
+    if words_before_epoch is None:
+        start = (8100 << 32) + 777
+    else:
+        start = (length << 32) - (8 * words_before_epoch + 3) * rate - 12345
+    carr_freq = -123457
+    receiver, code = single_channel(start, rate, carr_freq=carr_freq, setting=setting, channel=channel)
+    rng = np.random.default_rng(3)
+    if_bytes = rng.integers(0, 256, gbb.BLOCK_SAMPLES).astype(np.uint8)
+    words_l1, words_l5 = gbb.pack_block(if_bytes)
+    receiver.block(0, words_l1, words_l5, 1 << channel)
+
+    # Sample by sample, with the code taken from the stepped generators only
+    nibbles = if_bytes >> 4 if channel < 8 else if_bytes & 15
+    state = gbb.lfsr_word(gbb.code_for(channel, setting)[1], start >> 32, length)
+    offsets = gbb.tap_offsets(9)
+    position = start
+    phase = 0
+    sums = [[0j] * 9, [0j] * 9]
+    segment = 0
+    for n in range(gbb.BLOCK_SAMPLES):
+        chip = position >> 32
+        window = {}
+        window_state = state
+        for delta in (-1, 0, 1):
+            window[(chip + delta) % length] = chip_of(channel, setting, window_state)
+            window_state = step_code(channel, setting, window_state, (chip + delta) % length)
+        p = (phase >> 28) & 15
+        sample_i = gbb.SAMPLE_VALUE[nibbles[n] >> 2]
+        sample_q = gbb.SAMPLE_VALUE[nibbles[n] & 3]
+        wipe_i = sample_i * gbb.COS_TABLE[p] + sample_q * gbb.SIN_TABLE[p]
+        wipe_q = sample_q * gbb.COS_TABLE[p] - sample_i * gbb.SIN_TABLE[p]
+        for k in range(9):
+            value = 1 - 2 * window[((position + offsets[k]) >> 32) % length]
+            sums[segment][k] += complex(value * wipe_i, value * wipe_q)
+
+        phase = (phase + (carr_freq & gbb.MASK64)) & gbb.MASK64
+        position += rate
+        if position >> 32 != chip:
+            state = step_code(channel, setting, state, (chip - 1) % length)
+        if position >= length << 32:
+            position -= length << 32
+        if n % 8 == 7 and n // 8 == words_before_epoch:
+            segment = 1
+
+    if words_before_epoch is None:
+        assert not receiver.dumps
+        dump = receiver.sums[receiver.channels[channel].bank][channel]
+        other = [(0, 0)] * 9
+    else:
+        assert receiver.snapshots[0]["word"] == words_before_epoch
+        dump = receiver.dumps[0][2]
+        other = receiver.sums[1 - receiver.dumps[0][1]][channel]
+    for k in range(9):
+        assert dump[k] == (int(sums[0][k].real), int(sums[0][k].imag)), (k, dump[k], sums[0][k])
+        assert other[k] == (int(sums[1][k].real), int(sums[1][k].imag)), (k, other[k], sums[1][k])
+
+    # Written-back generator state matches the stepped one
+    assert receiver.channels[channel].ctx[2] == state
+
+
+def test_engine_matches_lfsr_stepping_l1():
+    test_engine_matches_lfsr_stepping(channel=2, setting=(1 << 4) | 5, words_before_epoch=37)
+
+
+def test_engine_matches_lfsr_stepping_xa_restart():
+    test_engine_matches_lfsr_stepping(channel=12, setting=0x1234, words_before_epoch=None)
+
+
+def test_bank_first_rule(receiver_class=gbb.Receiver):
+    # 31 x 2^22 gives exactly 33,792 samples per epoch, so every epoch sees the same samples
+    rate = 31 << 22
+    receiver, _ = single_channel(5 << 32, rate, receiver_class=receiver_class, sum_seed=99)
+    words = np.zeros(gbb.WORDS_PER_BLOCK, np.uint32)
+    for index in range(70):
+        receiver.block(index, words, words, 1)
+
+    dumps = [dump[2] for dump in receiver.dumps]
+    assert len(dumps) >= 4
+    assert dumps[1] == dumps[2] == dumps[3], dumps[1:4]
+    assert dumps[1][4][0] != 0
+
+
+def test_fit_converges(true_delay=1638, tolerance=102):
+    positions = gbb.tap_positions(9)
+
+    # Direct ray and a later, weaker reflection
+    def triangle(position):
+        return 16384 * max(0.0, 1.0 - abs(position) / 16384)
+
+    sums = [round((12000 * triangle(p - 1638) + 4000 * triangle(p + 5734)) / 16384) for p in positions]
+    state = (10000, 2500, 0, -4096)
+    for _ in range(3):
+        d1, d2, a1, a2 = gbb.fit_channel(TRIANGLE, positions, sums, 4, state, 8, 1)
+        state = (a1, a2, d1, d2)
+    assert abs(d1 - true_delay) < tolerance, (d1, d2, a1, a2)
+    assert d2 < d1
+
+
+def test_divide():
+    assert gbb.divide(1000, 0, 14) == 0
+    assert gbb.divide(1 << 20, 1 << 20, 14) == 16384
+    assert gbb.divide(1 << 20, 3 << 19, 14) == 10880
+    assert gbb.divide(-(1 << 30), 3, 14) == -32768
+
+
+if __name__ == "__main__":
+    tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
+    for name, test in tests:
+        test()
+        print(f"PASS {name}")
+    print(f"{len(tests)} tests passed")
