@@ -114,7 +114,9 @@ A channel's carrier phase is a 64-bit number ``{cycles, frac}`` in units of
 2^-32 cycle, and its frequency ``carr_freq`` a signed 32-bit word in
 2^-32 cycle per sample. Its code phase ``P`` is ``chip + code_frac * 2^-32``
 chips with ``0 <= chip < L`` (L = 1,023 for L1, 10,230 for L5), and its
-code rate ``code_rate`` an unsigned 32-bit word in 2^-32 chip per sample.
+code rate ``code_rate`` an unsigned 32-bit word in 2^-32 chip per sample,
+below 0x6000_0000 (0.375 chip per sample, 3 chips per word; L5 needs about
+0.256).
 Per sample the carrier phase grows by the sign-extended ``carr_freq`` (mod
 2^64) and the code phase by ``code_rate``; when ``chip`` reaches L it wraps
 to ``chip - L``, which is the code epoch.
@@ -317,3 +319,18 @@ record window       the last dump before the output next goes idle, to the last
 The testbench reads these through the ring and fails when the read latency
 is over 7 or differs between buffers, the fit window is over 4,800, the
 record window over 6,000 or the block time over 6,144 cycles.
+
+Test plan
+---------
+
+Test modes
+~~~~~~~~~~
+
+Besides the functional mode, two test modes are timed. In shift
+(``test_mode`` = 1, ``scan_en`` = 1) every flop runs on ``clk_scan`` and only
+the chains move. In capture (``test_mode`` = 1, ``scan_en`` = 0) every domain
+is on ``clk_scan`` as well, so the paths between the core, IF and ring
+domains become single-clock paths that neither the functional nor the shift
+timing checks for hold. A capture-mode timing run with these settings must
+meet setup and hold on every path, crossings included, before scan patterns
+are used. It is built together with the scan chains.

@@ -1,0 +1,187 @@
+Havre-GBB design review
+=======================
+
+Each row below is a case in which the plan of Havre-GBB would have failed,
+with what we changed in the design and the testbench run or implementation
+step that shows the fix holds. Rows DR-1 to DR-11 came from the review of the
+plan before design work. Rows DR-12 to DR-16 are cases found in a second
+review of the plan. The rules that the fixes set are stated in the Havre-GBB
+specification and in Havre-GBB interfaces, and this table only points to
+them.
+
+Bench runs are named by their plusargs (``+test=channels`` is the run
+``test=channels``). A run marked planned does not exist yet.
+
+Review table
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A host write into a channel's CTX words lands after the engine has
+       prefetched that channel, and the engine's write-back at the end of the
+       slot overwrites it. A channel set up word by word then runs blocks on
+       a mix of old and new state. The loop's rate words and the FITST, SMST
+       and SHAPE tables race with their units in the same way.
+     - serious
+     - Each channel has an enable bit in the core that takes effect at block
+       start. A disabled channel gets no write-back, flush, snapshot, loop,
+       fit or observable work. Indirect writes to the CTX, FITST or SMST rows
+       of an active channel are refused and counted in ``refused_count``, and
+       SHAPE is written only while every channel is inactive.
+     - ``test=channels`` (set-up while disabled, refused writes and their
+       count), ``test=workload``
+   * - DR-2
+     - A coherent-sum bank is added into again two epochs later without being
+       cleared, so a dump returns the sum of two epochs. The first dumps after
+       power-up also carry whatever the SRAM held.
+     - serious
+     - The first flush into a bank after a flip carries ``fl_first``, and
+       ``gbb_sum`` writes that flush instead of adding it.
+     - ``test=sums`` (constant input gives equal sums at consecutive dumps),
+       gate simulation from random SRAM contents
+   * - DR-3
+     - ``core_reset`` clears the core's previous-value flop of the half
+       toggle, so shortly after release the core sees a false half-ready and
+       processes a half that capture is still writing. Clearing
+       ``capture_run`` resets the IF side of the toggle and makes a false
+       event too, and the PPS settings are lost after an even number of
+       writes.
+     - serious
+     - Every toggle receiver loads its previous-value flop from its
+       synchronized input while its own domain is in reset. The core ignores
+       IF events while ``capture_run`` is 0 and sends the IF settings again
+       when capture starts (see DR-13).
+     - ``test=reset_core``, ``test=reset_capture``, ``test=reset_die``,
+       ``test=reset_all``
+   * - DR-4
+     - In scan shift the ``core_reset`` and ``capture_run`` flops sit on the
+       chains and act as reset sources, so shifting an alternating pattern
+       clears whole domains and the chains through them lose their load.
+     - serious
+     - In test mode every domain's reset is ``rst_n`` alone. The
+       synchronizers are bypassed and the internal reset requests are gated
+       off by ``test_mode``.
+     - planned: shift simulation through every chain with alternating and
+       random patterns
+   * - DR-5
+     - A ``ring_latch`` after a short shift (a glitch, a host error, or the
+       first transfer after reset while the ring's reset synchronizer takes
+       two edges) loads status bits into the configuration. About half of
+       such latches start an indirect write with a garbage target and data,
+       or reset a domain.
+     - serious
+     - A latch is accepted only after exactly 256 ``ring_clk`` edges since
+       the last latch or reset. Any other count keeps the old shadow and
+       increments ``framing_count``.
+     - ``test=ring`` (latches after 255 and 257 bits, first transfer after
+       reset with a gated ring clock)
+   * - DR-6
+     - A 48-bit sample counter wraps after 81.4 days, 30,656 samples off the
+       millisecond grid. Every pseudorange then steps by 229.8 km and PPS
+       moves by 0.418 s.
+     - minor
+     - Receiver time is a sample index within the second (0 to 39,999,999)
+       and seconds of the week (0 to 604,799), set by the host. PPS comes at
+       sample 0 of each second plus a set offset.
+     - ``test=time`` (time preset just before the second and week wraps),
+       reference model
+   * - DR-7
+     - Utilization counted flat is 52%, but at the top the hardened
+       partition counts as its whole rectangle, and with the engine at 52%
+       inside its block the top reads 58.7%. The plan did not say which
+       figure sizes the outline.
+     - serious
+     - Utilization is defined flat: the cells of both levels plus the SRAMs,
+       over the area of the L. The partition is sized for about 60% density,
+       and the floorplan check prints the top-level figure beside the flat
+       one.
+     - floorplan check in ``make ci``, again when the outline is fixed at
+       RTL freeze
+   * - DR-8
+     - The east side needs 14 signal pads (1,120 um of pad row), but the plan
+       put the ring pads beside the notch and left only 1,040 um of core edge
+       below it, against the board's pinout.
+     - serious
+     - All 14 east signal pads sit below the notch line and only the east
+       I/O supply pair sits beside it. The outline and the core-to-pad gap
+       give at least 14 x 80 um of pad row below the notch.
+     - pad placement and the floorplan check in ``make ci`` (pin sides)
+   * - DR-9
+     - Two channels were interleaved to hide a three-cycle read loop, which
+       lets the single SHAPE port issue only two reads in three cycles. At
+       TAPS = 11 the last fit then ends 5,503 cycles after the last dump,
+       over 4,800.
+     - serious
+     - The reads of one iteration stream at one per cycle, and the loop that
+       needs several cycles runs from iteration to iteration. Two channels
+       are interleaved so that one channel's solve overlaps the other's
+       reads, which gives F = 364 cycles at TAPS = 9 and 396 at TAPS = 11.
+     - ``test=workload`` (16 epochs in one block, 8 iterations),
+       ``FIGURE fit_window_cycles``
+   * - DR-10
+     - The host window added the fits (40 us), the observable unit (8 us) and
+       the output (6.4 us) to 54.4 us, over 50 us. It closes only because the
+       stages overlap, which the plan did not require.
+     - minor
+     - A record starts as soon as its channel's fit ends and leaves while
+       later fits run. After the last dump this gives about 4,928 cycles
+       (41 us).
+     - ``test=workload``, ``FIGURE record_window_cycles``
+   * - DR-11
+     - The floorplan sketch put SHAPE, FITST and the fit unit in the north
+       arm, and the text put them in the south bar. FITST (784.5 um) does not
+       fit in the north arm beside SB_L1 without covering its pin edge.
+     - minor
+     - The text stands (fit unit, SHAPE and FITST in the south bar). The
+       sketch is drawn as a schematic and the floorplan script gives the
+       coordinates.
+     - planned: first placement of the top and its layout picture
+   * - DR-12
+     - The first flush after a channel is enabled adds to the sums that the
+       bank held from the channel's earlier use, or from before a core
+       reset.
+     - serious
+     - ``first`` is set on the first flush after each activation of the
+       channel and after a core reset, as well as after each bank flip.
+     - ``test=channels`` (channel reloaded and enabled again),
+       ``test=reset_core``
+   * - DR-13
+     - The IF settings sent again when capture starts can arrive while the
+       IF domain is still in reset, and are lost there.
+     - serious
+     - The IF domain returns a synchronized ``if_ready`` flag to the core,
+       which sends the settings again only after it has seen the flag rise.
+     - ``test=reset_capture`` (PPS settings kept across a capture stop)
+   * - DR-14
+     - ``core_reset`` alone could leave a status read waiting for a
+       responder in reset, and could reset toggle senders and create false
+       events in the IF domain.
+     - serious
+     - The toggle senders towards the IF and ring domains, their held data
+       and the status responder stay on ``rst_n`` alone.
+     - ``test=reset_core`` (status reads and IF traffic during a core reset)
+   * - DR-15
+     - In the scan capture cycle every domain runs on ``clk_scan``, so paths
+       between the core, IF and ring domains become single-clock paths whose
+       hold is checked in neither the functional nor the shift timing.
+     - serious
+     - A capture-mode timing run (``test_mode`` = 1, ``scan_en`` = 0, all
+       domains on ``clk_scan``) is added to the test plan of the
+       specification. It is built together with the scan chains.
+     - planned: capture-mode timing run
+   * - DR-16
+     - Channels could not be disabled or reloaded while capture is stopped,
+       because the enables waited for a block start that never came.
+     - minor
+     - While ``capture_run`` is 0 the enables take effect as soon as the
+       engine, loop, fit and observable units are idle. Indirect writes are
+       checked against the effective enable.
+     - ``test=channels`` (enables and reloads with capture stopped)

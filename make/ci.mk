@@ -1,0 +1,25 @@
+# Continuous integration, included by the Makefile
+
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/signoff
+
+# Every step runs even after a failure, so one report shows all that broke.
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	step() { \
+	  echo "== $$*"; \
+	  if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$*"; fi; \
+	}; \
+	step $(SIGNOFF) run signoff/havre_gbb.toml --only lock,design,bench --out $(CI_OUT)/ci-top; \
+	step $(SIGNOFF) run signoff/gbb_corr.toml --only lock,design,bench --out $(CI_OUT)/ci-corr; \
+	step $(MAKE) --no-print-directory ci-corr; \
+	step $(SIGNOFF) run signoff/gbb_corr.toml --early $(BUILD)/gbb_corr/place.odb --out $(CI_OUT)/ci-corr-early; \
+	step $(MAKE) --no-print-directory synth-top; \
+	step $(SIGNOFF) run signoff/havre_gbb.toml --early $(BUILD)/havre_gbb/synth.v --out $(CI_OUT)/ci-top-early; \
+	step $(MAKE) --no-print-directory floorplan-top; \
+	step env LEVEL=havre_gbb BUILD_DIR=$(BUILD)/havre_gbb CHECK_DB=$(BUILD)/havre_gbb/floorplan.odb \
+	  openroad -exit -no_init flow/check_floorplan.tcl; \
+	mkdir -p $(CI_OUT); \
+	echo "$$passed passed, $$failed failed" | tee $(CI_OUT)/ci-summary.txt; \
+	test $$failed -eq 0

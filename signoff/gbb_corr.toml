@@ -1,0 +1,43 @@
+# Correlator engine partition, as built
+include = "signoff/gbb_corr.limits.toml"
+design = "designs/gbb_corr.json"
+
+[files]
+synth = "build/gbb_corr/synth.v"
+odb = "build/gbb_corr/final.odb"
+gds = "build/gbb_corr/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gbb_corr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbb_corr.shift.sdc"]
+
+# Port budgets
+# Every input is registered once inside and every output leaves from a flop at the edge, so
+# the inside needs about 1 ns (clock to output, a buffer and the pin wire). Of the 8.333 ns
+# period less 0.25 ns of uncertainty, the top gets 5.5 ns for its wires, the SRAM address setup
+# and the station flops, and the partition keeps 2.58 ns. The minimum times assume at least
+# 0.3 ns from a top flop to the input pins and no hold need beyond the receiving flop.
+# rst_n fans out to every flop inside, so its split is even: 4.0 ns outside, 4.08 ns inside.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.3, 4.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.3, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the partition's three chains are stitched in the flow, and its scan ports stand in the RTL with scan_out tied low"

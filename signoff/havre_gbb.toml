@@ -1,0 +1,210 @@
+# Havre-GBB die, as built
+include = "signoff/havre_gbb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/havre_gbb/synth.v"
+odb = "build/havre_gbb/final.odb"
+gds = "build/havre_gbb/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/havre_gbb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/havre_gbb.shift.sdc"]
+
+# Corners, with the pad library beside the cells
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# SRAMs (nine instances of five kit masters)
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# Correlator engine partition
+[[macro]]
+name = "gbb_corr"
+lef = "build/gbb_corr/views/gbb_corr.lef"
+gds = "build/gbb_corr/final.gds"
+lib = { slow = "build/gbb_corr/views/gbb_corr_slow.lib", typical = "build/gbb_corr/views/gbb_corr_typ.lib", fast = "build/gbb_corr/views/gbb_corr_fast.lib" }
+
+# Ports that the specification leaves to the implementation
+[[timing.port]]
+name = "pps"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "out_clk"
+modes = ["func"]
+load_ff = 10000
+
+# In shift every port is timed against clk_scan with the scan port budget
+[[timing.port]]
+name = "ring_in"
+modes = ["shift"]
+input_ns = [2.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ring_latch"
+modes = ["shift"]
+input_ns = [2.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "out_valid"
+modes = ["shift"]
+output_ns = [-1.0, 7.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "out_clk"
+modes = ["shift"]
+output_ns = [-1.0, 7.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "ring_out"
+modes = ["shift"]
+output_ns = [-1.0, 7.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "pps"
+modes = ["shift"]
+output_ns = [-1.0, 7.0]
+load_ff = 10000
+
+# Board drivers of the clock, reset and test pins
+
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "if_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "tmark"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+# Output pads carry the 10 pF board load
+[[timing.macro_pin]]
+name = ["u_pad_out_clk/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_pps/pad", "u_pad_ring_out/pad"]
+reason = "the board load of 10 pF lies beyond the output pad's own capacitance limit but inside its delay tables"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.*capture_run"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through a synchronizer in each domain, and capture_run clear holds the IF domain in reset through the IF unit synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronizers are bypassed and rst_n drives every reset pin directly, and it is held high through shift"
+
+# Asynchronous input
+[[crossing]]
+scheme = "synchroniser"
+from = ["tmark"]
+reason = "time-mark pin from the board, sampled by a two-flop synchronizer in the IF domain"
+
+# IF to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.half_toggle", "u_core.u_capture.tmark_toggle", "u_core.u_capture.if_ready"]
+reason = "half and time-mark events cross as toggles, and if_ready as a level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.half_index", "u_core.u_capture.half_time", "u_core.u_capture.tmark_time"]
+reason = "the half index, block start time and time-mark stamp are held from one toggle to the next and read only after the toggle has been synchronized"
+
+# Core to IF
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_if_link.settings_toggle"]
+reason = "the IF settings event crosses as a toggle through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_if_link.settings_pps_enable", "u_core.u_if_link.settings_pps_offset", "u_core.u_if_link.settings_time_id", "u_core.u_if_link.settings_time_sample", "u_core.u_if_link.settings_time_seconds"]
+reason = "PPS and time settings are held data that the IF domain loads only on the synchronized settings toggle"
+
+# Ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.latch_toggle", "u_core.u_ring.status_request"]
+reason = "the accepted latch and the status request cross as toggles through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.shadow"]
+reason = "the shadow register is held until the next accepted latch, at least one ring transfer later, and the core copies it only on the synchronized latch toggle"
+
+# Core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_status.status_ack"]
+reason = "the status acknowledge crosses as a toggle through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_status.status_word"]
+reason = "the status snapshot is held from the acknowledge until the next request, and the ring loads it only on the synchronized acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the top's scan chains are stitched in the flow, so the netlists are compared in functional mode"
