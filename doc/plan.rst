@@ -190,7 +190,7 @@ flush or snapshot.
 Sum unit
 --------
 
-``gbb_sum`` takes one flush word per cycle into a 32-word queue and adds it
+``gbb_sum`` takes one flush word per cycle into a 16-word queue and adds it
 into ``SUM[fl_bank]`` at ``{chan, tap}`` with 24-bit wrapping, or writes it
 when ``fl_first`` is set. When the last word of an epoch flush is written it
 raises a dump event ``{chan, bank}`` for the loop, the fit and the monitors.

@@ -1,6 +1,6 @@
 // Coherent sum banks SUM0 and SUM1
 //
-// Flush words from the engine wait in a 32-word queue and are added into SUM[bank]
+// Flush words from the engine wait in a 16-word queue and are added into SUM[bank]
 // at {chan, tap} by a read-modify-write, or written as they are when first is set.
 // A word reads its bank in the cycle it leaves the queue and writes it three cycles
 // later, so the single port carries at most one read and one write per word. The
@@ -54,7 +54,7 @@ module gbb_sum (
   output logic        busy
 );
 
-  localparam int DEPTH = 32;
+  localparam int DEPTH = 16;
 
   typedef struct packed {
     logic        dump;
@@ -65,9 +65,9 @@ module gbb_sum (
   } flush_word_t;
 
   flush_word_t queue [DEPTH];
-  logic [4:0]  write_ptr;
-  logic [4:0]  read_ptr;
-  logic [5:0]  count;
+  logic [3:0]  write_ptr;
+  logic [3:0]  read_ptr;
+  logic [4:0]  count;
 
   flush_word_t head;
   logic        head_valid;
@@ -112,17 +112,17 @@ module gbb_sum (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= 5'd0;
-      read_ptr <= 5'd0;
-      count <= 6'd0;
+      write_ptr <= 4'd0;
+      read_ptr <= 4'd0;
+      count <= 5'd0;
     end else begin
       if (fl_valid) begin
-        write_ptr <= write_ptr + 5'd1;
+        write_ptr <= write_ptr + 4'd1;
       end
       if (issue) begin
-        read_ptr <= read_ptr + 5'd1;
+        read_ptr <= read_ptr + 4'd1;
       end
-      count <= count + {5'd0, fl_valid} - {5'd0, issue};
+      count <= count + {4'd0, fl_valid} - {4'd0, issue};
     end
   end
 
@@ -131,7 +131,7 @@ module gbb_sum (
   // so two back-to-back flushes of 11 words peak near 12 entries.
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (fl_valid && count == 6'(DEPTH)) begin
+    if (fl_valid && count == 5'(DEPTH)) begin
       $error("gbb_sum: flush queue overflow");
     end
   end
@@ -139,7 +139,7 @@ module gbb_sum (
 
   // Issue from the queue head
   assign head = queue[read_ptr];
-  assign head_valid = (count != 6'd0);
+  assign head_valid = (count != 5'd0);
   assign head_reads = ~head.first;
 
   // A read may not share the cycle with the write of the word issued three cycles
