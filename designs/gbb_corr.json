@@ -63,7 +63,8 @@
       "+test=reset_core",
       "+test=reset_capture",
       "+test=reset_die",
-      "+test=reset_all",
+      "+test=reset_all +seed=1",
+      "+test=reset_all +seed=2",
       "+test=ring",
       "+test=channels",
       "+test=sums",

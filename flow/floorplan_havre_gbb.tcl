@@ -1,0 +1,326 @@
+# Top floorplan: L-shaped core, pad ring, SRAMs and the partition
+source [file dirname [info script]]/open.tcl
+
+read_lef $tech_lef
+read_lef $stdcell_lef
+read_lef $io_lef
+foreach master $sram_masters {
+  read_lef $sram_lef($master)
+}
+read_lef $::env(CORR_DIR)/gbb_corr.lef
+read_verilog $build_dir/synth.v
+link_design havre_gbb
+source [file dirname [info script]]/timing.tcl
+
+remove_buffers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Areas for sizing: our standard cells (flops at the size of their scan
+# twins, as in the partition), the partition's and the SRAMs
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set scan_master [[ord::get_db] findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+  if {[string match sg13g2_df* [$master getName]] && $scan_master ne "NULL"} {
+    set master $scan_master
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[lsearch -exact $sram_masters [$master getName]] >= 0} {
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {[$master getType] eq "CORE" || [string match CORE_* [$master getType]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set channel [open $::env(CORR_DIR)/cell_area.txt]
+set corr_cell_area [string trim [read $channel]]
+close $channel
+set corr_master [[ord::get_db] findMaster gbb_corr]
+set corr_width [um [$corr_master getWidth]]
+set corr_height [um [$corr_master getHeight]]
+
+# Ring geometry: bond pads and seal ring outside the 180 um pads, and a gap
+# to the core that holds the core ring
+set io_offset 140.0
+set pad_height 180.0
+set pad_width 80.0
+set ring_gap 40.0
+set site_width 0.48
+set row_height 3.78
+set notch_share 0.35
+set halo 20.0
+set channel_width [expr {2 * $halo}]
+
+# SRAM outlines by master
+foreach master $sram_masters {
+  set lef_master [[ord::get_db] findMaster $master]
+  set width($master) [um [$lef_master getWidth]]
+  set height($master) [um [$lef_master getHeight]]
+}
+set sb_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set wide_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sum_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set shape_master RM_IHPSG13_1P_512x16_c2_bm_bist
+set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Core size. The L holds the flat cell area and the SRAMs at 52%. Width
+# is at least what the south macro row and the CTX and OFIFO row need, and
+# height at least the two sample buffers, the partition and their station
+# channels.
+set utilization 0.52
+set l_area [expr {($cell_area + $corr_cell_area + $sram_area) / $utilization}]
+set l_share [expr {1.0 - $notch_share * $notch_share}]
+set corr_x [expr {2 * $channel_width}]
+set station_channel 100.0
+set snap_margin 2.0
+set south_row [expr {$width($sb_master) + 2 * $width($sum_master) + $width($shape_master) + 3 * ($channel_width + $snap_margin)}]
+set middle_row [expr {$corr_x + $corr_width + $width($wide_master) + $width($fifo_master) + 2 * ($channel_width + $snap_margin)}]
+set min_width [expr {max($south_row, $middle_row)}]
+set min_height [expr {2 * $height($sb_master) + 2 * $station_channel + $corr_height}]
+set core_width [expr {max($min_width, sqrt($l_area / $l_share * 1.5))}]
+set core_height [expr {max($min_height, $l_area / $l_share / $core_width)}]
+set core_width [expr {$site_width * ceil($core_width / $site_width)}]
+set core_height [expr {$row_height * ceil($core_height / $row_height)}]
+set notch_x [expr {$site_width * round((1.0 - $notch_share) * $core_width / $site_width)}]
+set notch_y [expr {$row_height * round((1.0 - $notch_share) * $core_height / $row_height)}]
+
+# The 14 east signal pads sit below the notch line, so the south gap
+# grows until the east pad row below the notch is 14 pads long
+set east_row_pads 14
+set south_gap [expr {max($ring_gap, $east_row_pads * $pad_width + 2.0 - $notch_y)}]
+set south_gap [expr {$row_height * ceil($south_gap / $row_height)}]
+set edge [expr {$io_offset + $pad_height}]
+set core_x0 [expr {$site_width * ceil(($edge + $ring_gap) / $site_width)}]
+set core_y0 [expr {$row_height * ceil(($edge + $south_gap) / $row_height)}]
+set die_width [expr {ceil($core_x0 + $core_width + $ring_gap + $edge)}]
+set die_height [expr {ceil($core_y0 + $core_height + $ring_gap + $edge)}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set notch_x0 [expr {$core_x0 + $notch_x}]
+set notch_y0 [expr {$core_y0 + $notch_y}]
+set l_area [expr {$core_width * $core_height - ($core_x1 - $notch_x0) * ($core_y1 - $notch_y0)}]
+puts [format "floorplan: cells %.0f um2 (top) + %.0f um2 (gbb_corr), SRAMs %.0f um2" $cell_area $corr_cell_area $sram_area]
+puts [format "floorplan: die %.0f x %.0f um, core %.2f x %.2f um, notch from (%.2f, %.2f)" \
+  $die_width $die_height $core_width $core_height $notch_x0 $notch_y0]
+puts [format "floorplan: flat utilization %.1f%% of the L (%.0f um2)" \
+  [expr {100.0 * ($cell_area + $corr_cell_area + $sram_area) / $l_area}] $l_area]
+
+set channel [open $build_dir/sized_area.txt w]
+puts $channel [format %.1f [expr {$cell_area + $corr_cell_area + $sram_area}]]
+close $channel
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Pad ring. Each side has 16 slots, and pads sit at slot centres, so that
+# I/O filler separates every pair of pads, supply pads included.
+make_fake_io_site -name IOLibSite -width 1 -height $pad_height
+make_fake_io_site -name IOLibCSite -width $pad_height -height $pad_height
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
+
+proc pad_of_port {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "no pad on port $port"
+}
+
+foreach kind {Vdd Vss IOVdd IOVss} {
+  set supply($kind) {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_IOPad$kind"} {
+      lappend supply($kind) [$inst getName]
+    }
+  }
+  set supply($kind) [lsort -dictionary $supply($kind)]
+}
+proc next_supply {kind} {
+  upvar #0 supply list
+  set name [lindex $list($kind) 0]
+  set list($kind) [lrange $list($kind) 1 end]
+  if {$name eq ""} {
+    error "not enough sg13g2_IOPad$kind instances"
+  }
+  return $name
+}
+
+# Side contents in slot order (west and east from south to north, south
+# and north from west to east); an empty entry is a reserved slot
+set side(IO_WEST) [list \
+  [pad_of_port core_clk] [next_supply Vdd] [pad_of_port if_data\[0\]] [next_supply Vss] \
+  [pad_of_port if_data\[1\]] [pad_of_port if_data\[2\]] [next_supply IOVdd] [pad_of_port if_data\[3\]] \
+  [next_supply IOVss] [pad_of_port if_data\[4\]] [pad_of_port if_data\[5\]] [next_supply Vdd] \
+  [pad_of_port if_data\[6\]] [next_supply Vss] [pad_of_port if_data\[7\]] [pad_of_port if_clk]]
+set side(IO_SOUTH) [list \
+  [pad_of_port rst_n] [next_supply Vdd] [pad_of_port scan_clk] [next_supply Vss] \
+  [pad_of_port test_mode] [next_supply Vdd] [pad_of_port scan_en] [next_supply Vss] \
+  [pad_of_port tmark] [next_supply Vdd] [pad_of_port pps] [next_supply Vss] \
+  [next_supply IOVdd] [next_supply IOVss] [next_supply Vdd] [next_supply Vss]]
+set side(IO_EAST) [list \
+  [pad_of_port out_valid] [pad_of_port out_data\[0\]] [pad_of_port out_data\[1\]] [pad_of_port out_data\[2\]] \
+  [pad_of_port out_data\[3\]] [pad_of_port out_data\[4\]] [pad_of_port out_data\[5\]] [pad_of_port out_data\[6\]] \
+  [pad_of_port out_data\[7\]] [pad_of_port out_clk] [pad_of_port ring_clk] [pad_of_port ring_in] \
+  [pad_of_port ring_latch] [pad_of_port ring_out] [next_supply IOVdd] [next_supply IOVss]]
+set side(IO_NORTH) [list \
+  [next_supply Vdd] [next_supply Vss] [next_supply IOVdd] [next_supply IOVss] \
+  [next_supply Vdd] [next_supply Vss] [next_supply IOVdd] [next_supply IOVss] \
+  {} {} {} {} {} {} {} {}]
+
+# Slot pitch per side, with place_pad taking the pad's lower edge. On the east the first 14 slots share the row below
+# the notch line, and the last two the row beside the notch.
+set row_start $edge
+set horizontal_length [expr {$die_width - 2 * $edge}]
+set vertical_length [expr {$die_height - 2 * $edge}]
+foreach row {IO_SOUTH IO_NORTH} {
+  set index 0
+  foreach name $side($row) {
+    set centre [expr {$row_start + ($index + 0.5) * $horizontal_length / 16}]
+    if {$name ne ""} {
+      place_pad -row $row -location [expr {floor($centre - $pad_width / 2)}] $name
+    }
+    incr index
+  }
+}
+set index 0
+foreach name $side(IO_WEST) {
+  place_pad -row IO_WEST -location [expr {floor($row_start + ($index + 0.5) * $vertical_length / 16 - $pad_width / 2)}] $name
+  incr index
+}
+set below_notch [expr {$notch_y0 - $row_start - 1.0}]
+set beside_notch [expr {$die_height - $edge - $notch_y0}]
+set index 0
+foreach name $side(IO_EAST) {
+  if {$index < $east_row_pads} {
+    set centre [expr {$row_start + ($index + 0.5) * $below_notch / $east_row_pads}]
+  } else {
+    set centre [expr {$notch_y0 + ($index - $east_row_pads + 0.5) * $beside_notch / 2}]
+  }
+  place_pad -row IO_EAST -location [expr {floor($centre - $pad_width / 2)}] $name
+  incr index
+}
+puts [format "floorplan: east pad row below the notch %.1f um for %d pads" $below_notch $east_row_pads]
+
+place_corners sg13g2_Corner
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
+  place_io_fill -row $row {*}$io_fillers
+}
+connect_by_abutment
+
+# Die ports sit on their pads
+place_io_terminals */pad -allow_non_top_layer
+remove_io_rows
+
+# Macros by master and instance name, lower left corner in core
+# coordinates. R0 has the pins on the bottom edge, MX on the top edge.
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+# The SRAM pins sit off the routing tracks whatever the offset, so macros
+# go exactly where asked, on the 5 nm grid and rounded toward the core
+proc put_macro {name x y orientation} {
+  global core_x0 core_y0
+  set left [expr {floor(($core_x0 + $x) * 200.0) / 200.0}]
+  set bottom [expr {floor(($core_y0 + $y) * 200.0) / 200.0}]
+  place_macro -macro_name $name -location [list $left $bottom] -orientation $orientation -exact
+}
+
+# Sample buffers on the west edge, SB_L1 at the north arm's top edge with
+# pins down, SB_L5 at the south edge with pins up
+put_macro [find_macro $sb_master *u_sb_l1*] 0 [expr {$core_height - $height($sb_master)}] R0
+put_macro [find_macro $sb_master *u_sb_l5*] 0 0 MX
+
+# Partition centred between the two sample buffers' pin edges
+set corr_y [expr {($core_height - $corr_height) / 2.0}]
+set corr_y [expr {$row_height * round($corr_y / $row_height)}]
+put_macro [find_macro gbb_corr *u_corr*] $corr_x $corr_y R0
+
+# South row, pins up: the sum banks beside SB_L5, SHAPE in the corner
+set x [expr {$width($sb_master) + $channel_width}]
+put_macro [find_macro $sum_master *u_sum0*] $x 0 MX
+set x [expr {$x + $width($sum_master) + $channel_width}]
+put_macro [find_macro $sum_master *u_sum1*] $x 0 MX
+put_macro [find_macro $shape_master *u_shape*] [expr {$core_width - $width($shape_master)}] 0 MX
+
+# Under the notch line, pins down: CTX east of the partition, OFIFO
+# against the east edge beside the output pads
+set ctx_x [expr {$corr_x + $corr_width + $channel_width}]
+put_macro [find_macro $wide_master *u_ctx*] $ctx_x [expr {$notch_y - $height($wide_master)}] R0
+put_macro [find_macro $fifo_master *u_ofifo*] [expr {$core_width - $width($fifo_master)}] [expr {$notch_y - $height($fifo_master)}] R0
+
+# FITST and SMST against the east edge facing each other across the fit
+# and observable logic
+set fit_channel 140.0
+set stack_y [expr {($notch_y - $height($fifo_master) + $height($shape_master) - 2 * $height($wide_master) - $fit_channel) / 2.0}]
+put_macro [find_macro $wide_master *u_fitst*] [expr {$core_width - $width($wide_master)}] $stack_y MX
+put_macro [find_macro $wide_master *u_smst*] [expr {$core_width - $width($wide_master)}] \
+  [expr {$stack_y + $height($wide_master) + $fit_channel}] R0
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# No rows under macros and their halos, nor in the notch. Slivers of row
+# left between macros get no strap, so rows under 30 um go too.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 30
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box yMin]] >= $notch_y0 - 0.001 && [um [$box xMax]] > $notch_x0} {
+    set site [$row getSite]
+    set left [$box xMin]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set sites [expr {(int(round($notch_x0 * $dbu)) - $left) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site $left $y $orient HORIZONTAL $sites [$site getWidth]
+    }
+  }
+}
+
+# Notch keep-out: hard placement blockage and Metal1 to Metal5 obstructions
+set notch_box [list [expr {int(round($notch_x0 * $dbu))}] [expr {int(round($notch_y0 * $dbu))}] \
+  [expr {int(round($core_x1 * $dbu))}] [expr {int(round($core_y1 * $dbu))}]]
+odb::dbBlockage_create $block {*}$notch_box
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [[$block getTech] findLayer $layer] {*}$notch_box
+}
+
+# Halo blockages keep cells off the macro edges
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {int(round($halo * $dbu))}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  }
+}
+
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,42 @@
+# Global and detailed placement with repair at both corners
+source [file dirname [info script]]/open.tcl
+
+read_db $build_dir/pdn.odb
+source [file dirname [info script]]/timing.tcl
+
+set_routing_layers -signal Metal2-$::env(TOP_SIGNAL_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
+
+# At the top, timing-driven placement stops in the rebuffer step with an
+# assertion in OpenSTA (RequiredCmp::requiredsSave), so that level is placed
+# by wire length and repaired afterwards
+set placement_options {}
+if {$::env(TIMING_DRIVEN)} {
+  lappend placement_options -timing_driven
+}
+global_placement {*}$placement_options -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Electrical repair, then setup at the worse corner
+repair_design
+repair_timing -setup -skip_last_gasp
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+
+# Repair buffers get their supplies
+global_connect
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+
+# Figures at placement
+estimate_parasitics -placement
+report_slack_figures place
+report_checks -path_delay max -format slack_only -scenes slow
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_design_area
