@@ -119,3 +119,13 @@ clean:
 	rm -rf $(CORR) $(TOP)
 
 FORCE:
+
+# Test cases from the reference model
+.PHONY: cases model-test
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 model/test_model.py
+
+include make/ci.mk
