@@ -174,7 +174,9 @@ Bits       Field                   Meaning
 ========== ======================= ===================================================
 
 Every accepted latch copies all fields at once. A toggle field acts when its
-new value differs from the value of the previous accepted latch.
+new value differs from the value of the previous accepted latch. A time set
+reaches the IF domain within 1 us of its latch, so a time mark given later
+than that is stamped with the new time.
 
 Status word
 ~~~~~~~~~~~
@@ -202,8 +204,10 @@ Bits       Field                   Meaning
 
 Counts saturate at 255 unless said otherwise. ``status_clear_go`` clears the
 worst figures and the overrun, FIFO-drop and refused counts; ``rst_n`` clears
-everything. The status word at a latch is the newest complete snapshot from
-the core, so it may be up to one snapshot (a few microseconds) old.
+everything. Each latch requests a snapshot from the core, which is merged
+into the shift register at the ninth shift, while only reserved bits have
+left on ``ring_out``. The host therefore reads status taken about 40 ns after
+its latch, as long as ``ring_clk`` stays at 10 MHz or below.
 
 Indirect writes
 ~~~~~~~~~~~~~~~
@@ -224,6 +228,10 @@ for SHAPE.
 
 "Active" means the effective enable. A refused write changes nothing and
 increments ``refused_count``.
+
+No reset clears the memories. After ``rst_n`` every channel is inactive and
+CTX, FITST and SMST hold whatever was last written, so the host sets every
+channel up again before it enables it.
 
 Channel enables
 ~~~~~~~~~~~~~~~
