@@ -1,0 +1,86 @@
+# Havre-GBB
+
+Havre-GBB is the baseband die of a dual-frequency (L1/L5) GNSS survey
+receiver on IHP SG13G2 at 120 MHz. It captures 2-bit I/Q samples of both
+bands at 40 MS/s, correlates 16 channels in one shared engine (the hardened
+partition `gbb_corr`), closes the carrier and code loops, fits a direct ray
+and one reflection to each correlation shape, Hatch-smooths the code with
+carrier, and sends one 24-byte record per channel and code epoch on an 8-bit
+source-synchronous port. Configuration and status use a daisy-chained ring
+on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
+core.
+
+<img src="runs/havre_gbb_place_r1.png" width="360" alt="placed die, run r1">
+
+The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers,
+memories and record in [doc/interface.rst](doc/interface.rst), and the review
+table in [doc/design_review.rst](doc/design_review.rst). Runs are listed in
+[runs/runs.rst](runs/runs.rst).
+
+## Status
+
+The design is not signed off. Both levels are placed; neither is routed.
+The bench passes every run but the two record comparisons against the
+reference model, and the die is about three times the planned cell count.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock | 8.333 ns | partition placed WNS +0.425 ns; top placed WNS -4.74 ns | r1, 1efb2a2 |
+| Placed setup on clk_core | no worse than -0.42 ns per level | met in `gbb_corr`, missed at the top | r1, 1efb2a2 |
+| Cells, both levels as placed | about 31,500 | 106,185 (84,662 top + 21,523 partition) | r1, 1efb2a2 |
+| Flat utilization | 52% | 51.9% at floorplan | r1, 1efb2a2 |
+| Die | fixed at RTL freeze | 3,552 x 2,613 um (not frozen) | r1, 1efb2a2 |
+| Read latency L1 / L5 | at most 7, equal | 7 / 7 (engine unit test) | bench run pending |
+| Fit window | at most 4,800 cycles | 1,969 (workload run, stopped on a record mismatch before) | bench, this commit |
+| Record window | at most 6,000 cycles | 2,059 (same run) | bench, this commit |
+| Block time | at most 6,144 cycles | 4,305 (same run) | bench, this commit |
+| Routing, IR drop, DRC, LVS | clean, 3% per rail | not run | |
+
+## Building and testing
+
+The project needs the tools on the `chip` machine image: Yosys with
+read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
+Python 3 with NumPy, the IHP SG13G2 kit at `$PDK_ROOT`, and the `signoff`
+command, which is the project's sign-off.
+
+Test command (what CI runs):
+
+    make ci
+
+It runs `signoff run --only lock,design,bench` on both levels, the flow of
+`gbb_corr` through placement with its checks, `signoff run --early` on the
+placed partition and on the top's synthesized netlist, and the floorplan
+check on the top's floorplan, and ends with a line `N passed, M failed`.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make ci-corr`, `make check-top` | flow of a level through placement and its checks |
+| `make views-corr` | the partition's abstract LEF and Liberty views |
+| `make pictures` | layout pictures of the placed levels |
+| `make cases` | regenerate tests/cases from the reference model |
+| `make model-test` | the reference model's own tests |
+
+Build output goes to `build/`, which can be a link to a cache folder. A
+stage reruns when the content of its inputs changes.
+
+## Open items
+
+Every check that cannot pass yet stands in [signoff/pending](signoff/pending)
+with its reason. The main ones:
+
+- The records of the `workload` and `single` bench runs differ from the
+  model in the code-phase fields (bytes 8 to 15), because the fit unit wrote
+  one SHAPE entry per indirect write where the interface now takes four.
+- The top misses setup at placement (run r1): the sum unit's queue head
+  path, the reset distribution into the fit unit, and the forwarded output
+  clock before the clock tree. See runs/r1_placement.rst.
+- Area: the fit and observable units and the engine lanes are several times
+  their planned size.
+- Scan chains are not stitched, and there is no clock tree, routing, GDS or
+  full sign-off run yet. The capture-mode timing run is planned with the
+  chains.
+- The partition's grid has Metal1 rails and TopMetal1 pins, but not yet the
+  planned Metal5 straps (pdngen reports PDN-0179 for Metal5 straps parallel
+  to the rails).
