@@ -2,7 +2,8 @@
 // Dumps of active channels queue in order, and two channel contexts take turns on one shape
 // reader (gbb_fit_acc) and one solver (gbb_fit_solve), so one channel's solve overlaps the other's
 // shape reads. A context loads the tap sums and FITST word 0, runs fit_iters iterations, writes
-// FITST word 0 back and reports d1 and d2 to the observable unit.
+// FITST word 0 back and reports d1 and d2 to the observable unit. The tap sums of a context sit
+// in a ring that turns by one tap for every Jacobian row, so no tap select is needed.
 `default_nettype none
 
 module gbb_fit
@@ -106,7 +107,7 @@ module gbb_fit
   ctx_state_t         ctx_state [2];
   logic [3:0]         ctx_chan [2];
   logic [3:0]         ctx_iters [2];
-  logic [TAPS*24-1:0] ctx_taps [2];
+  logic [23:0]        ring_head [2];
   logic               ctx_neg [2];
   logic [3:0]         ctx_shift [2];
   logic signed [15:0] ctx_a1 [2];
@@ -116,10 +117,11 @@ module gbb_fit
 
   logic any_active;
   logic idle;
+  logic host_shape;
+  logic [1:0] shape_left;
 
   assign any_active = (ctx_state[0] != CTX_FREE) || (ctx_state[1] != CTX_FREE);
   assign idle = queue_empty && !any_active;
-  assign busy = !idle;
   assign gate_en = busy || busy_q;
 
   // Loader
@@ -151,6 +153,17 @@ module gbb_fit
 
   assign return_i = fr_rdata[47:24];
   assign return_magnitude = return_i[23] ? -return_i : return_i;
+
+  function automatic logic signed [15:0] add_saturate(logic signed [15:0] x, logic signed [15:0] y);
+    logic signed [16:0] total;
+    total = 17'(x) + 17'(y);
+    if (total > 17'sd32767)
+      return 16'sh7fff;
+    else if (total < -17'sd32768)
+      return 16'sh8000;
+    else
+      return total[15:0];
+  endfunction
 
   function automatic logic [4:0] bit_length24(logic [23:0] value);
     logic [4:0] length;
@@ -206,26 +219,23 @@ module gbb_fit
   end
 
   // Shape reader and solver
-  logic               acc_ctx;
   logic               acc_last;
   logic               acc_start;
   logic               acc_pick;
   logic               acc_ready;
-  logic [1:0]         acc_pending;
-  logic               acc_done;
-  logic               acc_done_ctx;
-  logic [13:0][41:0]  acc_sums;
+  logic               tap_take;
+  logic               tap_ctx;
+  logic signed [15:0] measured;
+  logic               final_valid;
+  logic               final_ctx;
+  logic [2:0][4:0][39:0] acc_sums;
   logic               acc_shape_en;
   logic [8:0]         acc_shape_addr;
-  logic               solve_busy;
   logic               solve_ctx;
-  logic               solve_start;
-  logic               solve_taken;
+  logic               delta_valid;
+  logic [1:0]         delta_row;
+  logic signed [15:0] delta;
   logic               solve_done;
-  logic signed [15:0] solve_a1;
-  logic signed [15:0] solve_a2;
-  logic signed [15:0] solve_d1;
-  logic signed [15:0] solve_d2;
 
   // Both contexts waiting: take the one that did not run last
   always_comb begin
@@ -235,75 +245,58 @@ module gbb_fit
       acc_pick = (ctx_state[1] == CTX_WAIT_SUMS);
   end
 
-  // A pass may start over the previous one's draining rows only with the solver free, because
-  // the solver must take the old sums before the new pass reaches its first accumulation.
-  assign acc_start = acc_ready && (acc_pending == 2'd0 || (acc_pending == 2'd1 && !solve_busy))
-                   && (ctx_state[acc_pick] == CTX_WAIT_SUMS);
-  assign solve_start = !solve_busy && acc_done;
+  assign acc_start = acc_ready && (ctx_state[acc_pick] == CTX_WAIT_SUMS);
+  assign solve_done = delta_valid && (delta_row == 2'd3);
+
+  // Measurement of the ring head, sign of the prompt tap and shift s applied
+  logic [23:0] tap_head;
+  logic [24:0] tap_signed;
+
+  assign tap_head = ring_head[tap_ctx];
+  assign tap_signed = ctx_neg[tap_ctx] ? -25'($signed(tap_head)) : 25'($signed(tap_head));
+  assign measured = 16'($signed(tap_signed) >>> ctx_shift[tap_ctx]);
 
   gbb_fit_acc u_acc (
     .clk(gated_clk),
     .rst_n(rst_n),
     .start(acc_start),
     .start_ctx(acc_pick),
-    .release_sums(solve_taken),
-    .a1(ctx_a1[acc_ctx]),
-    .a2(ctx_a2[acc_ctx]),
-    .d1(ctx_d1[acc_ctx]),
-    .d2(ctx_d2[acc_ctx]),
-    .tap_raw(ctx_taps[acc_ctx]),
-    .tap_neg(ctx_neg[acc_ctx]),
-    .tap_shift(ctx_shift[acc_ctx]),
+    .a1({ctx_a1[1], ctx_a1[0]}),
+    .a2({ctx_a2[1], ctx_a2[0]}),
+    .d1({ctx_d1[1], ctx_d1[0]}),
+    .d2({ctx_d2[1], ctx_d2[0]}),
+    .measured(measured),
+    .tap_take(tap_take),
+    .tap_ctx(tap_ctx),
     .shape_en(acc_shape_en),
     .shape_addr(acc_shape_addr),
     .shape_rdata(shape_rdata),
     .ready(acc_ready),
-    .done(acc_done),
-    .done_ctx(acc_done_ctx),
+    .final_valid(final_valid),
+    .final_ctx(final_ctx),
     .sums(acc_sums)
   );
 
   gbb_fit_solve u_solve (
     .clk(gated_clk),
     .rst_n(rst_n),
-    .start(solve_start),
+    .start(final_valid),
     .sums(acc_sums),
     .fit_damp(fit_damp),
-    .a1(ctx_a1[solve_ctx]),
-    .a2(ctx_a2[solve_ctx]),
-    .d1(ctx_d1[solve_ctx]),
-    .d2(ctx_d2[solve_ctx]),
-    .taken(solve_taken),
-    .done(solve_done),
-    .new_a1(solve_a1),
-    .new_a2(solve_a2),
-    .new_d1(solve_d1),
-    .new_d2(solve_d2)
+    .delta_valid(delta_valid),
+    .delta_row(delta_row),
+    .delta(delta)
   );
 
-  // Passes started and not yet taken by the solver
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_ctx <= 1'b0;
       acc_last <= 1'b0;
-      acc_pending <= '0;
-      solve_busy <= 1'b0;
       solve_ctx <= 1'b0;
     end else begin
-      if (acc_start) begin
-        acc_ctx <= acc_pick;
+      if (acc_start)
         acc_last <= acc_pick;
-      end
-      if (acc_start && !solve_taken)
-        acc_pending <= acc_pending + 2'd1;
-      else if (solve_taken && !acc_start)
-        acc_pending <= acc_pending - 2'd1;
-      if (solve_start) begin
-        solve_busy <= 1'b1;
-        solve_ctx <= acc_done_ctx;
-      end else if (solve_done) begin
-        solve_busy <= 1'b0;
-      end
+      if (final_valid)
+        solve_ctx <= final_ctx;
     end
   end
 
@@ -328,7 +321,7 @@ module gbb_fit
         end
         if (acc_start && acc_pick == 1'(c))
           ctx_state[c] <= CTX_SUMS;
-        if (solve_start && acc_done_ctx == 1'(c))
+        if (final_valid && final_ctx == 1'(c))
           ctx_state[c] <= CTX_SOLVE;
         if (solve_done && solve_ctx == 1'(c)) begin
           ctx_iters[c] <= ctx_iters[c] - 4'd1;
@@ -340,6 +333,20 @@ module gbb_fit
     end
   end
 
+  // Parameter update, one row of the solve at a time
+  logic signed [15:0] current;
+  logic signed [15:0] updated;
+
+  always_comb begin
+    case (delta_row)
+      2'd0: current = ctx_a1[solve_ctx];
+      2'd1: current = ctx_d1[solve_ctx];
+      2'd2: current = ctx_a2[solve_ctx];
+      default: current = ctx_d2[solve_ctx];
+    endcase
+    updated = add_saturate(current, delta);
+  end
+
   // Context data, on the gated clock
   always_ff @(posedge gated_clk) begin
     if (load_start)
@@ -348,11 +355,8 @@ module gbb_fit
       load_max <= '0;
     else if (load_busy && fr_rvalid && return_magnitude > load_max)
       load_max <= return_magnitude;
-    if (load_busy && fr_rvalid) begin
-      ctx_taps[load_ctx][load_returns*24 +: 24] <= return_i;
-      if (load_returns == 4'(PROMPT))
-        ctx_neg[load_ctx] <= return_i[23];
-    end
+    if (load_busy && fr_rvalid && load_returns == 4'(PROMPT))
+      ctx_neg[load_ctx] <= return_i[23];
     if (load_busy && fitst_wait[2]) begin
       ctx_a1[load_ctx] <= fitst_rdata[63:48];
       ctx_a2[load_ctx] <= fitst_rdata[47:32];
@@ -361,19 +365,42 @@ module gbb_fit
     end
     if (load_finish)
       ctx_shift[load_ctx] <= (max_length > 5'd14) ? 4'(max_length - 5'd14) : 4'd0;
-    if (solve_done) begin
-      ctx_a1[solve_ctx] <= solve_a1;
-      ctx_a2[solve_ctx] <= solve_a2;
-      ctx_d1[solve_ctx] <= solve_d1;
-      ctx_d2[solve_ctx] <= solve_d2;
+    if (delta_valid) begin
+      case (delta_row)
+        2'd0: ctx_a1[solve_ctx] <= updated;
+        2'd1: ctx_d1[solve_ctx] <= updated;
+        2'd2: ctx_a2[solve_ctx] <= updated;
+        default: ctx_d2[solve_ctx] <= updated;
+      endcase
     end
   end
 
-  // Memory ports, registered
-  logic       host_shape;
-  logic [8:0] host_shape_addr;
+  // Tap rings, loaded in tap order and turned once per row
+  for (genvar c = 0; c < 2; c++) begin : g_ring
+    logic [23:0] ring [TAPS];
+    logic        ring_load;
+    logic        ring_turn;
 
-  assign hw_gnt = hw_req && idle && !busy_q;
+    assign ring_load = load_busy && fr_rvalid && (load_ctx == 1'(c));
+    assign ring_turn = tap_take && (tap_ctx == 1'(c));
+    assign ring_head[c] = ring[0];
+
+    always_ff @(posedge gated_clk) begin
+      if (ring_load || ring_turn) begin
+        for (int k = 0; k < TAPS - 1; k++)
+          ring[k] <= ring[k + 1];
+        ring[TAPS - 1] <= ring_load ? return_i : ring[0];
+      end
+    end
+  end
+
+  // Memory ports, registered. A SHAPE write fills four entries from the aligned base, one per
+  // cycle, and no other host write is granted until it is done.
+  logic [8:0]  host_shape_addr;
+  logic [47:0] shape_hold;
+
+  assign busy = !idle || host_shape || (shape_left != 2'd0);
+  assign hw_gnt = hw_req && idle && !busy_q && (shape_left == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,6 +411,8 @@ module gbb_fit
       host_shape <= 1'b0;
       host_shape_addr <= '0;
       shape_wdata <= '0;
+      shape_left <= '0;
+      shape_hold <= '0;
     end else begin
       fitst_en <= 1'b0;
       fitst_we <= 1'b0;
@@ -404,8 +433,16 @@ module gbb_fit
       end
       if (hw_gnt && !hw_target) begin
         host_shape <= 1'b1;
-        host_shape_addr <= hw_addr;
+        host_shape_addr <= {hw_addr[8:2], 2'b00};
         shape_wdata <= hw_wdata[15:0];
+        shape_hold <= hw_wdata[63:16];
+        shape_left <= 2'd3;
+      end else if (shape_left != 2'd0) begin
+        host_shape <= 1'b1;
+        host_shape_addr <= host_shape_addr + 9'd1;
+        shape_wdata <= shape_hold[15:0];
+        shape_hold <= {16'd0, shape_hold[47:16]};
+        shape_left <= shape_left - 2'd1;
       end
     end
   end
@@ -433,12 +470,16 @@ module gbb_fit
   end
 
   // Fit window monitor
+  // A window opens at each dump and closes when the fits drain, so host SHAPE
+  // bursts, which also raise busy, are never measured.
   logic [12:0] since_dump;
+  logic        window_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       since_dump <= '1;
+      window_open <= 1'b0;
       mon_fit_window <= '0;
     end else begin
       busy_q <= busy;
@@ -446,9 +487,15 @@ module gbb_fit
         since_dump <= 13'd1;
       else if (since_dump != '1)
         since_dump <= since_dump + 13'd1;
+
+      if (queue_push)
+        window_open <= 1'b1;
+      else if (idle)
+        window_open <= 1'b0;
+
       if (status_clear)
         mon_fit_window <= '0;
-      else if (busy_q && idle && since_dump > mon_fit_window)
+      else if (!queue_push && window_open && idle && since_dump > mon_fit_window)
         mon_fit_window <= since_dump;
     end
   end

@@ -1,9 +1,9 @@
 // Fit shape lookup and normal-equation accumulation
-// One pass streams the 4 x TAPS shape reads of one iteration at one read per cycle. Each pair of
-// reads is interpolated into a shape value and slope, two rays make one Jacobian row, and four
-// multiplier lanes fold the row into the 10 A and 4 b sums over the 4 cycles of the tap. The sums
-// are held with done high until the solver has taken them. The next pass can start while the
-// last rows drain, as the context inputs are no longer read 7 cycles after the last read.
+// A pass reads the shape table for one iteration of one context, four reads per tap followed by
+// an idle slot, so every tap takes 5 cycles. One amplitude multiplier forms the model and slope
+// terms, and three multiplier lanes fold each Jacobian row into the 14 A and b sums over the
+// 5 phases of the tap. Every pipeline stage carries its context, so the next pass can follow the
+// last read of the previous one without a gap.
 `default_nettype none
 
 module gbb_fit_acc
@@ -13,24 +13,24 @@ module gbb_fit_acc
   input  wire                      rst_n,
   input  wire                      start,
   input  wire                      start_ctx,
-  input  wire                      release_sums,
-  input  wire signed [15:0]        a1,
-  input  wire signed [15:0]        a2,
-  input  wire signed [15:0]        d1,
-  input  wire signed [15:0]        d2,
-  input  wire        [TAPS*24-1:0] tap_raw,
-  input  wire                      tap_neg,
-  input  wire        [3:0]         tap_shift,
+  input  wire        [1:0][15:0]   a1,
+  input  wire        [1:0][15:0]   a2,
+  input  wire        [1:0][15:0]   d1,
+  input  wire        [1:0][15:0]   d2,
+  input  wire signed [15:0]        measured,
+  output logic                     tap_take,
+  output logic                     tap_ctx,
   output logic                     shape_en,
   output logic       [8:0]         shape_addr,
   input  wire        [15:0]        shape_rdata,
   output logic                     ready,
-  output logic                     done,
-  output logic                     done_ctx,
-  output logic       [13:0][41:0]  sums
+  output logic                     final_valid,
+  output logic                     final_ctx,
+  output logic       [2:0][4:0][39:0] sums
 );
 
-  localparam int READS = 4 * TAPS;
+  // The solver is busy for 33 cycles after final_valid, so passes start at least 36 cycles apart
+  localparam int SPACING = (5 * TAPS > 36) ? 5 * TAPS : 36;
 
   // Tap positions
   logic signed [15:0] tau_table [TAPS];
@@ -41,49 +41,54 @@ module gbb_fit_acc
 
   // Read sequencer
   logic       reading;
-  logic [5:0] read_count;
-  logic [2:0] since_read;
+  logic [3:0] read_tap;
+  logic [2:0] read_slot;
   logic       read_ctx;
+  logic [6:0] since_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      read_count <= '0;
-      since_read <= '1;
+      read_tap <= '0;
+      read_slot <= '0;
       read_ctx <= 1'b0;
-      done_ctx <= 1'b0;
+      since_start <= '1;
     end else if (start) begin
       reading <= 1'b1;
-      read_count <= '0;
+      read_tap <= '0;
+      read_slot <= '0;
       read_ctx <= start_ctx;
-    end else if (reading) begin
-      if (read_count == 6'(READS - 1)) begin
-        reading <= 1'b0;
-        since_read <= '0;
-        done_ctx <= read_ctx;
+      since_start <= '0;
+    end else begin
+      if (since_start != '1)
+        since_start <= since_start + 7'd1;
+      if (reading) begin
+        if (read_slot == 3'd4) begin
+          read_slot <= '0;
+          read_tap <= read_tap + 4'd1;
+          if (read_tap == 4'(TAPS - 1))
+            reading <= 1'b0;
+        end else begin
+          read_slot <= read_slot + 3'd1;
+        end
       end
-      read_count <= read_count + 6'd1;
-    end else if (since_read != '1) begin
-      since_read <= since_read + 3'd1;
     end
   end
 
-  // A new pass waits 7 cycles after the last read, until stage 3 and the amplitude stage are done
-  // with the old context
-  assign ready = !reading && (since_read >= 3'd6);
+  assign ready = (since_start >= 7'(SPACING - 1));
 
   // Table index of the current read
-  logic        [3:0]  read_tap;
+  logic               read_valid;
   logic               read_ray;
   logic               read_word;
   logic signed [16:0] position;
   logic signed [10:0] table_index;
   logic               in_range;
 
-  assign read_tap = read_count[5:2];
-  assign read_ray = read_count[1];
-  assign read_word = read_count[0];
-  assign position = 17'(tau_table[read_tap]) - 17'(read_ray ? d2 : d1);
+  assign read_valid = reading && (read_slot != 3'd4);
+  assign read_ray = read_slot[1];
+  assign read_word = read_slot[0];
+  assign position = 17'(tau_table[read_tap]) - 17'($signed(read_ray ? d2[read_ctx] : d1[read_ctx]));
   assign table_index = 11'($signed(position[16:7])) + 11'sd256;
   assign in_range = (table_index >= 11'sd0) && (table_index <= 11'sd510);
 
@@ -92,7 +97,7 @@ module gbb_fit_acc
       shape_en <= 1'b0;
       shape_addr <= '0;
     end else begin
-      shape_en <= reading && in_range;
+      shape_en <= read_valid && in_range;
       shape_addr <= table_index[8:0] + {8'd0, read_word};
     end
   end
@@ -102,10 +107,11 @@ module gbb_fit_acc
     logic       valid;
     logic       word;
     logic       ray;
-    logic [3:0] tap;
+    logic       ctx;
+    logic       first;
+    logic       last;
     logic [6:0] frac;
     logic       in_range;
-    logic       last;
   } side_t;
 
   side_t side [3];
@@ -116,307 +122,330 @@ module gbb_fit_acc
       side[1] <= '0;
       side[2] <= '0;
     end else begin
-      side[0].valid <= reading;
+      side[0].valid <= read_valid;
       side[0].word <= read_word;
       side[0].ray <= read_ray;
-      side[0].tap <= read_tap;
+      side[0].ctx <= read_ctx;
+      side[0].first <= (read_tap == 4'd0);
+      side[0].last <= (read_tap == 4'(TAPS - 1));
       side[0].frac <= position[6:0];
       side[0].in_range <= in_range;
-      side[0].last <= (read_count == 6'(READS - 1));
       side[1] <= side[0];
       side[2] <= side[1];
     end
   end
 
-  // Interpolation, stage 1: slope
+  // Tags that follow a ray through the interpolation
+  typedef struct packed {
+    logic ray;
+    logic ctx;
+    logic first;
+    logic last;
+  } tag_t;
+
+  // Interpolation, slope
   logic signed [15:0] low_hold;
   logic signed [16:0] slope_1;
   logic signed [15:0] low_1;
   logic        [6:0]  frac_1;
   logic               range_1;
-  logic               ray_1;
-  logic        [3:0]  tap_1;
-  logic               last_1;
+  tag_t               tag_1;
   logic               valid_1;
 
   always_ff @(posedge clk) begin
     if (side[2].valid && !side[2].word)
       low_hold <= shape_rdata;
-    slope_1 <= 17'($signed(shape_rdata)) - 17'(low_hold);
-    low_1 <= low_hold;
-    frac_1 <= side[2].frac;
-    range_1 <= side[2].in_range;
-    ray_1 <= side[2].ray;
-    tap_1 <= side[2].tap;
-    last_1 <= side[2].last;
+    if (side[2].valid && side[2].word) begin
+      slope_1 <= 17'($signed(shape_rdata)) - 17'(low_hold);
+      low_1 <= low_hold;
+      frac_1 <= side[2].frac;
+      range_1 <= side[2].in_range;
+      tag_1 <= {side[2].ray, side[2].ctx, side[2].first, side[2].last};
+    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid_1 <= 1'b0;
-    else
-      valid_1 <= side[2].valid && side[2].word;
-  end
-
-  // Interpolation, stage 2: slope times fraction, and the signed measurement of this tap
+  // Interpolation, slope times fraction
   logic signed [24:0] step_2;
   logic signed [16:0] slope_2;
   logic signed [15:0] low_2;
-  logic signed [23:0] raw_1;
-  logic signed [24:0] signed_2;
   logic               range_2;
-  logic               ray_2;
-  logic        [3:0]  tap_2;
-  logic               last_2;
+  tag_t               tag_2;
   logic               valid_2;
 
-  assign raw_1 = tap_raw[tap_1*24 +: 24];
-
   always_ff @(posedge clk) begin
-    step_2 <= slope_1 * $signed({1'b0, frac_1});
-    slope_2 <= slope_1;
-    low_2 <= low_1;
-    signed_2 <= tap_neg ? -25'(raw_1) : 25'(raw_1);
-    range_2 <= range_1;
-    ray_2 <= ray_1;
-    tap_2 <= tap_1;
-    last_2 <= last_1;
+    if (valid_1) begin
+      step_2 <= slope_1 * $signed({1'b0, frac_1});
+      slope_2 <= slope_1;
+      low_2 <= low_1;
+      range_2 <= range_1;
+      tag_2 <= tag_1;
+    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid_2 <= 1'b0;
-    else
-      valid_2 <= valid_1;
-  end
-
-  // Interpolation, stage 3: value, and the measurement shifted by s
-  logic signed [15:0] measured_2;
-
-  assign measured_2 = 16'(signed_2 >>> tap_shift);
-
-  logic signed [16:0] value_3;
+  // Interpolation, value. Out-of-range lookups give a zero value and slope.
+  logic signed [15:0] value_3;
   logic signed [16:0] slope_3;
-  logic signed [15:0] measured_3;
-  logic               ray_3;
-  logic        [3:0]  tap_3;
-  logic               last_3;
+  tag_t               tag_3;
   logic               valid_3;
 
   always_ff @(posedge clk) begin
-    value_3 <= range_2 ? 17'(18'(low_2) + 18'(step_2 >>> 7)) : 17'sd0;
-    slope_3 <= range_2 ? slope_2 : 17'sd0;
-    measured_3 <= measured_2;
-    ray_3 <= ray_2;
-    tap_3 <= tap_2;
-    last_3 <= last_2;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid_3 <= 1'b0;
-    else
-      valid_3 <= valid_2;
-  end
-
-  // Amplitude products
-  logic signed [15:0] amplitude;
-  logic signed [32:0] model_4;
-  logic signed [32:0] tilt_4;
-  logic signed [16:0] value_4;
-  logic signed [15:0] measured_4;
-  logic               ray_4;
-  logic        [3:0]  tap_4;
-  logic               last_4;
-  logic               valid_4;
-
-  assign amplitude = ray_3 ? a2 : a1;
-
-  always_ff @(posedge clk) begin
-    model_4 <= amplitude * value_3;
-    tilt_4 <= amplitude * slope_3;
-    value_4 <= value_3;
-    measured_4 <= measured_3;
-    ray_4 <= ray_3;
-    tap_4 <= tap_3;
-    last_4 <= last_3;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid_4 <= 1'b0;
-    else
-      valid_4 <= valid_3;
-  end
-
-  // Jacobian row, ray 1 waits for ray 2
-  logic signed [16:0] value_hold;
-  logic signed [32:0] model_hold;
-  logic signed [32:0] tilt_hold;
-  logic signed [33:0] model_5;
-  logic signed [19:0] jacobian_5 [4];
-  logic signed [15:0] measured_5;
-  logic               first_5;
-  logic               last_5;
-  logic               valid_5;
-
-  always_ff @(posedge clk) begin
-    if (valid_4 && !ray_4) begin
-      value_hold <= value_4;
-      model_hold <= model_4;
-      tilt_hold <= tilt_4;
+    if (valid_2) begin
+      value_3 <= range_2 ? 16'(17'(low_2) + 17'(step_2 >>> 7)) : 16'sd0;
+      slope_3 <= range_2 ? slope_2 : 17'sd0;
+      tag_3 <= tag_2;
     end
-    model_5 <= 34'(model_hold) + 34'(model_4);
-    jacobian_5[0] <= 20'(value_hold);
-    jacobian_5[1] <= -20'(tilt_hold >>> 14);
-    jacobian_5[2] <= 20'(value_4);
-    jacobian_5[3] <= -20'(tilt_4 >>> 14);
-    measured_5 <= measured_4;
-    first_5 <= (tap_4 == 4'd0);
-    last_5 <= last_4;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid_5 <= 1'b0;
-    else
-      valid_5 <= valid_4 && ray_4;
+  // Amplitude products, model term first and slope term one cycle later
+  logic               tilt_turn;
+  logic signed [15:0] amplitude;
+  logic signed [16:0] multiplicand;
+  logic signed [32:0] amp_product;
+  logic               amp_tilt;
+  tag_t               amp_tag;
+  logic               amp_valid;
+
+  assign amplitude = $signed(tag_3.ray ? a2[tag_3.ctx] : a1[tag_3.ctx]);
+  assign multiplicand = tilt_turn ? slope_3 : 17'(value_3);
+
+  always_ff @(posedge clk) begin
+    if (valid_3 || tilt_turn) begin
+      amp_product <= amplitude * multiplicand;
+      amp_tilt <= tilt_turn;
+      amp_tag <= tag_3;
+    end
   end
 
-  // Residual
-  logic signed [19:0] term_6 [5];
-  logic               first_6;
-  logic               last_6;
+  // Jacobian row, assembled from the four products of a tap
+  logic signed [32:0] model_hold;
+  logic signed [33:0] model_sum;
+  logic signed [15:0] jacobian_0;
+  logic signed [18:0] jacobian_1;
+  logic signed [15:0] jacobian_2;
+  logic signed [18:0] jacobian_3;
+  logic               row_tag_ctx;
+  logic               row_tag_first;
+  logic               row_tag_last;
+  logic               row_ready;
+
+  always_ff @(posedge clk) begin
+    if (amp_valid) begin
+      case ({amp_tag.ray, amp_tilt})
+        2'b00: begin
+          model_hold <= amp_product;
+          jacobian_0 <= value_3;
+        end
+        2'b01: jacobian_1 <= -19'(amp_product >>> 14);
+        2'b10: begin
+          model_sum <= 34'(model_hold) + 34'(amp_product);
+          jacobian_2 <= value_3;
+        end
+        default: begin
+          jacobian_3 <= -19'(amp_product >>> 14);
+          row_tag_ctx <= amp_tag.ctx;
+          row_tag_first <= amp_tag.first;
+          row_tag_last <= amp_tag.last;
+        end
+      endcase
+    end
+  end
+
+  assign tap_take = row_ready;
+  assign tap_ctx = row_tag_ctx;
+
+  // Residual, with the measurement of this tap from the context
+  logic signed [15:0] term_0;
+  logic signed [18:0] term_1;
+  logic signed [15:0] term_2;
+  logic signed [18:0] term_3;
+  logic signed [18:0] residual;
+  logic               row_first;
+  logic               row_last;
+  logic               row_ctx;
   logic               row_valid;
 
   always_ff @(posedge clk) begin
-    if (valid_5) begin
-      term_6[0] <= jacobian_5[0];
-      term_6[1] <= jacobian_5[1];
-      term_6[2] <= jacobian_5[2];
-      term_6[3] <= jacobian_5[3];
-      term_6[4] <= 20'(measured_5) - 20'(model_5 >>> 14);
-      first_6 <= first_5;
-      last_6 <= last_5;
+    if (row_ready) begin
+      term_0 <= jacobian_0;
+      term_1 <= jacobian_1;
+      term_2 <= jacobian_2;
+      term_3 <= jacobian_3;
+      residual <= 19'(20'(measured) - 20'(model_sum >>> 14));
+      row_first <= row_tag_first;
+      row_last <= row_tag_last;
+      row_ctx <= row_tag_ctx;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      tilt_turn <= 1'b0;
+      amp_valid <= 1'b0;
+      row_ready <= 1'b0;
       row_valid <= 1'b0;
-    else
-      row_valid <= valid_5;
+    end else begin
+      valid_1 <= side[2].valid && side[2].word;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      tilt_turn <= valid_3;
+      amp_valid <= valid_3 || tilt_turn;
+      row_ready <= amp_valid && amp_tag.ray && amp_tilt;
+      row_valid <= row_ready;
+    end
   end
 
-  // Lane phases, one row per 4 cycles
-  logic [3:0] phase;
-  logic [3:1] phase_q;
+  // Lane phases, one row per 5 cycles
+  logic [4:0] phase;
+  logic [4:1] phase_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       phase_q <= '0;
     else
-      phase_q <= {phase_q[2:1], row_valid};
+      phase_q <= {phase_q[3:1], row_valid};
   end
 
   assign phase = {phase_q, row_valid};
 
-  // Operand table, entry [phase][lane] selects J0..J3 or the residual (4).
-  // Sum index is 4 * phase + lane: A00 A01 A02 A03 A11 A12 A13 A22 A23 A33 b0 b1 b2 b3.
-  localparam int LEFT [4][4] = '{'{0, 0, 0, 0}, '{1, 1, 1, 2}, '{2, 3, 0, 1}, '{2, 3, 0, 0}};
-  localparam int RIGHT [4][4] = '{'{0, 1, 2, 3}, '{1, 2, 3, 2}, '{3, 3, 4, 4}, '{4, 4, 4, 4}};
-
-  logic signed [19:0] left_operand [4];
-  logic signed [19:0] right_operand [4];
+  // Lane operands by phase. Lane 0 takes the products of J1, J3 and r, lanes 1 and 2 the
+  // products with J0 or J2 on the left:
+  //   lane 0: A11 b1  A33 b3  A13
+  //   lane 1: A00 b0  A22 b2  A01
+  //   lane 2: A02 A03 A12 A23 -
+  logic signed [18:0] left_0;
+  logic signed [18:0] right_0;
+  logic signed [15:0] left_1;
+  logic signed [18:0] right_1;
+  logic signed [15:0] left_2;
+  logic signed [18:0] right_2;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      left_operand[lane] = '0;
-      right_operand[lane] = '0;
-      for (int p = 0; p < 4; p++) begin
-        if (phase[p]) begin
-          left_operand[lane] = term_6[LEFT[p][lane]];
-          right_operand[lane] = term_6[RIGHT[p][lane]];
-        end
-      end
-    end
+    left_0 = phase[2] || phase[3] ? term_3 : term_1;
+    right_0 = phase[0] ? term_1 : phase[2] || phase[4] ? term_3 : residual;
+    left_1 = phase[2] || phase[3] ? term_2 : term_0;
+    right_1 = phase[1] || phase[3] ? residual : phase[4] ? term_1
+            : 19'(phase[2] ? term_2 : term_0);
+    left_2 = phase[2] || phase[3] ? term_2 : term_0;
+    right_2 = phase[0] ? 19'(term_2) : phase[2] ? term_1 : term_3;
   end
 
-  // Lane operands
-  logic signed [19:0] left_q [4];
-  logic signed [19:0] right_q [4];
-  logic        [3:0]  operand_phase;
+  logic signed [18:0] operand_left_0;
+  logic signed [18:0] operand_right_0;
+  logic signed [15:0] operand_left_1;
+  logic signed [18:0] operand_right_1;
+  logic signed [15:0] operand_left_2;
+  logic signed [18:0] operand_right_2;
+  logic        [4:0]  operand_phase;
   logic               operand_first;
   logic               operand_last;
+  logic               operand_ctx;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      left_q[lane] <= left_operand[lane];
-      right_q[lane] <= right_operand[lane];
+    operand_left_0 <= left_0;
+    operand_right_0 <= right_0;
+    operand_left_1 <= left_1;
+    operand_right_1 <= right_1;
+    operand_left_2 <= left_2;
+    operand_right_2 <= right_2;
+    if (row_valid) begin
+      operand_first <= row_first;
+      operand_last <= row_last;
+      operand_ctx <= row_ctx;
     end
-    operand_first <= first_6;
-    operand_last <= last_6;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      operand_phase <= '0;
-    else
-      operand_phase <= phase;
   end
 
   // Lane products
-  logic signed [39:0] product [4];
-  logic        [3:0]  product_phase;
-  logic               product_last;
+  logic signed [37:0] product_0;
+  logic signed [34:0] product_1;
+  logic signed [34:0] product_2;
+  logic        [4:0]  product_phase;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      product[lane] <= left_q[lane] * right_q[lane];
-    product_last <= operand_last;
+    product_0 <= operand_left_0 * operand_right_0;
+    product_1 <= operand_left_1 * operand_right_1;
+    product_2 <= operand_left_2 * operand_right_2;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      operand_phase <= '0;
       product_phase <= '0;
-    else
+    end else begin
+      operand_phase <= phase;
       product_phase <= operand_phase;
+    end
   end
 
-  // Accumulators, one adder per lane. The old sum is picked a cycle early, beside the product,
-  // which is safe because each sum was last written 4 cycles before.
-  logic [41:0] lane_base [4];
-  logic [41:0] lane_sum [4];
+  // Accumulators, one adder per lane. Lane 0 sums need 40 bits and lanes 1 and 2 need 38 at
+  // 15 taps.
+  logic [39:0] sum_0 [5];
+  logic [37:0] sum_1 [5];
+  logic [37:0] sum_2 [4];
+  logic [39:0] base_0;
+  logic [37:0] base_1;
+  logic [37:0] base_2;
+  logic        product_first;
+  logic        product_last;
+  logic        product_ctx;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_base[lane] <= '0;
-      for (int p = 0; p < 4; p++) begin
-        if (operand_phase[p] && !operand_first && 4 * p + lane < 14)
-          lane_base[lane] <= sums[4 * p + lane];
+    product_first <= operand_first;
+    product_last <= operand_last;
+    product_ctx <= operand_ctx;
+  end
+
+  always_comb begin
+    base_0 = '0;
+    base_1 = '0;
+    base_2 = '0;
+    for (int p = 0; p < 5; p++) begin
+      if (product_phase[p] && !product_first) begin
+        base_0 = sum_0[p];
+        base_1 = sum_1[p];
       end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (product_phase[p] && !product_first)
+        base_2 = sum_2[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 5; p++) begin
+      if (product_phase[p]) begin
+        sum_0[p] <= base_0 + 40'(product_0);
+        sum_1[p] <= base_1 + 38'(product_1);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (product_phase[p])
+        sum_2[p] <= base_2 + 38'(product_2);
     end
   end
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++)
-      lane_sum[lane] = lane_base[lane] + 42'($signed(product[lane]));
-  end
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 14; index++) begin
-      if (product_phase[index / 4])
-        sums[index] <= lane_sum[index % 4];
+    for (int p = 0; p < 5; p++) begin
+      sums[0][p] = sum_0[p];
+      sums[1][p] = 40'($signed(sum_1[p]));
     end
+    for (int p = 0; p < 4; p++)
+      sums[2][p] = 40'($signed(sum_2[p]));
+    sums[2][4] = '0;
   end
 
+  // The A diagonal and b sums are complete after phase 3 of the last tap
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      done <= 1'b0;
-    else if (product_phase[3] && product_last)
-      done <= 1'b1;
-    else if (release_sums)
-      done <= 1'b0;
+    if (!rst_n) begin
+      final_valid <= 1'b0;
+      final_ctx <= 1'b0;
+    end else begin
+      final_valid <= product_phase[3] && product_last;
+      if (product_phase[3])
+        final_ctx <= product_ctx;
+    end
   end
 
 endmodule

@@ -1,31 +1,20 @@
-// Fit normal-equation solve and parameter update
-// The solver scales the A and b sums by the common shift n, then runs the forward substitution
-// one row at a time on a fixed 20-step schedule. Each division is a multiply by the reciprocal of
-// the 8-bit diagonal mantissa followed by a saturating shift. The updated parameters come out with
-// done on the last step.
+// Fit normal-equation solve
+// The solver takes the sums of a pass as the accumulator finishes them: it finds the common shift
+// n, copies the 14 sums scaled by n over the 5 cycles before the next pass overwrites them, and
+// then runs the forward substitution on one 24x16 multiplier, one row every 8 cycles. Each
+// division is a multiply by the reciprocal of the 8-bit diagonal mantissa, done in two halves.
 `default_nettype none
 
 module gbb_fit_solve (
-  input  wire                     clk,
-  input  wire                     rst_n,
-  input  wire                     start,
-  input  wire       [13:0][41:0]  sums,
-  input  wire       [1:0]         fit_damp,
-  input  wire signed [15:0]       a1,
-  input  wire signed [15:0]       a2,
-  input  wire signed [15:0]       d1,
-  input  wire signed [15:0]       d2,
-  output logic                    taken,
-  output logic                    done,
-  output logic signed [15:0]      new_a1,
-  output logic signed [15:0]      new_a2,
-  output logic signed [15:0]      new_d1,
-  output logic signed [15:0]      new_d2
+  input  wire                      clk,
+  input  wire                      rst_n,
+  input  wire                      start,
+  input  wire       [2:0][4:0][39:0] sums,
+  input  wire       [1:0]          fit_damp,
+  output logic                     delta_valid,
+  output logic      [1:0]          delta_row,
+  output logic signed [15:0]       delta
 );
-
-  // Positions in sums
-  localparam int DIAGONAL [4] = '{0, 4, 7, 9};
-  localparam int RHS = 10;
 
   // Reciprocal table, R = floor(2^15 / mt) for mt = 128..255
   typedef logic [127:0][8:0] recip_table_t;
@@ -39,275 +28,304 @@ module gbb_fit_solve (
 
   localparam recip_table_t RECIP = build_recip();
 
-  function automatic logic [5:0] bit_length(logic [41:0] value);
+  function automatic logic [5:0] bit_length(logic [39:0] value);
     logic [5:0] length;
     length = '0;
-    for (int b = 0; b < 42; b++) begin
+    for (int b = 0; b < 40; b++) begin
       if (value[b])
         length = 6'(b + 1);
     end
     return length;
   endfunction
 
-  function automatic logic signed [15:0] saturate16(logic signed [52:0] value);
-    if (value > 53'sd32767)
-      return 16'sh7fff;
-    else if (value < -53'sd32768)
-      return 16'sh8000;
-    else
-      return value[15:0];
-  endfunction
+  // Step counter, 0 is idle. The start cycle counts as step 1.
+  localparam logic [5:0] LAST_STEP = 6'd32;
 
-  function automatic logic signed [15:0] add_saturate(logic signed [15:0] x, logic signed [15:0] y);
-    logic signed [16:0] total;
-    total = 17'(x) + 17'(y);
-    if (total > 17'sd32767)
-      return 16'sh7fff;
-    else if (total < -17'sd32768)
-      return 16'sh8000;
-    else
-      return total[15:0];
-  endfunction
-
-  // Step counter, 0 is idle
-  localparam logic [4:0] LAST_STEP = 5'd20;
-
-  logic [4:0] step;
+  logic [5:0] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       step <= '0;
     else if (start)
-      step <= 5'd1;
+      step <= 6'd2;
     else if (step == LAST_STEP)
       step <= '0;
-    else if (step != 5'd0)
-      step <= step + 5'd1;
+    else if (step != 6'd0)
+      step <= step + 6'd1;
   end
 
-  assign taken = (step == 5'd3);
-
-  // Common shift n
-  logic [41:0] magnitude_or;
+  // Common shift n from the diagonal and the b magnitudes
+  logic [39:0] magnitude [4];
+  logic [39:0] magnitude_or;
+  logic [5:0]  top_length;
   logic [4:0]  norm_shift;
-  logic [41:0] rhs_magnitude [4];
+
+  // The b sums sit in phases 1 and 3 of lanes 0 and 1, the diagonal in phases 0 and 2
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [39:0] rhs;
+      rhs = sums[i % 2][(i < 2) ? 1 : 3];
+      magnitude[i] = rhs[39] ? -rhs : rhs;
+    end
+    magnitude_or = sums[0][0] | sums[1][0] | sums[0][2] | sums[1][2]
+                 | magnitude[0] | magnitude[1] | magnitude[2] | magnitude[3];
+    top_length = bit_length(magnitude_or);
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
+      norm_shift <= (top_length > 6'd23) ? 5'(top_length - 6'd23) : 5'd0;
+  end
+
+  // Scaled copy, one phase of the three lanes per step
+  logic        [2:0]  copy_phase;
+  logic        [39:0] copy_raw [3];
+  logic signed [23:0] copy_value [3];
+
+  assign copy_phase = 3'(step - 6'd2);
 
   always_comb begin
-    for (int i = 0; i < 4; i++)
-      rhs_magnitude[i] = sums[RHS + i][41] ? -sums[RHS + i] : sums[RHS + i];
-  end
-
-  always_ff @(posedge clk) begin
-    if (step == 5'd1)
-      magnitude_or <= sums[DIAGONAL[0]] | sums[DIAGONAL[1]] | sums[DIAGONAL[2]] | sums[DIAGONAL[3]]
-                    | rhs_magnitude[0] | rhs_magnitude[1] | rhs_magnitude[2] | rhs_magnitude[3];
-    if (step == 5'd2)
-      norm_shift <= (bit_length(magnitude_or) > 6'd23) ? 5'(bit_length(magnitude_or) - 6'd23) : 5'd0;
-  end
-
-  // Scaled sums, every one fits 24 bits after the shift
-  logic signed [23:0] scaled [14];
-
-  always_ff @(posedge clk) begin
-    if (step == 5'd3) begin
-      for (int index = 0; index < 14; index++)
-        scaled[index] <= 24'($signed(sums[index]) >>> norm_shift);
+    for (int lane = 0; lane < 3; lane++) begin
+      copy_raw[lane] = '0;
+      for (int p = 0; p < 5; p++) begin
+        if (copy_phase == 3'(p))
+          copy_raw[lane] = sums[lane][p];
+      end
+      copy_value[lane] = 24'($signed(copy_raw[lane]) >>> norm_shift);
     end
   end
 
-  // Divisor exponent, mantissa and reciprocal, one row per step
-  logic        [4:0]  exponent [4];
-  logic               positive [4];
-  logic        [8:0]  recip [4];
+  logic signed [23:0] diagonal [4];
+  logic signed [23:0] off_diagonal [6];
   logic signed [35:0] numerator [4];
-  logic        [1:0]  diagonal_select;
-  logic        [23:0] diagonal;
-  logic        [5:0]  diagonal_length;
-  logic        [6:0]  mantissa_next;
-  logic        [6:0]  mantissa;
+
+  // Off-diagonal order: A01 A02 A03 A12 A13 A23
+  always_ff @(posedge clk) begin
+    case (step)
+      6'd2: begin
+        diagonal[1] <= copy_value[0];
+        diagonal[0] <= copy_value[1];
+        off_diagonal[1] <= copy_value[2];
+      end
+      6'd3: off_diagonal[2] <= copy_value[2];
+      6'd4: begin
+        diagonal[3] <= copy_value[0];
+        diagonal[2] <= copy_value[1];
+        off_diagonal[3] <= copy_value[2];
+      end
+      6'd5: off_diagonal[5] <= copy_value[2];
+      6'd6: begin
+        off_diagonal[4] <= copy_value[0];
+        off_diagonal[0] <= copy_value[1];
+      end
+      default: ;
+    endcase
+  end
+
+  // Diagonal exponent, positive flag and reciprocal of the row being divided
   logic        [1:0]  mantissa_row;
-  logic               mantissa_valid;
+  logic signed [23:0] mantissa_source;
+  logic        [5:0]  diagonal_length;
+  logic        [6:0]  mantissa;
+  logic        [4:0]  exponent;
+  logic               positive;
+  logic        [8:0]  recip;
 
-  assign diagonal_select = 2'(step - 5'd4);
-  assign diagonal = scaled[DIAGONAL[diagonal_select]];
-  assign diagonal_length = bit_length(42'(diagonal));
-  assign mantissa_next = 7'((diagonal << (6'd24 - diagonal_length)) >> 16);
+  always_comb begin
+    case (step)
+      6'd9: mantissa_row = 2'd1;
+      6'd17: mantissa_row = 2'd2;
+      6'd25: mantissa_row = 2'd3;
+      default: mantissa_row = 2'd0;
+    endcase
+  end
 
-  // Substitution registers
-  logic signed [45:0] divide_product;
-  logic signed [5:0]  divide_shift;
-  logic        [1:0]  divide_row;
-  logic signed [15:0] delta [4];
-  logic signed [39:0] sub_product;
+  assign mantissa_source = diagonal[mantissa_row];
+  assign diagonal_length = bit_length(40'(mantissa_source));
+  assign mantissa = 7'((24'(mantissa_source) << (6'd24 - diagonal_length)) >> 16);
+
+  always_ff @(posedge clk) begin
+    if (step == 6'd3 || step == 6'd9 || step == 6'd17 || step == 6'd25) begin
+      exponent <= 5'(diagonal_length - 6'd1);
+      positive <= (mantissa_source > 24'sd0);
+      recip <= RECIP[mantissa];
+    end
+  end
+
+  // Multiplier issue schedule. A product issued in step s is ready in step s + 2.
+  typedef enum logic [1:0] {
+    ISSUE_NONE,
+    ISSUE_SUB,
+    ISSUE_LOW,
+    ISSUE_HIGH
+  } issue_t;
+
+  issue_t     issue;
+  logic [1:0] issue_row;
+  logic [2:0] issue_coefficient;
+
+  always_comb begin
+    issue = ISSUE_NONE;
+    issue_row = 2'd0;
+    issue_coefficient = 3'd0;
+    case (step)
+      6'd4: issue = ISSUE_LOW;
+      6'd5: issue = ISSUE_HIGH;
+      6'd9: issue = ISSUE_SUB;
+      6'd10: begin
+        issue = ISSUE_SUB;
+        issue_coefficient = 3'd1;
+      end
+      6'd11: begin
+        issue = ISSUE_SUB;
+        issue_coefficient = 3'd2;
+      end
+      6'd12: begin
+        issue = ISSUE_LOW;
+        issue_row = 2'd1;
+      end
+      6'd13: begin
+        issue = ISSUE_HIGH;
+        issue_row = 2'd1;
+      end
+      6'd17: begin
+        issue = ISSUE_SUB;
+        issue_coefficient = 3'd3;
+      end
+      6'd18: begin
+        issue = ISSUE_SUB;
+        issue_coefficient = 3'd4;
+      end
+      6'd20: begin
+        issue = ISSUE_LOW;
+        issue_row = 2'd2;
+      end
+      6'd21: begin
+        issue = ISSUE_HIGH;
+        issue_row = 2'd2;
+      end
+      6'd25: begin
+        issue = ISSUE_SUB;
+        issue_coefficient = 3'd5;
+      end
+      6'd28: begin
+        issue = ISSUE_LOW;
+        issue_row = 2'd3;
+      end
+      6'd29: begin
+        issue = ISSUE_HIGH;
+        issue_row = 2'd3;
+      end
+      default: ;
+    endcase
+  end
+
+  // Shared multiplier. The divide splits the numerator into a signed high part and an unsigned
+  // low 16 bits, both multiplied by the reciprocal.
+  logic signed [23:0] operand_a;
+  logic signed [15:0] operand_b;
+  logic signed [39:0] product;
+
+  always_ff @(posedge clk) begin
+    case (issue)
+      ISSUE_SUB: begin
+        operand_a <= off_diagonal[issue_coefficient];
+        operand_b <= delta;
+      end
+      ISSUE_LOW: begin
+        operand_a <= {8'd0, numerator[issue_row][15:0]};
+        operand_b <= {7'd0, recip};
+      end
+      ISSUE_HIGH: begin
+        operand_a <= 24'(numerator[issue_row] >>> 16);
+        operand_b <= {7'd0, recip};
+      end
+      default: ;
+    endcase
+    product <= operand_a * operand_b;
+  end
+
+  // Substitution, each product is shifted by S of its column before it is subtracted
   logic        [1:0]  sub_row;
   logic               sub_coarse;
-
-  // Issue schedule, one divide and one substitution product at most per step
-  logic       divide_issue;
-  logic [1:0] divide_select;
-  logic       sub_issue;
-  logic [1:0] sub_column;
-  logic [1:0] sub_target;
+  logic signed [35:0] sub_result;
 
   always_comb begin
-    divide_issue = 1'b1;
-    divide_select = 2'd0;
-    sub_issue = 1'b1;
-    sub_column = 2'd0;
-    sub_target = 2'd1;
+    sub_row = 2'd1;
+    sub_coarse = 1'b1;
     case (step)
-      5'd6: divide_select = 2'd0;
-      5'd10: divide_select = 2'd1;
-      5'd14: divide_select = 2'd2;
-      5'd18: divide_select = 2'd3;
-      default: divide_issue = 1'b0;
+      6'd12, 6'd19: sub_row = 2'd2;
+      6'd13, 6'd20, 6'd27: sub_row = 2'd3;
+      default: ;
     endcase
+    if (step == 6'd19 || step == 6'd20)
+      sub_coarse = 1'b0;
+  end
+
+  assign sub_result = numerator[sub_row] - 36'(product >>> (sub_coarse ? 14 : 7));
+
+  always_ff @(posedge clk) begin
     case (step)
-      5'd8: begin
-        sub_column = 2'd0;
-        sub_target = 2'd1;
+      6'd3: begin
+        numerator[1] <= 36'(copy_value[0]);
+        numerator[0] <= 36'(copy_value[1]);
       end
-      5'd9: begin
-        sub_column = 2'd0;
-        sub_target = 2'd2;
+      6'd5: begin
+        numerator[3] <= 36'(copy_value[0]);
+        numerator[2] <= 36'(copy_value[1]);
       end
-      5'd10: begin
-        sub_column = 2'd0;
-        sub_target = 2'd3;
-      end
-      5'd12: begin
-        sub_column = 2'd1;
-        sub_target = 2'd2;
-      end
-      5'd13: begin
-        sub_column = 2'd1;
-        sub_target = 2'd3;
-      end
-      5'd16: begin
-        sub_column = 2'd2;
-        sub_target = 2'd3;
-      end
-      default: sub_issue = 1'b0;
+      6'd11, 6'd12, 6'd13, 6'd19, 6'd20, 6'd27:
+        numerator[sub_row] <= sub_result;
+      default: ;
     endcase
   end
 
-  // Shared multipliers. The divide operands are loaded a step ahead to keep the select muxes
-  // out of the 36x10 multiply.
-  logic signed [35:0] divide_numerator;
-  logic        [8:0]  divide_recip;
-  logic        [4:0]  divide_exponent;
-  logic signed [23:0] sub_coefficient;
-  logic signed [15:0] delta_last;
-  logic        [3:0]  coefficient_index;
-  logic signed [35:0] numerator_next;
-  logic        [1:0]  next_row;
+  // Division: low half, then the high half added 16 bits up, then the shift by e + 8 - S
+  logic signed [45:0] quotient_wide;
+  logic        [4:0]  divide_shift;
+  logic signed [51:0] shifted;
+  logic signed [15:0] saturated;
+  logic [1:0]         finish_row;
 
-  assign numerator_next = numerator[sub_row] - 36'(sub_product >>> (sub_coarse ? 14 : 7));
-  assign next_row = 2'((step - 5'd5) >> 2);
-
-  // Coefficient of the product issued in the next step. Every product uses the newest delta.
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (step)
-      5'd8: coefficient_index = 4'd2;
-      5'd9: coefficient_index = 4'd3;
-      5'd11: coefficient_index = 4'd5;
-      5'd12: coefficient_index = 4'd6;
-      5'd15: coefficient_index = 4'd8;
-      default: coefficient_index = 4'd1;
+      6'd6, 6'd14, 6'd22, 6'd30: quotient_wide <= 46'(product);
+      6'd7, 6'd15, 6'd23, 6'd31: quotient_wide <= quotient_wide + (46'(product) <<< 16);
+      default: ;
     endcase
   end
 
-  logic signed [52:0] divide_wide;
-  logic signed [15:0] delta_next;
-
   always_comb begin
-    if (divide_shift >= 0)
-      divide_wide = 53'(divide_product) >>> divide_shift;
+    case (step)
+      6'd16: finish_row = 2'd1;
+      6'd24: finish_row = 2'd2;
+      6'd32: finish_row = 2'd3;
+      default: finish_row = 2'd0;
+    endcase
+    // e + 8 - S lies in -6..23, so the product is placed 6 bits up and shifted right by
+    // e + 14 - S
+    divide_shift = exponent + (finish_row[0] ? 5'd7 : 5'd0);
+    shifted = (52'(quotient_wide) <<< 6) >>> divide_shift;
+    if (shifted > 52'sd32767)
+      saturated = 16'sh7fff;
+    else if (shifted < -52'sd32768)
+      saturated = 16'sh8000;
     else
-      divide_wide = 53'(divide_product) <<< (-divide_shift);
+      saturated = shifted[15:0];
   end
 
-  assign delta_next = positive[divide_row] ? (saturate16(divide_wide) >>> fit_damp) : 16'sd0;
-
   always_ff @(posedge clk) begin
-    if (step == 5'd4) begin
-      for (int i = 0; i < 4; i++) begin
-        positive[i] <= (scaled[DIAGONAL[i]] > 24'sd0);
-        numerator[i] <= 36'(scaled[RHS + i]);
-      end
-    end
-    mantissa_valid <= (step >= 5'd4) && (step <= 5'd7);
-    if (step >= 5'd4 && step <= 5'd7) begin
-      exponent[diagonal_select] <= 5'(diagonal_length - 6'd1);
-      mantissa <= mantissa_next;
-      mantissa_row <= diagonal_select;
-    end
-    if (mantissa_valid)
-      recip[mantissa_row] <= RECIP[mantissa];
-
-    // Row i divides with S_i = 14 for even i and 7 for odd i
-    if (divide_issue) begin
-      divide_product <= divide_numerator * $signed({1'b0, divide_recip});
-      divide_shift <= 6'(divide_exponent) + 6'sd8 - (divide_select[0] ? 6'sd7 : 6'sd14);
-      divide_row <= divide_select;
-    end
-    sub_coefficient <= scaled[coefficient_index];
-    if (sub_issue) begin
-      sub_product <= sub_coefficient * delta_last;
-      sub_row <= sub_target;
-      sub_coarse <= (sub_column != 2'd1);
-    end
-
-    // Subtract the product issued one step earlier
-    case (step)
-      5'd9, 5'd10, 5'd11, 5'd13, 5'd14, 5'd17:
-        numerator[sub_row] <= numerator_next;
-      default: ;
-    endcase
-
-    // Rows 1 to 3 get their last subtraction one step before their division
-    case (step)
-      5'd4: divide_numerator <= 36'(scaled[RHS]);
-      5'd9, 5'd13, 5'd17: divide_numerator <= numerator_next;
-      default: ;
-    endcase
-    case (step)
-      5'd5: begin
-        divide_recip <= RECIP[mantissa];
-        divide_exponent <= exponent[0];
-      end
-      5'd9, 5'd13, 5'd17: begin
-        divide_recip <= recip[next_row];
-        divide_exponent <= exponent[next_row];
-      end
-      default: ;
-    endcase
-
-    // Finish the division issued one step earlier
-    case (step)
-      5'd7, 5'd11, 5'd15, 5'd19: begin
-        delta[divide_row] <= delta_next;
-        delta_last <= delta_next;
-      end
-      default: ;
-    endcase
-  end
-
-  // Parameter update
-  always_ff @(posedge clk) begin
-    if (step == LAST_STEP) begin
-      new_a1 <= add_saturate(a1, delta[0]);
-      new_d1 <= add_saturate(d1, delta[1]);
-      new_a2 <= add_saturate(a2, delta[2]);
-      new_d2 <= add_saturate(d2, delta[3]);
+    if (step == 6'd8 || step == 6'd16 || step == 6'd24 || step == 6'd32) begin
+      delta <= positive ? (saturated >>> fit_damp) : 16'sd0;
+      delta_row <= finish_row;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      done <= 1'b0;
+      delta_valid <= 1'b0;
     else
-      done <= (step == LAST_STEP);
+      delta_valid <= (step == 6'd8 || step == 6'd16 || step == 6'd24 || step == 6'd32);
   end
 
 endmodule

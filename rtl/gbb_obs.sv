@@ -1,8 +1,8 @@
 // Observable unit
 // Epoch snapshots are parked in SMST words 3 to 5. When a channel's fit ends, a fixed sequence
-// reads SMST words 0 to 5, forms p_raw, predicts the code phase from dT and dPhi with one shared
-// 16x16 multiplier, Hatch-smooths, writes SMST words 0 to 2 back and sends the 6-word record to
-// the output FIFO, or drops it when the FIFO has no room for all 6 words.
+// reads the SMST words as it needs them, forms dPhi and dT and multiplies them by the band
+// constants on one radix-4 shift-and-add multiplier, Hatch-smooths, writes SMST words 0 to 2 and
+// sends the 6-word record to the output FIFO, or drops it when the FIFO has no room for 6 words.
 `default_nettype none
 
 module gbb_obs
@@ -40,17 +40,25 @@ module gbb_obs
   output logic        busy
 );
 
-  // Sequence steps
-  localparam logic [5:0] STEP_READ = 6'd1;
-  localparam logic [5:0] STEP_DIFF = 6'd10;
-  localparam logic [5:0] STEP_DT = 6'd12;
-  localparam logic [5:0] STEP_MULTIPLY = 6'd13;
-  localparam logic [5:0] STEP_PREDICT = 6'd28;
-  localparam logic [5:0] STEP_HATCH = 6'd29;
-  localparam logic [5:0] STEP_SMOOTH = 6'd30;
-  localparam logic [5:0] STEP_WRITE = 6'd31;
-  localparam logic [5:0] STEP_RECORD = 6'd34;
-  localparam logic [5:0] STEP_LAST = 6'd39;
+  // Sequence steps. Read data arrives 3 steps after the read.
+  localparam logic [5:0] STEP_READ_PHASE_OLD = 6'd1;
+  localparam logic [5:0] STEP_READ_PHASE = 6'd2;
+  localparam logic [5:0] STEP_PHASE_OLD = 6'd4;
+  localparam logic [5:0] STEP_PHASE = 6'd5;
+  localparam logic [5:0] STEP_READ_TIME = 6'd13;
+  localparam logic [5:0] STEP_READ_TIME_OLD = 6'd14;
+  localparam logic [5:0] STEP_TIME_NEW = 6'd16;
+  localparam logic [5:0] STEP_CARRIER_TERM = 6'd17;
+  localparam logic [5:0] STEP_TIME = 6'd17;
+  localparam logic [5:0] STEP_RANGE = 6'd33;
+  localparam logic [5:0] STEP_READ_CODE = 6'd48;
+  localparam logic [5:0] STEP_READ_SMOOTH = 6'd49;
+  localparam logic [5:0] STEP_RAW = 6'd51;
+  localparam logic [5:0] STEP_PREDICT = 6'd52;
+  localparam logic [5:0] STEP_HATCH = 6'd53;
+  localparam logic [5:0] STEP_SMOOTH = 6'd54;
+  localparam logic [5:0] STEP_RECORD = 6'd55;
+  localparam logic [5:0] STEP_LAST = 6'd60;
 
   logic [5:0] step;
   logic       sending;
@@ -127,7 +135,7 @@ module gbb_obs
     end else begin
       drop_pulse <= 1'b0;
       if (result_pop)
-        step <= STEP_READ;
+        step <= 6'd1;
       else if (step == STEP_RECORD && !rec_room) begin
         step <= '0;
         drop_pulse <= 1'b1;
@@ -145,11 +153,203 @@ module gbb_obs
   assign busy = !result_empty || (step != 6'd0) || snap_pending;
   assign hw_gnt = hw_req && !busy && !busy_q;
 
-  // SMST port
-  logic [3:0] chan;
-  logic [2:0] read_word;
+  // SMST port. The old carrier phase waits in smst_wdata from step 4 to 5, so snapshot writes
+  // are held off over the first steps.
+  logic [3:0]  chan;
+  logic        sequence_port;
+  logic        sequence_write;
+  logic [2:0]  sequence_word;
+  logic        snap_allowed;
 
-  assign read_word = 3'(step - STEP_READ);
+  always_comb begin
+    sequence_port = 1'b1;
+    sequence_write = 1'b0;
+    sequence_word = 3'd0;
+    case (step)
+      STEP_READ_PHASE_OLD: sequence_word = 3'd0;
+      STEP_READ_PHASE: sequence_word = 3'd3;
+      STEP_PHASE: sequence_write = 1'b1;
+      STEP_READ_TIME: sequence_word = 3'd4;
+      STEP_READ_TIME_OLD: sequence_word = 3'd2;
+      STEP_TIME: begin
+        sequence_write = 1'b1;
+        sequence_word = 3'd2;
+      end
+      STEP_READ_SMOOTH: sequence_word = 3'd1;
+      STEP_READ_CODE: sequence_word = 3'd5;
+      STEP_RECORD: begin
+        sequence_write = 1'b1;
+        sequence_word = 3'd1;
+      end
+      default: sequence_port = 1'b0;
+    endcase
+  end
+
+  assign snap_allowed = snap_pending && !ep_valid && (step == 6'd0 || step > STEP_PHASE);
+
+  // Working registers
+  logic signed [15:0] d1;
+  logic        [7:0]  reflection;
+  logic               first;
+  logic               restart;
+  logic        [45:0] time_now;
+  logic        [31:0] phase_field;
+  logic        [23:0] carr_freq;
+  logic        [31:0] p_raw;
+  logic        [31:0] p_smooth;
+
+  // Band constants
+  logic [31:0] range_rate;
+  logic [31:0] carrier_scale;
+  logic [15:0] code_length;
+
+  assign range_rate = chan[3] ? L5_R0 : L1_R0;
+  assign carrier_scale = chan[3] ? L5_K : L1_K;
+  assign code_length = chan[3] ? 16'(L5_CODE_LENGTH) : 16'(L1_CODE_LENGTH);
+
+  // Multiplier: acc += digit * multiplicand for one radix-4 Booth digit of the constant per step
+  logic        [55:0] multiplicand;
+  logic        [55:0] acc;
+  logic        [34:0] digits;
+  logic        [55:0] addend;
+  logic               negate;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [29:0] booth_low;
+  logic        [28:0] booth_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        [55:0] booth_term;
+  logic               carry_q;
+
+  // The digit in use is decoded one step ahead, from the digits register as it is loaded or
+  // shifted, to keep the decode out of the adder path
+  logic [34:0] digits_next;
+  logic        digit_single;
+  logic        digit_double;
+
+  always_comb begin
+    case (step)
+      STEP_PHASE: digits_next = {2'b00, carrier_scale, 1'b0};
+      STEP_TIME: digits_next = {2'b00, 32'(SAMPLES_PER_SECOND), 1'b0};
+      STEP_RANGE: digits_next = {2'b00, range_rate, 1'b0};
+      STEP_HATCH: digits_next = digits;
+      default: digits_next = digits >> 2;
+    endcase
+  end
+
+  // The carry out of the low half goes into the high half one step later, to halve the adder
+  // length. Every product therefore gets one step with a zero digit before it is read.
+  always_ff @(posedge gated_clk) begin
+    carry_q <= 1'b0;
+    if (step != STEP_PHASE && step != STEP_TIME && step != STEP_RANGE && step != STEP_HATCH)
+      carry_q <= booth_low[29];
+    digits <= digits_next;
+    digit_single <= (digits_next[2:0] == 3'b001) || (digits_next[2:0] == 3'b010)
+                 || (digits_next[2:0] == 3'b101) || (digits_next[2:0] == 3'b110);
+    digit_double <= (digits_next[2:0] == 3'b011) || (digits_next[2:0] == 3'b100);
+    negate <= digits_next[2];
+  end
+
+  always_comb begin
+    addend = '0;
+    if (digit_single)
+      addend = multiplicand;
+    else if (digit_double)
+      addend = multiplicand << 1;
+    booth_term = negate ? ~addend : addend;
+    booth_low = 30'({acc[27:0], 1'b1}) + 30'({booth_term[27:0], negate});
+    booth_high = {acc[55:28], 1'b1} + {booth_term[55:28], carry_q};
+  end
+
+  // Differences of the new and old snapshot
+  logic        [47:0] delta_phase;
+  logic signed [20:0] delta_seconds;
+  logic signed [26:0] delta_sample;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [48:0] phase_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        phase_carry;
+
+  // The borrow of the low 16 bits goes in as the carry of one adder, a + ~b + !borrow
+  assign phase_carry = (smst_rdata[15:0] >= smst_wdata[15:0]);
+  assign phase_sum = {smst_rdata[63:16], 1'b1} + {~smst_wdata[63:16], phase_carry};
+  assign delta_phase = phase_sum[48:1];
+  assign delta_seconds = 21'(time_now[45:26]) - 21'(smst_rdata[45:26]);
+  assign delta_sample = 27'(time_now[25:0]) - 27'(smst_rdata[25:0]);
+
+  logic signed [16:0] delay_difference;
+  logic        [31:0] prediction_base;
+  logic        [31:0] prediction_term;
+  logic        [31:0] prediction_sum;
+
+  always_comb begin
+    prediction_base = p_smooth;
+    case (step)
+      STEP_CARRIER_TERM: begin
+        prediction_base = -{code_length, 16'd0};
+        prediction_term = acc[55:24];
+      end
+      STEP_RAW: prediction_term = acc[47:16];
+      STEP_PREDICT: prediction_term = smst_rdata[63:32];
+      default: prediction_term = acc[31:0];
+    endcase
+    prediction_sum = prediction_base + prediction_term;
+  end
+
+  // The delay difference floored to 2^-4 chip always lies in -64..63, so the 8-bit saturation
+  // of the record byte never acts and a sign extension is enough
+  assign delay_difference = 17'($signed(result_queue[result_read[1:0]][15:0]))
+                          - 17'($signed(result_queue[result_read[1:0]][31:16]));
+
+  always_ff @(posedge gated_clk) begin
+    if (result_pop) begin
+      chan <= result_queue[result_read[1:0]][35:32];
+      d1 <= result_queue[result_read[1:0]][31:16];
+      reflection <= 8'($signed(delay_difference >>> 10));
+      first <= first_flag[result_queue[result_read[1:0]][35:32]];
+    end
+
+    // dPhi times K, then dT from the seconds and samples, then dT times R0
+    case (step)
+      STEP_PHASE: begin
+        multiplicand <= 56'($signed(delta_phase));
+        acc <= '0;
+        phase_field <= smst_rdata[47:16];
+      end
+      STEP_TIME: begin
+        multiplicand <= 56'(delta_seconds);
+        acc <= 56'(delta_sample);
+      end
+      STEP_RANGE: begin
+        multiplicand <= acc;
+        acc <= '0;
+      end
+      STEP_HATCH: acc[31:0] <= 32'((33'($signed(p_raw)) - 33'($signed(p_smooth))) >>> hatch_shift);
+      default: begin
+        multiplicand <= multiplicand << 2;
+        acc <= {booth_high[28:1], booth_low[28:1]};
+      end
+    endcase
+
+    // p_smooth builds up the prediction on one adder and holds it until the Hatch step
+    if (step == STEP_CARRIER_TERM || step == STEP_RAW || step == STEP_PREDICT
+        || (step == STEP_SMOOTH && !restart))
+      p_smooth <= prediction_sum;
+    else if (step == STEP_SMOOTH)
+      p_smooth <= p_raw;
+    if (step == STEP_PREDICT)
+      restart <= first || !smst_rdata[31];
+
+    // Chip and code fraction occupy separate bits of p_raw, so only d1 is added
+    if (step == STEP_TIME_NEW) begin
+      time_now <= smst_rdata[63:18];
+      p_raw <= {2'b00, smst_rdata[17:4], 16'd0};
+    end
+    if (step == STEP_RAW) begin
+      p_raw <= {p_raw[31:16], smst_rdata[63:48]} + 32'(32'(d1) <<< 2);
+      carr_freq <= smst_rdata[31:8];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,6 +359,7 @@ module gbb_obs
       smst_en <= 1'b0;
       smst_we <= 1'b0;
       smst_addr <= '0;
+      smst_wdata <= '0;
     end else begin
       busy_q <= busy;
       smst_en <= 1'b0;
@@ -167,17 +368,23 @@ module gbb_obs
         snap_pending <= 1'b1;
         snap_word <= '0;
       end
-      if (step >= STEP_READ && step < STEP_READ + 6'd6) begin
+      if (step == STEP_PHASE_OLD)
+        smst_wdata <= smst_rdata;
+      if (sequence_port) begin
         smst_en <= 1'b1;
-        smst_addr <= {chan, 1'b0, read_word};
-      end else if (step >= STEP_WRITE && step < STEP_RECORD) begin
-        smst_en <= 1'b1;
-        smst_we <= 1'b1;
-        smst_addr <= {chan, 2'b00, 2'(step - STEP_WRITE)};
-      end else if (snap_pending && !ep_valid) begin
+        smst_we <= sequence_write;
+        smst_addr <= {chan, 1'b0, sequence_word};
+        case (step)
+          STEP_PHASE: smst_wdata <= smst_rdata;
+          STEP_TIME: smst_wdata <= {18'd0, time_now};
+          STEP_RECORD: smst_wdata <= {p_smooth, 1'b1, 31'd0};
+          default: ;
+        endcase
+      end else if (snap_allowed) begin
         smst_en <= 1'b1;
         smst_we <= 1'b1;
         smst_addr <= {snap_chan, 4'd3 + 4'(snap_word)};
+        smst_wdata <= snap_data[snap_word];
         snap_word <= snap_word + 2'd1;
         if (snap_word == 2'd2)
           snap_pending <= 1'b0;
@@ -185,210 +392,16 @@ module gbb_obs
         smst_en <= 1'b1;
         smst_we <= 1'b1;
         smst_addr <= hw_addr;
+        smst_wdata <= hw_wdata;
       end
     end
-  end
-
-  // Working registers
-  logic signed [15:0] d1;
-  logic signed [15:0] d2;
-  logic               first;
-  logic        [63:0] prev_phase;
-  logic signed [31:0] prev_smooth;
-  logic               prev_valid;
-  logic        [19:0] prev_seconds;
-  logic        [25:0] prev_sample;
-  logic        [63:0] phase;
-  logic        [19:0] seconds;
-  logic        [25:0] sample;
-  logic        [13:0] chip;
-  logic        [15:0] code_frac;
-  logic        [23:0] carr_freq;
-  logic signed [31:0] p_raw;
-  logic               restart;
-  logic signed [20:0] delta_seconds;
-  logic signed [26:0] delta_sample;
-  logic signed [47:0] delta_phase;
-  logic signed [46:0] delta_seconds_samples;
-  logic signed [47:0] delta_time;
-  logic        [47:0] range_product;
-  logic        [55:0] phase_product;
-  logic signed [31:0] p_pred;
-  logic signed [31:0] hatch_step;
-  logic signed [31:0] p_smooth;
-
-  logic [5:0] data_step;
-
-  assign data_step = step - STEP_READ - 6'd3;
-
-  always_ff @(posedge gated_clk) begin
-    if (result_pop) begin
-      chan <= result_queue[result_read[1:0]][35:32];
-      d1 <= result_queue[result_read[1:0]][31:16];
-      d2 <= result_queue[result_read[1:0]][15:0];
-      first <= first_flag[result_queue[result_read[1:0]][35:32]];
-    end
-
-    // Read data, three steps after each request
-    case (data_step)
-      6'd0: prev_phase <= smst_rdata;
-      6'd1: begin
-        prev_smooth <= smst_rdata[63:32];
-        prev_valid <= smst_rdata[31];
-      end
-      6'd2: begin
-        prev_seconds <= smst_rdata[45:26];
-        prev_sample <= smst_rdata[25:0];
-      end
-      6'd3: phase <= smst_rdata;
-      6'd4: begin
-        seconds <= smst_rdata[63:44];
-        sample <= smst_rdata[43:18];
-        chip <= smst_rdata[17:4];
-      end
-      6'd5: begin
-        code_frac <= smst_rdata[63:48];
-        carr_freq <= smst_rdata[31:8];
-      end
-      default: ;
-    endcase
-
-    if (step == STEP_DIFF) begin
-      p_raw <= 32'({chip, 16'd0}) + 32'(code_frac) + (32'(d1) <<< 2);
-      restart <= first || !prev_valid;
-      delta_seconds <= 21'(seconds) - 21'(prev_seconds);
-      delta_sample <= 27'(sample) - 27'(prev_sample);
-      delta_phase <= 48'($signed(phase - prev_phase) >>> 16);
-    end
-    if (step == STEP_DIFF + 6'd1)
-      delta_seconds_samples <= delta_seconds * 47'sd40000000;
-    if (step == STEP_DT)
-      delta_time <= 48'(delta_seconds_samples) + 48'(delta_sample);
-  end
-
-  // Range and carrier products, 16x16 at a time, keeping only the low 48 and 56 bits
-  localparam int PRODUCTS = 12;
-  localparam int CHUNK_A [PRODUCTS] = '{0, 1, 0, 2, 1, 0, 1, 0, 2, 1, 3, 2};
-  localparam int CHUNK_C [PRODUCTS] = '{0, 0, 1, 0, 1, 0, 0, 1, 0, 1, 0, 1};
-  localparam int RANGE_PRODUCTS = 5;
-
-  logic        [3:0]  product_index;
-  logic               product_active;
-  logic        [63:0] multiplicand;
-  logic        [31:0] constant;
-  logic        [15:0] chunk_a;
-  logic        [15:0] chunk_c;
-  logic        [1:0]  chunk_shift;
-  logic        [31:0] chunk_product;
-  logic        [55:0] partial;
-  logic               partial_phase;
-  logic               partial_valid;
-
-  assign product_index = 4'(step - STEP_MULTIPLY);
-  assign product_active = (step >= STEP_MULTIPLY) && (step < STEP_MULTIPLY + 6'(PRODUCTS));
-
-  always_comb begin
-    multiplicand = '0;
-    constant = '0;
-    chunk_a = '0;
-    chunk_c = '0;
-    chunk_shift = '0;
-    for (int p = 0; p < PRODUCTS; p++) begin
-      if (product_index == 4'(p)) begin
-        if (p < RANGE_PRODUCTS) begin
-          multiplicand = 64'(delta_time);
-          constant = chan[3] ? L5_R0 : L1_R0;
-        end else begin
-          multiplicand = 64'(delta_phase);
-          constant = chan[3] ? L5_K : L1_K;
-        end
-        chunk_a = multiplicand[CHUNK_A[p]*16 +: 16];
-        chunk_c = constant[CHUNK_C[p]*16 +: 16];
-        chunk_shift = 2'(CHUNK_A[p] + CHUNK_C[p]);
-      end
-    end
-  end
-
-  logic [15:0] operand_a;
-  logic [15:0] operand_c;
-  logic [1:0]  operand_shift;
-  logic        operand_phase;
-  logic        operand_valid;
-  logic [23:0] half_low;
-  logic [23:0] half_high;
-  logic [1:0]  half_shift;
-  logic        half_phase;
-  logic        half_valid;
-
-  assign chunk_product = 32'(half_low) + {half_high, 8'd0};
-
-  // Each 16x16 product is split into two 16x8 halves over two stages
-  always_ff @(posedge gated_clk) begin
-    operand_a <= chunk_a;
-    operand_c <= chunk_c;
-    operand_shift <= chunk_shift;
-    operand_phase <= (product_index >= 4'(RANGE_PRODUCTS));
-    operand_valid <= product_active;
-    half_low <= operand_a * operand_c[7:0];
-    half_high <= operand_a * operand_c[15:8];
-    half_shift <= operand_shift;
-    half_phase <= operand_phase;
-    half_valid <= operand_valid;
-    partial <= 56'(chunk_product) << (16 * half_shift);
-    partial_phase <= half_phase;
-    partial_valid <= half_valid;
-    if (step == STEP_DT) begin
-      range_product <= '0;
-      phase_product <= '0;
-    end else if (partial_valid) begin
-      if (partial_phase)
-        phase_product <= phase_product + partial;
-      else
-        range_product <= range_product + partial[47:0];
-    end
-  end
-
-  // Prediction and Hatch filter
-  logic [15:0] code_length;
-
-  assign code_length = chan[3] ? 16'(L5_CODE_LENGTH) : 16'(L1_CODE_LENGTH);
-
-  always_ff @(posedge gated_clk) begin
-    if (step == STEP_PREDICT)
-      p_pred <= prev_smooth + range_product[47:16] - {code_length, 16'd0} + phase_product[55:24];
-    // The difference is taken at 33 bits, before the shift, and is not wrapped to 32 bits
-    if (step == STEP_HATCH)
-      hatch_step <= 32'((33'(p_raw) - 33'(p_pred)) >>> hatch_shift);
-    if (step == STEP_SMOOTH)
-      p_smooth <= restart ? p_raw : p_pred + hatch_step;
-  end
-
-  // SMST write data and record words
-  logic signed [16:0] delay_difference;
-  logic signed [6:0]  reflection;
-  logic        [4:0]  record_word;
-
-  // The delay difference floored to 2^-4 chip always lies in -64..63, so the 8-bit saturation
-  // of the record byte never acts and a sign extension is enough
-  assign delay_difference = 17'(d2) - 17'(d1);
-  assign reflection = 7'(delay_difference >>> 10);
-  assign record_word = 5'(step - STEP_RECORD);
-
-  always_ff @(posedge clk) begin
-    case (step - STEP_WRITE)
-      6'd0: smst_wdata <= phase;
-      6'd1: smst_wdata <= {p_smooth, 1'b1, 31'd0};
-      6'd2: smst_wdata <= {18'd0, seconds, sample};
-      default: begin
-        if (snap_pending)
-          smst_wdata <= snap_data[snap_word];
-        else
-          smst_wdata <= hw_wdata;
-      end
-    endcase
   end
 
   // Record words, byte 0 in bits 31:24
+  logic [4:0] record_word;
+
+  assign record_word = 5'(step - STEP_RECORD);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_wr <= 1'b0;
@@ -398,12 +411,12 @@ module gbb_obs
       if ((step == STEP_RECORD && rec_room) || (sending && step > STEP_RECORD)) begin
         rec_wr <= 1'b1;
         case (record_word)
-          5'd0: rec_data <= {8'ha5, chan, restart, 3'b000, 2'b00, seconds[19:6]};
-          5'd1: rec_data <= {seconds[5:0], sample};
+          5'd0: rec_data <= {8'ha5, chan, restart, 3'b000, 2'b00, time_now[45:32]};
+          5'd1: rec_data <= time_now[31:0];
           5'd2: rec_data <= p_raw;
           5'd3: rec_data <= p_smooth;
-          5'd4: rec_data <= phase[47:16];
-          default: rec_data <= {carr_freq, {reflection[6], reflection}};
+          5'd4: rec_data <= phase_field;
+          default: rec_data <= {carr_freq, reflection};
         endcase
       end
     end
