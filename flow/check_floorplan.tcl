@@ -38,9 +38,11 @@ proc result {name ok text} {
     incr misses
   }
 }
+# Boxes that only touch don't overlap; the 1 nm margin absorbs rounding of sums in um
 proc boxes_overlap {a b} {
-  return [expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
-                [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}]
+  set margin 0.001
+  return [expr {[lindex $a 0] < [lindex $b 2] - $margin && [lindex $b 0] < [lindex $a 2] - $margin &&
+                [lindex $a 1] < [lindex $b 3] - $margin && [lindex $b 1] < [lindex $a 3] - $margin}]
 }
 proc box_of {object} {
   set box [$object getBBox]

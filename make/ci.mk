@@ -17,9 +17,14 @@ ci:
 	step $(SIGNOFF) run signoff/gbb_corr.toml --early $(BUILD)/gbb_corr/place.odb --out $(CI_OUT)/ci-corr-early; \
 	step $(MAKE) --no-print-directory synth-top; \
 	step $(SIGNOFF) run signoff/havre_gbb.toml --early $(BUILD)/havre_gbb/synth.v --out $(CI_OUT)/ci-top-early; \
-	step $(MAKE) --no-print-directory floorplan-top; \
-	step env LEVEL=havre_gbb BUILD_DIR=$(BUILD)/havre_gbb CHECK_DB=$(BUILD)/havre_gbb/floorplan.odb \
+	step $(MAKE) --no-print-directory pdn-top; \
+	step env LEVEL=havre_gbb BUILD_DIR=$(BUILD)/havre_gbb CHECK_DB=$(BUILD)/havre_gbb/pdn.odb \
 	  openroad -exit -no_init flow/check_floorplan.tcl; \
 	mkdir -p $(CI_OUT); \
 	echo "$$passed passed, $$failed failed" | tee $(CI_OUT)/ci-summary.txt; \
 	test $$failed -eq 0
+
+# Four-state run on the synthesized netlists
+.PHONY: four-state
+four-state: synth-top
+	BUILD=$(BUILD) tb/run_four_state.sh

@@ -20,8 +20,8 @@ table in [doc/design_review.rst](doc/design_review.rst). Runs are listed in
 ## Status
 
 The design is not signed off. Both levels are placed; neither is routed.
-The bench passes every run but the two record comparisons against the
-reference model, and the die is about three times the planned cell count.
+The bench passes all 11 runs on the RTL, with every record equal to the
+reference model's, and the die is about three times the planned cell count.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -30,10 +30,11 @@ reference model, and the die is about three times the planned cell count.
 | Cells, both levels as placed | about 31,500 | 106,185 (84,662 top + 21,523 partition) | r1, 1efb2a2 |
 | Flat utilization | 52% | 51.9% at floorplan | r1, 1efb2a2 |
 | Die | fixed at RTL freeze | 3,552 x 2,613 um (not frozen) | r1, 1efb2a2 |
-| Read latency L1 / L5 | at most 7, equal | 7 / 7 (engine unit test) | bench run pending |
-| Fit window | at most 4,800 cycles | 1,969 (workload run, stopped on a record mismatch before) | bench, this commit |
-| Record window | at most 6,000 cycles | 2,059 (same run) | bench, this commit |
-| Block time | at most 6,144 cycles | 4,305 (same run) | bench, this commit |
+| Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run, 548e127 |
+| Fit window (all 16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,778 | bench workload run, 548e127 |
+| Record window | at most 6,000 cycles | 2,889 | bench workload run, 548e127 |
+| Block time | at most 6,144 cycles | 4,305 | bench workload run, 548e127 |
+| Records against the reference model | bit-exact | 64 of 64 (workload), 4 of 4 (single) | bench, 548e127 |
 | Routing, IR drop, DRC, LVS | clean, 3% per rail | not run | |
 
 ## Building and testing
@@ -70,9 +71,6 @@ stage reruns when the content of its inputs changes.
 Every check that cannot pass yet stands in [signoff/pending](signoff/pending)
 with its reason. The main ones:
 
-- The records of the `workload` and `single` bench runs differ from the
-  model in the code-phase fields (bytes 8 to 15), because the fit unit wrote
-  one SHAPE entry per indirect write where the interface now takes four.
 - The top misses setup at placement (run r1): the sum unit's queue head
   path, the reset distribution into the fit unit, and the forwarded output
   clock before the clock tree. See runs/r1_placement.rst.
