@@ -208,3 +208,9 @@ reason = "the status snapshot is held from the acknowledge until the next reques
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the top's scan chains are stitched in the flow, so the netlists are compared in functional mode"
+
+# Test mode: every tree on scan_clk in the capture cycle
+[[extra_bench]]
+top = "havre_gbb_test_tb"
+files = ["tb/havre_gbb_test_tb.sv"]
+plusargs = ["+test=test_mode"]
