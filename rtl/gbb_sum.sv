@@ -1,10 +1,11 @@
 // Coherent sum banks SUM0 and SUM1
 //
-// Flush words from the engine wait in a 16-word queue and are added into SUM[bank]
-// at {chan, tap} by a read-modify-write, or written as they are when first is set.
-// A word reads its bank in the cycle it leaves the queue and writes it three cycles
-// later, so the single port carries at most one read and one write per word. The
-// loop and fit read the completed bank through the cycles that the flush leaves free.
+// Flush words from the engine pass through a 16-word queue and then a spare and a head
+// register, and are added into SUM[bank] at {chan, tap} by a read-modify-write, or
+// written as they are when first is set. Whether the head issues is decided one cycle
+// ahead from registered state, so the issue logic never sees the queue read mux. A word
+// reads its bank in the cycle it issues and writes it four cycles later, and the loop
+// and fit read the completed bank through the cycles that the flush leaves free.
 `default_nettype none
 
 module gbb_sum (
@@ -64,32 +65,50 @@ module gbb_sum (
     logic [47:0] data;
   } flush_word_t;
 
+  flush_word_t incoming;
   flush_word_t queue [DEPTH];
   logic [3:0]  write_ptr;
   logic [3:0]  read_ptr;
   logic [4:0]  count;
+  logic        pop;
 
   flush_word_t head;
+  flush_word_t spare;
   logic        head_valid;
-  logic        head_reads;
-  logic        hazard;
-  logic        port_taken;
+  logic        spare_valid;
+  logic        head_load;
+  logic        spare_load;
+
   logic        issue;
+  logic [1:0]  flush_read;
+  logic [1:0]  flush_write;
 
   flush_word_t stage1;
   flush_word_t stage2;
   flush_word_t stage3;
+  flush_word_t stage4;
   logic        stage1_valid;
   logic        stage2_valid;
   logic        stage3_valid;
+  logic        stage4_valid;
+
+  logic        next_valid;
+  logic        next_reads;
+  logic        next_bank;
+  logic        spare_conflict;
+  logic        head_conflict;
+  logic        next_conflict;
+  logic        next_issue;
 
   logic [47:0] old_sum;
-  logic [23:0] new_i;
-  logic [23:0] new_q;
+  logic [12:0] low_i;
+  logic [12:0] low_q;
+  logic [11:0] old_high_i;
+  logic [11:0] old_high_q;
+  logic [11:0] high_i;
+  logic [11:0] high_q;
   logic [47:0] new_sum;
 
-  logic [1:0]  flush_read;
-  logic [1:0]  flush_write;
   logic [1:0]  flush_uses;
   logic [1:0]  loop_read;
   logic [1:0]  fit_read;
@@ -100,15 +119,19 @@ module gbb_sum (
   logic [2:0]  fr_bank_pipe;
 
   // Flush queue
+  assign incoming.dump = fl_epoch & fl_last;
+  assign incoming.first = fl_first;
+  assign incoming.bank = fl_bank;
+  assign incoming.addr = {fl_chan, fl_tap};
+  assign incoming.data = {fl_i, fl_q};
+
   always_ff @(posedge clk) begin
     if (fl_valid) begin
-      queue[write_ptr] <= '{dump: fl_epoch & fl_last,
-                            first: fl_first,
-                            bank: fl_bank,
-                            addr: {fl_chan, fl_tap},
-                            data: {fl_i, fl_q}};
+      queue[write_ptr] <= incoming;
     end
   end
+
+  assign pop = spare_load & (count != 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,16 +142,17 @@ module gbb_sum (
       if (fl_valid) begin
         write_ptr <= write_ptr + 4'd1;
       end
-      if (issue) begin
+      if (pop) begin
         read_ptr <= read_ptr + 4'd1;
       end
-      count <= count + {4'd0, fl_valid} - {4'd0, issue};
+      count <= count + {4'd0, fl_valid} - {4'd0, pop};
     end
   end
 
   // The engine pushes without back-pressure. A 256-cycle slot carries at most two
-  // flushes of TAPS words, and the queue drains at least one word every two cycles,
-  // so two back-to-back flushes of 11 words peak near 12 entries.
+  // flushes of TAPS words and the queue drains at least one word every two cycles,
+  // so two back-to-back flushes of 11 words peak near 12 entries, head and spare
+  // included.
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (fl_valid && count == 5'(DEPTH)) begin
@@ -137,27 +161,80 @@ module gbb_sum (
   end
 `endif
 
-  // Issue from the queue head
-  assign head = queue[read_ptr];
-  assign head_valid = (count != 5'd0);
-  assign head_reads = ~head.first;
+  // Head and spare registers
+  // The spare refills from the queue whenever it moves into the head or is empty,
+  // so the queue read mux only ever feeds the spare.
+  assign head_load = issue | ~head_valid;
+  assign spare_load = head_load | ~spare_valid;
 
-  // A read may not share the cycle with the write of the word issued three cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= spare_valid;
+      end
+      if (spare_load) begin
+        spare_valid <= (count != 5'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= spare;
+    end
+    if (spare_load) begin
+      spare <= queue[read_ptr];
+    end
+  end
+
+  // Issue decision for the next cycle
+  // A read may not share the cycle with the write of the word issued four cycles
   // earlier, and it must not overtake the write of the same address still in flight.
-  assign port_taken = stage3_valid & (stage3.bank == head.bank);
-  assign hazard = (stage1_valid & (stage1.bank == head.bank) & (stage1.addr == head.addr))
-                | (stage2_valid & (stage2.bank == head.bank) & (stage2.addr == head.addr));
-  assign issue = head_valid & ~(head_reads & (port_taken | hazard));
+  // Both candidates for the next head are checked against the stages as they will
+  // stand then, and the registered result is all that issue sees.
+  assign spare_conflict = (issue & (head.bank == spare.bank) & (head.addr == spare.addr))
+                        | (stage1_valid & (stage1.bank == spare.bank) & (stage1.addr == spare.addr))
+                        | (stage2_valid & (stage2.bank == spare.bank) & (stage2.addr == spare.addr))
+                        | (stage3_valid & (stage3.bank == spare.bank));
+  assign head_conflict = (stage1_valid & (stage1.bank == head.bank) & (stage1.addr == head.addr))
+                       | (stage2_valid & (stage2.bank == head.bank) & (stage2.addr == head.addr))
+                       | (stage3_valid & (stage3.bank == head.bank));
 
+  assign next_valid = head_load ? spare_valid : head_valid;
+  assign next_reads = head_load ? ~spare.first : ~head.first;
+  assign next_bank = head_load ? spare.bank : head.bank;
+  assign next_conflict = head_load ? spare_conflict : head_conflict;
+  assign next_issue = next_valid & ~(next_reads & next_conflict);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue <= 1'b0;
+      flush_read <= 2'b00;
+      flush_write <= 2'b00;
+    end else begin
+      issue <= next_issue;
+      flush_read[0] <= next_issue & next_reads & ~next_bank;
+      flush_read[1] <= next_issue & next_reads & next_bank;
+      flush_write[0] <= stage3_valid & ~stage3.bank;
+      flush_write[1] <= stage3_valid & stage3.bank;
+    end
+  end
+
+  // Read-modify-write stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end else begin
       stage1_valid <= issue;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
     end
   end
 
@@ -165,19 +242,26 @@ module gbb_sum (
     stage1 <= head;
     stage2 <= stage1;
     stage3 <= stage2;
+    stage4 <= stage3;
   end
 
   // Add or overwrite
+  // The old sum arrives late from the station register, so each 24-bit add is split
+  // over two cycles. The low 12 bits and their carry are registered first.
   assign old_sum = stage3.bank ? sum1_rdata : sum0_rdata;
-  assign new_i = stage3.data[47:24] + old_sum[47:24];
-  assign new_q = stage3.data[23:0] + old_sum[23:0];
-  assign new_sum = stage3.first ? stage3.data : {new_i, new_q};
+
+  always_ff @(posedge clk) begin
+    low_i <= {1'b0, stage3.data[35:24]} + {1'b0, old_sum[35:24]};
+    low_q <= {1'b0, stage3.data[11:0]} + {1'b0, old_sum[11:0]};
+    old_high_i <= old_sum[47:36];
+    old_high_q <= old_sum[23:12];
+  end
+
+  assign high_i = stage4.data[47:36] + old_high_i + {11'd0, low_i[12]};
+  assign high_q = stage4.data[23:12] + old_high_q + {11'd0, low_q[12]};
+  assign new_sum = stage4.first ? stage4.data : {high_i, low_i[11:0], high_q, low_q[11:0]};
 
   // Port owners per memory
-  assign flush_write[0] = stage3_valid & ~stage3.bank;
-  assign flush_write[1] = stage3_valid & stage3.bank;
-  assign flush_read[0] = issue & head_reads & ~head.bank;
-  assign flush_read[1] = issue & head_reads & head.bank;
   assign flush_uses = flush_write | flush_read;
 
   assign lr_gnt = lr_req & ~flush_uses[lr_bank];
@@ -198,7 +282,7 @@ module gbb_sum (
       sum0_en <= flush_uses[0] | loop_read[0] | fit_read[0];
       sum0_we <= flush_write[0];
       if (flush_write[0]) begin
-        sum0_addr <= stage3.addr;
+        sum0_addr <= stage4.addr;
       end else if (flush_read[0]) begin
         sum0_addr <= head.addr;
       end else if (loop_read[0]) begin
@@ -225,7 +309,7 @@ module gbb_sum (
       sum1_en <= flush_uses[1] | loop_read[1] | fit_read[1];
       sum1_we <= flush_write[1];
       if (flush_write[1]) begin
-        sum1_addr <= stage3.addr;
+        sum1_addr <= stage4.addr;
       end else if (flush_read[1]) begin
         sum1_addr <= head.addr;
       end else if (loop_read[1]) begin
@@ -251,10 +335,10 @@ module gbb_sum (
       dump_chan <= 4'd0;
       dump_bank <= 1'b0;
     end else begin
-      dump_valid <= stage3_valid & stage3.dump;
-      if (stage3_valid & stage3.dump) begin
-        dump_chan <= stage3.addr[7:4];
-        dump_bank <= stage3.bank;
+      dump_valid <= stage4_valid & stage4.dump;
+      if (stage4_valid & stage4.dump) begin
+        dump_chan <= stage4.addr[7:4];
+        dump_bank <= stage4.bank;
       end
     end
   end
@@ -279,7 +363,7 @@ module gbb_sum (
   assign fr_rvalid = fr_pipe[2];
   assign fr_rdata = fr_bank_pipe[2] ? sum1_rdata : sum0_rdata;
 
-  assign busy = head_valid | stage1_valid | stage2_valid | stage3_valid;
+  assign busy = (count != 5'd0) | spare_valid | head_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid;
 
 endmodule
 

@@ -1,4 +1,4 @@
-// Four-state check: no control output is X or Z once reset has acted
+// Four-state run of the synthesized havre_gbb: no control output may be X or Z once reset has acted
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -40,26 +40,53 @@ module havre_gbb_four_state;
     .scan_en(scan_en)
   );
 
+  // Clocks
   always #4.1665 core_clk = ~core_clk;
   always #12.5 if_clk = ~if_clk;
   always #20.0 scan_clk = ~scan_clk;
 
-  integer failures = 0;
-  integer samples = 0;
-  reg checking = 1'b0;
+  // Samples change on the falling if_clk edge, away from the capture edge
+  always @(negedge if_clk) begin
+    if_data <= $random;
+  end
 
-  task ring_edge(input latch);
+  // Ring: data and latch move half a period before the rising edge
+  task ring_edge(input bit_in, input latch);
     begin
+      ring_in = bit_in;
       ring_latch = latch;
       #50.0 ring_clk = 1'b1;
       #50.0 ring_clk = 1'b0;
     end
   endtask
 
-  // Sampled away from the core edges, in the middle of each core period
+  task ring_transfer(input [255:0] word);
+    integer i;
+    begin
+      for (i = 255; i >= 0; i = i - 1) begin
+        ring_edge(word[i], 1'b0);
+      end
+      ring_edge(1'b0, 1'b1);
+    end
+  endtask
+
+  // Control outputs, sampled in the middle of each core period
+  integer failures = 0;
+  integer samples_reset = 0;
+  integer samples_capture = 0;
+  integer ring_out_ones = 0;
+  integer pps_rises = 0;
+  reg checking = 1'b0;
+  reg capture_on = 1'b0;
+  reg pps_last = 1'b0;
+
   always @(negedge core_clk) begin
     if (checking) begin
-      samples = samples + 1;
+      if (capture_on) begin
+        samples_capture = samples_capture + 1;
+      end else begin
+        samples_reset = samples_reset + 1;
+      end
       if ((^{out_clk, out_valid, pps, ring_out}) === 1'bx) begin
         failures = failures + 1;
         if (failures <= 10) begin
@@ -67,7 +94,24 @@ module havre_gbb_four_state;
                    pps, ring_out);
         end
       end
+      if (ring_out === 1'b1) begin
+        ring_out_ones = ring_out_ones + 1;
+      end
+      if (pps === 1'b1 && pps_last !== 1'b1) begin
+        pps_rises = pps_rises + 1;
+      end
+      pps_last = pps;
     end
+  end
+
+  // Configuration: capture and PPS on with a PPS offset of 200 samples, every channel off
+  reg [255:0] config_word;
+
+  initial begin
+    config_word = 256'd0;
+    config_word[16] = 1'b1;
+    config_word[18] = 1'b1;
+    config_word[122:97] = 26'd200;
   end
 
   // +skip_reset leaves rst_n high from the start, which must fail
@@ -76,20 +120,38 @@ module havre_gbb_four_state;
     if (!$test$plusargs("skip_reset")) begin
       rst_n = 1'b0;
     end
-    #400.0;
+
+    // Checks start inside reset, where every port must already be 0
+    #20.0;
+    checking = 1'b1;
+    #380.0;
     rst_n = 1'b1;
 
-    // Ring handshake, then the checks run for 20 us with the core out of reset
-    ring_edge(1'b0);
-    ring_edge(1'b0);
-    ring_edge(1'b1);
-    checking = 1'b1;
-    #20000.0;
+    // Ring handshake, then capture starts
+    ring_edge(1'b0, 1'b0);
+    ring_edge(1'b0, 1'b0);
+    ring_edge(1'b0, 1'b1);
+    ring_transfer(config_word);
+    capture_on = 1'b1;
+
+    // A time mark, then a status read to move ring_out; the run ends after the engine's first block
+    #10000.0;
+    tmark = 1'b1;
+    #500.0;
+    tmark = 1'b0;
+    repeat (16) begin
+      ring_edge(1'b0, 1'b1);
+    end
+    ring_transfer(config_word);
+    #60000.0;
+
     checking = 1'b0;
-    if (failures == 0 && samples > 0) begin
-      $display("FOUR STATE PASS: %0d samples, no X or Z on out_clk, out_valid, pps, ring_out", samples);
+    $display("%0d samples in reset and handshake, %0d after capture start, %0d with ring_out high, %0d PPS rises",
+             samples_reset, samples_capture, ring_out_ones, pps_rises);
+    if (failures == 0 && samples_reset > 0 && samples_capture > 0) begin
+      $display("FOUR STATE PASS: no X or Z on out_clk, out_valid, pps, ring_out");
     end else begin
-      $display("FOUR STATE FAIL: %0d of %0d samples with X or Z", failures, samples);
+      $display("FOUR STATE FAIL: %0d samples with X or Z", failures);
     end
     $finish;
   end

@@ -451,9 +451,12 @@ module havre_gbb_tb;
   longint tmark_edge = 0;
   int tmarks_sent = 0;
 
+  realtime tmark_rise_time = 0.0;
+
   task automatic pulse_tmark();
     @(if_tick);
     tmark = 1'b1;
+    tmark_rise_time = $realtime;
     tmark_edge = if_edges;
     tmark_expected_low = index_known ? wrap_week(captured + 2) : -1;
     tmarks_sent++;
@@ -539,6 +542,11 @@ module havre_gbb_tb;
       if_change_time = last_latch_time;
     end
     if (!word[CAPTURE_RUN] && cfg_capture_run) begin
+      // A core reset in the same latch can take the block still in the engine, and only the block
+      // list from before the capture stop shows that, so it is counted here
+      if (word[CORE_RESET] && !cfg_core_reset) begin
+        account_core_outage(last_latch_time, last_latch_time + 258.0 * RING_PERIOD, allowed_channels);
+      end
       account_capture_outage(last_latch_time, allowed_channels);
       lose_index();
     end
@@ -805,7 +813,7 @@ module havre_gbb_tb;
     t = t + time_shift;
     if (chan_records[channel] == 0 && chan_restart_first[channel]) begin
       expect_equal($sformatf("channel %0d first record restart bit", channel), (record_bytes[1] >> 3) & 1, 1);
-      check_first_epoch(channel, t - time_shift);
+      check_first_epoch(channel, t);
     end
     if (chan_last_valid[channel] && chan_skip[channel] > 0) begin
       chan_skip[channel]--;
@@ -832,17 +840,25 @@ module havre_gbb_tb;
     chan_records[channel]++;
   endfunction
 
-  // The first epoch after enabling lies a whole number of blocks plus the written code distance away
+  // The first epoch after enabling lies a whole number of blocks plus the written code distance away.
+  // Blocks that an outage took widen the range, and a record lost in one adds whole epochs
   function automatic void check_first_epoch(int channel, longint t);
+    int low = chan_first_block_low[channel] + chan_k_low[channel];
+    int high = chan_first_block_high[channel] + chan_k_high[channel];
+    int m_last = chan_m_free[channel] ? 40 : 0;
     real block_real = (real'(t) - chan_first_offset[channel]) / real'(BLOCK_SAMPLES);
-    int block = $rtoi($floor(block_real + 0.5));
-    real error = real'(t) - chan_first_offset[channel] - block * real'(BLOCK_SAMPLES);
     checks++;
-    if (error < -0.5 || error > 8.5 || block < chan_first_block_low[channel] || block > chan_first_block_high[channel]) begin
-      fail($sformatf("channel %0d first epoch at %0d: expected the start of block %0d..%0d plus %0.1f samples, seen block %0.2f",
-                     channel, t, chan_first_block_low[channel], chan_first_block_high[channel],
-                     chan_first_offset[channel], block_real));
+    for (int m = 0; m <= m_last; m++) begin
+      real from_first = real'(t) - chan_first_offset[channel] - m * chan_period[channel];
+      int block = $rtoi($floor(from_first / real'(BLOCK_SAMPLES) + 0.5));
+      real error = from_first - block * real'(BLOCK_SAMPLES);
+      if (error >= -0.5 && error <= 8.5 && block >= low && block <= high) begin
+        return;
+      end
     end
+    fail($sformatf("channel %0d first epoch at %0d: expected the start of block %0d..%0d plus %0.1f samples%s, seen block %0.2f",
+                   channel, t, low, high, chan_first_offset[channel], chan_m_free[channel] ? " (records may be lost)" : "",
+                   block_real));
   endfunction
 
   task automatic wait_records(int channel, int count, realtime limit_ns);
@@ -949,7 +965,7 @@ module havre_gbb_tb;
   // First block that a latch which has just landed can act on: the block now being captured,
   // or its neighbour when the latch is within a few samples of a boundary
   function automatic int block_after(output int high);
-    longint block = captured / BLOCK_SAMPLES;
+    longint block = (captured + time_shift) / BLOCK_SAMPLES;
     longint into = captured % BLOCK_SAMPLES;
     high = int'(block) + ((BLOCK_SAMPLES - 1 - into < 8) ? 1 : 0);
     return int'(block) - ((into < 8) ? 1 : 0);
@@ -1058,10 +1074,16 @@ module havre_gbb_tb;
   localparam longint TRAFFIC_PPS = 300;
 
   task automatic start_traffic(int mask);
-    status_t s;
     power_up();
+    setup_traffic(mask, "traffic start");
+  endtask
+
+  // Channels are set up with capture stopped and enabled in the latch that starts it, so every
+  // first epoch falls in the first block. rst_n keeps the memories, so this also follows every rst_n
+  task automatic setup_traffic(int mask, string when);
+    status_t s;
     traffic_config = make_config(0, 1'b0, TRAFFIC_PPS);
-    apply_config(traffic_config);
+    apply_config(keep_toggles(traffic_config));
     for (int c = 0; c < 16; c++) begin
       if (mask[c]) begin
         if (c < 8) begin
@@ -1070,19 +1092,23 @@ module havre_gbb_tb;
           setup_channel(c, L5_RATE, 32'hFFFE_E000, 2000 + 517 * c, 64'h0000_0000_0800_0000);
         end
         chan_restart_first[c] = 1'b1;
-        chan_first_block_low[c] = 0;
-        chan_first_block_high[c] = 0;
+        chan_records[c] = 0;
+        chan_k_low[c] = 0;
+        chan_k_high[c] = 0;
+        chan_m_free[c] = 1'b0;
+        chan_first_block_low[c] = int'(time_shift / BLOCK_SAMPLES);
+        chan_first_block_high[c] = int'(time_shift / BLOCK_SAMPLES);
       end
     end
     allowed_channels = mask;
     traffic_config = make_config(mask, 1'b1, TRAFFIC_PPS);
     apply_config(keep_toggles(traffic_config));
-    wait_pps_rise(0, 200000.0);
+    wait_pps_rise(pps_rises, 200000.0);
     wait_captured(BLOCK_SAMPLES + 64);
     read_status(s);
-    expect_equal("if_ready after capture start", s.if_ready, 1);
-    expect_equal("ch_active after the first block", s.ch_active, mask);
-    check_counts(s, 0, 0, 0, "traffic start");
+    expect_equal({when, ": if_ready after capture start"}, s.if_ready, 1);
+    expect_equal({when, ": ch_active after the first block"}, s.ch_active, mask);
+    check_counts(s, 0, 0, 0, when);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1469,8 +1495,7 @@ module havre_gbb_tb;
           tmark_total = 0;
           read_status(s);
           check_after_die_reset(s, $sformatf("round %0d", round));
-          apply_config(make_config(TRAFFIC_MASK, 1'b1, TRAFFIC_PPS));
-          wait_pps_rise(pps_rises, 200000.0);
+          setup_traffic(TRAFFIC_MASK, $sformatf("round %0d, traffic after rst_n", round));
         end
       endcase
       read_status(s);
@@ -1692,6 +1717,8 @@ module havre_gbb_tb;
   // ---------------------------------------------------------------------------
   // Test: PPS, time marks and time set
 
+  localparam real TIME_SET_NS = 1000.0;
+
   task automatic test_time();
     status_t s;
     logic [255:0] word;
@@ -1710,11 +1737,14 @@ module havre_gbb_tb;
     apply_config(word);
     expect_true("time set lands before PPS can rise", pps_rises == 0);
     pps_seconds_hint = 0;
-    #(2000.0);
 
-    // A mark before the wrap, checked once PPS gives the time
+    // A mark before the wrap, given just over 1 us after the time-set latch, must carry the new time.
+    // The stamp is checked once PPS gives the sample index
+    #(last_latch_time + TIME_SET_NS - $realtime);
     pulse_tmark();
     mark_edge = tmark_edge;
+    expect_true($sformatf("time mark %0.1f ns after the time-set latch, more than %0.0f ns", tmark_rise_time - last_latch_time,
+                          TIME_SET_NS), tmark_rise_time - last_latch_time > TIME_SET_NS);
     read_status(s);
     expect_equal("one time mark counted", s.tmark_count, 1);
     expect_equal("time mark before the wrap: seconds", s.tmark_time / SAMPLES_PER_SECOND, 604_799);
