@@ -13,6 +13,7 @@ Run       Level      Stage     WNS (ns)   TNS (ns)     Hold (ns)     Overflow DR
 ========= ========== ========= ========== ============ ============= ======== ===== ============= =========================
 r1        gbb_corr   placement +0.425     0            +0.302 / +0.099 n/a    n/a   21,523        365,524 (61.3% of 719 x 862 um)
 r1        havre_gbb  placement -4.74      -3,155 (all) -0.723 / -0.302 n/a    n/a   84,662 (top)  1,281,375 (top) + 365,524
+r2        havre_gbb  placement -5.47      -3,018 (all) -0.718 / -0.297 n/a    n/a   60,193 (top)  991,807 (top) + 365,524
 ========= ========== ========= ========== ============ ============= ======== ===== ============= =========================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``;
@@ -23,3 +24,5 @@ Records:
 
 * r1_placement.rst: first placement of both levels (RTL of commit
   1efb2a2, flow of the same commit).
+* r2_top_placement.rst: the top again after the fit, observable and sum
+  rework (RTL of commit c08423f).
