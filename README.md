@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/havre_gbb_place_r1.png" width="360" alt="placed die, run r1">
+<img src="runs/havre_gbb_place_r2.png" width="360" alt="placed die, run r2">
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers,
 memories and record in [doc/interface.rst](doc/interface.rst), and the review
@@ -21,15 +21,18 @@ table in [doc/design_review.rst](doc/design_review.rst). Runs are listed in
 
 The design is not signed off. Both levels are placed; neither is routed.
 The bench passes all 11 runs on the RTL, with every record equal to the
-reference model's, and the die is about three times the planned cell count.
+reference model's, and the die is about 2.6 times the planned cell count.
+TAPS is 9; the sizing to the planned count at TAPS 7 to 11 is open, since
+even TAPS 7 (16,280 cells in the partition's unit synthesis, against 17,745
+at 9 and 20,867 at 11) leaves the die far above 31,500.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.333 ns | partition placed WNS +0.425 ns; top placed WNS -4.74 ns | r1, 1efb2a2 |
+| Core clock | 8.333 ns | partition placed WNS +0.425 ns (r1); top placed WNS -5.47 ns (r2) | r1 1efb2a2, r2 c08423f |
 | Placed setup on clk_core | no worse than -0.42 ns per level | met in `gbb_corr`, missed at the top | r1, 1efb2a2 |
-| Cells, both levels as placed | about 31,500 | 106,185 (84,662 top + 21,523 partition) | r1, 1efb2a2 |
-| Flat utilization | 52% | 51.9% at floorplan | r1, 1efb2a2 |
-| Die | fixed at RTL freeze | 3,552 x 2,613 um (not frozen) | r1, 1efb2a2 |
+| Cells, both levels as placed | about 31,500 | 81,716 (60,193 top + 21,523 partition) | r2 c08423f, r1 |
+| Flat utilization | 52% | 51.9% at floorplan, 53.5% placed (r1) | r2 c08423f |
+| Die | fixed at RTL freeze | 3,387 x 2,504 um (not frozen) | r2, c08423f |
 | Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run, 548e127 |
 | Fit window (all 16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,778 | bench workload run, 548e127 |
 | Record window | at most 6,000 cycles | 2,889 | bench workload run, 548e127 |
@@ -71,11 +74,16 @@ stage reruns when the content of its inputs changes.
 Every check that cannot pass yet stands in [signoff/pending](signoff/pending)
 with its reason. The main ones:
 
-- The top misses setup at placement (run r1): the sum unit's queue head
-  path, the reset distribution into the fit unit, and the forwarded output
-  clock before the clock tree. See runs/r1_placement.rst.
-- Area: the fit and observable units and the engine lanes are several times
-  their planned size.
+- The top misses setup at placement by 5.47 ns (run r2): chains of weak
+  fanout buffers on high-fanout nets of a wire-length-driven placement, and
+  the forwarded output clock before the clock tree. See
+  runs/r2_top_placement.rst.
+- Area: the fit unit (22,458 cells), the engine lanes and the sum unit are
+  well above their planned size.
+- Mutants: 22 of 30 caught at the top (bar 26), listed in signoff/pending.
+- The bench's 11 runs take 46 s together in signoff's run, over the 40 s
+  that the bench rules ask for (signoff notes it; gate simulation and
+  mutants run slower for it).
 - Scan chains are not stitched, and there is no clock tree, routing, GDS or
   full sign-off run yet. The capture-mode timing run is planned with the
   chains.
