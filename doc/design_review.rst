@@ -151,8 +151,9 @@ Review table
      - serious
      - ``first`` is set on the first flush after each activation of the
        channel and after a core reset, as well as after each bank flip.
-     - ``test=channels`` (channel reloaded and enabled again),
-       ``test=reset_core``
+     - ``test=channels`` reloads a channel and enables it again, and
+       ``test=reset_core`` runs through a core reset, but neither compares
+       the first dump's sums with a model; that directed check is open
    * - DR-13
      - The IF settings sent again when capture starts can arrive while the
        IF domain is still in reset, and are lost there.
