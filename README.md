@@ -80,7 +80,9 @@ with its reason. The main ones:
   runs/r2_top_placement.rst.
 - Area: the fit unit (22,458 cells), the engine lanes and the sum unit are
   well above their planned size.
-- Mutants: 22 of 30 caught at the top (bar 26), listed in signoff/pending.
+- Mutants: 24 of 30 caught at the top and 25 of 30 in the partition (bar 26
+  at each level), listed in signoff/pending with their survivors. The control
+  mutants pass at both levels.
 - The bench's 11 runs take 46 s together in signoff's run, over the 40 s
   that the bench rules ask for (signoff notes it; gate simulation and
   mutants run slower for it).
