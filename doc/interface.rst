@@ -3,7 +3,7 @@ Havre-GBB interfaces
 
 This document gives everything that is seen at the die's pins, at the
 partition's edge, in the configuration ring and in the output records. The
-algorithms behind the numbers are in the specification (plan.rst). All
+algorithms behind the numbers are in the Havre-GBB specification. All
 multi-bit fields are two's complement where they are called signed, and are
 written most significant bit first.
 

@@ -7,7 +7,7 @@ takes 2-bit I/Q samples of L1 and L5 at 40 MS/s, correlates 16 channels
 fits a direct ray plus one reflection to each correlation shape, Hatch-smooths
 the code with carrier, and sends one 24-byte record per channel and code
 epoch to the host. Ports, registers, memory layouts and the record are in
-interface.rst. This document gives the function exactly enough for the
+Havre-GBB interfaces. This document gives the function exactly enough for the
 reference model (model/) and the RTL to agree bit for bit.
 
 Notation: ``>>>`` is an arithmetic shift (floor), ``wrapN(x)`` keeps the low

@@ -22,7 +22,6 @@ same run, for the reasons in the run's record.
 
 Records:
 
-* r1_placement.rst: first placement of both levels (RTL of commit
-  1efb2a2, flow of the same commit).
-* r2_top_placement.rst: the top again after the fit, observable and sum
-  rework (RTL of commit c08423f).
+* Run r1: first placement of both levels (RTL and flow of commit 1efb2a2).
+* Run r2: top placement after the fit, observable and sum rework (RTL of
+  commit c08423f).

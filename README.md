@@ -12,10 +12,11 @@ core.
 
 <img src="runs/havre_gbb_place_r2.png" width="360" alt="placed die, run r2">
 
-The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers,
-memories and record in [doc/interface.rst](doc/interface.rst), and the review
-table in [doc/design_review.rst](doc/design_review.rst). Runs are listed in
-[runs/runs.rst](runs/runs.rst).
+The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
+resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
+ports, registers, memories and record, and the
+[design review](doc/design_review.rst) the faults found in the plan and what
+covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs.
 
 ## Status
 
@@ -76,8 +77,8 @@ with its reason. The main ones:
 
 - The top misses setup at placement by 5.47 ns (run r2): chains of weak
   fanout buffers on high-fanout nets of a wire-length-driven placement, and
-  the forwarded output clock before the clock tree. See
-  runs/r2_top_placement.rst.
+  the forwarded output clock before the clock tree. See the run record
+  "Run r2: top placement after the fit, observable and sum rework".
 - Area: the fit unit (22,458 cells), the engine lanes and the sum unit are
   well above their planned size.
 - Mutants: 24 of 30 caught at the top and 25 of 30 in the partition (bar 26
