@@ -23,9 +23,10 @@ covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs.
 The design is not signed off. Both levels are placed; neither is routed.
 The bench passes all 11 runs on the RTL, with every record equal to the
 reference model's, and the die is about 2.6 times the planned cell count.
-TAPS is 9; the sizing to the planned count at TAPS 7 to 11 is open, since
-even TAPS 7 (16,280 cells in the partition's unit synthesis, against 17,745
-at 9 and 20,867 at 11) leaves the die far above 31,500.
+TAPS is 9. TAPS 7 would come nearest the planned count (16,280 cells in
+the partition's unit synthesis, against 17,745 at 9 and 20,867 at 11), but
+it leaves the die far above 31,500 and the cases and runs are at 9, so the
+sizing step is open.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -34,11 +35,11 @@ at 9 and 20,867 at 11) leaves the die far above 31,500.
 | Cells, both levels as placed | about 31,500 | 81,716 (60,193 top + 21,523 partition) | r2 c08423f, r1 |
 | Flat utilization | 52% | 51.9% at floorplan, 53.5% placed (r1) | r2 c08423f |
 | Die | fixed at RTL freeze | 3,387 x 2,504 um (not frozen) | r2, c08423f |
-| Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run, 548e127 |
-| Fit window (all 16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,778 | bench workload run, 548e127 |
-| Record window | at most 6,000 cycles | 2,889 | bench workload run, 548e127 |
-| Block time | at most 6,144 cycles | 4,305 | bench workload run, 548e127 |
-| Records against the reference model | bit-exact | 64 of 64 (workload), 4 of 4 (single) | bench, 548e127 |
+| Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run, c08423f |
+| Fit window (all 16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,773 | bench workload run, c08423f |
+| Record window | at most 6,000 cycles | 2,884 | bench workload run, c08423f |
+| Block time | at most 6,144 cycles | 4,305 | bench workload run, c08423f |
+| Records against the reference model | bit-exact | 64 of 64 (workload), 4 of 4 (single) | bench, c08423f |
 | Routing, IR drop, DRC, LVS | clean, 3% per rail | not run | |
 
 ## Building and testing
@@ -52,10 +53,17 @@ Test command (what CI runs):
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on both levels, the flow of
-`gbb_corr` through placement with its checks, `signoff run --early` on the
-placed partition and on the top's synthesized netlist, and the floorplan
-check on the top's floorplan, and ends with a line `N passed, M failed`.
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+flow of `gbb_corr` through placement with its checks, `signoff run --early`
+on the placed partition and on the top's synthesized netlist, and the
+floorplan check on the top after scan replacement and the grid, and ends
+with a line `N passed, M failed`. It takes about 40 minutes on 8 threads,
+most of it in the two mutant runs.
+
+The bench is tb/havre_gbb_tb.sv (11 runs) with an extra bench in test mode,
+tb/havre_gbb_test_tb.sv. The project's own checks beside `signoff` are the
+flow's `check_flow` and `check_floorplan` and a four-state Icarus run on the
+synthesized netlists (`make four-state`).
 
 Other targets:
 
@@ -66,6 +74,7 @@ Other targets:
 | `make pictures` | layout pictures of the placed levels |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make model-test` | the reference model's own tests |
+| `make four-state` | four-state run: no control output unknown after reset |
 
 Build output goes to `build/`, which can be a link to a cache folder. A
 stage reruns when the content of its inputs changes.
@@ -88,8 +97,9 @@ with its reason. The main ones:
   that the bench rules ask for (signoff notes it; gate simulation and
   mutants run slower for it).
 - Scan chains are not stitched, and there is no clock tree, routing, GDS or
-  full sign-off run yet. The capture-mode timing run is planned with the
-  chains.
+  full sign-off run yet. The capture-mode timing run, the scan shift
+  simulation, flat timing across the levels and the electromigration and IR
+  scripts are planned with them and do not exist yet.
 - The partition's grid has Metal1 rails and TopMetal1 pins, but not yet the
   planned Metal5 straps (pdngen reports PDN-0179 for Metal5 straps parallel
   to the rails).
