@@ -1,7 +1,9 @@
 # Havre-GBB implementation flow, partition gbb_corr first, then the top havre_gbb
 
 SHELL := /bin/bash
-THREADS ?= 8
+# Threads per level, fixed so that runs repeat exactly; the two levels can run side by side
+gbb_corr_THREADS ?= 6
+havre_gbb_THREADS ?= 8
 BUILD ?= build
 RTL ?= rtl
 CLOCK_PERIOD_PS ?= 8333
@@ -9,10 +11,10 @@ CLOCK_PERIOD_PS ?= 8333
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
-export THREADS CLOCK_PERIOD_PS
+export CLOCK_PERIOD_PS
 
 STAGE := flow/stage.sh
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+openroad = THREADS=$($(1)_THREADS) openroad -exit -no_init -threads $($(1)_THREADS)
 YOSYS := yosys -q -c
 
 # Sources per level
@@ -29,7 +31,7 @@ havre_gbb_SIGNAL_LAYER := Metal5
 gbb_corr_DENSITY := 0.65
 havre_gbb_DENSITY := 0.60
 gbb_corr_TIMING_DRIVEN := 1
-havre_gbb_TIMING_DRIVEN := 0
+havre_gbb_TIMING_DRIVEN := 1
 
 FLOW_COMMON := flow/kit.tcl flow/open.tcl flow/timing.tcl flow/stage.sh
 CORR := $(BUILD)/gbb_corr
@@ -38,9 +40,13 @@ TOP := $(BUILD)/havre_gbb
 # Stage environment for level $(1)
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_SDC=$($(1)_SDC) \
   SCAN_CHAINS=$($(1)_CHAINS) TOP_SIGNAL_LAYER=$($(1)_SIGNAL_LAYER) \
-  PLACE_DENSITY=$($(1)_DENSITY) TIMING_DRIVEN=$($(1)_TIMING_DRIVEN) CORR_DIR=$(CORR)
+  PLACE_DENSITY=$($(1)_DENSITY) TIMING_DRIVEN=$($(1)_TIMING_DRIVEN) CORR_DIR=$(CORR) CORR_VIEWS=$(CORR)/place_views
+
+SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 
 .PHONY: all pictures ci-corr ci-top synth-corr floorplan-corr scan-corr pdn-corr place-corr check-corr views-corr \
+  cts-corr grt-corr route-corr final-corr handoff-corr gds-corr cts-top grt-top route-top final-top gds-top \
   synth-top floorplan-top scan-top pdn-top place-top check-top clean FORCE
 
 all: ci-corr ci-top
@@ -55,6 +61,12 @@ pdn-corr: $(CORR)/pdn.stamp
 place-corr: $(CORR)/place.stamp
 check-corr: $(CORR)/check.stamp
 views-corr: $(CORR)/views.stamp
+cts-corr: $(CORR)/cts.stamp
+grt-corr: $(CORR)/grt.stamp
+route-corr: $(CORR)/route.stamp
+final-corr: $(CORR)/final.stamp
+handoff-corr: $(CORR)/handoff.stamp
+gds-corr: $(CORR)/gds.stamp
 
 synth-top: $(TOP)/synth.stamp
 floorplan-top: $(TOP)/floorplan.stamp
@@ -62,6 +74,11 @@ scan-top: $(TOP)/scan.stamp
 pdn-top: $(TOP)/pdn.stamp
 place-top: $(TOP)/place.stamp
 check-top: $(TOP)/check.stamp
+cts-top: $(TOP)/cts.stamp
+grt-top: $(TOP)/grt.stamp
+route-top: $(TOP)/route.stamp
+final-top: $(TOP)/final.stamp
+gds-top: $(TOP)/gds.stamp
 
 # Synthesis
 # The top reads the partition's netlist for its ports, its views for the
@@ -79,41 +96,77 @@ $(BUILD)/%/synth.stamp: FORCE
 # Floorplan, scan replacement, grid and placement
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.stamp FORCE
 	@$(STAGE) $@ $(BUILD)/$*/floorplan.log "$(BUILD)/$*/synth.v $($*_SDC) flow/floorplan_$*.tcl $(FLOW_COMMON) $(if $(filter havre_gbb,$*),$(CORR)/views.stamp)" \
-	  env $(call stage_env,$*) $(OPENROAD) flow/floorplan_$*.tcl
+	  env $(call stage_env,$*) $(call openroad,$*) flow/floorplan_$*.tcl
 	@grep -h "^floorplan:" $(BUILD)/$*/floorplan.log
 
 $(BUILD)/%/scan.stamp: $(BUILD)/%/floorplan.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/scan.log "$(BUILD)/$*/floorplan.odb flow/scan.tcl $(FLOW_COMMON)" \
-	  env $(call stage_env,$*) $(OPENROAD) flow/scan.tcl
+	@$(STAGE) $@ $(BUILD)/$*/scan.log "$(BUILD)/$*/floorplan.odb $($*_SDC) flow/scan.tcl $(FLOW_COMMON)" \
+	  env $(call stage_env,$*) $(call openroad,$*) flow/scan.tcl
 	@grep -h "^scan:" $(BUILD)/$*/scan.log
 
 $(BUILD)/%/pdn.stamp: $(BUILD)/%/scan.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/pdn.log "$(BUILD)/$*/scan.odb flow/pdn_$*.tcl $(FLOW_COMMON)" \
-	  env $(call stage_env,$*) $(OPENROAD) flow/pdn_$*.tcl
+	@$(STAGE) $@ $(BUILD)/$*/pdn.log "$(BUILD)/$*/scan.odb $($*_SDC) flow/pdn_$*.tcl $(FLOW_COMMON)" \
+	  env $(call stage_env,$*) $(call openroad,$*) flow/pdn_$*.tcl
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/pdn.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/place.log "$(BUILD)/$*/pdn.odb flow/place.tcl $(FLOW_COMMON)" \
-	  env $(call stage_env,$*) $(OPENROAD) flow/place.tcl
+	@$(STAGE) $@ $(BUILD)/$*/place.log "$(BUILD)/$*/pdn.odb $($*_SDC) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(if $(filter havre_gbb,$*),$(CORR)/scan_chains.txt)" \
+	  env $(call stage_env,$*) $(call openroad,$*) flow/place.tcl
 	@grep -h "^place:" $(BUILD)/$*/place.log
 
 # Flow checks on the placed database
 $(BUILD)/%/check.stamp: $(BUILD)/%/place.stamp FORCE
 	@$(STAGE) $@ $(BUILD)/$*/check.log "$(BUILD)/$*/place.odb $($*_SDC) flow/check_flow.tcl flow/check_floorplan.tcl $(FLOW_COMMON)" \
-	  env $(call stage_env,$*) $(OPENROAD) flow/check_flow.tcl
+	  env $(call stage_env,$*) $(call openroad,$*) flow/check_flow.tcl
 	@grep -h -E "^check" $(BUILD)/$*/check.log
 
-# Partition views for the top: abstract LEF and one Liberty per corner,
-# each corner in a session of its own
+# Partition views, each corner in a session of its own. The placed views
+# serve the top's floorplan and placement; the routed ones, with their
+# parasitics, are the hand-off that the top's final timing and sign-off read.
 $(CORR)/views.stamp: $(CORR)/place.stamp FORCE
-	@$(STAGE) $@ $(CORR)/views.log "$(CORR)/place.odb flow/views.tcl $(FLOW_COMMON)" \
-	  bash -c 'for corner in slow fast; do env $(call stage_env,gbb_corr) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
+	@$(STAGE) $@ $(CORR)/views.log "$(CORR)/place.odb $(gbb_corr_SDC) flow/views.tcl $(FLOW_COMMON)" \
+	  bash -c 'for corner in slow fast; do env $(call stage_env,gbb_corr) VIEW_DB=$(CORR)/place.odb VIEW_DIR=$(CORR)/place_views VIEW_CORNER=$$corner $(call openroad,gbb_corr) flow/views.tcl || exit 1; done'
+
+$(CORR)/handoff.stamp: $(CORR)/final.stamp FORCE
+	@$(STAGE) $@ $(CORR)/handoff.log "$(CORR)/final.odb $(CORR)/final.spef $(gbb_corr_SDC) flow/views.tcl $(FLOW_COMMON)" \
+	  bash -c 'for corner in slow typ fast; do env $(call stage_env,gbb_corr) VIEW_DB=$(CORR)/final.odb VIEW_SPEF=$(CORR)/final.spef VIEW_DIR=$(CORR) VIEW_CORNER=$$corner $(call openroad,gbb_corr) flow/views.tcl || exit 1; done'
+
+# Clock trees, global routing, detailed routing and the final files
+$(BUILD)/%/cts.stamp: $(BUILD)/%/place.stamp FORCE
+	@$(STAGE) $@ $(BUILD)/$*/cts.log "$(BUILD)/$*/place.odb $($*_SDC) flow/cts.tcl $(FLOW_COMMON)" \
+	  env $(call stage_env,$*) $(call openroad,$*) flow/cts.tcl
+	@grep -h "^cts:" $(BUILD)/$*/cts.log
+
+$(BUILD)/%/grt.stamp: $(BUILD)/%/cts.stamp FORCE
+	@$(STAGE) $@ $(BUILD)/$*/grt.log "$(BUILD)/$*/cts.odb $($*_SDC) flow/route.tcl $(FLOW_COMMON)" \
+	  env $(call stage_env,$*) $(call openroad,$*) flow/route.tcl
+	@grep -h "^grt:" $(BUILD)/$*/grt.log
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/grt.stamp FORCE
+	@$(STAGE) $@ $(BUILD)/$*/route.log "$(BUILD)/$*/grt.odb flow/droute.tcl $(FLOW_COMMON)" \
+	  env $(call stage_env,$*) $(call openroad,$*) flow/droute.tcl
+	@grep -h -E "^droute:|DRT-0199|Total wire length =" $(BUILD)/$*/route.log | tail -n 3
+
+# The top's final timing reads the partition's routed views
+$(TOP)/final.stamp: $(CORR)/handoff.stamp
+$(BUILD)/%/final.stamp: $(BUILD)/%/route.stamp FORCE
+	@$(STAGE) $@ $(BUILD)/$*/final.log "$(BUILD)/$*/route.odb $($*_SDC) flow/final.tcl $(FLOW_COMMON) $(if $(filter havre_gbb,$*),$(CORR)/handoff.stamp)" \
+	  env $(call stage_env,$*) $(if $(filter havre_gbb,$*),CORR_VIEWS=$(CORR)) $(call openroad,$*) flow/final.tcl
+	@grep -h "^final:" $(BUILD)/$*/final.log
+
+# GDS: the partition's layout, and the die with the partition inside
+$(TOP)/gds.stamp: $(CORR)/gds.stamp
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.stamp FORCE
+	@$(STAGE) $@ $(BUILD)/$*/gds.log "$(BUILD)/$*/final.def flow/gds.py $(if $(filter havre_gbb,$*),$(CORR)/final.gds $(CORR)/gbb_corr.lef)" \
+	  klayout -zz -r flow/gds.py -rd top=$* -rd def_file=$(BUILD)/$*/final.def -rd out_file=$(BUILD)/$*/final.gds \
+	    -rd sram_masters="$(SRAM_MASTERS)" -rd block_lef=$(CORR)/gbb_corr.lef -rd block_gds=$(CORR)/final.gds
+	@grep -h "^gds:" $(BUILD)/$*/gds.log
 
 # Layout pictures of the placed levels
 pictures: $(CORR)/place.png $(TOP)/place.png
 
 $(BUILD)/%/place.png: $(BUILD)/%/place.stamp FORCE
 	@$(STAGE) $(BUILD)/$*/picture.stamp $(BUILD)/$*/picture.log "$(BUILD)/$*/place.def flow/picture.py" \
-	  klayout -zz -r flow/picture.py -rd def=$(BUILD)/$*/place.def -rd png=$@ $(if $(filter havre_gbb,$*),-rd block_lef=$(CORR)/gbb_corr.lef)
+	  klayout -zz -r flow/picture.py -rd def=$(BUILD)/$*/place.def -rd png=$@ $(if $(filter havre_gbb,$*),-rd block_lef=$(CORR)/place_views/gbb_corr.lef)
 
 clean:
 	rm -rf $(CORR) $(TOP)

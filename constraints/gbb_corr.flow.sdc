@@ -23,9 +23,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Inputs: block control, sample buffers, context and scan
-set data_inputs [get_ports {scan_en scan_in* blk_* ch_enable* sb1_data* sb5_data* ctx_rvalid ctx_rdata*}]
+set data_inputs [get_ports {scan_in* blk_* ch_enable* sb1_data* sb5_data* ctx_rvalid ctx_rdata*}]
 set_input_delay {*}$outside -max 5.5 $data_inputs
 set_input_delay {*}$outside -min 0.3 $data_inputs
+
+# Scan enable
+# It reaches every flop, and in silicon it only changes between shift and capture at the 40 ns
+# scan clock. Here it is timed at the core period with a short outside share, so that its tree
+# gets repaired without setting the core paths' pace.
+set_input_delay {*}$outside -max 2.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.3 [get_ports scan_en]
 
 # Reset
 # rst_n reaches every flop through a tree of its own, so it gets a larger share inside.

@@ -314,11 +314,128 @@ if {[info exists ::env(TOP_SIGNAL_LAYER)]} {
 
 # Scan
 result scan_flops [expr {$flops > 0 && $scan_flops == $flops}] "$scan_flops of $flops flops are scan flops"
-set chains [llength [[$block getDft] getScanChains]]
-if {$chains == 0} {
+
+# Chains are traced in the netlist from their scan inputs, through buffers
+# and lockup latches, to their scan outputs
+set chain_limit 1200
+# Scan inputs, lockup latches, partition scan inputs and chain ends that a
+# net reaches, through buffers and hold delay cells
+proc chain_loads {net end_name} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $end_name} {
+      lappend loads [list end $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[$inst getName] eq $end_name} {
+      lappend loads [list end $inst]
+    } elseif {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+      lappend loads [list flop $inst]
+    } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+      lappend loads [list lockup $inst]
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend loads {*}[chain_loads [[$inst findITerm X] getNet] $end_name]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend loads [list block $iterm]
+    }
+  }
+  return $loads
+}
+proc output_net {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+set chain_starts {}
+set chain_ends {}
+set lead_lengths {}
+if {$level eq "gbb_corr"} {
+  for {set k 0} {$k < $scan_chains($level)} {incr k} {
+    lappend chain_starts [[$block findBTerm "scan_in\[$k\]"] getNet]
+    lappend chain_ends [list port "scan_out\[$k\]"]
+    lappend lead_lengths 0
+  }
+} else {
+  set corr [$block findInst u_core.u_corr]
+  set partition_lengths {}
+  set channel [open $::env(CORR_DIR)/scan_chains.txt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^chain \d+ flops (\d+)} $line -> count]} {
+      lappend partition_lengths $count
+    }
+  }
+  close $channel
+  for {set k 0} {$k < $scan_chains($level)} {incr k} {
+    if {$k < 3} {
+      lappend chain_starts [[$corr findITerm "scan_out\[$k\]"] getNet]
+      lappend lead_lengths [lindex $partition_lengths $k]
+    } else {
+      lappend chain_starts [$block findNet "u_core.scan_in_bus\\\[$k\\\]"]
+      lappend lead_lengths 0
+    }
+    lappend chain_ends [list buffer "u_core.g_scan_out\\\[$k\\\].u_buffer"]
+  }
+}
+set on_chain 0
+set chain_faults 0
+set stitched 0
+for {set k 0} {$k < [llength $chain_starts]} {incr k} {
+  set net [lindex $chain_starts $k]
+  set length [lindex $lead_lengths $k]
+  set last ""
+  set fault ""
+  set steps 0
+  lassign [lindex $chain_ends $k] end_kind end_name
+  set reached 0
+  while {$fault eq ""} {
+    set loads [chain_loads $net $end_name]
+    if {[llength $loads] == 0} {
+      set fault "stops on [$net getName]"
+      break
+    }
+    if {[llength $loads] > 1} {
+      set fault "forks on [$net getName]"
+      break
+    }
+    lassign [lindex $loads 0] kind inst
+    if {$kind eq "end"} {
+      set reached 1
+      break
+    } elseif {$kind eq "flop"} {
+      incr length
+      incr on_chain
+      set last $inst
+      set net [output_net $inst Q]
+    } elseif {$kind eq "lockup"} {
+      set net [output_net $inst Q]
+    } else {
+      set fault "runs into the partition"
+    }
+    if {[incr steps] > 20000} {
+      set fault "does not end"
+    }
+  }
+  if {$fault eq "" && $last ne "" && [string match *sync_q1 [[output_net $last Q] getName]]} {
+    set fault "ends on the synchronizer first stage [$last getName]"
+  }
+  if {$length > [lindex $lead_lengths $k]} {
+    incr stitched
+  }
+  if {$fault eq ""} {
+    result chain_$k [expr {$length <= $chain_limit}] "chain $k holds $length flops (at most $chain_limit)"
+  } else {
+    result chain_$k 0 "chain $k $fault after $length flops"
+  }
+}
+if {$stitched == 0} {
   puts "check_floorplan: scan_chains: not stitched yet ($scan_chains($level) planned): open"
 } else {
-  result scan_chains [expr {$chains == $scan_chains($level)}] "$chains chains ($scan_chains($level) planned)"
+  result scan_chains [expr {$on_chain == $scan_flops}] "$on_chain of $scan_flops scan flops on the $scan_chains($level) chains"
 }
 
 if {$level eq "gbb_corr"} {

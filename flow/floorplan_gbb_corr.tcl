@@ -10,8 +10,8 @@ source [file dirname [info script]]/timing.tcl
 # ABC's buffers go now, repair puts back what timing needs
 remove_buffers
 
-# Outline for about 60% density of the synthesized cells, counting each
-# flop at the size of its scan twin
+# Outline for about 60% density of the synthesized cells once placed, counting
+# each flop at the size of its scan twin
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -23,7 +23,22 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set density 0.60
+# Each tied pin gets a tie cell of its own later, so those count too
+set tie_area [expr {[ord::dbu_to_microns [[$db findMaster [lindex $tiehi_cell 0]] getWidth]] * \
+  [ord::dbu_to_microns [[$db findMaster [lindex $tiehi_cell 0]] getHeight]]}]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tied [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+    set cell_area [expr {$cell_area + ($tied - 1) * $tie_area}]
+  }
+}
+# Clock tree, hold cells and repair take a further 10% or so
+set density 0.58
 set aspect 1.2
 set site_width 0.48
 set row_height 3.78
@@ -71,6 +86,16 @@ set_io_pin_constraint -pin_names $north_pins -region top:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
 place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+# Flops without a reset still have the pin, so a tie cell serves each tied
+# pin and no constant net spans the block
+repair_tie_fanout [lindex $tielo_cell 0]/[lindex $tielo_cell 1]
+repair_tie_fanout [lindex $tiehi_cell 0]/[lindex $tiehi_cell 1]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
 
 write_db $build_dir/floorplan.odb
 write_verilog $build_dir/floorplan.v

@@ -7,11 +7,13 @@ read_lef $io_lef
 foreach master $sram_masters {
   read_lef $sram_lef($master)
 }
-read_lef $::env(CORR_DIR)/gbb_corr.lef
+read_lef $::env(CORR_VIEWS)/gbb_corr.lef
 read_verilog $build_dir/synth.v
 link_design havre_gbb
 source [file dirname [info script]]/timing.tcl
 
+# The scan chains end on the out_data buffers, so those stay
+set_dont_touch [get_cells -hierarchical u_core.g_scan_out*]
 remove_buffers
 
 set block [ord::get_db_block]
@@ -313,6 +315,18 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [[$block getTech] findLayer $layer] {*}$notch_box
 }
 
+# The partition routes its own signals on Metal1 to Metal4, and the top
+# floorplan runs before those wires exist, so the top keeps out of those
+# layers over the partition. The band of 1 um at its edge stays open for the
+# pins, which reach 0.72 um in.
+set corr_box [[$block findInst u_core.u_corr] getBBox]
+set pin_band [expr {int(round(1.0 * $dbu))}]
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
+  odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+    [expr {[$corr_box xMin] + $pin_band}] [expr {[$corr_box yMin] + $pin_band}] \
+    [expr {[$corr_box xMax] - $pin_band}] [expr {[$corr_box yMax] - $pin_band}]
+}
+
 # Halo blockages keep cells off the macro edges
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -320,6 +334,16 @@ foreach inst [$block getInsts] {
     set margin [expr {int(round($halo * $dbu))}]
     odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  }
+}
+
+# Flops without a reset still have the pin, so a tie cell serves each tied
+# pin and no constant net spans the block
+repair_tie_fanout [lindex $tielo_cell 0]/[lindex $tielo_cell 1]
+repair_tie_fanout [lindex $tiehi_cell 0]/[lindex $tiehi_cell 1]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
   }
 }
 

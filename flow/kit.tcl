@@ -11,8 +11,10 @@ set io_lef $io_dir/lef/sg13g2_io.lef
 
 set stdcell_lib(slow) $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set stdcell_lib(fast) $stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set stdcell_lib(typ) $stdcell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set io_lib(slow) $io_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 set io_lib(fast) $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+set io_lib(typ) $io_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 
 # SRAM masters of the top level
 set sram_masters {
@@ -26,6 +28,7 @@ foreach master $sram_masters {
   set sram_lef($master) $sram_dir/lef/$master.lef
   set sram_lib($master,slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
   set sram_lib($master,fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  set sram_lib($master,typ) $sram_dir/lib/${master}_typ_1p20V_25C.lib
 }
 
 # Cells kept out of mapping and repair. The platform bars the plain clock

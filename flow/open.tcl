@@ -19,6 +19,6 @@ foreach corner $corners {
     foreach master $sram_masters {
       read_liberty -corner $corner $sram_lib($master,$corner)
     }
-    read_liberty -corner $corner $::env(CORR_DIR)/gbb_corr_$corner.lib
+    read_liberty -corner $corner $::env(CORR_VIEWS)/gbb_corr_$corner.lib
   }
 }

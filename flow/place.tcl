@@ -5,18 +5,25 @@ read_db $build_dir/pdn.odb
 source [file dirname [info script]]/timing.tcl
 
 set_routing_layers -signal Metal2-$::env(TOP_SIGNAL_LAYER)
+# The same adjustments as global routing, which the placer reads for its
+# routability estimate
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+if {$::env(TOP_SIGNAL_LAYER) eq "Metal5"} {
+  set_global_routing_layer_adjustment Metal3 0.5
+} else {
+  set_global_routing_layer_adjustment Metal3 0.15
+}
 set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
 
-# At the top, timing-driven placement stops in the rebuffer step with an
-# assertion in OpenSTA (RequiredCmp::requiredsSave), so that level is placed
-# by wire length and repaired afterwards
 set placement_options {}
 if {$::env(TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
 }
 global_placement {*}$placement_options -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Chains by location, then the scan enable and the new nets are buffered
+# with the rest
+source [file dirname [info script]]/stitch.tcl
 estimate_parasitics -placement
 
 # Electrical repair, then setup at the worse corner

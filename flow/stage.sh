@@ -13,7 +13,7 @@ for file in $inputs; do
 done
 
 # The command line and the variables it reads count as inputs too
-hash=$( { echo "$*"; env | grep -E '^(LEVEL|THREADS|FLOW_SDC|SCAN_CHAINS|TOP_SIGNAL_LAYER|PLACE_DENSITY|TIMING_DRIVEN|CLOCK_PERIOD_PS|RTL_FILES|CORR_DIR)=' | sort; sha256sum $inputs; } | sha256sum | cut -d' ' -f1)
+hash=$( { echo "$*"; env | grep -E '^(LEVEL|FLOW_SDC|SCAN_CHAINS|TOP_SIGNAL_LAYER|PLACE_DENSITY|TIMING_DRIVEN|CLOCK_PERIOD_PS|RTL_FILES|CORR_DIR)=' | sort; sha256sum $inputs; } | sha256sum | cut -d' ' -f1)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   echo "stage: $(basename "$stamp" .stamp) is up to date"
   exit 0

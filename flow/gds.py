@@ -1,0 +1,65 @@
+# Stream-out: the routed DEF with every cell's layout from the kit and the
+# partition, run as klayout -zz -r flow/gds.py -rd def=... -rd out=... -rd top=...
+import os
+import glob
+import re
+import sys
+import pya
+
+kit_ref = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+
+lef_files = [os.path.join(kit_ref, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+             os.path.join(kit_ref, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+gds_files = [os.path.join(kit_ref, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
+if top == "havre_gbb":
+    lef_files += [os.path.join(kit_ref, "sg13g2_io", "lef", "sg13g2_io.lef")]
+    gds_files += [os.path.join(kit_ref, "sg13g2_io", "gds", "sg13g2_io.gds")]
+    for master in sram_masters.split():
+        lef_files.append(os.path.join(kit_ref, "sg13g2_sram", "lef", master + ".lef"))
+        gds_files.append(os.path.join(kit_ref, "sg13g2_sram", "gds", master + ".gds"))
+    lef_files.append(block_lef)
+    gds_files.append(block_gds)
+
+# LEF and DEF options from the platform's technology file, with absolute
+# paths, since relative ones count from the DEF's folder
+technology = pya.Technology()
+technology.load(os.path.join(platform_dir, "sg13g2.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.map_file = os.path.join(platform_dir, "sg13g2.map")
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(top).cell_index()
+
+# Cells from the DEF are abstracts: empty them and take the real layouts
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in gds_files:
+    if not os.path.exists(path):
+        sys.exit("gds: missing layout " + path)
+    layout.read(path)
+
+result = pya.Layout()
+result.dbu = layout.dbu
+result_top = result.create_cell(top)
+result_top.copy_tree(layout.cell(top))
+
+# The SRAMs' bit-cell kit holds a few placeholder cells that are empty by design
+allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
+errors = 0
+for cell in result.each_cell():
+    if cell.is_empty() and not allowed_empty.match(cell.name):
+        print("gds: cell %s has no layout" % cell.name)
+        errors += 1
+    if cell.name != top and cell.parent_cells() == 0:
+        print("gds: orphan cell %s" % cell.name)
+        errors += 1
+if errors:
+    sys.exit("gds: %d errors" % errors)
+
+result.write(out_file)
+print("gds: wrote %s with %d cells" % (out_file, result.cells()))

@@ -1,0 +1,49 @@
+# Global routing, repair on routed parasitics, antennas and fillers
+source [file dirname [info script]]/open.tcl
+
+read_db $build_dir/cts.odb
+source [file dirname [info script]]/timing.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set top_layer $::env(TOP_SIGNAL_LAYER)
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+# Metal2 is kept light for pin access. Metal3 carries more where Metal5
+# is not there to share the horizontal load, as in the partition.
+set_global_routing_layer_adjustment Metal2 0.65
+if {$top_layer eq "Metal5"} {
+  set_global_routing_layer_adjustment Metal3 0.5
+} else {
+  set_global_routing_layer_adjustment Metal3 0.15
+}
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose
+
+# Repair on global-route parasitics, rerouting what changed
+estimate_parasitics -global_routing
+report_slack_figures grt_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+
+# Antenna diodes where the global routes break the ratio
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# Fillers before detailed routing, without decap cells, which break rule M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+write_db $build_dir/grt.odb
+
+estimate_parasitics -global_routing
+report_slack_figures grt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_design_area
