@@ -93,9 +93,13 @@ if [ "$level" = havre_gbb ]; then
 fi
 
 # Build
+# The pad models declare pad as inout, which Verilator then assigns back to the
+# top's input ports; ASSIGNIN is waived because no input pad drives its pad. The
+# shift itself takes well under a second, so the C++ is compiled unoptimized.
 start=$(date +%s)
 timeout 3600 verilator --binary --timing -j "$jobs" --timescale 1ns/1ps --x-initial unique \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN $define +define+FUNCTIONAL \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-ASSIGNIN $define +define+FUNCTIONAL \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module scan_shift_tb -Mdir "$work/obj" -o scan_shift \
   "${models[@]}" "${netlists[@]}" tb/scan_shift_tb.sv > "$work/build.log" 2>&1 \
   || fail "Verilator build failed (see $work/build.log)"
