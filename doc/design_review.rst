@@ -151,9 +151,11 @@ Review table
      - serious
      - ``first`` is set on the first flush after each activation of the
        channel and after a core reset, as well as after each bank flip.
-     - ``test=channels`` reloads a channel and enables it again, and
-       ``test=reset_core`` runs through a core reset, but neither compares
-       the first dump's sums with a model; that directed check is open
+     - ``test=channels``: channel 2 is disabled after traffic on random
+       samples, which fills both of its banks, reloaded and enabled again.
+       The carrier phase of its second record must equal the one that the
+       first dump's prompt sums give through the PLL. The first dump after
+       a core reset (``test=reset_core``) is not compared with a model
    * - DR-13
      - The IF settings sent again when capture starts can arrive while the
        IF domain is still in reset, and are lost there.

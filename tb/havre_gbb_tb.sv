@@ -359,6 +359,7 @@ module havre_gbb_tb;
   int case_n_samples = 0;
   logic [7:0] case_if [0:MAX_SAMPLES-1];
   bit constant_active = 1'b0;
+  bit random_active = 1'b0;
   logic [7:0] constant_value = 8'h00;
 
   always @(negedge if_clk) begin
@@ -407,6 +408,8 @@ module havre_gbb_tb;
     next = wrap_week(captured + 1);
     if (case_active && index_known && next >= case_s0 && next < case_s0 + case_n_samples) begin
       if_data = case_if[next - case_s0];
+    end else if (random_active) begin
+      if_data = 8'($urandom);
     end else if (constant_active) begin
       if_data = constant_value;
     end else begin
@@ -640,7 +643,7 @@ module havre_gbb_tb;
 
   // The status snapshot moves to the ring side only while ring_clk runs, so a read gives the ring
   // some idle edges (ring_latch high, nothing shifted) before the latch that it reads out
-  localparam real STATUS_SETTLE_NS = 12000.0;
+  localparam real STATUS_SETTLE_NS = 4000.0;
   localparam int STATUS_IDLE_EDGES = 16;
 
   task automatic read_status(output status_t s);
@@ -733,6 +736,7 @@ module havre_gbb_tb;
   int chan_skip [16];
   logic [31:0] chan_last_phase [16];
   logic [31:0] chan_phase_step [16][$];
+  logic [31:0] chan_phase_log [16][$];
   bit chan_restart_first [16];
   int chan_first_block_low [16];
   int chan_first_block_high [16];
@@ -829,6 +833,7 @@ module havre_gbb_tb;
     if (chan_last_valid[channel]) begin
       chan_phase_step[channel].push_back(phase - chan_last_phase[channel]);
     end
+    chan_phase_log[channel].push_back(phase);
     $display("[%0.0f ns] record channel %0d time %0d restart %0d phase %h", $realtime, channel, t - time_shift,
              (record_bytes[1] >> 3) & 1, phase);
     chan_last_time[channel] = t;
@@ -860,6 +865,17 @@ module havre_gbb_tb;
                    channel, t, low, high, chan_first_offset[channel], chan_m_free[channel] ? " (records may be lost)" : "",
                    block_real));
   endfunction
+
+  // More records on several channels at once, counted from now
+  task automatic wait_more(int channels [$], int more [$], realtime limit_ns);
+    int target [$];
+    foreach (channels[i]) begin
+      target.push_back(chan_records[channels[i]] + more[i]);
+    end
+    foreach (channels[i]) begin
+      wait_records(channels[i], target[i], limit_ns);
+    end
+  endtask
 
   task automatic wait_records(int channel, int count, realtime limit_ns);
     realtime start = $realtime;
@@ -900,9 +916,41 @@ module havre_gbb_tb;
     return (channel < 8) ? 1023 : 10230;
   endfunction
 
+  // Sum of the prompt chip values (+1 for chip 0, -1 for chip 1) over the first samples of an
+  // L1 channel set up by ctx_word at the start of a chip
+  function automatic longint prompt_chip_sum(int channel, logic [31:0] rate, int start_chip, longint samples);
+    bit code [0:1022];
+    logic [12:0] g1 = 13'h03FF;
+    logic [12:0] g2 = 13'h03FF;
+    int tap_one = channel % 8;
+    int tap_two = ((channel % 8) + 4) % 10;
+    longint sum = 0;
+    for (int n = 0; n < 1023; n++) begin
+      code[n] = g1[9] ^ g2[tap_one] ^ g2[tap_two];
+      g1 = lfsr_step(g1, 0);
+      g2 = lfsr_step(g2, 1);
+    end
+    for (longint n = 0; n < samples; n++) begin
+      longint chip = (longint'(start_chip) + ((n * longint'(rate)) >> 32)) % 1023;
+      sum += code[chip] ? -1 : 1;
+    end
+    return sum;
+  endfunction
+
+  // Sample count from the channel's start to the end of the word that holds epoch number 'number'
+  function automatic longint epoch_end(logic [31:0] rate, int start_chip, int length, int number);
+    longint need = longint'(number * length - start_chip) << 32;
+    longint last = (need + longint'(rate) - 1) / longint'(rate) - 1;
+    return 8 * (last / 8 + 1);
+  endfunction
+
   // Nominal code rates in 2^-32 chip per sample
   localparam logic [31:0] L1_RATE = 32'd109_843_789;
   localparam logic [31:0] L5_RATE = 32'd1_098_437_886;
+
+  // Traffic on L5 runs at 1.4 times the nominal rate (2.86 chips per word), so that its epochs
+  // come every 28,571 samples
+  localparam logic [31:0] L5_TRAFFIC_RATE = 32'd1_537_813_040;
 
   logic [255:0] traffic_config;
 
@@ -926,7 +974,7 @@ module havre_gbb_tb;
   endfunction
 
   function automatic logic [63:0] ctx_word(int channel, int word_index, logic [31:0] rate, logic [31:0] freq,
-                                           int start_chip, logic [63:0] phase);
+                                           int start_chip, logic [31:0] start_frac, logic [63:0] phase);
     int length = code_length(channel);
     int previous_chip = (start_chip + length - 1) % length;
     logic [12:0] state_a;
@@ -943,7 +991,7 @@ module havre_gbb_tb;
     end
     case (word_index)
       0: return phase;
-      1: return {32'd0, 18'd0, 14'(start_chip)};
+      1: return {start_frac, 18'd0, 14'(start_chip)};
       2: return {38'd0, state_b, state_a};
       3: return {rate, freq};
       4: return {rate, freq};
@@ -952,14 +1000,16 @@ module havre_gbb_tb;
     endcase
   endfunction
 
-  task automatic setup_channel(int channel, logic [31:0] rate, logic [31:0] freq, int start_chip, logic [63:0] phase);
+  task automatic setup_channel(int channel, logic [31:0] rate, logic [31:0] freq, int start_chip, logic [63:0] phase,
+                               logic [31:0] start_frac = 32'd0);
     for (int w = 0; w <= 6; w++) begin
-      write_indirect(TARGET_CTX, channel * 16 + w, ctx_word(channel, w, rate, freq, start_chip, phase));
+      write_indirect(TARGET_CTX, channel * 16 + w, ctx_word(channel, w, rate, freq, start_chip, start_frac, phase));
     end
     write_indirect(TARGET_FITST, channel * 16, {16'd16384, 16'd0, 16'd0, 16'd0});
     write_indirect(TARGET_SMST, channel * 16 + 1, 64'd0);
     chan_period[channel] = real'(code_length(channel)) * 4294967296.0 / real'(rate);
-    chan_first_offset[channel] = real'(code_length(channel) - start_chip) * 4294967296.0 / real'(rate);
+    chan_first_offset[channel] = (real'(code_length(channel) - start_chip) * 4294967296.0 - real'(start_frac))
+                                 / real'(rate);
   endtask
 
   // First block that a latch which has just landed can act on: the block now being captured,
@@ -1089,7 +1139,7 @@ module havre_gbb_tb;
         if (c < 8) begin
           setup_channel(c, L1_RATE * 4, 32'h0001_2000, 100 + 97 * c, 64'h0000_0000_0800_0000);
         end else begin
-          setup_channel(c, L5_RATE, 32'hFFFE_E000, 2000 + 517 * c, 64'h0000_0000_0800_0000);
+          setup_channel(c, L5_TRAFFIC_RATE, 32'hFFFE_E000, 2000 + 517 * c, 64'h0000_0000_0800_0000);
         end
         chan_restart_first[c] = 1'b1;
         chan_records[c] = 0;
@@ -1108,6 +1158,20 @@ module havre_gbb_tb;
     read_status(s);
     expect_equal({when, ": if_ready after capture start"}, s.if_ready, 1);
     expect_equal({when, ": ch_active after the first block"}, s.ch_active, mask);
+    check_counts(s, 0, 0, 0, when);
+  endtask
+
+  // Traffic again after rst_n from the memories that it kept. The engine was held in a core reset
+  // when rst_n came, so no context write-back was cut
+  task automatic restart_traffic(string when);
+    status_t s;
+    allowed_channels = TRAFFIC_MASK;
+    apply_config(make_config(TRAFFIC_MASK, 1'b1, TRAFFIC_PPS));
+    wait_pps_rise(pps_rises, 200000.0);
+    wait_captured(BLOCK_SAMPLES + 64);
+    read_status(s);
+    expect_equal({when, ": if_ready after capture start"}, s.if_ready, 1);
+    expect_equal({when, ": ch_active after the first block"}, s.ch_active, TRAFFIC_MASK);
     check_counts(s, 0, 0, 0, when);
   endtask
 
@@ -1314,9 +1378,7 @@ module havre_gbb_tb;
     account_core_outage(set_ns, clear_ns, allowed_channels);
 
     // Traffic must go on from where each channel stopped
-    wait_records(0, chan_records[0] + 3, 2.0e6);
-    wait_records(8, chan_records[8] + 1, 3.0e6);
-    wait_records(15, chan_records[15] + 1, 3.0e6);
+    wait_more('{0, 8, 15}, '{3, 1, 1}, 3.0e6);
     read_status(after);
     check_counts(after, 0, 0, 0, "after core resets");
     check_block_time(after, "after core resets");
@@ -1377,9 +1439,7 @@ module havre_gbb_tb;
     capture_restart(time_of_block_end(2) + 40000.0, TRAFFIC_MASK, stop_ns);
     check_pps_after_restart("after capture restart");
 
-    wait_records(0, chan_records[0] + 3, 2.0e6);
-    wait_records(8, chan_records[8] + 1, 3.0e6);
-    wait_records(15, chan_records[15] + 1, 3.0e6);
+    wait_more('{0, 8, 15}, '{3, 1, 1}, 3.0e6);
     read_status(after);
     check_counts(after, 0, 0, 2, "after capture restart");
     check_block_time(after, "after capture restart");
@@ -1430,8 +1490,7 @@ module havre_gbb_tb;
     allowed_channels = TRAFFIC_MASK;
     apply_config(make_config(TRAFFIC_MASK, 1'b1, TRAFFIC_PPS));
     wait_pps_rise(pps_rises, 200000.0);
-    wait_records(0, chan_records[0] + 3, 2.0e6);
-    wait_records(15, chan_records[15] + 1, 3.0e6);
+    wait_more('{0, 15}, '{3, 1}, 3.0e6);
     read_status(s);
     check_counts(s, 0, 0, 0, "traffic after rst_n");
     expect_equal("ch_active after rst_n and a new start", s.ch_active, TRAFFIC_MASK);
@@ -1452,10 +1511,19 @@ module havre_gbb_tb;
   task automatic test_reset_all();
     status_t s;
     int tmark_total = 0;
+    int kinds [4] = '{0, 1, 2, 3};
     arm_watchdog(14.0e6);
     start_traffic(TRAFFIC_MASK);
-    for (int round = 0; round < 5; round++) begin
-      int kind = $urandom % 4;
+
+    // Every kind once per seed, in a random order and at random times
+    for (int i = 3; i > 0; i--) begin
+      int j = $urandom % (i + 1);
+      int held = kinds[i];
+      kinds[i] = kinds[j];
+      kinds[j] = held;
+    end
+    for (int round = 0; round < 4; round++) begin
+      int kind = kinds[round];
       realtime when = $realtime + 30000.0 + real'($urandom % 60000);
       realtime set_ns;
       realtime clear_ns;
@@ -1495,15 +1563,14 @@ module havre_gbb_tb;
           tmark_total = 0;
           read_status(s);
           check_after_die_reset(s, $sformatf("round %0d", round));
-          setup_traffic(TRAFFIC_MASK, $sformatf("round %0d, traffic after rst_n", round));
+          restart_traffic($sformatf("round %0d, traffic after rst_n", round));
         end
       endcase
       read_status(s);
       check_counts(s, 0, 0, tmark_total, $sformatf("round %0d", round));
       check_block_time(s, $sformatf("round %0d", round));
     end
-    wait_records(0, chan_records[0] + 2, 2.0e6);
-    wait_records(15, chan_records[15] + 1, 3.0e6);
+    wait_more('{0, 15}, '{2, 1}, 3.0e6);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1591,6 +1658,11 @@ module havre_gbb_tb;
   // ---------------------------------------------------------------------------
   // Test: channel set-up, enables and refused writes
 
+  // Reload at 0.25 chip per sample, so that every word advances the code by two chips. From chip
+  // 468 the prompt chips up to the epoch sum to -152, which the check below needs to be large
+  localparam logic [31:0] RELOAD_RATE = 32'h4000_0000;
+  localparam int RELOAD_CHIP = 468;
+
   task automatic test_channels();
     status_t s;
     logic [255:0] word;
@@ -1602,9 +1674,12 @@ module havre_gbb_tb;
 
     // Set up channel 2 while disabled, then capture and enable
     setup_channel(2, L1_RATE * 4, 32'h0, 700, 64'h0000_0000_0800_0000);
-    setup_channel(9, L5_RATE, 32'h0, 9000, 64'h0000_0000_0800_0000);
+    setup_channel(9, L5_TRAFFIC_RATE, 32'h0, 9000, 64'h0000_0000_0800_0000);
     read_status(s);
     expect_equal("writes to disabled channels accepted", s.refused_count, 0);
+
+    // Random samples leave both sum banks of channel 2 holding sums unrelated to its reload below
+    random_active = 1'b1;
     apply_config(keep_toggles(make_config(0, 1'b1, TRAFFIC_PPS)));
     wait_pps_rise(0, 200000.0);
     wait_captured(3 * BLOCK_SAMPLES + 500);
@@ -1634,16 +1709,19 @@ module havre_gbb_tb;
     expect_equal("write to an inactive channel while others run", s.refused_count, 5);
     expect_equal("ch_active while running", s.ch_active, 16'h0204);
     wait_records(2, chan_records[2] + 3, 2.0e6);
-    wait_records(9, 2, 4.0e6);
+    wait_records(9, 2, 2.0e6);
 
     // Capture stopped: enables follow at once, the channel is reloaded and enabled again
     apply_config(keep_toggles(make_config(16'h0204, 1'b0, TRAFFIC_PPS)));
+    random_active = 1'b0;
+    constant_active = 1'b1;
+    constant_value = 8'h50;
     forget_channels(16'hFFFF);
     #(150000.0);
     apply_config(keep_toggles(make_config(16'h0200, 1'b0, TRAFFIC_PPS)));
     read_status(s);
     expect_equal("ch_active follows at once with capture stopped", s.ch_active, 16'h0200);
-    setup_channel(2, L1_RATE * 3, 32'h0, 50, 64'h0000_0000_0800_0000);
+    setup_channel(2, RELOAD_RATE, 32'h0, RELOAD_CHIP, 64'h0000_0000_0800_0000);
     write_indirect(TARGET_SHAPE, 256, 64'h4000);
     read_status(s);
     expect_equal("reload of a disabled channel accepted, SHAPE refused while channel 9 is on", s.refused_count, 6);
@@ -1663,9 +1741,12 @@ module havre_gbb_tb;
     time_shift = 0;
     chan_first_block_low[2] = 0;
     chan_first_block_high[2] = 0;
-    apply_config(keep_toggles(make_config(16'h0204, 1'b1, TRAFFIC_PPS)));
+    chan_phase_log[2].delete();
+    word = put(make_config(16'h0204, 1'b1, TRAFFIC_PPS), PLL_K1, 5, 64'd1);
+    apply_config(keep_toggles(word));
     wait_pps_rise(pps_rises, 200000.0);
     wait_records(2, 4, 2.0e6);
+    check_reload_dump();
 
     // Status clear empties the refused count
     word = cfg_now;
@@ -1676,14 +1757,40 @@ module havre_gbb_tb;
     expect_equal("overrun_count after the channel test", s.overrun_count, 0);
   endtask
 
+  // The first dump after the reload must hold only the samples from capture start to the epoch
+  // word. Its prompt sums set the carrier frequency through the PLL (pll_k1 = 1, the other gains
+  // 0), which shows in the carrier phase of the second record. Input +3 on both components at
+  // carrier index 0 (COS 4, SIN 1) wipes off to I = 15 and Q = 9 per sample.
+  task automatic check_reload_dump();
+    logic [31:0] rate = RELOAD_RATE;
+    longint first_end = epoch_end(rate, RELOAD_CHIP, 1023, 1);
+    longint second_end = epoch_end(rate, RELOAD_CHIP, 1023, 2);
+    longint new_rate_from = ((first_end - 1) / BLOCK_SAMPLES + 1) * BLOCK_SAMPLES;
+    longint chips = prompt_chip_sum(2, rate, RELOAD_CHIP, first_end);
+    longint prompt_i = 15 * chips;
+    longint prompt_q = 9 * chips;
+    longint error = (prompt_i < 0) ? -prompt_q : prompt_q;
+    logic [31:0] frequency = 32'(error >>> 1);
+    logic [63:0] phase = 64'h0800_0000 + {{32{frequency[31]}}, frequency} * 64'(second_end - new_rate_from);
+    expect_true($sformatf("reload: two records of channel 2 (seen %0d)", chan_phase_log[2].size()), chan_phase_log[2].size() >= 2);
+    if (chan_phase_log[2].size() >= 2) begin
+      $display("reload: first dump over %0d samples, prompt chip sum %0d, expected frequency %0d", first_end, chips,
+               signed'(frequency));
+      expect_equal("reload: first record carrier phase", chan_phase_log[2][0], 32'h0000_0800);
+      expect_equal("reload: second record carrier phase (frequency from the first dump's prompt sums)",
+                   chan_phase_log[2][1], phase[47:16]);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Test: coherent sums start clean at every epoch (constant input)
 
   task automatic test_sums();
     status_t s;
     logic [255:0] word;
-    logic [31:0] rate = 32'd268_173_312;    // 1023 x 2^18: an epoch of exactly 16,384 samples
-    arm_watchdog(10.0e6);
+    logic [31:0] rate = 32'd536_346_624;    // 1023 x 2^19: an epoch of exactly 8,192 samples (4 blocks)
+    int channels [4] = '{1, 2, 3, 6};
+    arm_watchdog(5.0e6);
     power_up();
     word = make_config(0, 1'b0, TRAFFIC_PPS);
     word = put(word, PLL_K1, 5, 64'd1);
@@ -1692,14 +1799,28 @@ module havre_gbb_tb;
     constant_value = 8'h10;
     setup_channel(1, rate, 32'h0, 200, 64'h0000_0000_0800_0000);
     setup_channel(6, rate, 32'h0, 900, 64'h0000_0000_0800_0000);
-    allowed_channels = 16'h0042;
-    word = put(cfg_now, CH_ENABLE, 16, 64'h0042);
+
+    // Flush queue worst case in every fourth block: channel 2 has its epoch in the last word of its
+    // slot (start chip 767), right behind it comes its end-of-slot flush, and channel 3 has its
+    // epoch in the first word of the next slot (start half a chip before the end of the code)
+    setup_channel(2, rate, 32'h0, 767, 64'h0000_0000_0800_0000);
+    setup_channel(3, rate, 32'h0, 1022, 64'h0000_0000_0800_0000, 32'h8000_0000);
+    for (int c = 2; c <= 3; c++) begin
+      chan_restart_first[c] = 1'b1;
+      chan_first_block_low[c] = 0;
+      chan_first_block_high[c] = 0;
+    end
+
+    allowed_channels = 16'h004E;
+    word = put(cfg_now, CH_ENABLE, 16, 64'h004E);
     word[CAPTURE_RUN] = 1'b1;
     apply_config(word);
     wait_pps_rise(0, 200000.0);
-    wait_records(1, 6, 4.0e6);
-    wait_records(6, 6, 2.0e6);
-    for (int c = 1; c <= 6; c += 5) begin
+    foreach (channels[n]) begin
+      wait_records(channels[n], 6, 2.0e6);
+    end
+    foreach (channels[n]) begin
+      int c = channels[n];
       // Steps from the third record on cover dumps that each started clean
       for (int i = 2; i + 1 < chan_phase_step[c].size(); i++) begin
         longint a = longint'(signed'(chan_phase_step[c][i]));
@@ -1707,8 +1828,10 @@ module havre_gbb_tb;
         expect_true($sformatf("channel %0d: carrier phase steps %0d and %0d equal within 1 (equal prompt sums)",
                               c, a, b), (a - b) <= 1 && (b - a) <= 1);
       end
-      expect_true($sformatf("channel %0d: PLL moved the carrier (phase step %0d)", c,
-                            longint'(signed'(chan_phase_step[c][3]))), chan_phase_step[c][3] != 0);
+      if (chan_phase_step[c].size() > 3) begin
+        expect_true($sformatf("channel %0d: PLL moved the carrier (phase step %0d)", c,
+                              longint'(signed'(chan_phase_step[c][3]))), chan_phase_step[c][3] != 0);
+      end
     end
     read_status(s);
     check_counts(s, 0, 0, 0, "after the sum test");
@@ -1768,6 +1891,36 @@ module havre_gbb_tb;
     apply_config(word);
     #(5000.0);
     expect_true("pps low once disabled", pps === 1'b0);
+    read_status(s);
+    expect_equal("no overrun at the nominal core clock", s.overrun_count, 0);
+    check_overrun();
+  endtask
+
+  // Overrun: a block start while the engine is busy is dropped and counted. The engine needs
+  // about 4,300 cycles per block, so we run the core clock at a quarter of its rate (about
+  // 143 us per block against 51.2 us per buffer half), which drops two of every three block
+  // starts. At the nominal rate no block is dropped again, and a status clear empties the count.
+  task automatic check_overrun();
+    status_t s;
+    real nominal = core_period;
+    core_period = 4.0 * nominal;
+    #(3.0 * real'(BLOCK_SAMPLES) * IF_PERIOD);
+    core_period = nominal;
+    read_status(s);
+    expect_true($sformatf("overrun_count %0d after 3 blocks with the core at a quarter rate, 1 to 4 expected",
+                          s.overrun_count), s.overrun_count >= 1 && s.overrun_count <= 4);
+    clear_status();
+    #(2.0 * real'(BLOCK_SAMPLES) * IF_PERIOD);
+    read_status(s);
+    expect_equal("overrun_count after a status clear at the nominal core clock", s.overrun_count, 0);
+    expect_true($sformatf("block_cycles %0d at most 4,352 after the clear", s.block_cycles), s.block_cycles <= 4352);
+    expect_true($sformatf("block_cycles %0d measured again after the clear", s.block_cycles), s.block_cycles != 0);
+  endtask
+
+  task automatic clear_status();
+    logic [255:0] word = cfg_now;
+    word[STATUS_CLEAR_GO] = ~word[STATUS_CLEAR_GO];
+    apply_config(word);
   endtask
 
   // ---------------------------------------------------------------------------

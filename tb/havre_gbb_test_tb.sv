@@ -125,6 +125,19 @@ module havre_gbb_test_tb;
             pps_cycle - release_cycle >= OFFSET - 2 && pps_cycle - release_cycle <= OFFSET + 6);
     end
 
+    // Scan outputs: with zeros on every scan input, more shift cycles than the longest chain
+    // (1,200 flops) leave every scan output at 0, stitched or not
+    check($sformatf("out_data %h is the scan outputs in capture, 0 before any shift", out_data), out_data == 8'h00);
+    @(negedge scan_clk);
+    if_data = 8'h00;
+    scan_en = 1'b1;
+    repeat (1300) @(posedge scan_clk);
+    for (int n = 0; n < 64; n++) begin
+      @(negedge scan_clk);
+      check($sformatf("out_data %h after shifting zeros, 0 expected", out_data), out_data == 8'h00);
+    end
+    scan_en = 1'b0;
+
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
