@@ -46,7 +46,7 @@ SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist 
   RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 
 .PHONY: all pictures ci-corr ci-top synth-corr floorplan-corr scan-corr pdn-corr place-corr check-corr views-corr \
-  cts-corr grt-corr route-corr final-corr handoff-corr gds-corr cts-top grt-top route-top final-top gds-top \
+  cts-corr grt-corr route-corr eco-corr final-corr handoff-corr gds-corr cts-top grt-top route-top eco-top final-top gds-top \
   synth-top floorplan-top scan-top pdn-top place-top check-top clean FORCE
 
 all: ci-corr ci-top
@@ -64,6 +64,7 @@ views-corr: $(CORR)/views.stamp
 cts-corr: $(CORR)/cts.stamp
 grt-corr: $(CORR)/grt.stamp
 route-corr: $(CORR)/route.stamp
+eco-corr: $(CORR)/eco.stamp
 final-corr: $(CORR)/final.stamp
 handoff-corr: $(CORR)/handoff.stamp
 gds-corr: $(CORR)/gds.stamp
@@ -77,6 +78,7 @@ check-top: $(TOP)/check.stamp
 cts-top: $(TOP)/cts.stamp
 grt-top: $(TOP)/grt.stamp
 route-top: $(TOP)/route.stamp
+eco-top: $(TOP)/eco.stamp
 final-top: $(TOP)/final.stamp
 gds-top: $(TOP)/gds.stamp
 
@@ -146,10 +148,16 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/grt.stamp FORCE
 	  env $(call stage_env,$*) $(call openroad,$*) flow/droute.tcl
 	@grep -h -E "^droute:|DRT-0199|Total wire length =" $(BUILD)/$*/route.log | tail -n 3
 
+# ECO round on the routed database
+$(BUILD)/%/eco.stamp: $(BUILD)/%/route.stamp FORCE
+	@$(STAGE) $@ $(BUILD)/$*/eco.log "$(BUILD)/$*/route.odb $($*_SDC) flow/eco.tcl $(FLOW_COMMON)" \
+	  env $(call stage_env,$*) $(call openroad,$*) flow/eco.tcl
+	@grep -h -E "^eco" $(BUILD)/$*/eco.log
+
 # The top's final timing reads the partition's routed views
 $(TOP)/final.stamp: $(CORR)/handoff.stamp
-$(BUILD)/%/final.stamp: $(BUILD)/%/route.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/final.log "$(BUILD)/$*/route.odb $($*_SDC) flow/final.tcl $(FLOW_COMMON) $(if $(filter havre_gbb,$*),$(CORR)/handoff.stamp)" \
+$(BUILD)/%/final.stamp: $(BUILD)/%/eco.stamp FORCE
+	@$(STAGE) $@ $(BUILD)/$*/final.log "$(BUILD)/$*/eco.odb $($*_SDC) flow/final.tcl $(FLOW_COMMON) $(if $(filter havre_gbb,$*),$(CORR)/handoff.stamp)" \
 	  env $(call stage_env,$*) $(if $(filter havre_gbb,$*),CORR_VIEWS=$(CORR)) $(call openroad,$*) flow/final.tcl
 	@grep -h "^final:" $(BUILD)/$*/final.log
 
@@ -182,3 +190,4 @@ model-test:
 	python3 model/test_model.py
 
 include make/ci.mk
+include make/scan_shift.mk

@@ -61,6 +61,16 @@ set_input_delay -clock clk_scan -min 2.0 [get_ports scan_en]
 set_output_delay -clock clk_scan -max 7.0 -add_delay [get_ports out_data*]
 set_output_delay -clock clk_scan -min -1.0 -add_delay [get_ports out_data*]
 
+# Scan paths between functional clocks
+# In functional mode scan_en = 0 blocks every scan input and test_mode = 0 deselects the scan
+# outputs, and in shift mode scan_clk drives every tree. A path from one functional clock into a
+# scan input on another clock, or out through the scan output bus, therefore never runs.
+set scan_inputs [concat [get_pins -hierarchical */SCD] [get_pins u_core.u_corr/scan_in*]]
+set_false_path -from [get_clocks clk_if] -to [get_clocks {clk_core clk_ring}] -through $scan_inputs
+set_false_path -from [get_clocks clk_core] -to [get_clocks {clk_if clk_ring}] -through $scan_inputs
+set_false_path -from [get_clocks clk_ring] -to [get_clocks {clk_core clk_if}] -through $scan_inputs
+set_false_path -from [get_clocks {clk_core clk_if clk_ring}] -to [get_clocks clk_out] -through [get_pins u_core.g_scan_out*/X]
+
 # Output port
 set_output_delay -clock clk_out -max 7.0 [get_ports {out_data* out_valid}]
 set_output_delay -clock clk_out -min -1.0 [get_ports {out_data* out_valid}]

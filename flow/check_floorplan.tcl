@@ -315,6 +315,8 @@ if {[info exists ::env(TOP_SIGNAL_LAYER)]} {
 # Scan
 result scan_flops [expr {$flops > 0 && $scan_flops == $flops}] "$scan_flops of $flops flops are scan flops"
 
+source [file dirname [info script]]/scan_ends.tcl
+
 # Chains are traced in the netlist from their scan inputs, through buffers
 # and lockup latches, to their scan outputs
 set chain_limit 1200
@@ -334,7 +336,7 @@ proc chain_loads {net end_name} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {[$inst getName] eq $end_name} {
+    if {$iterm eq $end_name} {
       lappend loads [list end $inst]
     } elseif {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
       lappend loads [list flop $inst]
@@ -378,11 +380,11 @@ if {$level eq "gbb_corr"} {
       lappend chain_starts [$block findNet "u_core.scan_in_bus\\\[$k\\\]"]
       lappend lead_lengths 0
     }
-    lappend chain_ends [list buffer "u_core.g_scan_out\\\[$k\\\].u_buffer"]
+    lappend chain_ends [list pin [scan_end_pin $k]]
   }
 }
 set on_chain 0
-set chain_faults 0
+set chain_results {}
 set stitched 0
 for {set k 0} {$k < [llength $chain_starts]} {incr k} {
   set net [lindex $chain_starts $k]
@@ -427,14 +429,18 @@ for {set k 0} {$k < [llength $chain_starts]} {incr k} {
     incr stitched
   }
   if {$fault eq ""} {
-    result chain_$k [expr {$length <= $chain_limit}] "chain $k holds $length flops (at most $chain_limit)"
+    lappend chain_results [list chain_$k [expr {$length <= $chain_limit}] "chain $k holds $length flops (at most $chain_limit)"]
   } else {
-    result chain_$k 0 "chain $k $fault after $length flops"
+    lappend chain_results [list chain_$k 0 "chain $k $fault after $length flops"]
   }
 }
+# Before placement (the grid database) the chains are not stitched yet
 if {$stitched == 0} {
   puts "check_floorplan: scan_chains: not stitched yet ($scan_chains($level) planned): open"
 } else {
+  foreach item $chain_results {
+    result {*}$item
+  }
   result scan_chains [expr {$on_chain == $scan_flops}] "$on_chain of $scan_flops scan flops on the $scan_chains($level) chains"
 }
 

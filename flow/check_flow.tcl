@@ -45,8 +45,8 @@ read_db $build_dir/place.odb
 source [file dirname [info script]]/timing.tcl
 estimate_parasitics -placement
 
-# Every endpoint constrained, every register clocked. The scan inputs of
-# scan flops stay open until the chains are stitched, and are counted apart.
+# Every endpoint constrained, every register clocked, and no scan input of
+# a scan flop left open by the stitching
 # Registers behind the test clock muxes see two clocks by design, because
 # the flow SDC leaves test_mode free.
 set report [file join $build_dir check_setup.rpt]
@@ -74,7 +74,7 @@ foreach line $lines {
   }
   lappend other $line
 }
-puts "check_flow: unstitched scan inputs: $unstitched open pins (SCD, SCE) until the chains are stitched"
+verdict scan_pins [expr {$unstitched == 0}] "$unstitched scan pins (SCD, SCE) without a net"
 verdict check_setup [expr {[llength $other] == 0}] "[llength $other] unconstrained endpoints, unclocked registers or loops [lrange $other 0 4], see $report"
 report_checks -unconstrained -path_delay max -format end > [file join $build_dir unconstrained.rpt]
 

@@ -23,8 +23,10 @@ estimate_parasitics -placement
 report_slack_figures cts_before_repair
 
 # Setup first, then hold with a small margin at the fast corner
-repair_timing -setup -skip_last_gasp
+repair_setup
 repair_timing -hold -hold_margin 0.05
+# Hold buffers can add a ninth load to a net
+repair_design
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring

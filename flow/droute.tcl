@@ -6,14 +6,22 @@ if {![grt::have_routes]} {
   error "droute: the database holds no global routes"
 }
 
-set top_layer $::env(TOP_SIGNAL_LAYER)
-set route_args [list -output_drc $build_dir/droute_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $build_dir/droute_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+write_db $build_dir/route_first.odb
 
-# A diode only where a routed wire still breaks the ratio, then the
-# touched nets are routed again
-if {[repair_antennas sg13g2_antennanp -iterations 3]} {
+# Diodes only where a routed wire still breaks the ratio. The fillers make
+# room for them first and come back afterwards, then the touched nets are
+# routed again.
+set violations [check_antennas]
+puts "droute: antenna violations after routing: $violations"
+if {$violations > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
   detailed_route {*}$route_args
 }
 check_antennas -report_file $build_dir/droute_antennas.rpt

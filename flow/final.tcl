@@ -1,22 +1,24 @@
 # Extraction, final timing and the hand-off files of a routed level
 source [file dirname [info script]]/open.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 source [file dirname [info script]]/timing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Hand-off files first, since extraction drops the router's patches from
+# the database
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
+write_sdc -no_timestamp $build_dir/final.sdc
 
 # Parasitics from the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
-write_sdc -no_timestamp $build_dir/final.sdc
 
 report_slack_figures final
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded

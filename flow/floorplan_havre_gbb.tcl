@@ -12,9 +12,14 @@ read_verilog $build_dir/synth.v
 link_design havre_gbb
 source [file dirname [info script]]/timing.tcl
 
-# The scan chains end on the out_data buffers, so those stay
-set_dont_touch [get_cells -hierarchical u_core.g_scan_out*]
+# Synthesis buffers go, but for the out_data buffers on which the scan
+# chains end. Their output nets stay untouched for good, so the chain ends
+# keep their names, while repair may still buffer the nets into them.
+set chain_end_buffers [get_cells -hierarchical u_core.g_scan_out*]
+set_dont_touch $chain_end_buffers
+set_dont_touch [get_nets -hierarchical u_core.scan_out_bus*]
 remove_buffers
+unset_dont_touch $chain_end_buffers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

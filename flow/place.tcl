@@ -20,15 +20,22 @@ if {$::env(TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
 }
 global_placement {*}$placement_options -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+write_db $build_dir/global_place.odb
 
 # Chains by location, then the scan enable and the new nets are buffered
 # with the rest
 source [file dirname [info script]]/stitch.tcl
+
+# The partition's ports each get a buffer, scan ports included, so that
+# nothing outside drives or loads its logic directly. The die's ports are pads.
+if {$level eq "gbb_corr"} {
+  buffer_ports -inputs -outputs
+}
 estimate_parasitics -placement
 
 # Electrical repair, then setup at the worse corner
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_setup
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

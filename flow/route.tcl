@@ -26,8 +26,10 @@ estimate_parasitics -global_routing
 report_slack_figures grt_before_repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_setup
 repair_timing -hold -hold_margin 0.05
+# Hold buffers can add a ninth load to a net
+repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

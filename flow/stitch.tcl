@@ -14,6 +14,8 @@ set scan_flop_pattern sg13g2_sdf*
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tiehi_master [$db findMaster [lindex $tiehi_cell 0]]
 
+source [file dirname [info script]]/scan_ends.tcl
+
 proc stitch_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -159,7 +161,7 @@ if {$level eq "gbb_corr"} {
     } else {
       lappend starts [$block findNet "u_core.scan_in_bus\\\[$k\\\]"]
     }
-    lappend ends [list buffer "u_core.g_scan_out\\\[$k\\\].u_buffer"]
+    lappend ends [list pin [scan_end_pin $k]]
   }
   # The partition's chains already hold its flops, so the top's flops are
   # shared out to even the total length
@@ -257,7 +259,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
     $bterm disconnect
     $bterm connect $previous_net
   } else {
-    connect_pin [$block findInst $name] A $previous_net
+    $name disconnect
+    $name connect $previous_net
   }
   set count [expr {$finish - $begin + [lindex $lead $k]}]
   puts $report "chain $k flops $count top_flops [expr {$finish - $begin}] lockups $chain_lockups"

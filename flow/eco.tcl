@@ -1,0 +1,63 @@
+# ECO on the routed database: electrical and hold repair on extracted
+# parasitics, then only the touched nets are routed again
+source [file dirname [info script]]/open.tcl
+
+read_db $build_dir/route.odb
+source [file dirname [info script]]/timing.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+report_slack_figures eco_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Where every instance stands before the edits
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+set top_layer $::env(TOP_SIGNAL_LAYER)
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+global_route -start_incremental
+repair_design
+repair_setup
+repair_timing -hold -hold_margin 0.05
+# Hold buffers can add a ninth load to a net
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# Nets on new, resized or moved instances lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build_dir/eco_antennas.rpt
+global_connect
+write_db $build_dir/eco.odb
