@@ -320,6 +320,245 @@ The testbench reads these through the ring and fails when the read latency
 is over 7 or differs between buffers, the fit window is over 4,800, the
 record window over 6,000 or the block time over 6,144 cycles.
 
+Floorplan
+---------
+
+The core is an L. Its northeast corner, 35% of the core's width and 35% of
+its height, holds no rows, no cells and no signal wires, because the next
+revision puts the front-end ADC there. The notch is a hard placement blockage
+with Metal1 to Metal5 obstructions, and the rows under it are cut back to its
+west edge. flow/floorplan_havre_gbb.tcl derives every size below from the
+synthesized netlist and finds each macro by master and instance name. The
+figures are from the floorplan log of run r4 (commit 2f24aec).
+
+Core size
+~~~~~~~~~
+
+The L holds the standard cells of both levels and the SRAMs at 52% flat
+utilization. Flops count at the size of their scan twins, since scan
+replacement follows the floorplan.
+
+=========================== ========================= =========================================
+Quantity                    Run r4                    Rule
+=========================== ========================= =========================================
+Top-level standard cells    942,699 um2               synthesized, flops at scan size
+Partition standard cells    376,258 um2               from the partition's floorplan
+SRAMs                       864,118 um2               nine macros
+L area                      4,202,009 um2             sum / 0.52, then rounded
+Core bounding box           2,679.36 x 1,787.94 um    width 1.5 x height, sites and rows
+Notch                       from (2,101.44, 1,523.34) 65% of width and height, whole sites and rows
+Die                         3,400 x 2,511 um          core, 40 um gap and 320 um of pad ring
+Flat utilization            52.0%                     at sizing
+=========================== ========================= =========================================
+
+For example, (942,699 + 376,258 + 864,118) / 0.52 gives 4,198,221 um2 for
+the L. The L is 1 - 0.35 x 0.35 = 87.75% of its bounding box, so the box is
+4,784,297 um2, which is 2,678.9 x 1,785.9 um at a width of 1.5 times the
+height. Rounding up to the 0.48 um site and the 3.78 um row (473 rows) and
+putting the notch on whole sites and rows gives an L of 4,202,009 um2 and
+52.0%. The width must also hold the middle row (partition, CTX and OFIFO with
+their channels, 2,402 um) and the south row (2,241 um), and the height the two
+sample buffers, the partition and two 100 um station channels (1,539 um).
+In r4 the area sets both.
+
+The pads are 80 x 180 um, 140 um inside the die edge, with a 40 um gap to the
+core for the core ring. The 14 east signal pads must fit below the notch line,
+so the south gap grows when the core edge below the notch is shorter than
+14 x 80 um. In r4 that row is 1,202.3 um and the gap stays at 40 um. Havre-GBB
+pad list gives every pad's position.
+
+Macros
+~~~~~~
+
+Every SRAM is a kit strip with its pins on one long edge. They are placed R0
+(pins on the bottom edge) or MX (pins on the top edge), never rotated, with
+the pin edge toward the logic that uses it. Positions are the lower left
+corner in die coordinates from the r4 floorplan log.
+
+============= ========== ===================== ====== ===================================================
+Instance      Macro      Lower left (um)       Orient Reason
+============= ========== ===================== ====== ===================================================
+``u_sb_l1``   2P 512x32  (360.00, 1,931.05)    R0     north arm's top edge, pins down to the partition
+``u_sb_l5``   2P 512x32  (360.00, 362.88)      MX     south edge below SB_L1, pins up to the partition
+``u_corr``    partition  (440.00, 805.14)      R0     centred between the two sample buffers' pin edges
+``u_sum0``    1P 256x48  (1,085.49, 362.88)    MX     south edge beside SB_L5, pins up to ``gbb_sum``
+``u_sum1``    1P 256x48  (1,721.97, 362.88)    MX     beside SUM0, pins up
+``u_shape``   1P 512x16  (2,802.56, 362.88)    MX     southeast corner, pins up to the fit unit
+``u_ctx``     1P 256x64  (1,230.72, 1,404.56)  R0     east of the partition under the notch line, pins down
+``u_ofifo``   2P 256x32  (2,336.53, 1,386.37)  R0     east edge under the notch line, beside the output pads
+``u_fitst``   1P 256x64  (2,254.88, 781.52)    MX     east edge, pins up into the fit channel
+``u_smst``    1P 256x64  (2,254.88, 1,040.30)  R0     east edge, pins down into the fit channel
+============= ========== ===================== ====== ===================================================
+
+The partition's north edge is 226.27 um below SB_L1's pin edge and its south
+edge 222.49 um above SB_L5's. The two differ by one row because the partition
+sits on the row grid. Each sample buffer read bus therefore has the same
+single station, and the read latency is 7 for both.
+
+Every macro has a 20 um halo, a placement blockage with no rows under it, and
+rows left shorter than 30 um between macros are removed because they would
+get no strap. Neighbouring macros in a row are at least 40 um apart, so a
+channel holds two halos. The fit and observable logic sits in a 140 um
+channel between FITST and SMST, and the partition is 80 um from the west core
+edge. Over the
+partition the top keeps Metal1 to Metal4 for the partition's own wiring, with
+obstructions that leave a 1 um band at its edge for the pins, so top-level
+wires cross it on Metal5 only.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is sized for about 60% density once placed.
+flow/floorplan_gbb_corr.tcl sizes its core so that the synthesized cell area
+(flops at scan size, one tie cell per tied pin) fills 58% of it, with a
+height of 1.2 times the width, and adds a margin of 16 sites and two rows on
+each side. The clock tree, hold cells and repair then
+add several points, as the figures below show. The SB_L1 pins are on the
+north edge, the SB_L5 pins on the south edge and all others on the east
+edge, on Metal2 to Metal4.
+
+=========================== ===================== ===========================
+Figure                      Run r4                Log
+=========================== ===================== ===========================
+Cell area at sizing         376,258 um2           partition floorplan
+Outline                     750.72 x 899.64 um    partition floorplan
+Placed                      394,463 um2, 61%      partition placement
+After clock tree and repair 433,854 um2, 67%      partition clock tree
+=========================== ===================== ===========================
+
+The percentages are over the partition's core area. The flow's floorplan
+check allows at most 68%.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is counted flat: the standard-cell area of both levels plus the
+SRAM area, over the L's area. The top-level figure counts the partition as
+its full outline instead of its cells, so it is always the higher one. With
+the r4 sizing figures the flat utilization is 52.0%, and the top-level figure
+is (942,699 + 675,378 + 864,118) / 4,202,009 = 59.1%. The floorplan check
+(``check_floorplan``) reports both after placement, holds the flat figure at
+sizing to 52% within 2 points and after placement to at most 62%. The placed
+figures of r4 are not measured yet, because the top's floorplan check has
+not run in r4.
+
+Power grid
+----------
+
+The top is fed from the 8 core supply pairs through a ring on TopMetal1 and
+TopMetal2 around the core. The grid is built by flow/pdn_havre_gbb.tcl and
+flow/pdn_gbb_corr.tcl. Metal1, Metal3 and Metal5 run horizontally, and
+Metal2, Metal4 and TopMetal1 vertically, with TopMetal2 horizontal.
+
+=========== ========================= ========== ================= ================================
+Level       Layer and shape           Width      Pitch (offset)    Joined to
+=========== ========================= ========== ================= ================================
+top         core ring, TopMetal1/2    10 um      4 um spacing      core supply pads, 6 um off core
+top         Metal1 followpins         0.44 um    one row, 3.78 um  TopMetal1, by via stacks
+top         TopMetal1 straps          3.2 um     75.6 um (13.6)    Metal1, TopMetal2, ring
+top         TopMetal2 straps          3.2 um     75.6 um (13.6)    TopMetal1, ring
+SRAMs       Metal5 straps over each   2.2 um     20 um (5)         SRAM Metal4 pins, TopMetal1
+partition   Metal1 followpins         0.44 um    one row           TopMetal1
+partition   TopMetal1 straps, pins    3.2 um     75.6 um (37.8)    Metal1, the top's TopMetal2
+=========== ========================= ========== ================= ================================
+
+The SRAMs bring VDD!, VDDARRAY! and VSS! out as upright Metal4 stripes.
+The horizontal Metal5 straps cross them and join them to the TopMetal1 mesh
+above, so no Metal4 of the top grid is needed over a macro. The partition's
+supply pins are its TopMetal1 straps, which run to its boundary, and the
+top joins them from the TopMetal2 straps that cross the partition. The
+partition has no Metal5 straps, because pdngen cannot join horizontal Metal5
+straps to the parallel Metal1 rails (PDN-0179). In r4 ``check_power_grid``
+finds every shape of VDD and VSS connected at both levels (PSM-0040 in both
+grid logs), where r1 and r2 reported unconnected shapes (PSM-0069).
+
+The static drop limit of 3% per rail is shared between the levels, because a
+cell in the partition sees the top's drop from the pads to the partition's
+pins plus the partition's own. The top is held to 2% and the partition to
+1%, in each level's sign-off limits. Neither level has an IR figure in a
+recorded run yet, and the top has not been routed.
+
+Clock trees and scan
+--------------------
+
+The top has three clock trees, ``clk_core``, ``clk_if`` and ``clk_ring``.
+Each starts at a ``gbb_clkmux`` behind its pad, which selects ``scan_clk``
+while ``test_mode`` is 1, so in test mode every flop of the die is on
+``scan_clk``. ``clk_out`` is no tree. A toggle flop in ``gbb_out`` on
+``clk_core`` drives the ``out_clk`` pad, and the constraints create
+``clk_out`` on that port. The partition has a single clock, ``clk``, which
+is a branch of ``clk_core`` (``scan_clk`` in test mode). Clock gates are
+``sg13g2_slgcp_1`` cells behind ``gbb_icg``.
+
+flow/cts.tcl builds the trees with these settings.
+
+================================ =====================================================
+Setting                          Value
+================================ =====================================================
+Buffers                          ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
+Root buffer                      ``sg13g2_buf_16``
+Sinks per leaf cluster           at most 8, within 60 um
+Buffer spacing on long runs      100 um
+Repair after the tree            setup, then hold with 0.05 ns margin, then fanout
+================================ =====================================================
+
+The IHP Liberty limits fanout to 8 on every net, clock nets included, so leaf
+clusters hold at most 8 sinks. Hold buffers can add a ninth load to a net,
+which is why ``repair_design`` runs once more after hold repair.
+
+In run r4 the partition's clock tree log counts 14 clock nets, the root and
+the outputs of its clock gates. After repair the partition has +0.175 ns of
+setup slack at the slow corner and +0.197 ns (slow) and +0.041 ns (fast) of
+hold slack, on placement parasitics. The top's trees are not built yet, so their
+skew and latency are not measured.
+
+Scan
+~~~~
+
+The die has 8 scan chains. Chain k starts at ``if_data[k]`` and ends at the
+buffer ``u_core.g_scan_out[k].u_buffer``, which drives ``out_data[k]`` through
+the ``test_mode`` multiplexer in front of the pad. The partition has 3 chains
+of its own between its ``scan_in`` and ``scan_out`` ports, and chains 0 to 2
+of the die run through them first. Chains 3 to 7 hold top-level flops only.
+
+flow/stitch.tcl stitches the chains after global placement. It orders the
+flops of each clock tree along a serpentine of 40 um bands (west to east,
+then east to west), puts the trees one after the other, the largest first,
+and cuts the order into chains of equal total length, counting the
+partition's flops in chains 0 to 2. Where two neighbours in a chain are on
+different trees, a lockup latch (``sg13g2_dllrq_1``, transparent while the
+launching flop's clock is low) is put between them to absorb the skew
+between the trees. A synchronizer's first stage
+(Q net ``*sync_q1``) moves together with its second stage, first stage ahead,
+and a cut that would separate them moves one flop on. The first stage
+therefore only ever feeds its own second stage, and no chain ends on it.
+
+The chain lengths are from the stitching in the placement log of run r4.
+The trees follow one another by size, so chain 7 holds the last
+``clk_core`` flops and then the ``clk_ring`` and ``clk_if`` flops, and its
+2 lockup latches sit at those two changes of tree.
+
+===== ============== =============== =============== ========= ===== ==============
+Chain Input          Output          Partition flops Top flops Total Lockup latches
+===== ============== =============== =============== ========= ===== ==============
+0     ``if_data[0]`` ``out_data[0]`` 1,022           378       1,400 0
+1     ``if_data[1]`` ``out_data[1]`` 1,023           377       1,400 0
+2     ``if_data[2]`` ``out_data[2]`` 1,022           377       1,399 0
+3     ``if_data[3]`` ``out_data[3]``                 1,400     1,400 0
+4     ``if_data[4]`` ``out_data[4]``                 1,400     1,400 0
+5     ``if_data[5]`` ``out_data[5]``                 1,400     1,400 0
+6     ``if_data[6]`` ``out_data[6]``                 1,399     1,399 0
+7     ``if_data[7]`` ``out_data[7]``                 1,400     1,400 2
+===== ============== =============== =============== ========= ===== ==============
+
+
+This is a known miss. The design has 11,198 flops, 8,131 at the top and 3,067
+in the partition (scan replacement logs of r4), so 8 chains hold about 1,400
+flops each against the architecture's limit of 1,200. Meeting it needs either
+more scan ports or fewer flops, and it stays open. The flow's floorplan
+check holds every chain to 1,200 flops, so it reports the miss at the top,
+where it has not run yet in r4.
+
 Test plan
 ---------
 
