@@ -108,7 +108,9 @@ macro pin. It prints the pin and bit count, the repeaters, the longest and
 mean routed length per bit and the wire length per layer. Where the
 database holds only global routes it uses the guides and says so, and it
 fails when a bus pattern matches no net, when a bus net has no wire, or
-when the database holds no routes at all.
+when the database holds no routes at all. It was seen to exit with 1 on the
+partition's routed database with one pattern changed to ``sb1_rdata*``, and
+on a placed database without routes.
 
 .. code-block:: text
 
@@ -120,9 +122,19 @@ Partition edge
 
 These are the partition's halves of the buses, from its pins to the first
 register inside or from its output registers to its pins. They come from
-the detailed-routed partition of run r3 (routed before commit 2f24aec, so
-without the port buffers that commit adds; the database that the sign-off
-run corr-r3 reads).
+the detailed-routed partition of run r3, which was routed before commit
+2f24aec and so has none of the port buffers that commit adds. Run r4 did
+not get that far in the partition, because its global routing stopped with
+congestion:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2           57318         45361           79.14%             0 /  2 / 103
+   Metal3          179718         91590           50.96%             6 /  1 / 362
+   Metal4          140589         59732           42.49%             0 /  3 / 118
+   Total           377625        196683           52.08%             6 /  6 / 583
+   [ERROR GRT-0116] Global routing finished with congestion.
 
 ================= ===== ===== ========= ============ ========= ======== ======== ========
 Bus               Pins  Bits  Repeaters Longest (um) Mean (um) Metal2   Metal3   Metal4
@@ -145,7 +157,7 @@ The two sample buffer buses are not symmetric inside the partition, which
 the floorplan's equal channels do not show. Synthesis keeps one address
 register for both buffers, since ``sb1_addr`` and ``sb5_addr`` always carry
 the same value, and the placer put it near the south edge. Every SB_L1
-address bit therefore crosses the partition (1,176 um mean with its
+address and enable bit therefore crosses the partition (1,176 um mean with its
 repeaters), and the two address buses share 18 nets. The E3 multiplexer and
 its register sit in the north half, so the SB_L5 data cross the partition
 instead (879 um mean against 153 um for SB_L1). Both hops met timing in r3,

@@ -427,7 +427,10 @@ After clock tree and repair 433,854 um2, 67%      partition clock tree
 =========================== ===================== ===========================
 
 The percentages are over the partition's core area. The flow's floorplan
-check allows at most 68%.
+check allows at most 68%. In r4 the partition's global routing then
+stopped with congestion (GRT-0116, total overflow 583 after 50 congestion
+iterations), so the last routed partition is that of run r3, routed before
+commit 2f24aec.
 
 Utilization
 ~~~~~~~~~~~
