@@ -644,7 +644,7 @@ module havre_gbb_tb;
   // The status snapshot moves to the ring side only while ring_clk runs, so a read gives the ring
   // some idle edges (ring_latch high, nothing shifted) before the latch that it reads out
   localparam real STATUS_SETTLE_NS = 4000.0;
-  localparam int STATUS_IDLE_EDGES = 16;
+  localparam int STATUS_IDLE_EDGES = 4;
 
   task automatic read_status(output status_t s);
     logic [259:0] wide;
@@ -1001,12 +1001,14 @@ module havre_gbb_tb;
   endfunction
 
   task automatic setup_channel(int channel, logic [31:0] rate, logic [31:0] freq, int start_chip, logic [63:0] phase,
-                               logic [31:0] start_frac = 32'd0);
+                               logic [31:0] start_frac = 32'd0, bit smoothing = 1'b1);
     for (int w = 0; w <= 6; w++) begin
       write_indirect(TARGET_CTX, channel * 16 + w, ctx_word(channel, w, rate, freq, start_chip, start_frac, phase));
     end
     write_indirect(TARGET_FITST, channel * 16, {16'd16384, 16'd0, 16'd0, 16'd0});
-    write_indirect(TARGET_SMST, channel * 16 + 1, 64'd0);
+    if (smoothing) begin
+      write_indirect(TARGET_SMST, channel * 16 + 1, 64'd0);
+    end
     chan_period[channel] = real'(code_length(channel)) * 4294967296.0 / real'(rate);
     chan_first_offset[channel] = (real'(code_length(channel) - start_chip) * 4294967296.0 - real'(start_frac))
                                  / real'(rate);
@@ -1129,7 +1131,8 @@ module havre_gbb_tb;
   endtask
 
   // Channels are set up with capture stopped and enabled in the latch that starts it, so every
-  // first epoch falls in the first block. rst_n keeps the memories, so this also follows every rst_n
+  // first epoch falls in the first block. The first record restarts the smoothing, so the SMST
+  // word is left as it is
   task automatic setup_traffic(int mask, string when);
     status_t s;
     traffic_config = make_config(0, 1'b0, TRAFFIC_PPS);
@@ -1137,9 +1140,9 @@ module havre_gbb_tb;
     for (int c = 0; c < 16; c++) begin
       if (mask[c]) begin
         if (c < 8) begin
-          setup_channel(c, L1_RATE * 4, 32'h0001_2000, 100 + 97 * c, 64'h0000_0000_0800_0000);
+          setup_channel(c, L1_RATE * 4, 32'h0001_2000, 100 + 97 * c, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
         end else begin
-          setup_channel(c, L5_TRAFFIC_RATE, 32'hFFFE_E000, 2000 + 517 * c, 64'h0000_0000_0800_0000);
+          setup_channel(c, L5_TRAFFIC_RATE, 32'hFFFE_E000, 2000 + 517 * c, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
         end
         chan_restart_first[c] = 1'b1;
         chan_records[c] = 0;
@@ -1340,7 +1343,7 @@ module havre_gbb_tb;
 
     // Channel 5 is set up and left off; the write after the reset changes its code base
     setup_channel(5, L1_RATE * 4, 32'h0, 400, 64'h0);
-    wait_records(15, 2, 3.0e6);
+    wait_records(15, 1, 3.0e6);
     read_status(start_status);
 
     // Reset 16 us into a block and released 26 us later, before the next block: channels 0 and 3
@@ -1361,7 +1364,7 @@ module havre_gbb_tb;
     chan_first_block_low[5] = block_after(chan_first_block_high[5]);
 
     // A second reset with a status read while it holds
-    wait_records(0, chan_records[0] + 2, 2.0e6);
+    wait_records(0, chan_records[0] + 1, 2.0e6);
     word = cfg_now;
     word[CORE_RESET] = 1'b1;
     apply_config(word);
@@ -1384,7 +1387,7 @@ module havre_gbb_tb;
     check_block_time(after, "after core resets");
     expect_equal("ch_active after core resets", after.ch_active, TRAFFIC_MASK | (1 << 5));
 
-    wait_records(5, 4, 2.0e6);
+    wait_records(5, 3, 2.0e6);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1433,7 +1436,7 @@ module havre_gbb_tb;
     read_status(start_status);
     check_tmark(start_status, "first time mark");
     expect_equal("first time mark counted", start_status.tmark_count, 1);
-    wait_records(15, 2, 3.0e6);
+    wait_records(15, 1, 3.0e6);
 
     // Stop late in a block, after the engine has finished it
     capture_restart(time_of_block_end(2) + 40000.0, TRAFFIC_MASK, stop_ns);
@@ -1454,7 +1457,7 @@ module havre_gbb_tb;
     arm_watchdog(12.0e6);
     start_traffic(TRAFFIC_MASK);
     pulse_tmark();
-    wait_records(15, 2, 3.0e6);
+    wait_records(15, 1, 3.0e6);
 
     // Mid-record where possible: wait for out_valid
     wait (out_valid === 1'b1);
@@ -1708,7 +1711,7 @@ module havre_gbb_tb;
     read_status(s);
     expect_equal("write to an inactive channel while others run", s.refused_count, 5);
     expect_equal("ch_active while running", s.ch_active, 16'h0204);
-    wait_records(2, chan_records[2] + 3, 2.0e6);
+    wait_records(2, chan_records[2] + 2, 2.0e6);
     wait_records(9, 2, 2.0e6);
 
     // Capture stopped: enables follow at once, the channel is reloaded and enabled again
@@ -1717,7 +1720,7 @@ module havre_gbb_tb;
     constant_active = 1'b1;
     constant_value = 8'h50;
     forget_channels(16'hFFFF);
-    #(150000.0);
+    #(80000.0);
     apply_config(keep_toggles(make_config(16'h0200, 1'b0, TRAFFIC_PPS)));
     read_status(s);
     expect_equal("ch_active follows at once with capture stopped", s.ch_active, 16'h0200);
@@ -1801,9 +1804,9 @@ module havre_gbb_tb;
     setup_channel(6, rate, 32'h0, 900, 64'h0000_0000_0800_0000);
 
     // Flush queue worst case in every fourth block: channel 2 has its epoch in the last word of its
-    // slot (start chip 767), right behind it comes its end-of-slot flush, and channel 3 has its
-    // epoch in the first word of the next slot (start half a chip before the end of the code)
-    setup_channel(2, rate, 32'h0, 767, 64'h0000_0000_0800_0000);
+    // slot (sample 2045 from chip 767.5), right behind it comes its end-of-slot flush, and channel 3
+    // has its epoch in the first word of the next slot (sample 4 from chip 1022.5)
+    setup_channel(2, rate, 32'h0, 767, 64'h0000_0000_0800_0000, 32'h8000_0000);
     setup_channel(3, rate, 32'h0, 1022, 64'h0000_0000_0800_0000, 32'h8000_0000);
     for (int c = 2; c <= 3; c++) begin
       chan_restart_first[c] = 1'b1;
@@ -1847,7 +1850,7 @@ module havre_gbb_tb;
     logic [255:0] word;
     longint offset = 1500;
     longint mark_edge;
-    arm_watchdog(6.0e6);
+    arm_watchdog(3.0e6);
     power_up();
     apply_config(make_config(0, 1'b1, offset));
 
@@ -1894,6 +1897,47 @@ module havre_gbb_tb;
     read_status(s);
     expect_equal("no overrun at the nominal core clock", s.overrun_count, 0);
     check_overrun();
+    check_epoch_wraps();
+  endtask
+
+  // Epoch snapshots across the second wrap and the week wrap. A time set given while capture is
+  // stopped lands on one of the first samples after the restart, so we check block 1, which
+  // starts at about sample 39,999,048. Channel 0 (0.25 chip per sample from chip 111) has its
+  // first epoch at the end of word 455, 3,648 samples after the restart, so its snapshot time
+  // carries into the next second.
+  task automatic check_epoch_wraps();
+    logic [255:0] word;
+    for (int round = 0; round < 2; round++) begin
+      longint seconds = (round == 0) ? 7 : SECONDS_PER_WEEK - 1;
+      longint expected = wrap_week(seconds * SAMPLES_PER_SECOND + 39_997_000 + 3648);
+      longint seen;
+      word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+      word[CAPTURE_RUN] = 1'b0;
+      apply_config(word);
+
+      // The enables follow once the units are idle, after the block in progress
+      if (round != 0) begin
+        #(80000.0);
+      end
+      setup_channel(0, 32'h4000_0000, 32'h0, 111, 64'h0);
+      word = cfg_now;
+      word = put(word, TIME_SET_SAMPLE, 26, 64'd39_997_000);
+      word = put(word, TIME_SET_SECONDS, 20, 64'(seconds));
+      word[TIME_SET_GO] = ~word[TIME_SET_GO];
+      apply_config(word);
+      forget_channels(16'h0001);
+      chan_records[0] = 0;
+      allowed_channels = 16'h0001;
+      word = put(cfg_now, CH_ENABLE, 16, 64'd1);
+      word[CAPTURE_RUN] = 1'b1;
+      apply_config(word);
+      wait_records(0, 1, 400000.0);
+      seen = chan_last_time[0] - time_shift;
+      expect_equal($sformatf("epoch after the wrap from second %0d: seconds", seconds), seen / SAMPLES_PER_SECOND,
+                   expected / SAMPLES_PER_SECOND);
+      expect_true($sformatf("epoch after the wrap from second %0d: time %0d within 8 samples of %0d", seconds, seen,
+                            expected), seen >= expected - 8 && seen <= expected + 8);
+    end
   endtask
 
   // Overrun: a block start while the engine is busy is dropped and counted. The engine needs
@@ -1921,6 +1965,31 @@ module havre_gbb_tb;
     logic [255:0] word = cfg_now;
     word[STATUS_CLEAR_GO] = ~word[STATUS_CLEAR_GO];
     apply_config(word);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: indirect writes to an inactive channel while the core units are in reset
+
+  // The ring and the configuration registers stay out of a core reset, and a write is accepted
+  // whenever its channel is not active, so both writes below must be taken and none counted
+  task automatic test_core_reset_writes();
+    status_t s;
+    logic [255:0] word;
+    arm_watchdog(1.0e6);
+    power_up();
+    apply_config(make_config(0, 1'b0, TRAFFIC_PPS));
+    word = cfg_now;
+    word[CORE_RESET] = 1'b1;
+    apply_config(word);
+    write_indirect(TARGET_CTX, 6 * 16 + 0, 64'h1111);
+    write_indirect(TARGET_CTX, 6 * 16 + 1, 64'h2222);
+    read_status(s);
+    expect_equal("two writes to inactive channel 6 during a core reset: refused_count", s.refused_count, 0);
+    word = cfg_now;
+    word[CORE_RESET] = 1'b0;
+    apply_config(word);
+    read_status(s);
+    expect_equal("after the core reset: refused_count", s.refused_count, 0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1971,6 +2040,7 @@ module havre_gbb_tb;
       "channels": test_channels();
       "sums": test_sums();
       "time": test_time();
+      "core_reset_writes": test_core_reset_writes();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
