@@ -94,13 +94,13 @@ def layer(number, datatype):
 # We place the kit's PCell directly: its l runs along x and w along y, and
 # both exclude the edge box that the ring keeps from the die edge.
 if add_seal:
-    library = pya.Library.library_by_name("SG13_dev")
-    if library is None:
+    kit_library = pya.Library.library_by_name("SG13_dev")
+    if kit_library is None:
         fail("no SG13_dev library; run with klayout -n sg13g2 and KLAYOUT_PATH set to the kit")
-    declaration = library.layout().pcell_declaration("sealring")
+    declaration = kit_library.layout().pcell_declaration("sealring")
     defaults = {parameter.name: parameter.default for parameter in declaration.get_parameters()}
     edge_box = float(re.sub("[a-zA-Z]+", "", defaults["edgeBox"]))
-    seal_cell = layout.add_pcell_variant(library, declaration.id(), {
+    seal_cell = layout.add_pcell_variant(kit_library, declaration.id(), {
         "l": "%gu" % (die.width() * dbu - 2 * edge_box),
         "w": "%gu" % (die.height() * dbu - 2 * edge_box)})
     top.insert(pya.CellInstArray(seal_cell, pya.Trans(die.p1)))
@@ -120,25 +120,34 @@ else:
     inside = pya.Region(die.enlarged(-um(1.0), -um(1.0)))
 
 # Library cells
-# Standard cells, I/O cells, SRAMs and bond pads keep their own layout: no
-# fill goes inside the outline of their shapes on a layer. The I/O cells and
-# pads are closed on every layer, so the ESD devices and the bond area stay
-# as the library drew them.
-library_cell = re.compile(globals().get("library_cells", r"^(sg13g2_|RM_IHPSG13_|bondpad_)"))
+# I/O cells, SRAMs and bond pads keep their own layout: no fill goes inside
+# the outline of their shapes on a layer. The I/O cells and pads are closed
+# on every layer, so the ESD devices and the bond area stay as the library
+# drew them. Standard cells close the front end only, since Metal1 fill
+# between them is what holds the rows above the Metal1 minimum.
 closed_cell = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_)")
-opaque = set(cell.cell_index() for cell in layout.each_cell()
-             if library_cell.match(cell.name) and cell.cell_index() != top.cell_index())
+macro_cell = re.compile(r"^RM_IHPSG13_")
+standard_cell = re.compile(r"^sg13g2_")
+library_cells = set()
+macros = set()
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    if closed_cell.match(cell.name) or macro_cell.match(cell.name):
+        library_cells.add(cell.cell_index())
+        macros.add(cell.cell_index())
+    elif standard_cell.match(cell.name):
+        library_cells.add(cell.cell_index())
 
 feol = {"Activ": (1, 0), "GatPoly": (5, 0), "Cont": (6, 0), "nSD_block": (7, 21), "pSD": (14, 0),
         "TRANS": (26, 0), "SalBlock": (28, 0), "NWell": (31, 0), "nBuLay": (32, 0), "PWell_block": (46, 21),
         "Activ_nofill": (1, 23), "GatPoly_nofill": (5, 23)}
 metals = [("Metal1", 8, "M1"), ("Metal2", 10, "M2"), ("Metal3", 30, "M3"), ("Metal4", 50, "M4"),
           ("Metal5", 67, "M5"), ("TopMetal1", 126, "TM1"), ("TopMetal2", 134, "TM2")]
-pad_layers = [layer(9, 0), layer(41, 0)]
 
 
-def flat(number, datatype):
-    # Shapes outside the library cells: routing, vias, grid and the seal ring
+def flat(number, datatype, opaque=library_cells):
+    # Shapes outside the given cells: routing, vias, grid and the seal ring
     iterator = top.begin_shapes_rec(layer(number, datatype))
     iterator.unselect_cells(list(opaque))
     return pya.Region(iterator)
@@ -158,7 +167,7 @@ def outline(cell_index, layers):
     return outlines[key]
 
 
-def library_outlines(layers, margin, closed_margin=None):
+def library_outlines(layers, margin, closed_margin=None, opaque=library_cells):
     # Outline boxes of every library cell instance that has shapes on layers
     boxes = pya.Region()
     closed_layers = [index for index in layout.layer_indexes()]
@@ -199,28 +208,32 @@ def fill(name, region, exclude, patterns):
     placed = 0
     for index, (shapes, box, pitch, spacing) in enumerate(patterns):
         cell = fill_cell("%s_%d" % (name, index + 1), shapes)
-        remaining = pya.Region()
+        footprint = pya.DBox(*box).to_itype(dbu)
         # An opening by half the tile drops slivers that cannot take a
-        # tile, which keeps fill_region fast on the remains of a pass.
+        # tile, which keeps fill_region fast on what a pass leaves.
         half = um(min(box[2] - box[0], box[3] - box[1]) / 2) - 1
-        region = region.sized(-half).sized(half) & region
-        top.fill_region(region, cell.cell_index(), pya.DBox(*box).to_itype(dbu),
-                        pya.Vector(um(pitch[0]), 0), pya.Vector(0, um(pitch[1])),
-                        die.p1, remaining, pya.Vector(um(spacing), um(spacing)), None)
-        count = sum(parent.child_inst().cell_inst.size() for parent in cell.each_parent_inst())
-        placed += count
+        opened = region.sized(-half).sized(half) & region
+        top.fill_region(opened, cell.cell_index(), footprint,
+                        pya.Vector(um(pitch[0]), 0), pya.Vector(0, um(pitch[1])), die.p1)
+        tiles = pya.Region()
+        for parent in cell.each_parent_inst():
+            for each in parent.child_inst().cell_inst.each_trans():
+                tiles.insert(footprint.transformed(each))
+        placed += tiles.count()
+        if tiles.is_empty():
+            layout.delete_cell(cell.cell_index())
         log("%s pass %d: %d tiles of %.2f x %.2f um at %.2f x %.2f um" % (
-            name, index + 1, count, box[2] - box[0], box[3] - box[1], pitch[0], pitch[1]))
-        region = remaining
+            name, index + 1, tiles.count(), box[2] - box[0], box[3] - box[1], pitch[0], pitch[1]))
+        region = region - tiles.sized(um(spacing))
     return placed
 
 
 margin = 0.01
 
 # Activ and GatPoly fill
-# One tile carries an Activ square with a GatPoly bar across it, ending
-# beyond the square by more than the GatPoly:filler end cap (GFil.j), so both
-# layers gain density from the same area.
+# One tile carries an Activ square under a GatPoly square that encloses it by
+# more than the GatPoly:filler end cap (GFil.j), so both layers gain density
+# from the same area. GatPoly is the scarcer one: the rows hold about 10 %.
 feol_region = {name: flat(*ld) for name, ld in feol.items()}
 activ_keepout = (feol_region["Activ"].sized(um(rule("AFil.c1") + margin))
                  + (feol_region["Cont"] + feol_region["GatPoly"]).sized(um(rule("AFil.c") + margin))
@@ -241,20 +254,18 @@ feol_exclude.merge()
 
 activ_size = on_grid(min(rule("AFil.a"), 3.6))
 end_cap = on_grid(rule("GFil.j") + 0.12)
-bar_length = activ_size + 2 * end_cap
-bar_height = on_grid(max(rule("GFil.b"), 2.0))
-feol_pitch = on_grid(max(bar_length + rule("GFil.c"), activ_size + rule("AFil.b"), bar_height + rule("GFil.c")) + 0.2)
-offset_y = on_grid((activ_size - bar_height) / 2)
+poly_size = activ_size + 2 * end_cap
+feol_pitch = on_grid(max(poly_size + rule("GFil.c"), activ_size + rule("AFil.b")) + 0.2)
 tiles = fill("ACTIV", inside, feol_exclude, [
-    ([((1, 22), (end_cap, 0, end_cap + activ_size, activ_size)),
-      ((5, 22), (0, offset_y, bar_length, offset_y + bar_height))],
-     (0, 0, bar_length, activ_size), (feol_pitch, feol_pitch), rule("AFil.b") + margin)])
+    ([((1, 22), (end_cap, end_cap, end_cap + activ_size, end_cap + activ_size)),
+      ((5, 22), (0, 0, poly_size, poly_size))],
+     (0, 0, poly_size, poly_size), (feol_pitch, feol_pitch), rule("GFil.c") + margin)])
 log("Activ and GatPoly: %d tiles, Activ %.1f %% and GatPoly %.1f %% of a tile" % (
-    tiles, 100 * activ_size ** 2 / feol_pitch ** 2, 100 * bar_length * bar_height / feol_pitch ** 2))
+    tiles, 100 * activ_size ** 2 / feol_pitch ** 2, 100 * poly_size ** 2 / feol_pitch ** 2))
 
 # Metal fill
 for name, number, short in metals:
-    drawn = flat(number, 0) + flat(number, 2)
+    drawn = flat(number, 0, macros) + flat(number, 2, macros)
     # The pitches leave an empty area near 50 %, below the global maximum
     # (Mn.k), since the I/O cells already carry about 80 % on Metal3 and up.
     if short.startswith("TM"):
@@ -263,13 +274,15 @@ for name, number, short in metals:
         big_pitch, small_pitch = big + spacing, small + spacing
     else:
         spacing = max(rule("MFil.c"), rule(short + "Fil.b")) + margin
-        big, small = min(3.0, rule("MFil.a2")), max(1.2, rule(short + "Fil.a1"))
-        big_pitch, small_pitch = big + 1.2, small + 0.6
+        # Gaps between the cells of a row and between routes take the
+        # smallest legal tile
+        big, small = min(3.0, rule("MFil.a2")), rule(short + "Fil.a1")
+        big_pitch, small_pitch = big + 1.2, small + spacing + 0.02
     trans_space = rule(short + "Fil.d")
     exclude = (drawn.sized(um(spacing))
                + feol_region["TRANS"].sized(um(trans_space + margin))
-               + flat(number, 23) + flat(number, 24) + flat(160, 0))
-    exclude += library_outlines([layer(number, 0), layer(number, 2)], spacing)
+               + flat(number, 23, macros) + flat(number, 24, macros) + flat(160, 0, macros))
+    exclude += library_outlines([layer(number, 0), layer(number, 2)], spacing, opaque=macros)
     exclude.merge()
     tiles = fill(short, inside, exclude, [
         ([((number, 22), (0, 0, big, big))], (0, 0, big, big), (on_grid(big_pitch),) * 2, spacing),
