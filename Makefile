@@ -161,13 +161,20 @@ $(BUILD)/%/final.stamp: $(BUILD)/%/eco.stamp FORCE
 	  env $(call stage_env,$*) $(if $(filter havre_gbb,$*),CORR_VIEWS=$(CORR)) $(call openroad,$*) flow/final.tcl
 	@grep -h "^final:" $(BUILD)/$*/final.log
 
-# GDS: the partition's layout, and the die with the partition inside
-$(TOP)/gds.stamp: $(CORR)/gds.stamp
-$(BUILD)/%/gds.stamp: $(BUILD)/%/final.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/gds.log "$(BUILD)/$*/final.def flow/gds.py $(if $(filter havre_gbb,$*),$(CORR)/final.gds $(CORR)/gbb_corr.lef)" \
-	  klayout -zz -r flow/gds.py -rd top=$* -rd def_file=$(BUILD)/$*/final.def -rd out_file=$(BUILD)/$*/final.gds \
-	    -rd sram_masters="$(SRAM_MASTERS)" -rd block_lef=$(CORR)/gbb_corr.lef -rd block_gds=$(CORR)/final.gds
-	@grep -h "^gds:" $(BUILD)/$*/gds.log
+# GDS: the partition's layout, and the die with the partition inside,
+# sealed and filled
+$(CORR)/gds.stamp: $(CORR)/final.stamp FORCE
+	@$(STAGE) $@ $(CORR)/gds.log "$(CORR)/final.def flow/gds.py" \
+	  klayout -zz -r flow/gds.py -rd top=gbb_corr -rd def_file=$(CORR)/final.def -rd out_file=$(CORR)/final.gds
+	@grep -h "^gds:" $(CORR)/gds.log
+
+KLAYOUT_KIT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+$(TOP)/gds.stamp: $(TOP)/final.stamp $(CORR)/gds.stamp FORCE
+	@$(STAGE) $@ $(TOP)/gds.log "$(TOP)/final.def flow/gds.py flow/seal_fill.py $(CORR)/final.gds $(CORR)/gbb_corr.lef" \
+	  bash -c 'klayout -zz -r flow/gds.py -rd top=havre_gbb -rd def_file=$(TOP)/final.def -rd out_file=$(TOP)/stream.gds \
+	    -rd sram_masters="$(SRAM_MASTERS)" -rd block_lef=$(CORR)/gbb_corr.lef -rd block_gds=$(CORR)/final.gds && \
+	    $(KLAYOUT_KIT) -r flow/seal_fill.py -rd input=$(TOP)/stream.gds -rd output=$(TOP)/final.gds -rd def=$(TOP)/final.def'
+	@grep -h -E "^(gds|seal_fill):" $(TOP)/gds.log | tail -n 4
 
 # Layout pictures of the placed levels
 pictures: $(CORR)/place.png $(TOP)/place.png

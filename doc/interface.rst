@@ -227,7 +227,10 @@ three, so the 512 entries take 128 transfers. ``cmd_addr[1:0]`` is ignored
 for SHAPE.
 
 "Active" means the effective enable. A refused write changes nothing and
-increments ``refused_count``.
+increments ``refused_count``. One accepted write can wait for its memory at a
+time, and a write latched while it waits is refused. A write waits in
+particular while ``core_reset`` holds the units, and is made once the reset
+ends, so a second write latched during a core reset is refused.
 
 No reset clears the memories. After ``rst_n`` every channel is inactive and
 CTX, FITST and SMST hold whatever was last written, so the host sets every

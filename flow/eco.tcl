@@ -8,8 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# Extraction in this session would drop the router's patches from the
+# wires that stay, so repair reads the placement estimate
+remove_fillers
+estimate_parasitics -placement
 report_slack_figures eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -20,18 +22,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-remove_fillers
-set top_layer $::env(TOP_SIGNAL_LAYER)
-set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-global_route -start_incremental
 repair_design
 repair_setup
 repair_timing -hold -hold_margin 0.05
 # Hold buffers can add a ninth load to a net
 repair_design
-set_placement_padding -global -left 1 -right 1
+# Only new and resized cells move: the rest are locked while they are
+# legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
-set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets on new, resized or moved instances lose their wires
 set touched {}
@@ -53,7 +63,19 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+
+# Fresh guides for every net; the detailed router keeps the wires that are
+# still there and routes the nets that lost theirs
+set top_layer $::env(TOP_SIGNAL_LAYER)
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set_global_routing_layer_adjustment Metal2 0.65
+if {$top_layer eq "Metal5"} {
+  set_global_routing_layer_adjustment Metal3 0.5
+} else {
+  set_global_routing_layer_adjustment Metal3 0.15
+}
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+global_route -congestion_iterations 50 -allow_congestion
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose

@@ -15,6 +15,13 @@ if {$::env(TOP_SIGNAL_LAYER) eq "Metal5"} {
 }
 set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
 
+# The partition's ports each get a buffer, so that nothing outside drives
+# or loads its logic directly, and the placer spreads them with the rest.
+# The scan ports get theirs at stitching. The die's ports are pads.
+if {$level eq "gbb_corr"} {
+  buffer_ports -inputs -outputs
+}
+
 set placement_options {}
 if {$::env(TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
@@ -25,12 +32,6 @@ write_db $build_dir/global_place.odb
 # Chains by location, then the scan enable and the new nets are buffered
 # with the rest
 source [file dirname [info script]]/stitch.tcl
-
-# The partition's ports each get a buffer, scan ports included, so that
-# nothing outside drives or loads its logic directly. The die's ports are pads.
-if {$level eq "gbb_corr"} {
-  buffer_ports -inputs -outputs
-}
 estimate_parasitics -placement
 
 # Electrical repair, then setup at the worse corner

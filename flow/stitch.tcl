@@ -13,6 +13,7 @@ set band_height 40.0
 set scan_flop_pattern sg13g2_sdf*
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tiehi_master [$db findMaster [lindex $tiehi_cell 0]]
+set buffer_master [$db findMaster sg13g2_buf_2]
 
 source [file dirname [info script]]/scan_ends.tcl
 
@@ -225,6 +226,15 @@ set begin 0
 for {set k 0} {$k < $chain_count} {incr k} {
   set finish [expr {$k < $chain_count - 1 ? [lindex $cuts $k] : $total}]
   set previous_net [lindex $starts $k]
+  if {$level eq "gbb_corr"} {
+    set buffer [odb::dbInst_create $block $buffer_master "stitch_scan_in_$k"]
+    set buffered_net [odb::dbNet_create $block "stitch_scan_in_${k}_buffered"]
+    connect_pin $buffer A $previous_net
+    connect_pin $buffer X $buffered_net
+    $buffer setLocation {*}[[lindex [lindex $order $begin] 0] getLocation]
+    $buffer setPlacementStatus PLACED
+    set previous_net $buffered_net
+  }
   set previous_root ""
   set previous_clock ""
   set chain_lockups 0
@@ -256,8 +266,23 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lassign [lindex $ends $k] kind name
   if {$kind eq "port"} {
     set bterm [$block findBTerm $name]
+    set old_net [$bterm getNet]
     $bterm disconnect
-    $bterm connect $previous_net
+    # The tie that held the unstitched output low goes with it
+    if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+      set tie [[lindex [$old_net getITerms] 0] getInst]
+      if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "stitch_scan_out_$k"]
+    set port_net [odb::dbNet_create $block "stitch_scan_out_${k}_port"]
+    connect_pin $buffer A $previous_net
+    connect_pin $buffer X $port_net
+    $bterm connect $port_net
+    $buffer setLocation {*}[[lindex [lindex $order [expr {$finish - 1}]] 0] getLocation]
+    $buffer setPlacementStatus PLACED
   } else {
     $name disconnect
     $name connect $previous_net

@@ -190,9 +190,20 @@ module gbb_out (
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
+  // The check starts one edge after reset, so that $changed never compares with a value
+  // sampled before reset from a clock that was stopped during it
+  logic assert_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      assert_armed <= 1'b0;
+    else
+      assert_armed <= 1'b1;
+  end
+
   // The output ports carry a multicycle exception that relies on this
   property launch_on_falling_out_clk;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !assert_armed)
       $changed({out_valid, out_data}) |-> $fell(out_clk);
   endproperty
 

@@ -2,21 +2,25 @@ Havre-GBB runs
 ==============
 
 One row per flow run that decided something. Slack is at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.25 ns of setup uncertainty, ideal clocks
-and placement parasitics; hold is before the clock tree. Cell counts are
-instances of standard cells in the placed database, buffers and scan flops
-included. Overflow and DRC count need global and detailed routing, which no
-run has reached yet.
+(1.08 V, 125 C) with 5% derates and 0.25 ns of setup uncertainty. At
+placement the clocks are ideal and the parasitics estimated; at the routed
+stage they are propagated and extracted, and the signoff column gives the
+``signoff`` run's own figure. Cell counts are instances of standard cells in
+the database, buffers, ties and scan flops included.
 
-========= ========== ========= ========== ============ ============= ======== ===== ============= =========================
-Run       Level      Stage     WNS (ns)   TNS (ns)     Hold (ns)     Overflow DRC   Cells         Cell area (um2)
-========= ========== ========= ========== ============ ============= ======== ===== ============= =========================
-r1        gbb_corr   placement +0.425     0            +0.302 / +0.099 n/a    n/a   21,523        365,524 (61.3% of 719 x 862 um)
-r1        havre_gbb  placement -4.74      -3,155 (all) -0.723 / -0.302 n/a    n/a   84,662 (top)  1,281,375 (top) + 365,524
-r2        havre_gbb  placement -5.47      -3,018 (all) -0.718 / -0.297 n/a    n/a   60,193 (top)  991,807 (top) + 365,524
-========= ========== ========= ========== ============ ============= ======== ===== ============= =========================
+=== ========= ============ ======== ============ =============== ======== === ============ ================================
+Run Level     Stage        WNS (ns) TNS (ns)     Hold (ns)       Overflow DRC Cells        Cell area (um2)
+=== ========= ============ ======== ============ =============== ======== === ============ ================================
+r1  gbb_corr  placement    +0.425   0            +0.302 / +0.099 n/a      n/a 21,523       365,524 (61.3% of 719 x 862 um)
+r1  havre_gbb placement    -4.74    -3,155 (all) -0.723 / -0.302 n/a      n/a 84,662 (top) 1,281,375 (top) + 365,524
+r2  havre_gbb placement    -5.47    -3,018 (all) -0.718 / -0.297 n/a      n/a 60,193 (top) 991,807 (top) + 365,524
+r3  gbb_corr  routed       +0.255   0            +0.222 / +0.045 0        0   26,032       429,918 (66.1% of 735 x 885 um)
+r4  havre_gbb placement    -0.08    n/a          -0.650 / -0.268 n/a      n/a see record   see record
+r4  gbb_corr  global route n/a      n/a          n/a             583      n/a 26,482       failed, port buffers at the pins
+=== ========= ============ ======== ============ =============== ======== === ============ ================================
 
-Hold is given as slow / fast. The top's WNS is that of ``clk_core``;
+Hold is given as slow / fast. The top's WNS is that of ``clk_core``. For r3
+the signoff run read +0.508 ns of setup slack and 0 DRC markers; in r1 and r2
 ``clk_out`` reads -4.97 ns and the ``set_max_delay`` group -4.19 ns in the
 same run, for the reasons in the run's record.
 
@@ -25,3 +29,8 @@ Records:
 * Run r1: first placement of both levels (RTL and flow of commit 1efb2a2).
 * Run r2: top placement after the fit, observable and sum rework (RTL of
   commit c08423f).
+* Run r3: the partition routed, streamed out and run through every signoff
+  check (runs/r3_partition_routed.rst).
+* Run r4: the top placed timing-driven with stitched chains (flow of commit
+  2f24aec), and the partition's first try at port buffers
+  (runs/r4_top_placement.rst).

@@ -70,3 +70,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the partition's three chains are stitched in the flow, and its scan ports stand in the RTL with scan_out tied low"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["ctx_addr[3]"]
+reason = "the engine reads context words 0 to 4 and 6 and writes words 0 to 3, so bit 3 of its word address is always 0; the port keeps the full address format of the context memory"
+

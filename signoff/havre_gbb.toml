@@ -48,7 +48,7 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 # Correlator engine partition
 [[macro]]
 name = "gbb_corr"
-lef = "build/gbb_corr/gbb_corr.lef"
+lef = "build/gbb_corr/place_views/gbb_corr.lef"
 gds = "build/gbb_corr/final.gds"
 lib = { slow = "build/gbb_corr/gbb_corr_slow.lib", typical = "build/gbb_corr/gbb_corr_typ.lib", fast = "build/gbb_corr/gbb_corr_fast.lib" }
 
