@@ -69,8 +69,10 @@ Review table
      - In test mode every domain's reset is ``rst_n`` alone. The
        synchronizers are bypassed and the internal reset requests are gated
        off by ``test_mode``.
-     - planned: shift simulation through every chain with alternating and
-       random patterns
+     - scan shift simulation (``make scan-shift``, tb/run_scan_shift.sh):
+       alternating and random patterns through all 8 chains of the placed
+       die's netlist pass, and a copy whose test-mode reset bypass was
+       removed fails on 6 chains; not yet run on the routed netlists
    * - DR-5
      - A ``ring_latch`` after a short shift (a glitch, a host error, or the
        first transfer after reset while the ring's reset synchronizer takes
@@ -179,7 +181,10 @@ Review table
      - A capture-mode timing run (``test_mode`` = 1, ``scan_en`` = 0, all
        domains on ``clk_scan``) is added to the test plan of the
        specification. It is built together with the scan chains.
-     - planned: capture-mode timing run
+     - capture-mode timing (flow/capture_timing.tcl with
+       constraints/havre_gbb.capture.sdc) on the top's clock-tree database
+       of run r4 with estimated parasitics: setup +0.114 ns and hold
+       +0.024 ns at the fast corner; not yet run on the routed die
    * - DR-16
      - Channels could not be disabled or reloaded while capture is stopped,
        because the enables waited for a block start that never came.

@@ -273,10 +273,15 @@ set x [expr {$x + $width($sum_master) + $channel_width}]
 put_macro [find_macro $sum_master *u_sum1*] $x 0 MX
 put_macro [find_macro $shape_master *u_shape*] [expr {$core_width - $width($shape_master)}] 0 MX
 
-# Under the notch line, pins down: CTX east of the partition, OFIFO
-# against the east edge beside the output pads
-set ctx_x [expr {$corr_x + $corr_width + $channel_width}]
-put_macro [find_macro $wide_master *u_ctx*] $ctx_x [expr {$notch_y - $height($wide_master)}] R0
+# CTX at the north arm's top edge beside SB_L1, pins down. Under the
+# notch line it walled off the north arm, since the strips block Metal1 to
+# Metal4 and Metal5 runs east-west (run r4's global routing). OFIFO sits
+# against the east edge under the notch line, beside the output pads.
+set ctx_x [expr {$width($sb_master) + $channel_width + $snap_margin}]
+if {$ctx_x + $width($wide_master) > $notch_x - $channel_width} {
+  error "floorplan: CTX does not fit the north arm beside SB_L1"
+}
+put_macro [find_macro $wide_master *u_ctx*] $ctx_x [expr {$core_height - $height($wide_master)}] R0
 put_macro [find_macro $fifo_master *u_ofifo*] [expr {$core_width - $width($fifo_master)}] [expr {$notch_y - $height($fifo_master)}] R0
 
 # FITST and SMST against the east edge facing each other across the fit

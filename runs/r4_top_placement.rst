@@ -94,3 +94,33 @@ The clock tree stage now gives each of the 12 SRAM clock pins a buffer
 beside the nearest register-tree leaf of its clock, fed from that leaf's
 input. The worst hold before repair went from -4.82 ns to -1.90 ns at the
 fast corner.
+
+Global routing
+--------------
+
+Global routing of the clock-tree database ran through its 50 congestion
+iterations, dropped the non-default rule of a clock net (GRT-0273) and
+started again, and was stopped after 65 minutes. A short run of 10
+iterations with congestion allowed (scratch session, same database) reported
+1,140 congested cells, almost all of them vertical, in the band from
+x = 1,000 to 2,250 um and y = 1,250 to 1,750 um:
+
+============================== ==================
+Region (250 um squares, um)    Vertical overflow
+============================== ==================
+x 1,250, y 1,250               319
+x 2,000, y 1,500               279
+x 1,500, y 1,250               224
+x 1,750, y 1,250               167
+x 1,000, y 1,250               134
+============================== ==================
+
+That band is the CTX strip (784.5 um wide, at x = 1,231 to 2,015 um under
+the notch line) and the gap between it, OFIFO and the notch. The strips
+block Metal1 to Metal4, and Metal5 runs horizontally, so every
+north-south route between the north arm and the south bar must pass the
+40 um channel west of CTX or the 78 um gap east of it, beside the notch
+corner that the routes to the east pads already bend around. The next
+floorplan moves CTX to the north arm's top edge, beside SB_L1 with its pins
+down, so that no strip walls off the north arm; the context bus then takes
+a station at CTX as planned.

@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/havre_gbb_place_r2.png" width="360" alt="placed die, run r2">
+<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_place_r4.png" width="360" alt="placed die, run r4">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -20,27 +20,33 @@ covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs.
 
 ## Status
 
-The design is not signed off. Both levels are placed; neither is routed.
-The bench passes all 11 runs on the RTL, with every record equal to the
-reference model's, and the die is about 2.6 times the planned cell count.
-TAPS is 9. TAPS 7 would come nearest the planned count (16,280 cells in
-the partition's unit synthesis, against 17,745 at 9 and 20,867 at 11), but
-it leaves the die far above 31,500 and the cases and runs are at 9, so the
-sizing step is open.
+The design is not signed off, and the RTL is not frozen. The correlator
+partition `gbb_corr` is routed, streamed out and run through every signoff
+check (runs r3 and r5); what it still misses is listed below. The die is
+placed and has its clock trees (run r4); its global routing had not
+converged when this was written, so the die has no routed database, GDS or
+signoff run yet. The bench passes all 11 runs on the RTL with every record
+equal to the reference model's. TAPS is 9: TAPS 7 would come nearest the
+planned cell count, but the die is far above 31,500 cells at any TAPS, so
+the sizing step is open.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.333 ns | partition placed WNS +0.425 ns (r1); top placed WNS -5.47 ns (r2) | r1 1efb2a2, r2 c08423f |
-| Placed setup on clk_core | no worse than -0.42 ns per level | met in `gbb_corr`, missed at the top | r1, 1efb2a2 |
-| Cells, both levels as placed | about 31,500 | 81,716 (60,193 top + 21,523 partition) | r2 c08423f, r1 |
-| Flat utilization | 52% | 51.9% at floorplan, 53.5% placed (r1) | r2 c08423f |
-| Die | fixed at RTL freeze | 3,387 x 2,504 um (not frozen) | r2, c08423f |
-| Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run, c08423f |
-| Fit window (all 16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,773 | bench workload run, c08423f |
-| Record window | at most 6,000 cycles | 2,884 | bench workload run, c08423f |
-| Block time | at most 6,144 cycles | 4,305 | bench workload run, c08423f |
-| Records against the reference model | bit-exact | 64 of 64 (workload), 4 of 4 (single) | bench, c08423f |
-| Routing, IR drop, DRC, LVS | clean, 3% per rail | not run | |
+| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.158 ns, top -0.08 ns | r5 a227109, r4 2f24aec |
+| Setup after the clock tree | 0 | partition +0.191 ns, top -0.53 ns | r5, r4 |
+| Routed setup / hold, partition | 0 / 0 | signoff: see runs/runs.rst (r3: +0.508 / +0.045 ns) | r3 |
+| Cells as placed | about 31,500 | top 60,193 (r2) + partition 26,482 (r5, with ties and buffers) | r2, r5 |
+| Flat utilization | 52% | 52.0% at sizing, 53.6% placed | r4 2f24aec |
+| Die | fixed at RTL freeze | 3,387 x 2,504 um (not frozen) | r4 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,399 to 1,400 (11,198 flops) | r4 |
+| Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run, a227109 |
+| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,773 | bench workload run, a227109 |
+| Record window | at most 6,000 cycles | 2,884 | bench workload run, a227109 |
+| Block time | at most 6,144 cycles | 4,305 | bench workload run, a227109 |
+| Mutants caught (bar 85%) | 26 of 30 | top 27, partition 25 | mut-top2 and mut-corr on fde8b80 |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.0%, partition 100% / 100% | cov-top, cov-corr on fde8b80 |
+| Static IR drop | 1% partition, 2% top | partition 0.107% | r3 signoff |
+| DRC / LVS | clean | partition 0 markers / clean; die not streamed | r3 signoff |
 
 ## Building and testing
 
@@ -62,14 +68,21 @@ most of it in the two mutant runs.
 
 The bench is tb/havre_gbb_tb.sv (11 runs) with an extra bench in test mode,
 tb/havre_gbb_test_tb.sv. The project's own checks beside `signoff` are the
-flow's `check_flow` and `check_floorplan` and a four-state Icarus run on the
-synthesized netlists (`make four-state`).
+flow's `check_flow` and `check_floorplan` (utilization, keep-outs, pin
+sides, macro orientation, routing layers and the scan chains traced in the
+netlist), a four-state Icarus run on the synthesized netlists
+(`make four-state`), the scan shift simulation of both levels
+(`make scan-shift`), the capture-mode timing script and the flat timing
+script.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make ci-corr`, `make check-top` | flow of a level through placement and its checks |
+| `make gds-corr`, `make handoff-corr` | the partition routed and streamed out, and its views per corner |
+| `make gds-top` | the die routed, streamed out, sealed and filled |
+| `make scan-shift` | scan shift simulation of both levels' final netlists |
 | `make views-corr` | the partition's abstract LEF and Liberty views |
 | `make pictures` | layout pictures of the placed levels |
 | `make cases` | regenerate tests/cases from the reference model |
@@ -84,22 +97,25 @@ stage reruns when the content of its inputs changes.
 Every check that cannot pass yet stands in [signoff/pending](signoff/pending)
 with its reason. The main ones:
 
-- The top misses setup at placement by 5.47 ns (run r2): chains of weak
-  fanout buffers on high-fanout nets of a wire-length-driven placement, and
-  the forwarded output clock before the clock tree. See the run record
-  "Run r2: top placement after the fit, observable and sum rework".
-- Area: the fit unit (22,458 cells), the engine lanes and the sum unit are
-  well above their planned size.
-- Mutants: 24 of 30 caught at the top and 25 of 30 in the partition (bar 26
-  at each level), listed in signoff/pending with their survivors. The control
-  mutants pass at both levels.
-- The bench's 11 runs take 46 s together in signoff's run, over the 40 s
-  that the bench rules ask for (signoff notes it; gate simulation and
-  mutants run slower for it).
-- Scan chains are not stitched, and there is no clock tree, routing, GDS or
-  full sign-off run yet. The capture-mode timing run, the scan shift
-  simulation, flat timing across the levels and the electromigration and IR
-  scripts are planned with them and do not exist yet.
-- The partition's grid has Metal1 rails and TopMetal1 pins, but not yet the
-  planned Metal5 straps (pdngen reports PDN-0179 for Metal5 straps parallel
-  to the rails).
+- The die's global routing: the first try after the clock tree ran past its
+  50 congestion iterations (run r4). Routing, GDS, seal ring and fill
+  (flow/seal_fill.py, tried on a test die only), and the die's signoff run
+  are the next work. The floorplan places no bond pads yet.
+- Gate-level simulation from random power-up states: the bench now gives the
+  power-up reset as an edge and sets up every channel it enables, and most
+  runs pass from random starts on the RTL; the ring run still shows records
+  of a channel that the bench did not enable.
+- Scan chains are 1,399 to 1,400 flops long against 1,200: 11,198 flops do
+  not fit 8 chains of 1,200, so the limit needs about 1,600 fewer flops.
+- The partition catches 25 of 30 mutants (bar 26). Four survivors change
+  only the partition's own ports, which the top-level bench cannot see, and
+  one needs a directed G2 case.
+- Area: the die is about 2.7 times the planned cell count, mostly the fit
+  unit, the sum queue and the ring's shadow and status registers.
+- The flow SDC times the forwarded `out_clk` with both corners loaded, which
+  mixes them in its latency; sign-off judges it one corner at a time.
+- Not yet run on routed netlists: the scan shift simulation, the four-state
+  run, flat timing across the levels (flow/flat_timing.tcl) and the
+  capture-mode timing (flow/capture_timing.tcl, run on the die's clock-tree
+  database: setup +0.114 ns, hold +0.024 ns). No electromigration script
+  exists yet; signoff's `ir` check judges the static drop.
