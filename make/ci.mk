@@ -18,7 +18,7 @@ ci:
 	step $(MAKE) --no-print-directory synth-top; \
 	step $(SIGNOFF) run signoff/havre_gbb.toml --early $(BUILD)/havre_gbb/synth.v --out $(CI_OUT)/ci-top-early; \
 	step $(MAKE) --no-print-directory pdn-top; \
-	step env LEVEL=havre_gbb BUILD_DIR=$(BUILD)/havre_gbb CHECK_DB=$(BUILD)/havre_gbb/pdn.odb \
+	step env LEVEL=havre_gbb BUILD_DIR=$(BUILD)/havre_gbb CORR_DIR=$(BUILD)/gbb_corr CHECK_DB=$(BUILD)/havre_gbb/pdn.odb \
 	  openroad -exit -no_init flow/check_floorplan.tcl; \
 	mkdir -p $(CI_OUT); \
 	echo "$$passed passed, $$failed failed" | tee $(CI_OUT)/ci-summary.txt; \

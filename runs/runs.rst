@@ -8,19 +8,25 @@ stage they are propagated and extracted, and the signoff column gives the
 ``signoff`` run's own figure. Cell counts are instances of standard cells in
 the database, buffers, ties and scan flops included.
 
-=== ========= ============ ======== ============ =============== ======== === ============ ================================
-Run Level     Stage        WNS (ns) TNS (ns)     Hold (ns)       Overflow DRC Cells        Cell area (um2)
-=== ========= ============ ======== ============ =============== ======== === ============ ================================
-r1  gbb_corr  placement    +0.425   0            +0.302 / +0.099 n/a      n/a 21,523       365,524 (61.3% of 719 x 862 um)
-r1  havre_gbb placement    -4.74    -3,155 (all) -0.723 / -0.302 n/a      n/a 84,662 (top) 1,281,375 (top) + 365,524
-r2  havre_gbb placement    -5.47    -3,018 (all) -0.718 / -0.297 n/a      n/a 60,193 (top) 991,807 (top) + 365,524
-r3  gbb_corr  routed       +0.255   0            +0.222 / +0.045 0        0   26,032       429,918 (66.1% of 735 x 885 um)
-r4  havre_gbb placement    -0.08    n/a          -0.650 / -0.268 n/a      n/a see record   see record
-r4  gbb_corr  global route n/a      n/a          n/a             583      n/a 26,482       failed, port buffers at the pins
-=== ========= ============ ======== ============ =============== ======== === ============ ================================
+=== ========= ============ ======== ============ =============== ============= === ============ ================================
+Run Level     Stage        WNS (ns) TNS (ns)     Hold (ns)       Overflow      DRC Cells        Cell area (um2)
+=== ========= ============ ======== ============ =============== ============= === ============ ================================
+r1  gbb_corr  placement    +0.425   0            +0.302 / +0.099 n/a           n/a 21,523       365,524 (61.3% of 719 x 862 um)
+r1  havre_gbb placement    -4.74    -3,155 (all) -0.723 / -0.302 n/a           n/a 84,662 (top) 1,281,375 (top) + 365,524
+r2  havre_gbb placement    -5.47    -3,018 (all) -0.718 / -0.297 n/a           n/a 60,193 (top) 991,807 (top) + 365,524
+r3  gbb_corr  routed       +0.255   0            +0.192 / +0.035 0             0   26,032       429,918 (66.1% of 735 x 885 um)
+r4  havre_gbb placement    -0.08    n/a          -0.650 / -0.268 n/a           n/a see record   see record
+r4  havre_gbb clock tree   -0.53    n/a          +0.051 / +0.024 n/a           n/a see record   see record
+r4  havre_gbb global route n/a      n/a          n/a             not converged n/a see record   stopped after 65 min
+r4  gbb_corr  global route n/a      n/a          n/a             583           n/a 26,482       failed, port buffers at the pins
+r5  gbb_corr  routed       +0.289   0            +0.222 / +0.050 0             0   26,564       432,965 (66.6% of 735 x 885 um)
+r6  havre_gbb placement    -0.15    n/a          -0.650 / -0.268 n/a           n/a see record   CTX moved to the north arm
+=== ========= ============ ======== ============ =============== ============= === ============ ================================
 
-Hold is given as slow / fast. The top's WNS is that of ``clk_core``. For r3
-the signoff run read +0.508 ns of setup slack and 0 DRC markers; in r1 and r2
+Hold is given as slow / fast. The top's WNS is that of ``clk_core``. Routed
+rows give the flow's own figures after extraction; the signoff runs read
++0.508 / +0.045 ns (r3) and +0.674 / +0.058 ns (r5) of setup and hold slack,
+with 0 DRC markers and a clean LVS both times. In r1 and r2
 ``clk_out`` reads -4.97 ns and the ``set_max_delay`` group -4.19 ns in the
 same run, for the reasons in the run's record.
 
@@ -32,5 +38,11 @@ Records:
 * Run r3: the partition routed, streamed out and run through every signoff
   check (runs/r3_partition_routed.rst).
 * Run r4: the top placed timing-driven with stitched chains (flow of commit
-  2f24aec), and the partition's first try at port buffers
-  (runs/r4_top_placement.rst).
+  2f24aec), its clock trees and its first global routing, and the
+  partition's first try at port buffers (runs/r4_top_placement.rst).
+* Run r5: the partition with its ports buffered before placement and an ECO
+  round, routed and run through every signoff check (flow of commit
+  a227109, runs/r5_partition_signoff.rst).
+* Run r6: the top placed again with CTX at the north arm's top edge (flow of
+  commit 5b542b6); its clock tree and global routing are in
+  runs/r6_top_ctx_moved.rst.

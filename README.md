@@ -22,7 +22,8 @@ covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs.
 
 The design is not signed off, and the RTL is not frozen. The correlator
 partition `gbb_corr` is routed, streamed out and run through every signoff
-check (runs r3 and r5); what it still misses is listed below. The die is
+check (runs r3 and r5): in r5 every layout, deck, timing and logic check
+passed, and the gate-level ring run, one mutant and the record are open. The die is
 placed and has its clock trees (run r4); its global routing had not
 converged when this was written, so the die has no routed database, GDS or
 signoff run yet. The bench passes all 11 runs on the RTL with every record
@@ -32,9 +33,9 @@ the sizing step is open.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.158 ns, top -0.08 ns | r5 a227109, r4 2f24aec |
+| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.158 ns, top -0.08 ns (r4), -0.15 ns (r6) | r5 a227109, r4 2f24aec, r6 5b542b6 |
 | Setup after the clock tree | 0 | partition +0.191 ns, top -0.53 ns | r5, r4 |
-| Routed setup / hold, partition | 0 / 0 | signoff: see runs/runs.rst (r3: +0.508 / +0.045 ns) | r3 |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.674 / +0.058 ns, shift +32.34 ns | r5 a227109 |
 | Cells as placed | about 31,500 | top 60,193 (r2) + partition 26,482 (r5, with ties and buffers) | r2, r5 |
 | Flat utilization | 52% | 52.0% at sizing, 53.6% placed | r4 2f24aec |
 | Die | fixed at RTL freeze | 3,387 x 2,504 um (not frozen) | r4 |
@@ -44,9 +45,10 @@ the sizing step is open.
 | Record window | at most 6,000 cycles | 2,884 | bench workload run, a227109 |
 | Block time | at most 6,144 cycles | 4,305 | bench workload run, a227109 |
 | Mutants caught (bar 85%) | 26 of 30 | top 27, partition 25 | mut-top2 and mut-corr on fde8b80 |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.0%, partition 100% / 100% | cov-top, cov-corr on fde8b80 |
-| Static IR drop | 1% partition, 2% top | partition 0.107% | r3 signoff |
-| DRC / LVS | clean | partition 0 markers / clean; die not streamed | r3 signoff |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.0% (cov-top on fde8b80), partition 100% / 100% (r5) | |
+| Static IR drop | 1% partition, 2% top | partition 0.061%; die not routed | r5 signoff |
+| DRC / LVS | clean | partition 0 markers / clean; die not streamed | r5 signoff |
+| Power (workload) | none given | partition 12.90 mW | r5 signoff |
 
 ## Building and testing
 
