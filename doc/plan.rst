@@ -373,7 +373,7 @@ Macros
 Every SRAM is a kit strip with its pins on one long edge. They are placed R0
 (pins on the bottom edge) or MX (pins on the top edge), never rotated, with
 the pin edge toward the logic that uses it. Positions are the lower left
-corner in die coordinates from the r4 floorplan log.
+corner in die coordinates from the r6 floorplan (commit 5b542b6).
 
 ============= ========== ===================== ====== ===================================================
 Instance      Macro      Lower left (um)       Orient Reason
@@ -384,11 +384,18 @@ Instance      Macro      Lower left (um)       Orient Reason
 ``u_sum0``    1P 256x48  (1,085.49, 362.88)    MX     south edge beside SB_L5, pins up to ``gbb_sum``
 ``u_sum1``    1P 256x48  (1,721.97, 362.88)    MX     beside SUM0, pins up
 ``u_shape``   1P 512x16  (2,802.56, 362.88)    MX     southeast corner, pins up to the fit unit
-``u_ctx``     1P 256x64  (1,230.72, 1,404.56)  R0     east of the partition under the notch line, pins down
+``u_ctx``     1P 256x64  (1,087.49, 2,032.04)  R0     north arm's top edge beside SB_L1, pins down (see below)
 ``u_ofifo``   2P 256x32  (2,336.53, 1,386.37)  R0     east edge under the notch line, beside the output pads
 ``u_fitst``   1P 256x64  (2,254.88, 781.52)    MX     east edge, pins up into the fit channel
 ``u_smst``    1P 256x64  (2,254.88, 1,040.30)  R0     east edge, pins down into the fit channel
 ============= ========== ===================== ====== ===================================================
+
+CTX first sat east of the partition under the notch line. Because the strips
+block Metal1 to Metal4 and Metal5 runs east-west, its 784.5 um wall left the
+north-south routes of the north arm only the channels at its ends, and the
+die's global routing did not converge (run r4). At the north arm's top edge
+nothing has to cross it, and global routing converged with no overflow
+(run r6).
 
 The partition's north edge is 226.27 um below SB_L1's pin edge and its south
 edge 222.49 um above SB_L5's. The two differ by one row because the partition

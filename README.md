@@ -24,9 +24,10 @@ The design is not signed off, and the RTL is not frozen. The correlator
 partition `gbb_corr` is routed, streamed out and run through every signoff
 check (runs r3 and r5): in r5 every layout, deck, timing and logic check
 passed, and the gate-level ring run, one mutant and the record are open. The die is
-placed and has its clock trees (run r4); its global routing had not
-converged when this was written, so the die has no routed database, GDS or
-signoff run yet. The bench passes all 11 runs on the RTL with every record
+placed and has its clock trees. Its global routing did not converge with
+CTX under the notch line (run r4); with CTX moved to the north arm's top
+edge it converged with no overflow (run r6), but the die has no detailed
+routing, GDS or signoff run yet. The bench passes all 11 runs on the RTL with every record
 equal to the reference model's. TAPS is 9: TAPS 7 would come nearest the
 planned cell count, but the die is far above 31,500 cells at any TAPS, so
 the sizing step is open.
@@ -34,7 +35,8 @@ the sizing step is open.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.158 ns, top -0.08 ns (r4), -0.15 ns (r6) | r5 a227109, r4 2f24aec, r6 5b542b6 |
-| Setup after the clock tree | 0 | partition +0.191 ns, top -0.53 ns | r5, r4 |
+| Setup after the clock tree | 0 | partition +0.191 ns, top -0.29 ns | r5, r6 5b542b6 |
+| Global routing overflow, die | 0 | 0 with CTX at the north arm's top edge (r4: not converged) | r6 5b542b6 |
 | Routed setup / hold, partition (signoff) | 0 / 0 | +0.674 / +0.058 ns, shift +32.34 ns | r5 a227109 |
 | Cells as placed | about 31,500 | top 60,193 (r2) + partition 26,482 (r5, with ties and buffers) | r2, r5 |
 | Flat utilization | 52% | 52.0% at sizing, 53.6% placed | r4 2f24aec |
@@ -99,10 +101,10 @@ stage reruns when the content of its inputs changes.
 Every check that cannot pass yet stands in [signoff/pending](signoff/pending)
 with its reason. The main ones:
 
-- The die's global routing: the first try after the clock tree ran past its
-  50 congestion iterations (run r4). Routing, GDS, seal ring and fill
-  (flow/seal_fill.py, tried on a test die only), and the die's signoff run
-  are the next work. The floorplan places no bond pads yet.
+- The die: repair at global route and detailed routing of run r6, its GDS,
+  seal ring and fill (flow/seal_fill.py, tried on a test die only), and its
+  signoff runs in both modes are the next work. The floorplan places no
+  bond pads yet.
 - Gate-level simulation from random power-up states: the bench now gives the
   power-up reset as an edge and sets up every channel it enables, and most
   runs pass from random starts on the RTL; the ring run still shows records
