@@ -1,5 +1,5 @@
-# ECO on the routed database: electrical and hold repair on extracted
-# parasitics, then only the touched nets are routed again
+# ECO on the routed database: electrical, setup and hold repair, then only
+# the touched nets are routed again
 source [file dirname [info script]]/open.tcl
 
 read_db $build_dir/route.odb
