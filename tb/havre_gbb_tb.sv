@@ -1629,7 +1629,12 @@ module havre_gbb_tb;
       expect_equal($sformatf("latch after %0d bits: no status clear", count), s.refused_count, 1);
     end
 
-    // A good transfer after the bad ones is taken
+    // A good transfer after the bad ones is taken. Channel 1 is set up first, since no reset
+    // clears the memories.
+    setup_channel(1, 32'h4000_0000, 32'h0, 333, 64'h0);
+    forget_channels(16'h0002);
+    chan_records[1] = 0;
+    allowed_channels = 16'h0003;
     word = make_config(16'h0003, 1'b1, 1000);
     apply_config(keep_toggles(word));
     #(60000.0);
