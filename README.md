@@ -67,8 +67,10 @@ It runs `signoff run --only lock,design,bench,mutants` on both levels, the
 flow of `gbb_corr` through placement with its checks, `signoff run --early`
 on the placed partition and on the top's synthesized netlist, and the
 floorplan check on the top after scan replacement and the grid, and ends
-with a line `N passed, M failed`. A clean run took 24 minutes on 8 threads,
-most of it in the two mutant runs.
+with a line `N passed, M failed`. A clean clone of commit 10ef29b ran it
+with an empty HOME in about 30 minutes, beside other runs on the machine,
+and printed `8 passed, 0 failed`; most of the time goes to the two mutant
+runs.
 
 The bench is tb/havre_gbb_tb.sv (11 runs) with an extra bench in test mode,
 tb/havre_gbb_test_tb.sv. The project's own checks beside `signoff` are the
