@@ -139,7 +139,7 @@ $(BUILD)/%/cts.stamp: $(BUILD)/%/place.stamp FORCE
 	@grep -h "^cts:" $(BUILD)/$*/cts.log
 
 $(BUILD)/%/grt.stamp: $(BUILD)/%/cts.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/grt.log "$(BUILD)/$*/cts.odb $($*_SDC) flow/route.tcl $(FLOW_COMMON)" \
+	@$(STAGE) $@ $(BUILD)/$*/grt.log "$(BUILD)/$*/cts.odb $($*_SDC) flow/route.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
 	  env $(call stage_env,$*) $(call openroad,$*) flow/route.tcl
 	@grep -h "^grt:" $(BUILD)/$*/grt.log
 
@@ -150,7 +150,7 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/grt.stamp FORCE
 
 # ECO round on the routed database
 $(BUILD)/%/eco.stamp: $(BUILD)/%/route.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/eco.log "$(BUILD)/$*/route.odb $($*_SDC) flow/eco.tcl $(FLOW_COMMON)" \
+	@$(STAGE) $@ $(BUILD)/$*/eco.log "$(BUILD)/$*/route.odb $($*_SDC) flow/eco.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
 	  env $(call stage_env,$*) $(call openroad,$*) flow/eco.tcl
 	@grep -h -E "^eco" $(BUILD)/$*/eco.log
 

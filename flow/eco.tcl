@@ -7,6 +7,7 @@ source [file dirname [info script]]/timing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/forwarded_clock.tcl
 
 # Extraction in this session would drop the router's patches from the
 # wires that stay, so repair reads the placement estimate

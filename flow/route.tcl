@@ -6,6 +6,7 @@ source [file dirname [info script]]/timing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/forwarded_clock.tcl
 
 set top_layer $::env(TOP_SIGNAL_LAYER)
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
@@ -21,10 +22,11 @@ set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose
 
-# Repair on global-route parasitics, rerouting what changed
+# Repair on global-route parasitics. The edits are legalized once and every net is
+# routed again: incremental routing legalizes after each edit, which on the die took
+# about 40 minutes before setup repair had started (run r6).
 estimate_parasitics -global_routing
 report_slack_figures grt_before_repair
-global_route -start_incremental
 repair_design
 repair_setup
 repair_timing -hold -hold_margin 0.05
@@ -33,7 +35,8 @@ repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+check_placement -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_repair.rpt -verbose
 
 # Antenna diodes where the global routes break the ratio
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
