@@ -139,7 +139,7 @@ $(BUILD)/%/cts.stamp: $(BUILD)/%/place.stamp FORCE
 	@grep -h "^cts:" $(BUILD)/$*/cts.log
 
 $(BUILD)/%/grt.stamp: $(BUILD)/%/cts.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/grt.log "$(BUILD)/$*/cts.odb $($*_SDC) flow/route.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
+	@$(STAGE) $@ $(BUILD)/$*/grt.log "$(BUILD)/$*/cts.odb $($*_SDC) flow/route.tcl flow/forwarded_clock.tcl flow/block_antennas.tcl $(FLOW_COMMON)" \
 	  env $(call stage_env,$*) $(call openroad,$*) flow/route.tcl
 	@grep -h "^grt:" $(BUILD)/$*/grt.log
 

@@ -8,6 +8,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/forwarded_clock.tcl
 
+if {$level eq "havre_gbb"} {
+  source [file dirname [info script]]/block_antennas.tcl
+}
+
 set top_layer $::env(TOP_SIGNAL_LAYER)
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 # Metal2 is kept light for pin access. Metal3 carries more where Metal5
