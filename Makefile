@@ -150,8 +150,8 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/grt.stamp FORCE
 
 # ECO round on the routed database
 $(BUILD)/%/eco.stamp: $(BUILD)/%/route.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/eco.log "$(BUILD)/$*/route.odb $($*_SDC) flow/eco.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
-	  env $(call stage_env,$*) $(call openroad,$*) flow/eco.tcl
+	@$(STAGE) $@ $(BUILD)/$*/eco.log "$(BUILD)/$*/route.odb $($*_SDC) flow/eco_extract.tcl flow/eco.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
+	  bash -c 'env $(call stage_env,$*) $(call openroad,$*) flow/eco_extract.tcl && env $(call stage_env,$*) $(call openroad,$*) flow/eco.tcl' 
 	@grep -h -E "^eco" $(BUILD)/$*/eco.log
 
 # The top's final timing reads the partition's routed views

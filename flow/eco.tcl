@@ -9,10 +9,12 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/forwarded_clock.tcl
 
-# Extraction in this session would drop the router's patches from the
-# wires that stay, so repair reads the placement estimate
+# Repair reads the parasitics extracted from the routed wires in a session
+# of its own, since extraction drops the router's patches from the wires that
+# stay. Nets that the edits change fall back to the placement estimate.
 remove_fillers
 estimate_parasitics -placement
+read_spef $build_dir/route.spef
 report_slack_figures eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -20,6 +20,9 @@ if top == "havre_gbb":
         gds_files.append(os.path.join(kit_ref, "sg13g2_sram", "gds", master + ".gds"))
     lef_files.append(block_lef)
     gds_files.append(block_gds)
+    # Bond pads from the flow's platform, one outside each pad cell
+    bondpad_gds = os.path.join(platform_dir, "gds", "bondpad_70x70.gds")
+    gds_files.append(bondpad_gds)
 
 # LEF and DEF options from the platform's technology file, with absolute
 # paths, since relative ones count from the DEF's folder
@@ -42,6 +45,19 @@ for path in gds_files:
     if not os.path.exists(path):
         sys.exit("gds: missing layout " + path)
     layout.read(path)
+
+# A 70 um bond pad abuts the pad pin of each pad cell on its outer edge, 5 um in from
+# each side, in the space between the pad ring and the seal ring
+if top == "havre_gbb":
+    bondpad = layout.cell("bondpad_70x70")
+    if bondpad is None or bondpad.is_empty():
+        sys.exit("gds: bond pad layout missing")
+    top_cell = layout.cell(top)
+    pads = [inst for inst in top_cell.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
+    offset = pya.Trans(pya.Vector(int(round(5.0 / layout.dbu)), int(round(-70.0 / layout.dbu))))
+    for inst in pads:
+        top_cell.insert(pya.CellInstArray(bondpad.cell_index(), inst.trans * offset))
+    print("gds: %d bond pads" % len(pads))
 
 result = pya.Layout()
 result.dbu = layout.dbu

@@ -26,21 +26,25 @@ set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose
 
-# Repair on global-route parasitics. The edits are legalized once and every net is
-# routed again: incremental routing legalizes after each edit, which on the die took
-# about 40 minutes before setup repair had started (run r6).
+# Repair on global-route parasitics, then one legalization and a fresh route of
+# every net. On the die the resizer legalizes the whole placement after each batch
+# of edits when it reads global-route parasitics (seven passes in 17 minutes of
+# repair_design without an end, run r7), so the die's repair waits for the ECO
+# round on extracted parasitics.
 estimate_parasitics -global_routing
 report_slack_figures grt_before_repair
-repair_design
-repair_setup
-repair_timing -hold -hold_margin 0.05
-# Hold buffers can add a ninth load to a net
-repair_design
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-check_placement -verbose
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_repair.rpt -verbose
+if {$level ne "havre_gbb"} {
+  repair_design
+  repair_setup
+  repair_timing -hold -hold_margin 0.05
+  # Hold buffers can add a ninth load to a net
+  repair_design
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  check_placement -verbose
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_repair.rpt -verbose
+}
 
 # Antenna diodes where the global routes break the ratio
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
