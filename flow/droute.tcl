@@ -17,7 +17,15 @@ set violations [check_antennas]
 puts "droute: antenna violations after routing: $violations"
 if {$violations > 0} {
   remove_fillers
+  # The chain-end nets are dont_touch, which bars a diode on them too
+  set chain_end_nets [get_nets -quiet -hierarchical u_core.scan_out_bus*]
+  if {[llength $chain_end_nets] > 0} {
+    unset_dont_touch $chain_end_nets
+  }
   repair_antennas sg13g2_antennanp -iterations 1
+  if {[llength $chain_end_nets] > 0} {
+    set_dont_touch $chain_end_nets
+  }
   set_placement_padding -global -left 0 -right 0
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -47,7 +47,15 @@ if {$level ne "havre_gbb"} {
 }
 
 # Antenna diodes where the global routes break the ratio
+# The chain-end nets are dont_touch, which bars a diode on them too
+set chain_end_nets [get_nets -quiet -hierarchical u_core.scan_out_bus*]
+if {[llength $chain_end_nets] > 0} {
+  unset_dont_touch $chain_end_nets
+}
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+if {[llength $chain_end_nets] > 0} {
+  set_dont_touch $chain_end_nets
+}
 
 # Fillers before detailed routing, without decap cells, which break rule M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
