@@ -198,3 +198,4 @@ model-test:
 
 include make/ci.mk
 include make/scan_shift.mk
+include make/em.mk
