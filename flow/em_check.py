@@ -325,7 +325,9 @@ def via_instance(name, orient, x, y, vias, layers):
         raise InputError("via %s has no cut" % name)
     box = (min(r[0] for r in cut_rects), min(r[1] for r in cut_rects),
            max(r[2] for r in cut_rects), max(r[3] for r in cut_rects))
-    return {"name": name, "layer": cut_layer, "cuts": len(cut_rects), "box": box,
+    # LEF gives a cut layer's current density per square micron of cut
+    area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in cut_rects)
+    return {"name": name, "layer": cut_layer, "cuts": len(cut_rects), "area": area, "box": box,
             "center": ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), "metal": metal}
 
 
@@ -583,7 +585,7 @@ def main():
     print("Limits (DCCURRENTDENSITY AVERAGE) from %s" % arguments.lef[0])
     for name, layer in sorted(layers.items(), key=lambda item: item[1]["order"]):
         if layer["type"] in ("ROUTING", "CUT") and layer["limit"] is not None:
-            unit = "mA/um" if layer["type"] == "ROUTING" else "mA/cut"
+            unit = "mA/um" if layer["type"] == "ROUTING" else "mA/um2"
             print("  %-10s %6g %s" % (name, layer["limit"], unit))
     print()
 
@@ -695,7 +697,7 @@ def main():
                     continue
                 via = min(found, key=lambda v: (min(math.hypot(v["center"][0] - p[0], v["center"][1] - p[1])
                                                     for p in (start, end)), v["cuts"]))
-                record(cut, current / via["cuts"], text(via["center"]), "%s, %d cut%s" % (via["name"], via["cuts"], "" if via["cuts"] == 1 else "s"), True)
+                record(cut, current / (via["area"] / dbu ** 2), text(via["center"]), "%s, %d cut%s" % (via["name"], via["cuts"], "" if via["cuts"] == 1 else "s"), True)
 
                 # The solver may join a via to a node beside it, so that leg is checked on its own layer too
                 for layer, point in ((layer0, start), (layer1, end)):
@@ -725,7 +727,7 @@ def main():
     print("%-5s %-10s %9s %6s %11s %-7s %7s %6s  %-42s %s" % ("Net", "Layer", "Segments", "Legs", "Worst", "Unit",
                                                               "Ratio", "Over", "Location (um)", "Shape"))
     for net, layer, figure in rows:
-        unit = "mA/um" if layer in routing else "mA/cut"
+        unit = "mA/um" if layer in routing else "mA/um2"
         print("%-5s %-10s %9d %6d %11.4g %-7s %7.4f %6d  %-42s %s" % (net, layer, figure["segments"], figure["legs"],
                                                                      figure["density"], unit, figure["ratio"],
                                                                      figure["over"], figure["where"], figure["shape"]))

@@ -6,7 +6,8 @@ and leaves the current of every resistor in ``ir/NET.current.csv`` of its
 run folder, but it judges only the voltage drop. ``flow/em_check.py``
 holds those currents against the technology LEF's ``DCCURRENTDENSITY
 AVERAGE`` limits, which it reads from the LEF on every run: mA per um of
-width on routing layers and mA per cut on cut layers. ``make em-corr`` and
+width on routing layers and, as the LEF/DEF Language Reference defines it,
+mA per square um of cut on cut layers. ``make em-corr`` and
 ``make em-top`` run it on a level's routed DEF and a signoff run folder
 (``EM_CORR_RUN``, default ``build/signoff/corr-r5``, and ``EM_TOP_RUN``,
 which has no default yet). The DEF must be the one that the run read.
@@ -26,7 +27,7 @@ width. Across a rail this is the finger (0.26 um), along it the rail
 
 A segment between two layers must have a via array of the cut layer
 between them at one of its ends. Its current is shared evenly over the
-array's cuts. The solver sometimes joins a via to a node beside it on one
+array's cuts, so the density is the current over the array's cut area. The solver sometimes joins a via to a node beside it on one
 layer (up to 2.1 um on Metal1 and 2.4 um on TopMetal1 in this run), so that
 leg is checked as a wire on its layer as well. Any segment with no shape
 or via, any line of the file that does not read, and any layer without a
@@ -47,21 +48,21 @@ It took 30 s on one thread and ended with:
 
 .. code-block:: text
 
-   em_check: PASS, worst ratio 0.2053 (VSS Metal1), 0 of 264904 segments over the limit, 0 not resolved
+   em_check: PASS, worst ratio 0.5426 (VDD Via1), 0 of 264904 segments over the limit, 0 not resolved
 
 ===== ========== ======== ===== ================ ====== ================================ ==========================
 Net   Layer      Segments Legs  Worst            Ratio  Location (um)                    Shape
 ===== ========== ======== ===== ================ ====== ================================ ==========================
 VDD   Metal1     127,087  104   0.163 mA/um      0.163  (540.015, 396.900) to            ``sg13g2_sdfrbpq_1`` VDD
                                                         (540.135, 397.290)               finger, 0.26 um
-VDD   Via1-Via4  1,053    0     0.00784 mA/cut   0.020  (688.080, 396.900)               1 x 8 array
-VDD   TopVia1    1,053    0     0.0209 mA/cut    0.015  (688.080, 396.900)               1 x 3 array
+VDD   Via1-Via4  1,053    0     0.217 mA/um2     0.543  (688.080, 396.900)               1 x 8 array
+VDD   TopVia1    1,053    0     0.118 mA/um2     0.085  (688.080, 396.900)               1 x 3 array
 VDD   TopMetal1  1,062    234   0.0196 mA/um     0.001  (688.080, 395.000) to            leg on the pin, 3.20 um
                                                         (688.080, 396.900)
 VSS   Metal1     124,400  105   0.205 mA/um      0.205  (592.980, 574.560) to            ``sg13g2_o21ai_1`` VSS
                                                         (593.060, 574.870)               finger, 0.26 um
-VSS   Via1-Via4  1,180    0     0.00565 mA/cut   0.014  (725.880, 393.120)               1 x 8 array
-VSS   TopVia1    1,180    0     0.0151 mA/cut    0.011  (725.880, 393.120)               1 x 3 array
+VSS   Via1-Via4  1,180    0     0.157 mA/um2     0.391  (725.880, 393.120)               1 x 8 array
+VSS   TopVia1    1,180    0     0.085 mA/um2     0.061  (725.880, 393.120)               1 x 3 array
 VSS   TopMetal1  1,190    280   0.0122 mA/um     0.001  (650.280, 165.000) to            leg on the pin, 3.20 um
                                                         (650.280, 166.320)
 ===== ========== ======== ===== ================ ====== ================================ ==========================
@@ -73,10 +74,10 @@ stacks' landing pads and carry no segment of their own. The worst Metal1
 segments are links from a rail into a cell's pin finger, which carry 42 uA
 (VDD) and 53 uA (VSS) in the solver's network.
 
-The LEF/DEF Language Reference gives the cut-layer value in mA per square
-um. Read that way, the limit of a 0.19 um cut is 0.0144 mA and that of a
-0.42 um TopVia1 cut 0.247 mA, and the worst ratios become 0.54 (VDD Via1
-to Via4) and 0.085 (VDD TopVia1). The partition passes under either reading.
+A 0.19 um cut is therefore allowed 0.0144 mA and a 0.42 um TopVia1 cut
+0.247 mA. The first form of the script took the cut-layer value per cut,
+which is 25 times looser on Via1 to Via4. Its figures for the same run
+(worst ratio 0.2053, VSS Metal1) are superseded by the table above.
 
 Seen to fail
 ------------
