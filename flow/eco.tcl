@@ -18,11 +18,20 @@ read_spef $build_dir/route.spef
 report_slack_figures eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Where every instance stands before the edits
+# Where every instance stands before the edits, and the net on each of its
+# pins, since a pin swap changes no location or master
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]
 }
 
 repair_design
@@ -50,7 +59,7 @@ foreach inst $locked {
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -6,7 +6,7 @@ EM_TOP_LEF := $(EM_CORR_LEF) $(EM_KIT)/sg13g2_io/lef/sg13g2_io.lef \
   $(foreach master,$(SRAM_MASTERS),$(EM_KIT)/sg13g2_sram/lef/$(master).lef) $(CORR)/gbb_corr.lef
 
 # The DEF must be the one that the run's IR check read
-EM_CORR_RUN ?= $(BUILD)/signoff/corr-r5
+EM_CORR_RUN ?= $(BUILD)/signoff/corr-r7
 EM_CORR_DEF ?= $(CORR)/final.def
 EM_TOP_RUN ?=
 EM_TOP_DEF ?= $(TOP)/final.def
