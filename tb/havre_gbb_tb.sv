@@ -684,9 +684,22 @@ module havre_gbb_tb;
     ring_release();
   endtask
 
+  // A ring flop whose reset net starts low at power-up sees no falling edge in simulation and is
+  // cleared only by a ring_clk edge while rst_n is low, so every die reset lasts until two
+  // ring_clk edges have passed.
+  task automatic ring_edges_in_reset();
+    logic unused;
+    ring_acquire();
+    ring_cycle(1'b0, 1'b0, unused);
+    ring_cycle(1'b0, 1'b0, unused);
+    ring_release();
+  endtask
+
   task automatic die_reset(realtime low_ns);
+    realtime start = $realtime;
     set_rst_n(1'b0);
-    #(low_ns);
+    ring_edges_in_reset();
+    #(low_ns - ($realtime - start));
     die_reset_release();
   endtask
 
@@ -1589,10 +1602,12 @@ module havre_gbb_tb;
     logic [255:0] word;
     arm_watchdog(4.0e6);
 
-    // Power-up with the ring clock stopped; it runs only during transfers from here on
+    // Power-up: the ring clock gives the two edges that the reset needs and then runs only
+    // during transfers
     ring_free = 1'b0;
     set_rst_n(1'b0);
-    #(4.0 * RING_PERIOD);
+    ring_edges_in_reset();
+    #(2.0 * RING_PERIOD);
     set_rst_n(1'b1);
     #(3.0 * RING_PERIOD);
     die_reset_release();
