@@ -46,10 +46,8 @@ input while its own domain is in reset, so a reset of one side never creates
 an event. Senders are reset only by ``rst_n``, which resets both sides.
 
 Minimum lengths: ``rst_n`` must stay low for 4 periods of the slowest running
-clock (400 ns with the ring clock at 10 MHz), and it must span two rising
-``ring_clk`` edges in every case. A host that stops the ring clock between
-transfers must therefore pulse it twice during the reset, because the ring
-domain's synchronizer clears only on those edges. ``core_reset`` acts from one accepted latch to the next, so its
+clock (400 ns with the ring clock at 10 MHz, or until two ``ring_clk`` edges
+have passed). ``core_reset`` acts from one accepted latch to the next, so its
 length is at least one ring transfer (257 ring clocks), which is far more
 than the 16 core cycles that clear every core pipeline. ``capture_run`` = 0
 likewise lasts at least one ring transfer, well over the 3 ``if_clk`` edges
