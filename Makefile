@@ -154,8 +154,18 @@ $(BUILD)/%/eco.stamp: $(BUILD)/%/route.stamp FORCE
 	  bash -c 'env $(call stage_env,$*) $(call openroad,$*) flow/eco_extract.tcl && env $(call stage_env,$*) $(call openroad,$*) flow/eco.tcl' 
 	@grep -h -E "^eco" $(BUILD)/$*/eco.log
 
-# The top's final timing reads the partition's routed views
-$(TOP)/final.stamp: $(CORR)/handoff.stamp
+# A second round on the die repairs to a setup margin, and the die's final
+# timing reads it and the partition's routed views
+$(TOP)/eco2.stamp: $(TOP)/eco.stamp FORCE
+	@$(STAGE) $@ $(TOP)/eco2.log "$(TOP)/eco.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
+	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco $(call openroad,havre_gbb) flow/eco_extract.tcl && env $(call stage_env,havre_gbb) ECO_FROM=eco ECO_TO=eco2 ECO_SETUP_MARGIN=0.3 $(call openroad,havre_gbb) flow/eco.tcl'
+	@grep -h -E "^eco" $(TOP)/eco2.log
+
+$(TOP)/final.stamp: $(TOP)/eco2.stamp $(CORR)/handoff.stamp FORCE
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/final.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FINAL_FROM=eco2 $(call openroad,havre_gbb) flow/final.tcl
+	@grep -h "^final:" $(TOP)/final.log
+
 $(BUILD)/%/final.stamp: $(BUILD)/%/eco.stamp FORCE
 	@$(STAGE) $@ $(BUILD)/$*/final.log "$(BUILD)/$*/eco.odb $($*_SDC) flow/final.tcl $(FLOW_COMMON) $(if $(filter havre_gbb,$*),$(CORR)/handoff.stamp)" \
 	  env $(call stage_env,$*) $(if $(filter havre_gbb,$*),CORR_VIEWS=$(CORR)) $(call openroad,$*) flow/final.tcl
@@ -199,3 +209,4 @@ model-test:
 include make/ci.mk
 include make/scan_shift.mk
 include make/em.mk
+include make/flat_timing.mk

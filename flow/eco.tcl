@@ -2,7 +2,11 @@
 # the touched nets are routed again
 source [file dirname [info script]]/open.tcl
 
-read_db $build_dir/route.odb
+# A round reads the routed database or the previous round's, ECO_FROM, and
+# writes ECO_TO
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+read_db $build_dir/$eco_from.odb
 source [file dirname [info script]]/timing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -14,7 +18,7 @@ source [file dirname [info script]]/forwarded_clock.tcl
 # stay. Nets that the edits change fall back to the placement estimate.
 remove_fillers
 estimate_parasitics -placement
-read_spef $build_dir/route.spef
+read_spef $build_dir/$eco_from.spef
 report_slack_figures eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -35,7 +39,13 @@ foreach inst [$block getInsts] {
 }
 
 repair_design
-repair_setup
+# Nets that the edits change read the placement estimate, which came out 0.3 ns
+# short of the extraction on the die's first round (run r7), so a later round
+# repairs to a margin
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+remove_buffer_chains
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone"
 repair_timing -hold -hold_margin 0.05
 # Hold buffers can add a ninth load to a net
 repair_design
@@ -94,4 +104,4 @@ check_placement -verbose
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/eco_antennas.rpt
 global_connect
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco_to.odb

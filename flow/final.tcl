@@ -1,7 +1,8 @@
 # Extraction, final timing and the hand-off files of a routed level
 source [file dirname [info script]]/open.tcl
 
-read_db $build_dir/eco.odb
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
+read_db $build_dir/$final_from.odb
 source [file dirname [info script]]/timing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

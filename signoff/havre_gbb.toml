@@ -1,6 +1,8 @@
 # Havre-GBB die, as built
 include = "signoff/havre_gbb.limits.toml"
 design = "design.json"
+# A full die: every tool gets three times its usual time-out
+patience = 3
 
 [files]
 synth = "build/havre_gbb/synth.v"
