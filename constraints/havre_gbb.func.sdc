@@ -61,12 +61,6 @@ set_multicycle_path -setup -start 1 -from [get_clocks clk_core] -to [get_ports {
 # so the hold check moves from the coincident core edge to the next one.
 set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_ports {out_data* out_valid}]
 
-# Scan inputs
-# scan_en = 0 holds every scan flop on its functional input, so nothing that enters on if_data
-# reaches a flop through a scan data pin. Those paths carry shift mode's hold cells and would
-# otherwise be held to the IF-to-core bound.
-set_false_path -from [get_ports if_data*] -through [get_pins -hierarchical {*/SCD u_core.u_corr/scan_in*}]
-
 # Asynchronous inputs
 # rst_n reaches only the reset synchronizers and tmark only its two-flop synchronizer, so
 # each gets a bounded delay and no hold check.
