@@ -38,6 +38,45 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]
 }
 
+# Strong buffer beside the driver of each net whose extracted load breaks a slew or
+# capacitance limit. repair_design judges a net by its placement estimate, which read
+# 32 fF on an SRAM output that extraction gave 220 fF (run r7), so it leaves these alone.
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+set overloaded [dict create]
+foreach line [split $violators "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} {
+    continue
+  }
+  regexp {^\s*(\S+)} $line -> name
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0 || [string match "u_pad_*" $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [string match "u_pad_*" [get_full_name $driver]]} {
+    continue
+  }
+  dict set overloaded [get_full_name $net] [get_full_name $driver]
+}
+set buffer_index 0
+dict for {net_name driver_name} $overloaded {
+  set iterm [$block findITerm $driver_name]
+  if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -location [list $x $y] \
+    -buffer_name eco_load_buffer_$buffer_index -net_name eco_load_net_$buffer_index
+  incr buffer_index
+}
+puts "eco: $buffer_index load buffers at drivers over a slew or capacitance limit"
+
 repair_design
 # Nets that the edits change read the placement estimate, which came out 0.3 ns
 # short of the extraction on the die's first round (run r7), so a later round
