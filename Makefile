@@ -162,7 +162,7 @@ $(TOP)/eco2.stamp: $(TOP)/eco.stamp FORCE
 	@grep -h -E "^eco" $(TOP)/eco2.log
 
 $(TOP)/final.stamp: $(TOP)/eco2.stamp $(CORR)/handoff.stamp FORCE
-	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/final.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/final.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
 	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FINAL_FROM=eco2 $(call openroad,havre_gbb) flow/final.tcl
 	@grep -h "^final:" $(TOP)/final.log
 
@@ -185,6 +185,11 @@ $(TOP)/gds.stamp: $(TOP)/final.stamp $(CORR)/gds.stamp FORCE
 	    -rd sram_masters="$(SRAM_MASTERS)" -rd block_lef=$(CORR)/gbb_corr.lef -rd block_gds=$(CORR)/final.gds && \
 	    $(KLAYOUT_KIT) -r flow/seal_fill.py -rd input=$(TOP)/stream.gds -rd output=$(TOP)/final.gds -rd def=$(TOP)/final.def'
 	@grep -h -E "^(gds|seal_fill):" $(TOP)/gds.log | tail -n 4
+
+# Feed points of the die's supplies for signoff, from the final database
+.PHONY: power-sources
+power-sources: $(TOP)/final.stamp
+	env $(call stage_env,havre_gbb) SOURCES_DB=$(TOP)/final.odb SOURCES_OUT=signoff/havre_gbb.sources.toml $(call openroad,havre_gbb) flow/power_sources.tcl
 
 # Layout pictures of the placed levels
 pictures: $(CORR)/place.png $(TOP)/place.png

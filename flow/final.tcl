@@ -8,6 +8,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The die's core supply pads join the core ring
+if {$level eq "havre_gbb"} {
+  source [file dirname [info script]]/pad_straps.tcl
+  check_power_grid -net VDD -dont_require_terminals
+  check_power_grid -net VSS -dont_require_terminals
+}
+
 # Hand-off files first, since extraction drops the router's patches from
 # the database
 write_db $build_dir/final.odb
