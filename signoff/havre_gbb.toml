@@ -161,49 +161,64 @@ scheme = "synchroniser"
 from = ["tmark"]
 reason = "time-mark pin from the board, sampled by a two-flop synchronizer in the IF domain"
 
+# Register names are those of the netlist, where each crossing flop takes the name of the
+# net that it drives in gbb_core
+
 # IF to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_capture.half_toggle", "u_core.u_capture.tmark_toggle", "u_core.u_capture.if_ready"]
+from = ["u_core.half_toggle_reg", "u_core.tmark_toggle_reg", "u_core.if_ready_reg"]
 reason = "half and time-mark events cross as toggles, and if_ready as a level, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_capture.half_index", "u_core.u_capture.half_time", "u_core.u_capture.tmark_time"]
+from = ["u_core.half_index_reg", "u_core.half_time[*]_reg", "u_core.tmark_time[*]_reg"]
 reason = "the half index, block start time and time-mark stamp are held from one toggle to the next and read only after the toggle has been synchronized"
 
 # Core to IF
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_if_link.settings_toggle"]
+from = ["u_core.settings_toggle_reg"]
 reason = "the IF settings event crosses as a toggle through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_if_link.settings_pps_enable", "u_core.u_if_link.settings_pps_offset", "u_core.u_if_link.settings_time_id", "u_core.u_if_link.settings_time_sample", "u_core.u_if_link.settings_time_seconds"]
+from = ["u_core.settings_pps_enable_reg", "u_core.settings_pps_offset[*]_reg", "u_core.settings_time_id_reg", "u_core.settings_time_sample[*]_reg", "u_core.settings_time_seconds[*]_reg"]
 reason = "PPS and time settings are held data that the IF domain loads only on the synchronized settings toggle"
 
 # Ring to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ring.latch_toggle", "u_core.u_ring.status_request"]
+from = ["u_core.latch_toggle_reg", "u_core.status_request_reg"]
 reason = "the accepted latch and the status request cross as toggles through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ring.shadow"]
+from = ["u_core.shadow[*]_reg"]
 reason = "the shadow register is held until the next accepted latch, at least one ring transfer later, and the core copies it only on the synchronized latch toggle"
 
 # Core to ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_status.status_ack"]
+from = ["u_core.status_ack_reg"]
 reason = "the status acknowledge crosses as a toggle through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_status.status_word"]
+from = ["u_core.status_word[*]_reg"]
 reason = "the status snapshot is held from the acknowledge until the next request, and the ring loads it only on the synchronized acknowledge"
+
+# Partition constant
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_corr.ctx_addr[3]"]
+reason = "bit 3 of the partition's context address is tied low inside it (a listed constant output of gbb_corr), so it never changes"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["stitch_lockup_*"]
+reason = "a chain that passes from one clock tree to another gets a lockup latch on the launching tree's clock, open while that clock is low, so that shift holds across the trees' skew"
 
 # Scan
 [[inserted]]
