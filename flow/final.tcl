@@ -13,6 +13,31 @@ if {$level eq "havre_gbb"} {
   source [file dirname [info script]]/pad_straps.tcl
   check_power_grid -net VDD -dont_require_terminals
   check_power_grid -net VSS -dont_require_terminals
+
+  # Die ports move from TopMetal2 to Metal5, the top signal layer, where each pad's
+  # pin has the same shape
+  set port_layer [[ord::get_db_tech] findLayer Metal5]
+  set moved 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+      }
+      if {[llength $boxes] == 0 || [lsearch -exact -index 4 $boxes TopMetal2] < 0} {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $bpin $port_layer {*}[lrange $box 0 3]
+      }
+      $bpin setPlacementStatus $status
+      incr moved
+    }
+  }
+  puts "final: $moved die ports moved to Metal5"
 }
 
 # Hand-off files first, since extraction drops the router's patches from
