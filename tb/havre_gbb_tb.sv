@@ -754,6 +754,7 @@ module havre_gbb_tb;
   logic [31:0] chan_last_phase [16];
   logic [31:0] chan_phase_step [16][$];
   logic [31:0] chan_phase_log [16][$];
+  logic [191:0] chan_record_log [16][$];
   bit chan_restart_first [16];
   int chan_first_block_low [16];
   int chan_first_block_high [16];
@@ -786,6 +787,14 @@ module havre_gbb_tb;
         end
       end
     end
+  endfunction
+
+  function automatic logic [191:0] record_word();
+    logic [191:0] word;
+    for (int b = 0; b < 24; b++) begin
+      word[191 - 8 * b -: 8] = record_bytes[b];
+    end
+    return word;
   endfunction
 
   function automatic string record_text();
@@ -851,6 +860,7 @@ module havre_gbb_tb;
       chan_phase_step[channel].push_back(phase - chan_last_phase[channel]);
     end
     chan_phase_log[channel].push_back(phase);
+    chan_record_log[channel].push_back(record_word());
     $display("[%0.0f ns] record channel %0d time %0d restart %0d phase %h", $realtime, channel, t - time_shift,
              (record_bytes[1] >> 3) & 1, phase);
     chan_last_time[channel] = t;
@@ -934,13 +944,13 @@ module havre_gbb_tb;
   endfunction
 
   // Sum of the prompt chip values (+1 for chip 0, -1 for chip 1) over the first samples of an
-  // L1 channel set up by ctx_word at the start of a chip
-  function automatic longint prompt_chip_sum(int channel, logic [31:0] rate, int start_chip, longint samples);
+  // L1 channel with code setting {s1, s2}, set up by ctx_word at the start of a chip
+  function automatic longint prompt_chip_sum(logic [7:0] setting, logic [31:0] rate, int start_chip, longint samples);
     bit code [0:1022];
     logic [12:0] g1 = 13'h03FF;
     logic [12:0] g2 = 13'h03FF;
-    int tap_one = channel % 8;
-    int tap_two = ((channel % 8) + 4) % 10;
+    int tap_one = int'(setting[7:4]);
+    int tap_two = int'(setting[3:0]);
     longint sum = 0;
     for (int n = 0; n < 1023; n++) begin
       code[n] = g1[9] ^ g2[tap_one] ^ g2[tap_two];
@@ -1691,10 +1701,15 @@ module havre_gbb_tb;
   // ---------------------------------------------------------------------------
   // Test: channel set-up, enables and refused writes
 
-  // Reload at 0.25 chip per sample, so that every word advances the code by two chips. From chip
-  // 468 the prompt chips up to the epoch sum to -152, which the check below needs to be large
-  localparam logic [31:0] RELOAD_RATE = 32'h4000_0000;
-  localparam int RELOAD_CHIP = 468;
+  // Reload with PRN 5 (G2 taps 1 and 9) just below the code rate limit, so that a word spans
+  // three chips and the late tap of its last sample reaches the chip after those. Tap 1 reads the
+  // stage that the G2 feedback has just loaded. From chip 284 the prompt chips up to the epoch sum
+  // to 60, which the check below needs to be large. The reference model gives the records in
+  // tests/cases/reload, from these same words
+  localparam logic [31:0] RELOAD_RATE = 32'h5FF0_0000;
+  localparam int RELOAD_CHIP = 284;
+  localparam logic [7:0] RELOAD_SETTING = 8'h08;
+  localparam int RELOAD_RECORDS = 6;
 
   task automatic test_channels();
     status_t s;
@@ -1755,6 +1770,7 @@ module havre_gbb_tb;
     read_status(s);
     expect_equal("ch_active follows at once with capture stopped", s.ch_active, 16'h0200);
     setup_channel(2, RELOAD_RATE, 32'h0, RELOAD_CHIP, 64'h0000_0000_0800_0000);
+    write_indirect(TARGET_CTX, 2 * 16 + 6, 64'(RELOAD_SETTING));
     write_indirect(TARGET_SHAPE, 256, 64'h4000);
     read_status(s);
     expect_equal("reload of a disabled channel accepted, SHAPE refused while channel 9 is on", s.refused_count, 6);
@@ -1775,11 +1791,15 @@ module havre_gbb_tb;
     chan_first_block_low[2] = 0;
     chan_first_block_high[2] = 0;
     chan_phase_log[2].delete();
+    chan_record_log[2].delete();
     word = put(make_config(16'h0204, 1'b1, TRAFFIC_PPS), PLL_K1, 5, 64'd1);
+    word = put(word, DLL_K1, 5, 64'd1);
+    word = put(word, FIT_ITERS, 4, 64'd0);
     apply_config(keep_toggles(word));
     wait_pps_rise(pps_rises, 200000.0);
-    wait_records(2, 4, 2.0e6);
+    wait_records(2, RELOAD_RECORDS, 2.0e6);
     check_reload_dump();
+    check_reload_records();
 
     // Status clear empties the refused count
     word = cfg_now;
@@ -1791,15 +1811,16 @@ module havre_gbb_tb;
   endtask
 
   // The first dump after the reload must hold only the samples from capture start to the epoch
-  // word. Its prompt sums set the carrier frequency through the PLL (pll_k1 = 1, the other gains
-  // 0), which shows in the carrier phase of the second record. Input +3 on both components at
-  // carrier index 0 (COS 4, SIN 1) wipes off to I = 15 and Q = 9 per sample.
+  // word. Its prompt sums set the carrier frequency through the PLL (pll_k1 = 1), which shows in
+  // the carrier phase of the second record. The DLL (dll_k1 = 1) moves the code rate by too little
+  // to move the second epoch word. Input +3 on both components at carrier index 0 (COS 4, SIN 1)
+  // wipes off to I = 15 and Q = 9 per sample.
   task automatic check_reload_dump();
     logic [31:0] rate = RELOAD_RATE;
     longint first_end = epoch_end(rate, RELOAD_CHIP, 1023, 1);
     longint second_end = epoch_end(rate, RELOAD_CHIP, 1023, 2);
     longint new_rate_from = ((first_end - 1) / BLOCK_SAMPLES + 1) * BLOCK_SAMPLES;
-    longint chips = prompt_chip_sum(2, rate, RELOAD_CHIP, first_end);
+    longint chips = prompt_chip_sum(RELOAD_SETTING, rate, RELOAD_CHIP, first_end);
     longint prompt_i = 15 * chips;
     longint prompt_q = 9 * chips;
     longint error = (prompt_i < 0) ? -prompt_q : prompt_q;
@@ -1812,6 +1833,23 @@ module havre_gbb_tb;
       expect_equal("reload: first record carrier phase", chan_phase_log[2][0], 32'h0000_0800);
       expect_equal("reload: second record carrier phase (frequency from the first dump's prompt sums)",
                    chan_phase_log[2][1], phase[47:16]);
+    end
+  endtask
+
+  // Every byte of the records after the reload against the reference model
+  task automatic check_reload_records();
+    string file = "tests/cases/reload/expected.hex";
+    logic [191:0] expected [0:RELOAD_RECORDS-1];
+    int fd = $fopen(file, "r");
+    if (fd == 0) begin
+      fail({"case file missing: ", file});
+      return;
+    end
+    $fclose(fd);
+    $readmemh(file, expected);
+    for (int i = 0; i < RELOAD_RECORDS && i < chan_record_log[2].size(); i++) begin
+      expect_true($sformatf("reload: record %0d of channel 2 is %h, the model gives %h", i, chan_record_log[2][i],
+                            expected[i]), chan_record_log[2][i] == expected[i]);
     end
   endtask
 
