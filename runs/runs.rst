@@ -21,9 +21,15 @@ r4  havre_gbb global route n/a      n/a          n/a             not converged n
 r4  gbb_corr  global route n/a      n/a          n/a             583           n/a 26,482       failed, port buffers at the pins
 r5  gbb_corr  routed       +0.289   0            +0.222 / +0.050 0             0   26,564       432,965 (66.6% of 735 x 885 um)
 r6  havre_gbb placement    -0.15    n/a          -0.650 / -0.268 n/a           n/a see record   CTX moved to the north arm
+r7  gbb_corr  routed       +0.382   0            +0.228 / +0.046 0             0   26,556       432,943 (66.6% of 735 x 885 um)
+r7  havre_gbb global route -1.51    -237.4 (all) -1.032 / -1.004 0             n/a see record   estimate, no repair
+r7  havre_gbb routed       -0.16    see record   +0.032 / +0.026 0             n/a see record   after two ECO rounds
+r8  havre_gbb routed       -0.88    see record   +0.107 / +0.051 0             n/a see record   gated scan inputs, pad straps
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
-Hold is given as slow / fast. The top's WNS is that of ``clk_core``. Routed
+Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
+from r7 on the routed rows give the flow's figure after its last ECO round;
+the signoff runs read -0.317 ns (top-r7) and -1.125 ns (top-r8). Routed
 rows give the flow's own figures after extraction; the signoff runs read
 +0.508 / +0.045 ns (r3) and +0.674 / +0.058 ns (r5) of setup and hold slack,
 with 0 DRC markers and a clean LVS both times. In r1 and r2
@@ -46,3 +52,11 @@ Records:
 * Run r6: the top placed again with CTX at the north arm's top edge (flow of
   commit 5b542b6); its clock tree and global routing are in
   runs/r6_top_ctx_moved.rst.
+* Run r7: the die routed for the first time, two ECO rounds, its GDS with
+  bond pads, seal ring and fill, flat timing and a whole signoff run, and the
+  partition rebuilt on the same flow (runs/r7_die_routed.rst; the partition's
+  whole runs are corr-r7 to corr-r7c).
+* Run r8: the die rebuilt from the RTL with gated scan inputs, with load
+  buffers in the ECO rounds and straps to the core supply pads, and a whole
+  signoff run (runs/r8_die_gated_scan_in.rst).
+* Electromigration of the partition's supplies (runs/em_partition_r5.rst).

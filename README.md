@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_place_r4.png" width="360" alt="placed die, run r4">
+<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_routed_r7.png" width="360" alt="routed die, run r7">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -21,36 +21,40 @@ covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs.
 ## Status
 
 The design is not signed off, and the RTL is not frozen. The correlator
-partition `gbb_corr` is routed, streamed out and run through every signoff
-check (runs r3 and r5): in r5 every layout, deck, timing and logic check
-passed, and the gate-level ring run, one mutant and the record are open. The die is
-placed and has its clock trees. Its global routing did not converge with
-CTX under the notch line (run r4); with CTX moved to the north arm's top
-edge it converged with no overflow (run r6), but the die has no detailed
-routing, GDS or signoff run yet. The bench passes all 11 runs on the RTL with every record
-equal to the reference model's. TAPS is 9: TAPS 7 would come nearest the
-planned cell count, but the die is far above 31,500 cells at any TAPS, so
-the sizing step is open.
+partition `gbb_corr` is routed, streamed out and passes every check of its
+own `signoff` run but the record's figures (run corr-r7b); run corr-r7c, with
+the record complete, is the one that should pass whole. The die has been
+routed, streamed out, sealed and filled twice (runs r7 and r8) and run
+through every signoff check both times. In r8 all logic checks pass, the
+only timing miss is one 32-bit add in the observables unit (-1.125 ns at the
+slow corner), and the open layout items are the pad ring's supply nets,
+antenna diodes after the last ECO round, a few slew and SRAM load limits
+and one clock slew. The bench passes all 11 runs on the RTL with every
+record equal to the reference model's. TAPS is 9: TAPS 7 would come nearest
+the planned cell count, but the die is far above 31,500 cells at any TAPS,
+so the sizing step is open.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.158 ns, top -0.08 ns (r4), -0.15 ns (r6) | r5 a227109, r4 2f24aec, r6 5b542b6 |
-| Setup after the clock tree | 0 | partition +0.191 ns, top -0.29 ns | r5, r6 5b542b6 |
-| Global routing overflow, die | 0 | 0 with CTX at the north arm's top edge (r4: not converged) | r6 5b542b6 |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.674 / +0.058 ns, shift +32.34 ns | r5 a227109 |
-| Cells as placed | about 31,500 | top 60,193 (r2) + partition 26,482 (r5, with ties and buffers) | r2, r5 |
+| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.158 ns, top -0.15 ns (r6), -0.34 ns (r8) | r5 a227109, r6 5b542b6, r8 branch 3876a77 |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.706 / +0.056 ns, shift +32.37 ns | corr-r7, flow of c06af21 |
+| Routed setup / hold, die (signoff) | 0 / 0 | func slow -1.125 ns on one add, every other mode and corner met; hold met | top-r8 |
+| Flat timing, die with partition | 0 | func slow -0.883 ns on the same add, func fast and shift met, hold +0.028 ns (r7: -8.49 ns on the scan inputs) | r8, r7 |
+| Global routing overflow, die | 0 | 0 | r7, r8 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 router markers, DRC see runs/r8_die_gated_scan_in.rst | corr-r7, top-r8 |
+| LVS | clean | partition clean; die: one top wire on the partition's inner Metal3 (r7) | corr-r7, top-r7 |
+| Cells as placed | about 31,500 | top 60,193 (r2) + partition 26,556 (r7, with ties and buffers) | r2, corr-r7 |
 | Flat utilization | 52% | 52.0% at sizing, 53.6% placed | r4 2f24aec |
-| Die | fixed at RTL freeze | 3,387 x 2,504 um (not frozen) | r4 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,399 to 1,400 (11,198 flops) | r4 |
-| Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run, a227109 |
-| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,773 | bench workload run, a227109 |
-| Record window | at most 6,000 cycles | 2,884 | bench workload run, a227109 |
-| Block time | at most 6,144 cycles | 4,305 | bench workload run, a227109 |
-| Mutants caught (bar 85%) | 26 of 30 | top 27, partition 25 | mut-top2 and mut-corr on fde8b80 |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.0% (cov-top on fde8b80), partition 100% / 100% (r5) | |
-| Static IR drop | 1% partition, 2% top | partition 0.061%; die not routed | r5 signoff |
-| DRC / LVS | clean | partition 0 markers / clean; die not streamed | r5 signoff |
-| Power (workload) | none given | partition 12.90 mW | r5 signoff |
+| Die | fixed at RTL freeze | 3,400 x 2,511 um (not frozen) | r6, r7 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,399 to 1,400 (11,198 flops), shift simulation passes on the final netlists of both levels | r7, r8 |
+| Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run |
+| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,773 | bench workload run |
+| Record window | at most 6,000 cycles | 2,884 | bench workload run |
+| Block time | at most 6,144 cycles | 4,305 | bench workload run |
+| Mutants caught (bar 85%) | 26 of 30 | top 27 (top-r7-func), partition 26 (4e82681) | |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.0%, partition 100% / 100% | top-r7-func, corr-r7 |
+| Static IR drop | 1% partition, 2% top | partition 0.060%; die passes at its pads | corr-r7, top-r8 |
+| Power (workload) | none given | partition 12.90 mW | corr-r7 |
 
 ## Building and testing
 
@@ -101,27 +105,28 @@ stage reruns when the content of its inputs changes.
 ## Open items
 
 Every check that cannot pass yet stands in [signoff/pending](signoff/pending)
-with its reason. The main ones:
+with its figure and reason. The main ones:
 
-- The die: repair at global route and detailed routing of run r6, its GDS,
-  seal ring and fill (flow/seal_fill.py, tried on a test die only), and its
-  signoff runs in both modes are the next work. The floorplan places no
-  bond pads yet.
-- Gate-level simulation from random power-up states: the bench now gives the
-  power-up reset as an edge and sets up every channel it enables, and most
-  runs pass from random starts on the RTL; the ring run still shows records
-  of a channel that the bench did not enable.
+- Setup on the die: the add into `p_raw` in `gbb_obs` misses by 1.125 ns at
+  the slow corner in r8 (0.317 ns in r7). Its operand `d1` stays for the whole
+  sequence, so the add can be split over two steps in the RTL.
+- The pad ring: the corners' and fillers' rails are nets of their own
+  (`*_RING`, from `connect_by_abutment`), while the pads' supply pins are on
+  VDD, VSS, IOVDD and IOVSS. With the pad straps of r8 this shows as two
+  shorts and four unfed nets. pdngen's `-connect_to_pads` drew no strap, so
+  flow/pad_straps.tcl draws them after routing.
+- Antennas after the ECO rounds (r8: 56 nets). The ECO stage now repairs them
+  after its route, which r8's second round did not have yet.
+- A few nets over the slew limit and SRAM outputs over their 64 fF limit
+  after the load buffers (r8: 14 and 10 pins at the slow corner), and the
+  clock slew at the scan lockup latches (413 ps against 150 ps).
+- The register correspondence of the die's netlist and the RTL (r7: 472 and
+  407 registers without a partner), and one top-level wire on the
+  partition's inner Metal3 (r7 LVS).
 - Scan chains are 1,399 to 1,400 flops long against 1,200: 11,198 flops do
   not fit 8 chains of 1,200, so the limit needs about 1,600 fewer flops.
-- The partition catches 25 of 30 mutants (bar 26). Four survivors change
-  only the partition's own ports, which the top-level bench cannot see, and
-  one needs a directed G2 case.
 - Area: the die is about 2.7 times the planned cell count, mostly the fit
   unit, the sum queue and the ring's shadow and status registers.
-- The flow SDC times the forwarded `out_clk` with both corners loaded, which
-  mixes them in its latency; sign-off judges it one corner at a time.
-- Not yet run on routed netlists: the scan shift simulation, the four-state
-  run, flat timing across the levels (flow/flat_timing.tcl) and the
-  capture-mode timing (flow/capture_timing.tcl, run on the die's clock-tree
-  database: setup +0.114 ns, hold +0.024 ns). No electromigration script
-  exists yet; signoff's `ir` check judges the static drop.
+- The flow leaves the forwarded clock's output checks out of its two-corner
+  repair, since it mixes the corners in that clock's latency; signoff times
+  them one corner at a time (+0.96 ns in top-r7).
