@@ -129,7 +129,9 @@ Signoff
 
 ``signoff run signoff/havre_gbb.toml -j 6`` ran whole on the second ECO
 round's database (out folder build/signoff/top-r7, from a clean checkout of
-commit 3017af4). Functional checks and the netlist's logic passed: bench,
+commit 3017af4). The machine's out-of-memory killer ended it after 2 h 25
+min, with four other runs beside it, after its mutants check: DRC, levels,
+goals and the record have no verdict from this run. Functional checks and the netlist's logic passed: bench,
 coverage (99.5% lines, 99.0% branches), mutants (27 of 30, control 16 of 20), equivalence
 with the synthesized netlist, gate-level runs from random starts, power,
 macros. Setup at the slow corner passed for ``clk_out``
