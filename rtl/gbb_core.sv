@@ -82,7 +82,9 @@ module gbb_core #(
   wire [7:0] chain_end;
   wire [2:0] corr_scan_out;
 
-  assign scan_in_bus = if_data;
+  // scan_en gates the scan inputs, so in functional mode nothing from if_data reaches a
+  // scan data pin of a flop on another clock
+  assign scan_in_bus = if_data & {8{scan_en}};
   assign chain_end = {5'd0, corr_scan_out};
 
   for (genvar k = 0; k < 8; k++) begin : g_scan_out
