@@ -1,5 +1,5 @@
 # Havre-GBB die, as built
-include = "signoff/havre_gbb.limits.toml"
+include = ["signoff/havre_gbb.limits.toml", "signoff/havre_gbb.sources.toml"]
 design = "design.json"
 # A full die: every tool gets three times its usual time-out
 patience = 3
