@@ -20,12 +20,15 @@ covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs.
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The correlator
-partition `gbb_corr` is routed, streamed out and passes every check of its
-own `signoff` run but the record's figures (run corr-r7b); run corr-r7c, with
-the record complete, is the one that should pass whole. The die has been
+The die is not signed off, and the RTL is not frozen. The correlator
+partition `gbb_corr` is signed off: its whole `signoff` run corr-r7c ended
+`SIGNOFF PASS` with every applicable check passed, on the layout of run r7
+and the RTL and bench of commit 3388fd1. The die has been
 routed, streamed out, sealed and filled twice (runs r7 and r8) and run
-through every signoff check both times. In r8 all logic checks pass, the
+through signoff both times (r7's run was ended by the machine's memory
+limit before its DRC verdict, and r8's DRC, LVS and RTL comparison were still
+running when this was written). In r8 the bench, coverage, equivalence,
+gate-level, crossing, structure, constraint, power and IR checks pass, the
 only timing miss is one 32-bit add in the observables unit (-1.125 ns at the
 slow corner), and the open layout items are the pad ring's supply nets,
 antenna diodes after the last ECO round, a few slew and SRAM load limits
@@ -37,7 +40,7 @@ so the sizing step is open.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.158 ns, top -0.15 ns (r6), -0.34 ns (r8) | r5 a227109, r6 5b542b6, r8 branch 3876a77 |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.706 / +0.056 ns, shift +32.37 ns | corr-r7, flow of c06af21 |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.706 / +0.056 ns, shift +32.37 ns, whole run passes | corr-r7c, layout of r7 |
 | Routed setup / hold, die (signoff) | 0 / 0 | func slow -1.125 ns on one add, every other mode and corner met; hold met | top-r8 |
 | Flat timing, die with partition | 0 | func slow -0.883 ns on the same add, func fast and shift met, hold +0.028 ns (r7: -8.49 ns on the scan inputs) | r8, r7 |
 | Global routing overflow, die | 0 | 0 | r7, r8 |
@@ -51,10 +54,10 @@ so the sizing step is open.
 | Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,773 | bench workload run |
 | Record window | at most 6,000 cycles | 2,884 | bench workload run |
 | Block time | at most 6,144 cycles | 4,305 | bench workload run |
-| Mutants caught (bar 85%) | 26 of 30 | top 27 (top-r7-func), partition 26 (4e82681) | |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.0%, partition 100% / 100% | top-r7-func, corr-r7 |
-| Static IR drop | 1% partition, 2% top | partition 0.060%; die passes at its pads | corr-r7, top-r8 |
-| Power (workload) | none given | partition 12.90 mW | corr-r7 |
+| Mutants caught (bar 85%) | 26 of 30 | top 27 (top-r8-mut), partition 26 (corr-r7c) | |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.0%, partition 100% / 100% | top-r7-func, corr-r7c |
+| Static IR drop | 1% partition, 2% top | partition 0.060%; die passes, fed at its 16 core supply pads | corr-r7c, top-r8 |
+| Power (workload) | none given | partition 12.90 mW | corr-r7c |
 
 ## Building and testing
 
