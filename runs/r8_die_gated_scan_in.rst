@@ -70,9 +70,12 @@ routing                          30 nets above Metal5     2 shorts between the p
                                                           ring's abutment nets and
                                                           VDD / VSS at the straps
 antenna                          24 nets                  56 nets
-ir                               no feed points           see the run's report
-lvs                              one wire on the          see the run's report
-                                 partition's inner Metal3
+ir                               no feed points           pass, fed at the 16 pads
+lvs                              one wire on the          two wires on the
+                                 partition's inner Metal3 partition's inner Metal2
+                                                          and Metal3; VDD and VSS
+                                                          short to the abutment
+                                                          nets
 ================================ ======================== ========================
 
 The pad ring's rails belong to nets of their own (``*_RING``) that
@@ -80,3 +83,22 @@ The pad ring's rails belong to nets of their own (``*_RING``) that
 supply pins are on VDD, VSS, IOVDD or IOVSS. The metal is one piece, so a
 strap that lands on a rail shorts the two names, and the abutment nets have
 no feed point. They must become the supply nets themselves.
+
+Other runs on r8
+----------------
+
+- Mutants with the gated RTL (run top-r8-mut, ``--only lock,design,mutants``):
+  27 of 30 (90%), control 16 of 20.
+- ``make flat-timing`` on both levels' final netlists and SPEFs: func slow
+  setup -0.883 ns on the same add, func fast +0.916 ns, shift +1.349 ns
+  (slow) and +5.256 ns (fast), hold at least +0.028 ns. The scan-input
+  paths of r7 are gone.
+- The scan shift simulation passes on the final netlists: 8 chains, 11,198
+  flops, alternating and random patterns.
+- ``make em-top EM_TOP_RUN=build/signoff/top-r8``: worst 0.85 of the limit
+  (VDD Via1), none over, and 241 segments not resolved (TopVia1 near the
+  core ring's west edge among them), so the check fails until those are
+  placed.
+
+When this record was written, top-r8's DRC and RTL comparison had not
+finished.
