@@ -74,9 +74,9 @@ It runs `signoff run --only lock,design,bench,mutants` on both levels, the
 flow of `gbb_corr` through placement with its checks, `signoff run --early`
 on the placed partition and on the top's synthesized netlist, and the
 floorplan check on the top after scan replacement and the grid, and ends
-with a line `N passed, M failed`. A clean clone of commit 10ef29b ran it
-with an empty HOME in about 30 minutes, beside other runs on the machine,
-and printed `8 passed, 0 failed`; most of the time goes to the two mutant
+with a line `N passed, M failed`. A clean clone of commit f3a4bde ran it
+with an empty HOME in 29 minutes, beside other runs on the machine, and
+printed `8 passed, 0 failed`; most of the time goes to the two mutant
 runs.
 
 The bench is tb/havre_gbb_tb.sv (11 runs) with an extra bench in test mode,
@@ -85,8 +85,9 @@ flow's `check_flow` and `check_floorplan` (utilization, keep-outs, pin
 sides, macro orientation, routing layers and the scan chains traced in the
 netlist), a four-state Icarus run on the synthesized netlists
 (`make four-state`), the scan shift simulation of both levels
-(`make scan-shift`), the capture-mode timing script and the flat timing
-script.
+(`make scan-shift`), the capture-mode timing script, the flat timing
+script and the electromigration check (flow/em_check.py), which signoff
+does not make.
 
 Other targets:
 
@@ -96,6 +97,9 @@ Other targets:
 | `make gds-corr`, `make handoff-corr` | the partition routed and streamed out, and its views per corner |
 | `make gds-top` | the die routed, streamed out, sealed and filled |
 | `make scan-shift` | scan shift simulation of both levels' final netlists |
+| `make flat-timing` | flat timing of the die with the partition inside, both modes, slow and fast |
+| `make em-corr`, `make em-top EM_TOP_RUN=...` | DC electromigration of the supply nets on a signoff run's IR currents |
+| `make power-sources` | the die's supply feed points for signoff, from the final database |
 | `make views-corr` | the partition's abstract LEF and Liberty views |
 | `make pictures` | layout pictures of the placed levels |
 | `make cases` | regenerate tests/cases from the reference model |
