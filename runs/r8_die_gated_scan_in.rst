@@ -100,5 +100,5 @@ Other runs on r8
   core ring's west edge among them), so the check fails until those are
   placed.
 
-When this record was written, top-r8's DRC and RTL comparison had not
-finished.
+The RTL comparison fails as in r7 (472 RTL and 407 netlist registers without
+a partner). When this record was written, top-r8's DRC had not finished.

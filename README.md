@@ -26,8 +26,8 @@ partition `gbb_corr` is signed off: its whole `signoff` run corr-r7c ended
 and the RTL and bench of commit 3388fd1. The die has been
 routed, streamed out, sealed and filled twice (runs r7 and r8) and run
 through signoff both times (r7's run was ended by the machine's memory
-limit before its DRC verdict, and r8's DRC, LVS and RTL comparison were still
-running when this was written). In r8 the bench, coverage, equivalence,
+limit before its DRC verdict, and r8's DRC was still running when this was
+written). In r8 the bench, coverage, equivalence,
 gate-level, crossing, structure, constraint, power and IR checks pass, the
 only timing miss is one 32-bit add in the observables unit (-1.125 ns at the
 slow corner), and the open layout items are the pad ring's supply nets,
