@@ -85,6 +85,88 @@ if {$level eq "havre_gbb"} {
   puts "cts: $moved SRAM clock pins moved to the register trees"
 }
 
+# Lockup latches: the tree builder takes no latch enable for a sink, so a
+# lockup's GATE_N stays on the net that it had at placement, a trunk of its
+# tree (run r8: 413 ps of clock slew there). Each goes onto the leaf net of
+# the flop that launches into it, or, where that leaf already has 8 sinks,
+# onto the nearest leaf of the same tree that has room.
+proc cts_clock_root {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  error "cts: clock path from [$net getName] does not end"
+}
+proc cts_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set block [ord::get_db_block]
+set lockups_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1" || ![string match stitch_lockup_* [$inst getName]]} {
+    continue
+  }
+  set launcher ""
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set launcher [$iterm getInst]
+    }
+  }
+  if {$launcher eq "" || [$launcher findITerm CLK] eq "NULL"} {
+    error "cts: no launching flop for [$inst getName]"
+  }
+  set gate [$inst findITerm GATE_N]
+  set target [[$launcher findITerm CLK] getNet]
+  if {[cts_sinks $target] >= 8} {
+    set root [cts_clock_root $target]
+    lassign [$inst getLocation] lx ly
+    set target ""
+    set best 1e18
+    foreach other [$block getInsts] {
+      set clk [$other findITerm CLK]
+      if {$clk eq "NULL" || [$clk getNet] eq "NULL" || ![string match sg13g2_sdf* [[$other getMaster] getName]]} {
+        continue
+      }
+      lassign [$other getLocation] x y
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$distance < $best && [cts_sinks [$clk getNet]] < 8 && [cts_clock_root [$clk getNet]] eq $root} {
+        set best $distance
+        set target [$clk getNet]
+      }
+    }
+    if {$target eq ""} {
+      error "cts: no leaf with room for [$inst getName]"
+    }
+  }
+  if {[$gate getNet] ne $target} {
+    $gate disconnect
+    $gate connect $target
+    incr lockups_moved
+  }
+}
+puts "cts: $lockups_moved lockup latch enables moved to leaf nets"
+
 # Port budgets follow the built tree, so the SDC is read again
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -229,6 +229,29 @@ foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
 }
 connect_by_abutment
 
+# connect_by_abutment names the ring's supply rails after a corner
+# (IO_CORNER_*.vdd_RING and so on), but they are the same metal as the core
+# and I/O supplies that the pads' pins carry, so they take the supply names.
+# Otherwise a strap landing on a rail shorts two names (run r8: routing and
+# LVS) and the rails are nets without a feed point (grid).
+set ring_block [ord::get_db_block]
+foreach {suffix supply} {vdd_RING VDD vss_RING VSS iovdd_RING IOVDD iovss_RING IOVSS} {
+  set found {}
+  foreach net [$ring_block getNets] {
+    if {[string match *.$suffix [$net getName]]} {
+      lappend found $net
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: expected one ring net *.$suffix, found [llength $found]"
+  }
+  if {[$ring_block findNet $supply] ne "NULL"} {
+    error "floorplan: net $supply exists before the ring is named"
+  }
+  [lindex $found 0] rename $supply
+  puts "floorplan: ring rail net *.$suffix is now $supply with [llength [[lindex $found 0] getITerms]] pins"
+}
+
 # Die ports sit on their pads
 place_io_terminals */pad -allow_non_top_layer
 remove_io_rows
@@ -327,15 +350,88 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 
 # The partition routes its own signals on Metal1 to Metal4, and the top
 # floorplan runs before those wires exist, so the top keeps out of those
-# layers over the partition. The band of 1 um at its edge stays open for the
-# pins, which reach 0.72 um in.
-set corr_box [[$block findInst u_core.u_corr] getBBox]
-set pin_band [expr {int(round(1.0 * $dbu))}]
-foreach layer {Metal1 Metal2 Metal3 Metal4} {
-  odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
-    [expr {[$corr_box xMin] + $pin_band}] [expr {[$corr_box yMin] + $pin_band}] \
-    [expr {[$corr_box xMax] - $pin_band}] [expr {[$corr_box yMax] - $pin_band}]
+# layers over the partition. Its pins reach 0.72 um in from the edge, so the
+# band of 1 um at the edge is closed too, except for a window over each pin
+# on the pin's own layer: a top wire in the band (run r8's LVS found two)
+# touched the partition's inner wires there.
+set corr_inst [$block findInst u_core.u_corr]
+if {[$corr_inst getOrient] ne "R0"} {
+  error "floorplan: the partition's band windows assume orientation R0"
 }
+set corr_box [$corr_inst getBBox]
+set pin_band [expr {int(round(1.0 * $dbu))}]
+set window_margin [expr {int(round(0.3 * $dbu))}]
+set corr_x [lindex [$corr_inst getLocation] 0]
+set corr_y [lindex [$corr_inst getLocation] 1]
+set cx0 [$corr_box xMin]
+set cy0 [$corr_box yMin]
+set cx1 [$corr_box xMax]
+set cy1 [$corr_box yMax]
+# Windows per layer: pin shapes grown along the edge by the margin
+set windows [dict create]
+foreach mterm [[$corr_inst getMaster] getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      dict lappend windows [$layer getName] [list \
+        [expr {$corr_x + [$shape xMin] - $window_margin}] [expr {$corr_y + [$shape yMin] - $window_margin}] \
+        [expr {$corr_x + [$shape xMax] + $window_margin}] [expr {$corr_y + [$shape yMax] + $window_margin}]]
+    }
+  }
+}
+# One edge band, cut into pieces between the windows that cross it.
+# horizontal: the band runs along x from lo to hi at y0..y1.
+proc band_pieces {horizontal lo hi y0 y1 boxes} {
+  set cuts {}
+  foreach b $boxes {
+    lassign $b bx0 by0 bx1 by1
+    if {$horizontal} {
+      if {$by1 <= $y0 || $by0 >= $y1 || $bx1 <= $lo || $bx0 >= $hi} { continue }
+      lappend cuts [list $bx0 $bx1]
+    } else {
+      if {$bx1 <= $y0 || $bx0 >= $y1 || $by1 <= $lo || $by0 >= $hi} { continue }
+      lappend cuts [list $by0 $by1]
+    }
+  }
+  set pieces {}
+  set from $lo
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut c0 c1
+    if {$c0 > $from} {
+      lappend pieces [list $from $c0]
+    }
+    if {$c1 > $from} {
+      set from $c1
+    }
+  }
+  if {$from < $hi} {
+    lappend pieces [list $from $hi]
+  }
+  return $pieces
+}
+set band_windows 0
+foreach layer_name {Metal1 Metal2 Metal3 Metal4} {
+  set layer [[$block getTech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer \
+    [expr {$cx0 + $pin_band}] [expr {$cy0 + $pin_band}] [expr {$cx1 - $pin_band}] [expr {$cy1 - $pin_band}]
+  set boxes [expr {[dict exists $windows $layer_name] ? [dict get $windows $layer_name] : {}}]
+  incr band_windows [llength $boxes]
+  # South and north bands over the full width, west and east between them
+  foreach {y0 y1} [list $cy0 [expr {$cy0 + $pin_band}] [expr {$cy1 - $pin_band}] $cy1] {
+    foreach piece [band_pieces 1 $cx0 $cx1 $y0 $y1 $boxes] {
+      odb::dbObstruction_create $block $layer [lindex $piece 0] $y0 [lindex $piece 1] $y1
+    }
+  }
+  foreach {x0 x1} [list $cx0 [expr {$cx0 + $pin_band}] [expr {$cx1 - $pin_band}] $cx1] {
+    foreach piece [band_pieces 0 [expr {$cy0 + $pin_band}] [expr {$cy1 - $pin_band}] $x0 $x1 $boxes] {
+      odb::dbObstruction_create $block $layer $x0 [lindex $piece 0] $x1 [lindex $piece 1]
+    }
+  }
+}
+puts "floorplan: partition edge band closed on Metal1 to Metal4 except $band_windows pin windows"
 
 # Halo blockages keep cells off the macro edges
 foreach inst [$block getInsts] {

@@ -32,6 +32,34 @@ write_db $build_dir/global_place.odb
 # Chains by location, then the scan enable and the new nets are buffered
 # with the rest
 source [file dirname [info script]]/stitch.tcl
+
+# Each SRAM data output gets a buffer at its pin. The placement estimate
+# reads a few fF on these pins, but extraction of the routed die gave up to
+# 220 fF (run r7) and 78 fF against the limit of 64 fF after two ECO rounds
+# (run r8), since the pins sit off the routing grid inside the macro.
+if {$level eq "havre_gbb"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sram_buffers 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set net_name [[$iterm getNet] getName]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -location [list $x $y] \
+        -buffer_name sram_out_buffer_$sram_buffers -net_name sram_out_net_$sram_buffers
+      incr sram_buffers
+    }
+  }
+  puts "place: $sram_buffers SRAM outputs buffered at their pins"
+}
 estimate_parasitics -placement
 
 # Electrical repair, then setup at the worse corner

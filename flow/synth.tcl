@@ -24,8 +24,18 @@ if {$level eq "havre_gbb"} {
 read_slang --top $level {*}$::env(RTL_FILES)
 hierarchy -top $level
 
-# Generic synthesis, flat within the level
-synth -top $level -flatten -noabc
+# Register arrays become flops before synthesis proper, so that each flop
+# keeps the name of its array word and bit as in the RTL (memory_share
+# would otherwise widen an array into one word, and the flops' names would
+# no longer say which word they hold). State machines keep the RTL's
+# encoding (-nofsm), so that every register of the RTL has its partner in
+# the netlist.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+synth -top $level -flatten -noabc -nofsm
 opt -purge
 check -assert
 

@@ -196,7 +196,11 @@ module gbb_obs
   logic        [31:0] phase_field;
   logic        [23:0] carr_freq;
   logic        [31:0] p_raw;
+  logic               raw_carry;
+  logic        [31:0] d1_scaled;
   logic        [31:0] p_smooth;
+
+  assign d1_scaled = 32'(32'(d1) <<< 2);
 
   // Band constants
   logic [31:0] range_rate;
@@ -345,10 +349,15 @@ module gbb_obs
       time_now <= smst_rdata[63:18];
       p_raw <= {2'b00, smst_rdata[17:4], 16'd0};
     end
+    // The add of d1 is split over two steps, the low half with its carry in STEP_RAW and
+    // the high half in STEP_PREDICT; d1 holds through the whole sequence, and p_raw is
+    // first read in STEP_HATCH
     if (step == STEP_RAW) begin
-      p_raw <= {p_raw[31:16], smst_rdata[63:48]} + 32'(32'(d1) <<< 2);
+      {raw_carry, p_raw[15:0]} <= 17'(smst_rdata[63:48]) + 17'(d1_scaled[15:0]);
       carr_freq <= smst_rdata[31:8];
     end
+    if (step == STEP_PREDICT)
+      p_raw[31:16] <= p_raw[31:16] + d1_scaled[31:16] + 16'(raw_carry);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
