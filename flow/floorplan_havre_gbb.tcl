@@ -235,7 +235,7 @@ connect_by_abutment
 # Otherwise a strap landing on a rail shorts two names (run r8: routing and
 # LVS) and the rails are nets without a feed point (grid).
 set ring_block [ord::get_db_block]
-foreach {suffix supply} {vdd_RING VDD vss_RING VSS iovdd_RING IOVDD iovss_RING IOVSS} {
+foreach {suffix supply_net} {vdd_RING VDD vss_RING VSS iovdd_RING IOVDD iovss_RING IOVSS} {
   set found {}
   foreach net [$ring_block getNets] {
     if {[string match *.$suffix [$net getName]]} {
@@ -245,11 +245,11 @@ foreach {suffix supply} {vdd_RING VDD vss_RING VSS iovdd_RING IOVDD iovss_RING I
   if {[llength $found] != 1} {
     error "floorplan: expected one ring net *.$suffix, found [llength $found]"
   }
-  if {[$ring_block findNet $supply] ne "NULL"} {
-    error "floorplan: net $supply exists before the ring is named"
+  if {[$ring_block findNet $supply_net] ne "NULL"} {
+    error "floorplan: net $supply_net exists before the ring is named"
   }
-  [lindex $found 0] rename $supply
-  puts "floorplan: ring rail net *.$suffix is now $supply with [llength [[lindex $found 0] getITerms]] pins"
+  [lindex $found 0] rename $supply_net
+  puts "floorplan: ring rail net *.$suffix is now $supply_net with [llength [[lindex $found 0] getITerms]] pins"
 }
 
 # Die ports sit on their pads
