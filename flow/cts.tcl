@@ -127,13 +127,28 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1" || ![string match stitch_lockup_* [$inst getName]]} {
     continue
   }
+  # Repair may have buffered the chain net ahead of the latch
   set launcher ""
-  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set launcher [$iterm getInst]
+  set net [[$inst findITerm D] getNet]
+  for {set step 0} {$step < 16 && $launcher eq ""} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      set launcher $driver
+    } elseif {[string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
     }
   }
-  if {$launcher eq "" || [$launcher findITerm CLK] eq "NULL"} {
+  if {$launcher eq ""} {
     error "cts: no launching flop for [$inst getName]"
   }
   set gate [$inst findITerm GATE_N]
