@@ -9,6 +9,7 @@ import sys
 
 TOLERANCE = 0.5
 BUCKET = 5000
+SNAP = 10.0
 MAX_LISTED = 10
 CSV_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
               "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -156,7 +157,15 @@ def read_lef(path, dbu, layers, vias, macros):
                         macro["origin"] = (round(float(body[1]) * dbu), round(float(body[2]) * dbu))
             index += 2
             macros[name] = macro
-        elif word in ("UNITS", "PROPERTYDEFINITIONS", "SPACING", "VIARULE", "SITE", "NONDEFAULTRULE"):
+        elif word == "UNITS":
+            index += 1
+            while not is_end(index):
+                body, index = statement(index)
+                # Limits are taken in mA, so any other current unit must stop the check
+                if body[0].upper() == "CURRENT" and (body[1].upper() != "MILLIAMPS" or float(body[2]) != 1):
+                    raise InputError("%s: UNITS CURRENT %s is not read" % (path, " ".join(body[1:])))
+            index += 2
+        elif word in ("PROPERTYDEFINITIONS", "SPACING", "VIARULE", "SITE", "NONDEFAULTRULE"):
             name = words[index + 1] if word in ("VIARULE", "SITE", "NONDEFAULTRULE") else word
             index += 1
             while not (is_end(index) and words[index + 1] == name):
@@ -460,6 +469,14 @@ class ShapeIndex:
             for by in range(int((rect[1] - TOLERANCE) // BUCKET), int((rect[3] + TOLERANCE) // BUCKET) + 1):
                 table.setdefault((bx, by), []).append(entry)
 
+    def near(self, layer, point, reach):
+        table = self.buckets.get(layer, {})
+        found = set()
+        for bx in range(int((point[0] - reach) // BUCKET), int((point[0] + reach) // BUCKET) + 1):
+            for by in range(int((point[1] - reach) // BUCKET), int((point[1] + reach) // BUCKET) + 1):
+                found.update(label for rect, label in table.get((bx, by), ()) if gap(rect, point) <= reach)
+        return found
+
     def covering(self, layer, start, end):
         # Shapes along the segment and whether together they cover all of it
         table = self.buckets.get(layer, {})
@@ -480,6 +497,10 @@ class ShapeIndex:
                 break
             reach = max(reach, span[1])
         return found, reach >= 1.0 - slack
+
+
+def gap(rect, point):
+    return math.hypot(max(rect[0] - point[0], 0, point[0] - rect[2]), max(rect[1] - point[1], 0, point[1] - rect[3]))
 
 
 def clip(rect, start, end):
@@ -612,9 +633,9 @@ def main():
             index.add(layer, rect, kind)
         for layer, rect, label in pin_shapes[net]:
             index.add(layer, rect, label)
-        via_table = {}
-        for via in placed_vias:
-            via_table.setdefault(via["layer"], []).append(via)
+        via_index = ShapeIndex()
+        for position, via in enumerate(placed_vias):
+            via_index.add(via["layer"], via["box"], position)
             for layer, rect in via["metal"]:
                 index.add(layer, rect, "via " + via["name"])
         wildcard = [pin for component, pin in connections if component == "*"]
@@ -691,26 +712,42 @@ def main():
                 if layers[cut]["limit"] is None:
                     unresolved.append("%s: layer %s has no DCCURRENTDENSITY in the LEF" % (line, cut))
                     continue
-                found = [via for via in via_table.get(cut, ()) if inside(via["box"], start) or inside(via["box"], end)]
-                if not found:
-                    unresolved.append("%s: no %s via of %s at %s" % (line, cut, net, span))
-                    continue
-                via = min(found, key=lambda v: (min(math.hypot(v["center"][0] - p[0], v["center"][1] - p[1])
-                                                    for p in (start, end)), v["cuts"]))
-                record(cut, current / (via["area"] / dbu ** 2), text(via["center"]), "%s, %d cut%s" % (via["name"], via["cuts"], "" if via["cuts"] == 1 else "s"), True)
 
-                # The solver may join a via to a node beside it, so that leg is checked on its own layer too
-                for layer, point in ((layer0, start), (layer1, end)):
-                    if inside(via["box"], point):
-                        continue
+                # The solver joins a via to the nearest node of each layer, which on a ring or wide strap can lie
+                # microns off the cut array. So we take the nearest via within SNAP that metal joins to both nodes,
+                # and judge that metal as legs.
+                reach = SNAP * dbu
+                candidates = via_index.near(cut, start, reach) & via_index.near(cut, end, reach)
+                ranked = sorted(candidates, key=lambda n: (
+                    gap(placed_vias[n]["box"], start) + gap(placed_vias[n]["box"], end),
+                    min(math.hypot(placed_vias[n]["center"][0] - p[0], placed_vias[n]["center"][1] - p[1]) for p in (start, end)),
+                    placed_vias[n]["cuts"], n))
+                chosen = None
+                reason = "no %s via of %s within %g um of both nodes" % (cut, net, SNAP)
+                for rank, position in enumerate(ranked):
+                    via = placed_vias[position]
+                    legs = []
+                    for layer, point in ((layer0, start), (layer1, end)):
+                        if inside(via["box"], point):
+                            continue
+                        density, shape = wire(layer, point, via["center"], current)
+                        if density is None:
+                            if rank == 0:
+                                reason = "%s the leg %s to %s of the nearest %s via" % (shape, text(point), text(via["center"]), cut)
+                            break
+                        legs.append((layer, point, density, shape))
+                    else:
+                        chosen = via
+                        break
+                if chosen is None:
+                    unresolved.append("%s: %s, %s" % (line, reason, span))
+                    continue
+                record(cut, current / (chosen["area"] / dbu ** 2), text(chosen["center"]), "%s, %d cut%s" % (chosen["name"], chosen["cuts"], "" if chosen["cuts"] == 1 else "s"), True)
+                for layer, point, density, shape in legs:
                     if layers[layer]["limit"] is None:
                         unresolved.append("%s: layer %s has no DCCURRENTDENSITY in the LEF" % (line, layer))
                         continue
-                    density, shape = wire(layer, point, via["center"], current)
-                    if density is None:
-                        unresolved.append("%s: %s the leg %s to %s" % (line, shape, text(point), text(via["center"])))
-                        continue
-                    record(layer, density, "%s to %s" % (text(point), text(via["center"])), "leg of %s, %s" % (via["name"], shape), False)
+                    record(layer, density, "%s to %s" % (text(point), text(chosen["center"])), "leg of %s, %s" % (chosen["name"], shape), False)
             else:
                 unresolved.append("%s: %s to %s is neither a wire nor a via between adjacent layers" % (line, layer0, layer1))
 

@@ -5,11 +5,11 @@ EM_CORR_LEF := $(EM_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(EM_KIT)/sg13g2_std
 EM_TOP_LEF := $(EM_CORR_LEF) $(EM_KIT)/sg13g2_io/lef/sg13g2_io.lef \
   $(foreach master,$(SRAM_MASTERS),$(EM_KIT)/sg13g2_sram/lef/$(master).lef) $(CORR)/gbb_corr.lef
 
-# The DEF must be the one that the run's IR check read
+# The DEF must be the one that the run's IR check read, so each run's own export is taken
 EM_CORR_RUN ?= $(BUILD)/signoff/corr-r7
-EM_CORR_DEF ?= $(CORR)/final.def
+EM_CORR_DEF ?= $(EM_CORR_RUN)/layout/final.def
 EM_TOP_RUN ?=
-EM_TOP_DEF ?= $(TOP)/final.def
+EM_TOP_DEF ?= $(EM_TOP_RUN)/layout/final.def
 
 .PHONY: em-corr em-top
 em-corr:
