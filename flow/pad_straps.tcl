@@ -146,6 +146,7 @@ proc intersect {a b} {
 set spacing [pad_um 3.0]
 set max_width [pad_um 30.0]
 set straps 0
+set grid_joined 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "sg13g2_IOPadVdd"} {
@@ -162,6 +163,23 @@ foreach inst [$block getInsts] {
   set y1 [$box yMin]
   set x2 [$box xMax]
   set y2 [$box yMax]
+  # Since the pad ring's rails carry the supply names (run r9), pdngen's
+  # -connect_to_pads joins some pads itself, and those need no strap
+  set reach [pad_um 1.0]
+  set pad_area [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+  set joined 0
+  foreach layer_name {TopMetal1 TopMetal2} {
+    foreach rect $shapes($net_name,$layer_name) {
+      if {[overlaps $rect $pad_area]} {
+        set joined 1
+      }
+    }
+  }
+  if {$joined} {
+    puts "pad_straps: [$inst getName] $net_name already joined by the grid"
+    incr grid_joined
+    continue
+  }
   # Side from the pad's place against the core; pin depths count from the pad's outer edge
   if {$x2 <= [$core xMin]} {
     set side west
@@ -244,7 +262,7 @@ foreach inst [$block getInsts] {
   puts [format "pad_straps: %s %s %s strap on %s, %.1f um wide, %d vias" [$inst getName] $net_name $side $strap_layer \
     [expr {double([lindex $chosen 1] - [lindex $chosen 0]) / $dbu}] $vias]
 }
-if {$straps == 0} {
+if {$straps + $grid_joined == 0} {
   error "pad_straps: no core supply pad found"
 }
-puts "pad_straps: $straps pads joined to the core ring"
+puts "pad_straps: $straps pads joined to the core ring by straps, $grid_joined by the grid"
