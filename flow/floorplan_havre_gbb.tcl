@@ -307,13 +307,16 @@ if {$ctx_x + $width($wide_master) > $notch_x - $channel_width} {
 put_macro [find_macro $wide_master *u_ctx*] $ctx_x [expr {$core_height - $height($wide_master)}] R0
 put_macro [find_macro $fifo_master *u_ofifo*] [expr {$core_width - $width($fifo_master)}] [expr {$notch_y - $height($fifo_master)}] R0
 
-# FITST and SMST against the east edge facing each other across the fit
-# and observable logic
+# FITST and SMST against the east edge. FITST faces the fit logic in the
+# channel above it. SMST faces up as well, into the channel under OFIFO,
+# since the observable unit is the only one that reads it and writes OFIFO.
+# With SMST facing down (run r9) the placer split the observable unit
+# across the SRAM, and its adder's nets ran round the SRAM's west end.
 set fit_channel 140.0
 set stack_y [expr {($notch_y - $height($fifo_master) + $height($shape_master) - 2 * $height($wide_master) - $fit_channel) / 2.0}]
 put_macro [find_macro $wide_master *u_fitst*] [expr {$core_width - $width($wide_master)}] $stack_y MX
 put_macro [find_macro $wide_master *u_smst*] [expr {$core_width - $width($wide_master)}] \
-  [expr {$stack_y + $height($wide_master) + $fit_channel}] R0
+  [expr {$stack_y + $height($wide_master) + $fit_channel}] MX
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
