@@ -25,11 +25,14 @@ r7  gbb_corr  routed       +0.382   0            +0.228 / +0.046 0             0
 r7  havre_gbb global route -1.51    -237.4 (all) -1.032 / -1.004 0             n/a see record   estimate, no repair
 r7  havre_gbb routed       -0.16    see record   +0.032 / +0.026 0             n/a see record   after two ECO rounds
 r8  havre_gbb routed       -0.88    see record   +0.107 / +0.051 0             n/a see record   gated scan inputs, pad straps
+r9  havre_gbb routed       -0.12    see record   +0.058 / +0.032 0             n/a see record   split add, ring supply names
+r10 havre_gbb routed       +0.14    see record   +0.108 / +0.039 0             n/a see record   2,783,606 (58% of the core, flow)
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
 from r7 on the routed rows give the flow's figure after its last ECO round;
-the signoff runs read -0.317 ns (top-r7) and -1.125 ns (top-r8). Routed
+the signoff runs read -0.317 ns (top-r7), -1.125 ns (top-r8) and
+-0.003 ns (top-r10). Routed
 rows give the flow's own figures after extraction; the signoff runs read
 +0.508 / +0.045 ns (r3) and +0.674 / +0.058 ns (r5) of setup and hold slack,
 with 0 DRC markers and a clean LVS both times. In r1 and r2
@@ -59,4 +62,8 @@ Records:
 * Run r8: the die rebuilt from the RTL with gated scan inputs, with load
   buffers in the ECO rounds and straps to the core supply pads, and a whole
   signoff run (runs/r8_die_gated_scan_in.rst).
+* Runs r9 and r10: the die with the split add, the pad ring's rails on the
+  supply nets, the partition's edge band closed and the lockup enables on
+  leaf nets; r10 also turns SMST to face the observable unit, and has the
+  whole signoff run top-r10 (runs/r9_r10_die_smst_up.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_routed_r7.png" width="360" alt="routed die, run r7">
+<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_routed_r10.png" width="360" alt="routed die, run r10">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -23,28 +23,28 @@ covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs.
 The die is not signed off, and the RTL is not frozen. The correlator
 partition `gbb_corr` is signed off: its whole `signoff` run corr-r7c ended
 `SIGNOFF PASS` with every applicable check passed, on the layout of run r7
-and the RTL and bench of commit 3388fd1. The die has been
-routed, streamed out, sealed and filled twice (runs r7 and r8) and run
-through signoff both times (r7's run was ended by the machine's memory
-limit before its DRC verdict, and r8's DRC was still running when this was
-written). In r8 the bench, coverage, equivalence,
-gate-level, crossing, structure, constraint, power and IR checks pass, the
-only timing miss is one 32-bit add in the observables unit (-1.125 ns at the
-slow corner), and the open layout items are the pad ring's supply nets,
-antenna diodes after the last ECO round, a few slew and SRAM load limits
-and one clock slew. The bench passes all 11 runs on the RTL with every
-record equal to the reference model's. TAPS is 9: TAPS 7 would come nearest
-the planned cell count, but the die is far above 31,500 cells at any TAPS,
-so the sizing step is open.
+and the RTL and bench of commit 3388fd1. The die has been routed, streamed
+out, sealed and filled five times (runs r7 to r10). Its latest whole signoff
+run, top-r10 (RTL and flow of commit 1ef8be4 but for the I/O feed points),
+passes bench, coverage, equivalence, structure, crossings, placement,
+macros, routing, antennas, constraints and exceptions. What it leaves open is
+small: setup misses by 0.003 ns on one endpoint at the slow corner, 14 nets
+are over the slew limit and 3 clock pins over the clock slew limit, and the
+I/O supplies needed feed points (a grid-only run, top-r10-grid, passes with
+them). See [Open items](#open-items) for the rest. The bench passes all 11
+runs on the RTL with every record equal to the reference model's. TAPS is 9:
+TAPS 7 comes nearest the planned cell count, since the die is far above
+31,500 cells at any TAPS, and that change is on its way together with the
+flop count that the scan chains need.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.158 ns, top -0.15 ns (r6), -0.34 ns (r8) | r5 a227109, r6 5b542b6, r8 branch 3876a77 |
 | Routed setup / hold, partition (signoff) | 0 / 0 | +0.706 / +0.056 ns, shift +32.37 ns, whole run passes | corr-r7c, layout of r7 |
-| Routed setup / hold, die (signoff) | 0 / 0 | func slow -1.125 ns on one add, every other mode and corner met; hold met | top-r8 |
-| Flat timing, die with partition | 0 | func slow -0.883 ns on the same add, func fast and shift met, hold +0.028 ns (r7: -8.49 ns on the scan inputs) | r8, r7 |
-| Global routing overflow, die | 0 | 0 | r7, r8 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 router markers, DRC see runs/r8_die_gated_scan_in.rst | corr-r7, top-r8 |
+| Routed setup / hold, die (signoff) | 0 / 0 | func slow -0.003 ns on one endpoint, every other mode and corner met; hold met (top-r8: -1.125 ns) | top-r10 |
+| Flat timing, die with partition | 0 | func slow +0.136 ns, func fast +0.761 ns, shift +0.931 / +4.962 ns; hold at least +0.015 ns | r10 |
+| Global routing overflow, die | 0 | 0 | r7 to r10 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 router markers, routing check passes, DRC see [signoff/pending](signoff/pending) | corr-r7, top-r10 |
 | LVS | clean | partition clean; die: one top wire on the partition's inner Metal3 (r7) | corr-r7, top-r7 |
 | Cells as placed | about 31,500 | top 60,193 (r2) + partition 26,556 (r7, with ties and buffers) | r2, corr-r7 |
 | Flat utilization | 52% | 52.0% at sizing, 53.6% placed | r4 2f24aec |
@@ -114,22 +114,12 @@ stage reruns when the content of its inputs changes.
 Every check that cannot pass yet stands in [signoff/pending](signoff/pending)
 with its figure and reason. The main ones:
 
-- Setup on the die: the add into `p_raw` in `gbb_obs` misses by 1.125 ns at
-  the slow corner in r8 (0.317 ns in r7). Its operand `d1` stays for the whole
-  sequence, so the add can be split over two steps in the RTL.
-- The pad ring: the corners' and fillers' rails are nets of their own
-  (`*_RING`, from `connect_by_abutment`), while the pads' supply pins are on
-  VDD, VSS, IOVDD and IOVSS. With the pad straps of r8 this shows as two
-  shorts and four unfed nets. pdngen's `-connect_to_pads` drew no strap, so
-  flow/pad_straps.tcl draws them after routing.
-- Antennas after the ECO rounds (r8: 56 nets). The ECO stage now repairs them
-  after its route, which r8's second round did not have yet.
-- A few nets over the slew limit and SRAM outputs over their 64 fF limit
-  after the load buffers (r8: 14 and 10 pins at the slow corner), and the
-  clock slew at the scan lockup latches (413 ps against 150 ps).
-- The register correspondence of the die's netlist and the RTL (r7: 472 and
-  407 registers without a partner), and one top-level wire on the
-  partition's inner Metal3 (r7 LVS).
+- Setup on the die misses by 0.003 ns on one endpoint at the slow corner
+  (top-r10), and 14 nets that the second ECO round changed after its
+  extraction are over the slew limit. One more ECO round on the routed
+  database, after a fresh extraction, is the fix.
+- Clock slew: 217 ps against 150 ps at three `clk_ring` register pins in
+  `gbb_ring` (top-r10).
 - Scan chains are 1,399 to 1,400 flops long against 1,200: 11,198 flops do
   not fit 8 chains of 1,200, so the limit needs about 1,600 fewer flops.
 - Area: the die is about 2.7 times the planned cell count, mostly the fit
