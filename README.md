@@ -120,6 +120,13 @@ with its figure and reason. The main ones:
   database, after a fresh extraction, is the fix.
 - Clock slew: 217 ps against 150 ps at three `clk_ring` register pins in
   `gbb_ring` (top-r10).
+- The register correspondence of the die's netlist and the RTL: 757 of
+  8,130 registers differ in top-r10 (2,385 in top-r8), mostly the fit
+  unit's accumulator sums and the output unit's hold words, behind a few
+  registers whose bits synthesis still trims or re-encodes.
+- The die's DRC has never finished inside a session (top-r7 ran out of
+  memory, top-r8 and top-r10 were still in the decks), and top-r10's LVS
+  extraction had not finished either.
 - Scan chains are 1,399 to 1,400 flops long against 1,200: 11,198 flops do
   not fit 8 chains of 1,200, so the limit needs about 1,600 fewer flops.
 - Area: the die is about 2.7 times the planned cell count, mostly the fit
