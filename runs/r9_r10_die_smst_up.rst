@@ -77,4 +77,40 @@ Other runs on r10
   +0.028 ns.
 - The chains are unchanged: 8 chains of 1,399 to 1,400 flops against 1,200.
 
-The whole ``signoff`` run on r10 is top-r10; its results are below.
+Signoff
+-------
+
+``signoff run signoff/havre_gbb.toml -j 6`` on r10 (out folder
+build/signoff/top-r10 of r10's build). Its feed points had no entries for
+IOVDD and IOVSS. A grid-only run with those entries added, top-r10-grid,
+passes.
+
+================================ ======================== ========================
+Check                            top-r8                   top-r10
+================================ ======================== ========================
+slack, func slow setup           -1.125 ns, 14 endpoints  -0.003 ns, 1 endpoint
+                                                          (``u_fit.ctx_state[3]``
+                                                          to ``fitst_wdata[58]``)
+electrical (slow)                14 slew, 10 capacitance  14 slew, capacitance
+                                                          passes
+clocks                           413 ps at a lockup latch 217 ps at 3 ``clk_ring``
+                                                          pins in ``gbb_ring``
+grid                             ring nets unfed          IOVDD and IOVSS unfed;
+                                                          passes with their feed
+                                                          points (top-r10-grid)
+routing                          2 shorts                 passes
+antenna                          56 nets                  passes
+rtl                              2,385 registers differ,  757 differ, 50 and 14
+                                 472 and 407 unpaired     unpaired
+================================ ======================== ========================
+
+Lock, design, size, structure, crossings, equivalence, placement,
+parasitics, corners, bench, coverage, constraints, exceptions, sdc and
+macros pass. The remaining checks, DRC and LVS among them, had not finished
+when this record was written.
+
+The slack and slew misses are on nets that the second ECO round changed
+after its extraction, so the next fix is a third round on a fresh
+extraction. The register comparison now fails mostly on the fit unit's
+accumulator sums and the output unit's hold words. These sit behind a few
+registers whose bits synthesis still trims or re-encodes.
