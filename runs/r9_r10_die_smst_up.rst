@@ -102,12 +102,15 @@ routing                          2 shorts                 passes
 antenna                          56 nets                  passes
 rtl                              2,385 registers differ,  757 differ, 50 and 14
                                  472 and 407 unpaired     unpaired
+lvs                              2 top wires on the       passes, the partition
+                                 partition's inner metal, from corr-r7c
+                                 supply shorts
 ================================ ======================== ========================
 
 Lock, design, size, structure, crossings, equivalence, placement,
 parasitics, corners, bench, coverage, constraints, exceptions, sdc and
-macros pass. The remaining checks, DRC and LVS among them, had not finished
-when this record was written.
+macros pass. The remaining checks, DRC among them, had not finished when
+this record was written.
 
 The slack and slew misses are on nets that the second ECO round changed
 after its extraction, so the next fix is a third round on a fresh

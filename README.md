@@ -27,7 +27,7 @@ and the RTL and bench of commit 3388fd1. The die has been routed, streamed
 out, sealed and filled five times (runs r7 to r10). Its latest whole signoff
 run, top-r10 (RTL and flow of commit 1ef8be4 but for the I/O feed points),
 passes bench, coverage, equivalence, structure, crossings, placement,
-macros, routing, antennas, constraints and exceptions. What it leaves open is
+macros, routing, antennas, LVS, constraints and exceptions. What it leaves open is
 small: setup misses by 0.003 ns on one endpoint at the slow corner, 14 nets
 are over the slew limit and 3 clock pins over the clock slew limit, and the
 I/O supplies needed feed points (a grid-only run, top-r10-grid, passes with
@@ -45,7 +45,7 @@ flop count that the scan chains need.
 | Flat timing, die with partition | 0 | func slow +0.136 ns, func fast +0.761 ns, shift +0.931 / +4.962 ns; hold at least +0.015 ns | r10 |
 | Global routing overflow, die | 0 | 0 | r7 to r10 |
 | Router / DRC markers | 0 | partition 0 / 0; die 0 router markers, routing check passes, DRC see [signoff/pending](signoff/pending) | corr-r7, top-r10 |
-| LVS | clean | partition clean; die: one top wire on the partition's inner Metal3 (r7) | corr-r7, top-r7 |
+| LVS | clean | partition clean; die clean | corr-r7, top-r10 |
 | Cells as placed | about 31,500 | top 60,193 (r2) + partition 26,556 (r7, with ties and buffers) | r2, corr-r7 |
 | Flat utilization | 52% | 52.0% at sizing, 53.6% placed | r4 2f24aec |
 | Die | fixed at RTL freeze | 3,400 x 2,511 um (not frozen) | r6, r7 |
@@ -125,8 +125,8 @@ with its figure and reason. The main ones:
   unit's accumulator sums and the output unit's hold words, behind a few
   registers whose bits synthesis still trims or re-encodes.
 - The die's DRC has never finished inside a session (top-r7 ran out of
-  memory, top-r8 and top-r10 were still in the decks), and top-r10's LVS
-  extraction had not finished either.
+  memory, top-r8 and top-r10 were still in the decks). LVS of the die
+  passes in top-r10, with the partition taken from its passing run.
 - Scan chains are 1,399 to 1,400 flops long against 1,200: 11,198 flops do
   not fit 8 chains of 1,200, so the limit needs about 1,600 fewer flops.
 - Area: the die is about 2.7 times the planned cell count, mostly the fit
