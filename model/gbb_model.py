@@ -12,6 +12,9 @@ BLOCK_SAMPLES = 2048
 WORDS_PER_BLOCK = 256
 CHANNELS = 16
 
+# Correlator taps, as TAPS in rtl/gbb_pkg.sv
+TAPS = 7
+
 L1_LENGTH = 1023
 L5_LENGTH = 10230
 
@@ -213,7 +216,7 @@ class Channel:
 class Receiver:
     """Core units fed block by block with the capture's buffer halves."""
 
-    def __init__(self, config, taps=9, sum_seed=None):
+    def __init__(self, config, taps=TAPS, sum_seed=None):
         self.config = config
         self.taps = taps
         self.centre = (taps - 1) // 2
@@ -549,7 +552,7 @@ def fit_channel(shape, positions, sums_i, centre, start, iterations, damp):
     return d1, d2, a1, a2
 
 
-def run(config, setup, if_bytes, s0, taps=9, sum_seed=None):
+def run(config, setup, if_bytes, s0, taps=TAPS, sum_seed=None):
     """Run a case as the testbench drives it and return the receiver."""
     receiver = Receiver(config, taps=taps, sum_seed=sum_seed)
     for target, address, data in setup:

@@ -13,7 +13,7 @@ import gbb_model as gbb
 FS = gbb.SAMPLES_PER_SECOND
 S0 = 4096
 PPS_OFFSET = 100
-TAPS = 9
+TAPS = gbb.TAPS
 
 L1_CARRIER = 1575.42e6
 L5_CARRIER = 1176.45e6

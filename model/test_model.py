@@ -75,7 +75,7 @@ def encode(values):
     return ((values < 0).astype(np.uint8) << 1) | (np.abs(values) == 3).astype(np.uint8)
 
 
-def test_correlation_peak(offset_chips=0.5, expected_tap=6):
+def test_correlation_peak(offset_chips=2 / (gbb.TAPS - 1), expected_tap=(gbb.TAPS + 1) // 2):
     rate = round(0.025575 * 2**32)
     start = 100 << 32
     receiver, code = single_channel(start, rate)
@@ -89,7 +89,7 @@ def test_correlation_peak(offset_chips=0.5, expected_tap=6):
 
     words_l1, words_l5 = gbb.pack_block(if_bytes)
     receiver.block(0, words_l1, words_l5, 1)
-    sums = [receiver.sums[0][0][k][0] for k in range(9)]
+    sums = [receiver.sums[0][0][k][0] for k in range(gbb.TAPS)]
     assert int(np.argmax(sums)) == expected_tap, sums
 
 
@@ -129,10 +129,10 @@ def test_engine_matches_lfsr_stepping(channel=8, setting=0x0AE4, words_before_ep
     # Sample by sample, with the code taken from the stepped generators only
     nibbles = if_bytes >> 4 if channel < 8 else if_bytes & 15
     state = gbb.lfsr_word(gbb.code_for(channel, setting)[1], start >> 32, length)
-    offsets = gbb.tap_offsets(9)
+    offsets = gbb.tap_offsets(gbb.TAPS)
     position = start
     phase = 0
-    sums = [[0j] * 9, [0j] * 9]
+    sums = [[0j] * gbb.TAPS, [0j] * gbb.TAPS]
     segment = 0
     for n in range(gbb.BLOCK_SAMPLES):
         chip = position >> 32
@@ -146,7 +146,7 @@ def test_engine_matches_lfsr_stepping(channel=8, setting=0x0AE4, words_before_ep
         sample_q = gbb.SAMPLE_VALUE[nibbles[n] & 3]
         wipe_i = sample_i * gbb.COS_TABLE[p] + sample_q * gbb.SIN_TABLE[p]
         wipe_q = sample_q * gbb.COS_TABLE[p] - sample_i * gbb.SIN_TABLE[p]
-        for k in range(9):
+        for k in range(gbb.TAPS):
             value = 1 - 2 * window[((position + offsets[k]) >> 32) % length]
             sums[segment][k] += complex(value * wipe_i, value * wipe_q)
 
@@ -162,12 +162,12 @@ def test_engine_matches_lfsr_stepping(channel=8, setting=0x0AE4, words_before_ep
     if words_before_epoch is None:
         assert not receiver.dumps
         dump = receiver.sums[receiver.channels[channel].bank][channel]
-        other = [(0, 0)] * 9
+        other = [(0, 0)] * gbb.TAPS
     else:
         assert receiver.snapshots[0]["word"] == words_before_epoch
         dump = receiver.dumps[0][2]
         other = receiver.sums[1 - receiver.dumps[0][1]][channel]
-    for k in range(9):
+    for k in range(gbb.TAPS):
         assert dump[k] == (int(sums[0][k].real), int(sums[0][k].imag)), (k, dump[k], sums[0][k])
         assert other[k] == (int(sums[1][k].real), int(sums[1][k].imag)), (k, other[k], sums[1][k])
 
@@ -194,11 +194,11 @@ def test_bank_first_rule(receiver_class=gbb.Receiver):
     dumps = [dump[2] for dump in receiver.dumps]
     assert len(dumps) >= 4
     assert dumps[1] == dumps[2] == dumps[3], dumps[1:4]
-    assert dumps[1][4][0] != 0
+    assert dumps[1][(gbb.TAPS - 1) // 2][0] != 0
 
 
 def test_fit_converges(true_delay=1638, tolerance=102):
-    positions = gbb.tap_positions(9)
+    positions = gbb.tap_positions(gbb.TAPS)
 
     # Direct ray and a later, weaker reflection
     def triangle(position):
@@ -207,7 +207,7 @@ def test_fit_converges(true_delay=1638, tolerance=102):
     sums = [round((12000 * triangle(p - 1638) + 4000 * triangle(p + 5734)) / 16384) for p in positions]
     state = (10000, 2500, 0, -4096)
     for _ in range(3):
-        d1, d2, a1, a2 = gbb.fit_channel(TRIANGLE, positions, sums, 4, state, 8, 1)
+        d1, d2, a1, a2 = gbb.fit_channel(TRIANGLE, positions, sums, (gbb.TAPS - 1) // 2, state, 8, 1)
         state = (a1, a2, d1, d2)
     assert abs(d1 - true_delay) < tolerance, (d1, d2, a1, a2)
     assert d2 < d1

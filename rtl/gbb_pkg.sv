@@ -6,7 +6,7 @@ package gbb_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // Correlator taps
-  localparam int TAPS = 9;
+  localparam int TAPS = 7;
   localparam int TAP_BITS = 4;
   localparam int PROMPT = (TAPS - 1) / 2;
   localparam int EL_SPACING = (TAPS - 1) >> 2;
