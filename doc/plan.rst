@@ -190,9 +190,14 @@ flush or snapshot.
 Sum unit
 --------
 
-``gbb_sum`` takes one flush word per cycle into a 16-word queue and adds it
-into ``SUM[fl_bank]`` at ``{chan, tap}`` with 24-bit wrapping, or writes it
-when ``fl_first`` is set. When the last word of an epoch flush is written it
+``gbb_sum`` takes one flush word per cycle into a queue and adds it into
+``SUM[fl_bank]`` at ``{chan, tap}`` with 24-bit wrapping, or writes it when
+``fl_first`` is set. The queue holds the power of two above TAPS, 8 words at
+TAPS = 7. Its worst case is an epoch flush in the last word of a slot, the
+end-of-slot flush right behind it and an epoch flush in the first word of the
+next slot, 21 words in a row. The second of these is always written rather
+than added, and the unit issues at least one word every two cycles, so the
+queue peaks at 5 words besides its head and spare registers. When the last word of an epoch flush is written it
 raises a dump event ``{chan, bank}`` for the loop, the fit and the monitors.
 It serves reads of the completed bank to the loop and the fit.
 

@@ -1,6 +1,6 @@
 // Coherent sum banks SUM0 and SUM1
 //
-// Flush words from the engine pass through a 16-word queue and then a spare and a head
+// Flush words from the engine pass through a short queue and then a spare and a head
 // register, and are added into SUM[bank] at {chan, tap} by a read-modify-write, or
 // written as they are when first is set. Whether the head issues is decided one cycle
 // ahead from registered state, so the issue logic never sees the queue read mux. A word
@@ -8,7 +8,9 @@
 // and fit read the completed bank through the cycles that the flush leaves free.
 `default_nettype none
 
-module gbb_sum (
+module gbb_sum
+  import gbb_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -55,7 +57,9 @@ module gbb_sum (
   output logic        busy
 );
 
-  localparam int DEPTH = 16;
+  // Queue depth, a power of two above TAPS (8 at TAPS 7, 16 at TAPS 9 and 11)
+  localparam int POINTER_BITS = $clog2(TAPS + 1);
+  localparam int DEPTH = 1 << POINTER_BITS;
 
   typedef struct packed {
     logic        dump;
@@ -67,9 +71,9 @@ module gbb_sum (
 
   flush_word_t incoming;
   flush_word_t queue [DEPTH];
-  logic [3:0]  write_ptr;
-  logic [3:0]  read_ptr;
-  logic [4:0]  count;
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] read_ptr;
+  logic [POINTER_BITS:0]   count;
   logic        pop;
 
   flush_word_t head;
@@ -131,31 +135,30 @@ module gbb_sum (
     end
   end
 
-  assign pop = spare_load & (count != 5'd0);
+  assign pop = spare_load & (count != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= 4'd0;
-      read_ptr <= 4'd0;
-      count <= 5'd0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
     end else begin
       if (fl_valid) begin
-        write_ptr <= write_ptr + 4'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 4'd1;
+        read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + {4'd0, fl_valid} - {4'd0, pop};
+      count <= count + (POINTER_BITS + 1)'(fl_valid) - (POINTER_BITS + 1)'(pop);
     end
   end
 
   // The engine pushes without back-pressure. A 256-cycle slot carries at most two
   // flushes of TAPS words and the queue drains at least one word every two cycles,
-  // so two back-to-back flushes of 11 words peak near 12 entries, head and spare
-  // included.
+  // so two back-to-back flushes peak near TAPS + 1 entries, head and spare included.
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (fl_valid && count == 5'(DEPTH)) begin
+    if (fl_valid && count == (POINTER_BITS + 1)'(DEPTH)) begin
       $error("gbb_sum: flush queue overflow");
     end
   end
@@ -176,7 +179,7 @@ module gbb_sum (
         head_valid <= spare_valid;
       end
       if (spare_load) begin
-        spare_valid <= (count != 5'd0);
+        spare_valid <= (count != '0);
       end
     end
   end
@@ -363,7 +366,7 @@ module gbb_sum (
   assign fr_rvalid = fr_pipe[2];
   assign fr_rdata = fr_bank_pipe[2] ? sum1_rdata : sum0_rdata;
 
-  assign busy = (count != 5'd0) | spare_valid | head_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid;
+  assign busy = (count != '0) | spare_valid | head_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid;
 
 endmodule
 
