@@ -120,6 +120,11 @@ Port                        Dir   Use
 ``busy``                    out   a block is in progress
 =========================== ===== =====================================================
 
+The snapshot outputs ``ep_chan`` to ``ep_code_rate`` hold their values for at
+least 12 cycles from ``ep_valid``, until the engine takes its next snapshot.
+The observable unit writes the three SMST words straight from them within 9
+cycles and keeps no copy.
+
 Configuration ring
 ------------------
 

@@ -112,19 +112,23 @@ module gbb_obs
   end
 
   // Snapshot waiting for the SMST port
+  // The engine holds its ep_ outputs for at least 10 cycles from ep_valid, and the three
+  // words are written within 9, so we write them straight from the partition's registers.
   logic        snap_pending;
   logic [1:0]  snap_word;
-  logic [3:0]  snap_chan;
   logic [63:0] snap_data [3];
 
-  always_ff @(posedge gated_clk) begin
-    if (ep_valid) begin
-      snap_chan <= ep_chan;
-      snap_data[0] <= ep_carr_phase;
-      snap_data[1] <= {ep_time, ep_chip, 4'b0000};
-      snap_data[2] <= {ep_code_frac, ep_carr_freq};
+  assign snap_data[0] = ep_carr_phase;
+  assign snap_data[1] = {ep_time, ep_chip, 4'b0000};
+  assign snap_data[2] = {ep_code_frac, ep_carr_freq};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (ep_valid && snap_pending) begin
+      $error("gbb_obs: snapshot arrived before the last one was written");
     end
   end
+`endif
 
   // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -392,7 +396,7 @@ module gbb_obs
       end else if (snap_allowed) begin
         smst_en <= 1'b1;
         smst_we <= 1'b1;
-        smst_addr <= {snap_chan, 4'd3 + 4'(snap_word)};
+        smst_addr <= {ep_chan, 4'd3 + 4'(snap_word)};
         smst_wdata <= snap_data[snap_word];
         snap_word <= snap_word + 2'd1;
         if (snap_word == 2'd2)
