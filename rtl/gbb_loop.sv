@@ -82,10 +82,6 @@ module gbb_loop #(
   // Operands
   logic signed [23:0] i_c;
   logic signed [23:0] q_c;
-  logic signed [23:0] i_e;
-  logic signed [23:0] q_e;
-  logic signed [23:0] i_l;
-  logic signed [23:0] q_l;
   logic               valid;
   logic signed [23:0] ip;
   logic signed [23:0] qp;
@@ -119,6 +115,10 @@ module gbb_loop #(
   logic [31:0]        term;
   logic [31:0]        freq_sum;
   logic [31:0]        code_difference;
+
+  function automatic logic [24:0] magnitude(logic [23:0] value);
+    return value[23] ? -25'($signed(value)) : 25'($signed(value));
+  endfunction
 
   // Dump queue
   assign queue_push = dump_valid & ch_active[dump_chan];
@@ -282,6 +282,12 @@ module gbb_loop #(
   end
 
   // Operand capture and filter results
+  // The early and late sums are needed only as |I| + |Q|, so those are formed as the
+  // words arrive and the sums themselves are not kept.
+  logic [25:0] power_in;
+
+  assign power_in = 26'(magnitude(lr_rdata[47:24])) + 26'(magnitude(lr_rdata[23:0]));
+
   always_ff @(posedge clk) begin
     if (state == FETCH && lr_rvalid) begin
       case (sum_responses)
@@ -289,14 +295,8 @@ module gbb_loop #(
           i_c <= lr_rdata[47:24];
           q_c <= lr_rdata[23:0];
         end
-        2'd1: begin
-          i_e <= lr_rdata[47:24];
-          q_e <= lr_rdata[23:0];
-        end
-        default: begin
-          i_l <= lr_rdata[47:24];
-          q_l <= lr_rdata[23:0];
-        end
+        2'd1: early_power <= power_in;
+        default: late_power <= power_in;
       endcase
     end
 
@@ -329,8 +329,6 @@ module gbb_loop #(
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
       ep <= i_c[23] ? -25'(q_c) : 25'(q_c);
-      early_power <= 26'(i_e[23] ? -25'(i_e) : 25'(i_e)) + 26'(q_e[23] ? -25'(q_e) : 25'(q_e));
-      late_power <= 26'(i_l[23] ? -25'(i_l) : 25'(i_l)) + 26'(q_l[23] ? -25'(q_l) : 25'(q_l));
     end
 
     if (state == DIFFERENCE) begin
