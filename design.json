@@ -12,6 +12,7 @@
     "rtl/gbb_corr_nco.sv",
     "rtl/gbb_corr_snap.sv",
     "rtl/gbb_ctx.sv",
+    "rtl/gbb_dump_queue.sv",
     "rtl/gbb_fit.sv",
     "rtl/gbb_fit_acc.sv",
     "rtl/gbb_fit_solve.sv",

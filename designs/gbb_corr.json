@@ -30,6 +30,7 @@
       "rtl/gbb_clkmux.sv",
       "rtl/gbb_core.sv",
       "rtl/gbb_ctx.sv",
+      "rtl/gbb_dump_queue.sv",
       "rtl/gbb_fit.sv",
       "rtl/gbb_fit_acc.sv",
       "rtl/gbb_fit_solve.sv",

@@ -523,6 +523,31 @@ module gbb_core #(
     .rdata(sum1_rdata)
   );
 
+  // Dump queue
+  wire        dump_pushed;
+  wire        loop_dump_waiting;
+  wire [4:0]  loop_dump_head;
+  wire        loop_dump_pop;
+  wire        fit_dump_waiting;
+  wire [4:0]  fit_dump_head;
+  wire        fit_dump_pop;
+
+  gbb_dump_queue u_dump_queue (
+    .clk(clk_core),
+    .rst_n(core_unit_rst_n),
+    .ch_active(ch_active),
+    .dump_valid(dump_valid),
+    .dump_chan(dump_chan),
+    .dump_bank(dump_bank),
+    .pushed(dump_pushed),
+    .loop_waiting(loop_dump_waiting),
+    .loop_head(loop_dump_head),
+    .loop_pop(loop_dump_pop),
+    .fit_waiting(fit_dump_waiting),
+    .fit_head(fit_dump_head),
+    .fit_pop(fit_dump_pop)
+  );
+
   // Tracking loops
   gbb_loop #(
     .TAPS(TAPS)
@@ -535,9 +560,9 @@ module gbb_core #(
     .dll_k1(dll_k1),
     .dll_k2(dll_k2),
     .ch_active(ch_active),
-    .dump_valid(dump_valid),
-    .dump_chan(dump_chan),
-    .dump_bank(dump_bank),
+    .dump_waiting(loop_dump_waiting),
+    .dump_head(loop_dump_head),
+    .dump_pop(loop_dump_pop),
     .lr_req(lr_req),
     .lr_bank(lr_bank),
     .lr_addr(lr_addr),
@@ -577,11 +602,11 @@ module gbb_core #(
     .scan_en(scan_en),
     .fit_iters(fit_iters),
     .fit_damp(fit_damp),
-    .ch_active(ch_active),
     .status_clear(status_clear),
-    .dump_valid(dump_valid),
-    .dump_chan(dump_chan),
-    .dump_bank(dump_bank),
+    .dump_pushed(dump_pushed),
+    .dump_waiting(fit_dump_waiting),
+    .dump_head(fit_dump_head),
+    .dump_pop(fit_dump_pop),
     .fr_req(fr_req),
     .fr_bank(fr_bank),
     .fr_addr(fr_addr),

@@ -1,5 +1,5 @@
 // Two-ray fit unit
-// Dumps of active channels queue in order, and two channel contexts take turns on one shape
+// Dumps of active channels wait in the dump queue in order, and two channel contexts take turns on one shape
 // reader (gbb_fit_acc) and one solver (gbb_fit_solve), so one channel's solve overlaps the other's
 // shape reads. A context loads the tap sums and FITST word 0, runs fit_iters iterations, writes
 // FITST word 0 back and reports d1 and d2 to the observable unit. The tap sums of a context sit
@@ -14,11 +14,11 @@ module gbb_fit
   input  wire               scan_en,
   input  wire [3:0]         fit_iters,
   input  wire [1:0]         fit_damp,
-  input  wire [15:0]        ch_active,
   input  wire               status_clear,
-  input  wire               dump_valid,
-  input  wire [3:0]         dump_chan,
-  input  wire               dump_bank,
+  input  wire               dump_pushed,
+  input  wire               dump_waiting,
+  input  wire [4:0]         dump_head,
+  output logic              dump_pop,
   output logic              fr_req,
   output logic              fr_bank,
   output logic [7:0]        fr_addr,
@@ -72,36 +72,15 @@ module gbb_fit
   );
 
   // Dump queue
-  logic [4:0] queue_chan_bank [16];
-  logic [4:0] queue_write;
-  logic [4:0] queue_read;
   logic       queue_empty;
-  logic       queue_full;
   logic       queue_push;
   logic       queue_pop;
   logic [4:0] queue_head;
 
-  assign queue_empty = (queue_write == queue_read);
-  assign queue_full = (queue_write[3:0] == queue_read[3:0]) && (queue_write[4] != queue_read[4]);
-  assign queue_push = dump_valid && ch_active[dump_chan] && !queue_full;
-  assign queue_head = queue_chan_bank[queue_read[3:0]];
-
-  always_ff @(posedge clk) begin
-    if (queue_push)
-      queue_chan_bank[queue_write[3:0]] <= {dump_chan, dump_bank};
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-    end else begin
-      if (queue_push)
-        queue_write <= queue_write + 5'd1;
-      if (queue_pop)
-        queue_read <= queue_read + 5'd1;
-    end
-  end
+  assign queue_empty = !dump_waiting;
+  assign queue_push = dump_pushed;
+  assign queue_head = dump_head;
+  assign dump_pop = queue_pop;
 
   // Contexts
   ctx_state_t         ctx_state [2];

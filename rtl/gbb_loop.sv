@@ -1,6 +1,6 @@
 // Tracking loops, DLL, PLL and FLL at each dump
 //
-// Dumps of active channels wait in a 16-entry queue and are served one at a time.
+// Dumps of active channels wait in the dump queue and are served one at a time.
 // For each we read the prompt, early and late sums from the completed bank and CTX
 // words 4 and 5, form the discriminators with one shared Booth multiplier, run the
 // filters through one shifter, and write CTX words 3, 4 and 5. A dump takes about
@@ -21,9 +21,9 @@ module gbb_loop #(
   input  logic [4:0]  dll_k2,
   input  logic [15:0] ch_active,
 
-  input  logic        dump_valid,
-  input  logic [3:0]  dump_chan,
-  input  logic        dump_bank,
+  input  logic        dump_waiting,
+  input  logic [4:0]  dump_head,
+  output logic        dump_pop,
 
   output logic        lr_req,
   output logic        lr_bank,
@@ -63,11 +63,6 @@ module gbb_loop #(
   state_t state;
 
   // Dump queue
-  logic [4:0]  dump_queue [16];
-  logic [3:0]  queue_write_ptr;
-  logic [3:0]  queue_read_ptr;
-  logic [4:0]  queue_count;
-  logic        queue_push;
   logic        queue_pop;
   logic [4:0]  queue_head;
 
@@ -121,39 +116,9 @@ module gbb_loop #(
   endfunction
 
   // Dump queue
-  assign queue_push = dump_valid & ch_active[dump_chan];
-  assign queue_pop = (state == IDLE) & (queue_count != 5'd0);
-  assign queue_head = dump_queue[queue_read_ptr];
-
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      dump_queue[queue_write_ptr] <= {dump_chan, dump_bank};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write_ptr <= 4'd0;
-      queue_read_ptr <= 4'd0;
-      queue_count <= 5'd0;
-    end else begin
-      if (queue_push) begin
-        queue_write_ptr <= queue_write_ptr + 4'd1;
-      end
-      if (queue_pop) begin
-        queue_read_ptr <= queue_read_ptr + 4'd1;
-      end
-      queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
-    end
-  end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (queue_push && queue_count == 5'd16) begin
-      $error("gbb_loop: dump queue overflow");
-    end
-  end
-`endif
+  assign queue_pop = (state == IDLE) & dump_waiting;
+  assign queue_head = dump_head;
+  assign dump_pop = queue_pop;
 
   // Sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -404,7 +369,7 @@ module gbb_loop #(
     endcase
   end
 
-  assign busy = (state != IDLE) | (queue_count != 5'd0);
+  assign busy = (state != IDLE) | dump_waiting;
 
 endmodule
 
