@@ -67,6 +67,9 @@ module gbb_cfg (
   logic         latch_sync;
   logic         latch_seen;
   logic         cmd_go;
+  logic         cmd_pending;
+  logic         cmd_granted;
+  logic         command_held;
 
   // Latch receive
   gbb_sync u_latch_sync (
@@ -77,6 +80,11 @@ module gbb_cfg (
   );
 
   wire latch_event = latch_sync != latch_seen;
+
+  // A waiting indirect write keeps its target, address and data in the configuration word,
+  // so a later latch leaves those fields as they are until the write is granted. That latch
+  // still gives its cmd_go, which is then refused because the write waits.
+  assign command_held = cmd_pending & ~cmd_granted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,7 +101,11 @@ module gbb_cfg (
       cmd_go <= latch_event & (shadow[20] ^ config_word[20]);
       status_clear <= latch_event & (shadow[21] ^ config_word[21]);
       if (latch_event) begin
-        config_word <= shadow;
+        config_word[21:0] <= shadow[21:0];
+        config_word[203:97] <= shadow[203:97];
+      end
+      if (latch_event && !command_held) begin
+        config_word[96:22] <= shadow[96:22];
       end
     end
   end
@@ -133,29 +145,19 @@ module gbb_cfg (
 
   // Indirect write check
   // A command that arrives while the previous one still waits for its grant is refused.
-  logic        cmd_pending;
-  logic [1:0]  pending_target;
-  logic [8:0]  pending_addr;
-  logic [63:0] pending_data;
-
   wire target_busy = (cmd_target == TARGET_SHAPE) ? |ch_active : ch_active[cmd_addr[7:4]];
   wire cmd_refused = cmd_pending | target_busy;
-  wire cmd_granted = (ctx_hw_req & ctx_hw_gnt) | (fit_hw_req & fit_hw_gnt) | (smst_hw_req & smst_hw_gnt);
+
+  assign cmd_granted = (ctx_hw_req & ctx_hw_gnt) | (fit_hw_req & fit_hw_gnt) | (smst_hw_req & smst_hw_gnt);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_pending <= 1'b0;
-      pending_target <= 2'd0;
-      pending_addr <= 9'd0;
-      pending_data <= 64'd0;
       refused <= 1'b0;
     end else begin
       refused <= cmd_go & cmd_refused;
       if (cmd_go && !cmd_refused) begin
         cmd_pending <= 1'b1;
-        pending_target <= cmd_target;
-        pending_addr <= cmd_addr;
-        pending_data <= cmd_data;
       end else if (cmd_granted) begin
         cmd_pending <= 1'b0;
       end
@@ -167,18 +169,18 @@ module gbb_cfg (
   // reset and a write granted then would be lost.
   wire host_request = cmd_pending & unit_rst_n;
 
-  assign ctx_hw_req = host_request & (pending_target == TARGET_CTX);
-  assign ctx_hw_addr = pending_addr[7:0];
-  assign ctx_hw_wdata = pending_data;
+  assign ctx_hw_req = host_request & (cmd_target == TARGET_CTX);
+  assign ctx_hw_addr = cmd_addr[7:0];
+  assign ctx_hw_wdata = cmd_data;
 
-  assign fit_hw_req = host_request & ((pending_target == TARGET_SHAPE) | (pending_target == TARGET_FITST));
-  assign fit_hw_target = pending_target == TARGET_FITST;
-  assign fit_hw_addr = pending_addr;
-  assign fit_hw_wdata = pending_data;
+  assign fit_hw_req = host_request & ((cmd_target == TARGET_SHAPE) | (cmd_target == TARGET_FITST));
+  assign fit_hw_target = cmd_target == TARGET_FITST;
+  assign fit_hw_addr = cmd_addr;
+  assign fit_hw_wdata = cmd_data;
 
-  assign smst_hw_req = host_request & (pending_target == TARGET_SMST);
-  assign smst_hw_addr = pending_addr[7:0];
-  assign smst_hw_wdata = pending_data;
+  assign smst_hw_req = host_request & (cmd_target == TARGET_SMST);
+  assign smst_hw_addr = cmd_addr[7:0];
+  assign smst_hw_wdata = cmd_data;
 
 endmodule
 
