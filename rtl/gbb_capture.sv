@@ -59,7 +59,9 @@ module gbb_capture (
   end
 
   // Settings receiver
-  // It runs on rst_n alone, so settings sent while capture_run is 0 are kept.
+  // It runs on rst_n alone, so settings sent while capture_run is 0 are kept. The time set
+  // is taken only with a new time_id, because the core sends the current configuration
+  // word, which may hold later values that no time set asked for.
   logic        settings_sync;
   logic        settings_seen;
   logic        pps_enable;
@@ -89,8 +91,10 @@ module gbb_capture (
       pps_enable <= settings_pps_enable;
       pps_offset <= settings_pps_offset;
       time_id_wanted <= settings_time_id;
-      time_set_sample <= settings_time_sample;
-      time_set_seconds <= settings_time_seconds;
+      if (settings_time_id != time_id_wanted) begin
+        time_set_sample <= settings_time_sample;
+        time_set_seconds <= settings_time_seconds;
+      end
     end
   end
 

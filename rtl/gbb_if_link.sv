@@ -2,8 +2,9 @@
 //
 // The half and time-mark toggles from the capture unit are synchronized here, and each
 // change takes the held data beside it. Every IF event is ignored while our copy of if_ready
-// is 0. The IF settings go the other way as held data and a toggle, sent at every accepted
-// latch and again when if_ready rises. A time set travels as a change of time_id.
+// is 0. The IF settings go the other way as a toggle, sent at every accepted latch and again
+// when if_ready rises, beside the configuration word's own fields. A time set travels as a
+// change of time_id.
 `default_nettype none
 
 module gbb_if_link (
@@ -33,11 +34,11 @@ module gbb_if_link (
   input  wire  [19:0] time_set_seconds,
 
   output logic        settings_toggle,
-  output logic        settings_pps_enable,
-  output logic [25:0] settings_pps_offset,
+  output wire         settings_pps_enable,
+  output wire  [25:0] settings_pps_offset,
   output logic        settings_time_id,
-  output logic [25:0] settings_time_sample,
-  output logic [19:0] settings_time_seconds
+  output wire  [25:0] settings_time_sample,
+  output wire  [19:0] settings_time_seconds
 );
 
   logic half_sync;
@@ -105,33 +106,29 @@ module gbb_if_link (
   end
 
   // IF settings sender
-  // The held data changes only at an accepted latch, at least one ring transfer apart,
-  // so the resend at the if_ready rise carries the same values and cannot tear a capture.
+  // The held data is the configuration word itself, which changes only at an accepted
+  // latch, at least one ring transfer apart, and the toggle follows it by a cycle. The
+  // resend at the if_ready rise therefore carries the same values and cannot tear a capture.
   wire ready_rise = if_ready_sync & ~ready_seen;
   wire settings_send = config_loaded | ready_rise;
+
+  assign settings_pps_enable = pps_enable;
+  assign settings_pps_offset = pps_offset;
+  assign settings_time_sample = time_set_sample;
+  assign settings_time_seconds = time_set_seconds;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_seen <= 1'b0;
       settings_toggle <= 1'b0;
-      settings_pps_enable <= 1'b0;
-      settings_pps_offset <= 26'd0;
       settings_time_id <= 1'b0;
-      settings_time_sample <= 26'd0;
-      settings_time_seconds <= 20'd0;
     end else begin
       ready_seen <= if_ready_sync;
       if (settings_send) begin
         settings_toggle <= ~settings_toggle;
       end
-      if (config_loaded) begin
-        settings_pps_enable <= pps_enable;
-        settings_pps_offset <= pps_offset;
-      end
       if (time_set_go) begin
         settings_time_id <= ~settings_time_id;
-        settings_time_sample <= time_set_sample;
-        settings_time_seconds <= time_set_seconds;
       end
     end
   end
