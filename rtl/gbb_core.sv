@@ -593,7 +593,7 @@ module gbb_core #(
   wire        fit_done;
   wire [3:0]  fit_chan;
   wire [15:0] fit_d1;
-  wire [15:0] fit_d2;
+  wire [7:0]  fit_reflection;
   wire [12:0] mon_fit_window;
 
   gbb_fit u_fit (
@@ -631,7 +631,7 @@ module gbb_core #(
     .fit_done(fit_done),
     .fit_chan(fit_chan),
     .fit_d1(fit_d1),
-    .fit_d2(fit_d2),
+    .fit_reflection(fit_reflection),
     .mon_fit_window(mon_fit_window),
     .busy(fit_busy)
   );
@@ -681,7 +681,7 @@ module gbb_core #(
     .fit_done(fit_done),
     .fit_chan(fit_chan),
     .fit_d1(fit_d1),
-    .fit_d2(fit_d2),
+    .fit_reflection(fit_reflection),
     .smst_en(smst_en),
     .smst_we(smst_we),
     .smst_addr(smst_addr),

@@ -45,7 +45,7 @@ module gbb_fit
   output logic              fit_done,
   output logic [3:0]        fit_chan,
   output logic [15:0]       fit_d1,
-  output logic [15:0]       fit_d2,
+  output logic [7:0]        fit_reflection,
   output logic [12:0]       mon_fit_window,
   output logic              busy
 );
@@ -431,22 +431,16 @@ module gbb_fit
   assign shape_we = host_shape;
   assign shape_addr = host_shape ? host_shape_addr : acc_shape_addr;
 
-  // Result to the observable unit
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fit_done <= 1'b0;
-      fit_chan <= '0;
-      fit_d1 <= '0;
-      fit_d2 <= '0;
-    end else begin
-      fit_done <= store_any;
-      if (store_any) begin
-        fit_chan <= ctx_chan[store_ctx];
-        fit_d1 <= ctx_d1[store_ctx];
-        fit_d2 <= ctx_d2[store_ctx];
-      end
-    end
-  end
+  // Result to the observable unit, taken from the context in its store cycle
+  // The delay difference floored to 2^-4 chip always lies in -64..63, so the 8-bit saturation
+  // of the record byte never acts and a sign extension is enough.
+  logic signed [16:0] delay_difference;
+
+  assign delay_difference = 17'(ctx_d2[store_ctx]) - 17'(ctx_d1[store_ctx]);
+  assign fit_done = store_any;
+  assign fit_chan = ctx_chan[store_ctx];
+  assign fit_d1 = ctx_d1[store_ctx];
+  assign fit_reflection = 8'(delay_difference >>> 10);
 
   // Fit window monitor
   // A window opens at each dump and closes when the fits drain, so host SHAPE

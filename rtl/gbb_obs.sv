@@ -23,7 +23,7 @@ module gbb_obs
   input  wire         fit_done,
   input  wire  [3:0]  fit_chan,
   input  wire  [15:0] fit_d1,
-  input  wire  [15:0] fit_d2,
+  input  wire  [7:0]  fit_reflection,
   output logic        smst_en,
   output logic        smst_we,
   output logic [7:0]  smst_addr,
@@ -75,7 +75,7 @@ module gbb_obs
   );
 
   // Fit results waiting for the sequence
-  logic [35:0] result_queue [4];
+  logic [27:0] result_queue [4];
   logic [2:0]  result_write;
   logic [2:0]  result_read;
   logic        result_empty;
@@ -86,7 +86,7 @@ module gbb_obs
 
   always_ff @(posedge clk) begin
     if (fit_done)
-      result_queue[result_write[1:0]] <= {fit_chan, fit_d1, fit_d2};
+      result_queue[result_write[1:0]] <= {fit_chan, fit_d1, fit_reflection};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -285,7 +285,6 @@ module gbb_obs
   assign delta_seconds = 21'(time_now[45:26]) - 21'(smst_rdata[45:26]);
   assign delta_sample = 27'(time_now[25:0]) - 27'(smst_rdata[25:0]);
 
-  logic signed [16:0] delay_difference;
   logic        [31:0] prediction_base;
   logic        [31:0] prediction_term;
   logic        [31:0] prediction_sum;
@@ -304,17 +303,12 @@ module gbb_obs
     prediction_sum = prediction_base + prediction_term;
   end
 
-  // The delay difference floored to 2^-4 chip always lies in -64..63, so the 8-bit saturation
-  // of the record byte never acts and a sign extension is enough
-  assign delay_difference = 17'($signed(result_queue[result_read[1:0]][15:0]))
-                          - 17'($signed(result_queue[result_read[1:0]][31:16]));
-
   always_ff @(posedge gated_clk) begin
     if (result_pop) begin
-      chan <= result_queue[result_read[1:0]][35:32];
-      d1 <= result_queue[result_read[1:0]][31:16];
-      reflection <= 8'($signed(delay_difference >>> 10));
-      first <= first_flag[result_queue[result_read[1:0]][35:32]];
+      chan <= result_queue[result_read[1:0]][27:24];
+      d1 <= result_queue[result_read[1:0]][23:8];
+      reflection <= result_queue[result_read[1:0]][7:0];
+      first <= first_flag[result_queue[result_read[1:0]][27:24]];
     end
 
     // dPhi times K, then dT from the seconds and samples, then dT times R0
