@@ -1,5 +1,5 @@
 // Output FIFO and byte port
-// Record words from the observable unit go into OFIFO, and a two-word prefetch buffer feeds the
+// Record words from the observable unit go into OFIFO, and a one-word prefetch register feeds the
 // byte serializer. out_clk is a toggle flop, and out_data and out_valid are launched only on the
 // core edge at which out_clk falls. A record starts once all 6 of its words are in the FIFO, and
 // records follow each other without a gap.
@@ -54,18 +54,16 @@ module gbb_out (
     end
   end
 
-  // Prefetch buffer
-  logic [31:0] hold [2];
-  logic [1:0]  hold_count;
+  // Prefetch register
+  // One word is enough, because a word lasts 8 cycles on the port and the next one is
+  // read back 4 cycles after the register frees.
+  logic [31:0] hold;
+  logic        hold_valid;
   logic [2:0]  read_wait;
-  logic [1:0]  in_flight;
   logic        issue;
   logic        take;
-  logic [31:0] hold_head;
 
-  assign in_flight = 2'(read_wait[0]) + 2'(read_wait[1]) + 2'(read_wait[2]);
-  assign issue = (stored != 9'd0) && (3'(hold_count) + 3'(in_flight) < 3'd2);
-  assign hold_head = hold[0];
+  assign issue = (stored != 9'd0) && !hold_valid && (read_wait == 3'b000);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,7 +71,7 @@ module gbb_out (
       ofifo_ren <= 1'b0;
       ofifo_raddr <= '0;
       read_wait <= '0;
-      hold_count <= '0;
+      hold_valid <= 1'b0;
     end else begin
       ofifo_ren <= issue;
       read_wait <= {read_wait[1:0], issue};
@@ -81,25 +79,16 @@ module gbb_out (
         ofifo_raddr <= read_ptr[7:0];
         read_ptr <= read_ptr + 9'd1;
       end
-      case ({read_wait[2], take})
-        2'b10: hold_count <= hold_count + 2'd1;
-        2'b01: hold_count <= hold_count - 2'd1;
-        default: ;
-      endcase
+      if (read_wait[2])
+        hold_valid <= 1'b1;
+      else if (take)
+        hold_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      hold[0] <= (read_wait[2] && hold_count == 2'd1) ? ofifo_rdata : hold[1];
-      if (read_wait[2] && hold_count == 2'd2)
-        hold[1] <= ofifo_rdata;
-    end else if (read_wait[2]) begin
-      if (hold_count == 2'd0)
-        hold[0] <= ofifo_rdata;
-      else
-        hold[1] <= ofifo_rdata;
-    end
+    if (read_wait[2])
+      hold <= ofifo_rdata;
   end
 
   // Serializer
@@ -118,7 +107,7 @@ module gbb_out (
     if (!rst_n)
       record_ready <= 1'b0;
     else
-      record_ready <= (unconsumed >= 9'd6) && (hold_count != 2'd0);
+      record_ready <= (unconsumed >= 9'd6) && hold_valid;
   end
 
   assign record_end = !in_record || (byte_count == 5'd23);
@@ -136,7 +125,7 @@ module gbb_out (
     end else begin
       out_clk <= !out_clk;
       if (take) begin
-        word <= hold_head;
+        word <= hold;
         consumed_ptr <= consumed_ptr + 9'd1;
       end
       if (launch) begin
@@ -149,7 +138,7 @@ module gbb_out (
           out_valid <= 1'b1;
           byte_count <= record_end ? 5'd0 : byte_count + 5'd1;
           if (take)
-            out_data <= hold_head[31:24];
+            out_data <= hold[31:24];
           else
             out_data <= word[{2'd2 - byte_count[1:0], 3'b000} +: 8];
         end
