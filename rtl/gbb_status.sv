@@ -30,7 +30,6 @@ module gbb_status (
   logic [7:0]  overrun_count;
   logic [7:0]  fifo_drop_count;
   logic [7:0]  refused_count;
-  logic [7:0]  status_seq;
   logic        request_sync;
 
   // Worst block time and counts
@@ -63,7 +62,8 @@ module gbb_status (
 
   // Snapshot responder
   // The framing count lives in the ring domain, so bits 132 to 125 of the status word are
-  // left out here and the upper fields sit 8 bits lower.
+  // left out here and the upper fields sit 8 bits lower. The sequence count is kept in the
+  // snapshot itself.
   gbb_sync u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -74,13 +74,11 @@ module gbb_status (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_ack <= 1'b0;
-      status_seq <= 8'd0;
       status_word <= 196'd0;
     end else if (request_sync != status_ack) begin
       status_ack <= request_sync;
-      status_seq <= status_seq + 8'd1;
       status_word <= {
-        status_seq + 8'd1,
+        status_word[195:188] + 8'd1,
         block_time,
         ch_active,
         if_ready,
