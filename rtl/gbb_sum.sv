@@ -69,6 +69,15 @@ module gbb_sum
     logic [47:0] data;
   } flush_word_t;
 
+  // The last stage needs only the write address and the high halves of the data
+  typedef struct packed {
+    logic        dump;
+    logic        bank;
+    logic [7:0]  addr;
+    logic [11:0] high_i;
+    logic [11:0] high_q;
+  } write_word_t;
+
   flush_word_t incoming;
   flush_word_t queue [DEPTH];
   logic [POINTER_BITS-1:0] write_ptr;
@@ -90,7 +99,7 @@ module gbb_sum
   flush_word_t stage1;
   flush_word_t stage2;
   flush_word_t stage3;
-  flush_word_t stage4;
+  write_word_t stage4;
   logic        stage1_valid;
   logic        stage2_valid;
   logic        stage3_valid;
@@ -245,13 +254,14 @@ module gbb_sum
     stage1 <= head;
     stage2 <= stage1;
     stage3 <= stage2;
-    stage4 <= stage3;
+    stage4 <= {stage3.dump, stage3.bank, stage3.addr, stage3.data[47:36], stage3.data[23:12]};
   end
 
   // Add or overwrite
   // The old sum arrives late from the station register, so each 24-bit add is split
-  // over two cycles. The low 12 bits and their carry are registered first.
-  assign old_sum = stage3.bank ? sum1_rdata : sum0_rdata;
+  // over two cycles. The low 12 bits and their carry are registered first. A first
+  // word adds to zero, which writes it as it is.
+  assign old_sum = stage3.first ? 48'd0 : (stage3.bank ? sum1_rdata : sum0_rdata);
 
   always_ff @(posedge clk) begin
     low_i <= {1'b0, stage3.data[35:24]} + {1'b0, old_sum[35:24]};
@@ -260,9 +270,9 @@ module gbb_sum
     old_high_q <= old_sum[23:12];
   end
 
-  assign high_i = stage4.data[47:36] + old_high_i + {11'd0, low_i[12]};
-  assign high_q = stage4.data[23:12] + old_high_q + {11'd0, low_q[12]};
-  assign new_sum = stage4.first ? stage4.data : {high_i, low_i[11:0], high_q, low_q[11:0]};
+  assign high_i = stage4.high_i + old_high_i + {11'd0, low_i[12]};
+  assign high_q = stage4.high_q + old_high_q + {11'd0, low_q[12]};
+  assign new_sum = {high_i, low_i[11:0], high_q, low_q[11:0]};
 
   // Port owners per memory
   assign flush_uses = flush_write | flush_read;
