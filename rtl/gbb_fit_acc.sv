@@ -358,9 +358,18 @@ module gbb_fit_acc
   end
 
   // Lane products
-  logic signed [37:0] product_0;
-  logic signed [34:0] product_1;
-  logic signed [34:0] product_2;
+  // Widths follow the largest magnitudes: |J1|, |J3| <= 131,070 and |r| <= 147,456 on lane
+  // 0, |J0|, |J2| <= 32,768 against those on lanes 1 and 2, and TAPS of them in a sum.
+  localparam longint LANE0_PRODUCT = longint'(131_070) * 147_456;
+  localparam longint LANE12_PRODUCT = longint'(32_768) * 147_456;
+  localparam int PRODUCT0_BITS = $clog2(LANE0_PRODUCT + 1) + 1;
+  localparam int PRODUCT12_BITS = $clog2(LANE12_PRODUCT + 1) + 1;
+  localparam int SUM0_BITS = $clog2(TAPS * LANE0_PRODUCT + 1) + 1;
+  localparam int SUM12_BITS = $clog2(TAPS * LANE12_PRODUCT + 1) + 1;
+
+  logic signed [PRODUCT0_BITS-1:0]  product_0;
+  logic signed [PRODUCT12_BITS-1:0] product_1;
+  logic signed [PRODUCT12_BITS-1:0] product_2;
   logic        [4:0]  product_phase;
 
   always_ff @(posedge clk) begin
@@ -379,14 +388,13 @@ module gbb_fit_acc
     end
   end
 
-  // Accumulators, one adder per lane. Lane 0 sums need 40 bits and lanes 1 and 2 need 38 at
-  // 15 taps.
-  logic [39:0] sum_0 [5];
-  logic [37:0] sum_1 [5];
-  logic [37:0] sum_2 [4];
-  logic [39:0] base_0;
-  logic [37:0] base_1;
-  logic [37:0] base_2;
+  // Accumulators, one adder per lane, 38 bits on lane 0 and 36 on lanes 1 and 2 at TAPS 7
+  logic [SUM0_BITS-1:0]  sum_0 [5];
+  logic [SUM12_BITS-1:0] sum_1 [5];
+  logic [SUM12_BITS-1:0] sum_2 [4];
+  logic [SUM0_BITS-1:0]  base_0;
+  logic [SUM12_BITS-1:0] base_1;
+  logic [SUM12_BITS-1:0] base_2;
   logic        product_first;
   logic        product_last;
   logic        product_ctx;
@@ -416,19 +424,19 @@ module gbb_fit_acc
   always_ff @(posedge clk) begin
     for (int p = 0; p < 5; p++) begin
       if (product_phase[p]) begin
-        sum_0[p] <= base_0 + 40'(product_0);
-        sum_1[p] <= base_1 + 38'(product_1);
+        sum_0[p] <= base_0 + SUM0_BITS'(product_0);
+        sum_1[p] <= base_1 + SUM12_BITS'(product_1);
       end
     end
     for (int p = 0; p < 4; p++) begin
       if (product_phase[p])
-        sum_2[p] <= base_2 + 38'(product_2);
+        sum_2[p] <= base_2 + SUM12_BITS'(product_2);
     end
   end
 
   always_comb begin
     for (int p = 0; p < 5; p++) begin
-      sums[0][p] = sum_0[p];
+      sums[0][p] = 40'($signed(sum_0[p]));
       sums[1][p] = 40'($signed(sum_1[p]));
     end
     for (int p = 0; p < 4; p++)

@@ -97,7 +97,9 @@ module gbb_fit_solve (
 
   logic signed [23:0] diagonal [4];
   logic signed [23:0] off_diagonal [6];
-  logic signed [35:0] numerator [4];
+  // |A| and |b| stay below 2^23 after the shift n and |D| <= 2^15, so the numerator of row 3,
+  // b minus three products shifted by 14, 7 and 14, stays below 2^32
+  logic signed [32:0] numerator [4];
 
   // Off-diagonal order: A01 A02 A03 A12 A13 A23
   always_ff @(posedge clk) begin
@@ -248,7 +250,7 @@ module gbb_fit_solve (
   // Substitution, each product is shifted by S of its column before it is subtracted
   logic        [1:0]  sub_row;
   logic               sub_coarse;
-  logic signed [35:0] sub_result;
+  logic signed [32:0] sub_result;
 
   always_comb begin
     sub_row = 2'd1;
@@ -262,17 +264,17 @@ module gbb_fit_solve (
       sub_coarse = 1'b0;
   end
 
-  assign sub_result = numerator[sub_row] - 36'(product >>> (sub_coarse ? 14 : 7));
+  assign sub_result = numerator[sub_row] - 33'(product >>> (sub_coarse ? 14 : 7));
 
   always_ff @(posedge clk) begin
     case (step)
       6'd3: begin
-        numerator[1] <= 36'(copy_value[0]);
-        numerator[0] <= 36'(copy_value[1]);
+        numerator[1] <= 33'(copy_value[0]);
+        numerator[0] <= 33'(copy_value[1]);
       end
       6'd5: begin
-        numerator[3] <= 36'(copy_value[0]);
-        numerator[2] <= 36'(copy_value[1]);
+        numerator[3] <= 33'(copy_value[0]);
+        numerator[2] <= 33'(copy_value[1]);
       end
       6'd11, 6'd12, 6'd13, 6'd19, 6'd20, 6'd27:
         numerator[sub_row] <= sub_result;
@@ -281,7 +283,7 @@ module gbb_fit_solve (
   end
 
   // Division: low half, then the high half added 16 bits up, then the shift by e + 8 - S
-  logic signed [45:0] quotient_wide;
+  logic signed [41:0] quotient_wide;
   logic        [4:0]  divide_shift;
   logic signed [51:0] shifted;
   logic signed [15:0] saturated;
@@ -289,8 +291,8 @@ module gbb_fit_solve (
 
   always_ff @(posedge clk) begin
     case (step)
-      6'd6, 6'd14, 6'd22, 6'd30: quotient_wide <= 46'(product);
-      6'd7, 6'd15, 6'd23, 6'd31: quotient_wide <= quotient_wide + (46'(product) <<< 16);
+      6'd6, 6'd14, 6'd22, 6'd30: quotient_wide <= 42'(product);
+      6'd7, 6'd15, 6'd23, 6'd31: quotient_wide <= quotient_wide + (42'(product) <<< 16);
       default: ;
     endcase
   end
