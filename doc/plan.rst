@@ -228,7 +228,8 @@ Fit unit
 --------
 
 The fit queue holds ``{chan, bank}`` in dump order. Per channel the unit
-reads the TAPS sums and FITST word 0, runs ``fit_iters`` Gauss-Newton
+reads the TAPS sums twice (once for ``m`` and the sign of ``I_c``, once to
+keep each ``y_k``) and FITST word 0, runs ``fit_iters`` Gauss-Newton
 iterations, writes FITST word 0 and passes ``d1`` and ``d2`` to the
 observable unit. Two channels are interleaved so that one's solve overlaps
 the other's shape reads.

@@ -2,8 +2,9 @@
 // Dumps of active channels wait in the dump queue in order, and two channel contexts take turns on one shape
 // reader (gbb_fit_acc) and one solver (gbb_fit_solve), so one channel's solve overlaps the other's
 // shape reads. A context loads the tap sums and FITST word 0, runs fit_iters iterations, writes
-// FITST word 0 back and reports d1 and d2 to the observable unit. The tap sums of a context sit
-// in a ring that turns by one tap for every Jacobian row, so no tap select is needed.
+// FITST word 0 back and reports d1 and d2 to the observable unit. The loader reads the tap sums
+// twice, first for the sign of the prompt and the common shift and then to store each tap's
+// 16-bit measurement in a ring that turns by one tap for every Jacobian row.
 `default_nettype none
 
 module gbb_fit
@@ -86,9 +87,7 @@ module gbb_fit
   ctx_state_t         ctx_state [2];
   logic [3:0]         ctx_chan [2];
   logic [3:0]         ctx_iters [2];
-  logic [23:0]        ring_head [2];
-  logic               ctx_neg [2];
-  logic [3:0]         ctx_shift [2];
+  logic signed [15:0] ring_head [2];
   logic signed [15:0] ctx_a1 [2];
   logic signed [15:0] ctx_a2 [2];
   logic signed [15:0] ctx_d1 [2];
@@ -113,6 +112,10 @@ module gbb_fit
   logic [2:0]  fitst_wait;
   logic        fitst_loaded;
   logic [23:0] load_max;
+  logic        load_pass;
+  logic        load_neg;
+  logic [3:0]  load_shift;
+  logic        pass_switch;
   logic        load_start;
   logic        load_ctx_next;
   logic        load_finish;
@@ -120,11 +123,14 @@ module gbb_fit
   logic        store_ctx;
   logic [23:0] return_i;
   logic [23:0] return_magnitude;
+  logic [24:0] return_signed;
+  logic signed [15:0] return_measured;
 
   assign load_ctx_next = (ctx_state[0] == CTX_FREE) ? 1'b0 : 1'b1;
   assign load_start = !load_busy && !queue_empty && (ctx_state[load_ctx_next] == CTX_FREE);
   assign queue_pop = load_start;
-  assign load_finish = load_busy && fitst_loaded && (load_returns == 4'(TAPS));
+  assign pass_switch = load_busy && !load_pass && (load_returns == 4'(TAPS));
+  assign load_finish = load_busy && load_pass && fitst_loaded && (load_returns == 4'(TAPS));
 
   assign fr_req = load_busy && (load_requests != 4'(TAPS));
   assign fr_bank = load_bank;
@@ -132,6 +138,8 @@ module gbb_fit
 
   assign return_i = fr_rdata[47:24];
   assign return_magnitude = return_i[23] ? -return_i : return_i;
+  assign return_signed = load_neg ? -25'($signed(return_i)) : 25'($signed(return_i));
+  assign return_measured = 16'($signed(return_signed) >>> load_shift);
 
   function automatic logic signed [15:0] add_saturate(logic signed [15:0] x, logic signed [15:0] y);
     logic signed [16:0] total;
@@ -167,6 +175,7 @@ module gbb_fit
       load_bank <= 1'b0;
       load_requests <= '0;
       load_returns <= '0;
+      load_pass <= 1'b0;
       fitst_issued <= 1'b0;
       fitst_wait <= '0;
       fitst_loaded <= 1'b0;
@@ -178,6 +187,7 @@ module gbb_fit
         load_bank <= queue_head[0];
         load_requests <= '0;
         load_returns <= '0;
+        load_pass <= 1'b0;
         fitst_issued <= 1'b0;
         fitst_loaded <= 1'b0;
       end else if (load_busy) begin
@@ -185,6 +195,11 @@ module gbb_fit
           load_requests <= load_requests + 4'd1;
         if (fr_rvalid)
           load_returns <= load_returns + 4'd1;
+        if (pass_switch) begin
+          load_pass <= 1'b1;
+          load_requests <= '0;
+          load_returns <= '0;
+        end
         if (!fitst_issued && !store_any) begin
           fitst_issued <= 1'b1;
           fitst_wait[0] <= 1'b1;
@@ -227,13 +242,7 @@ module gbb_fit
   assign acc_start = acc_ready && (ctx_state[acc_pick] == CTX_WAIT_SUMS);
   assign solve_done = delta_valid && (delta_row == 2'd3);
 
-  // Measurement of the ring head, sign of the prompt tap and shift s applied
-  logic [23:0] tap_head;
-  logic [24:0] tap_signed;
-
-  assign tap_head = ring_head[tap_ctx];
-  assign tap_signed = ctx_neg[tap_ctx] ? -25'($signed(tap_head)) : 25'($signed(tap_head));
-  assign measured = 16'($signed(tap_signed) >>> ctx_shift[tap_ctx]);
+  assign measured = ring_head[tap_ctx];
 
   gbb_fit_acc u_acc (
     .clk(gated_clk),
@@ -332,18 +341,18 @@ module gbb_fit
       ctx_chan[load_ctx_next] <= queue_head[4:1];
     if (load_start)
       load_max <= '0;
-    else if (load_busy && fr_rvalid && return_magnitude > load_max)
+    else if (load_busy && !load_pass && fr_rvalid && return_magnitude > load_max)
       load_max <= return_magnitude;
-    if (load_busy && fr_rvalid && load_returns == 4'(PROMPT))
-      ctx_neg[load_ctx] <= return_i[23];
+    if (load_busy && !load_pass && fr_rvalid && load_returns == 4'(PROMPT))
+      load_neg <= return_i[23];
+    if (pass_switch)
+      load_shift <= (max_length > 5'd14) ? 4'(max_length - 5'd14) : 4'd0;
     if (load_busy && fitst_wait[2]) begin
       ctx_a1[load_ctx] <= fitst_rdata[63:48];
       ctx_a2[load_ctx] <= fitst_rdata[47:32];
       ctx_d1[load_ctx] <= fitst_rdata[31:16];
       ctx_d2[load_ctx] <= fitst_rdata[15:0];
     end
-    if (load_finish)
-      ctx_shift[load_ctx] <= (max_length > 5'd14) ? 4'(max_length - 5'd14) : 4'd0;
     if (delta_valid) begin
       case (delta_row)
         2'd0: ctx_a1[solve_ctx] <= updated;
@@ -354,13 +363,13 @@ module gbb_fit
     end
   end
 
-  // Tap rings, loaded in tap order and turned once per row
+  // Tap rings of measurements, loaded in tap order and turned once per row
   for (genvar c = 0; c < 2; c++) begin : g_ring
-    logic [23:0] ring [TAPS];
-    logic        ring_load;
-    logic        ring_turn;
+    logic signed [15:0] ring [TAPS];
+    logic               ring_load;
+    logic               ring_turn;
 
-    assign ring_load = load_busy && fr_rvalid && (load_ctx == 1'(c));
+    assign ring_load = load_busy && load_pass && fr_rvalid && (load_ctx == 1'(c));
     assign ring_turn = tap_take && (tap_ctx == 1'(c));
     assign ring_head[c] = ring[0];
 
@@ -368,7 +377,7 @@ module gbb_fit
       if (ring_load || ring_turn) begin
         for (int k = 0; k < TAPS - 1; k++)
           ring[k] <= ring[k + 1];
-        ring[TAPS - 1] <= ring_load ? return_i : ring[0];
+        ring[TAPS - 1] <= ring_load ? return_measured : ring[0];
       end
     end
   end
