@@ -233,7 +233,8 @@ for SHAPE.
 
 "Active" means the effective enable. A refused write changes nothing and
 increments ``refused_count``. One accepted write can wait for its memory at a
-time, and a write latched while it waits is refused. A write waits in
+time, and a write latched while it waits is refused. A SHAPE write waits
+until the last of its four entries goes to the memory. A write waits in
 particular while ``core_reset`` holds the units, and is made once the reset
 ends, so a second write latched during a core reset is refused.
 

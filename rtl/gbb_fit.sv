@@ -96,7 +96,6 @@ module gbb_fit
   logic any_active;
   logic idle;
   logic host_shape;
-  logic [1:0] shape_left;
 
   assign any_active = (ctx_state[0] != CTX_FREE) || (ctx_state[1] != CTX_FREE);
   assign idle = queue_empty && !any_active;
@@ -383,12 +382,18 @@ module gbb_fit
   end
 
   // Memory ports, registered. A SHAPE write fills four entries from the aligned base, one per
-  // cycle, and no other host write is granted until it is done.
+  // cycle, straight from the held command, and is granted with its last entry so that the
+  // command stays in place until then.
   logic [8:0]  host_shape_addr;
-  logic [47:0] shape_hold;
+  logic        host_free;
+  logic        shape_start;
+  logic        shape_burst;
+  logic [1:0]  shape_entry;
 
-  assign busy = !idle || host_shape || (shape_left != 2'd0);
-  assign hw_gnt = hw_req && idle && !busy_q && (shape_left == 2'd0);
+  assign busy = !idle || host_shape || shape_burst;
+  assign host_free = hw_req && idle && !busy_q && !shape_burst;
+  assign shape_start = host_free && !hw_target;
+  assign hw_gnt = (host_free && hw_target) || (shape_burst && (shape_entry == 2'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,8 +404,8 @@ module gbb_fit
       host_shape <= 1'b0;
       host_shape_addr <= '0;
       shape_wdata <= '0;
-      shape_left <= '0;
-      shape_hold <= '0;
+      shape_burst <= 1'b0;
+      shape_entry <= '0;
     end else begin
       fitst_en <= 1'b0;
       fitst_we <= 1'b0;
@@ -413,24 +418,22 @@ module gbb_fit
       end else if (load_busy && !fitst_issued) begin
         fitst_en <= 1'b1;
         fitst_addr <= {ctx_chan[load_ctx], 4'd0};
-      end else if (hw_gnt && hw_target) begin
+      end else if (host_free && hw_target) begin
         fitst_en <= 1'b1;
         fitst_we <= 1'b1;
         fitst_addr <= hw_addr[7:0];
         fitst_wdata <= hw_wdata;
       end
-      if (hw_gnt && !hw_target) begin
+      if (shape_start) begin
+        shape_burst <= 1'b1;
+        shape_entry <= '0;
+      end else if (shape_burst) begin
         host_shape <= 1'b1;
-        host_shape_addr <= {hw_addr[8:2], 2'b00};
-        shape_wdata <= hw_wdata[15:0];
-        shape_hold <= hw_wdata[63:16];
-        shape_left <= 2'd3;
-      end else if (shape_left != 2'd0) begin
-        host_shape <= 1'b1;
-        host_shape_addr <= host_shape_addr + 9'd1;
-        shape_wdata <= shape_hold[15:0];
-        shape_hold <= {16'd0, shape_hold[47:16]};
-        shape_left <= shape_left - 2'd1;
+        host_shape_addr <= {hw_addr[8:2], shape_entry};
+        shape_wdata <= hw_wdata[16 * shape_entry +: 16];
+        shape_entry <= shape_entry + 2'd1;
+        if (shape_entry == 2'd3)
+          shape_burst <= 1'b0;
       end
     end
   end
