@@ -120,7 +120,9 @@ Port                        Dir   Use
 ``busy``                    out   a block is in progress
 =========================== ===== =====================================================
 
-The snapshot outputs ``ep_chan`` to ``ep_code_rate`` hold their values for at
+``blk_half`` and ``blk_time`` must hold from ``blk_start`` until the next
+``blk_start``, because the engine takes them in the cycle after it. The
+snapshot outputs ``ep_chan`` to ``ep_code_rate`` hold their values for at
 least 12 cycles from ``ep_valid``, until the engine takes its next snapshot.
 The observable unit writes the three SMST words straight from them within 9
 cycles and keeps no copy.

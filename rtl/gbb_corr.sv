@@ -87,9 +87,9 @@ module gbb_corr
   assign unused_scan = ^scan_in;
 
   // Input registers
+  // blk_half and blk_time hold from one blk_start to the next, so the block registers below
+  // take them straight from the ports and serve as their input registers.
   logic        blk_start_q;
-  logic        blk_half_q;
-  logic [45:0] blk_time_q;
   logic [15:0] ch_enable_q;
   logic        ctx_rvalid_q;
   logic [63:0] ctx_rdata_q;
@@ -107,8 +107,6 @@ module gbb_corr
   end
 
   always_ff @(posedge clk) begin
-    blk_half_q <= blk_half;
-    blk_time_q <= blk_time;
     ctx_rdata_q <= ctx_rdata;
   end
 
@@ -125,8 +123,8 @@ module gbb_corr
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      block_half <= blk_half_q;
-      block_time <= blk_time_q;
+      block_half <= blk_half;
+      block_time <= blk_time;
     end
   end
 

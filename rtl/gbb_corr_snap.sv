@@ -41,7 +41,8 @@ module gbb_corr_snap
   logic        take_clk;
   logic        time_clk;
 
-  // Time, sample count first, then the carry into seconds
+  // Time, sample count first, then the carry into seconds. The block time holds for the
+  // whole block, so its seconds are read again in the second cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
@@ -68,7 +69,6 @@ module gbb_corr_snap
 
   always_ff @(posedge take_clk) begin
     sample_sum <= {1'b0, block_time[25:0]} + {16'd0, word, 3'b000} + 27'd8;
-    seconds <= block_time[45:26];
     ep_chan <= chan;
     ep_first <= first;
     ep_chip <= chip;
@@ -79,6 +79,7 @@ module gbb_corr_snap
   end
 
   assign carry = sample_sum >= SAMPLES;
+  assign seconds = block_time[45:26];
 
   always_ff @(posedge time_clk) begin
     ep_time[25:0] <= carry ? 26'(sample_sum - SAMPLES) : sample_sum[25:0];
