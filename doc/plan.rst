@@ -274,11 +274,13 @@ the mantissa ``mt = a >> (e - 7)`` (or ``a << (7 - e)`` for e < 7) lies in
 ``(x * R) >>> (e + 8 - s)``, a left shift where that count is negative,
 saturated to 16 bits.
 
-Budget: at TAPS = 9 a pair of channels advances one iteration in about
-36 + 5 + 40 = 81 cycles, so a channel takes F = 8 x 81 / 2 + 40 = 364 cycles
+Budget: at TAPS = 7 a pair of channels advances one iteration in about
+28 + 5 + 40 = 73 cycles, so a channel takes F = 8 x 73 / 2 + 40 = 332 cycles
 at 8 iterations. With all 16 epochs in one block the first dump leads the
-last by about 3,585 cycles, and the last fit ends 16 x 364 - 3,585 = 2,239
-cycles after the last dump, against the host's limit of 4,800.
+last by about 3,585 cycles, and the last fit ends 16 x 332 - 3,585 = 1,727
+cycles after the last dump, against the host's limit of 4,800. The second
+read of the tap sums adds about TAPS + 4 cycles to each load, and the
+testbench's workload measures 2,128 cycles on commit 0794b12.
 
 Observable unit
 ---------------
@@ -325,6 +327,35 @@ record window       the last dump before the output next goes idle, to the last
 The testbench reads these through the ring and fails when the read latency
 is over 7 or differs between buffers, the fit window is over 4,800, the
 record window over 6,000 or the block time over 6,144 cycles.
+
+Sizing
+------
+
+TAPS may be 7 to 11 and is chosen so that the cell count of both levels
+comes nearest to the planned 31,500. Every TAPS is far above that, so TAPS is
+7. The table gives the counts of synthesis alone (flow/synth.tcl, no
+placement) on commit 0794b12, with TAPS changed in ``gbb_pkg.sv`` for the
+rows of 9 and 11. "All cells" counts every cell, including the buffers and
+tie cells that synthesis inserts, and "logic cells" leaves those out.
+
+==== ========= ========= =========== ======
+TAPS Level     All cells Logic cells Flops
+==== ========= ========= =========== ======
+7    partition 19,852    19,128      2,676
+7    top       93,507    50,293      6,692
+7    both      113,359   69,421      9,368
+9    partition 20,774    20,002      2,968
+9    top       96,287    51,812      7,245
+9    both      117,061   71,814      10,213
+11   partition 24,370    23,462      3,260
+11   top       97,226    52,388      7,310
+11   both      121,596   75,850      10,570
+==== ========= ========= =========== ======
+
+The flop count is what the scan chains have to hold (see Scan). At TAPS = 7
+the RTL of commit a18b51a had 10,777 flops (2,743 and 8,034), over the 9,600
+that 8 chains of 1,200 allow, and the units were reworked to drop
+registers that duplicated others or were wider than their arithmetic needs.
 
 Floorplan
 ---------
@@ -549,31 +580,31 @@ between the trees. A synchronizer's first stage
 and a cut that would separate them moves one flop on. The first stage
 therefore only ever feeds its own second stage, and no chain ends on it.
 
-The chain lengths are from the stitching in the placement log of run r4.
-The trees follow one another by size, so chain 7 holds the last
-``clk_core`` flops and then the ``clk_ring`` and ``clk_if`` flops, and its
-2 lockup latches sit at those two changes of tree.
+The chain lengths below follow by this rule from the flop counts of
+synthesis on commit 0794b12: 2,676 in the partition and 6,692 at the top,
+9,368 in all. The placement flow has not been run on that commit, so they are
+not yet taken from a stitching log, and a synchronizer pair at a cut can move
+it by one flop. The trees follow one another by size (5,819 top-level flops
+on ``clk_core``, 483 on ``clk_ring`` and 390 on ``clk_if``), so chain 7 holds
+the last 298 ``clk_core`` flops and then the ``clk_ring`` and ``clk_if``
+flops, and its 2 lockup latches sit at those two changes of tree.
 
 ===== ============== =============== =============== ========= ===== ==============
 Chain Input          Output          Partition flops Top flops Total Lockup latches
 ===== ============== =============== =============== ========= ===== ==============
-0     ``if_data[0]`` ``out_data[0]`` 1,022           378       1,400 0
-1     ``if_data[1]`` ``out_data[1]`` 1,023           377       1,400 0
-2     ``if_data[2]`` ``out_data[2]`` 1,022           377       1,399 0
-3     ``if_data[3]`` ``out_data[3]``                 1,400     1,400 0
-4     ``if_data[4]`` ``out_data[4]``                 1,400     1,400 0
-5     ``if_data[5]`` ``out_data[5]``                 1,400     1,400 0
-6     ``if_data[6]`` ``out_data[6]``                 1,399     1,399 0
-7     ``if_data[7]`` ``out_data[7]``                 1,400     1,400 2
+0     ``if_data[0]`` ``out_data[0]`` 892             279       1,171 0
+1     ``if_data[1]`` ``out_data[1]`` 892             279       1,171 0
+2     ``if_data[2]`` ``out_data[2]`` 892             279       1,171 0
+3     ``if_data[3]`` ``out_data[3]``                 1,171     1,171 0
+4     ``if_data[4]`` ``out_data[4]``                 1,171     1,171 0
+5     ``if_data[5]`` ``out_data[5]``                 1,171     1,171 0
+6     ``if_data[6]`` ``out_data[6]``                 1,171     1,171 0
+7     ``if_data[7]`` ``out_data[7]``                 1,171     1,171 2
 ===== ============== =============== =============== ========= ===== ==============
 
-
-This is a known miss. The design has 11,198 flops, 8,131 at the top and 3,067
-in the partition (scan replacement logs of r4), so 8 chains hold about 1,400
-flops each against the architecture's limit of 1,200. Meeting it needs either
-more scan ports or fewer flops, and it stays open. The flow's floorplan
-check holds every chain to 1,200 flops, so it reports the miss at the top,
-where it has not run yet in r4.
+Every chain stays under the architecture's limit of 1,200 flops, which
+leaves room for 232 more flops on the die. The flow's floorplan check holds
+every chain to 1,200 flops after placement.
 
 Test plan
 ---------
