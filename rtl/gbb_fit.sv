@@ -1,10 +1,11 @@
 // Two-ray fit unit
-// Dumps of active channels wait in the dump queue in order, and two channel contexts take turns on one shape
-// reader (gbb_fit_acc) and one solver (gbb_fit_solve), so one channel's solve overlaps the other's
-// shape reads. A context loads the tap sums and FITST word 0, runs fit_iters iterations, writes
-// FITST word 0 back and reports d1 and d2 to the observable unit. The loader reads the tap sums
-// twice, first for the sign of the prompt and the common shift and then to store each tap's
-// 16-bit measurement in a ring that turns by one tap for every Jacobian row.
+// Dumps of active channels wait in the dump queue in order, and two channel contexts take turns
+// on one shape reader (gbb_fit_acc) and one solver (gbb_fit_solve), so one channel's solve
+// overlaps the other's shape reads. A context loads the tap sums and FITST word 0, runs fit_iters
+// iterations, writes FITST word 0 back and reports d1 and the reflection byte to the observable
+// unit. The loader reads the tap sums twice, first for the sign of the prompt and the common
+// shift and then to store each tap's 16-bit measurement in a ring that turns by one tap for every
+// Jacobian row.
 `default_nettype none
 
 module gbb_fit

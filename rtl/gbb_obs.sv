@@ -112,7 +112,7 @@ module gbb_obs
   end
 
   // Snapshot waiting for the SMST port
-  // The engine holds its ep_ outputs for at least 10 cycles from ep_valid, and the three
+  // The engine holds its ep_ outputs for at least 12 cycles from ep_valid, and the three
   // words are written within 9, so we write them straight from the partition's registers.
   logic        snap_pending;
   logic [1:0]  snap_word;
