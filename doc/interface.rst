@@ -120,6 +120,13 @@ Port                        Dir   Use
 ``busy``                    out   a block is in progress
 =========================== ===== =====================================================
 
+``blk_half`` and ``blk_time`` must hold from ``blk_start`` until the next
+``blk_start``, because the engine takes them in the cycle after it. The
+snapshot outputs ``ep_chan`` to ``ep_code_rate`` hold their values for at
+least 12 cycles from ``ep_valid``, until the engine takes its next snapshot.
+The observable unit writes the three SMST words straight from them within 9
+cycles and keeps no copy.
+
 Configuration ring
 ------------------
 
@@ -228,7 +235,8 @@ for SHAPE.
 
 "Active" means the effective enable. A refused write changes nothing and
 increments ``refused_count``. One accepted write can wait for its memory at a
-time, and a write latched while it waits is refused. A write waits in
+time, and a write latched while it waits is refused. A SHAPE write waits
+until the last of its four entries goes to the memory. A write waits in
 particular while ``core_reset`` holds the units, and is made once the reset
 ends, so a second write latched during a core reset is refused.
 

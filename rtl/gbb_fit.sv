@@ -1,9 +1,11 @@
 // Two-ray fit unit
-// Dumps of active channels queue in order, and two channel contexts take turns on one shape
-// reader (gbb_fit_acc) and one solver (gbb_fit_solve), so one channel's solve overlaps the other's
-// shape reads. A context loads the tap sums and FITST word 0, runs fit_iters iterations, writes
-// FITST word 0 back and reports d1 and d2 to the observable unit. The tap sums of a context sit
-// in a ring that turns by one tap for every Jacobian row, so no tap select is needed.
+// Dumps of active channels wait in the dump queue in order, and two channel contexts take turns
+// on one shape reader (gbb_fit_acc) and one solver (gbb_fit_solve), so one channel's solve
+// overlaps the other's shape reads. A context loads the tap sums and FITST word 0, runs fit_iters
+// iterations, writes FITST word 0 back and reports d1 and the reflection byte to the observable
+// unit. The loader reads the tap sums twice, first for the sign of the prompt and the common
+// shift and then to store each tap's 16-bit measurement in a ring that turns by one tap for every
+// Jacobian row.
 `default_nettype none
 
 module gbb_fit
@@ -14,11 +16,11 @@ module gbb_fit
   input  wire               scan_en,
   input  wire [3:0]         fit_iters,
   input  wire [1:0]         fit_damp,
-  input  wire [15:0]        ch_active,
   input  wire               status_clear,
-  input  wire               dump_valid,
-  input  wire [3:0]         dump_chan,
-  input  wire               dump_bank,
+  input  wire               dump_pushed,
+  input  wire               dump_waiting,
+  input  wire [4:0]         dump_head,
+  output logic              dump_pop,
   output logic              fr_req,
   output logic              fr_bank,
   output logic [7:0]        fr_addr,
@@ -45,7 +47,7 @@ module gbb_fit
   output logic              fit_done,
   output logic [3:0]        fit_chan,
   output logic [15:0]       fit_d1,
-  output logic [15:0]       fit_d2,
+  output logic [7:0]        fit_reflection,
   output logic [12:0]       mon_fit_window,
   output logic              busy
 );
@@ -72,44 +74,21 @@ module gbb_fit
   );
 
   // Dump queue
-  logic [4:0] queue_chan_bank [16];
-  logic [4:0] queue_write;
-  logic [4:0] queue_read;
   logic       queue_empty;
-  logic       queue_full;
   logic       queue_push;
   logic       queue_pop;
   logic [4:0] queue_head;
 
-  assign queue_empty = (queue_write == queue_read);
-  assign queue_full = (queue_write[3:0] == queue_read[3:0]) && (queue_write[4] != queue_read[4]);
-  assign queue_push = dump_valid && ch_active[dump_chan] && !queue_full;
-  assign queue_head = queue_chan_bank[queue_read[3:0]];
-
-  always_ff @(posedge clk) begin
-    if (queue_push)
-      queue_chan_bank[queue_write[3:0]] <= {dump_chan, dump_bank};
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-    end else begin
-      if (queue_push)
-        queue_write <= queue_write + 5'd1;
-      if (queue_pop)
-        queue_read <= queue_read + 5'd1;
-    end
-  end
+  assign queue_empty = !dump_waiting;
+  assign queue_push = dump_pushed;
+  assign queue_head = dump_head;
+  assign dump_pop = queue_pop;
 
   // Contexts
   ctx_state_t         ctx_state [2];
   logic [3:0]         ctx_chan [2];
   logic [3:0]         ctx_iters [2];
-  logic [23:0]        ring_head [2];
-  logic               ctx_neg [2];
-  logic [3:0]         ctx_shift [2];
+  logic signed [15:0] ring_head [2];
   logic signed [15:0] ctx_a1 [2];
   logic signed [15:0] ctx_a2 [2];
   logic signed [15:0] ctx_d1 [2];
@@ -118,7 +97,6 @@ module gbb_fit
   logic any_active;
   logic idle;
   logic host_shape;
-  logic [1:0] shape_left;
 
   assign any_active = (ctx_state[0] != CTX_FREE) || (ctx_state[1] != CTX_FREE);
   assign idle = queue_empty && !any_active;
@@ -134,6 +112,10 @@ module gbb_fit
   logic [2:0]  fitst_wait;
   logic        fitst_loaded;
   logic [23:0] load_max;
+  logic        load_pass;
+  logic        load_neg;
+  logic [3:0]  load_shift;
+  logic        pass_switch;
   logic        load_start;
   logic        load_ctx_next;
   logic        load_finish;
@@ -141,11 +123,14 @@ module gbb_fit
   logic        store_ctx;
   logic [23:0] return_i;
   logic [23:0] return_magnitude;
+  logic [24:0] return_signed;
+  logic signed [15:0] return_measured;
 
   assign load_ctx_next = (ctx_state[0] == CTX_FREE) ? 1'b0 : 1'b1;
   assign load_start = !load_busy && !queue_empty && (ctx_state[load_ctx_next] == CTX_FREE);
   assign queue_pop = load_start;
-  assign load_finish = load_busy && fitst_loaded && (load_returns == 4'(TAPS));
+  assign pass_switch = load_busy && !load_pass && (load_returns == 4'(TAPS));
+  assign load_finish = load_busy && load_pass && fitst_loaded && (load_returns == 4'(TAPS));
 
   assign fr_req = load_busy && (load_requests != 4'(TAPS));
   assign fr_bank = load_bank;
@@ -153,6 +138,8 @@ module gbb_fit
 
   assign return_i = fr_rdata[47:24];
   assign return_magnitude = return_i[23] ? -return_i : return_i;
+  assign return_signed = load_neg ? -25'($signed(return_i)) : 25'($signed(return_i));
+  assign return_measured = 16'($signed(return_signed) >>> load_shift);
 
   function automatic logic signed [15:0] add_saturate(logic signed [15:0] x, logic signed [15:0] y);
     logic signed [16:0] total;
@@ -188,6 +175,7 @@ module gbb_fit
       load_bank <= 1'b0;
       load_requests <= '0;
       load_returns <= '0;
+      load_pass <= 1'b0;
       fitst_issued <= 1'b0;
       fitst_wait <= '0;
       fitst_loaded <= 1'b0;
@@ -199,6 +187,7 @@ module gbb_fit
         load_bank <= queue_head[0];
         load_requests <= '0;
         load_returns <= '0;
+        load_pass <= 1'b0;
         fitst_issued <= 1'b0;
         fitst_loaded <= 1'b0;
       end else if (load_busy) begin
@@ -206,6 +195,11 @@ module gbb_fit
           load_requests <= load_requests + 4'd1;
         if (fr_rvalid)
           load_returns <= load_returns + 4'd1;
+        if (pass_switch) begin
+          load_pass <= 1'b1;
+          load_requests <= '0;
+          load_returns <= '0;
+        end
         if (!fitst_issued && !store_any) begin
           fitst_issued <= 1'b1;
           fitst_wait[0] <= 1'b1;
@@ -248,13 +242,7 @@ module gbb_fit
   assign acc_start = acc_ready && (ctx_state[acc_pick] == CTX_WAIT_SUMS);
   assign solve_done = delta_valid && (delta_row == 2'd3);
 
-  // Measurement of the ring head, sign of the prompt tap and shift s applied
-  logic [23:0] tap_head;
-  logic [24:0] tap_signed;
-
-  assign tap_head = ring_head[tap_ctx];
-  assign tap_signed = ctx_neg[tap_ctx] ? -25'($signed(tap_head)) : 25'($signed(tap_head));
-  assign measured = 16'($signed(tap_signed) >>> ctx_shift[tap_ctx]);
+  assign measured = ring_head[tap_ctx];
 
   gbb_fit_acc u_acc (
     .clk(gated_clk),
@@ -353,18 +341,18 @@ module gbb_fit
       ctx_chan[load_ctx_next] <= queue_head[4:1];
     if (load_start)
       load_max <= '0;
-    else if (load_busy && fr_rvalid && return_magnitude > load_max)
+    else if (load_busy && !load_pass && fr_rvalid && return_magnitude > load_max)
       load_max <= return_magnitude;
-    if (load_busy && fr_rvalid && load_returns == 4'(PROMPT))
-      ctx_neg[load_ctx] <= return_i[23];
+    if (load_busy && !load_pass && fr_rvalid && load_returns == 4'(PROMPT))
+      load_neg <= return_i[23];
+    if (pass_switch)
+      load_shift <= (max_length > 5'd14) ? 4'(max_length - 5'd14) : 4'd0;
     if (load_busy && fitst_wait[2]) begin
       ctx_a1[load_ctx] <= fitst_rdata[63:48];
       ctx_a2[load_ctx] <= fitst_rdata[47:32];
       ctx_d1[load_ctx] <= fitst_rdata[31:16];
       ctx_d2[load_ctx] <= fitst_rdata[15:0];
     end
-    if (load_finish)
-      ctx_shift[load_ctx] <= (max_length > 5'd14) ? 4'(max_length - 5'd14) : 4'd0;
     if (delta_valid) begin
       case (delta_row)
         2'd0: ctx_a1[solve_ctx] <= updated;
@@ -375,13 +363,13 @@ module gbb_fit
     end
   end
 
-  // Tap rings, loaded in tap order and turned once per row
+  // Tap rings of measurements, loaded in tap order and turned once per row
   for (genvar c = 0; c < 2; c++) begin : g_ring
-    logic [23:0] ring [TAPS];
-    logic        ring_load;
-    logic        ring_turn;
+    logic signed [15:0] ring [TAPS];
+    logic               ring_load;
+    logic               ring_turn;
 
-    assign ring_load = load_busy && fr_rvalid && (load_ctx == 1'(c));
+    assign ring_load = load_busy && load_pass && fr_rvalid && (load_ctx == 1'(c));
     assign ring_turn = tap_take && (tap_ctx == 1'(c));
     assign ring_head[c] = ring[0];
 
@@ -389,18 +377,24 @@ module gbb_fit
       if (ring_load || ring_turn) begin
         for (int k = 0; k < TAPS - 1; k++)
           ring[k] <= ring[k + 1];
-        ring[TAPS - 1] <= ring_load ? return_i : ring[0];
+        ring[TAPS - 1] <= ring_load ? return_measured : ring[0];
       end
     end
   end
 
   // Memory ports, registered. A SHAPE write fills four entries from the aligned base, one per
-  // cycle, and no other host write is granted until it is done.
+  // cycle, straight from the held command, and is granted with its last entry so that the
+  // command stays in place until then.
   logic [8:0]  host_shape_addr;
-  logic [47:0] shape_hold;
+  logic        host_free;
+  logic        shape_start;
+  logic        shape_burst;
+  logic [1:0]  shape_entry;
 
-  assign busy = !idle || host_shape || (shape_left != 2'd0);
-  assign hw_gnt = hw_req && idle && !busy_q && (shape_left == 2'd0);
+  assign busy = !idle || host_shape || shape_burst;
+  assign host_free = hw_req && idle && !busy_q && !shape_burst;
+  assign shape_start = host_free && !hw_target;
+  assign hw_gnt = (host_free && hw_target) || (shape_burst && (shape_entry == 2'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -411,8 +405,8 @@ module gbb_fit
       host_shape <= 1'b0;
       host_shape_addr <= '0;
       shape_wdata <= '0;
-      shape_left <= '0;
-      shape_hold <= '0;
+      shape_burst <= 1'b0;
+      shape_entry <= '0;
     end else begin
       fitst_en <= 1'b0;
       fitst_we <= 1'b0;
@@ -425,24 +419,22 @@ module gbb_fit
       end else if (load_busy && !fitst_issued) begin
         fitst_en <= 1'b1;
         fitst_addr <= {ctx_chan[load_ctx], 4'd0};
-      end else if (hw_gnt && hw_target) begin
+      end else if (host_free && hw_target) begin
         fitst_en <= 1'b1;
         fitst_we <= 1'b1;
         fitst_addr <= hw_addr[7:0];
         fitst_wdata <= hw_wdata;
       end
-      if (hw_gnt && !hw_target) begin
+      if (shape_start) begin
+        shape_burst <= 1'b1;
+        shape_entry <= '0;
+      end else if (shape_burst) begin
         host_shape <= 1'b1;
-        host_shape_addr <= {hw_addr[8:2], 2'b00};
-        shape_wdata <= hw_wdata[15:0];
-        shape_hold <= hw_wdata[63:16];
-        shape_left <= 2'd3;
-      end else if (shape_left != 2'd0) begin
-        host_shape <= 1'b1;
-        host_shape_addr <= host_shape_addr + 9'd1;
-        shape_wdata <= shape_hold[15:0];
-        shape_hold <= {16'd0, shape_hold[47:16]};
-        shape_left <= shape_left - 2'd1;
+        host_shape_addr <= {hw_addr[8:2], shape_entry};
+        shape_wdata <= hw_wdata[16 * shape_entry +: 16];
+        shape_entry <= shape_entry + 2'd1;
+        if (shape_entry == 2'd3)
+          shape_burst <= 1'b0;
       end
     end
   end
@@ -452,22 +444,16 @@ module gbb_fit
   assign shape_we = host_shape;
   assign shape_addr = host_shape ? host_shape_addr : acc_shape_addr;
 
-  // Result to the observable unit
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fit_done <= 1'b0;
-      fit_chan <= '0;
-      fit_d1 <= '0;
-      fit_d2 <= '0;
-    end else begin
-      fit_done <= store_any;
-      if (store_any) begin
-        fit_chan <= ctx_chan[store_ctx];
-        fit_d1 <= ctx_d1[store_ctx];
-        fit_d2 <= ctx_d2[store_ctx];
-      end
-    end
-  end
+  // Result to the observable unit, taken from the context in its store cycle
+  // The delay difference floored to 2^-4 chip always lies in -64..63, so the 8-bit saturation
+  // of the record byte never acts and a sign extension is enough.
+  logic signed [16:0] delay_difference;
+
+  assign delay_difference = 17'(ctx_d2[store_ctx]) - 17'(ctx_d1[store_ctx]);
+  assign fit_done = store_any;
+  assign fit_chan = ctx_chan[store_ctx];
+  assign fit_d1 = ctx_d1[store_ctx];
+  assign fit_reflection = 8'(delay_difference >>> 10);
 
   // Fit window monitor
   // A window opens at each dump and closes when the fits drain, so host SHAPE

@@ -1,6 +1,6 @@
 // Tracking loops, DLL, PLL and FLL at each dump
 //
-// Dumps of active channels wait in a 16-entry queue and are served one at a time.
+// Dumps of active channels wait in the dump queue and are served one at a time.
 // For each we read the prompt, early and late sums from the completed bank and CTX
 // words 4 and 5, form the discriminators with one shared Booth multiplier, run the
 // filters through one shifter, and write CTX words 3, 4 and 5. A dump takes about
@@ -21,9 +21,9 @@ module gbb_loop #(
   input  logic [4:0]  dll_k2,
   input  logic [15:0] ch_active,
 
-  input  logic        dump_valid,
-  input  logic [3:0]  dump_chan,
-  input  logic        dump_bank,
+  input  logic        dump_waiting,
+  input  logic [4:0]  dump_head,
+  output logic        dump_pop,
 
   output logic        lr_req,
   output logic        lr_bank,
@@ -63,11 +63,6 @@ module gbb_loop #(
   state_t state;
 
   // Dump queue
-  logic [4:0]  dump_queue [16];
-  logic [3:0]  queue_write_ptr;
-  logic [3:0]  queue_read_ptr;
-  logic [4:0]  queue_count;
-  logic        queue_push;
   logic        queue_pop;
   logic [4:0]  queue_head;
 
@@ -82,10 +77,6 @@ module gbb_loop #(
   // Operands
   logic signed [23:0] i_c;
   logic signed [23:0] q_c;
-  logic signed [23:0] i_e;
-  logic signed [23:0] q_e;
-  logic signed [23:0] i_l;
-  logic signed [23:0] q_l;
   logic               valid;
   logic signed [23:0] ip;
   logic signed [23:0] qp;
@@ -120,40 +111,14 @@ module gbb_loop #(
   logic [31:0]        freq_sum;
   logic [31:0]        code_difference;
 
+  function automatic logic [24:0] magnitude(logic [23:0] value);
+    return value[23] ? -25'($signed(value)) : 25'($signed(value));
+  endfunction
+
   // Dump queue
-  assign queue_push = dump_valid & ch_active[dump_chan];
-  assign queue_pop = (state == IDLE) & (queue_count != 5'd0);
-  assign queue_head = dump_queue[queue_read_ptr];
-
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      dump_queue[queue_write_ptr] <= {dump_chan, dump_bank};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write_ptr <= 4'd0;
-      queue_read_ptr <= 4'd0;
-      queue_count <= 5'd0;
-    end else begin
-      if (queue_push) begin
-        queue_write_ptr <= queue_write_ptr + 4'd1;
-      end
-      if (queue_pop) begin
-        queue_read_ptr <= queue_read_ptr + 4'd1;
-      end
-      queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
-    end
-  end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (queue_push && queue_count == 5'd16) begin
-      $error("gbb_loop: dump queue overflow");
-    end
-  end
-`endif
+  assign queue_pop = (state == IDLE) & dump_waiting;
+  assign queue_head = dump_head;
+  assign dump_pop = queue_pop;
 
   // Sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -282,6 +247,12 @@ module gbb_loop #(
   end
 
   // Operand capture and filter results
+  // The early and late sums are needed only as |I| + |Q|, so those are formed as the
+  // words arrive and the sums themselves are not kept.
+  logic [25:0] power_in;
+
+  assign power_in = 26'(magnitude(lr_rdata[47:24])) + 26'(magnitude(lr_rdata[23:0]));
+
   always_ff @(posedge clk) begin
     if (state == FETCH && lr_rvalid) begin
       case (sum_responses)
@@ -289,14 +260,8 @@ module gbb_loop #(
           i_c <= lr_rdata[47:24];
           q_c <= lr_rdata[23:0];
         end
-        2'd1: begin
-          i_e <= lr_rdata[47:24];
-          q_e <= lr_rdata[23:0];
-        end
-        default: begin
-          i_l <= lr_rdata[47:24];
-          q_l <= lr_rdata[23:0];
-        end
+        2'd1: early_power <= power_in;
+        default: late_power <= power_in;
       endcase
     end
 
@@ -329,8 +294,6 @@ module gbb_loop #(
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
       ep <= i_c[23] ? -25'(q_c) : 25'(q_c);
-      early_power <= 26'(i_e[23] ? -25'(i_e) : 25'(i_e)) + 26'(q_e[23] ? -25'(q_e) : 25'(q_e));
-      late_power <= 26'(i_l[23] ? -25'(i_l) : 25'(i_l)) + 26'(q_l[23] ? -25'(q_l) : 25'(q_l));
     end
 
     if (state == DIFFERENCE) begin
@@ -406,7 +369,7 @@ module gbb_loop #(
     endcase
   end
 
-  assign busy = (state != IDLE) | (queue_count != 5'd0);
+  assign busy = (state != IDLE) | dump_waiting;
 
 endmodule
 

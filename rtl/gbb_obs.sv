@@ -23,7 +23,7 @@ module gbb_obs
   input  wire         fit_done,
   input  wire  [3:0]  fit_chan,
   input  wire  [15:0] fit_d1,
-  input  wire  [15:0] fit_d2,
+  input  wire  [7:0]  fit_reflection,
   output logic        smst_en,
   output logic        smst_we,
   output logic [7:0]  smst_addr,
@@ -75,7 +75,7 @@ module gbb_obs
   );
 
   // Fit results waiting for the sequence
-  logic [35:0] result_queue [4];
+  logic [27:0] result_queue [4];
   logic [2:0]  result_write;
   logic [2:0]  result_read;
   logic        result_empty;
@@ -86,7 +86,7 @@ module gbb_obs
 
   always_ff @(posedge clk) begin
     if (fit_done)
-      result_queue[result_write[1:0]] <= {fit_chan, fit_d1, fit_d2};
+      result_queue[result_write[1:0]] <= {fit_chan, fit_d1, fit_reflection};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,19 +112,23 @@ module gbb_obs
   end
 
   // Snapshot waiting for the SMST port
+  // The engine holds its ep_ outputs for at least 12 cycles from ep_valid, and the three
+  // words are written within 9, so we write them straight from the partition's registers.
   logic        snap_pending;
   logic [1:0]  snap_word;
-  logic [3:0]  snap_chan;
   logic [63:0] snap_data [3];
 
-  always_ff @(posedge gated_clk) begin
-    if (ep_valid) begin
-      snap_chan <= ep_chan;
-      snap_data[0] <= ep_carr_phase;
-      snap_data[1] <= {ep_time, ep_chip, 4'b0000};
-      snap_data[2] <= {ep_code_frac, ep_carr_freq};
+  assign snap_data[0] = ep_carr_phase;
+  assign snap_data[1] = {ep_time, ep_chip, 4'b0000};
+  assign snap_data[2] = {ep_code_frac, ep_carr_freq};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (ep_valid && snap_pending) begin
+      $error("gbb_obs: snapshot arrived before the last one was written");
     end
   end
+`endif
 
   // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -281,7 +285,6 @@ module gbb_obs
   assign delta_seconds = 21'(time_now[45:26]) - 21'(smst_rdata[45:26]);
   assign delta_sample = 27'(time_now[25:0]) - 27'(smst_rdata[25:0]);
 
-  logic signed [16:0] delay_difference;
   logic        [31:0] prediction_base;
   logic        [31:0] prediction_term;
   logic        [31:0] prediction_sum;
@@ -300,17 +303,12 @@ module gbb_obs
     prediction_sum = prediction_base + prediction_term;
   end
 
-  // The delay difference floored to 2^-4 chip always lies in -64..63, so the 8-bit saturation
-  // of the record byte never acts and a sign extension is enough
-  assign delay_difference = 17'($signed(result_queue[result_read[1:0]][15:0]))
-                          - 17'($signed(result_queue[result_read[1:0]][31:16]));
-
   always_ff @(posedge gated_clk) begin
     if (result_pop) begin
-      chan <= result_queue[result_read[1:0]][35:32];
-      d1 <= result_queue[result_read[1:0]][31:16];
-      reflection <= 8'($signed(delay_difference >>> 10));
-      first <= first_flag[result_queue[result_read[1:0]][35:32]];
+      chan <= result_queue[result_read[1:0]][27:24];
+      d1 <= result_queue[result_read[1:0]][23:8];
+      reflection <= result_queue[result_read[1:0]][7:0];
+      first <= first_flag[result_queue[result_read[1:0]][27:24]];
     end
 
     // dPhi times K, then dT from the seconds and samples, then dT times R0
@@ -392,7 +390,7 @@ module gbb_obs
       end else if (snap_allowed) begin
         smst_en <= 1'b1;
         smst_we <= 1'b1;
-        smst_addr <= {snap_chan, 4'd3 + 4'(snap_word)};
+        smst_addr <= {ep_chan, 4'd3 + 4'(snap_word)};
         smst_wdata <= snap_data[snap_word];
         snap_word <= snap_word + 2'd1;
         if (snap_word == 2'd2)

@@ -1,6 +1,6 @@
 // Coherent sum banks SUM0 and SUM1
 //
-// Flush words from the engine pass through a 16-word queue and then a spare and a head
+// Flush words from the engine pass through a short queue and then a spare and a head
 // register, and are added into SUM[bank] at {chan, tap} by a read-modify-write, or
 // written as they are when first is set. Whether the head issues is decided one cycle
 // ahead from registered state, so the issue logic never sees the queue read mux. A word
@@ -8,7 +8,9 @@
 // and fit read the completed bank through the cycles that the flush leaves free.
 `default_nettype none
 
-module gbb_sum (
+module gbb_sum
+  import gbb_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -55,7 +57,9 @@ module gbb_sum (
   output logic        busy
 );
 
-  localparam int DEPTH = 16;
+  // Queue depth, a power of two above TAPS (8 at TAPS 7, 16 at TAPS 9 and 11)
+  localparam int POINTER_BITS = $clog2(TAPS + 1);
+  localparam int DEPTH = 1 << POINTER_BITS;
 
   typedef struct packed {
     logic        dump;
@@ -65,11 +69,20 @@ module gbb_sum (
     logic [47:0] data;
   } flush_word_t;
 
+  // The last stage needs only the write address and the high halves of the data
+  typedef struct packed {
+    logic        dump;
+    logic        bank;
+    logic [7:0]  addr;
+    logic [11:0] high_i;
+    logic [11:0] high_q;
+  } write_word_t;
+
   flush_word_t incoming;
   flush_word_t queue [DEPTH];
-  logic [3:0]  write_ptr;
-  logic [3:0]  read_ptr;
-  logic [4:0]  count;
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] read_ptr;
+  logic [POINTER_BITS:0]   count;
   logic        pop;
 
   flush_word_t head;
@@ -86,7 +99,7 @@ module gbb_sum (
   flush_word_t stage1;
   flush_word_t stage2;
   flush_word_t stage3;
-  flush_word_t stage4;
+  write_word_t stage4;
   logic        stage1_valid;
   logic        stage2_valid;
   logic        stage3_valid;
@@ -131,31 +144,30 @@ module gbb_sum (
     end
   end
 
-  assign pop = spare_load & (count != 5'd0);
+  assign pop = spare_load & (count != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= 4'd0;
-      read_ptr <= 4'd0;
-      count <= 5'd0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
     end else begin
       if (fl_valid) begin
-        write_ptr <= write_ptr + 4'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 4'd1;
+        read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + {4'd0, fl_valid} - {4'd0, pop};
+      count <= count + (POINTER_BITS + 1)'(fl_valid) - (POINTER_BITS + 1)'(pop);
     end
   end
 
   // The engine pushes without back-pressure. A 256-cycle slot carries at most two
   // flushes of TAPS words and the queue drains at least one word every two cycles,
-  // so two back-to-back flushes of 11 words peak near 12 entries, head and spare
-  // included.
+  // so two back-to-back flushes peak near TAPS + 1 entries, head and spare included.
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (fl_valid && count == 5'(DEPTH)) begin
+    if (fl_valid && count == (POINTER_BITS + 1)'(DEPTH)) begin
       $error("gbb_sum: flush queue overflow");
     end
   end
@@ -176,7 +188,7 @@ module gbb_sum (
         head_valid <= spare_valid;
       end
       if (spare_load) begin
-        spare_valid <= (count != 5'd0);
+        spare_valid <= (count != '0);
       end
     end
   end
@@ -242,13 +254,14 @@ module gbb_sum (
     stage1 <= head;
     stage2 <= stage1;
     stage3 <= stage2;
-    stage4 <= stage3;
+    stage4 <= {stage3.dump, stage3.bank, stage3.addr, stage3.data[47:36], stage3.data[23:12]};
   end
 
   // Add or overwrite
   // The old sum arrives late from the station register, so each 24-bit add is split
-  // over two cycles. The low 12 bits and their carry are registered first.
-  assign old_sum = stage3.bank ? sum1_rdata : sum0_rdata;
+  // over two cycles. The low 12 bits and their carry are registered first. A first
+  // word adds to zero, which writes it as it is.
+  assign old_sum = stage3.first ? 48'd0 : (stage3.bank ? sum1_rdata : sum0_rdata);
 
   always_ff @(posedge clk) begin
     low_i <= {1'b0, stage3.data[35:24]} + {1'b0, old_sum[35:24]};
@@ -257,9 +270,9 @@ module gbb_sum (
     old_high_q <= old_sum[23:12];
   end
 
-  assign high_i = stage4.data[47:36] + old_high_i + {11'd0, low_i[12]};
-  assign high_q = stage4.data[23:12] + old_high_q + {11'd0, low_q[12]};
-  assign new_sum = stage4.first ? stage4.data : {high_i, low_i[11:0], high_q, low_q[11:0]};
+  assign high_i = stage4.high_i + old_high_i + {11'd0, low_i[12]};
+  assign high_q = stage4.high_q + old_high_q + {11'd0, low_q[12]};
+  assign new_sum = {high_i, low_i[11:0], high_q, low_q[11:0]};
 
   // Port owners per memory
   assign flush_uses = flush_write | flush_read;
@@ -363,7 +376,7 @@ module gbb_sum (
   assign fr_rvalid = fr_pipe[2];
   assign fr_rdata = fr_bank_pipe[2] ? sum1_rdata : sum0_rdata;
 
-  assign busy = (count != 5'd0) | spare_valid | head_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid;
+  assign busy = (count != '0) | spare_valid | head_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid;
 
 endmodule
 
