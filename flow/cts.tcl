@@ -182,6 +182,91 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $lockups_moved lockup latch enables moved to leaf nets"
 
+# Stray sinks: the tree builder can leave a register on a trunk net, which
+# then runs to it from a far buffer (run r10: u_core.u_ring.framing_count[7]_reg
+# 880 um from its driver, 217 ps of clock slew at the typical corner against
+# 150). A register or latch more than 150 um from the driver of a trunk net
+# (one that also feeds clock buffers) goes onto the nearest leaf that has room
+# and hangs from the same gate or root through buffers alone.
+proc cts_tree_root {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  error "cts: clock path from [$net getName] does not end"
+}
+proc cts_is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master] || [string match sg13g2_dl* $master]}]
+}
+set stray_moved 0
+set max_stray [expr {150 * [$block getDbUnitsPerMicron]}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match *clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set feeds_buffers 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set feeds_buffers 1
+    }
+  }
+  if {$driver eq "" || !$feeds_buffers} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![cts_is_register $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] sx sy
+    if {abs($sx - $dx) + abs($sy - $dy) <= $max_stray} {
+      continue
+    }
+    set root [cts_tree_root $net]
+    set target ""
+    set best 1e18
+    foreach other [$block getInsts] {
+      set clk [$other findITerm CLK]
+      if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [$clk getNet] eq $net || ![cts_is_register $other]} {
+        continue
+      }
+      lassign [$other getLocation] x y
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$distance < $best && [cts_sinks [$clk getNet]] < 8 && [cts_tree_root [$clk getNet]] eq $root} {
+        set best $distance
+        set target [$clk getNet]
+      }
+    }
+    if {$target eq ""} {
+      error "cts: no leaf with room for [$inst getName]"
+    }
+    puts "cts: [$inst getName] moved from [$net getName] to [$target getName]"
+    $iterm disconnect
+    $iterm connect $target
+    incr stray_moved
+  }
+}
+puts "cts: $stray_moved registers moved from trunk nets to leaf nets"
+
 # Port budgets follow the built tree, so the SDC is read again
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
