@@ -10,28 +10,28 @@ written most significant bit first.
 Top-level ports
 ---------------
 
-============== ===== ============ ==================================================
-Port           Dir   Clock        Use
-============== ===== ============ ==================================================
-``core_clk``   in    ``clk_core`` 120 MHz core clock
-``if_clk``     in    ``clk_if``   40 MHz sample clock, forwarded by the front-end
-``if_data[7:0]`` in  ``clk_if``   [7:6] L1 I, [5:4] L1 Q, [3:2] L5 I, [1:0] L5 Q;
-                                  scan inputs 0 to 7 in test mode
-``ring_clk``   in    ``clk_ring`` 10 MHz configuration ring clock, may stop between
-                                  transfers
-``ring_in``    in    ``clk_ring`` ring serial input
-``ring_latch`` in    ``clk_ring`` ring latch strobe
-``ring_out``   out   ``clk_ring`` ring serial output
-``out_clk``    out   ``clk_out``  60 MHz forwarded output clock (core divided by 2)
-``out_data[7:0]`` out ``clk_out`` record bytes; scan outputs 0 to 7 in test mode
-``out_valid``  out   ``clk_out``  high while ``out_data`` carries a record byte
-``pps``        out   ``clk_if``   pulse per second
-``tmark``      in    async        time-mark input, stamped on its rising edge
-``rst_n``      in    async        die reset, active low
-``scan_clk``   in    ``clk_scan`` scan shift clock, 25 MHz
-``test_mode``  in    static       1 selects ``scan_clk`` on every tree
-``scan_en``    in    ``clk_scan`` scan shift enable
-============== ===== ============ ==================================================
+================= ===== ============ ==================================================
+Port              Dir   Clock        Use
+================= ===== ============ ==================================================
+``core_clk``      in    ``clk_core`` 120 MHz core clock
+``if_clk``        in    ``clk_if``   40 MHz sample clock, forwarded by the front-end
+``if_data[7:0]``  in    ``clk_if``   [7:6] L1 I, [5:4] L1 Q, [3:2] L5 I, [1:0] L5 Q;
+                                     scan inputs 0 to 7 in test mode
+``ring_clk``      in    ``clk_ring`` 10 MHz configuration ring clock, may stop between
+                                     transfers
+``ring_in``       in    ``clk_ring`` ring serial input
+``ring_latch``    in    ``clk_ring`` ring latch strobe
+``ring_out``      out   ``clk_ring`` ring serial output
+``out_clk``       out   ``clk_out``  60 MHz forwarded output clock (core divided by 2)
+``out_data[7:0]`` out   ``clk_out``  record bytes; scan outputs 0 to 7 in test mode
+``out_valid``     out   ``clk_out``  high while ``out_data`` carries a record byte
+``pps``           out   ``clk_if``   pulse per second
+``tmark``         in    async        time-mark input, stamped on its rising edge
+``rst_n``         in    async        die reset, active low
+``scan_clk``      in    ``clk_scan`` scan shift clock, 25 MHz
+``test_mode``     in    static       1 selects ``scan_clk`` on every tree
+``scan_en``       in    ``clk_scan`` scan shift enable
+================= ===== ============ ==================================================
 
 Samples are sign and magnitude: bit 1 is the sign and bit 0 the magnitude,
 so ``00`` is +1, ``01`` is +3, ``10`` is -1 and ``11`` is -3.
@@ -69,56 +69,56 @@ Partition ``gbb_corr``
 All signals are on ``clk``. Outputs are registered at the partition's edge;
 inputs are registered once inside it.
 
-=========================== ===== =====================================================
-Port                        Dir   Use
-=========================== ===== =====================================================
-``clk``                     in    core clock (``clk_core``, ``clk_scan`` in shift)
-``rst_n``                   in    core unit reset, synchronous release
-``scan_en``                 in    scan shift enable
-``scan_in[2:0]``            in    scan chain inputs
-``scan_out[2:0]``           out   scan chain outputs (tied low until stitched)
-``blk_start``               in    one-cycle pulse: a buffer half is complete
-``blk_half``                in    the half to process (word address bit 8)
-``blk_time[45:0]``          in    receiver time of sample 0 of that half,
-                                  {seconds[19:0], sample[25:0]}
-``ch_enable[15:0]``         in    effective channel enables, read at ``blk_start``
-``sb1_ren``, ``sb5_ren``    out   read enables of SB_L1 and SB_L5 port B
+=============================== ===== =====================================================
+Port                            Dir   Use
+=============================== ===== =====================================================
+``clk``                         in    core clock (``clk_core``, ``clk_scan`` in shift)
+``rst_n``                       in    core unit reset, synchronous release
+``scan_en``                     in    scan shift enable
+``scan_in[2:0]``                in    scan chain inputs
+``scan_out[2:0]``               out   scan chain outputs (tied low until stitched)
+``blk_start``                   in    one-cycle pulse: a buffer half is complete
+``blk_half``                    in    the half to process (word address bit 8)
+``blk_time[45:0]``              in    receiver time of sample 0 of that half,
+                                      {seconds[19:0], sample[25:0]}
+``ch_enable[15:0]``             in    effective channel enables, read at ``blk_start``
+``sb1_ren``, ``sb5_ren``        out   read enables of SB_L1 and SB_L5 port B
 ``sb1_addr[8:0]``,
-``sb5_addr[8:0]``           out   read word addresses
+``sb5_addr[8:0]``               out   read word addresses
 ``sb1_data[31:0]``,
-``sb5_data[31:0]``          in    read data from the station flops, two cycles after
-                                  the address leaves the partition
-``ctx_req``                 out   context access request (always granted)
-``ctx_we``                  out   1 for a write
-``ctx_addr[7:0]``           out   {channel[3:0], word[3:0]}
-``ctx_wdata[63:0]``         out   write data
-``ctx_rvalid``              in    read data valid
-``ctx_rdata[63:0]``         in    read data, in request order
-``fl_valid``                out   flush word valid
-``fl_chan[3:0]``            out   channel
-``fl_tap[3:0]``             out   tap, 0 to TAPS-1
-``fl_bank``                 out   bank to add into (0 SUM0, 1 SUM1)
-``fl_first``                out   write instead of add
-``fl_epoch``                out   this flush closes the epoch (the dump follows)
-``fl_last``                 out   last tap of this flush
-``fl_i[23:0]``, ``fl_q[23:0]`` out signed partial sums
-``ep_valid``                out   epoch snapshot valid (one cycle)
-``ep_chan[3:0]``            out   channel
-``ep_first``                out   first epoch since the channel was enabled
-``ep_time[45:0]``           out   receiver time of the dump boundary
-``ep_chip[13:0]``           out   code chip count at the boundary
-``ep_code_frac[31:0]``      out   code phase fraction at the boundary
-``ep_carr_phase[63:0]``     out   carrier phase {cycles[31:0], fraction[31:0]}
-``ep_carr_freq[31:0]``      out   carrier frequency word in use
-``ep_code_rate[31:0]``      out   code rate word in use
+``sb5_data[31:0]``              in    read data from the station flops, two cycles after
+                                      the address leaves the partition
+``ctx_req``                     out   context access request (always granted)
+``ctx_we``                      out   1 for a write
+``ctx_addr[7:0]``               out   {channel[3:0], word[3:0]}
+``ctx_wdata[63:0]``             out   write data
+``ctx_rvalid``                  in    read data valid
+``ctx_rdata[63:0]``             in    read data, in request order
+``fl_valid``                    out   flush word valid
+``fl_chan[3:0]``                out   channel
+``fl_tap[3:0]``                 out   tap, 0 to TAPS-1
+``fl_bank``                     out   bank to add into (0 SUM0, 1 SUM1)
+``fl_first``                    out   write instead of add
+``fl_epoch``                    out   this flush closes the epoch (the dump follows)
+``fl_last``                     out   last tap of this flush
+``fl_i[23:0]``, ``fl_q[23:0]``  out   signed partial sums
+``ep_valid``                    out   epoch snapshot valid (one cycle)
+``ep_chan[3:0]``                out   channel
+``ep_first``                    out   first epoch since the channel was enabled
+``ep_time[45:0]``               out   receiver time of the dump boundary
+``ep_chip[13:0]``               out   code chip count at the boundary
+``ep_code_frac[31:0]``          out   code phase fraction at the boundary
+``ep_carr_phase[63:0]``         out   carrier phase {cycles[31:0], fraction[31:0]}
+``ep_carr_freq[31:0]``          out   carrier frequency word in use
+``ep_code_rate[31:0]``          out   code rate word in use
 ``mon_lat_l1[3:0]``,
-``mon_lat_l5[3:0]``         out   last measured address-to-accumulator latency
-``mon_blk_cycles[12:0]``    out   cycles of the last block, ``blk_start`` to the last
-                                  flush word
-``mon_blk_done``            out   one-cycle pulse when a block ends
-``mon_overrun``             out   one-cycle pulse: ``blk_start`` arrived while busy
-``busy``                    out   a block is in progress
-=========================== ===== =====================================================
+``mon_lat_l5[3:0]``             out   last measured address-to-accumulator latency
+``mon_blk_cycles[12:0]``        out   cycles of the last block, ``blk_start`` to the last
+                                      flush word
+``mon_blk_done``                out   one-cycle pulse when a block ends
+``mon_overrun``                 out   one-cycle pulse: ``blk_start`` arrived while busy
+``busy``                        out   a block is in progress
+=============================== ===== =====================================================
 
 ``blk_half`` and ``blk_time`` must hold from ``blk_start`` until the next
 ``blk_start``, because the engine takes them in the cycle after it. The

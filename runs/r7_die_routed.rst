@@ -28,13 +28,13 @@ routing converged with no overflow in 2 min 12 s over 5,667,084 um, and its
 antenna repair went from 186 to 90, 2 and 0 violations once the chain-end
 nets, which are dont_touch, could take a diode.
 
-============================ ============ ============
-Figure (slow corner)         Clock tree   Global route
-============================ ============ ============
-``clk_core`` WNS             -0.29 ns     -1.51 ns
-TNS (all groups)             n/a          -237.4 ns
+============================ ================== ==================
+Figure (slow corner)         Clock tree         Global route
+============================ ================== ==================
+``clk_core`` WNS             -0.29 ns           -1.51 ns
+TNS (all groups)             n/a                -237.4 ns
 Hold (slow / fast)           +0.048 / +0.020 ns -1.032 / -1.004 ns
-============================ ============ ============
+============================ ================== ==================
 
 The global-route figures are the estimate from the routes; the worst path
 was ``u_core.u_obs.d1[0]_reg`` to ``p_raw[31]``, where the launching flop
@@ -69,14 +69,14 @@ nets cleanly. The first round's placement estimate for the edited nets read
 -0.18 ns where extraction then gave -0.29 ns, so a second round repairs to a
 margin of 0.3 ns.
 
-============================== ============== ============== ==============
-Figure (flow, extracted)       Before ECO 1   After ECO 1    After ECO 2
-============================== ============== ============== ==============
-``clk_core`` WNS (slow)        -1.81 ns       -0.29 ns       -0.16 ns
-``clk_core`` TNS               -20.3 ns       -0.94 ns       see below
-Hold (slow / fast)             -0.128 / -0.161 +0.031 / +0.023 +0.032 / +0.026
-Nets routed again              n/a            2,133          1,075
-============================== ============== ============== ==============
+============================== ================ ================ ===============
+Figure (flow, extracted)       Before ECO 1     After ECO 1      After ECO 2
+============================== ================ ================ ===============
+``clk_core`` WNS (slow)        -1.81 ns         -0.29 ns         -0.16 ns
+``clk_core`` TNS               -20.3 ns         -0.94 ns         see below
+Hold (slow / fast)             -0.128 / -0.161  +0.031 / +0.023  +0.032 / +0.026
+Nets routed again              n/a              2,133            1,075
+============================== ================ ================ ===============
 
 After the second round the worst ``clk_core`` paths are still the
 multiplier in ``gbb_obs`` (``d1[0]`` to ``p_raw[31]``, -0.16 ns) and the
