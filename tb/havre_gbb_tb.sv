@@ -2038,8 +2038,8 @@ module havre_gbb_tb;
   // ---------------------------------------------------------------------------
   // Test: indirect writes to an inactive channel while the core units are in reset
 
-  // The ring and the configuration registers stay out of a core reset, and a write is accepted
-  // whenever its channel is not active, so both writes below must be taken and none counted
+  // The ring and the configuration registers stay out of a core reset. The first write waits
+  // for the reset to end, and the second, latched while it waits, is refused and counted.
   task automatic test_core_reset_writes();
     status_t s;
     logic [255:0] word;
@@ -2052,12 +2052,12 @@ module havre_gbb_tb;
     write_indirect(TARGET_CTX, 6 * 16 + 0, 64'h1111);
     write_indirect(TARGET_CTX, 6 * 16 + 1, 64'h2222);
     read_status(s);
-    expect_equal("two writes to inactive channel 6 during a core reset: refused_count", s.refused_count, 0);
+    expect_equal("two writes to inactive channel 6 during a core reset: refused_count", s.refused_count, 1);
     word = cfg_now;
     word[CORE_RESET] = 1'b0;
     apply_config(word);
     read_status(s);
-    expect_equal("after the core reset: refused_count", s.refused_count, 0);
+    expect_equal("after the core reset: refused_count", s.refused_count, 1);
   endtask
 
   // ---------------------------------------------------------------------------
