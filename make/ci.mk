@@ -11,8 +11,8 @@ ci:
 	  echo "== $$*"; \
 	  if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$*"; fi; \
 	}; \
-	step $(SIGNOFF) run signoff/havre_gbb.toml -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/ci-top; \
-	step $(SIGNOFF) run signoff/gbb_corr.toml -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/ci-corr; \
+	step $(SIGNOFF) run signoff/havre_gbb.toml -j 8 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci-top; \
+	step $(SIGNOFF) run signoff/gbb_corr.toml -j 8 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci-corr; \
 	step $(MAKE) --no-print-directory ci-corr; \
 	step $(SIGNOFF) run signoff/gbb_corr.toml --early $(BUILD)/gbb_corr/place.odb --out $(CI_OUT)/ci-corr-early; \
 	step $(MAKE) --no-print-directory synth-top; \

@@ -70,7 +70,7 @@ Test command (what CI runs):
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
 flow of `gbb_corr` through placement with its checks, `signoff run --early`
 on the placed partition and on the top's synthesized netlist, and the
 floorplan check on the top after scan replacement and the grid, and ends
