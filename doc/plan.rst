@@ -366,7 +366,8 @@ revision puts the front-end ADC there. The notch is a hard placement blockage
 with Metal1 to Metal5 obstructions, and the rows under it are cut back to its
 west edge. flow/floorplan_havre_gbb.tcl derives every size below from the
 synthesized netlist and finds each macro by master and instance name. The
-figures are from the floorplan log of run r4 (commit 2f24aec).
+figures are from the floorplan log of run r11 (commit 9df2190), the outline
+of the frozen RTL.
 
 Core size
 ~~~~~~~~~
@@ -376,33 +377,38 @@ utilization. Flops count at the size of their scan twins, since scan
 replacement follows the floorplan.
 
 =========================== ========================= =========================================
-Quantity                    Run r4                    Rule
+Quantity                    Run r11                   Rule
 =========================== ========================= =========================================
-Top-level standard cells    942,699 um2               synthesized, flops at scan size
-Partition standard cells    376,258 um2               from the partition's floorplan
+Top-level standard cells    825,811 um2               synthesized, flops at scan size
+Partition standard cells    341,401 um2               from the partition's floorplan
 SRAMs                       864,118 um2               nine macros
-L area                      4,202,009 um2             sum / 0.52, then rounded
-Core bounding box           2,679.36 x 1,787.94 um    width 1.5 x height, sites and rows
-Notch                       from (2,101.44, 1,523.34) 65% of width and height, whole sites and rows
-Die                         3,400 x 2,511 um          core, 40 um gap and 320 um of pad ring
+L area                      3,907,608 um2             sum / 0.52, then rounded
+Core bounding box           2,584.32 x 1,723.68 um    width 1.5 x height, sites and rows
+Core origin                 (360.00, 362.88)          pad ring, 40 um gap, whole sites and rows
+Notch                       from (2,040.00, 1,481.76) 65% of width and height, whole sites and rows
+Die                         3,305 x 2,447 um          core, 40 um gap and 320 um of pad ring
 Flat utilization            52.0%                     at sizing
+East pad row below notch    1,160.8 um                at least 14 pads of 80 um
 =========================== ========================= =========================================
 
-For example, (942,699 + 376,258 + 864,118) / 0.52 gives 4,198,221 um2 for
+For example, (825,811 + 341,401 + 864,118) / 0.52 gives 3,906,404 um2 for
 the L. The L is 1 - 0.35 x 0.35 = 87.75% of its bounding box, so the box is
-4,784,297 um2, which is 2,678.9 x 1,785.9 um at a width of 1.5 times the
-height. Rounding up to the 0.48 um site and the 3.78 um row (473 rows) and
-putting the notch on whole sites and rows gives an L of 4,202,009 um2 and
+4,451,742 um2, which is 2,584.1 x 1,722.7 um at a width of 1.5 times the
+height. Rounding up to the 0.48 um site and the 3.78 um row (456 rows) and
+putting the notch on whole sites and rows gives an L of 3,907,608 um2 and
 52.0%. The width must also hold the middle row (partition, CTX and OFIFO with
-their channels, 2,402 um) and the south row (2,241 um), and the height the two
-sample buffers, the partition and two 100 um station channels (1,539 um).
-In r4 the area sets both.
+their channels) and the south row, and the height the two sample buffers,
+the partition and two 100 um station channels. In r11 the area sets both.
 
 The pads are 80 x 180 um, 140 um inside the die edge, with a 40 um gap to the
 core for the core ring. The 14 east signal pads must fit below the notch line,
 so the south gap grows when the core edge below the notch is shorter than
-14 x 80 um. In r4 that row is 1,202.3 um and the gap stays at 40 um. Havre-GBB
-pad list gives every pad's position.
+14 x 80 um. In r11 that edge is 1,160.8 um and the gap stays at 40 um
+(42.88 um on the row grid). Havre-GBB pad list gives every pad's position.
+
+Earlier runs had more cells: run r4 (commit 2f24aec, TAPS 9 and the RTL
+before the flop cuts) sized a die of 3,400 x 2,511 um from 942,699 um2 of
+top-level and 376,258 um2 of partition cells.
 
 Macros
 ~~~~~~
@@ -410,21 +416,21 @@ Macros
 Every SRAM is a kit strip with its pins on one long edge. They are placed R0
 (pins on the bottom edge) or MX (pins on the top edge), never rotated, with
 the pin edge toward the logic that uses it. Positions are the lower left
-corner in die coordinates from the r6 floorplan (commit 5b542b6).
+corner in die coordinates from the r11 floorplan (commit 9df2190).
 
 ============= ========== ===================== ====== ===================================================
 Instance      Macro      Lower left (um)       Orient Reason
 ============= ========== ===================== ====== ===================================================
-``u_sb_l1``   2P 512x32  (360.00, 1,931.05)    R0     north arm's top edge, pins down to the partition
+``u_sb_l1``   2P 512x32  (360.00, 1,866.79)    R0     north arm's top edge, pins down to the partition
 ``u_sb_l5``   2P 512x32  (360.00, 362.88)      MX     south edge below SB_L1, pins up to the partition
-``u_corr``    partition  (440.00, 805.14)      R0     centred between the two sample buffers' pin edges
+``u_corr``    partition  (440.00, 793.80)      R0     centred between the two sample buffers' pin edges
 ``u_sum0``    1P 256x48  (1,085.49, 362.88)    MX     south edge beside SB_L5, pins up to ``gbb_sum``
 ``u_sum1``    1P 256x48  (1,721.97, 362.88)    MX     beside SUM0, pins up
-``u_shape``   1P 512x16  (2,802.56, 362.88)    MX     southeast corner, pins up to the fit unit
-``u_ctx``     1P 256x64  (1,087.49, 2,032.04)  R0     north arm's top edge beside SB_L1, pins down (see below)
-``u_ofifo``   2P 256x32  (2,336.53, 1,386.37)  R0     east edge under the notch line, beside the output pads
-``u_fitst``   1P 256x64  (2,254.88, 781.52)    MX     east edge, pins up into the fit channel
-``u_smst``    1P 256x64  (2,254.88, 1,040.30)  R0     east edge, pins down into the fit channel
+``u_shape``   1P 512x16  (2,707.51, 362.88)    MX     southeast corner, pins up to the fit unit
+``u_ctx``     1P 256x64  (1,087.49, 1,967.78)  R0     north arm's top edge beside SB_L1, pins down (see below)
+``u_ofifo``   2P 256x32  (2,241.49, 1,344.79)  R0     east edge under the notch line, beside the output pads
+``u_fitst``   1P 256x64  (2,159.84, 760.72)    MX     east edge, pins up into the fit channel
+``u_smst``    1P 256x64  (2,159.84, 1,019.50)  MX     east edge above the fit channel, pins up under OFIFO
 ============= ========== ===================== ====== ===================================================
 
 CTX first sat east of the partition under the notch line. Because the strips
@@ -434,8 +440,8 @@ die's global routing did not converge (run r4). At the north arm's top edge
 nothing has to cross it, and global routing converged with no overflow
 (run r6).
 
-The partition's north edge is 226.27 um below SB_L1's pin edge and its south
-edge 222.49 um above SB_L5's. The two differ by one row because the partition
+The partition's north edge is 214.93 um below SB_L1's pin edge and its south
+edge 211.15 um above SB_L5's (r11). The two differ by one row because the partition
 sits on the row grid. Each sample buffer read bus therefore has the same
 single station, and the read latency is 7 for both.
 
@@ -462,19 +468,20 @@ north edge, the SB_L5 pins on the south edge and all others on the east
 edge, on Metal2 to Metal4.
 
 =========================== ===================== ===========================
-Figure                      Run r4                Log
+Figure                      Run r11               Log
 =========================== ===================== ===========================
-Cell area at sizing         376,258 um2           partition floorplan
-Outline                     750.72 x 899.64 um    partition floorplan
-Placed                      394,463 um2, 61%      partition placement
-After clock tree and repair 433,854 um2, 67%      partition clock tree
+Cell area at sizing         341,401 um2           partition floorplan
+Outline                     716.16 x 858.06 um    partition floorplan
+Placed                      357,676 um2, 61%      partition placement
+After clock tree and repair 392,994 um2, 67%      partition clock tree
+Final                       393,302 um2, 67%      partition final stage
 =========================== ===================== ===========================
 
 The percentages are over the partition's core area. The flow's floorplan
-check allows at most 68%. In r4 the partition's global routing then
-stopped with congestion (GRT-0116, total overflow 583 after 50 congestion
-iterations), so the last routed partition is that of run r3, routed before
-commit 2f24aec.
+check allows at most 68%. Run r4 (TAPS 9) had a 750.72 x 899.64 um outline
+at 67% after the tree, and its global routing stopped with congestion
+(GRT-0116, total overflow 583); the port buffers placed before placement
+cured that from run r5 on, and r11 routed with no overflow.
 
 Utilization
 ~~~~~~~~~~~
@@ -482,12 +489,10 @@ Utilization
 Utilization is counted flat: the standard-cell area of both levels plus the
 SRAM area, over the L's area. The top-level figure counts the partition as
 its full outline instead of its cells, so it is always the higher one. With
-the r4 sizing figures the flat utilization is 52.0%, and the top-level figure
-is (942,699 + 675,378 + 864,118) / 4,202,009 = 59.1%. The floorplan check
+the r11 sizing figures the flat utilization is 52.0%, and the top-level figure
+is (825,811 + 614,508 + 864,118) / 3,907,608 = 59.0%. The floorplan check
 (``check_floorplan``) reports both after placement, holds the flat figure at
-sizing to 52% within 2 points and after placement to at most 62%. The placed
-figures of r4 are not measured yet, because the top's floorplan check has
-not run in r4.
+sizing to 52% within 2 points and after placement to at most 62%.
 
 Power grid
 ----------
