@@ -53,27 +53,41 @@ CASES = {
         "seed": 20,
     },
     "single": {
-        "channels": [0, 8],
+        "channels": [0, 4, 8],
         "blocks": 22,
-        "epoch_words": {0: 190, 8: 60},
+        "epoch_words": {0: 190, 4: 255, 8: 60},
         "last_increment": [0],
         "config": dict(pll_k1=2, pll_k2=6, fll_k=17, dll_k1=2, dll_k2=7,
                        fit_iters=8, fit_damp=1, hatch_shift=2),
+        # Fit starts at the edges of the fit's ranges. Channel 0 starts both rays on the prompt
+        # at the most negative amplitude, so that b0 passes 2^31 and the common shift n reaches
+        # 9 with negative off-diagonal sums. Channel 8 starts the direct ray at d1 = -32768,
+        # where the latest tap looks up index 640, past the table's end. Channel 4 does the
+        # same with its reflection.
+        "fit_start": {0: (-32768, -32768, 0, 0), 4: (10000, 2500, 0, -32768), 8: (10000, 2500, -32768, -4096)},
+        # Channel 4 (PRN 5, G2 taps 1 and 9) runs on noise alone just below the code rate
+        # limit, so that the late taps of a word's last samples read chip + 4, four G2 shifts
+        # past the stored state, and the fit sees them.
+        "fast": {4: 0x5FF0_0000},
         "seed": 7,
     },
 }
+
+FIT_START = (10000, 2500, 0, -4096)
 
 EPOCH_BLOCK = 3
 
 # Channel reload of the testbench's channel test (test=channels), which writes the same words itself,
 # so the two must change together. Input is constant and PRN 5 reads G2 stage 1, the stage that the
 # feedback has just loaded. At the top of the code rate range a word spans three chips and its late
-# taps reach the chip after those.
+# taps reach the chip after those. From chip 257 the first epoch falls in the last word of block 0,
+# so its flush is still draining when the end-of-slot flush and the switch to channel 8 come, and
+# the fourth epoch falls there again.
 RELOAD = {
-    "channel": 2,
+    "channel": 7,
     "prn": 5,
     "code_rate": 0x5FF0_0000,
-    "chip": 284,
+    "chip": 257,
     "carr_phase": 0x0800_0000,
     "if_byte": 0x50,
     "blocks": 8,
@@ -89,7 +103,7 @@ def xb_state(advance):
     return state
 
 
-def channel_plan(channel, epoch_word, rng, last_increment=False):
+def channel_plan(channel, epoch_word, rng, last_increment=False, fast_rate=None, fit_start=FIT_START):
     """Truth and initial NCO values of one channel."""
     prn, doppler_l1, cn0_l1, cn0_l5 = SATELLITES[channel % 8]
     if channel < 8:
@@ -108,6 +122,8 @@ def channel_plan(channel, epoch_word, rng, last_increment=False):
     doppler_estimate = doppler + rng.uniform(-6.0, 6.0)
     carr_freq = round(doppler_estimate / FS * 2**32)
     code_rate = round(chip_rate * (1 + doppler_estimate / carrier) / FS * 2**32)
+    if fast_rate is not None:
+        code_rate = fast_rate
 
     # Some epochs fall between samples 7 and 8 of a word, so that the word boundary itself is tested
     epoch_sample = EPOCH_BLOCK * gbb.BLOCK_SAMPLES + 8 * epoch_word + (7.5 if last_increment else 4)
@@ -124,6 +140,7 @@ def channel_plan(channel, epoch_word, rng, last_increment=False):
         "carr_freq": carr_freq, "code_rate": code_rate,
         "nco_code": nco_code, "nco_phase": nco_phase,
         "reflection": REFLECTIONS.get(channel),
+        "fast": fast_rate is not None, "fit_start": fit_start,
     }
 
 
@@ -139,6 +156,8 @@ def synthesize(plans, count, rng):
     offset = np.arange(count, dtype=np.float64)
     bands = [np.zeros(count, np.complex128), np.zeros(count, np.complex128)]
     for plan in plans:
+        if plan["fast"]:
+            continue
         code, _ = gbb.code_for(plan["channel"], plan["setting"])
         values = 1.0 - 2.0 * code.astype(np.float64)
         length = plan["length"]
@@ -185,7 +204,7 @@ def setup_writes(plans):
         for word, data in enumerate(words):
             writes.append((0, (channel << 4) | word, data))
     for plan in plans:
-        writes.append((2, plan["channel"] << 4, fitst_word(10000, 2500, 0, -4096)))
+        writes.append((2, plan["channel"] << 4, fitst_word(*plan["fit_start"])))
         writes.append((3, (plan["channel"] << 4) | 1, 0))
     table = []
     for index in range(512):
@@ -223,7 +242,10 @@ def write_case(name, root, verbose):
     rng = np.random.default_rng(spec["seed"])
     channels = spec["channels"]
     words = spec["epoch_words"]
-    plans = [channel_plan(ch, words[ch], rng, ch in spec["last_increment"]) for ch in channels]
+    fast = spec.get("fast", {})
+    starts = spec.get("fit_start", {})
+    plans = [channel_plan(ch, words[ch], rng, ch in spec["last_increment"], fast.get(ch), starts.get(ch, FIT_START))
+             for ch in channels]
 
     count = spec["blocks"] * gbb.BLOCK_SAMPLES
     if_bytes = synthesize(plans, count, rng)
@@ -237,6 +259,8 @@ def write_case(name, root, verbose):
     rows = lock_report(receiver, plans)
     failures = 0
     for chan, block, word, code_error, fitted_error, carrier_error in rows:
+        if chan in fast:
+            continue
         if verbose:
             print(f"  ch {chan:2d} block {block:3d} word {word:3d}  code {code_error:+.4f} chip"
                   f"  fitted {fitted_error:+.4f} chip  carrier {carrier_error:+.4f} cycle")
@@ -372,6 +396,16 @@ def write_readme(folder, name, plans, spec, count, receiver, crowded):
         lines.append(f"{plan['channel']:<7d} {plan['prn']:<5d} {plan['doppler']:<12.1f}"
                      f" {plan['cn0']:<8.1f} {text}")
     lines += ["======= ===== ============ ======== ================================", ""]
+    for channel, rate in spec.get("fast", {}).items():
+        lines += [f"Channel {channel} has no signal. It runs on noise at code rate 0x{rate:08X}"
+                  f" ({rate / 2**32:.5f} chip per sample).", ""]
+    starts = spec.get("fit_start", {})
+    if starts:
+        lines += ["FITST word 0 at the start, {a1, a2, d1, d2}:", ""]
+        for plan in plans:
+            start = plan["fit_start"]
+            lines.append(f"* channel {plan['channel']}: {start[0]}, {start[1]}, {start[2]}, {start[3]}")
+        lines.append("")
     lines += [
         "Configuration used while running:",
         "",

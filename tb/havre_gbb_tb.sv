@@ -1028,11 +1028,13 @@ module havre_gbb_tb;
   endfunction
 
   task automatic setup_channel(int channel, logic [31:0] rate, logic [31:0] freq, int start_chip, logic [63:0] phase,
-                               logic [31:0] start_frac = 32'd0, bit smoothing = 1'b1);
+                               logic [31:0] start_frac = 32'd0, bit smoothing = 1'b1, bit fit = 1'b1);
     for (int w = 0; w <= 6; w++) begin
       write_indirect(TARGET_CTX, channel * 16 + w, ctx_word(channel, w, rate, freq, start_chip, start_frac, phase));
     end
-    write_indirect(TARGET_FITST, channel * 16, {16'd16384, 16'd0, 16'd0, 16'd0});
+    if (fit) begin
+      write_indirect(TARGET_FITST, channel * 16, {16'd16384, 16'd0, 16'd0, 16'd0});
+    end
     if (smoothing) begin
       write_indirect(TARGET_SMST, channel * 16 + 1, 64'd0);
     end
@@ -1159,7 +1161,8 @@ module havre_gbb_tb;
 
   // Channels are set up with capture stopped and enabled in the latch that starts it, so every
   // first epoch falls in the first block. The first record restarts the smoothing, so the SMST
-  // word is left as it is
+  // word is left as it is. Traffic is checked for timing alone, so FITST is left as well, which
+  // saves four ring transfers per start
   task automatic setup_traffic(int mask, string when);
     status_t s;
     traffic_config = make_config(0, 1'b0, TRAFFIC_PPS);
@@ -1167,9 +1170,9 @@ module havre_gbb_tb;
     for (int c = 0; c < 16; c++) begin
       if (mask[c]) begin
         if (c < 8) begin
-          setup_channel(c, L1_RATE * 4, 32'h0001_2000, 100 + 97 * c, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
+          setup_channel(c, L1_RATE * 4, 32'h0001_2000, 100 + 97 * c, 64'h0000_0000_0800_0000, 32'd0, 1'b0, 1'b0);
         end else begin
-          setup_channel(c, L5_TRAFFIC_RATE, 32'hFFFE_E000, 2000 + 517 * c, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
+          setup_channel(c, L5_TRAFFIC_RATE, 32'hFFFE_E000, 2000 + 517 * c, 64'h0000_0000_0800_0000, 32'd0, 1'b0, 1'b0);
         end
         chan_restart_first[c] = 1'b1;
         chan_records[c] = 0;
@@ -1369,7 +1372,7 @@ module havre_gbb_tb;
     start_traffic(TRAFFIC_MASK);
 
     // Channel 5 is set up and left off; the write after the reset changes its code base
-    setup_channel(5, L1_RATE * 4, 32'h0, 400, 64'h0);
+    setup_channel(5, L1_RATE * 4, 32'h0, 400, 64'h0, 32'd0, 1'b0);
     wait_records(15, 1, 3.0e6);
     read_status(start_status);
 
@@ -1623,7 +1626,7 @@ module havre_gbb_tb;
     die_reset_release();
     // Channel 0 is set up before it is enabled, since no reset clears the memories; the
     // first of these writes is the first transfer after reset
-    setup_channel(0, 32'h4000_0000, 32'h0, 111, 64'h0);
+    setup_channel(0, 32'h4000_0000, 32'h0, 111, 64'h0, 32'd0, 1'b0);
     forget_channels(16'h0001);
     chan_records[0] = 0;
     allowed_channels = 16'h0001;
@@ -1656,7 +1659,7 @@ module havre_gbb_tb;
 
     // A good transfer after the bad ones is taken. Channel 1 is set up first, since no reset
     // clears the memories.
-    setup_channel(1, 32'h4000_0000, 32'h0, 333, 64'h0);
+    setup_channel(1, 32'h4000_0000, 32'h0, 333, 64'h0, 32'd0, 1'b0);
     forget_channels(16'h0002);
     chan_records[1] = 0;
     allowed_channels = 16'h0003;
@@ -1703,11 +1706,17 @@ module havre_gbb_tb;
 
   // Reload with PRN 5 (G2 taps 1 and 9) just below the code rate limit, so that a word spans
   // three chips and the late tap of its last sample reaches the chip after those. Tap 1 reads the
-  // stage that the G2 feedback has just loaded. From chip 284 the prompt chips up to the epoch sum
-  // to 60, which the check below needs to be large. The reference model gives the records in
-  // tests/cases/reload, from these same words
+  // stage that the G2 feedback has just loaded. From chip 257 the prompt chips up to the epoch sum
+  // to 50, which the check below needs to be large. The reference model gives the records in
+  // tests/cases/reload, from these same words.
+  // The first epoch falls in the last word of block 0, the first flush of a fresh bank, so its
+  // flush is still draining when the end-of-slot flush lands behind it and the engine moves on to
+  // channel 8. Both banks hold stale sums, which any tap of either flush sent with the wrong first
+  // flag or channel brings into the records. The fourth epoch falls in that word again.
+  localparam int RELOAD_CHANNEL = 7;
+  localparam int RELOAD_MASK = (1 << RELOAD_CHANNEL) | (1 << 9);
   localparam logic [31:0] RELOAD_RATE = 32'h5FF0_0000;
-  localparam int RELOAD_CHIP = 284;
+  localparam int RELOAD_CHIP = 257;
   localparam logic [7:0] RELOAD_SETTING = 8'h08;
   localparam int RELOAD_RECORDS = 6;
 
@@ -1720,33 +1729,33 @@ module havre_gbb_tb;
     power_up();
     apply_config(make_config(0, 1'b0, TRAFFIC_PPS));
 
-    // Set up channel 2 while disabled, then capture and enable
-    setup_channel(2, L1_RATE * 4, 32'h0, 700, 64'h0000_0000_0800_0000);
-    setup_channel(9, L5_TRAFFIC_RATE, 32'h0, 9000, 64'h0000_0000_0800_0000);
+    // Set up the reload channel while disabled, then capture and enable
+    setup_channel(RELOAD_CHANNEL, L1_RATE * 4, 32'h0, 700, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
+    setup_channel(9, L5_TRAFFIC_RATE, 32'h0, 9000, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
     read_status(s);
     expect_equal("writes to disabled channels accepted", s.refused_count, 0);
 
-    // Random samples leave both sum banks of channel 2 holding sums unrelated to its reload below
+    // Random samples leave both sum banks of the channel holding sums unrelated to its reload below
     random_active = 1'b1;
     apply_config(keep_toggles(make_config(0, 1'b1, TRAFFIC_PPS)));
     wait_pps_rise(0, 200000.0);
     wait_captured(3 * BLOCK_SAMPLES + 500);
-    allowed_channels = 16'h0204;
-    chan_restart_first[2] = 1'b1;
+    allowed_channels = RELOAD_MASK;
+    chan_restart_first[RELOAD_CHANNEL] = 1'b1;
     chan_restart_first[9] = 1'b1;
-    apply_config(keep_toggles(make_config(16'h0204, 1'b1, TRAFFIC_PPS)));
+    apply_config(keep_toggles(make_config(RELOAD_MASK, 1'b1, TRAFFIC_PPS)));
     low = block_after(high);
-    chan_first_block_low[2] = low;
-    chan_first_block_high[2] = high;
+    chan_first_block_low[RELOAD_CHANNEL] = low;
+    chan_first_block_high[RELOAD_CHANNEL] = high;
     chan_first_block_low[9] = low;
     chan_first_block_high[9] = high;
-    wait_records(2, 2, 2.0e6);
+    wait_records(RELOAD_CHANNEL, 2, 2.0e6);
 
     // Writes to the active channel are refused and counted, and leave it running as before
-    write_indirect(TARGET_CTX, 2 * 16 + 1, 64'd5);
-    write_indirect(TARGET_CTX, 2 * 16 + 3, {L1_RATE * 2, 32'h0});
-    write_indirect(TARGET_FITST, 2 * 16, 64'd0);
-    write_indirect(TARGET_SMST, 2 * 16 + 1, 64'hFFFF_FFFF_FFFF_FFFF);
+    write_indirect(TARGET_CTX, RELOAD_CHANNEL * 16 + 1, 64'd5);
+    write_indirect(TARGET_CTX, RELOAD_CHANNEL * 16 + 3, {L1_RATE * 2, 32'h0});
+    write_indirect(TARGET_FITST, RELOAD_CHANNEL * 16, 64'd0);
+    write_indirect(TARGET_SMST, RELOAD_CHANNEL * 16 + 1, 64'hFFFF_FFFF_FFFF_FFFF);
     write_indirect(TARGET_SHAPE, 256, 64'h4000);
     read_status(s);
     expect_equal("writes to active channels and SHAPE refused", s.refused_count, 5);
@@ -1755,12 +1764,12 @@ module havre_gbb_tb;
     write_indirect(TARGET_CTX, 4 * 16 + 6, 64'h15);
     read_status(s);
     expect_equal("write to an inactive channel while others run", s.refused_count, 5);
-    expect_equal("ch_active while running", s.ch_active, 16'h0204);
-    wait_records(2, chan_records[2] + 2, 2.0e6);
+    expect_equal("ch_active while running", s.ch_active, RELOAD_MASK);
+    wait_records(RELOAD_CHANNEL, chan_records[RELOAD_CHANNEL] + 2, 2.0e6);
     wait_records(9, 2, 2.0e6);
 
     // Capture stopped: enables follow at once, the channel is reloaded and enabled again
-    apply_config(keep_toggles(make_config(16'h0204, 1'b0, TRAFFIC_PPS)));
+    apply_config(keep_toggles(make_config(RELOAD_MASK, 1'b0, TRAFFIC_PPS)));
     random_active = 1'b0;
     constant_active = 1'b1;
     constant_value = 8'h50;
@@ -1769,8 +1778,8 @@ module havre_gbb_tb;
     apply_config(keep_toggles(make_config(16'h0200, 1'b0, TRAFFIC_PPS)));
     read_status(s);
     expect_equal("ch_active follows at once with capture stopped", s.ch_active, 16'h0200);
-    setup_channel(2, RELOAD_RATE, 32'h0, RELOAD_CHIP, 64'h0000_0000_0800_0000);
-    write_indirect(TARGET_CTX, 2 * 16 + 6, 64'(RELOAD_SETTING));
+    setup_channel(RELOAD_CHANNEL, RELOAD_RATE, 32'h0, RELOAD_CHIP, 64'h0000_0000_0800_0000);
+    write_indirect(TARGET_CTX, RELOAD_CHANNEL * 16 + 6, 64'(RELOAD_SETTING));
     write_indirect(TARGET_SHAPE, 256, 64'h4000);
     read_status(s);
     expect_equal("reload of a disabled channel accepted, SHAPE refused while channel 9 is on", s.refused_count, 6);
@@ -1779,25 +1788,25 @@ module havre_gbb_tb;
     read_status(s);
     expect_equal("ch_active off at once with capture stopped", s.ch_active, 0);
     expect_equal("SHAPE write with every channel off accepted", s.refused_count, 6);
-    apply_config(keep_toggles(make_config(16'h0204, 1'b0, TRAFFIC_PPS)));
+    apply_config(keep_toggles(make_config(RELOAD_MASK, 1'b0, TRAFFIC_PPS)));
     read_status(s);
-    expect_equal("ch_active on at once with capture stopped", s.ch_active, 16'h0204);
+    expect_equal("ch_active on at once with capture stopped", s.ch_active, RELOAD_MASK);
 
-    // Capture again: channel 2 runs from its new state, from the first block
-    chan_restart_first[2] = 1'b1;
+    // Capture again: the channel runs from its new state, from the first block
+    chan_restart_first[RELOAD_CHANNEL] = 1'b1;
     chan_restart_first[9] = 1'b0;
-    chan_records[2] = 0;
+    chan_records[RELOAD_CHANNEL] = 0;
     time_shift = 0;
-    chan_first_block_low[2] = 0;
-    chan_first_block_high[2] = 0;
-    chan_phase_log[2].delete();
-    chan_record_log[2].delete();
-    word = put(make_config(16'h0204, 1'b1, TRAFFIC_PPS), PLL_K1, 5, 64'd1);
+    chan_first_block_low[RELOAD_CHANNEL] = 0;
+    chan_first_block_high[RELOAD_CHANNEL] = 0;
+    chan_phase_log[RELOAD_CHANNEL].delete();
+    chan_record_log[RELOAD_CHANNEL].delete();
+    word = put(make_config(RELOAD_MASK, 1'b1, TRAFFIC_PPS), PLL_K1, 5, 64'd1);
     word = put(word, DLL_K1, 5, 64'd1);
     word = put(word, FIT_ITERS, 4, 64'd0);
     apply_config(keep_toggles(word));
     wait_pps_rise(pps_rises, 200000.0);
-    wait_records(2, RELOAD_RECORDS, 2.0e6);
+    wait_records(RELOAD_CHANNEL, RELOAD_RECORDS, 2.0e6);
     check_reload_dump();
     check_reload_records();
 
@@ -1826,13 +1835,14 @@ module havre_gbb_tb;
     longint error = (prompt_i < 0) ? -prompt_q : prompt_q;
     logic [31:0] frequency = 32'(error >>> 1);
     logic [63:0] phase = 64'h0800_0000 + {{32{frequency[31]}}, frequency} * 64'(second_end - new_rate_from);
-    expect_true($sformatf("reload: two records of channel 2 (seen %0d)", chan_phase_log[2].size()), chan_phase_log[2].size() >= 2);
-    if (chan_phase_log[2].size() >= 2) begin
+    expect_true($sformatf("reload: two records of the reloaded channel (seen %0d)", chan_phase_log[RELOAD_CHANNEL].size()),
+                chan_phase_log[RELOAD_CHANNEL].size() >= 2);
+    if (chan_phase_log[RELOAD_CHANNEL].size() >= 2) begin
       $display("reload: first dump over %0d samples, prompt chip sum %0d, expected frequency %0d", first_end, chips,
                signed'(frequency));
-      expect_equal("reload: first record carrier phase", chan_phase_log[2][0], 32'h0000_0800);
+      expect_equal("reload: first record carrier phase", chan_phase_log[RELOAD_CHANNEL][0], 32'h0000_0800);
       expect_equal("reload: second record carrier phase (frequency from the first dump's prompt sums)",
-                   chan_phase_log[2][1], phase[47:16]);
+                   chan_phase_log[RELOAD_CHANNEL][1], phase[47:16]);
     end
   endtask
 
@@ -1847,9 +1857,9 @@ module havre_gbb_tb;
     end
     $fclose(fd);
     $readmemh(file, expected);
-    for (int i = 0; i < RELOAD_RECORDS && i < chan_record_log[2].size(); i++) begin
-      expect_true($sformatf("reload: record %0d of channel 2 is %h, the model gives %h", i, chan_record_log[2][i],
-                            expected[i]), chan_record_log[2][i] == expected[i]);
+    for (int i = 0; i < RELOAD_RECORDS && i < chan_record_log[RELOAD_CHANNEL].size(); i++) begin
+      expect_true($sformatf("reload: record %0d of the reloaded channel is %h, the model gives %h", i,
+                            chan_record_log[RELOAD_CHANNEL][i], expected[i]), chan_record_log[RELOAD_CHANNEL][i] == expected[i]);
     end
   endtask
 
@@ -1868,14 +1878,14 @@ module havre_gbb_tb;
     apply_config(word);
     constant_active = 1'b1;
     constant_value = 8'h10;
-    setup_channel(1, rate, 32'h0, 200, 64'h0000_0000_0800_0000);
-    setup_channel(6, rate, 32'h0, 900, 64'h0000_0000_0800_0000);
+    setup_channel(1, rate, 32'h0, 200, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
+    setup_channel(6, rate, 32'h0, 900, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
 
     // Flush queue worst case in every fourth block: channel 2 has its epoch in the last word of its
     // slot (sample 2045 from chip 767.5), right behind it comes its end-of-slot flush, and channel 3
     // has its epoch in the first word of the next slot (sample 4 from chip 1022.5)
-    setup_channel(2, rate, 32'h0, 767, 64'h0000_0000_0800_0000, 32'h8000_0000);
-    setup_channel(3, rate, 32'h0, 1022, 64'h0000_0000_0800_0000, 32'h8000_0000);
+    setup_channel(2, rate, 32'h0, 767, 64'h0000_0000_0800_0000, 32'h8000_0000, 1'b0);
+    setup_channel(3, rate, 32'h0, 1022, 64'h0000_0000_0800_0000, 32'h8000_0000, 1'b0);
     for (int c = 2; c <= 3; c++) begin
       chan_restart_first[c] = 1'b1;
       chan_first_block_low[c] = 0;
@@ -1964,15 +1974,18 @@ module havre_gbb_tb;
     expect_true("pps low once disabled", pps === 1'b0);
     read_status(s);
     expect_equal("no overrun at the nominal core clock", s.overrun_count, 0);
-    check_overrun();
     check_epoch_wraps();
+    check_overrun();
   endtask
 
   // Epoch snapshots across the second wrap and the week wrap. A time set given while capture is
   // stopped lands on one of the first samples after the restart, so we check block 1, which
   // starts at about sample 39,999,048. Channel 0 (0.25 chip per sample from chip 111) has its
   // first epoch at the end of word 455, 3,648 samples after the restart, so its snapshot time
-  // carries into the next second.
+  // carries into the next second. In the second round channel 7 runs from the same code and
+  // carrier state for the overrun check that follows.
+  localparam int TWIN_CHANNEL = 7;
+
   task automatic check_epoch_wraps();
     logic [255:0] word;
     for (int round = 0; round < 2; round++) begin
@@ -1983,20 +1996,26 @@ module havre_gbb_tb;
       word[CAPTURE_RUN] = 1'b0;
       apply_config(word);
 
-      // The enables follow once the units are idle, after the block in progress
+      // The enables follow once the units are idle, after the block in progress, which the twin's
+      // writes outlast
       if (round != 0) begin
-        #(80000.0);
+        setup_channel(TWIN_CHANNEL, 32'h4000_0000, 32'h0, 111, 64'h0, 32'd0, 1'b0);
       end
-      setup_channel(0, 32'h4000_0000, 32'h0, 111, 64'h0);
+      setup_channel(0, 32'h4000_0000, 32'h0, 111, 64'h0, 32'd0, 1'b0);
       word = cfg_now;
       word = put(word, TIME_SET_SAMPLE, 26, 64'd39_997_000);
       word = put(word, TIME_SET_SECONDS, 20, 64'(seconds));
       word[TIME_SET_GO] = ~word[TIME_SET_GO];
       apply_config(word);
-      forget_channels(16'h0001);
+      forget_channels(16'h0001 | (1 << TWIN_CHANNEL));
       chan_records[0] = 0;
-      allowed_channels = 16'h0001;
-      word = put(cfg_now, CH_ENABLE, 16, 64'd1);
+      chan_records[TWIN_CHANNEL] = 0;
+      chan_record_log[0].delete();
+      chan_record_log[TWIN_CHANNEL].delete();
+      chan_skip[0] = 1000;
+      chan_skip[TWIN_CHANNEL] = 1000;
+      allowed_channels = (round != 0) ? 16'h0001 | (1 << TWIN_CHANNEL) : 16'h0001;
+      word = put(cfg_now, CH_ENABLE, 16, 64'(allowed_channels));
       word[CAPTURE_RUN] = 1'b1;
       apply_config(word);
       wait_records(0, 1, 400000.0);
@@ -2012,15 +2031,27 @@ module havre_gbb_tb;
   // about 4,300 cycles per block, so we run the core clock at a quarter of its rate (about
   // 143 us per block against 51.2 us per buffer half), which drops two of every three block
   // starts. At the nominal rate no block is dropped again, and a status clear empties the count.
+  // The block in progress keeps its own half and time. The next block start comes about 51 us
+  // into it, in slot 5, so the twins in slots 0 and 7 must stamp every epoch alike. Seven
+  // blocks hold at least two whole engine blocks, which always contain one of their epochs.
   task automatic check_overrun();
     status_t s;
     real nominal = core_period;
+    int twin_records = chan_records[TWIN_CHANNEL];
     core_period = 4.0 * nominal;
-    #(3.0 * real'(BLOCK_SAMPLES) * IF_PERIOD);
+    #(7.0 * real'(BLOCK_SAMPLES) * IF_PERIOD);
     core_period = nominal;
     read_status(s);
-    expect_true($sformatf("overrun_count %0d after 3 blocks with the core at a quarter rate, 1 to 4 expected",
-                          s.overrun_count), s.overrun_count >= 1 && s.overrun_count <= 4);
+    expect_true($sformatf("overrun_count %0d after 7 blocks with the core at a quarter rate, 3 to 6 expected",
+                          s.overrun_count), s.overrun_count >= 3 && s.overrun_count <= 6);
+    expect_true($sformatf("channel %0d: %0d records from the blocks at a quarter rate, at least 1 expected", TWIN_CHANNEL,
+                          chan_records[TWIN_CHANNEL] - twin_records), chan_records[TWIN_CHANNEL] > twin_records);
+    foreach (chan_record_log[TWIN_CHANNEL][i]) begin
+      if (i < chan_record_log[0].size()) begin
+        expect_equal($sformatf("record %0d: snapshot time of channel %0d equal to channel 0", i, TWIN_CHANNEL),
+                     linear_time(chan_record_log[TWIN_CHANNEL][i][173:128]), linear_time(chan_record_log[0][i][173:128]));
+      end
+    end
     clear_status();
     #(2.0 * real'(BLOCK_SAMPLES) * IF_PERIOD);
     read_status(s);
