@@ -161,17 +161,9 @@ $(TOP)/eco2.stamp: $(TOP)/eco.stamp FORCE
 	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco $(call openroad,havre_gbb) flow/eco_extract.tcl && env $(call stage_env,havre_gbb) ECO_FROM=eco ECO_TO=eco2 ECO_SETUP_MARGIN=0.3 $(call openroad,havre_gbb) flow/eco.tcl'
 	@grep -h -E "^eco" $(TOP)/eco2.log
 
-# A third round reads a fresh extraction of the second's wires: in run r10 the
-# second round's edits left 14 pins over the slew limit and one endpoint
-# 0.003 ns short, on nets that it changed after its own extraction
-$(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
-	@$(STAGE) $@ $(TOP)/eco3.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
-	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco2 $(call openroad,havre_gbb) flow/eco_extract.tcl && env $(call stage_env,havre_gbb) ECO_FROM=eco2 ECO_TO=eco3 ECO_SETUP_MARGIN=0.1 $(call openroad,havre_gbb) flow/eco.tcl'
-	@grep -h -E "^eco" $(TOP)/eco3.log
-
-$(TOP)/final.stamp: $(TOP)/eco3.stamp $(CORR)/handoff.stamp FORCE
-	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/final.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
-	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FINAL_FROM=eco3 $(call openroad,havre_gbb) flow/final.tcl
+$(TOP)/final.stamp: $(TOP)/eco2.stamp $(CORR)/handoff.stamp FORCE
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/final.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FINAL_FROM=eco2 $(call openroad,havre_gbb) flow/final.tcl
 	@grep -h "^final:" $(TOP)/final.log
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/eco.stamp FORCE
