@@ -255,8 +255,21 @@ foreach inst [$block getInsts] {
     set rail [list [lindex $pin_span 0] [lindex $chosen 0] [lindex $pin_span 1] [lindex $chosen 1]]
     incr vias [place_vias $swire $strap_via $rail]
   }
+  # Where a grid strap of the same net meets the ring under the pad, its vias
+  # take every place on the overlap, and the strap joins the ring through them
   if {$ring_layer ne $strap_layer && $vias == 0} {
-    error "pad_straps: no via fits at [$inst getName]"
+    set overlap [intersect $strap $ring_rect]
+    set shared 0
+    foreach existing $top_vias {
+      if {[lindex $existing 0] >= [lindex $overlap 0] && [lindex $existing 2] <= [lindex $overlap 2] &&
+          [lindex $existing 1] >= [lindex $overlap 1] && [lindex $existing 3] <= [lindex $overlap 3]} {
+        incr shared
+      }
+    }
+    if {$shared == 0} {
+      error "pad_straps: no via fits at [$inst getName]"
+    }
+    puts "pad_straps: [$inst getName] strap meets the ring through $shared vias of the grid"
   }
   incr straps
   puts [format "pad_straps: %s %s %s strap on %s, %.1f um wide, %d vias" [$inst getName] $net_name $side $strap_layer \
