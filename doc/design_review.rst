@@ -153,7 +153,7 @@ Review table
      - serious
      - ``first`` is set on the first flush after each activation of the
        channel and after a core reset, as well as after each bank flip.
-     - ``test=channels``: channel 2 is disabled after traffic on random
+     - ``test=channels``: channel 7 is disabled after traffic on random
        samples, which fills both of its banks, reloaded and enabled again.
        The carrier phase of its second record must equal the one that the
        first dump's prompt sums give through the PLL. The first dump after
