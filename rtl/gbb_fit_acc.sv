@@ -183,8 +183,11 @@ module gbb_fit_acc
   end
 
   // Interpolation, value. Out-of-range lookups give a zero value and slope.
+  // The amplitude is picked here, a cycle ahead of its product, because the
+  // select and the 16 x 17 multiply did not fit one cycle in the routed die.
   logic signed [15:0] value_3;
   logic signed [16:0] slope_3;
+  logic signed [15:0] amplitude_3;
   tag_t               tag_3;
   logic               valid_3;
 
@@ -192,6 +195,7 @@ module gbb_fit_acc
     if (valid_2) begin
       value_3 <= range_2 ? 16'(17'(low_2) + 17'(step_2 >>> 7)) : 16'sd0;
       slope_3 <= range_2 ? slope_2 : 17'sd0;
+      amplitude_3 <= $signed(tag_2.ray ? a2[tag_2.ctx] : a1[tag_2.ctx]);
       tag_3 <= tag_2;
     end
   end
@@ -205,7 +209,7 @@ module gbb_fit_acc
   tag_t               amp_tag;
   logic               amp_valid;
 
-  assign amplitude = $signed(tag_3.ray ? a2[tag_3.ctx] : a1[tag_3.ctx]);
+  assign amplitude = amplitude_3;
   assign multiplicand = tilt_turn ? slope_3 : 17'(value_3);
 
   always_ff @(posedge clk) begin
