@@ -183,7 +183,7 @@ reason = "the IF settings event crosses as a toggle through a two-flop synchroni
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.pps_enable_reg", "u_core.pps_offset[*]_reg", "u_core.settings_time_id_reg", "u_core.time_set_sample[*]_reg", "u_core.time_set_seconds[*]_reg"]
+from = ["u_core.pps_enable_reg", "u_core.pps_offset[*]_reg", "u_core.settings_time_id_reg", "u_core.settings_time_sample[*]_reg", "u_core.settings_time_seconds[*]_reg"]
 reason = "PPS and time settings are fields of the configuration word, held from one accepted latch to the next, which the IF domain loads only on the synchronized settings toggle that follows the latch"
 
 # Ring to core
