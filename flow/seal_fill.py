@@ -185,6 +185,11 @@ def library_outlines(layers, margin, closed_margin=None, opaque=library_cells):
                             boxes.insert(box.transformed(combined).enlarged(grow, grow))
                     else:
                         box = outline(child.cell_index(), layers)
+                        # An SRAM's shapes on a layer stop a few um short of
+                        # its boundary; its whole outline stays closed so no
+                        # tile lands in that edge strip.
+                        if not box.empty() and macro_cell.match(child.name):
+                            box = outline(child.cell_index(), closed_layers)
                         if not box.empty():
                             boxes.insert(box.transformed(combined).enlarged(um(margin), um(margin)))
                 elif not child.is_leaf():
@@ -201,31 +206,111 @@ def fill_cell(name, shapes):
     return cell
 
 
-def fill(name, region, exclude, patterns):
+def conflicts(tiles, space):
+    # Tiles closer than space to another tile: their halos of half the
+    # space overlap
+    tiles.merged_semantics = False
+    halos = tiles.sized((um(space) + 1) // 2)
+    overlaps = halos.merged(False, 2)
+    halos.merged_semantics = False
+    return tiles.interacting(halos.interacting(overlaps))
+
+
+def fill(name, region, exclude, patterns, fill_space):
     # Fill passes from the largest tile down; each pass gets what the one
     # before it left, kept apart from its tiles by the pass's spacing.
+    # A fixed pass keeps one grid from the die corner. A free pass lets the
+    # origin move from one repeat to the next, so a tile fits into every
+    # gap between routes that is wide enough, wherever it lies.
     region = region - exclude
-    placed = 0
-    for index, (shapes, box, pitch, spacing) in enumerate(patterns):
+    staging = layout.create_cell("%s_FILL_%s" % (top.name, name))
+    tiles = pya.Region()
+    for index, (shapes, box, pitch, spacing, free) in enumerate(patterns):
         cell = fill_cell("%s_%d" % (name, index + 1), shapes)
         footprint = pya.DBox(*box).to_itype(dbu)
         # An opening by half the tile drops slivers that cannot take a
         # tile, which keeps fill_region fast on what a pass leaves.
         half = um(min(box[2] - box[0], box[3] - box[1]) / 2) - 1
         opened = region.sized(-half).sized(half) & region
-        top.fill_region(opened, cell.cell_index(), footprint,
-                        pya.Vector(um(pitch[0]), 0), pya.Vector(0, um(pitch[1])), die.p1)
-        tiles = pya.Region()
+        rows, columns = pya.Vector(um(pitch[0]), 0), pya.Vector(0, um(pitch[1]))
+        if free:
+            staging.fill_region_multi(opened, cell.cell_index(), footprint, rows, columns,
+                                      pya.Vector(um(spacing), um(spacing)), None, pya.Box())
+        else:
+            staging.fill_region(opened, cell.cell_index(), footprint, rows, columns, die.p1)
+        placed = pya.Region()
         for parent in cell.each_parent_inst():
             for each in parent.child_inst().cell_inst.each_trans():
-                tiles.insert(footprint.transformed(each))
-        placed += tiles.count()
-        if tiles.is_empty():
+                placed.insert(footprint.transformed(each))
+        if placed.is_empty():
             layout.delete_cell(cell.cell_index())
-        log("%s pass %d: %d tiles of %.2f x %.2f um at %.2f x %.2f um" % (
-            name, index + 1, tiles.count(), box[2] - box[0], box[3] - box[1], pitch[0], pitch[1]))
-        region = region - tiles.sized(um(spacing))
-    return placed
+        log("%s pass %d: %d tiles of %.2f x %.2f um at %.2f x %.2f um%s" % (
+            name, index + 1, placed.count(), box[2] - box[0], box[3] - box[1], pitch[0], pitch[1],
+            ", free origin" if free else ""))
+        region = region - placed.sized(um(spacing))
+        tiles += placed
+
+    # Tile pairs below the filler space
+    # fill_region_multi keeps its margin between repeats only roughly: a few
+    # tiles of different origins end up 0.3 to 0.4 um apart. Both tiles of
+    # such a pair are dropped.
+    dropped = conflicts(tiles, fill_space) if any(pattern[4] for pattern in patterns) else pya.Region()
+    keys = set()
+    affected = {}
+    for polygon in dropped.each():
+        box = polygon.bbox()
+        keys.add((box.left, box.bottom, box.right, box.top))
+        for instance in staging.each_overlapping_inst(box):
+            affected[(instance.cell_index, str(instance.cell_inst))] = instance
+    survivors = []
+    for instance in affected.values():
+        footprint = instance.cell.bbox()
+        for each in instance.cell_inst.each_trans():
+            box = footprint.transformed(each)
+            if (box.left, box.bottom, box.right, box.top) not in keys:
+                survivors.append(pya.CellInstArray(instance.cell_index, each))
+    for instance in affected.values():
+        instance.delete()
+    for array in survivors:
+        staging.insert(array)
+    top.move_instances(staging)
+    layout.delete_cell(staging.cell_index())
+    if not dropped.is_empty():
+        log("%s: %d tiles dropped below the %.2f um filler space" % (name, dropped.count(), fill_space))
+    return tiles.count() - dropped.count()
+
+
+def density(number):
+    # Drawn metal and fill over the deck's windows: 800 um stepped by 400
+    # from the die corner, plus a row and a column flush with the far edges.
+    # Each piece between window edges is merged once and shared by the
+    # windows that cover it.
+    size = um(rule("MFil.h_w"))
+    xs = list(range(die.left, die.right - size + 1, size // 2))
+    ys = list(range(die.bottom, die.top - size + 1, size // 2))
+    if xs[-1] + size < die.right:
+        xs.append(die.right - size)
+    if ys[-1] + size < die.top:
+        ys.append(die.top - size)
+    cuts_x = sorted(set(xs + [x + size for x in xs]))
+    cuts_y = sorted(set(ys + [y + size for y in ys]))
+    areas = {}
+    for left, right in zip(cuts_x, cuts_x[1:]):
+        for bottom, top_edge in zip(cuts_y, cuts_y[1:]):
+            box = pya.Box(left, bottom, right, top_edge)
+            material = pya.Region()
+            for datatype in (0, 2, 22):
+                material += pya.Region(top.begin_shapes_rec_touching(layer(number, datatype), box))
+            material -= pya.Region(top.begin_shapes_rec_touching(layer(number, 24), box))
+            areas[(left, bottom)] = (material & pya.Region(box)).area()
+    windows = []
+    for x in xs:
+        for y in ys:
+            covered = sum(area for (left, bottom), area in areas.items()
+                          if x <= left < x + size and y <= bottom < y + size)
+            windows.append((covered / float(size) ** 2, x, y))
+    lowest, x, y = min(windows)
+    return 100 * lowest, (x * dbu, y * dbu), 100 * sum(areas.values()) / die.area()
 
 
 margin = 0.01
@@ -259,25 +344,43 @@ feol_pitch = on_grid(max(poly_size + rule("GFil.c"), activ_size + rule("AFil.b")
 tiles = fill("ACTIV", inside, feol_exclude, [
     ([((1, 22), (end_cap, end_cap, end_cap + activ_size, end_cap + activ_size)),
       ((5, 22), (0, 0, poly_size, poly_size))],
-     (0, 0, poly_size, poly_size), (feol_pitch, feol_pitch), rule("GFil.c") + margin)])
+     (0, 0, poly_size, poly_size), (feol_pitch, feol_pitch), rule("GFil.c") + margin, False)],
+     rule("GFil.c"))
 log("Activ and GatPoly: %d tiles, Activ %.1f %% and GatPoly %.1f %% of a tile" % (
     tiles, 100 * activ_size ** 2 / feol_pitch ** 2, 100 * poly_size ** 2 / feol_pitch ** 2))
 
 # Metal fill
+# The big tile's pitch leaves an open area near 50 %, below the global
+# maximum (Mn.k) and the window maximum (MnFil.k), since the I/O cells
+# already carry about 80 % on Metal3 and up.
+vertical = ("M2", "M4")
 for name, number, short in metals:
     drawn = flat(number, 0, macros) + flat(number, 2, macros)
-    # The pitches leave an empty area near 50 %, below the global maximum
-    # (Mn.k), since the I/O cells already carry about 80 % on Metal3 and up.
+    fill_space = rule(short + "Fil.b")
     if short.startswith("TM"):
-        spacing = max(rule(short + "Fil.b"), rule(short + "Fil.c")) + 0.05
+        spacing = max(fill_space, rule(short + "Fil.c")) + 0.05
         big, small = min(7.0, rule(short + "Fil.a1")), rule(short + "Fil.a")
-        big_pitch, small_pitch = big + spacing, small + spacing
+        patterns = [(big, big, big + spacing, big + spacing, False),
+                    (small, small, small + spacing, small + spacing, False)]
     else:
-        spacing = max(rule("MFil.c"), rule(short + "Fil.b")) + margin
-        # Gaps between the cells of a row and between routes take the
-        # smallest legal tile
-        big, small = min(3.0, rule("MFil.a2")), rule(short + "Fil.a1")
-        big_pitch, small_pitch = big + 1.2, small + spacing + 0.02
+        spacing = max(rule("MFil.c"), fill_space) + margin
+        big, small, longest = min(3.0, rule("MFil.a2")), rule(short + "Fil.a1"), rule("MFil.a2") - 0.2
+        patterns = [(big, big, big + 1.2, big + 1.2, False)]
+
+        # Metal2 carries only about 25 % inside the I/O cells, so its open
+        # areas take the largest tile at the filler space to reach the
+        # global minimum (Mn.j).
+        if short == "M2":
+            patterns = [(longest, longest, longest + spacing, longest + spacing, False)]
+
+        # Metal2 and Metal3 hold 10 to 15 % of routing between the rows, and
+        # only gap tiles bring their 800 um windows above the minimum
+        # (MnFil.h): a square and a strip along the routing direction.
+        if short in ("M2", "M3"):
+            strip = (small, longest) if short in vertical else (longest, small)
+            patterns += [(2 * small, 2 * small, 2 * small + spacing, 2 * small + spacing, True),
+                         (strip[0], strip[1], strip[0] + spacing, strip[1] + spacing, True)]
+        patterns.append((small, small, small + spacing, small + spacing, True))
     trans_space = rule(short + "Fil.d")
     exclude = (drawn.sized(um(spacing))
                + feol_region["TRANS"].sized(um(trans_space + margin))
@@ -285,9 +388,11 @@ for name, number, short in metals:
     exclude += library_outlines([layer(number, 0), layer(number, 2)], spacing, opaque=macros)
     exclude.merge()
     tiles = fill(short, inside, exclude, [
-        ([((number, 22), (0, 0, big, big))], (0, 0, big, big), (on_grid(big_pitch),) * 2, spacing),
-        ([((number, 22), (0, 0, small, small))], (0, 0, small, small), (on_grid(small_pitch),) * 2, spacing)])
-    log("%s: %d tiles" % (name, tiles))
+        ([((number, 22), (0, 0, width, height))], (0, 0, width, height), (on_grid(pitch_x), on_grid(pitch_y)),
+         spacing, free) for width, height, pitch_x, pitch_y, free in patterns], fill_space)
+    lowest, corner, overall = density(number)
+    log("%s: %d tiles, lowest window %.1f %% at (%g,%g), global %.1f %%" % (
+        name, tiles, lowest, corner[0], corner[1], overall))
 
 # Output
 options = pya.SaveLayoutOptions()
