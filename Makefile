@@ -184,7 +184,7 @@ $(TOP)/gds.stamp: $(TOP)/final.stamp $(CORR)/gds.stamp FORCE
 	  bash -c 'klayout -zz -r flow/gds.py -rd top=havre_gbb -rd def_file=$(TOP)/final.def -rd out_file=$(TOP)/stream.gds \
 	    -rd sram_masters="$(SRAM_MASTERS)" -rd block_lef=$(CORR)/gbb_corr.lef -rd block_gds=$(CORR)/final.gds && \
 	    $(KLAYOUT_KIT) -r flow/seal_fill.py -rd input=$(TOP)/stream.gds -rd output=$(TOP)/final.gds -rd def=$(TOP)/final.def'
-	@grep -h -E "^(gds|seal_fill):" $(TOP)/gds.log | tail -n 4
+	@grep -h -E "^gds:|^seal_fill: .*(lowest window|wrote)" $(TOP)/gds.log
 
 # Feed points of the die's supplies for signoff, from the final database
 .PHONY: power-sources
