@@ -27,12 +27,15 @@ r7  havre_gbb routed       -0.16    see record   +0.032 / +0.026 0             n
 r8  havre_gbb routed       -0.88    see record   +0.107 / +0.051 0             n/a see record   gated scan inputs, pad straps
 r9  havre_gbb routed       -0.12    see record   +0.058 / +0.032 0             n/a see record   split add, ring supply names
 r10 havre_gbb routed       +0.14    see record   +0.108 / +0.039 0             n/a see record   2,783,606 (58% of the core, flow)
+r11 gbb_corr  routed       +0.637   0            +0.213 / +0.055 0             0   24,771       393,302 (64.0% of 716 x 858 um)
+r11 havre_gbb placement    -0.10    n/a          -0.663 / -0.273 n/a           n/a see record   TAPS 7, die 3,305 x 2,447 um
+r11 havre_gbb routed       -0.864   -11.06       -0.016 / +0.036 0             n/a see record   2,557,815 (57% of the core, flow)
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
 from r7 on the routed rows give the flow's figure after its last ECO round;
-the signoff runs read -0.317 ns (top-r7), -1.125 ns (top-r8) and
--0.003 ns (top-r10). Routed
+the signoff runs read -0.317 ns (top-r7), -1.125 ns (top-r8),
+-0.003 ns (top-r10) and -0.908 ns (top-r11). Routed
 rows give the flow's own figures after extraction; the signoff runs read
 +0.508 / +0.045 ns (r3) and +0.674 / +0.058 ns (r5) of setup and hold slack,
 with 0 DRC markers and a clean LVS both times. In r1 and r2
@@ -66,4 +69,7 @@ Records:
   supply nets, the partition's edge band closed and the lockup enables on
   leaf nets; r10 also turns SMST to face the observable unit, and has the
   whole signoff run top-r10 (runs/r9_r10_die_smst_up.rst).
+* Run r11: both levels at TAPS 7 with the flop cuts, the partition's
+  passing whole run corr-r11r and the die's whole run top-r11
+  (runs/r11_taps7.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -1,0 +1,111 @@
+Run r11: TAPS 7 and the flop cuts, both levels
+==============================================
+
+Run r11 rebuilt both levels from synthesis on the RTL of commit 6897ab7,
+which sets TAPS to 7 and drops the registers that duplicated others or were
+wider than their arithmetic needs, and on the flow of commit 9df2190. The
+flow adds one step to the clock trees: a register that the tree builder left
+on a trunk net more than 150 um from its driver moves to the nearest leaf of
+the same tree. Run top-r10 had read 217 ps of clock slew on
+``u_core.u_ring.framing_count[7]_reg``, 880 um from its buffer. In r11 the
+step moved 22 registers on the die and none in the partition. The partition
+ran with 6 threads and the die with 8. The die's final stage ran on commit
+6e56c91, whose strap script accepts a strap whose ring overlap the grid's
+own via array already fills (the smaller die put ``u_pad_vss_s0`` there).
+The GDS has the density fill of commit a2f9a2b.
+
+Sizes
+-----
+
+=============================== =================== ===================
+Figure                          r10 (TAPS 9)        r11 (TAPS 7)
+=============================== =================== ===================
+Scan flops                      11,196              9,368 (2,676 + 6,692)
+Scan chains                     8 x 1,399 to 1,400  8 x 1,171
+Logic cells at synthesis, top   see plan            50,293
+Partition outline               735 x 885 um        716.16 x 858.06 um
+Die                             3,400 x 2,511 um    3,305 x 2,447 um
+=============================== =================== ===================
+
+The die shrinks because the floorplan sizes the L to 52% flat utilization
+from the synthesized areas (825,811 um2 of top cells, 341,401 um2 of
+partition cells and 864,118 um2 of SRAMs). The scan shift simulation on
+r11's final netlists (``make scan-shift``) shifted alternating and random
+patterns through all 8 chains of 1,171 flops and the partition's 3 chains
+of 892, and passed.
+
+Partition
+---------
+
+The partition met timing at every stage and its whole signoff run,
+corr-r11r, ended ``SIGNOFF PASS`` with every applicable check passed. It was
+recorded with ``--record``. The bench of that run is the one before commit
+2776b95.
+
+================================ ==================
+Figure                           r11
+================================ ==================
+Placed setup / hold (slow, fast) +0.551 / +0.129 ns
+After the tree                   +0.327 ns
+Global route                     -0.008 ns, overflow 0
+Final (flow)                     +0.637 / +0.055 ns
+Signoff setup / hold             +0.694 / +0.074 ns
+Cell area                        393,302 um2 (67%)
+Power (workload)                 11.93 mW
+================================ ==================
+
+Die
+---
+
+================================ =====================
+Figure (slow corner)             r11
+================================ =====================
+Placed ``clk_core`` WNS          -0.10 ns
+Global route                     -1.456 ns, overflow 0
+Before ECO 1 (extracted)         -1.774 ns
+Before ECO 2 (extracted)         -1.317 ns
+After ECO 2 (extracted)          -0.864 ns, 55 endpoints
+Hold after ECO 2 (slow / fast)   -0.016 / +0.036 ns
+Routed wire                      3,925,965 um
+================================ =====================
+
+The worst path after the second round starts at a fit context register and
+ends at the amplitude product of the fit's accumulator:
+
+::
+
+   2  0.208  1.314  1.201  5.214 ^ u_core.u_fit.ctx_a2[1][4]_reg/Q (sg13g2_sdfrbpq_1)
+   8  0.215  0.689  0.881  6.095 ^ fanout34416/X (sg13g2_buf_2)
+   ...
+   1  0.005  0.060  0.068 12.516 ^ _135602_/Y (sg13g2_nand2_1)
+                               -0.864   slack (VIOLATED)
+
+The path selects one of four 16-bit amplitudes and multiplies it by a
+17-bit value in one cycle. That logic is the same as in r10, where the path
+was not among the worst. In r11 the context register's output carries
+208 fF to a fanout buffer, so the two cells take 2.1 ns, and the launching
+clock arrives 0.535 ns after the capturing one (the fit's gated tree
+against the accumulator's leaf), less 0.42 ns of common path. At placement
+the path read -0.10 ns with ideal clocks. Two ECO rounds took the die from
+-1.77 ns to -0.86 ns, but they cannot shorten the logic or move the
+register. Commit 6484d6f selects the amplitude a cycle earlier, in the
+interpolation stage, so the multiply has the cycle to itself. The bench
+passes on it, and a trial placement of that RTL (4 threads, the same
+partition) reads -0.06 ns on ``clk_core``, whose worst path is then
+``u_core.u_fit.u_acc.product_0[35]_reg``. The die has not been routed with
+it yet.
+
+A third ECO round, on a fresh extraction of the second round's wires, was
+added for the last slew and capacitance misses. Its first resize crashed
+OpenROAD (``Signal 11`` in ``grt::GlobalRouter::addDirtyNet`` from
+``odb::dbInst::swapMaster``), so it was taken out again and the final stage
+reads the second round, as in r10.
+
+Flat timing (``make flat-timing``, both netlists and both SPEFs):
+
+================ ============ ===========
+Mode and corner  Setup        Hold
+================ ============ ===========
+func slow        -0.864 ns    +0.113 ns
+func fast        +1.039 ns    +0.023 ns
+================ ============ ===========
