@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_routed_r10.png" width="360" alt="routed die, run r10">
+<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_routed_r11.png" width="360" alt="routed die, run r11">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -20,44 +20,57 @@ covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs.
 
 ## Status
 
-The die is not signed off, and the RTL is not frozen. The correlator
-partition `gbb_corr` is signed off: its whole `signoff` run corr-r7c ended
-`SIGNOFF PASS` with every applicable check passed, on the layout of run r7
-and the RTL and bench of commit 3388fd1. The die has been routed, streamed
-out, sealed and filled five times (runs r7 to r10). Its latest whole signoff
-run, top-r10 (RTL and flow of commit 1ef8be4 but for the I/O feed points),
-passes bench, coverage, equivalence, structure, crossings, placement,
-macros, routing, antennas, LVS, constraints and exceptions. What it leaves open is
-small: setup misses by 0.003 ns on one endpoint at the slow corner, 14 nets
-are over the slew limit and 3 clock pins over the clock slew limit, and the
-I/O supplies needed feed points (a grid-only run, top-r10-grid, passes with
-them). See [Open items](#open-items) for the rest. The bench passes all 11
-runs on the RTL with every record equal to the reference model's. TAPS is 9:
-TAPS 7 comes nearest the planned cell count, since the die is far above
-31,500 cells at any TAPS, and that change is on its way together with the
-flop count that the scan chains need.
+The die is not signed off. The correlator partition `gbb_corr` is signed
+off: its whole `signoff` run corr-r11r ended `SIGNOFF PASS` with every
+applicable check passed, on the layout of run r11 and the RTL of commit
+6897ab7 (TAPS 7). The die has been routed, streamed out, sealed and filled
+six times (runs r7 to r11). Run r11 is the first at TAPS 7, with the flop
+cuts that bring the scan chains to 8 x 1,171 flops, and the first on a die
+sized from that RTL (3,305 x 2,447 um). Its whole signoff run, top-r11,
+passes placement, size, antennas, parasitics, grid, structure, bench,
+corners, equivalence, constraints, clocks, exceptions, sdc, macros,
+coverage, gatesim, routing, power, mutants and IR. It misses setup by
+0.908 ns at the slow corner on the fit's amplitude product, which commit
+6484d6f moves into its own cycle (not yet routed), and leaves 4 slew pins,
+1 capacitance pin and the register correspondence with the RTL open. Its
+crossings check failed on two entries whose register names had changed;
+the entries are corrected and pass in their own run (see the run record).
+See [Open items](#open-items) and [Run r11](runs/r11_taps7.rst). The
+bench passes all 11 runs on the RTL with every record equal to the
+reference model's.
+
+The RTL is frozen from commit 6484d6f on, at the outline that run r11
+measured: 825,811 um2 of top-level cells (flops at scan size), 341,401 um2
+of partition cells and 864,118 um2 of SRAMs give an L of 3,907,608 um2 at
+52.0% flat utilization, a core bounding box of 2,584.32 x 1,723.68 um with
+the notch from (2,040.00, 1,481.76), a die of 3,305 x 2,447 um, and an east
+pad row of 1,160.8 um below the notch for its 14 pads. Later RTL changes
+need a reason from a report, a review or a failing test. The register
+correspondence (see Open items) is expected to need one more change of that
+kind: registers that the RTL keeps twice and synthesis merges.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.158 ns, top -0.15 ns (r6), -0.34 ns (r8) | r5 a227109, r6 5b542b6, r8 branch 3876a77 |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.706 / +0.056 ns, shift +32.37 ns, whole run passes | corr-r7c, layout of r7 |
-| Routed setup / hold, die (signoff) | 0 / 0 | func slow -0.003 ns on one endpoint, every other mode and corner met; hold met (top-r8: -1.125 ns) | top-r10 |
-| Flat timing, die with partition | 0 | func slow +0.136 ns, func fast +0.761 ns, shift +0.931 / +4.962 ns; hold at least +0.015 ns | r10 |
-| Global routing overflow, die | 0 | 0 | r7 to r10 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 router markers, routing check passes, DRC see [signoff/pending](signoff/pending) | corr-r7, top-r10 |
-| LVS | clean | partition clean; die clean | corr-r7, top-r10 |
-| Cells as placed | about 31,500 | top 60,193 (r2) + partition 26,556 (r7, with ties and buffers) | r2, corr-r7 |
-| Flat utilization | 52% | 52.0% at sizing, 53.6% placed | r4 2f24aec |
-| Die | fixed at RTL freeze | 3,400 x 2,511 um (not frozen) | r6, r7 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,399 to 1,400 (11,198 flops), shift simulation passes on the final netlists of both levels | r7, r8 |
+| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.10 ns (r11), -0.06 ns with 6484d6f | r11 9df2190, trial on 6484d6f |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.694 / +0.074 ns, shift +32.36 ns, whole run passes | corr-r11r, layout of r11 |
+| Routed setup / hold, die (signoff) | 0 / 0 | func slow -0.908 ns (79 endpoints), every other mode and corner met; hold met | top-r11 |
+| Flat timing, die with partition | 0 | func slow -0.864 ns, func fast +1.039 ns, shift +0.732 / +4.972 ns; hold +0.023 ns but shift slow -0.017 ns | r11 |
+| Global routing overflow | 0 | partition 0, die 0 | r11 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 router markers, routing check passes, DRC see [signoff/pending](signoff/pending) | corr-r11r, top-r11 |
+| LVS | clean | partition clean; die see [signoff/pending](signoff/pending) | corr-r11r, top-r11 |
+| Cells as placed | about 31,500 | partition 24,771; top 64,613 standard cells placed (r11) | corr-r11r, r11 |
+| Flat utilization | 52% | 52.0% at sizing | r11 |
+| Die | fixed at RTL freeze | 3,305 x 2,447 um | r11 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,171 (9,368 flops), shift simulation passes on the final netlists of both levels | r11 |
 | Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run |
-| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,773 | bench workload run |
-| Record window | at most 6,000 cycles | 2,884 | bench workload run |
-| Block time | at most 6,144 cycles | 4,305 | bench workload run |
-| Mutants caught (bar 85%) | 26 of 30 | top 27 (top-r8-mut), partition 26 (corr-r7c) | |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.0%, partition 100% / 100% | top-r7-func, corr-r7c |
-| Static IR drop | 1% partition, 2% top | partition 0.060%; die passes, fed at its 16 core supply pads | corr-r7c, top-r8 |
-| Power (workload) | none given | partition 12.90 mW | corr-r7c |
+| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,128 | bench workload run |
+| Record window | at most 6,000 cycles | 2,238 | bench workload run |
+| Block time | at most 6,144 cycles | 4,303 | bench workload run |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 (top-r11), partition 26 of 30 (corr-r11r) | |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 98.4% by its own bench, partition 100% / 100% | top-r11, corr-r11r |
+| Static IR drop | 1% partition, 2% top | partition 0.066%; die passes, fed at its 16 core supply pads | corr-r11r, top-r11 |
+| Electromigration (own check) | technology LEF limits | die 0.793 of the limit at worst (VSS Via1) | make em-top on top-r11 |
+| Power (workload) | none given | partition 11.93 mW | corr-r11r |
 
 ## Building and testing
 
@@ -74,7 +87,7 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, 
 flow of `gbb_corr` through placement with its checks, `signoff run --early`
 on the placed partition and on the top's synthesized netlist, and the
 floorplan check on the top after scan replacement and the grid, and ends
-with a line `N passed, M failed`. A clean clone of commit f3a4bde ran it
+with a line `N passed, M failed`. A clean clone of commit 3612b9f ran it
 with an empty HOME in 29 minutes, beside other runs on the machine, and
 printed `8 passed, 0 failed`; most of the time goes to the two mutant
 runs.
@@ -114,23 +127,31 @@ stage reruns when the content of its inputs changes.
 Every check that cannot pass yet stands in [signoff/pending](signoff/pending)
 with its figure and reason. The main ones:
 
-- Setup on the die misses by 0.003 ns on one endpoint at the slow corner
-  (top-r10), and 14 nets that the second ECO round changed after its
-  extraction are over the slew limit. One more ECO round on the routed
-  database, after a fresh extraction, is the fix.
-- Clock slew: 217 ps against 150 ps at three `clk_ring` register pins in
-  `gbb_ring` (top-r10).
-- The register correspondence of the die's netlist and the RTL: 757 of
-  8,130 registers differ in top-r10 (2,385 in top-r8), mostly the fit
-  unit's accumulator sums and the output unit's hold words, behind a few
-  registers whose bits synthesis still trims or re-encodes.
-- The die's DRC has never finished inside a session (top-r7 ran out of
-  memory, top-r8 and top-r10 were still in the decks). LVS of the die
-  passes in top-r10, with the partition taken from its passing run.
-- Scan chains are 1,399 to 1,400 flops long against 1,200: 11,198 flops do
-  not fit 8 chains of 1,200, so the limit needs about 1,600 fewer flops.
-- Area: the die is about 2.7 times the planned cell count, mostly the fit
-  unit, the sum queue and the ring's shadow and status registers.
+- Setup on the die misses by 0.908 ns at the slow corner in top-r11, on the
+  fit accumulator's amplitude product (amplitude select and a 16 x 17
+  multiply in one cycle, a long context net and 0.5 ns of clock skew).
+  Commit 6484d6f gives the multiply its own cycle; a trial placement reads
+  -0.06 ns, and the die has to be routed again with it.
+- 4 pins over the slew limit and 1 over the capacitance limit, on nets that
+  the second ECO round changed after its extraction. A third round on a
+  fresh extraction crashed OpenROAD in r11 and is not in the flow.
+- The register correspondence of the die's netlist and the RTL: 712 of
+  6,674 registers differ in top-r11. Synthesis merges registers that the RTL
+  keeps twice (the fit accumulator's phase registers, the output unit's
+  read-wait and in-record flags), and the differences follow from those.
+- The die's DRC: see the pending row for what top-r11 reached.
+- Flat timing reads -0.017 ns of hold in shift at the slow corner at the
+  head of chain 3 (`if_data[3]` to `u_core.u_sum.stage3[46]_reg/SCD`),
+  which signoff reads as met.
+- Area: the die is about 2.7 times the planned cell count at any TAPS,
+  mostly the fit unit, the sum queue and the ring's shadow and status
+  registers.
 - The flow leaves the forwarded clock's output checks out of its two-corner
   repair, since it mixes the corners in that clock's latency; signoff times
-  them one corner at a time (+0.96 ns in top-r7).
+  them one corner at a time.
+- Two bench-visible mutants of the top survive in top-r11
+  (`gbb_corr_lane.sv:307` and `gbb_if_link.sv:128`, both reasoned as
+  unobservable in the bench's commit 2776b95 message and run record), and
+  four in the partition's run.
+- The bench's 11 runs took 42 to 45 s in all on the loaded machine, against
+  40 s.
