@@ -27,6 +27,24 @@ Partition outline               735 x 885 um        716.16 x 858.06 um
 Die                             3,400 x 2,511 um    3,305 x 2,447 um
 =============================== =================== ===================
 
+TAPS was set to 7 by the sizing rule: the cell count of both levels is to
+come nearest 31,500, and it is far above that at every TAPS. Synthesis
+alone (flow/synth.tcl on commit 0794b12, with TAPS changed in
+``gbb_pkg.sv`` for 9 and 11) counted:
+
+==== ============================= =============================
+TAPS Logic cells, partition + top  Flops, partition + top
+==== ============================= =============================
+7    19,128 + 50,293 = 69,421      2,676 + 6,692 = 9,368
+9    20,002 + 51,812 = 71,814      2,968 + 7,245 = 10,213
+11   23,462 + 52,388 = 75,850      3,260 + 7,310 = 10,570
+==== ============================= =============================
+
+Run r11's synthesis of commit 6897ab7 gave the TAPS 7 row again. As
+placed, r11 has 24,771 partition cells and 64,613 top-level standard cells
+(ties, buffers, scan flops and repair included), 27% and 73% of the die's
+89,384.
+
 The die shrinks because the floorplan sizes the L to 52% flat utilization
 from the synthesized areas (825,811 um2 of top cells, 341,401 um2 of
 partition cells and 864,118 um2 of SRAMs). The scan shift simulation on
@@ -108,4 +126,58 @@ Mode and corner  Setup        Hold
 ================ ============ ===========
 func slow        -0.864 ns    +0.113 ns
 func fast        +1.039 ns    +0.023 ns
+shift slow       +0.732 ns    -0.017 ns
+shift fast       +4.972 ns    +0.023 ns
 ================ ============ ===========
+
+The shift hold miss is at the head of chain 3, from ``if_data[3]`` through
+its pad and two gates to ``u_core.u_sum.stage3[46]_reg/SCD``, with the
+port's 2 ns minimum input delay. Signoff's slack check reads hold met in
+shift at every corner, and the second ECO round's own figure at the slow
+corner was -0.016 ns. Why signoff reads it met was not looked into. A hold
+buffer at each chain head would give the margin, and it is not in yet.
+
+Whole signoff run top-r11
+-------------------------
+
+top-r11 ran every check on r11's final database and GDS, from a checkout of
+commit 48d4290 (the RTL of r11, the bench of 2776b95) with the feed points
+regenerated from r11. Its figures:
+
+=============== ======= ===================================================
+Check           Result  Figure or line
+=============== ======= ===================================================
+slack           open    func slow setup -0.908 ns, 79 of 14,106 endpoints,
+                        18.7 ns in all; hold met everywhere
+electrical      open    4 slew pins (worst u_core.u_smst.u_macro/A_DIN[10]
+                        0.642 ns against 0.595), 1 capacitance pin
+                        (u_core.fitst_rdata[40]_reg/Q 351 fF against 300)
+clocks          pass    the clock slew of top-r10 is gone; the pending row
+                        for it made the check fail ("remove the row")
+crossings       fail    46 unlisted crossings: two entries still named the
+                        time-set registers as before 9a8217f. Corrected in
+                        b0ada63; the crossings-only run top-r11-cross then
+                        passes 14 of 14
+rtl             open    712 of 6,674 registers and 6 OFIFO B_ADDR inputs
+                        differ; 42 RTL and 10 netlist registers unpaired
+mutants         pass    top 28 of 30 (83.3% by its own bench alone),
+                        control 19 of 20
+coverage        pass    lines 99.5%, branches 98.4% by its own bench
+ir, grid        pass    fed at the 8 VDD and 8 VSS pads
+power, gatesim  pass
+=============== ======= ===================================================
+
+Placement, size, antenna, parasitics, structure, bench, corners, equiv,
+constrained, exceptions, sdc, macros and routing pass too. ``make em-top``
+on its IR currents passes: worst 0.793 of the technology LEF's limit (VSS
+Via1), 0 of 778,041 segments over it and none unresolved.
+
+The register differences start at registers that the RTL keeps twice. In
+``gbb_fit_acc`` the phase shift register and its two pipeline copies load
+the same values a cycle apart, and synthesis keeps ``operand_phase`` and
+one bit of ``product_phase``. In ``gbb_out`` the first read-wait stage has
+the same input as ``u_core.ofifo_ren``, and ``in_record`` is folded away.
+The check pairs neither side's copy, and every register that reads them
+(the accumulator sums, the output unit's hold and word, the record path
+into OFIFO) is then unmatched or differs. The equivalence to the
+synthesized netlist passes. The fix is RTL that keeps each value once.
