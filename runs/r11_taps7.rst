@@ -181,3 +181,32 @@ The check pairs neither side's copy, and every register that reads them
 (the accumulator sums, the output unit's hold and word, the record path
 into OFIFO) is then unmatched or differs. The equivalence to the
 synthesized netlist passes. The fix is RTL that keeps each value once.
+
+DRC
+---
+
+The die's DRC got further than in any earlier run. With the new fill, the
+density deck reports nothing (top-r10: M2.j and 17 window misses on Metal2
+and Metal3). The front-end and well decks and four of the extra decks
+report nothing either. Two decks report markers:
+
+================= ======= =================================================
+Rule              Markers Where
+================= ======= =================================================
+M2.d, M3.d        108, 10 all inside the partition's outline, 0.2 x 0.29
+                          to 0.2 x 0.675 um pieces at via stacks
+Pad.fR_M2 to _TM2 809     at the bond pads on every side (recommended exit
+                          length of 7 um)
+TM1.b             1       (3158.0, 1191.6), in the east pad ring
+================= ======= =================================================
+
+The partition's own run corr-r11r reports no M2.d at the same spots. There
+the via cells' pads merge with the wires into pieces above 0.144 um2. In the
+die's stream, flow/gds.py reads the partition's GDS into a layout that
+already holds the top's ``VIA_*`` cells, so cells of the same name add
+up and every shape of them appears twice. In signoff's flattened copy the
+Via1 and Via2 cuts and pads at a marked spot are missing, so the wire pieces
+stand alone. The next stream should keep the partition's cells apart from
+the top's (a rename on a name conflict). The bond pad and TopMetal1 markers
+have not been looked into. One extra deck and LVS had not finished when
+this record was written.
