@@ -139,7 +139,11 @@ with its figure and reason. The main ones:
   6,674 registers differ in top-r11. Synthesis merges registers that the RTL
   keeps twice (the fit accumulator's phase registers, the output unit's
   read-wait and in-record flags), and the differences follow from those.
-- The die's DRC: see the pending row for what top-r11 reached.
+- The die's DRC in top-r11: density is clean with the new fill, but 118
+  minimum-area markers sit inside the partition where the die's stream
+  doubles the partition's via cells, and the bond pads carry 809
+  recommended exit-length markers. LVS of the die had not finished when
+  this was written (it passed in top-r10).
 - Flat timing reads -0.017 ns of hold in shift at the slow corner at the
   head of chain 3 (`if_data[3]` to `u_core.u_sum.stage3[46]_reg/SCD`),
   which signoff reads as met.
