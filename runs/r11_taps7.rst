@@ -40,10 +40,10 @@ TAPS Logic cells, partition + top  Flops, partition + top
 11   23,462 + 52,388 = 75,850      3,260 + 7,310 = 10,570
 ==== ============================= =============================
 
-Run r11's synthesis of commit 6897ab7 gave the TAPS 7 row again. As
-placed, r11 has 24,771 partition cells and 64,613 top-level standard cells
-(ties, buffers, scan flops and repair included), 27% and 73% of the die's
-89,384.
+Run r11's synthesis of commit 6897ab7 gave the TAPS 7 row again. The
+partition's final layout has 24,771 cells and the top's placement 64,613
+standard cells (ties, buffers, scan flops and repair included), so the
+partition holds about 28% of the die's cells.
 
 The die shrinks because the floorplan sizes the L to 52% flat utilization
 from the synthesized areas (825,811 um2 of top cells, 341,401 um2 of
