@@ -210,3 +210,18 @@ stand alone. The next stream should keep the partition's cells apart from
 the top's (a rename on a name conflict). The bond pad and TopMetal1 markers
 have not been looked into. One extra deck and LVS had not finished when
 this record was written.
+
+Trial r12
+---------
+
+The die was started again from synthesis on commit 6484d6f (8 threads, the
+partition of r11) while top-r11 ran. It placed at -0.06 ns on ``clk_core``,
+but global routing read -1.902 ns, with the worst path now in the fit's
+solve update (``u_core.u_fit.delta_row[1]_reg`` to
+``u_core.u_fit.ctx_a2[1][9]_reg``), and the first ECO round started from
+-3.080 ns extracted (r11: -1.774 ns). The fit's context registers are read
+by the accumulator and written by the solve, and where they land decides
+which of the two paths misses. The run was ended by the stop after its
+first ECO round. A branch, rtl-merge (5005c0f, not merged), removes the
+duplicate registers that the rtl check trips on; its bench passes and its
+flop count is 6,709, and the rtl check has not been run on it.
