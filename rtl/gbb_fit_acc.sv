@@ -164,17 +164,20 @@ module gbb_fit_acc
     end
   end
 
-  // Interpolation, slope times fraction
-  logic signed [24:0] step_2;
+  // Interpolation, slope times fraction, kept to the 16 bits that the value adds
+  logic signed [24:0] slope_fraction;
+  logic signed [15:0] step_2;
   logic signed [16:0] slope_2;
   logic signed [15:0] low_2;
   logic               range_2;
   tag_t               tag_2;
   logic               valid_2;
 
+  assign slope_fraction = slope_1 * $signed({1'b0, frac_1});
+
   always_ff @(posedge clk) begin
     if (valid_1) begin
-      step_2 <= slope_1 * $signed({1'b0, frac_1});
+      step_2 <= 16'(slope_fraction >>> 7);
       slope_2 <= slope_1;
       low_2 <= low_1;
       range_2 <= range_1;
@@ -193,7 +196,7 @@ module gbb_fit_acc
 
   always_ff @(posedge clk) begin
     if (valid_2) begin
-      value_3 <= range_2 ? 16'(17'(low_2) + 17'(step_2 >>> 7)) : 16'sd0;
+      value_3 <= range_2 ? low_2 + step_2 : 16'sd0;
       slope_3 <= range_2 ? slope_2 : 17'sd0;
       amplitude_3 <= $signed(tag_2.ray ? a2[tag_2.ctx] : a1[tag_2.ctx]);
       tag_3 <= tag_2;
@@ -222,7 +225,7 @@ module gbb_fit_acc
 
   // Jacobian row, assembled from the four products of a tap
   logic signed [32:0] model_hold;
-  logic signed [33:0] model_sum;
+  logic signed [18:0] model_sum;
   logic signed [15:0] jacobian_0;
   logic signed [18:0] jacobian_1;
   logic signed [15:0] jacobian_2;
@@ -241,7 +244,7 @@ module gbb_fit_acc
         end
         2'b01: jacobian_1 <= -19'(amp_product >>> 14);
         2'b10: begin
-          model_sum <= 34'(model_hold) + 34'(amp_product);
+          model_sum <= 19'((34'(model_hold) + 34'(amp_product)) >>> 14);
           jacobian_2 <= value_3;
         end
         default: begin
@@ -274,7 +277,7 @@ module gbb_fit_acc
       term_1 <= jacobian_1;
       term_2 <= jacobian_2;
       term_3 <= jacobian_3;
-      residual <= 19'(20'(measured) - 20'(model_sum >>> 14));
+      residual <= 19'(measured) - model_sum;
       row_first <= row_tag_first;
       row_last <= row_tag_last;
       row_ctx <= row_tag_ctx;
@@ -302,20 +305,28 @@ module gbb_fit_acc
   end
 
   // Lane phases, one row per 5 cycles
+  // Every phase is row_valid delayed, so one shift register holds them all. Row phase k + 1
+  // equals operand phase k, and product phase k equals operand phase k + 1.
   logic [4:0] phase;
-  logic [4:1] phase_q;
+  logic [4:0] operand_phase;
+  logic [4:0] product_phase;
+  logic       product_phase_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      phase_q <= '0;
-    else
-      phase_q <= {phase_q[3:1], row_valid};
+    if (!rst_n) begin
+      operand_phase <= '0;
+      product_phase_last <= 1'b0;
+    end else begin
+      operand_phase <= phase;
+      product_phase_last <= operand_phase[4];
+    end
   end
 
-  assign phase = {phase_q, row_valid};
+  assign phase = {operand_phase[3:0], row_valid};
+  assign product_phase = {product_phase_last, operand_phase[4:1]};
 
   // Lane operands by phase. Lane 0 takes the products of J1, J3 and r, lanes 1 and 2 the
-  // products with J0 or J2 on the left:
+  // products with J0 or J2 on the left, which is the same operand for both:
   //   lane 0: A11 b1  A33 b3  A13
   //   lane 1: A00 b0  A22 b2  A01
   //   lane 2: A02 A03 A12 A23 -
@@ -323,7 +334,6 @@ module gbb_fit_acc
   logic signed [18:0] right_0;
   logic signed [15:0] left_1;
   logic signed [18:0] right_1;
-  logic signed [15:0] left_2;
   logic signed [18:0] right_2;
 
   always_comb begin
@@ -332,7 +342,6 @@ module gbb_fit_acc
     left_1 = phase[2] || phase[3] ? term_2 : term_0;
     right_1 = phase[1] || phase[3] ? residual : phase[4] ? term_1
             : 19'(phase[2] ? term_2 : term_0);
-    left_2 = phase[2] || phase[3] ? term_2 : term_0;
     right_2 = phase[0] ? 19'(term_2) : phase[2] ? term_1 : term_3;
   end
 
@@ -340,9 +349,7 @@ module gbb_fit_acc
   logic signed [18:0] operand_right_0;
   logic signed [15:0] operand_left_1;
   logic signed [18:0] operand_right_1;
-  logic signed [15:0] operand_left_2;
   logic signed [18:0] operand_right_2;
-  logic        [4:0]  operand_phase;
   logic               operand_first;
   logic               operand_last;
   logic               operand_ctx;
@@ -352,7 +359,6 @@ module gbb_fit_acc
     operand_right_0 <= right_0;
     operand_left_1 <= left_1;
     operand_right_1 <= right_1;
-    operand_left_2 <= left_2;
     operand_right_2 <= right_2;
     if (row_valid) begin
       operand_first <= row_first;
@@ -374,22 +380,11 @@ module gbb_fit_acc
   logic signed [PRODUCT0_BITS-1:0]  product_0;
   logic signed [PRODUCT12_BITS-1:0] product_1;
   logic signed [PRODUCT12_BITS-1:0] product_2;
-  logic        [4:0]  product_phase;
 
   always_ff @(posedge clk) begin
     product_0 <= operand_left_0 * operand_right_0;
     product_1 <= operand_left_1 * operand_right_1;
-    product_2 <= operand_left_2 * operand_right_2;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_phase <= '0;
-      product_phase <= '0;
-    end else begin
-      operand_phase <= phase;
-      product_phase <= operand_phase;
-    end
+    product_2 <= operand_left_1 * operand_right_2;
   end
 
   // Accumulators, one adder per lane, 38 bits on lane 0 and 36 on lanes 1 and 2 at TAPS 7

@@ -75,7 +75,8 @@ module gbb_obs
   );
 
   // Fit results waiting for the sequence
-  logic [27:0] result_queue [4];
+  // The reflection byte is a sign extension of 7 bits, so bit 7 is not stored
+  logic [26:0] result_queue [4];
   logic [2:0]  result_write;
   logic [2:0]  result_read;
   logic        result_empty;
@@ -86,7 +87,7 @@ module gbb_obs
 
   always_ff @(posedge clk) begin
     if (fit_done)
-      result_queue[result_write[1:0]] <= {fit_chan, fit_d1, fit_reflection};
+      result_queue[result_write[1:0]] <= {fit_chan, fit_d1, fit_reflection[6:0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -193,7 +194,7 @@ module gbb_obs
 
   // Working registers
   logic signed [15:0] d1;
-  logic        [7:0]  reflection;
+  logic        [6:0]  reflection;
   logic               first;
   logic               restart;
   logic        [45:0] time_now;
@@ -220,7 +221,6 @@ module gbb_obs
   logic        [55:0] acc;
   logic        [34:0] digits;
   logic        [55:0] addend;
-  logic               negate;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        [29:0] booth_low;
   logic        [28:0] booth_high;
@@ -229,7 +229,7 @@ module gbb_obs
   logic               carry_q;
 
   // The digit in use is decoded one step ahead, from the digits register as it is loaded or
-  // shifted, to keep the decode out of the adder path
+  // shifted, to keep the decode out of the adder path. The sign of the digit is digits[2].
   logic [34:0] digits_next;
   logic        digit_single;
   logic        digit_double;
@@ -250,11 +250,31 @@ module gbb_obs
     carry_q <= 1'b0;
     if (step != STEP_PHASE && step != STEP_TIME && step != STEP_RANGE && step != STEP_HATCH)
       carry_q <= booth_low[29];
-    digits <= digits_next;
     digit_single <= (digits_next[2:0] == 3'b001) || (digits_next[2:0] == 3'b010)
                  || (digits_next[2:0] == 3'b101) || (digits_next[2:0] == 3'b110);
     digit_double <= (digits_next[2:0] == 3'b011) || (digits_next[2:0] == 3'b100);
-    negate <= digits_next[2];
+  end
+
+  // Digit bits that none of the constants sets, at its load or after its shifts, always hold
+  // zero, so they are tied low instead of being stored
+  function automatic logic [34:0] digit_reach(logic [34:0] loaded);
+    logic [34:0] reach;
+    reach = loaded;
+    for (int k = 32; k >= 0; k--)
+      reach[k] = reach[k] | reach[k + 2];
+    return reach;
+  endfunction
+
+  localparam logic [31:0] CONSTANT_BITS = L1_K | L5_K | 32'(SAMPLES_PER_SECOND) | L1_R0 | L5_R0;
+  localparam logic [34:0] DIGIT_LIVE = digit_reach({2'b00, CONSTANT_BITS, 1'b0});
+
+  for (genvar k = 0; k < 35; k++) begin : g_digits
+    if (DIGIT_LIVE[k]) begin : g_stored
+      always_ff @(posedge gated_clk)
+        digits[k] <= digits_next[k];
+    end else begin : g_tied
+      assign digits[k] = 1'b0;
+    end
   end
 
   always_comb begin
@@ -263,8 +283,8 @@ module gbb_obs
       addend = multiplicand;
     else if (digit_double)
       addend = multiplicand << 1;
-    booth_term = negate ? ~addend : addend;
-    booth_low = 30'({acc[27:0], 1'b1}) + 30'({booth_term[27:0], negate});
+    booth_term = digits[2] ? ~addend : addend;
+    booth_low = 30'({acc[27:0], 1'b1}) + 30'({booth_term[27:0], digits[2]});
     booth_high = {acc[55:28], 1'b1} + {booth_term[55:28], carry_q};
   end
 
@@ -305,10 +325,10 @@ module gbb_obs
 
   always_ff @(posedge gated_clk) begin
     if (result_pop) begin
-      chan <= result_queue[result_read[1:0]][27:24];
-      d1 <= result_queue[result_read[1:0]][23:8];
-      reflection <= result_queue[result_read[1:0]][7:0];
-      first <= first_flag[result_queue[result_read[1:0]][27:24]];
+      chan <= result_queue[result_read[1:0]][26:23];
+      d1 <= result_queue[result_read[1:0]][22:7];
+      reflection <= result_queue[result_read[1:0]][6:0];
+      first <= first_flag[result_queue[result_read[1:0]][26:23]];
     end
 
     // dPhi times K, then dT from the seconds and samples, then dT times R0
@@ -423,7 +443,7 @@ module gbb_obs
           5'd2: rec_data <= p_raw;
           5'd3: rec_data <= p_smooth;
           5'd4: rec_data <= phase_field;
-          default: rec_data <= {carr_freq, reflection};
+          default: rec_data <= {carr_freq, reflection[6], reflection};
         endcase
       end
     end

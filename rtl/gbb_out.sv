@@ -59,11 +59,12 @@ module gbb_out (
   // read back 4 cycles after the register frees.
   logic [31:0] hold;
   logic        hold_valid;
-  logic [2:0]  read_wait;
+  logic [2:1]  read_wait;
   logic        issue;
   logic        take;
 
-  assign issue = (stored != 9'd0) && !hold_valid && (read_wait == 3'b000);
+  // ofifo_ren is the first stage of the read delay
+  assign issue = (stored != 9'd0) && !hold_valid && !ofifo_ren && (read_wait == 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,7 +75,7 @@ module gbb_out (
       hold_valid <= 1'b0;
     end else begin
       ofifo_ren <= issue;
-      read_wait <= {read_wait[1:0], issue};
+      read_wait <= {read_wait[1], ofifo_ren};
       if (issue) begin
         ofifo_raddr <= read_ptr[7:0];
         read_ptr <= read_ptr + 9'd1;
@@ -93,7 +94,6 @@ module gbb_out (
 
   // Serializer
   logic        launch;
-  logic        in_record;
   logic [4:0]  byte_count;
   logic [31:0] word;
   logic        record_ready;
@@ -110,7 +110,8 @@ module gbb_out (
       record_ready <= (unconsumed >= 9'd6) && hold_valid;
   end
 
-  assign record_end = !in_record || (byte_count == 5'd23);
+  // out_valid is high exactly while a record is on the port
+  assign record_end = !out_valid || (byte_count == 5'd23);
   assign take = launch && (record_end ? record_ready : (byte_count[1:0] == 2'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,7 +119,6 @@ module gbb_out (
       out_clk <= 1'b0;
       out_data <= '0;
       out_valid <= 1'b0;
-      in_record <= 1'b0;
       byte_count <= '0;
       word <= '0;
       consumed_ptr <= '0;
@@ -130,11 +130,9 @@ module gbb_out (
       end
       if (launch) begin
         if (record_end && !record_ready) begin
-          in_record <= 1'b0;
           out_valid <= 1'b0;
           out_data <= '0;
         end else begin
-          in_record <= 1'b1;
           out_valid <= 1'b1;
           byte_count <= record_end ? 5'd0 : byte_count + 5'd1;
           if (take)
@@ -146,7 +144,7 @@ module gbb_out (
     end
   end
 
-  assign busy = (write_ptr != consumed_ptr) || in_record;
+  assign busy = (write_ptr != consumed_ptr) || out_valid;
 
   // Record window monitor
   logic [12:0] since_dump;
@@ -156,7 +154,7 @@ module gbb_out (
 
   // The last byte went on the port two cycles before the idle decision
   assign window = (since_dump == '1) ? since_dump : since_dump - 13'd1;
-  assign going_idle = launch && in_record && (byte_count == 5'd23) && !record_ready;
+  assign going_idle = launch && out_valid && (byte_count == 5'd23) && !record_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
