@@ -240,7 +240,13 @@ module gbb_fit
   end
 
   assign acc_start = acc_ready && (ctx_state[acc_pick] == CTX_WAIT_SUMS);
-  assign solve_done = delta_valid && (delta_row == 2'd3);
+  // The solve's last row lands a cycle after its delta, with the update register below
+  logic               update_valid;
+  logic [1:0]         update_row;
+  logic               update_ctx;
+  logic signed [15:0] update_value;
+
+  assign solve_done = update_valid && (update_row == 2'd3);
 
   assign measured = ring_head[tap_ctx];
 
@@ -311,7 +317,7 @@ module gbb_fit
           ctx_state[c] <= CTX_SUMS;
         if (final_valid && final_ctx == 1'(c))
           ctx_state[c] <= CTX_SOLVE;
-        if (solve_done && solve_ctx == 1'(c)) begin
+        if (solve_done && update_ctx == 1'(c)) begin
           ctx_iters[c] <= ctx_iters[c] - 4'd1;
           ctx_state[c] <= (ctx_iters[c] == 4'd1) ? CTX_STORE : CTX_WAIT_SUMS;
         end
@@ -321,7 +327,11 @@ module gbb_fit
     end
   end
 
-  // Parameter update, one row of the solve at a time
+  // Parameter update, one row of the solve at a time. The sum is registered and written
+  // back a cycle later, so that the read, the saturating add and the write to the eight
+  // context registers are not one path. Each row updates another register, so a row
+  // never reads the one that the row before it is still writing, and the context
+  // leaves CTX_SOLVE with its last write (solve_done above).
   logic signed [15:0] current;
   logic signed [15:0] updated;
 
@@ -333,6 +343,21 @@ module gbb_fit
       default: current = ctx_d2[solve_ctx];
     endcase
     updated = add_saturate(current, delta);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      update_valid <= 1'b0;
+    else
+      update_valid <= delta_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (delta_valid) begin
+      update_row <= delta_row;
+      update_ctx <= solve_ctx;
+      update_value <= updated;
+    end
   end
 
   // Context data, on the gated clock
@@ -353,12 +378,12 @@ module gbb_fit
       ctx_d1[load_ctx] <= fitst_rdata[31:16];
       ctx_d2[load_ctx] <= fitst_rdata[15:0];
     end
-    if (delta_valid) begin
-      case (delta_row)
-        2'd0: ctx_a1[solve_ctx] <= updated;
-        2'd1: ctx_d1[solve_ctx] <= updated;
-        2'd2: ctx_a2[solve_ctx] <= updated;
-        default: ctx_d2[solve_ctx] <= updated;
+    if (update_valid) begin
+      case (update_row)
+        2'd0: ctx_a1[update_ctx] <= update_value;
+        2'd1: ctx_d1[update_ctx] <= update_value;
+        2'd2: ctx_a2[update_ctx] <= update_value;
+        default: ctx_d2[update_ctx] <= update_value;
       endcase
     end
   end
