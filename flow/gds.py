@@ -6,6 +6,13 @@ import re
 import sys
 import pya
 
+
+def fail(message):
+    """Stop with the message and a failing exit code: under klayout -zz, sys.exit with
+    a message returns 0 and prints nothing"""
+    raise RuntimeError(message)
+
+
 kit_ref = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 
@@ -18,6 +25,7 @@ if top == "havre_gbb":
     for master in sram_masters.split():
         lef_files.append(os.path.join(kit_ref, "sg13g2_sram", "lef", master + ".lef"))
         gds_files.append(os.path.join(kit_ref, "sg13g2_sram", "gds", master + ".gds"))
+    top_block = "gbb_corr"
     lef_files.append(block_lef)
     gds_files.append(block_gds)
     # Bond pads from the flow's platform, one outside each pad cell
@@ -41,17 +49,67 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+def cell_shapes(source, cell):
+    """A cell's own shapes by layer, for comparing two cells of one name"""
+    shapes = {}
+    for index in source.layer_indexes():
+        region = pya.Region(cell.begin_shapes_rec(index))
+        if not region.is_empty():
+            info = source.get_info(index)
+            key = (info.layer, info.datatype)
+            shapes[key] = shapes[key] + region if key in shapes else region
+    return shapes
+
+
+def read_block(path):
+    """The partition's layout into its abstract's cell. Its cells that share a name with
+    one already in the layout (the kit's cells, and vias that the top's DEF defines too)
+    must be equal to it and are not read a second time: read into the same cell, their
+    shapes would stand twice (run r11's die GDS had every such shape twice)."""
+    block = pya.Layout()
+    block.read(path)
+    block_top = block.cell(top_block)
+    if block_top is None:
+        fail("gds: no cell %s in %s" % (top_block, path))
+    shared = 0
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index() or not layout.has_cell(cell.name):
+            continue
+        ours = cell_shapes(layout, layout.cell(cell.name))
+        theirs = cell_shapes(block, cell)
+        if set(ours) != set(theirs) or any(not (ours[k] ^ theirs[k]).is_empty() for k in ours):
+            fail("gds: cell %s differs between the partition and the top" % cell.name)
+        shared += 1
+    abstract = layout.cell(top_block)
+    abstract.name = top_block + "_abstract"
+    options = pya.LoadLayoutOptions()
+    options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(path, options)
+    real = layout.cell(top_block)
+    if real is None or real.is_empty():
+        fail("gds: partition %s not read" % top_block)
+    for parent in [layout.cell(i) for i in abstract.each_parent_cell()]:
+        for inst in parent.each_inst():
+            if inst.cell_index == abstract.cell_index():
+                inst.cell_index = real.cell_index()
+    layout.delete_cell(abstract.cell_index())
+    print("gds: partition %s read, %d of its cells equal to the top's and shared" % (top_block, shared))
+
+
 for path in gds_files:
     if not os.path.exists(path):
-        sys.exit("gds: missing layout " + path)
-    layout.read(path)
+        fail("gds: missing layout " + path)
+    if top == "havre_gbb" and path == block_gds:
+        read_block(path)
+    else:
+        layout.read(path)
 
 # A 70 um bond pad abuts the pad pin of each pad cell on its outer edge, 5 um in from
 # each side, in the space between the pad ring and the seal ring
 if top == "havre_gbb":
     bondpad = layout.cell("bondpad_70x70")
     if bondpad is None or bondpad.is_empty():
-        sys.exit("gds: bond pad layout missing")
+        fail("gds: bond pad layout missing")
     top_cell = layout.cell(top)
     pads = [inst for inst in top_cell.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
     offset = pya.Trans(pya.Vector(int(round(5.0 / layout.dbu)), int(round(-70.0 / layout.dbu))))
@@ -75,7 +133,7 @@ for cell in result.each_cell():
         print("gds: orphan cell %s" % cell.name)
         errors += 1
 if errors:
-    sys.exit("gds: %d errors" % errors)
+    fail("gds: %d errors" % errors)
 
 result.write(out_file)
 print("gds: wrote %s with %d cells" % (out_file, result.cells()))

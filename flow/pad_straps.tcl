@@ -239,6 +239,32 @@ foreach inst [$block getInsts] {
   if {$chosen eq "" || [lindex $chosen 1] - [lindex $chosen 0] < [pad_um 10.0]} {
     error "pad_straps: no room for a strap at [$inst getName]"
   }
+  # A shape of the same net beside the strap, nearer than the spacing, would leave a gap
+  # narrower than the layer's spacing rule (run r11: TM1.b, 0.05 um from a grid stripe):
+  # the strap is widened to meet it
+  set near_gap [pad_um 3.0]
+  foreach rect $shapes($net_name,$strap_layer) {
+    if {$vertical} {
+      set low [lindex $rect 0]
+      set high [lindex $rect 2]
+      if {!([lindex $rect 1] < [lindex $span 1] && [lindex $span 0] < [lindex $rect 3])} {
+        continue
+      }
+    } else {
+      set low [lindex $rect 1]
+      set high [lindex $rect 3]
+      if {!([lindex $rect 0] < [lindex $span 1] && [lindex $span 0] < [lindex $rect 2])} {
+        continue
+      }
+    }
+    if {$high <= [lindex $chosen 0] && [lindex $chosen 0] - $high < $near_gap} {
+      puts "pad_straps: [$inst getName] strap widened by [expr {double([lindex $chosen 0] - $high) / $dbu}] um to meet a $net_name shape"
+      lset chosen 0 $high
+    } elseif {$low >= [lindex $chosen 1] && $low - [lindex $chosen 1] < $near_gap} {
+      puts "pad_straps: [$inst getName] strap widened by [expr {double($low - [lindex $chosen 1]) / $dbu}] um to meet a $net_name shape"
+      lset chosen 1 $low
+    }
+  }
   if {$vertical} {
     set strap [list [lindex $chosen 0] [lindex $span 0] [lindex $chosen 1] [lindex $span 1]]
   } else {
