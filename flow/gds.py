@@ -135,5 +135,9 @@ for cell in result.each_cell():
 if errors:
     fail("gds: %d errors" % errors)
 
-result.write(out_file)
+# No time stamps, so that the same database streams to the same file: signoff knows a
+# partition's GDS by its content, from the run that passed it
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out_file, options)
 print("gds: wrote %s with %d cells" % (out_file, result.cells()))

@@ -397,5 +397,6 @@ for name, number, short in metals:
 # Output
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(output, options)
 log("wrote %s" % output)
