@@ -1,10 +1,10 @@
 name,figure,value
 gbb_corr,bench_block_cycles,4303
 gbb_corr,bench_cycles,1.2423e+06
-gbb_corr,bench_fit_window_cycles,2128
+gbb_corr,bench_fit_window_cycles,2199
 gbb_corr,bench_l1_read_latency_cycles,7
 gbb_corr,bench_l5_read_latency_cycles,7
-gbb_corr,bench_record_window_cycles,2238
+gbb_corr,bench_record_window_cycles,2310
 gbb_corr,cell_area_um2,393302
 gbb_corr,core_area_um2,590732
 gbb_corr,die_area_um2,614508
