@@ -231,3 +231,9 @@ reason = "the top's scan chains are stitched in the flow, so the netlists are co
 top = "havre_gbb_test_tb"
 files = ["tb/havre_gbb_test_tb.sv"]
 plusargs = ["+test=test_mode"]
+
+# The kit's extra rules are left out of the die's whole run, as at a release of over
+# 10,000 cells: flat on the die, one of their decks ran for over 105 minutes without
+# ending (run top-r11). They run in a run of their own on each layout (see the run records).
+[decks]
+extra_rules = false
