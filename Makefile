@@ -161,9 +161,20 @@ $(TOP)/eco2.stamp: $(TOP)/eco.stamp FORCE
 	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco $(call openroad,havre_gbb) flow/eco_extract.tcl && env $(call stage_env,havre_gbb) ECO_FROM=eco ECO_TO=eco2 ECO_SETUP_MARGIN=0.3 $(call openroad,havre_gbb) flow/eco.tcl'
 	@grep -h -E "^eco" $(TOP)/eco2.log
 
-$(TOP)/final.stamp: $(TOP)/eco2.stamp $(CORR)/handoff.stamp FORCE
-	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/final.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
-	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FINAL_FROM=eco2 $(call openroad,havre_gbb) flow/final.tcl
+# A third round on a fresh extraction of the second's wires, for what signoff still
+# reads after it (top-r13: 7 endpoints up to 0.078 ns short, 7 capacitance and 2 slew
+# pins at its 1.12 times capacitance, 173 ps of clock slew at a lockup latch). It judges
+# loads to 0.26 pF and 2.2 ns, and clock pins to 0.18 ns at the slow corner, and repairs
+# setup to 0.35 ns of margin: the flow read +0.207 ns where signoff read -0.078 ns.
+ECO3_ENV := ECO_FROM=eco2 ECO_TO=eco3 ECO_SETUP_MARGIN=0.35 ECO_CAP_LIMIT=0.26 ECO_SLEW_LIMIT=2.2 ECO_CLOCK_SLEW=0.18
+$(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
+	@$(STAGE) $@ $(TOP)/eco3.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
+	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco2 $(call openroad,havre_gbb) flow/eco_extract.tcl && env $(call stage_env,havre_gbb) $(ECO3_ENV) $(call openroad,havre_gbb) flow/eco.tcl'
+	@grep -h -E "^eco" $(TOP)/eco3.log
+
+$(TOP)/final.stamp: $(TOP)/eco3.stamp $(CORR)/handoff.stamp FORCE
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/final.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FINAL_FROM=eco3 $(call openroad,havre_gbb) flow/final.tcl
 	@grep -h "^final:" $(TOP)/final.log
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/eco.stamp FORCE

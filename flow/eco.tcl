@@ -38,6 +38,52 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]
 }
 
+# signoff reads the slow corner with 1.12 times the extracted capacitance (the rules
+# file is nominal only), which put 7 pins over the capacitance limit and 2 over the
+# slew limit in top-r13, so a round can judge its nets to that margin
+if {[info exists ::env(ECO_CAP_LIMIT)]} {
+  set_max_capacitance $::env(ECO_CAP_LIMIT) [current_design]
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  puts "eco: limits $::env(ECO_CAP_LIMIT) pF and $::env(ECO_SLEW_LIMIT) ns for this round"
+}
+
+# Clock pins whose slew breaks the clock slew limit (150 ps at the typical corner in
+# signoff's clocks check; top-r13 read 173 ps at a lockup latch on a leaf net) get a
+# clock buffer of their own beside them, one for each net
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set clock_far [dict create]
+  foreach pin [all_registers -clock_pins] {
+    # Registers and latches only: the partition's clock pin is timed by its views, and
+    # a buffer there would move its latency, for which the tree was balanced
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(ECO_CLOCK_SLEW)} {
+      set net [get_nets -of_objects $pin]
+      dict lappend clock_far [get_full_name $net] $pin
+    }
+  }
+  set clock_index 0
+  dict for {net_name pins} $clock_far {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count [llength $pins]
+    puts "eco: clock net $net_name, [llength $pins] pins over $::env(ECO_CLOCK_SLEW) ns: [lmap pin $pins {get_full_name $pin}]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+      -buffer_name eco_clock_buffer_$clock_index -net_name eco_clock_net_$clock_index
+    incr clock_index
+  }
+  puts "eco: $clock_index clock buffers at clock pins over $::env(ECO_CLOCK_SLEW) ns"
+}
+
 # Strong buffer beside the driver of each net whose extracted load breaks a slew or
 # capacitance limit. repair_design judges a net by its placement estimate, which read
 # 32 fF on an SRAM output that extraction gave 220 fF (run r7), so it leaves these alone.
