@@ -391,6 +391,13 @@ Flat utilization            52.0%                     at sizing
 East pad row below notch    1,160.8 um                at least 14 pads of 80 um
 =========================== ========================= =========================================
 
+Run r13 sized the core again from the RTL after the freeze's two changes
+with a report's reason (the register merge and the registered fit
+update). 822,166 um2 of top-level cells, with the same partition and
+SRAMs, give an L of 3,903,761 um2 at 51.9%. The core box is 2,581.92 x
+1,723.68 um, with the notch from (2,038.08, 1,481.76). The die is
+3,302 x 2,447 um, and the east pad row is still 1,160.8 um.
+
 For example, (825,811 + 341,401 + 864,118) / 0.52 gives 3,906,404 um2 for
 the L. The L is 1 - 0.35 x 0.35 = 87.75% of its bounding box, so the box is
 4,451,742 um2, which is 2,584.1 x 1,722.7 um at a width of 1.5 times the

@@ -225,3 +225,22 @@ which of the two paths misses. The run was ended by the stop after its
 first ECO round. A branch, rtl-merge (5005c0f, not merged), removes the
 duplicate registers that the rtl check trips on; its bench passes and its
 flop count is 6,709, and the rtl check has not been run on it.
+
+DRC and LVS on a new stream of r11 (top-r11-dl)
+-----------------------------------------------
+
+r11's final stage and GDS were made again with the stream and strap fixes
+of commit 2777460 (checkout of 48d4290 with the flow and signoff files of
+fbb2434), and ``signoff run --only drc,lvs`` ran on them as top-r11-dl. It
+was stopped after 90 minutes, when r13's GDS was ready, with three of the
+extra decks unfinished. Its figures:
+
+* LVS: 28 of 29 items passed. The one error is that no passing run was
+  known for the re-streamed partition GDS. Its time stamps had changed its
+  hash, which commit fbb2434 ends. The die's own comparison was clean.
+* DRC: the density, front-end, well and three extra decks report 0. The
+  back-end deck reports only the 809 Pad.fR markers. The TM1.b marker is
+  gone with the widened strap.
+* The doubled shapes are gone from the stream (signoff's flattened copy
+  shrank from 547 to 425 MB). The M2.d and M3.d markers are not gone,
+  though: see runs/r13_die_closure.rst.

@@ -30,12 +30,20 @@ r10 havre_gbb routed       +0.14    see record   +0.108 / +0.039 0             n
 r11 gbb_corr  routed       +0.637   0            +0.213 / +0.055 0             0   24,771       393,302 (64.0% of 716 x 858 um)
 r11 havre_gbb placement    -0.10    n/a          -0.663 / -0.273 n/a           n/a see record   TAPS 7, die 3,305 x 2,447 um
 r11 havre_gbb routed       -0.864   -11.06       -0.016 / +0.036 0             n/a see record   2,557,815 (57% of the core, flow)
+r12 havre_gbb global route -1.902   -241.3 (all) -0.470 / -0.435 0             n/a see record   trial of 6484d6f, stopped
+r13 havre_gbb placement    -0.11    n/a          -0.657 / -0.271 n/a           n/a see record   die 3,302 x 2,447 um
+r13 havre_gbb global route -0.804   -117.8 (all) -0.398 / -0.241 0             n/a see record
+r13 havre_gbb routed       +0.21    0            +0.055 / +0.052 0             n/a see record   2,558,174 (57% of the core, flow)
+r13 havre_gbb ECO round 3  +0.29    0            +0.055 / +0.046 0             n/a see record   r13 and a third ECO round
+r14 havre_gbb global route -1.088   -154.5 (all) -0.427 / -0.065 0             n/a see record   trial of rtl-mulpipe
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
 from r7 on the routed rows give the flow's figure after its last ECO round;
 the signoff runs read -0.317 ns (top-r7), -1.125 ns (top-r8),
--0.003 ns (top-r10) and -0.908 ns (top-r11). Routed
+-0.003 ns (top-r10), -0.908 ns (top-r11) and -0.078 ns (top-r13); the
+flow's r13 and r13e figures are at nominal extraction, which signoff
+reads at 1.12 times the capacitance at the slow corner. Routed
 rows give the flow's own figures after extraction; the signoff runs read
 +0.508 / +0.045 ns (r3) and +0.674 / +0.058 ns (r5) of setup and hold slack,
 with 0 DRC markers and a clean LVS both times. In r1 and r2
@@ -72,4 +80,9 @@ Records:
 * Run r11: both levels at TAPS 7 with the flop cuts, the partition's
   passing whole run corr-r11r and the die's whole run top-r11
   (runs/r11_taps7.rst).
+* Runs r12 to r14: the trial r12 on commit 6484d6f (in runs/r11_taps7.rst),
+  and the die on the corrected RTL (r13, commit 905d385), its third ECO
+  round (r13e), the whole runs top-r13 and top-r13e, the partition's
+  whole run corr-r13b and the trial r14 of the branch rtl-mulpipe
+  (runs/r13_die_closure.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

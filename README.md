@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_routed_r11.png" width="360" alt="routed die, run r11">
+<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_routed_r13.png" width="360" alt="routed die, run r13">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -21,56 +21,65 @@ covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs.
 ## Status
 
 The die is not signed off. The correlator partition `gbb_corr` is signed
-off: its whole `signoff` run corr-r11r ended `SIGNOFF PASS` with every
-applicable check passed, on the layout of run r11 and the RTL of commit
-6897ab7 (TAPS 7). The die has been routed, streamed out, sealed and filled
-six times (runs r7 to r11). Run r11 is the first at TAPS 7, with the flop
-cuts that bring the scan chains to 8 x 1,171 flops, and the first on a die
-sized from that RTL (3,305 x 2,447 um). Its whole signoff run, top-r11,
-passes placement, size, antennas, parasitics, grid, structure, bench,
-corners, equivalence, constraints, clocks, exceptions, sdc, macros,
-coverage, gatesim, routing, power, mutants and IR. It misses setup by
-0.908 ns at the slow corner on the fit's amplitude product, which commit
-6484d6f moves into its own cycle (not yet routed), and leaves 4 slew pins,
-1 capacitance pin and the register correspondence with the RTL open. Its
-crossings check failed on two entries whose register names had changed;
-the entries are corrected and pass in their own run (see the run record).
-See [Open items](#open-items) and [Run r11](runs/r11_taps7.rst). The
-bench passes all 11 runs on the RTL with every record equal to the
-reference model's.
+off. Its whole `signoff` run corr-r13b ended `SIGNOFF PASS`, with every
+applicable check passed, on the layout of run r11, its GDS as the die's
+stream now writes it, and the RTL of commit 21c530e (TAPS 7).
 
-The RTL is frozen from commit 6484d6f on, at the outline that run r11
+Run r13 rebuilt the die from synthesis on the RTL that top-r11's report
+called for:
+
+- the fit's amplitude select a cycle ahead of its multiply (6484d6f);
+- no duplicate, constant or dead registers (merge 5486892);
+- the fit's parameter update registered (905d385).
+
+Its whole run, top-r13, passes 26 checks. LVS and the register
+correspondence with the RTL pass, for the first time on a die at TAPS 7.
+It misses setup by 0.078 ns, 9 pins' slew or capacitance and one clock
+pin's slew, and the bond pads' recommended exit length. A third ECO round
+on the same layout (r13e, commit 3327171) meets setup and hold at every
+corner. Its quick signoff run leaves 1 capacitance pin and 1 clock pin's
+slew. Its whole run is top-r13e; see [Run r13](runs/r13_die_closure.rst)
+for what it read. Flat timing of r13 meets setup and hold in both modes at
+both corners. The scan shift simulation passes on r13's final netlists.
+See [Open items](#open-items). The bench passes all 11 runs on the RTL,
+with every record equal to the reference model's.
+
+The RTL was declared frozen from commit 6484d6f on, at the outline that run r11
 measured: 825,811 um2 of top-level cells (flops at scan size), 341,401 um2
 of partition cells and 864,118 um2 of SRAMs give an L of 3,907,608 um2 at
 52.0% flat utilization, a core bounding box of 2,584.32 x 1,723.68 um with
 the notch from (2,040.00, 1,481.76), a die of 3,305 x 2,447 um, and an east
 pad row of 1,160.8 um below the notch for its 14 pads. Later RTL changes
-need a reason from a report, a review or a failing test. The register
-correspondence (see Open items) is expected to need one more change of that
-kind: registers that the RTL keeps twice and synthesis merges.
+need a reason from a report, a review or a failing test. Two such changes
+followed, each with top-r11's report line in its commit message: the
+register merge (rtl item, 712 registers differ) and the registered fit
+update (slack item). With them, r13's floorplan sizes the die at
+3,302 x 2,447 um (core 2,581.92 x 1,723.68 um, notch from
+(2,038.08, 1,481.76), L of 3,903,761 um2 at 51.9%, east pad row 1,160.8 um).
+That is 2.4 um narrower than r11's, from 822,166 um2 of top-level cells.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.10 ns (r11), -0.06 ns with 6484d6f | r11 9df2190, trial on 6484d6f |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.694 / +0.074 ns, shift +32.36 ns, whole run passes | corr-r11r, layout of r11 |
-| Routed setup / hold, die (signoff) | 0 / 0 | func slow -0.908 ns (79 endpoints), every other mode and corner met; hold met | top-r11 |
-| Flat timing, die with partition | 0 | func slow -0.864 ns, func fast +1.039 ns, shift +0.732 / +4.972 ns; hold +0.023 ns but shift slow -0.017 ns | r11 |
-| Global routing overflow | 0 | partition 0, die 0 | r11 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 router markers, routing check passes, DRC see [signoff/pending](signoff/pending) | corr-r11r, top-r11 |
-| LVS | clean | partition clean; die see [signoff/pending](signoff/pending) | corr-r11r, top-r11 |
+| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.11 ns | r11 (partition), r13 |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.694 / +0.074 ns, whole run passes | corr-r13b, layout of r11 |
+| Routed setup / hold, die (signoff) | 0 / 0 | +0.003 / +0.047 ns after the third ECO round; -0.078 ns (7 endpoints) before it | top-r13e-quick, top-r13 |
+| Flat timing, die with partition | 0 | setup func +0.207 / +0.913 ns, shift +0.621 / +4.985 ns (slow / fast); hold at least +0.045 ns | r13 (nominal extraction) |
+| Global routing overflow | 0 | partition 0, die 0 | r11, r13 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 router markers, DRC only the bond pads' recommended Pad.fR, see [signoff/pending](signoff/pending) | corr-r13b, top-r13 |
+| LVS | clean | partition clean; die clean (28 of 28) | corr-r13b, top-r13 |
 | Cells as placed | about 31,500 | partition 24,771; top 64,613 standard cells placed (r11) | corr-r11r, r11 |
-| Flat utilization | 52% | 52.0% at sizing | r11 |
-| Die | fixed at RTL freeze | 3,305 x 2,447 um | r11 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,171 (9,368 flops), shift simulation passes on the final netlists of both levels | r11 |
+| Flat utilization | 52% | 51.9% at sizing | r13 |
+| Die | fixed at RTL freeze | 3,302 x 2,447 um (r11: 3,305) | r13 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r13 |
 | Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run |
-| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,128 | bench workload run |
-| Record window | at most 6,000 cycles | 2,238 | bench workload run |
+| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,199 | bench workload run, 905d385 |
+| Record window | at most 6,000 cycles | 2,310 | bench workload run, 905d385 |
 | Block time | at most 6,144 cycles | 4,303 | bench workload run |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 (top-r11), partition 26 of 30 (corr-r11r) | |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 98.4% by its own bench, partition 100% / 100% | top-r11, corr-r11r |
-| Static IR drop | 1% partition, 2% top | partition 0.066%; die passes, fed at its 16 core supply pads | corr-r11r, top-r11 |
-| Electromigration (own check) | technology LEF limits | die 0.793 of the limit at worst (VSS Via1) | make em-top on top-r11 |
-| Power (workload) | none given | partition 11.93 mW | corr-r11r |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30, partition 26 of 30 | top-r13, corr-r13b |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 98.4% by its own bench, partition 100% / 100% | top-r13, corr-r13b |
+| Static IR drop | 1% partition, 2% top | partition 0.066%; die 0.389% (VDD), fed at its 16 core supply pads | corr-r11r, top-r13 |
+| Electromigration (own check) | technology LEF limits | die 0.700 of the limit at worst (VDD Via1) | make em-top on top-r13 |
+| Power (workload) | none given | die 60.45 mW with the partition's 11.93 mW | top-r13 |
 
 ## Building and testing
 
@@ -127,33 +136,38 @@ stage reruns when the content of its inputs changes.
 Every check that cannot pass yet stands in [signoff/pending](signoff/pending)
 with its figure and reason. The main ones:
 
-- Setup on the die misses by 0.908 ns at the slow corner in top-r11, on the
-  fit accumulator's amplitude product (amplitude select and a 16 x 17
-  multiply in one cycle, a long context net and 0.5 ns of clock skew).
-  Commit 6484d6f gives the multiply its own cycle; a trial placement reads
-  -0.06 ns, and the die has to be routed again with it.
-- 4 pins over the slew limit and 1 over the capacitance limit, on nets that
-  the second ECO round changed after its extraction. A third round on a
-  fresh extraction crashed OpenROAD in r11 and is not in the flow.
-- The register correspondence of the die's netlist and the RTL: 712 of
-  6,674 registers differ in top-r11. Synthesis merges registers that the RTL
-  keeps twice (the fit accumulator's phase registers, the output unit's
-  read-wait and in-record flags), and the differences follow from those.
-- The die's DRC in top-r11: density is clean with the new fill, but 118
-  minimum-area markers sit inside the partition where the die's stream
-  doubles the partition's via cells, and the bond pads carry 809
-  recommended exit-length markers. LVS of the die had not finished when
-  this was written (it passed in top-r10).
-- Flat timing reads -0.017 ns of hold in shift at the slow corner at the
-  head of chain 3 (`if_data[3]` to `u_core.u_sum.stage3[46]_reg/SCD`),
-  which signoff reads as met.
+- Electrical and clock slew on the die. top-r13 read 2 slew pins and
+  7 capacitance pins. signoff's slow corner takes 1.12 times the
+  extracted capacitance, and the flow's ECO rounds took it at 1.0. The
+  third ECO round (r13e) judges loads to that margin, and left 1
+  capacitance pin (place28639/X, 358.3 fF against 300). It left 1 clock
+  pin at 159.1 ps of slew at typical against 150
+  (u_core.fitst_rdata[35]_reg/CLK), which its 0.18 ns threshold at the slow
+  corner did not catch.
+- The bond pads break the kit's recommended exit length (Pad.fR, 809
+  markers). signoff notes and does not count these markers for the kit's
+  own bond pad against its I/O cell. The flow takes its bond pad from the
+  flow's platform, a 70 um pad from another tool whose cell signoff counts
+  as the project's own. A stream with the kit's bond pad, made by the
+  kit's own bondpad.py, is in a DRC run of its own; see the run record.
+- The extra rules: their run on r13 (top-r13-extra) reports 108 M2.d and
+  10 M3.d markers inside the partition. There signoff's flattened copy
+  lacks via cuts and pads that the die's GDS has, and the partition's own
+  run passes the same decks. The whole runs leave the extra rules out, as
+  at a release, because one of their decks runs for hours on the die.
+- The fit accumulator's lane multiplies and the carrier loop's accumulate
+  bind setup on the die: -0.80 ns at r13's global route, closed by the ECO
+  rounds. The branch rtl-mulpipe (8e7848d, not merged) splits each
+  multiply over two cycles. Its bench passes, but its trial r14 read
+  -1.088 ns at global route, with the worst path moved to the observable
+  unit.
 - Area: the die is about 2.7 times the planned cell count at any TAPS,
   mostly the fit unit, the sum queue and the ring's shadow and status
   registers.
 - The flow leaves the forwarded clock's output checks out of its two-corner
   repair, since it mixes the corners in that clock's latency; signoff times
   them one corner at a time.
-- Two bench-visible mutants of the top survive in top-r11
+- Two bench-visible mutants of the top survive in top-r11 and top-r13
   (`gbb_corr_lane.sv:307` and `gbb_if_link.sv:128`, both reasoned as
   unobservable in the bench's commit 2776b95 message and run record), and
   four in the partition's run.
