@@ -141,10 +141,18 @@ Extra rules (top-r13-extra)
 The kit's extra rules ran in a run of their own: ``signoff run --only drc``
 on a copy of the configuration with ``extra_rules = true``, at ``-j 4``.
 The whole runs leave them out, as at a release. In top-r11 one extra deck
-ran for over 105 minutes without ending, and a whole run with it would not
-have ended before this record was due. Extra decks 1 to 4 report 0, and
-the main decks read as in top-r13. Extra deck 5 reports the same 108 M2.d
-and 10 M3.d markers as top-r11. These spots were looked at closely:
+ran for over 105 minutes without ending. top-r13-extra took 150 minutes
+and failed 7 of its 10 items:
+
+* the 809 Pad.fR markers of the main deck, as in top-r13;
+* Pad.kR: 8,064 markers, "TopVia2 under Pad not allowed (... we recommend
+  not to use them below Passiv.)". The platform's bond pad has 144 TopVia2
+  cuts under its opening, and the die has 56 pads.
+
+Extra decks 1 to 4 report 0. Extra deck 5 reports 108 M2.d and 10 M3.d
+markers, at the same spots as top-r11. They lie inside the partition,
+which signoff reports as a black box "passed in" its own run, and they are
+not among the failed items. The spots were looked at closely:
 
 * The die's GDS has every shape of the partition at a marked spot once.
   At (846.94, 1634.49), for example, these are the Metal2 wire pieces, the
@@ -152,15 +160,13 @@ and 10 M3.d markers as top-r11. These spots were looked at closely:
   their Via1 and Via2 cuts. Their union is above the 0.144 um2 minimum.
 * signoff's flattened copy (``drc/checked.gds``) has the wire pieces and
   three of the pads, but not the second ``VIA_Via2_YX`` pad nor any Via1
-  or Via2 cut there. The marker is the wire piece alone.
-* signoff reports the partition as a black box, "passed in" its own run.
-  The partition's own whole run, corr-r13b, runs the same extra decks on
+  or Via2 cut there.
+* The partition's own whole run, corr-r13b, runs the same extra decks on
   the same GDS and reports 0.
 
 So the markers come from signoff's copy of the partition's area, not from
-the die's GDS. This is a finding about the tool, read from its output
-files and not from its code. The whole runs do not run these decks, so no
-row stands for it.
+the die's GDS, and signoff does not count them. This was read from its
+output files and not from its code.
 
 Third ECO round, r13e
 ---------------------
@@ -188,6 +194,66 @@ slack,electrical,clocks``), read:
 * electrical: 1 pin over capacitance, place28639/X, 358.3 fF at slow and
   320.3 fF at typical against 300.
 * clocks: 159.1 ps at typical on u_core.fitst_rdata[35]_reg/CLK, 1 pin.
+
+Whole signoff run top-r13e
+--------------------------
+
+top-r13e ran every check on r13e's final database and GDS, from a
+checkout of commit 3327171 (``build`` pointing at r13e's folder, in which
+the partition's passing run corr-r13b is linked), with ``--record``. It
+took 82 minutes at ``-j 10`` and ended ``SIGNOFF FAIL`` with 27 checks
+passed and three failed:
+
+=============== ======= ===================================================
+Check           Result  Figure or line
+=============== ======= ===================================================
+slack           pass    39 of 39 items; setup +0.003 ns at func slow, hold
+                        +0.047 ns; 32,552 timed endpoints
+electrical      fail    1 pin: place28639/X 358.3 fF at slow and 320.3 fF
+                        at typical against 300
+clocks          fail    u_core.fitst_rdata[35]_reg/CLK 159.1 ps of slew at
+                        typical against 150, 1 of 6,731 pins
+drc             fail    the 809 Pad.fR markers at the bond pads, as in
+                        top-r13; every other rule of the main decks 0
+lvs             pass    28 of 28 items
+ir              pass    VDD 0.390%, VSS 0.291% (at most 2%)
+power           pass    60.46 mW, the partition counted at 11.93 mW
+=============== ======= ===================================================
+
+Every other check passes as in top-r13, and so do levels and goals. The
+run wrote its figures to runs/signoff.csv (setup +0.003 ns, hold
++0.047 ns, 1,080,430 um2 of cells, 3,836,460 um of wire), and they are
+committed as the die's first record, though the run is not signed off.
+On r13e, ``make em-top`` passes at worst 0.7034 of the limit (VDD Via1, 0
+of 778,199 segments over). ``make flat-timing`` reads setup func +0.291 /
++0.912 ns and shift +0.541 / +4.986 ns (slow / fast), and hold at least
++0.044 ns. ``make scan-shift`` passes on its final netlists (8 chains,
+9,405 flops; the partition's 3 chains, 2,676 flops).
+
+The two electrical and clock leftovers need the next round. place28639/X
+was not among the nets that the third round buffered, although its
+320 fF at nominal extraction is above the round's 0.26 pF. Why was not
+looked into: the round's violator list is not written to its log. The
+clock pin stays under the round's 0.18 ns threshold at the slow corner
+while it reads 159 ps at typical, so that threshold is too high.
+
+Bond pads with the kit's own pad (kitpad-drc)
+---------------------------------------------
+
+r13e's DEF was streamed again with the bond pad that the kit's own
+script makes (``bondpad.py -rd diameter=70.0 -rd shape=square``, run at
+stream time from the kit; a cell ``bondpad_70x70`` holding the kit's
+``bondpad``), at the same place as the platform's pad. A ``signoff run
+--only drc`` on that stream, without seal ring and fill, was made on a
+copy of the configuration. The copy pointed ``files.gds`` at it. The
+Pad.fR markers fell from 809 to 319. The 490 on Metal2 are gone, since
+the kit's pad has no Metal2. The 56 each on Metal3, Metal4, Metal5 and
+TopMetal1 and the 95 on TopMetal2 stay, and signoff counts them. The
+density rules failed there, as expected on a stream without fill. They
+are not a finding. The markers are the 4 um strip between the pad and
+the I/O cell. So the next fix is 7 um of exit metal there, or the pad
+where the kit's own layouts put it against the I/O cell. The flow is
+unchanged for now.
 
 Trial r14 (branch rtl-mulpipe)
 ------------------------------

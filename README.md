@@ -37,10 +37,12 @@ correspondence with the RTL pass, for the first time on a die at TAPS 7.
 It misses setup by 0.078 ns, 9 pins' slew or capacitance and one clock
 pin's slew, and the bond pads' recommended exit length. A third ECO round
 on the same layout (r13e, commit 3327171) meets setup and hold at every
-corner. Its quick signoff run leaves 1 capacitance pin and 1 clock pin's
-slew. Its whole run is top-r13e; see [Run r13](runs/r13_die_closure.rst)
-for what it read. Flat timing of r13 meets setup and hold in both modes at
-both corners. The scan shift simulation passes on r13's final netlists.
+corner. Its whole run, top-r13e, passes 27 checks: slack, LVS, rtl,
+levels and every other check but three. The three misses are 1
+capacitance pin, 1 clock pin's slew and the bond pads' recommended exit
+length. See [Run r13](runs/r13_die_closure.rst). Flat timing of r13e
+meets setup and hold in both modes at both corners. The scan shift
+simulation passes on its final netlists.
 See [Open items](#open-items). The bench passes all 11 runs on the RTL,
 with every record equal to the reference model's.
 
@@ -62,8 +64,8 @@ That is 2.4 um narrower than r11's, from 822,166 um2 of top-level cells.
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.11 ns | r11 (partition), r13 |
 | Routed setup / hold, partition (signoff) | 0 / 0 | +0.694 / +0.074 ns, whole run passes | corr-r13b, layout of r11 |
-| Routed setup / hold, die (signoff) | 0 / 0 | +0.003 / +0.047 ns after the third ECO round; -0.078 ns (7 endpoints) before it | top-r13e-quick, top-r13 |
-| Flat timing, die with partition | 0 | setup func +0.207 / +0.913 ns, shift +0.621 / +4.985 ns (slow / fast); hold at least +0.045 ns | r13 (nominal extraction) |
+| Routed setup / hold, die (signoff) | 0 / 0 | +0.003 / +0.047 ns after the third ECO round; -0.078 ns (7 endpoints) before it | top-r13e, top-r13 |
+| Flat timing, die with partition | 0 | setup func +0.291 / +0.912 ns, shift +0.541 / +4.986 ns (slow / fast); hold at least +0.044 ns | r13e (nominal extraction) |
 | Global routing overflow | 0 | partition 0, die 0 | r11, r13 |
 | Router / DRC markers | 0 | partition 0 / 0; die 0 router markers, DRC only the bond pads' recommended Pad.fR, see [signoff/pending](signoff/pending) | corr-r13b, top-r13 |
 | LVS | clean | partition clean; die clean (28 of 28) | corr-r13b, top-r13 |
@@ -78,7 +80,7 @@ That is 2.4 um narrower than r11's, from 822,166 um2 of top-level cells.
 | Mutants caught (bar 85%) | 26 of 30 | top 28 of 30, partition 26 of 30 | top-r13, corr-r13b |
 | Coverage, lines / branches | 90% / 90% | top 99.5% / 98.4% by its own bench, partition 100% / 100% | top-r13, corr-r13b |
 | Static IR drop | 1% partition, 2% top | partition 0.066%; die 0.389% (VDD), fed at its 16 core supply pads | corr-r11r, top-r13 |
-| Electromigration (own check) | technology LEF limits | die 0.700 of the limit at worst (VDD Via1) | make em-top on top-r13 |
+| Electromigration (own check) | technology LEF limits | die 0.703 of the limit at worst (VDD Via1) | make em-top on top-r13e |
 | Power (workload) | none given | die 60.45 mW with the partition's 11.93 mW | top-r13 |
 
 ## Building and testing
@@ -148,13 +150,20 @@ with its figure and reason. The main ones:
   markers). signoff notes and does not count these markers for the kit's
   own bond pad against its I/O cell. The flow takes its bond pad from the
   flow's platform, a 70 um pad from another tool whose cell signoff counts
-  as the project's own. A stream with the kit's bond pad, made by the
-  kit's own bondpad.py, is in a DRC run of its own; see the run record.
-- The extra rules: their run on r13 (top-r13-extra) reports 108 M2.d and
-  10 M3.d markers inside the partition. There signoff's flattened copy
-  lacks via cuts and pads that the die's GDS has, and the partition's own
-  run passes the same decks. The whole runs leave the extra rules out, as
-  at a release, because one of their decks runs for hours on the die.
+  as the project's own. A stream of r13e with the pad that the kit's own
+  bondpad.py makes (kitpad-drc) removes the 490 Metal2 markers. The 319 on
+  Metal3 to TopMetal2 remain, and signoff still counts them. They sit in
+  the 4 um strip between the pad and the I/O cell, so the next fix is
+  7 um of exit metal there, or the pad placed where the kit's layouts
+  place it.
+- The kit's extra rules: their run on r13 (top-r13-extra, 150 minutes)
+  fails on the same Pad.fR markers and on Pad.kR, 8,064 TopVia2 cuts under
+  the bond pads' passivation opening (144 in each platform pad;
+  recommended). Its 108 M2.d and 10 M3.d markers lie inside the
+  partition, a black box that signoff does not count there, and the
+  partition's own run passes the same decks. The whole runs leave the
+  extra rules out, as at a release, because one of their decks runs for
+  over an hour on the die.
 - The fit accumulator's lane multiplies and the carrier loop's accumulate
   bind setup on the die: -0.80 ns at r13's global route, closed by the ECO
   rounds. The branch rtl-mulpipe (8e7848d, not merged) splits each
