@@ -33,7 +33,7 @@ havre_gbb_DENSITY := 0.60
 gbb_corr_TIMING_DRIVEN := 1
 havre_gbb_TIMING_DRIVEN := 1
 
-FLOW_COMMON := flow/kit.tcl flow/open.tcl flow/timing.tcl flow/stage.sh
+FLOW_COMMON := flow/kit.tcl flow/open.tcl flow/timing.tcl flow/parasitics.tcl flow/stage.sh $(wildcard flow/rc/*.layer_rc)
 CORR := $(BUILD)/gbb_corr
 TOP := $(BUILD)/havre_gbb
 
@@ -129,8 +129,8 @@ $(CORR)/views.stamp: $(CORR)/place.stamp FORCE
 	  bash -c 'for corner in slow fast; do env $(call stage_env,gbb_corr) VIEW_DB=$(CORR)/place.odb VIEW_DIR=$(CORR)/place_views VIEW_CORNER=$$corner $(call openroad,gbb_corr) flow/views.tcl || exit 1; done'
 
 $(CORR)/handoff.stamp: $(CORR)/final.stamp FORCE
-	@$(STAGE) $@ $(CORR)/handoff.log "$(CORR)/final.odb $(CORR)/final.spef $(gbb_corr_SDC) flow/views.tcl $(FLOW_COMMON)" \
-	  bash -c 'for corner in slow typ fast; do env $(call stage_env,gbb_corr) VIEW_DB=$(CORR)/final.odb VIEW_SPEF=$(CORR)/final.spef VIEW_DIR=$(CORR) VIEW_CORNER=$$corner $(call openroad,gbb_corr) flow/views.tcl || exit 1; done'
+	@$(STAGE) $@ $(CORR)/handoff.log "$(CORR)/final.odb $(CORR)/final.slow.spef $(CORR)/final.typ.spef $(CORR)/final.fast.spef $(gbb_corr_SDC) flow/views.tcl $(FLOW_COMMON)" \
+	  bash -c 'for corner in slow typ fast; do env $(call stage_env,gbb_corr) VIEW_DB=$(CORR)/final.odb VIEW_SPEF=$(CORR)/final.$$corner.spef VIEW_DIR=$(CORR) VIEW_CORNER=$$corner $(call openroad,gbb_corr) flow/views.tcl || exit 1; done'
 
 # Clock trees, global routing, detailed routing and the final files
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.stamp FORCE
@@ -148,39 +148,42 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/grt.stamp FORCE
 	  env $(call stage_env,$*) $(call openroad,$*) flow/droute.tcl
 	@grep -h -E "^droute:|DRT-0199|Total wire length =" $(BUILD)/$*/route.log | tail -n 3
 
-# ECO round on the routed database
-$(BUILD)/%/eco.stamp: $(BUILD)/%/route.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/eco.log "$(BUILD)/$*/route.odb $($*_SDC) flow/eco_extract.tcl flow/eco.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
-	  bash -c 'env $(call stage_env,$*) $(call openroad,$*) flow/eco_extract.tcl && env $(call stage_env,$*) $(call openroad,$*) flow/eco.tcl' 
-	@grep -h -E "^eco" $(BUILD)/$*/eco.log
+# ECO rounds on the routed database. Each reads the previous database's
+# extraction, one SPEF per corner with signoff's factors, loads the typical corner
+# too (clock-pin slew) and the partition's routed views, as signoff does, and repairs
+# to the margins in flow/eco.tcl. A round that finds nothing to repair copies its
+# input. The die has three rounds, since each round routes nets again.
+ECO_ENV = FLOW_CORNERS="slow typ fast" $(if $(filter havre_gbb,$(1)),CORR_VIEWS=$(CORR))
+ECO_INPUTS = $(BUILD)/$(1)/$(2).odb $($(1)_SDC) flow/eco_extract.tcl flow/eco.tcl flow/parasitics.tcl flow/forwarded_clock.tcl \
+  $(FLOW_COMMON) $(if $(filter havre_gbb,$(1)),$(CORR)/handoff.stamp)
+eco_command = bash -c 'env $(call stage_env,$(1)) ECO_FROM=$(2) $(call openroad,$(1)) flow/eco_extract.tcl && \
+  env $(call stage_env,$(1)) $(call ECO_ENV,$(1)) ECO_FROM=$(2) ECO_TO=$(3) $(call openroad,$(1)) flow/eco.tcl'
 
-# A second round on the die repairs to a setup margin, and the die's final
-# timing reads it and the partition's routed views
+$(CORR)/eco.stamp: $(CORR)/route.stamp FORCE
+	@$(STAGE) $@ $(CORR)/eco.log "$(call ECO_INPUTS,gbb_corr,route)" $(call eco_command,gbb_corr,route,eco)
+	@grep -h -E "^eco" $(CORR)/eco.log
+
+$(TOP)/eco.stamp: $(TOP)/route.stamp $(CORR)/handoff.stamp FORCE
+	@$(STAGE) $@ $(TOP)/eco.log "$(call ECO_INPUTS,havre_gbb,route)" $(call eco_command,havre_gbb,route,eco)
+	@grep -h -E "^eco" $(TOP)/eco.log
+
 $(TOP)/eco2.stamp: $(TOP)/eco.stamp FORCE
-	@$(STAGE) $@ $(TOP)/eco2.log "$(TOP)/eco.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
-	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco $(call openroad,havre_gbb) flow/eco_extract.tcl && env $(call stage_env,havre_gbb) ECO_FROM=eco ECO_TO=eco2 ECO_SETUP_MARGIN=0.3 $(call openroad,havre_gbb) flow/eco.tcl'
+	@$(STAGE) $@ $(TOP)/eco2.log "$(call ECO_INPUTS,havre_gbb,eco)" $(call eco_command,havre_gbb,eco,eco2)
 	@grep -h -E "^eco" $(TOP)/eco2.log
 
-# A third round on a fresh extraction of the second's wires, for what signoff still
-# reads after it (top-r13: 7 endpoints up to 0.078 ns short, 7 capacitance and 2 slew
-# pins at its 1.12 times capacitance, 173 ps of clock slew at a lockup latch). It judges
-# loads to 0.26 pF and 2.2 ns, and clock pins to 0.18 ns at the slow corner, and repairs
-# setup to 0.35 ns of margin: the flow read +0.207 ns where signoff read -0.078 ns.
-ECO3_ENV := ECO_FROM=eco2 ECO_TO=eco3 ECO_SETUP_MARGIN=0.35 ECO_CAP_LIMIT=0.26 ECO_SLEW_LIMIT=2.2 ECO_CLOCK_SLEW=0.18
 $(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
-	@$(STAGE) $@ $(TOP)/eco3.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
-	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco2 $(call openroad,havre_gbb) flow/eco_extract.tcl && env $(call stage_env,havre_gbb) $(ECO3_ENV) $(call openroad,havre_gbb) flow/eco.tcl'
+	@$(STAGE) $@ $(TOP)/eco3.log "$(call ECO_INPUTS,havre_gbb,eco2)" $(call eco_command,havre_gbb,eco2,eco3)
 	@grep -h -E "^eco" $(TOP)/eco3.log
 
 $(TOP)/final.stamp: $(TOP)/eco3.stamp $(CORR)/handoff.stamp FORCE
-	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/final.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
-	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FINAL_FROM=eco3 $(call openroad,havre_gbb) flow/final.tcl
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco3 $(call openroad,havre_gbb) flow/final.tcl
 	@grep -h "^final:" $(TOP)/final.log
 
-$(BUILD)/%/final.stamp: $(BUILD)/%/eco.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/final.log "$(BUILD)/$*/eco.odb $($*_SDC) flow/final.tcl $(FLOW_COMMON) $(if $(filter havre_gbb,$*),$(CORR)/handoff.stamp)" \
-	  env $(call stage_env,$*) $(if $(filter havre_gbb,$*),CORR_VIEWS=$(CORR)) $(call openroad,$*) flow/final.tcl
-	@grep -h "^final:" $(BUILD)/$*/final.log
+$(CORR)/final.stamp: $(CORR)/eco.stamp FORCE
+	@$(STAGE) $@ $(CORR)/final.log "$(CORR)/eco.odb $(gbb_corr_SDC) flow/final.tcl flow/parasitics.tcl $(FLOW_COMMON)" \
+	  env $(call stage_env,gbb_corr) FLOW_CORNERS="slow typ fast" $(call openroad,gbb_corr) flow/final.tcl
+	@grep -h "^final:" $(CORR)/final.log
 
 # GDS: the partition's layout, and the die with the partition inside,
 # sealed and filled
@@ -192,7 +195,7 @@ $(CORR)/gds.stamp: $(CORR)/final.stamp FORCE
 KLAYOUT_KIT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 $(TOP)/gds.stamp: $(TOP)/final.stamp $(CORR)/gds.stamp FORCE
 	@$(STAGE) $@ $(TOP)/gds.log "$(TOP)/final.def flow/gds.py flow/seal_fill.py $(CORR)/final.gds $(CORR)/gbb_corr.lef" \
-	  bash -c 'klayout -zz -r flow/gds.py -rd top=havre_gbb -rd def_file=$(TOP)/final.def -rd out_file=$(TOP)/stream.gds \
+	  bash -c '$(KLAYOUT_KIT) -r flow/gds.py -rd top=havre_gbb -rd def_file=$(TOP)/final.def -rd out_file=$(TOP)/stream.gds \
 	    -rd sram_masters="$(SRAM_MASTERS)" -rd block_lef=$(CORR)/gbb_corr.lef -rd block_gds=$(CORR)/final.gds && \
 	    $(KLAYOUT_KIT) -r flow/seal_fill.py -rd input=$(TOP)/stream.gds -rd output=$(TOP)/final.gds -rd def=$(TOP)/final.def'
 	@grep -h -E "^gds:|^seal_fill: .*(lowest window|wrote)" $(TOP)/gds.log

@@ -1,13 +1,13 @@
 # Capture-mode timing of the die (test_mode = 1, scan_en = 0, every tree on
 # clk_scan): setup and hold on every path, crossings included. Run with
 # CAPTURE_DB set to a database of the die; SPEF is read when CAPTURE_SPEF
-# names one, otherwise parasitics are estimated from placement.
+# names the base of one per corner, otherwise parasitics are estimated from placement.
 source [file dirname [info script]]/kit.tcl
 
 set_thread_count 4
 define_corners slow fast
 foreach corner {slow fast} {
-  read_liberty -corner $corner $stdcell_lib($corner)
+  read_liberty -corner $corner $stdcell_timing_lib($corner)
   read_liberty -corner $corner $io_lib($corner)
   foreach master $sram_masters {
     read_liberty -corner $corner $sram_lib($master,$corner)
@@ -19,8 +19,11 @@ read_sdc constraints/havre_gbb.capture.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[info exists ::env(CAPTURE_SPEF)]} {
-  read_spef $::env(CAPTURE_SPEF)
-  set parasitics "extracted"
+  # CAPTURE_SPEF is the base of the per-corner SPEFs (BASE.slow.spef, BASE.fast.spef)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CAPTURE_SPEF).$corner.spef
+  }
+  set parasitics "extracted, signoff's corner factors"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

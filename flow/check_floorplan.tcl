@@ -12,7 +12,12 @@ if {![info exists check_db_loaded]} {
 
 # Targets
 set flat_utilization_target 52.0
-set flat_utilization_tolerance 2.0
+set flat_utilization_tolerance 1.0
+# Outline fixed at the RTL freeze (run r13): die, core and notch corner in um
+set fixed_die(havre_gbb) {3302.0 2447.0}
+set fixed_core(havre_gbb) {360.0 362.88 2941.92 2086.56}
+set fixed_notch(havre_gbb) {2038.08 1481.76}
+set fixed_die(gbb_corr) {716.16 858.06}
 set placed_utilization_limit 62.0
 set partition_density_limit 68.0
 set top_signal_layer(gbb_corr) Metal4
@@ -79,6 +84,22 @@ lassign $core_box core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
+# Fixed outline
+set die [$block getDieArea]
+set die_size [list [um [expr {[$die xMax] - [$die xMin]}]] [um [expr {[$die yMax] - [$die yMin]}]]]
+set same_die [expr {abs([lindex $die_size 0] - [lindex $fixed_die($level) 0]) < 0.001 &&
+                    abs([lindex $die_size 1] - [lindex $fixed_die($level) 1]) < 0.001}]
+result outline $same_die [format "die %.2f x %.2f um (fixed at %.2f x %.2f)" {*}$die_size {*}$fixed_die($level)]
+if {$level eq "havre_gbb"} {
+  set same_core 1
+  foreach have $core_box want $fixed_core($level) {
+    if {abs($have - $want) >= 0.001} {
+      set same_core 0
+    }
+  }
+  result core_outline $same_core "core [join $core_box {, }] um (fixed at [join $fixed_core($level) {, }])"
+}
+
 # Utilization
 if {$level eq "gbb_corr"} {
   set density [expr {100.0 * $cell_area / ($core_width * $core_height)}]
@@ -88,6 +109,9 @@ if {$level eq "gbb_corr"} {
   set notch_x [expr {0.48 * round((1.0 - $notch_share) * $core_width / 0.48)}]
   set notch_y [expr {3.78 * round((1.0 - $notch_share) * $core_height / 3.78)}]
   set notch_box [list [expr {$core_x0 + $notch_x}] [expr {$core_y0 + $notch_y}] $core_x1 $core_y1]
+  result notch [expr {abs([lindex $notch_box 0] - [lindex $fixed_notch($level) 0]) < 0.001 &&
+                      abs([lindex $notch_box 1] - [lindex $fixed_notch($level) 1]) < 0.001}] \
+    [format "notch from (%.2f, %.2f) (fixed at (%.2f, %.2f))" {*}[lrange $notch_box 0 1] {*}$fixed_notch($level)]
   set l_area [expr {$core_width * $core_height - ([lindex $notch_box 2] - [lindex $notch_box 0]) * ([lindex $notch_box 3] - [lindex $notch_box 1])}]
   set corr_area_file [file dirname $build_dir]/gbb_corr/placed_cell_area.txt
   set sized_file $build_dir/sized_area.txt
@@ -117,7 +141,7 @@ if {$level eq "gbb_corr"} {
   set flat [expr {100.0 * ($cell_area + $corr_cell_area + $sram_area) / $l_area}]
   set top [expr {100.0 * ($cell_area + $corr_outline + $sram_area) / $l_area}]
   result flat_utilization_synthesized [expr {abs($sized - $flat_utilization_target) <= $flat_utilization_tolerance}] \
-    [format "%.1f%% of the L at sizing (target %.0f%%)" $sized $flat_utilization_target]
+    [format "%.1f%% of the L at the fixed outline, from the synthesized cells (target %.0f%%, within %.0f point)" $sized $flat_utilization_target $flat_utilization_tolerance]
   result flat_utilization_placed [expr {$flat <= $placed_utilization_limit}] \
     [format "%.1f%% of the L after placement (limit %.0f%%)" $flat $placed_utilization_limit]
   result top_utilization 1 [format "%.1f%% with the partition as a block" $top]

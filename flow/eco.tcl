@@ -15,12 +15,52 @@ source [file dirname [info script]]/forwarded_clock.tcl
 
 # Repair reads the parasitics extracted from the routed wires in a session
 # of its own, since extraction drops the router's patches from the wires that
-# stay. Nets that the edits change fall back to the placement estimate.
+# stay, one SPEF per corner with signoff's capacitance factors. Nets that the
+# edits change fall back to the placement estimate.
+source [file dirname [info script]]/parasitics.tcl
 remove_fillers
 estimate_parasitics -placement
-read_spef $build_dir/$eco_from.spef
+read_corner_spefs $build_dir/$eco_from
 report_slack_figures eco_before
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Margins that each round repairs to, over signoff's own limits read with its
+# corner factors: setup and hold in ns; loads and clock pins judged with a guard
+# fraction on top of the extracted capacitance and of the clock slew limit, since a
+# round routes nets again and can lengthen a neighbour's (place28639's net read
+# under 0.26 pF before the third round of r13e and 0.32 pF after it).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.08}]
+set load_guard [expr {[info exists ::env(ECO_LOAD_GUARD)] ? $::env(ECO_LOAD_GUARD) : 0.05}]
+set clock_slew_limit 0.150
+puts "eco: margins setup $setup_margin ns, hold $hold_margin ns, load guard $load_guard, clock pins [expr {$clock_slew_limit * (1 - $load_guard)}] ns at typ"
+
+# What signoff would read: every slew, capacitance and fanout violator at each
+# corner, in full, and the clock pins over the limit at the typical corner
+puts "eco: violators before the round, signoff's limits and factors"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits
+set clock_violators [clock_pins_over [expr {$clock_slew_limit * (1 - $load_guard)}] typ]
+foreach item $clock_violators {
+  puts "eco: clock pin [lindex $item 0] [format %.1f [expr {[lindex $item 1] * 1e3}]] ps at typ"
+}
+
+# Loads judged with the guard: the slow corner's SPEF is read once more with its
+# capacitance raised by the guard, the violators are taken, and the plain one is
+# read back
+scale_spef $build_dir/$eco_from.slow.spef $build_dir/$eco_from.guard.spef [expr {1 + $load_guard}]
+read_spef -corner slow $build_dir/$eco_from.guard.spef
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+read_spef -corner slow $build_dir/$eco_from.slow.spef
+file delete $build_dir/$eco_from.guard.spef
+set load_lines [llength [lsearch -all $violators "*(VIOLATED)*"]]
+puts "eco: $load_lines slew or capacitance pins with the guard"
+
+set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set worst_hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]
+if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $load_lines == 0 && [llength $clock_violators] == 0} {
+  puts "eco: nothing to repair (setup $worst_setup ns, hold $worst_hold ns), $eco_to is $eco_from"
+  file copy -force $build_dir/$eco_from.odb $build_dir/$eco_to.odb
+  exit 0
+}
 
 # Where every instance stands before the edits, and the net on each of its
 # pins, since a pin swap changes no location or master
@@ -38,56 +78,41 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]
 }
 
-# signoff reads the slow corner with 1.12 times the extracted capacitance (the rules
-# file is nominal only), which put 7 pins over the capacitance limit and 2 over the
-# slew limit in top-r13, so a round can judge its nets to that margin
-if {[info exists ::env(ECO_CAP_LIMIT)]} {
-  set_max_capacitance $::env(ECO_CAP_LIMIT) [current_design]
-  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
-  puts "eco: limits $::env(ECO_CAP_LIMIT) pF and $::env(ECO_SLEW_LIMIT) ns for this round"
-}
-
-# Clock pins whose slew breaks the clock slew limit (150 ps at the typical corner in
-# signoff's clocks check; top-r13 read 173 ps at a lockup latch on a leaf net) get a
-# clock buffer of their own beside them, one for each net
-if {[info exists ::env(ECO_CLOCK_SLEW)]} {
-  set clock_far [dict create]
-  foreach pin [all_registers -clock_pins] {
-    # Registers and latches only: the partition's clock pin is timed by its views, and
-    # a buffer there would move its latency, for which the tree was balanced
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if {$slew > $::env(ECO_CLOCK_SLEW)} {
-      set net [get_nets -of_objects $pin]
-      dict lappend clock_far [get_full_name $net] $pin
-    }
+# Clock pins over the limit at the typical corner (where signoff judges them) get a
+# clock buffer of their own beside them, one for each net. The partition's clock pin
+# is reported but not buffered: its views were balanced for the tree as it stands.
+set clock_far [dict create]
+foreach item $clock_violators {
+  set pin [get_pins [lindex $item 0]]
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    puts "eco: clock pin [lindex $item 0] of the partition left as it is"
+    continue
   }
-  set clock_index 0
-  dict for {net_name pins} $clock_far {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set count [llength $pins]
-    puts "eco: clock net $net_name, [llength $pins] pins over $::env(ECO_CLOCK_SLEW) ns: [lmap pin $pins {get_full_name $pin}]"
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-      -buffer_name eco_clock_buffer_$clock_index -net_name eco_clock_net_$clock_index
-    incr clock_index
-  }
-  puts "eco: $clock_index clock buffers at clock pins over $::env(ECO_CLOCK_SLEW) ns"
+  dict lappend clock_far [get_full_name [get_nets -of_objects $pin]] $pin
 }
+set clock_index 0
+dict for {net_name pins} $clock_far {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $pins]
+  puts "eco: clock net $net_name, $count pins over the limit: [lmap pin $pins {get_full_name $pin}]"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+    -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+    -buffer_name eco_clock_buffer_$clock_index -net_name eco_clock_net_$clock_index
+  incr clock_index
+}
+puts "eco: $clock_index clock buffers at clock pins over the limit"
 
 # Strong buffer beside the driver of each net whose extracted load breaks a slew or
-# capacitance limit. repair_design judges a net by its placement estimate, which read
-# 32 fF on an SRAM output that extraction gave 220 fF (run r7), so it leaves these alone.
-with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+# capacitance limit with the guard. repair_design judges a net by its placement
+# estimate, which read 32 fF on an SRAM output that extraction gave 220 fF (run r7),
+# so it leaves these alone.
 set overloaded [dict create]
 foreach line [split $violators "\n"] {
   if {![string match "*(VIOLATED)*" $line]} {
@@ -117,6 +142,7 @@ dict for {net_name driver_name} $overloaded {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  puts "eco: load buffer on $net_name at its driver $driver_name"
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -location [list $x $y] \
     -buffer_name eco_load_buffer_$buffer_index -net_name eco_load_net_$buffer_index
   incr buffer_index
@@ -125,13 +151,12 @@ puts "eco: $buffer_index load buffers at drivers over a slew or capacitance limi
 
 repair_design
 # Nets that the edits change read the placement estimate, which came out 0.3 ns
-# short of the extraction on the die's first round (run r7), so a later round
-# repairs to a margin
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+# short of the extraction on the die's first round (run r7); the next round reads
+# them extracted
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 remove_buffer_chains
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone"
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 # Hold buffers can add a ninth load to a net
 repair_design
 # Only new and resized cells move: the rest are locked while they are

@@ -1,8 +1,7 @@
-# Parasitics of the routed database for the ECO round
+# Parasitics of the routed database for the ECO round, one SPEF per corner
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 read_db $build_dir/$eco_from.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/$eco_from.spef
+write_corner_spefs $build_dir/$eco_from

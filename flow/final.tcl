@@ -47,15 +47,16 @@ write_def $build_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
 write_sdc -no_timestamp $build_dir/final.sdc
 
-# Parasitics from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# Parasitics from the routed wires, one SPEF per corner with signoff's
+# capacitance factors
+source [file dirname [info script]]/parasitics.tcl
+write_corner_spefs $build_dir/final
+read_corner_spefs $build_dir/final
 
 report_slack_figures final
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 report_clock_skew
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits
+report_electrical_figures final
 report_design_area

@@ -7,7 +7,7 @@ set build $::env(BUILD)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
-read_liberty $stdcell_lib($corner)
+read_liberty $stdcell_timing_lib($corner)
 read_liberty $io_lib($corner)
 foreach master $sram_masters {
   read_liberty $sram_lib($master,$corner)
@@ -16,8 +16,9 @@ read_verilog $build/gbb_corr/final.v
 read_verilog $build/havre_gbb/final.v
 link_design havre_gbb
 
-read_spef $build/havre_gbb/final.spef
-read_spef -path u_core.u_corr $build/gbb_corr/final.spef
+# Each level's SPEF of this corner, with signoff's capacitance factor
+read_spef $build/havre_gbb/final.$corner.spef
+read_spef -path u_core.u_corr $build/gbb_corr/final.$corner.spef
 read_sdc constraints/havre_gbb.$mode.sdc
 set_propagated_clock [all_clocks]
 

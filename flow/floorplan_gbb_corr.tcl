@@ -44,8 +44,13 @@ set site_width 0.48
 set row_height 3.78
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set core_width [expr {$site_width * ceil(sqrt($cell_area / $density / $aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_width * $aspect / $row_height)}]
+# Outline fixed at the RTL freeze as run r11 sized it from 341,401 um2 of cells
+# at a density of 0.58 and an aspect of 1.2: 716.16 x 858.06 um. Later changes
+# no longer move it; check_floorplan reports the density at this outline.
+set core_width 700.80
+set core_height 842.94
+set sized_width [expr {$site_width * ceil(sqrt($cell_area / $density / $aspect) / $site_width)}]
+puts [format "floorplan: the cell area would size a core of %.2f um wide, fixed at %.2f" $sized_width $core_width]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cell area %.0f um2, outline %.2f x %.2f um" $cell_area $die_width $die_height]

@@ -59,7 +59,6 @@ set pad_width 80.0
 set ring_gap 40.0
 set site_width 0.48
 set row_height 3.78
-set notch_share 0.35
 set halo 20.0
 set channel_width [expr {2 * $halo}]
 
@@ -75,37 +74,31 @@ set sum_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set shape_master RM_IHPSG13_1P_512x16_c2_bm_bist
 set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# Core size. The L holds the flat cell area and the SRAMs at 52%. Width
-# is at least what the south macro row and the CTX and OFIFO row need, and
-# height at least the two sample buffers, the partition and their station
-# channels.
-set utilization 0.52
-set l_area [expr {($cell_area + $corr_cell_area + $sram_area) / $utilization}]
-set l_share [expr {1.0 - $notch_share * $notch_share}]
+# Outline, fixed at the RTL freeze as run r13 sized it: the L that held the flat
+# cell area and the SRAMs at 52% (3,903,761 um2 at 51.9%), with the core at
+# least what the south macro row and the CTX and OFIFO row need, and high enough
+# for the two sample buffers, the partition and their station channels. The 14
+# east signal pads sit below the notch line. Later changes no longer move it;
+# check_floorplan reports the flat utilization at this outline.
+set core_width 2581.92
+set core_height 1723.68
+set notch_x 1678.08
+set notch_y 1118.88
+set core_x0 360.0
+set core_y0 362.88
+set die_width 3302.0
+set die_height 2447.0
+set east_row_pads 14
 set corr_x [expr {2 * $channel_width}]
 set station_channel 100.0
 set snap_margin 2.0
+set edge [expr {$io_offset + $pad_height}]
 set south_row [expr {$width($sb_master) + 2 * $width($sum_master) + $width($shape_master) + 3 * ($channel_width + $snap_margin)}]
 set middle_row [expr {$corr_x + $corr_width + $width($wide_master) + $width($fifo_master) + 2 * ($channel_width + $snap_margin)}]
-set min_width [expr {max($south_row, $middle_row)}]
 set min_height [expr {2 * $height($sb_master) + 2 * $station_channel + $corr_height}]
-set core_width [expr {max($min_width, sqrt($l_area / $l_share * 1.5))}]
-set core_height [expr {max($min_height, $l_area / $l_share / $core_width)}]
-set core_width [expr {$site_width * ceil($core_width / $site_width)}]
-set core_height [expr {$row_height * ceil($core_height / $row_height)}]
-set notch_x [expr {$site_width * round((1.0 - $notch_share) * $core_width / $site_width)}]
-set notch_y [expr {$row_height * round((1.0 - $notch_share) * $core_height / $row_height)}]
-
-# The 14 east signal pads sit below the notch line, so the south gap
-# grows until the east pad row below the notch is 14 pads long
-set east_row_pads 14
-set south_gap [expr {max($ring_gap, $east_row_pads * $pad_width + 2.0 - $notch_y)}]
-set south_gap [expr {$row_height * ceil($south_gap / $row_height)}]
-set edge [expr {$io_offset + $pad_height}]
-set core_x0 [expr {$site_width * ceil(($edge + $ring_gap) / $site_width)}]
-set core_y0 [expr {$row_height * ceil(($edge + $south_gap) / $row_height)}]
-set die_width [expr {ceil($core_x0 + $core_width + $ring_gap + $edge)}]
-set die_height [expr {ceil($core_y0 + $core_height + $ring_gap + $edge)}]
+if {$core_width < max($south_row, $middle_row) || $core_height < $min_height} {
+  error "floorplan: the fixed core $core_width x $core_height um does not hold the macro rows ([expr {max($south_row, $middle_row)}] x $min_height um)"
+}
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set notch_x0 [expr {$core_x0 + $notch_x}]

@@ -28,9 +28,6 @@ if top == "havre_gbb":
     top_block = "gbb_corr"
     lef_files.append(block_lef)
     gds_files.append(block_gds)
-    # Bond pads from the flow's platform, one outside each pad cell
-    bondpad_gds = os.path.join(platform_dir, "gds", "bondpad_70x70.gds")
-    gds_files.append(bondpad_gds)
 
 # LEF and DEF options from the platform's technology file, with absolute
 # paths, since relative ones count from the DEF's folder
@@ -104,15 +101,79 @@ for path in gds_files:
     else:
         layout.read(path)
 
-# A 70 um bond pad abuts the pad pin of each pad cell on its outer edge, 5 um in from
-# each side, in the space between the pad ring and the seal ring
+# Bond pads: the kit's 70 um square bond pad (its bondpad PCell, as the kit's
+# bondpad.py makes it), with two changes for the kit's pad rules, and one outside
+# each pad cell, in the space between the pad ring and the seal ring:
+# - 8 um of exit metal on every layer of the pad (Metal3 to TopMetal2) joins it to
+#   the pad cell's pad pin, whose own metal runs only about 4 um into the cell
+#   before it narrows (Pad.fR: 7 um of exit metal at the pad's full width);
+# - no TopVia2 under the passivation opening (Pad.kR). The pad's TopMetal2 meets the
+#   pad cell's TopMetal2 through the exit metal, and the cell joins its layers. The
+#   kit's pad rings its opening with TopVia2 across the opening's edge; they go too.
+# The pad pin lies 5 to 75 um along the cell's outer edge, from 0 to 3 um deep.
+exit_length = 8.0
+pad_size = 70.0
+exit_layers = [(30, 0), (50, 0), (67, 0), (126, 0), (134, 0)]
+top_via2 = (133, 0)
+passivation = (9, 0)
+
+
+def make_bondpad(layout):
+    library = pya.Library.library_by_name("SG13_dev")
+    if library is None:
+        fail("gds: the kit's SG13_dev library is not loaded (run under klayout -n sg13g2)")
+    declaration = library.layout().pcell_declaration("bondpad")
+    if declaration is None:
+        fail("gds: the kit's bondpad PCell is missing")
+    variant = layout.cell(layout.add_pcell_variant(library, declaration.id(),
+                                                   {"diameter": "%gu" % pad_size, "shape": "square"}))
+    pad = layout.create_cell("gbb_bondpad")
+    half = int(round(pad_size / 2 / layout.dbu))
+    if variant.bbox() != pya.Box(-half, -half, half, half):
+        fail("gds: the kit's bond pad is %s, not %g um square" % (variant.bbox(), pad_size))
+    opening = None
+    for index in layout.layer_indexes():
+        region = pya.Region(variant.begin_shapes_rec(index))
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == passivation:
+            opening = region
+    if opening is None or opening.is_empty():
+        fail("gds: the kit's bond pad has no passivation opening")
+    layers = set()
+    removed = 0
+    for index in layout.layer_indexes():
+        region = pya.Region(variant.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        info = layout.get_info(index)
+        key = (info.layer, info.datatype)
+        layers.add(key)
+        if key == top_via2:
+            # The kit's pad rings its opening with TopVia2 that straddle its edge
+            kept = region.not_interacting(opening)
+            removed += region.count() - kept.count()
+            region = kept
+        pad.shapes(index).insert(region)
+    missing = [key for key in exit_layers if key not in layers]
+    if missing:
+        fail("gds: the kit's bond pad lacks layers %s" % missing)
+    # Exit metal on the pad's inner edge (+y), toward the pad cell
+    strip = pya.Box(-half, half, half, half + int(round(exit_length / layout.dbu)))
+    for key in exit_layers:
+        pad.shapes(layout.layer(*key)).insert(strip)
+    layout.delete_cell(variant.cell_index())
+    print("gds: bond pad from the kit's PCell, %d TopVia2 at the opening left out, %g um of exit metal on %d layers"
+          % (removed, exit_length, len(exit_layers)))
+    return pad
+
+
 if top == "havre_gbb":
-    bondpad = layout.cell("bondpad_70x70")
-    if bondpad is None or bondpad.is_empty():
-        fail("gds: bond pad layout missing")
+    bondpad = make_bondpad(layout)
     top_cell = layout.cell(top)
     pads = [inst for inst in top_cell.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
-    offset = pya.Trans(pya.Vector(int(round(5.0 / layout.dbu)), int(round(-70.0 / layout.dbu))))
+    # Pad centre 40 um along the cell edge and half a pad plus the exit metal outside it
+    offset = pya.Trans(pya.Vector(int(round(40.0 / layout.dbu)),
+                                  -int(round((pad_size / 2 + exit_length) / layout.dbu))))
     for inst in pads:
         top_cell.insert(pya.CellInstArray(bondpad.cell_index(), inst.trans * offset))
     print("gds: %d bond pads" % len(pads))

@@ -12,6 +12,13 @@ set io_lef $io_dir/lef/sg13g2_io.lef
 set stdcell_lib(slow) $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set stdcell_lib(fast) $stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set stdcell_lib(typ) $stdcell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# Timing of the placed and routed levels reads the standard cells' Liberty that
+# signoff reads, the copy in the flow's platform (the kit's views at its revision
+# 0.1.3; $PDK_ROOT carries 0.1.4). On r13e's worst setup path the kit's own copy
+# read 0.09 ns slower. Synthesis maps with the kit's copy.
+foreach corner {slow fast typ} {
+  set stdcell_timing_lib($corner) [file join $::env(FLOW_HOME) platforms ihp-sg13g2 lib [file tail $stdcell_lib($corner)]]
+}
 set io_lib(slow) $io_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 set io_lib(fast) $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 set io_lib(typ) $io_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib

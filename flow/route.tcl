@@ -27,13 +27,26 @@ set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose
 
 # Repair on global-route parasitics, then one legalization and a fresh route of
-# every net. On the die the resizer legalizes the whole placement after each batch
-# of edits when it reads global-route parasitics (seven passes in 17 minutes of
-# repair_design without an end, run r7), so the die's repair waits for the ECO
-# round on extracted parasitics.
+# the nets that moved. The die repairs slew, capacitance and fanout here, with its
+# layer RC and signoff's corner factors (timing.tcl): in r12 and r13 detailed
+# routing left nets that detour around the wide SRAMs (no vertical routing layer
+# crosses them) on small drivers, up to 4 ns of slew, and the first ECO round started
+# from -3.1 ns. Its setup repair waits for the ECO round on extracted parasitics:
+# repair_timing on global-route parasitics had not finished its first pass on the
+# die after 30 minutes (one trial on r13's tree database), while repair_design took
+# 22 s.
 estimate_parasitics -global_routing
 report_slack_figures grt_before_repair
-if {$level ne "havre_gbb"} {
+with_output_to_variable ::grt_violators {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits}
+puts "grt: [llength [lsearch -all [split $::grt_violators "\n"] "*(VIOLATED)*"]] slew, capacitance or fanout pins before repair"
+if {$level eq "havre_gbb"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_slack_figures grt_after_repair
+} else {
   repair_design
   repair_setup
   repair_timing -hold -hold_margin 0.05
@@ -45,6 +58,9 @@ if {$level ne "havre_gbb"} {
   check_placement -verbose
   global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_repair.rpt -verbose
 }
+with_output_to_variable ::grt_violators {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits}
+puts "grt: [llength [lsearch -all [split $::grt_violators "\n"] "*(VIOLATED)*"]] slew, capacitance or fanout pins after repair"
+puts $::grt_violators
 
 # Antenna diodes where the global routes break the ratio
 # The chain-end nets are dont_touch, which bars a diode on them too

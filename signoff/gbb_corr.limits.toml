@@ -20,3 +20,9 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "Metal5"
+
+# Outline fixed at RTL freeze: 716.16 x 858.06 um
+[[goal]]
+figure = "die_area_um2"
+min = 614000
+max = 615000

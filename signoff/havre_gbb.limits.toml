@@ -115,3 +115,9 @@ max = 6144
 [[goal]]
 figure = "bench_record_window_cycles"
 max = 6000
+
+# Outline fixed at RTL freeze: 3,302 x 2,447 um, the die that 52% flat utilization of the L gives
+[[goal]]
+figure = "die_area_um2"
+min = 8079000
+max = 8081000
