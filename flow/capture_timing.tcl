@@ -29,10 +29,17 @@ if {[info exists ::env(CAPTURE_SPEF)]} {
   set parasitics "estimated from placement"
 }
 
+set misses 0
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
-  puts [format "capture_timing: %s setup worst slack %.3f ns, hold worst slack %.3f ns (%s)" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}] $parasitics]
+  set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+  set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+  puts [format "capture_timing: %s setup worst slack %.3f ns, hold worst slack %.3f ns (%s)" $corner $setup $hold $parasitics]
+  if {$setup < 0 || $hold < 0} {
+    incr misses
+  }
 }
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+puts "capture_timing: [expr {$misses == 0 ? "PASS" : "FAIL"}]"
+exit [expr {$misses == 0 ? 0 : 1}]

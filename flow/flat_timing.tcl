@@ -63,3 +63,7 @@ puts [format "flat_timing: %s %s setup worst slack %.3f ns tns %.3f ns hold wors
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
 report_check_types -violators -max_slew -max_capacitance -max_fanout
+if {$setup < 0 || $hold < 0} {
+  puts "flat_timing: $mode $corner FAIL, negative slack"
+  exit 1
+}

@@ -24,7 +24,7 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "mode_timing: %s %s setup worst slack %.3f ns tns %.3f ns, hold worst slack %.3f ns" $mode $corner \
   $setup [expr {[sta::total_negative_slack_cmd max] * 1e9}] $hold]
-with_output_to_variable ::mode_report {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits}
+with_output_to_variable ::mode_report {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -digits 4}
 set electrical [llength [lsearch -all [split $::mode_report "\n"] "*(VIOLATED)*"]]
 puts "mode_timing: $mode $corner $electrical slew, capacitance or fanout pins over Liberty's limits (board-loaded pad pins among them)"
 puts $::mode_report

@@ -9,7 +9,7 @@ flat-timing:
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    log=$(TOP)/flat_$${mode}_$${corner}.log; \
-	    BUILD=$(BUILD) MODE=$$mode CORNER=$$corner sta -no_init -exit flow/flat_timing.tcl > $$log 2>&1; \
+	    BUILD=$(BUILD) MODE=$$mode CORNER=$$corner sta -no_init -exit flow/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -h "^flat_timing:" $$log | tail -n 2; \
 	    grep -q "^flat_timing: $$mode $$corner setup" $$log || { echo "flat_timing: $$mode $$corner did not finish, see $$log"; status=1; }; \
 	  done; \

@@ -1,0 +1,108 @@
+#!/usr/bin/env bash
+# Both levels from the committed files to the sealed, filled GDS with every ECO
+# round, the feed points, signoff's whole runs (the die's extra rules in a run of
+# their own) and the project's own scripts, then one summary line.
+# Each stage keeps its pinned thread count, so a run repeats.
+set -u
+make=${MAKE:-make}
+signoff=${SIGNOFF:-signoff}
+build=${BUILD:-build}
+out=$build/signoff
+mkdir -p "$out"
+summary=()
+status=0
+start=$(date +%s)
+
+note() {
+  echo "make signoff: $* ($(( $(date +%s) - start )) s)"
+}
+
+verdict() {
+  local report=$1/report.json
+  [ -f "$report" ] && python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" "$report" 2> /dev/null || echo "NO REPORT"
+}
+
+# Partition, then its whole run beside the die's build
+note "partition to GDS"
+if ! "$make" --no-print-directory gds-corr handoff-corr check-corr; then
+  echo "make signoff: the partition's build failed"
+  echo "make signoff: FAIL, the partition did not build"
+  exit 1
+fi
+"$signoff" run signoff/gbb_corr.toml -j 4 --record --out "$out/signoff-corr" > "$out/signoff-corr.log" 2>&1 &
+corr_run=$!
+
+note "die to GDS"
+if ! "$make" --no-print-directory gds-top check-top; then
+  wait $corr_run
+  echo "make signoff: FAIL, the die did not build; gbb_corr $(verdict "$out/signoff-corr")"
+  exit 1
+fi
+
+# Feed points from the final database
+note "feed points"
+cp signoff/havre_gbb.sources.toml "$out/sources-before.toml"
+if "$make" --no-print-directory power-sources; then
+  if cmp -s signoff/havre_gbb.sources.toml "$out/sources-before.toml"; then
+    summary+=("feed points unchanged")
+  else
+    summary+=("feed points regenerated (signoff/havre_gbb.sources.toml changed)")
+  fi
+else
+  summary+=("feed points FAIL")
+  status=1
+fi
+
+# The die's whole run, and the kit's extra rules on the same GDS
+note "die's whole run and extra rules"
+sed -e 's/^extra_rules = false$/extra_rules = true/' signoff/havre_gbb.toml > "$out/havre_gbb_extra.toml"
+grep -q '^extra_rules = true$' "$out/havre_gbb_extra.toml" || { echo "make signoff: no extra_rules line in signoff/havre_gbb.toml"; status=1; }
+"$signoff" run signoff/havre_gbb.toml -j 8 --record --out "$out/signoff-top" > "$out/signoff-top.log" 2>&1 &
+top_run=$!
+"$signoff" run "$out/havre_gbb_extra.toml" -j 4 --only drc --out "$out/signoff-top-extra" > "$out/signoff-top-extra.log" 2>&1 &
+extra_run=$!
+
+# Own scripts while signoff runs
+own_passed=0
+own_failed=0
+own() {
+  local name=$1
+  shift
+  note "own check $name"
+  if "$@" > "$out/own-$name.log" 2>&1; then
+    own_passed=$((own_passed + 1))
+  else
+    own_failed=$((own_failed + 1))
+    summary+=("$name FAIL (see $out/own-$name.log)")
+  fi
+  grep -h -E "^(scan_shift|four_state|flat_timing|capture_timing|mode_timing|check_floorplan|em_check):" "$out/own-$name.log" | tail -n 12
+}
+own scan-shift "$make" --no-print-directory scan-shift
+own four-state "$make" --no-print-directory four-state
+own flat-timing "$make" --no-print-directory flat-timing
+own capture-timing "$make" --no-print-directory capture-timing
+own mode-timing "$make" --no-print-directory mode-timing
+own floorplan-top env LEVEL=havre_gbb BUILD_DIR="$build/havre_gbb" CORR_DIR="$build/gbb_corr" CHECK_DB="$build/havre_gbb/final.odb" \
+  openroad -exit -no_init flow/check_floorplan.tcl
+own floorplan-corr env LEVEL=gbb_corr BUILD_DIR="$build/gbb_corr" CORR_DIR="$build/gbb_corr" CHECK_DB="$build/gbb_corr/final.odb" \
+  openroad -exit -no_init flow/check_floorplan.tcl
+
+wait $corr_run
+own em-corr "$make" --no-print-directory em-corr EM_CORR_RUN="$out/signoff-corr"
+wait $top_run
+own em-top "$make" --no-print-directory em-top EM_TOP_RUN="$out/signoff-top"
+wait $extra_run
+
+corr=$(verdict "$out/signoff-corr")
+top=$(verdict "$out/signoff-top")
+extra=$( [ -f "$out/signoff-top-extra/report.json" ] && python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['checks']['drc']['status'].upper())" "$out/signoff-top-extra/report.json" 2> /dev/null || echo "NO REPORT")
+for result in "$corr" "$top"; do
+  [ "$result" = "PASS" ] || status=1
+done
+[ "$extra" = "PASS" ] || status=1
+[ $own_failed -eq 0 ] || status=1
+for line in "${summary[@]}"; do
+  echo "make signoff: $line"
+done
+echo "make signoff: gbb_corr $corr, havre_gbb $top, extra rules $extra, own scripts $own_passed passed $own_failed failed, $(( $(date +%s) - start )) s"
+exit $status
