@@ -53,6 +53,10 @@ else
   status=1
 fi
 
+# The die's whole run finds the partition's passing run on the same GDS under
+# build/signoff, so that run ends first
+wait $corr_run
+
 # The die's whole run, and the kit's extra rules on the same GDS
 note "die's whole run and extra rules"
 sed -e 's/^extra_rules = false$/extra_rules = true/' signoff/havre_gbb.toml > "$out/havre_gbb_extra.toml"
@@ -87,7 +91,6 @@ own floorplan-top env LEVEL=havre_gbb BUILD_DIR="$build/havre_gbb" CORR_DIR="$bu
 own floorplan-corr env LEVEL=gbb_corr BUILD_DIR="$build/gbb_corr" CORR_DIR="$build/gbb_corr" CHECK_DB="$build/gbb_corr/final.odb" \
   openroad -exit -no_init flow/check_floorplan.tcl
 
-wait $corr_run
 own em-corr "$make" --no-print-directory em-corr EM_CORR_RUN="$out/signoff-corr"
 wait $top_run
 own em-top "$make" --no-print-directory em-top EM_TOP_RUN="$out/signoff-top"
