@@ -229,3 +229,4 @@ include make/ci.mk
 include make/scan_shift.mk
 include make/em.mk
 include make/flat_timing.mk
+include make/handoff.mk
