@@ -4,9 +4,10 @@ Havre-GBB bus plan
 Nine SRAM strips block Metal1 to Metal4 over their whole area, and no
 repeater can sit on them, so the wide buses between the memories and the
 logic have to be planned. Every SRAM read is registered in a station flop
-at the macro's pin edge, inside the memory's wrapper, because the access
-leaves only about 1 ns of the 8.333 ns period. The floorplan then keeps
-each remaining hop short enough for one cycle.
+inside the memory's wrapper, planned at the macro's pin edge, because the
+access leaves only about 1 ns of the 8.333 ns period. The floorplan then
+keeps each remaining hop short enough for one cycle. Where the placer put
+the stations in the routed die is in the section Die below.
 
 Buses and stations
 ------------------
@@ -169,45 +170,53 @@ buffers.
 Die
 ~~~
 
-Not measured yet. The top has not been routed, and in run r4 (commit
-2f24aec) it stops at placement, so there is neither a final database nor
-global-route guides to measure. The top-level hops that remain open are:
+The die's halves of the buses come from the final database of run r13e,
+measured by ``make docs-tables`` (flow/bus_report.tcl on the routed wires,
+then flow/doc_tables.py), with the same bus patterns as the commands above.
+A segment runs from one register, SRAM, partition pin or pad to the next,
+through repeaters and through up to four gate levels (the bank multiplexer
+of ``gbb_sum``, the test multiplexer in front of the output pads, the write
+decode of ``gbb_ctx``). Each segment is therefore one register hop, one
+cycle, and the report fails when a segment does not start and end at a
+register, an SRAM, the partition or a pad. Layer columns are the segment's
+total wire length in um. To regenerate the tables from another run:
 
-================= ===========================================================
-Bus               Top-level hop to measure
-================= ===========================================================
-SB_L1, SB_L5      macro pins to station, station to partition pins, partition
-                  address pins to macro pins
-context           macro pins to station, station to partition and loop,
-                  partition to ``gbb_ctx``, ``gbb_ctx`` to macro pins
-flush             partition pins to the ``gbb_sum`` queue
-sum read          macro pins to station, station to the bank multiplexer
-shape             macro pins to station, station to ``gbb_fit_acc``
-output            output flops to the test multiplexer, and on to the pads
-================= ===========================================================
+.. code-block:: text
 
-The placed top of r4 already shows that the stations do not sit at the
-macro pins. The Manhattan distance from each SRAM output pin to the pin of
-its station flop, queried from the r4 placed database, is:
+   make docs-tables DOCS_DB=.../final.odb DOCS_GDS=.../final.gds \
+     DOCS_SIGNOFF=.../signoff/RUN DOCS_RUN=NAME
 
-=========== ===== ============ =========
-Macro       Bits  Max (um)     Mean (um)
-=========== ===== ============ =========
-SB_L1       32    486.3        173.6
-SB_L5       32    318.7        187.1
-CTX         64    321.4        127.2
-SUM0        48    280.6        141.4
-SUM1        48    443.1        255.8
-SHAPE       16    52.8         38.9
-=========== ===== ============ =========
+.. include:: bus_table.rst
 
-The placer is free to move the station flops, and with about 1 ns left after
-the access it keeps them close enough that ``clk_core`` reads -0.08 ns at
-r4 placement, but only SHAPE's stations are at its pin edge. The placement
-has already put 5 repeaters between SB_L1 and its stations and 18 between
-the sum banks and theirs.
+Every read bus passes exactly one station, as planned. The stations are the
+registers that take their names from the nets they drive in ``gbb_core``
+(``u_core.sb1_data`` and so on), and each SRAM output reaches its station
+through one ``sg13g2_buf_4`` at the macro pin. They do not sit at the pin
+edge: the longest hop from an SRAM pin to its station is 543.5 um on SB_L1,
+509.4 um on SB_L5, 513.6 um on CTX and 706.5 um on the sum banks, and only
+SHAPE's stations lie within 93.1 um. The SRAM access leaves about 1 ns of
+the period, and top-r13e meets setup on all of these hops.
 
-Once the top is routed, the second command above measures all of them. The
-sum read bus is measured up to the first gates of the bank multiplexer in
-``gbb_sum``, because the multiplexer output has no name of its own in the
-netlist.
+For the sample buffers the die contributes three register hops between the
+engine's address register (E0) and its input register (E3): address to the
+SRAM, SRAM to station, station to the partition. With the partition's E3
+to E7 this is the latency of 7 for both buffers. The two buffers' routes
+differ in length (mean 235.8 um from station to partition on SB_L1 and
+310.9 um on SB_L5, longest 691.9 and 1,272.7 um), but not in hops.
+
+The architecture allowed a second station on the sum read bus if its run
+exceeded 800 um. The hop from the sum banks to their stations is at most
+706.5 um (mean 313.4 um), so none was added. The longest bits run from the
+stations onwards, to the loop and the fit (2,301.0 um for one bit, mean
+150.1 um), within one cycle. The context read bus is the longest on average
+(1,252.1 um from the station to the partition and the loop, with 338
+repeaters), because CTX sits at the north arm's top edge.
+
+The path to the east pads is measured as the ring pads' nets. The ring's
+registers do not sit at the east pads, so ``ring_latch`` runs 2,761.7 um
+from its pad, through repeaters, to the ring's shift register, and
+``ring_out`` leaves from its own flop at the pad (``from_core_ring_out_reg``).
+The output bus leaves from the record flops of ``gbb_out``
+(``u_core.record_data``) through the test multiplexer to the pads, longest
+863.9 um, one hop. Both meet their port budgets in top-r13e (Havre-GBB pad
+list, Board timing).

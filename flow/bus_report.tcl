@@ -1,5 +1,5 @@
-# Routed length and layers of the long buses:
-# openroad -exit -no_init flow/bus_report.tcl with BUS_DB set
+# Routed length, layers and ends of the long buses:
+# openroad -exit -no_init flow/bus_report.tcl with BUS_DB set, and BUS_TSV for a table
 read_db $::env(BUS_DB)
 
 set block [ord::get_db_block]
@@ -40,6 +40,7 @@ if {$level eq "gbb_corr"} {
     shape_read      {{net u_core.shape_rdata*}}
     output_flops    {{net u_core.record_data*}}
     output          {{pin u_pad_out_* c2p}}
+    ring_pads       {{pin u_pad_ring_in p2c} {pin u_pad_ring_latch p2c} {pin u_pad_ring_out c2p}}
   }
 } else {
   puts "bus_report: no bus list for block $level"
@@ -66,6 +67,80 @@ puts "bus_report: $::env(BUS_DB), block $level, lengths from [expr {$source eq "
 proc is_repeater {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+# What sits at either end of a bit: a register, an SRAM, the partition, a pad or logic
+proc end_kind {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match sg13g2_IOPad* $name]} {
+    return pad
+  }
+  if {[$master isBlock]} {
+    return [expr {[string match RM_* $name] ? "sram" : "partition"}]
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK GATE GATE_N}} {
+      return register
+    }
+  }
+  return logic
+}
+
+# Register, SRAM, partition and pad pins that a logic sink reaches within four gate
+# levels, as {kind name depth} items. A bus bit that ends in a multiplexer is still
+# one register hop when the multiplexer feeds the next register directly.
+proc through_logic {inst} {
+  set found {}
+  set front [list $inst]
+  set seen [dict create [$inst getId] 1]
+  for {set depth 1} {$depth <= 4 && [llength $front] > 0 && [dict size $seen] < 400} {incr depth} {
+    set next {}
+    foreach gate $front {
+      foreach iterm [$gate getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+          set other [$sink getInst]
+          if {![$sink isInputSignal] || [is_scan_pin $sink] || [dict exists $seen [$other getId]]} {
+            continue
+          }
+          dict set seen [$other getId] 1
+          set kind [end_kind $other]
+          if {$kind eq "logic"} {
+            lappend next $other
+          } else {
+            lappend found [list $kind [$other getName] $depth]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# Scan inputs of the flops and the scan output buffers carry the chains, not the bus
+proc is_scan_pin {iterm} {
+  return [expr {[[$iterm getMTerm] getName] in {SCD SCE} || [string match *g_scan_out* [[$iterm getInst] getName]]}]
+}
+
+# Instance names with bit indices folded, most frequent first
+proc name_patterns {names} {
+  set counts [dict create]
+  foreach name $names {
+    dict incr counts [regsub -all {\[[0-9]+\]} [string map {\\ ""} $name] {[*]}]
+  }
+  set sorted [lsort -integer -decreasing -stride 2 -index 1 $counts]
+  set text {}
+  foreach {pattern count} [lrange $sorted 0 3] {
+    lappend text "$pattern $count"
+  }
+  if {[dict size $counts] > 2} {
+    lappend text "and [expr {[dict size $counts] - 2}] more"
+  }
+  return [join [lrange $text 0 2] ", "]
 }
 
 # Length per layer of one net in um. A segment's box runs half a width
@@ -173,6 +248,11 @@ proc match_nets {pattern} {
 
 set failures 0
 set claimed [dict create]
+set table ""
+if {[info exists ::env(BUS_TSV)]} {
+  set table [open $::env(BUS_TSV) w]
+  puts $table [join {bus pins bits nets repeaters longest_um longest_bit mean_um total_um layers drivers sinks stations gate_levels} "\t"]
+}
 foreach {bus patterns} $buses {
   set starts {}
   foreach pattern $patterns {
@@ -199,12 +279,52 @@ foreach {bus patterns} $buses {
   set layers [dict create]
   set in_bus [dict create]
   set shared [dict create]
+  set drivers [dict create]
+  set sinks [dict create]
+  set stations {}
+  set gate_levels 0
   foreach start $starts {
     if {[dict exists $in_bus [$start getId]]} {
       continue
     }
     lassign [bit_nets $start] nets repeaters
     set length 0.0
+
+    # Ends of the bit
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        dict incr [expr {[$bterm getIoType] eq "INPUT" ? "drivers" : "sinks"}] port
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_repeater $inst] || [is_scan_pin $iterm]} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          dict incr drivers [end_kind $inst]
+          continue
+        }
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set kind [end_kind $inst]
+        if {$kind ne "logic"} {
+          dict incr sinks $kind
+          if {$kind eq "register"} {
+            lappend stations [$inst getName]
+          }
+          continue
+        }
+        foreach item [through_logic $inst] {
+          lassign $item kind name depth
+          dict incr sinks "$kind after logic"
+          set gate_levels [expr {max($gate_levels, $depth)}]
+          if {$kind eq "register"} {
+            lappend stations $name
+          }
+        }
+      }
+    }
     foreach net $nets {
       dict set in_bus [$net getId] 1
       if {[dict exists $claimed [$net getId]] && [dict get $claimed [$net getId]] ne $bus} {
@@ -244,6 +364,17 @@ foreach {bus patterns} $buses {
   puts [format "bus_report: %s: %d pins on %d bits, %d nets, %d repeaters, longest %.1f um (%s), mean %.1f um, total %.1f um" \
     $bus [llength $starts] $bits $net_count $repeater_count $longest $longest_name [expr {$total / $bits}] $total]
   puts [format "bus_report: %s: layers %s" $bus [join $layer_text ", "]]
+  set driver_text [join [lmap {kind count} $drivers {string cat "$kind $count"}] ", "]
+  set sink_text [join [lmap {kind count} $sinks {string cat "$kind $count"}] ", "]
+  set station_text [name_patterns [lsort -unique $stations]]
+  puts "bus_report: $bus: driven by $driver_text; ends at $sink_text; gate levels $gate_levels"
+  if {$station_text ne ""} {
+    puts "bus_report: $bus: registers at the end $station_text"
+  }
+  if {$table ne ""} {
+    puts $table [join [list $bus [llength $starts] $bits $net_count $repeater_count [format %.1f $longest] $longest_name \
+      [format %.1f [expr {$total / $bits}]] [format %.1f $total] [join $layer_text ", "] $driver_text $sink_text $station_text $gate_levels] "\t"]
+  }
   dict for {other count} $shared {
     puts "bus_report: $bus: $count nets shared with $other"
   }
@@ -253,6 +384,9 @@ foreach {bus patterns} $buses {
   }
 }
 
+if {$table ne ""} {
+  close $table
+}
 if {$failures > 0} {
   puts "bus_report: $failures failures"
   exit 1

@@ -65,3 +65,22 @@ endef
 
 $(foreach level,gbb_corr havre_gbb,$(eval $(call handoff_level,$(level))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
+
+# Generated tables of the pad list and the bus plan, from the die's final database and GDS
+# and a signoff run's timing reports. DOCS_RUN names the run in the tables' first line.
+DOCS_DB ?= $(TOP)/final.odb
+DOCS_GDS ?= $(TOP)/final.gds
+DOCS_SIGNOFF ?= $(BUILD)/signoff/havre_gbb
+DOCS_RUN ?=
+DOCS_WORK := $(BUILD)/docs
+
+.PHONY: docs-tables
+docs-tables:
+	@test -n "$(DOCS_RUN)" || { echo "docs-tables: set DOCS_RUN to the name of the run that built $(DOCS_DB)"; exit 1; }
+	@mkdir -p $(DOCS_WORK)
+	env PAD_DB=$(DOCS_DB) PAD_LIST=$(DOCS_WORK)/pads.tsv openroad -exit -no_init -threads 1 flow/pad_list.tcl > $(DOCS_WORK)/pad_list.log 2>&1 || { tail -n 5 $(DOCS_WORK)/pad_list.log; exit 1; }
+	klayout -zz -r flow/bond_pads.py -rd gds=$(DOCS_GDS) -rd top=havre_gbb -rd out=$(DOCS_WORK)/bond_pads.tsv
+	env BUS_DB=$(DOCS_DB) BUS_TSV=$(DOCS_WORK)/buses.tsv openroad -exit -no_init -threads 1 flow/bus_report.tcl > $(DOCS_WORK)/bus_report.log 2>&1 || { tail -n 5 $(DOCS_WORK)/bus_report.log; exit 1; }
+	@grep -h -E "^(pad_list|bus_report): .*(positions|measured)" $(DOCS_WORK)/pad_list.log $(DOCS_WORK)/bus_report.log
+	python3 flow/doc_tables.py pads $(DOCS_WORK)/pads.tsv $(DOCS_WORK)/bond_pads.tsv $(DOCS_SIGNOFF) $(DOCS_RUN) doc/pad_table.rst
+	python3 flow/doc_tables.py buses $(DOCS_WORK)/buses.tsv $(DOCS_RUN) doc/bus_table.rst
