@@ -1,0 +1,309 @@
+Havre-GBB integration notes
+===========================
+
+Havre-GBB is the baseband die of the L1/L5 survey receiver on IHP SG13G2:
+a 3,302 x 2,447 um die with a 64-position pad ring around an L-shaped core,
+nine SRAMs and one hardened partition, the correlator engine ``gbb_corr``.
+These notes are for a chip team that takes the die, or the partition alone,
+into its own design. Function, registers and port behaviour are in
+Havre-GBB specification and Havre-GBB interfaces, the pinout and board
+timing in Havre-GBB pad list.
+
+The die is not signed off. The figures below come from run r13e (the die
+after its third ECO round) and its whole signoff run top-r13e, and for the
+partition from its layout of run r11 and its passing whole run corr-r13b.
+Where a figure is the release run's to give, the sentence gives r13e's and
+will be refreshed from the release run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/gbb_corr`` and ``build/handoff/havre_gbb``, with a
+manifest, and then checks them. ``HANDOFF_TOP`` and ``HANDOFF_CORR`` point it
+at other folders holding ``final.odb``, ``final.gds`` and one
+``final.CORNER.spef`` per corner, and ``HANDOFF`` moves the output. Nothing
+of it is committed.
+
+=========================== ==================================================================
+File (LEVEL is the level)   Content
+=========================== ==================================================================
+``LEVEL.gds``               the final layout. For the die it is sealed and filled, with the
+                            partition's layout inside.
+``LEVEL.lef``               abstract (``write_abstract_lef``)
+``LEVEL_slow.lib``,         timing model at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+``LEVEL_typ.lib``,          (``write_timing_model``), each written in a session that loads
+``LEVEL_fast.lib``          only that corner and its SPEF
+``LEVEL.v``                 final netlist without supply pins, fill cells left out
+``LEVEL.pwr.v``             the same with supply pins (``-include_pwr_gnd``)
+``LEVEL.slow.spef``,        extracted parasitics at each corner, with signoff's capacitance
+``LEVEL.typ.spef``,         factors (1.12 slow, 1.0 typical, 0.88 fast) and the kit's via
+``LEVEL.fast.spef``         resistances
+``LEVEL.func.sdc``,         the constraints of the functional and the scan shift mode
+``LEVEL.shift.sdc``
+``manifest.tsv``            file, level, kind, corner, mode, the source and its sha256,
+                            size and sha256 of every view
+=========================== ==================================================================
+
+The Liberty views are written from the flow's constraints of each level,
+which time both modes at once (``scan_en`` and ``test_mode`` left free), so
+a view carries the functional and the shift arcs. The clock ports of a view
+have no driving cell, because ``write_timing_model`` would add its delay to
+every arc. One corner is loaded at a time, because with several corners in
+the session the fast view takes the slow corner's clock-to-output and hides
+hold misses at the next level. The die's views read the partition's views
+of the same corner.
+
+flow/check_handoff.py fails when a view is missing, empty or differs from
+the manifest, and when it is not what it claims: a Liberty without its
+library name or cell, or whose nominal voltage is not its corner's, a SPEF
+without ``*D_NET`` or with another corner's capacitance factor, a GDS
+without the level as its only top cell, a LEF without its ``MACRO``, a
+netlist without its module, or supply pins in the netlist without them. It
+also fails when the three views' smallest clock-to-output delays are not in
+corner order, which is how a fast view with the slow corner mixed in shows.
+
+Supplies and IR drop
+--------------------
+
+============ ======== ====================================================
+Net          Nominal  Pads
+============ ======== ====================================================
+``VDD``      1.2 V    8 ``sg13g2_IOPadVdd``, on every side
+``VSS``      0 V      8 ``sg13g2_IOPadVss``, on every side
+``IOVDD``    3.3 V    5 ``sg13g2_IOPadIOVdd``, one pair beside the notch
+``IOVSS``    0 V      5 ``sg13g2_IOPadIOVss``
+============ ======== ====================================================
+
+The core is fed from its 16 supply pads through a ring on TopMetal1 and
+TopMetal2 and a mesh of both layers, and the partition through its
+TopMetal1 supply pins, which the die's TopMetal2 straps join. The
+specification allows 3% of static drop on each rail. A cell in the
+partition sees the die's drop to the partition's pins plus the partition's
+own, so the budget is shared out between the levels:
+
+=========== ============ ======================== ===========================
+Level       Share        Measured                 Run
+=========== ============ ======================== ===========================
+die         2%           VDD 0.390%, VSS 0.291%   top-r13e
+partition   1%           0.066% (0.79 mV)         corr-r13b
+=========== ============ ======================== ===========================
+
+A top that reuses the partition must keep its own drop at the partition's
+pins within 2%. The die draws 60.46 mW in the bench's sustained workload,
+the partition's 11.93 mW included (top-r13e). The supply nets' current
+density stays at 0.703 of the technology LEF's limit at worst (VDD Via1,
+``make em-top`` on top-r13e).
+
+Power-up and reset
+------------------
+
+The specification gives no order between the core and I/O supplies.
+``rst_n`` is held low while they come up and the clocks start, and for at
+least its minimum length after that. It is asserted asynchronously and
+released through a two-flop synchronizer in each clock domain, so each
+domain leaves reset on its own clock's second edge after ``rst_n`` rises.
+
+=================== ============================== ===================================================
+Reset               Minimum length                 What it resets, and the ports meanwhile
+=================== ============================== ===================================================
+``rst_n`` low       4 periods of the slowest       every domain. ``out_clk``, ``out_valid``,
+                    running clock: 400 ns with     ``out_data``, ``pps`` and ``ring_out`` are 0, and
+                    ``ring_clk`` at 10 MHz, or     ring bits and latches are ignored
+                    until two ``ring_clk`` edges
+                    have passed
+``core_reset`` = 1  one ring transfer (257         engine, sum, context, loop, fit, observable and
+                    ``ring_clk`` periods), from    output units. ``out_clk`` is held low and
+                    one accepted latch to the      ``out_valid`` is 0. The ring keeps shifting and
+                    next                           latching, and status reads keep working.
+``capture_run`` = 0 one ring transfer              the IF domain. ``pps`` is 0, no samples are written
+                                                   and the core sees no block.
+=================== ============================== ===================================================
+
+A core reset clears every core pipeline in 16 cycles, and the IF domain
+needs 3 ``if_clk`` edges, so a ring transfer covers both. No reset clears
+the SRAMs, so after ``rst_n`` every channel is inactive and the host sets
+each one up again before it enables it.
+
+The ring's synchronizer uses the first two ``ring_clk`` edges after
+``rst_n`` rises. Before its first transfer the host therefore gives at least
+two edges with ``ring_latch`` low and then one latch with nothing shifted.
+That latch is a status read and counts no framing error.
+
+Clocking
+--------
+
+============ =========== =========== =================================================
+Clock        Pad         Period      Relation
+============ =========== =========== =================================================
+``clk_core`` core_clk    8.333 ns    main clock, 120 MHz
+``clk_if``   if_clk      25 ns       40 MHz from the front-end, asynchronous to core
+``clk_ring`` ring_clk    100 ns      10 MHz from the host, asynchronous to core, and
+                                     may stop between transfers
+``clk_out``  out_clk     16.666 ns   forwarded, core divided by 2
+``clk_scan`` scan_clk    40 ns       25 MHz, the only clock in test mode
+============ =========== =========== =================================================
+
+Every crossing between the core, IF and ring domains is a synchronized
+toggle or level with held data qualified by it. The die's constraints bound
+each crossing to 8 ns and take hold off it.
+
+``out_clk`` is the output of a toggle flop in ``gbb_out`` on ``clk_core``,
+leaving through its own output pad. It toggles on every core cycle while the
+core is out of reset. ``out_data`` and ``out_valid`` change only on the core
+edge at which ``out_clk`` falls. The host, capturing on the rising edge of
+``out_clk``, sees one core period (8.333 ns) against its 7 ns of setup and
+a full period against its 1 ns of hold. The constraints create ``clk_out`` on the
+``out_clk`` port as the core clock divided by 2, with its latency
+propagated through the toggle flop and the pad, and move the checks to
+those edges with two multicycle settings on these ports alone. At 10 pF the
+worst setup slack at the port is +0.850 ns (``out_data[1]``) and the worst
+hold slack +5.887 ns (``out_valid``), in top-r13e. A board that loads
+``out_clk`` differently from the data pads changes the skew between them.
+
+Ring programming
+----------------
+
+The ring is a 256-bit shift register. The host shifts bit 255 first and
+latches. Each accepted latch copies every field at once, and a toggle field
+acts when it differs from the previous accepted latch, so each transfer
+repeats the fields that are not meant to change. The order after reset is:
+
+1. Two ``ring_clk`` edges with ``ring_latch`` low, then a latch with nothing
+   shifted, which reads status.
+2. The reference shape: 128 transfers with every channel disabled, each an
+   indirect write to SHAPE of four entries (``cmd_target`` 1, ``cmd_go``
+   toggled).
+3. For each channel, still disabled: CTX words 0 to 6, FITST word 0 and the
+   SMST words, one indirect write per transfer. One write can wait for its
+   memory at a time, and a write latched while another waits is refused and
+   counted in ``refused_count``.
+4. Loop shifts, ``fit_iters``, ``fit_damp`` and ``hatch_shift``, the PPS
+   offset and ``pps_enable``, and a time set (``time_set_go`` toggled).
+5. ``capture_run`` = 1 and ``ch_enable``. The effective enables follow at
+   the next block start.
+
+A latch after any count other than 256 or 0 shifted bits keeps the old
+configuration and counts a framing error. Status reads show the refused and
+framing counts, which the host should find unchanged after setup. To change
+a channel in operation the host disables it, waits for the enables to take
+effect (``ch_active`` in status), writes it and enables it again.
+
+Test mode and scan
+------------------
+
+``test_mode`` = 1 puts every clock tree on ``scan_clk`` through the clock
+multiplexer at its root, makes ``rst_n`` the only reset of every domain
+(synchronizers bypassed) and gates off the internal reset requests
+(``capture_run``, ``core_reset``), so that a pattern shifted through those
+flops never resets a chain. ``rst_n`` stays high while shifting. ``scan_en``
+= 1 shifts. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
+``scan_en``.
+
+===== ============== =============== ========= ===== ==============
+Chain Input          Output          Partition Total Lockup latches
+===== ============== =============== ========= ===== ==============
+0     ``if_data[0]`` ``out_data[0]`` 892       1,176 0
+1     ``if_data[1]`` ``out_data[1]`` 892       1,175 0
+2     ``if_data[2]`` ``out_data[2]`` 892       1,176 0
+3     ``if_data[3]`` ``out_data[3]``           1,176 0
+4     ``if_data[4]`` ``out_data[4]``           1,175 0
+5     ``if_data[5]`` ``out_data[5]``           1,176 0
+6     ``if_data[6]`` ``out_data[6]``           1,175 0
+7     ``if_data[7]`` ``out_data[7]``           1,176 2
+===== ============== =============== ========= ===== ==============
+
+The chains hold 9,405 flops, 2,676 of them in the partition's own 3 chains
+(``scan_in[2:0]`` to ``scan_out[2:0]``), which chains 0 to 2 pass first
+(run r13's stitching, which r13e keeps). Chain 7 moves from the
+``clk_core`` tree to the ``clk_ring`` and ``clk_if`` trees through two
+lockup latches (``stitch_lockup_7_0`` and ``stitch_lockup_7_1``,
+``sg13g2_dllrq_1``), open while the launching flop's clock is low. No chain
+ends on a synchronizer's first stage. The shift frequency is 25 MHz
+(``clk_scan``, 40 ns), with the scan inputs at 10 ns max and 2 ns min and
+the outputs at 7 ns and 1 ns, as in functional mode. In top-r13e shift
+meets setup by +0.043 ns, on ``rst_n``'s 8 ns bound to every reset pin, and
+hold by +0.047 ns. The scan shift simulation passes through every chain of
+r13e's final netlists.
+
+Capture (``test_mode`` = 1, ``scan_en`` = 0) puts every domain on
+``scan_clk``, so crossings become single-clock paths. The capture-mode
+timing must meet setup and hold on every path before patterns are used. No
+run record gives its result for r13e.
+
+The notch
+---------
+
+The northeast 35% of the core's width and height, from (2,038.08, 1,481.76)
+in run r13, is kept for the front-end ADC that the next revision brings on
+die. It has no rows, no cells and no signal wires (a hard placement
+blockage and obstructions on Metal1 to Metal5). In r13e it holds the supply
+mesh, which crosses it on TopMetal1 and TopMetal2 (12 and 8 straps of each
+of VDD and VSS), and in the GDS the density fill that the stream adds on
+every layer. The stream's density report of r13e finds the lowest window
+of Metal1 to Metal5 outside the notch. The 8 pad
+positions at the east end of the north side hold I/O filler and are not
+bonded, and the east I/O supply pair sits beside the notch. Routes from the
+north arm to the east pads bend round the notch's southwest corner.
+
+Reusing the partition
+---------------------
+
+``gbb_corr`` is logic only, with its signals on Metal1 to Metal4 and its
+supply pins on TopMetal1, so a top may route over it on Metal5. Its ports
+are in Havre-GBB interfaces, section Partition ``gbb_corr``. Every output
+leaves from a flop at its edge and every input is registered once inside.
+Its flow constraints give the outside 5.5 ns of the period for wires and
+station flops, 4.0 ns for ``rst_n`` and 2.0 ns for ``scan_en``, against the
+mean clock arrival at its registers.
+
+Its single clock ``clk`` reaches 2,676 register clock pins through the
+partition's own tree, whose latency a top allows for when it balances its
+tree. The figures are OpenSTA's ``report_clock_latency`` in the sessions
+that write the hand-off views of r11's layout, rising edges, with the 5% OCV
+derates of the constraints:
+
+======= ================== ================= ==========
+Corner  Earliest pin (ns)  Latest pin (ns)   Skew (ns)
+======= ================== ================= ==========
+slow    1.209              1.651             0.441
+typical 0.775              1.054             0.279
+fast    0.541              0.727             0.185
+======= ================== ================= ==========
+
+The Liberty views carry the tree's delay as the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` (1.273 to 1.606 ns at
+the slow corner). In this die the partition's clock pin stays on the tree
+that the builder makes for macros, which reaches it earlier than the top's
+registers, by about the partition's own latency. Flat timing of r13e with
+the partition inside meets setup and hold in both modes at the slow and
+fast corners, hold by at least +0.044 ns.
+
+Open items
+----------
+
+The die is not signed off. These items stand open, with their figures from
+the runs named (README, Open items, and the signoff pending list):
+
+* Electrical and clock slew: 1 pin over the capacitance limit
+  (``place28639/X``, 358.3 fF at slow against 300) and 1 clock pin at
+  159.1 ps of slew at typical against 150 (``u_core.fitst_rdata[35]_reg/CLK``),
+  in top-r13e.
+* The bond pads break the kit's recommended exit length (Pad.fR, 809
+  markers in top-r13e). A stream of r13e with the kit's own bond pad cut
+  them to 319 (kitpad-drc), in the strip between pad and I/O cell.
+* The kit's extra rules fail on the same markers and on Pad.kR (8,064
+  TopVia2 cuts under the passivation openings) in top-r13-extra. They run
+  outside the whole runs, as at a release.
+* The fit accumulator's multiplies and the carrier loop's accumulate bind
+  setup (-0.80 ns at r13's global route, closed by the ECO rounds). The
+  branch that pipelines them (rtl-mulpipe, trial r14) read -1.088 ns at
+  global route and is not merged.
+* Area: the die holds about 2.7 times the planned cell count, mostly the fit
+  unit, the sum queue and the ring's shadow and status registers.
+* The flow leaves the forwarded clock's output checks out of its two-corner
+  repair, since it mixes the corners in that clock's latency. signoff times
+  them one corner at a time.
+* Two bench-visible mutants of the top survive (top-r11, top-r13), and four
+  in the partition's run.
+* The bench's 11 runs took 42 to 45 s on the loaded machine, against 40 s.

@@ -16,7 +16,10 @@ The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
 ports, registers, memories and record, and the
 [design review](doc/design_review.rst) the faults found in the plan and what
-covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs.
+covers them. [Havre-GBB runs](runs/runs.rst) lists the flow runs. A chip team
+that takes the die or the partition starts from the
+[integration notes](doc/integration.rst), the [pad list](doc/pads.rst) and the
+[bus plan](doc/bus_plan.rst).
 
 ## Status
 
@@ -120,6 +123,8 @@ Other targets:
 | `make ci-corr`, `make check-top` | flow of a level through placement and its checks |
 | `make gds-corr`, `make handoff-corr` | the partition routed and streamed out, and its views per corner |
 | `make gds-top` | the die routed, streamed out, sealed and filled |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode of both levels in build/handoff, with a manifest, checked by flow/check_handoff.py |
+| `make docs-tables DOCS_RUN=...` | the pad table and the bus plan's die tables from a final database and GDS and a signoff run (DOCS_DB, DOCS_GDS, DOCS_SIGNOFF) |
 | `make scan-shift` | scan shift simulation of both levels' final netlists |
 | `make flat-timing` | flat timing of the die with the partition inside, both modes, slow and fast |
 | `make em-corr`, `make em-top EM_TOP_RUN=...` | DC electromigration of the supply nets on a signoff run's IR currents |
