@@ -230,3 +230,4 @@ include make/scan_shift.mk
 include make/em.mk
 include make/flat_timing.mk
 include make/signoff.mk
+include make/handoff.mk
