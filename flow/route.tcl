@@ -34,13 +34,15 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/conges
 # from -3.1 ns. Its setup repair waits for the ECO round on extracted parasitics:
 # repair_timing on global-route parasitics had not finished its first pass on the
 # die after 30 minutes (one trial on r13's tree database), while repair_design took
-# 22 s.
+# 22 s. Its margins are 30%, since on the 36 nets that r15's first ECO round still
+# buffered the global-route estimate read 0.55 to 0.90 (mean 0.76) of the
+# extracted load at the slow corner.
 estimate_parasitics -global_routing
 report_slack_figures grt_before_repair
 with_output_to_variable ::grt_violators {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits}
 puts "grt: [llength [lsearch -all [split $::grt_violators "\n"] "*(VIOLATED)*"]] slew, capacitance or fanout pins before repair"
 if {$level eq "havre_gbb"} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 30
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
