@@ -51,8 +51,14 @@ read_spef -corner slow $build_dir/$eco_from.guard.spef
 with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
 read_spef -corner slow $build_dir/$eco_from.slow.spef
 file delete $build_dir/$eco_from.guard.spef
-set load_lines [llength [lsearch -all $violators "*(VIOLATED)*"]]
-puts "eco: $load_lines slew or capacitance pins with the guard"
+# Pad pins carry the board's load, which signoff holds to the pads' tables
+set load_lines 0
+foreach line [split $violators "\n"] {
+  if {[string match "*(VIOLATED)*" $line] && ![string match "u_pad_*" [string trim $line]]} {
+    incr load_lines
+  }
+}
+puts "eco: $load_lines slew or capacitance pins with the guard, pad pins aside"
 
 set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
 set worst_hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]
