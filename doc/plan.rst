@@ -398,6 +398,14 @@ SRAMs, give an L of 3,903,761 um2 at 51.9%. The core box is 2,581.92 x
 1,723.68 um, with the notch from (2,038.08, 1,481.76). The die is
 3,302 x 2,447 um, and the east pad row is still 1,160.8 um.
 
+From commit b589291 on, the outline is fixed at r13's figures: the
+floorplan scripts set the die, core, notch and partition outline as
+constants and no longer size them from the cell area, so that a later
+change cannot move the die. check_floorplan compares the outline with them
+and reports the flat utilization at the fixed outline, which must stay
+within one point of 52%. The die's 3,302 x 2,447 um and the partition's
+716.16 x 858.06 um are also goals of the locked limits (die_area_um2).
+
 For example, (825,811 + 341,401 + 864,118) / 0.52 gives 3,906,404 um2 for
 the L. The L is 1 - 0.35 x 0.35 = 87.75% of its bounding box, so the box is
 4,451,742 um2, which is 2,584.1 x 1,722.7 um at a width of 1.5 times the
@@ -465,8 +473,9 @@ wires cross it on Metal5 only.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition is sized for about 60% density once placed.
-flow/floorplan_gbb_corr.tcl sizes its core so that the synthesized cell area
+The partition is sized for about 60% density once placed. Its outline
+has been fixed at run r11's 716.16 x 858.06 um since commit b589291; before
+that, flow/floorplan_gbb_corr.tcl sized its core so that the synthesized cell area
 (flops at scan size, one tie cell per tied pin) fills 58% of it, with a
 height of 1.2 times the width, and adds a margin of 16 sites and two rows on
 each side. The clock tree, hold cells and repair then
@@ -499,7 +508,7 @@ its full outline instead of its cells, so it is always the higher one. With
 the r11 sizing figures the flat utilization is 52.0%, and the top-level figure
 is (825,811 + 614,508 + 864,118) / 3,907,608 = 59.0%. The floorplan check
 (``check_floorplan``) reports both after placement, holds the flat figure at
-sizing to 52% within 2 points and after placement to at most 62%.
+the fixed outline to 52% within one point and after placement to at most 62%.
 
 Power grid
 ----------

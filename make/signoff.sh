@@ -66,7 +66,8 @@ top_run=$!
 "$signoff" run "$out/havre_gbb_extra.toml" -j 4 --only drc --out "$out/signoff-top-extra" > "$out/signoff-top-extra.log" 2>&1 &
 extra_run=$!
 
-# Own scripts while signoff runs
+# Own scripts while signoff runs (the floorplan checks judge the placed databases,
+# before fillers and repair)
 own_passed=0
 own_failed=0
 own() {
@@ -85,10 +86,14 @@ own scan-shift "$make" --no-print-directory scan-shift
 own four-state "$make" --no-print-directory four-state
 own flat-timing "$make" --no-print-directory flat-timing
 own capture-timing "$make" --no-print-directory capture-timing
-own mode-timing "$make" --no-print-directory mode-timing
-own floorplan-top env LEVEL=havre_gbb BUILD_DIR="$build/havre_gbb" CORR_DIR="$build/gbb_corr" CHECK_DB="$build/havre_gbb/final.odb" \
+# The flow's own timing of each mode and corner, for comparison with signoff's
+# (a report, not a check)
+note "flow's per-mode timing"
+"$make" --no-print-directory mode-timing > "$out/flow-mode-timing.log" 2>&1 || summary+=("flow's per-mode timing did not finish (see $out/flow-mode-timing.log)")
+grep -h "^mode_timing:" "$out/flow-mode-timing.log" | grep -E "setup|clock pins"
+own floorplan-top env LEVEL=havre_gbb BUILD_DIR="$build/havre_gbb" CORR_DIR="$build/gbb_corr" CHECK_DB="$build/havre_gbb/place.odb" \
   openroad -exit -no_init flow/check_floorplan.tcl
-own floorplan-corr env LEVEL=gbb_corr BUILD_DIR="$build/gbb_corr" CORR_DIR="$build/gbb_corr" CHECK_DB="$build/gbb_corr/final.odb" \
+own floorplan-corr env LEVEL=gbb_corr BUILD_DIR="$build/gbb_corr" CORR_DIR="$build/gbb_corr" CHECK_DB="$build/gbb_corr/place.odb" \
   openroad -exit -no_init flow/check_floorplan.tcl
 
 own em-corr "$make" --no-print-directory em-corr EM_CORR_RUN="$out/signoff-corr"

@@ -1,0 +1,187 @@
+Run r15: the flow reads the die as signoff does
+===============================================
+
+Run r13e met setup at signoff by 3 ps, after a third ECO round that had to
+repair to guessed margins (0.26 pF, 0.35 ns, 0.18 ns of clock slew at the
+slow corner), because the flow's own figures were about 0.28 ns kinder than
+signoff's. We looked for every difference between the flow's timing and
+signoff's on the same database, took them out of the flow, and rebuilt the
+die from r13's clock-tree database with the corrected flow (run r15, commit
+b589291, 8 threads). The partition was also rebuilt from synthesis on the
+same commit (run r15c, 6 threads) to see the flow through at that level.
+
+Where the flow and signoff differed
+-----------------------------------
+
+We read signoff's own scripts and files in top-r13e's run folder (its
+parasitics and timing folders) and compared them with the flow's final
+stage. Four differences turned up:
+
+* Capacitance per corner. signoff extracts once with the kit's nominal
+  rules and times the slow corner with 1.12 times that capacitance and the
+  fast corner with 0.88 times (``*C_UNIT 1.12 PF`` and ``0.88 PF`` over the
+  same numbers). The flow read the nominal SPEF at both corners.
+* Via resistance. signoff sets each cut layer's resistance before it
+  extracts (Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2 ohm, the
+  kit's technology LEF values). The platform's setRC.tcl, which every stage
+  sources for its estimates, sets the database's vias to a tenth of that,
+  and the databases keep those values, so the flow extracted with 2 ohm
+  vias.
+* Standard-cell Liberty. signoff times with the copy of the kit's views in
+  the flow platform (revision 0.1.3); the flow read the kit's own copy
+  (revision 0.1.4). On r13e's worst setup path (``core_unit_sync_q`` to
+  ``smst_wdata[32]``) the kit's copy read 0.09 ns slower, about 1% on each
+  stage.
+* Clock-pin slew. signoff judges it at the typical corner, which the flow
+  never loaded; the third round of r13e judged it at the slow corner against
+  0.18 ns.
+
+The flow now writes one SPEF per corner with signoff's factors, sets the
+kit's cut resistances before each extraction (flow/parasitics.tcl), times
+with the platform's standard-cell Liberty (synthesis still maps with the
+kit's), and loads the typical corner in the ECO rounds and the final stage.
+The ECO rounds and the final stage also read the partition's routed views,
+where they had read its placed ones. A new script, flow/mode_timing.tcl
+(``make mode-timing``), times one mode and one corner a session with the
+signoff constraints of that mode, as signoff does.
+
+On r13e's final database, before and after, against top-r13e:
+
+=============================== =============== =============== ===============
+Figure                          flow, before    flow, after     top-r13e
+=============================== =============== =============== ===============
+func setup, slow                +0.291 ns       +0.003 ns       +0.003 ns
+shift setup, slow               +0.541 ns       +0.043 ns       +0.043 ns
+func setup, fast                +0.912 ns       +0.920 ns       +0.920 ns
+hold, fast (both modes)         +0.044 ns       +0.047 ns       +0.047 ns
+hold, slow                      +0.055 ns       +0.104 ns       +0.104 ns
+place28639/X, slow              0.32 pF         0.36 pF         358.3 fF
+Worst clock pin at typical      not measured    159.6 ps        159.1 ps
+Clock pins judged               none            6,750           6,731
+=============================== =============== =============== ===============
+
+"Before" is the flat timing of r13e (nominal SPEF at both corners, 2 ohm
+vias, the kit's Liberty) and the final stage's capacitance report; "after"
+is flow/mode_timing.tcl. Setup and hold now agree to the picosecond,
+capacitance to 1% and clock-pin slew to 0.5 ps. We count 19 more clock
+pins than signoff, since clock gates' clock pins are in our list.
+
+The estimates before extraction got the same treatment. flow/layer_rc.tcl
+measures each routing layer's resistance and capacitance per um on a
+routed die (generated file flow/rc/havre_gbb.layer_rc, from r13e), and the
+die's stages use those values with signoff's corner factors in place of
+setRC.tcl's. The biggest change is Metal5: setRC gives 86 aF/um, the die's
+extraction 161. Metal2 to Metal4 read 9 to 19% lower than setRC's.
+
+Long nets after detailed routing
+--------------------------------
+
+r12 and r13 both began their first ECO round near -3.1 ns. The worst nets
+(``_141621_/Y`` with 3.99 ns of slew, ``_140037_/Y``, ``_129000_/Y`` and
+others) all cross the 784 um wide fitst SRAM north to south, with the driver
+below it and the loads above. No vertical routing layer crosses an SRAM
+(Metal4 is blocked there and TopMetal1 is kept for the supplies), so the
+global router sends them around its west end: ``_058816_`` has 262 um of
+HPWL and about 1,270 um of guides, and extracted at 0.265 pF and 882 ohm on
+an ``o21ai_1``. The die's global-route stage repaired nothing, since in run
+r7 repair_design on global-route parasitics had kept legalizing the whole
+die. That is no longer so: in r15 it took 22 s.
+
+The die's global-route stage now runs repair_design on global-route
+parasitics with the measured layer RC. In r15 it found 26 slew and 17
+capacitance violations, inserted 46 buffers in 40 nets and resized 6 cells
+(76 pins over a limit before, 24 after, all of them board-loaded pad pins). The
+first ECO round then started from -1.541 ns instead of r13's -3.143 ns, but
+still found 97 pins within 5% of a slew or capacitance limit. On the 36 nets
+that it buffered, the global-route estimate had read 0.55 to 0.90 (mean
+0.76) of the extracted load at the slow corner, so commit 5a3bc53 raises
+that repair's margins to 30%. That change has not been run yet.
+
+Setup at global route stays at -0.975 ns (the fit accumulator's multiply,
+as in r13). We tried repair_timing on global-route parasitics once on r13's
+tree database; its first pass had not ended after 30 minutes, and we
+stopped it. Detailed routing therefore still starts about 1 ns short, and
+the ECO rounds close it.
+
+ECO rounds
+----------
+
+Each round now reads signoff's limits with signoff's factors, writes every
+slew, capacitance and fanout violator and every clock pin over the limit to
+its log, and repairs to margins over the real limits: setup to +0.1 ns, hold
+to +0.08 ns, loads and clock pins with a guard of 5% (142.5 ps at typical
+for clock pins). A round that finds nothing to repair copies its input.
+
+================= ============ ============ ============ =============================
+Round             Setup before Hold before  Repairs      Nets routed again
+================= ============ ============ ============ =============================
+eco               -1.541 ns    -0.309 ns    36 load and  1,969 (31 antenna diodes after)
+                                            2 clock
+                                            buffers,
+                                            168 hold
+eco2              -0.125 ns    +0.002 ns    1 load       85 (5 antenna diodes)
+                                            buffer
+eco3              +0.091 ns    +0.078 ns    1 load       32 (1 antenna diode)
+                                            buffer
+================= ============ ============ ============ =============================
+
+The clock buffers went to ``u_core.fitst_rdata[35]_reg/CLK`` (252.6 ps at
+typical after r15's route) and ``stitch_lockup_7_0/GATE_N`` (153.5 ps). The
+last two rounds each buffered one net of a chain of placement buffers
+(``place28674`` to ``place28676``). Each round counted the 24 board-loaded
+pad pins as loads to repair and so never ended early; 936ad94 leaves them
+out of that count.
+
+The final stage and flow/mode_timing.tcl on r15's final database:
+
+============================== ==========================================
+Figure                         r15 final (flow, as signoff times it)
+============================== ==========================================
+func setup slow / typ / fast   +0.096 / +0.921 / +0.921 ns
+shift setup slow / fast        +0.531 / +5.178 ns
+hold slow / fast               +0.133 / +0.081 ns (both modes)
+Slew, capacitance, fanout      only the 24 board-loaded pad pins
+Clock pins at typical          6,749, worst 112.5 ps (the partition's clock
+                               pin), none over 150 ps
+Wire after detailed route      3,852,861 um
+Cell area (final stage)        2,559,221 um2 with the SRAMs and partition
+============================== ==========================================
+
+Flat timing (``make flat-timing``, with the partition's SPEFs from its
+signoff run corr-r13b) reads func slow +0.096 ns, shift slow +0.531 ns and
+hold +0.074 ns at the fast corner, 7 ps under the hold that the partition's
+views give. The capture cycle of the scan test (test_mode = 1,
+scan_en = 0, every tree on clk_scan), run for the first time on a routed
+and extracted die, passes: setup +0.531 / +5.178 ns and hold +0.178 /
++0.081 ns at slow and fast. The flow's own constraints time those paths
+too, since they leave test_mode and scan_en free, so the ECO rounds repair
+their hold with the rest.
+
+Bond pads
+---------
+
+The stream now places the kit's own 70 um square bond pad (the kit's
+bondpad PCell, as its bondpad.py makes it) with two changes. It gets 8 um of
+exit metal on each of its layers (Metal3 to TopMetal2) toward the I/O cell,
+so the metal leaving the pad opening runs at the pad's full width for more
+than the 7 um that Pad.fR asks for; the I/O cell's own pad metal narrows
+about 4 um into the cell. And the 132 TopVia2 cuts that ring the opening,
+across its edge, are left out (Pad.kR); the pad's TopMetal2 joins the I/O
+cell's through the exit metal. The pad sits 8 um further out, which leaves
+the opening 27.7 um from the seal ring (Pad.dR asks for 25).
+
+Before the die's run, we ran the kit's main deck and its extra rules on a
+small layout of three I/O cells with these pads, one of them turned as on
+the east side. Both reported 0 markers.
+
+Partition, r15c
+---------------
+
+The partition rebuilt from synthesis on b589291 closed in one ECO round
+(setup +0.023 ns before it) and read +0.238 ns setup and +0.075 ns hold at
+the final stage. Its whole run corr-r15c passed 28 checks and failed only
+``record``: its setup slack of +0.219 ns is 0.475 ns under the recorded
++0.694 ns of corr-r11r's layout (the record allows 0.167 ns). That is a new
+layout, timed for the first time with the flow's new parasitics, so
+``make signoff`` records its figures. r15's die still holds run r11's
+partition, which corr-r13b signed off.

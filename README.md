@@ -97,14 +97,26 @@ Test command (what CI runs):
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
-flow of `gbb_corr` through placement with its checks, `signoff run --early`
-on the placed partition and on the top's synthesized netlist, and the
-floorplan check on the top after scan replacement and the grid, and ends
-with a line `N passed, M failed`. A clean clone of commit 3612b9f ran it
-with an empty HOME in 29 minutes, beside other runs on the machine, and
-printed `8 passed, 0 failed`; most of the time goes to the two mutant
-runs.
+It runs three groups side by side (make/ci.sh): `signoff run --only
+lock,design,bench,mutants,coverage` on the top at `-j 7`, the same on the
+partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
+with its checks, `signoff run --early` on the placed partition and on the
+top's synthesized netlist, and the floorplan check on the top after scan
+replacement and the grid. It ends with a line `N passed, M failed`. A clean
+clone of commit 5a3bc53 ran it with an empty HOME in 1,188 s (niced, beside
+an ECO round and a partition signoff run) and printed `8 passed, 0 failed`.
+The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
+side by side).
+
+The whole sign-off is
+
+    make signoff
+
+It builds both levels from the committed files to the sealed, filled GDS
+with every ECO round, regenerates the die's feed points, runs `signoff run`
+with every check on both levels (with `--record`), the die's extra rules in
+a run of their own on the same GDS, and the project's own scripts, and ends
+with one summary line. It takes hours and runs outside CI.
 
 The bench is tb/havre_gbb_tb.sv (11 runs) with an extra bench in test mode,
 tb/havre_gbb_test_tb.sv. The project's own checks beside `signoff` are the
@@ -129,6 +141,9 @@ Other targets:
 | `make flat-timing` | flat timing of the die with the partition inside, both modes, slow and fast |
 | `make em-corr`, `make em-top EM_TOP_RUN=...` | DC electromigration of the supply nets on a signoff run's IR currents |
 | `make power-sources` | the die's supply feed points for signoff, from the final database |
+| `make mode-timing` | the die's final database timed as signoff times it, one mode and corner a session |
+| `make capture-timing` | the capture cycle of the scan test on the routed, extracted die |
+| `make layer-rc` | layer RC of the routed die for the estimates (flow/rc/havre_gbb.layer_rc) |
 | `make views-corr` | the partition's abstract LEF and Liberty views |
 | `make pictures` | layout pictures of the placed levels |
 | `make cases` | regenerate tests/cases from the reference model |
