@@ -83,7 +83,8 @@
       "+test=ring",
       "+test=channels",
       "+test=sums",
-      "+test=time"
+      "+test=time",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -147,11 +147,19 @@ module havre_gbb_tb;
   real if_phase = 3.7;
   real scan_phase = 6.3;
 
+  // The scan clock runs only where a run needs it: in test mode, and in the workload, whose
+  // activity gives the power figure. Test mode stops the functional clocks, as on the tester.
+  bit scan_clock_running = 1'b0;
+  bit functional_clocks = 1'b1;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     keep_going = $test$plusargs("keep_going");
+    scan_clock_running = (test_name == "workload") || (test_name == "test_mode");
+    functional_clocks = (test_name != "test_mode");
+    test_mode = (test_name == "test_mode");
     void'($urandom(seed));
     if (test_name == "reset_all") begin
       core_phase = ($urandom % 1000) / 1000.0 * core_period;
@@ -162,7 +170,7 @@ module havre_gbb_tb;
 
   initial begin
     #(core_phase);
-    forever begin
+    while (functional_clocks) begin
       core_clk = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
@@ -176,7 +184,7 @@ module havre_gbb_tb;
 
   initial begin
     #(if_phase);
-    forever begin
+    while (functional_clocks) begin
       if_clk = 1'b1;
       #(IF_PERIOD / 2.0);
       if_clk = 1'b0;
@@ -186,7 +194,7 @@ module havre_gbb_tb;
 
   initial begin
     #(scan_phase);
-    forever begin
+    while (scan_clock_running) begin
       scan_clk = 1'b1;
       #(SCAN_PERIOD / 2.0);
       scan_clk = 1'b0;
@@ -2092,6 +2100,101 @@ module havre_gbb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: test mode, every tree on scan_clk, capture cycle and shift
+
+  localparam int TEST_PPS_OFFSET = 1500;
+
+  int out_clk_rises = 0;
+  longint scan_cycles = 0;
+  longint pps_scan_cycle = -1;
+
+  always @(posedge out_clk) begin
+    out_clk_rises++;
+  end
+
+  always @(posedge scan_clk) begin
+    scan_cycles++;
+  end
+
+  always @(posedge pps) begin
+    if (test_mode === 1'b1 && pps_scan_cycle < 0) begin
+      pps_scan_cycle = scan_cycles;
+    end
+  end
+
+  // Ring bits move on the falling edge of scan_clk, which clocks the ring tree in test mode
+  task automatic scan_ring_edge(logic bit_in, logic latch);
+    @(negedge scan_clk);
+    ring_in = bit_in;
+    ring_latch = latch;
+    @(posedge scan_clk);
+    #1.0;
+  endtask
+
+  task automatic test_test_mode();
+    logic [255:0] word;
+    longint release_cycle;
+    int rises;
+    arm_watchdog(200000.0);
+
+    // rst_n alone resets every domain in test mode, with no synchronizer
+    repeat (2) @(posedge scan_clk);
+    set_rst_n(1'b0);
+    repeat (8) @(posedge scan_clk);
+    @(negedge scan_clk);
+    set_rst_n(1'b1);
+    release_cycle = scan_cycles;
+
+    // Core tree: out_clk divides scan_clk by two
+    rises = out_clk_rises;
+    repeat (40) @(posedge scan_clk);
+    expect_true($sformatf("test mode: out_clk rose %0d times in 40 scan_clk cycles, 19 to 21 expected", out_clk_rises - rises),
+                out_clk_rises - rises >= 19 && out_clk_rises - rises <= 21);
+    expect_equal("test mode: out_valid with no record", out_valid, 0);
+
+    // Ring tree: two edges for the synchronizer, an empty latch, then PPS at an offset. The IF
+    // time base counts scan_clk edges from the reset release.
+    scan_ring_edge(1'b0, 1'b0);
+    scan_ring_edge(1'b0, 1'b0);
+    scan_ring_edge(1'b0, 1'b1);
+    word = '0;
+    word[PPS_ENABLE] = 1'b1;
+    word = put(word, PPS_OFFSET, 26, 64'(TEST_PPS_OFFSET));
+    for (int i = 255; i >= 0; i--) begin
+      scan_ring_edge(word[i], 1'b0);
+    end
+    scan_ring_edge(1'b0, 1'b1);
+    scan_ring_edge(1'b0, 1'b0);
+    expect_true($sformatf("test mode: configuration in %0d cycles, before the PPS offset", scan_cycles - release_cycle),
+                scan_cycles - release_cycle < TEST_PPS_OFFSET - 50);
+
+    // IF tree: PPS at the offset
+    while (scan_cycles - release_cycle < TEST_PPS_OFFSET + 100) begin
+      @(posedge scan_clk);
+    end
+    expect_true("test mode: pps rose on the IF tree", pps_scan_cycle >= 0);
+    if (pps_scan_cycle >= 0) begin
+      expect_true($sformatf("test mode: pps rose %0d cycles after the reset release, %0d to %0d expected",
+                            pps_scan_cycle - release_cycle, TEST_PPS_OFFSET - 2, TEST_PPS_OFFSET + 6),
+                  pps_scan_cycle - release_cycle >= TEST_PPS_OFFSET - 2
+                  && pps_scan_cycle - release_cycle <= TEST_PPS_OFFSET + 6);
+    end
+
+    // Scan outputs: zeros on every scan input for more cycles than the longest chain (1,200 flops)
+    // leave every scan output at 0, stitched or not
+    expect_equal("test mode: out_data carries the scan outputs, 0 before any shift", out_data, 0);
+    @(negedge scan_clk);
+    if_data = 8'h00;
+    scan_en = 1'b1;
+    repeat (1300) @(posedge scan_clk);
+    for (int n = 0; n < 64; n++) begin
+      @(negedge scan_clk);
+      expect_equal("test mode: out_data after shifting zeros", out_data, 0);
+    end
+    scan_en = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Watchdog
 
   realtime watchdog_limit = 0.0;
@@ -2140,6 +2243,7 @@ module havre_gbb_tb;
       "sums": test_sums();
       "time": test_time();
       "core_reset_writes": test_core_reset_writes();
+      "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
