@@ -146,6 +146,7 @@ module havre_gbb_tb;
   real core_phase = 1.1;
   real if_phase = 3.7;
   real scan_phase = 6.3;
+  real nominal_period = 8.333;
 
   // The scan clock runs only where a run needs it: in test mode, and in the workload, whose
   // activity gives the power figure. Test mode stops the functional clocks, as on the tester.
@@ -157,6 +158,7 @@ module havre_gbb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     keep_going = $test$plusargs("keep_going");
+    nominal_period = core_period;
     scan_clock_running = (test_name == "workload") || (test_name == "test_mode");
     functional_clocks = (test_name != "test_mode");
     test_mode = (test_name == "test_mode");
@@ -716,6 +718,16 @@ module havre_gbb_tb;
     die_reset(4.0 * RING_PERIOD);
   endtask
 
+  // Core clock pace
+  // While capture is stopped and every unit is idle, the core has nothing to do between
+  // latches, so set-up writes run with the core clock at a quarter of its rate. Status is read
+  // at the nominal rate only, since the snapshot handshake is timed for it.
+  localparam real CONFIG_PACE = 4.0;
+
+  task automatic pace_core(bit slow);
+    core_period = slow ? CONFIG_PACE * nominal_period : nominal_period;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Record collection
 
@@ -1173,6 +1185,7 @@ module havre_gbb_tb;
   // saves four ring transfers per start
   task automatic setup_traffic(int mask, string when);
     status_t s;
+    pace_core(1'b1);
     traffic_config = make_config(0, 1'b0, TRAFFIC_PPS);
     apply_config(keep_toggles(traffic_config));
     for (int c = 0; c < 16; c++) begin
@@ -1191,6 +1204,7 @@ module havre_gbb_tb;
         chan_first_block_high[c] = int'(time_shift / BLOCK_SAMPLES);
       end
     end
+    pace_core(1'b0);
     allowed_channels = mask;
     traffic_config = make_config(mask, 1'b1, TRAFFIC_PPS);
     apply_config(keep_toggles(traffic_config));
@@ -1272,8 +1286,10 @@ module havre_gbb_tb;
     limit = (case_n_setup + 8) * 257.0 * RING_PERIOD + (case_s0 + case_n_samples + 2 * SAMPLES_PER_SECOND / 1000) * IF_PERIOD;
     arm_watchdog(limit + 4.0e6);
 
-    // Steps 1 and 2: reset, ring handshake, configuration without capture or channels
+    // Steps 1 and 2: reset, ring handshake, configuration without capture or channels. The
+    // workload keeps the nominal core clock throughout, so that its activity stays as measured
     power_up();
+    pace_core(!figures);
     word = put(case_config, CH_ENABLE, 16, 64'd0);
     word[CAPTURE_RUN] = 1'b0;
     apply_config(word);
@@ -1292,6 +1308,7 @@ module havre_gbb_tb;
     end
 
     // Step 4: capture on, channels still off
+    pace_core(1'b0);
     word = keep_toggles(put(case_config, CH_ENABLE, 16, 64'd0));
     apply_config(word);
 
@@ -1738,8 +1755,10 @@ module havre_gbb_tb;
     apply_config(make_config(0, 1'b0, TRAFFIC_PPS));
 
     // Set up the reload channel while disabled, then capture and enable
+    pace_core(1'b1);
     setup_channel(RELOAD_CHANNEL, L1_RATE * 4, 32'h0, 700, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
     setup_channel(9, L5_TRAFFIC_RATE, 32'h0, 9000, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
+    pace_core(1'b0);
     read_status(s);
     expect_equal("writes to disabled channels accepted", s.refused_count, 0);
 
@@ -1786,9 +1805,11 @@ module havre_gbb_tb;
     apply_config(keep_toggles(make_config(16'h0200, 1'b0, TRAFFIC_PPS)));
     read_status(s);
     expect_equal("ch_active follows at once with capture stopped", s.ch_active, 16'h0200);
+    pace_core(1'b1);
     setup_channel(RELOAD_CHANNEL, RELOAD_RATE, 32'h0, RELOAD_CHIP, 64'h0000_0000_0800_0000);
     write_indirect(TARGET_CTX, RELOAD_CHANNEL * 16 + 6, 64'(RELOAD_SETTING));
     write_indirect(TARGET_SHAPE, 256, 64'h4000);
+    pace_core(1'b0);
     read_status(s);
     expect_equal("reload of a disabled channel accepted, SHAPE refused while channel 9 is on", s.refused_count, 6);
     apply_config(keep_toggles(make_config(16'h0000, 1'b0, TRAFFIC_PPS)));
@@ -1881,6 +1902,7 @@ module havre_gbb_tb;
     int channels [4] = '{1, 2, 3, 6};
     arm_watchdog(5.0e6);
     power_up();
+    pace_core(1'b1);
     word = make_config(0, 1'b0, TRAFFIC_PPS);
     word = put(word, PLL_K1, 5, 64'd1);
     apply_config(word);
@@ -1900,6 +1922,7 @@ module havre_gbb_tb;
       chan_first_block_high[c] = 0;
     end
 
+    pace_core(1'b0);
     allowed_channels = 16'h004E;
     word = put(cfg_now, CH_ENABLE, 16, 64'h004E);
     word[CAPTURE_RUN] = 1'b1;
