@@ -156,8 +156,13 @@ Review table
      - ``test=channels``: channel 7 is disabled after traffic on random
        samples, which fills both of its banks, reloaded and enabled again.
        The carrier phase of its second record must equal the one that the
-       first dump's prompt sums give through the PLL. The first dump after
-       a core reset (``test=reset_core``) is not compared with a model
+       first dump's prompt sums give through the PLL. ``test=sums``:
+       channels 1 and 6 are reloaded after six epochs of traffic with a
+       valid previous prompt in CTX word 5, so that the FLL alone puts
+       every bit of the first dump's prompt Q (channel 1) or I (channel 6)
+       into the Doppler field of the second record, which must equal the
+       sum of the samples from capture start. The first dump after a core
+       reset (``test=reset_core``) is not compared with a model
    * - DR-13
      - The IF settings sent again when capture starts can arrive while the
        IF domain is still in reset, and are lost there.

@@ -1900,7 +1900,7 @@ module havre_gbb_tb;
     logic [255:0] word;
     logic [31:0] rate = 32'd536_346_624;    // 1023 x 2^19: an epoch of exactly 8,192 samples (4 blocks)
     int channels [4] = '{1, 2, 3, 6};
-    arm_watchdog(5.0e6);
+    arm_watchdog(6.0e6);
     power_up();
     pace_core(1'b1);
     word = make_config(0, 1'b0, TRAFFIC_PPS);
@@ -1947,6 +1947,88 @@ module havre_gbb_tb;
     end
     read_status(s);
     check_counts(s, 0, 0, 0, "after the sum test");
+    check_reload_sums(rate);
+  endtask
+
+  // First dump after a reload, exactly. Channels 1 and 6 are disabled with both banks and the
+  // open epoch holding sums of the traffic above, reloaded and enabled again. CTX word 5 is
+  // preset with a valid previous prompt of 4096 on one component, so that the FLL alone
+  // (fll_k = 1) gives carr_freq = ef >>> 1 = 2048 x (Q_c or -I_c of the first dump), signed by
+  // the dot product. The Doppler field of the second record is carr_freq[31:8] and shows every
+  // bit of the prompt sum.
+  localparam logic [23:0] PRESET_PROMPT = 24'd4096;
+
+  task automatic check_reload_sums(logic [31:0] rate);
+    status_t s;
+    logic [255:0] word;
+    int channels [2] = '{1, 6};
+    int chips [2] = '{880, 950};
+    logic [23:0] preset_i [2] = '{PRESET_PROMPT, 24'd0};
+    logic [23:0] preset_q [2] = '{24'd0, PRESET_PROMPT};
+    int mask = 16'h0042;
+
+    // Capture stopped, every channel off once the units are idle. The records still in flight
+    // are not compared, since the stop shifts the bench's time base
+    forget_channels(16'hFFFF);
+    word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+    word[CAPTURE_RUN] = 1'b0;
+    apply_config(word);
+    #(80000.0);
+    forget_channels(16'hFFFF);
+    read_status(s);
+    expect_equal("sum reload: ch_active off with capture stopped", s.ch_active, 0);
+
+    pace_core(1'b1);
+    foreach (channels[n]) begin
+      int c = channels[n];
+      setup_channel(c, rate, 32'h0, chips[n], 64'h0000_0000_0800_0000, 32'd0, 1'b0);
+      write_indirect(TARGET_CTX, c * 16 + 5, {1'b1, 15'd0, preset_i[n], preset_q[n]});
+      chan_restart_first[c] = 1'b1;
+      chan_records[c] = 0;
+      chan_first_block_low[c] = 0;
+      chan_first_block_high[c] = 0;
+      chan_phase_step[c].delete();
+      chan_phase_log[c].delete();
+      chan_record_log[c].delete();
+    end
+    pace_core(1'b0);
+
+    // Capture again from sample 0 with the FLL alone
+    time_shift = 0;
+    allowed_channels = mask;
+    word = put(make_config(mask, 1'b1, TRAFFIC_PPS), FLL_K, 5, 64'd1);
+    apply_config(keep_toggles(word));
+    wait_pps_rise(pps_rises, 200000.0);
+    foreach (channels[n]) begin
+      wait_records(channels[n], 2, 2.0e6);
+    end
+
+    // Input 0x10 is I = +1 and Q = +3 on L1, which wipes off at carrier index 0 (COS 4, SIN 1)
+    // to 7 and 11 per sample
+    foreach (channels[n]) begin
+      int c = channels[n];
+      logic [7:0] setting = {4'(c % 8), 4'(((c % 8) + 4) % 10)};
+      longint first_end = epoch_end(rate, chips[n], 1023, 1);
+      longint chip_sum = prompt_chip_sum(setting, rate, chips[n], first_end);
+      longint prompt_i = 7 * chip_sum;
+      longint prompt_q = 11 * chip_sum;
+      longint ip = longint'(preset_i[n]);
+      longint qp = longint'(preset_q[n]);
+      longint cross_product = ip * prompt_q - qp * prompt_i;
+      longint dot_product = ip * prompt_i + qp * prompt_q;
+      longint error = (dot_product < 0) ? -cross_product : cross_product;
+      logic [31:0] frequency = 32'(error >>> 1);
+      $display("sum reload: channel %0d first dump over %0d samples, prompt I %0d Q %0d, expected carr_freq %0d", c,
+               first_end, prompt_i, prompt_q, signed'(frequency));
+      expect_true($sformatf("sum reload: channel %0d prompt chip sum %0d not 0", c, chip_sum), chip_sum != 0);
+      if (chan_record_log[c].size() >= 2) begin
+        expect_equal($sformatf("sum reload: channel %0d first record Doppler", c), chan_record_log[c][0][31:8], 0);
+        expect_equal($sformatf("sum reload: channel %0d second record Doppler (first dump's prompt sums through the FLL)", c),
+                     chan_record_log[c][1][31:8], frequency[31:8]);
+      end
+    end
+    read_status(s);
+    check_counts(s, 0, 0, 0, "after the sum reload");
   endtask
 
   // ---------------------------------------------------------------------------
