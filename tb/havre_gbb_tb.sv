@@ -1846,6 +1846,68 @@ module havre_gbb_tb;
     read_status(s);
     expect_equal("refused_count after status clear", s.refused_count, 0);
     expect_equal("overrun_count after the channel test", s.overrun_count, 0);
+    check_result_burst();
+  endtask
+
+  // Fit results faster than the observable unit takes them. All 16 channels have their first
+  // epoch in word 240 of block 1, so the fits at 8 iterations fall behind the dumps as in the
+  // workload. A latch just after the last dump sets fit_iters to 0, and the fits still queued
+  // then finish one per load, about three times as fast as the 61-cycle record sequence. Every
+  // channel must send exactly one record for that epoch, with no FIFO drop. The fits run on an
+  // unwritten SHAPE and FITST, which leaves their results arbitrary but their timing as it is.
+  localparam int BURST_WORD = 240;
+  localparam real BURST_LATCH_NS = 36000.0;
+
+  task automatic check_result_burst();
+    status_t s;
+    logic [255:0] word;
+    realtime latch_ns;
+    longint epoch_sample = BLOCK_SAMPLES + 8 * BURST_WORD + 2;
+
+    // Capture stopped, every channel off once the units are idle. The records still in flight
+    // are not compared, since the stop shifts the bench's time base
+    forget_channels(16'hFFFF);
+    word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+    word[CAPTURE_RUN] = 1'b0;
+    apply_config(word);
+    #(80000.0);
+    forget_channels(16'hFFFF);
+    read_status(s);
+    expect_equal("result burst: ch_active off with capture stopped", s.ch_active, 0);
+
+    pace_core(1'b1);
+    for (int c = 0; c < 16; c++) begin
+      logic [31:0] rate = (c < 8) ? L1_RATE * 4 : L5_TRAFFIC_RATE;
+      longint chips = (epoch_sample * longint'(rate)) >> 32;
+      setup_channel(c, rate, 32'h0, code_length(c) - int'(chips), 64'h0000_0000_0800_0000, 32'd0, 1'b0, 1'b0);
+      chan_restart_first[c] = 1'b1;
+      chan_records[c] = 0;
+      chan_first_block_low[c] = 0;
+      chan_first_block_high[c] = 0;
+    end
+    pace_core(1'b0);
+
+    // Capture again with 8 iterations per fit
+    time_shift = 0;
+    allowed_channels = 16'hFFFF;
+    word = put(make_config(16'hFFFF, 1'b1, TRAFFIC_PPS), FIT_ITERS, 4, 64'd8);
+    apply_config(keep_toggles(word));
+    wait_pps_rise(pps_rises, 200000.0);
+
+    // Block 1 starts when its last sample is in, and its last dump comes about 4,300 cycles later
+    latch_ns = time_of_block_end(2) + BURST_LATCH_NS;
+    latch_at(latch_ns, put(cfg_now, FIT_ITERS, 4, 64'd0));
+    for (int c = 0; c < 16; c++) begin
+      wait_records(c, 1, 1.0e6);
+    end
+
+    // A lost result shows as a missing record, an overwritten one as a record sent twice
+    #(20000.0);
+    for (int c = 0; c < 16; c++) begin
+      expect_equal($sformatf("result burst: records of channel %0d for its first epoch", c), chan_records[c], 1);
+    end
+    read_status(s);
+    check_counts(s, 0, 0, 0, "after the result burst");
   endtask
 
   // The first dump after the reload must hold only the samples from capture start to the epoch
