@@ -43,7 +43,7 @@ capacitance pin, 1 clock pin's slew and the bond pads' recommended exit
 length. See [Run r13](runs/r13_die_closure.rst). Flat timing of r13e
 meets setup and hold in both modes at both corners. The scan shift
 simulation passes on its final netlists.
-See [Open items](#open-items). The bench passes all 11 runs on the RTL,
+See [Open items](#open-items). The bench passes all 12 runs on the RTL,
 with every record equal to the reference model's.
 
 The RTL was declared frozen from commit 6484d6f on, at the outline that run r11
@@ -77,8 +77,8 @@ That is 2.4 um narrower than r11's, from 822,166 um2 of top-level cells.
 | Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,199 | bench workload run, 905d385 |
 | Record window | at most 6,000 cycles | 2,310 | bench workload run, 905d385 |
 | Block time | at most 6,144 cycles | 4,303 | bench workload run |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30, partition 26 of 30 | top-r13, corr-r13b |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 98.4% by its own bench, partition 100% / 100% | top-r13, corr-r13b |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone; partition 27 of 30, of which one run timed out and passes when repeated | tb-top, tb-corr |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | tb-top, tb-corr |
 | Static IR drop | 1% partition, 2% top | partition 0.066%; die 0.389% (VDD), fed at its 16 core supply pads | corr-r11r, top-r13 |
 | Electromigration (own check) | technology LEF limits | die 0.703 of the limit at worst (VDD Via1) | make em-top on top-r13e |
 | Power (workload) | none given | die 60.45 mW with the partition's 11.93 mW | top-r13 |
@@ -103,8 +103,9 @@ with an empty HOME in 29 minutes, beside other runs on the machine, and
 printed `8 passed, 0 failed`; most of the time goes to the two mutant
 runs.
 
-The bench is tb/havre_gbb_tb.sv (11 runs) with an extra bench in test mode,
-tb/havre_gbb_test_tb.sv. The project's own checks beside `signoff` are the
+The bench is tb/havre_gbb_tb.sv (12 runs, one of them in test mode) with an
+extra bench in test mode, tb/havre_gbb_test_tb.sv, which signoff does not
+count at a release. The project's own checks beside `signoff` are the
 flow's `check_flow` and `check_floorplan` (utilization, keep-outs, pin
 sides, macro orientation, routing layers and the scan chains traced in the
 netlist), a four-state Icarus run on the synthesized netlists
@@ -176,9 +177,21 @@ with its figure and reason. The main ones:
 - The flow leaves the forwarded clock's output checks out of its two-corner
   repair, since it mixes the corners in that clock's latency; signoff times
   them one corner at a time.
-- Two bench-visible mutants of the top survive in top-r11 and top-r13
-  (`gbb_corr_lane.sv:307` and `gbb_if_link.sv:128`, both reasoned as
-  unobservable in the bench's commit 2776b95 message and run record), and
-  four in the partition's run.
-- The bench's 11 runs took 42 to 45 s in all on the loaded machine, against
-  40 s.
+- Mutants that the bench does not catch: at the top `gbb_corr_lane.sv:307`,
+  `gbb_if_link.sv:128` and, in the control draw, `gbb_fit.sv:103`; in the
+  partition's run `gbb_corr_nco.sv:139`, `gbb_corr_lane.sv:271` and `:256`,
+  and in the control draw `gbb_corr_flush.sv:111`, `gbb_corr.sv:401` and
+  `:498`. Most change nothing at the die's pins. The loop reads Q only at
+  the early, prompt and late taps and the fit reads only I, so the Q sums of
+  taps 0 and 6 reach no unit. Stage 12 of the L1 generators feeds no chip.
+  An inverted settings toggle fires on almost every cycle and only lands the
+  same settings sooner. The fit's clock gate then runs while idle, and two
+  flops have an input of 0 throughout every reset. `gbb_corr.sv:498` also
+  counts a dropped block whose overrun pulse meets the first cycle of a core
+  reset, a case whose outcome the specification leaves open.
+  `gbb_corr_flush.sv:111` can be seen at the pins: with channel 7's epoch in
+  word 255 and channel 8's in word 0 of one block, tap 6 of channel 7's
+  end-of-slot flush goes to channel 15 if it waits in the affected entry,
+  and channel 7's next fit reads the stale sum left in its new bank. No run
+  has that case yet.
+- The bench's 12 runs take 28 s in all (run tb-top), against 40 s.
