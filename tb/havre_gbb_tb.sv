@@ -146,12 +146,22 @@ module havre_gbb_tb;
   real core_phase = 1.1;
   real if_phase = 3.7;
   real scan_phase = 6.3;
+  real nominal_period = 8.333;
+
+  // The scan clock runs only where a run needs it: in test mode, and in the workload, whose
+  // activity gives the power figure. Test mode stops the functional clocks, as on the tester.
+  bit scan_clock_running = 1'b0;
+  bit functional_clocks = 1'b1;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     keep_going = $test$plusargs("keep_going");
+    nominal_period = core_period;
+    scan_clock_running = (test_name == "workload") || (test_name == "test_mode");
+    functional_clocks = (test_name != "test_mode");
+    test_mode = (test_name == "test_mode");
     void'($urandom(seed));
     if (test_name == "reset_all") begin
       core_phase = ($urandom % 1000) / 1000.0 * core_period;
@@ -162,7 +172,7 @@ module havre_gbb_tb;
 
   initial begin
     #(core_phase);
-    forever begin
+    while (functional_clocks) begin
       core_clk = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
@@ -176,7 +186,7 @@ module havre_gbb_tb;
 
   initial begin
     #(if_phase);
-    forever begin
+    while (functional_clocks) begin
       if_clk = 1'b1;
       #(IF_PERIOD / 2.0);
       if_clk = 1'b0;
@@ -186,7 +196,7 @@ module havre_gbb_tb;
 
   initial begin
     #(scan_phase);
-    forever begin
+    while (scan_clock_running) begin
       scan_clk = 1'b1;
       #(SCAN_PERIOD / 2.0);
       scan_clk = 1'b0;
@@ -708,6 +718,16 @@ module havre_gbb_tb;
     die_reset(4.0 * RING_PERIOD);
   endtask
 
+  // Core clock pace
+  // While capture is stopped and every unit is idle, the core has nothing to do between
+  // latches, so set-up writes run with the core clock at a quarter of its rate. Status is read
+  // at the nominal rate only, since the snapshot handshake is timed for it.
+  localparam real CONFIG_PACE = 4.0;
+
+  task automatic pace_core(bit slow);
+    core_period = slow ? CONFIG_PACE * nominal_period : nominal_period;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Record collection
 
@@ -1165,6 +1185,7 @@ module havre_gbb_tb;
   // saves four ring transfers per start
   task automatic setup_traffic(int mask, string when);
     status_t s;
+    pace_core(1'b1);
     traffic_config = make_config(0, 1'b0, TRAFFIC_PPS);
     apply_config(keep_toggles(traffic_config));
     for (int c = 0; c < 16; c++) begin
@@ -1183,6 +1204,7 @@ module havre_gbb_tb;
         chan_first_block_high[c] = int'(time_shift / BLOCK_SAMPLES);
       end
     end
+    pace_core(1'b0);
     allowed_channels = mask;
     traffic_config = make_config(mask, 1'b1, TRAFFIC_PPS);
     apply_config(keep_toggles(traffic_config));
@@ -1264,8 +1286,10 @@ module havre_gbb_tb;
     limit = (case_n_setup + 8) * 257.0 * RING_PERIOD + (case_s0 + case_n_samples + 2 * SAMPLES_PER_SECOND / 1000) * IF_PERIOD;
     arm_watchdog(limit + 4.0e6);
 
-    // Steps 1 and 2: reset, ring handshake, configuration without capture or channels
+    // Steps 1 and 2: reset, ring handshake, configuration without capture or channels. The
+    // workload keeps the nominal core clock throughout, so that its activity stays as measured
     power_up();
+    pace_core(!figures);
     word = put(case_config, CH_ENABLE, 16, 64'd0);
     word[CAPTURE_RUN] = 1'b0;
     apply_config(word);
@@ -1284,6 +1308,7 @@ module havre_gbb_tb;
     end
 
     // Step 4: capture on, channels still off
+    pace_core(1'b0);
     word = keep_toggles(put(case_config, CH_ENABLE, 16, 64'd0));
     apply_config(word);
 
@@ -1730,8 +1755,10 @@ module havre_gbb_tb;
     apply_config(make_config(0, 1'b0, TRAFFIC_PPS));
 
     // Set up the reload channel while disabled, then capture and enable
+    pace_core(1'b1);
     setup_channel(RELOAD_CHANNEL, L1_RATE * 4, 32'h0, 700, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
     setup_channel(9, L5_TRAFFIC_RATE, 32'h0, 9000, 64'h0000_0000_0800_0000, 32'd0, 1'b0);
+    pace_core(1'b0);
     read_status(s);
     expect_equal("writes to disabled channels accepted", s.refused_count, 0);
 
@@ -1778,9 +1805,11 @@ module havre_gbb_tb;
     apply_config(keep_toggles(make_config(16'h0200, 1'b0, TRAFFIC_PPS)));
     read_status(s);
     expect_equal("ch_active follows at once with capture stopped", s.ch_active, 16'h0200);
+    pace_core(1'b1);
     setup_channel(RELOAD_CHANNEL, RELOAD_RATE, 32'h0, RELOAD_CHIP, 64'h0000_0000_0800_0000);
     write_indirect(TARGET_CTX, RELOAD_CHANNEL * 16 + 6, 64'(RELOAD_SETTING));
     write_indirect(TARGET_SHAPE, 256, 64'h4000);
+    pace_core(1'b0);
     read_status(s);
     expect_equal("reload of a disabled channel accepted, SHAPE refused while channel 9 is on", s.refused_count, 6);
     apply_config(keep_toggles(make_config(16'h0000, 1'b0, TRAFFIC_PPS)));
@@ -1817,6 +1846,68 @@ module havre_gbb_tb;
     read_status(s);
     expect_equal("refused_count after status clear", s.refused_count, 0);
     expect_equal("overrun_count after the channel test", s.overrun_count, 0);
+    check_result_burst();
+  endtask
+
+  // Fit results faster than the observable unit takes them. All 16 channels have their first
+  // epoch in word 240 of block 1, so the fits at 8 iterations fall behind the dumps as in the
+  // workload. A latch just after the last dump sets fit_iters to 0, and the fits still queued
+  // then finish one per load, about three times as fast as the 61-cycle record sequence. Every
+  // channel must send exactly one record for that epoch, with no FIFO drop. The fits run on an
+  // unwritten SHAPE and FITST, which leaves their results arbitrary but their timing as it is.
+  localparam int BURST_WORD = 240;
+  localparam real BURST_LATCH_NS = 36000.0;
+
+  task automatic check_result_burst();
+    status_t s;
+    logic [255:0] word;
+    realtime latch_ns;
+    longint epoch_sample = BLOCK_SAMPLES + 8 * BURST_WORD + 2;
+
+    // Capture stopped, every channel off once the units are idle. The records still in flight
+    // are not compared, since the stop shifts the bench's time base
+    forget_channels(16'hFFFF);
+    word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+    word[CAPTURE_RUN] = 1'b0;
+    apply_config(word);
+    #(80000.0);
+    forget_channels(16'hFFFF);
+    read_status(s);
+    expect_equal("result burst: ch_active off with capture stopped", s.ch_active, 0);
+
+    pace_core(1'b1);
+    for (int c = 0; c < 16; c++) begin
+      logic [31:0] rate = (c < 8) ? L1_RATE * 4 : L5_TRAFFIC_RATE;
+      longint chips = (epoch_sample * longint'(rate)) >> 32;
+      setup_channel(c, rate, 32'h0, code_length(c) - int'(chips), 64'h0000_0000_0800_0000, 32'd0, 1'b0, 1'b0);
+      chan_restart_first[c] = 1'b1;
+      chan_records[c] = 0;
+      chan_first_block_low[c] = 0;
+      chan_first_block_high[c] = 0;
+    end
+    pace_core(1'b0);
+
+    // Capture again with 8 iterations per fit
+    time_shift = 0;
+    allowed_channels = 16'hFFFF;
+    word = put(make_config(16'hFFFF, 1'b1, TRAFFIC_PPS), FIT_ITERS, 4, 64'd8);
+    apply_config(keep_toggles(word));
+    wait_pps_rise(pps_rises, 200000.0);
+
+    // Block 1 starts when its last sample is in, and its last dump comes about 4,300 cycles later
+    latch_ns = time_of_block_end(2) + BURST_LATCH_NS;
+    latch_at(latch_ns, put(cfg_now, FIT_ITERS, 4, 64'd0));
+    for (int c = 0; c < 16; c++) begin
+      wait_records(c, 1, 1.0e6);
+    end
+
+    // A lost result shows as a missing record, an overwritten one as a record sent twice
+    #(20000.0);
+    for (int c = 0; c < 16; c++) begin
+      expect_equal($sformatf("result burst: records of channel %0d for its first epoch", c), chan_records[c], 1);
+    end
+    read_status(s);
+    check_counts(s, 0, 0, 0, "after the result burst");
   endtask
 
   // The first dump after the reload must hold only the samples from capture start to the epoch
@@ -1871,8 +1962,9 @@ module havre_gbb_tb;
     logic [255:0] word;
     logic [31:0] rate = 32'd536_346_624;    // 1023 x 2^19: an epoch of exactly 8,192 samples (4 blocks)
     int channels [4] = '{1, 2, 3, 6};
-    arm_watchdog(5.0e6);
+    arm_watchdog(6.0e6);
     power_up();
+    pace_core(1'b1);
     word = make_config(0, 1'b0, TRAFFIC_PPS);
     word = put(word, PLL_K1, 5, 64'd1);
     apply_config(word);
@@ -1892,6 +1984,7 @@ module havre_gbb_tb;
       chan_first_block_high[c] = 0;
     end
 
+    pace_core(1'b0);
     allowed_channels = 16'h004E;
     word = put(cfg_now, CH_ENABLE, 16, 64'h004E);
     word[CAPTURE_RUN] = 1'b1;
@@ -1916,6 +2009,88 @@ module havre_gbb_tb;
     end
     read_status(s);
     check_counts(s, 0, 0, 0, "after the sum test");
+    check_reload_sums(rate);
+  endtask
+
+  // First dump after a reload, exactly. Channels 1 and 6 are disabled with both banks and the
+  // open epoch holding sums of the traffic above, reloaded and enabled again. CTX word 5 is
+  // preset with a valid previous prompt of 4096 on one component, so that the FLL alone
+  // (fll_k = 1) gives carr_freq = ef >>> 1 = 2048 x (Q_c or -I_c of the first dump), signed by
+  // the dot product. The Doppler field of the second record is carr_freq[31:8] and shows every
+  // bit of the prompt sum.
+  localparam logic [23:0] PRESET_PROMPT = 24'd4096;
+
+  task automatic check_reload_sums(logic [31:0] rate);
+    status_t s;
+    logic [255:0] word;
+    int channels [2] = '{1, 6};
+    int chips [2] = '{880, 950};
+    logic [23:0] preset_i [2] = '{PRESET_PROMPT, 24'd0};
+    logic [23:0] preset_q [2] = '{24'd0, PRESET_PROMPT};
+    int mask = 16'h0042;
+
+    // Capture stopped, every channel off once the units are idle. The records still in flight
+    // are not compared, since the stop shifts the bench's time base
+    forget_channels(16'hFFFF);
+    word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+    word[CAPTURE_RUN] = 1'b0;
+    apply_config(word);
+    #(80000.0);
+    forget_channels(16'hFFFF);
+    read_status(s);
+    expect_equal("sum reload: ch_active off with capture stopped", s.ch_active, 0);
+
+    pace_core(1'b1);
+    foreach (channels[n]) begin
+      int c = channels[n];
+      setup_channel(c, rate, 32'h0, chips[n], 64'h0000_0000_0800_0000, 32'd0, 1'b0);
+      write_indirect(TARGET_CTX, c * 16 + 5, {1'b1, 15'd0, preset_i[n], preset_q[n]});
+      chan_restart_first[c] = 1'b1;
+      chan_records[c] = 0;
+      chan_first_block_low[c] = 0;
+      chan_first_block_high[c] = 0;
+      chan_phase_step[c].delete();
+      chan_phase_log[c].delete();
+      chan_record_log[c].delete();
+    end
+    pace_core(1'b0);
+
+    // Capture again from sample 0 with the FLL alone
+    time_shift = 0;
+    allowed_channels = mask;
+    word = put(make_config(mask, 1'b1, TRAFFIC_PPS), FLL_K, 5, 64'd1);
+    apply_config(keep_toggles(word));
+    wait_pps_rise(pps_rises, 200000.0);
+    foreach (channels[n]) begin
+      wait_records(channels[n], 2, 2.0e6);
+    end
+
+    // Input 0x10 is I = +1 and Q = +3 on L1, which wipes off at carrier index 0 (COS 4, SIN 1)
+    // to 7 and 11 per sample
+    foreach (channels[n]) begin
+      int c = channels[n];
+      logic [7:0] setting = {4'(c % 8), 4'(((c % 8) + 4) % 10)};
+      longint first_end = epoch_end(rate, chips[n], 1023, 1);
+      longint chip_sum = prompt_chip_sum(setting, rate, chips[n], first_end);
+      longint prompt_i = 7 * chip_sum;
+      longint prompt_q = 11 * chip_sum;
+      longint ip = longint'(preset_i[n]);
+      longint qp = longint'(preset_q[n]);
+      longint cross_product = ip * prompt_q - qp * prompt_i;
+      longint dot_product = ip * prompt_i + qp * prompt_q;
+      longint error = (dot_product < 0) ? -cross_product : cross_product;
+      logic [31:0] frequency = 32'(error >>> 1);
+      $display("sum reload: channel %0d first dump over %0d samples, prompt I %0d Q %0d, expected carr_freq %0d", c,
+               first_end, prompt_i, prompt_q, signed'(frequency));
+      expect_true($sformatf("sum reload: channel %0d prompt chip sum %0d not 0", c, chip_sum), chip_sum != 0);
+      if (chan_record_log[c].size() >= 2) begin
+        expect_equal($sformatf("sum reload: channel %0d first record Doppler", c), chan_record_log[c][0][31:8], 0);
+        expect_equal($sformatf("sum reload: channel %0d second record Doppler (first dump's prompt sums through the FLL)", c),
+                     chan_record_log[c][1][31:8], frequency[31:8]);
+      end
+    end
+    read_status(s);
+    check_counts(s, 0, 0, 0, "after the sum reload");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2092,6 +2267,101 @@ module havre_gbb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: test mode, every tree on scan_clk, capture cycle and shift
+
+  localparam int TEST_PPS_OFFSET = 1500;
+
+  int out_clk_rises = 0;
+  longint scan_cycles = 0;
+  longint pps_scan_cycle = -1;
+
+  always @(posedge out_clk) begin
+    out_clk_rises++;
+  end
+
+  always @(posedge scan_clk) begin
+    scan_cycles++;
+  end
+
+  always @(posedge pps) begin
+    if (test_mode === 1'b1 && pps_scan_cycle < 0) begin
+      pps_scan_cycle = scan_cycles;
+    end
+  end
+
+  // Ring bits move on the falling edge of scan_clk, which clocks the ring tree in test mode
+  task automatic scan_ring_edge(logic bit_in, logic latch);
+    @(negedge scan_clk);
+    ring_in = bit_in;
+    ring_latch = latch;
+    @(posedge scan_clk);
+    #1.0;
+  endtask
+
+  task automatic test_test_mode();
+    logic [255:0] word;
+    longint release_cycle;
+    int rises;
+    arm_watchdog(200000.0);
+
+    // rst_n alone resets every domain in test mode, with no synchronizer
+    repeat (2) @(posedge scan_clk);
+    set_rst_n(1'b0);
+    repeat (8) @(posedge scan_clk);
+    @(negedge scan_clk);
+    set_rst_n(1'b1);
+    release_cycle = scan_cycles;
+
+    // Core tree: out_clk divides scan_clk by two
+    rises = out_clk_rises;
+    repeat (40) @(posedge scan_clk);
+    expect_true($sformatf("test mode: out_clk rose %0d times in 40 scan_clk cycles, 19 to 21 expected", out_clk_rises - rises),
+                out_clk_rises - rises >= 19 && out_clk_rises - rises <= 21);
+    expect_equal("test mode: out_valid with no record", out_valid, 0);
+
+    // Ring tree: two edges for the synchronizer, an empty latch, then PPS at an offset. The IF
+    // time base counts scan_clk edges from the reset release.
+    scan_ring_edge(1'b0, 1'b0);
+    scan_ring_edge(1'b0, 1'b0);
+    scan_ring_edge(1'b0, 1'b1);
+    word = '0;
+    word[PPS_ENABLE] = 1'b1;
+    word = put(word, PPS_OFFSET, 26, 64'(TEST_PPS_OFFSET));
+    for (int i = 255; i >= 0; i--) begin
+      scan_ring_edge(word[i], 1'b0);
+    end
+    scan_ring_edge(1'b0, 1'b1);
+    scan_ring_edge(1'b0, 1'b0);
+    expect_true($sformatf("test mode: configuration in %0d cycles, before the PPS offset", scan_cycles - release_cycle),
+                scan_cycles - release_cycle < TEST_PPS_OFFSET - 50);
+
+    // IF tree: PPS at the offset
+    while (scan_cycles - release_cycle < TEST_PPS_OFFSET + 100) begin
+      @(posedge scan_clk);
+    end
+    expect_true("test mode: pps rose on the IF tree", pps_scan_cycle >= 0);
+    if (pps_scan_cycle >= 0) begin
+      expect_true($sformatf("test mode: pps rose %0d cycles after the reset release, %0d to %0d expected",
+                            pps_scan_cycle - release_cycle, TEST_PPS_OFFSET - 2, TEST_PPS_OFFSET + 6),
+                  pps_scan_cycle - release_cycle >= TEST_PPS_OFFSET - 2
+                  && pps_scan_cycle - release_cycle <= TEST_PPS_OFFSET + 6);
+    end
+
+    // Scan outputs: zeros on every scan input for more cycles than the longest chain (1,200 flops)
+    // leave every scan output at 0, stitched or not
+    expect_equal("test mode: out_data carries the scan outputs, 0 before any shift", out_data, 0);
+    @(negedge scan_clk);
+    if_data = 8'h00;
+    scan_en = 1'b1;
+    repeat (1300) @(posedge scan_clk);
+    for (int n = 0; n < 64; n++) begin
+      @(negedge scan_clk);
+      expect_equal("test mode: out_data after shifting zeros", out_data, 0);
+    end
+    scan_en = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Watchdog
 
   realtime watchdog_limit = 0.0;
@@ -2140,6 +2410,7 @@ module havre_gbb_tb;
       "sums": test_sums();
       "time": test_time();
       "core_reset_writes": test_core_reset_writes();
+      "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
