@@ -185,3 +185,51 @@ the final stage. Its whole run corr-r15c passed 28 checks and failed only
 layout, timed for the first time with the flow's new parasitics, so
 ``make signoff`` records its figures. r15's die still holds run r11's
 partition, which corr-r13b signed off.
+
+Mutant survivors
+----------------
+
+The bench got a test-mode run of its own (``test=test_mode``, 12 runs in
+all), a directed check of the first dump's sums after a reload (DR-12, at
+the end of ``test=sums``) and a check that the observable unit's result
+queue never overflows under a burst of fit results (end of
+``test=channels``). Each was seen to fail on a broken scratch copy of the
+RTL (the reload check read 10384 and 16769040 for 4400 and 16774528; the
+queue check sent channel 15's record twice with a 2-entry queue). Set-up
+writes with capture stopped and every unit idle now run the core clock at a
+quarter rate, which took the 12 runs to 28.0 s in all (run tb-top, 45 s
+before).
+
+================================= ============== ============== ============
+Draw                              Bar            Before         After
+================================= ============== ============== ============
+top, all, main bench alone        26 of 30       25             28
+top, control                      14 of 20 (70%) 19             19
+partition, all                    26 of 30       27             27 (26)
+partition, control                14 of 20 (70%) 17             17
+================================= ============== ============== ============
+
+"Before" is the bench on b589291, "after" runs tb-top and tb-corr on
+9d09b07. One of the partition's 27 (``gbb_corr_nco.sv:141``, proved
+equivalent in the run before) counted as a hang of ``test=ring`` whose log
+is empty and which passes in 2 s when run again, so the bench itself
+catches 26, exactly the bar.
+
+No input sequence shows most of the survivors. ``gbb_corr_lane.sv:307``,
+``:271`` and ``:256`` change the Q sums of taps 0 or 6: the loop reads Q
+only at the early, prompt and late taps and the fit reads only I, so the Q
+data path of taps 0, 1, 5 and 6 is written to SUM and read by no unit. That
+logic serves no function; the RTL is frozen, so it stays, and we list it.
+``gbb_corr_nco.sv:139`` sets stage 12 of the L1 generator, which no chip or
+feedback reads for code settings 0 to 9. ``gbb_if_link.sv:128`` fires the
+settings toggle on almost every cycle, which lands the same settings about
+two if_clk edges sooner, inside the 1 us that the specification allows.
+``gbb_fit.sv:103`` lets the fit's clock gate run while idle, a power
+difference only. ``gbb_corr.sv:401``'s flop has an input of 0 from the
+first clock of any reset, and its readers are held in the same reset.
+``gbb_corr.sv:498`` counts one more dropped block when a core reset starts
+in the cycle of an overrun pulse, which the specification leaves open.
+``gbb_corr_flush.sv:111`` can be seen at the pins (channel 7's epoch in
+word 255 and channel 8's in word 0 of one block, through a fit with a
+loaded shape table), but three versions of that case did not catch it, and
+it stays a survivor.

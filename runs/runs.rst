@@ -85,4 +85,10 @@ Records:
   round (r13e), the whole runs top-r13 and top-r13e, the partition's
   whole run corr-r13b and the trial r14 of the branch rtl-mulpipe
   (runs/r13_die_closure.rst).
+* Run r15: the die from r13's clock-tree database on the flow that reads
+  it as signoff does (commit b589291), with repair at global route, three
+  ECO rounds to margins, the kit's bond pad with exit metal, the whole run
+  top-r15 and the extra rules top-r15-extra; and the partition rebuilt
+  from synthesis on the same commit with its whole run corr-r15c
+  (runs/r15_flow_against_signoff.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).
