@@ -9,11 +9,11 @@ into its own design. Function, registers and port behaviour are in
 Havre-GBB specification and Havre-GBB interfaces, the pinout and board
 timing in Havre-GBB pad list.
 
-The die is not signed off. The figures below come from run r13e (the die
-after its third ECO round) and its whole signoff run top-r13e, and for the
-partition from its layout of run r11 and its passing whole run corr-r13b.
-Where a figure is the release run's to give, the sentence gives r13e's and
-will be refreshed from the release run.
+The die is not yet signed off from one clean rebuild. Most figures below come
+from run r13e (the die after its third ECO round) and its whole signoff run
+top-r13e, some from run r15 and its run top-r15, which passed every check,
+and for the partition from its layout of run r11 and its passing whole run
+corr-r13b. Each sentence names its run; the release run will refresh them.
 
 Hand-off views
 --------------
@@ -228,8 +228,9 @@ r13e's final netlists.
 
 Capture (``test_mode`` = 1, ``scan_en`` = 0) puts every domain on
 ``scan_clk``, so crossings become single-clock paths. The capture-mode
-timing must meet setup and hold on every path before patterns are used. No
-run record gives its result for r13e.
+timing must meet setup and hold on every path before patterns are used. On
+r15's routed and extracted die it meets setup by +0.531 ns and hold by
++0.081 ns (``make capture-timing``, slow and fast corners).
 
 The notch
 ---------
@@ -282,28 +283,23 @@ fast corners, hold by at least +0.044 ns.
 Open items
 ----------
 
-The die is not signed off. These items stand open, with their figures from
-the runs named (README, Open items, and the signoff pending list):
+The die and the partition pass every check of their last whole runs
+(top-r15 and corr-r13b), but not yet from one clean rebuild. These items
+stand open (README, Open items):
 
-* Electrical and clock slew: 1 pin over the capacitance limit
-  (``place28639/X``, 358.3 fF at slow against 300) and 1 clock pin at
-  159.1 ps of slew at typical against 150 (``u_core.fitst_rdata[35]_reg/CLK``),
-  in top-r13e.
-* The bond pads break the kit's recommended exit length (Pad.fR, 809
-  markers in top-r13e). A stream of r13e with the kit's own bond pad cut
-  them to 319 (kitpad-drc), in the strip between pad and I/O cell.
-* The kit's extra rules fail on the same markers and on Pad.kR (8,064
-  TopVia2 cuts under the passivation openings) in top-r13-extra. They run
-  outside the whole runs, as at a release.
+* ``make signoff`` has not run end to end. r15's die starts from r13's
+  clock-tree database and holds r11's partition.
+* Detailed routing still starts about 1 ns short of setup, and the first ECO
+  round from -1.541 ns (r15), on nets that detour round the wide SRAMs.
+* The kit's extra rules run outside the whole runs, as at a release
+  (top-r15-extra); deck 5's 118 markers lie inside the black-box partition.
 * The fit accumulator's multiplies and the carrier loop's accumulate bind
-  setup (-0.80 ns at r13's global route, closed by the ECO rounds). The
-  branch that pipelines them (rtl-mulpipe, trial r14) read -1.088 ns at
-  global route and is not merged.
+  setup at global route (-0.975 ns in r15, closed by the ECO rounds).
 * Area: the die holds about 2.7 times the planned cell count, mostly the fit
   unit, the sum queue and the ring's shadow and status registers.
-* The flow leaves the forwarded clock's output checks out of its two-corner
+* The flow leaves the forwarded clock's output checks out of its multi-corner
   repair, since it mixes the corners in that clock's latency. signoff times
   them one corner at a time.
-* Two bench-visible mutants of the top survive (top-r11, top-r13), and four
-  in the partition's run.
-* The bench's 11 runs took 42 to 45 s on the loaded machine, against 40 s.
+* Mutants that the bench cannot show are listed with their reasons in the
+  run record of r15; ``gbb_corr_flush.sv:111`` could be shown and is not
+  caught yet.

@@ -174,6 +174,56 @@ Before the die's run, we ran the kit's main deck and its extra rules on a
 small layout of three I/O cells with these pads, one of them turned as on
 the east side. Both reported 0 markers.
 
+Whole run top-r15
+-----------------
+
+top-r15 ran every check on r15's final database and sealed, filled GDS,
+from a checkout of b589291, with the feed points regenerated from r15 (the
+same as r13's) and the kit's extra rules in a run of their own. It took 48
+minutes at ``-j 9`` and passed 27 checks. Every item that judges the design
+passed:
+
+=============== ======= ===================================================
+Check           Result  Figure or line
+=============== ======= ===================================================
+slack           pass    setup +0.0956 ns (func slow), hold +0.0807 ns
+                        (func fast); shift slow setup +0.531 ns
+electrical      pass    no pin over a limit; the 12 output pads' board load
+                        is held to their tables' range
+clocks          pass    no clock pin over 150 ps at typical
+drc             pass    0 markers in the main decks and density, the bond
+                        pads' Pad.fR included (809 in top-r13e)
+lvs             pass    28 of 28 items
+ir, power       pass    VDD 0.390%, VSS 0.293%; 60.47 mW
+goals           pass    9 of 9, the die area among them (8,079,994 um2)
+=============== ======= ===================================================
+
+It failed on four checks all the same: electrical, clocks and drc on their
+pending rows from top-r13e, which nothing failed under any more ("remove the
+row"), and record, on one figure (5,974 excepted endpoints against top-r13e's
+5,982). The pending list is now empty, and top-r15b reruns the whole check
+on the same layout, from a checkout of the commit that empties it, with
+``--record``.
+
+``make em-top`` on top-r15's currents passes at 0.7076 of the technology
+LEF's limit at worst (VDD Via1), 0 of 778,377 segments over it. The scan
+shift simulation passes on r15's final netlists (8 chains, 9,405 flops; the
+partition's 3 chains, 2,676 flops).
+
+Extra rules, top-r15-extra
+--------------------------
+
+The kit's extra rules ran on the same GDS with ``signoff run --only drc`` on
+a copy of the configuration with ``extra_rules = true``, at ``-j 5``. Extra
+decks 1 to 4 report 0. Deck 5 reports 108 M2.d and 10 M3.d markers, all
+inside the partition's outline. We looked at one of them in the files. At
+(895.52, 1574.16) the die's final.gds and the partition's own GDS hold an
+M2 shape 1.55 um long, with a Via1 and a Via2 cut on it. signoff's
+checked.gds of this run holds only 0.29 um of that shape and neither cut,
+and the marker is that 0.2 x 0.29 um piece. The partition is a black box
+in the die's run, and its copy there lacks the vias that the layout has.
+The partition's own run, corr-r13b, passes the same decks on its full GDS.
+
 Partition, r15c
 ---------------
 

@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_routed_r13.png" width="360" alt="routed die, run r13">
+<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_routed_r15.png" width="360" alt="routed die, run r15">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -23,68 +23,65 @@ that takes the die or the partition starts from the
 
 ## Status
 
-The die is not signed off. The correlator partition `gbb_corr` is signed
-off. Its whole `signoff` run corr-r13b ended `SIGNOFF PASS`, with every
-applicable check passed, on the layout of run r11, its GDS as the die's
-stream now writes it, and the RTL of commit 21c530e (TAPS 7).
+Both levels pass every check of their whole `signoff` runs, on layouts that
+come from two different builds. They are not yet signed off from one clean
+rebuild with `make signoff`.
 
-Run r13 rebuilt the die from synthesis on the RTL that top-r11's report
-called for:
+- The die: run r15 rebuilt it from r13's clock-tree database (r13 was a
+  rebuild from synthesis on commit 905d385) on the flow of commit b589291,
+  which reads the die as signoff does. Its whole run top-r15 passed every
+  check: slack (+0.096 ns setup, +0.081 ns hold), electrical, clocks, drc (0
+  markers, the bond pads' exit length included), LVS (28 of 28), rtl,
+  levels and the rest. It failed only on three stale pending rows and on
+  the record of top-r13e's figures (5,974 excepted endpoints against
+  5,982). See [Run r15](runs/r15_flow_against_signoff.rst).
+- The partition: its whole run corr-r13b ended `SIGNOFF PASS` on the layout
+  of run r11 and the RTL of commit 21c530e (TAPS 7). r15's die holds that
+  layout. Rebuilt from synthesis on b589291 (r15c), the partition passed 28
+  checks of corr-r15c and failed only on the record of corr-r11r's setup
+  slack (+0.219 ns against +0.694 ns).
 
-- the fit's amplitude select a cycle ahead of its multiply (6484d6f);
-- no duplicate, constant or dead registers (merge 5486892);
-- the fit's parameter update registered (905d385).
+The flow now agrees with signoff on the same database: on r13e's final
+database its per-mode timing read +0.003 ns setup, +0.047 ns hold and
+159.6 ps at the worst clock pin, where top-r13e read +0.003 ns, +0.047 ns
+and 159.1 ps. The flat timing, the capture cycle of the scan test and the
+scan shift simulation pass on r15, and electromigration stays at 0.708 of
+the limit. The bench passes all 12 runs on the RTL, with every record equal
+to the reference model's. See [Open items](#open-items).
 
-Its whole run, top-r13, passes 26 checks. LVS and the register
-correspondence with the RTL pass, for the first time on a die at TAPS 7.
-It misses setup by 0.078 ns, 9 pins' slew or capacitance and one clock
-pin's slew, and the bond pads' recommended exit length. A third ECO round
-on the same layout (r13e, commit 3327171) meets setup and hold at every
-corner. Its whole run, top-r13e, passes 27 checks: slack, LVS, rtl,
-levels and every other check but three. The three misses are 1
-capacitance pin, 1 clock pin's slew and the bond pads' recommended exit
-length. See [Run r13](runs/r13_die_closure.rst). Flat timing of r13e
-meets setup and hold in both modes at both corners. The scan shift
-simulation passes on its final netlists.
-See [Open items](#open-items). The bench passes all 12 runs on the RTL,
-with every record equal to the reference model's.
-
-The RTL was declared frozen from commit 6484d6f on, at the outline that run r11
-measured: 825,811 um2 of top-level cells (flops at scan size), 341,401 um2
-of partition cells and 864,118 um2 of SRAMs give an L of 3,907,608 um2 at
-52.0% flat utilization, a core bounding box of 2,584.32 x 1,723.68 um with
-the notch from (2,040.00, 1,481.76), a die of 3,305 x 2,447 um, and an east
-pad row of 1,160.8 um below the notch for its 14 pads. Later RTL changes
-need a reason from a report, a review or a failing test. Two such changes
-followed, each with top-r11's report line in its commit message: the
-register merge (rtl item, 712 registers differ) and the registered fit
-update (slack item). With them, r13's floorplan sizes the die at
-3,302 x 2,447 um (core 2,581.92 x 1,723.68 um, notch from
-(2,038.08, 1,481.76), L of 3,903,761 um2 at 51.9%, east pad row 1,160.8 um).
-That is 2.4 um narrower than r11's, from 822,166 um2 of top-level cells.
+The RTL was declared frozen from commit 6484d6f on. Two later changes each
+give top-r11's report line in their commit message: the register merge (rtl
+item, 712 registers differ) and the registered fit update (slack item). The
+outline is fixed at run r13's figures from commit b589291 on: a die of
+3,302 x 2,447 um, a core bounding box of 2,581.92 x 1,723.68 um with the
+notch from (2,038.08, 1,481.76), and a partition of 716.16 x 858.06 um. At
+that outline 822,166 um2 of top-level cells (flops at scan size), 341,401 um2
+of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
+51.9% flat utilization.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.11 ns | r11 (partition), r13 |
 | Routed setup / hold, partition (signoff) | 0 / 0 | +0.694 / +0.074 ns, whole run passes | corr-r13b, layout of r11 |
-| Routed setup / hold, die (signoff) | 0 / 0 | +0.003 / +0.047 ns after the third ECO round; -0.078 ns (7 endpoints) before it | top-r13e, top-r13 |
-| Flat timing, die with partition | 0 | setup func +0.291 / +0.912 ns, shift +0.541 / +4.986 ns (slow / fast); hold at least +0.044 ns | r13e (nominal extraction) |
-| Global routing overflow | 0 | partition 0, die 0 | r11, r13 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 router markers, DRC only the bond pads' recommended Pad.fR, see [signoff/pending](signoff/pending) | corr-r13b, top-r13 |
-| LVS | clean | partition clean; die clean (28 of 28) | corr-r13b, top-r13 |
+| Routed setup / hold, die (signoff) | 0 / 0 | +0.096 / +0.081 ns | top-r15, r15 (b589291) |
+| Flat timing, die with partition | 0 | setup func +0.096 / +0.921 ns, shift +0.531 / +5.178 ns (slow / fast); hold at least +0.074 ns | r15, signoff's corner factors |
+| Capture cycle of the scan test | 0 | setup +0.531 / +5.178 ns, hold +0.178 / +0.081 ns (slow / fast) | r15 |
+| Global routing overflow | 0 | partition 0, die 0 | r11, r15 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r13b, top-r15 |
+| LVS | clean | partition clean; die clean (28 of 28) | corr-r13b, top-r15 |
 | Cells as placed | about 31,500 | partition 24,771; top 64,613 standard cells placed (r11) | corr-r11r, r11 |
-| Flat utilization | 52% | 51.9% at sizing | r13 |
-| Die | fixed at RTL freeze | 3,302 x 2,447 um (r11: 3,305) | r13 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r13 |
+| Flat utilization | 52% | 51.9% at the fixed outline | r13 sizing, fixed from b589291 |
+| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r15 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r15 |
 | Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run |
 | Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,199 | bench workload run, 905d385 |
 | Record window | at most 6,000 cycles | 2,310 | bench workload run, 905d385 |
 | Block time | at most 6,144 cycles | 4,303 | bench workload run |
 | Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone; partition 27 of 30, of which one run timed out and passes when repeated | tb-top, tb-corr |
 | Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | tb-top, tb-corr |
-| Static IR drop | 1% partition, 2% top | partition 0.066%; die 0.389% (VDD), fed at its 16 core supply pads | corr-r11r, top-r13 |
-| Electromigration (own check) | technology LEF limits | die 0.703 of the limit at worst (VDD Via1) | make em-top on top-r13e |
-| Power (workload) | none given | die 60.45 mW with the partition's 11.93 mW | top-r13 |
+| Static IR drop | 1% partition, 2% top | partition 0.066%; die 0.390% (VDD), fed at its 16 core supply pads | corr-r11r, top-r15 |
+| Electromigration (own check) | technology LEF limits | die 0.708 of the limit at worst (VDD Via1) | make em-top on top-r15 |
+| Power (workload) | none given | die 60.47 mW (typical corner, test=workload); partition alone 11.93 mW | top-r15, corr-r13b |
 
 ## Building and testing
 
@@ -156,35 +153,29 @@ stage reruns when the content of its inputs changes.
 
 ## Open items
 
-Every check that cannot pass yet stands in [signoff/pending](signoff/pending)
-with its figure and reason. The main ones:
+The pending list ([signoff/pending](signoff/pending)) is empty: every
+check of the last whole runs passed. What stays open:
 
-- Electrical and clock slew on the die. top-r13 read 2 slew pins and
-  7 capacitance pins. signoff's slow corner takes 1.12 times the
-  extracted capacitance, and the flow's ECO rounds took it at 1.0. The
-  third ECO round (r13e) judges loads to that margin, and left 1
-  capacitance pin (place28639/X, 358.3 fF against 300). It left 1 clock
-  pin at 159.1 ps of slew at typical against 150
-  (u_core.fitst_rdata[35]_reg/CLK), which its 0.18 ns threshold at the slow
-  corner did not catch.
-- The bond pads break the kit's recommended exit length (Pad.fR, 809
-  markers). signoff notes and does not count these markers for the kit's
-  own bond pad against its I/O cell. The flow takes its bond pad from the
-  flow's platform, a 70 um pad from another tool whose cell signoff counts
-  as the project's own. A stream of r13e with the pad that the kit's own
-  bondpad.py makes (kitpad-drc) removes the 490 Metal2 markers. The 319 on
-  Metal3 to TopMetal2 remain, and signoff still counts them. They sit in
-  the 4 um strip between the pad and the I/O cell, so the next fix is
-  7 um of exit metal there, or the pad placed where the kit's layouts
-  place it.
-- The kit's extra rules: their run on r13 (top-r13-extra, 150 minutes)
-  fails on the same Pad.fR markers and on Pad.kR, 8,064 TopVia2 cuts under
-  the bond pads' passivation opening (144 in each platform pad;
-  recommended). Its 108 M2.d and 10 M3.d markers lie inside the
-  partition, a black box that signoff does not count there, and the
-  partition's own run passes the same decks. The whole runs leave the
-  extra rules out, as at a release, because one of their decks runs for
-  over an hour on the die.
+- Sign-off from one clean rebuild. `make signoff` has not run end to end.
+  The die of r15 starts from r13's clock-tree database and holds r11's
+  partition; the partition's own rebuild (r15c) moves its setup slack, so
+  its first clean run must record its figures (`--record`, as `make
+  signoff` does).
+- Long nets after detailed routing. The die's first ECO round in r15 began
+  at -1.541 ns (r13: -3.143 ns), with 97 pins near a slew or capacitance
+  limit on nets that detour round the wide SRAMs. The global-route estimate
+  reads about 0.76 of their extracted load; the repair at global route now
+  keeps 30% of margin (commit 5a3bc53, not run yet). Setup at global route
+  is still about -1 ns, since repair_timing on global-route parasitics did
+  not finish a pass on the die.
+- The kit's extra rules run in a run of their own (top-r15-extra); see the
+  run record for its result. Their earlier run on r13 found 108 M2.d and 10
+  M3.d markers inside the partition, a black box that signoff does not
+  count there, where signoff's flattened copy lacks vias that the die's
+  GDS has.
+- signoff times the standard cells with the flow platform's copy of the
+  kit's Liberty (revision 0.1.3); the kit in the PDK carries 0.1.4, which
+  read 0.09 ns slower on r13e's worst setup path. The flow follows signoff.
 - The fit accumulator's lane multiplies and the carrier loop's accumulate
   bind setup on the die: -0.80 ns at r13's global route, closed by the ECO
   rounds. The branch rtl-mulpipe (8e7848d, not merged) splits each
