@@ -11,13 +11,14 @@ capture-timing:
 	  openroad -exit -no_init -threads 4 flow/capture_timing.tcl > $(TOP)/capture_timing.log 2>&1; \
 	  status=$$?; grep -h "^capture_timing:" $(TOP)/capture_timing.log; exit $$status
 
-# Each mode and corner in a session of its own, as signoff times them, six side by side
+# Each mode and corner in a session of its own, as signoff times them, six side by
+# side at one thread each
 mode-timing:
 	@status=0; pids=""; \
 	for mode in func shift; do \
 	  for corner in slow typ fast; do \
-	    env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) MODE=$$mode CORNER=$$corner FLOW_CORNERS=$$corner THREADS=2 \
-	      openroad -exit -no_init -threads 2 flow/mode_timing.tcl > $(TOP)/mode_$${mode}_$${corner}.log 2>&1 & pids="$$pids $$!"; \
+	    env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) MODE=$$mode CORNER=$$corner FLOW_CORNERS=$$corner THREADS=1 \
+	      openroad -exit -no_init -threads 1 flow/mode_timing.tcl > $(TOP)/mode_$${mode}_$${corner}.log 2>&1 & pids="$$pids $$!"; \
 	  done; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
