@@ -210,12 +210,40 @@ LEF's limit at worst (VDD Via1), 0 of 778,377 segments over it. The scan
 shift simulation passes on r15's final netlists (8 chains, 9,405 flops; the
 partition's 3 chains, 2,676 flops).
 
+Whole run top-r15b
+------------------
+
+top-r15b ran every check again on the same layout, from a checkout of
+8840265: the pending list empty, the bench of 12 runs with the test-mode
+run in it, and ``--record``. It took 68 minutes at ``-j 9`` beside the
+extra rules and a CI run, and passed 29 checks: every check of top-r15
+that passed, and electrical, clocks and drc now without pending rows.
+Mutants caught 28 of 30 by the design's own bench (93.3%, bar 85%) and 19
+of 20 in the control draw (95%, bar 70%); coverage read 99.5% of lines and
+99.3% of branches.
+
+It failed on gatesim, in one item: the new test-mode run on the final
+netlist, at every seed (``test mode: out_data carries the scan outputs, 0
+before any shift: expected 0, seen 74``). That check held only for the
+RTL's tied scan outputs. On the stitched netlist the chain ends show their
+flops' state until the first shift, which the specification does not fix.
+Commit 98cba57 leaves that one check out of netlist runs (the gate-level
+models define ``FUNCTIONAL``) and keeps the checks after zeros have been
+shifted through every chain. signoff's gatesim on that commit
+(top-r15-gatesim) is given below.
+
+With ``--record`` top-r15b wrote the die's figures to runs/signoff.csv,
+which takes them over from top-r13e: setup +0.0956 ns, hold +0.0807 ns,
+60.47 mW, 3,839,920 um of wire and 5,974 excepted endpoints of 32,548.
+
 Extra rules, top-r15-extra
 --------------------------
 
 The kit's extra rules ran on the same GDS with ``signoff run --only drc`` on
-a copy of the configuration with ``extra_rules = true``, at ``-j 5``. Extra
-decks 1 to 4 report 0. Deck 5 reports 108 M2.d and 10 M3.d markers, all
+a copy of the configuration with ``extra_rules = true``, at ``-j 5``. Its
+drc check passed (104 minutes). Extra decks 0 to 4 report 0, the pads'
+Pad.fR and Pad.kR included (top-r13-extra: 809 and 8,064). Deck 5 reports
+108 M2.d and 10 M3.d markers, which signoff does not count, all
 inside the partition's outline. We looked at one of them in the files. At
 (895.52, 1574.16) the die's final.gds and the partition's own GDS hold an
 M2 shape 1.55 um long, with a Via1 and a Via2 cut on it. signoff's

@@ -29,12 +29,14 @@ rebuild with `make signoff`.
 
 - The die: run r15 rebuilt it from r13's clock-tree database (r13 was a
   rebuild from synthesis on commit 905d385) on the flow of commit b589291,
-  which reads the die as signoff does. Its whole run top-r15 passed every
-  check: slack (+0.096 ns setup, +0.081 ns hold), electrical, clocks, drc (0
-  markers, the bond pads' exit length included), LVS (28 of 28), rtl,
-  levels and the rest. It failed only on three stale pending rows and on
-  the record of top-r13e's figures (5,974 excepted endpoints against
-  5,982). See [Run r15](runs/r15_flow_against_signoff.rst).
+  which reads the die as signoff does. Its whole run top-r15b passed 29
+  checks: slack (+0.096 ns setup, +0.081 ns hold), electrical, clocks, drc
+  (0 markers, the bond pads' exit length included), LVS (28 of 28), rtl,
+  mutants (28 of 30 by the design's own bench), levels, goals and the rest.
+  It failed only on gatesim, where the bench's new test-mode run expected 0
+  on the stitched netlist's scan outputs before the first shift; commit
+  98cba57 keeps that check to the RTL. The kit's extra rules pass on the
+  same GDS (top-r15-extra). See [Run r15](runs/r15_flow_against_signoff.rst).
 - The partition: its whole run corr-r13b ended `SIGNOFF PASS` on the layout
   of run r11 and the RTL of commit 21c530e (TAPS 7). r15's die holds that
   layout. Rebuilt from synthesis on b589291 (r15c), the partition passed 28
@@ -63,11 +65,11 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.11 ns | r11 (partition), r13 |
 | Routed setup / hold, partition (signoff) | 0 / 0 | +0.694 / +0.074 ns, whole run passes | corr-r13b, layout of r11 |
-| Routed setup / hold, die (signoff) | 0 / 0 | +0.096 / +0.081 ns | top-r15, r15 (b589291) |
+| Routed setup / hold, die (signoff) | 0 / 0 | +0.096 / +0.081 ns | top-r15b, r15 (b589291) |
 | Flat timing, die with partition | 0 | setup func +0.096 / +0.921 ns, shift +0.531 / +5.178 ns (slow / fast); hold at least +0.074 ns | r15, signoff's corner factors |
 | Capture cycle of the scan test | 0 | setup +0.531 / +5.178 ns, hold +0.178 / +0.081 ns (slow / fast) | r15 |
 | Global routing overflow | 0 | partition 0, die 0 | r11, r15 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r13b, top-r15 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0, extra rules passed | corr-r13b, top-r15b, top-r15-extra |
 | LVS | clean | partition clean; die clean (28 of 28) | corr-r13b, top-r15 |
 | Cells as placed | about 31,500 | partition 24,771; top 64,613 standard cells placed (r11) | corr-r11r, r11 |
 | Flat utilization | 52% | 51.9% at the fixed outline | r13 sizing, fixed from b589291 |
@@ -77,7 +79,7 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 | Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,199 | bench workload run, 905d385 |
 | Record window | at most 6,000 cycles | 2,310 | bench workload run, 905d385 |
 | Block time | at most 6,144 cycles | 4,303 | bench workload run |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone; partition 27 of 30, of which one run timed out and passes when repeated | tb-top, tb-corr |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30, of which one run timed out and passes when repeated | top-r15b, tb-corr |
 | Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | tb-top, tb-corr |
 | Static IR drop | 1% partition, 2% top | partition 0.066%; die 0.390% (VDD), fed at its 16 core supply pads | corr-r11r, top-r15 |
 | Electromigration (own check) | technology LEF limits | die 0.708 of the limit at worst (VDD Via1) | make em-top on top-r15 |
@@ -168,11 +170,13 @@ check of the last whole runs passed. What stays open:
   keeps 30% of margin (commit 5a3bc53, not run yet). Setup at global route
   is still about -1 ns, since repair_timing on global-route parasitics did
   not finish a pass on the die.
-- The kit's extra rules run in a run of their own (top-r15-extra); see the
-  run record for its result. Their earlier run on r13 found 108 M2.d and 10
-  M3.d markers inside the partition, a black box that signoff does not
-  count there, where signoff's flattened copy lacks vias that the die's
-  GDS has.
+- The kit's extra rules run in a run of their own, as at a release, since
+  one of their decks takes over an hour on the die. On r15's GDS they pass
+  (top-r15-extra). Deck 5's 108 M2.d and 10 M3.d markers, which signoff
+  does not count, lie inside the black-box partition, where signoff's
+  flattened copy lacks vias that the die's GDS has there.
+- The die's gatesim on the bench fix of 98cba57 (top-r15-gatesim): see the
+  run record.
 - signoff times the standard cells with the flow platform's copy of the
   kit's Liberty (revision 0.1.3); the kit in the PDK carries 0.1.4, which
   read 0.09 ns slower on r13e's worst setup path. The flow follows signoff.
