@@ -2348,11 +2348,8 @@ module havre_gbb_tb;
     end
 
     // Scan outputs: zeros on every scan input for more cycles than the longest chain (1,200 flops)
-    // leave every scan output at 0, stitched or not. Before the first shift only the RTL's tied
-    // scan outputs are 0: on the stitched netlist the chain ends show their flops' state.
-`ifndef FUNCTIONAL
+    // leave every scan output at 0, stitched or not
     expect_equal("test mode: out_data carries the scan outputs, 0 before any shift", out_data, 0);
-`endif
     @(negedge scan_clk);
     if_data = 8'h00;
     scan_en = 1'b1;
