@@ -224,13 +224,16 @@ of 20 in the control draw (95%, bar 70%); coverage read 99.5% of lines and
 
 It failed on gatesim, in one item: the new test-mode run on the final
 netlist, at every seed (``test mode: out_data carries the scan outputs, 0
-before any shift: expected 0, seen 74``). That check held only for the
-RTL's tied scan outputs. On the stitched netlist the chain ends show their
-flops' state until the first shift, which the specification does not fix.
-Commit 98cba57 leaves that one check out of netlist runs (the gate-level
-models define ``FUNCTIONAL``) and keeps the checks after zeros have been
-shifted through every chain. signoff's gatesim on that commit
-(top-r15-gatesim) is given below.
+before any shift: expected 0, seen 74``). That run holds two assumptions
+that only the RTL's tied scan outputs meet. Its check that the scan outputs
+read 0 before the first shift fails on the stitched netlist, whose chain
+ends show their flops' state, which the specification does not fix. With
+that check left out, a gate-level run of our own (signoff's compile of
+top-r15b, rebuilt with the changed bench) stopped on ``record cut after 4
+bytes``: the bench's port monitor reads the scan outputs as a record. The
+change went back out (f19cfa0), and the miss stands in signoff/pending. The
+run's checks must be made to hold stitched or not; top-r15, whose bench
+had no test-mode run, passed gatesim on the same netlist.
 
 With ``--record`` top-r15b wrote the die's figures to runs/signoff.csv,
 which takes them over from top-r13e: setup +0.0956 ns, hold +0.0807 ns,

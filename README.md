@@ -33,9 +33,11 @@ rebuild with `make signoff`.
   checks: slack (+0.096 ns setup, +0.081 ns hold), electrical, clocks, drc
   (0 markers, the bond pads' exit length included), LVS (28 of 28), rtl,
   mutants (28 of 30 by the design's own bench), levels, goals and the rest.
-  It failed only on gatesim, where the bench's new test-mode run expected 0
-  on the stitched netlist's scan outputs before the first shift; commit
-  98cba57 keeps that check to the RTL. The kit's extra rules pass on the
+  It failed only on gatesim: the bench's new test-mode run expects the
+  RTL's tied scan outputs (0 before the first shift, no record on the port)
+  and fails on the stitched final netlist; it stands in signoff/pending.
+  top-r15, before that run joined the bench, passed gatesim on the same
+  netlist. The kit's extra rules pass on the
   same GDS (top-r15-extra). See [Run r15](runs/r15_flow_against_signoff.rst).
 - The partition: its whole run corr-r13b ended `SIGNOFF PASS` on the layout
   of run r11 and the RTL of commit 21c530e (TAPS 7). r15's die holds that
@@ -155,8 +157,8 @@ stage reruns when the content of its inputs changes.
 
 ## Open items
 
-The pending list ([signoff/pending](signoff/pending)) is empty: every
-check of the last whole runs passed. What stays open:
+The pending list ([signoff/pending](signoff/pending)) holds one row, the
+die's gatesim (above). What else stays open:
 
 - Sign-off from one clean rebuild. `make signoff` has not run end to end.
   The die of r15 starts from r13's clock-tree database and holds r11's
@@ -175,8 +177,6 @@ check of the last whole runs passed. What stays open:
   (top-r15-extra). Deck 5's 108 M2.d and 10 M3.d markers, which signoff
   does not count, lie inside the black-box partition, where signoff's
   flattened copy lacks vias that the die's GDS has there.
-- The die's gatesim on the bench fix of 98cba57 (top-r15-gatesim): see the
-  run record.
 - signoff times the standard cells with the flow platform's copy of the
   kit's Liberty (revision 0.1.3); the kit in the PDK carries 0.1.4, which
   read 0.09 ns slower on r13e's worst setup path. The flow follows signoff.
