@@ -23,9 +23,10 @@ that takes the die or the partition starts from the
 
 ## Status
 
-Both levels pass every check of their whole `signoff` runs, on layouts that
-come from two different builds. They are not yet signed off from one clean
-rebuild with `make signoff`.
+The die is not signed off. The partition is signed off on run r11's
+layout (corr-r13b). The die's last whole run fails one check, gatesim, on
+a bench run added after the layout was built. Neither level has yet been
+signed off from one clean rebuild with `make signoff`.
 
 - The die: run r15 rebuilt it from r13's clock-tree database (r13 was a
   rebuild from synthesis on commit 905d385) on the flow of commit b589291,
@@ -37,8 +38,8 @@ rebuild with `make signoff`.
   RTL's tied scan outputs (0 before the first shift, no record on the port)
   and fails on the stitched final netlist; it stands in signoff/pending.
   top-r15, before that run joined the bench, passed gatesim on the same
-  netlist. The kit's extra rules pass on the
-  same GDS (top-r15-extra). See [Run r15](runs/r15_flow_against_signoff.rst).
+  netlist. The kit's extra rules pass on the same GDS (top-r15-extra). See
+  [Run r15](runs/r15_flow_against_signoff.rst).
 - The partition: its whole run corr-r13b ended `SIGNOFF PASS` on the layout
   of run r11 and the RTL of commit 21c530e (TAPS 7). r15's die holds that
   layout. Rebuilt from synthesis on b589291 (r15c), the partition passed 28
