@@ -22,10 +22,24 @@ verdict() {
   [ -f "$report" ] && python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" "$report" 2> /dev/null || echo "NO REPORT"
 }
 
-# Partition, then its whole run beside the die's build
-note "partition to GDS"
-if ! "$make" --no-print-directory gds-corr handoff-corr check-corr; then
-  echo "make signoff: the partition's build failed"
+# The partition through placement and its placed views, which the die's floorplan
+# and placement read. Then the partition to its GDS and routed views beside the die
+# through detailed routing (the two share no stage from there on: 6 and 8 threads),
+# the partition's whole run beside the die's ECO rounds, and the die to its GDS.
+note "partition through placement"
+if ! "$make" --no-print-directory check-corr views-corr; then
+  echo "make signoff: FAIL, the partition did not build"
+  exit 1
+fi
+note "partition to GDS beside the die through detailed routing (partition's log: $out/make-corr.log)"
+"$make" --no-print-directory gds-corr handoff-corr > "$out/make-corr.log" 2>&1 &
+corr_build=$!
+"$make" --no-print-directory route-top check-top
+top_route=$?
+wait $corr_build
+corr_built=$?
+cat "$out/make-corr.log"
+if [ $corr_built -ne 0 ]; then
   echo "make signoff: FAIL, the partition did not build"
   exit 1
 fi
@@ -33,7 +47,7 @@ fi
 corr_run=$!
 
 note "die to GDS"
-if ! "$make" --no-print-directory gds-top check-top; then
+if [ $top_route -ne 0 ] || ! "$make" --no-print-directory gds-top check-top; then
   wait $corr_run
   echo "make signoff: FAIL, the die did not build; gbb_corr $(verdict "$out/signoff-corr")"
   exit 1
@@ -80,7 +94,7 @@ own() {
     own_failed=$((own_failed + 1))
     summary+=("$name FAIL (see $out/own-$name.log)")
   fi
-  grep -h -E "^(scan_shift|four_state|flat_timing|capture_timing|mode_timing|check_floorplan|em_check):" "$out/own-$name.log" | tail -n 12
+  grep -h -E "^(scan_shift|four_state|flat_timing|capture_timing|mode_timing|check_floorplan|em_check|handoff|check_handoff):" "$out/own-$name.log" | tail -n 12
 }
 own scan-shift "$make" --no-print-directory scan-shift
 own four-state "$make" --no-print-directory four-state
@@ -97,6 +111,8 @@ own floorplan-corr env LEVEL=gbb_corr BUILD_DIR="$build/gbb_corr" CORR_DIR="$bui
   openroad -exit -no_init flow/check_floorplan.tcl
 
 own em-corr "$make" --no-print-directory em-corr EM_CORR_RUN="$out/signoff-corr"
+# Hand-off views of both levels from the final databases, with their check
+own handoff "$make" --no-print-directory handoff
 wait $top_run
 own em-top "$make" --no-print-directory em-top EM_TOP_RUN="$out/signoff-top"
 wait $extra_run

@@ -737,8 +737,13 @@ module havre_gbb_tb;
   realtime last_record_time = 0.0;
   bit record_mode_case = 1'b0;
 
+  // In test mode the port carries no record: out_data is the scan outputs, and out_valid and
+  // out_clk come from flops that sit on the chains of a stitched netlist, so they move with
+  // the shifted data. Records are collected in functional mode only.
   always @(posedge out_clk) begin
-    if (out_valid === 1'b1) begin
+    if (test_mode === 1'b1) begin
+      record_fill = 0;
+    end else if (out_valid === 1'b1) begin
       if ($isunknown(out_data)) begin
         fail("out_data unknown inside a record");
       end
@@ -2348,8 +2353,10 @@ module havre_gbb_tb;
     end
 
     // Scan outputs: zeros on every scan input for more cycles than the longest chain (1,200 flops)
-    // leave every scan output at 0, stitched or not
-    expect_equal("test mode: out_data carries the scan outputs, 0 before any shift", out_data, 0);
+    // leave every scan output at 0, stitched or not. Before the first shift the scan outputs
+    // show the state of the chains' last flops, which the specification does not fix (the
+    // RTL ties them low, a stitched netlist does not), so they are not checked there.
+    // out_valid's flop sits on a chain of a stitched netlist and is 0 after the zeros as well.
     @(negedge scan_clk);
     if_data = 8'h00;
     scan_en = 1'b1;
@@ -2357,6 +2364,7 @@ module havre_gbb_tb;
     for (int n = 0; n < 64; n++) begin
       @(negedge scan_clk);
       expect_equal("test mode: out_data after shifting zeros", out_data, 0);
+      expect_equal("test mode: out_valid after shifting zeros", out_valid, 0);
     end
     scan_en = 1'b0;
   endtask

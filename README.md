@@ -115,10 +115,13 @@ The whole sign-off is
     make signoff
 
 It builds both levels from the committed files to the sealed, filled GDS
-with every ECO round, regenerates the die's feed points, runs `signoff run`
-with every check on both levels (with `--record`), the die's extra rules in
-a run of their own on the same GDS, and the project's own scripts, and ends
-with one summary line. It takes hours and runs outside CI.
+with every ECO round (the partition's routing beside the die's flow up to
+detailed routing, once the die has the partition's placed views),
+regenerates the die's feed points, runs `signoff run` with every check on
+both levels (with `--record`), the die's extra rules in a run of their own
+on the same GDS, the project's own scripts and `make handoff`, and ends
+with one summary line (make/signoff.sh). It takes hours and runs outside
+CI.
 
 The bench is tb/havre_gbb_tb.sv (12 runs, one of them in test mode) with an
 extra bench in test mode, tb/havre_gbb_test_tb.sv, which signoff does not
