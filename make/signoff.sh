@@ -34,7 +34,9 @@ fi
 note "partition to GDS beside the die through detailed routing (partition's log: $out/make-corr.log)"
 "$make" --no-print-directory gds-corr handoff-corr > "$out/make-corr.log" 2>&1 &
 corr_build=$!
-"$make" --no-print-directory route-top check-top
+# The die's flow checks on its placed database are an own check below, beside the
+# others, rather than a step that stops the build
+"$make" --no-print-directory route-top
 top_route=$?
 wait $corr_build
 corr_built=$?
@@ -47,7 +49,7 @@ fi
 corr_run=$!
 
 note "die to GDS"
-if [ $top_route -ne 0 ] || ! "$make" --no-print-directory gds-top check-top; then
+if [ $top_route -ne 0 ] || ! "$make" --no-print-directory gds-top; then
   wait $corr_run
   echo "make signoff: FAIL, the die did not build; gbb_corr $(verdict "$out/signoff-corr")"
   exit 1
@@ -94,8 +96,9 @@ own() {
     own_failed=$((own_failed + 1))
     summary+=("$name FAIL (see $out/own-$name.log)")
   fi
-  grep -h -E "^(scan_shift|four_state|flat_timing|capture_timing|mode_timing|check_floorplan|em_check|handoff|check_handoff):" "$out/own-$name.log" | tail -n 12
+  grep -h -E "^(check_flow|scan_shift|four_state|flat_timing|capture_timing|mode_timing|check_floorplan|em_check|handoff|check_handoff):" "$out/own-$name.log" | tail -n 12
 }
+own check-top "$make" --no-print-directory check-top
 own scan-shift "$make" --no-print-directory scan-shift
 own four-state "$make" --no-print-directory four-state
 own flat-timing "$make" --no-print-directory flat-timing
