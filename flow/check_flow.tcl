@@ -56,6 +56,15 @@ set lines [split [string trim [read $channel]] \n]
 close $channel
 set unstitched 0
 set other {}
+set exempt {}
+set generated_sources {}
+foreach clk [all_clocks] {
+  if {[get_property $clk is_generated]} {
+    foreach source [get_property $clk sources] {
+      lappend generated_sources [get_full_name $source]
+    }
+  }
+}
 set block [ord::get_db_block]
 foreach line $lines {
   set line [string trim $line]
@@ -72,7 +81,27 @@ foreach line $lines {
       continue
     }
   }
+  # OpenSTA lists two kinds of endpoint as unconstrained that are not: the output port
+  # that a generated clock leaves by (out_clk, a forwarded clock, timed as that clock),
+  # and a pin reached only through a path-delay exception (tmark's synchronizer, under
+  # set_max_delay from its port). Each counts only when that is found here.
+  set port [get_ports -quiet $line]
+  if {$port ne "" && [lsearch -exact $generated_sources [get_full_name $port]] >= 0} {
+    lappend exempt "$line (generated clock source)"
+    continue
+  }
+  set pin [get_pins -quiet $line]
+  if {$pin ne ""} {
+    set path_ends [find_timing_paths -to $pin -path_delay max]
+    if {[llength $path_ends] > 0 && [get_property [lindex $path_ends 0] slack] < 1e10} {
+      lappend exempt "$line (path-delay exception, slack [format %.3f [get_property [lindex $path_ends 0] slack]] ns)"
+      continue
+    }
+  }
   lappend other $line
+}
+foreach line $exempt {
+  puts "check_flow: constrained, though check_setup lists it: $line"
 }
 verdict scan_pins [expr {$unstitched == 0}] "$unstitched scan pins (SCD, SCE) without a net"
 verdict check_setup [expr {[llength $other] == 0}] "[llength $other] unconstrained endpoints, unclocked registers or loops [lrange $other 0 4], see $report"
