@@ -45,7 +45,9 @@ if [ $corr_built -ne 0 ]; then
   echo "make signoff: FAIL, the partition did not build"
   exit 1
 fi
-"$signoff" run signoff/gbb_corr.toml -j 4 --record --out "$out/signoff-corr" > "$out/signoff-corr.log" 2>&1 &
+rm -f "$out/signoff-corr.ended"
+( "$signoff" run signoff/gbb_corr.toml -j 6 --record --out "$out/signoff-corr" > "$out/signoff-corr.log" 2>&1
+  echo $? > "$out/signoff-corr.ended" ) &
 corr_run=$!
 
 note "die to GDS"
@@ -69,18 +71,24 @@ else
   status=1
 fi
 
-# The die's whole run finds the partition's passing run on the same GDS under
-# build/signoff, so that run ends first
-wait $corr_run
-
-# The die's whole run, and the kit's extra rules on the same GDS
-note "die's whole run and extra rules"
+# The kit's extra rules on the die's GDS need no other run, so they start at once
+note "extra rules"
 sed -e 's/^extra_rules = false$/extra_rules = true/' signoff/havre_gbb.toml > "$out/havre_gbb_extra.toml"
 grep -q '^extra_rules = true$' "$out/havre_gbb_extra.toml" || { echo "make signoff: no extra_rules line in signoff/havre_gbb.toml"; status=1; }
-"$signoff" run signoff/havre_gbb.toml -j 8 --record --out "$out/signoff-top" > "$out/signoff-top.log" 2>&1 &
-top_run=$!
 "$signoff" run "$out/havre_gbb_extra.toml" -j 4 --only drc --out "$out/signoff-top-extra" > "$out/signoff-top-extra.log" 2>&1 &
 extra_run=$!
+
+# The die's whole run finds the partition's passing run on the same GDS under
+# build/signoff, so it starts once that run has ended
+note "die's whole run, once the partition's has ended"
+(
+  while [ ! -f "$out/signoff-corr.ended" ]; do
+    sleep 20
+  done
+  echo "make signoff: die's whole run starts ($(( $(date +%s) - start )) s)"
+  "$signoff" run signoff/havre_gbb.toml -j 8 --record --out "$out/signoff-top" > "$out/signoff-top.log" 2>&1
+) &
+top_run=$!
 
 # Own scripts while signoff runs (the floorplan checks judge the placed databases,
 # before fillers and repair)
@@ -113,6 +121,7 @@ own floorplan-top env LEVEL=havre_gbb BUILD_DIR="$build/havre_gbb" CORR_DIR="$bu
 own floorplan-corr env LEVEL=gbb_corr BUILD_DIR="$build/gbb_corr" CORR_DIR="$build/gbb_corr" CHECK_DB="$build/gbb_corr/place.odb" \
   openroad -exit -no_init flow/check_floorplan.tcl
 
+wait $corr_run
 own em-corr "$make" --no-print-directory em-corr EM_CORR_RUN="$out/signoff-corr"
 # Hand-off views of both levels from the final databases, with their check
 own handoff "$make" --no-print-directory handoff

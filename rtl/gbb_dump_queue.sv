@@ -70,7 +70,7 @@ module gbb_dump_queue (
   // queue never holds more than 16
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (dump_valid && ch_active[dump_chan] && full) begin
+    if (gbb_pkg::functional_checks && dump_valid && ch_active[dump_chan] && full) begin
       $error("gbb_dump_queue: dump lost on a full queue");
     end
   end

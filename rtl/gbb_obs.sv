@@ -125,7 +125,7 @@ module gbb_obs
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (ep_valid && snap_pending) begin
+    if (gbb_pkg::functional_checks && ep_valid && snap_pending) begin
       $error("gbb_obs: snapshot arrived before the last one was written");
     end
   end

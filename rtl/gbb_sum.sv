@@ -167,7 +167,7 @@ module gbb_sum
   // so two back-to-back flushes peak near TAPS + 1 entries, head and spare included.
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (fl_valid && count == (POINTER_BITS + 1)'(DEPTH)) begin
+    if (gbb_pkg::functional_checks && fl_valid && count == (POINTER_BITS + 1)'(DEPTH)) begin
       $error("gbb_sum: flush queue overflow");
     end
   end

@@ -162,6 +162,9 @@ module havre_gbb_tb;
     scan_clock_running = (test_name == "workload") || (test_name == "test_mode");
     functional_clocks = (test_name != "test_mode");
     test_mode = (test_name == "test_mode");
+    // In test mode a netlist of the partition shifts its outputs, where the protocol
+    // checks of the functional mode in the units that it feeds do not apply
+    gbb_pkg::functional_checks = (test_name != "test_mode");
     void'($urandom(seed));
     if (test_name == "reset_all") begin
       core_phase = ($urandom % 1000) / 1000.0 * core_period;
