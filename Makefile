@@ -152,7 +152,7 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/grt.stamp FORCE
 # extraction, one SPEF per corner with signoff's factors, loads the typical corner
 # too (clock-pin slew) and the partition's routed views, as signoff does, and repairs
 # to the margins in flow/eco.tcl. A round that finds nothing to repair copies its
-# input. The die has four rounds, since each round routes nets again.
+# input. The die has three rounds, since each round routes nets again.
 ECO_ENV = FLOW_CORNERS="slow typ fast" $(if $(filter havre_gbb,$(1)),CORR_VIEWS=$(CORR))
 ECO_INPUTS = $(BUILD)/$(1)/$(2).odb $($(1)_SDC) flow/eco_extract.tcl flow/eco.tcl flow/parasitics.tcl flow/forwarded_clock.tcl \
   $(FLOW_COMMON) $(if $(filter havre_gbb,$(1)),$(CORR)/handoff.stamp)
@@ -175,16 +175,9 @@ $(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
 	@$(STAGE) $@ $(TOP)/eco3.log "$(call ECO_INPUTS,havre_gbb,eco2)" $(call eco_command,havre_gbb,eco2,eco3)
 	@grep -h -E "^eco" $(TOP)/eco3.log
 
-# A fourth round reads the third's edits extracted: in run r16 a fanout buffer that the
-# third round put on u_core.u_fit.u_acc.read_ray_reg's net read +0.104 ns on the
-# placement estimate and -0.792 ns once routed and extracted
-$(TOP)/eco4.stamp: $(TOP)/eco3.stamp FORCE
-	@$(STAGE) $@ $(TOP)/eco4.log "$(call ECO_INPUTS,havre_gbb,eco3)" $(call eco_command,havre_gbb,eco3,eco4)
-	@grep -h -E "^eco" $(TOP)/eco4.log
-
-$(TOP)/final.stamp: $(TOP)/eco4.stamp $(CORR)/handoff.stamp FORCE
-	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco4.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
-	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco4 $(call openroad,havre_gbb) flow/final.tcl
+$(TOP)/final.stamp: $(TOP)/eco3.stamp $(CORR)/handoff.stamp FORCE
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco3 $(call openroad,havre_gbb) flow/final.tcl
 	@grep -h "^final:" $(TOP)/final.log
 
 $(CORR)/final.stamp: $(CORR)/eco.stamp FORCE
