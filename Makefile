@@ -175,9 +175,16 @@ $(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
 	@$(STAGE) $@ $(TOP)/eco3.log "$(call ECO_INPUTS,havre_gbb,eco2)" $(call eco_command,havre_gbb,eco2,eco3)
 	@grep -h -E "^eco" $(TOP)/eco3.log
 
-$(TOP)/final.stamp: $(TOP)/eco3.stamp $(CORR)/handoff.stamp FORCE
-	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
-	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco3 $(call openroad,havre_gbb) flow/final.tcl
+# The last violations by a scripted ECO on the third round's database: the cells of a
+# resize list get their new masters in place, with no repair in the session
+$(TOP)/eco4.stamp: $(TOP)/eco3.stamp FORCE
+	@$(STAGE) $@ $(TOP)/eco4.log "$(TOP)/eco3.odb flow/eco_resize.tcl flow/eco_havre_gbb.resize $(FLOW_COMMON)" \
+	  env $(call stage_env,havre_gbb) ECO_FROM=eco3 ECO_TO=eco4 ECO_LIST=flow/eco_havre_gbb.resize $(call openroad,havre_gbb) flow/eco_resize.tcl
+	@grep -h -E "^eco" $(TOP)/eco4.log
+
+$(TOP)/final.stamp: $(TOP)/eco4.stamp $(CORR)/handoff.stamp FORCE
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco4.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco4 $(call openroad,havre_gbb) flow/final.tcl
 	@grep -h "^final:" $(TOP)/final.log
 
 $(CORR)/final.stamp: $(CORR)/eco.stamp FORCE
