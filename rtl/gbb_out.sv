@@ -190,7 +190,7 @@ module gbb_out (
 
   // The output ports carry a multicycle exception that relies on this
   property launch_on_falling_out_clk;
-    @(posedge clk) disable iff (!rst_n || !assert_armed)
+    @(posedge clk) disable iff (!rst_n || !assert_armed || !gbb_pkg::functional_checks)
       $changed({out_valid, out_data}) |-> $fell(out_clk);
   endproperty
 

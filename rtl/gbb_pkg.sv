@@ -46,13 +46,11 @@ package gbb_pkg;
 
   /* verilator lint_on UNUSEDPARAM */
 
-`ifndef SYNTHESIS
-  // Simulation only. The protocol checks of the functional mode in gbb_obs,
-  // gbb_dump_queue and gbb_sum hold while the partition runs its function. In test mode
+  // Read only by the simulation checks of the functional mode in gbb_obs, gbb_dump_queue,
+  // gbb_sum and gbb_out, which hold while the partition runs its function. In test mode
   // a netlist of the partition drives its outputs from scan flops that shift, so a bench
-  // clears this flag there.
+  // clears this flag there. No logic reads it.
   bit functional_checks = 1'b1;
-`endif
 
 endpackage
 
