@@ -336,12 +336,18 @@ foreach row [$block getRows] {
   }
 }
 
-# Notch keep-out: hard placement blockage and Metal1 to Metal5 obstructions
+# Notch keep-out: hard placement blockage and Metal1 to Metal5 obstructions.
+# The row under the notch has its upper rail on the notch line, and an
+# obstruction from that line cut the rail off at the notch's west edge: the
+# cells of that row east of it (19 in the clean build of commit 04a236e) had no
+# VSS rail before fillers. The obstructions start 0.5 um above the line, clear
+# of the 0.44 um rail.
 set notch_box [list [expr {int(round($notch_x0 * $dbu))}] [expr {int(round($notch_y0 * $dbu))}] \
   [expr {int(round($core_x1 * $dbu))}] [expr {int(round($core_y1 * $dbu))}]]
 odb::dbBlockage_create $block {*}$notch_box
+set obstruction_box [lreplace $notch_box 1 1 [expr {int(round(($notch_y0 + 0.5) * $dbu))}]]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  odb::dbObstruction_create $block [[$block getTech] findLayer $layer] {*}$notch_box
+  odb::dbObstruction_create $block [[$block getTech] findLayer $layer] {*}$obstruction_box
 }
 
 # The partition routes its own signals on Metal1 to Metal4, and the top
