@@ -179,7 +179,9 @@ if {$level eq "gbb_corr"} {
     set box [$obstruction getBBox]
     set layer [[$box getTechLayer] getName]
     set rect [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-    if {[lindex $rect 0] <= [lindex $notch_box 0] + 0.01 && [lindex $rect 1] <= [lindex $notch_box 1] + 0.01 &&
+    # The obstructions start up to 0.5 um above the notch line, which leaves the upper
+    # rail of the row under the notch (0.44 um on the line) to the grid
+    if {[lindex $rect 0] <= [lindex $notch_box 0] + 0.01 && [lindex $rect 1] <= [lindex $notch_box 1] + 0.51 &&
         [lindex $rect 2] >= [lindex $notch_box 2] - 0.01 && [lindex $rect 3] >= [lindex $notch_box 3] - 0.01} {
       lappend covered $layer
     }
@@ -190,7 +192,7 @@ if {$level eq "gbb_corr"} {
       lappend missing $layer
     }
   }
-  result notch_routing [expr {[llength $missing] == 0}] "routing obstructions missing on {$missing}"
+  result notch_routing [expr {[llength $missing] == 0}] "routing obstructions over the notch from at most 0.5 um above its line missing on {$missing}"
   set wires 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
