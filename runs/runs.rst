@@ -91,4 +91,10 @@ Records:
   top-r15 and the extra rules top-r15-extra; and the partition rebuilt
   from synthesis on the same commit with its whole run corr-r15c
   (runs/r15_flow_against_signoff.rst).
+* Run r16: both levels with ``make signoff`` from an empty build folder on
+  commit 04a236e, continued in that folder as its faults were fixed (the
+  die's flow checks as an own check, the test-mode run's checks with the
+  partition as a netlist, a scripted ECO stage that resizes one buffer);
+  the whole runs corr-r16 and top-r16 and the extra rules top-r16-extra on
+  commit 84a648f (runs/r16_release_run.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r5.png" width="300" alt="routed correlator partition, run r5"> <img src="runs/havre_gbb_routed_r15.png" width="360" alt="routed die, run r15">
+<img src="runs/gbb_corr_routed_r16.png" width="300" alt="routed correlator partition, run r16"> <img src="runs/havre_gbb_routed_r16.png" width="360" alt="routed die, run r16">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -23,40 +23,44 @@ that takes the die or the partition starts from the
 
 ## Status
 
-The die is not signed off. The partition is signed off on run r11's
-layout (corr-r13b). The die's last whole run fails one check, gatesim, on
-a bench run added after the layout was built. Neither level has yet been
-signed off from one clean rebuild with `make signoff`.
+Run r16 built both levels with `make signoff` from an empty build folder
+(commit 04a236e) and was continued in that folder on later commits as its
+faults were fixed, each stage kept by the content of its inputs (see
+[Run r16](runs/r16_release_run.rst)). It is not the single clean run that a
+release needs, so release 1.0 is not made yet.
 
-- The die: run r15 rebuilt it from r13's clock-tree database (r13 was a
-  rebuild from synthesis on commit 905d385) on the flow of commit b589291,
-  which reads the die as signoff does. Its whole run top-r15b passed 29
-  checks: slack (+0.096 ns setup, +0.081 ns hold), electrical, clocks, drc
-  (0 markers, the bond pads' exit length included), LVS (28 of 28), rtl,
-  mutants (28 of 30 by the design's own bench), levels, goals and the rest.
-  It failed only on gatesim: the bench's new test-mode run expects the
-  RTL's tied scan outputs (0 before the first shift, no record on the port)
-  and fails on the stitched final netlist; it stands in signoff/pending.
-  top-r15, before that run joined the bench, passed gatesim on the same
-  netlist. The kit's extra rules pass on the same GDS (top-r15-extra). See
-  [Run r15](runs/r15_flow_against_signoff.rst).
-- The partition: its whole run corr-r13b ended `SIGNOFF PASS` on the layout
-  of run r11 and the RTL of commit 21c530e (TAPS 7). r15's die holds that
-  layout. Rebuilt from synthesis on b589291 (r15c), the partition passed 28
-  checks of corr-r15c and failed only on the record of corr-r11r's setup
-  slack (+0.219 ns against +0.694 ns).
-
-The flow now agrees with signoff on the same database: on r13e's final
-database its per-mode timing read +0.003 ns setup, +0.047 ns hold and
-159.6 ps at the worst clock pin, where top-r13e read +0.003 ns, +0.047 ns
-and 159.1 ps. The flat timing, the capture cycle of the scan test and the
-scan shift simulation pass on r15, and electromigration stays at 0.708 of
-the limit. The bench passes all 12 runs on the RTL, with every record equal
-to the reference model's. See [Open items](#open-items).
+- The partition is signed off on r16's layout, which the flow built from
+  synthesis: its whole run corr-r16 (commit 84a648f) ended
+  `SIGNOFF PASS gbb_corr: 28 passed`, with setup +0.219 ns, hold
+  +0.069 ns, LVS and drc clean, IR 0.069%, 11.89 mW, mutants 27 of 30
+  (control 17 of 20) and coverage 100%.
+- The die is not signed off. Its whole run top-r16 on r16's final database
+  and GDS (commit 84a648f) passed 28 checks: slack (setup +0.0595 ns, hold
+  +0.0576 ns), electrical, gatesim with the bench's test-mode run on the
+  stitched netlist, drc (0 markers), LVS (28 of 28), antenna, IR (0.373%),
+  power (60.47 mW), mutants (28 of 30, control 19 of 20), coverage and
+  goals. It failed clocks: in shift mode the ring and IF trees reach their
+  registers about 1.3 ns before the core tree, and the port registers'
+  skew reads 1.325 ns against 1.2 ns (signoff/pending). It also failed
+  levels, on an earlier failed partition run that it found first; with that
+  run moved aside, levels passes on the same checkout.
+- The die's own checks on r16's final database: flat timing func slow
+  +0.059 ns and hold +0.058 ns, the capture cycle passes, the scan shift
+  simulation passes on both levels' final netlists, the four-state run and
+  both floorplan checks pass. The die's flow checks fail on one item: 19
+  cells in the row under the notch have no VSS rail before fillers (the
+  fix is on main after r16 and needs the die rebuilt from its floorplan).
+- `make handoff` built all 24 views of both levels from r16's final
+  databases and its check passed.
 
 The RTL was declared frozen from commit 6484d6f on. Two later changes each
 give top-r11's report line in their commit message: the register merge (rtl
-item, 712 registers differ) and the registered fit update (slack item). The
+item, 712 registers differ) and the registered fit update (slack item). A
+third (1cb35ed and 84a648f) touches only simulation checks: the
+functional-mode checks of gbb_obs, gbb_dump_queue, gbb_sum and gbb_out read
+a package flag that the bench's test-mode run clears, after the partition's
+gatesim failed there (run r16); both levels' synthesized netlists are
+byte-identical with and without it. The
 outline is fixed at run r13's figures from commit b589291 on: a die of
 3,302 x 2,447 um, a core bounding box of 2,581.92 x 1,723.68 um with the
 notch from (2,038.08, 1,481.76), and a partition of 716.16 x 858.06 um. At
@@ -67,26 +71,26 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.11 ns | r11 (partition), r13 |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.694 / +0.074 ns, whole run passes | corr-r13b, layout of r11 |
-| Routed setup / hold, die (signoff) | 0 / 0 | +0.096 / +0.081 ns | top-r15b, r15 (b589291) |
-| Flat timing, die with partition | 0 | setup func +0.096 / +0.921 ns, shift +0.531 / +5.178 ns (slow / fast); hold at least +0.074 ns | r15, signoff's corner factors |
-| Capture cycle of the scan test | 0 | setup +0.531 / +5.178 ns, hold +0.178 / +0.081 ns (slow / fast) | r15 |
-| Global routing overflow | 0 | partition 0, die 0 | r11, r15 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0, extra rules passed | corr-r13b, top-r15b, top-r15-extra |
-| LVS | clean | partition clean; die clean (28 of 28) | corr-r13b, top-r15 |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r16, r16 (84a648f) |
+| Routed setup / hold, die (signoff) | 0 / 0 | +0.0595 / +0.0576 ns (the whole run fails on clocks) | top-r16, r16 (84a648f) |
+| Flat timing, die with partition | 0 | setup func +0.059 / +0.770 ns, shift +0.623 / +5.281 ns (slow / fast); hold at least +0.058 ns | r16, signoff's corner factors |
+| Capture cycle of the scan test | 0 | setup +0.623 / +5.281 ns, hold +0.100 / +0.058 ns (slow / fast) | r16 |
+| Global routing overflow | 0 | partition 0, die 0 | r16 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0; extra rules: run not finished when this table was written | corr-r16, top-r16, top-r16-extra |
+| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r16, top-r16 |
 | Cells as placed | about 31,500 | partition 24,771; top 64,613 standard cells placed (r11) | corr-r11r, r11 |
 | Flat utilization | 52% | 51.9% at the fixed outline | r13 sizing, fixed from b589291 |
-| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r15 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r15 |
+| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r16 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r16 |
 | Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run |
 | Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,199 | bench workload run, 905d385 |
 | Record window | at most 6,000 cycles | 2,310 | bench workload run, 905d385 |
 | Block time | at most 6,144 cycles | 4,303 | bench workload run |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30, of which one run timed out and passes when repeated | top-r15b, tb-corr |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | tb-top, tb-corr |
-| Static IR drop | 1% partition, 2% top | partition 0.066%; die 0.390% (VDD), fed at its 16 core supply pads | corr-r11r, top-r15 |
-| Electromigration (own check) | technology LEF limits | die 0.708 of the limit at worst (VDD Via1) | make em-top on top-r15 |
-| Power (workload) | none given | die 60.47 mW (typical corner, test=workload); partition alone 11.93 mW | top-r15, corr-r13b |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 17 of 20) | top-r16, corr-r16 |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | top-r16, corr-r16 |
+| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.373% (VDD), fed at its 16 core supply pads | corr-r16, top-r16 |
+| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.754 (VSS Via1), 0 of 762,761 segments over | make em-corr on corr-r16, make em-top on top-r16 |
+| Power (workload) | none given | die 60.47 mW (typical corner, test=workload); partition alone 11.89 mW | top-r16, corr-r16 |
 
 ## Building and testing
 
@@ -161,21 +165,28 @@ stage reruns when the content of its inputs changes.
 
 ## Open items
 
-The pending list ([signoff/pending](signoff/pending)) holds one row, the
-die's gatesim (above). What else stays open:
+The pending list ([signoff/pending](signoff/pending)) holds the die's
+misses in run r16 (above). What else stays open:
 
-- Sign-off from one clean rebuild. `make signoff` has not run end to end.
-  The die of r15 starts from r13's clock-tree database and holds r11's
-  partition; the partition's own rebuild (r15c) moves its setup slack, so
-  its first clean run must record its figures (`--record`, as `make
-  signoff` does).
-- Long nets after detailed routing. The die's first ECO round in r15 began
-  at -1.541 ns (r13: -3.143 ns), with 97 pins near a slew or capacitance
-  limit on nets that detour round the wide SRAMs. The global-route estimate
-  reads about 0.76 of their extracted load; the repair at global route now
-  keeps 30% of margin (commit 5a3bc53, not run yet). Setup at global route
-  is still about -1 ns, since repair_timing on global-route parasitics did
-  not finish a pass on the die.
+- Release 1.0: one `make signoff` of one commit from an empty build folder,
+  ending `SIGNOFF PASS` on both levels. r16 started so, but went on in the
+  same folder over five commits.
+- The die's setup and hold margins are thin on r16: +0.059 ns at func slow
+  (after the scripted resize of one buffer) and +0.058 ns at fast, on a
+  removal check that hold repair does not take.
+- The third ECO round's fanout buffer read 0.9 ns kinder on the placement
+  estimate than extracted. A fourth ECO round of the same kind crashed in
+  its first setup repair (signal 11 in the global router's callback under
+  a cell swap); the scripted resize stage eco4 stands in, with a list that
+  names r16's instances and stops a rebuild that names them otherwise.
+- Global route: on the current flow's own placement and tree the die read
+  -2.232 ns after repair (r16), in the fit accumulator's adder paths; the
+  30% margins took r15's tree from -0.975 to -0.496 ns. The ECO rounds
+  close the rest; the global-route stage repairs no setup.
+- The row under the notch lost its upper VSS rail east of the notch's west
+  edge (19 cells in r16 reach the grid through the fillers' rails). The
+  floorplan on main after r16 keeps that rail; it has passed placement and
+  the flow checks, not routing or signoff.
 - The kit's extra rules run in a run of their own, as at a release, since
   one of their decks takes over an hour on the die. On r15's GDS they pass
   (top-r15-extra). Deck 5's 108 M2.d and 10 M3.d markers, which signoff
