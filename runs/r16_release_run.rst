@@ -49,8 +49,9 @@ signoff runs          84a648f   The flag outside SYNTHESIS and in gbb_out's
 Faults that the run found
 -------------------------
 
-* The die's flow checks (``make check-top``) had never run on a die built
-  by the current flow, since no stage after placement needs them. On r16's
+* The die's flow checks (``make check-top``) had not run on the die's
+  placed database in any build that is kept (r13 to r15 have no check log),
+  since no later stage needs them. On r16's
   placed die they failed on two items. ``check_setup`` listed ``out_clk``,
   the port that the forwarded clock clk_out leaves by, and the first flop of
   tmark's synchronizer, which only the ``set_max_delay`` from its port
@@ -63,8 +64,9 @@ Faults that the run found
   row's upper rail, centred on that line, stops at x = 2,037.86 um. The
   fillers' rails join those cells to the grid in the final layout, which
   LVS judges. The fix (obstructions from 0.5 um above the line, so the
-  rail runs on to x = 2,219.04 um) placed the same synthesis identically
-  and passed every item of check_flow, but it changes the floorplan stage
+  rail runs on to x = 2,219.04 um) gave the same placement figures on the
+  same synthesis (setup -4.161 ns, tns -37.357 ns) and passed every item of
+  check_flow, but it changes the floorplan stage
   and every stage after it, so it came back only after r16 (see Open).
 * The partition's whole run on f7d866c failed gatesim in its test-mode run,
   synthesized and final netlists at every seed:

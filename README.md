@@ -109,8 +109,8 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit 5a3bc53 ran it with an empty HOME in 1,188 s (niced, beside
-an ECO round and a partition signoff run) and printed `8 passed, 0 failed`.
+clone of commit 69702fc ran it with an empty HOME in 985 s (niced, beside
+the extra rules' run of top-r16-extra) and printed `8 passed, 0 failed`.
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
