@@ -252,7 +252,13 @@ from now on.
 
 top-r16-extra, the kit's extra rules on the same final GDS (``signoff run
 --only drc`` on a copy of the configuration with ``extra_rules = true``,
-``-j 4``): not finished when this record was written.
+``-j 4``): drc passed in 132 minutes (``drc 3 of 3 items passed``). Extra
+decks 0 to 4, density, front, back and wells report 0 markers. Deck 5
+reports 89 M2.d and 19 M3.d markers, which signoff does not count; all 108
+lie inside the partition's outline (440.0, 797.58) to (1,156.16,
+1,655.64), as deck 5's 118 did in top-r15-extra, where the files showed
+signoff's black-box copy of the partition without the vias that the layout
+has. This run's markers were located by their coordinates only.
 
 Open
 ----

@@ -76,7 +76,7 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 | Flat timing, die with partition | 0 | setup func +0.059 / +0.770 ns, shift +0.623 / +5.281 ns (slow / fast); hold at least +0.058 ns | r16, signoff's corner factors |
 | Capture cycle of the scan test | 0 | setup +0.623 / +5.281 ns, hold +0.100 / +0.058 ns (slow / fast) | r16 |
 | Global routing overflow | 0 | partition 0, die 0 | r16 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0; extra rules: run not finished when this table was written | corr-r16, top-r16, top-r16-extra |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0; extra rules passed (decks 0 to 4 report 0) | corr-r16, top-r16, top-r16-extra |
 | LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r16, top-r16 |
 | Cells as placed | about 31,500 | partition 24,771; top 64,613 standard cells placed (r11) | corr-r11r, r11 |
 | Flat utilization | 52% | 51.9% at the fixed outline | r13 sizing, fixed from b589291 |
@@ -188,10 +188,11 @@ misses in run r16 (above). What else stays open:
   floorplan on main after r16 keeps that rail; it has passed placement and
   the flow checks, not routing or signoff.
 - The kit's extra rules run in a run of their own, as at a release, since
-  one of their decks takes over an hour on the die. On r15's GDS they pass
-  (top-r15-extra). Deck 5's 108 M2.d and 10 M3.d markers, which signoff
-  does not count, lie inside the black-box partition, where signoff's
-  flattened copy lacks vias that the die's GDS has there.
+  one of their decks takes over an hour on the die. On r16's final GDS they
+  pass (top-r16-extra, 132 minutes). Deck 5's 89 M2.d and 19 M3.d markers,
+  which signoff does not count, lie inside the black-box partition's
+  outline; in top-r15-extra the files showed signoff's flattened copy
+  there without vias that the die's GDS has.
 - signoff times the standard cells with the flow platform's copy of the
   kit's Liberty (revision 0.1.3); the kit in the PDK carries 0.1.4, which
   read 0.09 ns slower on r13e's worst setup path. The flow follows signoff.
