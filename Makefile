@@ -175,11 +175,13 @@ $(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
 	@$(STAGE) $@ $(TOP)/eco3.log "$(call ECO_INPUTS,havre_gbb,eco2)" $(call eco_command,havre_gbb,eco2,eco3)
 	@grep -h -E "^eco" $(TOP)/eco3.log
 
-# The last violations by a scripted ECO on the third round's database: the cells of a
-# resize list get their new masters in place, with no repair in the session
+# The last violations by a scripted ECO on the third round's database: weak drivers
+# on the paths still under the setup margin get stronger masters in place, read on
+# that database's own extraction, with no repair in the session (flow/eco_resize.tcl)
 $(TOP)/eco4.stamp: $(TOP)/eco3.stamp FORCE
-	@$(STAGE) $@ $(TOP)/eco4.log "$(TOP)/eco3.odb flow/eco_resize.tcl flow/eco_havre_gbb.resize $(FLOW_COMMON)" \
-	  env $(call stage_env,havre_gbb) ECO_FROM=eco3 ECO_TO=eco4 ECO_LIST=flow/eco_havre_gbb.resize $(call openroad,havre_gbb) flow/eco_resize.tcl
+	@$(STAGE) $@ $(TOP)/eco4.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco_resize.tcl flow/forwarded_clock.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco3 $(call openroad,havre_gbb) flow/eco_extract.tcl && \
+	  env $(call stage_env,havre_gbb) $(call ECO_ENV,havre_gbb) ECO_FROM=eco3 ECO_TO=eco4 $(call openroad,havre_gbb) flow/eco_resize.tcl'
 	@grep -h -E "^eco" $(TOP)/eco4.log
 
 $(TOP)/final.stamp: $(TOP)/eco4.stamp $(CORR)/handoff.stamp FORCE

@@ -83,6 +83,45 @@ if {$level eq "havre_gbb"} {
     }
   }
   puts "cts: $moved SRAM clock pins moved to the register trees"
+
+  # Scan clock into the IF and ring trees: in test mode scan_clk drives every tree
+  # through its root mux, and the IF and ring trees are about 1.2 ns shallower
+  # than the core tree at the slow corner. Run r16 read the ring tree's port
+  # registers at 2.33 ns against clk_scan's mean arrival of 3.651 ns over all
+  # clock pins in shift mode (signoff's port skew item, 1.3248 ns against 1.2).
+  # Two delay cells ahead of each of those muxes' A1 pins, which carry scan_clk
+  # only, delay those trees in test mode alone; in functional mode the muxes pass
+  # A0. On r16's clock-tree database with placement estimates at the slow corner
+  # (shift constraints) each sg13g2_dlygate4sd3_1 gave about 0.55 ns, and two took
+  # the ring's port registers from a mean of 2.407 to 3.512 ns and the IF's from
+  # 2.474 to 3.571, against a mean over a sample of all registers of 3.653 ns.
+  set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set delay_cells 2
+  foreach mux {u_core.u_if_clkmux.u_cell u_core.u_ring_clkmux.u_cell} tree {if ring} {
+    set inst [$block findInst $mux]
+    if {$inst eq "NULL"} {
+      error "cts: no clock mux $mux"
+    }
+    set a1 [$inst findITerm A1]
+    set net [$a1 getNet]
+    if {$net eq "NULL"} {
+      error "cts: $mux/A1 has no net"
+    }
+    $a1 disconnect
+    for {set k 0} {$k < $delay_cells} {incr k} {
+      set cell [odb::dbInst_create $block $delay_master "scan_clk_delay_${tree}_$k"]
+      set out [odb::dbNet_create $block "scan_clk_delay_${tree}_net_$k"]
+      $out setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $out
+      $cell setLocation {*}[$inst getLocation]
+      $cell setPlacementStatus PLACED
+      $cell setDoNotTouch 1
+      set net $out
+    }
+    $a1 connect $net
+  }
+  puts "cts: $delay_cells delay cells ahead of the scan clock input of the IF and ring clock muxes"
 }
 
 # Lockup latches: the tree builder takes no latch enable for a sink, so a

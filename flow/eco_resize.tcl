@@ -1,14 +1,68 @@
-# Scripted ECO on a routed database: the cells that the resize list names are given a
-# new master in place, the other cells stay locked while the changed ones are
-# legalized, and only the nets on changed or moved cells are routed again. No
-# repair runs in this session. ECO_LIST names the list, one "instance master" pair a
-# line after its reason; an instance that is not in the database stops the stage.
+# Scripted ECO on a routed database: weak drivers on the paths still under the
+# setup margin are given a stronger master in place, the other cells stay locked
+# while the changed ones are legalized, and only the nets on changed or moved cells
+# are routed again. No repair runs in this session (a fourth round of flow/eco.tcl
+# crashed in run r16, signal 11 in the global router's incremental update under
+# sizing). The rule reads the previous round's extraction, one SPEF per corner
+# with signoff's factors: on every path under ECO_SETUP_MARGIN (default 0.1 ns) at
+# the slow corner, a buffer or inverter of drive 1 or 2 whose own delay is at least
+# ECO_WEAK_DELAY (default 0.25 ns) becomes the drive-8 cell of its kind. Run r16's
+# third round left fanout30243, a buf_1 with 1.11 ns through it on a long net, at
+# -0.792 ns; as a buf_8 the worst setup slack read +0.059 ns. ECO_LIST may name
+# further cells, one "instance master" pair a line; an instance that is not in the
+# database stops the stage.
 source [file dirname [info script]]/open.tcl
 
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
 read_db $build_dir/$eco_from.odb
 set block [ord::get_db_block]
+source [file dirname [info script]]/timing.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/forwarded_clock.tcl
+source [file dirname [info script]]/parasitics.tcl
+read_corner_spefs $build_dir/$eco_from
+report_slack_figures eco_resize_before
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
+set weak_delay [expr {[info exists ::env(ECO_WEAK_DELAY)] ? $::env(ECO_WEAK_DELAY) : 0.25}]
+set resize [dict create]
+with_output_to_variable ::eco_paths [list report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $setup_margin -format full -digits 3 -no_line_splits]
+set paths 0
+foreach line [split $::eco_paths "\n"] {
+  if {[string match "*slack (*" $line]} {
+    incr paths
+  }
+  if {![regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)/(\S+)\s+\((sg13g2_(buf|inv)_[12])\)} $line -> delay time name pin master kind]} {
+    continue
+  }
+  if {$pin ni {X Y} || $delay < $weak_delay || [dict exists $resize $name]} {
+    continue
+  }
+  puts "eco_resize: $name $master, $delay ns through it on a path under $setup_margin ns"
+  dict set resize $name sg13g2_${kind}_8
+}
+puts "eco_resize: $paths paths under $setup_margin ns at the slow corner, [dict size $resize] weak drivers"
+if {[info exists ::env(ECO_LIST)]} {
+  set channel [open $::env(ECO_LIST)]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name master_name
+    dict set resize $name $master_name
+  }
+  close $channel
+}
+if {[dict size $resize] == 0} {
+  puts "eco_resize: nothing to resize, $eco_from.odb written as $eco_to.odb"
+  write_db $build_dir/$eco_to.odb
+  exit
+}
 
 proc pin_nets {inst} {
   set nets {}
@@ -23,15 +77,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]
 }
 
-remove_fillers
-set channel [open $::env(ECO_LIST)]
 set resized 0
-foreach line [split [read $channel] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  lassign $line name master_name
+dict for {name master_name} $resize {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco_resize: $name is not in $eco_from.odb"
@@ -44,8 +91,11 @@ foreach line [split [read $channel] \n] {
   $inst swapMaster $master
   incr resized
 }
-close $channel
 puts "eco_resize: $resized cells resized"
+# The same extracted wires with the new masters, before legalizing and routing
+report_slack_figures eco_resize_after
+
+remove_fillers
 
 # Only new and resized cells move: the rest are locked while they are
 # legalized
