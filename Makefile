@@ -152,7 +152,8 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/grt.stamp FORCE
 # extraction, one SPEF per corner with signoff's factors, loads the typical corner
 # too (clock-pin slew) and the partition's routed views, as signoff does, and repairs
 # to the margins in flow/eco.tcl. A round that finds nothing to repair copies its
-# input. The die has three rounds, since each round routes nets again.
+# input. The die has two rounds, since each round routes nets again, and then the
+# scripted resize below.
 ECO_ENV = FLOW_CORNERS="slow typ fast" $(if $(filter havre_gbb,$(1)),CORR_VIEWS=$(CORR))
 ECO_INPUTS = $(BUILD)/$(1)/$(2).odb $($(1)_SDC) flow/eco_extract.tcl flow/eco.tcl flow/parasitics.tcl flow/forwarded_clock.tcl \
   $(FLOW_COMMON) $(if $(filter havre_gbb,$(1)),$(CORR)/handoff.stamp)
@@ -171,22 +172,21 @@ $(TOP)/eco2.stamp: $(TOP)/eco.stamp FORCE
 	@$(STAGE) $@ $(TOP)/eco2.log "$(call ECO_INPUTS,havre_gbb,eco)" $(call eco_command,havre_gbb,eco,eco2)
 	@grep -h -E "^eco" $(TOP)/eco2.log
 
+# The last violations by a scripted ECO on the second round's database: the cells on
+# the paths still under the setup margin whose own delay is large get stronger
+# masters in place, read on that database's own extraction, with no repair in the
+# session (flow/eco_resize.tcl). A third round of flow/eco.tcl crashed in run r17
+# (signal 11 in the global router's net update under a pin swap), as a fourth had
+# in run r16.
 $(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
-	@$(STAGE) $@ $(TOP)/eco3.log "$(call ECO_INPUTS,havre_gbb,eco2)" $(call eco_command,havre_gbb,eco2,eco3)
+	@$(STAGE) $@ $(TOP)/eco3.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco_resize.tcl flow/forwarded_clock.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco2 $(call openroad,havre_gbb) flow/eco_extract.tcl && \
+	  env $(call stage_env,havre_gbb) $(call ECO_ENV,havre_gbb) ECO_FROM=eco2 ECO_TO=eco3 $(call openroad,havre_gbb) flow/eco_resize.tcl'
 	@grep -h -E "^eco" $(TOP)/eco3.log
 
-# The last violations by a scripted ECO on the third round's database: weak drivers
-# on the paths still under the setup margin get stronger masters in place, read on
-# that database's own extraction, with no repair in the session (flow/eco_resize.tcl)
-$(TOP)/eco4.stamp: $(TOP)/eco3.stamp FORCE
-	@$(STAGE) $@ $(TOP)/eco4.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco_resize.tcl flow/forwarded_clock.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
-	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco3 $(call openroad,havre_gbb) flow/eco_extract.tcl && \
-	  env $(call stage_env,havre_gbb) $(call ECO_ENV,havre_gbb) ECO_FROM=eco3 ECO_TO=eco4 $(call openroad,havre_gbb) flow/eco_resize.tcl'
-	@grep -h -E "^eco" $(TOP)/eco4.log
-
-$(TOP)/final.stamp: $(TOP)/eco4.stamp $(CORR)/handoff.stamp FORCE
-	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco4.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
-	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco4 $(call openroad,havre_gbb) flow/final.tcl
+$(TOP)/final.stamp: $(TOP)/eco3.stamp $(CORR)/handoff.stamp FORCE
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco3 $(call openroad,havre_gbb) flow/final.tcl
 	@grep -h "^final:" $(TOP)/final.log
 
 $(CORR)/final.stamp: $(CORR)/eco.stamp FORCE

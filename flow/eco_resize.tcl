@@ -1,15 +1,19 @@
-# Scripted ECO on a routed database: weak drivers on the paths still under the
-# setup margin are given a stronger master in place, the other cells stay locked
-# while the changed ones are legalized, and only the nets on changed or moved cells
-# are routed again. No repair runs in this session (a fourth round of flow/eco.tcl
-# crashed in run r16, signal 11 in the global router's incremental update under
-# sizing). The rule reads the previous round's extraction, one SPEF per corner
-# with signoff's factors: on every path under ECO_SETUP_MARGIN (default 0.1 ns) at
-# the slow corner, a buffer or inverter of drive 1 or 2 whose own delay is at least
-# ECO_WEAK_DELAY (default 0.25 ns) becomes the drive-8 cell of its kind. Run r16's
-# third round left fanout30243, a buf_1 with 1.11 ns through it on a long net, at
-# -0.792 ns; as a buf_8 the worst setup slack read +0.059 ns. ECO_LIST may name
-# further cells, one "instance master" pair a line; an instance that is not in the
+# Scripted ECO on a routed database: the cells on the paths still under the setup
+# margin whose own delay is large are given a stronger master in place, the other
+# cells stay locked while the changed ones are legalized, and only the nets on
+# changed or moved cells are routed again. No repair command runs in this session: a
+# round of flow/eco.tcl whose first edit was a cell or pin swap crashed (signal 11 in
+# grt::GlobalRouter::addDirtyNet; run r16's fourth round, run r17's third).
+#
+# The rule reads the previous round's extraction, one SPEF per corner with
+# signoff's factors. In each pass, on every path under ECO_SETUP_MARGIN (default
+# 0.1 ns) at the slow corner, a cell whose own delay is at least ECO_WEAK_DELAY
+# (default 0.15 ns) takes its next stronger master (a buffer or inverter of drive 1
+# or 2 goes to drive 8), and the design is timed again on the same wires; a pass
+# that would leave hold negative is undone. On r17's second-round database the
+# rule at 0.15 ns took 29 cells in one pass and setup from -0.209 to +0.102 ns
+# before routing (at 0.25 ns, 6 cells and -0.001 ns). ECO_LIST may name further
+# cells, one "instance master" pair a line; an instance that is not in the
 # database stops the stage.
 source [file dirname [info script]]/open.tcl
 
@@ -27,42 +31,8 @@ read_corner_spefs $build_dir/$eco_from
 report_slack_figures eco_resize_before
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
-set weak_delay [expr {[info exists ::env(ECO_WEAK_DELAY)] ? $::env(ECO_WEAK_DELAY) : 0.25}]
-set resize [dict create]
-with_output_to_variable ::eco_paths [list report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-  -slack_max $setup_margin -format full -digits 3 -no_line_splits]
-set paths 0
-foreach line [split $::eco_paths "\n"] {
-  if {[string match "*slack (*" $line]} {
-    incr paths
-  }
-  if {![regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)/(\S+)\s+\((sg13g2_(buf|inv)_[12])\)} $line -> delay time name pin master kind]} {
-    continue
-  }
-  if {$pin ni {X Y} || $delay < $weak_delay || [dict exists $resize $name]} {
-    continue
-  }
-  puts "eco_resize: $name $master, $delay ns through it on a path under $setup_margin ns"
-  dict set resize $name sg13g2_${kind}_8
-}
-puts "eco_resize: $paths paths under $setup_margin ns at the slow corner, [dict size $resize] weak drivers"
-if {[info exists ::env(ECO_LIST)]} {
-  set channel [open $::env(ECO_LIST)]
-  foreach line [split [read $channel] \n] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    lassign $line name master_name
-    dict set resize $name $master_name
-  }
-  close $channel
-}
-if {[dict size $resize] == 0} {
-  puts "eco_resize: nothing to resize, $eco_from.odb written as $eco_to.odb"
-  write_db $build_dir/$eco_to.odb
-  exit
-}
+set weak_delay [expr {[info exists ::env(ECO_WEAK_DELAY)] ? $::env(ECO_WEAK_DELAY) : 0.15}]
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 6}]
 
 proc pin_nets {inst} {
   set nets {}
@@ -77,21 +47,112 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]
 }
 
+# The next stronger master of the same cell: a buffer or inverter of drive 1 or
+# 2 goes to drive 8, any other cell to the next drive that the library has
+proc stronger_master {master_name} {
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master_name -> base drive]} {
+    return ""
+  }
+  if {[regexp {^sg13g2_(buf|inv)$} $base] && $drive <= 2} {
+    return ${base}_8
+  }
+  foreach next {2 4 8 16} {
+    if {$next > $drive && [[ord::get_db] findMaster ${base}_$next] ne "NULL"} {
+      return ${base}_$next
+    }
+  }
+  return ""
+}
+
+proc worst_slacks {} {
+  return [list [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}] \
+    [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]]
+}
+
+# Passes: each takes the cells on the paths still under the margin whose own delay
+# is at least the threshold, gives each its next stronger master, and times the
+# design again on the same wires. A pass that would leave hold negative is undone
+# and ends the stage's edits.
 set resized 0
-dict for {name master_name} $resize {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco_resize: $name is not in $eco_from.odb"
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  lassign [worst_slacks] setup hold
+  if {$setup >= $setup_margin} {
+    break
   }
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco_resize: no master $master_name"
+  with_output_to_variable ::eco_paths [list report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_margin -format full -digits 3 -no_line_splits]
+  set paths 0
+  set swaps [dict create]
+  foreach line [split $::eco_paths "\n"] {
+    if {[string match "*slack (*" $line]} {
+      incr paths
+    }
+    if {![regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)/(\S+)\s+\((sg13g2_\w+)\)} $line -> delay time name pin master]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $delay < $weak_delay || [dict exists $swaps $name] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set target [stronger_master $master]
+    if {$target eq ""} {
+      continue
+    }
+    dict set swaps $name [list $master $target $delay]
   }
-  puts "eco_resize: $name from [[$inst getMaster] getName] to $master_name"
-  $inst swapMaster $master
-  incr resized
+  if {[dict size $swaps] == 0} {
+    puts "eco_resize: pass $pass, $paths paths under $setup_margin ns, no cell with $weak_delay ns or more that can be made stronger"
+    break
+  }
+  dict for {name swap} $swaps {
+    lassign $swap master target delay
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $target]
+    puts "eco_resize: pass $pass, $name from $master to $target ($delay ns through it)"
+  }
+  lassign [worst_slacks] new_setup new_hold
+  if {$new_hold < 0} {
+    dict for {name swap} $swaps {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $swap 0]]
+    }
+    puts [format "eco_resize: pass %d undone, it left hold at %.3f ns" $pass $new_hold]
+    break
+  }
+  incr resized [dict size $swaps]
+  puts [format "eco_resize: pass %d, %d paths under the margin, %d cells stronger, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+    $pass $paths [dict size $swaps] $setup $new_setup $hold $new_hold]
+}
+if {[info exists ::env(ECO_LIST)]} {
+  set channel [open $::env(ECO_LIST)]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_resize: $name is not in $eco_from.odb"
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "eco_resize: no master $master_name"
+    }
+    puts "eco_resize: $name from [[$inst getMaster] getName] to $master_name (list)"
+    $inst swapMaster $master
+    incr resized
+  }
+  close $channel
 }
 puts "eco_resize: $resized cells resized"
+if {$resized == 0} {
+  puts "eco_resize: nothing to resize, $eco_from.odb written as $eco_to.odb"
+  write_db $build_dir/$eco_to.odb
+  exit
+}
 # The same extracted wires with the new masters, before legalizing and routing
 report_slack_figures eco_resize_after
 
