@@ -60,6 +60,14 @@ set_input_delay -clock clk_scan -max 10.0 [get_ports scan_en]
 set_input_delay -clock clk_scan -min 2.0 [get_ports scan_en]
 set_output_delay -clock clk_scan -max 7.0 -add_delay [get_ports out_data*]
 set_output_delay -clock clk_scan -min -1.0 -add_delay [get_ports out_data*]
+# The ring's inputs shift on scan_clk too, with the scan port budget (as in the shift
+# mode's constraints). In test mode the ring tree runs two delay cells behind scan_clk
+# (flow/cts.tcl), so its input registers' clock arrives about 3.9 ns after scan_clk's
+# pin at the slow corner, and without these budgets no stage repaired the 2 ns minimum
+# input delay against it (run r17's final database: -0.871 ns at
+# u_core.status_request_reg from ring_latch in shift mode at the slow corner).
+set_input_delay -clock clk_scan -max 10.0 -add_delay [get_ports {ring_in ring_latch}]
+set_input_delay -clock clk_scan -min 2.0 -add_delay [get_ports {ring_in ring_latch}]
 
 # Scan paths between functional clocks
 # In functional mode scan_en = 0 blocks every scan input and test_mode = 0 deselects the scan
