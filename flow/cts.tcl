@@ -116,6 +116,15 @@ if {$level eq "havre_gbb"} {
       [$cell findITerm X] connect $out
       $cell setLocation {*}[$inst getLocation]
       $cell setPlacementStatus PLACED
+      # A dont_touch cell is left out by global_connect, so its supply pins are
+      # joined here (run r18: signoff's grid check found these 8 pins on no net)
+      foreach {pin supply} {VDD VDD VSS VSS} {
+        set supply_net [$block findNet $supply]
+        if {$supply_net eq "NULL"} {
+          error "cts: no supply net $supply"
+        }
+        [$cell findITerm $pin] connect $supply_net
+      }
       $cell setDoNotTouch 1
       set net $out
     }
