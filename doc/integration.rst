@@ -9,11 +9,10 @@ into its own design. Function, registers and port behaviour are in
 Havre-GBB specification and Havre-GBB interfaces, the pinout and board
 timing in Havre-GBB pad list.
 
-The die is not yet signed off from one clean rebuild. Most figures below come
-from run r13e (the die after its third ECO round) and its whole signoff run
-top-r13e, some from run r15 and its run top-r15, which passed every check,
-and for the partition from its layout of run r11 and its passing whole run
-corr-r13b. Each sentence names its run; the release run will refresh them.
+Release 1.0 is commit 3942492, built by run r18 with ``make signoff``
+from an empty build folder (Havre-GBB run r18, the release run). The
+figures below come from that run and its whole signoff runs corr-r18 (the
+partition) and top-r18 (the die), unless a sentence names another run.
 
 Hand-off views
 --------------
@@ -214,35 +213,51 @@ Chain Input          Output          Partition Total Lockup latches
 ===== ============== =============== ========= ===== ==============
 
 The chains hold 9,405 flops, 2,676 of them in the partition's own 3 chains
-(``scan_in[2:0]`` to ``scan_out[2:0]``), which chains 0 to 2 pass first
-(run r13's stitching, which r13e keeps). Chain 7 moves from the
-``clk_core`` tree to the ``clk_ring`` and ``clk_if`` trees through two
-lockup latches (``stitch_lockup_7_0`` and ``stitch_lockup_7_1``,
-``sg13g2_dllrq_1``), open while the launching flop's clock is low. No chain
-ends on a synchronizer's first stage. The shift frequency is 25 MHz
-(``clk_scan``, 40 ns), with the scan inputs at 10 ns max and 2 ns min and
-the outputs at 7 ns and 1 ns, as in functional mode. In top-r13e shift
-meets setup by +0.043 ns, on ``rst_n``'s 8 ns bound to every reset pin, and
-hold by +0.047 ns. The scan shift simulation passes through every chain of
-r13e's final netlists.
+(``scan_in[2:0]`` to ``scan_out[2:0]``), which chains 0 to 2 pass first.
+Chain 7 moves from the ``clk_core`` tree to the ``clk_ring`` and ``clk_if``
+trees through two lockup latches (``stitch_lockup_7_0`` and
+``stitch_lockup_7_1``, ``sg13g2_dllrq_1``), open while the launching
+flop's clock is low. No chain ends on a synchronizer's first stage. The
+scan shift simulation passes through every chain of r18's final netlists
+of both levels (``make scan-shift``).
+
+In test mode scan_clk reaches the IF and ring clock multiplexers through
+two delay cells each (``scan_clk_delay_if_*`` and ``scan_clk_delay_ring_*``,
+``sg13g2_dlygate4sd3_1``), which the functional clocks do not pass, so that
+those two trees, about 1.2 ns shallower than the core tree, reach their
+registers near the mean arrival of ``clk_scan``. The shift frequency is
+25 MHz (``clk_scan``, 40 ns), with the scan inputs at 10 ns max and 2 ns min
+and the outputs at 7 ns and 1 ns against scan_clk at its pin, as in
+functional mode. On r18's final database shift meets setup by +0.473 ns
+(``rst_n``'s 8 ns bound to the reset pins) at the slow corner, but misses
+hold there by 0.871 ns at the ring's inputs: ``ring_in`` and
+``ring_latch`` reach their registers 0.83 ns after the pin, and those
+registers' clock comes about 3.9 ns after scan_clk's pin, behind the delay
+cells. At the typical and fast corners shift hold meets. On this release a
+tester holds ``ring_in`` and ``ring_latch`` at least 2.9 ns after the scan
+clock edge, not 2 ns, to stay clear of the miss; the flow on main after the
+release gives those inputs the delay on chip (not yet built).
 
 Capture (``test_mode`` = 1, ``scan_en`` = 0) puts every domain on
 ``scan_clk``, so crossings become single-clock paths. The capture-mode
 timing must meet setup and hold on every path before patterns are used. On
-r15's routed and extracted die it meets setup by +0.531 ns and hold by
-+0.081 ns (``make capture-timing``, slow and fast corners).
+r18's routed and extracted die it meets setup by +0.473 / +5.252 ns (slow /
+fast) and hold at the fast corner by +0.062 ns, and misses hold at the slow
+corner by the same 0.871 ns at the ring's inputs (``make capture-timing``).
 
 The notch
 ---------
 
 The northeast 35% of the core's width and height, from (2,038.08, 1,481.76)
-in run r13, is kept for the front-end ADC that the next revision brings on
-die. It has no rows, no cells and no signal wires (a hard placement
-blockage and obstructions on Metal1 to Metal5). In r13e it holds the supply
-mesh, which crosses it on TopMetal1 and TopMetal2 (12 and 8 straps of each
-of VDD and VSS), and in the GDS the density fill that the stream adds on
-every layer. The stream's density report of r13e finds the lowest window
-of Metal1 to Metal5 outside the notch. The 8 pad
+(the fixed outline), is kept for the front-end ADC that the next revision
+brings on die. It has no rows, no cells and no signal wires (a hard
+placement blockage and obstructions on Metal1 to Metal5, which start 0.5 um
+above the notch line so that the row below keeps its VSS rail). It holds the
+supply mesh, which crosses it on TopMetal1 and TopMetal2 (12 and 8 straps of
+each of VDD and VSS in r13e's layout), and in the GDS the density fill that
+the stream adds on every layer. In r18's stream the lowest density window of
+each layer lies outside the notch (Metal1 39.5%, Metal2 30.5%, Metal3 33.9%,
+Metal4 30.1%, Metal5 40.7%, TopMetal1 36.1%, TopMetal2 36.0%). The 8 pad
 positions at the east end of the north side hold I/O filler and are not
 bonded, and the east I/O supply pair sits beside the notch. Routes from the
 north arm to the east pads bend round the notch's southwest corner.

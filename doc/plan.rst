@@ -364,10 +364,10 @@ The core is an L. Its northeast corner, 35% of the core's width and 35% of
 its height, holds no rows, no cells and no signal wires, because the next
 revision puts the front-end ADC there. The notch is a hard placement blockage
 with Metal1 to Metal5 obstructions, and the rows under it are cut back to its
-west edge. flow/floorplan_havre_gbb.tcl derives every size below from the
-synthesized netlist and finds each macro by master and instance name. The
-figures are from the floorplan log of run r11 (commit 9df2190), the outline
-of the frozen RTL.
+west edge. flow/floorplan_havre_gbb.tcl sets the outline below as constants
+(run r13's sizing, kept from commit b589291 on) and finds each macro by
+master and instance name. The figures are from the floorplan log of the
+release run r18 (commit 3942492).
 
 Core size
 ~~~~~~~~~
@@ -377,26 +377,27 @@ utilization. Flops count at the size of their scan twins, since scan
 replacement follows the floorplan.
 
 =========================== ========================= =========================================
-Quantity                    Run r11                   Rule
+Quantity                    Run r18                   Rule
 =========================== ========================= =========================================
-Top-level standard cells    825,811 um2               synthesized, flops at scan size
+Top-level standard cells    822,166 um2               synthesized, flops at scan size
 Partition standard cells    341,401 um2               from the partition's floorplan
 SRAMs                       864,118 um2               nine macros
-L area                      3,907,608 um2             sum / 0.52, then rounded
-Core bounding box           2,584.32 x 1,723.68 um    width 1.5 x height, sites and rows
+L area                      3,903,761 um2             fixed outline (r13: sum / 0.52, rounded)
+Core bounding box           2,581.92 x 1,723.68 um    fixed (r13: width 1.5 x height, sites, rows)
 Core origin                 (360.00, 362.88)          pad ring, 40 um gap, whole sites and rows
-Notch                       from (2,040.00, 1,481.76) 65% of width and height, whole sites and rows
-Die                         3,305 x 2,447 um          core, 40 um gap and 320 um of pad ring
-Flat utilization            52.0%                     at sizing
+Notch                       from (2,038.08, 1,481.76) 65% of width and height, whole sites and rows
+Die                         3,302 x 2,447 um          core, 40 um gap and 320 um of pad ring
+Flat utilization            51.9%                     at the fixed outline, 52% within one point
 East pad row below notch    1,160.8 um                at least 14 pads of 80 um
 =========================== ========================= =========================================
 
-Run r13 sized the core again from the RTL after the freeze's two changes
-with a report's reason (the register merge and the registered fit
-update). 822,166 um2 of top-level cells, with the same partition and
-SRAMs, give an L of 3,903,761 um2 at 51.9%. The core box is 2,581.92 x
-1,723.68 um, with the notch from (2,038.08, 1,481.76). The die is
-3,302 x 2,447 um, and the east pad row is still 1,160.8 um.
+The outline comes from run r13, which sized the core from the RTL after the
+freeze's two changes with a report's reason (the register merge and the
+registered fit update): 822,166 um2 of top-level cells, with the same
+partition and SRAMs, gave an L of 3,903,761 um2 at 51.9%. Run r11 (commit
+9df2190), before those changes, had sized 825,811 um2 of top-level cells
+into a core of 2,584.32 x 1,723.68 um, a notch from (2,040.00, 1,481.76) and
+a die of 3,305 x 2,447 um at 52.0%.
 
 From commit b589291 on, the outline is fixed at r13's figures: the
 floorplan scripts set the die, core, notch and partition outline as
@@ -406,19 +407,20 @@ and reports the flat utilization at the fixed outline, which must stay
 within one point of 52%. The die's 3,302 x 2,447 um and the partition's
 716.16 x 858.06 um are also goals of the locked limits (die_area_um2).
 
-For example, (825,811 + 341,401 + 864,118) / 0.52 gives 3,906,404 um2 for
+For example, (822,166 + 341,401 + 864,118) / 0.52 gives 3,899,394 um2 for
 the L. The L is 1 - 0.35 x 0.35 = 87.75% of its bounding box, so the box is
-4,451,742 um2, which is 2,584.1 x 1,722.7 um at a width of 1.5 times the
+4,443,754 um2, which is 2,581.8 x 1,721.2 um at a width of 1.5 times the
 height. Rounding up to the 0.48 um site and the 3.78 um row (456 rows) and
-putting the notch on whole sites and rows gives an L of 3,907,608 um2 and
-52.0%. The width must also hold the middle row (partition, CTX and OFIFO with
+putting the notch on whole sites and rows gives an L of 3,903,761 um2 and
+51.9%. The width must also hold the middle row (partition, CTX and OFIFO with
 their channels) and the south row, and the height the two sample buffers,
-the partition and two 100 um station channels. In r11 the area sets both.
+the partition and two 100 um station channels. At this outline the area sets
+both.
 
 The pads are 80 x 180 um, 140 um inside the die edge, with a 40 um gap to the
 core for the core ring. The 14 east signal pads must fit below the notch line,
 so the south gap grows when the core edge below the notch is shorter than
-14 x 80 um. In r11 that edge is 1,160.8 um and the gap stays at 40 um
+14 x 80 um. In r18 that edge is 1,160.8 um and the gap stays at 40 um
 (42.88 um on the row grid). Havre-GBB pad list gives every pad's position.
 
 Earlier runs had more cells: run r4 (commit 2f24aec, TAPS 9 and the RTL
@@ -431,21 +433,21 @@ Macros
 Every SRAM is a kit strip with its pins on one long edge. They are placed R0
 (pins on the bottom edge) or MX (pins on the top edge), never rotated, with
 the pin edge toward the logic that uses it. Positions are the lower left
-corner in die coordinates from the r11 floorplan (commit 9df2190).
+corner in die coordinates from the floorplan of run r18 (commit 3942492).
 
 ============= ========== ===================== ====== ===================================================
 Instance      Macro      Lower left (um)       Orient Reason
 ============= ========== ===================== ====== ===================================================
 ``u_sb_l1``   2P 512x32  (360.00, 1,866.79)    R0     north arm's top edge, pins down to the partition
 ``u_sb_l5``   2P 512x32  (360.00, 362.88)      MX     south edge below SB_L1, pins up to the partition
-``u_corr``    partition  (440.00, 793.80)      R0     centred between the two sample buffers' pin edges
+``u_corr``    partition  (440.00, 797.58)      R0     centred between the two sample buffers' pin edges
 ``u_sum0``    1P 256x48  (1,085.49, 362.88)    MX     south edge beside SB_L5, pins up to ``gbb_sum``
 ``u_sum1``    1P 256x48  (1,721.97, 362.88)    MX     beside SUM0, pins up
-``u_shape``   1P 512x16  (2,707.51, 362.88)    MX     southeast corner, pins up to the fit unit
+``u_shape``   1P 512x16  (2,705.12, 362.88)    MX     southeast corner, pins up to the fit unit
 ``u_ctx``     1P 256x64  (1,087.49, 1,967.78)  R0     north arm's top edge beside SB_L1, pins down (see below)
-``u_ofifo``   2P 256x32  (2,241.49, 1,344.79)  R0     east edge under the notch line, beside the output pads
-``u_fitst``   1P 256x64  (2,159.84, 760.72)    MX     east edge, pins up into the fit channel
-``u_smst``    1P 256x64  (2,159.84, 1,019.50)  MX     east edge above the fit channel, pins up under OFIFO
+``u_ofifo``   2P 256x32  (2,239.09, 1,344.79)  R0     east edge under the notch line, beside the output pads
+``u_fitst``   1P 256x64  (2,157.44, 760.73)    MX     east edge, pins up into the fit channel
+``u_smst``    1P 256x64  (2,157.44, 1,019.51)  MX     east edge above the fit channel, pins up under OFIFO
 ============= ========== ===================== ====== ===================================================
 
 CTX first sat east of the partition under the notch line. Because the strips
@@ -455,9 +457,9 @@ die's global routing did not converge (run r4). At the north arm's top edge
 nothing has to cross it, and global routing converged with no overflow
 (run r6).
 
-The partition's north edge is 214.93 um below SB_L1's pin edge and its south
-edge 211.15 um above SB_L5's (r11). The two differ by one row because the partition
-sits on the row grid. Each sample buffer read bus therefore has the same
+The partition's north edge is 211.15 um below SB_L1's pin edge and its south
+edge 214.93 um above SB_L5's (r18; r11 had the two the other way round). The
+two differ by one row because the partition sits on the row grid. Each sample buffer read bus therefore has the same
 single station, and the read latency is 7 for both.
 
 Every macro has a 20 um halo, a placement blockage with no rows under it, and
@@ -484,13 +486,13 @@ north edge, the SB_L5 pins on the south edge and all others on the east
 edge, on Metal2 to Metal4.
 
 =========================== ===================== ===========================
-Figure                      Run r11               Log
+Figure                      Run r18               Log
 =========================== ===================== ===========================
 Cell area at sizing         341,401 um2           partition floorplan
 Outline                     716.16 x 858.06 um    partition floorplan
-Placed                      357,676 um2, 61%      partition placement
-After clock tree and repair 392,994 um2, 67%      partition clock tree
-Final                       393,302 um2, 67%      partition final stage
+Placed                      357,667 um2, 61%      partition placement
+After clock tree and repair 391,843 um2, 66%      partition clock tree
+Final                       392,536 um2, 66%      partition final stage
 =========================== ===================== ===========================
 
 The percentages are over the partition's core area. The flow's floorplan
@@ -505,8 +507,8 @@ Utilization
 Utilization is counted flat: the standard-cell area of both levels plus the
 SRAM area, over the L's area. The top-level figure counts the partition as
 its full outline instead of its cells, so it is always the higher one. With
-the r11 sizing figures the flat utilization is 52.0%, and the top-level figure
-is (825,811 + 614,508 + 864,118) / 3,907,608 = 59.0%. The floorplan check
+run r18's figures at the fixed outline the flat utilization is 51.9%, and the
+top-level figure is (822,166 + 614,508 + 864,118) / 3,903,761 = 58.9%. The floorplan check
 (``check_floorplan``) reports both after placement, holds the flat figure at
 the fixed outline to 52% within one point and after placement to at most 62%.
 
