@@ -36,6 +36,11 @@ r13 havre_gbb global route -0.804   -117.8 (all) -0.398 / -0.241 0             n
 r13 havre_gbb routed       +0.21    0            +0.055 / +0.052 0             n/a see record   2,558,174 (57% of the core, flow)
 r13 havre_gbb ECO round 3  +0.29    0            +0.055 / +0.046 0             n/a see record   r13 and a third ECO round
 r14 havre_gbb global route -1.088   -154.5 (all) -0.427 / -0.065 0             n/a see record   trial of rtl-mulpipe
+r16 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r16 havre_gbb routed       +0.059   0            +0.100 / +0.058 0             0   see record   after eco4's resize of one buffer
+r17 havre_gbb ECO round 3  -0.209   -0.219       +0.087 / +0.062 0             n/a see record   crashed (signal 11), see r18
+r18 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r18 havre_gbb routed       +0.102   0            +0.148 / +0.062 0             0   see record   release 1.0; shift hold -0.871
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
@@ -97,4 +102,9 @@ Records:
   partition as a netlist, a scripted ECO stage that resizes one buffer);
   the whole runs corr-r16 and top-r16 and the extra rules top-r16-extra on
   commit 84a648f (runs/r16_release_run.rst).
+* Run r17: ``make signoff`` of b209f2f from an empty folder, stopped by a
+  crash of the die's third ECO round; and run r18, release 1.0:
+  ``make signoff`` of 3942492 once from an empty folder, the whole runs
+  corr-r18 (pass) and top-r18 and the extra rules top-r18-extra
+  (runs/r18_release_run.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -23,35 +23,29 @@ that takes the die or the partition starts from the
 
 ## Status
 
-Run r16 built both levels with `make signoff` from an empty build folder
-(commit 04a236e) and was continued in that folder on later commits as its
-faults were fixed, each stage kept by the content of its inputs (see
-[Run r16](runs/r16_release_run.rst)). It is not the single clean run that a
-release needs, so release 1.0 is not made yet.
+Release 1.0 is commit 3942492 (tag `v1.0`). Run r18 built it with
+`make signoff` from a clean checkout into an empty build folder, once, with
+no stage carried over ([Run r18](runs/r18_release_run.rst)). The partition
+is signed off; the die passes every check but two, which are listed misses
+of this release, with their fixes on main after it (not yet built).
 
-- The partition is signed off on r16's layout, which the flow built from
-  synthesis: its whole run corr-r16 (commit 84a648f) ended
-  `SIGNOFF PASS gbb_corr: 28 passed`, with setup +0.219 ns, hold
-  +0.069 ns, LVS and drc clean, IR 0.069%, 11.89 mW, mutants 27 of 30
-  (control 17 of 20) and coverage 100%.
-- The die is not signed off. Its whole run top-r16 on r16's final database
-  and GDS (commit 84a648f) passed 28 checks: slack (setup +0.0595 ns, hold
-  +0.0576 ns), electrical, gatesim with the bench's test-mode run on the
-  stitched netlist, drc (0 markers), LVS (28 of 28), antenna, IR (0.373%),
-  power (60.47 mW), mutants (28 of 30, control 19 of 20), coverage and
-  goals. It failed clocks: in shift mode the ring and IF trees reach their
-  registers about 1.3 ns before the core tree, and the port registers'
-  skew reads 1.325 ns against 1.2 ns (signoff/pending). It also failed
-  levels, on an earlier failed partition run that it found first; with that
-  run moved aside, levels passes on the same checkout.
-- The die's own checks on r16's final database: flat timing func slow
-  +0.059 ns and hold +0.058 ns, the capture cycle passes, the scan shift
-  simulation passes on both levels' final netlists, the four-state run and
-  both floorplan checks pass. The die's flow checks fail on one item: 19
-  cells in the row under the notch have no VSS rail before fillers (the
-  fix is on main after r16 and needs the die rebuilt from its floorplan).
-- `make handoff` built all 24 views of both levels from r16's final
-  databases and its check passed.
+- The partition: its whole run corr-r18 ended `SIGNOFF PASS gbb_corr: 28
+  passed`, with setup +0.219 ns, hold +0.069 ns, LVS and drc clean, IR
+  0.069%, 11.89 mW, mutants 27 of 30 (control 17 of 20) and coverage 100%.
+- The die: its whole run top-r18 passes clocks (the port skew in shift mode
+  that failed in r16 is met, the scan clock now reaching the IF and ring
+  trees through two delay cells each), slack in functional mode (setup
+  +0.102 ns at func slow in the flow's own timing), electrical, coverage and
+  the other checks listed in the record. It fails two: hold in shift mode
+  at the slow corner, -0.871 ns at the ring's inputs `ring_in` and
+  `ring_latch` (17 endpoints), and grid, on the 8 supply pins of the four
+  delay cells, which the clock-tree stage left on no net (signoff/pending).
+- The die's own checks on r18's final database: its flow checks, the scan
+  shift simulation, the four-state run, both floorplan checks and the
+  hand-off check pass; flat timing and the capture cycle fail on the same
+  shift hold at the ring's inputs.
+- The GDS of r18 is byte-identical to that of an earlier folder carried on
+  to the same commit (r17), so the flow repeats at its pinned thread counts.
 
 The RTL was declared frozen from commit 6484d6f on. Two later changes each
 give top-r11's report line in their commit message: the register merge (rtl
@@ -71,17 +65,17 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.11 ns | r11 (partition), r13 |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r16, r16 (84a648f) |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r18, r18 (3942492) |
 | Routed setup / hold, die (signoff) | 0 / 0 | +0.0595 / +0.0576 ns (the whole run fails on clocks) | top-r16, r16 (84a648f) |
-| Flat timing, die with partition | 0 | setup func +0.059 / +0.770 ns, shift +0.623 / +5.281 ns (slow / fast); hold at least +0.058 ns | r16, signoff's corner factors |
-| Capture cycle of the scan test | 0 | setup +0.623 / +5.281 ns, hold +0.100 / +0.058 ns (slow / fast) | r16 |
-| Global routing overflow | 0 | partition 0, die 0 | r16 |
+| Flat timing, die with partition | 0 | setup func +0.066 / +0.761 ns, shift +0.473 / +5.252 ns (slow / fast); hold func +0.148 / +0.062 ns, shift -0.871 / +0.062 ns (missed at the ring's inputs) | r18 (3942492), signoff's corner factors |
+| Capture cycle of the scan test | 0 | setup +0.473 / +5.252 ns, hold -0.871 / +0.062 ns (slow / fast; missed at the ring's inputs) | r18 (3942492) |
+| Global routing overflow | 0 | partition 0, die 0 | r18 |
 | Router / DRC markers | 0 | partition 0 / 0; die 0 / 0; extra rules passed (decks 0 to 4 report 0) | corr-r16, top-r16, top-r16-extra |
 | LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r16, top-r16 |
 | Cells as placed | about 31,500 | partition 24,771; top 64,613 standard cells placed (r11) | corr-r11r, r11 |
 | Flat utilization | 52% | 51.9% at the fixed outline | r13 sizing, fixed from b589291 |
 | Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r16 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r16 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r18 |
 | Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run |
 | Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,199 | bench workload run, 905d385 |
 | Record window | at most 6,000 cycles | 2,310 | bench workload run, 905d385 |
@@ -109,8 +103,8 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit 69702fc ran it with an empty HOME in 985 s (niced, beside
-the extra rules' run of top-r16-extra) and printed `8 passed, 0 failed`.
+clone of commit 78436d7 ran it with an empty HOME in 1,171 s (niced, beside
+run r18's die flow) and printed `8 passed, 0 failed`.
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
@@ -165,34 +159,32 @@ stage reruns when the content of its inputs changes.
 
 ## Open items
 
-The pending list ([signoff/pending](signoff/pending)) holds the die's
-misses in run r16 (above). What else stays open:
+The pending list ([signoff/pending](signoff/pending)) holds the die's two
+misses in the release run r18 (above). What else stays open:
 
-- Release 1.0: one `make signoff` of one commit from an empty build folder,
-  ending `SIGNOFF PASS` on both levels. r16 started so, but went on in the
-  same folder over five commits.
-- The die's setup and hold margins are thin on r16: +0.059 ns at func slow
-  (after the scripted resize of one buffer) and +0.058 ns at fast, on a
-  removal check that hold repair does not take.
-- The third ECO round's fanout buffer read 0.9 ns kinder on the placement
-  estimate than extracted. A fourth ECO round of the same kind crashed in
-  its first setup repair (signal 11 in the global router's callback under
-  a cell swap); the scripted resize stage eco4 stands in, with a list that
-  names r16's instances and stops a rebuild that names them otherwise.
-- Global route: on the current flow's own placement and tree the die read
-  -2.232 ns after repair (r16), in the fit accumulator's adder paths; the
-  30% margins took r15's tree from -0.975 to -0.496 ns. The ECO rounds
-  close the rest; the global-route stage repairs no setup.
-- The row under the notch lost its upper VSS rail east of the notch's west
-  edge (19 cells in r16 reach the grid through the fillers' rails). The
-  floorplan on main after r16 keeps that rail; it has passed placement and
-  the flow checks, not routing or signoff.
+- The two misses' fixes are on main after the release and have not been
+  built: the flow's constraints give `ring_in` and `ring_latch` the scan
+  port budget against clk_scan, so the stages repair their hold (78436d7),
+  and the clock-tree stage joins the delay cells' supply pins itself, since
+  `global_connect` skips a dont_touch instance (0a20069). Both need the die
+  rebuilt (the first from its floorplan) and a new release run.
+- A round of flow/eco.tcl whose first edit is a cell or pin swap crashes
+  (signal 11 in `grt::GlobalRouter::addDirtyNet`: r16's fourth round, r17's
+  third). The die therefore has two such rounds and then a scripted resize
+  (eco3, flow/eco_resize.tcl), which took r18 from -0.209 to +0.102 ns.
+  The crash itself is not understood: removing the guides, placement
+  parasitics or a created net did not avoid it, and loading the guides
+  did, but then `repair_design` stopped on RSZ-0074.
+- Margins: func slow setup +0.102 ns meets the rounds' +0.1 ns target; hold
+  at fast is +0.062 ns against +0.08 ns, on a removal check that hold repair
+  does not take.
+- Global route: the die reads -2.261 ns after repair (r18), in the fit
+  accumulator's adder paths; the ECO rounds close the rest, starting from
+  -1.619 ns after detailed routing.
 - The kit's extra rules run in a run of their own, as at a release, since
-  one of their decks takes over an hour on the die. On r16's final GDS they
-  pass (top-r16-extra, 132 minutes). Deck 5's 89 M2.d and 19 M3.d markers,
-  which signoff does not count, lie inside the black-box partition's
-  outline; in top-r15-extra the files showed signoff's flattened copy
-  there without vias that the die's GDS has.
+  one of their decks takes over an hour on the die (top-r18-extra; r16's
+  GDS passed them in top-r16-extra, deck 5's markers inside the black-box
+  partition's outline, as in top-r15-extra).
 - signoff times the standard cells with the flow platform's copy of the
   kit's Liberty (revision 0.1.3); the kit in the PDK carries 0.1.4, which
   read 0.09 ns slower on r13e's worst setup path. The flow follows signoff.
