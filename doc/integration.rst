@@ -84,15 +84,18 @@ own, so the budget is shared out between the levels:
 =========== ============ ======================== ===========================
 Level       Share        Measured                 Run
 =========== ============ ======================== ===========================
-die         2%           VDD 0.390%, VSS 0.291%   top-r13e
-partition   1%           0.066% (0.79 mV)         corr-r13b
+die         2%           VDD 0.373%, VSS 0.298%   top-r16 (r18: not measured)
+partition   1%           0.069% (0.83 mV)         corr-r18
 =========== ============ ======================== ===========================
 
 A top that reuses the partition must keep its own drop at the partition's
-pins within 2%. The die draws 60.46 mW in the bench's sustained workload,
-the partition's 11.93 mW included (top-r13e). The supply nets' current
-density stays at 0.703 of the technology LEF's limit at worst (VDD Via1,
-``make em-top`` on top-r13e).
+pins within 2%. The die draws 60.48 mW in the bench's sustained workload,
+the partition's 11.89 mW included (top-r18). In top-r18 the IR check could
+not run, since the four scan clock delay cells' supply pins were on no net
+(a miss of the release, fixed on main); r16's die, on the same grid without
+those cells, read the figures above. The supply nets' current density
+stays at 0.754 of the technology LEF's limit at worst (VSS Via1, ``make
+em-top`` on top-r16).
 
 Power-up and reset
 ------------------
@@ -156,8 +159,8 @@ a full period against its 1 ns of hold. The constraints create ``clk_out`` on th
 ``out_clk`` port as the core clock divided by 2, with its latency
 propagated through the toggle flop and the pad, and move the checks to
 those edges with two multicycle settings on these ports alone. At 10 pF the
-worst setup slack at the port is +0.850 ns (``out_data[1]``) and the worst
-hold slack +5.887 ns (``out_valid``), in top-r13e. A board that loads
+worst setup slack at the port is +0.449 ns (``out_data[1]``) and the worst
+hold slack +6.288 ns (``out_valid``), in top-r18. A board that loads
 ``out_clk`` differently from the data pads changes the skew between them.
 
 Ring programming
@@ -276,40 +279,44 @@ mean clock arrival at its registers.
 Its single clock ``clk`` reaches 2,676 register clock pins through the
 partition's own tree, whose latency a top allows for when it balances its
 tree. The figures are OpenSTA's ``report_clock_latency`` in the sessions
-that write the hand-off views of r11's layout, rising edges, with the 5% OCV
-derates of the constraints:
+that write the hand-off views of r18's layout (``make handoff``), rising
+edges, with the 5% OCV derates of the constraints:
 
 ======= ================== ================= ==========
 Corner  Earliest pin (ns)  Latest pin (ns)   Skew (ns)
 ======= ================== ================= ==========
-slow    1.209              1.651             0.441
-typical 0.775              1.054             0.279
-fast    0.541              0.727             0.185
+slow    1.218              1.604             0.386
+typical 0.784              1.035             0.250
+fast    0.542              0.733             0.190
 ======= ================== ================= ==========
 
 The Liberty views carry the tree's delay as the clock pin's
-``min_clock_tree_path`` and ``max_clock_tree_path`` (1.273 to 1.606 ns at
+``min_clock_tree_path`` and ``max_clock_tree_path`` (1.282 to 1.527 ns at
 the slow corner). In this die the partition's clock pin stays on the tree
 that the builder makes for macros, which reaches it earlier than the top's
-registers, by about the partition's own latency. Flat timing of r13e with
-the partition inside meets setup and hold in both modes at the slow and
-fast corners, hold by at least +0.044 ns.
+registers, by about the partition's own latency. Flat timing of r18 with
+the partition inside meets setup and hold in functional mode at the slow
+and fast corners (setup +0.066 / +0.761 ns, hold +0.148 / +0.062 ns); in
+shift mode it meets setup and misses hold at the slow corner at the ring's
+inputs only (above).
 
 Open items
 ----------
 
-The die and the partition pass every check of their last whole runs
-(top-r15 and corr-r13b), but not yet from one clean rebuild. These items
-stand open (README, Open items):
+The partition is signed off (corr-r18). The die of release 1.0 misses four
+checks of its whole run top-r18, each a row of signoff/pending
+(README, Open items):
 
-* ``make signoff`` has not run end to end. r15's die starts from r13's
-  clock-tree database and holds r11's partition.
-* Detailed routing still starts about 1 ns short of setup, and the first ECO
-  round from -1.541 ns (r15), on nets that detour round the wide SRAMs.
-* The kit's extra rules run outside the whole runs, as at a release
-  (top-r15-extra); deck 5's 118 markers lie inside the black-box partition.
+* Shift hold at the slow corner at ``ring_in`` and ``ring_latch``
+  (-0.871 ns; above, Test mode and scan). Fixed on main, not built.
+* The four scan clock delay cells' supply pins are on no net in the
+  database (grid), so the IR check could not run. They sit on the rows'
+  rails in the layout, and LVS passes. Fixed on main, not built.
+* One drc marker, Metal2 space, on the top edge of the FITST SRAM at
+  (2296.44, 879.48).
 * The fit accumulator's multiplies and the carrier loop's accumulate bind
-  setup at global route (-0.975 ns in r15, closed by the ECO rounds).
+  setup at global route (-2.261 ns in r18, closed by the ECO rounds and the
+  scripted resize).
 * Area: the die holds about 2.7 times the planned cell count, mostly the fit
   unit, the sum queue and the ring's shadow and status registers.
 * The flow leaves the forwarded clock's output checks out of its multi-corner
@@ -318,3 +325,5 @@ stand open (README, Open items):
 * Mutants that the bench cannot show are listed with their reasons in the
   run record of r15; ``gbb_corr_flush.sv:111`` could be shown and is not
   caught yet.
+* The kit's extra rules on r18's GDS (top-r18-extra) had not ended when
+  these notes were written; r16's GDS passed them.

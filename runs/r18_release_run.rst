@@ -143,7 +143,60 @@ corr-r18, the partition's whole run at ``-j 6`` with ``--record``, ended
 IR 0.069%, 11.89 mW, mutants 27 of 30 (90%, control 85%), coverage 100% of
 lines and branches, drc 0 markers, LVS clean; r16's figures again.
 
-top-r18, the die's whole run at ``-j 8`` with ``--record``: ⟨TOP⟩
+top-r18, the die's whole run at ``-j 8`` with ``--record``, ended
+``SIGNOFF FAIL havre_gbb (not signed off): 26 passed; failed: grid, ir, drc,
+slack`` (about 57 minutes, started at 8,500 s of the run):
+
+=============== ======= ===================================================
+Check           Result  Figure or line
+=============== ======= ===================================================
+slack           FAIL    setup +0.1019 ns (func slow); hold
+                        ``hold/shift/slow_1p08V_125C`` -0.87105 ns,
+                        ``ring_latch`` to ``u_core.status_request_reg/D``,
+                        17 of 14,182 endpoints (all from ``ring_in`` and
+                        ``ring_latch``); every other mode and corner meets
+clocks          pass    16 of 16; port skew at worst 0.425 ns (r16 failed
+                        at 1.3248 ns against 1.2); clock pins at typical at
+                        worst 90.2 ps
+grid            FAIL    ``pins``: the 8 supply pins of the four
+                        ``scan_clk_delay_*`` cells are on no net
+ir              ERROR   could not count those four cells' current, for the
+                        same reason
+drc             FAIL    1 marker, rule M2.b (Metal2 space 0.21 um) at
+                        (2296.44, 879.48), on the top edge of
+                        ``u_core.u_fitst.u_macro``; no standard cell lies
+                        within 3 um
+lvs             pass    28 of 28
+electrical      pass    19 of 19; the 12 output pads' board load held to
+                        their tables' range
+gatesim         pass    24 of 24, the test-mode run on the stitched final
+                        netlist included
+power           pass    60.48 mW (typical corner, the workload)
+mutants         pass    28 of 30 by the design's own bench (93.3%),
+                        control 19 of 20 (95%)
+coverage        pass    99.5% of lines, 99.3% of branches
+levels, goals   pass    the partition's passing run corr-r18 found; 9 of 9
+                        goals
+=============== ======= ===================================================
+
+Two of the four come from one fault of the release flow: the clock-tree
+stage marks the four delay cells dont_touch, and ``global_connect`` skips
+such an instance (``ODB-0383``), so their supply pins stayed on no net. In
+the layout the cells sit on the rows' rails (LVS passes), but signoff's grid
+check fails them and its IR check cannot count their current. Commit
+0a20069 joins the pins in the stage itself. The slack miss is the shift
+hold at the ring's inputs that r17's folder showed first (above; fix
+78436d7). The drc marker is new: r16's layout had none at that place, and
+the detailed router reported 0 violations; it lies on FITST's top edge,
+where signoff reads the SRAM as a black box, and it was located by its
+coordinates only.
+
+With ``--record`` both runs wrote their figures to runs/signoff.csv, the
+die's from a failing run.
+
+top-r18-extra, the kit's extra rules on the same final GDS at ``-j 4``,
+started with the die's whole run and had not ended when this record was
+written.
 
 Own scripts
 -----------
@@ -182,11 +235,26 @@ The ECO rounds repair to +0.1 ns of setup and +0.08 ns of hold over
 signoff's own limits with its corner factors, and the scripted resize to
 +0.1 ns of setup, so that re-routing the changed nets and the final
 extraction cannot take a met path below zero. The flow's per-mode timing of
-the final database (r17's folder, the same GDS) reads func slow setup
+the final database reads func slow setup
 +0.102 ns and hold +0.062 ns at fast: setup reaches the target, hold does
 not (a removal check that hold repair does not take, as in r16).
 
 Open
 ----
 
-⟨OPEN⟩
+Release 1.0 stands with these misses of the die, each a row of
+signoff/pending:
+
+* shift hold at the slow corner at ``ring_in`` and ``ring_latch``
+  (-0.871 ns; fix 78436d7 on main, not built): the flat timing and the
+  capture cycle fail on the same paths;
+* grid and ir, the delay cells' supply pins (fix 0a20069 on main, not
+  built); r16's IR on the same grid without those cells was 0.373%;
+* drc, one Metal2 space marker on FITST's top edge, not yet located to a
+  net.
+
+Both fixes change the die from its floorplan (the constraints) and its
+clock trees on, so they need a new ``make signoff`` run. The crash of a
+repair round whose first edit is a swap is not understood (Run r17 above);
+the scripted resize stands in for the third round. The extra rules' run
+top-r18-extra was still running at the end of the session.

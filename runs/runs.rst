@@ -40,7 +40,7 @@ r16 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0
 r16 havre_gbb routed       +0.059   0            +0.100 / +0.058 0             0   see record   after eco4's resize of one buffer
 r17 havre_gbb ECO round 3  -0.209   -0.219       +0.087 / +0.062 0             n/a see record   crashed (signal 11), see r18
 r18 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
-r18 havre_gbb routed       +0.102   0            +0.148 / +0.062 0             0   see record   release 1.0; shift hold -0.871
+r18 havre_gbb routed       +0.102   0            +0.148 / +0.062 0             1   see record   release 1.0; shift hold -0.871
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and

@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r16.png" width="300" alt="routed correlator partition, run r16"> <img src="runs/havre_gbb_routed_r16.png" width="360" alt="routed die, run r16">
+<img src="runs/gbb_corr_routed_r18.png" width="300" alt="routed correlator partition, run r18"> <img src="runs/havre_gbb_routed_r18.png" width="360" alt="routed die, run r18">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -26,20 +26,24 @@ that takes the die or the partition starts from the
 Release 1.0 is commit 3942492 (tag `v1.0`). Run r18 built it with
 `make signoff` from a clean checkout into an empty build folder, once, with
 no stage carried over ([Run r18](runs/r18_release_run.rst)). The partition
-is signed off; the die passes every check but two, which are listed misses
-of this release, with their fixes on main after it (not yet built).
+is signed off. The die is not: four checks of its whole run fail, listed
+misses of this release, two of them with fixes on main after it (not yet
+built).
 
 - The partition: its whole run corr-r18 ended `SIGNOFF PASS gbb_corr: 28
   passed`, with setup +0.219 ns, hold +0.069 ns, LVS and drc clean, IR
   0.069%, 11.89 mW, mutants 27 of 30 (control 17 of 20) and coverage 100%.
-- The die: its whole run top-r18 passes clocks (the port skew in shift mode
-  that failed in r16 is met, the scan clock now reaching the IF and ring
-  trees through two delay cells each), slack in functional mode (setup
-  +0.102 ns at func slow in the flow's own timing), electrical, coverage and
-  the other checks listed in the record. It fails two: hold in shift mode
-  at the slow corner, -0.871 ns at the ring's inputs `ring_in` and
-  `ring_latch` (17 endpoints), and grid, on the 8 supply pins of the four
-  delay cells, which the clock-tree stage left on no net (signoff/pending).
+- The die: its whole run top-r18 ended `SIGNOFF FAIL havre_gbb: 26
+  passed; failed: grid, ir, drc, slack`. It passes clocks (the port skew in
+  shift mode that failed in r16 is met, 0.425 ns against 1.2, the scan clock
+  now reaching the IF and ring trees through two delay cells each), LVS (28
+  of 28), electrical, gatesim, power, mutants and coverage, and setup at
+  func slow by +0.102 ns. Its misses: hold in shift mode at the slow corner,
+  -0.871 ns at the ring's inputs `ring_in` and `ring_latch` (17 endpoints);
+  grid, the 8 supply pins of the four delay cells, which the clock-tree stage
+  left on no net, and with it ir, which could not count their current; and
+  one drc marker (Metal2 space) on the top edge of the FITST SRAM. Each is a
+  row of signoff/pending.
 - The die's own checks on r18's final database: its flow checks, the scan
   shift simulation, the four-state run, both floorplan checks and the
   hand-off check pass; flat timing and the capture cycle fail on the same
@@ -66,25 +70,25 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.11 ns | r11 (partition), r13 |
 | Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r18, r18 (3942492) |
-| Routed setup / hold, die (signoff) | 0 / 0 | +0.0595 / +0.0576 ns (the whole run fails on clocks) | top-r16, r16 (84a648f) |
+| Routed setup / hold, die (signoff) | 0 / 0 | +0.102 / -0.871 ns (hold missed in shift at the slow corner, ring inputs; functional hold met) | top-r18, r18 (3942492) |
 | Flat timing, die with partition | 0 | setup func +0.066 / +0.761 ns, shift +0.473 / +5.252 ns (slow / fast); hold func +0.148 / +0.062 ns, shift -0.871 / +0.062 ns (missed at the ring's inputs) | r18 (3942492), signoff's corner factors |
 | Capture cycle of the scan test | 0 | setup +0.473 / +5.252 ns, hold -0.871 / +0.062 ns (slow / fast; missed at the ring's inputs) | r18 (3942492) |
 | Global routing overflow | 0 | partition 0, die 0 | r18 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0; extra rules passed (decks 0 to 4 report 0) | corr-r16, top-r16, top-r16-extra |
-| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r16, top-r16 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 1 (M2.b at FITST's top edge) | corr-r18, top-r18 |
+| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r18, top-r18 |
 | Cells as placed | about 31,500 | partition 24,771; top 64,613 standard cells placed (r11) | corr-r11r, r11 |
 | Flat utilization | 52% | 51.9% at the fixed outline | r13 sizing, fixed from b589291 |
-| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r16 |
+| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r18 |
 | Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r18 |
 | Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run |
 | Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,199 | bench workload run, 905d385 |
 | Record window | at most 6,000 cycles | 2,310 | bench workload run, 905d385 |
 | Block time | at most 6,144 cycles | 4,303 | bench workload run |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 17 of 20) | top-r16, corr-r16 |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | top-r16, corr-r16 |
-| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.373% (VDD), fed at its 16 core supply pads | corr-r16, top-r16 |
-| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.754 (VSS Via1), 0 of 762,761 segments over | make em-corr on corr-r16, make em-top on top-r16 |
-| Power (workload) | none given | die 60.47 mW (typical corner, test=workload); partition alone 11.89 mW | top-r16, corr-r16 |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 17 of 20) | top-r18, corr-r18 |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | top-r18, corr-r18 |
+| Static IR drop | 1% partition, 2% top | partition 0.069% (corr-r18); die not measured in top-r18 (the delay cells' pins), 0.373% (VDD) on r16's die | corr-r18, top-r16 |
+| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.754 (VSS Via1), 0 of 762,761 segments over | make em-corr on corr-r18, make em-top on top-r16 |
+| Power (workload) | none given | die 60.48 mW (typical corner, test=workload); partition alone 11.89 mW | top-r18, corr-r18 |
 
 ## Building and testing
 
@@ -159,15 +163,15 @@ stage reruns when the content of its inputs changes.
 
 ## Open items
 
-The pending list ([signoff/pending](signoff/pending)) holds the die's two
+The pending list ([signoff/pending](signoff/pending)) holds the die's four
 misses in the release run r18 (above). What else stays open:
 
-- The two misses' fixes are on main after the release and have not been
-  built: the flow's constraints give `ring_in` and `ring_latch` the scan
+- Two of the misses have fixes on main after the release, not yet built
+  (the drc marker on FITST's top edge has none yet): the flow's constraints give `ring_in` and `ring_latch` the scan
   port budget against clk_scan, so the stages repair their hold (78436d7),
   and the clock-tree stage joins the delay cells' supply pins itself, since
-  `global_connect` skips a dont_touch instance (0a20069). Both need the die
-  rebuilt (the first from its floorplan) and a new release run.
+  `global_connect` skips a dont_touch instance (0a20069), which also lets
+  the IR check run again. Both need the die rebuilt (the first from its floorplan) and a new release run.
 - A round of flow/eco.tcl whose first edit is a cell or pin swap crashes
   (signal 11 in `grt::GlobalRouter::addDirtyNet`: r16's fourth round, r17's
   third). The die therefore has two such rounds and then a scripted resize
