@@ -219,6 +219,9 @@ From make/signoff.sh's own checks on the final databases:
   the partition's 357,667 um2 placed, 0 misses);
 * electromigration of the partition's supplies passes at 0.573 of the
   limit (VDD Via1, on corr-r18's currents);
+* electromigration of the die's supplies fails to run: it reads the
+  currents of signoff's IR check, which top-r18 could not count (``em_check:
+  FAIL, input not read``); r16's die passed at 0.754 of the limit;
 * ``make handoff``: 24 views of both levels, check PASS (clock-to-output
   0.777 to 1.783 ns for the partition, 2.601 to 6.435 ns for the die).
 
