@@ -325,5 +325,5 @@ checks of its whole run top-r18, each a row of signoff/pending
 * Mutants that the bench cannot show are listed with their reasons in the
   run record of r15; ``gbb_corr_flush.sv:111`` could be shown and is not
   caught yet.
-* The kit's extra rules on r18's GDS (top-r18-extra) had not ended when
-  these notes were written; r16's GDS passed them.
+* The kit's extra rules on r18's GDS (top-r18-extra) fail only on the same
+  Metal2 space marker.

@@ -194,9 +194,12 @@ coordinates only.
 With ``--record`` both runs wrote their figures to runs/signoff.csv, the
 die's from a failing run.
 
-top-r18-extra, the kit's extra rules on the same final GDS at ``-j 4``,
-started with the die's whole run and had not ended when this record was
-written.
+top-r18-extra, the kit's extra rules on the same final GDS (``--only drc``
+with ``extra_rules = true``, ``-j 4``, 103 minutes) failed drc on 3 of 4
+items passed: its one failing item is the same M2.b marker at
+(2296.44, 879.48) as top-r18's. The extra decks themselves added no
+failing item. make/signoff.sh ended ``make signoff: gbb_corr PASS,
+havre_gbb FAIL, extra rules FAIL, own scripts 7 passed 3 failed, 14661 s``.
 
 Own scripts
 -----------
@@ -259,5 +262,4 @@ signoff/pending:
 Both fixes change the die from its floorplan (the constraints) and its
 clock trees on, so they need a new ``make signoff`` run. The crash of a
 repair round whose first edit is a swap is not understood (Run r17 above);
-the scripted resize stands in for the third round. The extra rules' run
-top-r18-extra was still running at the end of the session.
+the scripted resize stands in for the third round.

@@ -186,9 +186,9 @@ misses in the release run r18 (above). What else stays open:
   accumulator's adder paths; the ECO rounds close the rest, starting from
   -1.619 ns after detailed routing.
 - The kit's extra rules run in a run of their own, as at a release, since
-  one of their decks takes over an hour on the die (top-r18-extra; r16's
-  GDS passed them in top-r16-extra, deck 5's markers inside the black-box
-  partition's outline, as in top-r15-extra).
+  one of their decks takes over an hour on the die. On r18's GDS
+  (top-r18-extra, 103 minutes) they fail only on the same M2.b marker as
+  top-r18; r16's GDS passed them (top-r16-extra).
 - signoff times the standard cells with the flow platform's copy of the
   kit's Liberty (revision 0.1.3); the kit in the PDK carries 0.1.4, which
   read 0.09 ns slower on r13e's worst setup path. The flow follows signoff.
