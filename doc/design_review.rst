@@ -10,7 +10,9 @@ specification and in Havre-GBB interfaces, and this table only points to
 them.
 
 Bench runs are named by their plusargs (``+test=channels`` is the run
-``test=channels``). A run marked planned does not exist yet.
+``test=channels``). In run r18 every bench run named below passed on the RTL
+and, from four start states each, on the synthesized and the final netlists
+of the die.
 
 Review table
 ------------
@@ -55,10 +57,12 @@ Review table
        event too, and the PPS settings are lost after an even number of
        writes.
      - serious
-     - Every toggle receiver loads its previous-value flop from its
-       synchronized input while its own domain is in reset. The core ignores
-       IF events while ``capture_run`` is 0 and sends the IF settings again
-       when capture starts (see DR-13).
+     - The toggle senders and receivers of every crossing, with their held
+       data, are reset by ``rst_n`` alone, which resets both sides, so
+       neither ``core_reset`` nor ``capture_run`` can create an event or
+       clear the IF settings. The core ignores IF events while its
+       synchronized copy of the IF domain's ``if_ready`` flag is 0, and sends
+       the IF settings again when that flag rises (see DR-13).
      - ``test=reset_core``, ``test=reset_capture``, ``test=reset_die``,
        ``test=reset_all``
    * - DR-4
@@ -70,9 +74,12 @@ Review table
        synchronizers are bypassed and the internal reset requests are gated
        off by ``test_mode``.
      - scan shift simulation (``make scan-shift``, tb/run_scan_shift.sh):
-       alternating and random patterns through all 8 chains of the placed
-       die's netlist pass, and a copy whose test-mode reset bypass was
-       removed fails on 6 chains; not yet run on the routed netlists
+       in run r18 alternating and random patterns pass through all 8 chains
+       of the die's final netlist (9,405 flops) and the partition's 3 chains
+       (2,676 flops). On an early placed netlist, a copy without the
+       test-mode bypass of the core unit reset failed on 6 chains.
+       ``test=test_mode`` starts every domain on ``scan_clk`` from ``rst_n``
+       alone
    * - DR-5
      - A ``ring_latch`` after a short shift (a glitch, a host error, or the
        first transfer after reset while the ring's reset synchronizer takes
@@ -81,8 +88,8 @@ Review table
        or reset a domain.
      - serious
      - A latch is accepted only after exactly 256 ``ring_clk`` edges since
-       the last latch or reset. Any other count keeps the old shadow and
-       increments ``framing_count``.
+       the last latch or reset. Any other count except zero, which is a
+       status read, keeps the old shadow and increments ``framing_count``.
      - ``test=ring`` (latches after 255 and 257 bits, first transfer after
        reset with a gated ring clock)
    * - DR-6
@@ -105,8 +112,10 @@ Review table
        over the area of the L. The partition is sized for about 60% density,
        and the floorplan check prints the top-level figure beside the flat
        one.
-     - floorplan check in ``make ci``, again when the outline is fixed at
-       RTL freeze
+     - floorplan check in ``make ci`` and ``make signoff``. Since the
+       outline was fixed, the check holds the flat figure at that outline to
+       52% within one point. Run r18: 51.9% flat from synthesis, 55.1% flat
+       and 61.7% top-level after placement
    * - DR-8
      - The east side needs 14 signal pads (1,120 um of pad row), but the plan
        put the ring pads beside the notch and left only 1,040 um of core edge
@@ -125,9 +134,10 @@ Review table
      - The reads of one iteration stream at one per cycle, and the loop that
        needs several cycles runs from iteration to iteration. Two channels
        are interleaved so that one channel's solve overlaps the other's
-       reads, which gives F = 364 cycles at TAPS = 9 and 396 at TAPS = 11.
+       reads, which gives F = 332 cycles at TAPS = 7, as built (364 at
+       TAPS = 9 and 396 at TAPS = 11).
      - ``test=workload`` (16 epochs in one block, 8 iterations),
-       ``FIGURE fit_window_cycles``
+       ``FIGURE fit_window_cycles``: 2,199 cycles in run r18
    * - DR-10
      - The host window added the fits (40 us), the observable unit (8 us) and
        the output (6.4 us) to 54.4 us, over 50 us. It closes only because the
@@ -136,7 +146,8 @@ Review table
      - A record starts as soon as its channel's fit ends and leaves while
        later fits run. After the last dump this gives about 4,928 cycles
        (41 us).
-     - ``test=workload``, ``FIGURE record_window_cycles``
+     - ``test=workload``, ``FIGURE record_window_cycles``: 2,310 cycles in
+       run r18
    * - DR-11
      - The floorplan sketch put SHAPE, FITST and the fit unit in the north
        arm, and the text put them in the south bar. FITST (784.5 um) does not
@@ -145,7 +156,9 @@ Review table
      - The text stands (fit unit, SHAPE and FITST in the south bar). The
        sketch is drawn as a schematic and the floorplan script gives the
        coordinates.
-     - planned: first placement of the top and its layout picture
+     - first placement of the top (run r1) and its layout picture. In the
+       floorplan of run r18 SHAPE and FITST sit in the south bar, below the
+       notch line
    * - DR-12
      - The first flush after a channel is enabled adds to the sums that the
        bank held from the channel's earlier use, or from before a core
@@ -187,14 +200,17 @@ Review table
        domains on ``clk_scan``) is added to the test plan of the
        specification. It is built together with the scan chains.
      - capture-mode timing (flow/capture_timing.tcl with
-       constraints/havre_gbb.capture.sdc) on the top's clock-tree database
-       of run r4 with estimated parasitics: setup +0.114 ns and hold
-       +0.024 ns at the fast corner; not yet run on the routed die
+       constraints/havre_gbb.capture.sdc) on the routed die of run r18 with
+       extracted parasitics: setup +0.473 ns (slow) and +5.252 ns (fast),
+       hold +0.062 ns at the fast corner but -0.871 ns at the slow corner,
+       on paths from ``ring_latch`` into the ring. That hold miss is
+       open. Its fix, a ``clk_scan`` budget on the two ports in the flow's
+       constraints, has not yet been built
    * - DR-16
      - Channels could not be disabled or reloaded while capture is stopped,
        because the enables waited for a block start that never came.
      - minor
      - While ``capture_run`` is 0 the enables take effect as soon as the
-       engine, loop, fit and observable units are idle. Indirect writes are
-       checked against the effective enable.
+       engine, sum, loop, fit and observable units are idle. Indirect writes
+       are checked against the effective enable.
      - ``test=channels`` (enables and reloads with capture stopped)

@@ -72,7 +72,7 @@ inputs are registered once inside it.
 =============================== ===== =====================================================
 Port                            Dir   Use
 =============================== ===== =====================================================
-``clk``                         in    core clock (``clk_core``, ``clk_scan`` in shift)
+``clk``                         in    core clock (``clk_core``, ``clk_scan`` in test mode)
 ``rst_n``                       in    core unit reset, synchronous release
 ``scan_en``                     in    scan shift enable
 ``scan_in[2:0]``                in    scan chain inputs
@@ -104,7 +104,8 @@ Port                            Dir   Use
 ``fl_i[23:0]``, ``fl_q[23:0]``  out   signed partial sums
 ``ep_valid``                    out   epoch snapshot valid (one cycle)
 ``ep_chan[3:0]``                out   channel
-``ep_first``                    out   first epoch since the channel was enabled
+``ep_first``                    out   first epoch since the channel was enabled or
+                                      the core units left reset
 ``ep_time[45:0]``               out   receiver time of the dump boundary
 ``ep_chip[13:0]``               out   code chip count at the boundary
 ``ep_code_frac[31:0]``          out   code phase fraction at the boundary
@@ -144,11 +145,13 @@ the number of bits shifted since the last latch or reset:
 * any other number: the shadow is kept and the framing error count is
   incremented.
 
-In every case the shift register is then loaded with the status word and the
-count restarts from zero. The ring's reset synchronizer uses the first two
-``ring_clk`` edges after ``rst_n`` rises, so before its first transfer the
-host gives at least two edges with ``ring_latch`` low and then one latch with
-nothing shifted.
+In every case the shift register is then cleared, so that it can take the
+status word (see Status word), and the count restarts from zero. The ring's
+reset synchronizer uses the first two ``ring_clk`` edges after ``rst_n``
+rises, so before its first transfer the host gives two edges with
+``ring_latch`` low and then one latch, which the ring takes as a status
+read. Any further edge before that latch shifts a bit in, and the latch then
+counts as a framing error.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -180,7 +183,9 @@ Bits       Field                   Meaning
 [255:204]  reserved                write 0
 ========== ======================= ===================================================
 
-Every accepted latch copies all fields at once. A toggle field acts when its
+Every accepted latch copies all fields at once, except that while an
+indirect write waits for its memory, ``cmd_target``, ``cmd_addr`` and
+``cmd_data`` keep the values of the waiting write. A toggle field acts when its
 new value differs from the value of the previous accepted latch. A time set
 reaches the IF domain within 1 us of its latch, so a time mark given later
 than that is stamped with the new time.
@@ -210,8 +215,10 @@ Bits       Field                   Meaning
 ========== ======================= ===================================================
 
 Counts saturate at 255 unless said otherwise. ``status_clear_go`` clears the
-worst figures and the overrun, FIFO-drop and refused counts; ``rst_n`` clears
-everything. Each latch requests a snapshot from the core, which is merged
+worst figures and the overrun, FIFO-drop and refused counts, and ``rst_n``
+clears everything. A core reset clears ``lat_l1``, ``lat_l5``,
+``fit_window`` and ``record_window``, which the core units hold, and keeps
+every other field. Each latch requests a snapshot from the core, which is merged
 into the shift register at the ninth shift, while only reserved bits have
 left on ``ring_out``. The host therefore reads status taken about 40 ns after
 its latch, as long as ``ring_clk`` stays at 10 MHz or below.
@@ -248,7 +255,7 @@ Channel enables
 ~~~~~~~~~~~~~~~
 
 The effective enables follow ``ch_enable`` at the next block start. While
-``capture_run`` is 0 they follow it as soon as the engine, loop, fit and
+``capture_run`` is 0 they follow it as soon as the engine, sum, loop, fit and
 observable units are idle, so the host can disable and reload channels
 without running capture.
 
@@ -263,7 +270,7 @@ Word Content                                  Written by Read by
 0    carrier phase {cycles[31:0], frac[31:0]} engine     engine
 1    {code_frac[31:0], 18'b0, chip[13:0]}     engine     engine
 2    {38'b0, lfsr_b[12:0], lfsr_a[12:0]}      engine     engine
-3    {code_rate[31:0], carr_freq[31:0]}       loop       engine, loop
+3    {code_rate[31:0], carr_freq[31:0]}       loop       engine
 4    {code_base[31:0], freq_int[31:0]}        loop       loop
 5    {valid, 15'b0, ip[23:0], qp[23:0]}       loop       loop
 6    code setting (below)                     host       engine
@@ -323,7 +330,9 @@ Shared resources
 Resource     Outcome where requests meet
 ============ ======================================================================
 CTX          engine first, then loop, then indirect writes; a waiting request keeps
-             its place. Engine and loop never touch the same word in one block.
+             its place. Engine and loop share only word 3, which the loop writes
+             after the channel's dump and the engine reads when it fetches the
+             channel for its next slot, in a later block.
 SUM0, SUM1   per memory: flush read-modify-write first, then loop reads, then fit
              reads. A dump is read only after its last flush word is written.
 SHAPE        fit reads; an indirect write is taken only with every channel
