@@ -178,6 +178,72 @@ if top == "havre_gbb":
         top_cell.insert(pya.CellInstArray(bondpad.cell_index(), inst.trans * offset))
     print("gds: %d bond pads" % len(pads))
 
+# Notches at macro pins. Where the router leaves a pin with a wire that runs over the
+# pin's end and turns off it a little to one side, the deck's Metal2 space check
+# measures corner to corner across the wire (run r18: 0.209 um at FITST's
+# A_BIST_DIN[12], one M2.b marker; the router reported none). We widen the turning
+# wire beside such a notch by a strip of the same net, as long as the space rule, so
+# that its edge lines up with the pin's.
+space_rule = 210
+macro_prefixes = ("RM_IHPSG13_", "gbb_corr")
+routing_layers = [(10, 0), (30, 0), (50, 0)]
+
+
+def routing_near(cell, index, box):
+    region = pya.Region()
+    for shape in cell.shapes(index).each_overlapping(box):
+        region.insert(shape.polygon)
+    for inst in cell.each_overlapping_inst(box):
+        if inst.cell.name.startswith("VIA"):
+            region += pya.Region(inst.cell.begin_shapes_rec(index)).transformed(inst.cplx_trans)
+    return region
+
+
+def notch_strip(corner, other, local, own, wire):
+    """A strip beside one corner of a notch that clears it, or None"""
+    candidates = [
+        pya.Box(corner.x, corner.y, other.x, corner.y + (space_rule if corner.y > other.y else -space_rule)),
+        pya.Box(corner.x, corner.y, corner.x + (space_rule if corner.x > other.x else -space_rule), other.y),
+    ]
+    others = local - local.interacting(pya.Region(wire))
+    for strip in candidates:
+        if strip.width() == 0 or strip.height() == 0 or (pya.Region(strip) - own).is_empty():
+            continue
+        if not others.interacting(pya.Region(strip).sized(space_rule)).is_empty():
+            continue
+        trial = (own + pya.Region(strip)).merged()
+        if trial.notch_check(space_rule).interacting(pya.Region(strip.enlarged(space_rule, space_rule))).is_empty():
+            return strip, trial
+    return None
+
+
+def fill_pin_notches(layout, cell):
+    macros = [inst for inst in cell.each_inst() if inst.cell.name.startswith(macro_prefixes)]
+    filled = 0
+    for key in routing_layers:
+        index = layout.find_layer(*key)
+        if index is None:
+            continue
+        for inst in macros:
+            for wire in routing_near(cell, index, inst.bbox()).merged().each():
+                window = wire.bbox().enlarged(1000, 1000)
+                local = (pya.Region(cell.begin_shapes_rec_touching(index, window)) & pya.Region(window)).merged()
+                own = local.interacting(pya.Region(wire))
+                for pair in own.notch_check(space_rule).each():
+                    found = (notch_strip(pair.second.p1, pair.first.p1, local, own, wire)
+                             or notch_strip(pair.first.p1, pair.second.p1, local, own, wire))
+                    if found is None:
+                        print("gds: notch at %s on layer %d/%d left as routed" % (pair.to_dtype(layout.dbu), key[0], key[1]))
+                        continue
+                    strip, own = found
+                    cell.shapes(index).insert(strip)
+                    print("gds: notch at a macro pin filled on layer %d/%d, %s" % (key[0], key[1], strip.to_dtype(layout.dbu)))
+                    filled += 1
+    print("gds: %d notches at macro pins filled" % filled)
+
+
+fill_pin_notches(layout, layout.cell(top))
+
 result = pya.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(top)
