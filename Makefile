@@ -184,9 +184,18 @@ $(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
 	  env $(call stage_env,havre_gbb) $(call ECO_ENV,havre_gbb) ECO_FROM=eco2 ECO_TO=eco3 $(call openroad,havre_gbb) flow/eco_resize.tcl'
 	@grep -h -E "^eco" $(TOP)/eco3.log
 
-$(TOP)/final.stamp: $(TOP)/eco3.stamp $(CORR)/handoff.stamp FORCE
-	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
-	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco3 $(call openroad,havre_gbb) flow/final.tcl
+# The same resize once more on eco3's own extraction, since routing the resized
+# cells' nets again moves setup (run r19: +0.101 ns on eco2's wires, -0.011 ns on
+# the final extraction). With setup over the margin it copies its input.
+$(TOP)/eco4.stamp: $(TOP)/eco3.stamp FORCE
+	@$(STAGE) $@ $(TOP)/eco4.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco_resize.tcl flow/forwarded_clock.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco3 $(call openroad,havre_gbb) flow/eco_extract.tcl && \
+	  env $(call stage_env,havre_gbb) $(call ECO_ENV,havre_gbb) ECO_FROM=eco3 ECO_TO=eco4 $(call openroad,havre_gbb) flow/eco_resize.tcl'
+	@grep -h -E "^eco" $(TOP)/eco4.log
+
+$(TOP)/final.stamp: $(TOP)/eco4.stamp $(CORR)/handoff.stamp FORCE
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco4.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco4 $(call openroad,havre_gbb) flow/final.tcl
 	@grep -h "^final:" $(TOP)/final.log
 
 $(CORR)/final.stamp: $(CORR)/eco.stamp FORCE

@@ -69,6 +69,88 @@ proc worst_slacks {} {
     [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]]
 }
 
+# Hold buffers on setup paths: a delay cell that hold repair put ahead of a branch
+# also delays the branch that needed no help (run r19: hold28580, 0.770 ns, first on
+# the worst path, u_core.smst_wdata[7]_reg to u_core.u_obs.multiplicand[48]_reg,
+# -0.011 ns, where resizing only made it worse). The path's next cell moves onto the
+# delay cell's input net. A move that leaves hold negative or setup worse is undone.
+set bypassed 0
+set bypassed_nets {}
+set swapped [dict create]
+lassign [worst_slacks] setup hold
+if {$setup < $setup_margin} {
+  with_output_to_variable ::eco_paths [list report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_margin -format full -digits 3 -no_line_splits]
+  set moves [dict create]
+  set previous ""
+  foreach line [split $::eco_paths "\n"] {
+    if {[string match "Startpoint:*" $line]} {
+      set previous ""
+    }
+    if {![regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)/(\S+)\s+\((sg13g2_\w+)\)} $line -> delay time name pin master]} {
+      continue
+    }
+    if {$previous ne "" && ![dict exists $moves "$previous $name"]} {
+      dict set moves "$previous $name" 1
+    }
+    set previous [expr {[string match sg13g2_dlygate* $master] ? $name : ""}]
+  }
+  foreach pair [dict keys $moves] {
+    lassign $pair delay_name load_name
+    set delay_cell [$block findInst $delay_name]
+    set load [$block findInst $load_name]
+    if {$delay_cell eq "NULL" || $load eq "NULL" || [$load isDoNotTouch]} {
+      continue
+    }
+    set out_net [[$delay_cell findITerm X] getNet]
+    set in_net [[$delay_cell findITerm A] getNet]
+    set load_pin ""
+    foreach iterm [$load getITerms] {
+      if {[$iterm getNet] eq $out_net && [$iterm isInputSignal]} {
+        set load_pin $iterm
+      }
+    }
+    if {$load_pin eq "" || $in_net eq "NULL"} {
+      continue
+    }
+    $load_pin disconnect
+    $load_pin connect $in_net
+    lassign [worst_slacks] new_setup new_hold
+    if {$new_hold < 0 || $new_setup < $setup} {
+      $load_pin disconnect
+      $load_pin connect $out_net
+      puts [format "eco_resize: %s kept behind %s, setup %.3f ns and hold %.3f ns without it" $load_name $delay_name $new_setup $new_hold]
+      # The other branch needs some delay, but perhaps less: a shorter delay cell
+      set master [[$delay_cell getMaster] getName]
+      foreach shorter {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+        if {[string compare $shorter $master] >= 0 || [dict exists $swapped $delay_name]} {
+          continue
+        }
+        $delay_cell swapMaster [[ord::get_db] findMaster $shorter]
+        lassign [worst_slacks] new_setup new_hold
+        if {$new_hold < 0 || $new_setup < $setup} {
+          $delay_cell swapMaster [[ord::get_db] findMaster $master]
+          puts [format "eco_resize: %s not %s, setup %.3f ns and hold %.3f ns with it" $delay_name $shorter $new_setup $new_hold]
+          continue
+        }
+        puts [format "eco_resize: %s from %s to %s, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+          $delay_name $master $shorter $setup $new_setup $hold $new_hold]
+        set setup $new_setup
+        set hold $new_hold
+        dict set swapped $delay_name 1
+        incr bypassed
+      }
+      continue
+    }
+    puts [format "eco_resize: %s moved ahead of %s, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+      $load_name $delay_name $setup $new_setup $hold $new_hold]
+    set setup $new_setup
+    set hold $new_hold
+    lappend bypassed_nets $out_net
+    incr bypassed
+  }
+}
+
 # Passes: each takes the cells on the paths still under the margin whose own delay
 # is at least the threshold, gives each its next stronger master, and times the
 # design again on the same wires. A pass that would leave hold negative is undone
@@ -114,11 +196,13 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     puts "eco_resize: pass $pass, $name from $master to $target ($delay ns through it)"
   }
   lassign [worst_slacks] new_setup new_hold
-  if {$new_hold < 0} {
+  # A larger cell also loads the stage ahead of it: a pass that leaves setup
+  # worse is undone too (run r19's eco3, pass 2: +0.089 to +0.065 ns)
+  if {$new_hold < 0 || $new_setup < $setup} {
     dict for {name swap} $swaps {
       [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $swap 0]]
     }
-    puts [format "eco_resize: pass %d undone, it left hold at %.3f ns" $pass $new_hold]
+    puts [format "eco_resize: pass %d undone, it left setup at %.3f ns and hold at %.3f ns" $pass $new_setup $new_hold]
     break
   }
   incr resized [dict size $swaps]
@@ -147,8 +231,8 @@ if {[info exists ::env(ECO_LIST)]} {
   }
   close $channel
 }
-puts "eco_resize: $resized cells resized"
-if {$resized == 0} {
+puts "eco_resize: $resized cells resized, $bypassed delay cells shortened or loads moved ahead of them"
+if {$resized == 0 && $bypassed == 0} {
   puts "eco_resize: nothing to resize, $eco_from.odb written as $eco_to.odb"
   write_db $build_dir/$eco_to.odb
   exit
@@ -187,6 +271,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# A delay cell's output net still runs to the load that left it
+foreach net $bypassed_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
