@@ -41,6 +41,9 @@ r16 havre_gbb routed       +0.059   0            +0.100 / +0.058 0             0
 r17 havre_gbb ECO round 3  -0.209   -0.219       +0.087 / +0.062 0             n/a see record   crashed (signal 11), see r18
 r18 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
 r18 havre_gbb routed       +0.102   0            +0.148 / +0.062 0             1   see record   release 1.0; shift hold -0.871
+r19 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r19 havre_gbb routed       -0.011   -0.011       +0.250 / +0.079 0             1   see record   setup miss behind a hold cell
+r19 havre_gbb eco4 (r19e)  +0.089   0            +0.250 / +0.053 0             0   see record   eco4 on r19's eco3 database, run r19e
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
@@ -107,4 +110,8 @@ Records:
   ``make signoff`` of 3942492 once from an empty folder, the whole runs
   corr-r18 (pass) and top-r18 and the extra rules top-r18-extra
   (runs/r18_release_run.rst).
+* Run r19: ``make signoff`` of 997a43d once from an empty folder, the whole
+  runs corr-r19 (pass) and top-r19 and the extra rules top-r19-extra; and
+  run r19e, the fourth ECO stage and the notch fill of the stream on r19's
+  database with the die's whole run top-r19e (runs/r19_release_run.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).
