@@ -12,7 +12,9 @@ timing in Havre-GBB pad list.
 Release 1.0 is commit 3942492, built by run r18 with ``make signoff``
 from an empty build folder (Havre-GBB run r18, the release run). The
 figures below come from that run and its whole signoff runs corr-r18 (the
-partition) and top-r18 (the die), unless a sentence names another run.
+partition) and top-r18 (the die), unless a sentence names another run. Run
+r19 rebuilt commit 997a43d the same way, with the fixes of r18's misses
+(Havre-GBB run r19), and its figures are named where they differ.
 
 Hand-off views
 --------------
@@ -84,18 +86,17 @@ own, so the budget is shared out between the levels:
 =========== ============ ======================== ===========================
 Level       Share        Measured                 Run
 =========== ============ ======================== ===========================
-die         2%           VDD 0.373%, VSS 0.298%   top-r16 (r18: not measured)
+die         2%           VDD 0.353%, VSS 0.297%   top-r19 (r18: not measured)
 partition   1%           0.069% (0.83 mV)         corr-r18
 =========== ============ ======================== ===========================
 
 A top that reuses the partition must keep its own drop at the partition's
 pins within 2%. The die draws 60.48 mW in the bench's sustained workload,
-the partition's 11.89 mW included (top-r18). In top-r18 the IR check could
-not run, since the four scan clock delay cells' supply pins were on no net
-(a miss of the release, fixed on main); r16's die, on the same grid without
-those cells, read the figures above. The supply nets' current density
-stays at 0.754 of the technology LEF's limit at worst (VSS Via1, ``make
-em-top`` on top-r16).
+the partition's 11.89 mW included (top-r18; 60.73 mW in top-r19). In
+top-r18 the IR check could not run, since the four scan clock delay cells'
+supply pins were on no net (a miss of release 1.0). Run r19 joins them and
+reads the figures above. The supply nets' current density stays at 0.828 of
+the technology LEF's limit at worst (VDD Via1, ``make em-top`` on top-r19).
 
 Power-up and reset
 ------------------
@@ -327,3 +328,11 @@ checks of its whole run top-r18, each a row of signoff/pending
   caught yet.
 * The kit's extra rules on r18's GDS (top-r18-extra) fail only on the same
   Metal2 space marker.
+
+Run r19 (commit 997a43d) clears the first two: top-r19 passes grid, ir,
+clocks and hold in every mode, and the capture cycle passes. It misses func
+setup at the slow corner by 11 ps on one path behind a hold cell, and has
+one Metal2 space marker of the same kind as r18's at another pin of FITST's
+top edge. Both have fixes on main (a fourth ECO stage, and a notch fill in
+the stream), shown on r19's database by run r19e and not yet by a clean
+rebuild.

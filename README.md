@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r18.png" width="300" alt="routed correlator partition, run r18"> <img src="runs/havre_gbb_routed_r18.png" width="360" alt="routed die, run r18">
+<img src="runs/gbb_corr_routed_r19.png" width="300" alt="routed correlator partition, run r19"> <img src="runs/havre_gbb_routed_r19.png" width="360" alt="routed die, run r19">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -23,33 +23,38 @@ that takes the die or the partition starts from the
 
 ## Status
 
-Release 1.0 is commit 3942492 (tag `v1.0`). Run r18 built it with
-`make signoff` from a clean checkout into an empty build folder, once, with
-no stage carried over ([Run r18](runs/r18_release_run.rst)). The partition
-is signed off. The die is not: four checks of its whole run fail, listed
-misses of this release, two of them with fixes on main after it (not yet
-built).
+The die is not signed off yet. Release 1.0 is commit 3942492 (tag `v1.0`),
+built once by run r18 with `make signoff` from a clean checkout into an
+empty build folder ([Run r18](runs/r18_release_run.rst)); its die missed
+four checks. Run r19 rebuilt commit 997a43d, with fixes for three of them,
+the same way ([Run r19](runs/r19_release_run.rst)). Its partition signs off
+again, and its die misses two checks by one item each. Both have fixes on
+main, shown on r19's own database by run r19e and not yet by a clean
+rebuild.
 
-- The partition: its whole run corr-r18 ended `SIGNOFF PASS gbb_corr: 28
-  passed`, with setup +0.219 ns, hold +0.069 ns, LVS and drc clean, IR
-  0.069%, 11.89 mW, mutants 27 of 30 (control 17 of 20) and coverage 100%.
-- The die: its whole run top-r18 ended `SIGNOFF FAIL havre_gbb: 26
-  passed; failed: grid, ir, drc, slack`. It passes clocks (the port skew in
-  shift mode that failed in r16 is met, 0.425 ns against 1.2, the scan clock
-  now reaching the IF and ring trees through two delay cells each), LVS (28
-  of 28), electrical, gatesim, power, mutants and coverage, and setup at
-  func slow by +0.102 ns. Its misses: hold in shift mode at the slow corner,
-  -0.871 ns at the ring's inputs `ring_in` and `ring_latch` (17 endpoints);
-  grid, the 8 supply pins of the four delay cells, which the clock-tree stage
-  left on no net, and with it ir, which could not count their current; and
-  one drc marker (Metal2 space) on the top edge of the FITST SRAM. Each is a
-  row of signoff/pending.
-- The die's own checks on r18's final database: its flow checks, the scan
-  shift simulation, the four-state run, both floorplan checks and the
-  hand-off check pass; flat timing and the capture cycle fail on the same
-  shift hold at the ring's inputs.
-- The GDS of r18 is byte-identical to that of an earlier folder carried on
-  to the same commit (r17), so the flow repeats at its pinned thread counts.
+- The partition: corr-r19 ended `SIGNOFF PASS gbb_corr: 28 passed`, with
+  setup +0.219 ns, hold +0.069 ns, LVS and drc clean, IR 0.069%, 11.89 mW,
+  mutants 27 of 30 (control 17 of 20) and coverage 100% (r18's figures
+  again).
+- The die: top-r19 ended `SIGNOFF FAIL havre_gbb (not signed off): 28
+  passed; failed: drc, slack`. It passes grid, ir (VDD 0.353%), clocks
+  (port skew 0.312 ns against 1.2), LVS (28 of 28), electrical, gatesim,
+  power (60.73 mW), mutants and coverage, and hold in every mode, the ring's
+  inputs in shift mode included. Its misses: func setup at the slow corner,
+  -0.011 ns on one endpoint, behind a hold cell that the clock-tree stage
+  put on the launching net; and one drc marker (Metal2 space) at a pin on
+  the FITST SRAM's top edge, a corner-to-corner notch that the router does
+  not see. Each is a row of signoff/pending.
+- The die's own checks on r19's final database: flow checks, scan shift,
+  four-state, the capture cycle, both floorplan checks, electromigration
+  (0.828 of the limit) and the hand-off check pass; flat timing fails on
+  the same setup path.
+- Run r19e: on r19's database, the fourth ECO stage of 4092b27 and the
+  stream of 7f3f197, then the die's whole run top-r19e, which passed 30
+  checks (slack with setup +0.089 ns and hold +0.053 ns, drc with 0
+  markers) and failed only record, which compared it with r18's recorded
+  figures. It is not a clean rebuild, and no `make signoff` has shown the
+  two fixes yet.
 
 The RTL was declared frozen from commit 6484d6f on. Two later changes each
 give top-r11's report line in their commit message: the register merge (rtl
@@ -69,26 +74,26 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.11 ns | r11 (partition), r13 |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r18, r18 (3942492) |
-| Routed setup / hold, die (signoff) | 0 / 0 | +0.102 / -0.871 ns (hold missed in shift at the slow corner, ring inputs; functional hold met) | top-r18, r18 (3942492) |
-| Flat timing, die with partition | 0 | setup func +0.066 / +0.761 ns, shift +0.473 / +5.252 ns (slow / fast); hold func +0.148 / +0.062 ns, shift -0.871 / +0.062 ns (missed at the ring's inputs) | r18 (3942492), signoff's corner factors |
-| Capture cycle of the scan test | 0 | setup +0.473 / +5.252 ns, hold -0.871 / +0.062 ns (slow / fast; missed at the ring's inputs) | r18 (3942492) |
-| Global routing overflow | 0 | partition 0, die 0 | r18 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 / 1 (M2.b at FITST's top edge) | corr-r18, top-r18 |
-| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r18, top-r18 |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r19, r19 (997a43d) |
+| Routed setup / hold, die (signoff) | 0 / 0 | -0.011 / +0.079 ns (setup missed at func slow on one endpoint; hold met in every mode); +0.089 / +0.053 ns with eco4 on r19's database | top-r19, r19 (997a43d); top-r19e |
+| Flat timing, die with partition | 0 | setup func -0.011 / +0.802 ns, shift +0.359 / +5.171 ns (slow / fast); hold func +0.250 / +0.063 ns, shift +0.099 / +0.063 ns (setup missed on the same path as signoff's) | r19 (997a43d), signoff's corner factors |
+| Capture cycle of the scan test | 0 | setup +0.359 / +5.171 ns, hold +0.141 / +0.079 ns (slow / fast), passes | r19 (997a43d) |
+| Global routing overflow | 0 | partition 0, die 0 | r19 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 1 (M2.b at FITST's top edge), 0 / 0 with the notch fill on r19's database | corr-r19, top-r19, top-r19e |
+| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r19, top-r19 |
 | Cells as placed | about 31,500 | partition 24,771; top 64,613 standard cells placed (r11) | corr-r11r, r11 |
 | Flat utilization | 52% | 51.9% at the fixed outline | r13 sizing, fixed from b589291 |
-| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r18 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r18 |
+| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r19 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r19 |
 | Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run |
 | Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,199 | bench workload run, 905d385 |
 | Record window | at most 6,000 cycles | 2,310 | bench workload run, 905d385 |
 | Block time | at most 6,144 cycles | 4,303 | bench workload run |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 17 of 20) | top-r18, corr-r18 |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | top-r18, corr-r18 |
-| Static IR drop | 1% partition, 2% top | partition 0.069% (corr-r18); die not measured in top-r18 (the delay cells' pins), 0.373% (VDD) on r16's die | corr-r18, top-r16 |
-| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.754 (VSS Via1), 0 of 762,761 segments over | make em-corr on corr-r18, make em-top on top-r16 |
-| Power (workload) | none given | die 60.48 mW (typical corner, test=workload); partition alone 11.89 mW | top-r18, corr-r18 |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 17 of 20) | top-r19, corr-r19 |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | top-r19, corr-r19 |
+| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.353% (VDD), 0.297% (VSS) | corr-r19, top-r19 |
+| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.828 (VDD Via1), 0 of 760,059 segments over | make em-corr on corr-r19, make em-top on top-r19 |
+| Power (workload) | none given | die 60.73 mW (typical corner, test=workload); partition alone 11.89 mW | top-r19, corr-r19 |
 
 ## Building and testing
 
@@ -163,32 +168,31 @@ stage reruns when the content of its inputs changes.
 
 ## Open items
 
-The pending list ([signoff/pending](signoff/pending)) holds the die's four
-misses in the release run r18 (above). What else stays open:
+The pending list ([signoff/pending](signoff/pending)) holds the die's two
+misses in run r19 (above). What else stays open:
 
-- Two of the misses have fixes on main after the release, not yet built
-  (the drc marker on FITST's top edge has none yet): the flow's constraints give `ring_in` and `ring_latch` the scan
-  port budget against clk_scan, so the stages repair their hold (78436d7),
-  and the clock-tree stage joins the delay cells' supply pins itself, since
-  `global_connect` skips a dont_touch instance (0a20069), which also lets
-  the IR check run again. Both need the die rebuilt (the first from its floorplan) and a new release run.
+- Both misses have fixes on main after 997a43d, shown on r19's database by
+  run r19e and not yet by a clean `make signoff`: a fourth ECO stage (eco4,
+  4092b27) that shortens or bypasses a hold cell on a path under the setup
+  margin and resizes again on eco3's own extraction, and a notch fill at
+  macro pins in the stream (7f3f197).
 - A round of flow/eco.tcl whose first edit is a cell or pin swap crashes
   (signal 11 in `grt::GlobalRouter::addDirtyNet`: r16's fourth round, r17's
-  third). The die therefore has two such rounds and then a scripted resize
-  (eco3, flow/eco_resize.tcl), which took r18 from -0.209 to +0.102 ns.
-  The crash itself is not understood: removing the guides, placement
-  parasitics or a created net did not avoid it, and loading the guides
-  did, but then `repair_design` stopped on RSZ-0074.
-- Margins: func slow setup +0.102 ns meets the rounds' +0.1 ns target; hold
-  at fast is +0.062 ns against +0.08 ns, on a removal check that hold repair
-  does not take.
-- Global route: the die reads -2.261 ns after repair (r18), in the fit
+  third). The die therefore has two such rounds and then the scripted
+  resize stages. The crash itself is not understood: removing the guides,
+  placement parasitics or a created net did not avoid it, and loading the
+  guides did, but then `repair_design` stopped on RSZ-0074.
+- Margins: the resize stages aim at +0.1 ns of setup on the wires they
+  read, and routing the resized cells' nets again took r19 from +0.101 to
+  -0.011 ns; hold at fast is +0.079 ns (top-r19) against the rounds' +0.08.
+- Global route: the die reads -2.651 ns after repair (r19), in the fit
   accumulator's adder paths; the ECO rounds close the rest, starting from
-  -1.619 ns after detailed routing.
+  -2.294 ns after detailed routing.
 - The kit's extra rules run in a run of their own, as at a release, since
-  one of their decks takes over an hour on the die. On r18's GDS
-  (top-r18-extra, 103 minutes) they fail only on the same M2.b marker as
-  top-r18; r16's GDS passed them (top-r16-extra).
+  one of their decks takes over an hour on the die. On r19's GDS
+  (top-r19-extra, 105 minutes) they fail only on the same M2.b marker as
+  top-r19, as on r18's; r16's GDS passed them (top-r16-extra). They have
+  not run on a GDS with the notch fill.
 - signoff times the standard cells with the flow platform's copy of the
   kit's Liberty (revision 0.1.3); the kit in the PDK carries 0.1.4, which
   read 0.09 ns slower on r13e's worst setup path. The flow follows signoff.
@@ -222,3 +226,7 @@ misses in the release run r18 (above). What else stays open:
   and channel 7's next fit reads the stale sum left in its new bank. No run
   has that case yet.
 - The bench's 12 runs take 28 s in all (run tb-top), against 40 s.
+- The bench holds a run, `test=core_reset_writes` (two indirect writes
+  during a core reset), that design.json does not list, so signoff has
+  never run it. The interface's rule that the second of them is refused and
+  counted rests on the RTL alone.
