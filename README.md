@@ -112,8 +112,8 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit 78436d7 ran it with an empty HOME in 1,171 s (niced, beside
-run r18's die flow) and printed `8 passed, 0 failed`.
+clone of commit b7bab35 ran it with an empty HOME in 865 s, on an idle
+machine, and printed `8 passed, 0 failed`.
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
