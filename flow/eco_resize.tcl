@@ -146,7 +146,22 @@ if {$setup < $setup_margin} {
       $load_name $delay_name $setup $new_setup $hold $new_hold]
     set setup $new_setup
     set hold $new_hold
-    lappend bypassed_nets $out_net
+    # A delay cell that served that load alone now drives nothing, and the router
+    # stops on its output pin, which no guide visits (DRT-0222, run r20's eco4 on
+    # hold29478): such a cell goes, with its output net
+    set sinks 0
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0 && [llength [$out_net getBTerms]] == 0} {
+      odb::dbInst_destroy $delay_cell
+      odb::dbNet_destroy $out_net
+      puts "eco_resize: $delay_name removed, it drove nothing else"
+    } else {
+      lappend bypassed_nets $out_net
+    }
     incr bypassed
   }
 }
