@@ -170,8 +170,8 @@ buffers.
 Die
 ~~~
 
-The die's halves of the buses come from the final database of the release
-run r18 (commit 3942492),
+The die's halves of the buses come from the final database of run r21
+(commit 5eea21b),
 measured by ``make docs-tables`` (flow/bus_report.tcl on the routed wires,
 then flow/doc_tables.py), with the same bus patterns as the commands above.
 A segment runs from one register, SRAM, partition pin or pad to the next,
@@ -193,34 +193,34 @@ Every read bus passes exactly one station, as planned. The stations are the
 registers that take their names from the nets they drive in ``gbb_core``
 (``u_core.sb1_data`` and so on), and each SRAM output reaches its station
 through one ``sg13g2_buf_4`` at the macro pin. They do not sit at the pin
-edge: the longest hop from an SRAM pin to its station is 488.6 um on SB_L1,
-402.5 um on SB_L5, 469.7 um on CTX and 673.6 um on the sum banks, and only
-SHAPE's stations lie within 65.1 um. The SRAM access leaves about 1 ns of
-the period, and top-r18 meets setup on all of these hops in functional
+edge: the longest hop from an SRAM pin to its station is 442.9 um on SB_L1,
+431.3 um on SB_L5, 458.1 um on CTX and 678.5 um on the sum banks, and only
+SHAPE's stations lie within 90.7 um. The SRAM access leaves about 1 ns of
+the period, and top-r21 meets setup on all of these hops in functional
 mode.
 
 For the sample buffers the die contributes three register hops between the
 engine's address register (E0) and its input register (E3): address to the
 SRAM, SRAM to station, station to the partition. With the partition's E3
 to E7 this is the latency of 7 for both buffers. The two buffers' routes
-differ in length (mean 237.0 um from station to partition on SB_L1 and
-254.8 um on SB_L5, longest 517.7 and 539.8 um), but not in hops.
+differ in length (mean 302.5 um from station to partition on SB_L1 and
+252.0 um on SB_L5, longest 748.7 and 566.9 um), but not in hops.
 
 The architecture allowed a second station on the sum read bus if its run
 exceeded 800 um. The hop from the sum banks to their stations is at most
-673.6 um (mean 298.6 um), so none was added. The longest bits run from the
-stations onwards, to the loop and the fit (2,189.2 um for one bit, mean
-166.9 um), within one cycle. The context read bus is the longest on average
-(1,108.5 um from the station to the partition and the loop, with 47
+678.5 um (mean 289.1 um), so none was added. From the stations onwards, to
+``gbb_sum``, the loop and the fit, the bits run at most 619.6 um (mean
+157.3 um), within one cycle. The context read bus is the longest on average
+(1,081.2 um from the station to the partition and the loop, with 34
 repeaters), because CTX sits at the north arm's top edge.
 
 The path to the east pads is measured as the ring pads' nets. The ring's
 registers do not sit at the east pads, so the ring's inputs run up to
-3,269.6 um from their pads, through repeaters, to the ring's shift register,
+2,534.2 um from their pads, through repeaters, to the ring's shift register,
 and ``ring_out`` leaves from its own flop at the pad
 (``from_core_ring_out_reg``). The output bus leaves from the record flops of
 ``gbb_out`` (``u_core.record_data``) through the test multiplexer to the
-pads, longest 1,299.7 um, one hop. In top-r18 the output bus meets its port
-budgets in every mode, and the ring's inputs meet theirs in functional mode
-but miss shift hold at the slow corner by 0.871 ns (Havre-GBB pad list,
-Board timing).
+pads, longest 1,491.6 um, one hop. In top-r21 the output bus and the ring's
+inputs meet their port budgets in every mode (Havre-GBB pad list, Board
+timing). Release 1.0 (top-r18) missed the ring inputs' shift hold at the
+slow corner by 0.871 ns.

@@ -14,7 +14,9 @@ from an empty build folder (Havre-GBB run r18, the release run). The
 figures below come from that run and its whole signoff runs corr-r18 (the
 partition) and top-r18 (the die), unless a sentence names another run. Run
 r19 rebuilt commit 997a43d the same way, with the fixes of r18's misses
-(Havre-GBB run r19), and its figures are named where they differ.
+(Havre-GBB run r19), and its figures are named where they differ. Run r21
+(commit 5eea21b, Havre-GBB run r21) signed off both levels: corr-r21 and
+top-r21 end SIGNOFF PASS. The views below are still release 1.0's.
 
 Hand-off views
 --------------
@@ -86,7 +88,7 @@ own, so the budget is shared out between the levels:
 =========== ============ ======================== ===========================
 Level       Share        Measured                 Run
 =========== ============ ======================== ===========================
-die         2%           VDD 0.353%, VSS 0.297%   top-r19 (r18: not measured)
+die         2%           VDD 0.353%, VSS 0.297%   top-r19, top-r21 (r18: none)
 partition   1%           0.069% (0.83 mV)         corr-r18
 =========== ============ ======================== ===========================
 
@@ -96,7 +98,8 @@ the partition's 11.89 mW included (top-r18; 60.73 mW in top-r19). In
 top-r18 the IR check could not run, since the four scan clock delay cells'
 supply pins were on no net (a miss of release 1.0). Run r19 joins them and
 reads the figures above. The supply nets' current density stays at 0.828 of
-the technology LEF's limit at worst (VDD Via1, ``make em-top`` on top-r19).
+the technology LEF's limit at worst (VDD Via1, ``make em-top`` on top-r19
+and on top-r21).
 
 Power-up and reset
 ------------------
@@ -334,5 +337,11 @@ clocks and hold in every mode, and the capture cycle passes. It misses func
 setup at the slow corner by 11 ps on one path behind a hold cell, and has
 one Metal2 space marker of the same kind as r18's at another pin of FITST's
 top edge. Both have fixes on main (a fourth ECO stage, and a notch fill in
-the stream), shown on r19's database by run r19e and not yet by a clean
-rebuild.
+the stream), shown on r19's database by run r19e.
+
+Run r21 (commit 5eea21b) shows both fixes: top-r21 ends ``SIGNOFF PASS
+havre_gbb: 30 passed``. Its func setup at the slow corner is +0.084 ns and
+its hold at the fast corner +0.012 ns, on ``u_core.smst_wdata[11]_reg`` to
+the SMST SRAM's ``A_DIN[11]``, and drc has no marker. r21 kept the stages of
+run r20 (commit 11ef702) in the same build folder up to the die's second ECO
+round; the hand-off views of release 1.0 have not been replaced by r21's.

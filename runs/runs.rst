@@ -44,6 +44,10 @@ r18 havre_gbb routed       +0.102   0            +0.148 / +0.062 0             1
 r19 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
 r19 havre_gbb routed       -0.011   -0.011       +0.250 / +0.079 0             1   see record   setup miss behind a hold cell
 r19 havre_gbb eco4 (r19e)  +0.089   0            +0.250 / +0.053 0             0   see record   eco4 on r19's eco3 database, run r19e
+r20 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r20 havre_gbb eco4         n/a      n/a          n/a             0             n/a see record   stopped, DRT-0222 (hold29478/X)
+r21 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r21 havre_gbb routed       +0.084   0            +0.250 / +0.012 0             0   67,776       both levels SIGNOFF PASS
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
@@ -114,4 +118,10 @@ Records:
   runs corr-r19 (pass) and top-r19 and the extra rules top-r19-extra; and
   run r19e, the fourth ECO stage and the notch fill of the stream on r19's
   database with the die's whole run top-r19e (runs/r19_release_run.rst).
+* Run r20: ``make signoff`` of 11ef702 from an empty folder, the whole run
+  corr-r20 (pass), stopped in the die's eco4 by DRT-0222; and run r21:
+  ``make signoff`` of 5eea21b from a clean checkout in a copy of r20's
+  folder, which kept r20's stages up to the die's eco2 by their content
+  stamps, the whole runs corr-r21 and top-r21 (both pass) and the extra
+  rules top-r21-extra (runs/r21_release_run.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -23,18 +23,18 @@ havre_gbb,bench_fit_window_cycles,2199
 havre_gbb,bench_l1_read_latency_cycles,7
 havre_gbb,bench_l5_read_latency_cycles,7
 havre_gbb,bench_record_window_cycles,2310
-havre_gbb,cell_area_um2,1.04397e+06
+havre_gbb,cell_area_um2,1.04382e+06
 havre_gbb,core_area_um2,4.4504e+06
 havre_gbb,die_area_um2,8.07999e+06
 havre_gbb,excepted_endpoints,5990
 havre_gbb,exceptions,18
-havre_gbb,hold_slack_ns,0.079258
+havre_gbb,hold_slack_ns,0.011878
 havre_gbb,max_delays_ns,8
 havre_gbb,multicycles,2
 havre_gbb,period_ns,8.333
-havre_gbb,power_mw,60.7332
+havre_gbb,power_mw,60.7331
 havre_gbb,read_latency_mismatch,0
-havre_gbb,setup_slack_ns,-0.011198
+havre_gbb,setup_slack_ns,0.083788
 havre_gbb,synth_cells,92327
 havre_gbb,timed_endpoints,32556
-havre_gbb,wire_length_um,3.64532e+06
+havre_gbb,wire_length_um,3.64526e+06

@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r19.png" width="300" alt="routed correlator partition, run r19"> <img src="runs/havre_gbb_routed_r19.png" width="360" alt="routed die, run r19">
+<img src="runs/gbb_corr_routed_r21.png" width="300" alt="routed correlator partition, run r21"> <img src="runs/havre_gbb_routed_r21.png" width="360" alt="routed die, run r21">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -23,38 +23,45 @@ that takes the die or the partition starts from the
 
 ## Status
 
-The die is not signed off yet. Release 1.0 is commit 3942492 (tag `v1.0`),
-built once by run r18 with `make signoff` from a clean checkout into an
-empty build folder ([Run r18](runs/r18_release_run.rst)); its die missed
-four checks. Run r19 rebuilt commit 997a43d, with fixes for three of them,
-the same way ([Run r19](runs/r19_release_run.rst)). Its partition signs off
-again, and its die misses two checks by one item each. Both have fixes on
-main, shown on r19's own database by run r19e and not yet by a clean
-rebuild.
+Both levels are signed off by run r21 ([Run r21](runs/r21_release_run.rst)).
+Run r21 was `make signoff` of commit 5eea21b from a clean checkout. The
+pending list was empty.
 
-- The partition: corr-r19 ended `SIGNOFF PASS gbb_corr: 28 passed`, with
-  setup +0.219 ns, hold +0.069 ns, LVS and drc clean, IR 0.069%, 11.89 mW,
-  mutants 27 of 30 (control 17 of 20) and coverage 100% (r18's figures
-  again).
-- The die: top-r19 ended `SIGNOFF FAIL havre_gbb (not signed off): 28
-  passed; failed: drc, slack`. It passes grid, ir (VDD 0.353%), clocks
-  (port skew 0.312 ns against 1.2), LVS (28 of 28), electrical, gatesim,
-  power (60.73 mW), mutants and coverage, and hold in every mode, the ring's
-  inputs in shift mode included. Its misses: func setup at the slow corner,
-  -0.011 ns on one endpoint, behind a hold cell that the clock-tree stage
-  put on the launching net; and one drc marker (Metal2 space) at a pin on
-  the FITST SRAM's top edge, a corner-to-corner notch that the router does
-  not see. Each is a row of signoff/pending.
-- The die's own checks on r19's final database: flow checks, scan shift,
-  four-state, the capture cycle, both floorplan checks, electromigration
-  (0.828 of the limit) and the hand-off check pass; flat timing fails on
-  the same setup path.
-- Run r19e: on r19's database, the fourth ECO stage of 4092b27 and the
-  stream of 7f3f197, then the die's whole run top-r19e, which passed 30
-  checks (slack with setup +0.089 ns and hold +0.053 ns, drc with 0
-  markers) and failed only record, which compared it with r18's recorded
-  figures. It is not a clean rebuild, and no `make signoff` has shown the
-  two fixes yet.
+- The partition: corr-r21 ended `SIGNOFF PASS gbb_corr: 28 passed`.
+  - Setup +0.219 ns, hold +0.069 ns.
+  - LVS and drc clean, IR 0.069%, 11.89 mW.
+  - Mutants 27 of 30 (control 17 of 20), coverage 100%.
+- The die: top-r21 ended `SIGNOFF PASS havre_gbb: 30 passed`.
+  - Setup at func slow +0.084 ns, hold at func fast +0.012 ns.
+  - drc 0 markers, LVS 28 of 28, IR 0.353% (VDD), port skew 0.312 ns
+    against 1.2.
+  - 60.73 mW, mutants 28 of 30 (control 19 of 20), coverage 99.5% / 99.3%.
+- The extra rules on the same GDS, in a run of their own (top-r21-extra):
+  drc passes, 863 rules with density and 0 markers.
+- The project's own scripts on r21's databases all pass:
+  - flow checks, scan shift, four-state;
+  - flat timing and the capture cycle;
+  - both floorplan checks;
+  - electromigration (0.828 of the limit);
+  - the hand-off check.
+- make/signoff.sh ended with `make signoff: gbb_corr PASS, havre_gbb PASS,
+  extra rules PASS, own scripts 10 passed 0 failed, 9276 s`.
+
+How r21 was built:
+
+- It ran in a copy of the build folder of run r20, `make signoff` of commit
+  11ef702 from an empty folder. r20 passed the partition, then stopped in
+  the die's fourth ECO stage: the router found a hold cell that drove
+  nothing (DRT-0222).
+- Commit 5eea21b changes only flow/eco_resize.tcl. By their content stamps,
+  r21 kept r20's stages of the partition and of the die up to the second ECO
+  round, and ran every later stage and every whole run again.
+- No build of 5eea21b has yet run from an empty folder to the end.
+
+Release 1.0 is commit 3942492 (tag `v1.0`), built by run r18
+([Run r18](runs/r18_release_run.rst)), whose die missed four checks. Run r19
+([Run r19](runs/r19_release_run.rst)) missed two, by one item each: a setup
+path behind a hold cell, and a Metal2 notch at an SRAM pin. r21 passes both.
 
 The RTL was declared frozen from commit 6484d6f on. Two later changes each
 give top-r11's report line in their commit message: the register merge (rtl
@@ -74,26 +81,26 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.11 ns | r11 (partition), r13 |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r19, r19 (997a43d) |
-| Routed setup / hold, die (signoff) | 0 / 0 | -0.011 / +0.079 ns (setup missed at func slow on one endpoint; hold met in every mode); +0.089 / +0.053 ns with eco4 on r19's database | top-r19, r19 (997a43d); top-r19e |
-| Flat timing, die with partition | 0 | setup func -0.011 / +0.802 ns, shift +0.359 / +5.171 ns (slow / fast); hold func +0.250 / +0.063 ns, shift +0.099 / +0.063 ns (setup missed on the same path as signoff's) | r19 (997a43d), signoff's corner factors |
-| Capture cycle of the scan test | 0 | setup +0.359 / +5.171 ns, hold +0.141 / +0.079 ns (slow / fast), passes | r19 (997a43d) |
-| Global routing overflow | 0 | partition 0, die 0 | r19 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 / 1 (M2.b at FITST's top edge), 0 / 0 with the notch fill on r19's database | corr-r19, top-r19, top-r19e |
-| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r19, top-r19 |
-| Cells as placed | about 31,500 | partition 24,771; top 64,613 standard cells placed (r11) | corr-r11r, r11 |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r21, r21 (5eea21b) |
+| Routed setup / hold, die (signoff) | 0 / 0 | +0.084 / +0.012 ns (func slow setup, func fast hold); shift +0.359 / +0.012 ns; whole run passes | top-r21, r21 (5eea21b) |
+| Flat timing, die with partition | 0 | setup func +0.084 / +0.802 ns, shift +0.359 / +5.171 ns (slow / fast); hold func +0.250 / +0.012 ns, shift +0.099 / +0.012 ns | r21 (5eea21b), signoff's corner factors |
+| Capture cycle of the scan test | 0 | setup +0.359 / +5.171 ns, hold +0.141 / +0.012 ns (slow / fast), passes | r21 (5eea21b) |
+| Global routing overflow | 0 | partition 0, die 0 | r20 (stages kept by r21) |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r21, top-r21 |
+| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r21, top-r21 |
+| Cells as placed | about 31,500 | partition 24,739; top 67,776 standard cells in the final databases (signoff's count; r11 placed 24,771 and 64,613) | corr-r21, top-r21 |
 | Flat utilization | 52% | 51.9% at the fixed outline | r13 sizing, fixed from b589291 |
-| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r19 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r19 |
+| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r21 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r21 |
 | Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run |
 | Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,199 | bench workload run, 905d385 |
 | Record window | at most 6,000 cycles | 2,310 | bench workload run, 905d385 |
 | Block time | at most 6,144 cycles | 4,303 | bench workload run |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 17 of 20) | top-r19, corr-r19 |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | top-r19, corr-r19 |
-| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.353% (VDD), 0.297% (VSS) | corr-r19, top-r19 |
-| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.828 (VDD Via1), 0 of 760,059 segments over | make em-corr on corr-r19, make em-top on top-r19 |
-| Power (workload) | none given | die 60.73 mW (typical corner, test=workload); partition alone 11.89 mW | top-r19, corr-r19 |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 17 of 20) | top-r21, corr-r21 |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | top-r21, corr-r21 |
+| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.353% (VDD), 0.297% (VSS) | corr-r21, top-r21 |
+| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.828 (VDD Via1), 0 of 759,924 segments over | make em-corr on corr-r21, make em-top on top-r21 |
+| Power (workload) | none given | die 60.73 mW (typical corner, test=workload); partition alone 11.89 mW | top-r21, corr-r21 |
 
 ## Building and testing
 
@@ -112,8 +119,9 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit b7bab35 ran it with an empty HOME in 865 s, on an idle
-machine, and printed `8 passed, 0 failed`.
+clone of commit 5eea21b ran it with an empty HOME in 935 s, beside run r21's
+die flow at 8 threads, and printed `8 passed, 0 failed` (b7bab35: 865 s on an
+idle machine).
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
@@ -168,31 +176,35 @@ stage reruns when the content of its inputs changes.
 
 ## Open items
 
-The pending list ([signoff/pending](signoff/pending)) holds the die's two
-misses in run r19 (above). What else stays open:
+The pending list ([signoff/pending](signoff/pending)) is empty. What stays
+open:
 
-- Both misses have fixes on main after 997a43d, shown on r19's database by
-  run r19e and not yet by a clean `make signoff`: a fourth ECO stage (eco4,
-  4092b27) that shortens or bypasses a hold cell on a path under the setup
-  margin and resizes again on eco3's own extraction, and a notch fill at
-  macro pins in the stream (7f3f197).
+- r21 kept run r20's stages up to the die's second ECO round (above). No
+  build of 5eea21b has run from an empty folder to the end.
+- Margins: the ECO rounds and resize stages aim at +0.1 ns of setup and
+  +0.08 ns of hold. top-r21 ends at +0.084 ns of setup and +0.012 ns of hold
+  (func fast, `u_core.smst_wdata[11]_reg` to the SMST SRAM's `A_DIN[11]`).
+  - The hold path runs through `hold29455`. eco3 shortened that delay cell
+    from `sg13g2_dlygate4sd3_1` to `sg13g2_dlygate4sd1_1`, and hold at fast
+    went from +0.077 to +0.009 ns.
+  - The worst setup stayed at -0.213 ns through that step. The script's
+    rule keeps a shortening that leaves hold at zero or above and the worst
+    setup no worse. It asks neither a gain in setup nor hold above the
+    rounds' margin.
 - A round of flow/eco.tcl whose first edit is a cell or pin swap crashes
   (signal 11 in `grt::GlobalRouter::addDirtyNet`: r16's fourth round, r17's
-  third). The die therefore has two such rounds and then the scripted
-  resize stages. The crash itself is not understood: removing the guides,
-  placement parasitics or a created net did not avoid it, and loading the
-  guides did, but then `repair_design` stopped on RSZ-0074.
-- Margins: the resize stages aim at +0.1 ns of setup on the wires they
-  read, and routing the resized cells' nets again took r19 from +0.101 to
-  -0.011 ns; hold at fast is +0.079 ns (top-r19) against the rounds' +0.08.
-- Global route: the die reads -2.651 ns after repair (r19), in the fit
-  accumulator's adder paths; the ECO rounds close the rest, starting from
-  -2.294 ns after detailed routing.
+  third).
+  - The die therefore has two such rounds, then the scripted resize stages.
+  - The crash itself is not understood. Removing the guides, the placement
+    parasitics or a created net did not avoid it. Loading the guides did,
+    but then `repair_design` stopped on RSZ-0074.
+- Global route: the die reads -2.651 ns after repair (r20, equal to r19), in
+  the fit accumulator's adder paths. Detailed routing leaves -2.294 ns, far
+  from the aim of starting within about 0.1 ns of met, and the ECO rounds
+  close the rest.
 - The kit's extra rules run in a run of their own, as at a release, since
-  one of their decks takes over an hour on the die. On r19's GDS
-  (top-r19-extra, 105 minutes) they fail only on the same M2.b marker as
-  top-r19, as on r18's; r16's GDS passed them (top-r16-extra). They have
-  not run on a GDS with the notch fill.
+  one of their decks takes over an hour on the die (top-r21-extra: 6,518 s
+  at `-j 4`).
 - signoff times the standard cells with the flow platform's copy of the
   kit's Liberty (revision 0.1.3); the kit in the PDK carries 0.1.4, which
   read 0.09 ns slower on r13e's worst setup path. The flow follows signoff.
