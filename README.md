@@ -119,9 +119,9 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit 5eea21b ran it with an empty HOME in 935 s, beside run r21's
-die flow at 8 threads, and printed `8 passed, 0 failed` (b7bab35: 865 s on an
-idle machine).
+clone of commit 414f959 ran it with an empty HOME in 974 s, on an otherwise
+idle machine, and printed `8 passed, 0 failed` (5eea21b: 935 s beside run
+r21's die flow at 8 threads).
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
