@@ -1,6 +1,6 @@
 // Fit shape lookup and normal-equation accumulation
-// A pass reads the shape table for one iteration of one context, four reads per tap followed by
-// an idle slot, so every tap takes 5 cycles. One amplitude multiplier forms the model and slope
+// A pass reads the shape table for one iteration of one context, after one lead-in slot, four
+// reads per tap followed by an idle slot, so every tap takes 5 cycles. One amplitude multiplier forms the model and slope
 // terms, and three multiplier lanes fold each Jacobian row into the 14 A and b sums over the
 // 5 phases of the tap. Every pipeline stage carries its context, so the next pass can follow the
 // last read of the previous one without a gap.
@@ -30,13 +30,13 @@ module gbb_fit_acc
 );
 
   // The solver is busy for 33 cycles after final_valid, so passes start at least 36 cycles apart
-  localparam int SPACING = (5 * TAPS > 36) ? 5 * TAPS : 36;
+  localparam int SPACING = (5 * TAPS + 1 > 36) ? 5 * TAPS + 1 : 36;
 
-  // Tap positions
-  logic signed [15:0] tau_table [TAPS];
+  // Tap positions, padded to the 16 values of the tap counter
+  logic signed [15:0] tau_table [16];
 
-  for (genvar k = 0; k < TAPS; k++) begin : g_tau
-    assign tau_table[k] = tap_tau(k);
+  for (genvar k = 0; k < 16; k++) begin : g_tau
+    assign tau_table[k] = (k < TAPS) ? tap_tau(k) : 16'sd0;
   end
 
   // Read sequencer
@@ -55,8 +55,8 @@ module gbb_fit_acc
       since_start <= '1;
     end else if (start) begin
       reading <= 1'b1;
-      read_tap <= '0;
-      read_slot <= '0;
+      read_tap <= '1;
+      read_slot <= 3'd4;
       read_ctx <= start_ctx;
       since_start <= '0;
     end else begin
@@ -77,10 +77,15 @@ module gbb_fit_acc
 
   assign ready = (since_start >= 7'(SPACING - 1));
 
-  // Table index of the current read
+  // Table position, one slot ahead
+  // The position of the next slot's tap and ray is registered, so that the subtract and the
+  // index add, range compare and word add below are not one path. Slot 4, which is also the
+  // lead-in slot, looks ahead to ray 0 of the next tap, slots 0 to 2 to the ray of slots 1 to 3.
   logic               read_valid;
   logic               read_ray;
   logic               read_word;
+  logic [3:0]         ahead_tap;
+  logic               ahead_ray;
   logic signed [16:0] position;
   logic signed [10:0] table_index;
   logic               in_range;
@@ -88,7 +93,14 @@ module gbb_fit_acc
   assign read_valid = reading && (read_slot != 3'd4);
   assign read_ray = read_slot[1];
   assign read_word = read_slot[0];
-  assign position = 17'(tau_table[read_tap]) - 17'($signed(read_ray ? d2[read_ctx] : d1[read_ctx]));
+  assign ahead_tap = (read_slot == 3'd4) ? read_tap + 4'd1 : read_tap;
+  assign ahead_ray = (read_slot == 3'd1) || (read_slot == 3'd2);
+
+  always_ff @(posedge clk) begin
+    position <= 17'(tau_table[ahead_tap]) - 17'($signed(ahead_ray ? d2[read_ctx] : d1[read_ctx]));
+  end
+
+  // Table index of the current read
   assign table_index = 11'($signed(position[16:7])) + 11'sd256;
   assign in_range = (table_index >= 11'sd0) && (table_index <= 11'sd510);
 
@@ -345,21 +357,26 @@ module gbb_fit_acc
     right_2 = phase[0] ? 19'(term_2) : phase[2] ? term_1 : term_3;
   end
 
-  logic signed [18:0] operand_left_0;
-  logic signed [18:0] operand_right_0;
-  logic signed [15:0] operand_left_1;
-  logic signed [18:0] operand_right_1;
-  logic signed [18:0] operand_right_2;
+  // Lane products in two halves. The left operand times the signed upper 9 bits and the
+  // unsigned lower 10 bits of the right one is registered in place of the operands, and the
+  // product stage adds the two. The whole multiply in one cycle missed setup at global routing.
+  logic signed [27:0] partial_high_0;
+  logic signed [29:0] partial_low_0;
+  logic signed [24:0] partial_high_1;
+  logic signed [26:0] partial_low_1;
+  logic signed [24:0] partial_high_2;
+  logic signed [26:0] partial_low_2;
   logic               operand_first;
   logic               operand_last;
   logic               operand_ctx;
 
   always_ff @(posedge clk) begin
-    operand_left_0 <= left_0;
-    operand_right_0 <= right_0;
-    operand_left_1 <= left_1;
-    operand_right_1 <= right_1;
-    operand_right_2 <= right_2;
+    partial_high_0 <= left_0 * $signed(right_0[18:10]);
+    partial_low_0 <= left_0 * $signed({1'b0, right_0[9:0]});
+    partial_high_1 <= left_1 * $signed(right_1[18:10]);
+    partial_low_1 <= left_1 * $signed({1'b0, right_1[9:0]});
+    partial_high_2 <= left_1 * $signed(right_2[18:10]);
+    partial_low_2 <= left_1 * $signed({1'b0, right_2[9:0]});
     if (row_valid) begin
       operand_first <= row_first;
       operand_last <= row_last;
@@ -382,9 +399,9 @@ module gbb_fit_acc
   logic signed [PRODUCT12_BITS-1:0] product_2;
 
   always_ff @(posedge clk) begin
-    product_0 <= operand_left_0 * operand_right_0;
-    product_1 <= operand_left_1 * operand_right_1;
-    product_2 <= operand_left_1 * operand_right_2;
+    product_0 <= PRODUCT0_BITS'((38'(partial_high_0) <<< 10) + 38'(partial_low_0));
+    product_1 <= PRODUCT12_BITS'((35'(partial_high_1) <<< 10) + 35'(partial_low_1));
+    product_2 <= PRODUCT12_BITS'((35'(partial_high_2) <<< 10) + 35'(partial_low_2));
   end
 
   // Accumulators, one adder per lane, 38 bits on lane 0 and 36 on lanes 1 and 2 at TAPS 7
