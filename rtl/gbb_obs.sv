@@ -45,20 +45,22 @@ module gbb_obs
   localparam logic [5:0] STEP_READ_PHASE = 6'd2;
   localparam logic [5:0] STEP_PHASE_OLD = 6'd4;
   localparam logic [5:0] STEP_PHASE = 6'd5;
+  localparam logic [5:0] STEP_PHASE_DELTA = 6'd6;
   localparam logic [5:0] STEP_READ_TIME = 6'd13;
   localparam logic [5:0] STEP_READ_TIME_OLD = 6'd14;
   localparam logic [5:0] STEP_TIME_NEW = 6'd16;
-  localparam logic [5:0] STEP_CARRIER_TERM = 6'd17;
-  localparam logic [5:0] STEP_TIME = 6'd17;
-  localparam logic [5:0] STEP_RANGE = 6'd33;
-  localparam logic [5:0] STEP_READ_CODE = 6'd48;
-  localparam logic [5:0] STEP_READ_SMOOTH = 6'd49;
-  localparam logic [5:0] STEP_RAW = 6'd51;
-  localparam logic [5:0] STEP_PREDICT = 6'd52;
-  localparam logic [5:0] STEP_HATCH = 6'd53;
-  localparam logic [5:0] STEP_SMOOTH = 6'd54;
-  localparam logic [5:0] STEP_RECORD = 6'd55;
-  localparam logic [5:0] STEP_LAST = 6'd60;
+  localparam logic [5:0] STEP_TIME_OLD = 6'd17;
+  localparam logic [5:0] STEP_CARRIER_TERM = 6'd18;
+  localparam logic [5:0] STEP_TIME = 6'd18;
+  localparam logic [5:0] STEP_RANGE = 6'd34;
+  localparam logic [5:0] STEP_READ_CODE = 6'd49;
+  localparam logic [5:0] STEP_READ_SMOOTH = 6'd50;
+  localparam logic [5:0] STEP_RAW = 6'd52;
+  localparam logic [5:0] STEP_PREDICT = 6'd53;
+  localparam logic [5:0] STEP_HATCH = 6'd54;
+  localparam logic [5:0] STEP_SMOOTH = 6'd55;
+  localparam logic [5:0] STEP_RECORD = 6'd56;
+  localparam logic [5:0] STEP_LAST = 6'd61;
 
   logic [5:0] step;
   logic       sending;
@@ -236,7 +238,7 @@ module gbb_obs
 
   always_comb begin
     case (step)
-      STEP_PHASE: digits_next = {2'b00, carrier_scale, 1'b0};
+      STEP_PHASE_DELTA: digits_next = {2'b00, carrier_scale, 1'b0};
       STEP_TIME: digits_next = {2'b00, 32'(SAMPLES_PER_SECOND), 1'b0};
       STEP_RANGE: digits_next = {2'b00, range_rate, 1'b0};
       STEP_HATCH: digits_next = digits;
@@ -248,7 +250,7 @@ module gbb_obs
   // length. Every product therefore gets one step with a zero digit before it is read.
   always_ff @(posedge gated_clk) begin
     carry_q <= 1'b0;
-    if (step != STEP_PHASE && step != STEP_TIME && step != STEP_RANGE && step != STEP_HATCH)
+    if (step != STEP_PHASE_DELTA && step != STEP_TIME && step != STEP_RANGE && step != STEP_HATCH)
       carry_q <= booth_low[29];
     digit_single <= (digits_next[2:0] == 3'b001) || (digits_next[2:0] == 3'b010)
                  || (digits_next[2:0] == 3'b101) || (digits_next[2:0] == 3'b110);
@@ -289,6 +291,11 @@ module gbb_obs
   end
 
   // Differences of the new and old snapshot
+  // Both operands of each difference are registered first, because the read data arrive from
+  // the SRAM's station too late for a wide subtract in the same step. In STEP_PHASE the
+  // multiplicand takes the old phase from smst_wdata while smst_wdata takes the new one. In
+  // STEP_TIME_OLD it takes the old time, which is safe because that is the zero-digit step
+  // of dPhi times K and the multiplicand is not added.
   logic        [47:0] delta_phase;
   logic signed [20:0] delta_seconds;
   logic signed [26:0] delta_sample;
@@ -299,11 +306,35 @@ module gbb_obs
   logic        phase_carry;
 
   // The borrow of the low 16 bits goes in as the carry of one adder, a + ~b + !borrow
-  assign phase_carry = (smst_rdata[15:0] >= smst_wdata[15:0]);
-  assign phase_sum = {smst_rdata[63:16], 1'b1} + {~smst_wdata[63:16], phase_carry};
+  always_ff @(posedge gated_clk) begin
+    if (step == STEP_PHASE)
+      phase_carry <= (smst_rdata[15:0] >= smst_wdata[15:0]);
+  end
+
+  assign phase_sum = {smst_wdata[63:16], 1'b1} + {~multiplicand[47:0], phase_carry};
   assign delta_phase = phase_sum[48:1];
-  assign delta_seconds = 21'(time_now[45:26]) - 21'(smst_rdata[45:26]);
-  assign delta_sample = 27'(time_now[25:0]) - 27'(smst_rdata[25:0]);
+  assign delta_seconds = 21'(time_now[45:26]) - 21'(multiplicand[45:26]);
+  assign delta_sample = 27'(time_now[25:0]) - 27'(multiplicand[25:0]);
+
+  // Prediction steps, decoded a step ahead to keep the decode out of the adder path
+  logic at_carrier_term;
+  logic at_raw;
+  logic at_predict;
+  logic at_smooth;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_carrier_term <= 1'b0;
+      at_raw <= 1'b0;
+      at_predict <= 1'b0;
+      at_smooth <= 1'b0;
+    end else begin
+      at_carrier_term <= (step == STEP_CARRIER_TERM - 6'd1);
+      at_raw <= (step == STEP_RAW - 6'd1);
+      at_predict <= (step == STEP_PREDICT - 6'd1);
+      at_smooth <= (step == STEP_SMOOTH - 6'd1);
+    end
+  end
 
   logic        [31:0] prediction_base;
   logic        [31:0] prediction_term;
@@ -311,15 +342,15 @@ module gbb_obs
 
   always_comb begin
     prediction_base = p_smooth;
-    case (step)
-      STEP_CARRIER_TERM: begin
-        prediction_base = -{code_length, 16'd0};
-        prediction_term = acc[55:24];
-      end
-      STEP_RAW: prediction_term = acc[47:16];
-      STEP_PREDICT: prediction_term = smst_rdata[63:32];
-      default: prediction_term = acc[31:0];
-    endcase
+    if (at_carrier_term) begin
+      prediction_base = -{code_length, 16'd0};
+      prediction_term = acc[55:24];
+    end else if (at_raw)
+      prediction_term = acc[47:16];
+    else if (at_predict)
+      prediction_term = smst_rdata[63:32];
+    else
+      prediction_term = acc[31:0];
     prediction_sum = prediction_base + prediction_term;
   end
 
@@ -334,9 +365,16 @@ module gbb_obs
     // dPhi times K, then dT from the seconds and samples, then dT times R0
     case (step)
       STEP_PHASE: begin
+        multiplicand <= 56'(smst_wdata[63:16]);
+        phase_field <= smst_rdata[47:16];
+      end
+      STEP_PHASE_DELTA: begin
         multiplicand <= 56'($signed(delta_phase));
         acc <= '0;
-        phase_field <= smst_rdata[47:16];
+      end
+      STEP_TIME_OLD: begin
+        multiplicand <= 56'(smst_rdata[45:0]);
+        acc <= {booth_high[28:1], booth_low[28:1]};
       end
       STEP_TIME: begin
         multiplicand <= 56'(delta_seconds);
@@ -354,10 +392,9 @@ module gbb_obs
     endcase
 
     // p_smooth builds up the prediction on one adder and holds it until the Hatch step
-    if (step == STEP_CARRIER_TERM || step == STEP_RAW || step == STEP_PREDICT
-        || (step == STEP_SMOOTH && !restart))
+    if (at_carrier_term || at_raw || at_predict || (at_smooth && !restart))
       p_smooth <= prediction_sum;
-    else if (step == STEP_SMOOTH)
+    else if (at_smooth)
       p_smooth <= p_raw;
     if (step == STEP_PREDICT)
       restart <= first || !smst_rdata[31];
