@@ -133,13 +133,19 @@ module gbb_fit_solve (
   logic               positive;
   logic        [8:0]  recip;
 
-  always_comb begin
-    case (step)
-      6'd9: mantissa_row = 2'd1;
-      6'd17: mantissa_row = 2'd2;
-      6'd25: mantissa_row = 2'd3;
-      default: mantissa_row = 2'd0;
-    endcase
+  // The row is decoded a step ahead, so that the step compare stays out of the
+  // select, bit length, shift and table path into recip
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mantissa_row <= 2'd0;
+    else begin
+      case (step)
+        6'd8: mantissa_row <= 2'd1;
+        6'd16: mantissa_row <= 2'd2;
+        6'd24: mantissa_row <= 2'd3;
+        default: mantissa_row <= 2'd0;
+      endcase
+    end
   end
 
   assign mantissa_source = diagonal[mantissa_row];
