@@ -111,10 +111,6 @@ module gbb_loop #(
   logic [31:0]        freq_sum;
   logic [31:0]        code_difference;
 
-  function automatic logic [24:0] magnitude(logic [23:0] value);
-    return value[23] ? -25'($signed(value)) : 25'($signed(value));
-  endfunction
-
   // Dump queue
   assign queue_pop = (state == IDLE) & dump_waiting;
   assign queue_head = dump_head;
@@ -248,10 +244,16 @@ module gbb_loop #(
 
   // Operand capture and filter results
   // The early and late sums are needed only as |I| + |Q|, so those are formed as the
-  // words arrive and the sums themselves are not kept.
+  // words arrive and the sums themselves are not kept. Each magnitude is the inverted
+  // word plus its sign bit, and the two sign bits join the sum of the inverted words,
+  // so that one carry chain follows the read data instead of three.
+  logic [23:0] invert_i;
+  logic [23:0] invert_q;
   logic [25:0] power_in;
 
-  assign power_in = 26'(magnitude(lr_rdata[47:24])) + 26'(magnitude(lr_rdata[23:0]));
+  assign invert_i = lr_rdata[47:24] ^ {24{lr_rdata[47]}};
+  assign invert_q = lr_rdata[23:0] ^ {24{lr_rdata[23]}};
+  assign power_in = 26'(invert_i) + 26'(invert_q) + 26'(lr_rdata[47]) + 26'(lr_rdata[23]);
 
   always_ff @(posedge clk) begin
     if (state == FETCH && lr_rvalid) begin
@@ -301,12 +303,21 @@ module gbb_loop #(
     end
   end
 
-  // Products in the order ip*Q_c, -qp*I_c, ip*I_c, qp*Q_c
+  // Products in the order ip*I_c, qp*Q_c, then the cross product ip*Q_c - qp*I_c with
+  // both signs turned when the dot product is negative. The accumulator then holds ef
+  // at the end, with no 50-bit negate behind it.
+  logic dot_negative;
+
+  always_ff @(posedge clk) begin
+    if (state == PRODUCTS && mac_done && product == 2'd1)
+      dot_negative <= mac_acc[49];
+  end
+
   assign mac_start = ((state == DIFFERENCE) & valid) | ((state == PRODUCTS) & mac_done & (product != 2'd3));
   assign mac_clear = (state == DIFFERENCE) | (product == 2'd1);
-  assign mac_subtract = (state == PRODUCTS) & (product == 2'd0);
+  assign mac_subtract = (product == 2'd1) ? mac_acc[49] : (product == 2'd2) & !dot_negative;
   assign mac_a = (state == DIFFERENCE || product == 2'd1) ? ip : qp;
-  assign mac_b = (state == DIFFERENCE || product == 2'd2) ? q_c : i_c;
+  assign mac_b = (state == DIFFERENCE || product == 2'd2) ? i_c : q_c;
 
   gbb_loop_mac u_mac (
     .clk          (clk),
@@ -323,10 +334,8 @@ module gbb_loop #(
   always_ff @(posedge clk) begin
     if (state == DIFFERENCE && !valid) begin
       ef <= 50'd0;
-    end else if (state == PRODUCTS && mac_done && product == 2'd1) begin
+    end else if (state == SIGN && valid) begin
       ef <= mac_acc;
-    end else if (state == SIGN && valid && mac_acc[49]) begin
-      ef <= -ef;
     end
   end
 
