@@ -224,6 +224,12 @@ and it writes CTX words 3, 4 and 5 (``valid`` = 1, ``ip = I_c``,
 ``qp = Q_c``). It needs at most 256 cycles per dump, so a new rate is in
 place before the channel's next slot, in the next block.
 
+One sequential multiplier forms the four products. The dot product comes
+first, and the two cross terms are then accumulated with both signs turned
+when the dot product is negative, so the accumulator ends on ``ef`` and no
+separate negation follows it. The magnitude sums of the early and late words
+are formed with one adder each, from the inverted words and their sign bits.
+
 Fit unit
 --------
 
@@ -274,13 +280,27 @@ the mantissa ``mt = a >> (e - 7)`` (or ``a << (7 - e)`` for e < 7) lies in
 ``(x * R) >>> (e + 8 - s)``, a left shift where that count is negative,
 saturated to 16 bits.
 
+A pass of the shape reader begins with one lead-in slot. In each slot the
+position of the next slot's tap and ray is computed and registered, and the
+index, range check and word address of the read follow from that register in
+the next cycle. A pass therefore takes 5 x TAPS + 1 cycles (36 at TAPS = 7),
+and passes start at least max(5 x TAPS + 1, 36) cycles apart, since the
+solver is busy for 33 cycles after the sums of a pass are complete. Each of
+the three lane products of the normal equations is formed in two halves, the
+left operand times the upper 9 and the lower 10 bits of the right one, which
+are registered and added in the next stage. The halves take the place of the
+registered operands, so the lanes keep their latency. The solver decodes the
+row of its next division one cycle ahead.
+
 Budget: at TAPS = 7 a pair of channels advances one iteration in about
-28 + 5 + 40 = 73 cycles, so a channel takes F = 8 x 73 / 2 + 40 = 332 cycles
-at 8 iterations. With all 16 epochs in one block the first dump leads the
-last by about 3,585 cycles, and the last fit ends 16 x 332 - 3,585 = 1,727
+28 + 7 + 40 = 75 cycles, where the 7 cycles of read pipeline include the
+lead-in slots of both passes. A channel then takes F = 8 x 75 / 2 + 40 = 340
+cycles at 8 iterations. With all 16 epochs in one block the first dump leads
+the last by about 3,585 cycles, and the last fit ends 16 x 340 - 3,585 = 1,855
 cycles after the last dump, against the host's limit of 4,800. The second
 read of the tap sums adds about TAPS + 4 cycles to each load, and the
-testbench's workload measures 2,128 cycles on commit 0794b12.
+testbench's workload measures 2,250 cycles on commit d1897c4 (2,199 before
+the lead-in slot).
 
 Observable unit
 ---------------
@@ -302,6 +322,16 @@ round(2^24 / 1540); L5: 10,230, round(0.25575 * 2^32), round(2^24 / 115)):
 It writes SMST words 0 to 2 with the new phase, ``p_smooth`` with
 ``valid`` = 1, and the snapshot time, and then writes the record into the
 output FIFO. A record whose 6 words don't fit is dropped and counted.
+
+The sequence takes 61 steps after the fit result is taken, one SMST access
+at most per step, and read data arrive 3 steps after the read. Both operands
+of the phase and time differences are registered before they are subtracted,
+because the read data come from the SRAM's station register too late for a
+wide subtract in the step in which they arrive. The old time is taken into
+the multiplier's operand register in the last step of dPhi times ``K``, in
+which the Booth digit is zero. The steps that add into ``p_smooth`` are
+decoded one step ahead. The testbench's workload measures a record window
+of 2,362 cycles on commit d1897c4, against 2,310 with the 60 steps before.
 
 Output
 ------
