@@ -102,6 +102,8 @@ module gbb_fit_solve (
   logic signed [32:0] numerator [4];
 
   // Off-diagonal order: A01 A02 A03 A12 A13 A23
+  // The diagonal moves down one place before each division of rows 1 to 3, so that the
+  // divisor is always diagonal[0] and no select stands in front of its normalization
   always_ff @(posedge clk) begin
     case (step)
       6'd2: begin
@@ -120,12 +122,16 @@ module gbb_fit_solve (
         off_diagonal[4] <= copy_value[0];
         off_diagonal[0] <= copy_value[1];
       end
+      6'd8, 6'd16, 6'd24: begin
+        diagonal[0] <= diagonal[1];
+        diagonal[1] <= diagonal[2];
+        diagonal[2] <= diagonal[3];
+      end
       default: ;
     endcase
   end
 
   // Diagonal exponent, positive flag and reciprocal of the row being divided
-  logic        [1:0]  mantissa_row;
   logic signed [23:0] mantissa_source;
   logic        [5:0]  diagonal_length;
   logic        [6:0]  mantissa;
@@ -133,22 +139,7 @@ module gbb_fit_solve (
   logic               positive;
   logic        [8:0]  recip;
 
-  // The row is decoded a step ahead, so that the step compare stays out of the
-  // select, bit length, shift and table path into recip
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      mantissa_row <= 2'd0;
-    else begin
-      case (step)
-        6'd8: mantissa_row <= 2'd1;
-        6'd16: mantissa_row <= 2'd2;
-        6'd24: mantissa_row <= 2'd3;
-        default: mantissa_row <= 2'd0;
-      endcase
-    end
-  end
-
-  assign mantissa_source = diagonal[mantissa_row];
+  assign mantissa_source = diagonal[0];
   assign diagonal_length = bit_length(40'(mantissa_source));
   assign mantissa = 7'((24'(mantissa_source) << (6'd24 - diagonal_length)) >> 16);
 
