@@ -240,7 +240,7 @@ module gbb_fit
   end
 
   assign acc_start = acc_ready && (ctx_state[acc_pick] == CTX_WAIT_SUMS);
-  // The solve's last row lands a cycle after its delta, with the update register below
+  // The solve's last row lands two cycles after its delta, with the update registers below
   logic               update_valid;
   logic [1:0]         update_row;
   logic               update_ctx;
@@ -327,37 +327,43 @@ module gbb_fit
     end
   end
 
-  // Parameter update, one row of the solve at a time. The sum is registered and written
-  // back a cycle later, so that the read, the saturating add and the write to the eight
-  // context registers are not one path. Each row updates another register, so a row
-  // never reads the one that the row before it is still writing, and the context
-  // leaves CTX_SOLVE with its last write (solve_done above).
+  // Parameter update, one row of the solve at a time. The register of the row is picked
+  // and registered, the saturating sum is registered a cycle later and written back in
+  // the cycle after, so that the select, the add and the write to the eight context
+  // registers are three paths. The solver holds delta for 8 cycles. Each row updates
+  // another register, so a row never reads the one that the row before it is still
+  // writing, and the context leaves CTX_SOLVE with its last write (solve_done above).
+  logic               sum_valid;
+  logic signed [15:0] selected;
   logic signed [15:0] current;
-  logic signed [15:0] updated;
 
   always_comb begin
     case (delta_row)
-      2'd0: current = ctx_a1[solve_ctx];
-      2'd1: current = ctx_d1[solve_ctx];
-      2'd2: current = ctx_a2[solve_ctx];
-      default: current = ctx_d2[solve_ctx];
+      2'd0: selected = ctx_a1[solve_ctx];
+      2'd1: selected = ctx_d1[solve_ctx];
+      2'd2: selected = ctx_a2[solve_ctx];
+      default: selected = ctx_d2[solve_ctx];
     endcase
-    updated = add_saturate(current, delta);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
       update_valid <= 1'b0;
-    else
-      update_valid <= delta_valid;
+    end else begin
+      sum_valid <= delta_valid;
+      update_valid <= sum_valid;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
     if (delta_valid) begin
+      current <= selected;
       update_row <= delta_row;
       update_ctx <= solve_ctx;
-      update_value <= updated;
     end
+    if (sum_valid)
+      update_value <= add_saturate(current, delta);
   end
 
   // Context data, on the gated clock
