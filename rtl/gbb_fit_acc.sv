@@ -81,11 +81,13 @@ module gbb_fit_acc
   // The position of the next slot's tap and ray is registered, so that the subtract and the
   // index add, range compare and word add below are not one path. Slot 4, which is also the
   // lead-in slot, looks ahead to ray 0 of the next tap, slots 0 to 2 to the ray of slots 1 to 3.
+  // The delay of that ray is picked a slot earlier still, d1 at the start and in slot 3 and
+  // d2 in slot 0, to keep the select out of the subtract.
   logic               read_valid;
   logic               read_ray;
   logic               read_word;
   logic [3:0]         ahead_tap;
-  logic               ahead_ray;
+  logic signed [15:0] ray_delay;
   logic signed [16:0] position;
   logic signed [10:0] table_index;
   logic               in_range;
@@ -94,10 +96,15 @@ module gbb_fit_acc
   assign read_ray = read_slot[1];
   assign read_word = read_slot[0];
   assign ahead_tap = (read_slot == 3'd4) ? read_tap + 4'd1 : read_tap;
-  assign ahead_ray = (read_slot == 3'd1) || (read_slot == 3'd2);
 
   always_ff @(posedge clk) begin
-    position <= 17'(tau_table[ahead_tap]) - 17'($signed(ahead_ray ? d2[read_ctx] : d1[read_ctx]));
+    if (start)
+      ray_delay <= $signed(d1[start_ctx]);
+    else if (reading && read_slot == 3'd0)
+      ray_delay <= $signed(d2[read_ctx]);
+    else if (reading && read_slot == 3'd3)
+      ray_delay <= $signed(d1[read_ctx]);
+    position <= 17'(tau_table[ahead_tap]) - 17'(ray_delay);
   end
 
   // Table index of the current read
