@@ -291,30 +291,43 @@ module gbb_obs
   end
 
   // Differences of the new and old snapshot
-  // Both operands of each difference are registered first, because the read data arrive from
-  // the SRAM's station too late for a wide subtract in the same step. In STEP_PHASE the
-  // multiplicand takes the old phase from smst_wdata while smst_wdata takes the new one. In
-  // STEP_TIME_OLD it takes the old time, which is safe because that is the zero-digit step
-  // of dPhi times K and the multiplicand is not added.
+  // Both operands of each difference are registered in the unit first, because the read data
+  // arrive from the SRAM's station, and smst_wdata sits at the SRAM's pins, too late for a
+  // wide subtract in the same step. In STEP_PHASE the multiplicand takes the old phase from
+  // smst_wdata and acc the new one. In STEP_TIME_OLD the multiplicand takes the old time,
+  // which is safe because that is the zero-digit step of dPhi times K and the multiplicand
+  // is not added.
   logic        [47:0] delta_phase;
   logic signed [20:0] delta_seconds;
   logic signed [26:0] delta_sample;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [48:0] phase_sum;
+  logic [11:0] seconds_sum;
+  logic [14:0] sample_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        phase_carry;
+  logic        seconds_carry;
+  logic        sample_carry;
 
-  // The borrow of the low 16 bits goes in as the carry of one adder, a + ~b + !borrow
+  // Each borrow of a low part is registered as the old word arrives and goes in as the
+  // carry of the upper part's adder, a + ~b + !borrow. The time differences are split in
+  // the middle, so that no carry runs through all of their bits.
   always_ff @(posedge gated_clk) begin
     if (step == STEP_PHASE)
       phase_carry <= (smst_rdata[15:0] >= smst_wdata[15:0]);
+    if (step == STEP_TIME_OLD) begin
+      seconds_carry <= (time_now[35:26] >= smst_rdata[35:26]);
+      sample_carry <= (time_now[12:0] >= smst_rdata[12:0]);
+    end
   end
 
-  assign phase_sum = {smst_wdata[63:16], 1'b1} + {~multiplicand[47:0], phase_carry};
+  assign phase_sum = {acc[47:0], 1'b1} + {~multiplicand[47:0], phase_carry};
   assign delta_phase = phase_sum[48:1];
-  assign delta_seconds = 21'(time_now[45:26]) - 21'(multiplicand[45:26]);
-  assign delta_sample = 27'(time_now[25:0]) - 27'(multiplicand[25:0]);
+  assign seconds_sum = {1'b0, time_now[45:36], 1'b1} + {1'b1, ~multiplicand[45:36], seconds_carry};
+  assign delta_seconds = {seconds_sum[11:1], time_now[35:26] - multiplicand[35:26]};
+  assign sample_sum = {1'b0, time_now[25:13], 1'b1} + {1'b1, ~multiplicand[25:13], sample_carry};
+  assign delta_sample = {sample_sum[14:1], time_now[12:0] - multiplicand[12:0]};
 
   // Prediction steps, decoded a step ahead to keep the decode out of the adder path
   logic at_carrier_term;
@@ -366,6 +379,7 @@ module gbb_obs
     case (step)
       STEP_PHASE: begin
         multiplicand <= 56'(smst_wdata[63:16]);
+        acc <= 56'(smst_rdata[63:16]);
         phase_field <= smst_rdata[47:16];
       end
       STEP_PHASE_DELTA: begin
