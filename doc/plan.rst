@@ -303,8 +303,8 @@ cycles at 8 iterations. With all 16 epochs in one block the first dump leads
 the last by about 3,585 cycles, and the last fit ends 16 x 340 - 3,585 = 1,855
 cycles after the last dump, against the host's limit of 4,800. The second
 read of the tap sums adds about TAPS + 4 cycles to each load, and the
-testbench's workload measures 2,250 cycles on commit d1897c4 (2,199 before
-the lead-in slot).
+testbench's workload measures 2,322 cycles on commit cf94b0b (2,199 before
+the lead-in slot and the three-cycle update).
 
 Observable unit
 ---------------
@@ -337,7 +337,8 @@ which the Booth digit is zero. The borrows of the low halves of the
 differences are registered as the old words arrive, so each subtract's carry
 runs through half of its bits. The steps that add into ``p_smooth`` are
 decoded one step ahead. The testbench's workload measures a record window
-of 2,362 cycles on commit d1897c4, against 2,310 with the 60 steps before.
+of 2,434 cycles on commit cf94b0b, against 2,310 with the 60 steps and the
+faster fit before.
 
 Output
 ------
