@@ -1451,6 +1451,34 @@ module havre_gbb_tb;
     expect_equal("ch_active after core resets", after.ch_active, TRAFFIC_MASK | (1 << 5));
 
     wait_records(5, 3, 2.0e6);
+    check_core_reset_writes();
+  endtask
+
+  // Indirect writes to an inactive channel while the core units are in reset. The ring and the
+  // configuration registers stay out of a core reset. The first write waits for the reset to end,
+  // and the second, latched while it waits, is refused and counted. A write after the release is
+  // taken again, which shows that the first one has left its wait.
+  task automatic check_core_reset_writes();
+    status_t s;
+    logic [255:0] word;
+    realtime set_ns;
+    word = cfg_now;
+    word[CORE_RESET] = 1'b1;
+    apply_config(word);
+    set_ns = last_latch_time;
+    write_indirect(TARGET_CTX, 6 * 16 + 0, 64'h1111);
+    write_indirect(TARGET_CTX, 6 * 16 + 1, 64'h2222);
+    read_status(s);
+    expect_equal("two writes to inactive channel 6 during a core reset: refused_count", s.refused_count, 1);
+    word = cfg_now;
+    word[CORE_RESET] = 1'b0;
+    apply_config(word);
+    account_core_outage(set_ns, last_latch_time, allowed_channels);
+    read_status(s);
+    expect_equal("after the core reset: refused_count", s.refused_count, 1);
+    write_indirect(TARGET_CTX, 6 * 16 + 2, 64'h3333);
+    read_status(s);
+    expect_equal("write to inactive channel 6 after the core reset: refused_count", s.refused_count, 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2250,31 +2278,6 @@ module havre_gbb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test: indirect writes to an inactive channel while the core units are in reset
-
-  // The ring and the configuration registers stay out of a core reset. The first write waits
-  // for the reset to end, and the second, latched while it waits, is refused and counted.
-  task automatic test_core_reset_writes();
-    status_t s;
-    logic [255:0] word;
-    arm_watchdog(1.0e6);
-    power_up();
-    apply_config(make_config(0, 1'b0, TRAFFIC_PPS));
-    word = cfg_now;
-    word[CORE_RESET] = 1'b1;
-    apply_config(word);
-    write_indirect(TARGET_CTX, 6 * 16 + 0, 64'h1111);
-    write_indirect(TARGET_CTX, 6 * 16 + 1, 64'h2222);
-    read_status(s);
-    expect_equal("two writes to inactive channel 6 during a core reset: refused_count", s.refused_count, 1);
-    word = cfg_now;
-    word[CORE_RESET] = 1'b0;
-    apply_config(word);
-    read_status(s);
-    expect_equal("after the core reset: refused_count", s.refused_count, 1);
-  endtask
-
-  // ---------------------------------------------------------------------------
   // Test: test mode, every tree on scan_clk, capture cycle and shift
 
   localparam int TEST_PPS_OFFSET = 1500;
@@ -2420,7 +2423,6 @@ module havre_gbb_tb;
       "channels": test_channels();
       "sums": test_sums();
       "time": test_time();
-      "core_reset_writes": test_core_reset_writes();
       "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
