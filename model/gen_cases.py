@@ -71,6 +71,21 @@ CASES = {
         "fast": {4: 0x5FF0_0000},
         "seed": 7,
     },
+    "flush": {
+        "channels": [7, 8],
+        "blocks": 22,
+        # Channel 7 has an epoch in the last word of every second block and channel 8 one in the
+        # first word of blocks 5 and 21, so the capture of channel 8's epoch meets channel 7's
+        # end-of-slot flush while it drains. The flush queue's entries alternate, and 37 captures
+        # lie between the two meetings, so the flush waits in one entry in block 5 and in the other
+        # in block 21. Both rates hold an exact number of blocks per epoch.
+        "epoch_words": {7: 255, 8: 0},
+        "epoch_blocks": {7: 3, 8: 5},
+        "rates": {7: 1023 << 20, 8: 10230 << 17},
+        "last_increment": [],
+        "config": dict(pll_k1=2, pll_k2=6, fll_k=17, fit_iters=8, fit_damp=1, hatch_shift=2),
+        "seed": 7,
+    },
 }
 
 FIT_START = (10000, 2500, 0, -4096)
@@ -103,7 +118,8 @@ def xb_state(advance):
     return state
 
 
-def channel_plan(channel, epoch_word, rng, last_increment=False, fast_rate=None, fit_start=FIT_START):
+def channel_plan(channel, epoch_word, rng, last_increment=False, fast_rate=None, fit_start=FIT_START,
+                 epoch_block=EPOCH_BLOCK, rate=None):
     """Truth and initial NCO values of one channel."""
     prn, doppler_l1, cn0_l1, cn0_l5 = SATELLITES[channel % 8]
     if channel < 8:
@@ -124,9 +140,13 @@ def channel_plan(channel, epoch_word, rng, last_increment=False, fast_rate=None,
     code_rate = round(chip_rate * (1 + doppler_estimate / carrier) / FS * 2**32)
     if fast_rate is not None:
         code_rate = fast_rate
+    truth_rate = chip_rate * (1 + doppler / carrier) / FS
+    if rate is not None:
+        code_rate = rate
+        truth_rate = rate / 2**32
 
     # Some epochs fall between samples 7 and 8 of a word, so that the word boundary itself is tested
-    epoch_sample = EPOCH_BLOCK * gbb.BLOCK_SAMPLES + 8 * epoch_word + (7.5 if last_increment else 4)
+    epoch_sample = epoch_block * gbb.BLOCK_SAMPLES + 8 * epoch_word + (7.5 if last_increment else 4)
     nco_code = round(length * 2**32 - (epoch_sample - S0) * code_rate) % (length << 32)
     nco_phase = int(rng.integers(0, 2**32))
 
@@ -135,7 +155,7 @@ def channel_plan(channel, epoch_word, rng, last_increment=False, fast_rate=None,
         "channel": channel, "prn": prn, "length": length, "setting": setting,
         "doppler": doppler, "cn0": cn0,
         "truth_code": nco_code / 2**32 + code_error,
-        "truth_rate": chip_rate * (1 + doppler / carrier) / FS,
+        "truth_rate": truth_rate,
         "truth_phase": truth_phase,
         "carr_freq": carr_freq, "code_rate": code_rate,
         "nco_code": nco_code, "nco_phase": nco_phase,
@@ -244,7 +264,10 @@ def write_case(name, root, verbose):
     words = spec["epoch_words"]
     fast = spec.get("fast", {})
     starts = spec.get("fit_start", {})
-    plans = [channel_plan(ch, words[ch], rng, ch in spec["last_increment"], fast.get(ch), starts.get(ch, FIT_START))
+    blocks = spec.get("epoch_blocks", {})
+    rates = spec.get("rates", {})
+    plans = [channel_plan(ch, words[ch], rng, ch in spec["last_increment"], fast.get(ch), starts.get(ch, FIT_START),
+                          blocks.get(ch, EPOCH_BLOCK), rates.get(ch))
              for ch in channels]
 
     count = spec["blocks"] * gbb.BLOCK_SAMPLES
@@ -417,9 +440,16 @@ def write_readme(folder, name, plans, spec, count, receiver, crowded):
         lines.append(f"{field:<11} {value}")
     lines += [f"{'pps_offset':<11} {PPS_OFFSET}", "=========== =====", ""]
     late = spec["last_increment"]
-    subject = f"channel {late[0]}" if len(late) == 1 else "channels " + ", ".join(map(str, late))
-    lines += [f"The first epoch of {subject} falls between samples 7 and 8 of a word, so the epoch"
-              " word is the one whose last code-phase increment wraps.", ""]
+    if late:
+        subject = f"channel {late[0]}" if len(late) == 1 else "channels " + ", ".join(map(str, late))
+        lines += [f"The first epoch of {subject} falls between samples 7 and 8 of a word, so the epoch"
+                  " word is the one whose last code-phase increment wraps.", ""]
+    for channel, rate in spec.get("rates", {}).items():
+        block = spec["epoch_blocks"][channel]
+        period = (gbb.band_length(channel) << 32) / rate / gbb.BLOCK_SAMPLES
+        lines += [f"Channel {channel} runs at code rate 0x{rate:08X} ({rate / 2**32:.5f} chip per sample),"
+                  f" and the signal follows it. Its epochs come every {period:g} blocks, the first in word"
+                  f" {spec['epoch_words'][channel]} of block {block}.", ""]
     lines += [
         "L1 channels use the G2 taps of their PRN. The L5 channels use XB initial states",
         "derived by advancing XB from all ones by the I5 code advance of the PRN.",

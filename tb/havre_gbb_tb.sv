@@ -1290,13 +1290,19 @@ module havre_gbb_tb;
     end
     offset = longint'(get(case_config, PPS_OFFSET, 26));
     expect_true("case PPS offset lies before s0", offset + 2 < case_s0);
-    record_mode_case = 1'b1;
     limit = (case_n_setup + 8) * 257.0 * RING_PERIOD + (case_s0 + case_n_samples + 2 * SAMPLES_PER_SECOND / 1000) * IF_PERIOD;
-    arm_watchdog(limit + 4.0e6);
+    arm_watchdog($realtime + limit + 4.0e6);
+    random_active = 1'b0;
+    constant_active = 1'b0;
 
     // Steps 1 and 2: reset, ring handshake, configuration without capture or channels. The
-    // workload keeps the nominal core clock throughout, so that its activity stays as measured
+    // workload keeps the nominal core clock throughout, so that its activity stays as measured.
+    // A case may follow another test, so the record count starts again once rst_n has cut
+    // whatever that test still sent.
     power_up();
+    record_mode_case = 1'b1;
+    records_seen = 0;
+    case_mismatches = 0;
     pace_core(!figures);
     word = put(case_config, CH_ENABLE, 16, 64'd0);
     word[CAPTURE_RUN] = 1'b0;
@@ -1322,7 +1328,7 @@ module havre_gbb_tb;
 
     // Steps 5 and 6: the IF process drives zeros until PPS, then the file by sample index
     case_active = 1'b1;
-    wait_pps_rise(0, real'(offset + 4096) * IF_PERIOD + 100000.0);
+    wait_pps_rise(pps_rises, real'(offset + 4096) * IF_PERIOD + 100000.0);
 
     // Step 7: enable the channels once sample s0 + 100 is in
     wait_captured(case_s0 + 100);
@@ -1991,7 +1997,7 @@ module havre_gbb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test: coherent sums start clean at every epoch (constant input)
+  // Test: coherent sums start clean at every epoch (constant input), and land in their channel
 
   task automatic test_sums();
     status_t s;
@@ -2046,6 +2052,9 @@ module havre_gbb_tb;
     read_status(s);
     check_counts(s, 0, 0, 0, "after the sum test");
     check_reload_sums(rate);
+
+    // Flush queue at the switch from channel 7 to channel 8, every record against the model
+    run_case("flush", 1'b0);
   endtask
 
   // First dump after a reload, exactly. Channels 1 and 6 are disabled with both banks and the
