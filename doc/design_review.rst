@@ -190,7 +190,8 @@ Review table
      - serious
      - The toggle senders towards the IF and ring domains, their held data
        and the status responder stay on ``rst_n`` alone.
-     - ``test=reset_core`` (status reads and IF traffic during a core reset)
+     - ``test=reset_core`` (status reads, IF traffic and indirect writes
+       during a core reset)
    * - DR-15
      - In the scan capture cycle every domain runs on ``clk_scan``, so paths
        between the core, IF and ring domains become single-clock paths whose

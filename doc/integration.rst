@@ -327,8 +327,9 @@ checks of its whole run top-r18, each a row of signoff/pending
   repair, since it mixes the corners in that clock's latency. signoff times
   them one corner at a time.
 * Mutants that the bench cannot show are listed with their reasons in the
-  run record of r15; ``gbb_corr_flush.sv:111`` could be shown and is not
-  caught yet.
+  run record of r15. ``gbb_corr_flush.sv:111`` is caught since the bench's
+  sum test runs the model's flush case, in which channel 8's epoch capture
+  meets channel 7's end-of-slot flush in each entry of the flush queue.
 * The kit's extra rules on r18's GDS (top-r18-extra) fail only on the same
   Metal2 space marker.
 

@@ -645,3 +645,45 @@ domains become single-clock paths that neither the functional nor the shift
 timing checks for hold. A capture-mode timing run with these settings must
 meet setup and hold on every path, crossings included, before scan patterns
 are used. It is built together with the scan chains.
+
+Bench runs
+~~~~~~~~~~
+
+The top-level bench has twelve runs, each named by its plusargs. The
+partition's bench is the same bench with the partition as the design under
+test. Records of the model's cases are compared byte by byte.
+
+====================== ========================================================
+Run                    What it shows
+====================== ========================================================
+``test=workload``      The model's workload case, 16 channels with all their
+                       epochs in one block and 8 fit iterations, and the
+                       latency, fit window, record window and block time
+                       figures.
+``test=single``        The model's single case, channels 0, 4 and 8, with the
+                       fit started at the edges of its ranges.
+``test=reset_core``    Core resets in mid-traffic with a status read during
+                       one. Two indirect writes to an inactive channel
+                       during a third, of which the second is refused and
+                       counted, and a write after its release is taken.
+``test=reset_capture`` ``capture_run`` cleared for one transfer in
+                       mid-traffic, with the PPS settings kept.
+``test=reset_die``     ``rst_n`` at its minimum in mid-traffic, and at each
+                       core cycle after a ring latch.
+``test=reset_all``     Every kind of reset, together and at random points
+                       from a random traffic state (seeds 1 and 2).
+``test=ring``          Latches after 255 and 257 bits, the first transfer
+                       after reset, and a transfer without the handshake.
+``test=channels``      Set-up while disabled, refused writes and their count,
+                       enables with capture stopped, a reload against the
+                       model, and a burst of fit results.
+``test=sums``          Equal sums at consecutive dumps on constant input,
+                       the first dump after a reload, and the model's flush
+                       case, in which channel 8's epoch capture meets
+                       channel 7's end-of-slot flush in each entry of the
+                       flush queue.
+``test=time``          PPS, time marks, a time set before the second and
+                       week wraps, and the overrun count.
+``test=test_mode``     Every tree on ``clk_scan``, the capture cycle and the
+                       shift.
+====================== ========================================================

@@ -223,22 +223,31 @@ open:
 - Mutants that the bench does not catch: at the top `gbb_corr_lane.sv:307`,
   `gbb_if_link.sv:128` and, in the control draw, `gbb_fit.sv:103`; in the
   partition's run `gbb_corr_nco.sv:139`, `gbb_corr_lane.sv:271` and `:256`,
-  and in the control draw `gbb_corr_flush.sv:111`, `gbb_corr.sv:401` and
-  `:498`. Most change nothing at the die's pins. The loop reads Q only at
-  the early, prompt and late taps and the fit reads only I, so the Q sums of
+  and in the control draw `gbb_corr.sv:401` and `:498`. Most change nothing
+  at the die's pins. The loop reads Q only at the early, prompt and late
+  taps and the fit reads only I, so the Q sums of
   taps 0 and 6 reach no unit. Stage 12 of the L1 generators feeds no chip.
   An inverted settings toggle fires on almost every cycle and only lands the
   same settings sooner. The fit's clock gate then runs while idle, and two
   flops have an input of 0 throughout every reset. `gbb_corr.sv:498` also
   counts a dropped block whose overrun pulse meets the first cycle of a core
   reset, a case whose outcome the specification leaves open.
-  `gbb_corr_flush.sv:111` can be seen at the pins: with channel 7's epoch in
-  word 255 and channel 8's in word 0 of one block, tap 6 of channel 7's
-  end-of-slot flush goes to channel 15 if it waits in the affected entry,
-  and channel 7's next fit reads the stale sum left in its new bank. No run
-  has that case yet.
-- The bench's 12 runs take 28 s in all (run tb-top), against 40 s.
-- The bench holds a run, `test=core_reset_writes` (two indirect writes
-  during a core reset), that design.json does not list, so signoff has
-  never run it. The interface's rule that the second of them is refused and
-  counted rests on the RTL alone.
+- `gbb_corr_flush.sv:111` is caught by `test=sums` since the model's case
+  `flush` runs there (run sig-bench-corr, the partition's lock, design,
+  bench and mutants on commit fd0bf62: mutants 27 of 30, control 18 of 20).
+  Channel 7's epoch in the last word of a block meets channel 8's in the
+  first word of the same block, once with channel 7's end-of-slot flush in
+  each entry of the flush queue. The mutant sends tap 6 of that flush to
+  channel 15, and channel 7's next record differs from the model's. The
+  top's mutants have not been run with this bench, and the top's draw may
+  not hold this mutant.
+- The bench's 12 runs took 32.9 s in all against 40 s, run one after
+  another on one core of a loaded machine with the bench that run sig-bench
+  built from commit fd0bf62. In the same conditions the runs that did not
+  change took 5 to 25% longer than in run r21, whose top bench logs add up
+  to 26.6 s. The flush case adds about 2.5 s to `test=sums`.
+- The two indirect writes during a core reset, of which the second is
+  refused and counted, now run at the end of `test=reset_core`, in
+  mid-traffic. A third write after the release must be taken, which shows
+  that the first one has left its wait. Whether the first write reached CTX
+  is not read back at the pins.
