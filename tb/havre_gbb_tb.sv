@@ -1290,13 +1290,19 @@ module havre_gbb_tb;
     end
     offset = longint'(get(case_config, PPS_OFFSET, 26));
     expect_true("case PPS offset lies before s0", offset + 2 < case_s0);
-    record_mode_case = 1'b1;
     limit = (case_n_setup + 8) * 257.0 * RING_PERIOD + (case_s0 + case_n_samples + 2 * SAMPLES_PER_SECOND / 1000) * IF_PERIOD;
-    arm_watchdog(limit + 4.0e6);
+    arm_watchdog($realtime + limit + 4.0e6);
+    random_active = 1'b0;
+    constant_active = 1'b0;
 
     // Steps 1 and 2: reset, ring handshake, configuration without capture or channels. The
-    // workload keeps the nominal core clock throughout, so that its activity stays as measured
+    // workload keeps the nominal core clock throughout, so that its activity stays as measured.
+    // A case may follow another test, so the record count starts again once rst_n has cut
+    // whatever that test still sent.
     power_up();
+    record_mode_case = 1'b1;
+    records_seen = 0;
+    case_mismatches = 0;
     pace_core(!figures);
     word = put(case_config, CH_ENABLE, 16, 64'd0);
     word[CAPTURE_RUN] = 1'b0;
@@ -1322,7 +1328,7 @@ module havre_gbb_tb;
 
     // Steps 5 and 6: the IF process drives zeros until PPS, then the file by sample index
     case_active = 1'b1;
-    wait_pps_rise(0, real'(offset + 4096) * IF_PERIOD + 100000.0);
+    wait_pps_rise(pps_rises, real'(offset + 4096) * IF_PERIOD + 100000.0);
 
     // Step 7: enable the channels once sample s0 + 100 is in
     wait_captured(case_s0 + 100);
@@ -1451,6 +1457,34 @@ module havre_gbb_tb;
     expect_equal("ch_active after core resets", after.ch_active, TRAFFIC_MASK | (1 << 5));
 
     wait_records(5, 3, 2.0e6);
+    check_core_reset_writes();
+  endtask
+
+  // Indirect writes to an inactive channel while the core units are in reset. The ring and the
+  // configuration registers stay out of a core reset. The first write waits for the reset to end,
+  // and the second, latched while it waits, is refused and counted. A write after the release is
+  // taken again, which shows that the first one has left its wait.
+  task automatic check_core_reset_writes();
+    status_t s;
+    logic [255:0] word;
+    realtime set_ns;
+    word = cfg_now;
+    word[CORE_RESET] = 1'b1;
+    apply_config(word);
+    set_ns = last_latch_time;
+    write_indirect(TARGET_CTX, 6 * 16 + 0, 64'h1111);
+    write_indirect(TARGET_CTX, 6 * 16 + 1, 64'h2222);
+    read_status(s);
+    expect_equal("two writes to inactive channel 6 during a core reset: refused_count", s.refused_count, 1);
+    word = cfg_now;
+    word[CORE_RESET] = 1'b0;
+    apply_config(word);
+    account_core_outage(set_ns, last_latch_time, allowed_channels);
+    read_status(s);
+    expect_equal("after the core reset: refused_count", s.refused_count, 1);
+    write_indirect(TARGET_CTX, 6 * 16 + 2, 64'h3333);
+    read_status(s);
+    expect_equal("write to inactive channel 6 after the core reset: refused_count", s.refused_count, 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1963,7 +1997,7 @@ module havre_gbb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test: coherent sums start clean at every epoch (constant input)
+  // Test: coherent sums start clean at every epoch (constant input), and land in their channel
 
   task automatic test_sums();
     status_t s;
@@ -2018,6 +2052,9 @@ module havre_gbb_tb;
     read_status(s);
     check_counts(s, 0, 0, 0, "after the sum test");
     check_reload_sums(rate);
+
+    // Flush queue at the switch from channel 7 to channel 8, every record against the model
+    run_case("flush", 1'b0);
   endtask
 
   // First dump after a reload, exactly. Channels 1 and 6 are disabled with both banks and the
@@ -2250,31 +2287,6 @@ module havre_gbb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test: indirect writes to an inactive channel while the core units are in reset
-
-  // The ring and the configuration registers stay out of a core reset. The first write waits
-  // for the reset to end, and the second, latched while it waits, is refused and counted.
-  task automatic test_core_reset_writes();
-    status_t s;
-    logic [255:0] word;
-    arm_watchdog(1.0e6);
-    power_up();
-    apply_config(make_config(0, 1'b0, TRAFFIC_PPS));
-    word = cfg_now;
-    word[CORE_RESET] = 1'b1;
-    apply_config(word);
-    write_indirect(TARGET_CTX, 6 * 16 + 0, 64'h1111);
-    write_indirect(TARGET_CTX, 6 * 16 + 1, 64'h2222);
-    read_status(s);
-    expect_equal("two writes to inactive channel 6 during a core reset: refused_count", s.refused_count, 1);
-    word = cfg_now;
-    word[CORE_RESET] = 1'b0;
-    apply_config(word);
-    read_status(s);
-    expect_equal("after the core reset: refused_count", s.refused_count, 1);
-  endtask
-
-  // ---------------------------------------------------------------------------
   // Test: test mode, every tree on scan_clk, capture cycle and shift
 
   localparam int TEST_PPS_OFFSET = 1500;
@@ -2420,7 +2432,6 @@ module havre_gbb_tb;
       "channels": test_channels();
       "sums": test_sums();
       "time": test_time();
-      "core_reset_writes": test_core_reset_writes();
       "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
