@@ -3,6 +3,11 @@ source [file dirname [info script]]/open.tcl
 
 read_db $build_dir/pdn.odb
 source [file dirname [info script]]/timing.tcl
+# Before the tree the core clock is ideal while clk_out carries its latency through
+# the toggle flop and the pad, and both corners are loaded. out_data then reads about
+# -4.1 ns against clk_out, a figure that no later stage or signoff sees, and repair
+# spent its passes there (run r20). The checks are left out here as in the later stages.
+source [file dirname [info script]]/forwarded_clock.tcl
 
 set_routing_layers -signal Metal2-$::env(TOP_SIGNAL_LAYER)
 # The same adjustments as global routing, which the placer reads for its
