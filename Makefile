@@ -111,7 +111,7 @@ $(BUILD)/%/pdn.stamp: $(BUILD)/%/scan.stamp FORCE
 	  env $(call stage_env,$*) $(call openroad,$*) flow/pdn_$*.tcl
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/pdn.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/place.log "$(BUILD)/$*/pdn.odb $($*_SDC) flow/place.tcl flow/stitch.tcl flow/forwarded_clock.tcl $(FLOW_COMMON) $(if $(filter havre_gbb,$*),$(CORR)/scan_chains.txt)" \
+	@$(STAGE) $@ $(BUILD)/$*/place.log "$(BUILD)/$*/pdn.odb $($*_SDC) flow/place.tcl flow/stitch.tcl flow/forwarded_clock.tcl flow/reset_tree.tcl $(FLOW_COMMON) $(if $(filter havre_gbb,$*),$(CORR)/scan_chains.txt)" \
 	  env $(call stage_env,$*) $(call openroad,$*) flow/place.tcl
 	@grep -h "^place:" $(BUILD)/$*/place.log
 

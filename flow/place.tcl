@@ -38,6 +38,11 @@ write_db $build_dir/global_place.odb
 # with the rest
 source [file dirname [info script]]/stitch.tcl
 
+# Reset, test-mode and scan-enable trees at the die
+if {$level eq "havre_gbb"} {
+  source [file dirname [info script]]/reset_tree.tcl
+}
+
 # Each SRAM data output gets a buffer at its pin. The placement estimate
 # reads a few fF on these pins, but extraction of the routed die gave up to
 # 220 fF (run r7) and 78 fF against the limit of 64 fF after two ECO rounds
@@ -85,6 +90,9 @@ write_def $build_dir/place.def
 # Figures at placement
 estimate_parasitics -placement
 report_slack_figures place
+if {$level eq "havre_gbb"} {
+  report_reset_trees place
+}
 report_checks -path_delay max -format slack_only -scenes slow
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_design_area
