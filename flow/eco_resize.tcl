@@ -33,6 +33,7 @@ report_slack_figures eco_resize_before
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
 set weak_delay [expr {[info exists ::env(ECO_WEAK_DELAY)] ? $::env(ECO_WEAK_DELAY) : 0.15}]
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 6}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.08}]
 
 proc pin_nets {inst} {
   set nets {}
@@ -73,7 +74,21 @@ proc worst_slacks {} {
 # also delays the branch that needed no help (run r19: hold28580, 0.770 ns, first on
 # the worst path, u_core.smst_wdata[7]_reg to u_core.u_obs.multiplicand[48]_reg,
 # -0.011 ns, where resizing only made it worse). The path's next cell moves onto the
-# delay cell's input net. A move that leaves hold negative or setup worse is undone.
+# delay cell's input net, or else the delay cell gets a shorter master. An edit stands
+# when hold stays at or above zero and setup no worse, and it may take hold below the
+# rounds' own margin only for a gain in worst setup. Run r21's eco3 shortened hold29455
+# for no gain (setup -0.213 ns before and after) and left fast hold at +0.009 ns.
+proc delay_edit_stands {setup hold new_setup new_hold} {
+  if {$new_hold < 0 || $new_setup < $setup} {
+    return 0
+  }
+  # A gain counts from 1 ps, the figures' own resolution
+  if {$new_hold < $::hold_margin && $new_hold < $hold && $new_setup < $setup + 0.001} {
+    return 0
+  }
+  return 1
+}
+
 set bypassed 0
 set bypassed_nets {}
 set swapped [dict create]
@@ -116,7 +131,7 @@ if {$setup < $setup_margin} {
     $load_pin disconnect
     $load_pin connect $in_net
     lassign [worst_slacks] new_setup new_hold
-    if {$new_hold < 0 || $new_setup < $setup} {
+    if {![delay_edit_stands $setup $hold $new_setup $new_hold]} {
       $load_pin disconnect
       $load_pin connect $out_net
       puts [format "eco_resize: %s kept behind %s, setup %.3f ns and hold %.3f ns without it" $load_name $delay_name $new_setup $new_hold]
@@ -128,7 +143,7 @@ if {$setup < $setup_margin} {
         }
         $delay_cell swapMaster [[ord::get_db] findMaster $shorter]
         lassign [worst_slacks] new_setup new_hold
-        if {$new_hold < 0 || $new_setup < $setup} {
+        if {![delay_edit_stands $setup $hold $new_setup $new_hold]} {
           $delay_cell swapMaster [[ord::get_db] findMaster $master]
           puts [format "eco_resize: %s not %s, setup %.3f ns and hold %.3f ns with it" $delay_name $shorter $new_setup $new_hold]
           continue
