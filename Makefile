@@ -194,12 +194,12 @@ $(TOP)/eco4.stamp: $(TOP)/eco3.stamp FORCE
 	@grep -h -E "^eco" $(TOP)/eco4.log
 
 $(TOP)/final.stamp: $(TOP)/eco4.stamp $(CORR)/handoff.stamp FORCE
-	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco4.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco4.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/forwarded_clock.tcl flow/pad_straps.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
 	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco4 $(call openroad,havre_gbb) flow/final.tcl
 	@grep -h "^final:" $(TOP)/final.log
 
 $(CORR)/final.stamp: $(CORR)/eco.stamp FORCE
-	@$(STAGE) $@ $(CORR)/final.log "$(CORR)/eco.odb $(gbb_corr_SDC) flow/final.tcl flow/parasitics.tcl $(FLOW_COMMON)" \
+	@$(STAGE) $@ $(CORR)/final.log "$(CORR)/eco.odb $(gbb_corr_SDC) flow/final.tcl flow/parasitics.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
 	  env $(call stage_env,gbb_corr) FLOW_CORNERS="slow typ fast" $(call openroad,gbb_corr) flow/final.tcl
 	@grep -h "^final:" $(CORR)/final.log
 

@@ -47,6 +47,14 @@ write_def $build_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
 write_sdc -no_timestamp $build_dir/final.sdc
 
+# Output checks against the forwarded clock, out of this session's reports
+# With three corners loaded, clk_out takes its latency from the wrong corner, and run
+# r21's final report read -4.601 ns on out_data, a figure that signoff does not read.
+# make mode-timing and signoff time out_data and out_valid against clk_out with one
+# mode and corner a session. The exception comes after write_sdc, so that final.sdc
+# keeps those checks.
+source [file dirname [info script]]/forwarded_clock.tcl
+
 # Parasitics from the routed wires, one SPEF per corner with signoff's
 # capacitance factors
 source [file dirname [info script]]/parasitics.tcl
