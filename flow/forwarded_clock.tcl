@@ -1,4 +1,4 @@
-# Output checks against the forwarded clock, left out of the routing stages' repair
+# Output checks against the forwarded clock, left out of the flow's own repair and reports
 #
 # These sessions load the slow and fast corners together, and there the generated
 # clock clk_out takes its insertion delay, through the core tree, the toggle flop and
