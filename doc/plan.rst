@@ -631,6 +631,86 @@ Every chain stays under the architecture's limit of 1,200 flops, which
 leaves room for 232 more flops on the die. The flow's floorplan check holds
 every chain to 1,200 flops after placement.
 
+Reset and test-mode distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five synchronized resets leave ``gbb_rst`` through its test-mode
+multiplexers, each fanning out to between 146 and 690 pins, and ``scan_en``
+reaches every scan flop. The sink counts below are from the place log of run
+h3 (commit 5d1c458, build folder build-h3) and the extents from run r20's
+placement, which has the same synthesized netlist.
+
+==================== ===================== ===== ================================================ ======
+Net                  Driven by             Sinks Where (die coordinates, um)                      Stages
+==================== ===================== ===== ================================================ ======
+``core_unit_rst_n``  ``core_unit_sync_q``  690   top-level 351, fit 146, output 82, observable     4
+                                                 33, sum 31, loop 27, partition's ``rst_n``;
+                                                 x 1,164 to 2,906, y 517 to 1,935
+``core_rst_n``       ``core_sync_q``       578   top-level 505 (settings, status words),           4
+                                                 status 39, config 26, IF link 8;
+                                                 x 718 to 1,980, y 1,111 to 1,757
+``ring_rst_n``       ``ring_sync_q``       481   ring 274, shadow registers 207;                   3
+                                                 x 799 to 1,999, y 1,152 to 2,010
+``if_rst_n``         ``if_sync_q``         176   capture 81, top-level 95 (time mark, half         3
+                                                 times); x 839 to 1,511, y 1,323 to 1,723
+``if_unit_rst_n``    ``if_unit_sync_q``    146   capture 134, top-level 12;                        3
+                                                 x 399 to 1,474, y 642 to 1,810
+``rst_n``            pad                   11    the synchronizers and one multiplexer             2
+``test_mode``        pad                   18    clock, reset and scan-out multiplexers            2
+``scan_en``          pad                   6,740 every scan flop, the partition's ``scan_en``      5
+==================== ===================== ===== ================================================ ======
+
+The timing-driven placer's repair used to buffer these nets as chains. In
+run r20 ``rst_n`` reached ``u_core.u_fit.u_acc.side[*]_reg`` through ten
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` in series (6.6 ns), and ``scan_en``
+passed up to ten buffers. flow/reset_tree.tcl, at placement after stitching,
+removes those buffers and builds each net as a tree. It halves the sinks
+across the longer side of their box until at most 8 remain in a group, puts
+a buffer at the sink nearest the group's centre, and repeats on the new
+buffers until the driver sees at most 8 loads. A buffer of its own then sits
+at the driver, since a multiplexer gate or a pad would otherwise drive across
+the die. Each buffer is the smallest of ``sg13g2_buf_1`` to ``sg13g2_buf_16``
+that drives its pins and estimated wire (0.15 fF/um) at no more than 25 fF
+per unit of drive.
+
+The budget at the slow corner is as follows.
+
+* ``rst_n`` reaches every reset pin within 4.0 ns of its port, against the
+  8.0 ns bound less the 0.33 ns recovery time.
+* A synchronizer output reaches every reset pin of its domain within 2.5 ns
+  of its clock edge, so that recovery at ``clk_core``'s 8.333 ns period meets
+  with at least 4 ns of slack.
+* ``scan_en`` reaches every scan enable within 4.0 ns of its port. The shift
+  cycle leaves it 30 ns, and its hold against ``scan_clk`` is left to the
+  flow's hold repair like the other shift paths.
+
+The placement figures are from run h3's place log. The stages after it print only the path groups' worst
+paths, so the arrivals at global route were read in a session of their own on
+each run's global-route database, with placement estimates and clocks
+propagated. Recovery slack and the path-delay group are the global-route logs'
+own figures.
+
+=============================================== ====== ============ ============ ============
+Figure (slow corner)                            Budget h3 placement h3 global    r20 global
+                                                                    route        route
+=============================================== ====== ============ ============ ============
+``rst_n`` port to the latest reset pin          4.0 ns 2.79 ns      2.87 ns      7.31 ns
+Synchronizer clock edge to the latest reset pin 2.5 ns 2.04 ns      2.08 ns      6.95 ns
+Worst recovery slack                            4.0 ns +5.79 ns     +5.02 ns     +0.22 ns
+``scan_en`` port to the latest scan enable      4.0 ns 2.73 ns      3.46 ns      6.79 ns
+Worst hold slack at a scan enable                      not read     +0.009 ns    +0.221 ns
+Path-delay group from ``rst_n``                        +0.56 ns     +0.09 ns     -0.48 ns
+=============================================== ====== ============ ============ ============
+
+At placement the clocks are ideal, so the synchronizer figure there counts
+from the edge at the flop. The path-delay group's worst path in run h3 ends
+on ``u_core.fitst_wdata[18]_reg/D``, where the core reset enters write-data
+logic after the tree (3.1 ns at the clock-tree stage) and a chain of three
+``sg13g2_buf_1`` that the placer's repair put on a data net. The reset pins
+themselves keep about 4.9 ns. The scan enable arrives earlier than before,
+which leaves its hold against ``scan_clk`` at +0.009 ns at global route,
+after the clock-tree stage's hold repair.
+
 Test plan
 ---------
 
