@@ -3,6 +3,11 @@ source [file dirname [info script]]/open.tcl
 
 read_db $build_dir/pdn.odb
 source [file dirname [info script]]/timing.tcl
+# Before the tree the core clock is ideal while clk_out carries its latency through
+# the toggle flop and the pad, and both corners are loaded. out_data then reads about
+# -4.1 ns against clk_out, a figure that no later stage or signoff sees, and repair
+# spent its passes there (run r20). The checks are left out here as in the later stages.
+source [file dirname [info script]]/forwarded_clock.tcl
 
 set_routing_layers -signal Metal2-$::env(TOP_SIGNAL_LAYER)
 # The same adjustments as global routing, which the placer reads for its
@@ -32,6 +37,11 @@ write_db $build_dir/global_place.odb
 # Chains by location, then the scan enable and the new nets are buffered
 # with the rest
 source [file dirname [info script]]/stitch.tcl
+
+# Reset, test-mode and scan-enable trees at the die
+if {$level eq "havre_gbb"} {
+  source [file dirname [info script]]/reset_tree.tcl
+}
 
 # Each SRAM data output gets a buffer at its pin. The placement estimate
 # reads a few fF on these pins, but extraction of the routed die gave up to
@@ -80,6 +90,9 @@ write_def $build_dir/place.def
 # Figures at placement
 estimate_parasitics -placement
 report_slack_figures place
+if {$level eq "havre_gbb"} {
+  report_reset_trees place
+}
 report_checks -path_delay max -format slack_only -scenes slow
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_design_area
