@@ -247,5 +247,6 @@ include make/ci.mk
 include make/scan_shift.mk
 include make/em.mk
 include make/flat_timing.mk
+include make/clock_trees.mk
 include make/signoff.mk
 include make/handoff.mk
