@@ -170,8 +170,9 @@ proc report_trees {mode sinks root_clock} {
       set clock "clk_scan via $clock"
     }
     set trees [list $clock]
+    # The partition's pin is no leaf: its own tree follows, so it stands alone
     if {[string match u_core.u_corr/* $name]} {
-      lappend trees "$clock, partition pin"
+      set trees [list "$clock, partition pin"]
     } elseif {$gate ne ""} {
       regsub {_clone_\d+$} $gate {} gate
       lappend trees "$clock behind $gate"
@@ -259,6 +260,12 @@ foreach sink $sinks {
 }
 if {$built == 0} {
   error "clock_trees: $clock_db has no clock tree (no buffer between any sink and its root)"
+}
+
+# Clock-pin slew where the typical corner is loaded (FLOW_CORNERS)
+if {[lsearch -exact [sta::scenes] typ] >= 0} {
+  set pins [clock_pins_over 0.150 typ]
+  puts "clock_trees: [llength $pins] clock pins over 150 ps at typ, worst [lindex $pins 0]"
 }
 
 # Functional mode

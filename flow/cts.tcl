@@ -4,20 +4,54 @@ source [file dirname [info script]]/open.tcl
 read_db $build_dir/place.odb
 source [file dirname [info script]]/timing.tcl
 
-# IHP's Liberty limits fanout to 8 on clock nets too, so leaf clusters hold
-# at most 8 sinks and long runs get a buffer every 100 um
+# Gated sinks on the register tree
+# The tree builder hangs a clock gate from its shallow macro tree and builds the
+# gated subtree below it, so the gate's sinks ended as deep again (run r20: the
+# fit's gate at 2.40 ns, its registers at 4.36, which every enable path paid).
+# Each gate's sinks go onto the gate's own clock net for the build instead, and
+# get gates of their own at their leaves once the tree stands.
+set block [ord::get_db_block]
+set gated_sinks [dict create]
+if {$level eq "havre_gbb"} {
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict lappend gated_sinks [$inst getName] [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+        $iterm connect $clock_net
+      }
+    }
+    [$inst findITerm CLK] disconnect
+  }
+  dict for {gate sinks} $gated_sinks {
+    puts "cts: [llength $sinks] sinks of $gate on its clock net for the build"
+  }
+}
+
+# Tree build
+# IHP's Liberty limits fanout to 8 on clock nets too, so leaf clusters hold at
+# most 8 sinks. On the die, long runs get a buffer every 300 um: an
+# sg13g2_buf_16 drives 300 um of wire (about 50 fF with the next input) in
+# 0.13 ns, much as it does 100 um, so a 100 um spacing only added levels (run
+# r20: 17 buffers from the clock mux to a leaf, 8 of them repeaters). The
+# partition keeps the 100 um that its hand-off views were built with.
+set buffer_spacing [expr {$level eq "havre_gbb" ? 300 : 100}]
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets
+  -distance_between_buffers $buffer_spacing -repair_clock_nets
 
 # The tree builder puts the SRAM clock pins on a macro tree of their own,
 # about 1.7 ns earlier than the registers at the slow corner, which hold
 # repair then pays for with long delay chains into every SRAM input. Each
 # SRAM clock pin gets a buffer beside the nearest register-tree leaf of its
 # clock instead, fed from that leaf's input, so the SRAM is clocked with its
-# station flops. The partition stays on the macro tree, since its own tree
-# adds about that much inside it.
+# station flops.
 if {$level eq "havre_gbb"} {
   set block [ord::get_db_block]
   set macro_buffer [[ord::get_db] findMaster sg13g2_buf_8]
@@ -66,6 +100,35 @@ if {$level eq "havre_gbb"} {
       incr moved
     }
   }
+  # Partition clock from the macro tree's root
+  # The partition's own tree adds 1.53 ns at the slow corner (its hand-off
+  # view), so its pin takes the clock at the macro tree's root buffer, beside
+  # the clock mux, rather than three buffers down where the builder put it
+  # (run t1 with the hand-off views: pin at 2.37 ns, the partition's flops
+  # about 0.75 ns after the top's ungated leaves at 3.15 ns).
+  set corr_pin [[$block findInst u_core.u_corr] findITerm clk]
+  set net [$corr_pin getNet]
+  set root_buffer ""
+  for {set step 0} {$step < 64} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      break
+    }
+    set root_buffer $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$root_buffer eq ""} {
+    error "cts: the partition's clock pin has no buffer above it"
+  }
+  $corr_pin disconnect
+  $corr_pin connect [[$root_buffer findITerm X] getNet]
+  puts "cts: partition clock pin on [$root_buffer getName]"
+
   # Macro-tree buffers left with no load go
   set removed 1
   while {$removed > 0} {
@@ -315,13 +378,116 @@ foreach net [$block getNets] {
 }
 puts "cts: $stray_moved registers moved from trunk nets to leaf nets"
 
+# Clock gates at the leaves
+# Each leaf net that carries a gate's sinks gets a copy of that gate, fed by the
+# same enable and test enable, so an enable path is timed against a clock that
+# arrives with its own registers. A leaf whose every sink is gated gets its gate
+# ahead of the leaf buffer. Otherwise one gate drives at most 4 of the leaf's
+# sinks, because sg13g2_slgcp_1 reaches the 150 ps clock-pin slew at about 30 fF.
+set gate_copies 0
+proc cts_gate_copy {block original location} {
+  upvar gate_copies count used used
+  if {![dict exists $used $original]} {
+    dict set used $original 1
+    set gate [$block findInst $original]
+  } else {
+    set gate [odb::dbInst_create $block [[$block findInst $original] getMaster] "${original}_clone_$count"]
+    incr count
+    foreach pin {GATE SCE} {
+      [$gate findITerm $pin] connect [[[$block findInst $original] findITerm $pin] getNet]
+    }
+  }
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$gate getName]_gclk"]
+    [$gate findITerm GCLK] connect $net
+  }
+  $net setSigType CLOCK
+  return $gate
+}
+set used [dict create]
+set leaf_gates 0
+set max_group_span [expr {60 * [$block getDbUnitsPerMicron]}]
+dict for {original sinks} $gated_sinks {
+  set by_net [dict create]
+  foreach sink $sinks {
+    lassign $sink name pin
+    set iterm [[$block findInst $name] findITerm $pin]
+    dict lappend by_net [$iterm getNet] $iterm
+  }
+  dict for {net iterms} $by_net {
+    set inputs 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr inputs
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && $inputs == [llength $iterms] && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      set gate [cts_gate_copy $block $original [$driver getLocation]]
+      set input [$driver findITerm A]
+      [$gate findITerm CLK] connect [$input getNet]
+      $input disconnect
+      $input connect [[$gate findITerm GCLK] getNet]
+      incr leaf_gates
+      continue
+    }
+    # A sink that the stray and lockup moves put far from the rest of its
+    # leaf gets a gate beside it (run t1: 922 um from the gate, 1.57 ns of slew)
+    set ordered [lsort -command {apply {{a b} {
+      lassign [[$a getInst] getLocation] ax ay
+      lassign [[$b getInst] getLocation] bx by
+      expr {$ax == $bx ? $ay - $by : $ax - $bx}
+    }}} $iterms]
+    set groups {}
+    set group {}
+    foreach iterm $ordered {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[llength $group] > 0} {
+        lassign [[[lindex $group 0] getInst] getLocation] first_x first_y
+        if {[llength $group] == 4 || abs($x - $first_x) + abs($y - $first_y) > $max_group_span} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $iterm
+    }
+    lappend groups $group
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set gate [cts_gate_copy $block $original [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]]
+      [$gate findITerm CLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect [[$gate findITerm GCLK] getNet]
+      }
+      incr leaf_gates
+    }
+  }
+}
+puts "cts: $leaf_gates clock gates at the leaves, $gate_copies of them copies"
+
 # Port budgets follow the built tree, so the SDC is read again
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The gate copies share one enable net, which needs its buffers before timing
 set_placement_padding -global -left 1 -right 1
+if {$leaf_gates > 0} {
+  repair_design
+}
 detailed_placement
 estimate_parasitics -placement
 report_slack_figures cts_before_repair
