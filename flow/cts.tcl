@@ -477,17 +477,86 @@ dict for {original sinks} $gated_sinks {
 }
 puts "cts: $leaf_gates clock gates at the leaves, $gate_copies of them copies"
 
+# Enable trees
+# The copies of a gate share its enable and test enable nets. Each such net gets
+# a tree of sg13g2_buf_8, its loads halved by location until a buffer drives at
+# most 8, because repair_design strung sg13g2_buf_1 and buf_2 cells on it
+# (run t2: 2.9 ns from the enable logic to a copy's GATE pin).
+proc cts_split {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cts_split [lrange $sorted 0 [expr {$half - 1}]]] [cts_split [lrange $sorted $half end]]]
+}
+set tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set enable_buffers 0
+dict for {original sinks} $gated_sinks {
+  foreach pin {GATE SCE} {
+    set net [[[$block findInst $original] findITerm $pin] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    for {set depth 0} {[llength $loads] > 8} {incr depth} {
+      set inputs {}
+      set k 0
+      foreach group [cts_split $loads] {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set name "${original}_[string tolower $pin]_${depth}_$k"
+        set buffer [odb::dbInst_create $block $tree_buffer $name]
+        set out [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $out
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend inputs [$buffer findITerm A]
+        incr k
+        incr enable_buffers
+      }
+      set loads $inputs
+    }
+  }
+}
+puts "cts: $enable_buffers buffers in the gates' enable and test enable trees"
+
 # Port budgets follow the built tree, so the SDC is read again
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The gate copies share one enable net, which needs its buffers before timing
 set_placement_padding -global -left 1 -right 1
-if {$leaf_gates > 0} {
-  repair_design
-}
 detailed_placement
 estimate_parasitics -placement
 report_slack_figures cts_before_repair
