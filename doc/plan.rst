@@ -560,7 +560,75 @@ while ``test_mode`` is 1, so in test mode every flop of the die is on
 ``clk_core`` drives the ``out_clk`` pad, and the constraints create
 ``clk_out`` on that port. The partition has a single clock, ``clk``, which
 is a branch of ``clk_core`` (``scan_clk`` in test mode). Clock gates are
-``sg13g2_slgcp_1`` cells behind ``gbb_icg``.
+``sg13g2_slgcp_1`` cells behind ``gbb_icg``. At the top there are two, on
+the fit unit (2,170 sinks) and on the observable unit (341 sinks).
+
+Tree plan
+~~~~~~~~~
+
+The core clock enters at the southwest pad. The placer puts the clock mux
+near the centre of its loads, at about (1,750, 1,220) um, and the pad's
+input cell drives the wire to it, so the tree starts at the mux output at
+about 1.63 ns at the slow corner. From there the register tree spans the
+whole L of the core. With 8 sinks per leaf, the 5,867 register and SRAM sinks
+of ``clk_core`` need about 730 leaves. A level of ``sg13g2_buf_16`` costs
+0.13 to 0.15 ns at the slow corner whether it drives 100 um or 300 um of
+wire (about 50 fF with the next input), so the plan is a buffer every
+300 um. A sink then sees 10 buffers below the mux: a root buffer, seven
+branch levels, one repeater on the first branch and the leaf, about 3.15 ns
+in all. At the builder's 100 um spacing the same tree had 18 levels and
+reached 3.87 ns (run r20), and each level added its share of on-chip
+variation to paths between branches.
+
+The IF and ring trees are small and near their pads, and follow the same
+rule. Their depth matters only in test mode, where ``scan_clk`` drives them
+together with the core tree.
+
+The partition's own tree adds 1.53 ns at the slow corner (the
+``max_clock_tree_path`` of its hand-off view), so its clock pin hangs from
+the root buffer of the builder's macro tree, one buffer below the mux. Its
+flops then see the clock at about 3.49 ns, within 0.35 ns of the top's
+leaves. The SRAMs are clocked from buffers beside their station flops'
+leaves, as before.
+
+Clock gates
+~~~~~~~~~~~
+
+The tree builder takes a clock gate as a macro sink, hangs it from its
+shallow macro tree, and builds the gated subtree below it. In run r20 the
+fit's gate saw its clock at 2.40 ns and its sinks at 4.36 ns, so every path
+into the gate's enable lost 1.96 ns, and paths between the fit and the rest
+of the core lost the difference between the two trees.
+
+The flow therefore builds one register tree for all sinks of a clock. Before
+the build each gate's sinks are moved onto the gate's own clock net. After
+it, each leaf net that carries a gate's sinks gets a copy of that gate,
+placed at the leaf, with the same enable and test enable. A leaf whose sinks
+are all behind one gate gets its copy ahead of the leaf buffer, which then
+drives the 8 sinks. On a mixed leaf a copy drives at most 4 of its sinks, so
+the clock-pin slew stays under 150 ps at the typical corner, and a sink far
+from the rest of its leaf gets a copy of its own. A gated sink is therefore
+one gate delay, about 0.2 ns, later than an ungated one on the same branch,
+and the enable is timed against a clock that arrives with the registers
+that launch it.
+
+The copies of a gate share its enable net and its test enable net. Each of
+these nets gets a tree of ``sg13g2_buf_8`` that halves the loads by location
+until a buffer drives at most 8. Left to ``repair_design`` the fit's enable
+net got a chain of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells that took
+2.9 ns (run t2), and with its own tree the worst path into a copy's ``GATE``
+pin has +1.50 ns of setup slack after the clock-tree stage (run t3).
+
+The copies change nothing that sign-off compares. The equivalence check
+compares the final netlist with the synthesized one in functional mode
+(``scan_en`` and ``test_mode`` held at 0) and proves clock gates as enables,
+so a register behind a copy has the same enable function as behind the
+single gate of the synthesized netlist. LVS compares the GDS with the
+database, which holds the copies and their nets. Neither check has been run
+on a database with the copies yet.
+
+Settings
+~~~~~~~~
 
 flow/cts.tcl builds the trees with these settings.
 
@@ -570,7 +638,10 @@ Setting                          Value
 Buffers                          ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
 Root buffer                      ``sg13g2_buf_16``
 Sinks per leaf cluster           at most 8, within 60 um
-Buffer spacing on long runs      100 um
+Buffer spacing on long runs      300 um at the top, 100 um in the partition
+Clock gates (top)                a copy per gated leaf, at most 4 sinks on a mixed leaf
+Enable nets of the copies        ``sg13g2_buf_8`` tree, at most 8 loads per buffer
+Partition clock pin              on the macro tree's root buffer
 Repair after the tree            setup, then hold with 0.05 ns margin, then fanout
 ================================ =====================================================
 
@@ -578,11 +649,67 @@ The IHP Liberty limits fanout to 8 on every net, clock nets included, so leaf
 clusters hold at most 8 sinks. Hold buffers can add a ninth load to a net,
 which is why ``repair_design`` runs once more after hold repair.
 
-In run r4 the partition's clock tree log counts 14 clock nets, the root and
-the outputs of its clock gates. After repair the partition has +0.175 ns of
-setup slack at the slow corner and +0.197 ns (slow) and +0.041 ns (fast) of
-hold slack, on placement parasitics. The top's trees are not built yet, so their
-skew and latency are not measured.
+Measured trees
+~~~~~~~~~~~~~~
+
+``make clock-trees`` (flow/clock_trees.tcl) reports each tree of a built
+database. Latency is the late arrival at the sink's clock pin from the clock
+port at the slow corner, OCV derates included, on placement estimates. Skew
+is the spread between the earliest and the latest sink, and levels count the
+buffers, delay cells and gates below the root mux. The figures below are
+from trial run t3 (commit a6ad8c6, the clock-tree stage in its own build
+folder), with the partition's hand-off views, and those of release run r20
+from its clock-tree database. The release run will renew them.
+
+============================= ===== === =========== ===== ===== ===== ========== =======
+Tree                          Sinks Run Latency min Mean  Max   Skew  Levels max Typical
+============================= ===== === =========== ===== ===== ===== ========== =======
+``clk_core`` ungated          3,356 r20 3.717       3.869 3.971 0.254 18         18
+\                                   t3  3.008       3.151 3.196 0.187 10         10
+Behind the fit's gate         2,170 r20 4.218       4.362 4.477 0.259 20         20
+\                                   t3  3.147       3.368 3.488 0.341 11         11
+Behind the obs gate           341   r20 3.306       3.448 3.463 0.157 12         12
+\                                   t3  3.172       3.355 3.408 0.237 11         11
+``clk_core``, every sink      5,867 r20 3.306       4.027 4.477 1.171 20         18
+\                                   t3  3.008       3.243 3.488 0.479 11         10
+Partition clock pin           1     r20 2.509                         5          5
+\                                   t3  1.956                         1          1
+``clk_if``                    392   r20 2.244       2.406 2.516 0.272 9          9
+\                                   t3  1.995       2.164 2.282 0.286 6          6
+``clk_ring``                  484   r20 2.501       2.528 2.595 0.094 10         10
+\                                   t3  2.009       2.057 2.128 0.119 5          5
+``clk_scan`` via ``clk_if``   392   r20 3.779       3.940 4.050 0.272 9          9
+\                                   t3  3.449       3.618 3.736 0.286 6          6
+``clk_scan`` via ``clk_ring`` 484   r20 4.031       4.057 4.125 0.094 10         10
+\                                   t3  3.458       3.506 3.577 0.119 5          5
+``clk_scan``, every sink      6,743 r20 3.386       4.094 4.557 1.171 20         18
+\                                   t3  3.010       3.286 3.736 0.726 11         10
+============================= ===== === =========== ===== ===== ===== ========== =======
+
+Latency is in ns. The shift rows are ``clk_scan`` with ``test_mode`` and
+``scan_en`` at 1. There the IF and ring trees stay 0.26 to 0.38 ns after
+the core tree's mean, because their two delay cells ahead of the mux were sized
+for the deeper core tree of run r16. Their port registers are still well
+inside the 1.2 ns that sign-off allows ``clk_scan`` at its 40 ns period.
+
+The partition's tree is unchanged. In its clock-tree database of run r20 its
+2,676 sinks see the clock 1.364 to 1.572 ns after its pin (mean 1.523 ns,
+14 levels at most, 11 typical). Its 12 clock gates are built the old way, so
+their enables pay 0.49 to 1.27 ns. The partition closes with that margin,
+and the copies are kept to the top.
+
+Each gate's clock pin against its sinks gives what a path into its enable
+pays for the tree below the gate. With copies it is the mean over the
+copies.
+
+====================== ====== === ============== ========== ======================= ===============
+Gate                   Copies Run Clock pin (ns) Sinks (ns) Paid by the enable (ns) Worst copy (ns)
+====================== ====== === ============== ========== ======================= ===============
+``u_core.u_fit.u_icg`` 1      r20 2.403          4.362      1.959                   1.959
+\                      512    t3  3.100          3.348      0.248                   0.414
+``u_core.u_obs.u_icg`` 1      r20 2.401          3.448      1.047                   1.047
+\                      124    t3  3.141          3.337      0.196                   0.396
+====================== ====== === ============== ========== ======================= ===============
 
 Scan
 ~~~~
