@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 # Tree cells
 # Buffers, inverters and delay cells count as levels, clock gates as levels
 # that open a gated subtree, and a test clock mux ends the walk as the root.
+# Antenna diodes and pads on a clock net are no sinks.
 proc tree_cell_kind {master} {
   if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
     return level
@@ -27,6 +28,9 @@ proc tree_cell_kind {master} {
   }
   if {[string match sg13g2_mux2* $master]} {
     return root
+  }
+  if {[regexp {^sg13g2_(antenna|IOPad|fill|decap)} $master]} {
+    return none
   }
   return sink
 }
