@@ -624,8 +624,10 @@ compares the final netlist with the synthesized one in functional mode
 (``scan_en`` and ``test_mode`` held at 0) and proves clock gates as enables,
 so a register behind a copy has the same enable function as behind the
 single gate of the synthesized netlist. LVS compares the GDS with the
-database, which holds the copies and their nets. Neither check has been run
-on a database with the copies yet.
+database, which holds the copies and their nets. The equivalence check
+passed on the global-route database of trial run t3, whose 636 copies it
+proved against the synthesized netlist. LVS has not yet been run on a die
+with the copies.
 
 Settings
 ~~~~~~~~

@@ -268,8 +268,15 @@ if {$built == 0} {
 
 # Clock-pin slew where the typical corner is loaded (FLOW_CORNERS)
 if {[lsearch -exact [sta::scenes] typ] >= 0} {
-  set pins [clock_pins_over 0.150 typ]
-  puts "clock_trees: [llength $pins] clock pins over 150 ps at typ, worst [lindex $pins 0]"
+  # A limit of 1 ps lists every clock pin, worst first
+  set pins [clock_pins_over 0.001 typ]
+  set over 0
+  foreach item $pins {
+    if {[lindex $item 1] > 0.150} {
+      incr over
+    }
+  }
+  puts "clock_trees: $over clock pins over 150 ps at typ, worst [lindex $pins 0]"
 }
 
 # Functional mode

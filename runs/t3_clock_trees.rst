@@ -1,0 +1,104 @@
+Trial runs t1 to t3: the die's clock trees planned
+===================================================
+
+The three trials rebuilt the die's clock-tree stage, and t3 its global
+route, with 3 threads in a build folder of their own. Synthesis,
+floorplan, scan, grid and placement came from the same commit as release
+run r20, and the partition is r20's. Each trial kept its logs and its
+clock-tree database; t3 is commit a6ad8c6. Release run r20 is the
+reference, read from its own databases and logs.
+
+Cause
+-----
+
+In r20 the core tree left the clock mux at 1.61 ns and reached a register
+through 17 ``sg13g2_buf_16`` levels at 3.87 ns, 8 of them repeaters at the
+builder's 100 um spacing. The builder hangs each clock gate from its macro
+tree and builds the gated subtree below it, so the fit's gate saw its clock
+at 2.40 ns and its 2,170 sinks at 4.36 ns. ``report_clock_skew`` gave
+1.85 ns of setup skew from ``u_core.u_obs.result_write[1]_reg`` to the
+observable unit's gate, and r20's worst path at global route, inside the
+fit, lost 0.57 ns between launch and capture clocks.
+
+Fix
+---
+
+flow/cts.tcl now places a buffer every 300 um at the top, builds one
+register tree for all sinks of ``clk_core`` with the gated sinks moved onto
+the gate's clock net, and then gives every gated leaf its own copy of the
+gate, with its enable nets buffered by a tree of ``sg13g2_buf_8``. The
+partition's clock pin moves to the macro tree's root buffer. Run t1 had
+the copies with at most 4 sinks each and no distance limit, and one copy
+drove a lockup latch and two flops 922 um away with 1.57 ns of slew. Run t2
+added the distance limit and the partition pin, and its enable nets were
+left to ``repair_design``, which strung ``sg13g2_buf_1`` and ``buf_2`` cells
+on them:
+
+.. code-block:: text
+
+   fanout28265/X (sg13g2_buf_2)   0.56   8.99
+   fanout28255/X (sg13g2_buf_1)   0.50   9.49
+   ...
+   u_core.u_fit.u_icg.u_cell_clone_67/GATE       10.62 arrival
+                                  0.07   slack (MET)
+
+Run t3 builds those trees in the flow, and the same path has +1.50 ns.
+
+Figures
+-------
+
+Latency at the slow corner on placement estimates, with the partition's
+hand-off views, from ``make clock-trees`` on each clock-tree database.
+Timing is the flow's own, from cts.log and grt.log.
+
+=================================== ================== ==================
+Figure                              r20                t3
+=================================== ================== ==================
+``clk_core`` ungated, mean latency  3.869 ns           3.151 ns
+Levels below the mux, ungated       18                 10
+Fit's gated sinks, mean latency     4.362 ns           3.368 ns
+Paid by the fit's enable            1.959 ns           0.248 ns
+Paid by the obs enable              1.047 ns           0.196 ns
+``clk_core`` spread, every sink     1.171 ns           0.479 ns
+Partition clock pin                 2.509 ns           1.956 ns
+Clock gates at the top              2                  636
+Enable tree buffers                 0                  201
+``clk_core`` WNS after clock trees  -0.49 ns           0.00 ns
+Hold after clock trees, slow / fast +0.095 / +0.048 ns +0.128 / +0.044 ns
+Hold buffers at clock trees         1,028              871
+``clk_core`` WNS at global route    -2.651 ns          -2.584 ns
+TNS at global route, all groups     -131.387 ns        -100.470 ns
+Hold at global route, slow / fast   -0.479 / -0.110 ns +0.100 / -0.035 ns
+Global route overflow               0                  0
+Global route wire length            4,864,384 um       4,917,088 um
+Design area after global route      2,515,450 um2      2,518,558 um2
+Worst clock-pin slew at typical     143 ps             141 ps
+=================================== ================== ==================
+
+The worst path at global route is still r20's, from
+``u_core.u_fit.u_acc.read_tap[0]_reg`` to ``u_core.u_fit.acc_shape_en_reg``.
+Its clocks now arrive at 3.46 and 3.16 ns, and clock reconvergence
+pessimism takes back the whole 0.30 ns between them, against 0.17 ns lost in
+r20. The path is 10.2 ns of logic in an 8.33 ns period, which only the
+pipelined RTL can fix.
+
+Sign-off
+--------
+
+``signoff run --only equiv`` on a copy of signoff/havre_gbb.toml that reads
+t3's global-route database in place of the final one passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 44 s
+           note: compared only with scan_en = 0, test_mode = 0
+
+So the synthesized netlist, with its two gates, and the netlist with 636
+copies and their enable trees are proved equal register by register.
+
+Not run
+-------
+
+Detailed routing, the ECO rounds and the other signoff checks were not run
+on these trees. LVS and the clock checks have not seen the gate copies, and
+the release run will give those figures.
