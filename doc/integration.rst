@@ -204,7 +204,9 @@ multiplexer at its root, makes ``rst_n`` the only reset of every domain
 (``capture_run``, ``core_reset``), so that a pattern shifted through those
 flops never resets a chain. ``rst_n`` stays high while shifting. ``scan_en``
 = 1 shifts. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
-``scan_en``.
+``scan_en``. At the top the clock-tree stage copies each gate onto the
+leaves of its sinks (636 gates in trial run t3 where the RTL has two), all
+copies of one gate on its enable and ``scan_en``.
 
 ===== ============== =============== ========= ===== ==============
 Chain Input          Output          Partition Total Lockup latches
@@ -296,9 +298,11 @@ fast    0.542              0.733             0.190
 
 The Liberty views carry the tree's delay as the clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.282 to 1.527 ns at
-the slow corner). In this die the partition's clock pin stays on the tree
-that the builder makes for macros, which reaches it earlier than the top's
-registers, by about the partition's own latency. Flat timing of r18 with
+the slow corner). In this die the partition's clock pin hangs from the
+root buffer of the tree that the builder makes for macros, one buffer below
+the clock mux, which reaches it earlier than the top's registers by about
+the partition's own latency (1.96 ns at the pin against 3.15 ns at the top's
+ungated leaves in trial run t3). Flat timing of r18 with
 the partition inside meets setup and hold in functional mode at the slow
 and fast corners (setup +0.066 / +0.761 ns, hold +0.148 / +0.062 ns); in
 shift mode it meets setup and misses hold at the slow corner at the ring's
