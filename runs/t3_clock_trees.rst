@@ -94,7 +94,30 @@ t3's global-route database in place of the final one passed:
            note: compared only with scan_en = 0, test_mode = 0
 
 So the synthesized netlist, with its two gates, and the netlist with 636
-copies and their enable trees are proved equal register by register.
+copies and their enable trees are proved equal register by register. On the
+same database ``--only structure,crossings`` passed (7 of 7 and 14 of 14
+items), and ``signoff run --early`` passed lock, sdc, constrained and
+exceptions.
+
+Partition paths
+---------------
+
+The flow times the partition by its placed views, whose clock pin carries
+2 pF and no tree. With its hand-off views on the clock-tree databases
+(placement estimates, slow corner for setup, fast for hold), the paths
+across the partition's pins read:
+
+============================================ ============ ============
+Paths through the partition's pins            r20          t3
+============================================ ============ ============
+Setup, worst (endpoints below 0)              -0.203 (9)   -0.344 (16)
+Hold into the partition, worst (below 0)      -0.214 (2)   +0.123 (0)
+============================================ ============ ============
+
+The partition's flops see the clock about 0.33 ns after the top's ungated
+leaves in t3, against 0.17 ns in r20, so its outputs lose and its inputs
+gain that much. The ECO rounds, which read the hand-off views, repair such
+setup paths.
 
 Not run
 -------
