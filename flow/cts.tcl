@@ -19,12 +19,22 @@ if {$level eq "havre_gbb"} {
     }
     set clock_net [[$inst findITerm CLK] getNet]
     set gated_net [[$inst findITerm GCLK] getNet]
+    if {$clock_net eq "NULL" || $gated_net eq "NULL"} {
+      error "cts: clock gate [$inst getName] has an open clock pin"
+    }
+    set loads {}
     foreach iterm [$gated_net getITerms] {
       if {[$iterm isInputSignal]} {
-        dict lappend gated_sinks [$inst getName] [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        $iterm disconnect
-        $iterm connect $clock_net
+        lappend loads $iterm
       }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    foreach iterm $loads {
+      dict lappend gated_sinks [$inst getName] [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      $iterm disconnect
+      $iterm connect $clock_net
     }
     [$inst findITerm CLK] disconnect
   }
