@@ -99,6 +99,17 @@ same database ``--only structure,crossings`` passed (7 of 7 and 14 of 14
 items), and ``signoff run --early`` passed lock, sdc, constrained and
 exceptions.
 
+On placement estimates the same global-route databases tell the clocks
+apart from the wires. There r20's worst ``clk_core`` endpoints are the
+observable unit's multiplicand registers, fed from ``u_core.smst_wdata[7]_reg``
+on the ungated tree (-0.530 ns, 14 of the 40 worst endpoints below 0), the
+path that r19 missed at sign-off behind a hold cell. In t3 that path has
+left the 40 worst, and the worst is ``u_core.u_loop.ef[1]_reg`` to
+``u_core.u_loop.ef[45]_reg`` at -0.023 ns (3 below 0). The fit path's
+endpoint, ``u_core.u_fit.acc_shape_en_reg``, reads -0.036 ns in r20 and more
+than +0.10 ns in t3, so its -2.6 ns at global route comes from the global
+router's estimate of its nets rather than from the clocks.
+
 Partition paths
 ---------------
 
