@@ -393,7 +393,7 @@ puts "cts: $stray_moved registers moved from trunk nets to leaf nets"
 # same enable and test enable, so an enable path is timed against a clock that
 # arrives with its own registers. A leaf whose every sink is gated gets its gate
 # ahead of the leaf buffer. Otherwise one gate drives at most 4 of the leaf's
-# sinks, because sg13g2_slgcp_1 reaches the 150 ps clock-pin slew at about 30 fF.
+# sinks, because sg13g2_slgcp_1 reaches the 150 ps clock-pin slew at about 35 fF.
 set gate_copies 0
 proc cts_gate_copy {block original location} {
   upvar gate_copies count used used
