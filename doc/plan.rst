@@ -566,10 +566,11 @@ the fit unit (2,170 sinks) and on the observable unit (341 sinks).
 Tree plan
 ~~~~~~~~~
 
-The core clock enters at the southwest pad. The placer puts the clock mux
-near the centre of its loads, at about (1,750, 1,220) um, and the pad's
-input cell drives the wire to it, so the tree starts at the mux output at
-about 1.63 ns at the slow corner. From there the register tree spans the
+The core clock enters at the southwest pad. Placement leaves the clock mux
+beside the pad, and the clock-tree stage moves it near the centre of its
+loads, to about (1,750, 1,220) um (in r20 as in t3). The pad's input cell
+drives the wire to it, so the tree starts at the mux output at about
+1.63 ns at the slow corner. From there the register tree spans the
 whole L of the core. With 8 sinks per leaf, the 5,867 register and SRAM sinks
 of ``clk_core`` need about 730 leaves. A level of ``sg13g2_buf_16`` costs
 0.13 to 0.15 ns at the slow corner whether it drives 100 um or 300 um of
@@ -580,7 +581,7 @@ in all. At the builder's 100 um spacing the same tree had 18 levels and
 reached 3.87 ns (run r20), and each level added its share of on-chip
 variation to paths between branches.
 
-The IF and ring trees are small and near their pads, and follow the same
+The IF and ring trees are small (392 and 484 sinks) and follow the same
 rule. Their depth matters only in test mode, where ``scan_clk`` drives them
 together with the core tree.
 
