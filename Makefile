@@ -134,7 +134,7 @@ $(CORR)/handoff.stamp: $(CORR)/final.stamp FORCE
 
 # Clock trees, global routing, detailed routing and the final files
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.stamp FORCE
-	@$(STAGE) $@ $(BUILD)/$*/cts.log "$(BUILD)/$*/place.odb $($*_SDC) flow/cts.tcl $(FLOW_COMMON)" \
+	@$(STAGE) $@ $(BUILD)/$*/cts.log "$(BUILD)/$*/place.odb $($*_SDC) flow/cts.tcl flow/forwarded_clock.tcl $(FLOW_COMMON)" \
 	  env $(call stage_env,$*) $(call openroad,$*) flow/cts.tcl
 	@grep -h "^cts:" $(BUILD)/$*/cts.log
 

@@ -565,6 +565,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/forwarded_clock.tcl
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
