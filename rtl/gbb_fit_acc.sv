@@ -349,17 +349,35 @@ module gbb_fit_acc
   //   lane 0: A11 b1  A33 b3  A13
   //   lane 1: A00 b0  A22 b2  A01
   //   lane 2: A02 A03 A12 A23 -
+  // The selects that join two phases are registered a cycle ahead from the phase shift
+  // register, because the phase bits also select the accumulators and their fanout
+  // delayed the multiplies
+  logic               select_late;
+  logic               select_term_3;
+  logic               select_residual;
   logic signed [18:0] left_0;
   logic signed [18:0] right_0;
   logic signed [15:0] left_1;
   logic signed [18:0] right_1;
   logic signed [18:0] right_2;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_late <= 1'b0;
+      select_term_3 <= 1'b0;
+      select_residual <= 1'b0;
+    end else begin
+      select_late <= phase[1] || phase[2];
+      select_term_3 <= phase[1] || phase[3];
+      select_residual <= phase[0] || phase[2];
+    end
+  end
+
   always_comb begin
-    left_0 = phase[2] || phase[3] ? term_3 : term_1;
-    right_0 = phase[0] ? term_1 : phase[2] || phase[4] ? term_3 : residual;
-    left_1 = phase[2] || phase[3] ? term_2 : term_0;
-    right_1 = phase[1] || phase[3] ? residual : phase[4] ? term_1
+    left_0 = select_late ? term_3 : term_1;
+    right_0 = phase[0] ? term_1 : select_term_3 ? term_3 : residual;
+    left_1 = select_late ? term_2 : term_0;
+    right_1 = select_residual ? residual : phase[4] ? term_1
             : 19'(phase[2] ? term_2 : term_0);
     right_2 = phase[0] ? 19'(term_2) : phase[2] ? term_1 : term_3;
   end
