@@ -664,9 +664,14 @@ Chain Input          Output          Partition flops Top flops Total Lockup latc
 7     ``if_data[7]`` ``out_data[7]``                 1,171     1,171 2
 ===== ============== =============== =============== ========= ===== ==============
 
-Every chain stays under the architecture's limit of 1,200 flops, which
-leaves room for 232 more flops on the die. The flow's floorplan check holds
-every chain to 1,200 flops after placement.
+Every chain stays under the architecture's limit of 1,200 flops. The
+pipelining of the fit, observable and loop units for the clock (commits
+60faa52 to 6d39f34) raised the count, and the stitching log of the die on
+6d39f34 gives 6,853 flops at the top, 9,529 in all, and chains of 1,191 and
+1,192 flops. That leaves room for 71 more flops on the die, which is why the
+lane products of the fit replace their operand registers by their halves
+instead of adding a stage. The flow's floorplan check holds every chain to
+1,200 flops after placement.
 
 Test plan
 ---------
