@@ -289,7 +289,9 @@ solver is busy for 33 cycles after the sums of a pass are complete. Each of
 the three lane products of the normal equations is formed in two halves, the
 left operand times the upper 9 and the lower 10 bits of the right one, which
 are registered and added in the next stage. The halves take the place of the
-registered operands, so the lanes keep their latency. The solver moves the
+registered operands, so the lanes keep their latency. The operand selects
+that join two phases are registered a cycle ahead, apart from the phase bits
+that select the accumulators. The solver moves the
 diagonal down one place before each division of rows 1 to 3, so its divisor
 is always in the same register. Each parameter update takes three cycles
 after its ``D_i``: the parameter is picked, the saturated sum is registered,
@@ -337,8 +339,8 @@ which the Booth digit is zero. The borrows of the low halves of the
 differences are registered as the old words arrive, so each subtract's carry
 runs through half of its bits. The steps that add into ``p_smooth`` are
 decoded one step ahead. The testbench's workload measures a record window
-of 2,434 cycles on commit cf94b0b, against 2,310 with the 60 steps and the
-faster fit before.
+of 2,434 cycles on commit cf94b0b. It was 2,310 with 60 steps and with the
+fit one cycle shorter per pass and per update.
 
 Output
 ------
