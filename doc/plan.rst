@@ -283,20 +283,21 @@ saturated to 16 bits.
 A pass of the shape reader begins with one lead-in slot. In each slot the
 position of the next slot's tap and ray is computed and registered, and the
 index, range check and word address of the read follow from that register in
-the next cycle. The delay of that ray is picked one slot earlier still. A pass therefore takes 5 x TAPS + 1 cycles (36 at TAPS = 7),
-and passes start at least max(5 x TAPS + 1, 36) cycles apart, since the
-solver is busy for 33 cycles after the sums of a pass are complete. Each of
-the three lane products of the normal equations is formed in two halves, the
-left operand times the upper 9 and the lower 10 bits of the right one, which
-are registered and added in the next stage. The halves take the place of the
+the next cycle. The delay of that ray is picked one slot earlier still. A
+pass therefore takes 5 x TAPS + 1 cycles (36 at TAPS = 7), and passes start
+at least max(5 x TAPS + 1, 36) cycles apart, since the solver is busy for 33
+cycles after the sums of a pass are complete. Each of the three lane
+products of the normal equations is formed in two halves, the left operand
+times the upper 9 and the lower 10 bits of the right one, which are
+registered and added in the next stage. The halves take the place of the
 registered operands, so the lanes keep their latency. The operand selects
 that join two phases are registered a cycle ahead, apart from the phase bits
-that select the accumulators. The solver moves the
-diagonal down one place before each division of rows 1 to 3, so its divisor
-is always in the same register. Each parameter update takes three cycles
-after its ``D_i``: the parameter is picked, the saturated sum is registered,
-and it is written back, so the last write of a solve comes two cycles after
-its last ``D_i`` and the context then leaves the solve.
+that select the accumulators. The solver moves the diagonal down one place
+before each division of rows 1 to 3, so its divisor is always in the same
+register. Each parameter update takes three cycles after its ``D_i``: the
+parameter is picked, the saturated sum is registered, and it is written
+back, so the last write of a solve comes two cycles after its last ``D_i``
+and the context then leaves the solve.
 
 Budget: at TAPS = 7 a pair of channels advances one iteration in about
 28 + 7 + 40 = 75 cycles, where the 7 cycles of read pipeline include the
