@@ -283,18 +283,21 @@ saturated to 16 bits.
 A pass of the shape reader begins with one lead-in slot. In each slot the
 position of the next slot's tap and ray is computed and registered, and the
 index, range check and word address of the read follow from that register in
-the next cycle. The delay of that ray is picked one slot earlier still. A pass therefore takes 5 x TAPS + 1 cycles (36 at TAPS = 7),
-and passes start at least max(5 x TAPS + 1, 36) cycles apart, since the
-solver is busy for 33 cycles after the sums of a pass are complete. Each of
-the three lane products of the normal equations is formed in two halves, the
-left operand times the upper 9 and the lower 10 bits of the right one, which
-are registered and added in the next stage. The halves take the place of the
-registered operands, so the lanes keep their latency. The solver moves the
-diagonal down one place before each division of rows 1 to 3, so its divisor
-is always in the same register. Each parameter update takes three cycles
-after its ``D_i``: the parameter is picked, the saturated sum is registered,
-and it is written back, so the last write of a solve comes two cycles after
-its last ``D_i`` and the context then leaves the solve.
+the next cycle. The delay of that ray is picked one slot earlier still. A
+pass therefore takes 5 x TAPS + 1 cycles (36 at TAPS = 7), and passes start
+at least max(5 x TAPS + 1, 36) cycles apart, since the solver is busy for 33
+cycles after the sums of a pass are complete. Each of the three lane
+products of the normal equations is formed in two halves, the left operand
+times the upper 9 and the lower 10 bits of the right one, which are
+registered and added in the next stage. The halves take the place of the
+registered operands, so the lanes keep their latency. The operand selects
+that join two phases are registered a cycle ahead, apart from the phase bits
+that select the accumulators. The solver moves the diagonal down one place
+before each division of rows 1 to 3, so its divisor is always in the same
+register. Each parameter update takes three cycles after its ``D_i``: the
+parameter is picked, the saturated sum is registered, and it is written
+back, so the last write of a solve comes two cycles after its last ``D_i``
+and the context then leaves the solve.
 
 Budget: at TAPS = 7 a pair of channels advances one iteration in about
 28 + 7 + 40 = 75 cycles, where the 7 cycles of read pipeline include the
@@ -337,8 +340,8 @@ which the Booth digit is zero. The borrows of the low halves of the
 differences are registered as the old words arrive, so each subtract's carry
 runs through half of its bits. The steps that add into ``p_smooth`` are
 decoded one step ahead. The testbench's workload measures a record window
-of 2,434 cycles on commit cf94b0b, against 2,310 with the 60 steps and the
-faster fit before.
+of 2,434 cycles on commit cf94b0b. It was 2,310 with 60 steps and with the
+fit one cycle shorter per pass and per update.
 
 Output
 ------
@@ -794,9 +797,14 @@ Chain Input          Output          Partition flops Top flops Total Lockup latc
 7     ``if_data[7]`` ``out_data[7]``                 1,171     1,171 2
 ===== ============== =============== =============== ========= ===== ==============
 
-Every chain stays under the architecture's limit of 1,200 flops, which
-leaves room for 232 more flops on the die. The flow's floorplan check holds
-every chain to 1,200 flops after placement.
+Every chain stays under the architecture's limit of 1,200 flops. The
+pipelining of the fit, observable and loop units for the clock (commits
+60faa52 to 6d39f34) raised the count, and the stitching log of the die on
+6d39f34 gives 6,853 flops at the top, 9,529 in all, and chains of 1,191 and
+1,192 flops. That leaves room for 71 more flops on the die, which is why the
+lane products of the fit replace their operand registers by their halves
+instead of adding a stage. The flow's floorplan check holds every chain to
+1,200 flops after placement.
 
 Reset and test-mode distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
