@@ -572,8 +572,18 @@ detailed_placement
 estimate_parasitics -placement
 report_slack_figures cts_before_repair
 
-# Setup first, then hold with a small margin at the fast corner
-repair_setup
+# Setup first, then hold with a small margin at the fast corner. The die's setup
+# repair works to a margin, since the global-route parasitics read its worst paths
+# about 0.7 ns slower than these placement estimates (run h1's third trial +0.04 ns
+# here and -0.630 ns after global routing, the first merged trial +0.017 and
+# -0.724 ns), and the global-route stage repairs no setup.
+if {$level eq "havre_gbb"} {
+  repair_timing -setup -skip_last_gasp -setup_margin 0.7
+  remove_buffer_chains
+  repair_timing -setup -skip_last_gasp -setup_margin 0.7 -sequence "unbuffer,sizeup,swap,clone"
+} else {
+  repair_setup
+}
 repair_timing -hold -hold_margin 0.05
 # Hold buffers can add a ninth load to a net
 repair_design
