@@ -812,7 +812,7 @@ Reset and test-mode distribution
 Five synchronized resets leave ``gbb_rst`` through its test-mode
 multiplexers, each fanning out to between 146 and 690 pins, and ``scan_en``
 reaches every scan flop. The sink counts below are from the place log of run
-h3 (commit 5d1c458, build folder build-h3) and the extents from run r20's
+t4 (commit 5d1c458) and the extents from run r20's
 placement, which has the same synthesized netlist.
 
 ==================== ===================== ===== ================================================ ======
@@ -859,14 +859,14 @@ The budget at the slow corner is as follows.
   cycle leaves it 30 ns, and its hold against ``scan_clk`` is left to the
   flow's hold repair like the other shift paths.
 
-The placement figures are from run h3's place log. The stages after it print only the path groups' worst
-paths, so the arrivals at global route were read in a session of their own on
-each run's global-route database, with placement estimates and clocks
-propagated. Recovery slack and the path-delay group are the global-route logs'
+The placement figures are from run t4's place log. The stages after it
+print only the path groups' worst paths, so the arrivals at global route were
+read in a session of their own on each run's global-route database, with
+placement estimates and clocks propagated. Recovery slack and the path-delay group are the global-route logs'
 own figures.
 
 =============================================== ====== ============ ============ ============
-Figure (slow corner)                            Budget h3 placement h3 global    r20 global
+Figure (slow corner)                            Budget t4 placement t4 global    r20 global
                                                                     route        route
 =============================================== ====== ============ ============ ============
 ``rst_n`` port to the latest reset pin          4.0 ns 2.79 ns      2.87 ns      7.31 ns
@@ -878,7 +878,7 @@ Path-delay group from ``rst_n``                        +0.56 ns     +0.09 ns    
 =============================================== ====== ============ ============ ============
 
 At placement the clocks are ideal, so the synchronizer figure there counts
-from the edge at the flop. The path-delay group's worst path in run h3 ends
+from the edge at the flop. The path-delay group's worst path in run t4 ends
 on ``u_core.fitst_wdata[18]_reg/D``, where the core reset enters write-data
 logic after the tree (3.1 ns at the clock-tree stage) and a chain of three
 ``sg13g2_buf_1`` that the placer's repair put on a data net. The reset pins

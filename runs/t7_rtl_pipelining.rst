@@ -1,5 +1,5 @@
-Trials of branch rtl-pipe: the die to global routing on pipelined RTL
-=====================================================================
+Trial runs t5 to t7: the die to global routing on pipelined RTL
+===============================================================
 
 The die of run r20 closed setup only through four ECO rounds after detailed
 routing. At global routing, before any setup repair, it read -2.651 ns and
@@ -10,14 +10,14 @@ the range compare and the word add into ``acc_shape_en`` and
 differences, ``p_smooth``, the solver's reciprocal, the loop's ``ef`` and
 the lane multiplies of the fit accumulator.
 
-Branch rtl-pipe cuts these paths in the RTL. Each trial below ran
+Commits 60faa52 to 6d39f34 cut these paths in the RTL. Each trial below ran
 ``make grt-top havre_gbb_THREADS=3`` (synthesis to global routing, pinned to
-three cores) in the build folder ``/var/cache/havre-gbb/build-h1``, with the
-partition of an earlier run copied in and left as it was. Flop counts are
+three cores) in a build folder of its own, with the partition of run r21
+copied in and left as it was. Flop counts are
 scan flops at the top, and the partition adds 2,676.
 
 ======================= ============ ============= ============= =============
-Stage                   r20          trial 1       trial 2       trial 3
+Stage                   r20          t5            t6            t7
 ======================= ============ ============= ============= =============
 RTL                     11ef702      d1897c4       cf94b0b       6d39f34
 Top flops (stitch)      6,729        6,817         6,851         6,853
@@ -31,17 +31,17 @@ Record window (bench)   2,310        2,362         2,434         2,434
 ======================= ============ ============= ============= =============
 
 The placed and clock tree rows give the worst ``clk_core`` path of each log.
-The stage lines themselves read lower (-4.245 and -4.568 ns in trial 1,
--4.423 and -5.011 ns in trial 2, -4.304 and -4.544 ns in trial 3), because
+The stage lines themselves read lower (-4.245 and -4.568 ns in t5,
+-4.423 and -5.011 ns in t6, -4.304 and -4.544 ns in t7), because
 before routing they include the output checks against the forwarded clock
 ``clk_out``, which r20 showed in the same way (-4.125 and -4.542 ns). Hold
-after the clock tree stage reads -0.256 ns at the slow corner in trial 3
-(+0.095 ns in r20, +0.135 ns in trial 2): hold repair reached +0.050 ns, and
+after the clock tree stage reads -0.256 ns at the slow corner in t7
+(+0.095 ns in r20, +0.135 ns in t6): hold repair reached +0.050 ns, and
 the legalization after it moved cells by up to 241 um. Hold at global
 routing reads -0.377 ns slow and -0.177 ns fast (r20 -0.479 and -0.110 ns),
 which the ECO rounds repair.
 
-Trial 1 registered the shape position one slot ahead, split the lane
+Run t5 registered the shape position one slot ahead, split the lane
 multiplies into registered halves in place of their operands, formed the
 observable unit's differences from registered operands, decoded the solver
 row and the prediction steps a cycle ahead, and folded the sign of ``ef``
@@ -59,7 +59,7 @@ Worst (ns)    Endpoints Start, end
 -0.670        11        ``u_acc.operand_phase``, ``u_acc.partial_high_1``
 ============= ========= ==================================================
 
-Trial 2 answered each of them. The fit unit's parameter update takes a cycle
+Run t6 answered each of them. The fit unit's parameter update takes a cycle
 more, the solver's divisor always sits in ``diagonal[0]``, both phase
 operands are held in the observable unit (``smst_wdata`` sits at the SRAM's
 pins), the time differences take registered borrows of their low halves,
@@ -83,10 +83,10 @@ Worst (ns)    Endpoints Start, end
 
 The lane multiplies lead. At placement their select, ``operand_phase[1]``,
 passed five buffers before the multiplexer, because the phase bits also
-select the accumulators. Trial 3 drives the operand multiplexers from three
+select the accumulators. Run t7 drives the operand multiplexers from three
 select flops loaded a cycle ahead.
 
-In trial 3 the flow's global route reads -0.630 ns and -58.1 ns TNS, with
+In t7 the flow's global route reads -0.630 ns and -58.1 ns TNS, with
 ``operand_phase[1]`` to ``acc_sums[383]`` (-0.63 ns) and ``select_late`` to
 ``partial_low_0[27]`` (-0.62 ns) on top. Read again from its database, where
 the global route is run anew, the die reads -0.896 ns and -60.9 ns TNS,
@@ -109,13 +109,13 @@ Worst (ns)    Endpoints Start, end
 -0.150        4         ``u_obs.at_predict``, ``u_obs.p_smooth``
 ============= ========= ==================================================
 
-Open after trial 3: the code word of STEP_RAW is still added to ``d1`` in
+Open after t7: the code word of STEP_RAW is still added to ``d1`` in
 the step in which it arrives from the SMST station, the accumulators'
 selects share the phase bits with the lane operands, and the lane, amplitude
 and solver multiplies stay near -0.5 ns before the ECO rounds.
 
 Not run: detailed routing, the ECO rounds and ``signoff`` beyond the lock,
-design and bench checks. The bench runs are in ``sig-bench-1`` (trial 1),
-``sig-bench-2`` (trial 2) and ``sig-bench`` (trial 3) of the build folder.
+design and bench checks. signoff's bench passed on the RTL of each trial
+(``signoff run --only lock,design,bench``, 18 of 18 items).
 The fit and record windows move by more than 2% from ``runs/signoff.csv``,
 so the record check of the next whole run needs its figures renewed.
