@@ -7,8 +7,8 @@ import sys
 CHANNELS = 16
 WORDS_PER_SLOT = 256
 CONTEXT_SWITCH = 16
-PIPELINE = 7
-SOLVE = 40
+PIPELINE = 15
+SOLVE = 35
 FINISH = 40
 LIMIT = 4800
 
@@ -19,10 +19,12 @@ def dump_spread(slot_cycles):
 
 
 def window(taps, iterations, slot_cycles):
-    reads = 4 * taps
-    pair_iteration = reads + PIPELINE + SOLVE
-    service = iterations * pair_iteration / 2 + FINISH
-    return pair_iteration, service, CHANNELS * service - dump_spread(slot_cycles)
+    read_pass = 5 * taps + 1
+
+    # From TAPS 11 the other context's pass outlasts the pipeline and the solve
+    loop = max(read_pass + PIPELINE + SOLVE, 2 * read_pass)
+    service = iterations * loop / 2 + FINISH
+    return loop, service, CHANNELS * service - dump_spread(slot_cycles)
 
 
 def main():
@@ -35,13 +37,13 @@ def main():
     loose = WORDS_PER_SLOT + CONTEXT_SWITCH
     print(f"dump spread {dump_spread(tight)} cycles ({dump_spread(loose)} with {CONTEXT_SWITCH}-cycle switches)")
     print(f"service limit per channel {(LIMIT + dump_spread(tight)) / CHANNELS:.0f} cycles")
-    print("TAPS  pair iteration  F (cycles)  fit window  with switches  limit")
+    print("TAPS  context loop  F (cycles)  fit window  with switches  limit")
     worst = 0
     for taps in (7, 9, 11):
-        pair, service, fit_window = window(taps, args.iterations, tight)
+        loop, service, fit_window = window(taps, args.iterations, tight)
         _, _, relaxed = window(taps, args.iterations, loose)
         worst = max(worst, fit_window)
-        print(f"{taps:4d}  {pair:14d}  {service:10.0f}  {fit_window:10.0f}  {relaxed:13.0f}  {LIMIT}")
+        print(f"{taps:4d}  {loop:12d}  {service:10.0f}  {fit_window:10.0f}  {relaxed:13.0f}  {LIMIT}")
     if worst > LIMIT:
         print(f"FAIL: fit window {worst:.0f} cycles over {LIMIT}")
         sys.exit(1)
