@@ -299,15 +299,39 @@ parameter is picked, the saturated sum is registered, and it is written
 back, so the last write of a solve comes two cycles after its last ``D_i``
 and the context then leaves the solve.
 
-Budget: at TAPS = 7 a pair of channels advances one iteration in about
-28 + 7 + 40 = 75 cycles, where the 7 cycles of read pipeline include the
-lead-in slots of both passes. A channel then takes F = 8 x 75 / 2 + 40 = 340
-cycles at 8 iterations. With all 16 epochs in one block the first dump leads
-the last by about 3,585 cycles, and the last fit ends 16 x 340 - 3,585 = 1,855
-cycles after the last dump, against the host's limit of 4,800. The second
-read of the tap sums adds about TAPS + 4 cycles to each load, and the
-testbench's workload measures 2,322 cycles on commit cf94b0b (2,199 before
-the lead-in slot and the three-cycle update).
+Budget: each context loops from one pass of the shape reader to its next.
+The loop takes the pass of 5 x TAPS + 1 slots, 15 cycles of pipeline from
+the last read to the complete sums, and 35 cycles for the 32 steps of the
+solve, the last two stages of the parameter update and the change of state.
+At TAPS = 7 that is 36 + 15 + 35 = 86 cycles, two more than before the
+pipelining. One of the two is the lead-in slot of the context's own pass,
+and the other is the third stage of the parameter update. Where the other
+context's pass is longer than the 50 cycles of pipeline and solve, as at
+TAPS = 11, the loop takes two passes. The two contexts run their loops side
+by side, so a channel takes F = 8 x 86 / 2 + 40 = 384 cycles at 8
+iterations. With all 16 epochs in one block the first dump leads the last by
+about 3,585 cycles, and the last fit ends 16 x 384 - 3,585 = 2,559 cycles
+after the last dump, against the host's limit of 4,800.
+
+==== ============ ========== ==========
+TAPS Context loop F (cycles) Fit window
+==== ============ ========== ==========
+7    86           384        2,559
+9    96           424        3,199
+11   112          488        4,223
+==== ============ ========== ==========
+
+The testbench's workload measures 2,322 cycles on commit cf94b0b (2,199
+before the lead-in slot and the three-cycle update). The schedule leaves out
+the waits of the fit's reads on the sum port, which weigh more as TAPS grows.
+The bench of the design review, which is not a project run, measured 2,453
+cycles at TAPS = 7 with the dumps at their worst spacing (2,351 before the
+pipelining), 3,254 at TAPS = 9,
+and at TAPS = 11 4,301 cycles with one sum read in seven stalled and 4,561
+with half of them stalled. TAPS = 11 therefore keeps under 5% margin to
+4,800 under heavy traffic on the sum port. The RTL before the pipelining
+measured 4,162 and 4,415 cycles in those two TAPS = 11 cases, so most of
+that gap is older than the pipelining.
 
 Observable unit
 ---------------
