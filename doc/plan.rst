@@ -326,12 +326,11 @@ before the lead-in slot and the three-cycle update). The schedule leaves out
 the waits of the fit's reads on the sum port, which weigh more as TAPS grows.
 The bench of the design review, which is not a project run, measured 2,453
 cycles at TAPS = 7 with the dumps at their worst spacing (2,351 before the
-pipelining), 3,254 at TAPS = 9,
-and at TAPS = 11 4,301 cycles with one sum read in seven stalled and 4,561
-with half of them stalled. TAPS = 11 therefore keeps under 5% margin to
-4,800 under heavy traffic on the sum port. The RTL before the pipelining
-measured 4,162 and 4,415 cycles in those two TAPS = 11 cases, so most of
-that gap is older than the pipelining.
+pipelining), 3,254 at TAPS = 9, and at TAPS = 11 4,301 cycles with one sum
+read in seven stalled and 4,561 with half of them stalled. TAPS = 11
+therefore keeps under 5% margin to 4,800 under heavy traffic on the sum
+port. The RTL before the pipelining measured 4,162 and 4,415 cycles in those
+two TAPS = 11 cases, so most of that gap is older than the pipelining.
 
 Observable unit
 ---------------
@@ -366,6 +365,13 @@ runs through half of its bits. The steps that add into ``p_smooth`` are
 decoded one step ahead. The testbench's workload measures a record window
 of 2,434 cycles on commit cf94b0b. It was 2,310 with 60 steps and with the
 fit one cycle shorter per pass and per update.
+
+With the pop of the fit result, a record takes 62 cycles in the unit. The
+two fit contexts can finish 36 cycles apart, so the second result waits for
+the first, and the unit ends about 88 cycles after the last fit. The last
+record byte then leaves at most about 4,800 + 88 + 48 + 20 = 4,956 cycles
+after the last dump, with 48 cycles for the 24 bytes and 20 for the FIFO and
+the serializer. That is inside the host's 6,000 cycles.
 
 Output
 ------
