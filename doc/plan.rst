@@ -805,36 +805,33 @@ between the trees. A synchronizer's first stage
 and a cut that would separate them moves one flop on. The first stage
 therefore only ever feeds its own second stage, and no chain ends on it.
 
-The chain lengths below follow by this rule from the flop counts of
-synthesis on commit 0794b12: 2,676 in the partition and 6,692 at the top,
-9,368 in all. The placement flow has not been run on that commit, so they are
-not yet taken from a stitching log, and a synchronizer pair at a cut can move
-it by one flop. The trees follow one another by size (5,819 top-level flops
-on ``clk_core``, 483 on ``clk_ring`` and 390 on ``clk_if``), so chain 7 holds
-the last 298 ``clk_core`` flops and then the ``clk_ring`` and ``clk_if``
+The chain lengths below are from the stitching log of the die's placement in
+run t9, whose RTL is that of commit b3b4f20, the pipelined fit, observable
+and loop units. The partition holds 2,676 flops and the top 6,853, 9,529 in
+all. The trees follow one another by size (5,980 top-level flops on
+``clk_core``, 483 on ``clk_ring`` and 390 on ``clk_if``), so chain 7 holds
+the last 318 ``clk_core`` flops and then the ``clk_ring`` and ``clk_if``
 flops, and its 2 lockup latches sit at those two changes of tree.
 
 ===== ============== =============== =============== ========= ===== ==============
 Chain Input          Output          Partition flops Top flops Total Lockup latches
 ===== ============== =============== =============== ========= ===== ==============
-0     ``if_data[0]`` ``out_data[0]`` 892             279       1,171 0
-1     ``if_data[1]`` ``out_data[1]`` 892             279       1,171 0
-2     ``if_data[2]`` ``out_data[2]`` 892             279       1,171 0
-3     ``if_data[3]`` ``out_data[3]``                 1,171     1,171 0
-4     ``if_data[4]`` ``out_data[4]``                 1,171     1,171 0
-5     ``if_data[5]`` ``out_data[5]``                 1,171     1,171 0
-6     ``if_data[6]`` ``out_data[6]``                 1,171     1,171 0
-7     ``if_data[7]`` ``out_data[7]``                 1,171     1,171 2
+0     ``if_data[0]`` ``out_data[0]`` 892             299       1,191 0
+1     ``if_data[1]`` ``out_data[1]`` 892             299       1,191 0
+2     ``if_data[2]`` ``out_data[2]`` 892             299       1,191 0
+3     ``if_data[3]`` ``out_data[3]``                 1,192     1,192 0
+4     ``if_data[4]`` ``out_data[4]``                 1,191     1,191 0
+5     ``if_data[5]`` ``out_data[5]``                 1,191     1,191 0
+6     ``if_data[6]`` ``out_data[6]``                 1,191     1,191 0
+7     ``if_data[7]`` ``out_data[7]``                 1,191     1,191 2
 ===== ============== =============== =============== ========= ===== ==============
 
-Every chain stays under the architecture's limit of 1,200 flops. The
-pipelining of the fit, observable and loop units for the clock (commits
-60faa52 to 6d39f34) raised the count, and the stitching log of the die on
-6d39f34 gives 6,853 flops at the top, 9,529 in all, and chains of 1,191 and
-1,192 flops. That leaves room for 71 more flops on the die, which is why the
-lane products of the fit replace their operand registers by their halves
-instead of adding a stage. The flow's floorplan check holds every chain to
-1,200 flops after placement.
+Every chain stays under the architecture's limit of 1,200 flops, with room
+for 71 more flops on the die. That is why the lane products of the fit
+replace their operand registers by their halves instead of adding a stage.
+Run t8, on the RTL before the fit reader's operand selects were registered
+ahead, had 2 top-level flops fewer. The flow's floorplan check holds every
+chain to 1,200 flops after placement.
 
 Reset and test-mode distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
