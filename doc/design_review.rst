@@ -5,7 +5,13 @@ Each row below is a case in which the plan of Havre-GBB would have failed,
 with what we changed in the design and the testbench run or implementation
 step that shows the fix holds. Rows DR-1 to DR-11 came from the review of the
 plan before design work. Rows DR-12 to DR-16 are cases found in a second
-review of the plan. The rules that the fixes set are stated in the Havre-GBB
+review of the plan. A later change of the architecture, the pipelining of
+the fit, observable and loop units, was reviewed in the same way, from the
+requirements, the plan and the change alone. That review ran the old and
+the new RTL side by side on random input at TAPS = 7, 9 and 11 and found
+their records, FITST writes and context writes equal bit for bit. It found
+no fault in the RTL, and rows DR-17 to DR-21 are the faults it found in the
+specification. The rules that the fixes set are stated in the Havre-GBB
 specification and in Havre-GBB interfaces, and this table only points to
 them.
 
@@ -216,3 +222,56 @@ Review table
        engine, sum, loop, fit and observable units are idle. Indirect writes
        are checked against the effective enable.
      - ``test=channels`` (enables and reloads with capture stopped)
+   * - DR-17
+     - The fit budget of the specification (75 cycles per pair iteration,
+       F = 340, a fit window of 1,855 cycles at TAPS = 7) does not describe
+       the pipelined RTL. A context's loop from one pass to its next is
+       5 x TAPS + 1 reads with the idle slots, 15 cycles of pipeline and 35
+       of solve and update, 86 cycles at TAPS = 7, which gives F = 384 and a
+       window of 2,559 cycles. The review's bench measured 2,453 cycles with
+       the dumps at their worst spacing.
+     - minor
+     - The budget is stated per context loop, and ``fit_budget.py`` and its
+       table in the model's notes follow. The window stays under 4,800.
+     - ``test=workload``, ``FIGURE fit_window_cycles`` (2,322 cycles on
+       commit cf94b0b), and ``fit_budget.py``
+   * - DR-18
+     - The fit windows given for TAPS = 9 and 11 (2,367 and 2,879 cycles)
+       are far too optimistic. The review's bench measured 3,254 cycles at
+       TAPS = 9, and at TAPS = 11 4,301 with one sum read in seven stalled
+       and 4,561 with half of them stalled, 95% of 4,800. The RTL before
+       the pipelining measured 4,162 and 4,415 there.
+     - minor
+     - The TAPS = 9 and 11 rows come from the corrected budget, with a loop
+       of two passes at TAPS = 11 (3,199 and 4,223 cycles). The
+       specification states that TAPS = 11 has under 5% margin under heavy
+       traffic on the sum port. TAPS is fixed at 7.
+     - the review's own bench at TAPS = 9 and 11, which is not a project
+       run
+   * - DR-19
+     - The specification put the 2 added cycles of the fit loop in the
+       lead-in slots of both passes. Only one lead-in slot lies in a
+       context's loop.
+     - minor
+     - Reworded. The other added cycle is the third stage of the parameter
+       update.
+     - review only
+   * - DR-20
+     - The scan chain table gave 1,171 flops per chain from synthesis of
+       commit 0794b12 (9,368 flops), while the text beside it gave 9,529
+       flops and chains of 1,191 and 1,192 from a stitching log.
+     - minor
+     - The table is taken from the stitching log of the die's placement in
+       run t9, on the final RTL (9,529 flops, chains of 1,191 and 1,192).
+     - floorplan and scan check in ``make ci``, every chain at most 1,200
+       flops
+   * - DR-21
+     - The record window bound allowed 60 cycles for the observable unit.
+       Its sequence now takes 61 steps and the pop cycle, and two results
+       queue when the two fit contexts finish 36 cycles apart, so the unit
+       ends about 88 cycles after the last fit.
+     - minor
+     - The bound is restated as about 4,800 + 88 + 48 + 20 = 4,956 cycles
+       after the last dump, still under 6,000.
+     - ``test=workload``, ``FIGURE record_window_cycles`` (2,434 cycles on
+       commit cf94b0b)
