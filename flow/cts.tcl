@@ -489,9 +489,13 @@ puts "cts: $leaf_gates clock gates at the leaves, $gate_copies of them copies"
 
 # Enable trees
 # The copies of a gate share its enable and test enable nets. Each such net gets
-# a tree of sg13g2_buf_8, its loads halved by location until a buffer drives at
-# most 8, because repair_design strung sg13g2_buf_1 and buf_2 cells on it
-# (run t2: 2.9 ns from the enable logic to a copy's GATE pin).
+# a buffer tree, its loads halved by location until a buffer drives at most 8,
+# up to a single buffer beside the enable's own gate. repair_design had strung
+# sg13g2_buf_1 and buf_2 cells on the net (run t2: 2.9 ns from the enable logic
+# to a copy's GATE pin), and a tree that stopped at 8 top buffers left them on
+# the enable's own gate (run t3: -3.15 ns before repair). The levels above the
+# last drive up to 0.6 pF of wire across the fit unit and take sg13g2_buf_16
+# (run t4: 0.61 ns in an sg13g2_buf_8 there).
 proc cts_split {iterms} {
   if {[llength $iterms] <= 8} {
     return [list $iterms]
@@ -517,7 +521,8 @@ proc cts_split {iterms} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [cts_split [lrange $sorted 0 [expr {$half - 1}]]] [cts_split [lrange $sorted $half end]]]
 }
-set tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set enable_buffers 0
 dict for {original sinks} $gated_sinks {
   foreach pin {GATE SCE} {
@@ -528,7 +533,10 @@ dict for {original sinks} $gated_sinks {
         lappend loads $iterm
       }
     }
-    for {set depth 0} {[llength $loads] > 8} {incr depth} {
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    for {set depth 0} {[llength $loads] > 1} {incr depth} {
       set inputs {}
       set k 0
       foreach group [cts_split $loads] {
@@ -540,7 +548,7 @@ dict for {original sinks} $gated_sinks {
           incr sum_y $y
         }
         set name "${original}_[string tolower $pin]_${depth}_$k"
-        set buffer [odb::dbInst_create $block $tree_buffer $name]
+        set buffer [odb::dbInst_create $block [expr {$depth == 0 ? $leaf_buffer : $trunk_buffer}] $name]
         set out [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $out
@@ -548,7 +556,15 @@ dict for {original sinks} $gated_sinks {
           $iterm disconnect
           $iterm connect $out
         }
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        if {[llength $loads] <= 8 && $depth > 0} {
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set location [[$iterm getInst] getLocation]
+            }
+          }
+        }
+        $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
         lappend inputs [$buffer findITerm A]
         incr k
