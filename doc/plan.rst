@@ -614,11 +614,16 @@ and the enable is timed against a clock that arrives with the registers
 that launch it.
 
 The copies of a gate share its enable net and its test enable net. Each of
-these nets gets a tree of ``sg13g2_buf_8`` that halves the loads by location
-until a buffer drives at most 8. Left to ``repair_design`` the fit's enable
-net got a chain of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells that took
-2.9 ns (run t2), and with its own tree the worst path into a copy's ``GATE``
-pin has +1.50 ns of setup slack after the clock-tree stage (run t3).
+these nets gets a buffer tree that halves the loads by location until a
+buffer drives at most 8, up to one buffer beside the enable's own gate. The
+last level is ``sg13g2_buf_8``, and the levels above it, which drive up to
+0.65 pF of wire across the fit unit, are ``sg13g2_buf_16``. For the fit's
+512 copies that is 1 + 8 + 64 buffers, 1.27 ns from the enable's gate to a
+copy. Left to ``repair_design`` the fit's enable net got a chain of
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells that took 2.9 ns (run t2). With
+its own tree the worst path into a copy's ``GATE`` pin has +1.57 ns of
+setup slack after the clock-tree stage (run t5, with the partition's
+hand-off views).
 
 The copies change nothing that sign-off compares. The equivalence check
 compares the final netlist with the synthesized one in functional mode
@@ -643,7 +648,7 @@ Root buffer                      ``sg13g2_buf_16``
 Sinks per leaf cluster           at most 8, within 60 um
 Buffer spacing on long runs      300 um at the top, 100 um in the partition
 Clock gates (top)                a copy per gated leaf, at most 4 sinks on a mixed leaf
-Enable nets of the copies        ``sg13g2_buf_8`` tree, at most 8 loads per buffer
+Enable nets of the copies        buffer tree, at most 8 loads per buffer
 Partition clock pin              on the macro tree's root buffer
 Repair after the tree            setup, then hold with 0.05 ns margin, then fanout
 ================================ =====================================================
@@ -662,7 +667,8 @@ is the spread between the earliest and the latest sink, and levels count the
 buffers, delay cells and gates below the root mux. The figures below are
 from trial run t3 (commit a6ad8c6, the clock-tree stage in its own build
 folder), with the partition's hand-off views, and those of release run r20
-from its clock-tree database. The release run will renew them.
+from its clock-tree database. Trial run t5, whose enable trees differ, gives
+the same figures within 1 ps. The release run will renew them.
 
 ============================= ===== === =========== ===== ===== ===== ========== =======
 Tree                          Sinks Run Latency min Mean  Max   Skew  Levels max Typical

@@ -50,6 +50,7 @@ r21 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0
 r21 havre_gbb routed       +0.084   0            +0.250 / +0.012 0             0   67,776       both levels SIGNOFF PASS
 t3  havre_gbb clock tree   0.00     -36.25 (all) +0.128 / +0.044 n/a           n/a see record   trial, gate copies at the leaves
 t3  havre_gbb global route -2.584   -100.5 (all) +0.100 / -0.035 0             n/a see record   2,518,558 (trial, 3 threads)
+t5  havre_gbb global route -2.573   -100.8 (all) +0.093 / -0.038 0             n/a see record   2,519,293 (trial, enable trees)
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
@@ -126,9 +127,9 @@ Records:
   folder, which kept r20's stages up to the die's eco2 by their content
   stamps, the whole runs corr-r21 and top-r21 (both pass) and the extra
   rules top-r21-extra (runs/r21_release_run.rst).
-* Trial runs t1 to t3: the die's clock trees with a buffer every 300 um,
+* Trial runs t1 to t5: the die's clock trees with a buffer every 300 um,
   copies of the clock gates at the leaves and the partition's pin on the
   macro tree's root, built on r20's placement to the clock-tree stage and,
-  for t3, to global route, with signoff's equivalence check on t3's
+  for t3 and t5, to global route, with signoff's equivalence check on t3's
   global-route database (runs/t3_clock_trees.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

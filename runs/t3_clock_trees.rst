@@ -1,11 +1,11 @@
-Trial runs t1 to t3: the die's clock trees planned
+Trial runs t1 to t5: the die's clock trees planned
 ===================================================
 
-The three trials rebuilt the die's clock-tree stage, and t3 its global
-route, with 3 threads in a build folder of their own. Synthesis,
+The five trials rebuilt the die's clock-tree stage, and t3 and t5 their
+global route, with 3 threads in a build folder of their own. Synthesis,
 floorplan, scan, grid and placement came from the same commit as release
 run r20, and the partition is r20's. Each trial kept its logs and its
-clock-tree database; t3 is commit a6ad8c6. Release run r20 is the
+clock-tree database; t3 is commit a6ad8c6 and t5 commit 5166dd6. Release run r20 is the
 reference, read from its own databases and logs.
 
 Cause
@@ -42,7 +42,18 @@ on them:
    u_core.u_fit.u_icg.u_cell_clone_67/GATE       10.62 arrival
                                   0.07   slack (MET)
 
-Run t3 builds those trees in the flow, and the same path has +1.50 ns.
+Run t3 builds those trees in the flow, and the same path has +1.50 ns after
+repair. Its tree stopped at 8 top buffers, which the enable's own
+``sg13g2_nand2_1`` drove across the fit unit, so before repair the copies'
+enables read -3.15 ns on 546 endpoints (TNS -1,520.8 ns). Run t4 ended the
+tree in one buffer (TNS -39.85 ns before repair), and its top levels of
+``sg13g2_buf_8`` then took 0.61 and 0.50 ns into 0.59 and 0.41 pF. Run t5
+puts ``sg13g2_buf_16`` on the levels above the last and the top buffer
+beside the enable's gate: 1.27 ns from that gate to a copy, and +1.57 ns of
+slack on the worst enable path after the clock-tree stage with the
+partition's hand-off views. The clock trees of t3, t4 and t5 agree within
+1 ps, and t3's clock-tree database was built again byte for byte from the
+commit that followed it.
 
 Figures
 -------
@@ -51,31 +62,31 @@ Latency at the slow corner on placement estimates, with the partition's
 hand-off views, from ``make clock-trees`` on each clock-tree database.
 Timing is the flow's own, from cts.log and grt.log.
 
-=================================== ================== ==================
-Figure                              r20                t3
-=================================== ================== ==================
-``clk_core`` ungated, mean latency  3.869 ns           3.151 ns
-Levels below the mux, ungated       18                 10
-Fit's gated sinks, mean latency     4.362 ns           3.368 ns
-Paid by the fit's enable            1.959 ns           0.248 ns
-Paid by the obs enable              1.047 ns           0.196 ns
-``clk_core`` spread, every sink     1.171 ns           0.479 ns
-Partition clock pin                 2.509 ns           1.956 ns
-Clock gates at the top              2                  636
-Enable tree buffers                 0                  201
-``clk_core`` WNS after clock trees  -0.49 ns           0.00 ns
-Hold after clock trees, slow / fast +0.095 / +0.048 ns +0.128 / +0.044 ns
-Hold buffers at clock trees         1,028              871
-``clk_core`` WNS at global route    -2.651 ns          -2.584 ns
-TNS at global route, all groups     -131.387 ns        -100.470 ns
-Hold at global route, slow / fast   -0.479 / -0.110 ns +0.100 / -0.035 ns
-Global route overflow               0                  0
-Global route wire length            4,864,384 um       4,917,088 um
-Design area after global route      2,515,450 um2      2,518,558 um2
-Worst clock-pin slew at typical     143 ps             141 ps
-=================================== ================== ==================
+=================================== ================== ================== ==================
+Figure                              r20                t3                 t5
+=================================== ================== ================== ==================
+``clk_core`` ungated, mean latency  3.869 ns           3.151 ns           3.151 ns
+Levels below the mux, ungated       18                 10                 10
+Fit's gated sinks, mean latency     4.362 ns           3.368 ns           3.368 ns
+Paid by the fit's enable            1.959 ns           0.248 ns           0.248 ns
+Paid by the obs enable              1.047 ns           0.196 ns           0.196 ns
+``clk_core`` spread, every sink     1.171 ns           0.479 ns           0.479 ns
+Partition clock pin                 2.509 ns           1.956 ns           1.956 ns
+Clock gates at the top              2                  636                636
+Enable tree buffers                 0                  201                205
+``clk_core`` WNS after clock trees  -0.49 ns           0.00 ns            0.00 ns
+Hold after clock trees, slow / fast +0.095 / +0.048 ns +0.128 / +0.044 ns +0.128 / +0.044 ns
+Hold buffers at clock trees         1,028              871                871
+``clk_core`` WNS at global route    -2.651 ns          -2.584 ns          -2.573 ns
+TNS at global route, all groups     -131.387 ns        -100.470 ns        -100.786 ns
+Hold at global route, slow / fast   -0.479 / -0.110 ns +0.100 / -0.035 ns +0.093 / -0.038 ns
+Global route overflow               0                  0                  0
+Global route wire length            4,864,384 um       4,917,088 um       4,917,160 um
+Design area after global route      2,515,450 um2      2,518,558 um2      2,519,293 um2
+Worst clock-pin slew at typical     143 ps             141 ps             141 ps
+=================================== ================== ================== ==================
 
-The worst path at global route is still r20's, from
+The worst path at global route is still r20's in t3 and t5, from
 ``u_core.u_fit.u_acc.read_tap[0]_reg`` to ``u_core.u_fit.acc_shape_en_reg``.
 Its clocks now arrive at 3.46 and 3.16 ns, and clock reconvergence
 pessimism takes back the whole 0.30 ns between them, against 0.17 ns lost in
@@ -134,5 +145,6 @@ Not run
 -------
 
 Detailed routing, the ECO rounds and the other signoff checks were not run
-on these trees. LVS and the clock checks have not seen the gate copies, and
+on these trees, and the signoff checks above ran on t3's database, not
+t5's. LVS and the clock checks have not seen the gate copies, and
 the release run will give those figures.
