@@ -108,7 +108,8 @@ So the synthesized netlist, with its two gates, and the netlist with 636
 copies and their enable trees are proved equal register by register. On the
 same database ``--only structure,crossings`` passed (7 of 7 and 14 of 14
 items), and ``signoff run --early`` passed lock, sdc, constrained and
-exceptions.
+exceptions. On t5's global-route database equiv, structure and crossings
+passed again (6 of 6, 7 of 7, 14 of 14).
 
 On placement estimates the same global-route databases tell the clocks
 apart from the wires. There r20's worst ``clk_core`` endpoints are the
@@ -145,6 +146,5 @@ Not run
 -------
 
 Detailed routing, the ECO rounds and the other signoff checks were not run
-on these trees, and the signoff checks above ran on t3's database, not
-t5's. LVS and the clock checks have not seen the gate copies, and
+on these trees, and the early run saw t3's database only. LVS and the clock checks have not seen the gate copies, and
 the release run will give those figures.
