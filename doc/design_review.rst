@@ -262,7 +262,7 @@ Review table
        flops and chains of 1,191 and 1,192 from a stitching log.
      - minor
      - The table is taken from the stitching log of the die's placement in
-       run t9, on the final RTL (9,529 flops, chains of 1,191 and 1,192).
+       run t11, on the final RTL (9,529 flops, chains of 1,191 and 1,192).
      - floorplan and scan check in ``make ci``, every chain at most 1,200
        flops
    * - DR-21

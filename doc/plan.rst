@@ -812,7 +812,7 @@ and a cut that would separate them moves one flop on. The first stage
 therefore only ever feeds its own second stage, and no chain ends on it.
 
 The chain lengths below are from the stitching log of the die's placement in
-run t9, whose RTL is that of commit b3b4f20, the pipelined fit, observable
+run t11, whose RTL is that of commit b3b4f20, the pipelined fit, observable
 and loop units. The partition holds 2,676 flops and the top 6,853, 9,529 in
 all. The trees follow one another by size (5,980 top-level flops on
 ``clk_core``, 483 on ``clk_ring`` and 390 on ``clk_if``), so chain 7 holds
@@ -835,7 +835,7 @@ Chain Input          Output          Partition flops Top flops Total Lockup latc
 Every chain stays under the architecture's limit of 1,200 flops, with room
 for 71 more flops on the die. That is why the lane products of the fit
 replace their operand registers by their halves instead of adding a stage.
-Run t8, on the RTL before the fit reader's operand selects were registered
+Run t10, on the RTL before the fit reader's operand selects were registered
 ahead, had 2 top-level flops fewer. The flow's floorplan check holds every
 chain to 1,200 flops after placement.
 
@@ -845,7 +845,7 @@ Reset and test-mode distribution
 Five synchronized resets leave ``gbb_rst`` through its test-mode
 multiplexers, each fanning out to between 146 and 690 pins, and ``scan_en``
 reaches every scan flop. The sink counts below are from the place log of run
-t4 (commit 5d1c458) and the extents from run r20's
+t6 (commit 5d1c458) and the extents from run r20's
 placement, which has the same synthesized netlist.
 
 ==================== ===================== ===== ================================================ ======
@@ -892,14 +892,14 @@ The budget at the slow corner is as follows.
   cycle leaves it 30 ns, and its hold against ``scan_clk`` is left to the
   flow's hold repair like the other shift paths.
 
-The placement figures are from run t4's place log. The stages after it
+The placement figures are from run t6's place log. The stages after it
 print only the path groups' worst paths, so the arrivals at global route were
 read in a session of their own on each run's global-route database, with
 placement estimates and clocks propagated. Recovery slack and the path-delay group are the global-route logs'
 own figures.
 
 =============================================== ====== ============ ============ ============
-Figure (slow corner)                            Budget t4 placement t4 global    r20 global
+Figure (slow corner)                            Budget t6 placement t6 global    r20 global
                                                                     route        route
 =============================================== ====== ============ ============ ============
 ``rst_n`` port to the latest reset pin          4.0 ns 2.79 ns      2.87 ns      7.31 ns
@@ -911,7 +911,7 @@ Path-delay group from ``rst_n``                        +0.56 ns     +0.09 ns    
 =============================================== ====== ============ ============ ============
 
 At placement the clocks are ideal, so the synchronizer figure there counts
-from the edge at the flop. The path-delay group's worst path in run t4 ends
+from the edge at the flop. The path-delay group's worst path in run t6 ends
 on ``u_core.fitst_wdata[18]_reg/D``, where the core reset enters write-data
 logic after the tree (3.1 ns at the clock-tree stage) and a chain of three
 ``sg13g2_buf_1`` that the placer's repair put on a data net. The reset pins

@@ -78,7 +78,7 @@ proc worst_slacks {} {
 # when hold stays at or above zero and setup no worse, and it may take hold below the
 # rounds' own margin only for a gain in worst setup. Run r21's eco3 shortened hold29455
 # for no gain (setup -0.213 ns before and after) and left fast hold at +0.009 ns. On
-# the same database (run t4e) this rule keeps its sg13g2_dlygate4sd3_1, and the passes
+# the same database (run t6e) this rule keeps its sg13g2_dlygate4sd3_1, and the passes
 # took setup to +0.089 ns with fast hold still at +0.077 ns.
 proc delay_edit_stands {setup hold new_setup new_hold} {
   if {$new_hold < 0 || $new_setup < $setup} {

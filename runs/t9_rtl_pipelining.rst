@@ -1,4 +1,4 @@
-Trial runs t5 to t7: the die to global routing on pipelined RTL
+Trial runs t7 to t9: the die to global routing on pipelined RTL
 ===============================================================
 
 The die of run r20 closed setup only through four ECO rounds after detailed
@@ -17,7 +17,7 @@ copied in and left as it was. Flop counts are
 scan flops at the top, and the partition adds 2,676.
 
 ======================= ============ ============= ============= =============
-Stage                   r20          t5            t6            t7
+Stage                   r20          t7            t8            t9
 ======================= ============ ============= ============= =============
 RTL                     11ef702      d1897c4       cf94b0b       6d39f34
 Top flops (stitch)      6,729        6,817         6,851         6,853
@@ -31,17 +31,17 @@ Record window (bench)   2,310        2,362         2,434         2,434
 ======================= ============ ============= ============= =============
 
 The placed and clock tree rows give the worst ``clk_core`` path of each log.
-The stage lines themselves read lower (-4.245 and -4.568 ns in t5,
--4.423 and -5.011 ns in t6, -4.304 and -4.544 ns in t7), because
+The stage lines themselves read lower (-4.245 and -4.568 ns in t7,
+-4.423 and -5.011 ns in t8, -4.304 and -4.544 ns in t9), because
 before routing they include the output checks against the forwarded clock
 ``clk_out``, which r20 showed in the same way (-4.125 and -4.542 ns). Hold
-after the clock tree stage reads -0.256 ns at the slow corner in t7
-(+0.095 ns in r20, +0.135 ns in t6): hold repair reached +0.050 ns, and
+after the clock tree stage reads -0.256 ns at the slow corner in t9
+(+0.095 ns in r20, +0.135 ns in t8): hold repair reached +0.050 ns, and
 the legalization after it moved cells by up to 241 um. Hold at global
 routing reads -0.377 ns slow and -0.177 ns fast (r20 -0.479 and -0.110 ns),
 which the ECO rounds repair.
 
-Run t5 registered the shape position one slot ahead, split the lane
+Run t7 registered the shape position one slot ahead, split the lane
 multiplies into registered halves in place of their operands, formed the
 observable unit's differences from registered operands, decoded the solver
 row and the prediction steps a cycle ahead, and folded the sign of ``ef``
@@ -59,7 +59,7 @@ Worst (ns)    Endpoints Start, end
 -0.670        11        ``u_acc.operand_phase``, ``u_acc.partial_high_1``
 ============= ========= ==================================================
 
-Run t6 answered each of them. The fit unit's parameter update takes a cycle
+Run t8 answered each of them. The fit unit's parameter update takes a cycle
 more, the solver's divisor always sits in ``diagonal[0]``, both phase
 operands are held in the observable unit (``smst_wdata`` sits at the SRAM's
 pins), the time differences take registered borrows of their low halves,
@@ -83,10 +83,10 @@ Worst (ns)    Endpoints Start, end
 
 The lane multiplies lead. At placement their select, ``operand_phase[1]``,
 passed five buffers before the multiplexer, because the phase bits also
-select the accumulators. Run t7 drives the operand multiplexers from three
+select the accumulators. Run t9 drives the operand multiplexers from three
 select flops loaded a cycle ahead.
 
-In t7 the flow's global route reads -0.630 ns and -58.1 ns TNS, with
+In t9 the flow's global route reads -0.630 ns and -58.1 ns TNS, with
 ``operand_phase[1]`` to ``acc_sums[383]`` (-0.63 ns) and ``select_late`` to
 ``partial_low_0[27]`` (-0.62 ns) on top. Read again from its database, where
 the global route is run anew, the die reads -0.896 ns and -60.9 ns TNS,
@@ -109,7 +109,7 @@ Worst (ns)    Endpoints Start, end
 -0.150        4         ``u_obs.at_predict``, ``u_obs.p_smooth``
 ============= ========= ==================================================
 
-Open after t7: the code word of STEP_RAW is still added to ``d1`` in
+Open after t9: the code word of STEP_RAW is still added to ``d1`` in
 the step in which it arrives from the SMST station, the accumulators'
 selects share the phase bits with the lane operands, and the lane, amplitude
 and solver multiplies stay near -0.5 ns before the ECO rounds.
