@@ -170,8 +170,8 @@ buffers.
 Die
 ~~~
 
-The die's halves of the buses come from the final database of run r21
-(commit 5eea21b),
+The die's halves of the buses come from the final database of run r22
+(commit 109956b, release 1.1),
 measured by ``make docs-tables`` (flow/bus_report.tcl on the routed wires,
 then flow/doc_tables.py), with the same bus patterns as the commands above.
 A segment runs from one register, SRAM, partition pin or pad to the next,
@@ -196,7 +196,7 @@ through one ``sg13g2_buf_4`` at the macro pin. They do not sit at the pin
 edge: the longest hop from an SRAM pin to its station is 442.9 um on SB_L1,
 431.3 um on SB_L5, 458.1 um on CTX and 678.5 um on the sum banks, and only
 SHAPE's stations lie within 90.7 um. The SRAM access leaves about 1 ns of
-the period, and top-r21 meets setup on all of these hops in functional
+the period, and top-r22 meets setup on all of these hops in functional
 mode.
 
 For the sample buffers the die contributes three register hops between the
@@ -220,7 +220,7 @@ registers do not sit at the east pads, so the ring's inputs run up to
 and ``ring_out`` leaves from its own flop at the pad
 (``from_core_ring_out_reg``). The output bus leaves from the record flops of
 ``gbb_out`` (``u_core.record_data``) through the test multiplexer to the
-pads, longest 1,491.6 um, one hop. In top-r21 the output bus and the ring's
+pads, longest 1,491.6 um, one hop. In top-r22 the output bus and the ring's
 inputs meet their port budgets in every mode (Havre-GBB pad list, Board
 timing). Release 1.0 (top-r18) missed the ring inputs' shift hold at the
 slow corner by 0.871 ns.

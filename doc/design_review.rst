@@ -16,9 +16,13 @@ specification and in Havre-GBB interfaces, and this table only points to
 them.
 
 Bench runs are named by their plusargs (``+test=channels`` is the run
-``test=channels``). In runs r18, r19 and r21 every bench run named below passed on the RTL
-and, from four start states each, on the synthesized and the final netlists
-of the die.
+``test=channels``). In runs r18, r19, r21 and r22 every bench run named
+below passed on the RTL and, from four start states each, on the
+synthesized and the final netlists of the die. The bench of main after
+release 1.1, with the indirect writes during a core reset in
+``test=reset_core`` and the flush case in ``test=sums``, passed on the RTL
+in the CI run of commit 095a216, and no netlist of that RTL has yet been
+simulated.
 
 Review table
 ------------
@@ -80,7 +84,7 @@ Review table
        synchronizers are bypassed and the internal reset requests are gated
        off by ``test_mode``.
      - scan shift simulation (``make scan-shift``, tb/run_scan_shift.sh):
-       in runs r18, r19 and r21 alternating and random patterns pass through all 8 chains
+       in runs r18, r19, r21 and r22 alternating and random patterns pass through all 8 chains
        of the die's final netlist (9,405 flops) and the partition's 3 chains
        (2,676 flops). On an early placed netlist, a copy without the
        test-mode bypass of the core unit reset failed on 6 chains.
@@ -120,7 +124,7 @@ Review table
        one.
      - floorplan check in ``make ci`` and ``make signoff``. Since the
        outline was fixed, the check holds the flat figure at that outline to
-       52% within one point. Runs r18, r19 and r21: 51.9% flat from synthesis, 55.1% flat
+       52% within one point. Runs r18, r19, r21 and r22: 51.9% flat from synthesis, 55.1% flat
        and 61.7% top-level after placement
    * - DR-8
      - The east side needs 14 signal pads (1,120 um of pad row), but the plan
@@ -143,7 +147,7 @@ Review table
        reads, which gives F = 332 cycles at TAPS = 7, as built (364 at
        TAPS = 9 and 396 at TAPS = 11).
      - ``test=workload`` (16 epochs in one block, 8 iterations),
-       ``FIGURE fit_window_cycles``: 2,199 cycles in runs r18, r19 and r21
+       ``FIGURE fit_window_cycles``: 2,199 cycles in runs r18, r19, r21 and r22
    * - DR-10
      - The host window added the fits (40 us), the observable unit (8 us) and
        the output (6.4 us) to 54.4 us, over 50 us. It closes only because the
@@ -153,7 +157,7 @@ Review table
        later fits run. After the last dump this gives about 4,928 cycles
        (41 us).
      - ``test=workload``, ``FIGURE record_window_cycles``: 2,310 cycles in
-       runs r18, r19 and r21
+       runs r18, r19, r21 and r22
    * - DR-11
      - The floorplan sketch put SHAPE, FITST and the fit unit in the north
        arm, and the text put them in the south bar. FITST (784.5 um) does not
@@ -163,7 +167,7 @@ Review table
        sketch is drawn as a schematic and the floorplan script gives the
        coordinates.
      - first placement of the top (run r1) and its layout picture. In the
-       floorplans of runs r18, r19 and r21 SHAPE and FITST sit in the south bar, below the
+       floorplans of runs r18, r19, r21 and r22 SHAPE and FITST sit in the south bar, below the
        notch line
    * - DR-12
      - The first flush after a channel is enabled adds to the sums that the
@@ -208,7 +212,7 @@ Review table
        specification. It is built together with the scan chains.
      - capture-mode timing (flow/capture_timing.tcl with
        constraints/havre_gbb.capture.sdc) on the routed die with extracted
-       parasitics. Run r21 passes: setup +0.359 ns (slow) and +5.171 ns
+       parasitics. Runs r21 and r22 pass: setup +0.359 ns (slow) and +5.171 ns
        (fast), hold +0.141 ns (slow) and +0.012 ns (fast); run r19 passed
        with +0.079 ns of hold at fast. Run r18 had
        missed hold at the slow corner by 0.871 ns on paths from

@@ -9,14 +9,34 @@ into its own design. Function, registers and port behaviour are in
 Havre-GBB specification and Havre-GBB interfaces, the pinout and board
 timing in Havre-GBB pad list.
 
-Release 1.0 is commit 3942492, built by run r18 with ``make signoff``
-from an empty build folder (Havre-GBB run r18, the release run). The
-figures below come from that run and its whole signoff runs corr-r18 (the
-partition) and top-r18 (the die), unless a sentence names another run. Run
-r19 rebuilt commit 997a43d the same way, with the fixes of r18's misses
-(Havre-GBB run r19), and its figures are named where they differ. Run r21
-(commit 5eea21b, Havre-GBB run r21) signed off both levels: corr-r21 and
-top-r21 end SIGNOFF PASS. The views below are still release 1.0's.
+The figures below come from release 1.1's run r22 and its whole signoff
+runs corr-r22 (the partition) and top-r22 (the die), unless a sentence
+names another run.
+
+Releases
+--------
+
+A release is named by its commit, since the repository keeps branch main
+alone. Each was built by one ``make signoff`` from a clean checkout into an
+empty build folder.
+
+======= ======= ====== ================================= ===================================
+Release Commit  Run    Partition                         Die
+======= ======= ====== ================================= ===================================
+1.0     3942492 r18    ``SIGNOFF PASS gbb_corr: 28       ``SIGNOFF FAIL havre_gbb``: failed
+                       passed`` (corr-r18)               grid, ir, drc and slack (top-r18)
+1.1     109956b r22    ``SIGNOFF PASS gbb_corr: 28       ``SIGNOFF PASS havre_gbb: 30
+                       passed`` (corr-r22)               passed`` (top-r22)
+======= ======= ====== ================================= ===================================
+
+Release 1.0 missed four checks of the die. Shift hold at the slow corner
+failed by 0.871 ns at ``ring_in`` and ``ring_latch``, so a tester of that
+release holds those inputs at least 2.9 ns after the scan clock edge. The
+supply pins of the four scan clock delay cells were on no net, which failed
+the grid check and left the IR check unable to run. One Metal2 space marker
+sat on the top edge of the FITST SRAM. Release 1.1 carries the fixes of all
+four and passes every check of both levels. What stays open on release 1.1
+is listed at the end of these notes.
 
 Hand-off views
 --------------
@@ -26,7 +46,10 @@ into ``build/handoff/gbb_corr`` and ``build/handoff/havre_gbb``, with a
 manifest, and then checks them. ``HANDOFF_TOP`` and ``HANDOFF_CORR`` point it
 at other folders holding ``final.odb``, ``final.gds`` and one
 ``final.CORNER.spef`` per corner, and ``HANDOFF`` moves the output. Nothing
-of it is committed.
+of it is committed. The views of release 1.1 are those that r22 wrote from
+its final databases: 24 views of the two levels, which the check passed,
+with the smallest clock-to-output delays at 0.777 ns (fast) to 1.783 ns
+(slow) for the partition and 2.545 ns to 6.328 ns for the die.
 
 =========================== ==================================================================
 File (LEVEL is the level)   Content
@@ -88,18 +111,15 @@ own, so the budget is shared out between the levels:
 =========== ============ ======================== ===========================
 Level       Share        Measured                 Run
 =========== ============ ======================== ===========================
-die         2%           VDD 0.353%, VSS 0.297%   top-r19, top-r21 (r18: none)
-partition   1%           0.069% (0.83 mV)         corr-r18
+die         2%           VDD 0.353%, VSS 0.297%   top-r22
+partition   1%           0.069% (0.83 mV)         corr-r22
 =========== ============ ======================== ===========================
 
 A top that reuses the partition must keep its own drop at the partition's
-pins within 2%. The die draws 60.48 mW in the bench's sustained workload,
-the partition's 11.89 mW included (top-r18; 60.73 mW in top-r19). In
-top-r18 the IR check could not run, since the four scan clock delay cells'
-supply pins were on no net (a miss of release 1.0). Run r19 joins them and
-reads the figures above. The supply nets' current density stays at 0.828 of
-the technology LEF's limit at worst (VDD Via1, ``make em-top`` on top-r19
-and on top-r21).
+pins within 2%. The die draws 60.73 mW in the bench's sustained workload,
+the partition's 11.89 mW included. The supply nets' current density stays
+at 0.828 of the technology LEF's limit at worst (VDD Via1, ``make em-top``
+on top-r22), and at 0.573 in the partition (``make em-corr`` on corr-r22).
 
 Power-up and reset
 ------------------
@@ -163,8 +183,9 @@ a full period against its 1 ns of hold. The constraints create ``clk_out`` on th
 ``out_clk`` port as the core clock divided by 2, with its latency
 propagated through the toggle flop and the pad, and move the checks to
 those edges with two multicycle settings on these ports alone. At 10 pF the
-worst setup slack at the port is +0.449 ns (``out_data[1]``) and the worst
-hold slack +6.288 ns (``out_valid``), in top-r18. A board that loads
+worst setup slack at the port is +0.504 ns (``out_data[2]``, slow corner)
+and the worst hold slack +6.275 ns (``out_valid``, slow corner), in
+top-r22. A board that loads
 ``out_clk`` differently from the data pads changes the skew between them.
 
 Ring programming
@@ -204,9 +225,7 @@ multiplexer at its root, makes ``rst_n`` the only reset of every domain
 (``capture_run``, ``core_reset``), so that a pattern shifted through those
 flops never resets a chain. ``rst_n`` stays high while shifting. ``scan_en``
 = 1 shifts. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
-``scan_en``. At the top the clock-tree stage copies each gate onto the
-leaves of its sinks (636 gates in trial run t3 where the RTL has two), all
-copies of one gate on its enable and ``scan_en``.
+``scan_en``.
 
 ===== ============== =============== ========= ===== ==============
 Chain Input          Output          Partition Total Lockup latches
@@ -227,7 +246,7 @@ Chain 7 moves from the ``clk_core`` tree to the ``clk_ring`` and ``clk_if``
 trees through two lockup latches (``stitch_lockup_7_0`` and
 ``stitch_lockup_7_1``, ``sg13g2_dllrq_1``), open while the launching
 flop's clock is low. No chain ends on a synchronizer's first stage. The
-scan shift simulation passes through every chain of r18's final netlists
+scan shift simulation passes through every chain of r22's final netlists
 of both levels (``make scan-shift``).
 
 In test mode scan_clk reaches the IF and ring clock multiplexers through
@@ -237,22 +256,17 @@ those two trees, about 1.2 ns shallower than the core tree, reach their
 registers near the mean arrival of ``clk_scan``. The shift frequency is
 25 MHz (``clk_scan``, 40 ns), with the scan inputs at 10 ns max and 2 ns min
 and the outputs at 7 ns and 1 ns against scan_clk at its pin, as in
-functional mode. On r18's final database shift meets setup by +0.473 ns
-(``rst_n``'s 8 ns bound to the reset pins) at the slow corner, but misses
-hold there by 0.871 ns at the ring's inputs: ``ring_in`` and
-``ring_latch`` reach their registers 0.83 ns after the pin, and those
-registers' clock comes about 3.9 ns after scan_clk's pin, behind the delay
-cells. At the typical and fast corners shift hold meets. On this release a
-tester holds ``ring_in`` and ``ring_latch`` at least 2.9 ns after the scan
-clock edge, not 2 ns, to stay clear of the miss; the flow on main after the
-release gives those inputs the delay on chip (not yet built).
+functional mode. The ring's inputs have the same budget against
+``clk_scan`` in the flow's constraints, so every stage repairs their hold
+behind the delay cells. On r22's final database shift meets setup by
++0.359 ns and hold by +0.099 ns at the slow corner, and hold by +0.012 ns
+at the fast corner.
 
 Capture (``test_mode`` = 1, ``scan_en`` = 0) puts every domain on
 ``scan_clk``, so crossings become single-clock paths. The capture-mode
 timing must meet setup and hold on every path before patterns are used. On
-r18's routed and extracted die it meets setup by +0.473 / +5.252 ns (slow /
-fast) and hold at the fast corner by +0.062 ns, and misses hold at the slow
-corner by the same 0.871 ns at the ring's inputs (``make capture-timing``).
+r22's routed and extracted die it meets setup by +0.359 / +5.171 ns (slow /
+fast) and hold by +0.141 / +0.012 ns (``make capture-timing``).
 
 The notch
 ---------
@@ -264,9 +278,9 @@ placement blockage and obstructions on Metal1 to Metal5, which start 0.5 um
 above the notch line so that the row below keeps its VSS rail). It holds the
 supply mesh, which crosses it on TopMetal1 and TopMetal2 (12 and 8 straps of
 each of VDD and VSS in r13e's layout), and in the GDS the density fill that
-the stream adds on every layer. In r18's stream the lowest density window of
-each layer lies outside the notch (Metal1 39.5%, Metal2 30.5%, Metal3 33.9%,
-Metal4 30.1%, Metal5 40.7%, TopMetal1 36.1%, TopMetal2 36.0%). The 8 pad
+the stream adds on every layer. In r22's stream the lowest density window of
+each layer lies outside the notch (Metal1 39.5%, Metal2 30.6%, Metal3 33.8%,
+Metal4 30.4%, Metal5 40.8%, TopMetal1 36.1%, TopMetal2 36.0%). The 8 pad
 positions at the east end of the north side hold I/O filler and are not
 bonded, and the east I/O supply pair sits beside the notch. Routes from the
 north arm to the east pads bend round the notch's southwest corner.
@@ -285,7 +299,7 @@ mean clock arrival at its registers.
 Its single clock ``clk`` reaches 2,676 register clock pins through the
 partition's own tree, whose latency a top allows for when it balances its
 tree. The figures are OpenSTA's ``report_clock_latency`` in the sessions
-that write the hand-off views of r18's layout (``make handoff``), rising
+that write the hand-off views of r22's layout (``make handoff``), rising
 edges, with the 5% OCV derates of the constraints:
 
 ======= ================== ================= ==========
@@ -298,55 +312,55 @@ fast    0.542              0.733             0.190
 
 The Liberty views carry the tree's delay as the clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.282 to 1.527 ns at
-the slow corner). In this die the partition's clock pin hangs from the
-root buffer of the tree that the builder makes for macros, one buffer below
-the clock mux, which reaches it earlier than the top's registers by about
-the partition's own latency (1.96 ns at the pin against 3.15 ns at the top's
-ungated leaves in trial run t3). Flat timing of r18 with
-the partition inside meets setup and hold in functional mode at the slow
-and fast corners (setup +0.066 / +0.761 ns, hold +0.148 / +0.062 ns); in
-shift mode it meets setup and misses hold at the slow corner at the ring's
-inputs only (above).
+the slow corner). In this die the partition's clock pin stays on the tree
+that the builder makes for macros, which reaches it earlier than the top's
+registers, by about the partition's own latency. Flat timing of r22 with
+the partition inside meets setup and hold in both modes at the slow and
+fast corners: in functional mode setup +0.084 / +0.802 ns and hold
++0.250 / +0.012 ns, in shift mode setup +0.359 / +5.171 ns and hold
++0.099 / +0.012 ns (slow / fast).
 
 Open items
 ----------
 
-The partition is signed off (corr-r18). The die of release 1.0 misses four
-checks of its whole run top-r18, each a row of signoff/pending
-(README, Open items):
+Release 1.1 passes every check of both levels. What a user of it should
+know:
 
-* Shift hold at the slow corner at ``ring_in`` and ``ring_latch``
-  (-0.871 ns; above, Test mode and scan). Fixed on main, not built.
-* The four scan clock delay cells' supply pins are on no net in the
-  database (grid), so the IR check could not run. They sit on the rows'
-  rails in the layout, and LVS passes. Fixed on main, not built.
-* One drc marker, Metal2 space, on the top edge of the FITST SRAM at
-  (2296.44, 879.48).
-* The fit accumulator's multiplies and the carrier loop's accumulate bind
-  setup at global route (-2.261 ns in r18, closed by the ECO rounds and the
-  scripted resize).
+* Hold at the fast corner is met by +0.012 ns, on
+  ``u_core.smst_wdata[11]_reg`` to the SMST SRAM's ``A_DIN[11]``, well under
+  the +0.08 ns that the ECO rounds aim at. The last resize stage shortened
+  the delay cell on that path for no gain in worst setup.
+* The die closes setup through four ECO stages after detailed routing,
+  which starts at -2.294 ns. A late change therefore walks the same way
+  again.
 * Area: the die holds about 2.7 times the planned cell count, mostly the fit
   unit, the sum queue and the ring's shadow and status registers.
-* The flow leaves the forwarded clock's output checks out of its multi-corner
-  repair, since it mixes the corners in that clock's latency. signoff times
-  them one corner at a time.
+* The flow leaves the forwarded clock's output checks out of its
+  multi-corner repair, since it mixes the corners in that clock's latency.
+  signoff times them one corner at a time, and they meet (above).
 * Mutants that the bench cannot show are listed with their reasons in the
-  run record of r15. ``gbb_corr_flush.sv:111`` is caught since the bench's
-  sum test runs the model's flush case, in which channel 8's epoch capture
-  meets channel 7's end-of-slot flush in each entry of the flush queue.
-* The kit's extra rules on r18's GDS (top-r18-extra) fail only on the same
-  Metal2 space marker.
+  README. ``gbb_corr_flush.sv:111`` could be shown at the pins and is not
+  caught yet, and the bench's run of indirect writes during a core reset
+  is not one that signoff runs.
 
-Run r19 (commit 997a43d) clears the first two: top-r19 passes grid, ir,
-clocks and hold in every mode, and the capture cycle passes. It misses func
-setup at the slow corner by 11 ps on one path behind a hold cell, and has
-one Metal2 space marker of the same kind as r18's at another pin of FITST's
-top edge. Both have fixes on main (a fourth ECO stage, and a notch fill in
-the stream), shown on r19's database by run r19e.
+Changes on main after release 1.1
+---------------------------------
 
-Run r21 (commit 5eea21b) shows both fixes: top-r21 ends ``SIGNOFF PASS
-havre_gbb: 30 passed``. Its func setup at the slow corner is +0.084 ns and
-its hold at the fast corner +0.012 ns, on ``u_core.smst_wdata[11]_reg`` to
-the SMST SRAM's ``A_DIN[11]``, and drc has no marker. r21 kept the stages of
-run r20 (commit 11ef702) in the same build folder up to the die's second ECO
-round; the hand-off views of release 1.0 have not been replaced by r21's.
+Main carries changes made after release 1.1 to close the die's timing ahead
+of detailed routing. Trial runs have built them to global routing, but no
+``make signoff`` has built them yet, so none of their figures is signed off
+and the views and figures above stay those of release 1.1. A user of a later
+release would see these differences:
+
+* The fit, observable and loop units are pipelined further. Records keep
+  their content. Each record leaves one core cycle later, and the fit takes
+  one cycle more per pass and per update, so the bench's workload run
+  measures a fit window of 2,322 cycles and a record window of 2,434
+  (release 1.1: 2,199 and 2,310). The read latency stays 7 cycles on both
+  bands.
+* The die's two clock gates are copied at the clock-tree stage onto the
+  leaves of their sinks, each copy on its gate's enable and ``scan_en``
+  (693 copies in trial run t11).
+* The synchronized resets, ``test_mode`` and ``scan_en`` are distributed as
+  trees built by location at placement.
+* The die holds 9,529 scan flops, in chains of 1,191 and 1,192 (run t11).

@@ -437,9 +437,8 @@ with Metal1 to Metal5 obstructions, and the rows under it are cut back to its
 west edge. flow/floorplan_havre_gbb.tcl sets the outline below as constants
 (run r13's sizing, kept from commit b589291 on) and finds each macro by
 master and instance name. The figures are from the floorplan log of the
-release run r21 (commit 5eea21b), whose floorplan and placement stages are
-those of run r20 (commit 11ef702) in the same build folder; their logs equal
-those of r19 and r18.
+release run r22 (commit 109956b, release 1.1), built from an empty folder;
+its logs equal those of r21, r20, r19 and r18.
 
 Core size
 ~~~~~~~~~
@@ -449,7 +448,7 @@ utilization. Flops count at the size of their scan twins, since scan
 replacement follows the floorplan.
 
 =========================== ========================= =========================================
-Quantity                    Run r21                   Rule
+Quantity                    Run r22                   Rule
 =========================== ========================= =========================================
 Top-level standard cells    822,166 um2               synthesized, flops at scan size
 Partition standard cells    341,401 um2               from the partition's floorplan
@@ -492,7 +491,7 @@ both.
 The pads are 80 x 180 um, 140 um inside the die edge, with a 40 um gap to the
 core for the core ring. The 14 east signal pads must fit below the notch line,
 so the south gap grows when the core edge below the notch is shorter than
-14 x 80 um. In r21 that edge is 1,160.8 um and the gap stays at 40 um
+14 x 80 um. In r22 that edge is 1,160.8 um and the gap stays at 40 um
 (42.88 um on the row grid). Havre-GBB pad list gives every pad's position.
 
 Earlier runs had more cells: run r4 (commit 2f24aec, TAPS 9 and the RTL
@@ -505,7 +504,7 @@ Macros
 Every SRAM is a kit strip with its pins on one long edge. They are placed R0
 (pins on the bottom edge) or MX (pins on the top edge), never rotated, with
 the pin edge toward the logic that uses it. Positions are the lower left
-corner in die coordinates from the floorplan of run r21 (commit 5eea21b).
+corner in die coordinates from the floorplan of run r22 (commit 109956b).
 
 ============= ========== ===================== ====== ===================================================
 Instance      Macro      Lower left (um)       Orient Reason
@@ -530,7 +529,7 @@ nothing has to cross it, and global routing converged with no overflow
 (run r6).
 
 The partition's north edge is 211.15 um below SB_L1's pin edge and its south
-edge 214.93 um above SB_L5's (r21; r11 had the two the other way round). The
+edge 214.93 um above SB_L5's (r22; r11 had the two the other way round). The
 two differ by one row because the partition sits on the row grid. Each sample buffer read bus therefore has the same
 single station, and the read latency is 7 for both.
 
@@ -558,7 +557,7 @@ north edge, the SB_L5 pins on the south edge and all others on the east
 edge, on Metal2 to Metal4.
 
 =========================== ===================== ===========================
-Figure                      Run r21               Log
+Figure                      Run r22               Log
 =========================== ===================== ===========================
 Cell area at sizing         341,401 um2           partition floorplan
 Outline                     716.16 x 858.06 um    partition floorplan
@@ -579,7 +578,7 @@ Utilization
 Utilization is counted flat: the standard-cell area of both levels plus the
 SRAM area, over the L's area. The top-level figure counts the partition as
 its full outline instead of its cells, so it is always the higher one. With
-run r21's figures at the fixed outline the flat utilization is 51.9%, and the
+run r22's figures at the fixed outline the flat utilization is 51.9%, and the
 top-level figure is (822,166 + 614,508 + 864,118) / 3,903,761 = 58.9%. The floorplan check
 (``check_floorplan``) reports both after placement, holds the flat figure at
 the fixed outline to 52% within one point and after placement to at most 62%.

@@ -48,9 +48,22 @@ r20 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0
 r20 havre_gbb eco4         n/a      n/a          n/a             0             n/a see record   stopped, DRT-0222 (hold29478/X)
 r21 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
 r21 havre_gbb routed       +0.084   0            +0.250 / +0.012 0             0   67,776       both levels SIGNOFF PASS
+r22 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r22 havre_gbb routed       +0.084   0            +0.250 / +0.012 0             0   67,776       release 1.1, empty folder, PASS
 t3  havre_gbb clock tree   0.00     -36.25 (all) +0.128 / +0.044 n/a           n/a see record   trial, gate copies at the leaves
 t3  havre_gbb global route -2.584   -100.5 (all) +0.100 / -0.035 0             n/a see record   2,518,558 (trial, 3 threads)
 t5  havre_gbb global route -2.573   -100.8 (all) +0.093 / -0.038 0             n/a see record   2,519,293 (trial, enable trees)
+t6  havre_gbb global route -2.303   -140.9 (all) -0.473 / -0.092 0             n/a see record   trial, reset trees (3 threads)
+t6e havre_gbb eco3         +0.089   n/a          n/a / +0.077    n/a           0   see record   new resize rule, r21's eco2
+t7  havre_gbb global route -0.892   -108.2 (all) -0.355 / -0.154 0             n/a see record   trial, pipelined RTL (3 threads)
+t8  havre_gbb global route -0.735   -65.1 (all)  -0.513 / -0.126 0             n/a see record   trial, pipelined RTL (3 threads)
+t9  havre_gbb global route -0.630   -57.6 (all)  -0.385 / -0.178 0             n/a see record   trial, pipelined RTL (3 threads)
+t10 havre_gbb global route -0.724   -172.7 (all) -0.095 / -0.052 0             n/a see record   merged trial (4 threads)
+t11 havre_gbb clock tree   +0.398   0            +0.061 / +0.047 n/a           n/a see record   merged, repair margin 0.7 ns
+t11 havre_gbb global route -0.289   -1.046 (all) -0.021 / -0.040 0             n/a see record   2,565,141 (merged, 4 threads)
+t12 havre_gbb clock tree   +0.537   0            +0.061 / +0.047 n/a           n/a see record   merged, enable trees of 5166dd6
+t12 havre_gbb global route -0.024   -0.024       +0.012 / -0.057 0             n/a see record   2,566,546 (merged, 4 threads)
+t12 havre_gbb routed       +0.215   0            +0.068 / -0.061 0             0   see record   extracted, before any ECO round
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
@@ -127,9 +140,23 @@ Records:
   folder, which kept r20's stages up to the die's eco2 by their content
   stamps, the whole runs corr-r21 and top-r21 (both pass) and the extra
   rules top-r21-extra (runs/r21_release_run.rst).
+* Run r22: release 1.1, ``make signoff`` of 109956b from a clean checkout
+  into an empty folder, the whole runs corr-r22 and top-r22 (both pass) and
+  the extra rules top-r22-extra (runs/r22_release_run.rst).
 * Trial runs t1 to t5: the die's clock trees with a buffer every 300 um,
   copies of the clock gates at the leaves and the partition's pin on the
   macro tree's root, built on r20's placement to the clock-tree stage and,
   for t3 and t5, to global route, with signoff's equivalence check on t3's
   global-route database (runs/t3_clock_trees.rst).
+* Trial run t6: the die to global route with the reset, test-mode and
+  scan-enable trees built at placement and the forwarded clock's checks out
+  of the placement repair (commit 5d1c458); run t6e: flow/eco_resize.tcl's
+  new delay-cell rule on r21's eco2 database and extraction, in a folder of
+  its own (commit d2deea3). Both are in doc/plan.rst (Reset and test-mode
+  distribution) and the comment of flow/eco_resize.tcl.
+* Trial runs t7 to t9: the die to global route on the pipelined RTL of the
+  fit, observable and loop units (runs/t9_rtl_pipelining.rst).
+* Trial runs t10 to t12: the die to global route, and t12 to detailed
+  route, with every change after release 1.1 merged
+  (runs/t12_merged_trials.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r21.png" width="300" alt="routed correlator partition, run r21"> <img src="runs/havre_gbb_routed_r21.png" width="360" alt="routed die, run r21">
+<img src="runs/gbb_corr_routed_r22.png" width="300" alt="routed correlator partition, run r22"> <img src="runs/havre_gbb_routed_r22.png" width="360" alt="routed die, run r22">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -23,45 +23,89 @@ that takes the die or the partition starts from the
 
 ## Status
 
-Both levels are signed off by run r21 ([Run r21](runs/r21_release_run.rst)).
-Run r21 was `make signoff` of commit 5eea21b from a clean checkout. The
-pending list was empty.
+Release 1.1 is commit 109956b. Both levels are signed off by its release
+run r22 ([Run r22](runs/r22_release_run.rst)), one `make signoff` from a
+clean checkout into an empty build folder, with an empty pending list.
 
-- The partition: corr-r21 ended `SIGNOFF PASS gbb_corr: 28 passed`.
+- The partition: corr-r22 ended `SIGNOFF PASS gbb_corr: 28 passed`.
   - Setup +0.219 ns, hold +0.069 ns.
   - LVS and drc clean, IR 0.069%, 11.89 mW.
   - Mutants 27 of 30 (control 17 of 20), coverage 100%.
-- The die: top-r21 ended `SIGNOFF PASS havre_gbb: 30 passed`.
+- The die: top-r22 ended `SIGNOFF PASS havre_gbb: 30 passed`.
   - Setup at func slow +0.084 ns, hold at func fast +0.012 ns.
   - drc 0 markers, LVS 28 of 28, IR 0.353% (VDD), port skew 0.312 ns
     against 1.2.
   - 60.73 mW, mutants 28 of 30 (control 19 of 20), coverage 99.5% / 99.3%.
-- The extra rules on the same GDS, in a run of their own (top-r21-extra):
+- The extra rules on the same GDS, in a run of their own (top-r22-extra):
   drc passes, 863 rules with density and 0 markers.
-- The project's own scripts on r21's databases all pass:
+- The project's own scripts on r22's databases all pass:
   - flow checks, scan shift, four-state;
   - flat timing and the capture cycle;
   - both floorplan checks;
   - electromigration (0.828 of the limit);
-  - the hand-off check.
+  - the hand-off check (24 views).
 - make/signoff.sh ended with `make signoff: gbb_corr PASS, havre_gbb PASS,
-  extra rules PASS, own scripts 10 passed 0 failed, 9276 s`.
+  extra rules PASS, own scripts 10 passed 0 failed, 16830 s`.
 
-How r21 was built:
+### Releases
 
-- It ran in a copy of the build folder of run r20, `make signoff` of commit
-  11ef702 from an empty folder. r20 passed the partition, then stopped in
-  the die's fourth ECO stage: the router found a hold cell that drove
-  nothing (DRT-0222).
-- Commit 5eea21b changes only flow/eco_resize.tcl. By their content stamps,
-  r21 kept r20's stages of the partition and of the die up to the second ECO
-  round, and ran every later stage and every whole run again.
-- No build of 5eea21b has yet run from an empty folder to the end.
+A release is named by its commit, since the repository keeps branch main
+alone.
 
-Release 1.0 is commit 3942492 (tag `v1.0`), built by run r18
-([Run r18](runs/r18_release_run.rst)), whose die missed four checks. Run r19
-([Run r19](runs/r19_release_run.rst)) missed two, by one item each: a setup
-path behind a hold cell, and a Metal2 notch at an SRAM pin. r21 passes both.
+| Release | Commit | Release run | Partition | Die | Open |
+|---|---|---|---|---|---|
+| 1.0 | 3942492 | r18 ([Run r18](runs/r18_release_run.rst)) | SIGNOFF PASS, 28 passed (corr-r18) | SIGNOFF FAIL: grid, ir, drc, slack (top-r18) | shift hold -0.871 ns at the ring's inputs; the scan clock delay cells' supply pins on no net, so no IR figure; one Metal2 space marker at FITST |
+| 1.1 | 109956b | r22 ([Run r22](runs/r22_release_run.rst)) | SIGNOFF PASS, 28 passed (corr-r22) | SIGNOFF PASS, 30 passed (top-r22) | hold margin +0.012 ns; setup closed by four ECO stages after detailed routing; the items below |
+
+### Main after release 1.1
+
+Main carries changes made after release 1.1 to close the die's timing ahead
+of detailed routing. Trial runs have built them to global routing and, in
+run t12, to detailed routing. No `make signoff` has built them yet, so main
+is not signed off, and release 1.1 stays the signed-off commit.
+
+- The RTL of the fit, observable and loop units is pipelined further
+  (commits 60faa52 to 6d39f34, [Trial runs t7 to t9](runs/t9_rtl_pipelining.rst)).
+  The read latency stays 7 on both bands. The bench's workload run gives a
+  fit window of 2,322 cycles and a record window of 2,434 (signoff's bench
+  on commit 6d39f34, the RTL of run t9).
+  A fresh review of the change, from the requirements, the plan and the
+  change alone, found no fault in the RTL and five in the specification,
+  which are fixed (design review, DR-17 to DR-21).
+- The die's clock trees are planned: a buffer every 300 um, the two clock
+  gates copied onto the leaves of their sinks with their enables on trees
+  of their own, and the partition's pin on the macro tree's root
+  ([Trial runs t1 to t5](runs/t3_clock_trees.rst); `make clock-trees`
+  reports each tree).
+- The resets, `test_mode` and `scan_en` are distributed as trees built by
+  location at placement, with the budget in the specification (Reset and
+  test-mode distribution, run t6).
+- Placement and the clock-tree stage leave the forwarded clock's output
+  checks out of their repair, and the final stage's report leaves them out
+  too, since with several corners loaded `clk_out` takes its latency from
+  the wrong corner. signoff and `make mode-timing` time them one corner a
+  session.
+- The die's clock-tree stage repairs setup to a margin of 0.7 ns, the gap
+  between its placement estimates and the global-route parasitics in runs
+  t9 and t10.
+- flow/eco_resize.tcl takes hold below the rounds' margin of 0.08 ns only
+  for a gain in worst setup (run t6e on r21's eco2 database: `hold29455`
+  keeps its `sg13g2_dlygate4sd3_1`, fast hold stays at +0.077 ns).
+- The bench runs the two indirect writes during a core reset inside
+  `test=reset_core`, and the model's case `flush` inside `test=sums`.
+
+| Figure (die, func, slow corner) | Release 1.1 (r22) | Main (t12, commit 2cb3fca) |
+|---|---|---|
+| Placement, `clk_core` | -0.12 ns | -0.10 ns |
+| Clock trees, setup / hold slow / fast | -4.542 ns (`clk_core` -0.49) / +0.095 / +0.048 ns | +0.537 / +0.061 / +0.047 ns |
+| `clk_core` latency mean, skew, levels | 4.027 ns, 1.171 ns, 20 | 3.268 ns, 0.422 ns, 11 |
+| Paid by the fit gate's enable | 1.959 ns | 0.239 ns (567 copies) |
+| Global route after repair, TNS | -2.651 ns, -131.4 ns | -0.024 ns, -0.024 ns |
+| Global route hold, slow / fast | -0.479 / -0.110 ns | +0.012 / -0.057 ns |
+| Detailed route starts at (extracted, setup / hold slow / fast) | -2.294 / -0.565 / -0.150 ns | +0.215 / +0.068 / -0.061 ns |
+| ECO stages after detailed routing | four, to +0.084 / +0.012 ns | not run |
+
+r22 ran at 8 threads, t12 at 4 ([Trial runs t10 to t12](runs/t12_merged_trials.rst)).
 
 The RTL was declared frozen from commit 6484d6f on. Two later changes each
 give top-r11's report line in their commit message: the register merge (rtl
@@ -70,7 +114,9 @@ third (1cb35ed and 84a648f) touches only simulation checks: the
 functional-mode checks of gbb_obs, gbb_dump_queue, gbb_sum and gbb_out read
 a package flag that the bench's test-mode run clears, after the partition's
 gatesim failed there (run r16); both levels' synthesized netlists are
-byte-identical with and without it. The
+byte-identical with and without it. After release 1.1 the pipelining of the
+fit, observable and loop units (60faa52 to 6d39f34) changed the RTL again,
+as an architecture change with its own review (DR-17 to DR-21). The
 outline is fixed at run r13's figures from commit b589291 on: a die of
 3,302 x 2,447 um, a core bounding box of 2,581.92 x 1,723.68 um with the
 notch from (2,038.08, 1,481.76), and a partition of 716.16 x 858.06 um. At
@@ -80,27 +126,30 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.551 ns, top -0.11 ns | r11 (partition), r13 |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r21, r21 (5eea21b) |
-| Routed setup / hold, die (signoff) | 0 / 0 | +0.084 / +0.012 ns (func slow setup, func fast hold); shift +0.359 / +0.012 ns; whole run passes | top-r21, r21 (5eea21b) |
-| Flat timing, die with partition | 0 | setup func +0.084 / +0.802 ns, shift +0.359 / +5.171 ns (slow / fast); hold func +0.250 / +0.012 ns, shift +0.099 / +0.012 ns | r21 (5eea21b), signoff's corner factors |
-| Capture cycle of the scan test | 0 | setup +0.359 / +5.171 ns, hold +0.141 / +0.012 ns (slow / fast), passes | r21 (5eea21b) |
-| Global routing overflow | 0 | partition 0, die 0 | r20 (stages kept by r21) |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r21, top-r21 |
-| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r21, top-r21 |
-| Cells as placed | about 31,500 | partition 24,739; top 67,776 standard cells in the final databases (signoff's count; r11 placed 24,771 and 64,613) | corr-r21, top-r21 |
+| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.749 ns; die `clk_core` -0.12 ns (place.log per group: asynchronous +0.86, path delay +0.39, `clk_core` -0.12, `clk_if` +7.95, `clk_out` -4.13, `clk_ring` +5.57, `clk_scan` +18.27 ns). The `clk_out` figure is `out_data` against the forwarded clock at placement, where the clocks are ideal and both corners are loaded: `clk_out` takes its latency through the toggle flop and the `out_clk` pad from the other corner, so the port looks 4.1 ns short. Signoff, one corner a session with the trees built, gives `out_data[2]` +0.504 ns (top-r22) | r22 (109956b) |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r22, r22 (109956b) |
+| Routed setup / hold, die (signoff) | 0 / 0 | +0.084 / +0.012 ns (func slow setup, func fast hold); shift +0.359 / +0.012 ns; whole run passes | top-r22, r22 (109956b) |
+| Flat timing, die with partition | 0 | setup func +0.084 / +0.802 ns, shift +0.359 / +5.171 ns (slow / fast); hold func +0.250 / +0.012 ns, shift +0.099 / +0.012 ns | r22 (109956b), signoff's corner factors |
+| Capture cycle of the scan test | 0 | setup +0.359 / +5.171 ns, hold +0.141 / +0.012 ns (slow / fast), passes | r22 (109956b) |
+| Global routing overflow | 0 | partition 0, die 0 | r22 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r22, top-r22 |
+| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r22, top-r22 |
+| Cells as placed | about 31,500 | partition 24,739; top 67,776 standard cells in the final databases (signoff's count; r11 placed 24,771 and 64,613) | corr-r22, top-r22 |
 | Flat utilization | 52% | 51.9% at the fixed outline | r13 sizing, fixed from b589291 |
-| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r21 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r21 |
-| Read latency L1 / L5 | at most 7, equal | 7 / 7 | bench workload run |
-| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | 2,199 | bench workload run, 905d385 |
-| Record window | at most 6,000 cycles | 2,310 | bench workload run, 905d385 |
-| Block time | at most 6,144 cycles | 4,303 | bench workload run |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 17 of 20) | top-r21, corr-r21 |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | top-r21, corr-r21 |
-| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.353% (VDD), 0.297% (VSS) | corr-r21, top-r21 |
-| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.828 (VDD Via1), 0 of 759,924 segments over | make em-corr on corr-r21, make em-top on top-r21 |
-| Power (workload) | none given | die 60.73 mW (typical corner, test=workload); partition alone 11.89 mW | top-r21, corr-r21 |
+| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r22 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r22 |
+| Read latency L1 / L5 | at most 7, equal | `FIGURE l1_read_latency_cycles 7`, `FIGURE l5_read_latency_cycles 7` | the workload run on the die's final netlist, top-r22's gate-level runs (four starts, each `281092 checks, 0 failed`); the RTL bench prints the same |
+| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | `FIGURE fit_window_cycles 2199` | as above, top-r22; RTL bench the same |
+| Record window | at most 6,000 cycles | `FIGURE record_window_cycles 2310` | as above, top-r22; RTL bench the same |
+| Block time | at most 6,144 cycles | `FIGURE block_cycles 4303` | as above, top-r22; RTL bench the same |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 17 of 20) | top-r22, corr-r22 |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | top-r22, corr-r22 |
+| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.353% (VDD), 0.297% (VSS) | corr-r22, top-r22 |
+| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.828 (VDD Via1), 0 of 759,924 segments over | make em-corr on corr-r22, make em-top on top-r22 |
+| Power (workload) | none given | die 60.73 mW (typical corner, test=workload); partition alone 11.89 mW | top-r22, corr-r22 |
+
+The table gives release 1.1. Main's trial figures after it are in the
+section above and in [Trial runs t10 to t12](runs/t12_merged_trials.rst).
 
 ## Building and testing
 
@@ -165,6 +214,7 @@ Other targets:
 | `make mode-timing` | the die's final database timed as signoff times it, one mode and corner a session |
 | `make capture-timing` | the capture cycle of the scan test on the routed, extracted die |
 | `make layer-rc` | layer RC of the routed die for the estimates (flow/rc/havre_gbb.layer_rc) |
+| `make clock-trees` | per clock tree of a built database: sink latency, skew and levels in both modes, and each clock gate's latency against its sinks (CLOCK_DB, CLOCK_LEVEL) |
 | `make views-corr` | the partition's abstract LEF and Liberty views |
 | `make pictures` | layout pictures of the placed levels |
 | `make cases` | regenerate tests/cases from the reference model |
@@ -176,21 +226,46 @@ stage reruns when the content of its inputs changes.
 
 ## Open items
 
-The pending list ([signoff/pending](signoff/pending)) is empty. What stays
-open:
+The pending list ([signoff/pending](signoff/pending)) is empty.
 
-- r21 kept run r20's stages up to the die's second ECO round (above). No
-  build of 5eea21b has run from an empty folder to the end.
+Open on release 1.1 (run r22):
+
 - Margins: the ECO rounds and resize stages aim at +0.1 ns of setup and
-  +0.08 ns of hold. top-r21 ends at +0.084 ns of setup and +0.012 ns of hold
+  +0.08 ns of hold. top-r22 ends at +0.084 ns of setup and +0.012 ns of hold
   (func fast, `u_core.smst_wdata[11]_reg` to the SMST SRAM's `A_DIN[11]`).
-  - The hold path runs through `hold29455`. eco3 shortened that delay cell
-    from `sg13g2_dlygate4sd3_1` to `sg13g2_dlygate4sd1_1`, and hold at fast
-    went from +0.077 to +0.009 ns.
-  - The worst setup stayed at -0.213 ns through that step. The script's
-    rule keeps a shortening that leaves hold at zero or above and the worst
-    setup no worse. It asks neither a gain in setup nor hold above the
-    rounds' margin.
+  The hold path runs through `hold29455`, which eco3 shortened from
+  `sg13g2_dlygate4sd3_1` to `sg13g2_dlygate4sd1_1` for no gain in worst
+  setup (-0.213 ns before and after). Main's rule no longer allows that.
+- The die closes setup through four ECO stages after detailed routing,
+  which starts at -2.294 ns (global route -2.651 ns).
+- `test=core_reset_writes` is in release 1.1's bench but not in
+  design.json's run list, so signoff never ran it there, and
+  `gbb_corr_flush.sv:111` survives in the partition's control draw.
+
+Open on main and on both:
+
+- No `make signoff` has built main since release 1.1. Its aims up to
+  detailed routing are met in trial run t12 (placement `clk_core` -0.10 ns,
+  clock trees +0.537 ns, global route -0.024 ns, detailed routing +0.215 ns
+  of setup on extraction, with hold at fast -0.061 ns). The number of ECO
+  stages that act, the final margins and every signoff check on the
+  pipelined RTL, the gate copies and the reset trees wait for that run. LVS, slack, clocks and electrical have not yet seen the gate
+  copies.
+- Scan-enable hold is thin after the reset trees: +0.009 ns at global route
+  in run t6, left to the ECO rounds' hold repair.
+- With the gate copies the partition's outputs read -0.344 ns of setup on
+  16 endpoints at global route of run t5 on placed views (r20: -0.203 ns
+  on 9), since the partition's flops run about 0.33 ns after the top's
+  ungated leaves.
+- The review of the pipelining found the fit window at TAPS = 11 within 5%
+  of 4,800 cycles under heavy traffic on the sum port (design review,
+  DR-18). TAPS is fixed at 7.
+- The observable unit loads the old time in step 17, which relies on both
+  `K` constants giving a zero Booth digit in that step. A change of
+  constant would break it without a failing check.
+- The flush case catches `gbb_corr_flush.sv:111` only while the fit
+  settles at positive delays on its seed (seed 7); 8 of 12 other seeds
+  tried in the model missed one or both misroutes.
 - A round of flow/eco.tcl whose first edit is a cell or pin swap crashes
   (signal 11 in `grt::GlobalRouter::addDirtyNet`: r16's fourth round, r17's
   third).
@@ -198,56 +273,43 @@ open:
   - The crash itself is not understood. Removing the guides, the placement
     parasitics or a created net did not avoid it. Loading the guides did,
     but then `repair_design` stopped on RSZ-0074.
-- Global route: the die reads -2.651 ns after repair (r20, equal to r19), in
-  the fit accumulator's adder paths. Detailed routing leaves -2.294 ns, far
-  from the aim of starting within about 0.1 ns of met, and the ECO rounds
-  close the rest.
 - The kit's extra rules run in a run of their own, as at a release, since
-  one of their decks takes over an hour on the die (top-r21-extra: 6,518 s
+  one of their decks takes over an hour on the die (top-r22-extra: 7,260 s
   at `-j 4`).
 - signoff times the standard cells with the flow platform's copy of the
   kit's Liberty (revision 0.1.3); the kit in the PDK carries 0.1.4, which
   read 0.09 ns slower on r13e's worst setup path. The flow follows signoff.
-- The fit accumulator's lane multiplies and the carrier loop's accumulate
-  bind setup on the die: -0.80 ns at r13's global route, closed by the ECO
-  rounds. The branch rtl-mulpipe (8e7848d, not merged) splits each
-  multiply over two cycles. Its bench passes, but its trial r14 read
-  -1.088 ns at global route, with the worst path moved to the observable
-  unit.
 - Area: the die is about 2.7 times the planned cell count at any TAPS,
   mostly the fit unit, the sum queue and the ring's shadow and status
   registers.
-- The flow leaves the forwarded clock's output checks out of its two-corner
-  repair, since it mixes the corners in that clock's latency; signoff times
-  them one corner at a time.
 - Mutants that the bench does not catch: at the top `gbb_corr_lane.sv:307`,
   `gbb_if_link.sv:128` and, in the control draw, `gbb_fit.sv:103`; in the
   partition's run `gbb_corr_nco.sv:139`, `gbb_corr_lane.sv:271` and `:256`,
-  and in the control draw `gbb_corr.sv:401` and `:498`. Most change nothing
-  at the die's pins. The loop reads Q only at the early, prompt and late
-  taps and the fit reads only I, so the Q sums of
-  taps 0 and 6 reach no unit. Stage 12 of the L1 generators feeds no chip.
-  An inverted settings toggle fires on almost every cycle and only lands the
-  same settings sooner. The fit's clock gate then runs while idle, and two
-  flops have an input of 0 throughout every reset. `gbb_corr.sv:498` also
-  counts a dropped block whose overrun pulse meets the first cycle of a core
-  reset, a case whose outcome the specification leaves open.
-- `gbb_corr_flush.sv:111` is caught by `test=sums` since the model's case
-  `flush` runs there (run sig-bench-corr, the partition's lock, design,
-  bench and mutants on commit fd0bf62: mutants 27 of 30, control 18 of 20).
-  Channel 7's epoch in the last word of a block meets channel 8's in the
-  first word of the same block, once with channel 7's end-of-slot flush in
-  each entry of the flush queue. The mutant sends tap 6 of that flush to
-  channel 15, and channel 7's next record differs from the model's. The
-  top's mutants have not been run with this bench, and the top's draw may
-  not hold this mutant.
-- The bench's 12 runs took 32.9 s in all against 40 s, run one after
-  another on one core of a loaded machine with the bench that run sig-bench
-  built from commit fd0bf62. In the same conditions the runs that did not
-  change took 5 to 25% longer than in run r21, whose top bench logs add up
-  to 26.6 s. The flush case adds about 2.5 s to `test=sums`.
-- The two indirect writes during a core reset, of which the second is
-  refused and counted, now run at the end of `test=reset_core`, in
+  and in the control draw `gbb_corr.sv:401` and `:498` (CI run of commit
+  095a216, the same as top-r22 and corr-r22 apart from
+  `gbb_corr_flush.sv:111`). Most change nothing at the die's pins. The loop
+  reads Q only at the early, prompt and late taps and the fit reads only I,
+  so the Q sums of taps 0 and 6 reach no unit. Stage 12 of the L1
+  generators feeds no chip. An inverted settings toggle fires on almost
+  every cycle and only lands the same settings sooner. The fit's clock gate
+  then runs while idle, and two flops have an input of 0 throughout every
+  reset. `gbb_corr.sv:498` also counts a dropped block whose overrun pulse
+  meets the first cycle of a core reset, a case whose outcome the
+  specification leaves open.
+- On main `gbb_corr_flush.sv:111` is caught by `test=sums`, which runs the
+  model's case `flush` (CI run of 095a216: the partition's mutants 27 of
+  30, control 18 of 20). Channel 7's epoch in the last word of a block
+  meets channel 8's in the first word of the same block, once with channel
+  7's end-of-slot flush in each entry of the flush queue. The mutant sends
+  tap 6 of that flush to channel 15, and channel 7's next record differs
+  from the model's. The top's draw holds no mutant of that line.
+- The bench's 12 runs on main took 32.9 s in all against 40 s, one after
+  another on one core of a loaded machine (bench built from commit
+  fd0bf62). In the same conditions the runs that did not change took 5 to
+  25% longer than in run r21, whose top bench logs add up to 26.6 s. The
+  flush case adds about 2.5 s to `test=sums`.
+- On main the two indirect writes during a core reset, of which the second
+  is refused and counted, run at the end of `test=reset_core`, in
   mid-traffic. A third write after the release must be taken, which shows
   that the first one has left its wait. Whether the first write reached CTX
   is not read back at the pins.
