@@ -101,18 +101,29 @@ fast corner. In r22 the same point read -2.294 ns and -0.565 / -0.150 ns
 with setup met, and what the ECO rounds have left to do is hold at the fast
 corner. The wire is 9.8% longer than r22's 3,639,404 um.
 
+One ECO round of flow/eco.tcl then ran on that database by hand, with the
+settings of the Makefile's eco stage (three corners, the routed views of
+r22's partition, 6 threads). It found one clock pin over the limit at the
+typical corner (``stitch_lockup_7_1/GATE_N``, 247.2 ps, on a leaf of the
+``clk_ring`` tree), 13 slew or capacitance pins with its guard and 7 fanout
+violations, inserted 91 hold buffers and routed 1,060 nets again, leaving
+one antenna violation. Its own extraction reads setup +0.334 ns, hold
++0.004 ns at the slow corner and +0.038 ns at the fast corner. Hold is met
+but under the round's margin of 0.08 ns, so a second round would have work.
+
 
 Not run
 -------
 
-The ECO stages, the final stage, the stream and every ``signoff`` check past
-the bench were not run on any of t10 to t12, so none of these figures is
-signed off. CI passed on commit 095a216 (``8 passed, 0 failed``, 1,331 s,
-beside run r22's whole runs), so the bench with mutants and coverage passes
-on the pipelined RTL and the new bench cases. The aims that need a full run, at
-most two ECO stages and a final margin of +0.10 ns setup and +0.05 ns hold,
-are open until the release run of these changes. t12 meets the others:
-placement and clock trees on ``clk_core`` at or above -0.42 ns, global route
-at or above -0.1 ns, and detailed routing starting at or above -0.15 ns.
-t12 ran at 4 threads, and the release flow runs the die at 8, so its
-figures can differ in that run.
+Apart from that one round, the ECO stages, the final stage, the stream and
+every ``signoff`` check past the bench were not run on any of t10 to t12, so
+none of these figures is signed off. CI passed on commit 095a216
+(``8 passed, 0 failed``, 1,331 s, beside run r22's whole runs), so the bench
+with mutants and coverage passes on the pipelined RTL and the new bench
+cases. The aims that need a full run, at most two ECO stages and a final
+margin of +0.10 ns setup and +0.05 ns hold, are open until the release run
+of these changes. t12 meets the others: placement and clock trees on
+``clk_core`` at or above -0.42 ns, global route at or above -0.1 ns, and
+detailed routing starting at or above -0.15 ns. t12 ran at 4 threads and
+its ECO round at 6, and the release flow runs the die at 8, so its figures
+can differ in that run.

@@ -103,7 +103,7 @@ is not signed off, and release 1.1 stays the signed-off commit.
 | Global route after repair, TNS | -2.651 ns, -131.4 ns | -0.024 ns, -0.024 ns |
 | Global route hold, slow / fast | -0.479 / -0.110 ns | +0.012 / -0.057 ns |
 | Detailed route starts at (extracted, setup / hold slow / fast) | -2.294 / -0.565 / -0.150 ns | +0.215 / +0.068 / -0.061 ns |
-| ECO stages after detailed routing | four, to +0.084 / +0.012 ns | not run |
+| ECO stages after detailed routing | four, to +0.084 / +0.012 ns (func slow setup, fast hold) | one round run by hand: +0.334 ns setup, hold +0.004 / +0.038 ns (slow / fast), 1 antenna violation left |
 
 r22 ran at 8 threads, t12 at 4 ([Trial runs t10 to t12](runs/t12_merged_trials.rst)).
 
@@ -168,9 +168,9 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit 414f959 ran it with an empty HOME in 974 s, on an otherwise
-idle machine, and printed `8 passed, 0 failed` (5eea21b: 935 s beside run
-r21's die flow at 8 threads).
+clone of commit dad6b89 ran it with an empty HOME in 843 s, beside a trial
+ECO round of the die at 6 threads, and printed `8 passed, 0 failed`
+(095a216: 1,331 s beside run r22's whole runs).
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
