@@ -221,25 +221,9 @@ set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -ver
 detailed_route {*}$route_args
 
 # Rerouted nets can break the antenna rule again (24 nets after the die's second
-# round in run r7), so diodes go where a routed wire breaks it and those nets
-# are routed once more
-set violations [check_antennas]
-puts "eco: antenna violations after routing: $violations"
-if {$violations > 0} {
-  remove_fillers
-  set chain_end_nets [get_nets -quiet -hierarchical u_core.scan_out_bus*]
-  if {[llength $chain_end_nets] > 0} {
-    unset_dont_touch $chain_end_nets
-  }
-  repair_antennas sg13g2_antennanp -iterations 1
-  if {[llength $chain_end_nets] > 0} {
-    set_dont_touch $chain_end_nets
-  }
-  detailed_placement
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  check_placement -verbose
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $build_dir/eco_antennas.rpt
+# round in run r7): diodes where a routed wire breaks it, and those nets routed
+# once more (flow/antenna_repair.tcl)
+source [file dirname [info script]]/antenna_repair.tcl
+repair_routed_antennas eco $route_args $build_dir/eco_antennas.rpt
 global_connect
 write_db $build_dir/$eco_to.odb
