@@ -347,10 +347,11 @@ Changes on main after release 1.1
 ---------------------------------
 
 Main carries changes made after release 1.1 to close the die's timing ahead
-of detailed routing. Trial runs have built them to global routing, but no
-``make signoff`` has built them yet, so none of their figures is signed off
-and the views and figures above stay those of release 1.1. A user of a later
-release would see these differences:
+of detailed routing. Run r23, one ``make signoff`` of commit 183c0b1, built
+them: the partition signed off, the die did not (output setup and one
+antenna net; Havre-GBB runs, Run r23), so none of their figures is signed
+off and the views and figures above stay those of release 1.1. A user of a
+later release would see these differences:
 
 * The fit, observable and loop units are pipelined further. Records keep
   their content. Each record leaves one core cycle later, and the fit takes
@@ -363,4 +364,9 @@ release would see these differences:
   (693 copies in trial run t11).
 * The synchronized resets, ``test_mode`` and ``scan_en`` are distributed as
   trees built by location at placement.
-* The die holds 9,529 scan flops, in chains of 1,191 and 1,192 (run t11).
+* The die holds 9,529 scan flops, in chains of 1,191 and 1,192 (run t11;
+  r23's scan shift simulation passed through all of them).
+* In r23 the die drew 70.78 mW on the workload at the typical corner
+  (release 1.1: 60.73 mW), and its hand-off view gave a clock-to-output of
+  2.291 ns (fast) to 5.523 ns (slow) (release 1.1: 2.545 to 6.328 ns). These
+  are the figures of a run that did not sign off.

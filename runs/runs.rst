@@ -159,4 +159,15 @@ Records:
 * Trial runs t10 to t12: the die to global route, and t12 to detailed
   route, with every change after release 1.1 merged
   (runs/t12_merged_trials.rst).
+* Run r23: ``make signoff`` of 183c0b1 from a clean checkout into an empty
+  folder, the release run meant for release 1.2: the whole runs corr-r23
+  (pass) and top-r23 (fail: slack, antenna) and the extra rules
+  top-r23-extra (runs/r23_release_attempt.rst). Run t13: t12's folder
+  (commit 2cb3fca, 4 threads) continued through the die's ECO stages and
+  final stage, whose figures equal r23's (stopped in the stream).
+* Trial run t14: commit ced29bd (the forwarded clock's output checks timed
+  against the toggle flop's clock pin, antenna repair repeated) in a copy
+  of r23's folder, the die from placement to GDS at 8 threads, with
+  signoff's slack, antenna, clocks and electrical checks on its final
+  database (runs/r23_release_attempt.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

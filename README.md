@@ -60,9 +60,15 @@ alone.
 ### Main after release 1.1
 
 Main carries changes made after release 1.1 to close the die's timing ahead
-of detailed routing. Trial runs have built them to global routing and, in
-run t12, to detailed routing. No `make signoff` has built them yet, so main
-is not signed off, and release 1.1 stays the signed-off commit.
+of detailed routing. Its release run r23 ([Run r23](runs/r23_release_attempt.rst)),
+one `make signoff` of commit 183c0b1 from an empty build folder, signed the
+partition off (corr-r23, `SIGNOFF PASS gbb_corr: 28 passed`) but not the die:
+top-r23 ended `SIGNOFF FAIL havre_gbb (not signed off): 28 passed; failed:
+antenna, slack`. Output setup at func slow read -0.641 ns at `out_data[0]`,
+and one clock net of the ring kept an antenna ratio of 908.56 after the ECO
+rounds. Commit ced29bd changes the flow for both; trial run t14 judges it
+on r23's databases. Main is not signed off, and release 1.1 stays the
+signed-off commit.
 
 - The RTL of the fit, observable and loop units is pipelined further
   (commits 60faa52 to 6d39f34, [Trial runs t7 to t9](runs/t9_rtl_pipelining.rst)).
@@ -80,11 +86,19 @@ is not signed off, and release 1.1 stays the signed-off commit.
 - The resets, `test_mode` and `scan_en` are distributed as trees built by
   location at placement, with the budget in the specification (Reset and
   test-mode distribution, run t6).
-- Placement and the clock-tree stage leave the forwarded clock's output
-  checks out of their repair, and the final stage's report leaves them out
-  too, since with several corners loaded `clk_out` takes its latency from
-  the wrong corner. signoff and `make mode-timing` time them one corner a
-  session.
+- The flow's own sessions, which load both corners, no longer time
+  `out_data` and `out_valid` against the generated clock `clk_out`, since
+  there it takes its latency from the wrong corner (-4.1 ns at placement in
+  r22). From commit ced29bd they time them against `clk_core` at the toggle
+  flop's clock pin, with the rest of the forwarded clock's path (toggle
+  flop and `out_clk` pad, 4.934 ns at the slow corner in r23) taken out of
+  the output delay (flow/forwarded_clock.tcl). Between 2cb3fca and ced29bd
+  these checks were left out with nothing in their place, which r23's
+  output setup miss came from. signoff and `make mode-timing` time the
+  ports against `clk_out` one corner a session.
+- Antenna repair after routing runs up to three times in detailed routing
+  and in each ECO round, and a stage with a violation left stops with an
+  error (flow/antenna_repair.tcl, commit ced29bd).
 - The die's clock-tree stage repairs setup to a margin of 0.7 ns, the gap
   between its placement estimates and the global-route parasitics in runs
   t9 and t10.
@@ -94,18 +108,23 @@ is not signed off, and release 1.1 stays the signed-off commit.
 - The bench runs the two indirect writes during a core reset inside
   `test=reset_core`, and the model's case `flush` inside `test=sums`.
 
-| Figure (die, func, slow corner) | Release 1.1 (r22) | Main (t12, commit 2cb3fca) |
-|---|---|---|
-| Placement, `clk_core` | -0.12 ns | -0.10 ns |
-| Clock trees, setup / hold slow / fast | -4.542 ns (`clk_core` -0.49) / +0.095 / +0.048 ns | +0.537 / +0.061 / +0.047 ns |
-| `clk_core` latency mean, skew, levels | 4.027 ns, 1.171 ns, 20 | 3.268 ns, 0.422 ns, 11 |
-| Paid by the fit gate's enable | 1.959 ns | 0.239 ns (567 copies) |
-| Global route after repair, TNS | -2.651 ns, -131.4 ns | -0.024 ns, -0.024 ns |
-| Global route hold, slow / fast | -0.479 / -0.110 ns | +0.012 / -0.057 ns |
-| Detailed route starts at (extracted, setup / hold slow / fast) | -2.294 / -0.565 / -0.150 ns | +0.215 / +0.068 / -0.061 ns |
-| ECO stages after detailed routing | four, to +0.084 / +0.012 ns (func slow setup, fast hold) | one round run by hand: +0.334 ns setup, hold +0.004 / +0.038 ns (slow / fast), 1 antenna violation left |
+| Figure (die, slow corner) | Release 1.1 (r22) | Release run r23 (183c0b1) | Trial t14 (ced29bd) |
+|---|---|---|---|
+| Placement, `clk_core` | -0.12 ns | -0.10 ns | -0.09 ns |
+| Clock trees, setup / hold slow / fast | -4.542 ns (`clk_core` -0.49) / +0.095 / +0.048 ns | +0.537 / +0.061 / +0.047 ns | +0.578 / +0.064 / +0.042 ns |
+| `clk_core` latency mean, skew, levels | 4.027 ns, 1.171 ns, 20 | 3.268 ns, 0.422 ns, 11 | 3.267 ns, 0.449 ns, 11 |
+| Paid by the fit gate's enable | 1.959 ns | 0.239 ns (567 copies) | 0.241 ns (564 copies) |
+| Global route after repair, TNS | -2.651 ns, -131.4 ns | -0.025 ns, -0.025 ns | +0.024 ns, 0 |
+| Global route hold, slow / fast | -0.479 / -0.110 ns | +0.024 / -0.056 ns | -0.390 / -0.046 ns |
+| Detailed route starts at (extracted, setup / hold slow / fast) | -2.294 / -0.565 / -0.150 ns | +0.215 / +0.068 / -0.061 ns | -0.245 / -0.206 / -0.021 ns |
+| ECO stages that act after detailed routing | four | two | two |
+| Final stage, setup / hold slow / fast | +0.084 / +0.099 / +0.012 ns | +0.334 / +0.104 / +0.040 ns | +0.115 / +0.120 / +0.075 ns |
+| Output setup at func slow (signoff) | +0.504 ns (`out_data[2]`, top-r22) | -0.641 ns (`out_data[0]`, top-r23) | +0.687 ns (`out_data[1]`, top-t14) |
+| signoff on the die | PASS, 30 passed (top-r22) | FAIL: slack, antenna (top-r23) | slack, antenna, clocks, electrical only: 4 passed (top-t14), setup +0.115 ns (shift slow), hold +0.075 ns (func fast) |
 
-r22 ran at 8 threads, t12 at 4 ([Trial runs t10 to t12](runs/t12_merged_trials.rst)).
+All three ran at 8 threads. r23 and t14 are in
+[Run r23](runs/r23_release_attempt.rst), the trials before them in
+[Trial runs t10 to t12](runs/t12_merged_trials.rst).
 
 The RTL was declared frozen from commit 6484d6f on. Two later changes each
 give top-r11's report line in their commit message: the register merge (rtl
@@ -148,8 +167,9 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 | Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.828 (VDD Via1), 0 of 759,924 segments over | make em-corr on corr-r22, make em-top on top-r22 |
 | Power (workload) | none given | die 60.73 mW (typical corner, test=workload); partition alone 11.89 mW | top-r22, corr-r22 |
 
-The table gives release 1.1. Main's trial figures after it are in the
-section above and in [Trial runs t10 to t12](runs/t12_merged_trials.rst).
+The table gives release 1.1. Main's figures after it are in the section
+above, in [Run r23](runs/r23_release_attempt.rst) and in
+[Trial runs t10 to t12](runs/t12_merged_trials.rst).
 
 ## Building and testing
 
@@ -168,9 +188,9 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit dad6b89 ran it with an empty HOME in 843 s, beside a trial
-ECO round of the die at 6 threads, and printed `8 passed, 0 failed`
-(095a216: 1,331 s beside run r22's whole runs).
+clone of commit ced29bd ran it with an empty HOME in 1,280 s, beside trial
+run t14's ECO rounds of the die at 8 threads, and printed `8 passed, 0
+failed` (dad6b89: 843 s).
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
@@ -244,13 +264,27 @@ Open on release 1.1 (run r22):
 
 Open on main and on both:
 
-- No `make signoff` has built main since release 1.1. Its aims up to
-  detailed routing are met in trial run t12 (placement `clk_core` -0.10 ns,
-  clock trees +0.537 ns, global route -0.024 ns, detailed routing +0.215 ns
-  of setup on extraction, with hold at fast -0.061 ns). The number of ECO
-  stages that act, the final margins and every signoff check on the
-  pipelined RTL, the gate copies and the reset trees wait for that run. LVS, slack, clocks and electrical have not yet seen the gate
-  copies.
+- Main has no passing release run. r23, the release run of 183c0b1, failed
+  the die's slack (output setup -0.641 ns at `out_data[0]`, func slow) and
+  antenna (`clknet_leaf_5_u_core.clk_ring`, ratio 908.56 on Metal2); every
+  other check passed on both levels, LVS of the die with the 693 clock-gate
+  copies among them. ced29bd changes the flow for both, and trial run t14
+  on r23's databases reads the aims met except where the detailed routing
+  starts (-0.245 ns against -0.15 ns, at `u_core.smst_wdata[55]_reg/D`);
+  its GDS has had signoff's slack, antenna, clocks and electrical checks
+  only ([Run r23](runs/r23_release_attempt.rst)). Release 1.2 waits for one
+  `make signoff` of a commit that holds ced29bd.
+- The ECO rounds judge the nets that their own edits touch on placement
+  estimates. In r23 the second round read `u_core.u_smst.u_macro/A_DIN[36]`
+  fixed (+0.107 ns) on the estimate of `u_core.smst_wdata[36]` (0.120 pF,
+  0.090 pF extracted), and the final database read +0.040 ns there.
+- `stitch_lockup_7_1/GATE_N` leaves the clock-tree stage over the 150 ps
+  clock slew limit at typical (247.2 ps in r23, 309.6 ps in t14), and each
+  first ECO round buffers its net.
+- Power rose from 60.73 mW (top-r22) to 70.78 mW (top-r23) and the die's
+  electromigration figure from 0.828 to 0.960 of the limit (VDD Via1); the
+  share of the added registers and of the clock-gate copies is not
+  measured.
 - Scan-enable hold is thin after the reset trees: +0.009 ns at global route
   in run t6, left to the ECO rounds' hold repair.
 - With the gate copies the partition's outputs read -0.344 ns of setup on
