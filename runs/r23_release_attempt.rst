@@ -256,6 +256,9 @@ shift typical       +3.309 / +0.103           +3.148 / +0.130
 shift fast          +4.969 / +0.040           +4.874 / +0.075
 =================== ========================= ==========================
 
+runs/havre_gbb_routed_t14.png is t14's final GDS, drawn by
+flow/gds_picture.py.
+
 ``make clock-trees`` on t14's clock-tree database: ``clk_core`` mean 3.267
 ns, skew 0.449 ns, 11 levels (r23: 3.268, 0.422, 11); the fit gate's 564
 copies pay 0.241 ns (r23: 567 copies, 0.239 ns); ``clk_if`` 2.164 / 0.389
