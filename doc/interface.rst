@@ -26,7 +26,9 @@ Port              Dir   Clock        Use
 ``out_data[7:0]`` out   ``clk_out``  record bytes; scan outputs 0 to 7 in test mode
 ``out_valid``     out   ``clk_out``  high while ``out_data`` carries a record byte
 ``pps``           out   ``clk_if``   pulse per second
-``tmark``         in    async        time-mark input, stamped on its rising edge
+``tmark``         in    async        time-mark input, stamped on its rising edge,
+                                     high and low for at least two ``if_clk``
+                                     periods each
 ``rst_n``         in    async        die reset, active low
 ``scan_clk``      in    ``clk_scan`` scan shift clock, 25 MHz
 ``test_mode``     in    static       1 selects ``scan_clk`` on every tree
@@ -167,7 +169,7 @@ Bits       Field                   Meaning
 [20]       ``cmd_go``              a change of this bit runs the indirect write
 [21]       ``status_clear_go``     a change clears worst figures and counts
 [23:22]    ``cmd_target``          0 CTX, 1 SHAPE, 2 FITST, 3 SMST
-[32:24]    ``cmd_addr``            word address (8 bits, 9 for SHAPE)
+[32:24]    ``cmd_addr``            word address (8 bits, bit 8 ignored, 9 for SHAPE)
 [96:33]    ``cmd_data``            write data
 [122:97]   ``pps_offset``          PPS offset in samples, 0 to 39,999,999
 [148:123]  ``time_set_sample``     sample within the second
@@ -185,10 +187,15 @@ Bits       Field                   Meaning
 
 Every accepted latch copies all fields at once, except that while an
 indirect write waits for its memory, ``cmd_target``, ``cmd_addr`` and
-``cmd_data`` keep the values of the waiting write. A toggle field acts when its
-new value differs from the value of the previous accepted latch. A time set
-reaches the IF domain within 1 us of its latch, so a time mark given later
-than that is stamped with the new time.
+``cmd_data`` keep the values of the waiting write. The loop, fit and
+observable units read the loop shifts, ``fit_damp`` and ``hatch_shift`` when
+they use them and ``fit_iters`` when a fit starts, so a dump in flight at a
+change may use old and new values. A toggle field acts when its new value
+differs from the value of the previous accepted latch. ``rst_n`` clears the
+configuration word, so every field is 0 before the first accepted latch. A
+time set reaches the IF domain within 1 us of its latch, so a time mark given
+later than that is stamped with the new time, and a change of
+``capture_run`` acts within 1 us of its latch.
 
 Status word
 ~~~~~~~~~~~
@@ -216,12 +223,16 @@ Bits       Field                   Meaning
 
 Counts saturate at 255 unless said otherwise. ``status_clear_go`` clears the
 worst figures and the overrun, FIFO-drop and refused counts, and ``rst_n``
-clears everything. A core reset clears ``lat_l1``, ``lat_l5``,
+clears everything. A write refused by the latch that clears the counts is
+counted after the clear. A core reset clears ``lat_l1``, ``lat_l5``,
 ``fit_window`` and ``record_window``, which the core units hold, and keeps
-every other field. Each latch requests a snapshot from the core, which is merged
-into the shift register at the ninth shift, while only reserved bits have
-left on ``ring_out``. The host therefore reads status taken about 40 ns after
-its latch, as long as ``ring_clk`` stays at 10 MHz or below.
+every other field. Block starts during a core reset still update ``ch_active``
+and ``block_time``. Each latch requests a snapshot from the core, which is
+merged into the shift register at the ninth shift, while only reserved bits
+have left on ``ring_out``. The host therefore reads status taken about 40 ns
+after its latch, as long as ``ring_clk`` stays at 10 MHz or below. The
+snapshot shows the state before that latch's own fields act, and
+``framing_count`` already counts that latch.
 
 Indirect writes
 ~~~~~~~~~~~~~~~

@@ -39,15 +39,17 @@ synchronizer in each domain. Two further resets act on one domain each:
   observable, output). It does not reset the ring's core side: the
   configuration registers, the toggle senders towards the IF and ring domains
   with their held data, and the status responder stay on ``rst_n`` alone, so
-  status reads keep working during a core reset.
+  status reads keep working during a core reset. A core reset or a capture
+  stop loses the tracking of every channel left enabled, so the host sets each
+  one up again after it.
 
 Every toggle receiver loads its previous-value flop from its synchronized
 input while its own domain is in reset, so a reset of one side never creates
 an event. Senders are reset only by ``rst_n``, which resets both sides.
 
 Minimum lengths: ``rst_n`` must stay low for 4 periods of the slowest running
-clock (400 ns with the ring clock at 10 MHz, or until two ``ring_clk`` edges
-have passed). ``core_reset`` acts from one accepted latch to the next, so its
+clock (400 ns with the ring clock at 10 MHz; ``ring_clk`` may be stopped
+while ``rst_n`` is low). ``core_reset`` acts from one accepted latch to the next, so its
 length is at least one ring transfer (257 ring clocks), which is far more
 than the 16 core cycles that clear every core pipeline. ``capture_run`` = 0
 likewise lasts at least one ring transfer, well over the 3 ``if_clk`` edges
@@ -76,7 +78,9 @@ flips the half toggle, which the core synchronizes. The core then pulses
 
 The time mark input passes a two-flop synchronizer. On its rising edge the
 receiver time of the sample being captured is held and a toggle crosses to
-the core, which keeps the newest stamp and a count.
+the core, which keeps the newest stamp and a count. The stamp is the time of
+the sample captured on the second ``if_clk`` rising edge after ``tmark``
+rises, or the third when ``tmark`` rises within the synchronizer's setup time.
 
 Engine
 ------
@@ -346,7 +350,7 @@ round(2^24 / 1540); L5: 10,230, round(0.25575 * 2^32), round(2^24 / 115)):
    restart  = ep_first or not valid
    dT       = (seconds - prev_seconds) * 40,000,000 + (sample - prev_sample)
    dPhi     = (phase - prev_phase) >>> 16                  (48-bit signed)
-   p_pred   = wrap32(p_smooth + ((dT * R0) >> 16) - (L << 16) + ((dPhi * K) >>> 24))
+   p_pred   = wrap32(p_smooth + ((dT * R0) >>> 16) - (L << 16) + ((dPhi * K) >>> 24))
    p_smooth = p_raw if restart else wrap32(p_pred + ((p_raw - p_pred) >>> hatch_shift))
 
 It writes SMST words 0 to 2 with the new phase, ``p_smooth`` with
@@ -388,7 +392,9 @@ Monitors
 Figure              Measured from, to
 =================== ==================================================================
 read latency        E0 of the marked address to E7, per buffer
-block cycles        ``blk_start`` to the last flush word of the block
+block cycles        ``blk_start`` to the last flush word of the block, or to the
+                    end of the last slot when no channel is active; the latency
+                    markers run in every block
 fit window          the last dump before the fit unit next goes idle, to that moment
 record window       the last dump before the output next goes idle, to the last
                     record byte on the port
