@@ -247,6 +247,15 @@ until the last of its four entries goes to the memory. A write waits in
 particular while ``core_reset`` holds the units, and is made once the reset
 ends, so a second write latched during a core reset is refused.
 
+An SMST write is also held while its channel still owes the record of its
+last epoch. This happens to a channel made inactive at a block start, whose
+record of the epoch in the block before is formed after that block start,
+but always within one ring transfer of it (Havre-GBB specification,
+Observable unit). The write is made once the observable unit has written
+SMST word 1 of that record, and the host's word then stays, as the unit
+writes the channel's rows again only at its next epoch. The next write is
+therefore never refused because of the wait.
+
 No reset clears the memories. After ``rst_n`` every channel is inactive and
 CTX, FITST and SMST hold whatever was last written, so the host sets every
 channel up again before it enables it.
@@ -292,11 +301,15 @@ Word Content
 ==== ==============================================================
 0    carrier phase at the previous epoch {cycles, frac}
 1    {p_smooth[31:0], valid, 31'b0}
-2    {18'b0, seconds[19:0], sample[25:0]} of the previous epoch
+2    {40'b0, count[23:0]} of the previous epoch
 3    snapshot carrier phase {cycles, frac}
 4    {seconds[19:0], sample[25:0], chip[13:0], 4'b0} of the snapshot
-5    {code_frac[31:0], carr_freq[31:0]} of the snapshot
+5    {code_frac[31:16], carr_freq[31:8], count[23:0]} of the snapshot
 ==== ==============================================================
+
+``count`` is the observable unit's sample count at the epoch's dump
+boundary, which a time set or the week wrap never moves (Havre-GBB
+specification, Observable unit).
 
 SHAPE (512 x 16): signed reference correlation, entry i at code offset
 (i - 256)/128 chips, 16384 meaning 1.0.
@@ -338,8 +351,10 @@ SUM0, SUM1   per memory: flush read-modify-write first, then loop reads, then fi
 SHAPE        fit reads; an indirect write is taken only with every channel
              inactive, so the two never meet.
 FITST        fit unit only in operation; indirect writes only to inactive channels.
-SMST         observable unit only in operation; indirect writes only to inactive
-             channels.
+SMST         observable unit first, then indirect writes, which go only to inactive
+             channels. A write to the rows of a channel that still owes a record
+             waits until the unit has written that record's word 1, so the host's
+             word is kept.
 OFIFO        one writer (observable) and one reader (serializer) on separate ports;
              a record is written only when all 6 words fit.
 Sample bufs  capture writes one half through port A while the engine reads the

@@ -335,43 +335,81 @@ two TAPS = 11 cases, so most of that gap is older than the pipelining.
 Observable unit
 ---------------
 
-On ``ep_valid`` the unit stores the snapshot in SMST words 3 to 5. When the
-fit of that channel is done it reads SMST words 0 to 5 and computes, with
-L, ``R0`` and ``K`` of the band (L1: 1,023, round(0.025575 * 2^32),
-round(2^24 / 1540); L5: 10,230, round(0.25575 * 2^32), round(2^24 / 115)):
+On ``ep_valid`` the unit stores the snapshot in SMST words 3 to 5, together
+with the epoch's sample count. When the fit of that channel is done it reads
+SMST words 0 to 5 and computes, with L, ``R0`` and ``K`` of the band (L1:
+1,023, round(0.025575 * 2^32), round(2^24 / 1540); L5: 10,230,
+round(0.25575 * 2^32), round(2^24 / 115)):
 
 .. code-block:: text
 
    p_raw    = wrap32((chip << 16) + (code_frac >> 16) + (d1 << 2))
    restart  = ep_first or not valid
-   dT       = (seconds - prev_seconds) * 40,000,000 + (sample - prev_sample)
+   dT       = wrap24(count - prev_count)
    dPhi     = (phase - prev_phase) >>> 16                  (48-bit signed)
    p_pred   = wrap32(p_smooth + ((dT * R0) >> 16) - (L << 16) + ((dPhi * K) >>> 24))
-   p_smooth = p_raw if restart else wrap32(p_pred + ((p_raw - p_pred) >>> hatch_shift))
+   p_smooth = p_raw if restart else wrap32(p_pred + (wrap32(p_raw - p_pred) >>> hatch_shift))
+
+The prediction needs the number of samples between the channel's two epochs,
+about 40,000, and the receiver time can't give it, because the week wrap and
+a time set move the time by any amount between two epochs. We therefore keep
+a count of samples that nothing but the blocks advances. The unit counts the
+``blk_start`` pulses, and when the engine's ``busy`` rises it notes the
+number of the block that the engine has taken and the sample of that block's
+start time. An epoch's ``count`` is 2,048 times its block's number plus the
+dump boundary's offset in the block, 8 (w + 1) for word w, modulo 2^24. The
+offset is the difference of the low 12 bits of the epoch's and the block's
+sample, plus 2,560 (40,000,000 mod 4,096) when the second has wrapped in
+between, which is the case when the epoch's sample is below 2,048 and the
+block's is not. Only differences of counts are used, so their origin doesn't
+matter. The count restarts when the core units leave reset, and it misses
+the samples that pass while capture is stopped, so the host sets up again a
+channel that it keeps enabled across a capture stop. ``dT`` is read as a
+signed 24-bit number, which holds epochs up to 2^23 - 1 samples (0.2 s)
+apart, far more than the 1 ms between epochs of a tracked channel.
 
 It writes SMST words 0 to 2 with the new phase, ``p_smooth`` with
-``valid`` = 1, and the snapshot time, and then writes the record into the
+``valid`` = 1, and the snapshot's count, and then writes the record into the
 output FIFO. A record whose 6 words don't fit is dropped and counted.
 
-The sequence takes 61 steps after the fit result is taken, one SMST access
-at most per step, and read data arrive 3 steps after the read. Both operands
-of the phase and time differences are registered before they are subtracted,
-because the read data come from the SRAM's station register too late for a
-wide subtract in the step in which they arrive. The old time is taken into
-the multiplier's operand register in the last step of dPhi times ``K``, in
-which the Booth digit is zero. The borrows of the low halves of the
-differences are registered as the old words arrive, so each subtract's carry
-runs through half of its bits. The steps that add into ``p_smooth`` are
-decoded one step ahead. The testbench's workload measures a record window
-of 2,434 cycles on commit cf94b0b. It was 2,310 with 60 steps and with the
-fit one cycle shorter per pass and per update.
+The sequence takes 45 steps after the fit result is taken, one SMST access
+at most per step, and read data arrive 3 steps after the read. It reads word
+5 first after the phases, so that ``dT`` times ``R0`` follows ``dPhi`` times
+``K`` straight away on the one multiplier. Both operands of the phase and
+count differences are registered before they are subtracted, because the
+read data come from the SRAM's station register too late for a wide subtract
+in the step in which they arrive. The old count is taken into the
+multiplier's operand register in the last step of dPhi times ``K``, in which
+the Booth digit is zero. The borrows of the low halves of the differences
+are registered as the old words arrive, so each subtract's carry runs through
+half of its bits. The steps that add into ``p_smooth`` are decoded one step
+ahead. The snapshot's count is formed in two cycles, the offset first, and
+is ready before word 5 is written. The testbench's workload measures a
+record window of 2,418 cycles.
 
-With the pop of the fit result, a record takes 62 cycles in the unit. The
-two fit contexts can finish 36 cycles apart, so the second result waits for
-the first, and the unit ends about 88 cycles after the last fit. The last
-record byte then leaves at most about 4,800 + 88 + 48 + 20 = 4,956 cycles
-after the last dump, with 48 cycles for the 24 bytes and 20 for the FIFO and
-the serializer. That is inside the host's 6,000 cycles.
+With the pop of the fit result, a record takes 46 cycles in the unit. The
+two fit contexts can finish 36 cycles apart, so the second result waits 10
+cycles for the first, and the unit ends about 56 cycles after the last fit.
+The last record byte then leaves at most about 4,800 + 56 + 48 + 20 = 4,924
+cycles after the last dump, with 48 cycles for the 24 bytes and 20 for the
+FIFO and the serializer. That is inside the host's 6,000 cycles.
+
+A channel made inactive at a block start can still owe the record of its
+epoch in the block before, and the unit then reads and writes that channel's
+SMST rows after the host may write them. The unit marks a record as owed
+from ``ep_valid`` until its write of SMST word 1, and holds an indirect
+write to any SMST row of a channel with a record owed until that write has
+been made. A snapshot whose dump the dump queue refuses owes nothing. The
+last dump of a block comes at least about 1,780 cycles before the next block
+start (6,144 less the engine's 4,352 and a few cycles in the sum unit), and
+the fit ends at most 4,223 cycles after it (TAPS = 11 in the fit budget), so
+the wait ends at most about 4,223 + 56 - 1,780 = 2,499 cycles (20.8 us)
+after the block start at which the channel became inactive. The write was
+latched after that block start, and a ring transfer takes 25.7 us, so the
+write has been made before the host can latch the next one, and no write is
+refused because of the wait. Other host writes to SMST take the first cycle
+in which neither the sequence nor a snapshot uses the port, outside the
+first five steps, in which the old phase waits in the write data register.
 
 Output
 ------

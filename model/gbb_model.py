@@ -9,6 +9,7 @@ MASK64 = (1 << 64) - 1
 
 SAMPLES_PER_SECOND = 40_000_000
 BLOCK_SAMPLES = 2048
+COUNT_BITS = 24
 WORDS_PER_BLOCK = 256
 CHANNELS = 16
 
@@ -260,8 +261,10 @@ class Receiver:
 
     # Block processing
 
-    def block(self, index, words_l1, words_l5, enables):
-        block_time = add_samples((0, 0), BLOCK_SAMPLES * index)
+    def block(self, index, words_l1, words_l5, enables, block_time=None):
+        # A capture that started at time zero unless the block's own time is given
+        if block_time is None:
+            block_time = add_samples((0, 0), BLOCK_SAMPLES * index)
         samples = [unpack_words(words_l1), unpack_words(words_l5)]
         for channel in self.channels:
             enabled = bool((enables >> channel.number) & 1)
@@ -331,6 +334,7 @@ class Receiver:
                     "chan": channel.number,
                     "first": channel.ep_first,
                     "time": add_samples(block_time, boundary),
+                    "count": (BLOCK_SAMPLES * block_index + boundary) % (1 << COUNT_BITS),
                     "chip": int(code_phase[boundary] >> 32),
                     "code_frac": int(code_phase[boundary]) & MASK32,
                     "phase": int(phases[boundary]),
@@ -424,7 +428,7 @@ class Receiver:
         smst = channel.smst
         smst[3] = snapshot["phase"]
         smst[4] = (time_word(snapshot["time"]) << 18) | (snapshot["chip"] << 4)
-        smst[5] = (snapshot["code_frac"] << 32) | snapshot["carr_freq"]
+        smst[5] = ((snapshot["code_frac"] >> 16) << 48) | ((snapshot["carr_freq"] >> 8) << 24) | snapshot["count"]
         channel.snapshot_first = snapshot["first"]
 
     def observe(self, channel, d1, d2):
@@ -439,21 +443,19 @@ class Receiver:
 
         phase = smst[3]
         time = smst[4] >> 18
-        seconds = time >> 26
-        sample = time & ((1 << 26) - 1)
         chip = (smst[4] >> 4) & 0x3FFF
-        code_frac = smst[5] >> 32
-        carr_freq = smst[5] & MASK32
+        code_high = smst[5] >> 48
+        doppler = (smst[5] >> 24) & 0xFFFFFF
+        count = smst[5] & 0xFFFFFF
 
         prev_phase = smst[0]
         p_smooth = wrap(smst[1] >> 32, 32)
         valid = (smst[1] >> 31) & 1
-        prev_seconds = (smst[2] >> 26) & 0xFFFFF
-        prev_sample = smst[2] & ((1 << 26) - 1)
+        prev_count = smst[2] & 0xFFFFFF
 
-        p_raw = wrap((chip << 16) + (code_frac >> 16) + (d1 << 2), 32)
+        p_raw = wrap((chip << 16) + code_high + (d1 << 2), 32)
         restart = channel.snapshot_first or not valid
-        delta_time = (seconds - prev_seconds) * SAMPLES_PER_SECOND + (sample - prev_sample)
+        delta_time = wrap(count - prev_count, COUNT_BITS)
         delta_phase = wrap(phase - prev_phase, 64) >> 16
         p_pred = wrap(p_smooth + ((delta_time * rate_nominal) >> 16) - (length << 16)
                       + ((delta_phase * carrier_ratio) >> 24), 32)
@@ -464,7 +466,7 @@ class Receiver:
 
         smst[0] = phase
         smst[1] = ((p_smooth & MASK32) << 32) | (1 << 31)
-        smst[2] = time
+        smst[2] = count
 
         delay = saturate((d2 - d1) >> 10, 8)
         record = bytes([0xA5, (channel.number << 4) | (int(restart) << 3)])
@@ -472,7 +474,7 @@ class Receiver:
         record += (p_raw & MASK32).to_bytes(4, "big")
         record += (p_smooth & MASK32).to_bytes(4, "big")
         record += ((((phase >> 32) & 0xFFFF) << 16) | ((phase >> 16) & 0xFFFF)).to_bytes(4, "big")
-        record += (carr_freq >> 8).to_bytes(3, "big")
+        record += doppler.to_bytes(3, "big")
         record += (delay & 0xFF).to_bytes(1, "big")
         self.records.append(record)
 

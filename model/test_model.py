@@ -197,6 +197,76 @@ def test_bank_first_rule(receiver_class=gbb.Receiver):
     assert dumps[1][(gbb.TAPS - 1) // 2][0] != 0
 
 
+def smoothed_run(block_time, channel, first_block=0, blocks=80):
+    """Records of one channel at its nominal code rate on a constant input."""
+    rate = round((0.025575 if channel < 8 else 0.25575) * 2**32)
+    receiver, _ = single_channel(3 << 32, rate, carr_freq=0, channel=channel, hatch_shift=3)
+    words = np.zeros(gbb.WORDS_PER_BLOCK, np.uint32)
+    for index in range(first_block, first_block + blocks):
+        receiver.block(index, words, words, 1 << channel, block_time(index - first_block))
+    return receiver.records
+
+
+def without_time(record):
+    return record[:2] + record[8:]
+
+
+def record_time(record):
+    word = int.from_bytes(record[2:8], "big")
+    return word >> 26, word & ((1 << 26) - 1)
+
+
+def check_follows(records, reference):
+    assert len(records) == len(reference) >= 3
+    assert [without_time(r) for r in records] == [without_time(r) for r in reference]
+    for record in records[1:]:
+        assert record[1] & 8 == 0
+        p_raw = int.from_bytes(record[8:12], "big", signed=True)
+        p_smooth = int.from_bytes(record[12:16], "big", signed=True)
+        assert abs(p_smooth - p_raw) <= 2, (p_raw, p_smooth)
+
+
+def test_hatch_across_week_wrap():
+    start = (604_799, gbb.SAMPLES_PER_SECOND - 40 * gbb.BLOCK_SAMPLES - 1000)
+    for channel in (0, 8):
+        records = smoothed_run(lambda k: gbb.add_samples(start, k * gbb.BLOCK_SAMPLES), channel)
+        reference = smoothed_run(lambda k: None, channel)
+        check_follows(records, reference)
+        seconds = [record_time(r)[0] for r in records]
+        assert seconds[0] == 604_799 and seconds[-1] == 0, seconds
+
+
+def test_hatch_across_time_set():
+    # The set comes at block 30 and the count of samples wraps 2^24 at block 8192
+    def block_time(k):
+        if k < 30:
+            return gbb.add_samples((100, 0), k * gbb.BLOCK_SAMPLES)
+        return gbb.add_samples((327_870, 4_148_417), (k - 30) * gbb.BLOCK_SAMPLES)
+
+    for channel in (0, 8):
+        records = smoothed_run(block_time, channel, first_block=8170)
+        reference = smoothed_run(lambda k: None, channel)
+        check_follows(records, reference)
+        assert record_time(records[0])[0] == 100 and record_time(records[-1])[0] == 327_870
+
+
+def test_hatch_difference_modulo():
+    # p_raw = d1 << 2 = -131,072 and p_pred = 2^31 - 32,768, so p_raw - p_pred is below -2^31
+    receiver, _ = single_channel(0, 0, hatch_shift=11)
+    channel = receiver.channels[0]
+    p_pred = (1 << 31) - 32768
+    p_smooth = gbb.wrap(p_pred + (gbb.L1_LENGTH << 16), 32) & gbb.MASK32
+    channel.smst[0] = channel.smst[3] = 0
+    channel.smst[1] = (p_smooth << 32) | (1 << 31)
+    channel.smst[2] = channel.smst[5] = 12345
+    channel.smst[4] = 0
+    channel.snapshot_first = False
+    receiver.observe(channel, -32768, -32768)
+    record = receiver.records[-1]
+    assert record[8:12].hex() == "fffe0000"
+    assert record[12:16].hex() == "800f7fd0"
+
+
 def test_fit_converges(true_delay=1638, tolerance=102):
     positions = gbb.tap_positions(gbb.TAPS)
 

@@ -1,8 +1,10 @@
 // Observable unit
-// Epoch snapshots are parked in SMST words 3 to 5. When a channel's fit ends, a fixed sequence
-// reads the SMST words as it needs them, forms dPhi and dT and multiplies them by the band
-// constants on one radix-4 shift-and-add multiplier, Hatch-smooths, writes SMST words 0 to 2 and
-// sends the 6-word record to the output FIFO, or drops it when the FIFO has no room for 6 words.
+// Epoch snapshots are parked in SMST words 3 to 5, each with a 24-bit count of capture samples
+// that only the blocks advance, so a time set or the week wrap never moves it. When a channel's
+// fit ends, a fixed sequence reads the SMST words as it needs them, forms dPhi and dT and
+// multiplies them by the band constants on one radix-4 shift-and-add multiplier, Hatch-smooths,
+// writes SMST words 0 to 2 and sends the 6-word record to the output FIFO, or drops it when the
+// FIFO has no room for 6 words. A host write to a channel's rows waits while its record is owed.
 `default_nettype none
 
 module gbb_obs
@@ -12,14 +14,22 @@ module gbb_obs
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire  [3:0]  hatch_shift,
+  input  wire         blk_start,
+  input  wire  [25:0] blk_sample,
+  input  wire         engine_busy,
+  input  wire         dump_valid,
+  input  wire  [3:0]  dump_chan,
+  input  wire         dump_pushed,
   input  wire         ep_valid,
   input  wire  [3:0]  ep_chan,
   input  wire         ep_first,
   input  wire  [45:0] ep_time,
   input  wire  [13:0] ep_chip,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire  [31:0] ep_code_frac,
   input  wire  [63:0] ep_carr_phase,
   input  wire  [31:0] ep_carr_freq,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire         fit_done,
   input  wire  [3:0]  fit_chan,
   input  wire  [15:0] fit_d1,
@@ -46,21 +56,20 @@ module gbb_obs
   localparam logic [5:0] STEP_PHASE_OLD = 6'd4;
   localparam logic [5:0] STEP_PHASE = 6'd5;
   localparam logic [5:0] STEP_PHASE_DELTA = 6'd6;
-  localparam logic [5:0] STEP_READ_TIME = 6'd13;
-  localparam logic [5:0] STEP_READ_TIME_OLD = 6'd14;
-  localparam logic [5:0] STEP_TIME_NEW = 6'd16;
-  localparam logic [5:0] STEP_TIME_OLD = 6'd17;
+  localparam logic [5:0] STEP_READ_CODE = 6'd13;
+  localparam logic [5:0] STEP_READ_COUNT_OLD = 6'd14;
+  localparam logic [5:0] STEP_READ_TIME = 6'd15;
+  localparam logic [5:0] STEP_CODE = 6'd16;
+  localparam logic [5:0] STEP_COUNT_OLD = 6'd17;
   localparam logic [5:0] STEP_CARRIER_TERM = 6'd18;
-  localparam logic [5:0] STEP_TIME = 6'd18;
-  localparam logic [5:0] STEP_RANGE = 6'd34;
-  localparam logic [5:0] STEP_READ_CODE = 6'd49;
-  localparam logic [5:0] STEP_READ_SMOOTH = 6'd50;
-  localparam logic [5:0] STEP_RAW = 6'd52;
-  localparam logic [5:0] STEP_PREDICT = 6'd53;
-  localparam logic [5:0] STEP_HATCH = 6'd54;
-  localparam logic [5:0] STEP_SMOOTH = 6'd55;
-  localparam logic [5:0] STEP_RECORD = 6'd56;
-  localparam logic [5:0] STEP_LAST = 6'd61;
+  localparam logic [5:0] STEP_COUNT = 6'd18;
+  localparam logic [5:0] STEP_READ_SMOOTH = 6'd34;
+  localparam logic [5:0] STEP_RANGE_TERM = 6'd36;
+  localparam logic [5:0] STEP_PREDICT = 6'd37;
+  localparam logic [5:0] STEP_HATCH = 6'd38;
+  localparam logic [5:0] STEP_SMOOTH = 6'd39;
+  localparam logic [5:0] STEP_RECORD = 6'd40;
+  localparam logic [5:0] STEP_LAST = 6'd45;
 
   logic [5:0] step;
   logic       sending;
@@ -114,16 +123,64 @@ module gbb_obs
       first_flag[ep_chan] <= ep_first;
   end
 
+  // Capture sample count
+  // Blocks are counted at blk_start, and the engine's block is noted when its busy rises, in
+  // the cycle after it takes blk_time. An epoch's count is that block's number times 2,048 plus
+  // the boundary's offset in the block, 8 to 2,048 samples. The offset comes from the low
+  // bits of the epoch and block times, with 40,000,000 mod 4,096 = 2,560 added back when the
+  // second has wrapped in between, which shows as an epoch sample below 2,048 in a block
+  // that began at 2,048 or later.
+  logic [12:0] block_count;
+  logic [12:0] engine_block;
+  logic [11:0] engine_sample;
+  logic        engine_late;
+  logic        engine_busy_q;
+  logic        second_wrapped;
+  logic [12:0] snap_block;
+  logic [11:0] snap_offset;
+  logic [23:0] snap_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_count <= '0;
+      engine_block <= '0;
+      engine_sample <= '0;
+      engine_late <= 1'b0;
+      engine_busy_q <= 1'b0;
+    end else begin
+      engine_busy_q <= engine_busy;
+      if (blk_start)
+        block_count <= block_count + 13'd1;
+      if (engine_busy && !engine_busy_q) begin
+        engine_block <= block_count;
+        engine_sample <= blk_sample[11:0];
+        engine_late <= |blk_sample[25:11];
+      end
+    end
+  end
+
+  assign second_wrapped = engine_late && !(|ep_time[25:11]);
+
+  always_ff @(posedge gated_clk) begin
+    if (ep_valid) begin
+      snap_block <= engine_block;
+      snap_offset <= ep_time[11:0] - engine_sample + (second_wrapped ? 12'd2560 : 12'd0);
+    end
+  end
+
+  assign snap_count = {snap_block, 11'd0} + 24'(snap_offset);
+
   // Snapshot waiting for the SMST port
   // The engine holds its ep_ outputs for at least 12 cycles from ep_valid, and the three
   // words are written within 9, so we write them straight from the partition's registers.
+  // The count is ready two cycles after ep_valid, ahead of word 5.
   logic        snap_pending;
   logic [1:0]  snap_word;
   logic [63:0] snap_data [3];
 
   assign snap_data[0] = ep_carr_phase;
   assign snap_data[1] = {ep_time, ep_chip, 4'b0000};
-  assign snap_data[2] = {ep_code_frac, ep_carr_freq};
+  assign snap_data[2] = {ep_code_frac[31:16], ep_carr_freq[31:8], snap_count};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -158,14 +215,14 @@ module gbb_obs
   end
 
   assign busy = !result_empty || (step != 6'd0) || snap_pending;
-  assign hw_gnt = hw_req && !busy && !busy_q;
 
-  // SMST port. The old carrier phase waits in smst_wdata from step 4 to 5, so snapshot writes
-  // are held off over the first steps.
+  // SMST port. The old carrier phase waits in smst_wdata from step 4 to 5, so snapshot and
+  // host writes are held off over the first steps.
   logic [3:0]  chan;
   logic        sequence_port;
   logic        sequence_write;
   logic [2:0]  sequence_word;
+  logic        port_free;
   logic        snap_allowed;
 
   always_comb begin
@@ -176,14 +233,14 @@ module gbb_obs
       STEP_READ_PHASE_OLD: sequence_word = 3'd0;
       STEP_READ_PHASE: sequence_word = 3'd3;
       STEP_PHASE: sequence_write = 1'b1;
+      STEP_READ_CODE: sequence_word = 3'd5;
+      STEP_READ_COUNT_OLD: sequence_word = 3'd2;
       STEP_READ_TIME: sequence_word = 3'd4;
-      STEP_READ_TIME_OLD: sequence_word = 3'd2;
-      STEP_TIME: begin
+      STEP_COUNT: begin
         sequence_write = 1'b1;
         sequence_word = 3'd2;
       end
       STEP_READ_SMOOTH: sequence_word = 3'd1;
-      STEP_READ_CODE: sequence_word = 3'd5;
       STEP_RECORD: begin
         sequence_write = 1'b1;
         sequence_word = 3'd1;
@@ -192,7 +249,28 @@ module gbb_obs
     endcase
   end
 
-  assign snap_allowed = snap_pending && !ep_valid && (step == 6'd0 || step > STEP_PHASE);
+  // Records owed, from the snapshot to the write of SMST word 1
+  // A channel made inactive may still owe the record of its last epoch, and the sequence
+  // then reads and writes its rows, so a host write to them waits until that is done. A
+  // snapshot whose dump the queue refused owes nothing.
+  logic [15:0] record_owed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      record_owed <= '0;
+    else begin
+      if (step == STEP_RECORD)
+        record_owed[chan] <= 1'b0;
+      if (dump_valid && !dump_pushed)
+        record_owed[dump_chan] <= 1'b0;
+      if (ep_valid)
+        record_owed[ep_chan] <= 1'b1;
+    end
+  end
+
+  assign port_free = !sequence_port && (step == 6'd0 || step > STEP_PHASE);
+  assign snap_allowed = snap_pending && !ep_valid && port_free;
+  assign hw_gnt = hw_req && port_free && !snap_allowed && !record_owed[hw_addr[7:4]];
 
   // Working registers
   logic signed [15:0] d1;
@@ -200,12 +278,14 @@ module gbb_obs
   logic               first;
   logic               restart;
   logic        [45:0] time_now;
+  logic        [23:0] count_now;
   logic        [31:0] phase_field;
   logic        [23:0] carr_freq;
   logic        [31:0] p_raw;
   logic               raw_carry;
   logic        [31:0] d1_scaled;
   logic        [31:0] p_smooth;
+  logic signed [31:0] hatch_difference;
 
   assign d1_scaled = 32'(32'(d1) <<< 2);
 
@@ -239,8 +319,7 @@ module gbb_obs
   always_comb begin
     case (step)
       STEP_PHASE_DELTA: digits_next = {2'b00, carrier_scale, 1'b0};
-      STEP_TIME: digits_next = {2'b00, 32'(SAMPLES_PER_SECOND), 1'b0};
-      STEP_RANGE: digits_next = {2'b00, range_rate, 1'b0};
+      STEP_COUNT: digits_next = {2'b00, range_rate, 1'b0};
       STEP_HATCH: digits_next = digits;
       default: digits_next = digits >> 2;
     endcase
@@ -250,7 +329,7 @@ module gbb_obs
   // length. Every product therefore gets one step with a zero digit before it is read.
   always_ff @(posedge gated_clk) begin
     carry_q <= 1'b0;
-    if (step != STEP_PHASE_DELTA && step != STEP_TIME && step != STEP_RANGE && step != STEP_HATCH)
+    if (step != STEP_PHASE_DELTA && step != STEP_COUNT && step != STEP_HATCH)
       carry_q <= booth_low[29];
     digit_single <= (digits_next[2:0] == 3'b001) || (digits_next[2:0] == 3'b010)
                  || (digits_next[2:0] == 3'b101) || (digits_next[2:0] == 3'b110);
@@ -267,7 +346,7 @@ module gbb_obs
     return reach;
   endfunction
 
-  localparam logic [31:0] CONSTANT_BITS = L1_K | L5_K | 32'(SAMPLES_PER_SECOND) | L1_R0 | L5_R0;
+  localparam logic [31:0] CONSTANT_BITS = L1_K | L5_K | L1_R0 | L5_R0;
   localparam logic [34:0] DIGIT_LIVE = digit_reach({2'b00, CONSTANT_BITS, 1'b0});
 
   for (genvar k = 0; k < 35; k++) begin : g_digits
@@ -294,56 +373,49 @@ module gbb_obs
   // Both operands of each difference are registered in the unit first, because the read data
   // arrive from the SRAM's station, and smst_wdata sits at the SRAM's pins, too late for a
   // wide subtract in the same step. In STEP_PHASE the multiplicand takes the old phase from
-  // smst_wdata and acc the new one. In STEP_TIME_OLD the multiplicand takes the old time,
+  // smst_wdata and acc the new one. In STEP_COUNT_OLD the multiplicand takes the old count,
   // which is safe because that is the zero-digit step of dPhi times K and the multiplicand
   // is not added.
   logic        [47:0] delta_phase;
-  logic signed [20:0] delta_seconds;
-  logic signed [26:0] delta_sample;
+  logic signed [23:0] delta_count;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [48:0] phase_sum;
-  logic [11:0] seconds_sum;
-  logic [14:0] sample_sum;
+  logic [12:0] count_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        phase_carry;
-  logic        seconds_carry;
-  logic        sample_carry;
+  logic        count_carry;
 
   // Each borrow of a low part is registered as the old word arrives and goes in as the
-  // carry of the upper part's adder, a + ~b + !borrow. The time differences are split in
-  // the middle, so that no carry runs through all of their bits.
+  // carry of the upper part's adder, a + ~b + !borrow. The count difference is split in the
+  // middle, so that no carry runs through all of its bits. It is taken modulo 2^24.
   always_ff @(posedge gated_clk) begin
     if (step == STEP_PHASE)
       phase_carry <= (smst_rdata[15:0] >= smst_wdata[15:0]);
-    if (step == STEP_TIME_OLD) begin
-      seconds_carry <= (time_now[35:26] >= smst_rdata[35:26]);
-      sample_carry <= (time_now[12:0] >= smst_rdata[12:0]);
-    end
+    if (step == STEP_COUNT_OLD)
+      count_carry <= (count_now[11:0] >= smst_rdata[11:0]);
   end
 
   assign phase_sum = {acc[47:0], 1'b1} + {~multiplicand[47:0], phase_carry};
   assign delta_phase = phase_sum[48:1];
-  assign seconds_sum = {1'b0, time_now[45:36], 1'b1} + {1'b1, ~multiplicand[45:36], seconds_carry};
-  assign delta_seconds = {seconds_sum[11:1], time_now[35:26] - multiplicand[35:26]};
-  assign sample_sum = {1'b0, time_now[25:13], 1'b1} + {1'b1, ~multiplicand[25:13], sample_carry};
-  assign delta_sample = {sample_sum[14:1], time_now[12:0] - multiplicand[12:0]};
+  assign count_sum = {count_now[23:12], 1'b1} + {~multiplicand[23:12], count_carry};
+  assign delta_count = {count_sum[12:1], count_now[11:0] - multiplicand[11:0]};
 
   // Prediction steps, decoded a step ahead to keep the decode out of the adder path
   logic at_carrier_term;
-  logic at_raw;
+  logic at_range_term;
   logic at_predict;
   logic at_smooth;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       at_carrier_term <= 1'b0;
-      at_raw <= 1'b0;
+      at_range_term <= 1'b0;
       at_predict <= 1'b0;
       at_smooth <= 1'b0;
     end else begin
       at_carrier_term <= (step == STEP_CARRIER_TERM - 6'd1);
-      at_raw <= (step == STEP_RAW - 6'd1);
+      at_range_term <= (step == STEP_RANGE_TERM - 6'd1);
       at_predict <= (step == STEP_PREDICT - 6'd1);
       at_smooth <= (step == STEP_SMOOTH - 6'd1);
     end
@@ -358,7 +430,7 @@ module gbb_obs
     if (at_carrier_term) begin
       prediction_base = -{code_length, 16'd0};
       prediction_term = acc[55:24];
-    end else if (at_raw)
+    end else if (at_range_term)
       prediction_term = acc[47:16];
     else if (at_predict)
       prediction_term = smst_rdata[63:32];
@@ -375,7 +447,7 @@ module gbb_obs
       first <= first_flag[result_queue[result_read[1:0]][26:23]];
     end
 
-    // dPhi times K, then dT from the seconds and samples, then dT times R0
+    // dPhi times K, then dT times R0
     case (step)
       STEP_PHASE: begin
         multiplicand <= 56'(smst_wdata[63:16]);
@@ -386,19 +458,15 @@ module gbb_obs
         multiplicand <= 56'($signed(delta_phase));
         acc <= '0;
       end
-      STEP_TIME_OLD: begin
-        multiplicand <= 56'(smst_rdata[45:0]);
+      STEP_COUNT_OLD: begin
+        multiplicand <= 56'(smst_rdata[23:0]);
         acc <= {booth_high[28:1], booth_low[28:1]};
       end
-      STEP_TIME: begin
-        multiplicand <= 56'(delta_seconds);
-        acc <= 56'(delta_sample);
-      end
-      STEP_RANGE: begin
-        multiplicand <= acc;
+      STEP_COUNT: begin
+        multiplicand <= 56'(delta_count);
         acc <= '0;
       end
-      STEP_HATCH: acc[31:0] <= 32'((33'($signed(p_raw)) - 33'($signed(p_smooth))) >>> hatch_shift);
+      STEP_HATCH: acc[31:0] <= 32'(hatch_difference >>> hatch_shift);
       default: begin
         multiplicand <= multiplicand << 2;
         acc <= {booth_high[28:1], booth_low[28:1]};
@@ -406,28 +474,30 @@ module gbb_obs
     endcase
 
     // p_smooth builds up the prediction on one adder and holds it until the Hatch step
-    if (at_carrier_term || at_raw || at_predict || (at_smooth && !restart))
+    if (at_carrier_term || at_range_term || at_predict || (at_smooth && !restart))
       p_smooth <= prediction_sum;
     else if (at_smooth)
       p_smooth <= p_raw;
     if (step == STEP_PREDICT)
       restart <= first || !smst_rdata[31];
 
-    // Chip and code fraction occupy separate bits of p_raw, so only d1 is added
-    if (step == STEP_TIME_NEW) begin
-      time_now <= smst_rdata[63:18];
-      p_raw <= {2'b00, smst_rdata[17:4], 16'd0};
-    end
-    // The add of d1 is split over two steps, the low half with its carry in STEP_RAW and
-    // the high half in STEP_PREDICT; d1 holds through the whole sequence, and p_raw is
-    // first read in STEP_HATCH
-    if (step == STEP_RAW) begin
+    // Chip and code fraction occupy separate bits of p_raw, so only d1 is added. The add is
+    // split, the low half with its carry in STEP_CODE and the high half in STEP_PREDICT; d1
+    // holds through the whole sequence, and p_raw is first read in STEP_HATCH.
+    if (step == STEP_CODE) begin
       {raw_carry, p_raw[15:0]} <= 17'(smst_rdata[63:48]) + 17'(d1_scaled[15:0]);
-      carr_freq <= smst_rdata[31:8];
+      carr_freq <= smst_rdata[47:24];
+      count_now <= smst_rdata[23:0];
+    end
+    if (step == STEP_COUNT) begin
+      time_now <= smst_rdata[63:18];
+      p_raw[31:16] <= {2'b00, smst_rdata[17:4]};
     end
     if (step == STEP_PREDICT)
       p_raw[31:16] <= p_raw[31:16] + d1_scaled[31:16] + 16'(raw_carry);
   end
+
+  assign hatch_difference = p_raw - p_smooth;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -454,7 +524,7 @@ module gbb_obs
         smst_addr <= {chan, 1'b0, sequence_word};
         case (step)
           STEP_PHASE: smst_wdata <= smst_rdata;
-          STEP_TIME: smst_wdata <= {18'd0, time_now};
+          STEP_COUNT: smst_wdata <= {40'd0, count_now};
           STEP_RECORD: smst_wdata <= {p_smooth, 1'b1, 31'd0};
           default: ;
         endcase
