@@ -143,7 +143,9 @@ Reset               Minimum length                 What it resets, and the ports
                     one accepted latch to the      ``out_valid`` is 0. The ring keeps shifting and
                     next                           latching, and status reads keep working.
 ``capture_run`` = 0 one ring transfer              the IF domain. ``pps`` is 0, no samples are written
-                                                   and the core sees no block.
+                                                   and the core sees no block. After ``capture_run`` is
+                                                   set, the IF reset lasts until the engine's block is
+                                                   done.
 =================== ============================== ===================================================
 
 A core reset clears every core pipeline in 16 cycles, and the IF domain

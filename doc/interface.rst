@@ -60,7 +60,8 @@ core reset              ``out_clk`` is held low and ``out_valid`` is 0; the
 (``core_reset`` set)    ring keeps shifting and latching, and the status
                         responder keeps answering
 IF reset                ``pps`` is 0 and samples are not written; the core
-(``capture_run`` clear) sees no block
+(``capture_run`` clear) sees no block. After ``capture_run`` is set, the IF
+                        reset lasts until the engine's block is done.
 ======================= ======================================================
 
 Partition ``gbb_corr``
@@ -190,6 +191,9 @@ new value differs from the value of the previous accepted latch. A time set
 reaches the IF domain within 1 us of its latch, so a time mark given later
 than that is stamped with the new time.
 
+When ``capture_run`` is set while the engine still works on a block,
+capture starts again only once that block is done (see Shared resources).
+
 Status word
 ~~~~~~~~~~~
 
@@ -207,7 +211,9 @@ Bits       Field                   Meaning
 [116:109]  ``fifo_drop_count``     records dropped for want of FIFO space
 [124:117]  ``refused_count``       indirect writes refused
 [132:125]  ``framing_count``       latches refused for a wrong bit count
-[133]      ``if_ready``            the IF domain is out of reset
+[133]      ``if_ready``            the IF domain is out of reset (0 after
+                                   ``capture_run`` is set until the engine's block
+                                   is done)
 [149:134]  ``ch_active``           effective channel enables
 [195:150]  ``block_time``          receiver time of the last block started
 [203:196]  ``status_seq``          count of status snapshots, wrapping
@@ -343,5 +349,7 @@ SMST         observable unit only in operation; indirect writes only to inactive
 OFIFO        one writer (observable) and one reader (serializer) on separate ports;
              a record is written only when all 6 words fit.
 Sample bufs  capture writes one half through port A while the engine reads the
-             other through port B; the two never address the same half.
+             other through port B; the two never address the same half. A restarted
+             capture writes half 0 from word 0, and its IF reset is held until the
+             engine's block, every slot and the last flush, is done.
 ============ ======================================================================

@@ -30,11 +30,14 @@ Clock        Source   Period    Logic
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer in each domain. Two further resets act on one domain each:
 
-* ``capture_run`` = 0 holds the IF domain in reset. The IF domain returns a
-  synchronized ``if_ready`` flag to the core. The core ignores every IF event
-  while its copy of ``if_ready`` is 0, and when it rises the core sends the
-  IF settings again (PPS enable and offset, and a time set that is still
-  pending).
+* ``capture_run`` = 0 holds the IF domain in reset. When it returns to 1,
+  the core passes it to the IF reset synchronizer only once the engine has
+  no block in progress, because the restarted capture writes half 0 from
+  word 0 and the engine may still be reading half 0 (see Capture). The IF
+  domain returns a synchronized ``if_ready`` flag to the core. The core
+  ignores every IF event while its copy of ``if_ready`` is 0, and when it
+  rises the core sends the IF settings again (PPS enable and offset, and a
+  time set that is still pending).
 * ``core_reset`` = 1 resets the core units (engine, sum, context, loop, fit,
   observable, output). It does not reset the ring's core side: the
   configuration registers, the toggle senders towards the IF and ring domains
@@ -51,7 +54,10 @@ have passed). ``core_reset`` acts from one accepted latch to the next, so its
 length is at least one ring transfer (257 ring clocks), which is far more
 than the 16 core cycles that clear every core pipeline. ``capture_run`` = 0
 likewise lasts at least one ring transfer, well over the 3 ``if_clk`` edges
-needed.
+needed. The IF reset itself can last longer, until the engine's block ends.
+A block that starts just after the stop keeps the engine for at most 4,352
+cycles and its last flush, about 37 us, so after the shortest stop of one
+transfer (25.7 us) the restart waits up to about 11 us.
 
 In test mode every domain's reset is ``rst_n`` alone: the synchronizers are
 bypassed and ``capture_run`` and ``core_reset`` are gated off, so a shift
@@ -73,6 +79,15 @@ the L5 word to SB_L5 at the same address. Words 0 to 255 form half 0 and
 capture. When a half is complete the capture unit holds its start time and
 flips the half toggle, which the core synchronizes. The core then pulses
 ``blk_start`` with that half and its time.
+
+A restarted capture also begins at word 0 of half 0. Its IF reset ends
+within three ``if_clk`` edges of the later of two events:
+``capture_run`` = 1 reaching the core from its latch, and the end of the
+engine's block (``busy`` falling). The capture therefore writes half 0 only
+when the engine has finished reading it. For example, with a stop 0.3 us
+into a block of half 0 and the restart latched one transfer later, the
+engine reads half 0 until about 36 us into the block, and the capture starts
+writing it after that, about 10 us after the restart latch.
 
 The time mark input passes a two-flop synchronizer. On its rising edge the
 receiver time of the sample being captured is held and a toggle crosses to

@@ -51,6 +51,7 @@ module gbb_core #(
   // Resets
   wire capture_run;
   wire core_reset;
+  wire engine_busy;
   wire core_rst_n;
   wire core_unit_rst_n;
   wire if_rst_n;
@@ -65,6 +66,7 @@ module gbb_core #(
     .clk_ring(clk_ring),
     .capture_run(capture_run),
     .core_reset(core_reset),
+    .engine_busy(engine_busy),
     .core_rst_n(core_rst_n),
     .core_unit_rst_n(core_unit_rst_n),
     .if_rst_n(if_rst_n),
@@ -204,7 +206,6 @@ module gbb_core #(
   wire        time_set_go;
   wire        status_clear;
   wire        blk_event;
-  wire        engine_busy;
   wire        sum_busy;
   wire        loop_busy;
   wire        fit_busy;

@@ -1,4 +1,4 @@
-// Per-domain reset synchronizers
+// Per-domain reset synchronizers, and the capture restart hold
 `default_nettype none
 
 module gbb_rst (
@@ -9,6 +9,7 @@ module gbb_rst (
   input  wire  clk_ring,
   input  wire  capture_run,
   input  wire  core_reset,
+  input  wire  engine_busy,
   output wire  core_rst_n,
   output wire  core_unit_rst_n,
   output wire  if_rst_n,
@@ -22,11 +23,26 @@ module gbb_rst (
   logic if_unit_sync_q;
   logic ring_sync_q;
 
+  // Capture restart
+  // A restarted capture writes half 0 from word 0, which the engine may still be reading, so
+  // a rising capture_run waits here until the engine has no block in progress.
+  logic if_capture_run;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      if_capture_run <= 1'b0;
+    end else if (!capture_run) begin
+      if_capture_run <= 1'b0;
+    end else if (!engine_busy) begin
+      if_capture_run <= 1'b1;
+    end
+  end
+
   // The internal requests enter at the synchronizer input, so they assert and release a
   // domain reset on its own clock, and test mode gates them off so that a shift pattern
   // never resets a chain. Only rst_n acts asynchronously.
   wire core_unit_run = ~(core_reset & ~test_mode);
-  wire if_unit_run = capture_run | test_mode;
+  wire if_unit_run = if_capture_run | test_mode;
 
   // Core domain
   gbb_sync u_core_sync (
