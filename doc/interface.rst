@@ -191,8 +191,12 @@ new value differs from the value of the previous accepted latch. A time set
 reaches the IF domain within 1 us of its latch, so a time mark given later
 than that is stamped with the new time.
 
-When ``capture_run`` is set while the engine still works on a block,
-capture starts again only once that block is done (see Shared resources).
+While ``capture_run`` is 0 the time sets wait in the IF domain, and the
+first sample of the restarted capture carries the time of the last set
+latched meanwhile. Block k of that capture then starts at that time plus
+2,048 k samples. When ``capture_run`` is set while the engine still works on
+a block, capture starts again only once that block is done (see Shared
+resources).
 
 Status word
 ~~~~~~~~~~~

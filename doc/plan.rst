@@ -36,8 +36,9 @@ synchronizer in each domain. Two further resets act on one domain each:
   word 0 and the engine may still be reading half 0 (see Capture). The IF
   domain returns a synchronized ``if_ready`` flag to the core. The core
   ignores every IF event while its copy of ``if_ready`` is 0, and when it
-  rises the core sends the IF settings again (PPS enable and offset, and a
-  time set that is still pending).
+  rises the core sends the IF settings again. The settings receiver runs on
+  ``rst_n`` alone, so the PPS settings and a pending time set are kept
+  through the IF reset.
 * ``core_reset`` = 1 resets the core units (engine, sum, context, loop, fit,
   observable, output). It does not reset the ring's core side: the
   configuration registers, the toggle senders towards the IF and ring domains
@@ -69,19 +70,25 @@ Capture
 The pad register captures ``if_data`` on each ``if_clk`` rising edge. The
 receiver time base counts the samples: ``sample`` runs 0 to 39,999,999 and
 then increments ``seconds``, which runs 0 to 604,799 and then wraps. The
-IF reset clears both. A time set loads them on the next sample.
+IF reset clears both. A time set loads them on the next sample. Each change
+of ``time_set_go`` sets a pending flag in the IF domain together with the
+time, and only the load clears it. Sets latched while the IF domain is in
+reset therefore wait there, and the last of them loads on the first sample
+of the capture.
 
 Samples are packed 8 to a 32-bit word, sample j of a word at bits
 [4j+3:4j] as {I[1:0], Q[1:0]}, sample 0 first. The L1 word goes to SB_L1 and
 the L5 word to SB_L5 at the same address. Words 0 to 255 form half 0 and
-256 to 511 half 1. The first sample after the IF reset starts word 0 of half
-0, so block k after capture start holds samples 2048k to 2048k + 2047 of the
-capture. When a half is complete the capture unit holds its start time and
-flips the half toggle, which the core synchronizes. The core then pulses
-``blk_start`` with that half and its time.
+256 to 511 half 1. Capture begins with the sample taken at the second
+``if_clk`` edge after the IF reset ends. That sample has receiver time 0, or
+the time of a pending set, and it starts word 0 of half 0, so block k after
+capture start holds samples 2048k to 2048k + 2047 of the capture. When a half
+is complete the capture unit holds its start time and flips the half toggle,
+which the core synchronizes. The core then pulses ``blk_start`` with that
+half and its time.
 
-A restarted capture also begins at word 0 of half 0. Its IF reset ends
-within three ``if_clk`` edges of the later of two events:
+A restarted capture begins in the same way, at word 0 of half 0. Its IF
+reset ends within three ``if_clk`` edges of the later of two events:
 ``capture_run`` = 1 reaching the core from its latch, and the end of the
 engine's block (``busy`` falling). The capture therefore writes half 0 only
 when the engine has finished reading it. For example, with a stop 0.3 us

@@ -47,14 +47,20 @@ module gbb_capture (
   logic [11:0] position;
   logic [45:0] start_time;
 
-  // Pad register and ready flag
+  // Pad register and ready flags
+  // Capture starts with the sample taken at the second edge after the reset, one edge after
+  // pad_valid, so that a time set still pending is already loaded for that first sample.
+  logic pad_valid;
+
   always_ff @(posedge clk or negedge unit_rst_n) begin
     if (!unit_rst_n) begin
       pad_data <= 8'd0;
+      pad_valid <= 1'b0;
       if_ready <= 1'b0;
     end else begin
       pad_data <= if_data;
-      if_ready <= 1'b1;
+      pad_valid <= 1'b1;
+      if_ready <= pad_valid;
     end
   end
 
@@ -63,11 +69,12 @@ module gbb_capture (
   // is taken only with a new time_id, because the core sends the current configuration
   // word, which may hold later values that no time set asked for.
   logic        settings_sync;
+  logic        settings_event;
   logic        settings_seen;
   logic        pps_enable;
   logic [25:0] pps_offset;
-  logic        time_id_wanted;
-  logic        time_id_applied;
+  logic        time_id_seen;
+  logic        time_set_pending;
   logic [25:0] time_set_sample;
   logic [19:0] time_set_seconds;
 
@@ -78,33 +85,39 @@ module gbb_capture (
     .q(settings_sync)
   );
 
+  assign settings_event = settings_sync != settings_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settings_seen <= 1'b0;
       pps_enable <= 1'b0;
       pps_offset <= 26'd0;
-      time_id_wanted <= 1'b0;
-      time_set_sample <= 26'd0;
-      time_set_seconds <= 20'd0;
-    end else if (settings_sync != settings_seen) begin
+      time_id_seen <= 1'b0;
+    end else if (settings_event) begin
       settings_seen <= settings_sync;
       pps_enable <= settings_pps_enable;
       pps_offset <= settings_pps_offset;
-      time_id_wanted <= settings_time_id;
-      if (settings_time_id != time_id_wanted) begin
-        time_set_sample <= settings_time_sample;
-        time_set_seconds <= settings_time_seconds;
-      end
+      time_id_seen <= settings_time_id;
     end
   end
 
-  wire time_set_request = time_id_wanted != time_id_applied;
+  // Pending time set
+  // Every new time_id sets the flag, and only a load of the time base clears it, so of
+  // several sets sent while the unit is in reset the last one loads. A set that arrives in
+  // the cycle of a load stays pending for the next sample.
+  wire time_set_load = time_set_pending & pad_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      time_id_applied <= 1'b0;
-    end else if (if_ready) begin
-      time_id_applied <= time_id_wanted;
+      time_set_pending <= 1'b0;
+      time_set_sample <= 26'd0;
+      time_set_seconds <= 20'd0;
+    end else if (settings_event && settings_time_id != time_id_seen) begin
+      time_set_pending <= 1'b1;
+      time_set_sample <= settings_time_sample;
+      time_set_seconds <= settings_time_seconds;
+    end else if (time_set_load) begin
+      time_set_pending <= 1'b0;
     end
   end
 
@@ -113,11 +126,11 @@ module gbb_capture (
     if (!unit_rst_n) begin
       sample <= 26'd0;
       seconds <= 20'd0;
+    end else if (time_set_load) begin
+      sample <= time_set_sample;
+      seconds <= time_set_seconds;
     end else if (if_ready) begin
-      if (time_set_request) begin
-        sample <= time_set_sample;
-        seconds <= time_set_seconds;
-      end else if (sample >= LAST_SAMPLE) begin
+      if (sample >= LAST_SAMPLE) begin
         sample <= 26'd0;
         seconds <= (seconds >= LAST_SECOND) ? 20'd0 : seconds + 20'd1;
       end else begin
