@@ -62,7 +62,8 @@ core reset              ``out_clk`` is held low and ``out_valid`` is 0; the
 (``core_reset`` set)    ring keeps shifting and latching, and the status
                         responder keeps answering
 IF reset                ``pps`` is 0 and samples are not written; the core
-(``capture_run`` clear) sees no block
+(``capture_run`` clear) sees no block. After ``capture_run`` is set, the IF
+                        reset lasts until the engine's block is done.
 ======================= ======================================================
 
 Partition ``gbb_corr``
@@ -197,6 +198,13 @@ time set reaches the IF domain within 1 us of its latch, so a time mark given
 later than that is stamped with the new time, and a change of
 ``capture_run`` acts within 1 us of its latch.
 
+While ``capture_run`` is 0 the time sets wait in the IF domain, and the
+first sample of the restarted capture carries the time of the last set
+latched meanwhile. Block k of that capture then starts at that time plus
+2,048 k samples. When ``capture_run`` is set while the engine still works on
+a block, capture starts again only once that block is done (see Shared
+resources).
+
 Status word
 ~~~~~~~~~~~
 
@@ -214,7 +222,9 @@ Bits       Field                   Meaning
 [116:109]  ``fifo_drop_count``     records dropped for want of FIFO space
 [124:117]  ``refused_count``       indirect writes refused
 [132:125]  ``framing_count``       latches refused for a wrong bit count
-[133]      ``if_ready``            the IF domain is out of reset
+[133]      ``if_ready``            the IF domain is out of reset (0 after
+                                   ``capture_run`` is set until the engine's block
+                                   is done)
 [149:134]  ``ch_active``           effective channel enables
 [195:150]  ``block_time``          receiver time of the last block started
 [203:196]  ``status_seq``          count of status snapshots, wrapping
@@ -369,5 +379,7 @@ SMST         observable unit first, then indirect writes, which go only to inact
 OFIFO        one writer (observable) and one reader (serializer) on separate ports;
              a record is written only when all 6 words fit.
 Sample bufs  capture writes one half through port A while the engine reads the
-             other through port B; the two never address the same half.
+             other through port B; the two never address the same half. A restarted
+             capture writes half 0 from word 0, and its IF reset is held until the
+             engine's block, every slot and the last flush, is done.
 ============ ======================================================================
