@@ -196,7 +196,8 @@ differs from the value of the previous accepted latch. ``rst_n`` clears the
 configuration word, so every field is 0 before the first accepted latch. A
 time set reaches the IF domain within 1 us of its latch, so a time mark given
 later than that is stamped with the new time, and a change of
-``capture_run`` acts within 1 us of its latch.
+``capture_run`` acts within 1 us of its latch, apart from a restart that
+waits for the engine's block as described below.
 
 While ``capture_run`` is 0 the time sets wait in the IF domain, and the
 first sample of the restarted capture carries the time of the last set
