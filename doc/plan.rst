@@ -265,72 +265,124 @@ Iteration, with parameters ``a1, a2`` (16-bit) and ``d1, d2`` (16-bit):
 
    m_k = (a1*v1_k + a2*v2_k) >>> 14 ; r_k = y_k - m_k
    J_k = [ v1_k, -((a1*g1_k) >>> 14), v2_k, -((a2*g2_k) >>> 14) ]
-   A_ij = sum_k J_k[i]*J_k[j]  (i <= j) ; b_i = sum_k J_k[i]*r_k
-   n = max(0, bitlen(max(A_00, A_11, A_22, A_33, |b_0|, |b_1|, |b_2|, |b_3|)) - 23)
-   A_ij = A_ij >>> n ; b_i = b_i >>> n
-   S = [14, 7, 14, 7]
-   for i in 0..3:
-       num = b_i - sum_{j<i} ((A_ji * D_j) >>> S_j)
-       D_i = div(num, A_ii, S_i) >>> fit_damp
+   A_ij = sum_k J_k[i]*J_k[j] ; b_i = sum_k J_k[i]*r_k
+
+The step D solves A (D / 2^S) = b with S = [14, 7, 14, 7], since the
+columns of J are the model's slopes per 2^-14 of amplitude and per 2^-7 chip
+of delay. The solver first scales the system so that every diagonal lies
+near 2^16, then eliminates in the order a1, a2, d1, d2 (columns 0, 2, 1, 3
+of J, which we call pivots 0 to 3) and substitutes back:
+
+.. code-block:: text
+
+   h_i = (bitlen(A_ii) + 1) >> 1 ; h_i = max(h_i, max_j(h_j) - 10)
+   g   = max(-8, max_i(bitlen(|b_i|) - h_i))
+   W_pq = A_ij * 2^(16 - h_i - h_j) ; c_p = b_i * 2^(16 - h_i - g)
+          (i, j the columns of pivots p <= q, floored where the count is negative)
+   for k in 0..3:
+       (R, e) = recip(W_kk)
+       for i in k+1..3:
+           l = sat18((W_ki * R) >>> (e - 5))
+           for j in i..3: W_ij = wrap18(W_ij - ((l * W_kj) >>> 13))
+           c_i = sat22(c_i - ((l * c_k) >>> 13))
+           W_ki = l
+       c_k = sat22((c_k * R) >>> (e - 6))
+   for k in 2, 1, 0:
+       for j in 3 down to k+1: c_k = sat22(c_k - ((W_kj * c_j) >>> 13))
+   D_i = sat16(c_p * 2^(S_i + g - h_i - 14)) >>> fit_damp   (floored, i the column of pivot p)
    a1 += D_0 ; d1 += D_1 ; a2 += D_2 ; d2 += D_3   (each saturated to 16 bits)
 
-``div(x, a, s)`` is 0 for ``a <= 0``. Otherwise with ``e = bitlen(a) - 1``,
-the mantissa ``mt = a >> (e - 7)`` (or ``a << (7 - e)`` for e < 7) lies in
-128..255, ``R = floor(2^15 / mt)``, and the result is
-``(x * R) >>> (e + 8 - s)``, a left shift where that count is negative,
-saturated to 16 bits.
+``recip(x)`` is (0, 0) for x < 2^11. Otherwise ``e = bitlen(x) - 1`` and
+``R = floor(2^15 / (x >> (e - 7)))``, the table value of the 8-bit mantissa,
+so that ``R * 2^-(e+8)`` is 1/x to within 1/128. ``satN`` saturates to the
+N-bit two's complement range. ``l`` carries 13 fraction
+bits and ``c`` ends with 14, in the scaled units. With R = 0 the factors and
+``c_k`` are 0, so a pivot below 2^11 leaves its parameter unchanged in that
+iteration and reduces no other row. Every product is exact before its shift,
+and the vector's saturation makes the order of its updates part of the rule.
+
+Note what the pivot limit does. With a piecewise-linear shape such as the
+triangle, two rays whose peaks and feet fall between the same pair of taps
+give dependent columns, so the taps do not determine the delays. The delay
+pivots then fall to the rounding of the solve, below 2^11, and
+the amplitudes take the whole step while both delays stay. In the same way
+the limit on ``h`` keeps a column that is over 2^20 weaker than the
+strongest from being scaled up, so the delay of a ray whose amplitude has
+gone to nearly 0 stays put instead of running to the end of its range. The
+floored reciprocal solves a system whose pivots are up to 1/128 larger,
+which only shortens a step.
+
+As an example, take the triangle of 16,384 at entry 256 falling to 0 at
+entries 128 and 384 in SHAPE, and one L1 channel on a noiseless signal: the
+direct ray, a reflection of half its amplitude 0.4 chip later, carrier
+frequency 0 and phase 0.02 cycle. The context holds the direct ray's code
+phase and rate, every loop shift is 0, ``fit_iters`` is 8, ``fit_damp`` is 0
+and FITST word 0 starts at a1 16,384, a2 1,024, d1 0, d2 -3,000. Both rays
+then lie in one tap interval, and in every record from the tenth on
+``|d1|`` is at most 491 (0.03 chip), so ``p_raw`` is within 0.03 chip of
+the direct ray. The model gives d1 = 0 in every record, as it does with the
+reflection at 0.3 of the amplitude 0.6 chip late and at 0.2 of it 0.3 chip
+late.
 
 A pass of the shape reader begins with one lead-in slot. In each slot the
 position of the next slot's tap and ray is computed and registered, and the
 index, range check and word address of the read follow from that register in
 the next cycle. The delay of that ray is picked one slot earlier still. A
 pass therefore takes 5 x TAPS + 1 cycles (36 at TAPS = 7), and passes start
-at least max(5 x TAPS + 1, 36) cycles apart, since the solver is busy for 33
+at least max(5 x TAPS + 1, 53) cycles apart, since the solver is busy for 50
 cycles after the sums of a pass are complete. Each of the three lane
 products of the normal equations is formed in two halves, the left operand
 times the upper 9 and the lower 10 bits of the right one, which are
 registered and added in the next stage. The halves take the place of the
 registered operands, so the lanes keep their latency. The operand selects
 that join two phases are registered a cycle ahead, apart from the phase bits
-that select the accumulators. The solver moves the diagonal down one place
-before each division of rows 1 to 3, so its divisor is always in the same
-register. Each parameter update takes three cycles after its ``D_i``: the
-parameter is picked, the saturated sum is registered, and it is written
-back, so the last write of a solve comes two cycles after its last ``D_i``
-and the context then leaves the solve.
+that select the accumulators.
+
+The solver copies the 14 sums in steps 2 to 6 of its run, one phase of the
+three lanes per step, before the next pass overwrites them. The exponents
+``h`` and the magnitudes of ``b`` are registered in the start cycle and
+``g`` in step 2, and each lane shifts its entry by the sum of two exponents.
+The 32 products of the solve share one 22 x 18 multiplier with four stages:
+the operands are picked and registered, the left operand times the signed
+upper 9 and the unsigned lower 9 bits of the right one is registered, the
+halves are added, and the result is shifted, saturated and written back. A
+factor is passed straight from the result stage to the operand of the
+diagonal update that needs it, in the cycle in which it replaces the entry
+that this update reads. The reciprocal takes two stages of its own, the
+pivot's exponent and mantissa and then the table, so a pivot is read two
+steps before its first product. The elimination issues in steps 5 to 33 and
+the back substitution in steps 37 to 45, and the steps leave in the order
+d2, d1, a2, a1 in steps 37, 41, 45 and 49. Each parameter update takes three
+cycles after its ``D_i``: the parameter is picked, the saturated sum is
+registered, and it is written back, so the last write of a solve comes two
+cycles after the a1 step and the context then leaves the solve.
 
 Budget: each context loops from one pass of the shape reader to its next.
 The loop takes the pass of 5 x TAPS + 1 slots, 15 cycles of pipeline from
-the last read to the complete sums, and 35 cycles for the 32 steps of the
+the last read to the complete sums, and 52 cycles for the 49 steps of the
 solve, the last two stages of the parameter update and the change of state.
-At TAPS = 7 that is 36 + 15 + 35 = 86 cycles, two more than before the
-pipelining. One of the two is the lead-in slot of the context's own pass,
-and the other is the third stage of the parameter update. Where the other
-context's pass is longer than the 50 cycles of pipeline and solve, as at
-TAPS = 11, the loop takes two passes. The two contexts run their loops side
-by side, so a channel takes F = 8 x 86 / 2 + 40 = 384 cycles at 8
-iterations. With all 16 epochs in one block the first dump leads the last by
-about 3,585 cycles, and the last fit ends 16 x 384 - 3,585 = 2,559 cycles
-after the last dump, against the host's limit of 4,800.
+At TAPS = 7 that is 36 + 15 + 52 = 103 cycles. The solver takes passes at
+least 53 cycles apart, so the two contexts' passes cannot repeat faster than
+every 106 cycles, and that is the loop at TAPS = 7. At TAPS = 9 and 11 the
+context's own chain is longer (113 and 123 cycles). The two contexts run
+their loops side by side, so a channel takes F = 8 x 106 / 2 + 40 = 464
+cycles at 8 iterations. With all 16 epochs in one block the first dump leads
+the last by about 3,585 cycles, and the last fit ends 16 x 464 - 3,585 =
+3,839 cycles after the last dump, against the host's limit of 4,800.
 
 ==== ============ ========== ==========
 TAPS Context loop F (cycles) Fit window
 ==== ============ ========== ==========
-7    86           384        2,559
-9    96           424        3,199
-11   112          488        4,223
+7    106          464        3,839
+9    113          492        4,287
+11   123          532        4,927
 ==== ============ ========== ==========
 
-The testbench's workload measures 2,322 cycles on commit cf94b0b (2,199
-before the lead-in slot and the three-cycle update). The schedule leaves out
-the waits of the fit's reads on the sum port, which weigh more as TAPS grows.
-The bench of the design review, which is not a project run, measured 2,453
-cycles at TAPS = 7 with the dumps at their worst spacing (2,351 before the
-pipelining), 3,254 at TAPS = 9, and at TAPS = 11 4,301 cycles with one sum
-read in seven stalled and 4,561 with half of them stalled. TAPS = 11
-therefore keeps under 5% margin to 4,800 under heavy traffic on the sum
-port. The RTL before the pipelining measured 4,162 and 4,415 cycles in those
-two TAPS = 11 cases, so most of that gap is older than the pipelining.
+TAPS = 11 no longer fits: its window is 127 cycles over the limit before any
+wait of the fit's reads on the sum port, which the schedule leaves out and
+which weighs more as TAPS grows. TAPS = 9 keeps 513 cycles of margin and
+TAPS = 7 keeps 961. The testbench's workload measures a fit window of 3,606
+cycles at TAPS = 7.
 
 Observable unit
 ---------------

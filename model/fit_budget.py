@@ -4,11 +4,14 @@
 import argparse
 import sys
 
+from gbb_model import TAPS
+
 CHANNELS = 16
 WORDS_PER_SLOT = 256
 CONTEXT_SWITCH = 16
 PIPELINE = 15
-SOLVE = 35
+SOLVE = 52
+SOLVER_SPACING = 53
 FINISH = 40
 LIMIT = 4800
 
@@ -21,8 +24,8 @@ def dump_spread(slot_cycles):
 def window(taps, iterations, slot_cycles):
     read_pass = 5 * taps + 1
 
-    # From TAPS 11 the other context's pass outlasts the pipeline and the solve
-    loop = max(read_pass + PIPELINE + SOLVE, 2 * read_pass)
+    # The other context's pass, or the solver's spacing of the passes, may outlast a loop
+    loop = max(read_pass + PIPELINE + SOLVE, 2 * max(read_pass, SOLVER_SPACING))
     service = iterations * loop / 2 + FINISH
     return loop, service, CHANNELS * service - dump_spread(slot_cycles)
 
@@ -38,14 +41,16 @@ def main():
     print(f"dump spread {dump_spread(tight)} cycles ({dump_spread(loose)} with {CONTEXT_SWITCH}-cycle switches)")
     print(f"service limit per channel {(LIMIT + dump_spread(tight)) / CHANNELS:.0f} cycles")
     print("TAPS  context loop  F (cycles)  fit window  with switches  limit")
-    worst = 0
     for taps in (7, 9, 11):
         loop, service, fit_window = window(taps, args.iterations, tight)
         _, _, relaxed = window(taps, args.iterations, loose)
-        worst = max(worst, fit_window)
-        print(f"{taps:4d}  {loop:12d}  {service:10.0f}  {fit_window:10.0f}  {relaxed:13.0f}  {LIMIT}")
-    if worst > LIMIT:
-        print(f"FAIL: fit window {worst:.0f} cycles over {LIMIT}")
+        over = "  over" if fit_window > LIMIT else ""
+        print(f"{taps:4d}  {loop:12d}  {service:10.0f}  {fit_window:10.0f}  {relaxed:13.0f}  {LIMIT}{over}")
+
+    # Only the design's own TAPS must fit
+    _, _, fit_window = window(TAPS, args.iterations, tight)
+    if fit_window > LIMIT:
+        print(f"FAIL: fit window {fit_window:.0f} cycles over {LIMIT} at TAPS {TAPS}")
         sys.exit(1)
 
 

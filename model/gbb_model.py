@@ -477,19 +477,73 @@ class Receiver:
         self.records.append(record)
 
 
-def divide(numerator, divisor, scale):
-    if divisor <= 0:
-        return 0
-    exponent = divisor.bit_length() - 1
-    if exponent >= 7:
-        mantissa = divisor >> (exponent - 7)
-    else:
-        mantissa = divisor << (7 - exponent)
-    reciprocal = (1 << 15) // mantissa
-    count = exponent + 8 - scale
-    product = numerator * reciprocal
-    result = product >> count if count >= 0 else product << -count
-    return saturate(result, 16)
+# Fit solve: scaled system, pivots in the order a1, a2, d1, d2
+SOLVE_ORDER = (0, 2, 1, 3)
+PARAMETER_SCALES = (14, 7, 14, 7)
+SCALED_ONE = 16
+SCALE_RANGE = 10
+PIVOT_MIN = 1 << 11
+FACTOR_BITS = 13
+STEP_BITS = 14
+FACTOR_WIDTH = 18
+MATRIX_WIDTH = 18
+VECTOR_WIDTH = 22
+
+
+def scale_by(value, count):
+    """value * 2^count, floored."""
+    return value << count if count >= 0 else value >> -count
+
+
+def reciprocal(pivot):
+    """Table reciprocal (R, e) of a pivot, R = 0 below PIVOT_MIN."""
+    if pivot < PIVOT_MIN:
+        return 0, 0
+    exponent = pivot.bit_length() - 1
+    return (1 << 15) // (pivot >> (exponent - 7)), exponent
+
+
+def solve(normal, right):
+    """Steps (a1, d1, a2, d2) from the normal equations A D = b, as the solver computes them."""
+    # A column is scaled up at most 2^SCALE_RANGE less than the strongest one
+    half = [(normal[i][i].bit_length() + 1) >> 1 for i in range(4)]
+    top = max(half)
+    half = [max(value, top - SCALE_RANGE) for value in half]
+    common = max(-8, max(abs(right[i]).bit_length() - half[i] for i in range(4)))
+
+    # Scaled system, diagonals below 2^16
+    order = SOLVE_ORDER
+    matrix = [[0] * 4 for _ in range(4)]
+    vector = [0] * 4
+    for p in range(4):
+        i = order[p]
+        vector[p] = scale_by(right[i], SCALED_ONE - half[i] - common)
+        for q in range(p, 4):
+            j = order[q]
+            matrix[p][q] = scale_by(normal[i][j], SCALED_ONE - half[i] - half[j])
+
+    # Elimination. Each factor replaces the entry it came from.
+    for k in range(4):
+        recip, exponent = reciprocal(matrix[k][k])
+        for i in range(k + 1, 4):
+            factor = saturate((matrix[k][i] * recip) >> (exponent - 5), FACTOR_WIDTH) if recip else 0
+            for j in range(i, 4):
+                matrix[i][j] = wrap(matrix[i][j] - ((factor * matrix[k][j]) >> FACTOR_BITS), MATRIX_WIDTH)
+            vector[i] = saturate(vector[i] - ((factor * vector[k]) >> FACTOR_BITS), VECTOR_WIDTH)
+            matrix[k][i] = factor
+        vector[k] = saturate((vector[k] * recip) >> (exponent - 6), VECTOR_WIDTH) if recip else 0
+
+    # Back substitution
+    for k in (2, 1, 0):
+        for j in range(3, k, -1):
+            vector[k] = saturate(vector[k] - ((matrix[k][j] * vector[j]) >> FACTOR_BITS), VECTOR_WIDTH)
+
+    step = [0] * 4
+    for p in range(4):
+        i = order[p]
+        count = PARAMETER_SCALES[i] + common - half[i] - STEP_BITS
+        step[i] = saturate(scale_by(vector[p], count), 16)
+    return step
 
 
 def fit_channel(shape, positions, sums_i, centre, start, iterations, damp):
@@ -513,7 +567,6 @@ def fit_channel(shape, positions, sums_i, centre, start, iterations, damp):
             return low + ((slope * fraction) >> 7), slope
         return 0, 0
 
-    scales = (14, 7, 14, 7)
     for _ in range(iterations):
         jacobian = []
         residual = []
@@ -528,23 +581,10 @@ def fit_channel(shape, positions, sums_i, centre, start, iterations, damp):
         right = [0] * 4
         for i in range(4):
             right[i] = sum(jacobian[k][i] * residual[k] for k in range(taps))
-            for j in range(i, 4):
+            for j in range(4):
                 normal[i][j] = sum(jacobian[k][i] * jacobian[k][j] for k in range(taps))
 
-        # Normalization
-        peak = max([normal[i][i] for i in range(4)] + [abs(b) for b in right])
-        n = max(0, peak.bit_length() - 23)
-        for i in range(4):
-            right[i] >>= n
-            for j in range(i, 4):
-                normal[i][j] >>= n
-
-        # Forward solve
-        step = [0] * 4
-        for i in range(4):
-            numerator = right[i] - sum((normal[j][i] * step[j]) >> scales[j] for j in range(i))
-            step[i] = divide(numerator, normal[i][i], scales[i]) >> damp
-
+        step = [value >> damp for value in solve(normal, right)]
         a1 = saturate(a1 + step[0], 16)
         d1 = saturate(d1 + step[1], 16)
         a2 = saturate(a2 + step[2], 16)

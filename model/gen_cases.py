@@ -60,10 +60,10 @@ CASES = {
         "config": dict(pll_k1=2, pll_k2=6, fll_k=17, dll_k1=2, dll_k2=7,
                        fit_iters=8, fit_damp=1, hatch_shift=2),
         # Fit starts at the edges of the fit's ranges. Channel 0 starts both rays on the prompt
-        # at the most negative amplitude, so that b0 passes 2^31 and the common shift n reaches
-        # 9 with negative off-diagonal sums. Channel 8 starts the direct ray at d1 = -32768,
-        # where the latest tap looks up index 640, past the table's end. Channel 4 does the
-        # same with its reflection.
+        # at the most negative amplitude, so that b0 passes 2^31 and the solver's exponent g of
+        # b reaches 17 with negative off-diagonal sums. Channel 8 starts the direct ray at
+        # d1 = -32768, where the latest tap looks up index 640, past the table's end. Channel 4
+        # does the same with its reflection.
         "fit_start": {0: (-32768, -32768, 0, 0), 4: (10000, 2500, 0, -32768), 8: (10000, 2500, -32768, -4096)},
         # Channel 4 (PRN 5, G2 taps 1 and 9) runs on noise alone just below the code rate
         # limit, so that the late taps of a word's last samples read chip + 4, four G2 shifts

@@ -64,8 +64,8 @@ def single_channel(code_phase, code_rate, carr_freq=0, setting=(1 << 4) | 5, cha
     for word, data in enumerate(words):
         receiver.write(0, (channel << 4) | word, data)
     receiver.write(2, channel << 4, (10000 << 48) | (2500 << 32))
-    for index, value in enumerate(TRIANGLE):
-        receiver.write(1, index, value)
+    for index in range(0, len(TRIANGLE), 4):
+        receiver.write(1, index, sum(TRIANGLE[index + lane] << (16 * lane) for lane in range(4)))
     return receiver, code
 
 
@@ -197,27 +197,77 @@ def test_bank_first_rule(receiver_class=gbb.Receiver):
     assert dumps[1][(gbb.TAPS - 1) // 2][0] != 0
 
 
-def test_fit_converges(true_delay=1638, tolerance=102):
+def test_fit_converges(true_delay=1638, tolerance=8):
     positions = gbb.tap_positions(gbb.TAPS)
 
-    # Direct ray and a later, weaker reflection
+    # Direct ray and a later, weaker reflection, both starting in their own tap intervals
     def triangle(position):
         return 16384 * max(0.0, 1.0 - abs(position) / 16384)
 
     sums = [round((12000 * triangle(p - 1638) + 4000 * triangle(p + 5734)) / 16384) for p in positions]
-    state = (10000, 2500, 0, -4096)
+    state = (10000, 2500, 700, -6500)
     for _ in range(3):
         d1, d2, a1, a2 = gbb.fit_channel(TRIANGLE, positions, sums, (gbb.TAPS - 1) // 2, state, 8, 1)
         state = (a1, a2, d1, d2)
     assert abs(d1 - true_delay) < tolerance, (d1, d2, a1, a2)
-    assert d2 < d1
+    assert abs(d2 + 5734) < tolerance, (d1, d2, a1, a2)
 
 
-def test_divide():
-    assert gbb.divide(1000, 0, 14) == 0
-    assert gbb.divide(1 << 20, 1 << 20, 14) == 16384
-    assert gbb.divide(1 << 20, 3 << 19, 14) == 10880
-    assert gbb.divide(-(1 << 30), 3, 14) == -32768
+def reflection_run(ratio, delay, epochs=10, phase=0.02, start=(16384, 1024, 0, -3000)):
+    """Fits of one L1 channel on a noiseless direct ray and a later reflection, loop shifts 0."""
+    rate = round(0.025575 * 2**32)
+    code_phase = 100 << 32
+    receiver, code = single_channel(code_phase, rate, fit_iters=8, fit_damp=0)
+    a1, a2, d1, d2 = start
+    receiver.write(2, 0, ((a1 & 0xFFFF) << 48) | ((a2 & 0xFFFF) << 32) | ((d1 & 0xFFFF) << 16) | (d2 & 0xFFFF))
+
+    blocks = epochs * 40_000 // gbb.BLOCK_SAMPLES + 2
+    samples = np.arange(blocks * gbb.BLOCK_SAMPLES)
+    chips = (code_phase + samples * rate) / 2**32
+    direct = 1 - 2 * code[np.floor(chips).astype(np.int64) % gbb.L1_LENGTH].astype(np.int64)
+    reflected = 1 - 2 * code[np.floor(chips - delay).astype(np.int64) % gbb.L1_LENGTH].astype(np.int64)
+    signal = (direct + ratio * reflected) * np.exp(2j * np.pi * phase)
+
+    def quantize(part):
+        return ((part < 0).astype(np.uint8) << 1) | (np.abs(part) > 1.0).astype(np.uint8)
+
+    if_bytes = ((quantize(signal.real) << 2) | quantize(signal.imag)) << 4
+    for index in range(blocks):
+        words_l1, words_l5 = gbb.pack_block(if_bytes[index * gbb.BLOCK_SAMPLES:(index + 1) * gbb.BLOCK_SAMPLES])
+        receiver.block(index, words_l1, words_l5, 1)
+    return receiver.fits
+
+
+def test_fit_direct_ray_beside_reflection(limit=491):
+    # Half amplitude 0.4 chip late. The rays start in one tap interval, where the delays are not
+    # determined, and d1 must stay within 0.03 chip of the direct ray from the tenth fit on.
+    fits = reflection_run(0.5, 0.4)
+    assert len(fits) >= 10
+    assert all(abs(fit["d1"]) <= limit for fit in fits[9:]), [fit["d1"] for fit in fits]
+
+
+def test_reciprocal():
+    assert gbb.reciprocal(2047) == (0, 0)
+    assert gbb.reciprocal(2048) == (256, 11)
+    assert gbb.reciprocal(3 << 13) == (170, 14)
+    assert gbb.reciprocal(65535) == (128, 15)
+
+
+def test_solve():
+    # Steps (a1, d1, a2, d2) from b = A D' with D' = D / 2^S
+    normal = [[4_000_000, 100_000, 200_000, 0], [100_000, 30_000, 5_000, 1_000],
+              [200_000, 5_000, 3_000_000, 20_000], [0, 1_000, 20_000, 25_000]]
+    step = [300, -50, -200, 120]
+    scales = (14, 7, 14, 7)
+    right = [round(sum(normal[i][j] * step[j] / 2**scales[j] for j in range(4))) for i in range(4)]
+    assert all(abs(a - b) <= 2 for a, b in zip(gbb.solve(normal, right), step)), gbb.solve(normal, right)
+
+    # A column of zeros leaves its parameter alone
+    normal[3] = [0, 0, 0, 0]
+    for row in normal:
+        row[3] = 0
+    right[3] = 0
+    assert gbb.solve(normal, right)[3] == 0
 
 
 if __name__ == "__main__":

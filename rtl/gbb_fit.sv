@@ -240,13 +240,13 @@ module gbb_fit
   end
 
   assign acc_start = acc_ready && (ctx_state[acc_pick] == CTX_WAIT_SUMS);
-  // The solve's last row lands two cycles after its delta, with the update registers below
+  // The solve's last row, a1, lands two cycles after its delta, with the update registers below
   logic               update_valid;
   logic [1:0]         update_row;
   logic               update_ctx;
   logic signed [15:0] update_value;
 
-  assign solve_done = update_valid && (update_row == 2'd3);
+  assign solve_done = update_valid && (update_row == 2'd0);
 
   assign measured = ring_head[tap_ctx];
 
@@ -330,7 +330,7 @@ module gbb_fit
   // Parameter update, one row of the solve at a time. The register of the row is picked
   // and registered, the saturating sum is registered a cycle later and written back in
   // the cycle after, so that the select, the add and the write to the eight context
-  // registers are three paths. The solver holds delta for 8 cycles. Each row updates
+  // registers are three paths. The solver holds delta for 4 cycles. Each row updates
   // another register, so a row never reads the one that the row before it is still
   // writing, and the context leaves CTX_SOLVE with its last write (solve_done above).
   logic               sum_valid;

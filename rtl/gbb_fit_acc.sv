@@ -29,8 +29,8 @@ module gbb_fit_acc
   output logic       [2:0][4:0][39:0] sums
 );
 
-  // The solver is busy for 33 cycles after final_valid, so passes start at least 36 cycles apart
-  localparam int SPACING = (5 * TAPS + 1 > 36) ? 5 * TAPS + 1 : 36;
+  // The solver is busy for 50 cycles after final_valid, so passes start at least 53 cycles apart
+  localparam int SPACING = (5 * TAPS + 1 > 53) ? 5 * TAPS + 1 : 53;
 
   // Tap positions, padded to the 16 values of the tap counter
   logic signed [15:0] tau_table [16];

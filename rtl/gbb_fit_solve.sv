@@ -1,8 +1,10 @@
 // Fit normal-equation solve
-// The solver takes the sums of a pass as the accumulator finishes them: it finds the common shift
-// n, copies the 14 sums scaled by n over the 5 cycles before the next pass overwrites them, and
-// then runs the forward substitution on one 24x16 multiplier, one row every 8 cycles. Each
-// division is a multiply by the reciprocal of the 8-bit diagonal mantissa, done in two halves.
+// The solver takes the sums of a pass as the accumulator finishes them and copies them over 5
+// cycles into a scaled system, each row and column shifted by the half exponent of its diagonal.
+// It then eliminates in the order a1, a2, d1, d2 and substitutes back, 32 products on one
+// pipelined 22x18 multiplier, and hands out the steps of d2, d1, a2 and a1, 4 cycles apart. Each
+// pivot's reciprocal comes from the table of its 8-bit mantissa, and a pivot below 2^11 counts as
+// zero, so that parameter keeps its value.
 `default_nettype none
 
 module gbb_fit_solve (
@@ -38,8 +40,12 @@ module gbb_fit_solve (
     return length;
   endfunction
 
+  function automatic logic signed [39:0] magnitude(logic signed [39:0] value);
+    return value[39] ? -value : value;
+  endfunction
+
   // Step counter, 0 is idle. The start cycle counts as step 1.
-  localparam logic [5:0] LAST_STEP = 6'd32;
+  localparam logic [5:0] LAST_STEP = 6'd49;
 
   logic [5:0] step;
 
@@ -54,268 +60,500 @@ module gbb_fit_solve (
       step <= step + 6'd1;
   end
 
-  // Common shift n from the diagonal and the b magnitudes
-  logic [39:0] magnitude [4];
-  logic [39:0] magnitude_or;
-  logic [5:0]  top_length;
-  logic [4:0]  norm_shift;
+  // Exponents, by pivot: 0 a1, 1 a2, 2 d1, 3 d2
+  // The diagonals sit in phases 0 and 2 of lanes 0 and 1, the b sums in phases 1 and 3
+  logic [39:0] diagonal_sum [4];
+  logic [39:0] right_sum [4];
 
-  // The b sums sit in phases 1 and 3 of lanes 0 and 1, the diagonal in phases 0 and 2
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [39:0] rhs;
-      rhs = sums[i % 2][(i < 2) ? 1 : 3];
-      magnitude[i] = rhs[39] ? -rhs : rhs;
+    diagonal_sum[0] = sums[1][0];
+    diagonal_sum[1] = sums[1][2];
+    diagonal_sum[2] = sums[0][0];
+    diagonal_sum[3] = sums[0][2];
+    right_sum[0] = sums[1][1];
+    right_sum[1] = sums[1][3];
+    right_sum[2] = sums[0][1];
+    right_sum[3] = sums[0][3];
+  end
+
+  logic [4:0] half_raw [4];
+  logic [4:0] half_top;
+  logic [5:0] right_length [4];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int p = 0; p < 4; p++) begin
+        half_raw[p] <= 5'((bit_length(diagonal_sum[p]) + 6'd1) >> 1);
+        right_length[p] <= bit_length(magnitude(right_sum[p]));
+      end
+      half_top <= 5'((bit_length(diagonal_sum[0] | diagonal_sum[1] | diagonal_sum[2] | diagonal_sum[3])
+                      + 6'd1) >> 1);
     end
-    magnitude_or = sums[0][0] | sums[1][0] | sums[0][2] | sums[1][2]
-                 | magnitude[0] | magnitude[1] | magnitude[2] | magnitude[3];
-    top_length = bit_length(magnitude_or);
+  end
+
+  // A column is scaled up to at most 2^10 below the strongest one, so that the delay of a ray
+  // that has lost its amplitude is not made to look determined
+  logic [4:0] half [4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++)
+      half[p] = (half_top > half_raw[p] + 5'd10) ? half_top - 5'd10 : half_raw[p];
+  end
+
+  // Common exponent of b, held as g + 8 (0 to 47) with g at least -8
+  logic signed [7:0] right_excess [4];
+  logic signed [7:0] excess_top;
+  logic        [5:0] common;
+
+  always_comb begin
+    excess_top = -8'sd8;
+    for (int p = 0; p < 4; p++) begin
+      right_excess[p] = 8'($signed({2'b00, right_length[p]})) - 8'($signed({3'b000, half[p]}));
+      if (right_excess[p] > excess_top)
+        excess_top = right_excess[p];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (start)
-      norm_shift <= (top_length > 6'd23) ? 5'(top_length - 6'd23) : 5'd0;
+    if (step == 6'd2)
+      common <= 6'(excess_top + 8'sd8);
   end
 
   // Scaled copy, one phase of the three lanes per step
+  // An entry is shifted right by the sum of its two exponents less 16, a left shift where that
+  // is negative. The shifter works on the sum times 2^24, so its count (sum + 8) is never negative.
+  // Lane 0 copies A11 b1 A33 b3 A13, lane 1 A00 b0 A22 b2 A01, lane 2 A02 A03 A12 A23.
   logic        [2:0]  copy_phase;
+  logic        [4:0]  copy_first [3];
+  logic        [5:0]  copy_second [3];
+  logic        [6:0]  copy_count [3];
   logic        [39:0] copy_raw [3];
-  logic signed [23:0] copy_value [3];
+  logic signed [16:0] copy_value [3];
 
   assign copy_phase = 3'(step - 6'd2);
 
   always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      copy_first[lane] = '0;
+      copy_second[lane] = '0;
+    end
+    case (copy_phase)
+      3'd0: begin
+        copy_first[0] = half[2]; copy_second[0] = 6'(half[2]) + 6'd8;
+        copy_first[1] = half[0]; copy_second[1] = 6'(half[0]) + 6'd8;
+        copy_first[2] = half[0]; copy_second[2] = 6'(half[1]) + 6'd8;
+      end
+      3'd1: begin
+        copy_first[0] = half[2]; copy_second[0] = common;
+        copy_first[1] = half[0]; copy_second[1] = common;
+        copy_first[2] = half[0]; copy_second[2] = 6'(half[3]) + 6'd8;
+      end
+      3'd2: begin
+        copy_first[0] = half[3]; copy_second[0] = 6'(half[3]) + 6'd8;
+        copy_first[1] = half[1]; copy_second[1] = 6'(half[1]) + 6'd8;
+        copy_first[2] = half[1]; copy_second[2] = 6'(half[2]) + 6'd8;
+      end
+      3'd3: begin
+        copy_first[0] = half[3]; copy_second[0] = common;
+        copy_first[1] = half[1]; copy_second[1] = common;
+        copy_first[2] = half[1]; copy_second[2] = 6'(half[3]) + 6'd8;
+      end
+      default: begin
+        copy_first[0] = half[2]; copy_second[0] = 6'(half[3]) + 6'd8;
+        copy_first[1] = half[0]; copy_second[1] = 6'(half[2]) + 6'd8;
+      end
+    endcase
+
     for (int lane = 0; lane < 3; lane++) begin
       copy_raw[lane] = '0;
       for (int p = 0; p < 5; p++) begin
         if (copy_phase == 3'(p))
           copy_raw[lane] = sums[lane][p];
       end
-      copy_value[lane] = 24'($signed(copy_raw[lane]) >>> norm_shift);
+      copy_count[lane] = 7'(copy_first[lane]) + 7'(copy_second[lane]);
+      if (copy_count[lane] > 7'd63)
+        copy_count[lane] = 7'd63;
+      copy_value[lane] = 17'($signed({copy_raw[lane], 24'd0}) >>> copy_count[lane][5:0]);
     end
   end
 
-  logic signed [23:0] diagonal [4];
-  logic signed [23:0] off_diagonal [6];
-  // |A| and |b| stay below 2^23 after the shift n and |D| <= 2^15, so the numerator of row 3,
-  // b minus three products shifted by 14, 7 and 14, stays below 2^32
-  logic signed [32:0] numerator [4];
+  // Working system. entry holds the upper triangle in pivot order,
+  // 0 W00, 1 W01, 2 W02, 3 W03, 4 W11, 5 W12, 6 W13, 7 W22, 8 W23, 9 W33. Each factor l_ik
+  // replaces W_ki once row i no longer needs it. vector holds b, then y and then the solution.
+  localparam int W00 = 0;
+  localparam int W01 = 1;
+  localparam int W02 = 2;
+  localparam int W03 = 3;
+  localparam int W11 = 4;
+  localparam int W12 = 5;
+  localparam int W13 = 6;
+  localparam int W22 = 7;
+  localparam int W23 = 8;
+  localparam int W33 = 9;
 
-  // Off-diagonal order: A01 A02 A03 A12 A13 A23
-  // The diagonal moves down one place before each division of rows 1 to 3, so that the
-  // divisor is always diagonal[0] and no select stands in front of its normalization
-  always_ff @(posedge clk) begin
-    case (step)
-      6'd2: begin
-        diagonal[1] <= copy_value[0];
-        diagonal[0] <= copy_value[1];
-        off_diagonal[1] <= copy_value[2];
-      end
-      6'd3: off_diagonal[2] <= copy_value[2];
-      6'd4: begin
-        diagonal[3] <= copy_value[0];
-        diagonal[2] <= copy_value[1];
-        off_diagonal[3] <= copy_value[2];
-      end
-      6'd5: off_diagonal[5] <= copy_value[2];
-      6'd6: begin
-        off_diagonal[4] <= copy_value[0];
-        off_diagonal[0] <= copy_value[1];
-      end
-      6'd8, 6'd16, 6'd24: begin
-        diagonal[0] <= diagonal[1];
-        diagonal[1] <= diagonal[2];
-        diagonal[2] <= diagonal[3];
-      end
-      default: ;
-    endcase
-  end
+  logic signed [17:0] entry [10];
+  logic signed [21:0] vector [4];
 
-  // Diagonal exponent, positive flag and reciprocal of the row being divided
-  logic signed [23:0] mantissa_source;
-  logic        [5:0]  diagonal_length;
-  logic        [6:0]  mantissa;
-  logic        [4:0]  exponent;
-  logic               positive;
-  logic        [8:0]  recip;
-
-  assign mantissa_source = diagonal[0];
-  assign diagonal_length = bit_length(40'(mantissa_source));
-  assign mantissa = 7'((24'(mantissa_source) << (6'd24 - diagonal_length)) >> 16);
-
-  always_ff @(posedge clk) begin
-    if (step == 6'd3 || step == 6'd9 || step == 6'd17 || step == 6'd25) begin
-      exponent <= 5'(diagonal_length - 6'd1);
-      positive <= (mantissa_source > 24'sd0);
-      recip <= RECIP[mantissa];
-    end
-  end
-
-  // Multiplier issue schedule. A product issued in step s is ready in step s + 2.
+  // Operation schedule. An operation issued in step s has its operands registered in s, its
+  // halves in s + 1, its product in s + 2, and writes its result at the end of s + 3.
   typedef enum logic [1:0] {
-    ISSUE_NONE,
-    ISSUE_SUB,
-    ISSUE_LOW,
-    ISSUE_HIGH
-  } issue_t;
+    OP_FACTOR,
+    OP_SCALE,
+    OP_MATRIX,
+    OP_VECTOR
+  } op_kind_t;
 
-  issue_t     issue;
-  logic [1:0] issue_row;
-  logic [2:0] issue_coefficient;
+  typedef enum logic [1:0] {
+    RIGHT_ENTRY,
+    RIGHT_RECIP,
+    RIGHT_BYPASS
+  } right_source_t;
+
+  logic          issue;
+  op_kind_t      issue_kind;
+  logic          left_from_vector;
+  logic [3:0]    left_index;
+  right_source_t right_source;
+  logic [3:0]    right_index;
+  logic [3:0]    target;
 
   always_comb begin
-    issue = ISSUE_NONE;
-    issue_row = 2'd0;
-    issue_coefficient = 3'd0;
+    issue = 1'b1;
+    issue_kind = OP_MATRIX;
+    left_from_vector = 1'b0;
+    left_index = '0;
+    right_source = RIGHT_ENTRY;
+    right_index = '0;
+    target = '0;
     case (step)
-      6'd4: issue = ISSUE_LOW;
-      6'd5: issue = ISSUE_HIGH;
-      6'd9: issue = ISSUE_SUB;
+      // Pivot 0
+      6'd5: begin
+        issue_kind = OP_FACTOR; left_index = 4'(W01); right_source = RIGHT_RECIP; target = 4'(W01);
+      end
+      6'd8: begin
+        left_index = 4'(W01); right_source = RIGHT_BYPASS; target = 4'(W11);
+      end
+      6'd9: begin
+        left_index = 4'(W02); right_index = 4'(W01); target = 4'(W12);
+      end
       6'd10: begin
-        issue = ISSUE_SUB;
-        issue_coefficient = 3'd1;
+        issue_kind = OP_FACTOR; left_index = 4'(W02); right_source = RIGHT_RECIP; target = 4'(W02);
       end
       6'd11: begin
-        issue = ISSUE_SUB;
-        issue_coefficient = 3'd2;
+        left_index = 4'(W03); right_index = 4'(W01); target = 4'(W13);
       end
       6'd12: begin
-        issue = ISSUE_LOW;
-        issue_row = 2'd1;
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd0; right_index = 4'(W01);
+        target = 4'd1;
       end
       6'd13: begin
-        issue = ISSUE_HIGH;
-        issue_row = 2'd1;
+        left_index = 4'(W02); right_source = RIGHT_BYPASS; target = 4'(W22);
+      end
+      // Pivot 1 interleaved with the rest of pivot 0
+      6'd14: begin
+        issue_kind = OP_FACTOR; left_index = 4'(W12); right_source = RIGHT_RECIP; target = 4'(W12);
+      end
+      6'd15: begin
+        left_index = 4'(W03); right_index = 4'(W02); target = 4'(W23);
+      end
+      6'd16: begin
+        issue_kind = OP_FACTOR; left_index = 4'(W03); right_source = RIGHT_RECIP; target = 4'(W03);
       end
       6'd17: begin
-        issue = ISSUE_SUB;
-        issue_coefficient = 3'd3;
+        left_index = 4'(W12); right_source = RIGHT_BYPASS; target = 4'(W22);
       end
       6'd18: begin
-        issue = ISSUE_SUB;
-        issue_coefficient = 3'd4;
+        left_index = 4'(W13); right_index = 4'(W12); target = 4'(W23);
+      end
+      6'd19: begin
+        left_index = 4'(W03); right_source = RIGHT_BYPASS; target = 4'(W33);
       end
       6'd20: begin
-        issue = ISSUE_LOW;
-        issue_row = 2'd2;
+        issue_kind = OP_FACTOR; left_index = 4'(W13); right_source = RIGHT_RECIP; target = 4'(W13);
       end
       6'd21: begin
-        issue = ISSUE_HIGH;
-        issue_row = 2'd2;
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd0; right_index = 4'(W02);
+        target = 4'd2;
+      end
+      6'd22: begin
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd1; right_index = 4'(W12);
+        target = 4'd2;
+      end
+      6'd23: begin
+        left_index = 4'(W13); right_source = RIGHT_BYPASS; target = 4'(W33);
+      end
+      // Pivot 2
+      6'd24: begin
+        issue_kind = OP_FACTOR; left_index = 4'(W23); right_source = RIGHT_RECIP; target = 4'(W23);
       end
       6'd25: begin
-        issue = ISSUE_SUB;
-        issue_coefficient = 3'd5;
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd0; right_index = 4'(W03);
+        target = 4'd3;
+      end
+      6'd26: begin
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd1; right_index = 4'(W13);
+        target = 4'd3;
+      end
+      6'd27: begin
+        left_index = 4'(W23); right_source = RIGHT_BYPASS; target = 4'(W33);
       end
       6'd28: begin
-        issue = ISSUE_LOW;
-        issue_row = 2'd3;
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd2; right_index = 4'(W23);
+        target = 4'd3;
       end
-      6'd29: begin
-        issue = ISSUE_HIGH;
-        issue_row = 2'd3;
+      // y = c / pivot
+      6'd29, 6'd30, 6'd31, 6'd33: begin
+        issue_kind = OP_SCALE; left_from_vector = 1'b1; right_source = RIGHT_RECIP;
+        case (step)
+          6'd29: left_index = 4'd2;
+          6'd30: left_index = 4'd1;
+          6'd31: left_index = 4'd0;
+          default: left_index = 4'd3;
+        endcase
+        target = left_index;
       end
-      default: ;
+      // Back substitution, z_k -= l_jk * z_j with j falling
+      6'd37: begin
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd3; right_index = 4'(W23);
+        target = 4'd2;
+      end
+      6'd38: begin
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd3; right_index = 4'(W13);
+        target = 4'd1;
+      end
+      6'd39: begin
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd3; right_index = 4'(W03);
+        target = 4'd0;
+      end
+      6'd41: begin
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd2; right_index = 4'(W12);
+        target = 4'd1;
+      end
+      6'd42: begin
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd2; right_index = 4'(W02);
+        target = 4'd0;
+      end
+      6'd45: begin
+        issue_kind = OP_VECTOR; left_from_vector = 1'b1; left_index = 4'd1; right_index = 4'(W01);
+        target = 4'd0;
+      end
+      default: issue = 1'b0;
     endcase
   end
 
-  // Shared multiplier. The divide splits the numerator into a signed high part and an unsigned
-  // low 16 bits, both multiplied by the reciprocal.
-  logic signed [23:0] operand_a;
-  logic signed [15:0] operand_b;
+  // Reciprocal, in two stages ahead of its operation: the pivot's exponent and mantissa, then
+  // the table. The pivot is taken from the diagonal two steps before the operation.
+  logic        [1:0]  pivot;
+  logic signed [17:0] pivot_value;
+  logic        [5:0]  pivot_length;
+  logic        [6:0]  mantissa;
+  logic        [2:0]  mantissa_exponent;
+  logic               mantissa_valid;
+  logic        [8:0]  recip;
+  logic        [2:0]  recip_exponent;
+
+  always_comb begin
+    case (step)
+      6'd12, 6'd18, 6'd28: pivot = 2'd1;
+      6'd22, 6'd27: pivot = 2'd2;
+      6'd31: pivot = 2'd3;
+      default: pivot = 2'd0;
+    endcase
+    case (pivot)
+      2'd0: pivot_value = entry[W00];
+      2'd1: pivot_value = entry[W11];
+      2'd2: pivot_value = entry[W22];
+      default: pivot_value = entry[W33];
+    endcase
+    pivot_length = bit_length(40'(pivot_value));
+  end
+
+  // Pivots lie below 2^16, so a valid one has its exponent e in 11..15, held as e - 11
+  always_ff @(posedge clk) begin
+    mantissa <= 7'((18'(pivot_value) << (6'd18 - pivot_length)) >> 10);
+    mantissa_exponent <= 3'(pivot_length - 6'd12);
+    mantissa_valid <= !pivot_value[17] && (pivot_length >= 6'd12);
+    recip <= mantissa_valid ? RECIP[mantissa] : 9'd0;
+    recip_exponent <= mantissa_exponent;
+  end
+
+  // Operands and the product shift: e - 5 for a factor, e - 6 for y, 13 for an update
+  typedef struct packed {
+    logic     valid;
+    op_kind_t kind;
+    logic [3:0] target;
+    logic [3:0] shift;
+  } tag_t;
+
+  logic signed [21:0] left;
+  logic signed [17:0] right;
+  logic signed [17:0] bypass;
+  tag_t               tag [3];
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      left <= left_from_vector ? vector[left_index[1:0]] : 22'(entry[left_index]);
+      case (right_source)
+        RIGHT_RECIP: right <= {9'd0, recip};
+        RIGHT_BYPASS: right <= bypass;
+        default: right <= entry[right_index];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag[0] <= '0;
+      tag[1] <= '0;
+      tag[2] <= '0;
+    end else begin
+      tag[0].valid <= issue;
+      tag[0].kind <= issue_kind;
+      tag[0].target <= target;
+      case (issue_kind)
+        OP_FACTOR: tag[0].shift <= 4'(recip_exponent) + 4'd6;
+        OP_SCALE: tag[0].shift <= 4'(recip_exponent) + 4'd5;
+        default: tag[0].shift <= 4'd13;
+      endcase
+      tag[1] <= tag[0];
+      tag[2] <= tag[1];
+    end
+  end
+
+  // Shared multiplier, the left operand times the signed upper 9 and the unsigned lower 9 bits
+  // of the right one, added a stage later
+  logic signed [30:0] partial_high;
+  logic signed [30:0] partial_low;
   logic signed [39:0] product;
 
   always_ff @(posedge clk) begin
-    case (issue)
-      ISSUE_SUB: begin
-        operand_a <= off_diagonal[issue_coefficient];
-        operand_b <= delta;
-      end
-      ISSUE_LOW: begin
-        operand_a <= {8'd0, numerator[issue_row][15:0]};
-        operand_b <= {7'd0, recip};
-      end
-      ISSUE_HIGH: begin
-        operand_a <= 24'(numerator[issue_row] >>> 16);
-        operand_b <= {7'd0, recip};
-      end
-      default: ;
-    endcase
-    product <= operand_a * operand_b;
+    partial_high <= left * $signed(right[17:9]);
+    partial_low <= left * $signed({1'b0, right[8:0]});
+    product <= (40'(partial_high) <<< 9) + 40'(partial_low);
   end
 
-  // Substitution, each product is shifted by S of its column before it is subtracted
-  logic        [1:0]  sub_row;
-  logic               sub_coarse;
-  logic signed [32:0] sub_result;
+  // Result stage
+  logic signed [39:0] shifted;
+  logic signed [17:0] factor;
+  logic signed [21:0] scaled;
+  logic signed [39:0] difference;
+  logic signed [21:0] vector_result;
+
+  function automatic logic signed [21:0] saturate22(logic signed [39:0] value);
+    if (value > 40'sd2097151)
+      return 22'sh1fffff;
+    else if (value < -40'sd2097152)
+      return 22'sh200000;
+    else
+      return value[21:0];
+  endfunction
 
   always_comb begin
-    sub_row = 2'd1;
-    sub_coarse = 1'b1;
-    case (step)
-      6'd12, 6'd19: sub_row = 2'd2;
-      6'd13, 6'd20, 6'd27: sub_row = 2'd3;
-      default: ;
-    endcase
-    if (step == 6'd19 || step == 6'd20)
-      sub_coarse = 1'b0;
+    shifted = product >>> tag[2].shift;
+    if (shifted > 40'sd131071)
+      factor = 18'sh1ffff;
+    else if (shifted < -40'sd131072)
+      factor = 18'sh20000;
+    else
+      factor = shifted[17:0];
+    scaled = saturate22(shifted);
+    difference = 40'(vector[tag[2].target[1:0]]) - shifted;
+    vector_result = saturate22(difference);
   end
 
-  assign sub_result = numerator[sub_row] - 33'(product >>> (sub_coarse ? 14 : 7));
+  // The factor goes straight to the next operation's right operand, which updates the diagonal
+  // with the old entry that the factor replaces in the same cycle
+  assign bypass = factor;
 
   always_ff @(posedge clk) begin
-    case (step)
-      6'd3: begin
-        numerator[1] <= 33'(copy_value[0]);
-        numerator[0] <= 33'(copy_value[1]);
-      end
-      6'd5: begin
-        numerator[3] <= 33'(copy_value[0]);
-        numerator[2] <= 33'(copy_value[1]);
-      end
-      6'd11, 6'd12, 6'd13, 6'd19, 6'd20, 6'd27:
-        numerator[sub_row] <= sub_result;
-      default: ;
-    endcase
+    if (step == 6'd2) begin
+      entry[W22] <= 18'(copy_value[0]);
+      entry[W00] <= 18'(copy_value[1]);
+      entry[W01] <= 18'(copy_value[2]);
+    end
+    if (step == 6'd3) begin
+      vector[2] <= 22'(copy_value[0]);
+      vector[0] <= 22'(copy_value[1]);
+      entry[W03] <= 18'(copy_value[2]);
+    end
+    if (step == 6'd4) begin
+      entry[W33] <= 18'(copy_value[0]);
+      entry[W11] <= 18'(copy_value[1]);
+      entry[W12] <= 18'(copy_value[2]);
+    end
+    if (step == 6'd5) begin
+      vector[3] <= 22'(copy_value[0]);
+      vector[1] <= 22'(copy_value[1]);
+      entry[W13] <= 18'(copy_value[2]);
+    end
+    if (step == 6'd6) begin
+      entry[W23] <= 18'(copy_value[0]);
+      entry[W02] <= 18'(copy_value[1]);
+    end
+
+    if (tag[2].valid) begin
+      case (tag[2].kind)
+        OP_FACTOR: entry[tag[2].target] <= factor;
+        OP_SCALE: vector[tag[2].target[1:0]] <= scaled;
+        OP_MATRIX: entry[tag[2].target] <= entry[tag[2].target] - shifted[17:0];
+        default: vector[tag[2].target[1:0]] <= vector_result;
+      endcase
+    end
   end
 
-  // Division: low half, then the high half added 16 bits up, then the shift by e + 8 - S
-  logic signed [41:0] quotient_wide;
-  logic        [4:0]  divide_shift;
-  logic signed [51:0] shifted;
+  // Steps out, in parameter units: z * 2^(S + g - h - 14), saturated, then damped
+  logic               finish;
+  logic        [1:0]  finish_pivot;
+  logic        [1:0]  finish_row;
+  logic signed [21:0] solution;
+  logic signed [7:0]  out_count;
+  logic signed [38:0] out_wide;
   logic signed [15:0] saturated;
-  logic [1:0]         finish_row;
-
-  always_ff @(posedge clk) begin
-    case (step)
-      6'd6, 6'd14, 6'd22, 6'd30: quotient_wide <= 42'(product);
-      6'd7, 6'd15, 6'd23, 6'd31: quotient_wide <= quotient_wide + (42'(product) <<< 16);
-      default: ;
-    endcase
-  end
 
   always_comb begin
+    finish = 1'b1;
     case (step)
-      6'd16: finish_row = 2'd1;
-      6'd24: finish_row = 2'd2;
-      6'd32: finish_row = 2'd3;
-      default: finish_row = 2'd0;
+      6'd37: begin
+        finish_pivot = 2'd3;
+        finish_row = 2'd3;
+      end
+      6'd41: begin
+        finish_pivot = 2'd2;
+        finish_row = 2'd1;
+      end
+      6'd45: begin
+        finish_pivot = 2'd1;
+        finish_row = 2'd2;
+      end
+      6'd49: begin
+        finish_pivot = 2'd0;
+        finish_row = 2'd0;
+      end
+      default: begin
+        finish = 1'b0;
+        finish_pivot = 2'd0;
+        finish_row = 2'd0;
+      end
     endcase
-    // e + 8 - S lies in -6..23, so the product is placed 6 bits up and shifted right by
-    // e + 14 - S
-    divide_shift = exponent + (finish_row[0] ? 5'd7 : 5'd0);
-    shifted = (52'(quotient_wide) <<< 6) >>> divide_shift;
-    if (shifted > 52'sd32767)
+    solution = vector[finish_pivot];
+    // S is 14 for the amplitudes (pivots 0 and 1) and 7 for the delays, and common holds g + 8
+    out_count = 8'($signed({2'b00, common})) - 8'($signed({3'b000, half[finish_pivot]}))
+              - (finish_pivot[1] ? 8'sd15 : 8'sd8);
+    if (out_count >= 8'sd0)
+      out_wide = 39'(solution) <<< ((out_count > 8'sd17) ? 5'd17 : 5'(out_count));
+    else
+      out_wide = 39'(solution) >>> ((out_count < -8'sd31) ? 5'd31 : 5'(-out_count));
+    if (out_wide > 39'sd32767)
       saturated = 16'sh7fff;
-    else if (shifted < -52'sd32768)
+    else if (out_wide < -39'sd32768)
       saturated = 16'sh8000;
     else
-      saturated = shifted[15:0];
+      saturated = out_wide[15:0];
   end
 
   always_ff @(posedge clk) begin
-    if (step == 6'd8 || step == 6'd16 || step == 6'd24 || step == 6'd32) begin
-      delta <= positive ? (saturated >>> fit_damp) : 16'sd0;
+    if (finish) begin
+      delta <= saturated >>> fit_damp;
       delta_row <= finish_row;
     end
   end
@@ -324,7 +562,7 @@ module gbb_fit_solve (
     if (!rst_n)
       delta_valid <= 1'b0;
     else
-      delta_valid <= (step == 6'd8 || step == 6'd16 || step == 6'd24 || step == 6'd32);
+      delta_valid <= finish;
   end
 
 endmodule
