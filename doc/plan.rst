@@ -275,8 +275,9 @@ of J, which we call pivots 0 to 3) and substitutes back:
 
 .. code-block:: text
 
-   h_i = (bitlen(A_ii) + 1) >> 1 ; h_i = max(h_i, max_j(h_j) - 10)
-   g   = max(-8, max_i(bitlen(|b_i|) - h_i))
+   h_i = (bitlen(A_ii) + 1) >> 1
+   g   = max(-8, max_i(bitlen(b_i < 0 ? ~b_i : b_i) - h_i))
+   h_i = max(h_i, max_j(h_j) - 10)
    W_pq = A_ij * 2^(16 - h_i - h_j) ; c_p = b_i * 2^(16 - h_i - g)
           (i, j the columns of pivots p <= q, floored where the count is negative)
    for k in 0..3:
@@ -340,19 +341,26 @@ that select the accumulators.
 
 The solver copies the 14 sums in steps 2 to 6 of its run, one phase of the
 three lanes per step, before the next pass overwrites them. The exponents
-``h`` and the magnitudes of ``b`` are registered in the start cycle and
-``g`` in step 2, and each lane shifts its entry by the sum of two exponents.
+``h``, limited, and the length of each ``b`` less its own ``h`` are
+registered in the start cycle, ``g`` in step 2, and each lane shifts its
+entry by the sum of two exponents. The length of a negative ``b`` is that of
+``~b``, so that no negation stands in front of its register, and ``g``
+takes the exponents before their limit, so that the limit and the lengths
+of ``b`` are formed side by side. Using the smaller exponent only makes a
+limited row of ``c`` smaller.
 The 32 products of the solve share one 22 x 18 multiplier with four stages:
 the operands are picked and registered, the left operand times the signed
 upper 9 and the unsigned lower 9 bits of the right one is registered, the
-halves are added, and the result is shifted, saturated and written back. A
+halves are added and shifted, and the result is saturated or subtracted and
+written back. A
 factor is passed straight from the result stage to the operand of the
 diagonal update that needs it, in the cycle in which it replaces the entry
 that this update reads. The reciprocal takes two stages of its own, the
 pivot's exponent and mantissa and then the table, so a pivot is read two
 steps before its first product. The elimination issues in steps 5 to 33 and
 the back substitution in steps 37 to 45, and the steps leave in the order
-d2, d1, a2, a1 in steps 37, 41, 45 and 49. Each parameter update takes three
+d2, d1, a2, a1 in steps 37, 41, 45 and 49, each with its shift count
+registered a step ahead. Each parameter update takes three
 cycles after its ``D_i``: the parameter is picked, the saturated sum is
 registered, and it is written back, so the last write of a solve comes two
 cycles after the a1 step and the context then leaves the solve.

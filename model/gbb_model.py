@@ -505,11 +505,12 @@ def reciprocal(pivot):
 
 def solve(normal, right):
     """Steps (a1, d1, a2, d2) from the normal equations A D = b, as the solver computes them."""
-    # A column is scaled up at most 2^SCALE_RANGE less than the strongest one
+    # The length of b leaves out the sign (~b for negative b). g takes the exponents before a
+    # column is limited to 2^SCALE_RANGE below the strongest one.
     half = [(normal[i][i].bit_length() + 1) >> 1 for i in range(4)]
+    common = max(-8, max((right[i] ^ -(right[i] < 0)).bit_length() - half[i] for i in range(4)))
     top = max(half)
     half = [max(value, top - SCALE_RANGE) for value in half]
-    common = max(-8, max(abs(right[i]).bit_length() - half[i] for i in range(4)))
 
     # Scaled system, diagonals below 2^16
     order = SOLVE_ORDER

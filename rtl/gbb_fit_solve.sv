@@ -40,10 +40,6 @@ module gbb_fit_solve (
     return length;
   endfunction
 
-  function automatic logic signed [39:0] magnitude(logic signed [39:0] value);
-    return value[39] ? -value : value;
-  endfunction
-
   // Step counter, 0 is idle. The start cycle counts as step 1.
   localparam logic [5:0] LAST_STEP = 6'd49;
 
@@ -76,47 +72,46 @@ module gbb_fit_solve (
     right_sum[3] = sums[0][3];
   end
 
-  logic [4:0] half_raw [4];
-  logic [4:0] half_top;
-  logic [5:0] right_length [4];
+  // Start cycle: the half exponent of each diagonal, limited to 2^10 below the strongest
+  // column so that the delay of a ray that has lost its amplitude does not look determined,
+  // and the length of b less the unlimited exponent. A negative b is measured as ~b, which
+  // keeps a negation out of the path.
+  logic        [4:0] half_raw [4];
+  logic        [4:0] half_top;
+  logic        [4:0] half [4];
+  logic signed [6:0] right_excess [4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++)
+      half_raw[p] = 5'((bit_length(diagonal_sum[p]) + 6'd1) >> 1);
+    half_top = 5'((bit_length(diagonal_sum[0] | diagonal_sum[1] | diagonal_sum[2]
+                              | diagonal_sum[3]) + 6'd1) >> 1);
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       for (int p = 0; p < 4; p++) begin
-        half_raw[p] <= 5'((bit_length(diagonal_sum[p]) + 6'd1) >> 1);
-        right_length[p] <= bit_length(magnitude(right_sum[p]));
+        half[p] <= (half_top > half_raw[p] + 5'd10) ? half_top - 5'd10 : half_raw[p];
+        right_excess[p] <= 7'(bit_length(right_sum[p] ^ {40{right_sum[p][39]}}))
+                         - 7'(half_raw[p]);
       end
-      half_top <= 5'((bit_length(diagonal_sum[0] | diagonal_sum[1] | diagonal_sum[2] | diagonal_sum[3])
-                      + 6'd1) >> 1);
     end
   end
 
-  // A column is scaled up to at most 2^10 below the strongest one, so that the delay of a ray
-  // that has lost its amplitude is not made to look determined
-  logic [4:0] half [4];
-
-  always_comb begin
-    for (int p = 0; p < 4; p++)
-      half[p] = (half_top > half_raw[p] + 5'd10) ? half_top - 5'd10 : half_raw[p];
-  end
-
-  // Common exponent of b, held as g + 8 (0 to 47) with g at least -8
-  logic signed [7:0] right_excess [4];
-  logic signed [7:0] excess_top;
+  // Common exponent of b, held as g + 8 (0 to 48) with g at least -8
+  logic signed [6:0] excess_pair [2];
+  logic signed [6:0] excess_top;
   logic        [5:0] common;
 
   always_comb begin
-    excess_top = -8'sd8;
-    for (int p = 0; p < 4; p++) begin
-      right_excess[p] = 8'($signed({2'b00, right_length[p]})) - 8'($signed({3'b000, half[p]}));
-      if (right_excess[p] > excess_top)
-        excess_top = right_excess[p];
-    end
+    excess_pair[0] = (right_excess[0] > right_excess[1]) ? right_excess[0] : right_excess[1];
+    excess_pair[1] = (right_excess[2] > right_excess[3]) ? right_excess[2] : right_excess[3];
+    excess_top = (excess_pair[0] > excess_pair[1]) ? excess_pair[0] : excess_pair[1];
   end
 
   always_ff @(posedge clk) begin
     if (step == 6'd2)
-      common <= 6'(excess_top + 8'sd8);
+      common <= (excess_top < -7'sd8) ? 6'd0 : 6'(excess_top + 7'sd8);
   end
 
   // Scaled copy, one phase of the three lanes per step
@@ -421,43 +416,45 @@ module gbb_fit_solve (
   end
 
   // Shared multiplier, the left operand times the signed upper 9 and the unsigned lower 9 bits
-  // of the right one, added a stage later
+  // of the right one, added and shifted a stage later. The shift is at least 5, so the shifted
+  // product fits 35 bits.
   logic signed [30:0] partial_high;
   logic signed [30:0] partial_low;
   logic signed [39:0] product;
+  logic signed [34:0] shifted;
+
+  assign product = (40'(partial_high) <<< 9) + 40'(partial_low);
 
   always_ff @(posedge clk) begin
     partial_high <= left * $signed(right[17:9]);
     partial_low <= left * $signed({1'b0, right[8:0]});
-    product <= (40'(partial_high) <<< 9) + 40'(partial_low);
+    shifted <= 35'(product >>> tag[1].shift);
   end
 
   // Result stage
-  logic signed [39:0] shifted;
   logic signed [17:0] factor;
   logic signed [21:0] scaled;
-  logic signed [39:0] difference;
+  logic signed [35:0] difference;
   logic signed [21:0] vector_result;
 
-  function automatic logic signed [21:0] saturate22(logic signed [39:0] value);
-    if (value > 40'sd2097151)
+  function automatic logic signed [21:0] saturate22(logic signed [35:0] value);
+    if (value > 36'sd2097151)
       return 22'sh1fffff;
-    else if (value < -40'sd2097152)
+    else if (value < -36'sd2097152)
       return 22'sh200000;
     else
       return value[21:0];
   endfunction
 
   always_comb begin
-    shifted = product >>> tag[2].shift;
-    if (shifted > 40'sd131071)
+    if (shifted > 35'sd131071)
       factor = 18'sh1ffff;
-    else if (shifted < -40'sd131072)
+    else if (shifted < -35'sd131072)
       factor = 18'sh20000;
     else
       factor = shifted[17:0];
-    scaled = saturate22(shifted);
-    difference = 40'(vector[tag[2].target[1:0]]) - shifted;
+    scaled = saturate22(36'(shifted));
+    difference = 36'(vector[tag[2].target[1:0]]) - 36'(shifted);
     vector_result = saturate22(difference);
   end
 
@@ -501,14 +498,31 @@ module gbb_fit_solve (
     end
   end
 
-  // Steps out, in parameter units: z * 2^(S + g - h - 14), saturated, then damped
+  // Steps out, in parameter units: z * 2^(S + g - h - 14), saturated, then damped. The count
+  // is registered a step ahead, from the pivot that finishes next.
   logic               finish;
   logic        [1:0]  finish_pivot;
   logic        [1:0]  finish_row;
+  logic        [1:0]  count_pivot;
   logic signed [21:0] solution;
   logic signed [7:0]  out_count;
   logic signed [38:0] out_wide;
   logic signed [15:0] saturated;
+
+  always_comb begin
+    case (step)
+      6'd36: count_pivot = 2'd3;
+      6'd40: count_pivot = 2'd2;
+      6'd44: count_pivot = 2'd1;
+      default: count_pivot = 2'd0;
+    endcase
+  end
+
+  // S is 14 for the amplitudes (pivots 0 and 1) and 7 for the delays, and common holds g + 8
+  always_ff @(posedge clk) begin
+    out_count <= 8'($signed({2'b00, common})) - 8'($signed({3'b000, half[count_pivot]}))
+               - (count_pivot[1] ? 8'sd15 : 8'sd8);
+  end
 
   always_comb begin
     finish = 1'b1;
@@ -536,9 +550,6 @@ module gbb_fit_solve (
       end
     endcase
     solution = vector[finish_pivot];
-    // S is 14 for the amplitudes (pivots 0 and 1) and 7 for the delays, and common holds g + 8
-    out_count = 8'($signed({2'b00, common})) - 8'($signed({3'b000, half[finish_pivot]}))
-              - (finish_pivot[1] ? 8'sd15 : 8'sd8);
     if (out_count >= 8'sd0)
       out_wide = 39'(solution) <<< ((out_count > 8'sd17) ? 5'd17 : 5'(out_count));
     else
