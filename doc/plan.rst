@@ -471,14 +471,15 @@ are registered as the old words arrive, so each subtract's carry runs through
 half of its bits. The steps that add into ``p_smooth`` are decoded one step
 ahead. The snapshot's count is formed in two cycles, the offset first, and
 is ready before word 5 is written. The testbench's workload measures a
-record window of 2,418 cycles.
+record window of 3,702 cycles.
 
 With the pop of the fit result, a record takes 46 cycles in the unit. The
-two fit contexts can finish 36 cycles apart, so the second result waits 10
-cycles for the first, and the unit ends about 56 cycles after the last fit.
-The last record byte then leaves at most about 4,800 + 56 + 48 + 20 = 4,924
-cycles after the last dump, with 48 cycles for the 24 bytes and 20 for the
-FIFO and the serializer. That is inside the host's 6,000 cycles.
+solver takes passes at least 53 cycles apart, so two fits end at least 53
+cycles apart, a result never waits for the record before it, and the unit
+ends 46 cycles after the last fit. The last record byte then leaves at most
+about 4,800 + 46 + 48 + 20 = 4,914 cycles after the last dump, with 48
+cycles for the 24 bytes and 20 for the FIFO and the serializer. That is
+inside the host's 6,000 cycles.
 
 A channel made inactive at a block start can still owe the record of its
 epoch in the block before, and the unit then reads and writes that channel's
