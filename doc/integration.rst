@@ -361,10 +361,12 @@ later release would see these differences:
   measures a fit window of 2,322 cycles and a record window of 2,434
   (release 1.1: 2,199 and 2,310). The read latency stays 7 cycles on both
   bands.
-* The Hatch filter takes the samples between two epochs from a count that
-  a time set or the week wrap never moves, so ``p_smooth`` follows
-  ``p_raw`` across both, and it takes ``p_raw - p_pred`` modulo 2^32. SMST
-  words 2 and 5 hold that count (Havre-GBB interfaces, Memory layouts). An
+* The Hatch filter takes the samples between two epochs from an 18-bit
+  count that a time set or the week wrap never moves, so ``p_smooth``
+  follows ``p_raw`` across both, and it takes ``p_raw - p_pred`` modulo
+  2^32. SMST words 2 and 5 hold that count (Havre-GBB interfaces, Memory
+  layouts). A record restarts the filter when its epoch comes 2^17 samples
+  (3.3 ms) or more after the channel's last one, modulo 2^18. An
   SMST write to a channel that still owes a record waits until the record's
   SMST word 1 is written. The observable sequence is 16 steps shorter, and
   the workload's record window is 2,418 cycles.

@@ -323,15 +323,17 @@ Word Content
 ==== ==============================================================
 0    carrier phase at the previous epoch {cycles, frac}
 1    {p_smooth[31:0], valid, 31'b0}
-2    {40'b0, count[23:0]} of the previous epoch
+2    {46'b0, count[17:0]} of the previous epoch
 3    snapshot carrier phase {cycles, frac}
 4    {seconds[19:0], sample[25:0], chip[13:0], 4'b0} of the snapshot
-5    {code_frac[31:16], carr_freq[31:8], count[23:0]} of the snapshot
+5    {code_frac[31:16], carr_freq[31:8], 6'b0, count[17:0]} of the snapshot
 ==== ==============================================================
 
 ``count`` is the observable unit's sample count at the epoch's dump
 boundary, which a time set or the week wrap never moves (Havre-GBB
-specification, Observable unit).
+specification, Observable unit). The unit writes it as a multiple of 8 and
+reads bits 17:0 of words 2 and 5. A record has ``restart`` set when the
+difference of the two, modulo 2^18, is 2^17 or more.
 
 SHAPE (512 x 16): signed reference correlation, entry i at code offset
 (i - 256)/128 chips, 16384 meaning 1.0.

@@ -430,8 +430,8 @@ round(0.25575 * 2^32), round(2^24 / 115)):
 .. code-block:: text
 
    p_raw    = wrap32((chip << 16) + (code_frac >> 16) + (d1 << 2))
-   restart  = ep_first or not valid
-   dT       = wrap24(count - prev_count)
+   dT       = wrap18(count - prev_count)                   (18-bit signed)
+   restart  = ep_first or not valid or dT < 0
    dPhi     = (phase - prev_phase) >>> 16                  (48-bit signed)
    p_pred   = wrap32(p_smooth + ((dT * R0) >>> 16) - (L << 16) + ((dPhi * K) >>> 24))
    p_smooth = p_raw if restart else wrap32(p_pred + (wrap32(p_raw - p_pred) >>> hatch_shift))
@@ -439,20 +439,44 @@ round(0.25575 * 2^32), round(2^24 / 115)):
 The prediction needs the number of samples between the channel's two epochs,
 about 40,000, and the receiver time can't give it, because the week wrap and
 a time set move the time by any amount between two epochs. We therefore keep
-a count of samples that nothing but the blocks advances. The unit counts the
-``blk_start`` pulses, and when the engine's ``busy`` rises it notes the
-number of the block that the engine has taken and the sample of that block's
-start time. An epoch's ``count`` is 2,048 times its block's number plus the
-dump boundary's offset in the block, 8 (w + 1) for word w, modulo 2^24. The
-offset is the difference of the low 12 bits of the epoch's and the block's
-sample, plus 2,560 (40,000,000 mod 4,096) when the second has wrapped in
-between, which is the case when the epoch's sample is below 2,048 and the
-block's is not. Only differences of counts are used, so their origin doesn't
-matter. The count restarts when the core units leave reset, and it misses
-the samples that pass while capture is stopped, so the host sets up again a
-channel that it keeps enabled across a capture stop. ``dT`` is read as a
-signed 24-bit number, which holds epochs up to 2^23 - 1 samples (0.2 s)
-apart, far more than the 1 ms between epochs of a tracked channel.
+an 18-bit count of the samples in the blocks that the engine has taken. The
+unit adds one to a 7-bit block counter whenever the engine's ``busy`` rises,
+which it does once for every block the engine takes. An epoch's ``count`` is
+that counter times 2,048 plus 8 w for a dump boundary after word w (8 (w + 1)
+samples into the block), modulo 2^18. Only differences of counts are used, so
+the origin and the constant 8 don't matter.
+
+The unit finds w when it writes SMST word 5, from sample bits 10:3 of
+``ep_time`` and of ``blk_time``. Every dump of a block comes at least about
+1,780 cycles before the next ``blk_start`` (see below), so ``blk_time`` and the
+block counter still belong to the epoch's block then. w is
+``ep_time[10:3] + ~blk_time[10:3]`` modulo 256, plus 64 when the second has
+wrapped in between, which is the case when the epoch's sample is below 2,048
+and the block's is not. The second holds 40,000,000 samples, which is 64
+modulo 256 in units of 8. For example, a block that starts at sample
+39,999,000 with its boundary after word 200 has its epoch at sample 608 of
+the next second. Bits 10:3 are 76 and 195, and 76 + 60 + 64 = 200.
+
+``dT`` is read as a signed 18-bit number, which holds epochs up to 131,071
+samples (3.3 ms) apart, more than three code periods of either band. A ``dT``
+that reads negative restarts the filter, as a first epoch does. That is the
+case for epochs 131,072 to 262,143 samples apart, which an active channel
+gets only at a code rate below 0.3 of the nominal one. Epochs 262,144
+samples (6.6 ms) or more apart, below 0.15 of the nominal rate, are taken
+modulo 2^18 and can give a wrong prediction, whose error then decays by
+``1 - 2^-hatch_shift`` per epoch. The count restarts when the core units
+leave reset, and it misses the samples that pass while capture is stopped,
+so the host sets up again a channel that it keeps enabled across a capture
+stop. A block that the engine drops (``overrun_count``) is not counted
+either. The snapshots that the engine takes after the dropped block's
+``blk_start`` find w against that block's start time, which gives the same w
+unless a time set or a second wrap came between the two block starts.
+
+The count costs the unit its 7-bit block counter and one flop for the rise
+of ``busy``, and no register of its own in the snapshot or the sequence.
+This keeps the die within its scan chains (see Scan). In the flow's
+synthesis the unit has 511 flops, and the two levels have 9,556 of the
+9,600 that 8 chains of 1,200 hold.
 
 It writes SMST words 0 to 2 with the new phase, ``p_smooth`` with
 ``valid`` = 1, and the snapshot's count, and then writes the record into the
@@ -464,14 +488,16 @@ at most per step, and read data arrive 3 steps after the read. It reads word
 ``K`` straight away on the one multiplier. Both operands of the phase and
 count differences are registered before they are subtracted, because the
 read data come from the SRAM's station register too late for a wide subtract
-in the step in which they arrive. The old count is taken into the
-multiplier's operand register in the last step of dPhi times ``K``, in which
-the Booth digit is zero. The borrows of the low halves of the differences
-are registered as the old words arrive, so each subtract's carry runs through
-half of its bits. The steps that add into ``p_smooth`` are decoded one step
-ahead. The snapshot's count is formed in two cycles, the offset first, and
-is ready before word 5 is written. The testbench's workload measures a
-record window of 3,702 cycles.
+in the step in which they arrive. The new count waits in the low bits of the
+receiver-time register until word 4 arrives, and the old count is taken
+into the multiplier's operand register in the last step of dPhi times
+``K``, in which the Booth digit is zero. The borrow of the low half of the
+phase difference is registered as the old word arrives, so that subtract's
+carry runs through half of its bits. The 18-bit count difference is
+subtracted in one step, and its sign goes into ``restart``. The steps that
+add into ``p_smooth`` are decoded one step ahead. The snapshot's count is
+formed as word 5 is written, from the partition's held ``ep_time``. The
+testbench's workload measures a record window of 3,702 cycles.
 
 With the pop of the fit result, a record takes 46 cycles in the unit. The
 solver takes passes at least 53 cycles apart, so two fits end at least 53

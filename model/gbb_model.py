@@ -9,7 +9,8 @@ MASK64 = (1 << 64) - 1
 
 SAMPLES_PER_SECOND = 40_000_000
 BLOCK_SAMPLES = 2048
-COUNT_BITS = 24
+COUNT_BITS = 18
+COUNT_MASK = (1 << COUNT_BITS) - 1
 WORDS_PER_BLOCK = 256
 CHANNELS = 16
 
@@ -334,7 +335,7 @@ class Receiver:
                     "chan": channel.number,
                     "first": channel.ep_first,
                     "time": add_samples(block_time, boundary),
-                    "count": (BLOCK_SAMPLES * block_index + boundary) % (1 << COUNT_BITS),
+                    "count": (BLOCK_SAMPLES * block_index + boundary - 8) & COUNT_MASK,
                     "chip": int(code_phase[boundary] >> 32),
                     "code_frac": int(code_phase[boundary]) & MASK32,
                     "phase": int(phases[boundary]),
@@ -446,16 +447,16 @@ class Receiver:
         chip = (smst[4] >> 4) & 0x3FFF
         code_high = smst[5] >> 48
         doppler = (smst[5] >> 24) & 0xFFFFFF
-        count = smst[5] & 0xFFFFFF
+        count = smst[5] & COUNT_MASK
 
         prev_phase = smst[0]
         p_smooth = wrap(smst[1] >> 32, 32)
         valid = (smst[1] >> 31) & 1
-        prev_count = smst[2] & 0xFFFFFF
+        prev_count = smst[2] & COUNT_MASK
 
         p_raw = wrap((chip << 16) + code_high + (d1 << 2), 32)
-        restart = channel.snapshot_first or not valid
         delta_time = wrap(count - prev_count, COUNT_BITS)
+        restart = channel.snapshot_first or not valid or delta_time < 0
         delta_phase = wrap(phase - prev_phase, 64) >> 16
         p_pred = wrap(p_smooth + ((delta_time * rate_nominal) >> 16) - (length << 16)
                       + ((delta_phase * carrier_ratio) >> 24), 32)

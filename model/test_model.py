@@ -237,14 +237,14 @@ def test_hatch_across_week_wrap():
 
 
 def test_hatch_across_time_set():
-    # The set comes at block 30 and the count of samples wraps 2^24 at block 8192
+    # The set comes at block 30 and the count of samples wraps 2^18 at block 128
     def block_time(k):
         if k < 30:
             return gbb.add_samples((100, 0), k * gbb.BLOCK_SAMPLES)
         return gbb.add_samples((327_870, 4_148_417), (k - 30) * gbb.BLOCK_SAMPLES)
 
     for channel in (0, 8):
-        records = smoothed_run(block_time, channel, first_block=8170)
+        records = smoothed_run(block_time, channel, first_block=110)
         reference = smoothed_run(lambda k: None, channel)
         check_follows(records, reference)
         assert record_time(records[0])[0] == 100 and record_time(records[-1])[0] == 327_870
@@ -265,6 +265,23 @@ def test_hatch_difference_modulo():
     record = receiver.records[-1]
     assert record[8:12].hex() == "fffe0000"
     assert record[12:16].hex() == "800f7fd0"
+
+
+def test_hatch_restart_far_apart():
+    # dT is read as a signed 18-bit number, here with the count wrapping between the epochs
+    for gap, restart in ((40_000, False), (2**17 - 8, False), (2**17, True), (2**18 - 8, True)):
+        receiver, _ = single_channel(0, 0, hatch_shift=3)
+        channel = receiver.channels[0]
+        channel.smst[0] = channel.smst[3] = channel.smst[4] = 0
+        channel.smst[1] = 1 << 31
+        channel.smst[2] = (16 - gap) & gbb.COUNT_MASK
+        channel.smst[5] = 16
+        channel.snapshot_first = False
+        receiver.observe(channel, 0, 0)
+        record = receiver.records[-1]
+        assert bool(record[1] & 8) == restart, gap
+        if restart:
+            assert record[12:16] == record[8:12]
 
 
 def test_fit_converges(true_delay=1638, tolerance=8):

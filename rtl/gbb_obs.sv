@@ -1,6 +1,6 @@
 // Observable unit
-// Epoch snapshots are parked in SMST words 3 to 5, each with a 24-bit count of capture samples
-// that only the blocks advance, so a time set or the week wrap never moves it. When a channel's
+// Epoch snapshots are parked in SMST words 3 to 5, each with an 18-bit count of the samples in
+// the blocks the engine has taken, so a time set or the week wrap never moves it. When a channel's
 // fit ends, a fixed sequence reads the SMST words as it needs them, forms dPhi and dT and
 // multiplies them by the band constants on one radix-4 shift-and-add multiplier, Hatch-smooths,
 // writes SMST words 0 to 2 and sends the 6-word record to the output FIFO, or drops it when the
@@ -14,8 +14,7 @@ module gbb_obs
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire  [3:0]  hatch_shift,
-  input  wire         blk_start,
-  input  wire  [25:0] blk_sample,
+  input  wire  [25:3] blk_sample,
   input  wire         engine_busy,
   input  wire         dump_valid,
   input  wire  [3:0]  dump_chan,
@@ -123,64 +122,44 @@ module gbb_obs
       first_flag[ep_chan] <= ep_first;
   end
 
-  // Capture sample count
-  // Blocks are counted at blk_start, and the engine's block is noted when its busy rises, in
-  // the cycle after it takes blk_time. An epoch's count is that block's number times 2,048 plus
-  // the boundary's offset in the block, 8 to 2,048 samples. The offset comes from the low
-  // bits of the epoch and block times, with 40,000,000 mod 4,096 = 2,560 added back when the
-  // second has wrapped in between, which shows as an epoch sample below 2,048 in a block
-  // that began at 2,048 or later.
-  logic [12:0] block_count;
-  logic [12:0] engine_block;
-  logic [11:0] engine_sample;
-  logic        engine_late;
+  // Sample count
+  // The block counter advances when the engine's busy rises, once for every block it takes.
+  // All dumps of a block come well before the next blk_start, so blk_sample still holds that
+  // block's start when word 5 is written. The count adds 8 w for the boundary after word w,
+  // 8 (w + 1) samples into the block. A second that wrapped in between (a block start at
+  // 2,048 or later and an epoch below 2,048) leaves the difference 40,000,000 samples short,
+  // which is 64 modulo 256 in units of 8.
+  logic [6:0]  block_count;
   logic        engine_busy_q;
   logic        second_wrapped;
-  logic [12:0] snap_block;
-  logic [11:0] snap_offset;
-  logic [23:0] snap_count;
+  logic [7:0]  boundary_word;
+  logic [17:0] snap_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_count <= '0;
-      engine_block <= '0;
-      engine_sample <= '0;
-      engine_late <= 1'b0;
       engine_busy_q <= 1'b0;
     end else begin
       engine_busy_q <= engine_busy;
-      if (blk_start)
-        block_count <= block_count + 13'd1;
-      if (engine_busy && !engine_busy_q) begin
-        engine_block <= block_count;
-        engine_sample <= blk_sample[11:0];
-        engine_late <= |blk_sample[25:11];
-      end
+      if (engine_busy && !engine_busy_q)
+        block_count <= block_count + 7'd1;
     end
   end
 
-  assign second_wrapped = engine_late && !(|ep_time[25:11]);
-
-  always_ff @(posedge gated_clk) begin
-    if (ep_valid) begin
-      snap_block <= engine_block;
-      snap_offset <= ep_time[11:0] - engine_sample + (second_wrapped ? 12'd2560 : 12'd0);
-    end
-  end
-
-  assign snap_count = {snap_block, 11'd0} + 24'(snap_offset);
+  assign second_wrapped = (|blk_sample[25:11]) && !(|ep_time[25:11]);
+  assign boundary_word = ep_time[10:3] + ~blk_sample[10:3] + (second_wrapped ? 8'd64 : 8'd0);
+  assign snap_count = {block_count, boundary_word, 3'b000};
 
   // Snapshot waiting for the SMST port
   // The engine holds its ep_ outputs for at least 12 cycles from ep_valid, and the three
   // words are written within 9, so we write them straight from the partition's registers.
-  // The count is ready two cycles after ep_valid, ahead of word 5.
   logic        snap_pending;
   logic [1:0]  snap_word;
   logic [63:0] snap_data [3];
 
   assign snap_data[0] = ep_carr_phase;
   assign snap_data[1] = {ep_time, ep_chip, 4'b0000};
-  assign snap_data[2] = {ep_code_frac[31:16], ep_carr_freq[31:8], snap_count};
+  assign snap_data[2] = {ep_code_frac[31:16], ep_carr_freq[31:8], 6'd0, snap_count};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -278,7 +257,6 @@ module gbb_obs
   logic               first;
   logic               restart;
   logic        [45:0] time_now;
-  logic        [23:0] count_now;
   logic        [31:0] phase_field;
   logic        [23:0] carr_freq;
   logic        [31:0] p_raw;
@@ -373,33 +351,28 @@ module gbb_obs
   // Both operands of each difference are registered in the unit first, because the read data
   // arrive from the SRAM's station, and smst_wdata sits at the SRAM's pins, too late for a
   // wide subtract in the same step. In STEP_PHASE the multiplicand takes the old phase from
-  // smst_wdata and acc the new one. In STEP_COUNT_OLD the multiplicand takes the old count,
-  // which is safe because that is the zero-digit step of dPhi times K and the multiplicand
-  // is not added.
+  // smst_wdata and acc the new one. The new count waits in time_now[17:0] from STEP_CODE
+  // until the time replaces it in STEP_COUNT. In STEP_COUNT_OLD the multiplicand takes the
+  // old count, which is safe because that is the zero-digit step of dPhi times K and the
+  // multiplicand is not added.
   logic        [47:0] delta_phase;
-  logic signed [23:0] delta_count;
+  logic signed [17:0] delta_count;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [48:0] phase_sum;
-  logic [12:0] count_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        phase_carry;
-  logic        count_carry;
 
-  // Each borrow of a low part is registered as the old word arrives and goes in as the
-  // carry of the upper part's adder, a + ~b + !borrow. The count difference is split in the
-  // middle, so that no carry runs through all of its bits. It is taken modulo 2^24.
+  // The phase borrow of the low part is registered as the old word arrives and goes in as the
+  // carry of the upper part's adder, a + ~b + !borrow
   always_ff @(posedge gated_clk) begin
     if (step == STEP_PHASE)
       phase_carry <= (smst_rdata[15:0] >= smst_wdata[15:0]);
-    if (step == STEP_COUNT_OLD)
-      count_carry <= (count_now[11:0] >= smst_rdata[11:0]);
   end
 
   assign phase_sum = {acc[47:0], 1'b1} + {~multiplicand[47:0], phase_carry};
   assign delta_phase = phase_sum[48:1];
-  assign count_sum = {count_now[23:12], 1'b1} + {~multiplicand[23:12], count_carry};
-  assign delta_count = {count_sum[12:1], count_now[11:0] - multiplicand[11:0]};
+  assign delta_count = time_now[17:0] - multiplicand[17:0];
 
   // Prediction steps, decoded a step ahead to keep the decode out of the adder path
   logic at_carrier_term;
@@ -459,7 +432,7 @@ module gbb_obs
         acc <= '0;
       end
       STEP_COUNT_OLD: begin
-        multiplicand <= 56'(smst_rdata[23:0]);
+        multiplicand <= 56'(smst_rdata[17:0]);
         acc <= {booth_high[28:1], booth_low[28:1]};
       end
       STEP_COUNT: begin
@@ -478,8 +451,12 @@ module gbb_obs
       p_smooth <= prediction_sum;
     else if (at_smooth)
       p_smooth <= p_raw;
+
+    // A negative dT, epochs 2^17 samples or more apart modulo 2^18, restarts the filter
+    if (step == STEP_COUNT)
+      restart <= delta_count[17];
     if (step == STEP_PREDICT)
-      restart <= first || !smst_rdata[31];
+      restart <= restart || first || !smst_rdata[31];
 
     // Chip and code fraction occupy separate bits of p_raw, so only d1 is added. The add is
     // split, the low half with its carry in STEP_CODE and the high half in STEP_PREDICT; d1
@@ -487,7 +464,7 @@ module gbb_obs
     if (step == STEP_CODE) begin
       {raw_carry, p_raw[15:0]} <= 17'(smst_rdata[63:48]) + 17'(d1_scaled[15:0]);
       carr_freq <= smst_rdata[47:24];
-      count_now <= smst_rdata[23:0];
+      time_now[17:0] <= smst_rdata[17:0];
     end
     if (step == STEP_COUNT) begin
       time_now <= smst_rdata[63:18];
@@ -524,7 +501,7 @@ module gbb_obs
         smst_addr <= {chan, 1'b0, sequence_word};
         case (step)
           STEP_PHASE: smst_wdata <= smst_rdata;
-          STEP_COUNT: smst_wdata <= {40'd0, count_now};
+          STEP_COUNT: smst_wdata <= {46'd0, time_now[17:0]};
           STEP_RECORD: smst_wdata <= {p_smooth, 1'b1, 31'd0};
           default: ;
         endcase
