@@ -296,8 +296,9 @@ Iteration, with parameters ``a1, a2`` (16-bit) and ``d1, d2`` (16-bit):
 The step D solves A (D / 2^S) = b with S = [14, 7, 14, 7], since the
 columns of J are the model's slopes per 2^-14 of amplitude and per 2^-7 chip
 of delay. The solver first scales the system so that every diagonal lies
-near 2^16, then eliminates in the order a1, a2, d1, d2 (columns 0, 2, 1, 3
-of J, which we call pivots 0 to 3) and substitutes back:
+between 2^14 and 2^16, then eliminates in the order a1, a2, d1, d2
+(columns 0, 2, 1, 3 of J, which we call pivots 0 to 3) and substitutes
+back:
 
 .. code-block:: text
 
@@ -356,8 +357,8 @@ position of the next slot's tap and ray is computed and registered, and the
 index, range check and word address of the read follow from that register in
 the next cycle. The delay of that ray is picked one slot earlier still. A
 pass therefore takes 5 x TAPS + 1 cycles (36 at TAPS = 7), and passes start
-at least max(5 x TAPS + 1, 53) cycles apart, since the solver is busy for 50
-cycles after the sums of a pass are complete. Each of the three lane
+at least max(5 x TAPS + 1, 49) cycles apart, since the solver takes a new
+start 49 cycles after its last one. Each of the three lane
 products of the normal equations is formed in two halves, the left operand
 times the upper 9 and the lower 10 bits of the right one, which are
 registered and added in the next stage. The halves take the place of the
@@ -388,35 +389,39 @@ the back substitution in steps 37 to 45, and the steps leave in the order
 d2, d1, a2, a1 in steps 37, 41, 45 and 49, each with its shift count
 registered a step ahead. Each parameter update takes three
 cycles after its ``D_i``: the parameter is picked, the saturated sum is
-registered, and it is written back, so the last write of a solve comes two
-cycles after the a1 step and the context then leaves the solve.
+registered, and it is written back. The context goes back to the shape
+reader once d1 is written, two cycles after the d1 step, because a pass
+takes both delays at its start but picks a1 and a2 only 8 and 10 cycles
+later, after their writes. After its last iteration the context waits for
+the write of a1 and then stores FITST word 0.
 
 Budget: each context loops from one pass of the shape reader to its next.
 The loop takes the pass of 5 x TAPS + 1 slots, 15 cycles of pipeline from
-the last read to the complete sums, and 52 cycles for the 49 steps of the
-solve, the last two stages of the parameter update and the change of state.
-At TAPS = 7 that is 36 + 15 + 52 = 103 cycles. The solver takes passes at
-least 53 cycles apart, so the two contexts' passes cannot repeat faster than
-every 106 cycles, and that is the loop at TAPS = 7. At TAPS = 9 and 11 the
-context's own chain is longer (113 and 123 cycles). The two contexts run
-their loops side by side, so a channel takes F = 8 x 106 / 2 + 40 = 464
-cycles at 8 iterations. With all 16 epochs in one block the first dump leads
-the last by about 3,585 cycles, and the last fit ends 16 x 464 - 3,585 =
-3,839 cycles after the last dump, against the host's limit of 4,800.
+the last read to the complete sums, and 44 cycles for the solve up to the
+write of d1 and the change of state. At TAPS = 7 that is 36 + 15 + 44 = 95
+cycles. The solver takes passes at least 49 cycles apart, so the two
+contexts' passes cannot repeat faster than every 98 cycles, and that is the
+loop at TAPS = 7. At TAPS = 9 and 11 the context's own chain is longer (105
+and 115 cycles). The two contexts run their loops side by side, and the
+last iteration adds 8 cycles for the writes of a2 and a1, so a channel
+takes F = 8 x 98 / 2 + 40 + 8 = 440 cycles at 8 iterations. With all 16
+epochs in one block the first dump leads the last by about 3,585 cycles,
+and the last fit ends 16 x 440 - 3,585 = 3,455 cycles after the last dump,
+against the host's limit of 4,800.
 
 ==== ============ ========== ==========
 TAPS Context loop F (cycles) Fit window
 ==== ============ ========== ==========
-7    106          464        3,839
-9    113          492        4,287
-11   123          532        4,927
+7    98           440        3,455
+9    105          468        3,903
+11   115          508        4,543
 ==== ============ ========== ==========
 
-TAPS = 11 no longer fits: its window is 127 cycles over the limit before any
-wait of the fit's reads on the sum port, which the schedule leaves out and
-which weighs more as TAPS grows. TAPS = 9 keeps 513 cycles of margin and
-TAPS = 7 keeps 961. The testbench's workload measures a fit window of 3,606
-cycles at TAPS = 7.
+Every TAPS that the architecture accepts fits, TAPS = 11 with 257 cycles of
+margin, TAPS = 9 with 897 and TAPS = 7 with 1,345. The schedule leaves out
+any wait of the fit's reads on the sum port, which weighs more as TAPS
+grows. The testbench's workload measures a fit window of 3,197 cycles at
+TAPS = 7.
 
 Observable unit
 ---------------
@@ -471,10 +476,10 @@ are registered as the old words arrive, so each subtract's carry runs through
 half of its bits. The steps that add into ``p_smooth`` are decoded one step
 ahead. The snapshot's count is formed in two cycles, the offset first, and
 is ready before word 5 is written. The testbench's workload measures a
-record window of 3,702 cycles.
+record window of 3,292 cycles.
 
 With the pop of the fit result, a record takes 46 cycles in the unit. The
-solver takes passes at least 53 cycles apart, so two fits end at least 53
+solver takes passes at least 49 cycles apart, so two fits end at least 49
 cycles apart, a result never waits for the record before it, and the unit
 ends 46 cycles after the last fit. The last record byte then leaves at most
 about 4,800 + 46 + 48 + 20 = 4,914 cycles after the last dump, with 48
@@ -489,8 +494,8 @@ write to any SMST row of a channel with a record owed until that write has
 been made. A snapshot whose dump the dump queue refuses owes nothing. The
 last dump of a block comes at least about 1,780 cycles before the next block
 start (6,144 less the engine's 4,352 and a few cycles in the sum unit), and
-the fit ends at most 4,223 cycles after it (TAPS = 11 in the fit budget), so
-the wait ends at most about 4,223 + 56 - 1,780 = 2,499 cycles (20.8 us)
+the fit ends at most 4,543 cycles after it (TAPS = 11 in the fit budget), so
+the wait ends at most about 4,543 + 56 - 1,780 = 2,819 cycles (23.5 us)
 after the block start at which the channel became inactive. The write was
 latched after that block start, and a ring transfer takes 25.7 us, so the
 write has been made before the host can latch the next one, and no write is

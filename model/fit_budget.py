@@ -4,15 +4,14 @@
 import argparse
 import sys
 
-from gbb_model import TAPS
-
 CHANNELS = 16
 WORDS_PER_SLOT = 256
 CONTEXT_SWITCH = 16
 PIPELINE = 15
-SOLVE = 52
-SOLVER_SPACING = 53
+SOLVE = 44
+SOLVER_SPACING = 49
 FINISH = 40
+LAST_ROWS = 8
 LIMIT = 4800
 
 
@@ -24,9 +23,10 @@ def dump_spread(slot_cycles):
 def window(taps, iterations, slot_cycles):
     read_pass = 5 * taps + 1
 
-    # The other context's pass, or the solver's spacing of the passes, may outlast a loop
+    # The other context's pass, or the solver's spacing of the passes, may outlast a loop.
+    # A loop ends when d1 is written, and the last one waits for a2 and a1 as well.
     loop = max(read_pass + PIPELINE + SOLVE, 2 * max(read_pass, SOLVER_SPACING))
-    service = iterations * loop / 2 + FINISH
+    service = iterations * loop / 2 + FINISH + LAST_ROWS
     return loop, service, CHANNELS * service - dump_spread(slot_cycles)
 
 
@@ -41,16 +41,18 @@ def main():
     print(f"dump spread {dump_spread(tight)} cycles ({dump_spread(loose)} with {CONTEXT_SWITCH}-cycle switches)")
     print(f"service limit per channel {(LIMIT + dump_spread(tight)) / CHANNELS:.0f} cycles")
     print("TAPS  context loop  F (cycles)  fit window  with switches  limit")
+    over = []
     for taps in (7, 9, 11):
         loop, service, fit_window = window(taps, args.iterations, tight)
         _, _, relaxed = window(taps, args.iterations, loose)
-        over = "  over" if fit_window > LIMIT else ""
-        print(f"{taps:4d}  {loop:12d}  {service:10.0f}  {fit_window:10.0f}  {relaxed:13.0f}  {LIMIT}{over}")
+        mark = "  over" if fit_window > LIMIT else ""
+        print(f"{taps:4d}  {loop:12d}  {service:10.0f}  {fit_window:10.0f}  {relaxed:13.0f}  {LIMIT}{mark}")
+        if fit_window > LIMIT:
+            over.append(taps)
 
-    # Only the design's own TAPS must fit
-    _, _, fit_window = window(TAPS, args.iterations, tight)
-    if fit_window > LIMIT:
-        print(f"FAIL: fit window {fit_window:.0f} cycles over {LIMIT} at TAPS {TAPS}")
+    # Every TAPS that the architecture accepts must fit
+    if over:
+        print(f"FAIL: fit window over {LIMIT} cycles at TAPS {', '.join(map(str, over))}")
         sys.exit(1)
 
 

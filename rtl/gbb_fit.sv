@@ -229,6 +229,7 @@ module gbb_fit
   logic               delta_valid;
   logic [1:0]         delta_row;
   logic signed [15:0] delta;
+  logic               delays_written;
   logic               solve_done;
 
   // Both contexts waiting: take the one that did not run last
@@ -240,12 +241,15 @@ module gbb_fit
   end
 
   assign acc_start = acc_ready && (ctx_state[acc_pick] == CTX_WAIT_SUMS);
-  // The solve's last row, a1, lands two cycles after its delta, with the update registers below
+  // The rows land in the order d2, d1, a2, a1, 4 cycles apart. The next pass may start once d1
+  // has landed, because the shape reader takes the delays at its start and a1 and a2 only 8 and
+  // 10 cycles later, after their writes. The last iteration waits for a1 before the store.
   logic               update_valid;
   logic [1:0]         update_row;
   logic               update_ctx;
   logic signed [15:0] update_value;
 
+  assign delays_written = update_valid && (update_row == 2'd1);
   assign solve_done = update_valid && (update_row == 2'd0);
 
   assign measured = ring_head[tap_ctx];
@@ -317,10 +321,12 @@ module gbb_fit
           ctx_state[c] <= CTX_SUMS;
         if (final_valid && final_ctx == 1'(c))
           ctx_state[c] <= CTX_SOLVE;
-        if (solve_done && update_ctx == 1'(c)) begin
+        if (delays_written && update_ctx == 1'(c) && ctx_iters[c] != 4'd1) begin
           ctx_iters[c] <= ctx_iters[c] - 4'd1;
-          ctx_state[c] <= (ctx_iters[c] == 4'd1) ? CTX_STORE : CTX_WAIT_SUMS;
+          ctx_state[c] <= CTX_WAIT_SUMS;
         end
+        if (solve_done && update_ctx == 1'(c) && ctx_state[c] == CTX_SOLVE)
+          ctx_state[c] <= CTX_STORE;
         if (store_any && store_ctx == 1'(c))
           ctx_state[c] <= CTX_FREE;
       end
@@ -332,7 +338,7 @@ module gbb_fit
   // the cycle after, so that the select, the add and the write to the eight context
   // registers are three paths. The solver holds delta for 4 cycles. Each row updates
   // another register, so a row never reads the one that the row before it is still
-  // writing, and the context leaves CTX_SOLVE with its last write (solve_done above).
+  // writing.
   logic               sum_valid;
   logic signed [15:0] selected;
   logic signed [15:0] current;

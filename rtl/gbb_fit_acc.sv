@@ -29,8 +29,8 @@ module gbb_fit_acc
   output logic       [2:0][4:0][39:0] sums
 );
 
-  // The solver is busy for 50 cycles after final_valid, so passes start at least 53 cycles apart
-  localparam int SPACING = (5 * TAPS + 1 > 53) ? 5 * TAPS + 1 : 53;
+  // The solver takes a new start 49 cycles after its last one, so passes start at least that far apart
+  localparam int SPACING = (5 * TAPS + 1 > 49) ? 5 * TAPS + 1 : 49;
 
   // Tap positions, padded to the 16 values of the tap counter
   logic signed [15:0] tau_table [16];

@@ -490,11 +490,20 @@ module gbb_fit_solve (
 
     if (tag[2].valid) begin
       case (tag[2].kind)
-        OP_FACTOR: entry[tag[2].target] <= factor;
         OP_SCALE: vector[tag[2].target[1:0]] <= scaled;
-        OP_MATRIX: entry[tag[2].target] <= entry[tag[2].target] - shifted[17:0];
-        default: vector[tag[2].target[1:0]] <= vector_result;
+        OP_VECTOR: vector[tag[2].target[1:0]] <= vector_result;
+        default: ;
       endcase
+    end
+
+    // Entry writes through a decode of the ten addresses, so no unused word is built
+    for (int w = 0; w < 10; w++) begin
+      if (tag[2].valid && tag[2].target == 4'(w)) begin
+        if (tag[2].kind == OP_FACTOR)
+          entry[w] <= factor;
+        else if (tag[2].kind == OP_MATRIX)
+          entry[w] <= entry[w] - shifted[17:0];
+      end
     end
   end
 
