@@ -521,7 +521,7 @@ been made. A snapshot whose dump the dump queue refuses owes nothing. The
 last dump of a block comes at least about 1,780 cycles before the next block
 start (6,144 less the engine's 4,352 and a few cycles in the sum unit), and
 the fit ends at most 4,543 cycles after it (TAPS = 11 in the fit budget), so
-the wait ends at most about 4,543 + 56 - 1,780 = 2,819 cycles (23.5 us)
+the wait ends at most about 4,543 + 46 - 1,780 = 2,809 cycles (23.4 us)
 after the block start at which the channel became inactive. The write was
 latched after that block start, and a ring transfer takes 25.7 us, so the
 write has been made before the host can latch the next one, and no write is
