@@ -949,12 +949,20 @@ Run                    What it shows
                        figures.
 ``test=single``        The model's single case, channels 0, 4 and 8, with the
                        fit started at the edges of its ranges.
+                       The fit of a direct ray and a reflection of half its
+                       amplitude 0.4 chip later against a triangular shape,
+                       within 0.03 chip of the direct ray from the tenth
+                       record on.
 ``test=reset_core``    Core resets in mid-traffic with a status read during
                        one. Two indirect writes to an inactive channel
                        during a third, of which the second is refused and
                        counted, and a write after its release is taken.
 ``test=reset_capture`` ``capture_run`` cleared for one transfer in
                        mid-traffic, with the PPS settings kept.
+                       Two time sets latched while capture is stopped, of
+                       which the second lands. A restart one transfer after a
+                       stop early in a block of half 0, whose records must
+                       equal those of a stop of two transfers.
 ``test=reset_die``     ``rst_n`` at its minimum in mid-traffic, and at each
                        core cycle after a ring latch.
 ``test=reset_all``     Every kind of reset, together and at random points
@@ -964,6 +972,9 @@ Run                    What it shows
 ``test=channels``      Set-up while disabled, refused writes and their count,
                        enables with capture stopped, a reload against the
                        model, and a burst of fit results.
+                       An SMST write to a channel that has just become
+                       inactive while its fit is still queued, which must
+                       leave its last record as it is.
 ``test=sums``          Equal sums at consecutive dumps on constant input,
                        the first dump after a reload, and the model's flush
                        case, in which channel 8's epoch capture meets
@@ -971,6 +982,9 @@ Run                    What it shows
                        flush queue.
 ``test=time``          PPS, time marks, a time set before the second and
                        week wraps, and the overrun count.
+                       Hatch smoothing within 4 units of ``p_raw`` across
+                       the week wrap and a time set in operation, and a
+                       difference ``p_raw - p_pred`` beyond 2^31.
 ``test=test_mode``     Every tree on ``clk_scan``, the capture cycle and the
                        shift.
 ====================== ========================================================

@@ -377,6 +377,8 @@ module havre_gbb_tb;
   logic [7:0] case_if [0:MAX_SAMPLES-1];
   bit constant_active = 1'b0;
   bit random_active = 1'b0;
+  bit keyed_active = 1'b0;
+  bit rays_active = 1'b0;
   logic [7:0] constant_value = 8'h00;
 
   always @(negedge if_clk) begin
@@ -425,6 +427,10 @@ module havre_gbb_tb;
     next = wrap_week(captured + 1);
     if (case_active && index_known && next >= case_s0 && next < case_s0 + case_n_samples) begin
       if_data = case_if[next - case_s0];
+    end else if (rays_active && index_known) begin
+      if_data = rays_sample(next);
+    end else if (keyed_active && index_known) begin
+      if_data = keyed_sample(next);
     end else if (random_active) begin
       if_data = 8'($urandom);
     end else if (constant_active) begin
@@ -823,6 +829,27 @@ module havre_gbb_tb;
       word[191 - 8 * b -: 8] = record_bytes[b];
     end
     return word;
+  endfunction
+
+  // Record fields of a logged record word
+  function automatic bit record_restart(logic [191:0] record);
+    return record[179];
+  endfunction
+
+  function automatic longint record_time(logic [191:0] record);
+    return linear_time(record[173:128]);
+  endfunction
+
+  function automatic logic [31:0] record_p_raw(logic [191:0] record);
+    return record[127:96];
+  endfunction
+
+  function automatic logic [31:0] record_p_smooth(logic [191:0] record);
+    return record[95:64];
+  endfunction
+
+  function automatic logic [31:0] record_phase(logic [191:0] record);
+    return record[63:32];
   endfunction
 
   function automatic string record_text();
@@ -1367,6 +1394,102 @@ module havre_gbb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: the fit against a direct ray and a reflection
+
+  // Reference shape: a triangle of 16,384 at entry 256, down to 0 at entries 128 and 384
+  task automatic load_triangle_shape();
+    for (int i = 0; i < 512; i += 4) begin
+      logic [63:0] data;
+      for (int j = 0; j < 4; j++) begin
+        int distance = (i + j > 256) ? i + j - 256 : 256 - (i + j);
+        data[16 * j +: 16] = (distance < 128) ? 16'(16384 - 128 * distance) : 16'd0;
+      end
+      write_indirect(TARGET_SHAPE, i, data);
+    end
+  endtask
+
+  // Channel 0 on a noiseless L1 signal: the direct ray at exactly the context's code phase and
+  // rate, and a reflection of half its amplitude 0.4 chip later, carrier frequency 0 and phase
+  // 0.02 cycle. Each sample is I = 2 x direct + reflected and Q = -I, which the wipeoff at
+  // carrier index 0 (COS 4, SIN 1) turns into 3 x I, so the taps hold exactly two triangles of
+  // amplitude ratio 1/2. The rate is four times nominal to bring ten epochs within 2.5 ms.
+  // From the tenth record on, p_raw must lie within 0.03 chip (491 units of 2^-14) of the direct
+  // ray's code phase at the record's time.
+  localparam int RAYS_CHANNEL = 0;
+  localparam logic [31:0] RAYS_RATE = L1_RATE * 4;
+  localparam int RAYS_CHIP = 500;
+  localparam logic [63:0] RAYS_PHASE = 64'd85_899_346;
+  localparam longint RAYS_DELAY = 64'd1_717_986_918;
+  localparam int RAYS_RECORDS = 12;
+  localparam int FIT_ERROR_LIMIT = 491;
+
+  bit rays_code [0:1022];
+
+  function automatic logic [7:0] rays_sample(longint index);
+    longint phase = (longint'(RAYS_CHIP) <<< 32) + index * longint'(RAYS_RATE);
+    int direct = rays_code[(phase >>> 32) % 1023] ? -1 : 1;
+    int reflected = rays_code[((phase - RAYS_DELAY) >>> 32) % 1023] ? -1 : 1;
+    int level = 2 * direct + reflected;
+    bit magnitude = (level == 3) || (level == -3);
+    return {level < 0, magnitude, level > 0, magnitude, 4'b0000};
+  endfunction
+
+  task automatic check_fit_rays();
+    status_t s;
+    logic [255:0] word;
+    logic [12:0] g1 = 13'h03FF;
+    logic [12:0] g2 = 13'h03FF;
+    logic [3:0] tap_one = 4'(RAYS_CHANNEL % 8);
+    logic [3:0] tap_two = 4'(((RAYS_CHANNEL % 8) + 4) % 10);
+    arm_watchdog($realtime + 12.0e6);
+    for (int n = 0; n < 1023; n++) begin
+      rays_code[n] = g1[9] ^ g2[tap_one] ^ g2[tap_two];
+      g1 = lfsr_step(g1, 0);
+      g2 = lfsr_step(g2, 1);
+    end
+
+    power_up();
+    record_mode_case = 1'b0;
+    case_active = 1'b0;
+    pace_core(1'b1);
+    word = put(make_config(0, 1'b0, TRAFFIC_PPS), FIT_ITERS, 4, 64'd8);
+    apply_config(word);
+    load_triangle_shape();
+    setup_channel(RAYS_CHANNEL, RAYS_RATE, 32'h0, RAYS_CHIP, RAYS_PHASE, 32'd0, 1'b1, 1'b0);
+    write_indirect(TARGET_FITST, RAYS_CHANNEL * 16, {16'd16384, 16'd1024, 16'd0, 16'hF448});
+    pace_core(1'b0);
+
+    forget_channels(16'hFFFF);
+    chan_restart_first[RAYS_CHANNEL] = 1'b1;
+    chan_records[RAYS_CHANNEL] = 0;
+    chan_first_block_low[RAYS_CHANNEL] = 0;
+    chan_first_block_high[RAYS_CHANNEL] = 0;
+    chan_record_log[RAYS_CHANNEL].delete();
+    time_shift = 0;
+    allowed_channels = 1 << RAYS_CHANNEL;
+    rays_active = 1'b1;
+    word = put(cfg_now, CH_ENABLE, 16, 64'(allowed_channels));
+    word[CAPTURE_RUN] = 1'b1;
+    apply_config(word);
+    wait_pps_rise(pps_rises, 200000.0);
+    wait_records(RAYS_CHANNEL, RAYS_RECORDS, 4.0e6);
+
+    for (int i = 9; i < chan_record_log[RAYS_CHANNEL].size(); i++) begin
+      logic [191:0] record = chan_record_log[RAYS_CHANNEL][i];
+      longint code_phase = ((longint'(RAYS_CHIP) <<< 32) + record_time(record) * longint'(RAYS_RATE))
+                           % (longint'(1023) <<< 32);
+      logic [31:0] direct = 32'(code_phase >>> 16);
+      longint error = longint'(signed'(record_p_raw(record) - direct));
+      expect_true($sformatf("two rays: record %0d p_raw %h is %0d units of 2^-16 chip from the direct ray %h, at most %0d",
+                            i + 1, record_p_raw(record), error, direct, 4 * FIT_ERROR_LIMIT),
+                  error >= -4 * FIT_ERROR_LIMIT && error <= 4 * FIT_ERROR_LIMIT);
+    end
+    rays_active = 1'b0;
+    read_status(s);
+    check_counts(s, 0, 0, 0, "after the fit of two rays");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: core_reset alone, one ring transfer long, in mid-traffic
 
   // Lands the next latch at the given time by starting the transfer 257 ring periods before it
@@ -1544,6 +1667,125 @@ module havre_gbb_tb;
     check_counts(after, 0, 0, 2, "after capture restart");
     check_block_time(after, "after capture restart");
     expect_equal("if_ready after capture restart", after.if_ready, 1);
+
+    check_time_sets_while_stopped();
+    check_restart_beside_engine();
+  endtask
+
+  // Two time sets latched while capture is stopped: the second one must land on the first
+  // sample. Its second is a multiple of 4, so the blocks stay on 2,048-sample boundaries of
+  // the receiver time, and its sample is 0, so PPS still rises 300 samples after the start.
+  localparam longint FIRST_SET_SECONDS = 100_000;
+  localparam longint FIRST_SET_SAMPLE = 12_345;
+  localparam longint SECOND_SET_SECONDS = 505_916;
+
+  task automatic check_time_sets_while_stopped();
+    status_t s;
+    logic [255:0] word = cfg_now;
+    longint loaded = SECOND_SET_SECONDS * SAMPLES_PER_SECOND;
+    longint since;
+    word[CAPTURE_RUN] = 1'b0;
+    apply_config(word);
+    word = put(word, TIME_SET_SECONDS, 20, 64'(FIRST_SET_SECONDS));
+    word = put(word, TIME_SET_SAMPLE, 26, 64'(FIRST_SET_SAMPLE));
+    word[TIME_SET_GO] = ~word[TIME_SET_GO];
+    apply_config(word);
+    word = put(word, TIME_SET_SECONDS, 20, 64'(SECOND_SET_SECONDS));
+    word = put(word, TIME_SET_SAMPLE, 26, 64'd0);
+    word[TIME_SET_GO] = ~word[TIME_SET_GO];
+    apply_config(word);
+    forget_channels(allowed_channels);
+    pps_seconds_hint = SECOND_SET_SECONDS;
+    word[CAPTURE_RUN] = 1'b1;
+    apply_config(word);
+    wait_pps_rise(pps_rises, real'(TRAFFIC_PPS + 400) * IF_PERIOD + 20000.0);
+    wait_captured(loaded + 3 * BLOCK_SAMPLES);
+    read_status(s);
+    since = s.block_time - loaded;
+    expect_true($sformatf("two time sets with capture stopped: block_time %0d is %0d (second set) plus whole blocks, within two blocks before %0d",
+                          s.block_time, loaded, captured),
+                since >= 0 && since % BLOCK_SAMPLES == 0 && s.block_time + BLOCK_SAMPLES <= captured + 1
+                && s.block_time + 3 * BLOCK_SAMPLES > captured);
+    pps_seconds_hint = 0;
+  endtask
+
+  // Capture restart one transfer after a stop that lands 0.3 us into a block of half 0. The
+  // restarted capture must leave that half alone until the engine has read it: channels 12 to
+  // 15 (L5, code rates near 0x5F00_0000, fit_iters 8) have their slots 27 to 36 us into the
+  // block and their first epochs in word 200 of it, so their first records hold every word of
+  // the half. Each must equal the record of the same sequence with capture off for two
+  // transfers, which ends after the engine is done. Samples follow the receiver time, so both
+  // sequences see the same ones.
+  localparam int RESTART_MASK = 16'hF000;
+  localparam int RESTART_WORD = 200;
+
+  function automatic logic [7:0] keyed_sample(longint index);
+    logic [63:0] mixed = 64'(index + 1) * 64'h9E37_79B9_7F4A_7C15;
+    return mixed[63:56];
+  endfunction
+
+  task automatic restart_sequence(bit quick, output logic [191:0] records [4]);
+    logic [255:0] word;
+    longint epoch_sample = 2 * BLOCK_SAMPLES + 8 * RESTART_WORD + 2;
+
+    word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+    word[CAPTURE_RUN] = 1'b0;
+    word = put(word, FIT_ITERS, 4, 64'd8);
+    apply_config(word);
+    keyed_active = 1'b0;
+    #(80000.0);
+    forget_channels(16'hFFFF);
+    pace_core(1'b1);
+    for (int c = 12; c < 16; c++) begin
+      logic [31:0] rate = 32'h5F00_0000 + 32'(c * 'h1_2345);
+      int chip = 10230 - int'((epoch_sample * longint'(rate)) >> 32);
+      setup_channel(c, rate, 32'h0, chip, 64'h0000_0000_0800_0000, 32'd0, 1'b0, 1'b1);
+      chan_records[c] = 0;
+      chan_record_log[c].delete();
+    end
+    pace_core(1'b0);
+
+    time_shift = 0;
+    allowed_channels = RESTART_MASK;
+    keyed_active = 1'b1;
+    word = put(cfg_now, CH_ENABLE, 16, 64'(RESTART_MASK));
+    word[CAPTURE_RUN] = 1'b1;
+    apply_config(word);
+    wait_pps_rise(pps_rises, 200000.0);
+
+    // Block 2 is in half 0, and the engine starts on it once its last sample is in
+    word[CAPTURE_RUN] = 1'b0;
+    latch_at(time_of_block_end(3) + 380.0, word);
+    if (!quick) begin
+      apply_config(word);
+    end
+    word[CAPTURE_RUN] = 1'b1;
+    apply_config(word);
+    for (int c = 12; c < 16; c++) begin
+      wait_records(c, 1, 400000.0);
+      records[c - 12] = chan_record_log[c][0];
+    end
+  endtask
+
+  task automatic check_restart_beside_engine();
+    logic [191:0] slow [4];
+    logic [191:0] quick [4];
+    logic [255:0] word;
+    word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+    word[CAPTURE_RUN] = 1'b0;
+    apply_config(word);
+    #(80000.0);
+    forget_channels(16'hFFFF);
+    pace_core(1'b1);
+    load_triangle_shape();
+    pace_core(1'b0);
+    restart_sequence(1'b0, slow);
+    restart_sequence(1'b1, quick);
+    for (int n = 0; n < 4; n++) begin
+      expect_true($sformatf("capture restart one transfer after a stop: channel %0d record %h, %h with capture off for two transfers",
+                            12 + n, quick[n], slow[n]), quick[n] == slow[n]);
+    end
+    keyed_active = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1889,6 +2131,7 @@ module havre_gbb_tb;
     expect_equal("refused_count after status clear", s.refused_count, 0);
     expect_equal("overrun_count after the channel test", s.overrun_count, 0);
     check_result_burst();
+    check_smst_write_behind_fit();
   endtask
 
   // Fit results faster than the observable unit takes them. All 16 channels have their first
@@ -1950,6 +2193,79 @@ module havre_gbb_tb;
     end
     read_status(s);
     check_counts(s, 0, 0, 0, "after the result burst");
+  endtask
+
+  // SMST write to a channel that has just become inactive while its fit is still queued. Every
+  // channel has its epoch in word 250 of block 1, so the fits at 8 iterations run into block 2.
+  // Channel 15 is disabled from block 2 on, and its SMST word 3 (snapshot carrier phase) is
+  // written 0.4 to 0.9 us after block 2 starts, before its fit is done. The write is accepted,
+  // but the record of the block 1 epoch must still carry the snapshot's carrier phase, which
+  // stays at the phase loaded by the burst above (frequency 0, loops off).
+  // The contexts keep words 0 and 3 to 6 from the burst, so only the code state is written again.
+  // The host's word itself, which must be kept after the unit's last write of the row, cannot
+  // be read at the pins: the next epoch of the channel after it is enabled again restarts the
+  // smoothing and overwrites word 3 with its own snapshot.
+  localparam int STALE_WORD = 250;
+  localparam logic [63:0] STALE_DATA = 64'h0123_4567_89AB_CDEF;
+  localparam logic [63:0] BURST_PHASE = 64'h0000_0000_0800_0000;
+
+  task automatic check_smst_write_behind_fit();
+    status_t s;
+    logic [255:0] word;
+    realtime block_two_ns;
+    longint epoch_sample = BLOCK_SAMPLES + 8 * STALE_WORD + 2;
+
+    forget_channels(16'hFFFF);
+    word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+    word[CAPTURE_RUN] = 1'b0;
+    apply_config(word);
+    #(80000.0);
+    forget_channels(16'hFFFF);
+
+    pace_core(1'b1);
+    for (int c = 0; c < 16; c++) begin
+      logic [31:0] rate = (c < 8) ? L1_RATE * 4 : L5_TRAFFIC_RATE;
+      int chip = code_length(c) - int'((epoch_sample * longint'(rate)) >> 32);
+      for (int w = 1; w <= 2; w++) begin
+        write_indirect(TARGET_CTX, c * 16 + w, ctx_word(c, w, rate, 32'h0, chip, 32'd0, BURST_PHASE));
+      end
+      chan_first_offset[c] = real'(code_length(c) - chip) * 4294967296.0 / real'(rate);
+      chan_restart_first[c] = 1'b1;
+      chan_records[c] = 0;
+      chan_first_block_low[c] = 0;
+      chan_first_block_high[c] = 0;
+      chan_record_log[c].delete();
+    end
+    pace_core(1'b0);
+
+    time_shift = 0;
+    allowed_channels = 16'hFFFF;
+    word = put(make_config(16'hFFFF, 1'b1, TRAFFIC_PPS), FIT_ITERS, 4, 64'd8);
+    apply_config(keep_toggles(word));
+    wait_pps_rise(pps_rises, 200000.0);
+
+    // Channel 15 off from block 2, then the write just after block 2 starts
+    block_two_ns = time_of_block_end(3);
+    latch_at(time_of_block_end(2) + 10000.0, put(cfg_now, CH_ENABLE, 16, 64'h7FFF));
+    word = cfg_now;
+    word = put(word, CMD_TARGET, 2, 64'(TARGET_SMST));
+    word = put(word, CMD_ADDR, 9, 64'(15 * 16 + 3));
+    word = put(word, CMD_DATA, 64, STALE_DATA);
+    word[CMD_GO] = ~word[CMD_GO];
+    latch_at(block_two_ns + 700.0, word);
+    for (int c = 0; c < 16; c++) begin
+      wait_records(c, 1, 1.0e6);
+    end
+    #(20000.0);
+
+    expect_equal("SMST write behind the fit: records of channel 15", chan_records[15], 1);
+    if (chan_record_log[15].size() != 0) begin
+      expect_equal("SMST write behind the fit: carrier phase in channel 15's last record (its snapshot's)",
+                   record_phase(chan_record_log[15][0]), BURST_PHASE[47:16]);
+    end
+    read_status(s);
+    expect_equal("SMST write to the channel just disabled accepted: refused_count", s.refused_count, 0);
+    expect_equal("ch_active after channel 15 is disabled", s.ch_active, 16'h7FFF);
   endtask
 
   // The first dump after the reload must hold only the samples from capture start to the epoch
@@ -2196,6 +2512,8 @@ module havre_gbb_tb;
     expect_equal("no overrun at the nominal core clock", s.overrun_count, 0);
     check_epoch_wraps();
     check_overrun();
+    check_hatch_time_jumps();
+    check_hatch_wide_difference();
   endtask
 
   // Epoch snapshots across the second wrap and the week wrap. A time set given while capture is
@@ -2278,6 +2596,137 @@ module havre_gbb_tb;
     expect_equal("overrun_count after a status clear at the nominal core clock", s.overrun_count, 0);
     expect_true($sformatf("block_cycles %0d at most 4,352 after the clear", s.block_cycles), s.block_cycles <= 4352);
     expect_true($sformatf("block_cycles %0d measured again after the clear", s.block_cycles), s.block_cycles != 0);
+  endtask
+
+  // Hatch smoothing across the week wrap and a time set in operation. Channels 1 and 2 (L1) and
+  // 10 (L5) run open loop with fit_iters 0 on code rates that match their carrier frequencies
+  // (R0 + carr_freq / 1540 or / 115), so the smoothed code must stay within 4 units of 2^-16 chip
+  // of p_raw. Their first epochs come in second 604,799, the week wraps 20,000 samples later,
+  // and the time set comes between their second and third epochs.
+  localparam int HATCH_TOLERANCE = 4;
+  localparam longint WRAP_SET_SAMPLE = 39_980_000;
+  localparam longint JUMP_SECONDS = 327_869;
+  localparam longint JUMP_SAMPLE = 4_000_000;
+
+  task automatic check_hatch_time_jumps();
+    logic [255:0] word;
+    int channels [3] = '{1, 2, 10};
+    logic [31:0] rates [3] = '{L1_RATE, L1_RATE + 32'd139, L5_RATE - 32'd934};
+    logic [31:0] frequencies [3] = '{32'd0, 32'd214_748, -32'd107_374};
+    int chips [3] = '{946, 900, 9463};
+    int mask = 16'h0406;
+    arm_watchdog($realtime + 5.0e6);
+
+    word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+    word[CAPTURE_RUN] = 1'b0;
+    word = put(word, FIT_ITERS, 4, 64'd0);
+    word = put(word, HATCH_SHIFT, 4, 64'd3);
+    apply_config(word);
+    #(80000.0);
+    forget_channels(16'hFFFF);
+    pace_core(1'b1);
+    foreach (channels[n]) begin
+      setup_channel(channels[n], rates[n], frequencies[n], chips[n], 64'h0000_0000_0800_0000);
+      chan_records[channels[n]] = 0;
+      chan_record_log[channels[n]].delete();
+      chan_skip[channels[n]] = 1000;
+    end
+    pace_core(1'b0);
+
+    word = cfg_now;
+    word = put(word, TIME_SET_SAMPLE, 26, 64'(WRAP_SET_SAMPLE));
+    word = put(word, TIME_SET_SECONDS, 20, 64'(SECONDS_PER_WEEK - 1));
+    word[TIME_SET_GO] = ~word[TIME_SET_GO];
+    apply_config(word);
+    allowed_channels = mask;
+    word = put(cfg_now, CH_ENABLE, 16, 64'(mask));
+    word[CAPTURE_RUN] = 1'b1;
+    apply_config(word);
+    foreach (channels[n]) begin
+      wait_records(channels[n], 2, 2.0e6);
+    end
+
+    word = cfg_now;
+    word = put(word, TIME_SET_SAMPLE, 26, 64'(JUMP_SAMPLE));
+    word = put(word, TIME_SET_SECONDS, 20, 64'(JUMP_SECONDS));
+    word[TIME_SET_GO] = ~word[TIME_SET_GO];
+    apply_config(word);
+    foreach (channels[n]) begin
+      wait_records(channels[n], 3, 2.0e6);
+    end
+
+    foreach (channels[n]) begin
+      int c = channels[n];
+      longint seconds [3] = '{SECONDS_PER_WEEK - 1, 0, JUMP_SECONDS};
+      for (int i = 0; i < 3 && i < chan_record_log[c].size(); i++) begin
+        logic [191:0] record = chan_record_log[c][i];
+        longint gap = longint'(signed'(record_p_smooth(record) - record_p_raw(record)));
+        expect_equal($sformatf("Hatch across time jumps: channel %0d record %0d seconds", c, i + 1),
+                     record_time(record) / SAMPLES_PER_SECOND, seconds[i]);
+        expect_equal($sformatf("Hatch across time jumps: channel %0d record %0d restart", c, i + 1),
+                     record_restart(record), i == 0);
+        expect_true($sformatf("Hatch across time jumps: channel %0d record %0d p_smooth %h within %0d of p_raw %h",
+                              c, i + 1, record_p_smooth(record), HATCH_TOLERANCE, record_p_raw(record)),
+                    gap >= -HATCH_TOLERANCE && gap <= HATCH_TOLERANCE);
+      end
+    end
+  endtask
+
+  // Hatch difference beyond 2^31. Channel 3 runs open loop at 0.30 chip per sample, so the
+  // prediction from R0 falls about 940 chips short per epoch, and with hatch_shift 15 the
+  // smoothed code drifts away from p_raw (FITST d1 -32768, about -2 chips). At the 36th epoch
+  // p_pred lies just below 2^31 and p_raw - p_pred just below -2^31. The bench forms each
+  // record's p_smooth from the one before it, with the difference taken modulo 2^32, signed,
+  // and then shifted, and dT from the samples between the two records.
+  localparam int WIDE_CHANNEL = 3;
+  localparam logic [31:0] WIDE_RATE = 32'h4D9A_C000;
+  localparam int WIDE_CHIP = 1000;
+  localparam logic [31:0] WIDE_FREQUENCY = 32'h0010_0000;
+  localparam int WIDE_SHIFT = 15;
+  localparam int WIDE_RECORDS = 37;
+  localparam longint L1_CARRIER_RATIO = 10_894;
+
+  task automatic check_hatch_wide_difference();
+    logic [255:0] word;
+    bit reached = 1'b0;
+    arm_watchdog($realtime + 6.0e6);
+
+    word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+    word[CAPTURE_RUN] = 1'b0;
+    word = put(word, FIT_ITERS, 4, 64'd0);
+    word = put(word, HATCH_SHIFT, 4, 64'(WIDE_SHIFT));
+    apply_config(word);
+    #(80000.0);
+    forget_channels(16'hFFFF);
+    pace_core(1'b1);
+    setup_channel(WIDE_CHANNEL, WIDE_RATE, WIDE_FREQUENCY, WIDE_CHIP, 64'h0000_0000_0800_0000);
+    write_indirect(TARGET_FITST, WIDE_CHANNEL * 16, {16'd16384, 16'd0, 16'h8000, 16'd0});
+    pace_core(1'b0);
+    chan_records[WIDE_CHANNEL] = 0;
+    chan_record_log[WIDE_CHANNEL].delete();
+    allowed_channels = 1 << WIDE_CHANNEL;
+    word = put(cfg_now, CH_ENABLE, 16, 64'(allowed_channels));
+    word[CAPTURE_RUN] = 1'b1;
+    apply_config(word);
+    wait_records(WIDE_CHANNEL, WIDE_RECORDS, 4.0e6);
+
+    for (int i = 1; i < chan_record_log[WIDE_CHANNEL].size(); i++) begin
+      logic [191:0] previous = chan_record_log[WIDE_CHANNEL][i - 1];
+      logic [191:0] record = chan_record_log[WIDE_CHANNEL][i];
+      longint samples = record_time(record) - record_time(previous);
+      longint phase_step = longint'(signed'(record_phase(record) - record_phase(previous)));
+      logic [31:0] predicted = 32'(longint'(record_p_smooth(previous)) + ((samples * longint'(L1_RATE)) >>> 16)
+                                   - (longint'(1023) <<< 16) + ((phase_step * L1_CARRIER_RATIO) >>> 24));
+      logic [31:0] difference = record_p_raw(record) - predicted;
+      logic [31:0] expected = predicted + 32'(signed'(difference) >>> WIDE_SHIFT);
+      longint full = longint'(signed'(record_p_raw(record))) - longint'(signed'(predicted));
+      if (full < -(longint'(1) <<< 31) || full >= (longint'(1) <<< 31)) begin
+        reached = 1'b1;
+      end
+      expect_equal($sformatf("Hatch difference modulo 2^32: record %0d p_smooth (p_raw %h, p_pred %h)", i + 1,
+                             record_p_raw(record), predicted), record_p_smooth(record), expected);
+    end
+    expect_true("Hatch difference modulo 2^32: some p_raw - p_pred lies outside 32 bits", reached);
   endtask
 
   task automatic clear_status();
@@ -2423,7 +2872,10 @@ module havre_gbb_tb;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     case (test_name)
       "workload": run_case("workload", 1'b1);
-      "single": run_case("single", 1'b0);
+      "single": begin
+        run_case("single", 1'b0);
+        check_fit_rays();
+      end
       "reset_core": test_reset_core();
       "reset_capture": test_reset_capture();
       "reset_die": test_reset_die();
