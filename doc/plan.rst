@@ -296,17 +296,16 @@ Iteration, with parameters ``a1, a2`` (16-bit) and ``d1, d2`` (16-bit):
 The step D solves A (D / 2^S) = b with S = [14, 7, 14, 7], since the
 columns of J are the model's slopes per 2^-14 of amplitude and per 2^-7 chip
 of delay. The solver first scales the system so that every diagonal lies
-between 2^14 and 2^16, then eliminates in the order a1, a2, d1, d2
-(columns 0, 2, 1, 3 of J, which we call pivots 0 to 3) and substitutes
-back:
+between 2^14 and 2^16, then eliminates in the order of the columns, a1, d1,
+a2, d2 (pivots 0 to 3), substitutes back and updates the parameters:
 
 .. code-block:: text
 
    h_i = (bitlen(A_ii) + 1) >> 1
    g   = max(-8, max_i(bitlen(b_i < 0 ? ~b_i : b_i) - h_i))
    h_i = max(h_i, max_j(h_j) - 10)
-   W_pq = A_ij * 2^(16 - h_i - h_j) ; c_p = b_i * 2^(16 - h_i - g)
-          (i, j the columns of pivots p <= q, floored where the count is negative)
+   W_ij = A_ij * 2^(16 - h_i - h_j) ; c_i = b_i * 2^(16 - h_i - g)
+          (i <= j, floored where the count is negative)
    for k in 0..3:
        (R, e) = recip(W_kk)
        for i in k+1..3:
@@ -317,40 +316,87 @@ back:
        c_k = sat22((c_k * R) >>> (e - 6))
    for k in 2, 1, 0:
        for j in 3 down to k+1: c_k = sat22(c_k - ((W_kj * c_j) >>> 13))
-   D_i = sat16(c_p * 2^(S_i + g - h_i - 14)) >>> fit_damp   (floored, i the column of pivot p)
-   a1 += D_0 ; d1 += D_1 ; a2 += D_2 ; d2 += D_3   (each saturated to 16 bits)
+   E_i = sat16(c_i * 2^(S_i + g - h_i - 14))     (floored)
+   E_1 = clamp(E_1, -512, 512) ; E_3 = clamp(E_3, -512, 512)
+   D_i = E_i >>> fit_damp
+   if R of pivot 2 is 0: d2 = sat16(d1 - o)    (d1 before its update)
+   else:                 d2 = sat16(d2 + D_3)
+   a1 = sat16(a1 + D_0) ; d1 = sat14(d1 + D_1) ; a2 = sat16(a2 + D_2)
 
-``recip(x)`` is (0, 0) for x < 2^11. Otherwise ``e = bitlen(x) - 1`` and
+``recip(x)`` is (0, 0) for x < 2^9. Otherwise ``e = bitlen(x) - 1`` and
 ``R = floor(2^15 / (x >> (e - 7)))``, the table value of the 8-bit mantissa,
 so that ``R * 2^-(e+8)`` is 1/x to within 1/128. ``satN`` saturates to the
-N-bit two's complement range. ``l`` carries 13 fraction
-bits and ``c`` ends with 14, in the scaled units. With R = 0 the factors and
-``c_k`` are 0, so a pivot below 2^11 leaves its parameter unchanged in that
-iteration and reduces no other row. Every product is exact before its shift,
-and the vector's saturation makes the order of its updates part of the rule.
+N-bit two's complement range, and ``o = round_half_away(3 * 2^14 / (TAPS-1))``
+is 1.5 tap spacings (8,192 at TAPS = 7). ``l`` carries 13 fraction bits and
+``c`` ends with 14, in the scaled units. With R = 0 the factors and ``c_k``
+are 0, so a pivot below 2^9 leaves its parameter unchanged in that iteration
+and reduces no other row. Every product is exact before its shift, and the
+vector's saturation makes the order of its updates part of the rule.
 
-Note what the pivot limit does. With a piecewise-linear shape such as the
-triangle, two rays whose peaks and feet fall between the same pair of taps
-give dependent columns, so the taps do not determine the delays. The delay
-pivots then fall to the rounding of the solve, below 2^11, and
-the amplitudes take the whole step while both delays stay. In the same way
-the limit on ``h`` keeps a column that is over 2^20 weaker than the
-strongest from being scaled up, so the delay of a ray whose amplitude has
-gone to nearly 0 stays put instead of running to the end of its range. The
-floored reciprocal solves a system whose pivots are up to 1/128 larger,
-which only shortens a step.
+With a piecewise-linear shape such as the triangle, two rays whose peaks and
+feet fall between the same pair of taps give nearly dependent columns, and
+the order of elimination decides which parameter gives way. Since d1 is
+eliminated right after a1, the direct ray's delay stays determined and takes
+the step that the taps call for, while the reflection's amplitude is the
+pivot that drops below 2^9. A dropped a2 pivot means that the taps cannot
+tell the reflection from the direct ray, so we move d2 to 1.5 tap spacings
+behind d1, where its column is independent of the direct ray's, and the next
+iteration fits the reflection afresh or lets its amplitude fall away. The
+limit of 512 (1/32 chip) on a delay step keeps a poorly determined step from
+throwing a ray out of its tap interval, and eight iterations can still move
+a delay by a quarter chip per epoch. d1 saturates at half a chip, which
+leaves room for the largest offset at which the DLL holds the direct ray
+beside a reflection (0.41 chip for a reflection of 0.9 amplitude 1 chip late
+at TAPS = 9). Much further out the direct ray leaves the taps, its columns
+are zero, and d1 would stay there once a signal returns. The limit on ``h``
+keeps a column that is over 2^20 weaker than the strongest from being scaled
+up. The floored reciprocal solves a system whose pivots are up to 1/128
+larger, which only shortens a step.
 
-As an example, take the triangle of 16,384 at entry 256 falling to 0 at
-entries 128 and 384 in SHAPE, and one L1 channel on a noiseless signal: the
-direct ray, a reflection of half its amplitude 0.4 chip later, carrier
+The accuracy of the fit is given for two kinds of input, with ``fit_iters``
+8 and ``fit_damp`` 0, as the largest error of d1 in every fit from the tenth
+on. With the tracking loops closed, the DLL holds the direct ray where its
+early and late taps balance, which beside a reflection is off the code
+phase. We model this with the stored triangle itself: the tap sums are
+``round(3000 * (T(tau_k - d) + r * T(tau_k - d + x)))`` with ``T`` the
+triangle of height 1 and half-width 1 chip, a reflection of amplitude r
+arriving x chip later, and the direct ray at the balance point d. The
+reflections are 0.5 at 0.4 chip, 0.3 at 0.6 and 0.2 at 0.3 (d = 2,185, 1,638
+and 819 at TAPS = 7), and a fourth case has the direct ray alone, placed 0.05
+chip (819) off the code phase. Every case runs from the two starts
+{a1, a2, d1, d2} = {16384, 1024, 0, -3000} and {16384, 0, 0, -6554}.
+
+With the loops open, take the triangle of 16,384 at entry 256 falling to 0
+at entries 128 and 384 in SHAPE, and one L1 channel on a noiseless signal:
+the direct ray, a reflection of half its amplitude 0.4 chip later, carrier
 frequency 0 and phase 0.02 cycle. The context holds the direct ray's code
-phase and rate, every loop shift is 0, ``fit_iters`` is 8, ``fit_damp`` is 0
-and FITST word 0 starts at a1 16,384, a2 1,024, d1 0, d2 -3,000. Both rays
-then lie in one tap interval, and in every record from the tenth on
-``|d1|`` is at most 491 (0.03 chip), so ``p_raw`` is within 0.03 chip of
-the direct ray. The model gives d1 = 0 in every record, as it does with the
-reflection at 0.3 of the amplitude 0.6 chip late and at 0.2 of it 0.3 chip
-late.
+phase and rate, every loop shift is 0, and FITST word 0 starts at a1 16,384,
+a2 1,024, d1 0, d2 -3,000. Both rays then lie in one tap interval, and
+``p_raw`` is within 0.08 chip (1,310) of the direct ray in every record from
+the tenth on. The reflections of 0.3 of the amplitude 0.6 chip late and of 0.2
+of it 0.3 chip late are run in the same way.
+
+====================================== ======= =================
+Input                                  Model   Limit
+====================================== ======= =================
+Loops closed, TAPS = 7                 198     327 (0.02 chip)
+Loops closed, TAPS = 9 and 11          931     983 (0.06 chip)
+Loops open, 0.5 at 0.4 chip            1,169   1,310 (0.08 chip)
+Loops open, 0.3 at 0.6 and 0.2 at 0.3  1,528   1,638 (0.10 chip)
+====================================== ======= =================
+
+Errors are in units of 2^-14 chip. The open-loop figures are larger because
+the tap sums of a 2-bit signal do not have the shape of the stored triangle.
+The quantizer clips the sum of the two rays, and against the triangle the
+least-squares residual of the half-amplitude example's tap sums is about a
+fifth lower at d1 = -1,250 than at d1 = 0 and nearly flat in between, so a
+solve that minimizes it settles there. The worst closed-loop case at TAPS = 9
+is the reflection of 0.2 at 0.3 chip from the start with a2 = 0.
+
+Without a signal the fit follows the noise, so d1 soon reaches its limit of
+half a chip and d2 wanders until the a2 pivot drops. Because d1 stays on the
+taps, the fit finds the direct ray again when the signal returns, more slowly
+than from a fresh start (typically within ten to twenty epochs).
 
 A pass of the shape reader begins with one lead-in slot. In each slot the
 position of the next slot's tap and ray is computed and registered, and the
@@ -367,7 +413,9 @@ that join two phases are registered a cycle ahead, apart from the phase bits
 that select the accumulators.
 
 The solver copies the 14 sums in steps 2 to 6 of its run, one phase of the
-three lanes per step, before the next pass overwrites them. The exponents
+three lanes per step, before the next pass overwrites them. Phase 4 is
+copied second, because the first factor needs A01 in step 5, and its sums
+are complete from step 2 on. The exponents
 ``h``, limited, and the length of each ``b`` less its own ``h`` are
 registered in the start cycle, ``g`` in step 2, and each lane shifts its
 entry by the sum of two exponents. The length of a negative ``b`` is that of
@@ -386,25 +434,27 @@ that this update reads. The reciprocal takes two stages of its own, the
 pivot's exponent and mantissa and then the table, so a pivot is read two
 steps before its first product. The elimination issues in steps 5 to 33 and
 the back substitution in steps 37 to 45, and the steps leave in the order
-d2, d1, a2, a1 in steps 37, 41, 45 and 49, each with its shift count
-registered a step ahead. Each parameter update takes three
-cycles after its ``D_i``: the parameter is picked, the saturated sum is
-registered, and it is written back. The context goes back to the shape
-reader once d1 is written, two cycles after the d1 step, because a pass
-takes both delays at its start but picks a1 and a2 only 8 and 10 cycles
-later, after their writes. After its last iteration the context waits for
-the write of a1 and then stores FITST word 0.
+d2, a2, d1, a1 in steps 37, 41, 45 and 49, each with its shift count
+registered a step ahead. The a2 pivot's reciprocal is looked up in step 22.
+When it is 0, the d2 step carries -o and is added to d1, which is still the
+iteration's own value since d1 is written two steps later. Each parameter
+update takes three cycles after its ``D_i``: the parameter is picked, the
+saturated sum is registered, and it is written back. The context goes back
+to the shape reader once d1 is written, two cycles after the d1 step,
+because a pass takes both delays at its start but picks a1 only 8 cycles
+later, after its write. After its last iteration the context waits for the
+write of a1 and then stores FITST word 0.
 
 Budget: each context loops from one pass of the shape reader to its next.
 The loop takes the pass of 5 x TAPS + 1 slots, 15 cycles of pipeline from
-the last read to the complete sums, and 44 cycles for the solve up to the
-write of d1 and the change of state. At TAPS = 7 that is 36 + 15 + 44 = 95
-cycles. The solver takes passes at least 49 cycles apart, so the two
-contexts' passes cannot repeat faster than every 98 cycles, and that is the
-loop at TAPS = 7. At TAPS = 9 and 11 the context's own chain is longer (105
-and 115 cycles). The two contexts run their loops side by side, and the
-last iteration adds 8 cycles for the writes of a2 and a1, so a channel
-takes F = 8 x 98 / 2 + 40 + 8 = 440 cycles at 8 iterations. With all 16
+the last read to the complete sums, and 48 cycles for the solve up to the
+write of d1 and the change of state. At TAPS = 7 that is 36 + 15 + 48 = 99
+cycles, one more than the 98 at which the solver's spacing of 49 cycles
+would let the two contexts' passes repeat, so the context's own chain sets
+the loop at every TAPS (109 and 119 cycles at TAPS = 9 and 11). The two
+contexts run their loops side by side, and the last iteration adds 4 cycles
+for the write of a1, so a channel takes F = 8 x 99 / 2 + 40 + 4 = 440
+cycles at 8 iterations. With all 16
 epochs in one block the first dump leads the last by about 3,585 cycles,
 and the last fit ends 16 x 440 - 3,585 = 3,455 cycles after the last dump,
 against the host's limit of 4,800.
@@ -412,15 +462,15 @@ against the host's limit of 4,800.
 ==== ============ ========== ==========
 TAPS Context loop F (cycles) Fit window
 ==== ============ ========== ==========
-7    98           440        3,455
-9    105          468        3,903
-11   115          508        4,543
+7    99           440        3,455
+9    109          480        4,095
+11   119          520        4,735
 ==== ============ ========== ==========
 
-Every TAPS that the architecture accepts fits, TAPS = 11 with 257 cycles of
-margin, TAPS = 9 with 897 and TAPS = 7 with 1,345. The schedule leaves out
+Every TAPS that the architecture accepts fits, TAPS = 11 with 65 cycles of
+margin, TAPS = 9 with 705 and TAPS = 7 with 1,345. The schedule leaves out
 any wait of the fit's reads on the sum port, which weighs more as TAPS
-grows. The testbench's workload measures a fit window of 3,197 cycles at
+grows. The testbench's workload measures a fit window of 3,245 cycles at
 TAPS = 7.
 
 Observable unit

@@ -8,10 +8,10 @@ CHANNELS = 16
 WORDS_PER_SLOT = 256
 CONTEXT_SWITCH = 16
 PIPELINE = 15
-SOLVE = 44
+SOLVE = 48
 SOLVER_SPACING = 49
 FINISH = 40
-LAST_ROWS = 8
+LAST_ROWS = 4
 LIMIT = 4800
 
 
@@ -24,7 +24,7 @@ def window(taps, iterations, slot_cycles):
     read_pass = 5 * taps + 1
 
     # The other context's pass, or the solver's spacing of the passes, may outlast a loop.
-    # A loop ends when d1 is written, and the last one waits for a2 and a1 as well.
+    # A loop ends when d1 is written, and the last one waits for a1 as well.
     loop = max(read_pass + PIPELINE + SOLVE, 2 * max(read_pass, SOLVER_SPACING))
     service = iterations * loop / 2 + FINISH + LAST_ROWS
     return loop, service, CHANNELS * service - dump_spread(slot_cycles)

@@ -480,12 +480,13 @@ class Receiver:
         self.records.append(record)
 
 
-# Fit solve: scaled system, pivots in the order a1, a2, d1, d2
-SOLVE_ORDER = (0, 2, 1, 3)
+# Fit solve: scaled system, pivots in the order a1, d1, a2, d2 (the columns of the Jacobian)
 PARAMETER_SCALES = (14, 7, 14, 7)
 SCALED_ONE = 16
 SCALE_RANGE = 10
-PIVOT_MIN = 1 << 11
+PIVOT_MIN = 1 << 9
+DELAY_STEP_LIMIT = 512
+DIRECT_DELAY_BITS = 14
 FACTOR_BITS = 13
 STEP_BITS = 14
 FACTOR_WIDTH = 18
@@ -506,8 +507,14 @@ def reciprocal(pivot):
     return (1 << 15) // (pivot >> (exponent - 7)), exponent
 
 
+def reflection_offset(taps):
+    """Distance from d1 at which d2 restarts, 1.5 tap spacings in 2^-14 chip."""
+    return round_half_away(3 << 14, taps - 1)
+
+
 def solve(normal, right):
-    """Steps (a1, d1, a2, d2) from the normal equations A D = b, as the solver computes them."""
+    """Steps (a1, d1, a2, d2) from the normal equations A D = b, as the solver computes them,
+    and whether the a2 pivot was dropped."""
     # The length of b leaves out the sign (~b for negative b). g takes the exponents before a
     # column is limited to 2^SCALE_RANGE below the strongest one.
     half = [(normal[i][i].bit_length() + 1) >> 1 for i in range(4)]
@@ -516,19 +523,18 @@ def solve(normal, right):
     half = [max(value, top - SCALE_RANGE) for value in half]
 
     # Scaled system, diagonals below 2^16
-    order = SOLVE_ORDER
     matrix = [[0] * 4 for _ in range(4)]
     vector = [0] * 4
-    for p in range(4):
-        i = order[p]
-        vector[p] = scale_by(right[i], SCALED_ONE - half[i] - common)
-        for q in range(p, 4):
-            j = order[q]
-            matrix[p][q] = scale_by(normal[i][j], SCALED_ONE - half[i] - half[j])
+    for i in range(4):
+        vector[i] = scale_by(right[i], SCALED_ONE - half[i] - common)
+        for j in range(i, 4):
+            matrix[i][j] = scale_by(normal[i][j], SCALED_ONE - half[i] - half[j])
 
     # Elimination. Each factor replaces the entry it came from.
     for k in range(4):
         recip, exponent = reciprocal(matrix[k][k])
+        if k == 2:
+            reflection_lost = recip == 0
         for i in range(k + 1, 4):
             factor = saturate((matrix[k][i] * recip) >> (exponent - 5), FACTOR_WIDTH) if recip else 0
             for j in range(i, 4):
@@ -543,11 +549,12 @@ def solve(normal, right):
             vector[k] = saturate(vector[k] - ((matrix[k][j] * vector[j]) >> FACTOR_BITS), VECTOR_WIDTH)
 
     step = [0] * 4
-    for p in range(4):
-        i = order[p]
+    for i in range(4):
         count = PARAMETER_SCALES[i] + common - half[i] - STEP_BITS
-        step[i] = saturate(scale_by(vector[p], count), 16)
-    return step
+        step[i] = saturate(scale_by(vector[i], count), 16)
+    for i in (1, 3):
+        step[i] = max(-DELAY_STEP_LIMIT, min(DELAY_STEP_LIMIT, step[i]))
+    return step, reflection_lost
 
 
 def fit_channel(shape, positions, sums_i, centre, start, iterations, damp):
@@ -588,11 +595,17 @@ def fit_channel(shape, positions, sums_i, centre, start, iterations, damp):
             for j in range(4):
                 normal[i][j] = sum(jacobian[k][i] * jacobian[k][j] for k in range(taps))
 
-        step = [value >> damp for value in solve(normal, right)]
+        # A dropped a2 pivot restarts the reflection behind the direct ray, and d1 is held
+        # within 0.5 chip of the code phase, so that neither ray stays off the taps for good
+        solution, reflection_lost = solve(normal, right)
+        step = [value >> damp for value in solution]
+        if reflection_lost:
+            d2 = saturate(d1 - reflection_offset(taps), 16)
+        else:
+            d2 = saturate(d2 + step[3], 16)
         a1 = saturate(a1 + step[0], 16)
-        d1 = saturate(d1 + step[1], 16)
+        d1 = saturate(d1 + step[1], DIRECT_DELAY_BITS)
         a2 = saturate(a2 + step[2], 16)
-        d2 = saturate(d2 + step[3], 16)
     return d1, d2, a1, a2
 
 

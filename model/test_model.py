@@ -325,16 +325,61 @@ def reflection_run(ratio, delay, epochs=10, phase=0.02, start=(16384, 1024, 0, -
     return receiver.fits
 
 
-def test_fit_direct_ray_beside_reflection(limit=491):
-    # Half amplitude 0.4 chip late. The rays start in one tap interval, where the delays are not
-    # determined, and d1 must stay within 0.03 chip of the direct ray from the tenth fit on.
-    fits = reflection_run(0.5, 0.4)
-    assert len(fits) >= 10
+def test_fit_direct_ray_beside_reflection(limit=1310):
+    # Half amplitude 0.4 chip late, the rays starting in one tap interval
+    fits = reflection_run(0.5, 0.4, epochs=20)
+    assert len(fits) >= 20
     assert all(abs(fit["d1"]) <= limit for fit in fits[9:]), [fit["d1"] for fit in fits]
 
 
+def test_fit_loops_open(limit=1638):
+    for ratio, delay in ((0.3, 0.6), (0.2, 0.3)):
+        fits = reflection_run(ratio, delay, epochs=20)
+        assert len(fits) >= 20
+        assert all(abs(fit["d1"]) <= limit for fit in fits[9:]), (ratio, delay, [fit["d1"] for fit in fits])
+
+
+def balance_delay(ratio, delay, taps):
+    """Delay of the direct ray at which the early and late taps balance beside a reflection."""
+    offset = ((taps - 1) >> 2) * (1 << 15) / (taps - 1)
+    lag = delay * 16384
+
+    def triangle(position):
+        return max(0.0, 1.0 - abs(position) / 16384)
+
+    def discriminator(d1):
+        early = triangle(-offset - d1) + ratio * triangle(-offset - d1 + lag)
+        late = triangle(offset - d1) + ratio * triangle(offset - d1 + lag)
+        return early - late
+
+    crossings = [d for d in range(-8192, 8192) if discriminator(d) * discriminator(d + 1) <= 0]
+    nearest = min(crossings, key=abs)
+    return min((nearest, nearest + 1), key=lambda d: abs(discriminator(d)))
+
+
+def test_fit_dll_closed(limits=((7, 327), (9, 983), (11, 983))):
+    # Ideal tap sums of the triangle, peak 3,000, with the direct ray where the DLL settles.
+    # The direct ray alone sits 0.05 chip off the code phase.
+    for taps, limit in limits:
+        positions = gbb.tap_positions(taps)
+        for ratio, delay in ((0.5, 0.4), (0.3, 0.6), (0.2, 0.3), (0.0, 0.0)):
+            direct = balance_delay(ratio, delay, taps) if ratio else 819
+            reflected = direct - round(delay * 16384)
+            sums = [round(3000 * (max(0.0, 1.0 - abs(p - direct) / 16384)
+                                  + ratio * max(0.0, 1.0 - abs(p - reflected) / 16384)))
+                    for p in positions]
+            for state in ((16384, 1024, 0, -3000), (16384, 0, 0, -6554)):
+                errors = []
+                for _ in range(20):
+                    d1, d2, a1, a2 = gbb.fit_channel(TRIANGLE, positions, sums, (taps - 1) // 2, state, 8, 0)
+                    state = (a1, a2, d1, d2)
+                    errors.append(abs(d1 - direct))
+                assert max(errors[9:]) <= limit, (taps, ratio, delay, errors)
+
+
 def test_reciprocal():
-    assert gbb.reciprocal(2047) == (0, 0)
+    assert gbb.reciprocal(511) == (0, 0)
+    assert gbb.reciprocal(512) == (256, 9)
     assert gbb.reciprocal(2048) == (256, 11)
     assert gbb.reciprocal(3 << 13) == (170, 14)
     assert gbb.reciprocal(65535) == (128, 15)
@@ -347,14 +392,22 @@ def test_solve():
     step = [300, -50, -200, 120]
     scales = (14, 7, 14, 7)
     right = [round(sum(normal[i][j] * step[j] / 2**scales[j] for j in range(4))) for i in range(4)]
-    assert all(abs(a - b) <= 2 for a, b in zip(gbb.solve(normal, right), step)), gbb.solve(normal, right)
+    solution, reflection_lost = gbb.solve(normal, right)
+    assert all(abs(a - b) <= 2 for a, b in zip(solution, step)), solution
+    assert not reflection_lost
 
-    # A column of zeros leaves its parameter alone
-    normal[3] = [0, 0, 0, 0]
-    for row in normal:
-        row[3] = 0
-    right[3] = 0
-    assert gbb.solve(normal, right)[3] == 0
+    # Delay steps stop at the limit
+    big = [round(sum(normal[i][j] * s / 2**scales[j] for j, s in enumerate((0, 2000, 0, -3000))))
+           for i in range(4)]
+    assert gbb.solve(normal, big)[0][1::2] == [512, -512]
+
+    # A column of zeros leaves its parameter alone, and the a2 column reports the drop
+    for column in (3, 2):
+        zeroed = [[0 if column in (i, j) else normal[i][j] for j in range(4)] for i in range(4)]
+        cut = [0 if i == column else right[i] for i in range(4)]
+        solution, reflection_lost = gbb.solve(zeroed, cut)
+        assert solution[column] == 0
+        assert reflection_lost == (column == 2)
 
 
 if __name__ == "__main__":

@@ -141,13 +141,15 @@ module gbb_fit
   assign return_signed = load_neg ? -25'($signed(return_i)) : 25'($signed(return_i));
   assign return_measured = 16'($signed(return_signed) >>> load_shift);
 
-  function automatic logic signed [15:0] add_saturate(logic signed [15:0] x, logic signed [15:0] y);
+  // The sum saturates at limit and at -limit - 1
+  function automatic logic signed [15:0] add_saturate(logic signed [15:0] x, logic signed [15:0] y,
+                                                      logic signed [16:0] limit);
     logic signed [16:0] total;
     total = 17'(x) + 17'(y);
-    if (total > 17'sd32767)
-      return 16'sh7fff;
-    else if (total < -17'sd32768)
-      return 16'sh8000;
+    if (total > limit)
+      return limit[15:0];
+    else if (total < ~limit)
+      return ~limit[15:0];
     else
       return total[15:0];
   endfunction
@@ -228,6 +230,7 @@ module gbb_fit
   logic               solve_ctx;
   logic               delta_valid;
   logic [1:0]         delta_row;
+  logic               delta_relocate;
   logic signed [15:0] delta;
   logic               delays_written;
   logic               solve_done;
@@ -241,9 +244,9 @@ module gbb_fit
   end
 
   assign acc_start = acc_ready && (ctx_state[acc_pick] == CTX_WAIT_SUMS);
-  // The rows land in the order d2, d1, a2, a1, 4 cycles apart. The next pass may start once d1
-  // has landed, because the shape reader takes the delays at its start and a1 and a2 only 8 and
-  // 10 cycles later, after their writes. The last iteration waits for a1 before the store.
+  // The rows land in the order d2, a2, d1, a1, 4 cycles apart. The next pass may start once d1
+  // has landed, because the shape reader takes the delays at its start and a1 only 8 cycles
+  // later, after its write. The last iteration waits for a1 before the store.
   logic               update_valid;
   logic [1:0]         update_row;
   logic               update_ctx;
@@ -283,6 +286,7 @@ module gbb_fit
     .fit_damp(fit_damp),
     .delta_valid(delta_valid),
     .delta_row(delta_row),
+    .delta_relocate(delta_relocate),
     .delta(delta)
   );
 
@@ -338,17 +342,19 @@ module gbb_fit
   // the cycle after, so that the select, the add and the write to the eight context
   // registers are three paths. The solver holds delta for 4 cycles. Each row updates
   // another register, so a row never reads the one that the row before it is still
-  // writing.
+  // writing. A relocated d2 row adds its offset to d1, which is still the iteration's own value
+  // because d1 lands two rows later.
   logic               sum_valid;
   logic signed [15:0] selected;
   logic signed [15:0] current;
+  logic signed [16:0] row_limit;
 
   always_comb begin
     case (delta_row)
       2'd0: selected = ctx_a1[solve_ctx];
       2'd1: selected = ctx_d1[solve_ctx];
       2'd2: selected = ctx_a2[solve_ctx];
-      default: selected = ctx_d2[solve_ctx];
+      default: selected = delta_relocate ? ctx_d1[solve_ctx] : ctx_d2[solve_ctx];
     endcase
   end
 
@@ -362,6 +368,10 @@ module gbb_fit
     end
   end
 
+  // d1 is held to 14 bits. Without a signal it would otherwise wander off the taps, where its
+  // columns are zero and it stays once the signal returns.
+  assign row_limit = (update_row == 2'd1) ? 17'sd8191 : 17'sd32767;
+
   always_ff @(posedge gated_clk) begin
     if (delta_valid) begin
       current <= selected;
@@ -369,7 +379,7 @@ module gbb_fit
       update_ctx <= solve_ctx;
     end
     if (sum_valid)
-      update_value <= add_saturate(current, delta);
+      update_value <= add_saturate(current, delta, row_limit);
   end
 
   // Context data, on the gated clock

@@ -1,13 +1,16 @@
 // Fit normal-equation solve
 // The solver takes the sums of a pass as the accumulator finishes them and copies them over 5
 // cycles into a scaled system, each row and column shifted by the half exponent of its diagonal.
-// It then eliminates in the order a1, a2, d1, d2 and substitutes back, 32 products on one
-// pipelined 22x18 multiplier, and hands out the steps of d2, d1, a2 and a1, 4 cycles apart. Each
-// pivot's reciprocal comes from the table of its 8-bit mantissa, and a pivot below 2^11 counts as
-// zero, so that parameter keeps its value.
+// It then eliminates in the order a1, d1, a2, d2 and substitutes back, 32 products on one
+// pipelined 22x18 multiplier, and hands out the steps of d2, a2, d1 and a1, 4 cycles apart, with
+// the delay steps limited to 512. Each pivot's reciprocal comes from the table of its 8-bit
+// mantissa, and a pivot below 2^9 counts as zero, so that parameter keeps its value. A dropped a2
+// pivot turns the d2 step into the reflection offset, which the fit adds to d1 in place of d2.
 `default_nettype none
 
-module gbb_fit_solve (
+module gbb_fit_solve
+  import gbb_pkg::*;
+(
   input  wire                      clk,
   input  wire                      rst_n,
   input  wire                      start,
@@ -15,8 +18,12 @@ module gbb_fit_solve (
   input  wire       [1:0]          fit_damp,
   output logic                     delta_valid,
   output logic      [1:0]          delta_row,
+  output logic                     delta_relocate,
   output logic signed [15:0]       delta
 );
+
+  // d2 restarts 1.5 tap spacings behind d1
+  localparam logic signed [15:0] REFLECTION_OFFSET = 16'(round_div(longint'(3) << 14, longint'(TAPS) - 1));
 
   // Reciprocal table, R = floor(2^15 / mt) for mt = 128..255
   typedef logic [127:0][8:0] recip_table_t;
@@ -56,19 +63,19 @@ module gbb_fit_solve (
       step <= step + 6'd1;
   end
 
-  // Exponents, by pivot: 0 a1, 1 a2, 2 d1, 3 d2
+  // Exponents, by pivot: 0 a1, 1 d1, 2 a2, 3 d2
   // The diagonals sit in phases 0 and 2 of lanes 0 and 1, the b sums in phases 1 and 3
   logic [39:0] diagonal_sum [4];
   logic [39:0] right_sum [4];
 
   always_comb begin
     diagonal_sum[0] = sums[1][0];
-    diagonal_sum[1] = sums[1][2];
-    diagonal_sum[2] = sums[0][0];
+    diagonal_sum[1] = sums[0][0];
+    diagonal_sum[2] = sums[1][2];
     diagonal_sum[3] = sums[0][2];
     right_sum[0] = sums[1][1];
-    right_sum[1] = sums[1][3];
-    right_sum[2] = sums[0][1];
+    right_sum[1] = sums[0][1];
+    right_sum[2] = sums[1][3];
     right_sum[3] = sums[0][3];
   end
 
@@ -117,7 +124,9 @@ module gbb_fit_solve (
   // Scaled copy, one phase of the three lanes per step
   // An entry is shifted right by the sum of its two exponents less 16, a left shift where that
   // is negative. The shifter works on the sum times 2^24, so its count (sum + 8) is never negative.
-  // Lane 0 copies A11 b1 A33 b3 A13, lane 1 A00 b0 A22 b2 A01, lane 2 A02 A03 A12 A23.
+  // Lane 0 copies A11 b1 A33 b3 A13, lane 1 A00 b0 A22 b2 A01, lane 2 A02 A03 A12 A23. Phase 4
+  // is copied in step 3, after phase 0, because the first factor needs A01 in step 5 and the sums
+  // of phase 4 are complete from step 2 on.
   logic        [2:0]  copy_phase;
   logic        [4:0]  copy_first [3];
   logic        [5:0]  copy_second [3];
@@ -125,7 +134,15 @@ module gbb_fit_solve (
   logic        [39:0] copy_raw [3];
   logic signed [16:0] copy_value [3];
 
-  assign copy_phase = 3'(step - 6'd2);
+  always_comb begin
+    case (step)
+      6'd3: copy_phase = 3'd4;
+      6'd4: copy_phase = 3'd1;
+      6'd5: copy_phase = 3'd2;
+      6'd6: copy_phase = 3'd3;
+      default: copy_phase = 3'd0;
+    endcase
+  end
 
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
@@ -134,28 +151,28 @@ module gbb_fit_solve (
     end
     case (copy_phase)
       3'd0: begin
-        copy_first[0] = half[2]; copy_second[0] = 6'(half[2]) + 6'd8;
+        copy_first[0] = half[1]; copy_second[0] = 6'(half[1]) + 6'd8;
         copy_first[1] = half[0]; copy_second[1] = 6'(half[0]) + 6'd8;
-        copy_first[2] = half[0]; copy_second[2] = 6'(half[1]) + 6'd8;
+        copy_first[2] = half[0]; copy_second[2] = 6'(half[2]) + 6'd8;
       end
       3'd1: begin
-        copy_first[0] = half[2]; copy_second[0] = common;
+        copy_first[0] = half[1]; copy_second[0] = common;
         copy_first[1] = half[0]; copy_second[1] = common;
         copy_first[2] = half[0]; copy_second[2] = 6'(half[3]) + 6'd8;
       end
       3'd2: begin
         copy_first[0] = half[3]; copy_second[0] = 6'(half[3]) + 6'd8;
-        copy_first[1] = half[1]; copy_second[1] = 6'(half[1]) + 6'd8;
+        copy_first[1] = half[2]; copy_second[1] = 6'(half[2]) + 6'd8;
         copy_first[2] = half[1]; copy_second[2] = 6'(half[2]) + 6'd8;
       end
       3'd3: begin
         copy_first[0] = half[3]; copy_second[0] = common;
-        copy_first[1] = half[1]; copy_second[1] = common;
-        copy_first[2] = half[1]; copy_second[2] = 6'(half[3]) + 6'd8;
+        copy_first[1] = half[2]; copy_second[1] = common;
+        copy_first[2] = half[2]; copy_second[2] = 6'(half[3]) + 6'd8;
       end
       default: begin
-        copy_first[0] = half[2]; copy_second[0] = 6'(half[3]) + 6'd8;
-        copy_first[1] = half[0]; copy_second[1] = 6'(half[2]) + 6'd8;
+        copy_first[0] = half[1]; copy_second[0] = 6'(half[3]) + 6'd8;
+        copy_first[1] = half[0]; copy_second[1] = 6'(half[1]) + 6'd8;
       end
     endcase
 
@@ -363,11 +380,11 @@ module gbb_fit_solve (
     pivot_length = bit_length(40'(pivot_value));
   end
 
-  // Pivots lie below 2^16, so a valid one has its exponent e in 11..15, held as e - 11
+  // Pivots lie below 2^16, so a valid one has its exponent e in 9..15, held as e - 9
   always_ff @(posedge clk) begin
     mantissa <= 7'((18'(pivot_value) << (6'd18 - pivot_length)) >> 10);
-    mantissa_exponent <= 3'(pivot_length - 6'd12);
-    mantissa_valid <= !pivot_value[17] && (pivot_length >= 6'd12);
+    mantissa_exponent <= 3'(pivot_length - 6'd10);
+    mantissa_valid <= !pivot_value[17] && (pivot_length >= 6'd10);
     recip <= mantissa_valid ? RECIP[mantissa] : 9'd0;
     recip_exponent <= mantissa_exponent;
   end
@@ -406,8 +423,8 @@ module gbb_fit_solve (
       tag[0].kind <= issue_kind;
       tag[0].target <= target;
       case (issue_kind)
-        OP_FACTOR: tag[0].shift <= 4'(recip_exponent) + 4'd6;
-        OP_SCALE: tag[0].shift <= 4'(recip_exponent) + 4'd5;
+        OP_FACTOR: tag[0].shift <= 4'(recip_exponent) + 4'd4;
+        OP_SCALE: tag[0].shift <= 4'(recip_exponent) + 4'd3;
         default: tag[0].shift <= 4'd13;
       endcase
       tag[1] <= tag[0];
@@ -416,45 +433,45 @@ module gbb_fit_solve (
   end
 
   // Shared multiplier, the left operand times the signed upper 9 and the unsigned lower 9 bits
-  // of the right one, added and shifted a stage later. The shift is at least 5, so the shifted
-  // product fits 35 bits.
+  // of the right one, added and shifted a stage later. The shifted product is kept to 28 bits,
+  // which holds the largest one, a y scaled by a reciprocal of 256 and shifted by 3 (2^26).
   logic signed [30:0] partial_high;
   logic signed [30:0] partial_low;
   logic signed [39:0] product;
-  logic signed [34:0] shifted;
+  logic signed [27:0] shifted;
 
   assign product = (40'(partial_high) <<< 9) + 40'(partial_low);
 
   always_ff @(posedge clk) begin
     partial_high <= left * $signed(right[17:9]);
     partial_low <= left * $signed({1'b0, right[8:0]});
-    shifted <= 35'(product >>> tag[1].shift);
+    shifted <= 28'(product >>> tag[1].shift);
   end
 
   // Result stage
   logic signed [17:0] factor;
   logic signed [21:0] scaled;
-  logic signed [35:0] difference;
+  logic signed [28:0] difference;
   logic signed [21:0] vector_result;
 
-  function automatic logic signed [21:0] saturate22(logic signed [35:0] value);
-    if (value > 36'sd2097151)
+  function automatic logic signed [21:0] saturate22(logic signed [28:0] value);
+    if (value > 29'sd2097151)
       return 22'sh1fffff;
-    else if (value < -36'sd2097152)
+    else if (value < -29'sd2097152)
       return 22'sh200000;
     else
       return value[21:0];
   endfunction
 
   always_comb begin
-    if (shifted > 35'sd131071)
+    if (shifted > 28'sd131071)
       factor = 18'sh1ffff;
-    else if (shifted < -35'sd131072)
+    else if (shifted < -28'sd131072)
       factor = 18'sh20000;
     else
       factor = shifted[17:0];
-    scaled = saturate22(36'(shifted));
-    difference = 36'(vector[tag[2].target[1:0]]) - 36'(shifted);
+    scaled = saturate22(29'(shifted));
+    difference = 29'(vector[tag[2].target[1:0]]) - 29'(shifted);
     vector_result = saturate22(difference);
   end
 
@@ -464,28 +481,28 @@ module gbb_fit_solve (
 
   always_ff @(posedge clk) begin
     if (step == 6'd2) begin
-      entry[W22] <= 18'(copy_value[0]);
+      entry[W11] <= 18'(copy_value[0]);
       entry[W00] <= 18'(copy_value[1]);
-      entry[W01] <= 18'(copy_value[2]);
+      entry[W02] <= 18'(copy_value[2]);
     end
     if (step == 6'd3) begin
-      vector[2] <= 22'(copy_value[0]);
+      entry[W13] <= 18'(copy_value[0]);
+      entry[W01] <= 18'(copy_value[1]);
+    end
+    if (step == 6'd4) begin
+      vector[1] <= 22'(copy_value[0]);
       vector[0] <= 22'(copy_value[1]);
       entry[W03] <= 18'(copy_value[2]);
     end
-    if (step == 6'd4) begin
+    if (step == 6'd5) begin
       entry[W33] <= 18'(copy_value[0]);
-      entry[W11] <= 18'(copy_value[1]);
+      entry[W22] <= 18'(copy_value[1]);
       entry[W12] <= 18'(copy_value[2]);
     end
-    if (step == 6'd5) begin
-      vector[3] <= 22'(copy_value[0]);
-      vector[1] <= 22'(copy_value[1]);
-      entry[W13] <= 18'(copy_value[2]);
-    end
     if (step == 6'd6) begin
-      entry[W23] <= 18'(copy_value[0]);
-      entry[W02] <= 18'(copy_value[1]);
+      vector[3] <= 22'(copy_value[0]);
+      vector[2] <= 22'(copy_value[1]);
+      entry[W23] <= 18'(copy_value[2]);
     end
 
     if (tag[2].valid) begin
@@ -507,16 +524,25 @@ module gbb_fit_solve (
     end
   end
 
+  // The a2 pivot's reciprocal is looked up in step 22
+  logic reflection_lost;
+
+  always_ff @(posedge clk) begin
+    if (step == 6'd23)
+      reflection_lost <= !mantissa_valid;
+  end
+
   // Steps out, in parameter units: z * 2^(S + g - h - 14), saturated, then damped. The count
-  // is registered a step ahead, from the pivot that finishes next.
+  // is registered a step ahead, from the pivot that finishes next. The pivots are the rows.
   logic               finish;
   logic        [1:0]  finish_pivot;
-  logic        [1:0]  finish_row;
   logic        [1:0]  count_pivot;
   logic signed [21:0] solution;
   logic signed [7:0]  out_count;
+  logic               out_delay;
   logic signed [38:0] out_wide;
   logic signed [15:0] saturated;
+  logic               relocate;
 
   always_comb begin
     case (step)
@@ -527,43 +553,38 @@ module gbb_fit_solve (
     endcase
   end
 
-  // S is 14 for the amplitudes (pivots 0 and 1) and 7 for the delays, and common holds g + 8
+  // S is 14 for the amplitudes (pivots 0 and 2) and 7 for the delays, and common holds g + 8
   always_ff @(posedge clk) begin
     out_count <= 8'($signed({2'b00, common})) - 8'($signed({3'b000, half[count_pivot]}))
-               - (count_pivot[1] ? 8'sd15 : 8'sd8);
+               - (count_pivot[0] ? 8'sd15 : 8'sd8);
+    out_delay <= count_pivot[0];
   end
 
   always_comb begin
     finish = 1'b1;
     case (step)
-      6'd37: begin
-        finish_pivot = 2'd3;
-        finish_row = 2'd3;
-      end
-      6'd41: begin
-        finish_pivot = 2'd2;
-        finish_row = 2'd1;
-      end
-      6'd45: begin
-        finish_pivot = 2'd1;
-        finish_row = 2'd2;
-      end
-      6'd49: begin
-        finish_pivot = 2'd0;
-        finish_row = 2'd0;
-      end
+      6'd37: finish_pivot = 2'd3;
+      6'd41: finish_pivot = 2'd2;
+      6'd45: finish_pivot = 2'd1;
+      6'd49: finish_pivot = 2'd0;
       default: begin
         finish = 1'b0;
         finish_pivot = 2'd0;
-        finish_row = 2'd0;
       end
     endcase
+    relocate = (step == 6'd37) && reflection_lost;
+
     solution = vector[finish_pivot];
     if (out_count >= 8'sd0)
       out_wide = 39'(solution) <<< ((out_count > 8'sd17) ? 5'd17 : 5'(out_count));
     else
       out_wide = 39'(solution) >>> ((out_count < -8'sd31) ? 5'd31 : 5'(-out_count));
-    if (out_wide > 39'sd32767)
+
+    if (out_delay && out_wide > 39'sd512)
+      saturated = 16'sd512;
+    else if (out_delay && out_wide < -39'sd512)
+      saturated = -16'sd512;
+    else if (out_wide > 39'sd32767)
       saturated = 16'sh7fff;
     else if (out_wide < -39'sd32768)
       saturated = 16'sh8000;
@@ -571,10 +592,12 @@ module gbb_fit_solve (
       saturated = out_wide[15:0];
   end
 
+  // The reflection offset is not damped
   always_ff @(posedge clk) begin
     if (finish) begin
-      delta <= saturated >>> fit_damp;
-      delta_row <= finish_row;
+      delta <= relocate ? -REFLECTION_OFFSET : saturated >>> fit_damp;
+      delta_row <= finish_pivot;
+      delta_relocate <= relocate;
     end
   end
 
