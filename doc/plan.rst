@@ -390,8 +390,13 @@ the tap sums of a 2-bit signal do not have the shape of the stored triangle.
 The quantizer clips the sum of the two rays, and against the triangle the
 least-squares residual of the half-amplitude example's tap sums is about a
 fifth lower at d1 = -1,250 than at d1 = 0 and nearly flat in between, so a
-solve that minimizes it settles there. The worst closed-loop case at TAPS = 9
-is the reflection of 0.2 at 0.3 chip from the start with a2 = 0.
+solve that minimizes it settles there. Even tap sums that are exactly two
+triangles leave d1 open by up to about 0.1 chip here: while no peak or foot
+crosses a tap, the seven taps are met exactly along a line of solutions from
+{d1, d2, a2 / a1} = {0, -0.4 chip, 0.5} to about {-0.1, -0.67 chip, 0.06},
+and the fit stops where it meets that line. The testbench's case of exact
+triangles is 1,272 off at its tenth record. The worst closed-loop case at
+TAPS = 9 is the reflection of 0.2 at 0.3 chip from the start with a2 = 0.
 
 Without a signal the fit follows the noise, so d1 soon reaches its limit of
 half a chip and d2 wanders until the a2 pivot drops. Because d1 stays on the
@@ -552,7 +557,7 @@ carry runs through half of its bits. The 18-bit count difference is
 subtracted in one step, and its sign goes into ``restart``. The steps that
 add into ``p_smooth`` are decoded one step ahead. The snapshot's count is
 formed as word 5 is written, from the partition's held ``ep_time``. The
-testbench's workload measures a record window of 3,292 cycles.
+testbench's workload measures a record window of 3,340 cycles.
 
 With the pop of the fit result, a record takes 46 cycles in the unit. The
 solver takes passes at least 49 cycles apart, so two fits end at least 49
@@ -570,8 +575,8 @@ write to any SMST row of a channel with a record owed until that write has
 been made. A snapshot whose dump the dump queue refuses owes nothing. The
 last dump of a block comes at least about 1,780 cycles before the next block
 start (6,144 less the engine's 4,352 and a few cycles in the sum unit), and
-the fit ends at most 4,543 cycles after it (TAPS = 11 in the fit budget), so
-the wait ends at most about 4,543 + 46 - 1,780 = 2,809 cycles (23.4 us)
+the fit ends at most 4,735 cycles after it (TAPS = 11 in the fit budget), so
+the wait ends at most about 4,735 + 46 - 1,780 = 3,001 cycles (25.0 us)
 after the block start at which the channel became inactive. The write was
 latched after that block start, and a ring transfer takes 25.7 us, so the
 write has been made before the host can latch the next one, and no write is

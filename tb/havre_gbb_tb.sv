@@ -1413,15 +1413,15 @@ module havre_gbb_tb;
   // 0.02 cycle. Each sample is I = 2 x direct + reflected and Q = -I, which the wipeoff at
   // carrier index 0 (COS 4, SIN 1) turns into 3 x I, so the taps hold exactly two triangles of
   // amplitude ratio 1/2. The rate is four times nominal to bring ten epochs within 2.5 ms.
-  // From the tenth record on, p_raw must lie within 0.03 chip (491 units of 2^-14) of the direct
-  // ray's code phase at the record's time.
+  // From the tenth record on, p_raw must lie within the specification's 0.08 chip (1,310 units
+  // of 2^-14) of the direct ray's code phase at the record's time.
   localparam int RAYS_CHANNEL = 0;
   localparam logic [31:0] RAYS_RATE = L1_RATE * 4;
   localparam int RAYS_CHIP = 500;
   localparam logic [63:0] RAYS_PHASE = 64'd85_899_346;
   localparam longint RAYS_DELAY = 64'd1_717_986_918;
   localparam int RAYS_RECORDS = 12;
-  localparam int FIT_ERROR_LIMIT = 491;
+  localparam int FIT_ERROR_LIMIT = 1310;
 
   bit rays_code [0:1022];
 
