@@ -13,16 +13,21 @@ their records, FITST writes and context writes equal bit for bit. It found
 no fault in the RTL, and rows DR-17 to DR-21 are the faults it found in the
 specification. The rules that the fixes set are stated in the Havre-GBB
 specification and in Havre-GBB interfaces, and this table only points to
-them.
+them. The fit solve that followed, in which each Gauss-Newton iteration
+solves its 4 x 4 normal equations instead of one forward sweep, was reviewed
+in the same way, and rows DR-22 to DR-27 are that review's findings. The
+reviewer's solver bench found the reviewed solver equal to the model on
+49,054 systems (fit runs at TAPS = 7, 9 and 11 and random systems), and the
+final solve equal on 33,319.
 
 Bench runs are named by their plusargs (``+test=channels`` is the run
-``test=channels``). In runs r18, r19, r21 and r22 every bench run named
-below passed on the RTL and, from four start states each, on the
-synthesized and the final netlists of the die. The bench of main after
-release 1.1, with the indirect writes during a core reset in
-``test=reset_core`` and the flush case in ``test=sums``, passed on the RTL
-in the CI run of commit 095a216, and no netlist of that RTL has yet been
-simulated.
+``test=channels``). In runs r18, r19, r21, r22 and r23 every bench run
+named below passed on the RTL and, from four start states each, on the
+synthesized and the final netlists of the die. The present bench, with the
+tests of the time jumps, the Hatch difference, the fit beside a reflection,
+the capture restart, the time sets and the SMST write behind the fit,
+passed on the RTL of commit 172ac33, and no netlist of that RTL has yet
+been simulated.
 
 Review table
 ------------
@@ -279,3 +284,64 @@ Review table
        after the last dump, still under 6,000.
      - ``test=workload``, ``FIGURE record_window_cycles`` (2,434 cycles on
        commit cf94b0b)
+   * - DR-22
+     - With the tracking loops closed the DLL holds the direct ray off the
+       context's code phase beside a reflection. The first form of the solve
+       eliminated a1, a2, d1 and d2 in that order and dropped pivots below
+       2^11. With d2 in d1's tap interval the d1 pivot fell to 578, neither
+       delay ever stepped, and the code error stayed at 0.133, 0.100, 0.050
+       and 0.050 chip (reflections of 0.5 at 0.4 chip, 0.3 at 0.6 and 0.2
+       at 0.3, and the direct ray alone, TAPS = 7), where the forward sweep
+       had 0.006 to 0.031 chip.
+     - serious
+     - The solve eliminates a1, d1, a2, d2, drops pivots below 2^9, moves
+       d2 1.5 tap spacings behind d1 when the a2 pivot drops, and limits a
+       delay step to 512 and d1 to half a chip. The model's errors are
+       0.012, 0.000, 0.002 and 0.000 chip at TAPS = 7. The specification
+       gives the accuracy table and its reason.
+     - ``model/test_model.py`` (24 closed-loop cases at TAPS = 7, 9 and 11,
+       and the open-loop cases), ``test=single`` (two rays at the pins)
+   * - DR-23
+     - At TAPS = 11 the fit window of the schedule is 4,927 cycles, over
+       the host's 4,800 before any wait on the sum port, and
+       ``fit_budget.py`` checked only the design's own TAPS.
+     - serious
+     - A context starts its next pass once d1 is written, and the solver
+       takes a start 49 cycles after the last. The schedule gives 3,455,
+       4,095 and 4,735 cycles at TAPS = 7, 9 and 11, and
+       ``fit_budget.py`` checks all three.
+     - ``fit_budget.py``, ``test=workload`` (``FIGURE fit_window_cycles``
+       3,245 on commit 172ac33). TAPS = 11 has not been run on the final
+       solve.
+   * - DR-24
+     - At TAPS = 11 an SMST write held behind an owed record could wait
+       3,203 cycles (26.7 us), longer than a ring transfer, so a second
+       write latched meanwhile would be refused.
+     - minor
+     - With DR-23 the wait is at most 4,735 + 46 - 1,780 = 3,001 cycles
+       (25.0 us), under the 25.7 us of a transfer. The bound is stated in
+       the Observable unit section.
+     - review only
+   * - DR-25
+     - The solver's ``entry`` array was indexed by a 4-bit target and built
+       16 words of 18 bits where ten are used, 108 flops more than the
+       scan chains have room for.
+     - minor
+     - ``entry`` is written through a decode of its ten addresses. The
+       flow's synthesis gives 2,345 flops under ``u_core.u_fit``.
+     - floorplan and scan check of ``make signoff`` (every chain at most
+       1,200 flops)
+   * - DR-26
+     - The fit accumulator spaced passes 53 cycles apart, while the solver
+       takes a new start 49 cycles after the last.
+     - minor
+     - The spacing is max(5 x TAPS + 1, 49).
+     - the review's solver bench at start spacings of 49 and 60, which is
+       not a project run
+   * - DR-27
+     - The specification said that every scaled diagonal lies near 2^16
+       (it lies between 2^14 and 2^16) and that two fit contexts can
+       finish 36 cycles apart (they finish at least 49 apart).
+     - minor
+     - Reworded.
+     - review only
