@@ -1162,6 +1162,8 @@ Run                    What it shows
                        figures.
 ``test=single``        The model's single case, channels 0, 4 and 8, with the
                        fit started at the edges of its ranges.
+                       The model's range case, the fit against a full-scale
+                       shape with lookups past the end of the table.
                        The fit of a direct ray and a reflection of half its
                        amplitude 0.4 chip later against a triangular shape,
                        within 0.03 chip of the direct ray from the tenth

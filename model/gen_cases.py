@@ -86,6 +86,21 @@ CASES = {
         "config": dict(pll_k1=2, pll_k2=6, fll_k=17, fit_iters=8, fit_damp=1, hatch_shift=2),
         "seed": 7,
     },
+    "range": {
+        "channels": [1, 11],
+        "blocks": 22,
+        "epoch_words": {1: 120, 11: 200},
+        "last_increment": [],
+        "config": dict(pll_k1=2, pll_k2=6, fll_k=17, dll_k1=2, dll_k2=7,
+                       fit_iters=8, fit_damp=1, hatch_shift=2),
+        # A full-scale shape takes the fit's sums and the solver's scaled copy to their widest. Its
+        # entries run between -32,767 and 32,767 and back once per chip, with a peak at entry 256,
+        # so the entries that a lookup past index 510 would read are far from 0. Channel 1 starts
+        # the reflection at d2 = -32768, where four of the taps look up indices 512 to 640.
+        "shape": "wave",
+        "fit_start": {1: (32767, 16384, -8192, -32768), 11: (-32768, 16384, -16384, 8192)},
+        "seed": 11,
+    },
 }
 
 FIT_START = (10000, 2500, 0, -4096)
@@ -204,7 +219,19 @@ def fitst_word(a1, a2, d1, d2):
     return ((a1 & 0xFFFF) << 48) | ((a2 & 0xFFFF) << 32) | ((d1 & 0xFFFF) << 16) | (d2 & 0xFFFF)
 
 
-def setup_writes(plans):
+def shape_table(kind):
+    table = []
+    for index in range(512):
+        offset = (index - 256) / 128
+        if kind == "wave":
+            value = 32767 * (1.0 - 4.0 * abs(offset - math.floor(offset + 0.5)))
+        else:
+            value = 16384 * max(0.0, 1.0 - abs(offset))
+        table.append(round(value) & 0xFFFF)
+    return table
+
+
+def setup_writes(plans, shape="triangle"):
     writes = []
     for plan in plans:
         channel = plan["channel"]
@@ -226,10 +253,7 @@ def setup_writes(plans):
     for plan in plans:
         writes.append((2, plan["channel"] << 4, fitst_word(*plan["fit_start"])))
         writes.append((3, (plan["channel"] << 4) | 1, 0))
-    table = []
-    for index in range(512):
-        offset = (index - 256) / 128
-        table.append(round(16384 * max(0.0, 1.0 - abs(offset))) & 0xFFFF)
+    table = shape_table(shape)
     for index in range(0, 512, 4):
         data = 0
         for lane in range(4):
@@ -275,7 +299,7 @@ def write_case(name, root, verbose):
 
     mask = sum(1 << ch for ch in channels)
     config = gbb.Config(ch_enable=mask, pps_offset=PPS_OFFSET, **spec["config"])
-    setup = setup_writes(plans)
+    setup = setup_writes(plans, spec.get("shape", "triangle"))
     receiver = gbb.run(config, setup, if_bytes, S0, taps=TAPS)
 
     # Loops must hold lock for the whole run
@@ -422,6 +446,9 @@ def write_readme(folder, name, plans, spec, count, receiver, crowded):
     for channel, rate in spec.get("fast", {}).items():
         lines += [f"Channel {channel} has no signal. It runs on noise at code rate 0x{rate:08X}"
                   f" ({rate / 2**32:.5f} chip per sample).", ""]
+    if spec.get("shape") == "wave":
+        lines += ["The shape table holds a full-scale triangle wave in place of the triangle: 32,767 at"
+                  " entries 0, 128, 256 and 384 and -32,767 at entries 64, 192, 320 and 448.", ""]
     starts = spec.get("fit_start", {})
     if starts:
         lines += ["FITST word 0 at the start, {a1, a2, d1, d2}:", ""]

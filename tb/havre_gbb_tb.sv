@@ -2874,6 +2874,7 @@ module havre_gbb_tb;
       "workload": run_case("workload", 1'b1);
       "single": begin
         run_case("single", 1'b0);
+        run_case("range", 1'b0);
         check_fit_rays();
       end
       "reset_core": test_reset_core();
