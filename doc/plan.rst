@@ -421,10 +421,10 @@ The solver copies the 14 sums in steps 2 to 6 of its run, one phase of the
 three lanes per step, before the next pass overwrites them. Phase 4 is
 copied second, because the first factor needs A01 in step 5, and its sums
 are complete from step 2 on. The exponents
-``h``, limited, and the length of each ``b`` less its own ``h`` are
-registered in the start cycle, ``g`` in step 2, and each lane shifts its
-entry by the sum of two exponents. The length of a negative ``b`` is that of
-``~b``, so that no negation stands in front of its register, and ``g``
+``h``, limited, and the larger length of ``b`` less its own ``h`` in each
+pair of rows are registered in the start cycle, ``g`` in step 2, and each
+lane shifts its entry by the sum of two exponents. The length of a negative
+``b`` is that of ``~b``, so that no negation stands in front of its register, and ``g``
 takes the exponents before their limit, so that the limit and the lengths
 of ``b`` are formed side by side. Using the smaller exponent only makes a
 limited row of ``c`` smaller.
@@ -432,7 +432,7 @@ The 32 products of the solve share one 22 x 18 multiplier with four stages:
 the operands are picked and registered, the left operand times the signed
 upper 9 and the unsigned lower 9 bits of the right one is registered, the
 halves are added and shifted, and the result is saturated or subtracted and
-written back. A
+written back. One subtractor serves all ten entries. A
 factor is passed straight from the result stage to the operand of the
 diagonal update that needs it, in the cycle in which it replaces the entry
 that this update reads. The reciprocal takes two stages of its own, the

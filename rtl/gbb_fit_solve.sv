@@ -47,6 +47,35 @@ module gbb_fit_solve
     return length;
   endfunction
 
+  // (bit_length(value) + 1) >> 1, the length of the value in bit pairs
+  function automatic logic [4:0] half_length(logic [39:0] value);
+    logic [4:0] length;
+    length = '0;
+    for (int k = 0; k < 20; k++) begin
+      if (value[2 * k] || value[2 * k + 1])
+        length = 5'(k + 1);
+    end
+    return length;
+  endfunction
+
+  // Bits count to count + 16 of {raw, 24'd0}, sign-extended. The largest stage comes first, so
+  // that each later stage carries only the bits that can still reach the window.
+  function automatic logic signed [16:0] shift_window(logic [39:0] raw, logic [5:0] count);
+    logic [79:0] extended;
+    logic [47:0] by_32;
+    logic [31:0] by_16;
+    logic [23:0] by_8;
+    logic [19:0] by_4;
+    logic [17:0] by_2;
+    extended = 80'($signed({raw, 24'd0}));
+    by_32 = count[5] ? extended[79:32] : extended[47:0];
+    by_16 = count[4] ? by_32[47:16] : by_32[31:0];
+    by_8 = count[3] ? by_16[31:8] : by_16[23:0];
+    by_4 = count[2] ? by_8[23:4] : by_8[19:0];
+    by_2 = count[1] ? by_4[19:2] : by_4[17:0];
+    return count[0] ? by_2[17:1] : by_2[16:0];
+  endfunction
+
   // Step counter, 0 is idle. The start cycle counts as step 1.
   localparam logic [5:0] LAST_STEP = 6'd49;
 
@@ -81,40 +110,37 @@ module gbb_fit_solve
 
   // Start cycle: the half exponent of each diagonal, limited to 2^10 below the strongest
   // column so that the delay of a ray that has lost its amplitude does not look determined,
-  // and the length of b less the unlimited exponent. A negative b is measured as ~b, which
-  // keeps a negation out of the path.
+  // and the length of b less the unlimited exponent, the larger of each pair of rows. A
+  // negative b is measured as ~b, which keeps a negation out of the path.
   logic        [4:0] half_raw [4];
   logic        [4:0] half_top;
   logic        [4:0] half [4];
   logic signed [6:0] right_excess [4];
+  logic signed [6:0] excess_pair [2];
 
   always_comb begin
-    for (int p = 0; p < 4; p++)
-      half_raw[p] = 5'((bit_length(diagonal_sum[p]) + 6'd1) >> 1);
-    half_top = 5'((bit_length(diagonal_sum[0] | diagonal_sum[1] | diagonal_sum[2]
-                              | diagonal_sum[3]) + 6'd1) >> 1);
+    for (int p = 0; p < 4; p++) begin
+      half_raw[p] = half_length(diagonal_sum[p]);
+      right_excess[p] = 7'(bit_length(right_sum[p] ^ {40{right_sum[p][39]}})) - 7'(half_raw[p]);
+    end
+    half_top = half_length(diagonal_sum[0] | diagonal_sum[1] | diagonal_sum[2] | diagonal_sum[3]);
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 4; p++)
         half[p] <= (half_top > half_raw[p] + 5'd10) ? half_top - 5'd10 : half_raw[p];
-        right_excess[p] <= 7'(bit_length(right_sum[p] ^ {40{right_sum[p][39]}}))
-                         - 7'(half_raw[p]);
-      end
+      excess_pair[0] <= (right_excess[0] > right_excess[1]) ? right_excess[0] : right_excess[1];
+      excess_pair[1] <= (right_excess[2] > right_excess[3]) ? right_excess[2] : right_excess[3];
     end
   end
 
   // Common exponent of b, held as g + 8 (0 to 48) with g at least -8
-  logic signed [6:0] excess_pair [2];
   logic signed [6:0] excess_top;
   logic        [5:0] common;
 
-  always_comb begin
-    excess_pair[0] = (right_excess[0] > right_excess[1]) ? right_excess[0] : right_excess[1];
-    excess_pair[1] = (right_excess[2] > right_excess[3]) ? right_excess[2] : right_excess[3];
+  always_comb
     excess_top = (excess_pair[0] > excess_pair[1]) ? excess_pair[0] : excess_pair[1];
-  end
 
   always_ff @(posedge clk) begin
     if (step == 6'd2)
@@ -185,7 +211,7 @@ module gbb_fit_solve
       copy_count[lane] = 7'(copy_first[lane]) + 7'(copy_second[lane]);
       if (copy_count[lane] > 7'd63)
         copy_count[lane] = 7'd63;
-      copy_value[lane] = 17'($signed({copy_raw[lane], 24'd0}) >>> copy_count[lane][5:0]);
+      copy_value[lane] = shift_window(copy_raw[lane], copy_count[lane][5:0]);
     end
   end
 
@@ -475,6 +501,21 @@ module gbb_fit_solve
     vector_result = saturate22(difference);
   end
 
+  // One subtractor serves every entry update
+  logic               entry_write;
+  logic signed [17:0] entry_target;
+  logic signed [17:0] entry_result;
+
+  always_comb begin
+    entry_target = '0;
+    for (int w = 0; w < 10; w++) begin
+      if (tag[2].target == 4'(w))
+        entry_target = entry[w];
+    end
+    entry_write = tag[2].valid && (tag[2].kind == OP_FACTOR || tag[2].kind == OP_MATRIX);
+    entry_result = (tag[2].kind == OP_FACTOR) ? factor : entry_target - shifted[17:0];
+  end
+
   // The factor goes straight to the next operation's right operand, which updates the diagonal
   // with the old entry that the factor replaces in the same cycle
   assign bypass = factor;
@@ -515,12 +556,8 @@ module gbb_fit_solve
 
     // Entry writes through a decode of the ten addresses, so no unused word is built
     for (int w = 0; w < 10; w++) begin
-      if (tag[2].valid && tag[2].target == 4'(w)) begin
-        if (tag[2].kind == OP_FACTOR)
-          entry[w] <= factor;
-        else if (tag[2].kind == OP_MATRIX)
-          entry[w] <= entry[w] - shifted[17:0];
-      end
+      if (entry_write && tag[2].target == 4'(w))
+        entry[w] <= entry_result;
     end
   end
 
@@ -539,8 +576,13 @@ module gbb_fit_solve
   logic        [1:0]  count_pivot;
   logic signed [21:0] solution;
   logic signed [7:0]  out_count;
+  logic signed [7:0]  out_limited;
+  logic        [5:0]  out_shift;
   logic               out_delay;
-  logic signed [38:0] out_wide;
+  logic        [22:0] out_spill;
+  logic        [30:0] out_mask;
+  logic               out_over;
+  logic        [15:0] out_window;
   logic signed [15:0] saturated;
   logic               relocate;
 
@@ -553,10 +595,22 @@ module gbb_fit_solve
     endcase
   end
 
-  // S is 14 for the amplitudes (pivots 0 and 2) and 7 for the delays, and common holds g + 8
+  // S is 14 for the amplitudes (pivots 0 and 2) and 7 for the delays, and common holds g + 8.
+  // Counts above 16 or below -21 give the same 16-bit result as those limits, and the window
+  // shifter takes the solution times 2^24 from bit 24 - count.
+  always_comb begin
+    out_count = 8'($signed({2'b00, common})) - 8'($signed({3'b000, half[count_pivot]}))
+              - (count_pivot[0] ? 8'sd15 : 8'sd8);
+    if (out_count > 8'sd16)
+      out_limited = 8'sd16;
+    else if (out_count < -8'sd21)
+      out_limited = -8'sd21;
+    else
+      out_limited = out_count;
+  end
+
   always_ff @(posedge clk) begin
-    out_count <= 8'($signed({2'b00, common})) - 8'($signed({3'b000, half[count_pivot]}))
-               - (count_pivot[0] ? 8'sd15 : 8'sd8);
+    out_shift <= 6'(8'sd24 - out_limited);
     out_delay <= count_pivot[0];
   end
 
@@ -575,21 +629,22 @@ module gbb_fit_solve
     relocate = (step == 6'd37) && reflection_lost;
 
     solution = vector[finish_pivot];
-    if (out_count >= 8'sd0)
-      out_wide = 39'(solution) <<< ((out_count > 8'sd17) ? 5'd17 : 5'(out_count));
-    else
-      out_wide = 39'(solution) >>> ((out_count < -8'sd31) ? 5'd31 : 5'(-out_count));
+    out_window = 16'(shift_window(40'(solution), out_shift));
 
-    if (out_delay && out_wide > 39'sd512)
-      saturated = 16'sd512;
-    else if (out_delay && out_wide < -39'sd512)
-      saturated = -16'sd512;
-    else if (out_wide > 39'sd32767)
-      saturated = 16'sh7fff;
-    else if (out_wide < -39'sd32768)
-      saturated = 16'sh8000;
+    // Bit k of the spill is set where bit k - 1 of the solution differs from the sign, bit 0
+    // for a negative one. The result overflows when a spill bit at or above 16 - count is set.
+    out_spill = {1'b0, solution[20:0] ^ {21{solution[21]}}, solution[21]};
+    out_mask = 31'h7fffffff << out_shift;
+    out_over = |(out_spill & out_mask[30:8]);
+
+    if (out_over)
+      saturated = solution[21] ? 16'sh8000 : 16'sh7fff;
     else
-      saturated = out_wide[15:0];
+      saturated = out_window;
+    if (out_delay && saturated > 16'sd512)
+      saturated = 16'sd512;
+    else if (out_delay && saturated < -16'sd512)
+      saturated = -16'sd512;
   end
 
   // The reflection offset is not damped
