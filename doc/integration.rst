@@ -348,36 +348,42 @@ know:
 Changes on main after release 1.1
 ---------------------------------
 
-Main carries changes made after release 1.1 to close the die's timing ahead
-of detailed routing. Run r23, one ``make signoff`` of commit 183c0b1, built
-them: the partition signed off, the die did not (output setup and one
-antenna net; Havre-GBB runs, Run r23), so none of their figures is signed
-off and the views and figures above stay those of release 1.1. A user of a
-later release would see these differences:
+Main carries two groups of changes after release 1.1: the die's timing
+closed ahead of detailed routing, and the mends of six defects in the
+observable, fit, capture and configuration logic. No whole run of main's
+head has signed off yet. Run r25, one ``make signoff`` of commit 19279d9,
+signed both levels off but failed the die's synthesized utilization in the
+project's own checks, which a later commit mends (Havre-GBB runs, Runs r24
+and r25). The views and figures above therefore stay those of release 1.1.
+A user of a later release would see these differences:
 
-* The fit, observable and loop units are pipelined further. Records keep
-  their content. Each record leaves one core cycle later, and the fit takes
-  one cycle more per pass and per update, so the bench's workload run
-  measures a fit window of 2,322 cycles and a record window of 2,434
-  (release 1.1: 2,199 and 2,310). The read latency stays 7 cycles on both
-  bands.
+* The fit, observable and loop units are pipelined further. The read
+  latency stays 7 cycles on both bands.
+* Each Gauss-Newton iteration of the fit solves its 4 x 4 normal equations,
+  so the fit finds the direct ray beside a reflection with the loops closed
+  (Havre-GBB specification, Fit unit, for the accuracy). The fit takes
+  longer: the bench's workload run measures a fit window of 3,245 cycles
+  and a record window of 3,340 (release 1.1: 2,199 and 2,310).
 * The Hatch filter takes the samples between two epochs from an 18-bit
   count that a time set or the week wrap never moves, so ``p_smooth``
   follows ``p_raw`` across both, and it takes ``p_raw - p_pred`` modulo
   2^32. SMST words 2 and 5 hold that count (Havre-GBB interfaces, Memory
   layouts). A record restarts the filter when its epoch comes 2^17 samples
-  (3.3 ms) or more after the channel's last one, modulo 2^18. An
-  SMST write to a channel that still owes a record waits until the record's
-  SMST word 1 is written. The observable sequence is 16 steps shorter, and
-  the workload's record window is 2,418 cycles.
+  (3.3 ms) or more after the channel's last one, modulo 2^18. An SMST write
+  to a channel that still owes a record waits until the record's SMST word
+  1 is written.
+* A capture restart waits until the engine has finished the block it is
+  reading, up to about 11 us after the shortest stop, and time sets latched
+  while capture is stopped wait in the IF domain, so the last of them loads
+  on the first sample of the capture.
 * The die's two clock gates are copied at the clock-tree stage onto the
   leaves of their sinks, each copy on its gate's enable and ``scan_en``
-  (693 copies in trial run t11).
+  (715 copies in r25).
 * The synchronized resets, ``test_mode`` and ``scan_en`` are distributed as
   trees built by location at placement.
-* The die holds 9,529 scan flops, in chains of 1,191 and 1,192 (run t11;
-  r23's scan shift simulation passed through all of them).
-* In r23 the die drew 70.78 mW on the workload at the typical corner
+* The die holds 9,555 scan flops in r25, in chains of 1,194 and 1,195, and
+  r25's scan shift simulation passed through all of them.
+* In r25 the die drew 71.63 mW on the workload at the typical corner
   (release 1.1: 60.73 mW), and its hand-off view gave a clock-to-output of
-  2.291 ns (fast) to 5.523 ns (slow) (release 1.1: 2.545 to 6.328 ns). These
+  2.324 ns (fast) to 5.737 ns (slow) (release 1.1: 2.545 to 6.328 ns). These
   are the figures of a run that did not sign off.

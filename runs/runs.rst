@@ -50,6 +50,11 @@ r21 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0
 r21 havre_gbb routed       +0.084   0            +0.250 / +0.012 0             0   67,776       both levels SIGNOFF PASS
 r22 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
 r22 havre_gbb routed       +0.084   0            +0.250 / +0.012 0             0   67,776       release 1.1, empty folder, PASS
+r23 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r23 havre_gbb routed       +0.334   0            +0.104 / +0.040 0             0   69,424       empty folder, FAIL: slack, antenna
+r24 havre_gbb global route -0.020   -0.024       +0.070 / -0.031 0             n/a see record   trial of 0f42ea1, stopped in eco2
+r25 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r25 havre_gbb routed       +0.134   0            +0.112 / +0.079 0             0   71,338       empty folder, PASS; utilization 53.1%
 t3  havre_gbb clock tree   0.00     -36.25 (all) +0.128 / +0.044 n/a           n/a see record   trial, gate copies at the leaves
 t3  havre_gbb global route -2.584   -100.5 (all) +0.100 / -0.035 0             n/a see record   2,518,558 (trial, 3 threads)
 t5  havre_gbb global route -2.573   -100.8 (all) +0.093 / -0.038 0             n/a see record   2,519,293 (trial, enable trees)
@@ -64,6 +69,7 @@ t11 havre_gbb global route -0.289   -1.046 (all) -0.021 / -0.040 0             n
 t12 havre_gbb clock tree   +0.537   0            +0.061 / +0.047 n/a           n/a see record   merged, enable trees of 5166dd6
 t12 havre_gbb global route -0.024   -0.024       +0.012 / -0.057 0             n/a see record   2,566,546 (merged, 4 threads)
 t12 havre_gbb routed       +0.215   0            +0.068 / -0.061 0             0   see record   extracted, before any ECO round
+t14 havre_gbb routed       +0.115   0            +0.120 / +0.075 0             0   see record   ced29bd, copy of r23's folder
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
@@ -170,4 +176,10 @@ Records:
   of r23's folder, the die from placement to GDS at 8 threads, with
   signoff's slack, antenna, clocks and electrical checks on its final
   database (runs/r23_release_attempt.rst).
+* Run r24: a trial of commit 0f42ea1 from an empty folder (the mends with
+  the first form of the fit solve and of the observable unit's count),
+  stopped in the die's second ECO round. Run r25: ``make signoff`` of
+  19279d9 from a clean checkout into an empty folder, both levels
+  ``SIGNOFF PASS``, the die's flow and floorplan checks failed on the
+  synthesized utilization (runs/r25_defect_mends.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

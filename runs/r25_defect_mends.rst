@@ -1,0 +1,198 @@
+Runs r24 and r25: the mends of the observable, fit, capture and configuration logic laid out
+============================================================================================
+
+Six defects were mended in one change of the RTL (commits e36a367 to
+1272e18): the Hatch prediction now takes the samples between two epochs from
+a count that neither the week wrap nor a time set moves, the Hatch difference
+is taken modulo 2^32, an SMST write waits while the channel still owes a
+record, the fit solves its 4 x 4 normal equations in every iteration, a
+restarted capture waits until the engine has finished its block, and time
+sets latched while capture is stopped no longer cancel in pairs. The bench
+gained a test of each, seen failing on the RTL of eebf5f8 (commit 3757c18
+lists the failing lines). Two runs laid the change out. Run r24 was a
+trial, stopped in its second ECO round. Run r25 was one ``make signoff`` of
+commit 19279d9 from a fresh clone into an empty build folder. Its layout
+signed off at both levels, but two of the project's own checks failed on
+the die's utilization, which commit 1272e18 mends. Trial t15 lays out
+1272e18 (see the end). Thread counts were pinned as in r22 and r23.
+
+Results of r25
+--------------
+
+.. image:: havre_gbb_routed_r25.png
+   :width: 420
+   :alt: r25's sealed and filled die, drawn by flow/gds_picture.py from its final GDS
+
+* corr-r25 ended ``SIGNOFF PASS gbb_corr: 27 passed; not applicable: lock,
+  frozen, macros, rebuilt, levels, faults, record`` with release 1.1's
+  figures (setup +0.2185 ns, hold +0.0687 ns, 11.89 mW). The partition's
+  RTL did not change.
+* top-r25 ended ``SIGNOFF PASS havre_gbb: 29 passed; not applicable: lock,
+  frozen, rebuilt, faults, record``.
+* The own scripts passed except the die's flow checks and floorplan check,
+  both on one item: ``flat_utilization_synthesized: 53.1% of the L at the
+  fixed outline, from the synthesized cells (target 52%, within 1 point):
+  MISS``.
+
+``lock`` is not applicable because the clone had no lock folder beside it,
+as in r22 and r23. So r25 is not a sign-off of the change: the own scripts
+must pass too, and 19279d9 is not the final commit.
+
+The die, stage by stage
+-----------------------
+
+Slack is at the slow corner with signoff's derates and uncertainty, in the
+flow's own sessions. r23 is the last release run before the change
+(183c0b1), r24 the trial of 0f42ea1 (the first form of the fit solve and of
+the observable unit's count), r25 the run of 19279d9.
+
+============================== ====================== ====================== ======================
+Stage                          r23                    r24 (trial)            r25
+============================== ====================== ====================== ======================
+Placement                      -0.10 ns               -0.042 ns              +0.057 ns
+Clock trees, setup / hold      +0.537 / +0.061 /      +0.497 / +0.090 /      +0.561 / +0.043 /
+slow / fast                    +0.047 ns              +0.040 ns              +0.046 ns
+Global route after repair      -0.025 ns, hold        -0.020 ns, hold        -0.047 ns (TNS
+                               +0.024 / -0.056 ns     +0.070 / -0.031 ns     -0.121 ns), hold
+                                                                             -0.040 / -0.109 ns
+Detailed route                 3,994,998 um           4,130,378 um           4,000,597 um
+ECO round 1 (from)             +0.215 ns, hold        -0.102 ns, hold        -0.428 ns, hold
+                               +0.068 / -0.061 ns;    +0.029 / -0.052 ns;    -0.199 / -0.158 ns;
+                               1,060 nets             2,113 nets, 50 hold    1,340 nets, 149 hold
+                                                      buffers                buffers
+ECO round 2 (from)             +0.334 ns, hold        +0.132 ns, hold        +0.081 ns, hold
+                               +0.004 / +0.038 ns     +0.098 / +0.049 ns     +0.104 / +0.035 ns;
+                                                      (stopped)              100 nets, 17 hold
+                                                                             buffers
+eco3, eco4                     nothing to resize      not reached            nothing to resize
+Final stage                    +0.334 ns, hold        not reached            +0.134 ns, hold
+                               +0.104 / +0.040 ns                            +0.112 / +0.079 ns
+Start to the feed points       6,353 s                stopped in round 2;    4,447 s
+                                                      routed at 1,788 s
+============================== ====================== ====================== ======================
+
+r25's first ECO round started at -0.428 ns on three endpoints, the worst
+``u_core.smst_wdata[40]_reg/D``: the observable unit now forms the
+snapshot's sample count as SMST word 5 is written, from the partition's
+held ``ep_time``. One resize took it to +0.198 ns. The detailed routing
+therefore missed the aim of -0.15 ns, on a path that global route had read
+at -0.047 ns or better. The final stage meets the aims of +0.10 ns of
+setup and +0.05 ns of hold.
+
+Clock trees of r25 (``make clock-trees`` on its clock-tree database, slow
+corner, from the clock port):
+
+=============================== ==============================
+Tree                            sinks, mean, skew, levels
+=============================== ==============================
+``clk_core``                    6,016, 3.267, 0.438 ns, 11
+``clk_core`` behind the fit     2,289, 3.390, 0.269 ns, 11
+gate
+``clk_core`` behind the         342, 3.370, 0.246 ns, 11
+observable unit's gate
+``clk_if``                      393, 2.155, 0.277 ns, 6
+``clk_ring``                    484, 2.091, 0.289 ns, 5
+Enable of the fit gate pays     0.233 ns (600 copies)
+=============================== ==============================
+
+The flow's per-mode timing of the final database (``make mode-timing``)
+gives setup / hold of +0.134 / +0.169 ns at func slow, +0.732 / +0.116 ns
+at func typical, +0.823 / +0.079 ns at func fast, +0.420 / +0.112 ns at
+shift slow, +3.360 / +0.116 ns at shift typical and +5.038 / +0.079 ns at
+shift fast, the same as signoff's.
+
+Whole run of the die
+--------------------
+
+=============== ======= ===================================================
+Check           Result  Figure or line (r23 in brackets)
+=============== ======= ===================================================
+slack           pass    setup at func slow +0.13355 ns,
+                        ``u_core.u_fit.u_solve.step[5]_reg/Q`` to
+                        ``u_core.u_fit.u_solve.entry[5][11]_reg/D``
+                        (+0.334 ns); hold at func fast +0.078949 ns,
+                        ``u_core.u_obs.result_queue[0][9]_reg/Q`` to
+                        ``u_core.fitst_wdata[19]_reg/SCD`` (+0.040 ns);
+                        output setup +0.51129 ns at ``out_data[0]``
+                        (-0.641 ns); shift setup +0.41976 ns
+antenna         pass    (failed on one ring clock net)
+drc             pass    0 markers, 591 rules
+lvs             pass    28 of 28
+clocks          pass    port skew at worst 0.407 ns against 1.2 (0.518),
+                        clock slew at worst 117.06 ps at
+                        ``u_core.u_fit.acc_sums[10]_reg/CLK`` (115.27)
+electrical      pass    19 of 19
+crossings       pass    14 of 14, 637 crossings
+ir              pass    VDD 0.4875%, VSS 0.3545% (0.372%)
+gatesim         pass    24 of 24; the workload prints ``FIGURE
+                        fit_window_cycles 3245`` and ``FIGURE
+                        record_window_cycles 3340`` (2322, 2434), read
+                        latency 7 and 7, block 4303
+power           pass    71.63 mW at the typical corner on the workload
+                        (70.78 mW)
+mutants         pass    26 of 30, control 18 of 20 (28 of 30, 19 of 20);
+                        see below
+coverage        pass    99.4% of lines, 99.0% of branches (99.5%, 99.3%)
+=============== ======= ===================================================
+
+Size: 71,338 placed cells in the final database (69,424), 1,112,781 um2 of
+cell area (1,090,404), 58.2% utilization (57.7%), 4,003,911 um of wire
+(3,999,428), 6,879 registers at the top (6,853), 52,486 logic cells against
+the limit of 58,500.
+
+Own scripts of r25
+------------------
+
+* The die's flow checks and its floorplan check fail on the synthesized
+  utilization (53.1% against 52% within 1 point). Every other item of both
+  passes, among them the 8 scan chains of 1,194 and 1,195 flops.
+* The partition's floorplan check passes.
+* The scan shift simulation passes through all chains (9,555 flops on the
+  die), and the four-state run passes.
+* Flat timing passes: func slow setup +0.134 ns, hold +0.169 ns; func fast
+  +0.823 / +0.066 ns; shift slow +0.420 / +0.112 ns; shift fast
+  +5.038 / +0.066 ns.
+* The capture cycle passes: setup +0.420 / +5.038 ns, hold +0.112 /
+  +0.079 ns.
+* Electromigration of the partition passes at 0.573 of the limit.
+* ``make handoff`` wrote 24 views and its check passed, the die's
+  clock-to-output from 2.324 ns (fast) to 5.737 ns (slow).
+
+r25's ``--record`` rewrote runs/signoff.csv in its checkout. That file is
+not committed, so runs/signoff.csv keeps release 1.1's figures.
+
+Causes and changes after r25
+----------------------------
+
+Utilization. The new fit solve added about 26,000 um2 of logic (Yosys on
+gbb_fit_solve alone, slow-corner Liberty: 96,434 um2 on eebf5f8, 122,765
+um2 on 19279d9), and the die's synthesized area with flops at scan size went
+from 2,048,273 um2 (52.5% of the L, eebf5f8) to 2,073,130 um2 (53.1%).
+Commit 1272e18 narrows the solver's copy and step shifters to the bits that
+can reach their results, serves the ten entries of the working system with
+one subtractor, and registers the larger b excess of each pair of rows. The
+function is unchanged (the solver's bench against the model, 33,319
+systems, no mismatch), and ``make floorplan-top`` reads 2,051,223 um2
+(52.5%).
+
+Mutants. top-r25's draw left three survivors in the fit unit that the
+earlier RTL did not: ``gbb_fit_solve.sv:183`` (``copy_raw[32]`` stuck at 0),
+``gbb_fit_acc.sv:469`` (``product_1[29]`` stuck at 1) and, in the control
+draw, ``gbb_fit_acc.sv:112`` (``table_index <= 510`` stuck at 1). With the
+one triangle that every case loaded, none of them can reach a record.
+Commit 939dc1e adds the model's case ``range``, a full-scale triangle wave
+in SHAPE with two channels whose fits start at the ends of their ranges,
+which ``test=single`` runs after the single case. signoff's own mutant runs
+fail on it for each of the three (range record 0 byte 23, record 1 byte 10,
+record 0 byte 23), and on commit 939dc1e the top's draw reads 28 of 30,
+control 19 of 20.
+
+Not run: no whole run of 1272e18. The kit's extra rules on r25's GDS
+(top-r25-extra) are given below when they end.
+
+Trial t15
+---------
+
+Trial t15 lays out commit 1272e18 in a copy of r25's partition, the die
+from synthesis to GDS at 8 threads (``make gds-top``). Its figures are given
+below when it ends.

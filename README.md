@@ -59,72 +59,60 @@ alone.
 
 ### Main after release 1.1
 
-Main carries changes made after release 1.1 to close the die's timing ahead
-of detailed routing. Its release run r23 ([Run r23](runs/r23_release_attempt.rst)),
-one `make signoff` of commit 183c0b1 from an empty build folder, signed the
-partition off (corr-r23, `SIGNOFF PASS gbb_corr: 28 passed`) but not the die:
-top-r23 ended `SIGNOFF FAIL havre_gbb (not signed off): 28 passed; failed:
-antenna, slack`. Output setup at func slow read -0.641 ns at `out_data[0]`,
-and one clock net of the ring kept an antenna ratio of 908.56 after the ECO
-rounds. Commit ced29bd changes the flow for both; trial run t14 judges it
-on r23's databases. Main is not signed off, and release 1.1 stays the
-signed-off commit.
+Main is not signed off, and release 1.1 stays the signed-off commit. Main
+carries two groups of changes after release 1.1.
 
-- The RTL of the fit, observable and loop units is pipelined further
-  (commits 60faa52 to 6d39f34, [Trial runs t7 to t9](runs/t9_rtl_pipelining.rst)).
-  The read latency stays 7 on both bands. The bench's workload run gives a
-  fit window of 2,322 cycles and a record window of 2,434 (signoff's bench
-  on commit 6d39f34, the RTL of run t9).
-  A fresh review of the change, from the requirements, the plan and the
-  change alone, found no fault in the RTL and five in the specification,
-  which are fixed (design review, DR-17 to DR-21).
-- The die's clock trees are planned: a buffer every 300 um, the two clock
-  gates copied onto the leaves of their sinks with their enables on trees
-  of their own, and the partition's pin on the macro tree's root
-  ([Trial runs t1 to t5](runs/t3_clock_trees.rst); `make clock-trees`
-  reports each tree).
-- The resets, `test_mode` and `scan_en` are distributed as trees built by
-  location at placement, with the budget in the specification (Reset and
-  test-mode distribution, run t6).
-- The flow's own sessions, which load both corners, no longer time
-  `out_data` and `out_valid` against the generated clock `clk_out`, since
-  there it takes its latency from the wrong corner (-4.1 ns at placement in
-  r22). From commit ced29bd they time them against `clk_core` at the toggle
-  flop's clock pin, with the rest of the forwarded clock's path (toggle
-  flop and `out_clk` pad, 4.934 ns at the slow corner in r23) taken out of
-  the output delay (flow/forwarded_clock.tcl). Between 2cb3fca and ced29bd
-  these checks were left out with nothing in their place, which r23's
-  output setup miss came from. signoff and `make mode-timing` time the
-  ports against `clk_out` one corner a session.
-- Antenna repair after routing runs up to three times in detailed routing
-  and in each ECO round, and a stage with a violation left stops with an
-  error (flow/antenna_repair.tcl, commit ced29bd).
-- The die's clock-tree stage repairs setup to a margin of 0.7 ns, the gap
-  between its placement estimates and the global-route parasitics in runs
-  t9 and t10.
-- flow/eco_resize.tcl takes hold below the rounds' margin of 0.08 ns only
-  for a gain in worst setup (run t6e on r21's eco2 database: `hold29455`
-  keeps its `sg13g2_dlygate4sd3_1`, fast hold stays at +0.077 ns).
-- The bench runs the two indirect writes during a core reset inside
-  `test=reset_core`, and the model's case `flush` inside `test=sums`.
+The first closes the die's timing ahead of detailed routing: the fit,
+observable and loop units pipelined further (commits 60faa52 to 6d39f34,
+reviewed as DR-17 to DR-21), planned clock trees with the two clock gates
+copied onto the leaves of their sinks, reset and test-mode trees built at
+placement, the forwarded clock's output checks timed in the flow's sessions
+against `clk_core` at the toggle flop's clock pin, antenna repair repeated
+after routing, and a delay-cell rule in flow/eco_resize.tcl. Run r23
+([Run r23](runs/r23_release_attempt.rst)) failed the die on two of them,
+which commit ced29bd mended.
 
-| Figure (die, slow corner) | Release 1.1 (r22) | Release run r23 (183c0b1) | Trial t14 (ced29bd) |
+The second mends six defects of the observable, fit, capture and
+configuration logic, each with its test in the bench
+([Run r25](runs/r25_defect_mends.rst)):
+
+- The Hatch prediction takes the samples between a channel's two epochs
+  from an 18-bit count that neither the week wrap nor a time set moves, and
+  the Hatch difference is taken modulo 2^32.
+- An SMST write to a channel that still owes a record waits until the
+  record has written its SMST rows.
+- Each Gauss-Newton iteration of the fit solves its 4 x 4 normal equations,
+  reviewed as DR-22 to DR-27. The specification gives the fit's accuracy:
+  0.02 chip with the loops closed at TAPS = 7, and 0.08 chip on the open-loop
+  input with a reflection of half the amplitude 0.4 chip late, on which seven
+  taps cannot place the direct ray closer.
+- A restarted capture waits until the engine has finished its block, so it
+  never writes the half that the engine reads.
+- Time sets latched while capture is stopped no longer cancel in pairs. The
+  last one loads on the first sample.
+
+Run r25, one `make signoff` of commit 19279d9 from a fresh clone into an
+empty folder, signed both levels off (`SIGNOFF PASS gbb_corr: 27 passed`,
+`SIGNOFF PASS havre_gbb: 29 passed`), but the die's flow checks and its
+floorplan check failed on one item, the synthesized utilization: 53.1% of
+the L against 52% within 1 point. Commit 1272e18 takes the fit solver's area
+back to 52.5% with its function unchanged, and commit 939dc1e adds the
+model's case `range`, which catches three fit mutants that survived in r25.
+No whole run of 1272e18 has been made yet.
+
+| Figure (die, slow corner) | Release 1.1 (r22, 109956b) | r23 (183c0b1) | r25 (19279d9) |
 |---|---|---|---|
-| Placement, `clk_core` | -0.12 ns | -0.10 ns | -0.09 ns |
-| Clock trees, setup / hold slow / fast | -4.542 ns (`clk_core` -0.49) / +0.095 / +0.048 ns | +0.537 / +0.061 / +0.047 ns | +0.578 / +0.064 / +0.042 ns |
-| `clk_core` latency mean, skew, levels | 4.027 ns, 1.171 ns, 20 | 3.268 ns, 0.422 ns, 11 | 3.267 ns, 0.449 ns, 11 |
-| Paid by the fit gate's enable | 1.959 ns | 0.239 ns (567 copies) | 0.241 ns (564 copies) |
-| Global route after repair, TNS | -2.651 ns, -131.4 ns | -0.025 ns, -0.025 ns | +0.024 ns, 0 |
-| Global route hold, slow / fast | -0.479 / -0.110 ns | +0.024 / -0.056 ns | -0.390 / -0.046 ns |
-| Detailed route starts at (extracted, setup / hold slow / fast) | -2.294 / -0.565 / -0.150 ns | +0.215 / +0.068 / -0.061 ns | -0.245 / -0.206 / -0.021 ns |
+| Placement | -0.12 ns (`clk_core`) | -0.10 ns | +0.057 ns |
+| Clock trees, setup / hold slow / fast | -4.542 / +0.095 / +0.048 ns | +0.537 / +0.061 / +0.047 ns | +0.561 / +0.043 / +0.046 ns |
+| `clk_core` latency mean, skew, levels | 4.027 ns, 1.171 ns, 20 | 3.268 ns, 0.422 ns, 11 | 3.267 ns, 0.438 ns, 11 |
+| Global route after repair | -2.651 ns | -0.025 ns | -0.047 ns |
+| Detailed route starts at (setup / hold slow / fast) | -2.294 / -0.565 / -0.150 ns | +0.215 / +0.068 / -0.061 ns | -0.428 / -0.199 / -0.158 ns |
 | ECO stages that act after detailed routing | four | two | two |
-| Final stage, setup / hold slow / fast | +0.084 / +0.099 / +0.012 ns | +0.334 / +0.104 / +0.040 ns | +0.115 / +0.120 / +0.075 ns |
-| Output setup at func slow (signoff) | +0.504 ns (`out_data[2]`, top-r22) | -0.641 ns (`out_data[0]`, top-r23) | +0.687 ns (`out_data[1]`, top-t14) |
-| signoff on the die | PASS, 30 passed (top-r22) | FAIL: slack, antenna (top-r23) | slack, antenna, clocks, electrical only: 4 passed (top-t14), setup +0.115 ns (shift slow), hold +0.075 ns (func fast) |
-
-All three ran at 8 threads. r23 and t14 are in
-[Run r23](runs/r23_release_attempt.rst), the trials before them in
-[Trial runs t10 to t12](runs/t12_merged_trials.rst).
+| Final stage, setup / hold slow / fast | +0.084 / +0.099 / +0.012 ns | +0.334 / +0.104 / +0.040 ns | +0.134 / +0.112 / +0.079 ns |
+| signoff on the die | PASS, 30 passed | FAIL: slack, antenna | PASS, 29 passed |
+| Own scripts | all pass | flat timing fails | flow and floorplan checks of the die fail (utilization 53.1%) |
+| Fit window / record window (workload) | 2,199 / 2,310 cycles | 2,322 / 2,434 cycles | 3,245 / 3,340 cycles |
+| Power (workload, typical) | 60.73 mW | 70.78 mW | 71.63 mW |
 
 The RTL was declared frozen from commit 6484d6f on. Two later changes each
 give top-r11's report line in their commit message: the register merge (rtl
@@ -135,7 +123,9 @@ a package flag that the bench's test-mode run clears, after the partition's
 gatesim failed there (run r16); both levels' synthesized netlists are
 byte-identical with and without it. After release 1.1 the pipelining of the
 fit, observable and loop units (60faa52 to 6d39f34) changed the RTL again,
-as an architecture change with its own review (DR-17 to DR-21). The
+as an architecture change with its own review (DR-17 to DR-21), and so did
+the mends of the observable, fit, capture and configuration logic (e36a367
+to 1272e18), whose fit solve had its own review (DR-22 to DR-27). The
 outline is fixed at run r13's figures from commit b589291 on: a die of
 3,302 x 2,447 um, a core bounding box of 2,581.92 x 1,723.68 um with the
 notch from (2,038.08, 1,481.76), and a partition of 716.16 x 858.06 um. At
@@ -188,9 +178,9 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit ced29bd ran it with an empty HOME in 1,280 s, beside trial
-run t14's ECO rounds of the die at 8 threads, and printed `8 passed, 0
-failed` (dad6b89: 843 s).
+clone of commit 1272e18 ran it with an empty HOME in 808 s, beside the whole
+runs of r25 and trial t15, and printed `8 passed, 0 failed` (ced29bd: 1,280
+s).
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
@@ -264,16 +254,38 @@ Open on release 1.1 (run r22):
 
 Open on main and on both:
 
-- Main has no passing release run. r23, the release run of 183c0b1, failed
-  the die's slack (output setup -0.641 ns at `out_data[0]`, func slow) and
-  antenna (`clknet_leaf_5_u_core.clk_ring`, ratio 908.56 on Metal2); every
-  other check passed on both levels, LVS of the die with the 693 clock-gate
-  copies among them. ced29bd changes the flow for both, and trial run t14
-  on r23's databases reads the aims met except where the detailed routing
-  starts (-0.245 ns against -0.15 ns, at `u_core.smst_wdata[55]_reg/D`);
-  its GDS has had signoff's slack, antenna, clocks and electrical checks
-  only ([Run r23](runs/r23_release_attempt.rst)). Release 1.2 waits for one
-  `make signoff` of a commit that holds ced29bd.
+- Main has no passing whole run. r25, of 19279d9, passed signoff at both
+  levels and failed the die's synthesized utilization (53.1% against 52%
+  within 1 point) in two of the project's own checks. Commit 1272e18 mends
+  it (52.5% at the floorplan), and one `make signoff` of a commit that holds
+  it, from an empty folder, is still to be made
+  ([Run r25](runs/r25_defect_mends.rst)). In r25 the detailed routing of the
+  die started at -0.428 ns (`u_core.smst_wdata[40]_reg/D`, the snapshot's
+  sample count formed as SMST word 5 is written), against the aim of
+  -0.15 ns. One resize in the first ECO round mended it.
+- The fit's accuracy on the open-loop input of the specification is 0.08
+  chip, and the bench's case of exact triangles reads 1,272 of the 1,310
+  units that the limit allows. Seven taps meet two exact triangles along a
+  line of solutions there, so the taps cannot place the direct ray closer.
+  The accuracy figures are for noiseless input. With noise of 100 against a
+  peak of 3,000 the model's d1 varies by about 0.04 chip. Without a signal
+  d1 runs to its limit of half a chip, and once the signal returns the fit
+  finds the direct ray more slowly than from a fresh start (typically ten to
+  twenty epochs).
+- At TAPS = 11 the fit window of the schedule is 4,735 cycles, 65 under the
+  host's 4,800 before any wait of the fit's reads on the sum port, and the
+  SMST write hold ends 0.7 us inside a ring transfer. TAPS = 11 has not been
+  run on the final solve. TAPS is fixed at 7, where the schedule gives
+  3,455 cycles and the bench measures 3,245.
+- The observable unit's sample count advances with the blocks that the
+  engine takes, so a block dropped for an overrun shortens dT by 2,048
+  samples for a channel whose epochs straddle it, and epochs 2^18 samples
+  (6.6 ms) or more apart wrap the count. The specification states both.
+- The bench cannot see at the pins that the host's word is kept after an
+  SMST write that waited behind a record (the next epoch restarts the
+  smoothing and rewrites the row), and it checks the time set that lands
+  after a capture restart to within two blocks, since the status snapshot
+  and the block start cross clock domains.
 - The ECO rounds judge the nets that their own edits touch on placement
   estimates. In r23 the second round read `u_core.u_smst.u_macro/A_DIN[36]`
   fixed (+0.107 ns) on the estimate of `u_core.smst_wdata[36]` (0.120 pF,
@@ -281,25 +293,24 @@ Open on main and on both:
 - `stitch_lockup_7_1/GATE_N` leaves the clock-tree stage over the 150 ps
   clock slew limit at typical (247.2 ps in r23, 309.6 ps in t14), and each
   first ECO round buffers its net.
-- Power rose from 60.73 mW (top-r22) to 70.78 mW (top-r23) and the die's
-  electromigration figure from 0.828 to 0.960 of the limit (VDD Via1); the
-  share of the added registers and of the clock-gate copies is not
-  measured.
+- Power rose from 60.73 mW (top-r22) to 70.78 mW (top-r23) and 71.63 mW
+  (top-r25). The die's electromigration figure was 0.828 of the limit in
+  r22, 0.960 in r23 and 0.799 in r25 (VDD Via1). The share of the added
+  registers and of the clock-gate copies is not measured.
 - Scan-enable hold is thin after the reset trees: +0.009 ns at global route
   in run t6, left to the ECO rounds' hold repair.
 - With the gate copies the partition's outputs read -0.344 ns of setup on
   16 endpoints at global route of run t5 on placed views (r20: -0.203 ns
   on 9), since the partition's flops run about 0.33 ns after the top's
   ungated leaves.
-- The review of the pipelining found the fit window at TAPS = 11 within 5%
-  of 4,800 cycles under heavy traffic on the sum port (design review,
-  DR-18). TAPS is fixed at 7.
-- The observable unit loads the old time in step 17, which relies on both
-  `K` constants giving a zero Booth digit in that step. A change of
-  constant would break it without a failing check.
-- The flush case catches `gbb_corr_flush.sv:111` only while the fit
-  settles at positive delays on its seed (seed 7); 8 of 12 other seeds
-  tried in the model missed one or both misroutes.
+- The observable unit loads the old sample count in the last step of dPhi
+  times `K`, which relies on both `K` constants giving a zero Booth digit in
+  that step. A change of constant would break it without a failing check.
+- The flush case caught `gbb_corr_flush.sv:111` only while the fit settled
+  at positive delays on its seed (seed 7). With the new fit solve it no
+  longer does: the partition's control draw reads 17 of 20 on commit
+  1272e18 (CI run below), with that line, `gbb_corr.sv:401` and `:498`
+  left.
 - A round of flow/eco.tcl whose first edit is a cell or pin swap crashes
   (signal 11 in `grt::GlobalRouter::addDirtyNet`: r16's fourth round, r17's
   third).
@@ -317,11 +328,11 @@ Open on main and on both:
   mostly the fit unit, the sum queue and the ring's shadow and status
   registers.
 - Mutants that the bench does not catch: at the top `gbb_corr_lane.sv:307`,
-  `gbb_if_link.sv:128` and, in the control draw, `gbb_fit.sv:103`; in the
-  partition's run `gbb_corr_nco.sv:139`, `gbb_corr_lane.sv:271` and `:256`,
-  and in the control draw `gbb_corr.sv:401` and `:498` (CI run of commit
-  095a216, the same as top-r22 and corr-r22 apart from
-  `gbb_corr_flush.sv:111`). Most change nothing at the die's pins. The loop
+  `gbb_if_link.sv:128` and, in the control draw, `gbb_fit.sv:103` (28 of
+  30, control 19 of 20); in the partition's run `gbb_corr_nco.sv:139`,
+  `gbb_corr_lane.sv:271` and `:256`, and in the control draw
+  `gbb_corr_flush.sv:111`, `gbb_corr.sv:401` and `:498` (27 of 30, control
+  17 of 20), in the CI run of commit 1272e18. Most change nothing at the die's pins. The loop
   reads Q only at the early, prompt and late taps and the fit reads only I,
   so the Q sums of taps 0 and 6 reach no unit. Stage 12 of the L1
   generators feeds no chip. An inverted settings toggle fires on almost
@@ -330,18 +341,15 @@ Open on main and on both:
   reset. `gbb_corr.sv:498` also counts a dropped block whose overrun pulse
   meets the first cycle of a core reset, a case whose outcome the
   specification leaves open.
-- On main `gbb_corr_flush.sv:111` is caught by `test=sums`, which runs the
-  model's case `flush` (CI run of 095a216: the partition's mutants 27 of
-  30, control 18 of 20). Channel 7's epoch in the last word of a block
-  meets channel 8's in the first word of the same block, once with channel
-  7's end-of-slot flush in each entry of the flush queue. The mutant sends
-  tap 6 of that flush to channel 15, and channel 7's next record differs
-  from the model's. The top's draw holds no mutant of that line.
-- The bench's 12 runs on main took 32.9 s in all against 40 s, one after
-  another on one core of a loaded machine (bench built from commit
-  fd0bf62). In the same conditions the runs that did not change took 5 to
-  25% longer than in run r21, whose top bench logs add up to 26.6 s. The
-  flush case adds about 2.5 s to `test=sums`.
+- `test=sums` runs the model's case `flush`: channel 7's epoch in the last
+  word of a block meets channel 8's in the first word of the same block,
+  once with channel 7's end-of-slot flush in each entry of the flush queue.
+  `gbb_corr_flush.sv:111` sends tap 6 of that flush to channel 15, which
+  only the fit reads. The top's draw holds no mutant of that line.
+- The bench's 12 runs took 31.5 s of simulation in all against 40 s in
+  top-r25 (signoff's `rtl_simulation_s`, on a machine loaded by the run's
+  other checks). The tests of the six mends added about 7 s, and the case
+  `range` about 5 ms of simulated time to `test=single`.
 - On main the two indirect writes during a core reset, of which the second
   is refused and counted, run at the end of `test=reset_core`, in
   mid-traffic. A third write after the release must be taken, which shows
