@@ -8,8 +8,25 @@ is taken modulo 2^32, an SMST write waits while the channel still owes a
 record, the fit solves its 4 x 4 normal equations in every iteration, a
 restarted capture waits until the engine has finished its block, and time
 sets latched while capture is stopped no longer cancel in pairs. The bench
-gained a test of each, seen failing on the RTL of eebf5f8 (commit 3757c18
-lists the failing lines). Two runs laid the change out. Run r24 was a
+gained a test of each. The bench of 1272e18 run with ``+keep_going`` on the
+RTL of eebf5f8 fails each of them:
+
+* ``test=time``: ``Hatch across time jumps: channel 1 record 2 p_smooth
+  6bb50db0 within 4 of p_raw 0000225b`` (six such lines), and ``Hatch
+  difference modulo 2^32: record 36 p_smooth (p_raw ffff0624, p_pred
+  7ffffc80): expected 2147548286, seen 2147417214``.
+* ``test=single``: ``two rays: record 10 p_raw 0000a5e6 is -8388 units of
+  2^-16 chip from the direct ray 0000c6aa, at most 5240`` (records 10 to
+  12).
+* ``test=reset_capture``: ``capture restart one transfer after a stop:
+  channel 12 record ...29d5e..., ...2986e... with capture off for two
+  transfers`` (channels 12 to 15), and ``two time sets with capture
+  stopped: block_time 4096 is 20236640000000 (second set) plus whole
+  blocks, within two blocks before 20236640007352``.
+* ``test=channels``: ``SMST write behind the fit: carrier phase in channel
+  15's last record (its snapshot's): expected 2048, seen 1164413355``.
+
+The same bench passes every run on 1272e18. Two runs laid the change out. Run r24 was a
 trial, stopped in its second ECO round. Run r25 was one ``make signoff`` of
 commit 19279d9 from a fresh clone into an empty build folder. Its layout
 signed off at both levels, but two of the project's own checks failed on
