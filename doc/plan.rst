@@ -432,7 +432,7 @@ The 32 products of the solve share one 22 x 18 multiplier with four stages:
 the operands are picked and registered, the left operand times the signed
 upper 9 and the unsigned lower 9 bits of the right one is registered, the
 halves are added and shifted, and the result is saturated or subtracted and
-written back. One subtractor serves all ten entries. A
+written back. A
 factor is passed straight from the result stage to the operand of the
 diagonal update that needs it, in the cycle in which it replaces the entry
 that this update reads. The reciprocal takes two stages of its own, the

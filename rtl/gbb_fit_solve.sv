@@ -501,21 +501,6 @@ module gbb_fit_solve
     vector_result = saturate22(difference);
   end
 
-  // One subtractor serves every entry update
-  logic               entry_write;
-  logic signed [17:0] entry_target;
-  logic signed [17:0] entry_result;
-
-  always_comb begin
-    entry_target = '0;
-    for (int w = 0; w < 10; w++) begin
-      if (tag[2].target == 4'(w))
-        entry_target = entry[w];
-    end
-    entry_write = tag[2].valid && (tag[2].kind == OP_FACTOR || tag[2].kind == OP_MATRIX);
-    entry_result = (tag[2].kind == OP_FACTOR) ? factor : entry_target - shifted[17:0];
-  end
-
   // The factor goes straight to the next operation's right operand, which updates the diagonal
   // with the old entry that the factor replaces in the same cycle
   assign bypass = factor;
@@ -556,8 +541,12 @@ module gbb_fit_solve
 
     // Entry writes through a decode of the ten addresses, so no unused word is built
     for (int w = 0; w < 10; w++) begin
-      if (entry_write && tag[2].target == 4'(w))
-        entry[w] <= entry_result;
+      if (tag[2].valid && tag[2].target == 4'(w)) begin
+        if (tag[2].kind == OP_FACTOR)
+          entry[w] <= factor;
+        else if (tag[2].kind == OP_MATRIX)
+          entry[w] <= entry[w] - shifted[17:0];
+      end
     end
   end
 
