@@ -190,7 +190,8 @@ can reach their results, serves the ten entries of the working system with
 one subtractor, and registers the larger b excess of each pair of rows. The
 function is unchanged (the solver's bench against the model, 33,319
 systems, no mismatch), and ``make floorplan-top`` reads 2,051,223 um2
-(52.5%).
+(52.5%). The shared subtractor lengthened the solver's worst path, and
+e2446c6 takes it back out (see t15 below).
 
 Mutants. top-r25's draw left three survivors in the fit unit that the
 earlier RTL did not: ``gbb_fit_solve.sv:183`` (``copy_raw[32]`` stuck at 0),
@@ -207,9 +208,20 @@ control 19 of 20.
 Not run: no whole run of 1272e18. The kit's extra rules on r25's GDS
 (top-r25-extra) are given below when they end.
 
-Trial t15
----------
+Trials t15 and t16
+------------------
 
-Trial t15 lays out commit 1272e18 in a copy of r25's partition, the die
-from synthesis to GDS at 8 threads (``make gds-top``). Its figures are given
-below when it ends.
+Trial t15 laid out commit 1272e18 in a copy of r25's partition, the die
+from synthesis at 8 threads (``make gds-top``). Placement read -0.079 ns,
+the clock-tree stage -0.289 ns (TNS -1.899 ns) and global route -0.776 ns
+(TNS -20.4 ns), against r25's +0.057, +0.561 and -0.047 ns. The worst path
+ran from ``u_core.u_fit.u_solve.step[2]_reg`` to ``entry[2][10]_reg``,
+with 7.4 ns of data path: the shared subtractor of 1272e18 put a ten-way
+read of the target entry in front of the subtract. t15 was stopped there.
+Commit e2446c6 gives each entry its own subtractor again and keeps the
+narrower shifters, at 2,062,594 um2 of synthesized area (52.8% of the L).
+The solver's bench against the model gives 0 mismatches on 33,319 systems
+at start spacings 49 and 60, and the bench passes.
+
+Trial t16 lays out e2446c6 in the same way. Its figures are given below
+when it ends.

@@ -95,10 +95,11 @@ Run r25, one `make signoff` of commit 19279d9 from a fresh clone into an
 empty folder, signed both levels off (`SIGNOFF PASS gbb_corr: 27 passed`,
 `SIGNOFF PASS havre_gbb: 29 passed`), but the die's flow checks and its
 floorplan check failed on one item, the synthesized utilization: 53.1% of
-the L against 52% within 1 point. Commit 1272e18 takes the fit solver's area
-back to 52.5% with its function unchanged, and commit 939dc1e adds the
-model's case `range`, which catches three fit mutants that survived in r25.
-No whole run of 1272e18 has been made yet.
+the L against 52% within 1 point. Commits 1272e18 and e2446c6 narrow the
+fit solver's shifters, which takes the die to 52.8% with the solver's
+function unchanged, and commit 939dc1e adds the model's case `range`, which
+catches three fit mutants that survived in r25. No whole run of main's head
+has been made yet.
 
 | Figure (die, slow corner) | Release 1.1 (r22, 109956b) | r23 (183c0b1) | r25 (19279d9) |
 |---|---|---|---|
@@ -256,8 +257,8 @@ Open on main and on both:
 
 - Main has no passing whole run. r25, of 19279d9, passed signoff at both
   levels and failed the die's synthesized utilization (53.1% against 52%
-  within 1 point) in two of the project's own checks. Commit 1272e18 mends
-  it (52.5% at the floorplan), and one `make signoff` of a commit that holds
+  within 1 point) in two of the project's own checks. Commit e2446c6 mends
+  it (52.8% at the floorplan), and one `make signoff` of a commit that holds
   it, from an empty folder, is still to be made
   ([Run r25](runs/r25_defect_mends.rst)). In r25 the detailed routing of the
   die started at -0.428 ns (`u_core.smst_wdata[40]_reg/D`, the snapshot's
