@@ -1194,7 +1194,8 @@ Run                    What it shows
                        the first dump after a reload, and the model's flush
                        case, in which channel 8's epoch capture meets
                        channel 7's end-of-slot flush in each entry of the
-                       flush queue.
+                       flush queue, and channel 7's fit reads the latest
+                       tap of that flush.
 ``test=time``          PPS, time marks, a time set before the second and
                        week wraps, and the overrun count.
                        Hatch smoothing within 4 units of ``p_raw`` across

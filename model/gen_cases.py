@@ -82,8 +82,13 @@ CASES = {
         "epoch_words": {7: 255, 8: 0},
         "epoch_blocks": {7: 3, 8: 5},
         "rates": {7: 1023 << 20, 8: 10230 << 17},
+        # Channel 7's signal runs 0.2 chip above its code NCO and strong enough that the fit
+        # follows it, so the direct ray stays on the slope that the latest tap reads. With full
+        # steps the fit settles within its iterations, and a change of that tap's sum moves d1 in
+        # its low bits instead of being lost under the step limit.
+        "signals": {7: dict(cn0=56.0, code_offset=0.2)},
         "last_increment": [],
-        "config": dict(pll_k1=2, pll_k2=6, fll_k=17, fit_iters=8, fit_damp=1, hatch_shift=2),
+        "config": dict(pll_k1=2, pll_k2=6, fll_k=17, fit_iters=8, fit_damp=0, hatch_shift=2),
         "seed": 7,
     },
     "range": {
@@ -134,7 +139,7 @@ def xb_state(advance):
 
 
 def channel_plan(channel, epoch_word, rng, last_increment=False, fast_rate=None, fit_start=FIT_START,
-                 epoch_block=EPOCH_BLOCK, rate=None):
+                 epoch_block=EPOCH_BLOCK, rate=None, signal=None):
     """Truth and initial NCO values of one channel."""
     prn, doppler_l1, cn0_l1, cn0_l5 = SATELLITES[channel % 8]
     if channel < 8:
@@ -146,6 +151,12 @@ def channel_plan(channel, epoch_word, rng, last_increment=False, fast_rate=None,
         carrier, chip_rate, cn0 = L5_CARRIER, L5_CHIP_RATE, cn0_l5
         setting = xb_state(XB_ADVANCE[prn])
         code_error = rng.uniform(-0.15, 0.15)
+
+    # Case overrides come after the draws, so the rest of the stream stays as it was
+    if signal:
+        cn0 = signal.get("cn0", cn0)
+        code_error = signal.get("code_offset", code_error)
+
     doppler = doppler_l1 * carrier / L1_CARRIER
     length = gbb.band_length(channel)
 
@@ -290,8 +301,9 @@ def write_case(name, root, verbose):
     starts = spec.get("fit_start", {})
     blocks = spec.get("epoch_blocks", {})
     rates = spec.get("rates", {})
+    signals = spec.get("signals", {})
     plans = [channel_plan(ch, words[ch], rng, ch in spec["last_increment"], fast.get(ch), starts.get(ch, FIT_START),
-                          blocks.get(ch, EPOCH_BLOCK), rates.get(ch))
+                          blocks.get(ch, EPOCH_BLOCK), rates.get(ch), signals.get(ch))
              for ch in channels]
 
     count = spec["blocks"] * gbb.BLOCK_SAMPLES
@@ -477,6 +489,10 @@ def write_readme(folder, name, plans, spec, count, receiver, crowded):
         lines += [f"Channel {channel} runs at code rate 0x{rate:08X} ({rate / 2**32:.5f} chip per sample),"
                   f" and the signal follows it. Its epochs come every {period:g} blocks, the first in word"
                   f" {spec['epoch_words'][channel]} of block {block}.", ""]
+    for channel, signal in spec.get("signals", {}).items():
+        if "code_offset" in signal:
+            lines += [f"The code phase of channel {channel}'s signal is {signal['code_offset']:.2f} chip above"
+                      f" that of its code NCO.", ""]
     lines += [
         "L1 channels use the G2 taps of their PRN. The L5 channels use XB initial states",
         "derived by advancing XB from all ones by the I5 code advance of the PRN.",
