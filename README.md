@@ -307,11 +307,17 @@ Open on main and on both:
 - The observable unit loads the old sample count in the last step of dPhi
   times `K`, which relies on both `K` constants giving a zero Booth digit in
   that step. A change of constant would break it without a failing check.
-- The flush case caught `gbb_corr_flush.sv:111` only while the fit settled
-  at positive delays on its seed (seed 7). With the new fit solve it no
-  longer does: the partition's control draw reads 17 of 20 on commit
-  1272e18 (CI run below), with that line, `gbb_corr.sv:401` and `:498`
-  left.
+- The flush case catches `gbb_corr_flush.sv:111` only through channel 7's
+  fit, the one unit that reads tap 6. With the new fit solve it stopped
+  doing so (the partition's control draw read 17 of 20 on 1272e18), since
+  channel 7's fit sat at negative delays where tap 6 reads the triangle's
+  foot. Commit 7b894e1 puts channel 7's signal 0.2 chip above its code NCO
+  at 56 dB-Hz with `fit_damp` 0, and the draw reads 18 of 20 again; in the
+  model both meetings of the case are caught on 39 of 40 seeds.
+- With `fit_damp` 0 channel 7's fitted d1 in the flush case alternates by
+  about 0.1 chip between consecutive epochs, and some fits step back and
+  forth between d1 and d2 by 400 to 500 units. The accuracy table of the
+  specification does not cover this behaviour.
 - A round of flow/eco.tcl whose first edit is a cell or pin swap crashes
   (signal 11 in `grt::GlobalRouter::addDirtyNet`: r16's fourth round, r17's
   third).
@@ -332,8 +338,8 @@ Open on main and on both:
   `gbb_if_link.sv:128` and, in the control draw, `gbb_fit.sv:103` (28 of
   30, control 19 of 20); in the partition's run `gbb_corr_nco.sv:139`,
   `gbb_corr_lane.sv:271` and `:256`, and in the control draw
-  `gbb_corr_flush.sv:111`, `gbb_corr.sv:401` and `:498` (27 of 30, control
-  17 of 20), in the CI run of commit 1272e18. Most change nothing at the die's pins. The loop
+  `gbb_corr.sv:401` and `:498` (27 of 30, control 18 of 20, signoff's
+  mutant run on 7b894e1; the top's figures from the CI run of 1272e18). Most change nothing at the die's pins. The loop
   reads Q only at the early, prompt and late taps and the fit reads only I,
   so the Q sums of taps 0 and 6 reach no unit. Stage 12 of the L1
   generators feeds no chip. An inverted settings toggle fires on almost
