@@ -203,7 +203,13 @@ in SHAPE with two channels whose fits start at the ends of their ranges,
 which ``test=single`` runs after the single case. signoff's own mutant runs
 fail on it for each of the three (range record 0 byte 23, record 1 byte 10,
 record 0 byte 23), and on commit 939dc1e the top's draw reads 28 of 30,
-control 19 of 20.
+control 19 of 20. The partition's draw, which r25 passed at 27 of 30 and 17
+of 20, had lost ``gbb_corr_flush.sv:111`` in its control draw: only the fit
+reads tap 6 of the misrouted flush, and channel 7's fit in the case
+``flush`` now sat where tap 6 reads the triangle's foot. Commit 7b894e1
+moves channel 7's signal 0.2 chip above its code NCO at 56 dB-Hz with
+``fit_damp`` 0, and the mutant's run fails at ``record 12 byte 10: expected
+1e, seen 28``; the partition's draw then reads 27 of 30, control 18 of 20.
 
 Not run: no whole run of 1272e18. The kit's extra rules on r25's GDS
 (top-r25-extra) are given below when they end.
