@@ -179,9 +179,8 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit 1272e18 ran it with an empty HOME in 808 s, beside the whole
-runs of r25 and trial t15, and printed `8 passed, 0 failed` (ced29bd: 1,280
-s).
+clone of commit 0234700 ran it with an empty HOME in 721 s, beside trial
+run t16 at 8 threads, and printed `8 passed, 0 failed` (ced29bd: 1,280 s).
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
@@ -338,8 +337,8 @@ Open on main and on both:
   `gbb_if_link.sv:128` and, in the control draw, `gbb_fit.sv:103` (28 of
   30, control 19 of 20); in the partition's run `gbb_corr_nco.sv:139`,
   `gbb_corr_lane.sv:271` and `:256`, and in the control draw
-  `gbb_corr.sv:401` and `:498` (27 of 30, control 18 of 20, signoff's
-  mutant run on 7b894e1; the top's figures from the CI run of 1272e18). Most change nothing at the die's pins. The loop
+  `gbb_corr.sv:401` and `:498` (27 of 30, control 18 of 20), in the CI run
+  of commit 0234700. Most change nothing at the die's pins. The loop
   reads Q only at the early, prompt and late taps and the fit reads only I,
   so the Q sums of taps 0 and 6 reach no unit. Stage 12 of the L1
   generators feeds no chip. An inverted settings toggle fires on almost
