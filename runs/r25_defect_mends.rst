@@ -46,10 +46,14 @@ Results of r25
   RTL did not change.
 * top-r25 ended ``SIGNOFF PASS havre_gbb: 29 passed; not applicable: lock,
   frozen, rebuilt, faults, record``.
+* top-r25-extra, the kit's extra rules on the same GDS (``--only drc``,
+  ``-j 4``), passed drc in 4,431 s.
 * The own scripts passed except the die's flow checks and floorplan check,
   both on one item: ``flat_utilization_synthesized: 53.1% of the L at the
   fixed outline, from the synthesized cells (target 52%, within 1 point):
   MISS``.
+* make/signoff.sh ended ``make signoff: gbb_corr PASS, havre_gbb PASS, extra
+  rules PASS, own scripts 8 passed 2 failed, 8892 s`` (r23: 15,711 s).
 
 ``lock`` is not applicable because the clone had no lock folder beside it,
 as in r22 and r23. So r25 is not a sign-off of the change: the own scripts
@@ -171,7 +175,8 @@ Own scripts of r25
   +5.038 / +0.066 ns.
 * The capture cycle passes: setup +0.420 / +5.038 ns, hold +0.112 /
   +0.079 ns.
-* Electromigration of the partition passes at 0.573 of the limit.
+* Electromigration passes: the partition at 0.573 of the limit, the die at
+  0.799 (VDD Via1; r23 0.960), 0 of 802,319 segments over.
 * ``make handoff`` wrote 24 views and its check passed, the die's
   clock-to-output from 2.324 ns (fast) to 5.737 ns (slow).
 
@@ -211,8 +216,7 @@ moves channel 7's signal 0.2 chip above its code NCO at 56 dB-Hz with
 ``fit_damp`` 0, and the mutant's run fails at ``record 12 byte 10: expected
 1e, seen 28``; the partition's draw then reads 27 of 30, control 18 of 20.
 
-Not run: no whole run of 1272e18. The kit's extra rules on r25's GDS
-(top-r25-extra) are given below when they end.
+Not run: no whole run of a commit after 19279d9.
 
 Trials t15 and t16
 ------------------
