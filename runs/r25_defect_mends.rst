@@ -233,5 +233,28 @@ narrower shifters, at 2,062,594 um2 of synthesized area (52.8% of the L).
 The solver's bench against the model gives 0 mismatches on 33,319 systems
 at start spacings 49 and 60, and the bench passes.
 
-Trial t16 lays out e2446c6 in the same way. Its figures are given below
-when it ends.
+Trial t16 laid out e2446c6 in the same way:
+
+=============================== ======================= =======================
+Stage (die)                     r25 (19279d9)           t16 (e2446c6)
+=============================== ======================= =======================
+Placement                       +0.057 ns               -0.038 ns
+Clock trees, setup / hold       +0.561 / +0.043 /       +0.442 / +0.074 /
+slow / fast                     +0.046 ns               +0.042 ns
+Global route, before repair     -0.025 ns               -2.343 ns (TNS -18.5 ns)
+Global route after repair       -0.047 ns (TNS          -0.271 ns (TNS
+                                -0.121 ns)              -1.549 ns)
+Detailed route                  4,000,597 um            4,037,690 um
+ECO round 1 (from)              -0.428 ns, hold         -0.047 ns, hold
+                                -0.199 / -0.158 ns      -0.118 / -0.099 ns
+=============================== ======================= =======================
+
+t16's global route read its worst paths in the fit accumulator's lane
+products (``u_core.u_fit.u_acc.select_term_3_reg`` to
+``partial_low_0[22]_reg``, 7.8 ns of data path), whose RTL did not change
+after r25. The synthesized netlist and the placement differ with the
+solver's change, and this path, which was the die's worst at global route
+in release 1.1 too, took the repair 1,237 s where r25's took 336 s.
+Detailed routing then started at -0.047 ns, inside the aim of -0.15 ns.
+t16's ECO rounds and final stage are not recorded here: they had not ended
+when this record was written.

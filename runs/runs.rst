@@ -70,6 +70,9 @@ t12 havre_gbb clock tree   +0.537   0            +0.061 / +0.047 n/a           n
 t12 havre_gbb global route -0.024   -0.024       +0.012 / -0.057 0             n/a see record   2,566,546 (merged, 4 threads)
 t12 havre_gbb routed       +0.215   0            +0.068 / -0.061 0             0   see record   extracted, before any ECO round
 t14 havre_gbb routed       +0.115   0            +0.120 / +0.075 0             0   see record   ced29bd, copy of r23's folder
+t15 havre_gbb global route -0.776   -20.43       +0.042 / -0.033 0             n/a see record   1272e18, shared entry subtractor
+t16 havre_gbb global route -0.271   -1.549       -0.040 / -0.069 0             n/a see record   e2446c6, fit accumulator path
+t16 havre_gbb routed       -0.047   -0.047       -0.118 / -0.099 0             0   see record   extracted, before any ECO round
 === ========= ============ ======== ============ =============== ============= === ============ ================================
 
 Hold is given as slow / fast. The top's WNS is that of ``clk_core``, and
@@ -182,4 +185,8 @@ Records:
   19279d9 from a clean checkout into an empty folder, both levels
   ``SIGNOFF PASS``, the die's flow and floorplan checks failed on the
   synthesized utilization (runs/r25_defect_mends.rst).
+* Trial runs t15 and t16: the die of 1272e18 (the solver's shared entry
+  subtractor, stopped at global route) and of e2446c6 (per-entry
+  subtractors again) from synthesis, in copies of r25's partition
+  (runs/r25_defect_mends.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -99,7 +99,9 @@ the L against 52% within 1 point. Commits 1272e18 and e2446c6 narrow the
 fit solver's shifters, which takes the die to 52.8% with the solver's
 function unchanged, and commit 939dc1e adds the model's case `range`, which
 catches three fit mutants that survived in r25. No whole run of main's head
-has been made yet.
+has been made yet. Trial t16 of e2446c6 reached detailed routing at
+-0.047 ns of setup, after a global route that read -0.271 ns in the fit
+accumulator's lane products.
 
 | Figure (die, slow corner) | Release 1.1 (r22, 109956b) | r23 (183c0b1) | r25 (19279d9) |
 |---|---|---|---|
