@@ -246,7 +246,13 @@ Global route after repair       -0.047 ns (TNS          -0.271 ns (TNS
                                 -0.121 ns)              -1.549 ns)
 Detailed route                  4,000,597 um            4,037,690 um
 ECO round 1 (from)              -0.428 ns, hold         -0.047 ns, hold
-                                -0.199 / -0.158 ns      -0.118 / -0.099 ns
+                                -0.199 / -0.158 ns;     -0.118 / -0.099 ns;
+                                1,340 nets              1,031 nets, 187 hold
+                                                        buffers
+ECO round 2 (from)              +0.081 ns, hold         +0.070 ns, hold
+                                +0.104 / +0.035 ns      -0.008 / -0.079 ns;
+                                                        48 hold buffers, 174
+                                                        nets
 =============================== ======================= =======================
 
 t16's global route read its worst paths in the fit accumulator's lane
@@ -256,5 +262,8 @@ after r25. The synthesized netlist and the placement differ with the
 solver's change, and this path, which was the die's worst at global route
 in release 1.1 too, took the repair 1,237 s where r25's took 336 s.
 Detailed routing then started at -0.047 ns, inside the aim of -0.15 ns.
-t16's ECO rounds and final stage are not recorded here: they had not ended
-when this record was written.
+t16's second ECO round starts with hold misses at both corners (-0.008 /
+-0.079 ns), where r25's started above zero, so its first round left more
+hold to the second. The rest of the second round, the resize stages and the
+final stage are not recorded here: they had not ended when this record was
+written.
