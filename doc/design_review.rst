@@ -16,7 +16,7 @@ specification and in Havre-GBB interfaces, and this table only points to
 them. The fit solve that followed, in which each Gauss-Newton iteration
 solves its 4 x 4 normal equations instead of one forward sweep, was reviewed
 in the same way, and rows DR-22 to DR-27 are that review's findings. The
-reviewer's solver bench found the reviewed solver equal to the model on
+review's solver bench found the reviewed solver equal to the model on
 49,054 systems (fit runs at TAPS = 7, 9 and 11 and random systems), and the
 final solve equal on 33,319.
 
