@@ -472,11 +472,14 @@ TAPS Context loop F (cycles) Fit window
 11   119          520        4,735
 ==== ============ ========== ==========
 
-Every TAPS that the architecture accepts fits, TAPS = 11 with 65 cycles of
-margin, TAPS = 9 with 705 and TAPS = 7 with 1,345. The schedule leaves out
-any wait of the fit's reads on the sum port, which weighs more as TAPS
-grows. The testbench's workload measures a fit window of 3,245 cycles at
-TAPS = 7.
+By the schedule every TAPS that the architecture accepts fits, TAPS = 11
+with 65 cycles of margin, TAPS = 9 with 705 and TAPS = 7 with 1,345. The
+schedule counts 40 cycles of loading per channel at every TAPS and leaves
+out any wait of the fit's reads on the sum port, both of which weigh more
+as TAPS grows. The testbench's workload measures a fit window of 3,245
+cycles at TAPS = 7. On a copy of the design built at TAPS = 11 it measures
+4,671 cycles, about 120 over the schedule for the same dumps, so at
+TAPS = 11 the table's figure is an estimate rather than a bound.
 
 Observable unit
 ---------------
@@ -580,7 +583,10 @@ the wait ends at most about 4,735 + 46 - 1,780 = 3,001 cycles (25.0 us)
 after the block start at which the channel became inactive. The write was
 latched after that block start, and a ring transfer takes 25.7 us, so the
 write has been made before the host can latch the next one, and no write is
-refused because of the wait. Other host writes to SMST take the first cycle
+refused because of the wait. The fit at TAPS = 11 runs about 120 cycles past
+the schedule (see Fit unit), but the tightest dumps, in 256-cycle slots,
+leave the next block start about 256 cycles later than 1,780, so the bound
+holds there too. Other host writes to SMST take the first cycle
 in which neither the sequence nor a snapshot uses the port, outside the
 first five steps, in which the old phase waits in the write data register.
 

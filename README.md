@@ -274,11 +274,22 @@ Open on main and on both:
   d1 runs to its limit of half a chip, and once the signal returns the fit
   finds the direct ray more slowly than from a fresh start (typically ten to
   twenty epochs).
-- At TAPS = 11 the fit window of the schedule is 4,735 cycles, 65 under the
-  host's 4,800 before any wait of the fit's reads on the sum port, and the
-  SMST write hold ends 0.7 us inside a ring transfer. TAPS = 11 has not been
-  run on the final solve. TAPS is fixed at 7, where the schedule gives
-  3,455 cycles and the bench measures 3,245.
+- TAPS is fixed at 7, where the schedule gives a fit window of 3,455
+  cycles and the bench measures 3,245. `tests/run_taps.sh`, outside make and
+  CI, runs the bench on a copy of the tree built at TAPS 9 or 11. On commit
+  9170754 all twelve runs pass at 7, 9 and 11, with fit windows of 3,245,
+  3,891 and 4,671 cycles and record windows of 3,340, 3,986 and 4,766
+  (model/README.rst, Other TAPS). Only the RTL bench was run at 9 and 11:
+  no synthesis, timing, gate-level run, mutants or coverage.
+- At TAPS = 11 the workload's fit window is about 120 cycles over the
+  schedule's figure for its dump spread (4,671 against 4,547), because the
+  schedule (model/fit_budget.py) counts 40 cycles of loading per channel at
+  every TAPS. The engine's slots take 268 cycles in the bench, and at that
+  spacing the schedule plus the measured excess gives about 4,680 cycles
+  against the host's 4,800. The schedule's worst case of 4,735 cycles, which the
+  specification also uses for the SMST write hold, assumes 256-cycle slots
+  and does not include the excess, so it is not a bound at TAPS = 11. No
+  worse dump pattern than the workload's was searched for.
 - The observable unit's sample count advances with the blocks that the
   engine takes, so a block dropped for an overrun shortens dT by 2,048
   samples for a channel whose epochs straddle it, and epochs 2^18 samples
