@@ -55,6 +55,9 @@ r23 havre_gbb routed       +0.334   0            +0.104 / +0.040 0             0
 r24 havre_gbb global route -0.020   -0.024       +0.070 / -0.031 0             n/a see record   trial of 0f42ea1, stopped in eco2
 r25 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
 r25 havre_gbb routed       +0.134   0            +0.112 / +0.079 0             0   71,338       empty folder, PASS; utilization 53.1%
+r26 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r26 havre_gbb global route -0.271   -1.549       -0.040 / -0.069 0             n/a see record   fit accumulator path
+r26 havre_gbb routed       +0.109   0            +0.092 / +0.074 0             0   71,094       release 1.2, empty folder, PASS
 t3  havre_gbb clock tree   0.00     -36.25 (all) +0.128 / +0.044 n/a           n/a see record   trial, gate copies at the leaves
 t3  havre_gbb global route -2.584   -100.5 (all) +0.100 / -0.035 0             n/a see record   2,518,558 (trial, 3 threads)
 t5  havre_gbb global route -2.573   -100.8 (all) +0.093 / -0.038 0             n/a see record   2,519,293 (trial, enable trees)
@@ -189,4 +192,8 @@ Records:
   subtractor, stopped at global route) and of e2446c6 (per-entry
   subtractors again) from synthesis, in copies of r25's partition
   (runs/r25_defect_mends.rst).
+* Run r26: ``make signoff`` of 9170754 from a clean checkout into an empty
+  folder, release 1.2: both levels ``SIGNOFF PASS``, the extra rules and
+  every own script pass (runs/r26_release_run.rst). t16 was continued
+  beside it to the hand-off with the same figures.
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -10,7 +10,7 @@ source-synchronous port. Configuration and status use a daisy-chained ring
 on its own clock. The die has nine SRAMs and a 64-pad ring around an L-shaped
 core.
 
-<img src="runs/gbb_corr_routed_r22.png" width="300" alt="routed correlator partition, run r22"> <img src="runs/havre_gbb_routed_r22.png" width="360" alt="routed die, run r22">
+<img src="runs/gbb_corr_routed_r22.png" width="300" alt="routed correlator partition, run r22 (r26 draws the same)"> <img src="runs/havre_gbb_routed_r26.png" width="360" alt="routed die, run r26">
 
 The [Havre-GBB specification](doc/plan.rst) gives the function, clocking,
 resets and derived budgets, [Havre-GBB interfaces](doc/interface.rst) the
@@ -23,29 +23,32 @@ that takes the die or the partition starts from the
 
 ## Status
 
-Release 1.1 is commit 109956b. Both levels are signed off by its release
-run r22 ([Run r22](runs/r22_release_run.rst)), one `make signoff` from a
+Release 1.2 is commit 9170754. Both levels are signed off by its release
+run r26 ([Run r26](runs/r26_release_run.rst)), one `make signoff` from a
 clean checkout into an empty build folder, with an empty pending list.
+Later commits change only documents and `tests/run_taps.sh`, which is
+outside the build.
 
-- The partition: corr-r22 ended `SIGNOFF PASS gbb_corr: 28 passed`.
+- The partition: corr-r26 ended `SIGNOFF PASS gbb_corr: 27 passed`.
   - Setup +0.219 ns, hold +0.069 ns.
   - LVS and drc clean, IR 0.069%, 11.89 mW.
-  - Mutants 27 of 30 (control 17 of 20), coverage 100%.
-- The die: top-r22 ended `SIGNOFF PASS havre_gbb: 30 passed`.
-  - Setup at func slow +0.084 ns, hold at func fast +0.012 ns.
-  - drc 0 markers, LVS 28 of 28, IR 0.353% (VDD), port skew 0.312 ns
+  - Mutants 27 of 30 (control 18 of 20), coverage 100%.
+- The die: top-r26 ended `SIGNOFF PASS havre_gbb: 29 passed`.
+  - Setup at func slow +0.256 ns, at shift slow +0.109 ns; hold at func
+    fast +0.074 ns.
+  - drc 0 markers, LVS 28 of 28, IR 0.386% (VDD), port skew 0.564 ns
     against 1.2.
-  - 60.73 mW, mutants 28 of 30 (control 19 of 20), coverage 99.5% / 99.3%.
-- The extra rules on the same GDS, in a run of their own (top-r22-extra):
+  - 72.28 mW, mutants 28 of 30 (control 19 of 20), coverage 99.3% / 98.9%.
+- The extra rules on the same GDS, in a run of their own (top-r26-extra):
   drc passes, 863 rules with density and 0 markers.
-- The project's own scripts on r22's databases all pass:
-  - flow checks, scan shift, four-state;
+- The project's own scripts on r26's databases all pass:
+  - flow checks (synthesized utilization 52.8%), scan shift, four-state;
   - flat timing and the capture cycle;
   - both floorplan checks;
-  - electromigration (0.828 of the limit);
+  - electromigration (0.829 of the limit);
   - the hand-off check (24 views).
 - make/signoff.sh ended with `make signoff: gbb_corr PASS, havre_gbb PASS,
-  extra rules PASS, own scripts 10 passed 0 failed, 16830 s`.
+  extra rules PASS, own scripts 10 passed 0 failed, 10841 s`.
 
 ### Releases
 
@@ -56,11 +59,11 @@ alone.
 |---|---|---|---|---|---|
 | 1.0 | 3942492 | r18 ([Run r18](runs/r18_release_run.rst)) | SIGNOFF PASS, 28 passed (corr-r18) | SIGNOFF FAIL: grid, ir, drc, slack (top-r18) | shift hold -0.871 ns at the ring's inputs; the scan clock delay cells' supply pins on no net, so no IR figure; one Metal2 space marker at FITST |
 | 1.1 | 109956b | r22 ([Run r22](runs/r22_release_run.rst)) | SIGNOFF PASS, 28 passed (corr-r22) | SIGNOFF PASS, 30 passed (top-r22) | hold margin +0.012 ns; setup closed by four ECO stages after detailed routing; the items below |
+| 1.2 | 9170754 | r26 ([Run r26](runs/r26_release_run.rst)) | SIGNOFF PASS, 27 passed (corr-r26) | SIGNOFF PASS, 29 passed (top-r26) | the items below |
 
-### Main after release 1.1
+### Changes in release 1.2
 
-Main is not signed off, and release 1.1 stays the signed-off commit. Main
-carries two groups of changes after release 1.1.
+Release 1.2 carries two groups of changes after release 1.1.
 
 The first closes the die's timing ahead of detailed routing: the fit,
 observable and loop units pipelined further (commits 60faa52 to 6d39f34,
@@ -98,24 +101,23 @@ floorplan check failed on one item, the synthesized utilization: 53.1% of
 the L against 52% within 1 point. Commits 1272e18 and e2446c6 narrow the
 fit solver's shifters, which takes the die to 52.8% with the solver's
 function unchanged, and commit 939dc1e adds the model's case `range`, which
-catches three fit mutants that survived in r25. No whole run of main's head
-has been made yet. Trial t16 of e2446c6 reached detailed routing at
--0.047 ns of setup, after a global route that read -0.271 ns in the fit
-accumulator's lane products.
+catches fit mutants that survived in r25. Run r26 of commit 9170754 then
+passed everything: signoff at both levels, the extra rules and every own
+script.
 
-| Figure (die, slow corner) | Release 1.1 (r22, 109956b) | r23 (183c0b1) | r25 (19279d9) |
-|---|---|---|---|
-| Placement | -0.12 ns (`clk_core`) | -0.10 ns | +0.057 ns |
-| Clock trees, setup / hold slow / fast | -4.542 / +0.095 / +0.048 ns | +0.537 / +0.061 / +0.047 ns | +0.561 / +0.043 / +0.046 ns |
-| `clk_core` latency mean, skew, levels | 4.027 ns, 1.171 ns, 20 | 3.268 ns, 0.422 ns, 11 | 3.267 ns, 0.438 ns, 11 |
-| Global route after repair | -2.651 ns | -0.025 ns | -0.047 ns |
-| Detailed route starts at (setup / hold slow / fast) | -2.294 / -0.565 / -0.150 ns | +0.215 / +0.068 / -0.061 ns | -0.428 / -0.199 / -0.158 ns |
-| ECO stages that act after detailed routing | four | two | two |
-| Final stage, setup / hold slow / fast | +0.084 / +0.099 / +0.012 ns | +0.334 / +0.104 / +0.040 ns | +0.134 / +0.112 / +0.079 ns |
-| signoff on the die | PASS, 30 passed | FAIL: slack, antenna | PASS, 29 passed |
-| Own scripts | all pass | flat timing fails | flow and floorplan checks of the die fail (utilization 53.1%) |
-| Fit window / record window (workload) | 2,199 / 2,310 cycles | 2,322 / 2,434 cycles | 3,245 / 3,340 cycles |
-| Power (workload, typical) | 60.73 mW | 70.78 mW | 71.63 mW |
+| Figure (die, slow corner) | Release 1.1 (r22, 109956b) | r23 (183c0b1) | r25 (19279d9) | Release 1.2 (r26, 9170754) |
+|---|---|---|---|---|
+| Placement | -0.12 ns (`clk_core`) | -0.10 ns | +0.057 ns | -0.038 ns |
+| Clock trees, setup / hold slow / fast | -4.542 / +0.095 / +0.048 ns | +0.537 / +0.061 / +0.047 ns | +0.561 / +0.043 / +0.046 ns | +0.442 / +0.074 / +0.042 ns |
+| `clk_core` latency mean, skew, levels | 4.027 ns, 1.171 ns, 20 | 3.268 ns, 0.422 ns, 11 | 3.267 ns, 0.438 ns, 11 | 3.269 ns, 0.443 ns, 11 |
+| Global route after repair | -2.651 ns | -0.025 ns | -0.047 ns | -0.271 ns |
+| Detailed route starts at (setup / hold slow / fast) | -2.294 / -0.565 / -0.150 ns | +0.215 / +0.068 / -0.061 ns | -0.428 / -0.199 / -0.158 ns | -0.047 / -0.118 / -0.099 ns |
+| ECO stages that act after detailed routing | four | two | two | two |
+| Final stage, setup / hold slow / fast | +0.084 / +0.099 / +0.012 ns | +0.334 / +0.104 / +0.040 ns | +0.134 / +0.112 / +0.079 ns | +0.109 / +0.092 / +0.074 ns |
+| signoff on the die | PASS, 30 passed | FAIL: slack, antenna | PASS, 29 passed | PASS, 29 passed |
+| Own scripts | all pass | flat timing fails | flow and floorplan checks of the die fail (utilization 53.1%) | all pass (utilization 52.8%) |
+| Fit window / record window (workload) | 2,199 / 2,310 cycles | 2,322 / 2,434 cycles | 3,245 / 3,340 cycles | 3,245 / 3,340 cycles |
+| Power (workload, typical) | 60.73 mW | 70.78 mW | 71.63 mW | 72.28 mW |
 
 The RTL was declared frozen from commit 6484d6f on. Two later changes each
 give top-r11's report line in their commit message: the register merge (rtl
@@ -138,31 +140,33 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.749 ns; die `clk_core` -0.12 ns (place.log per group: asynchronous +0.86, path delay +0.39, `clk_core` -0.12, `clk_if` +7.95, `clk_out` -4.13, `clk_ring` +5.57, `clk_scan` +18.27 ns). The `clk_out` figure is `out_data` against the forwarded clock at placement, where the clocks are ideal and both corners are loaded: `clk_out` takes its latency through the toggle flop and the `out_clk` pad from the other corner, so the port looks 4.1 ns short. Signoff, one corner a session with the trees built, gives `out_data[2]` +0.504 ns (top-r22) | r22 (109956b) |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r22, r22 (109956b) |
-| Routed setup / hold, die (signoff) | 0 / 0 | +0.084 / +0.012 ns (func slow setup, func fast hold); shift +0.359 / +0.012 ns; whole run passes | top-r22, r22 (109956b) |
-| Flat timing, die with partition | 0 | setup func +0.084 / +0.802 ns, shift +0.359 / +5.171 ns (slow / fast); hold func +0.250 / +0.012 ns, shift +0.099 / +0.012 ns | r22 (109956b), signoff's corner factors |
-| Capture cycle of the scan test | 0 | setup +0.359 / +5.171 ns, hold +0.141 / +0.012 ns (slow / fast), passes | r22 (109956b) |
-| Global routing overflow | 0 | partition 0, die 0 | r22 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r22, top-r22 |
-| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r22, top-r22 |
-| Cells as placed | about 31,500 | partition 24,739; top 67,776 standard cells in the final databases (signoff's count; r11 placed 24,771 and 64,613) | corr-r22, top-r22 |
-| Flat utilization | 52% | 51.9% at the fixed outline | r13 sizing, fixed from b589291 |
-| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r22 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,175 to 1,176 (9,405 flops), shift simulation passes on the final netlists of both levels | r22 |
-| Read latency L1 / L5 | at most 7, equal | `FIGURE l1_read_latency_cycles 7`, `FIGURE l5_read_latency_cycles 7` | the workload run on the die's final netlist, top-r22's gate-level runs (four starts, each `281092 checks, 0 failed`); the RTL bench prints the same |
-| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | `FIGURE fit_window_cycles 2199` | as above, top-r22; RTL bench the same |
-| Record window | at most 6,000 cycles | `FIGURE record_window_cycles 2310` | as above, top-r22; RTL bench the same |
-| Block time | at most 6,144 cycles | `FIGURE block_cycles 4303` | as above, top-r22; RTL bench the same |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 17 of 20) | top-r22, corr-r22 |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.3% by its own bench, partition 100% / 100% | top-r22, corr-r22 |
-| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.353% (VDD), 0.297% (VSS) | corr-r22, top-r22 |
-| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.828 (VDD Via1), 0 of 759,924 segments over | make em-corr on corr-r22, make em-top on top-r22 |
-| Power (workload) | none given | die 60.73 mW (typical corner, test=workload); partition alone 11.89 mW | top-r22, corr-r22 |
+| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.749 ns; die `clk_core` -0.04 ns (place.log per group: asynchronous +5.70, path delay +0.22, `clk_core` -0.04, `clk_if` +7.72, `clk_ring` +5.37, `clk_scan` +18.09 ns). Placement leaves the forwarded clock's output checks out, since its latency through the toggle flop and the `out_clk` pad is only known with the trees built. Signoff gives `out_data[2]` +0.390 ns (top-r26) | r26 (9170754) |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r26, r26 (9170754) |
+| Routed setup / hold, die (signoff) | 0 / 0 | func +0.256 / +0.074 ns (slow setup, fast hold); shift +0.109 / +0.074 ns, the setup on the 8 ns path delay from `rst_n` to `u_core.ctx_hw_wdata[24]_reg/D`; whole run passes | top-r26, r26 (9170754) |
+| Flat timing, die with partition | 0 | setup func +0.206 / +0.777 ns, shift +0.109 / +4.867 ns (slow / fast); hold func +0.211 / +0.066 ns, shift +0.092 / +0.066 ns | r26 (9170754), signoff's corner factors |
+| Capture cycle of the scan test | 0 | setup +0.109 / +4.867 ns, hold +0.211 / +0.074 ns (slow / fast), passes | r26 (9170754) |
+| Global routing overflow | 0 | partition 0, die 0 | r26 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r26, top-r26 |
+| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r26, top-r26 |
+| Cells as placed | about 31,500 | partition 24,739; top 71,094 standard cells in the final databases (signoff's count; r11 placed 24,771 and 64,613) | corr-r26, top-r26 |
+| Flat utilization | 52% | 52.8% from the synthesized cells at the fixed outline (within 1 point), 56.2% after placement | r26's flow checks |
+| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r26 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,192 to 1,193 (9,539 flops, the partition's 3 chains of 892 among them), shift simulation passes on the final netlists of both levels | r26 |
+| Read latency L1 / L5 | at most 7, equal | `FIGURE l1_read_latency_cycles 7`, `FIGURE l5_read_latency_cycles 7` | the workload run on the die's final netlist, top-r26's gate-level runs (four starts, each `281092 checks, 0 failed`); the RTL bench prints the same |
+| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | `FIGURE fit_window_cycles 3245` | as above, top-r26; RTL bench the same |
+| Record window | at most 6,000 cycles | `FIGURE record_window_cycles 3340` | as above, top-r26; RTL bench the same |
+| Block time | at most 6,144 cycles | `FIGURE block_cycles 4303` | as above, top-r26; RTL bench the same |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 18 of 20) | top-r26, corr-r26 |
+| Coverage, lines / branches | 90% / 90% | top 99.3% / 98.9% by its own bench, partition 100% / 100% | top-r26, corr-r26 |
+| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.386% (VDD), 0.325% (VSS) | corr-r26, top-r26 |
+| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.829 (VSS Via1), 0 of 804,040 segments over | make em-corr on corr-r26, make em-top on top-r26 |
+| Power (workload) | none given | die 72.28 mW (typical corner, test=workload); partition alone 11.89 mW | top-r26, corr-r26 |
 
-The table gives release 1.1. Main's figures after it are in the section
-above, in [Run r23](runs/r23_release_attempt.rst) and in
-[Trial runs t10 to t12](runs/t12_merged_trials.rst).
+The table gives release 1.2. Release 1.1's figures are in
+[Run r22](runs/r22_release_run.rst), and the runs between the two in
+[Run r23](runs/r23_release_attempt.rst),
+[Trial runs t10 to t12](runs/t12_merged_trials.rst) and
+[Run r25](runs/r25_defect_mends.rst).
 
 ## Building and testing
 
@@ -240,31 +244,36 @@ stage reruns when the content of its inputs changes.
 
 The pending list ([signoff/pending](signoff/pending)) is empty.
 
-Open on release 1.1 (run r22):
+Open on release 1.1 only (run r22):
 
 - Margins: the ECO rounds and resize stages aim at +0.1 ns of setup and
   +0.08 ns of hold. top-r22 ends at +0.084 ns of setup and +0.012 ns of hold
   (func fast, `u_core.smst_wdata[11]_reg` to the SMST SRAM's `A_DIN[11]`).
   The hold path runs through `hold29455`, which eco3 shortened from
   `sg13g2_dlygate4sd3_1` to `sg13g2_dlygate4sd1_1` for no gain in worst
-  setup (-0.213 ns before and after). Main's rule no longer allows that.
+  setup (-0.213 ns before and after). Release 1.2's resize rule no longer
+  allows that.
 - The die closes setup through four ECO stages after detailed routing,
   which starts at -2.294 ns (global route -2.651 ns).
 - `test=core_reset_writes` is in release 1.1's bench but not in
   design.json's run list, so signoff never ran it there, and
   `gbb_corr_flush.sv:111` survives in the partition's control draw.
 
-Open on main and on both:
+Open on release 1.2 (run r26):
 
-- Main has no passing whole run. r25, of 19279d9, passed signoff at both
-  levels and failed the die's synthesized utilization (53.1% against 52%
-  within 1 point) in two of the project's own checks. Commit e2446c6 mends
-  it (52.8% at the floorplan), and one `make signoff` of a commit that holds
-  it, from an empty folder, is still to be made
-  ([Run r25](runs/r25_defect_mends.rst)). In r25 the detailed routing of the
-  die started at -0.428 ns (`u_core.smst_wdata[40]_reg/D`, the snapshot's
-  sample count formed as SMST word 5 is written), against the aim of
-  -0.15 ns. One resize in the first ECO round mended it.
+- The die's global route reads -0.271 ns (TNS -1.549 ns) in r26, in the
+  fit accumulator's lane products (`u_core.u_fit.u_acc.select_term_3_reg`
+  to `partial_low_0[22]_reg`), and its repair takes 1,354 s. The RTL of
+  that path did not change after r25, which read -0.047 ns there: the
+  netlist and placement moved with the solver's change. Detailed routing
+  starts at -0.047 ns, inside the aim of -0.15 ns, and its first ECO round
+  adds 187 hold buffers.
+- Utilization margin is 0.2 point (52.8% of the L from the synthesized
+  cells against 53.0%), so any added logic needs area found elsewhere.
+- The die's worst setup at signoff is in shift mode (+0.109 ns), on the
+  8 ns path delay from `rst_n` through the reset tree into the CTX write
+  data select, just above the ECO rounds' setup margin of 0.1 ns, so no
+  round acted on it.
 - The fit's accuracy on the open-loop input of the specification is 0.08
   chip, and the bench's case of exact triangles reads 1,272 of the 1,310
   units that the limit allows. Seven taps meet two exact triangles along a
@@ -304,11 +313,12 @@ Open on main and on both:
   fixed (+0.107 ns) on the estimate of `u_core.smst_wdata[36]` (0.120 pF,
   0.090 pF extracted), and the final database read +0.040 ns there.
 - `stitch_lockup_7_1/GATE_N` leaves the clock-tree stage over the 150 ps
-  clock slew limit at typical (247.2 ps in r23, 309.6 ps in t14), and each
+  clock slew limit at typical (247.2 ps in r23, 352.9 ps in r26), and each
   first ECO round buffers its net.
-- Power rose from 60.73 mW (top-r22) to 70.78 mW (top-r23) and 71.63 mW
-  (top-r25). The die's electromigration figure was 0.828 of the limit in
-  r22, 0.960 in r23 and 0.799 in r25 (VDD Via1). The share of the added
+- Power rose from 60.73 mW (top-r22) to 70.78 mW (top-r23), 71.63 mW
+  (top-r25) and 72.28 mW (top-r26). The die's electromigration figure was
+  0.828 of the limit in r22, 0.960 in r23 and 0.799 in r25 (VDD Via1), and
+  0.829 in r26 (VSS Via1). The share of the added
   registers and of the clock-gate copies is not measured.
 - Scan-enable hold is thin after the reset trees: +0.009 ns at global route
   in run t6, left to the ECO rounds' hold repair.
@@ -350,8 +360,8 @@ Open on main and on both:
   `gbb_if_link.sv:128` and, in the control draw, `gbb_fit.sv:103` (28 of
   30, control 19 of 20); in the partition's run `gbb_corr_nco.sv:139`,
   `gbb_corr_lane.sv:271` and `:256`, and in the control draw
-  `gbb_corr.sv:401` and `:498` (27 of 30, control 18 of 20), in the CI run
-  of commit 0234700. Most change nothing at the die's pins. The loop
+  `gbb_corr.sv:401` and `:498` (27 of 30, control 18 of 20), in top-r26
+  and corr-r26 as in the CI run of commit 0234700. Most change nothing at the die's pins. The loop
   reads Q only at the early, prompt and late taps and the fit reads only I,
   so the Q sums of taps 0 and 6 reach no unit. Stage 12 of the L1
   generators feeds no chip. An inverted settings toggle fires on almost
@@ -365,8 +375,8 @@ Open on main and on both:
   once with channel 7's end-of-slot flush in each entry of the flush queue.
   `gbb_corr_flush.sv:111` sends tap 6 of that flush to channel 15, which
   only the fit reads. The top's draw holds no mutant of that line.
-- The bench's 12 runs took 31.5 s of simulation in all against 40 s in
-  top-r25 (signoff's `rtl_simulation_s`, on a machine loaded by the run's
+- The bench's 12 runs took 33.1 s of simulation in all against 40 s in
+  top-r26 (signoff's `rtl_simulation_s`, on a machine loaded by the run's
   other checks). The tests of the six mends added about 7 s, and the case
   `range` about 5 ms of simulated time to `test=single`.
 - On main the two indirect writes during a core reset, of which the second
