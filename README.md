@@ -185,8 +185,9 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit 0234700 ran it with an empty HOME in 721 s, beside trial
-run t16 at 8 threads, and printed `8 passed, 0 failed` (ced29bd: 1,280 s).
+clone of commit 477026c ran it with an empty HOME in 766 s, beside the
+extra rules of r26 at 4 threads, and printed `8 passed, 0 failed` (0234700:
+721 s).
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
