@@ -70,8 +70,9 @@ E4-E7  wipeoff, products, adder trees, accumulators  partition
 ====== ============================================= =========================================
 
 The bench's monitors measure the count on every block. In the sustained
-workload run at commit c08423f (RTL) both buffers read 7. On the final
-netlist the figure is not measured yet.
+workload run on the die's final netlist both buffers read 7 (top-r26's
+gate-level runs, ``FIGURE l1_read_latency_cycles 7`` and
+``FIGURE l5_read_latency_cycles 7``), as in the RTL bench.
 
 Layers
 ------
@@ -170,10 +171,10 @@ buffers.
 Die
 ~~~
 
-The die's halves of the buses come from the final database of run r22
-(commit 109956b, release 1.1),
-measured by ``make docs-tables`` (flow/bus_report.tcl on the routed wires,
-then flow/doc_tables.py), with the same bus patterns as the commands above.
+The die's halves of the buses come from the final database of run r26
+(commit 9170754, release 1.2), measured by ``make docs-tables``
+(flow/bus_report.tcl on the routed wires, then flow/doc_tables.py), with the
+same bus patterns as the commands above.
 A segment runs from one register, SRAM, partition pin or pad to the next,
 through repeaters and through up to four gate levels (the bank multiplexer
 of ``gbb_sum``, the test multiplexer in front of the output pads, the write
@@ -192,35 +193,36 @@ total wire length in um. To regenerate the tables from another run:
 Every read bus passes exactly one station, as planned. The stations are the
 registers that take their names from the nets they drive in ``gbb_core``
 (``u_core.sb1_data`` and so on), and each SRAM output reaches its station
-through one ``sg13g2_buf_4`` at the macro pin. They do not sit at the pin
-edge: the longest hop from an SRAM pin to its station is 442.9 um on SB_L1,
-431.3 um on SB_L5, 458.1 um on CTX and 678.5 um on the sum banks, and only
-SHAPE's stations lie within 90.7 um. The SRAM access leaves about 1 ns of
-the period, and top-r22 meets setup on all of these hops in functional
-mode.
+through one buffer at the macro pin, which placement inserts as
+``sg13g2_buf_4`` and repair may size up. The stations do not sit at the pin
+edge: the longest hop from an SRAM pin to its station is 288.6 um on SB_L1,
+275.1 um on SB_L5, 246.1 um on CTX, 665.1 um on the sum banks and 151.6 um
+on SHAPE. The SRAM access leaves about 1 ns of the period, and top-r26
+meets setup on all of these hops in functional mode.
 
 For the sample buffers the die contributes three register hops between the
 engine's address register (E0) and its input register (E3): address to the
 SRAM, SRAM to station, station to the partition. With the partition's E3
-to E7 this is the latency of 7 for both buffers. The two buffers' routes
-differ in length (mean 302.5 um from station to partition on SB_L1 and
-252.0 um on SB_L5, longest 748.7 and 566.9 um), but not in hops.
+to E7 this is the latency of 7 for both buffers. From station to
+partition the two buffers' routes have the same mean length (344.3 um on
+SB_L1 and 344.4 um on SB_L5) but differ in their longest bit (864.0 and
+582.5 um). They do not differ in hops.
 
 The architecture allowed a second station on the sum read bus if its run
 exceeded 800 um. The hop from the sum banks to their stations is at most
-678.5 um (mean 289.1 um), so none was added. From the stations onwards, to
-``gbb_sum``, the loop and the fit, the bits run at most 619.6 um (mean
-157.3 um), within one cycle. The context read bus is the longest on average
-(1,081.2 um from the station to the partition and the loop, with 34
+665.1 um (mean 191.8 um), so none was added. From the stations onwards, to
+``gbb_sum``, the loop and the fit, the bits run at most 622.1 um (mean
+235.8 um), within one cycle. The context read bus is the longest on average
+(1,144.4 um from the station to the partition and the loop, with 41
 repeaters), because CTX sits at the north arm's top edge.
 
 The path to the east pads is measured as the ring pads' nets. The ring's
 registers do not sit at the east pads, so the ring's inputs run up to
-2,534.2 um from their pads, through repeaters, to the ring's shift register,
+2,967.9 um from their pads, through repeaters, to the ring's shift register,
 and ``ring_out`` leaves from its own flop at the pad
 (``from_core_ring_out_reg``). The output bus leaves from the record flops of
 ``gbb_out`` (``u_core.record_data``) through the test multiplexer to the
-pads, longest 1,491.6 um, one hop. In top-r22 the output bus and the ring's
+pads, longest 397.2 um, one hop. In top-r26 the output bus and the ring's
 inputs meet their port budgets in every mode (Havre-GBB pad list, Board
 timing). Release 1.0 (top-r18) missed the ring inputs' shift hold at the
 slow corner by 0.871 ns.

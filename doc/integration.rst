@@ -9,9 +9,9 @@ into its own design. Function, registers and port behaviour are in
 Havre-GBB specification and Havre-GBB interfaces, the pinout and board
 timing in Havre-GBB pad list.
 
-The figures below come from release 1.1's run r22 and its whole signoff
-runs corr-r22 (the partition) and top-r22 (the die), unless a sentence
-names another run.
+The figures below come from release 1.2's run r26 and its whole signoff
+runs corr-r26 (the partition) and top-r26 (the die), unless a sentence
+names another run. Release 1.1's figures are in Run r22.
 
 Releases
 --------
@@ -27,6 +27,8 @@ Release Commit  Run    Partition                         Die
                        passed`` (corr-r18)               grid, ir, drc and slack (top-r18)
 1.1     109956b r22    ``SIGNOFF PASS gbb_corr: 28       ``SIGNOFF PASS havre_gbb: 30
                        passed`` (corr-r22)               passed`` (top-r22)
+1.2     9170754 r26    ``SIGNOFF PASS gbb_corr: 27       ``SIGNOFF PASS havre_gbb: 29
+                       passed`` (corr-r26)               passed`` (top-r26)
 ======= ======= ====== ================================= ===================================
 
 Release 1.0 missed four checks of the die. Shift hold at the slow corner
@@ -35,8 +37,12 @@ release holds those inputs at least 2.9 ns after the scan clock edge. The
 supply pins of the four scan clock delay cells were on no net, which failed
 the grid check and left the IR check unable to run. One Metal2 space marker
 sat on the top edge of the FITST SRAM. Release 1.1 carries the fixes of all
-four and passes every check of both levels. What stays open on release 1.1
-is listed at the end of these notes.
+four and passes every check of both levels. Release 1.2 closes the die's
+timing ahead of detailed routing and mends six defects of the observable,
+fit, capture and configuration logic (Changes in release 1.2, below). Both
+levels pass every check again, and so do the die's extra rules and the
+project's own scripts. What stays open on release 1.2 is listed at the end
+of these notes.
 
 Hand-off views
 --------------
@@ -46,10 +52,11 @@ into ``build/handoff/gbb_corr`` and ``build/handoff/havre_gbb``, with a
 manifest, and then checks them. ``HANDOFF_TOP`` and ``HANDOFF_CORR`` point it
 at other folders holding ``final.odb``, ``final.gds`` and one
 ``final.CORNER.spef`` per corner, and ``HANDOFF`` moves the output. Nothing
-of it is committed. The views of release 1.1 are those that r22 wrote from
-its final databases: 24 views of the two levels, which the check passed,
-with the smallest clock-to-output delays at 0.777 ns (fast) to 1.783 ns
-(slow) for the partition and 2.545 ns to 6.328 ns for the die.
+of it is committed. The views of release 1.2 are those that r26's
+``make handoff`` wrote from its final databases: 24 views of the two levels,
+which the check passed, with the smallest clock-to-output delays at
+0.777 ns (fast) to 1.783 ns (slow) for the partition and 2.184 ns to
+5.320 ns for the die.
 
 =========================== ==================================================================
 File (LEVEL is the level)   Content
@@ -111,15 +118,16 @@ own, so the budget is shared out between the levels:
 =========== ============ ======================== ===========================
 Level       Share        Measured                 Run
 =========== ============ ======================== ===========================
-die         2%           VDD 0.353%, VSS 0.297%   top-r22
-partition   1%           0.069% (0.83 mV)         corr-r22
+die         2%           VDD 0.386%, VSS 0.325%   top-r26
+partition   1%           VDD 0.0645%, VSS 0.0689% corr-r26
 =========== ============ ======================== ===========================
 
 A top that reuses the partition must keep its own drop at the partition's
-pins within 2%. The die draws 60.73 mW in the bench's sustained workload,
-the partition's 11.89 mW included. The supply nets' current density stays
-at 0.828 of the technology LEF's limit at worst (VDD Via1, ``make em-top``
-on top-r22), and at 0.573 in the partition (``make em-corr`` on corr-r22).
+pins within 2%. The die draws 72.28 mW in the bench's sustained workload at
+the typical corner, the partition's 11.89 mW included. The supply nets'
+current density stays at 0.829 of the technology LEF's limit at worst (VSS
+Via1, ``make em-top`` on top-r26, 0 of 804,040 segments over), and at 0.573
+in the partition (VDD Via1, ``make em-corr`` on corr-r26).
 
 Power-up and reset
 ------------------
@@ -185,10 +193,10 @@ a full period against its 1 ns of hold. The constraints create ``clk_out`` on th
 ``out_clk`` port as the core clock divided by 2, with its latency
 propagated through the toggle flop and the pad, and move the checks to
 those edges with two multicycle settings on these ports alone. At 10 pF the
-worst setup slack at the port is +0.504 ns (``out_data[2]``, slow corner)
-and the worst hold slack +6.275 ns (``out_valid``, slow corner), in
-top-r22. A board that loads
-``out_clk`` differently from the data pads changes the skew between them.
+worst setup slack at the port is +0.390 ns (``out_data[2]``, slow corner)
+and the worst hold slack +6.280 ns (``out_valid``, slow corner), in
+top-r26. A board that loads ``out_clk`` differently from the data pads
+changes the skew between them.
 
 Ring programming
 ----------------
@@ -227,48 +235,55 @@ multiplexer at its root, makes ``rst_n`` the only reset of every domain
 (``capture_run``, ``core_reset``), so that a pattern shifted through those
 flops never resets a chain. ``rst_n`` stays high while shifting. ``scan_en``
 = 1 shifts. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
-``scan_en``.
+``scan_en``. The die's two gates, of the fit and the observable unit, are
+copied at the clock-tree stage onto the leaves of their sinks, each copy on
+its gate's enable and ``scan_en``. In r26 that gives 724 gates at the leaves
+(602 for the fit, 122 for the observable unit), 722 of them copies.
 
 ===== ============== =============== ========= ===== ==============
 Chain Input          Output          Partition Total Lockup latches
 ===== ============== =============== ========= ===== ==============
-0     ``if_data[0]`` ``out_data[0]`` 892       1,176 0
-1     ``if_data[1]`` ``out_data[1]`` 892       1,175 0
-2     ``if_data[2]`` ``out_data[2]`` 892       1,176 0
-3     ``if_data[3]`` ``out_data[3]``           1,176 0
-4     ``if_data[4]`` ``out_data[4]``           1,175 0
-5     ``if_data[5]`` ``out_data[5]``           1,176 0
-6     ``if_data[6]`` ``out_data[6]``           1,175 0
-7     ``if_data[7]`` ``out_data[7]``           1,176 2
+0     ``if_data[0]`` ``out_data[0]`` 892       1,192 0
+1     ``if_data[1]`` ``out_data[1]`` 892       1,193 0
+2     ``if_data[2]`` ``out_data[2]`` 892       1,192 0
+3     ``if_data[3]`` ``out_data[3]``           1,193 0
+4     ``if_data[4]`` ``out_data[4]``           1,192 0
+5     ``if_data[5]`` ``out_data[5]``           1,192 0
+6     ``if_data[6]`` ``out_data[6]``           1,193 0
+7     ``if_data[7]`` ``out_data[7]``           1,192 2
 ===== ============== =============== ========= ===== ==============
 
-The chains hold 9,405 flops, 2,676 of them in the partition's own 3 chains
-(``scan_in[2:0]`` to ``scan_out[2:0]``), which chains 0 to 2 pass first.
+The chains of r26 hold 9,539 flops, 2,676 of them in the partition's own
+3 chains (``scan_in[2:0]`` to ``scan_out[2:0]``), which chains 0 to 2 pass
+first.
 Chain 7 moves from the ``clk_core`` tree to the ``clk_ring`` and ``clk_if``
 trees through two lockup latches (``stitch_lockup_7_0`` and
 ``stitch_lockup_7_1``, ``sg13g2_dllrq_1``), open while the launching
 flop's clock is low. No chain ends on a synchronizer's first stage. The
-scan shift simulation passes through every chain of r22's final netlists
+scan shift simulation passes through every chain of r26's final netlists
 of both levels (``make scan-shift``).
 
 In test mode scan_clk reaches the IF and ring clock multiplexers through
 two delay cells each (``scan_clk_delay_if_*`` and ``scan_clk_delay_ring_*``,
-``sg13g2_dlygate4sd3_1``), which the functional clocks do not pass, so that
-those two trees, about 1.2 ns shallower than the core tree, reach their
-registers near the mean arrival of ``clk_scan``. The shift frequency is
+``sg13g2_dlygate4sd3_1``), which the functional clocks do not pass. Those
+two trees are about 1.1 ns shallower than the core tree (mean latency
+2.184 ns for ``clk_if`` and 2.172 ns for ``clk_ring`` against 3.269 ns for
+``clk_core`` at the slow corner, on r26's clock-tree database). Behind the
+delay cells their registers see ``clk_scan`` at a mean of 3.600 and
+3.591 ns, against 3.244 ns on the core tree. The shift frequency is
 25 MHz (``clk_scan``, 40 ns), with the scan inputs at 10 ns max and 2 ns min
 and the outputs at 7 ns and 1 ns against scan_clk at its pin, as in
 functional mode. The ring's inputs have the same budget against
 ``clk_scan`` in the flow's constraints, so every stage repairs their hold
-behind the delay cells. On r22's final database shift meets setup by
-+0.359 ns and hold by +0.099 ns at the slow corner, and hold by +0.012 ns
-at the fast corner.
+behind the delay cells. On r26's final database (top-r26) shift meets
+setup by +0.109 ns and hold by +0.092 ns at the slow corner, and hold by
++0.074 ns at the fast corner.
 
 Capture (``test_mode`` = 1, ``scan_en`` = 0) puts every domain on
 ``scan_clk``, so crossings become single-clock paths. The capture-mode
 timing must meet setup and hold on every path before patterns are used. On
-r22's routed and extracted die it meets setup by +0.359 / +5.171 ns (slow /
-fast) and hold by +0.141 / +0.012 ns (``make capture-timing``).
+r26's routed and extracted die it meets setup by +0.109 / +4.867 ns (slow /
+fast) and hold by +0.211 / +0.074 ns (``make capture-timing``).
 
 The notch
 ---------
@@ -280,9 +295,9 @@ placement blockage and obstructions on Metal1 to Metal5, which start 0.5 um
 above the notch line so that the row below keeps its VSS rail). It holds the
 supply mesh, which crosses it on TopMetal1 and TopMetal2 (12 and 8 straps of
 each of VDD and VSS in r13e's layout), and in the GDS the density fill that
-the stream adds on every layer. In r22's stream the lowest density window of
-each layer lies outside the notch (Metal1 39.5%, Metal2 30.6%, Metal3 33.8%,
-Metal4 30.4%, Metal5 40.8%, TopMetal1 36.1%, TopMetal2 36.0%). The 8 pad
+the stream adds on every layer. In r26's stream the lowest density window of
+each layer lies outside the notch (Metal1 39.4%, Metal2 30.3%, Metal3 33.2%,
+Metal4 30.1%, Metal5 38.2%, TopMetal1 36.1%, TopMetal2 36.0%). The 8 pad
 positions at the east end of the north side hold I/O filler and are not
 bonded, and the east I/O supply pair sits beside the notch. Routes from the
 north arm to the east pads bend round the notch's southwest corner.
@@ -301,7 +316,7 @@ mean clock arrival at its registers.
 Its single clock ``clk`` reaches 2,676 register clock pins through the
 partition's own tree, whose latency a top allows for when it balances its
 tree. The figures are OpenSTA's ``report_clock_latency`` in the sessions
-that write the hand-off views of r22's layout (``make handoff``), rising
+that write the hand-off views of r26's layout (``make handoff``), rising
 edges, with the 5% OCV derates of the constraints:
 
 ======= ================== ================= ==========
@@ -314,56 +329,70 @@ fast    0.542              0.733             0.190
 
 The Liberty views carry the tree's delay as the clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.282 to 1.527 ns at
-the slow corner). In this die the partition's clock pin stays on the tree
-that the builder makes for macros, which reaches it earlier than the top's
-registers, by about the partition's own latency. Flat timing of r22 with
-the partition inside meets setup and hold in both modes at the slow and
-fast corners: in functional mode setup +0.084 / +0.802 ns and hold
-+0.250 / +0.012 ns, in shift mode setup +0.359 / +5.171 ns and hold
-+0.099 / +0.012 ns (slow / fast).
+the slow corner). Standing alone, the partition's 749 port registers see
+the clock at a mean of 1.607 ns (slow), 1.025 ns (typical) and 0.699 ns
+(fast) after its pin (corr-r26), which is the arrival that its constraints
+budget against.
+
+A top should feed the pin early by about that latency. In this die the pin
+hangs from the root buffer of the macro tree (``clkbuf_0_u_core.clk_core``),
+one buffer below the clock multiplexer. In r26's flat timing at the slow
+corner the clock leaves that buffer at 1.718 ns and reaches the partition's
+``ep_valid_reg`` at 3.413 ns, while the top's ``clk_core`` registers see it
+from 2.276 to 3.364 ns (``report_clock_latency`` in the die's hand-off
+session). Flat timing of r26 with the partition inside meets setup and hold
+in both modes at the slow and fast corners: in functional mode setup
++0.206 / +0.777 ns and hold +0.211 / +0.066 ns, in shift mode setup
++0.109 / +4.867 ns and hold +0.092 / +0.066 ns (slow / fast).
 
 Open items
 ----------
 
-Release 1.1 passes every check of both levels. What a user of it should
+Release 1.2 passes every check of both levels. What a user of it should
 know:
 
-* Hold at the fast corner is met by +0.012 ns, on
-  ``u_core.smst_wdata[11]_reg`` to the SMST SRAM's ``A_DIN[11]``, well under
-  the +0.08 ns that the ECO rounds aim at. The last resize stage shortened
-  the delay cell on that path for no gain in worst setup.
-* The die closes setup through four ECO stages after detailed routing,
-  which starts at -2.294 ns. A late change therefore walks the same way
-  again.
+* The die's worst setup is in shift mode, +0.109 ns on the 8 ns path delay
+  from ``rst_n`` through the reset tree into ``u_core.ctx_hw_wdata[24]_reg``,
+  and its worst hold is +0.074 ns at the fast corner, on
+  ``u_core.fitst_wdata[54]_reg`` to the FITST SRAM's ``A_DIN[54]``. The
+  setup is just above the ECO rounds' margin of 0.1 ns, so no round acted on
+  it, and the hold just under their margin of 0.08 ns. Both meet the final
+  aims of +0.10 ns and +0.05 ns.
+* Global routing of the die reads -0.271 ns in the fit accumulator's lane
+  products, and detailed routing starts at -0.047 ns. Two ECO rounds act
+  after it. A late change therefore walks the same way again.
 * Area: the die holds about 2.7 times the planned cell count, mostly the fit
-  unit, the sum queue and the ring's shadow and status registers.
-* The flow leaves the forwarded clock's output checks out of its
-  multi-corner repair, since it mixes the corners in that clock's latency.
-  signoff times them one corner at a time, and they meet (above).
+  unit, the sum queue and the ring's shadow and status registers. The
+  synthesized cells fill 52.8% of the L against the target of 52% within
+  1 point, so added logic needs area found elsewhere.
+* Placement leaves the forwarded clock's output checks out, because that
+  clock's latency through the toggle flop and the ``out_clk`` pad is only
+  known once the trees are built. From the clock-tree stage on, the flow
+  times them against ``clk_core`` at the toggle flop's clock pin, and
+  signoff meets them (above).
+* TAPS is fixed at 7. At 9 and 11 only the RTL bench was run, and nothing
+  was laid out.
 * Mutants that the bench cannot show are listed with their reasons in the
-  README. ``gbb_corr_flush.sv:111`` could be shown at the pins and is not
-  caught yet, and the bench's run of indirect writes during a core reset
-  is not one that signoff runs.
+  README. The bench runs two indirect writes during a core reset in
+  mid-traffic, but whether the first of them reached CTX is not read back
+  at the pins.
 
-Changes on main after release 1.1
----------------------------------
+Changes in release 1.2
+----------------------
 
-Main carries two groups of changes after release 1.1: the die's timing
-closed ahead of detailed routing, and the mends of six defects in the
-observable, fit, capture and configuration logic. No whole run of main's
-head has signed off yet. Run r25, one ``make signoff`` of commit 19279d9,
-signed both levels off but failed the die's synthesized utilization in the
-project's own checks, which a later commit mends (Havre-GBB runs, Runs r24
-and r25). The views and figures above therefore stay those of release 1.1.
-A user of a later release would see these differences:
+Release 1.2 carries two groups of changes after release 1.1: the die's
+timing closed ahead of detailed routing, and the mends of six defects in the
+observable, fit, capture and configuration logic. A user of release 1.1
+will see these differences:
 
 * The fit, observable and loop units are pipelined further. The read
   latency stays 7 cycles on both bands.
 * Each Gauss-Newton iteration of the fit solves its 4 x 4 normal equations,
   so the fit finds the direct ray beside a reflection with the loops closed
   (Havre-GBB specification, Fit unit, for the accuracy). The fit takes
-  longer: the bench's workload run measures a fit window of 3,245 cycles
-  and a record window of 3,340 (release 1.1: 2,199 and 2,310).
+  longer: the bench's workload run on the final netlist measures a fit
+  window of 3,245 cycles and a record window of 3,340 in top-r26 (release
+  1.1: 2,199 and 2,310).
 * The Hatch filter takes the samples between two epochs from an 18-bit
   count that a time set or the week wrap never moves, so ``p_smooth``
   follows ``p_raw`` across both, and it takes ``p_raw - p_pred`` modulo
@@ -376,14 +405,12 @@ A user of a later release would see these differences:
   reading, up to about 11 us after the shortest stop, and time sets latched
   while capture is stopped wait in the IF domain, so the last of them loads
   on the first sample of the capture.
-* The die's two clock gates are copied at the clock-tree stage onto the
-  leaves of their sinks, each copy on its gate's enable and ``scan_en``
-  (715 copies in r25).
+* The die's two clock gates are copied onto the leaves of their sinks
+  (Test mode and scan, above).
 * The synchronized resets, ``test_mode`` and ``scan_en`` are distributed as
   trees built by location at placement.
-* The die holds 9,555 scan flops in r25, in chains of 1,194 and 1,195, and
-  r25's scan shift simulation passed through all of them.
-* In r25 the die drew 71.63 mW on the workload at the typical corner
-  (release 1.1: 60.73 mW), and its hand-off view gave a clock-to-output of
-  2.324 ns (fast) to 5.737 ns (slow) (release 1.1: 2.545 to 6.328 ns). These
-  are the figures of a run that did not sign off.
+* The die holds 9,539 scan flops in chains of 1,192 and 1,193 (release 1.1:
+  9,405 in chains of 1,175 and 1,176).
+* The die draws 72.28 mW on the workload at the typical corner (release
+  1.1: 60.73 mW), and its hand-off views give a clock-to-output of 2.184 ns
+  (fast) to 5.320 ns (slow) (release 1.1: 2.545 to 6.328 ns).
