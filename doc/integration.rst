@@ -360,7 +360,7 @@ know:
   aims of +0.10 ns and +0.05 ns.
 * Global routing of the die reads -0.271 ns in the fit accumulator's lane
   products, and detailed routing starts at -0.047 ns. Two ECO rounds act
-  after it. A late change therefore walks the same way again.
+  after it, and a late change to the die should plan for both.
 * Area: the die holds about 2.7 times the planned cell count, mostly the fit
   unit, the sum queue and the ring's shadow and status registers. The
   synthesized cells fill 52.8% of the L against the target of 52% within
