@@ -165,6 +165,9 @@ repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -sequence "unbu
 repair_timing -hold -hold_margin $hold_margin
 # Hold buffers can add a ninth load to a net
 repair_design
+source [file dirname [info script]]/edge_diodes.tcl
+place_edge_diodes $eco_to
+global_connect
 # Only new and resized cells move: the rest are locked while they are
 # legalized
 set locked {}

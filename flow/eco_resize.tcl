@@ -273,6 +273,9 @@ if {$resized == 0 && $bypassed == 0} {
 report_slack_figures eco_resize_after
 
 remove_fillers
+source [file dirname [info script]]/edge_diodes.tcl
+place_edge_diodes $eco_to
+global_connect
 
 # Only new and resized cells move: the rest are locked while they are
 # legalized

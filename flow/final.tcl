@@ -38,6 +38,13 @@ if {$level eq "havre_gbb"} {
     }
   }
   puts "final: $moved die ports moved to Metal5"
+
+  source [file dirname [info script]]/edge_diodes.tcl
+  set missing [edge_diodes_missing]
+  puts "final: [llength [edge_diode_pins]] macro pins and partition loads, [llength $missing] without a diode within $::edge_diode_reach um"
+  foreach name $missing {
+    puts "final: no diode beside $name"
+  }
 }
 
 # Hand-off files first, since extraction drops the router's patches from

@@ -9,7 +9,11 @@ set_propagated_clock [all_clocks]
 source [file dirname [info script]]/forwarded_clock.tcl
 
 if {$level eq "havre_gbb"} {
-  source [file dirname [info script]]/block_antennas.tcl
+  source [file dirname [info script]]/edge_diodes.tcl
+  place_edge_diodes grt
+  global_connect
+  detailed_placement
+  check_placement -verbose
 }
 
 set top_layer $::env(TOP_SIGNAL_LAYER)
@@ -44,6 +48,8 @@ puts "grt: [llength [lsearch -all [split $::grt_violators "\n"] "*(VIOLATED)*"]]
 if {$level eq "havre_gbb"} {
   repair_design -slew_margin 30 -cap_margin 30
   global_route -start_incremental
+  place_edge_diodes grt_repair
+  global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
   estimate_parasitics -global_routing
