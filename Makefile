@@ -246,6 +246,7 @@ model-test:
 include make/ci.mk
 include make/scan_shift.mk
 include make/em.mk
+include make/layout_checks.mk
 include make/flat_timing.mk
 include make/clock_trees.mk
 include make/signoff.mk

@@ -213,7 +213,13 @@ netlist), a four-state Icarus run on the synthesized netlists
 (`make four-state`), the scan shift simulation of both levels
 (`make scan-shift`), the capture-mode timing script, the flat timing
 script and the electromigration check (flow/em_check.py), which signoff
-does not make.
+does not make. Two checks on the die's final GDS add to signoff's own
+antenna and DRC checks. `make antenna-strict` runs the kit's antenna deck
+with a diode counted only from the metal layer that joins it to the gate,
+and `make drc-recommended` runs the kit's DRC runner with its recommended
+rules (TM2.bR among them) on the TopMetal1, TopVia1, TopMetal2 and TopVia2
+tables. Note that the kit's TM2.bR misses two TopMetal2 lines that are
+both wider than 5 um, and so does this check.
 
 Other targets:
 
@@ -227,6 +233,9 @@ Other targets:
 | `make scan-shift` | scan shift simulation of both levels' final netlists |
 | `make flat-timing` | flat timing of the die with the partition inside, both modes, slow and fast |
 | `make em-corr`, `make em-top EM_TOP_RUN=...` | DC electromigration of the supply nets on a signoff run's IR currents |
+| `make antenna-strict` | the strict antenna deck on the die's final GDS or on LAYOUT_GDS (top cell LAYOUT_TOP), into LAYOUT_OUT; cumulative metal ratios up to 220 may stand |
+| `make drc-recommended` | the kit's DRC runner with recommended rules on the top metal and via tables, on the same GDS |
+| `make layout-checks-selftest` | both layout checks on small layouts from tests/layout_cases.py, each once failing and once passing |
 | `make power-sources` | the die's supply feed points for signoff, from the final database |
 | `make mode-timing` | the die's final database timed as signoff times it, one mode and corner a session |
 | `make capture-timing` | the capture cycle of the scan test on the routed, extracted die |
