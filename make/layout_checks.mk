@@ -34,19 +34,25 @@ antenna-strict:
 
 # The kit's DRC runner on the top metal tables with its recommended rules, which
 # signoff's drc leaves out (TM2.bR among them). One process reads the layout once.
-# The kit's TM2.bR is a shielded separation check, so it misses two lines that
-# are both wider than 5 um.
+# The kit's TM2.bR is a shielded separation check, which misses two lines that are
+# both wider than 5 um (each shields itself), so a copy of the kit's DRC folder
+# runs with that check made transparent.
 DRC_OUT = $(abspath $(LAYOUT_OUT))/drc_recommended
 DRC_TABLES := topmetal1 topvia1 topmetal2 topvia2
 DRC_TIMEOUT ?= 7200
 
 drc-recommended:
 	@mkdir -p $(DRC_OUT)
-	@rm -rf $(DRC_OUT)/run $(DRC_OUT)/run_drc.log
+	@rm -rf $(DRC_OUT)/run $(DRC_OUT)/run_drc.log $(DRC_OUT)/kit
 	@test -f $(LAYOUT_GDS) || { echo "drc_recommended: FAIL, no layout $(LAYOUT_GDS)"; exit 1; }
 	@command -v klayout > /dev/null || { echo "drc_recommended: FAIL, no klayout"; exit 1; }
 	@$(PYTHON_EXE) -c "import klayout.db" 2> /dev/null || { echo "drc_recommended: FAIL, $(PYTHON_EXE) has no klayout module"; exit 1; }
-	@timeout $(DRC_TIMEOUT) $(PYTHON_EXE) $(KIT_DRC)/run_drc.py --path $(abspath $(LAYOUT_GDS)) --topcell $(LAYOUT_TOP) \
+	@cp -r $(KIT_DRC) $(DRC_OUT)/kit
+	@sed -i 's/projection_limits(tm2_br_length.um + 0.001.um, nil))$$/projection_limits(tm2_br_length.um + 0.001.um, nil), transparent)/' \
+	  $(DRC_OUT)/kit/rule_decks/beol/5_25_topmetal2.drc
+	@grep -qF 'nil), transparent)' $(DRC_OUT)/kit/rule_decks/beol/5_25_topmetal2.drc || \
+	  { echo "drc_recommended: FAIL, the kit's TM2.bR check no longer takes the edit"; exit 1; }
+	@timeout $(DRC_TIMEOUT) $(PYTHON_EXE) $(DRC_OUT)/kit/run_drc.py --path $(abspath $(LAYOUT_GDS)) --topcell $(LAYOUT_TOP) \
 	  --run_dir $(DRC_OUT)/run $(addprefix --table ,$(DRC_TABLES)) --mp 1 --density_thr $(LAYOUT_THREADS) > $(DRC_OUT)/run_drc.log 2>&1; \
 	  python3 flow/drc_recommended.py --run-dir $(DRC_OUT)/run --log $(DRC_OUT)/run_drc.log --status $$? --rule TM2.bR
 

@@ -23,15 +23,14 @@ def write(layout, name):
     print("layout_cases: wrote %s" % path)
 
 
-# A TopMetal2 line 10 um wide beside one 3 um wide, both 100 um long, 4 um (TM2.bR)
-# or 6 um apart. The kit's TM2.bR misses two lines that are both wider than 5 um,
-# because its separation check is shielded, so the narrow line is the one it sees.
+# Two TopMetal2 lines 10 um wide and 100 um long, 4 um (TM2.bR) or 6 um apart, as
+# the rails of a core ring
 for name, space in [("tm2_close", 4.0), ("tm2_apart", 6.0)]:
     layout = pya.Layout()
     layout.dbu = 0.001
     top = layout.create_cell(name)
     box(top, TOPMETAL2, 0, 0, 10, 100)
-    box(top, TOPMETAL2, 10 + space, 0, 13 + space, 100)
+    box(top, TOPMETAL2, 10 + space, 0, 20 + space, 100)
     write(layout, name)
 
 

@@ -218,8 +218,10 @@ antenna and DRC checks. `make antenna-strict` runs the kit's antenna deck
 with a diode counted only from the metal layer that joins it to the gate,
 and `make drc-recommended` runs the kit's DRC runner with its recommended
 rules (TM2.bR among them) on the TopMetal1, TopVia1, TopMetal2 and TopVia2
-tables. Note that the kit's TM2.bR misses two TopMetal2 lines that are
-both wider than 5 um, and so does this check.
+tables. The kit's TM2.bR misses two TopMetal2 lines that are both wider
+than 5 um, since its separation check is shielded and each line shields
+itself, so the check runs a copy of the kit's DRC folder in which that
+separation is transparent.
 
 Other targets:
 
