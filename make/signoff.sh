@@ -78,6 +78,14 @@ grep -q '^extra_rules = true$' "$out/havre_gbb_extra.toml" || { echo "make signo
 "$signoff" run "$out/havre_gbb_extra.toml" -j 4 --only drc --out "$out/signoff-top-extra" > "$out/signoff-top-extra.log" 2>&1 &
 extra_run=$!
 
+# The kit's strict antenna reading and its recommended top-metal rules on the
+# same GDS, which signoff's drc does not run
+note "strict antennas and recommended top-metal rules"
+"$make" --no-print-directory antenna-strict LAYOUT_THREADS=3 > "$out/own-antenna-strict.log" 2>&1 &
+antenna_run=$!
+"$make" --no-print-directory drc-recommended LAYOUT_THREADS=2 > "$out/own-drc-recommended.log" 2>&1 &
+recommended_run=$!
+
 # The die's whole run finds the partition's passing run on the same GDS under
 # build/signoff, so it starts once that run has ended
 note "die's whole run, once the partition's has ended"
@@ -128,6 +136,16 @@ own handoff "$make" --no-print-directory handoff
 wait $top_run
 own em-top "$make" --no-print-directory em-top EM_TOP_RUN="$out/signoff-top"
 wait $extra_run
+for entry in antenna-strict:$antenna_run drc-recommended:$recommended_run; do
+  name=${entry%%:*}
+  if wait "${entry##*:}"; then
+    own_passed=$((own_passed + 1))
+  else
+    own_failed=$((own_failed + 1))
+    summary+=("$name FAIL (see $out/own-$name.log)")
+  fi
+  grep -h -E "^(antenna_strict|drc_recommended):" "$out/own-$name.log" | tail -n 3
+done
 
 corr=$(verdict "$out/signoff-corr")
 top=$(verdict "$out/signoff-top")
