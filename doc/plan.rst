@@ -802,6 +802,27 @@ top-level figure is (822,166 + 614,508 + 864,118) / 3,903,761 = 58.9%. The floor
 (``check_floorplan``) reports both after placement, holds the flat figure at
 the fixed outline to 52% within one point and after placement to at most 62%.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The top's router and ``check_antennas`` see only part of the antenna load
+behind a macro pin. The partition's abstract carries no antenna values, and
+an SRAM's LEF gives the gate area but not all of the SRAM's own wire to it.
+The top therefore places an ``sg13g2_antennanp`` beside each input pin of the
+partition and of each SRAM, and beside each top-level gate that a partition
+output drives (flow/edge_diodes.tcl). An SRAM input driven by a tie cell
+needs none, because the tie cell's diffusion joins the gate with the first
+metal that does. A diode on the same net within 60 um of the pin counts;
+the macros' 20 um halos keep it from standing closer. Global routing places
+the diodes before routing and again after repair, and every ECO round after
+its edits, because a buffer that splits a net leaves the diode on one side
+only. The final stage lists any pin left without one.
+
+The kit's antenna deck, edited so that a diode or a driver counts only from
+the metal that joins it to the gate (``make antenna-strict``), judges the
+result on the GDS. A cumulative metal ratio up to 220 against the limit of
+200 may stand.
+
 Power grid
 ----------
 
@@ -813,7 +834,7 @@ Metal2, Metal4 and TopMetal1 vertically, with TopMetal2 horizontal.
 =========== ========================= ========== ================= ================================
 Level       Layer and shape           Width      Pitch (offset)    Joined to
 =========== ========================= ========== ================= ================================
-top         core ring, TopMetal1/2    10 um      4 um spacing      core supply pads, 6 um off core
+top         core ring, TopMetal1/2    10 um      5 um spacing      core supply pads, 6 um off core
 top         Metal1 followpins         0.44 um    one row, 3.78 um  TopMetal1, by via stacks
 top         TopMetal1 straps          3.2 um     75.6 um (13.6)    Metal1, TopMetal2, ring
 top         TopMetal2 straps          3.2 um     75.6 um (13.6)    TopMetal1, ring
@@ -821,6 +842,10 @@ SRAMs       Metal5 straps over each   2.2 um     20 um (5)         SRAM Metal4 p
 partition   Metal1 followpins         0.44 um    one row           TopMetal1
 partition   TopMetal1 straps, pins    3.2 um     75.6 um (37.8)    Metal1, the top's TopMetal2
 =========== ========================= ========== ================= ================================
+
+The ring's rails stand 5 um apart. On the south and north sides they are
+TopMetal2 lines 10 um wide, and the kit's recommended rule TM2.bR asks for
+5 um beside a TopMetal2 line over 5 um wide along a run over 50 um.
 
 The SRAMs bring VDD!, VDDARRAY! and VSS! out as upright Metal4 stripes.
 The horizontal Metal5 straps cross them and join them to the TopMetal1 mesh
