@@ -163,7 +163,13 @@ repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 remove_buffer_chains
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone"
 repair_timing -hold -hold_margin $hold_margin
-# Hold buffers can add a ninth load to a net
+# Hold buffers can add a ninth load to a net. Hold repair leaves the resizer with
+# routes built from the routed wires, which can miss pins (RSZ-0074 on a
+# nand2_2's six loads in the die's second round of run r27), so this repair
+# reads the placement estimate.
+if {$level eq "havre_gbb"} {
+  estimate_parasitics -placement
+}
 repair_design
 source [file dirname [info script]]/edge_diodes.tcl
 place_edge_diodes $eco_to
