@@ -58,6 +58,10 @@ r25 havre_gbb routed       +0.134   0            +0.112 / +0.079 0             0
 r26 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
 r26 havre_gbb global route -0.271   -1.549       -0.040 / -0.069 0             n/a see record   fit accumulator path
 r26 havre_gbb routed       +0.109   0            +0.092 / +0.074 0             0   71,094       release 1.2, empty folder, PASS
+r27 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r27 havre_gbb ECO round 2  n/a      n/a          n/a             0             n/a see record   first attempt, RSZ-0074 in repair_design
+r27 havre_gbb global route -0.274   -1.551       -0.067 / -0.076 0             n/a see record   1,100 diodes at the macros' pins
+r27 havre_gbb routed       +0.248   0            +0.165 / +0.081 0             0   see record   aca82ed, PASS, strict antennas clean
 t3  havre_gbb clock tree   0.00     -36.25 (all) +0.128 / +0.044 n/a           n/a see record   trial, gate copies at the leaves
 t3  havre_gbb global route -2.584   -100.5 (all) +0.100 / -0.035 0             n/a see record   2,518,558 (trial, 3 threads)
 t5  havre_gbb global route -2.573   -100.8 (all) +0.093 / -0.038 0             n/a see record   2,519,293 (trial, enable trees)
@@ -196,4 +200,9 @@ Records:
   folder, release 1.2: both levels ``SIGNOFF PASS``, the extra rules and
   every own script pass (runs/r26_release_run.rst). t16 was continued
   beside it to the hand-off with the same figures.
+* Run r27: ``make signoff`` of aca82ed (diodes beside the macros' pins, the
+  core ring's rails 5 um apart, the strict antenna reading and the
+  recommended top-metal rules among the own scripts) in a build folder
+  filled from the same inputs. A first attempt of cf021a0 stopped in the
+  die's second ECO round on RSZ-0074 (runs/r27_antenna_ring.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -23,32 +23,43 @@ that takes the die or the partition starts from the
 
 ## Status
 
-Release 1.2 is commit 9170754. Both levels are signed off by its release
-run r26 ([Run r26](runs/r26_release_run.rst)), one `make signoff` from a
-clean checkout into an empty build folder, with an empty pending list.
-Later commits change only documents and `tests/run_taps.sh`, which is
-outside the build.
+Main is commit aca82ed and the documents after it. Its run r27
+([Run r27](runs/r27_antenna_ring.rst)), one `make signoff` in a build folder
+that held only stages of the same inputs, passes both levels, the extra
+rules and all twelve own scripts. It mends two faults of release 1.2's
+layout that signoff does not show (see Known issues below): diodes now stand
+beside every input of the partition and of each SRAM and beside every gate
+that a partition output drives, and the core ring's rails stand 5 um apart.
+The pending list is empty.
 
-- The partition: corr-r26 ended `SIGNOFF PASS gbb_corr: 27 passed`.
+- The partition: corr-r27 ended `SIGNOFF PASS gbb_corr: 28 passed`.
   - Setup +0.219 ns, hold +0.069 ns.
   - LVS and drc clean, IR 0.069%, 11.89 mW.
   - Mutants 27 of 30 (control 18 of 20), coverage 100%.
-- The die: top-r26 ended `SIGNOFF PASS havre_gbb: 29 passed`.
-  - Setup at func slow +0.256 ns, at shift slow +0.109 ns; hold at func
-    fast +0.074 ns.
-  - drc 0 markers, LVS 28 of 28, IR 0.386% (VDD), port skew 0.564 ns
+- The die: top-r27 ended `SIGNOFF PASS havre_gbb: 30 passed`.
+  - Setup at func slow +0.248 ns, at shift slow +0.495 ns; hold at func
+    fast +0.081 ns.
+  - drc 0 markers, LVS 28 of 28, IR 0.385% (VDD), port skew 0.572 ns
     against 1.2.
-  - 72.28 mW, mutants 28 of 30 (control 19 of 20), coverage 99.3% / 98.9%.
-- The extra rules on the same GDS, in a run of their own (top-r26-extra):
-  drc passes, 863 rules with density and 0 markers.
-- The project's own scripts on r26's databases all pass:
+  - 72.23 mW, mutants 28 of 30 (control 19 of 20), coverage 99.3% / 98.9%.
+- The extra rules on the same GDS, in a run of their own (top-r27-extra):
+  drc passes, 863 rules with density and 0 markers, in 5,183 s.
+- The project's own scripts on r27's databases all pass:
   - flow checks (synthesized utilization 52.8%), scan shift, four-state;
   - flat timing and the capture cycle;
   - both floorplan checks;
   - electromigration (0.829 of the limit);
-  - the hand-off check (24 views).
+  - the hand-off check (24 views);
+  - the kit's antenna deck read strictly (`antenna_strict: PASS, 31 rules,
+    no markers`) and its recommended top-metal rules (`drc_recommended:
+    PASS, 13 rules, no markers, TM2.bR run`).
 - make/signoff.sh ended with `make signoff: gbb_corr PASS, havre_gbb PASS,
-  extra rules PASS, own scripts 10 passed 0 failed, 10841 s`.
+  extra rules PASS, own scripts 12 passed 0 failed, 8376 s`.
+
+Release 1.2 is commit 9170754, signed off by its release run r26
+([Run r26](runs/r26_release_run.rst)), one `make signoff` from a clean
+checkout into an empty build folder. Its GDS carries the faults listed
+under Known issues.
 
 ### Releases
 
@@ -59,7 +70,7 @@ alone.
 |---|---|---|---|---|---|
 | 1.0 | 3942492 | r18 ([Run r18](runs/r18_release_run.rst)) | SIGNOFF PASS, 28 passed (corr-r18) | SIGNOFF FAIL: grid, ir, drc, slack (top-r18) | shift hold -0.871 ns at the ring's inputs; the scan clock delay cells' supply pins on no net, so no IR figure; one Metal2 space marker at FITST |
 | 1.1 | 109956b | r22 ([Run r22](runs/r22_release_run.rst)) | SIGNOFF PASS, 28 passed (corr-r22) | SIGNOFF PASS, 30 passed (top-r22) | hold margin +0.012 ns; setup closed by four ECO stages after detailed routing; the items below |
-| 1.2 | 9170754 | r26 ([Run r26](runs/r26_release_run.rst)) | SIGNOFF PASS, 27 passed (corr-r26) | SIGNOFF PASS, 29 passed (top-r26) | the items below |
+| 1.2 | 9170754 | r26 ([Run r26](runs/r26_release_run.rst)) | SIGNOFF PASS, 27 passed (corr-r26) | SIGNOFF PASS, 29 passed (top-r26) | the known issues and the items below |
 
 ### Changes in release 1.2
 
@@ -252,9 +263,46 @@ Other targets:
 Build output goes to `build/`, which can be a link to a cache folder. A
 stage reruns when the content of its inputs changes.
 
+## Known issues
+
+Release 1.2's GDS (run r26) breaks two rules of the kit that signoff does
+not check. Main mends both, and run r27's GDS passes both readings.
+
+- Antenna: the kit's antenna deck, read so that a diode or a driver counts
+  only from the metal that joins it to the gate (`make antenna-strict`),
+  puts six nets over the ratio limit of 200. `u_core.u_corr/blk_time[2]`
+  reads 565 on Metal4 and `u_core.u_corr/ctx_rdata[42]` 262 on Metal3. The
+  SRAM pins `u_core.u_shape.u_macro/A_ADDR[7]`, `A_ADDR[0]` and `A_ADDR[1]`
+  read 250, 240 and 236, and `u_core.u_sb_l5.u_macro/B_ADDR[1]` 240, all on
+  Metal4.
+- `havre_gbb:drc:rule/TM2.bR`: 2 of "Min. space beside a line wider than
+  5.0 um, over a run of more than 50.0 um, is 5.0 um", at (1650.96, 344.88)
+  and (1650.96, 2104.56), the south and north sides of the core ring.
+
+These figures are those of the fault report. The two checks were not run
+here on release 1.2's GDS.
+
 ## Open items
 
 The pending list ([signoff/pending](signoff/pending)) is empty.
+
+Open on main (run r27):
+
+- The strict antenna reading takes 53 minutes on the die and runs only in
+  `make signoff`, not in CI. It passed with no marker, so it gives no
+  ratio for the nets that stay under 200.
+- `make drc-recommended` runs the kit's recommended rules of the
+  TopMetal1, TopVia1, TopMetal2 and TopVia2 tables only.
+- The diodes at the macros' pins stand 20 to 60 um from the pin, since the
+  macros' halos keep cells 20 um off their edges. The router decides the
+  layer on which a diode joins its pin, and the strict reading on the GDS
+  is what shows that it joins low enough.
+- Hold repair in the die's ECO rounds leaves the resizer with routes built
+  from the routed wires, which missed pins of one net in r27 (RSZ-0074).
+  The repair after it reads the placement estimate instead; the cause
+  inside the resizer is not understood.
+- The die's global route reads -0.274 ns (TNS -1.551 ns) in the fit
+  accumulator's lane products.
 
 Open on release 1.1 only (run r22):
 
