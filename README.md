@@ -196,9 +196,9 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit 477026c ran it with an empty HOME in 766 s, beside the
-extra rules of r26 at 4 threads, and printed `8 passed, 0 failed` (0234700:
-721 s).
+clone of commit fe4519c ran it with an empty HOME in 992 s on an otherwise
+idle machine and printed `8 passed, 0 failed` (477026c: 766 s, beside the
+extra rules of r26).
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
