@@ -346,6 +346,9 @@ period, with ``out_valid`` high for all 24. Fields of several bytes are sent
 most significant byte first, and the record's first FIFO word holds bytes 0
 to 3 with byte 0 in bits [31:24].
 
+Records leave in dump order, except that after ``fit_iters`` is lowered a fit
+that starts later can finish, and its record leave, before an earlier one.
+
 ===== ============================================================
 Bytes Content
 ===== ============================================================
