@@ -11,6 +11,7 @@ module gbb_cfg (
   input  wire          clk,
   input  wire          rst_n,
   input  wire          unit_rst_n,
+  input  wire          unit_run,
 
   input  wire  [203:0] shadow,
   input  wire          latch_toggle,
@@ -166,8 +167,11 @@ module gbb_cfg (
 
   // Host ports
   // A request waits while the units are in reset, because their grants do not look at
-  // reset and a write granted then would be lost.
-  wire host_request = cmd_pending & unit_rst_n;
+  // reset and a write granted then would be lost. unit_run is the reset request at the
+  // synchronizer's input, which falls with the configuration word's core_reset two cycles
+  // before unit_rst_n does, so a write accepted in the latch that sets core_reset, or
+  // while it reaches the units, also waits until the reset has ended.
+  wire host_request = cmd_pending & unit_run & unit_rst_n;
 
   assign ctx_hw_req = host_request & (cmd_target == TARGET_CTX);
   assign ctx_hw_addr = cmd_addr[7:0];

@@ -54,6 +54,7 @@ module gbb_core #(
   wire engine_busy;
   wire core_rst_n;
   wire core_unit_rst_n;
+  wire core_unit_run;
   wire if_rst_n;
   wire if_unit_rst_n;
   wire ring_rst_n;
@@ -69,6 +70,7 @@ module gbb_core #(
     .engine_busy(engine_busy),
     .core_rst_n(core_rst_n),
     .core_unit_rst_n(core_unit_rst_n),
+    .core_unit_run(core_unit_run),
     .if_rst_n(if_rst_n),
     .if_unit_rst_n(if_unit_rst_n),
     .ring_rst_n(ring_rst_n)
@@ -230,6 +232,7 @@ module gbb_core #(
     .clk(clk_core),
     .rst_n(core_rst_n),
     .unit_rst_n(core_unit_rst_n),
+    .unit_run(core_unit_run),
     .shadow(shadow),
     .latch_toggle(latch_toggle),
     .capture_run(capture_run),

@@ -12,6 +12,7 @@ module gbb_rst (
   input  wire  engine_busy,
   output wire  core_rst_n,
   output wire  core_unit_rst_n,
+  output wire  core_unit_run,
   output wire  if_rst_n,
   output wire  if_unit_rst_n,
   output wire  ring_rst_n
@@ -41,7 +42,7 @@ module gbb_rst (
   // The internal requests enter at the synchronizer input, so they assert and release a
   // domain reset on its own clock, and test mode gates them off so that a shift pattern
   // never resets a chain. Only rst_n acts asynchronously.
-  wire core_unit_run = ~(core_reset & ~test_mode);
+  assign core_unit_run = ~(core_reset & ~test_mode);
   wire if_unit_run = if_capture_run | test_mode;
 
   // Core domain
