@@ -1581,6 +1581,7 @@ module havre_gbb_tb;
 
     wait_records(5, 3, 2.0e6);
     check_core_reset_writes();
+    check_write_in_reset_latch();
   endtask
 
   // Indirect writes to an inactive channel while the core units are in reset. The ring and the
@@ -1608,6 +1609,79 @@ module havre_gbb_tb;
     write_indirect(TARGET_CTX, 6 * 16 + 2, 64'h3333);
     read_status(s);
     expect_equal("write to inactive channel 6 after the core reset: refused_count", s.refused_count, 1);
+  endtask
+
+  // An indirect write in the very latch that sets core_reset. The latch copies every field at
+  // once, so the write is accepted and waits for the reset to end, and a second write latched
+  // one transfer later is refused and counted. Channel 2 runs with frequency 0, loops off and
+  // fit_iters 0, so its first record carries CTX word 0 as its carrier phase and FITST word 0
+  // as its reflection offset, which is 0 for the word that setup_channel writes. A lost first
+  // write shows the old phase, and a second write taken instead shows an offset of -16.
+  localparam int LATCHED_CHANNEL = 2;
+  localparam int LATCHED_CHIP = 923;
+  localparam logic [63:0] LATCHED_OLD_PHASE = 64'h0000_0000_0800_0000;
+  localparam logic [63:0] LATCHED_NEW_PHASE = 64'h0000_0123_4567_89AB;
+  localparam logic [63:0] REFUSED_FITST = {16'd16384, 16'd0, 16'd0, 16'hC000};
+
+  task automatic check_write_in_reset_latch();
+    status_t s;
+    logic [255:0] word;
+    logic [191:0] record;
+
+    // Capture stopped, every channel off, counts cleared
+    forget_channels(16'hFFFF);
+    word = put(cfg_now, CH_ENABLE, 16, 64'd0);
+    word[CAPTURE_RUN] = 1'b0;
+    word = put(word, FIT_ITERS, 4, 64'd0);
+    apply_config(word);
+    #(80000.0);
+    forget_channels(16'hFFFF);
+    clear_status();
+
+    pace_core(1'b1);
+    setup_channel(LATCHED_CHANNEL, L1_RATE * 4, 32'h0, LATCHED_CHIP, LATCHED_OLD_PHASE);
+    pace_core(1'b0);
+
+    // core_reset and the CTX write in one latch
+    word = cfg_now;
+    word[CORE_RESET] = 1'b1;
+    word = put(word, CMD_TARGET, 2, 64'(TARGET_CTX));
+    word = put(word, CMD_ADDR, 9, 64'(LATCHED_CHANNEL * 16));
+    word = put(word, CMD_DATA, 64, LATCHED_NEW_PHASE);
+    word[CMD_GO] = ~word[CMD_GO];
+    apply_config(word);
+
+    // Second write while the first waits
+    write_indirect(TARGET_FITST, LATCHED_CHANNEL * 16, REFUSED_FITST);
+    read_status(s);
+    expect_equal("write in the latch that sets core_reset, then a second write: refused_count", s.refused_count, 1);
+    expect_equal("write in the latch that sets core_reset: ch_active", s.ch_active, 0);
+    apply_config(cfg_now);
+    word = cfg_now;
+    word[CORE_RESET] = 1'b0;
+    apply_config(word);
+
+    // Capture and channel 2 from the first block
+    time_shift = 0;
+    chan_records[LATCHED_CHANNEL] = 0;
+    chan_record_log[LATCHED_CHANNEL].delete();
+    chan_restart_first[LATCHED_CHANNEL] = 1'b1;
+    chan_first_block_low[LATCHED_CHANNEL] = 0;
+    chan_first_block_high[LATCHED_CHANNEL] = 0;
+    allowed_channels = 1 << LATCHED_CHANNEL;
+    word = put(cfg_now, CH_ENABLE, 16, 64'(allowed_channels));
+    word[CAPTURE_RUN] = 1'b1;
+    apply_config(word);
+    wait_records(LATCHED_CHANNEL, 1, 1.0e6);
+
+    if (chan_record_log[LATCHED_CHANNEL].size() != 0) begin
+      record = chan_record_log[LATCHED_CHANNEL][0];
+      expect_equal("write in the latch that sets core_reset: carrier phase of channel 2's first record",
+                   record_phase(record), LATCHED_NEW_PHASE[47:16]);
+      expect_equal("refused FITST write: reflection offset of channel 2's first record", record[7:0], 0);
+    end
+    read_status(s);
+    expect_equal("after the write in the latch that sets core_reset: refused_count", s.refused_count, 1);
   endtask
 
   // ---------------------------------------------------------------------------
