@@ -45,7 +45,12 @@ synchronizer in each domain. Two further resets act on one domain each:
   with their held data, and the status responder stay on ``rst_n`` alone, so
   status reads keep working during a core reset. A core reset or a capture
   stop loses the tracking of every channel left enabled, so the host sets each
-  one up again after it.
+  one up again after it. The memories' host ports grant a write without
+  looking at reset, so an indirect write must not reach them until the units
+  are out of reset. Its request is gated both by ``core_reset`` in the
+  configuration word and by the synchronized unit reset, which falls two
+  cycles later. A write carried by the latch that sets ``core_reset`` therefore
+  waits, and is made once the reset has ended.
 
 Every toggle receiver loads its previous-value flop from its synchronized
 input while its own domain is in reset, so a reset of one side never creates
