@@ -6,35 +6,21 @@
 # Metal2 ratio of 908.56 after one repair, and signoff failed antenna), so the repair
 # runs up to four times, and a stage that still has a violation stops with an error.
 #
-# A diode that the router joins to its net only through a higher metal leaves the
-# gate's lower wire unprotected: in r28's first ECO round of the die, each of three
-# repairs added a diode to net30389 and the Metal2 ratio at one clock gate's SCE stayed
-# at 214.74. From the second repair on, the nets still over the ratio therefore lose
-# their wires and are routed whole again, diodes included, from their guides.
-proc antenna_report_nets {report} {
-  set channel [open $report]
-  set nets {}
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-      lappend nets $name
-    }
-  }
-  close $channel
-  return $nets
-}
-
+# repair_antennas takes the wires off each net that it gives a diode, and the global
+# router routes it again. Where the cells stand dense, the diode lands far from the
+# gate, and the router joins it through Metal3 while the gate keeps its long Metal2
+# trunk. In r28's first ECO round of the die, three repairs added a diode to net30389,
+# 26 to 38 um above u_core.u_obs.u_icg.u_cell_clone_621, whose 180 um Metal2 trunk held
+# the SCE ratio at 214.74. From the second repair on, the repaired nets are therefore
+# routed with Metal3 as their lowest layer, so that no gate keeps a long Metal2 wire.
 proc repair_routed_antennas {stage route_args report} {
   set attempts 4
-  set block [ord::get_db_block]
+  set top_layer $::env(TOP_SIGNAL_LAYER)
   for {set attempt 1} {1} {incr attempt} {
-    set violations [check_antennas -report_file $report]
+    set violations [check_antennas]
     puts "$stage: antenna violations after routing: $violations"
     if {$violations == 0 || $attempt > $attempts} {
       break
-    }
-    set violating_nets [antenna_report_nets $report]
-    if {[llength $violating_nets] == 0} {
-      error "$stage: $violations antenna violations, but no net in $report"
     }
     remove_fillers
     # The chain-end nets are dont_touch, which bars a diode on them too
@@ -42,7 +28,14 @@ proc repair_routed_antennas {stage route_args report} {
     if {[llength $chain_end_nets] > 0} {
       unset_dont_touch $chain_end_nets
     }
+    if {$attempt > 1} {
+      set_routing_layers -signal Metal3-$top_layer -clock Metal3-$top_layer
+      puts "$stage: repair $attempt routes the repaired nets from Metal3 up"
+    }
     repair_antennas sg13g2_antennanp -iterations 1
+    if {$attempt > 1} {
+      set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+    }
     if {[llength $chain_end_nets] > 0} {
       set_dont_touch $chain_end_nets
     }
@@ -50,17 +43,6 @@ proc repair_routed_antennas {stage route_args report} {
     detailed_placement
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
-    if {$attempt > 1} {
-      set stripped {}
-      foreach name $violating_nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend stripped $name
-        }
-      }
-      puts "$stage: repair $attempt routes [llength $stripped] nets whole again: $stripped"
-    }
     detailed_route {*}$route_args
   }
   check_antennas -report_file $report
