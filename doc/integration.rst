@@ -376,6 +376,14 @@ know:
   README. The bench runs two indirect writes during a core reset in
   mid-traffic, but whether the first of them reached CTX is not read back
   at the pins.
+* Release 1.2 loses an indirect write that travels in the same ring
+  transfer as the ``core_reset`` = 1 that starts a core reset, and takes a
+  second write latched during that reset where it should refuse it. A host
+  of release 1.2 therefore sends ``core_reset`` and its writes in separate
+  transfers. Its GDS also breaks two rules of the kit that signoff does not
+  check, an antenna ratio on six nets and TM2.bR on the core ring. The
+  README lists all three under Known issues. Main mends them, and no
+  release carries the mends yet.
 
 Changes in release 1.2
 ----------------------

@@ -62,6 +62,10 @@ r27 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0
 r27 havre_gbb ECO round 2  n/a      n/a          n/a             0             n/a see record   first attempt, RSZ-0074 in repair_design
 r27 havre_gbb global route -0.274   -1.551       -0.067 / -0.076 0             n/a see record   1,100 diodes at the macros' pins
 r27 havre_gbb routed       +0.248   0            +0.165 / +0.081 0             0   see record   aca82ed, PASS, strict antennas clean
+r28 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r28 havre_gbb ECO round 1  n/a      n/a          n/a             0             n/a see record   two attempts, antenna left at 214.74
+r28 havre_gbb global route -0.603   -20.282      +0.008 / -0.043 0             n/a see record   fit's load_max comparison
+r28 havre_gbb routed       -0.077   -0.652       +0.094 / +0.048 0             0   see record   bc5a1f9, FAIL setup (top-r28)
 t3  havre_gbb clock tree   0.00     -36.25 (all) +0.128 / +0.044 n/a           n/a see record   trial, gate copies at the leaves
 t3  havre_gbb global route -2.584   -100.5 (all) +0.100 / -0.035 0             n/a see record   2,518,558 (trial, 3 threads)
 t5  havre_gbb global route -2.573   -100.8 (all) +0.093 / -0.038 0             n/a see record   2,519,293 (trial, enable trees)
@@ -205,4 +209,10 @@ Records:
   recommended top-metal rules among the own scripts) in a build folder
   filled from the same inputs. A first attempt of cf021a0 stopped in the
   die's second ECO round on RSZ-0074 (runs/r27_antenna_ring.rst).
+* Run r28: ``make signoff`` of bc5a1f9 (the indirect write in the latch
+  that sets ``core_reset`` waits for the reset, and the antenna repair's
+  later rounds route from Metal3 up). Two attempts from an empty folder
+  stopped in the die's first ECO round on one antenna violation. The
+  partition signs off; the die misses setup at func slow by 0.077 ns
+  (runs/r28_write_in_reset_latch.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -23,38 +23,42 @@ that takes the die or the partition starts from the
 
 ## Status
 
-Main is commit aca82ed and the documents after it. Its run r27
-([Run r27](runs/r27_antenna_ring.rst)), one `make signoff` in a build folder
-that held only stages of the same inputs, passes both levels, the extra
-rules and all twelve own scripts. It mends two faults of release 1.2's
-layout that signoff does not show (see Known issues below): diodes now stand
-beside every input of the partition and of each SRAM and beside every gate
-that a partition output drives, and the core ring's rails stand 5 um apart.
-The pending list is empty.
+Main is commit bc5a1f9 and the documents after it. It mends the fault of
+release 1.2 that loses an indirect write carried by the ring transfer that
+sets `core_reset` (see Known issues below), with its test in the bench's
+`test=reset_core`, and keeps run r27's layout mends. Its run r28
+([Run r28](runs/r28_write_in_reset_latch.rst)), one `make signoff` in a
+build folder whose stages up to global routing came from an earlier attempt
+of the same inputs, does not sign the die off. The die misses setup at func
+slow by 0.077 ns on the fit's `load_max` comparison, and a third ECO round
+to repair it crashes in the resizer. Against r27, which ended +0.248 ns, the
+only change ahead of routing is the mend's one gate, so synthesis and
+placement came out differently. The partition signs off as before. The
+pending list is empty.
 
-- The partition: corr-r27 ended `SIGNOFF PASS gbb_corr: 28 passed`.
-  - Setup +0.219 ns, hold +0.069 ns.
-  - LVS and drc clean, IR 0.069%, 11.89 mW.
-  - Mutants 27 of 30 (control 18 of 20), coverage 100%.
-- The die: top-r27 ended `SIGNOFF PASS havre_gbb: 30 passed`.
-  - Setup at func slow +0.248 ns, at shift slow +0.495 ns; hold at func
-    fast +0.081 ns.
-  - drc 0 markers, LVS 28 of 28, IR 0.385% (VDD), port skew 0.572 ns
-    against 1.2.
-  - 72.23 mW, mutants 28 of 30 (control 19 of 20), coverage 99.3% / 98.9%.
-- The extra rules on the same GDS, in a run of their own (top-r27-extra):
-  drc passes, 863 rules with density and 0 markers, in 5,183 s.
-- The project's own scripts on r27's databases all pass:
-  - flow checks (synthesized utilization 52.8%), scan shift, four-state;
-  - flat timing and the capture cycle;
-  - both floorplan checks;
-  - electromigration (0.829 of the limit);
-  - the hand-off check (24 views);
-  - the kit's antenna deck read strictly (`antenna_strict: PASS, 31 rules,
-    no markers`) and its recommended top-metal rules (`drc_recommended:
-    PASS, 13 rules, no markers, TM2.bR run`).
-- make/signoff.sh ended with `make signoff: gbb_corr PASS, havre_gbb PASS,
-  extra rules PASS, own scripts 12 passed 0 failed, 8376 s`.
+- The partition: corr-r28 ended `SIGNOFF PASS gbb_corr: 28 passed`, with
+  r26's figures (setup +0.219 ns, hold +0.069 ns, 11.89 mW).
+- The die: top-r28 ended `SIGNOFF FAIL havre_gbb (not signed off): 29
+  passed; failed: slack`.
+  - `fail setup/func/slow_1p08V_125C: -0.076879 ns (at least 0),
+    u_core.sum0_rdata[25]_reg/Q to u_core.u_fit.load_max[2]_reg/D; 19 of
+    15164 endpoints miss, by 0.65 ns in all`.
+  - Hold at func fast +0.048 ns; shift slow setup +0.441 ns.
+  - drc 0 markers, LVS 28 of 28, IR 0.436% (VDD), port skew 0.338 ns.
+  - 71.70 mW, mutants 28 of 30 (control 19 of 20), coverage 99.3% / 98.9%;
+    the bench, with the new check in `test=reset_core`, and its gate-level
+    runs pass.
+- The extra rules on the same GDS, in a run of their own (top-r28-extra):
+  drc passes, 863 rules with density and 0 markers, in 3,200 s.
+- The project's own scripts on r28's databases: 11 pass, and flat timing
+  fails at func slow with the same -0.077 ns. The strict antenna reading
+  passes (`12 Ant.b markers up to 220 (worst 201.24 ...)`, see Known
+  issues) and so do the recommended top-metal rules, the hand-off check,
+  scan shift, four-state, both floorplan checks, the flow checks
+  (synthesized utilization 52.8%), the capture cycle and electromigration
+  (0.834 of the limit on the die).
+- make/signoff.sh ended with `make signoff: gbb_corr PASS, havre_gbb FAIL,
+  extra rules PASS, own scripts 11 passed 1 failed, 6069 s`.
 
 Release 1.2 is commit 9170754, signed off by its release run r26
 ([Run r26](runs/r26_release_run.rst)), one `make signoff` from a clean
@@ -151,33 +155,35 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.749 ns; die `clk_core` -0.04 ns (place.log per group: asynchronous +5.70, path delay +0.22, `clk_core` -0.04, `clk_if` +7.72, `clk_ring` +5.37, `clk_scan` +18.09 ns). Placement leaves the forwarded clock's output checks out, since its latency through the toggle flop and the `out_clk` pad is only known with the trees built. Signoff gives `out_data[2]` +0.390 ns (top-r26) | r26 (9170754) |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r26, r26 (9170754) |
-| Routed setup / hold, die (signoff) | 0 / 0 | func +0.256 / +0.074 ns (slow setup, fast hold); shift +0.109 / +0.074 ns, the setup on the 8 ns path delay from `rst_n` to `u_core.ctx_hw_wdata[24]_reg/D`; whole run passes | top-r26, r26 (9170754) |
-| Flat timing, die with partition | 0 | setup func +0.206 / +0.777 ns, shift +0.109 / +4.867 ns (slow / fast); hold func +0.211 / +0.066 ns, shift +0.092 / +0.066 ns | r26 (9170754), signoff's corner factors |
-| Capture cycle of the scan test | 0 | setup +0.109 / +4.867 ns, hold +0.211 / +0.074 ns (slow / fast), passes | r26 (9170754) |
-| Global routing overflow | 0 | partition 0, die 0 | r26 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r26, top-r26 |
-| LVS | clean | partition clean (9 of 9); die clean (28 of 28) | corr-r26, top-r26 |
-| Cells as placed | about 31,500 | partition 24,739; top 71,094 standard cells in the final databases (signoff's count; r11 placed 24,771 and 64,613) | corr-r26, top-r26 |
-| Flat utilization | 52% | 52.8% from the synthesized cells at the fixed outline (within 1 point), 56.2% after placement | r26's flow checks |
-| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r26 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,192 to 1,193 (9,539 flops, the partition's 3 chains of 892 among them), shift simulation passes on the final netlists of both levels | r26 |
-| Read latency L1 / L5 | at most 7, equal | `FIGURE l1_read_latency_cycles 7`, `FIGURE l5_read_latency_cycles 7` | the workload run on the die's final netlist, top-r26's gate-level runs (four starts, each `281092 checks, 0 failed`); the RTL bench prints the same |
-| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | `FIGURE fit_window_cycles 3245` | as above, top-r26; RTL bench the same |
-| Record window | at most 6,000 cycles | `FIGURE record_window_cycles 3340` | as above, top-r26; RTL bench the same |
-| Block time | at most 6,144 cycles | `FIGURE block_cycles 4303` | as above, top-r26; RTL bench the same |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 18 of 20) | top-r26, corr-r26 |
-| Coverage, lines / branches | 90% / 90% | top 99.3% / 98.9% by its own bench, partition 100% / 100% | top-r26, corr-r26 |
-| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.386% (VDD), 0.325% (VSS) | corr-r26, top-r26 |
-| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.829 (VSS Via1), 0 of 804,040 segments over | make em-corr on corr-r26, make em-top on top-r26 |
-| Power (workload) | none given | die 72.28 mW (typical corner, test=workload); partition alone 11.89 mW | top-r26, corr-r26 |
+| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.749 ns; die -0.109 ns (TNS -2.222 ns). Placement leaves the forwarded clock's output checks out, since its latency through the toggle flop and the `out_clk` pad is only known with the trees built | r28 (bc5a1f9) |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r28 |
+| Routed setup / hold, die (signoff) | 0 / 0 | func -0.077 / +0.048 ns (slow setup, fast hold), FAIL: 19 of 15,164 endpoints miss by 0.65 ns in all, on the fit's `load_max` comparison; shift +0.441 / +0.048 ns | top-r28 |
+| Flat timing, die with partition | 0 | setup func -0.077 / +0.739 ns (FAIL), shift +0.441 / +5.112 ns (slow / fast); hold func +0.147 / +0.048 ns, shift +0.094 / +0.048 ns | r28, signoff's corner factors |
+| Capture cycle of the scan test | 0 | setup +0.441 / +5.112 ns, hold +0.094 / +0.048 ns (slow / fast), passes | r28 |
+| Global routing overflow | 0 | partition 0, die 0 | r28 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r28, top-r28 |
+| LVS | clean | partition clean; die clean (28 of 28) | corr-r28, top-r28 |
+| Cells as placed | about 31,500 | partition 24,739; top 71,275 standard cells in the final databases (signoff's count) | corr-r28, top-r28 |
+| Flat utilization | 52% | 52.8% from the synthesized cells at the fixed outline (within 1 point) | r28's flow checks |
+| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r28 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,192 to 1,193, shift simulation passes on the final netlists of both levels (9,537 scan flops at the top) | r28 |
+| Read latency L1 / L5 | at most 7, equal | `FIGURE l1_read_latency_cycles 7`, `FIGURE l5_read_latency_cycles 7` | top-r28's bench; its gate-level runs pass |
+| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | `FIGURE fit_window_cycles 3245` | top-r28's bench |
+| Record window | at most 6,000 cycles | `FIGURE record_window_cycles 3340` | top-r28's bench |
+| Block time | at most 6,144 cycles | `FIGURE block_cycles 4303` | top-r28's bench |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 18 of 20) | top-r28, corr-r28 |
+| Coverage, lines / branches | 90% / 90% | top 99.3% / 98.9% by its own bench, partition 100% / 100% | top-r28, corr-r28 |
+| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.436% (VDD), 0.379% (VSS) | corr-r28, top-r28 |
+| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.834 (VSS Via1), 0 of 805,123 segments over | make em-corr and make em-top in r28 |
+| Power (workload) | none given | die 71.70 mW (typical corner, test=workload); partition alone 11.89 mW | top-r28, corr-r28 |
 
-The table gives release 1.2. Release 1.1's figures are in
-[Run r22](runs/r22_release_run.rst), and the runs between the two in
+The table gives main's run r28, whose die is not signed off. Release 1.2's
+figures are in [Run r26](runs/r26_release_run.rst), release 1.1's in
+[Run r22](runs/r22_release_run.rst), and the runs between them in
 [Run r23](runs/r23_release_attempt.rst),
-[Trial runs t10 to t12](runs/t12_merged_trials.rst) and
-[Run r25](runs/r25_defect_mends.rst).
+[Trial runs t10 to t12](runs/t12_merged_trials.rst),
+[Run r25](runs/r25_defect_mends.rst) and
+[Run r27](runs/r27_antenna_ring.rst).
 
 ## Building and testing
 
@@ -196,9 +202,9 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit fe4519c ran it with an empty HOME in 992 s on an otherwise
-idle machine and printed `8 passed, 0 failed` (477026c: 766 s, beside the
-extra rules of r26).
+clone of commit bc5a1f9 ran it with an empty HOME in 585 s, beside r28's
+extra rules, and printed `8 passed, 0 failed` (fe4519c: 992 s on an
+otherwise idle machine).
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
@@ -265,8 +271,26 @@ stage reruns when the content of its inputs changes.
 
 ## Known issues
 
-Release 1.2's GDS (run r26) breaks two rules of the kit that signoff does
-not check. Main mends both, and run r27's GDS passes both readings.
+Release 1.2 carries three faults that signoff does not show. Main mends
+all three, and no release carries the mends yet.
+
+Release 1.2 (and every release before it) loses an indirect write that
+travels in the same ring transfer as the `core_reset` = 1 that starts a
+core reset, and then takes a second write latched during that reset where
+it should refuse and count it. The write request waited only for the
+synchronized unit reset, which follows the configuration word's
+`core_reset` by two core cycles, so for one cycle the CTX, SHAPE, FITST or
+SMST port could grant a write that its own reset then cleared. A host of
+release 1.2 sends `core_reset` and its writes in separate transfers. On
+main the request also waits for `core_reset` itself (gbb_cfg.sv,
+gbb_rst.sv), and the bench's `test=reset_core` checks the case at the pins:
+with the earlier RTL it reads `refused_count` 0 for 1 and the old carrier
+phase in the channel's first record.
+
+Release 1.2's GDS (run r26) also breaks two rules of the kit that signoff
+does not check. The GDS of runs r27 and r28 pass both readings. r28's strict
+antenna reading lists two points 2 um apart at (1145.485, 1843.840) and
+(1145.485, 1841.875) at a ratio of 201.24, under the 220 that may stand.
 
 - Antenna: the kit's antenna deck, read so that a diode or a driver counts
   only from the metal that joins it to the gate (`make antenna-strict`),
@@ -286,11 +310,33 @@ here on release 1.2's GDS.
 
 The pending list ([signoff/pending](signoff/pending)) is empty.
 
-Open on main (run r27):
+Open on main (run r28):
 
-- The strict antenna reading takes 53 minutes on the die and runs only in
-  `make signoff`, not in CI. It passed with no marker, so it gives no
-  ratio for the nets that stay under 200.
+- The die misses setup at func slow by 0.077 ns (top-r28): seventeen
+  `u_core.u_fit.load_max` flops behind the comparison that reads
+  `sum0_rdata`, and `u_core.u_fit.u_solve.entry[5][5]_reg` and
+  `entry[8][5]_reg`. Global routing read -0.603 ns there, the first ECO
+  round started at -0.405 ns and the second at -0.112 ns, and the resize
+  stages found nothing that helped. The `load_max` flops leave room for
+  useful skew (hold into them at least +0.284 ns at fast, setup from them
+  at least +4.289 ns at slow, on r28's final database). No ECO for it was
+  written here.
+- A third round of flow/eco.tcl on the die crashes in the resizer (signal
+  11 in `grt::GlobalRouter::addDirtyNet` or `getPinGridPositions`), as in
+  r16 and r17. In r28 it crashed with every move set that was tried, down to
+  `sizeup` alone (Run r28).
+- The antenna repair on routed wires routes the nets of its second and
+  later repairs from Metal3 up. It was seen to clear only the one case of
+  r28's first ECO round (two nets, then one).
+- The bench checks the write in the latch that sets `core_reset` for the
+  CTX target only. SHAPE, FITST and SMST writes share the one request that
+  the mend gates, but a loss on those targets would not be seen.
+- A latch that clears `capture_run` and carries a time set was reasoned
+  safe from the RTL (the IF unit reset reaches `pad_valid` an `if_clk`
+  edge before the set could load), not simulated.
+- The strict antenna reading takes about an hour on the die and runs only
+  in `make signoff`, not in CI. A pass gives no ratio for the nets that
+  stay under 200.
 - `make drc-recommended` runs the kit's recommended rules of the
   TopMetal1, TopVia1, TopMetal2 and TopVia2 tables only.
 - The diodes at the macros' pins stand 20 to 60 um from the pin, since the
@@ -301,8 +347,6 @@ Open on main (run r27):
   from the routed wires, which missed pins of one net in r27 (RSZ-0074).
   The repair after it reads the placement estimate instead; the cause
   inside the resizer is not understood.
-- The die's global route reads -0.274 ns (TNS -1.551 ns) in the fit
-  accumulator's lane products.
 
 Open on release 1.1 only (run r22):
 
@@ -439,8 +483,9 @@ Open on release 1.2 (run r26):
   top-r26 (signoff's `rtl_simulation_s`, on a machine loaded by the run's
   other checks). The tests of the six mends added about 7 s, and the case
   `range` about 5 ms of simulated time to `test=single`.
-- On main the two indirect writes during a core reset, of which the second
-  is refused and counted, run at the end of `test=reset_core`, in
-  mid-traffic. A third write after the release must be taken, which shows
-  that the first one has left its wait. Whether the first write reached CTX
-  is not read back at the pins.
+- `test=reset_core` runs two indirect writes during a core reset in
+  mid-traffic, of which the second is refused and counted, and a third
+  after the release, which must be taken and so shows that the first has
+  left its wait. Whether that first write reached CTX is not read back at
+  the pins. The write carried by the latch that sets `core_reset`, which
+  the run checks last, is read back in the channel's first record.
