@@ -284,13 +284,11 @@ SMST port could grant a write that its own reset then cleared. A host of
 release 1.2 sends `core_reset` and its writes in separate transfers. On
 main the request also waits for `core_reset` itself (gbb_cfg.sv,
 gbb_rst.sv), and the bench's `test=reset_core` checks the case at the pins:
-with the earlier RTL it reads `refused_count` 0 for 1 and the old carrier
-phase in the channel's first record.
+with the earlier RTL it reads `refused_count` 0 where 1 is due, and the
+old carrier phase in the channel's first record.
 
 Release 1.2's GDS (run r26) also breaks two rules of the kit that signoff
-does not check. The GDS of runs r27 and r28 pass both readings. r28's strict
-antenna reading lists two points 2 um apart at (1145.485, 1843.840) and
-(1145.485, 1841.875) at a ratio of 201.24, under the 220 that may stand.
+does not check.
 
 - Antenna: the kit's antenna deck, read so that a diode or a driver counts
   only from the metal that joins it to the gate (`make antenna-strict`),
@@ -304,7 +302,10 @@ antenna reading lists two points 2 um apart at (1145.485, 1843.840) and
   and (1650.96, 2104.56), the south and north sides of the core ring.
 
 These figures are those of the fault report. The two checks were not run
-here on release 1.2's GDS.
+here on release 1.2's GDS. The GDS of runs r27 and r28 pass both readings.
+r28's strict antenna reading lists two points 2 um apart, at
+(1145.485, 1843.840) and (1145.485, 1841.875), at a ratio of 201.24, under
+the 220 that may stand.
 
 ## Open items
 
