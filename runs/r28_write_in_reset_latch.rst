@@ -155,10 +155,16 @@ sizeup                                      ``grt::GlobalRouter::addDirtyNet`` u
 Not done
 --------
 
-* No ECO for the 0.077 ns was written. Useful skew on the ``load_max``
-  flops' clocks would need a delay buffer on each of their seven clock nets
-  (one leaf buffer and six copies of the fit's clock gate), and
-  ``entry[5][5]`` and ``entry[8][5]`` need their own repair.
+* No ECO for the 0.077 ns was written. A timing probe on r28's final
+  database (func, one corner a session, extracted parasitics, nothing
+  placed or routed, the new nets without wire) put a delay cell ahead of
+  the clock pins of the failing flops on each of their nine clock nets
+  (seven for the ``load_max`` flops, one leaf buffer and six copies of the
+  fit's clock gate among them). With ``sg13g2_dlygate4sd1_1`` setup at slow
+  went from -0.077 ns (TNS -0.650) to -0.013 ns (TNS -0.013, on
+  ``u_core.u_fit.u_solve.entry[2][5]_reg``), and hold at fast from +0.048
+  to +0.022 ns (``u_core.u_fit.load_max[20]_reg/SCD``, its scan input). With ``sg13g2_buf_2`` setup read -0.040 ns and hold stayed
+  +0.048 ns. These are estimates for planning an ECO, not results.
 * r28 reused stages from an earlier attempt in the same folder, so it is no
   release run, and no release was named.
 * runs/signoff.csv keeps r27's figures. r28's ``--record`` wrote its own

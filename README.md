@@ -321,7 +321,8 @@ Open on main (run r28):
   stages found nothing that helped. The `load_max` flops leave room for
   useful skew (hold into them at least +0.284 ns at fast, setup from them
   at least +4.289 ns at slow, on r28's final database). No ECO for it was
-  written here.
+  written here. A timing probe of delay cells on their clocks, which gives
+  estimates only, is in Run r28.
 - A third round of flow/eco.tcl on the die crashes in the resizer (signal
   11 in `grt::GlobalRouter::addDirtyNet` or `getPinGridPositions`), as in
   r16 and r17. In r28 it crashed with every move set that was tried, down to
