@@ -153,7 +153,7 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/grt.stamp FORCE
 # too (clock-pin slew) and the partition's routed views, as signoff does, and repairs
 # to the margins in flow/eco.tcl. A round that finds nothing to repair copies its
 # input. The die has two rounds, since each round routes nets again, and then the
-# scripted resize below.
+# scripted resize and useful skew below.
 ECO_ENV = FLOW_CORNERS="slow typ fast" $(if $(filter havre_gbb,$(1)),CORR_VIEWS=$(CORR))
 ECO_INPUTS = $(BUILD)/$(1)/$(2).odb $($(1)_SDC) flow/eco_extract.tcl flow/eco.tcl flow/antenna_repair.tcl flow/edge_diodes.tcl flow/parasitics.tcl flow/forwarded_clock.tcl \
   $(FLOW_COMMON) $(if $(filter havre_gbb,$(1)),$(CORR)/handoff.stamp)
@@ -179,7 +179,7 @@ $(TOP)/eco2.stamp: $(TOP)/eco.stamp FORCE
 # (signal 11 in the global router's net update under a pin swap), as a fourth had
 # in run r16.
 $(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
-	@$(STAGE) $@ $(TOP)/eco3.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco_resize.tcl flow/antenna_repair.tcl flow/edge_diodes.tcl flow/forwarded_clock.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	@$(STAGE) $@ $(TOP)/eco3.log "$(TOP)/eco2.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco_resize.tcl flow/eco_route.tcl flow/antenna_repair.tcl flow/edge_diodes.tcl flow/forwarded_clock.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
 	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco2 $(call openroad,havre_gbb) flow/eco_extract.tcl && \
 	  env $(call stage_env,havre_gbb) $(call ECO_ENV,havre_gbb) ECO_FROM=eco2 ECO_TO=eco3 $(call openroad,havre_gbb) flow/eco_resize.tcl'
 	@grep -h -E "^eco" $(TOP)/eco3.log
@@ -188,14 +188,23 @@ $(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
 # cells' nets again moves setup (run r19: +0.101 ns on eco2's wires, -0.011 ns on
 # the final extraction). With setup over the margin it copies its input.
 $(TOP)/eco4.stamp: $(TOP)/eco3.stamp FORCE
-	@$(STAGE) $@ $(TOP)/eco4.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco_resize.tcl flow/antenna_repair.tcl flow/edge_diodes.tcl flow/forwarded_clock.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	@$(STAGE) $@ $(TOP)/eco4.log "$(TOP)/eco3.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco_resize.tcl flow/eco_route.tcl flow/antenna_repair.tcl flow/edge_diodes.tcl flow/forwarded_clock.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
 	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco3 $(call openroad,havre_gbb) flow/eco_extract.tcl && \
 	  env $(call stage_env,havre_gbb) $(call ECO_ENV,havre_gbb) ECO_FROM=eco3 ECO_TO=eco4 $(call openroad,havre_gbb) flow/eco_resize.tcl'
 	@grep -h -E "^eco" $(TOP)/eco4.log
 
-$(TOP)/final.stamp: $(TOP)/eco4.stamp $(CORR)/handoff.stamp FORCE
-	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco4.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/forwarded_clock.tcl flow/pad_straps.tcl flow/edge_diodes.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
-	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco4 $(call openroad,havre_gbb) flow/final.tcl
+# Useful skew for the registers still under the setup margin: a buffer or delay cell
+# between each one's clock net and clock pin, read on eco4's own extraction
+# (flow/eco_skew.tcl). With setup over the margin it copies its input.
+$(TOP)/eco5.stamp: $(TOP)/eco4.stamp FORCE
+	@$(STAGE) $@ $(TOP)/eco5.log "$(TOP)/eco4.odb $(havre_gbb_SDC) flow/eco_extract.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/antenna_repair.tcl flow/edge_diodes.tcl flow/forwarded_clock.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  bash -c 'env $(call stage_env,havre_gbb) ECO_FROM=eco4 $(call openroad,havre_gbb) flow/eco_extract.tcl && \
+	  env $(call stage_env,havre_gbb) $(call ECO_ENV,havre_gbb) ECO_FROM=eco4 ECO_TO=eco5 $(call openroad,havre_gbb) flow/eco_skew.tcl'
+	@grep -h -E "^eco" $(TOP)/eco5.log
+
+$(TOP)/final.stamp: $(TOP)/eco5.stamp $(CORR)/handoff.stamp FORCE
+	@$(STAGE) $@ $(TOP)/final.log "$(TOP)/eco5.odb $(havre_gbb_SDC) flow/final.tcl flow/parasitics.tcl flow/forwarded_clock.tcl flow/pad_straps.tcl flow/edge_diodes.tcl $(FLOW_COMMON) $(CORR)/handoff.stamp" \
+	  env $(call stage_env,havre_gbb) CORR_VIEWS=$(CORR) FLOW_CORNERS="slow typ fast" FINAL_FROM=eco5 $(call openroad,havre_gbb) flow/final.tcl
 	@grep -h "^final:" $(TOP)/final.log
 
 $(CORR)/final.stamp: $(CORR)/eco.stamp FORCE

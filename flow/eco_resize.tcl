@@ -1,9 +1,8 @@
 # Scripted ECO on a routed database: the cells on the paths still under the setup
 # margin whose own delay is large are given a stronger master in place, the other
 # cells stay locked while the changed ones are legalized, and only the nets on
-# changed or moved cells are routed again. No repair command runs in this session: a
-# round of flow/eco.tcl whose first edit was a cell or pin swap crashed (signal 11 in
-# grt::GlobalRouter::addDirtyNet; run r16's fourth round, run r17's third).
+# changed or moved cells are routed again (flow/eco_route.tcl, which says why no
+# repair command runs in this session).
 #
 # The rule reads the previous round's extraction, one SPEF per corner with
 # signoff's factors. In each pass, on every path under ECO_SETUP_MARGIN (default
@@ -35,18 +34,8 @@ set weak_delay [expr {[info exists ::env(ECO_WEAK_DELAY)] ? $::env(ECO_WEAK_DELA
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 6}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.08}]
 
-proc pin_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return $nets
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]
-}
+source [file dirname [info script]]/eco_route.tcl
+set before [eco_snapshot]
 
 # The next stronger master of the same cell: a buffer or inverter of drive 1 or
 # 2 goes to drive 8, any other cell to the next drive that the library has
@@ -272,74 +261,4 @@ if {$resized == 0 && $bypassed == 0} {
 # The same extracted wires with the new masters, before legalizing and routing
 report_slack_figures eco_resize_after
 
-remove_fillers
-source [file dirname [info script]]/edge_diodes.tcl
-place_edge_diodes $eco_to
-global_connect
-
-# Only new and resized cells move: the rest are locked while they are
-# legalized
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets on new, resized or moved instances lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# A delay cell's output net still runs to the load that left it
-foreach net $bypassed_nets {
-  dict set touched [$net getName] $net
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-
-# Fresh guides for every net; the detailed router keeps the wires that are
-# still there and routes the nets that lost theirs
-set top_layer $::env(TOP_SIGNAL_LAYER)
-set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-set_global_routing_layer_adjustment Metal2 0.65
-if {$top_layer eq "Metal5"} {
-  set_global_routing_layer_adjustment Metal3 0.5
-} else {
-  set_global_routing_layer_adjustment Metal3 0.15
-}
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
-global_route -congestion_iterations 50 -allow_congestion
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted nets can break the antenna rule again (24 nets after the die's second
-# round in run r7): diodes where a routed wire breaks it, and those nets routed
-# once more (flow/antenna_repair.tcl)
-source [file dirname [info script]]/antenna_repair.tcl
-repair_routed_antennas eco $route_args $build_dir/eco_antennas.rpt
-global_connect
-write_db $build_dir/$eco_to.odb
+eco_route $before $bypassed_nets $eco_to
