@@ -66,6 +66,8 @@ r28 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0
 r28 havre_gbb ECO round 1  n/a      n/a          n/a             0             n/a see record   two attempts, antenna left at 214.74
 r28 havre_gbb global route -0.603   -20.282      +0.008 / -0.043 0             n/a see record   fit's load_max comparison
 r28 havre_gbb routed       -0.077   -0.652       +0.094 / +0.048 0             0   see record   bc5a1f9, FAIL setup (top-r28)
+r29 gbb_corr  routed       +0.238   0            +0.297 / +0.075 0             0   24,739       392,536 (66% of 716 x 858 um)
+r29 havre_gbb eco5         +0.068   0            +0.094 / +0.048 0             0   see record   0a284a0, useful skew, PASS (top-r29)
 t3  havre_gbb clock tree   0.00     -36.25 (all) +0.128 / +0.044 n/a           n/a see record   trial, gate copies at the leaves
 t3  havre_gbb global route -2.584   -100.5 (all) +0.100 / -0.035 0             n/a see record   2,518,558 (trial, 3 threads)
 t5  havre_gbb global route -2.573   -100.8 (all) +0.093 / -0.038 0             n/a see record   2,519,293 (trial, enable trees)
@@ -215,4 +217,7 @@ Records:
   stopped in the die's first ECO round on one antenna violation. The
   partition signs off; the die misses setup at func slow by 0.077 ns
   (runs/r28_write_in_reset_latch.rst).
+* Run r29: ``make signoff`` of 0a284a0 (stage eco5 gives the registers
+  under the setup margin a later clock) in r28's build folder. Both levels
+  sign off and every own script passes (runs/r29_useful_skew.rst).
 * Electromigration of the partition's supplies (runs/em_partition_r5.rst).

@@ -23,18 +23,18 @@ havre_gbb,bench_fit_window_cycles,3245
 havre_gbb,bench_l1_read_latency_cycles,7
 havre_gbb,bench_l5_read_latency_cycles,7
 havre_gbb,bench_record_window_cycles,3340
-havre_gbb,cell_area_um2,1.1151e+06
+havre_gbb,cell_area_um2,1.11439e+06
 havre_gbb,core_area_um2,4.4504e+06
 havre_gbb,die_area_um2,8.07999e+06
-havre_gbb,excepted_endpoints,6144
+havre_gbb,excepted_endpoints,6102
 havre_gbb,exceptions,18
-havre_gbb,hold_slack_ns,0.080564
+havre_gbb,hold_slack_ns,0.048485
 havre_gbb,max_delays_ns,8
 havre_gbb,multicycles,2
 havre_gbb,period_ns,8.333
-havre_gbb,power_mw,72.2271
+havre_gbb,power_mw,71.703
 havre_gbb,read_latency_mismatch,0
-havre_gbb,setup_slack_ns,0.247743
-havre_gbb,synth_cells,96492
-havre_gbb,timed_endpoints,34675
-havre_gbb,wire_length_um,4.04498e+06
+havre_gbb,setup_slack_ns,0.067693
+havre_gbb,synth_cells,95967
+havre_gbb,timed_endpoints,34640
+havre_gbb,wire_length_um,3.90935e+06

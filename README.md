@@ -23,42 +23,41 @@ that takes the die or the partition starts from the
 
 ## Status
 
-Main is commit bc5a1f9 and the documents after it. It mends the fault of
+Main is commit 0a284a0 and the documents after it. It mends the fault of
 release 1.2 that loses an indirect write carried by the ring transfer that
 sets `core_reset` (see Known issues below), with its test in the bench's
-`test=reset_core`, and keeps run r27's layout mends. Its run r28
-([Run r28](runs/r28_write_in_reset_latch.rst)), one `make signoff` in a
-build folder whose stages up to global routing came from an earlier attempt
-of the same inputs, does not sign the die off. The die misses setup at func
-slow by 0.077 ns on the fit's `load_max` comparison, and a third ECO round
-to repair it crashes in the resizer. Against r27, which ended +0.248 ns, the
-only change ahead of routing is the mend's one gate, so synthesis and
-placement came out differently. The partition signs off as before. The
+`test=reset_core`, and keeps run r27's layout mends. Its run r29
+([Run r29](runs/r29_useful_skew.rst)), one `make signoff` in the build
+folder of run r28 ([Run r28](runs/r28_write_in_reset_latch.rst)), signs both
+levels off. r28 had left the die 0.077 ns short of setup in the fit's
+`load_max` comparison. The die's flow now ends with stage eco5
+(flow/eco_skew.tcl), which gives the registers still under the setup margin
+a later clock through a buffer or delay cell ahead of their clock pins: 17
+cells for 40 registers in r29. r29 reused the stages up to the second ECO
+round, whose stamps matched 0a284a0's content, so it is no release run. The
 pending list is empty.
 
-- The partition: corr-r28 ended `SIGNOFF PASS gbb_corr: 28 passed`, with
+- The partition: corr-r29 ended `SIGNOFF PASS gbb_corr: 28 passed`, with
   r26's figures (setup +0.219 ns, hold +0.069 ns, 11.89 mW).
-- The die: top-r28 ended `SIGNOFF FAIL havre_gbb (not signed off): 29
-  passed; failed: slack`.
-  - `fail setup/func/slow_1p08V_125C: -0.076879 ns (at least 0),
-    u_core.sum0_rdata[25]_reg/Q to u_core.u_fit.load_max[2]_reg/D; 19 of
-    15164 endpoints miss, by 0.65 ns in all`.
-  - Hold at func fast +0.048 ns; shift slow setup +0.441 ns.
-  - drc 0 markers, LVS 28 of 28, IR 0.436% (VDD), port skew 0.338 ns.
+- The die: top-r29 ended `SIGNOFF PASS havre_gbb: 30 passed`.
+  - Setup at func slow +0.068 ns (`u_core.sum0_rdata[25]_reg/Q` to
+    `u_core.u_fit.load_max[11]_reg/D`); hold at func fast +0.048 ns (at
+    the L5 sample buffer's `A_DIN[1]`); shift slow setup +0.441 ns.
+  - drc 0 markers, LVS 28 of 28, IR 0.436% (VDD), port skew 0.337 ns,
+    clock slew 115.3 ps.
   - 71.70 mW, mutants 28 of 30 (control 19 of 20), coverage 99.3% / 98.9%;
-    the bench, with the new check in `test=reset_core`, and its gate-level
+    the bench, with the check in `test=reset_core`, and its gate-level
     runs pass.
-- The extra rules on the same GDS, in a run of their own (top-r28-extra):
-  drc passes, 863 rules with density and 0 markers, in 3,200 s.
-- The project's own scripts on r28's databases: 11 pass, and flat timing
-  fails at func slow with the same -0.077 ns. The strict antenna reading
-  passes (`12 Ant.b markers up to 220 (worst 201.24 ...)`, see Known
-  issues) and so do the recommended top-metal rules, the hand-off check,
-  scan shift, four-state, both floorplan checks, the flow checks
-  (synthesized utilization 52.8%), the capture cycle and electromigration
-  (0.834 of the limit on the die).
-- make/signoff.sh ended with `make signoff: gbb_corr PASS, havre_gbb FAIL,
-  extra rules PASS, own scripts 11 passed 1 failed, 6069 s`.
+- The extra rules on the same GDS, in a run of their own (top-r29-extra):
+  drc passes, 863 rules with density, in 3,602 s.
+- The project's own scripts on r29's databases: all 12 pass. The strict
+  antenna reading passes (`12 Ant.b markers up to 220 (worst 201.24 ...)`,
+  see Known issues) and so do the recommended top-metal rules, flat timing,
+  the hand-off check, scan shift, four-state, both floorplan checks, the
+  flow checks (synthesized utilization 52.8%), the capture cycle and
+  electromigration (0.834 of the limit on the die).
+- make/signoff.sh ended with `make signoff: gbb_corr PASS, havre_gbb PASS,
+  extra rules PASS, own scripts 12 passed 0 failed, 4922 s`.
 
 Release 1.2 is commit 9170754, signed off by its release run r26
 ([Run r26](runs/r26_release_run.rst)), one `make signoff` from a clean
@@ -155,35 +154,36 @@ of partition cells and 864,118 um2 of SRAMs fill the L of 3,903,761 um2 at
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.749 ns; die -0.109 ns (TNS -2.222 ns). Placement leaves the forwarded clock's output checks out, since its latency through the toggle flop and the `out_clk` pad is only known with the trees built | r28 (bc5a1f9) |
-| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r28 |
-| Routed setup / hold, die (signoff) | 0 / 0 | func -0.077 / +0.048 ns (slow setup, fast hold), FAIL: 19 of 15,164 endpoints miss by 0.65 ns in all, on the fit's `load_max` comparison; shift +0.441 / +0.048 ns | top-r28 |
-| Flat timing, die with partition | 0 | setup func -0.077 / +0.739 ns (FAIL), shift +0.441 / +5.112 ns (slow / fast); hold func +0.147 / +0.048 ns, shift +0.094 / +0.048 ns | r28, signoff's corner factors |
-| Capture cycle of the scan test | 0 | setup +0.441 / +5.112 ns, hold +0.094 / +0.048 ns (slow / fast), passes | r28 |
-| Global routing overflow | 0 | partition 0, die 0 | r28 |
-| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r28, top-r28 |
-| LVS | clean | partition clean; die clean (28 of 28) | corr-r28, top-r28 |
-| Cells as placed | about 31,500 | partition 24,739; top 71,275 standard cells in the final databases (signoff's count) | corr-r28, top-r28 |
-| Flat utilization | 52% | 52.8% from the synthesized cells at the fixed outline (within 1 point) | r28's flow checks |
-| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r28 |
-| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,192 to 1,193, shift simulation passes on the final netlists of both levels (9,537 scan flops at the top) | r28 |
-| Read latency L1 / L5 | at most 7, equal | `FIGURE l1_read_latency_cycles 7`, `FIGURE l5_read_latency_cycles 7` | top-r28's bench; its gate-level runs pass |
-| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | `FIGURE fit_window_cycles 3245` | top-r28's bench |
-| Record window | at most 6,000 cycles | `FIGURE record_window_cycles 3340` | top-r28's bench |
-| Block time | at most 6,144 cycles | `FIGURE block_cycles 4303` | top-r28's bench |
-| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 18 of 20) | top-r28, corr-r28 |
-| Coverage, lines / branches | 90% / 90% | top 99.3% / 98.9% by its own bench, partition 100% / 100% | top-r28, corr-r28 |
-| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.436% (VDD), 0.379% (VSS) | corr-r28, top-r28 |
-| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.834 (VSS Via1), 0 of 805,123 segments over | make em-corr and make em-top in r28 |
-| Power (workload) | none given | die 71.70 mW (typical corner, test=workload); partition alone 11.89 mW | top-r28, corr-r28 |
+| Placed setup on `clk_core` | no worse than -0.42 ns per level | partition +0.749 ns; die -0.109 ns (TNS -2.222 ns). Placement leaves the forwarded clock's output checks out, since its latency through the toggle flop and the `out_clk` pad is only known with the trees built | r28 (bc5a1f9), reused by r29 |
+| Routed setup / hold, partition (signoff) | 0 / 0 | +0.219 / +0.069 ns, whole run passes | corr-r29 |
+| Routed setup / hold, die (signoff) | 0 / 0 | func +0.068 / +0.048 ns (slow setup, fast hold), whole run passes; shift +0.441 / +0.048 ns | top-r29 |
+| Flat timing, die with partition | 0 | setup func +0.068 / +0.739 ns, shift +0.441 / +5.112 ns (slow / fast); hold func +0.147 / +0.048 ns, shift +0.094 / +0.048 ns | r29, signoff's corner factors |
+| Capture cycle of the scan test | 0 | setup +0.441 / +5.112 ns, hold +0.094 / +0.048 ns (slow / fast), passes | r29 |
+| Global routing overflow | 0 | partition 0, die 0 | r28, reused by r29 |
+| Router / DRC markers | 0 | partition 0 / 0; die 0 / 0 | corr-r29, top-r29 |
+| LVS | clean | partition clean; die clean (28 of 28) | corr-r29, top-r29 |
+| Cells as placed | about 31,500 | partition 24,739; top 71,295 standard cells in the final databases (signoff's count) | corr-r29, top-r29 |
+| Flat utilization | 52% | 52.8% from the synthesized cells at the fixed outline (within 1 point) | r29's flow checks |
+| Die | fixed at RTL freeze | 3,302 x 2,447 um (8,079,994 um2), goal met | top-r29 |
+| Scan chains | 8, at most 1,200 flops each | 8 chains of 1,192 to 1,193, shift simulation passes on the final netlists of both levels (9,537 scan flops at the top) | r29 |
+| Read latency L1 / L5 | at most 7, equal | `FIGURE l1_read_latency_cycles 7`, `FIGURE l5_read_latency_cycles 7` | top-r29's bench; its gate-level runs pass |
+| Fit window (16 epochs in one block, 8 iterations) | at most 4,800 cycles | `FIGURE fit_window_cycles 3245` | top-r29's bench |
+| Record window | at most 6,000 cycles | `FIGURE record_window_cycles 3340` | top-r29's bench |
+| Block time | at most 6,144 cycles | `FIGURE block_cycles 4303` | top-r29's bench |
+| Mutants caught (bar 85%) | 26 of 30 | top 28 of 30 by the main bench alone (control 19 of 20); partition 27 of 30 (control 18 of 20) | top-r29, corr-r29 |
+| Coverage, lines / branches | 90% / 90% | top 99.3% / 98.9% by its own bench, partition 100% / 100% | top-r29, corr-r29 |
+| Static IR drop | 1% partition, 2% top | partition 0.069%; die 0.436% (VDD), 0.379% (VSS) | corr-r29, top-r29 |
+| Electromigration (own check) | technology LEF limits | partition 0.573 of the limit (VDD Via1); die 0.834 (VSS Via1), 0 of 805,233 segments over | make em-corr and make em-top in r29 |
+| Power (workload) | none given | die 71.70 mW (typical corner, test=workload); partition alone 11.89 mW | top-r29, corr-r29 |
 
-The table gives main's run r28, whose die is not signed off. Release 1.2's
+The table gives main's run r29, which is no release run. Release 1.2's
 figures are in [Run r26](runs/r26_release_run.rst), release 1.1's in
 [Run r22](runs/r22_release_run.rst), and the runs between them in
 [Run r23](runs/r23_release_attempt.rst),
 [Trial runs t10 to t12](runs/t12_merged_trials.rst),
-[Run r25](runs/r25_defect_mends.rst) and
-[Run r27](runs/r27_antenna_ring.rst).
+[Run r25](runs/r25_defect_mends.rst),
+[Run r27](runs/r27_antenna_ring.rst) and
+[Run r28](runs/r28_write_in_reset_latch.rst).
 
 ## Building and testing
 
@@ -202,9 +202,8 @@ partition at `-j 4`, and the flow at 4 threads: `gbb_corr` through placement
 with its checks, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the floorplan check on the top after scan
 replacement and the grid. It ends with a line `N passed, M failed`. A clean
-clone of commit bc5a1f9 ran it with an empty HOME in 585 s, beside r28's
-extra rules, and printed `8 passed, 0 failed` (fe4519c: 992 s on an
-otherwise idle machine).
+clone of commit 0a284a0 ran it with an empty HOME in 583 s on an otherwise
+idle machine and printed `8 passed, 0 failed`.
 The top's mutant run binds it (17 minutes at `-j 8` before the groups ran
 side by side).
 
@@ -302,8 +301,9 @@ does not check.
   and (1650.96, 2104.56), the south and north sides of the core ring.
 
 These figures are those of the fault report. The two checks were not run
-here on release 1.2's GDS. The GDS of runs r27 and r28 pass both readings.
-r28's strict antenna reading lists two points 2 um apart, at
+here on release 1.2's GDS. The GDS of runs r27, r28 and r29 pass both
+readings. The strict antenna reading of r28 and r29 lists two points 2 um
+apart, at
 (1145.485, 1843.840) and (1145.485, 1841.875), at a ratio of 201.24, under
 the 220 that may stand.
 
@@ -311,18 +311,20 @@ the 220 that may stand.
 
 The pending list ([signoff/pending](signoff/pending)) is empty.
 
-Open on main (run r28):
+Open on main (run r29):
 
-- The die misses setup at func slow by 0.077 ns (top-r28): seventeen
-  `u_core.u_fit.load_max` flops behind the comparison that reads
-  `sum0_rdata`, and `u_core.u_fit.u_solve.entry[5][5]_reg` and
-  `entry[8][5]_reg`. Global routing read -0.603 ns there, the first ECO
-  round started at -0.405 ns and the second at -0.112 ns, and the resize
-  stages found nothing that helped. The `load_max` flops leave room for
-  useful skew (hold into them at least +0.284 ns at fast, setup from them
-  at least +4.289 ns at slow, on r28's final database). No ECO for it was
-  written here. A timing probe of delay cells on their clocks, which gives
-  estimates only, is in Run r28.
+- The die's setup at func slow is +0.068 ns (top-r29), under the ECO
+  stages' margin of 0.1 ns, and its fast hold +0.048 ns, under their
+  0.08 ns, at the L5 sample buffer's `A_DIN[1]` as in r28. Global routing
+  read -0.603 ns (r28), and the setup closes only at eco5, through a later
+  clock at 40 registers of the fit: the 24 `load_max` flops, 15 of the
+  solver's entries and `u_acc.partial_low_1[18]`.
+- eco5 judges its trials on the extracted wires with each new net's load
+  estimated from its pins' box and a mean capacitance per um. In r29 it
+  read +0.110 ns before routing, and the routed wires gave +0.068 ns.
+- r29 reused the stages up to the die's second ECO round from r28's
+  folder, so main has no release run, and release 1.2 stays the last
+  release.
 - A third round of flow/eco.tcl on the die crashes in the resizer (signal
   11 in `grt::GlobalRouter::addDirtyNet` or `getPinGridPositions`), as in
   r16 and r17. In r28 it crashed with every move set that was tried, down to
